@@ -1,0 +1,36 @@
+# Tantalite-CSW top-level targets
+
+SIGNOFF_CONFIG := signoff/csw_chip.toml
+JOBS ?= 4
+
+.PHONY: help model bench mutants flow synth floorplan place early floorplan-check ci signoff
+
+help:
+	@echo "make model            Murphi models of the scheduling protocol (needs rumur)"
+	@echo "make bench            sign-off lock, design and bench checks on the RTL"
+	@echo "make mutants          the same plus mutants"
+	@echo "make synth|floorplan|place   the flow up to that stage (build/flow/)"
+	@echo "make early            signoff --early on the placed database"
+	@echo "make floorplan-check  floorplan and scan targets on the placed database"
+	@echo "make ci               what CI runs"
+
+model:
+	$(MAKE) -C models model
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/mutants
+
+synth floorplan place:
+	$(MAKE) -f flow/flow.mk $@
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early build/flow/place.odb --out build/signoff/early
+
+floorplan-check: place
+	$(MAKE) -f flow/flow.mk floorplan-check
+
+ci:
+	bash .ci/run

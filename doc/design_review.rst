@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan of Tantalite-CSW was reviewed before design work by reviewers who had
+only the requirements and the plan. Each row below is a fault they showed with
+a concrete case, the fix now in the specification, and the test or run that
+covers it. The status column says what has been run so far; runs/ holds the
+records.
+
+Operation
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 30 30 24
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - O1
+     - high
+     - Full load (all ports at line rate, a third multicast with fanout up to
+       8) asks each output for 1.3 to 3.3 times its line rate, so the buffers
+       fill in about 67 slots. No action was defined for a cell that finds a
+       full buffer, and "throughput" was ambiguous.
+     - Throughput is copies per second at the transmit pins. A cell that
+       finds no free slot is discarded and counted in ``DROP_FULL``.
+     - Bench run ``test=workload`` prints ``FIGURE throughput_kcps`` (goal at
+       least 7500) and checks the drop counters against the bench's own count;
+       run ``test=buffer_full``.
+   * - O2
+     - high
+     - Lanes filled with losers that could not win again in the slot, and
+       deferred copies pinned their port's offer: 6.9 to 7.0 Mcells/s against
+       7.50.
+     - The closed-output mask goes back to the ports every pass. Ports offer,
+       and the copy network expands, only copies for open outputs. The sorted
+       order starts at a rotating output, so no output is always ranked last
+       for the lanes.
+     - ``test=workload`` throughput figure, and the reference model's figure
+       for the same traffic (model/).
+   * - O3, L1
+     - high
+     - A unicast copy loses and goes to a lane, its owed bitmap is then empty,
+       so its slot was freed and rewritten by the next arrival before the lane
+       copy won. The same happens between the last write and the lookup.
+     - Each slot has an allocated flag and a count of copies in the network or
+       granted and unread. A slot is freed only when it is allocated, queued,
+       owes nothing and its count is zero.
+     - Murphi message model (ownership); bench payload check under contention
+       with full buffers (``test=buffer_full``, ``test=workload``); RTL
+       assertions on the free rule.
+   * - O4, L4
+     - medium
+     - Offers use state one pass old. A copy of an older cell A is deferred
+       while a younger cell B of the same connection is offered and wins the
+       output first.
+     - The defer rule holds any new copy from port p for output j when a copy
+       from p for j was deferred in the previous pass. A port offers no copy
+       for j while an older cell owes j.
+     - Murphi pipeline model (order), which finds the inversion when the rule
+       is removed; bench order check with four lanes (``test=order``).
+   * - O5
+     - medium
+     - Without contention the pin latency varies by up to 1.05 us (the
+       transmit line finishes its current cell) plus up to a slot for the
+       receive phase, so "exactly two slots" cannot hold at the pins.
+     - The two-slot rule is stated at the crossbar; doc/interface.rst gives
+       the pin latency as 1.1 to 3.4 us.
+     - ``test=partial`` checks each uncontended cell's pin latency against the
+       range.
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 30 30 24
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L2
+     - high
+     - Transmit port 0 held in soft reset: its grant queue never drains, its
+       copies fill every lane and pin every port's oldest cell, and all eight
+       ports stop within about 32 us.
+     - While a transmit port is in reset its output is out of service: it is
+       closed, and its owed bits, lane copies and queued grants are discarded
+       and counted in ``OOS_DISCARDS``.
+     - ``test=tx_reset``: one transmit port reset in mid-traffic, the other
+       seven keep their throughput, and a cell arrives in the first cycle
+       after release. Murphi message model (deadlock with an output in reset).
+   * - L3
+     - high
+     - A receive port soft reset cleared only the receive-side FIFO pointer.
+       The core then saw stale words and split every later cell at the wrong
+       word until chip reset. The same held for transmit.
+     - The soft reset is a handshake through the port's own synchronizer. Both
+       FIFO pointers are reset together, the partial cell is dropped and its
+       slot freed, the port resumes at a cell boundary, and every FIFO word
+       carries a start-of-cell bit.
+     - ``test=rx_reset`` and ``test=tx_reset``: reset in mid-cell, then the
+       next cells are checked end to end, including one that starts in the
+       first cycle after release.
+   * - L5
+     - medium
+     - A multicast cell with fanout {0,1,2,3} is split across passes. On
+       re-offer the copy index restarts at 0, so output 2 reads output 1's
+       egress header.
+     - The egress address is the copy base plus the number of fanout bits
+       below the copy's output. Each copy carries the original fanout.
+     - ``test=multicast``: four lanes, fanout 8 and hot outputs force
+       deferral; every copy's header is checked.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 30 30 24
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - high
+     - Eight connection-table reads at cycles 0 to 7 of slot n+1, then the copy
+       network, push the first pass to cycle 10 and the sixth past cycle 120.
+     - The lookup is done in slot n when the header word arrives, so all six
+       passes run from cycle 0 of slot n+1.
+     - ``test=workload`` compares ``PASS_COUNT`` with six times
+       ``SLOT_COUNT`` over its window; placed timing of the lookup path.
+   * - B2
+     - high
+     - Both rotated tables beside the resolve cluster leave 37 um for the
+       cluster in a 533 um centre column, and the west strips below each
+       macro are too thin for the receive and ingress logic.
+     - The connection table goes to the north end and the egress table to the
+       south end of the centre column. Port strips extend east of their
+       macro. Column widths come from the first scan-inserted synthesis.
+     - First placement: utilization per region from the floorplan check and
+       the layout picture (runs/).
+   * - B3
+     - medium
+     - The transmit pads are not matched for a falling bit (1.46 ns fall
+       against 1.83 ns rise at fast). With 5% OCV a 1.5 ns data delay misses
+       hold by 0.18 ns on every output.
+     - The transmit delay chain is sized from the falling-data case with OCV,
+       about 1.8 ns at fast (seven delay cells), leaving about 1.4 ns of setup
+       at slow.
+     - Sign-off timing of ``tx_data`` at both corners (routed, next pass).
+   * - B4
+     - medium
+     - 0.7 mm2 of cells is too small: the flip-flops the plan fixes are about
+       6,500 scan flops, so 32,000 cells take 0.8 to 0.85 mm2.
+     - The core is re-estimated at about 1.0 x 3.0 mm, and the outline, row
+       pitch and column widths follow the first scan-inserted synthesis.
+     - Cell and area count at the first synthesis (runs/).
+   * - B5
+     - medium
+     - Receive hold binds at the slow corner: the ``rx_clk`` tree grows about
+       twice from fast to slow while the 1.0 ns external minimum does not.
+       Slack about -0.20 ns at slow.
+     - The receive delay chain is sized at the slow corner (four delay cells)
+       and hold is repaired at both corners.
+     - Sign-off timing of ``rx_data`` at both corners (routed, next pass).
+
+Also found: the SRAM read slack is about 1.0 ns at realistic slew and load, not
+1.5 ns. Every SRAM output still goes straight into a register at the macro.

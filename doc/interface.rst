@@ -1,0 +1,292 @@
+Tantalite-CSW interface
+=======================
+
+This is what you see of Tantalite-CSW at its pins and through its registers.
+The chip switches ATM cells between eight receive ports and eight transmit
+ports. You load the connection and egress tables over SPI, enable the switch,
+and it then copies each received cell to every output of its connection with a
+new header and a regenerated HEC.
+
+Pins
+----
+
+==============  =====  =====  ======  =========================================
+Port            Dir    Width  Edge    Use
+==============  =====  =====  ======  =========================================
+``rx_data``     in     32     west    receive port p on bits 4p+3..4p; in shift
+                                      mode bit 4p is scan input p
+``rx_clk``      in     1      west    100 MHz, forwarded with the receive data
+``tx_data``     out    32     east    transmit port p on bits 4p+3..4p; in
+                                      shift mode bit 4p is scan output p
+``tx_clk``      in     1      east    100 MHz transmit clock
+``tx_clk_out``  out    1      east    ``tx_clk`` forwarded through a matched
+                                      output pad
+``core_clk``    in     1      north   120 MHz (25 MHz in shift mode)
+``rst_n``       in     1      north   chip reset, active low, asynchronous
+``spi_sclk``    in     1      north   SPI clock, at most 10 MHz
+``spi_cs_n``    in     1      north   SPI chip select, active low
+``spi_mosi``    in     1      north   SPI data in
+``spi_miso``    out    1      north   SPI data out
+``irq``         out    1      north   interrupt, active high, level
+``test_mode``   in     1      north   0 in normal operation and BIST
+``scan_en``     in     1      north   0 in normal operation and BIST
+==============  =====  =====  ======  =========================================
+
+The three clocks are mutually asynchronous. ``rst_n`` must be held low for at
+least three cycles of the slowest running clock. Every output is driven by a
+30 mA pad and is specified into 10 pF.
+
+Cell lines
+----------
+
+A receive or transmit line carries 53-byte cells back to back, with no gaps and
+no framing signal: four header bytes, the HEC byte, and 48 payload bytes. Each
+byte is sent as two nibbles, the most significant nibble first, so a cell takes
+106 clock cycles. Receive nibbles are sampled on the rising edge of ``rx_clk``.
+Transmit nibbles are launched on the rising edge of ``tx_clk`` and are captured
+by the far end on the next rising edge of ``tx_clk_out``.
+
+The header is in the UNI format:
+
+=======  =====  ==============================
+Field    Bits   Position in the 32-bit header
+=======  =====  ==============================
+GFC      4      31:28
+VPI      8      27:20
+VCI      16     19:4
+PT       3      3:1
+CLP      1      0
+=======  =====  ==============================
+
+The HEC is the CRC-8 of the four header bytes with the generator
+x^8 + x^2 + x + 1, XORed with 0x55.
+
+Receive line
+^^^^^^^^^^^^
+
+Each receive port finds the cell boundaries itself from the HEC (cell
+delineation as in ITU-T I.432). It starts in HUNT, checking the HEC at every
+nibble position. A correct HEC moves it to PRESYNC at that boundary. Six more
+consecutive cells with a correct HEC move it to SYNC, and one incorrect HEC in
+PRESYNC returns it to HUNT. In SYNC, seven consecutive cells with an incorrect
+HEC return it to HUNT and set the port's loss-of-delineation interrupt bit.
+
+Cells are accepted only in SYNC. A cell received in SYNC with an incorrect HEC
+is discarded and counted in ``HEC_ERRORS``. The HEC is not corrected. Idle
+cells (header 00 00 00 01) and unassigned cells (header 00 00 00 00) are
+dropped without being counted. So is every cell while ``ENABLE`` is 0.
+
+Transmit line
+^^^^^^^^^^^^^
+
+A transmit port sends a copy when one is ready at a cell boundary, and an idle
+cell otherwise (header 00 00 00 01, HEC 0x52, 48 bytes of 0x6A). A copy has the
+header from its egress table entry with the PT and CLP bits of the received
+cell, a regenerated HEC, and the received payload unchanged.
+
+Connections
+-----------
+
+A cell's connection is found in the connection table at the low eight bits of
+its VCI. The cell is known when the entry is valid, its VPI equals the cell's
+VPI, the cell's VCI bits 15:8 are zero and the fanout is not empty. A cell that
+is not known is discarded and counted in ``DROP_UNKNOWN``.
+
+Connection table entry (256 entries, index VCI[7:0]):
+
+=====  =============  =====================================================
+Bits   Field          Meaning
+=====  =============  =====================================================
+7:0    FANOUT         bit j set: the cell is copied to output j
+16:8   COPY_BASE      egress table address of the connection's first copy
+17     HIGH_PRIORITY  1: never discarded by the threshold
+18     VALID          1: the entry is in use
+26:19  VPI            VPI that the cell must carry
+31:27  reserved       write 0
+=====  =============  =====================================================
+
+Egress table entry (512 entries). The copy for output j of a connection uses
+the entry at COPY_BASE plus the number of FANOUT bits below bit j, modulo 512.
+A connection with FANOUT 0b0110_0010 and COPY_BASE 40 uses entry 40 for output
+1, 41 for output 5 and 42 for output 6.
+
+=====  ========  ================================================
+Bits   Field     Meaning
+=====  ========  ================================================
+31:4   HEADER    GFC, VPI and VCI of the copy's header
+3:0    reserved  ignored; PT and CLP come from the received cell
+=====  ========  ================================================
+
+Cell handling
+-------------
+
+Each port stores up to 36 cells. A received cell is discarded and counted when
+it finds no free cell slot (``DROP_FULL``), when its connection is unknown
+(``DROP_UNKNOWN``), or when its connection is low priority and the port holds
+more cells than the port's ``THRESHOLD`` register (``DROP_THRESHOLD``). A cell
+that is accepted is counted in ``RX_CELLS`` and is copied to every output of
+its fanout, unless that output's transmit port is in reset.
+
+The switch is scheduled in slots of 1.000 us (120 ``core_clk`` cycles). Each
+output takes at most one copy per slot and each copy holds the transmit line
+for one cell time (1.060 us), so the lines, not the core, limit the throughput.
+The switch takes one cell per port per slot, and with every output
+oversubscribed the transmit lines together carry at least 7.50 Mcells/s of
+copies.
+
+Order. Copies of cells that enter on one receive port and leave on one
+transmit port leave in the order in which the cells arrived. Between different
+receive ports, or between different outputs, no order is kept.
+
+Latency. An uncontended cell (no other copy wants its output at the same time)
+leaves the core exactly two slots after the slot in which its last word was
+stored. At the pins this gives a latency from the last nibble of the cell on
+``rx_data`` to the first nibble of its copy on ``tx_data`` between 1.1 us and
+3.4 us: up to one slot is spent waiting for the slot boundary, and up to one
+cell time (1.06 us) waiting for the transmit line's next cell boundary. Longer
+delays come from contention alone.
+
+Resets
+------
+
+After ``rst_n`` rises, every register has its reset value, the tables keep
+whatever they held (their contents are undefined at power-up), the switch is
+disabled, and every receive port starts in HUNT. The SPI interface accepts a
+frame whose ``spi_cs_n`` falls in the first ``core_clk`` cycle after ``rst_n``
+rises.
+
+Soft reset of a receive port (``RX_RESET`` bit p set). The port's partial cell
+is dropped without being counted, its FIFO is emptied, and no cell is accepted
+from that port while the bit is set. The port's delineation state is kept, so
+when you clear the bit, the first cell that starts on the line after the port
+has left reset is accepted. Cells already stored are still switched.
+
+Soft reset of a transmit port (``TX_RESET`` bit p set). The output goes out of
+service at once: copies still owed to it, copies waiting in the switch for it
+and queued grants for it are discarded and counted in ``OOS_DISCARDS``, and a
+copy being sent is cut off. The line sends zero nibbles while the port is held
+in reset. The other outputs keep their throughput. When you clear the bit, the
+port leaves reset, starts with idle cells, and takes copies of cells received
+from then on.
+
+``STATUS`` shows when each port is actually held in reset. A port leaves reset
+a few cycles of its own clock after you clear its bit.
+
+SPI
+---
+
+The SPI slave uses mode 0: ``spi_mosi`` is sampled on the rising edge of
+``spi_sclk`` and ``spi_miso`` changes on the falling edge. ``spi_sclk`` idles
+low. All three inputs are sampled by ``core_clk``, so ``spi_sclk`` must be high
+and low for at least 50 ns each, ``spi_cs_n`` must fall at least 50 ns before
+the first rising edge of ``spi_sclk``, and stay high for at least 100 ns
+between frames. ``spi_miso`` is 0 outside the data of a read.
+
+A frame starts when ``spi_cs_n`` falls. All fields are sent most significant
+bit first.
+
+==============  =======  =================================================
+Field           Bits     Content
+==============  =======  =================================================
+command         8        0x02 write, 0x03 read; any other value: the rest
+                         of the frame is ignored
+address         16       word address
+dummy           8        reads only; ``spi_miso`` is 0
+data            32 each  one word; further words follow at address+1,
+                         address+2 and so on while ``spi_cs_n`` stays low
+==============  =======  =================================================
+
+A write is done after the last bit of each data word. A frame cut off within a
+word writes nothing for that word. A read captures each word at least 8 bit
+times before its first data bit is sent, so a register read shows its value at
+that capture.
+
+Address map
+-----------
+
+=================  =======================================
+Word address       Contents
+=================  =======================================
+0x0000 to 0x00FF   registers
+0x1000 to 0x10FF   connection table
+0x2000 to 0x21FF   egress table
+=================  =======================================
+
+Unused addresses read 0 and ignore writes. Table accesses made while BIST runs
+are ignored and read 0.
+
+Registers
+^^^^^^^^^
+
+=========  ===============  ======  ============  ======================================================
+Address    Name             Access  Reset         Bits
+=========  ===============  ======  ============  ======================================================
+0x00       ID               RO      0x43535701    chip identification
+0x01       CONTROL          RW      0             0: ENABLE, the switch accepts cells
+0x02       RX_RESET         RW      0             7:0: receive port p held in soft reset
+0x03       TX_RESET         RW      0             7:0: transmit port p held in soft reset
+0x04       STATUS           RO      see bits      7:0: receive port p in SYNC; 15:8: receive port p held
+                                                  in reset; 23:16: transmit port p held in reset;
+                                                  24: BIST running
+0x05       IRQ_STATUS       RW1C    0             7:0: loss of delineation on receive port p;
+                                                  15:8: a cell discarded on receive port p;
+                                                  23:16: a copy discarded for output p out of service;
+                                                  24: BIST done
+0x06       IRQ_ENABLE       RW      0             same bits as IRQ_STATUS
+0x07       LANES            RW      LANES         3:0: recirculation lanes in use; a write is clamped
+                                                  to 4 .. the built number of lanes
+0x08       BIST_CONTROL     WO      0             0: write 1 to start the memory BIST; ignored while
+                                                  ENABLE is 1 or the BIST runs
+0x09       BIST_STATUS      RO      0             0: done; 1: running; 9:2: port buffer p failed;
+                                                  10: egress table failed; 11: connection table failed
+0x0A       SLOT_COUNT       RO      0             31:0: slots since reset, wrapping
+0x0B       PASS_COUNT       RO      0             31:0: passes in which at least one copy entered the
+                                                  sorter, wrapping
+0x10+p     THRESHOLD[p]     RW      36            5:0: low-priority cells are discarded while port p
+                                                  holds more cells than this
+0x20+p     RX_CELLS[p]      RC      0             15:0: cells accepted on receive port p
+0x28+p     DROP_FULL[p]     RC      0             15:0: cells discarded for lack of a cell slot
+0x30+p     DROP_UNKNOWN[p]  RC      0             15:0: cells discarded for an unknown connection
+0x38+p     DROP_THRESHOLD   RC      0             15:0: low-priority cells discarded at the threshold
+0x40+p     HEC_ERRORS[p]    RC      0             15:0: cells discarded in SYNC for an incorrect HEC
+0x48+p     TX_CELLS[p]      RC      0             15:0: copies fully read out for output p
+0x50+p     OOS_DISCARDS[p]  RC      0             15:0: copies discarded because output p was out of
+                                                  service
+=========  ===============  ======  ============  ======================================================
+
+RO is read-only. RW1C bits are cleared by writing 1. RC counters saturate at
+0xFFFF and are cleared when they are captured for a read. Bits not listed read
+0.
+
+``irq`` is high while any bit of ``IRQ_STATUS`` is set together with the same
+bit of ``IRQ_ENABLE``.
+
+The BIST runs March C- on all ten memories at the core clock, about 5,200
+cycles for the 512-word memories. It overwrites both tables, so load them after
+it. Start it only with ``ENABLE`` at 0.
+
+Where requests meet
+-------------------
+
+=====================================  ===============================================
+Case                                   Outcome
+=====================================  ===============================================
+SPI write to a connection table        The lookup is served first and reads the old
+entry in the cycle a lookup reads it   entry. The write is done in the next cycle.
+SPI write to an egress entry in the    The copy's header read is served first and
+cycle a copy's header is read          gets the old entry.
+A cell write and two outputs' reads    The write is done first. The reads follow in
+on one buffer in one cycle             round-robin order. Each output's words stay
+                                       in order, so nothing shows at the pins but a
+                                       few cycles of latency.
+Copies of one cell in one pass         Each copy is switched on its own. Which of
+                                       them wins first is free.
+Two cells of one port for one output   The older cell's copy is always sent first.
+A grant to an output whose transmit    The grant is discarded and counted in
+port enters reset                      ``OOS_DISCARDS``. Its copy never reaches a line.
+A counter read in the cycle it counts  The event is kept: the read returns the old
+                                       value and the counter then holds 1.
+A write to RX_RESET in mid-cell        The partial cell is dropped and not counted.
+Cells for outputs in reset             Those copies are counted in ``OOS_DISCARDS``;
+                                       copies for the other outputs are sent.
+=====================================  ===============================================

@@ -1,0 +1,387 @@
+Tantalite-CSW specification
+===========================
+
+Tantalite-CSW is an eight-port multicast ATM cell switch on one chip in IHP
+SG13G2. Cells arrive on eight 4-bit receive ports at 100 MHz, are stored in one
+512x32 SRAM buffer per port, and are scheduled once per slot of the 120 MHz
+core clock by a copy network and a Batcher sorter with recirculation lanes. An
+8x8 crossbar moves each granted copy to its transmit port, where the header is
+replaced from the egress table and the HEC is regenerated. The buffer scheme
+follows "A High-Performance ATM Switch with Completely and Fairly Shared
+Buffers" (sections 2 and 4).
+
+This document is the plan the chip is built from: the data flow, the slot and
+pass timing, the cell state and its rules, the clocks and resets, the interface
+timing and the floorplan. What is visible at the pins and through the registers
+is in the interface specification (doc/interface.rst).
+
+Names
+-----
+
+============================  =========================================
+Item                          Name
+============================  =========================================
+chip top (sign-off level)     ``csw_chip``, flat
+core inside the pad ring      ``csw_core``
+clocks (SDC)                  ``core_clk``, ``rx_clk``, ``tx_clk``, ``tx_clk_out``
+modes                         ``func``, ``shift``, ``bist``
+recirculation lanes           parameter ``LANES`` (4 to 8), called L below
+============================  =========================================
+
+Data flow
+---------
+
+#. The receive port finds cell boundaries by HEC delineation, drops idle,
+   unassigned and errored cells, packs each remaining cell into 14 words and
+   passes them through a 4-word asynchronous FIFO to the core.
+#. The ingress unit of the port writes the words into the port buffer. At the
+   header word it takes a free cell slot and asks the lookup unit for the
+   connection. The lookup result is written into the slot's tag word.
+#. At the end of the slot in which the last word was written, the cell becomes
+   a request: its owed bitmap is loaded from the connection's fanout.
+#. In the next slot, six passes run. In each pass every port offers its oldest
+   cell that owes a copy to an open output. The copy network expands the
+   offers into at most eight copies, and the resolve loop sorts them with the
+   copies waiting in the lanes, grants the oldest copy of each open output,
+   puts losers into the lanes and defers the rest back to their cells.
+#. Each output keeps a queue of two grants. From the slot after the grant, the
+   output reads the egress table for the new header, then pulls the twelve
+   payload words through the crossbar into its transmit FIFO.
+#. The transmit port sends the header, a regenerated HEC and the payload on
+   its nibble-wide line, and idle cells whenever no cell is ready.
+
+Cell format and buffer layout
+-----------------------------
+
+A cell on the line is 53 bytes, sent most significant nibble first: four header
+bytes, the HEC byte, and 48 payload bytes. In the core a cell is 14 words of 32
+bits, the first byte in bits 31:24.
+
+====  ==============================================================
+Word  Contents
+====  ==============================================================
+0     header: GFC 31:28, VPI 27:20, VCI 19:4, PT 3:1, CLP 0
+1     tag (written by the ingress from the lookup result)
+2-13  payload bytes 0 to 47
+====  ==============================================================
+
+The receive port sends word 1 with the received HEC in bits 31:24. The ingress
+does not write it and writes the tag there instead, so a cell costs exactly 14
+buffer writes.
+
+========  =====================================================
+Tag bits  Field
+========  =====================================================
+7:0       fanout bitmap of the connection
+16:8      copy base (egress table address of the first copy)
+20:17     PT and CLP of the received header
+31:21     zero
+========  =====================================================
+
+A buffer holds 36 cell slots of 14 words. Slot s occupies addresses 14s to
+14s+13. Addresses 504 to 511 are not used.
+
+Slot and pass timing
+--------------------
+
+A slot is 120 ``core_clk`` cycles (1.000 us). A 10-bit slot number counts
+slots and stamps each cell with the slot in which it completed. A receive line
+delivers one cell per 106 ``rx_clk`` cycles (1.060 us), so a port completes at
+most one cell per slot, and the core has 6% more capacity than the lines.
+
+Pass k of a slot (k = 0 to 5) owns cycles 20k to 20k+19. The table gives the
+cycle of each step relative to the start of its pass. The resolve loop, from
+sorter entry to the lane register, takes 9 cycles of the 18 that the pass
+period allows.
+
+=====  ==================================================================
+Cycle  Step
+=====  ==================================================================
+-6     ports start selecting their oldest eligible cell
+-3     tag word read from the buffer
+0      offers registered; copy network running adder
+1      taken bits back to the ports; concentrator and broadcast banyan
+2      copy lines registered with output, copy index and egress address
+3      defer rule; sorter entry (rotated key and age computed)
+4-7    Batcher sorter, ten compare stages over four cycles
+8      trap: winners and losers
+9      running adder ranks the losers
+10     reverse-banyan concentrator
+11     lane registers loaded; winners enter the grant queues; returns start
+12-27  returns (deferrals and discards) on the return bus, one per cycle
+=====  ==================================================================
+
+The first step of pass k overlaps pass k-1, so offers may be built from cell
+state one pass old: returns of pass k-1 may still be arriving when the
+selection for pass k starts. All returns of pass k-1 are applied before the
+selection for pass k+1 starts.
+
+A grant made in slot n+1 may start its transfer from the first cycle of slot
+n+2. An uncontended cell therefore has its first payload word cross the
+crossbar in the second slot after the slot in which its last word was written.
+
+Cell state
+----------
+
+Each of the 36 cell slots of a port keeps, in flip-flops:
+
+==========  =====  ===========================================================
+Field       Bits   Meaning
+==========  =====  ===========================================================
+alloc       1      the slot holds a cell
+queued      1      the cell is complete and is a request
+owed        8      copies not yet offered, or deferred back
+count       4      copies in the network or granted and not yet fully read
+stamp       10     slot number in which the cell completed
+==========  =====  ===========================================================
+
+A slot is freed only when it is allocated, queued, owes nothing and its count
+is zero, or when the cell is discarded while it is being assembled. A copy in a
+lane or in a grant queue is counted, so its slot can never be freed and
+rewritten under it.
+
+Free slots are taken lowest index first. A cell that finds no free slot is
+discarded. A cell of a low-priority connection is also discarded when the
+port's occupied slots exceed its threshold register at the time of the lookup
+result. A cell whose connection is unknown is discarded at the lookup result.
+Its slot is then freed and the rest of its words are dropped. Every discard is
+counted (doc/interface.rst lists the counters).
+
+Offers and the copy network
+---------------------------
+
+In each pass every port offers its oldest queued cell with an owed bit for an
+open output, and the offer carries exactly those bits (owed AND open, taken at
+cycle 0). The copy network runs a running adder over the eight ports' copy
+counts, starting at a port that rotates every pass, and gives each port a range
+of copy lines. At most eight copies are made in a pass. A port whose range is
+cut gets its lowest-numbered outputs first. The copy network returns the taken
+bits to each port at cycle 1, and the port clears them from owed and adds their
+number to count.
+
+A reverse-banyan concentrator packs the active offers, and a broadcast banyan
+with Boolean interval splitting copies each offer onto its range of lines. On
+each line the copy index selects the output (the index-th set bit of the taken
+bits), and the egress address is the copy base plus the number of fanout bits
+below that output, modulo 512. Because the address counts the connection's
+original fanout, a multicast cell whose copies are spread over several passes
+still finds its own headers.
+
+Resolve loop
+------------
+
+The sorter is a 16-input Batcher odd-even merge network. Its inputs are the
+eight copy lines and the L lanes (unused inputs are invalid). Each element
+carries valid, port, cell slot, output, stamp, egress address and PT/CLP. The
+sort key, most significant first:
+
+#. valid (valid first),
+#. held (a copy deferred by the defer rule goes last),
+#. rotated output, (output - r) mod 8, where r rotates every pass,
+#. age, the current slot number minus the stamp modulo 1024 (older first),
+#. port.
+
+Defer rule. A new copy from port p for output j is held when a copy from port p
+for output j was deferred in the previous pass. Held copies never win and never
+take a lane: they are deferred.
+
+Trap. Within each output group of the sorted list, the first copy wins if the
+output is open. Every other copy of the group loses. An output is open when it
+has not been granted in this slot, its grant queue has room, and its transmit
+port is not in reset. Copies for an output whose transmit port is in reset are
+discarded rather than deferred.
+
+Ranking. A running adder counts the losers in sorted order. The loser of rank i
+goes to lane i when i is below the number of lanes in use (the lanes register,
+4 to L), through a reverse-banyan concentrator. Losers of higher rank are
+deferred. The sorted order starts at output r, which rotates, so no output is
+always ranked last, and within one output the older copy always ranks first.
+
+Lanes carry their copies into the next pass, also across slot boundaries. A
+lane copy returns to its cell only by being deferred or discarded.
+
+Returns. Deferrals and discards of a pass are put on the return bus, one per
+cycle, and are all delivered within 16 cycles. A deferral sets the owed bit
+again and decrements count. A discard decrements count.
+
+Order
+-----
+
+Every cell of a connection enters on one port, so order is kept per input port
+and output. Three rules keep it.
+
+* A port offers the oldest cell with an owed bit for an open output. On
+  current state this means no port offers a copy for output j while an older
+  cell of the same port owes j.
+* The sorter sorts by age within an output, the trap grants the oldest, and the
+  ranking keeps age order within an output, so an older copy is never deferred
+  while a younger copy of the same port and output takes a lane.
+* Offers are built from state up to one pass old. If an older cell's copy for j
+  was deferred in pass k, a younger cell of the same port can be offered for j
+  in pass k+1. The defer rule holds that younger copy, so the older one is
+  offered first again.
+
+These rules, the lanes, deferral and slot freeing are model-checked in Murphi
+(models/README.rst).
+
+Grants and transfer
+-------------------
+
+Each output has a grant queue of two entries. A queued grant holds the input
+port, cell slot, egress address and PT/CLP. When its transmit FIFO has room and
+the grant is from an earlier slot, the output reads the egress table, forms the
+header from bits 31:4 of the entry and the cell's PT and CLP, and pushes it into
+the FIFO with the start-of-cell bit. It then reads the payload words 2 to 13 of
+the cell slot from the input buffer, one per cycle when the buffer grants it,
+and pushes them through the crossbar. When the last payload word has been read,
+the copy is released on the release bus and count is decremented.
+
+Each buffer is a single-port SRAM. Its arbiter serves writes first, then the
+tag read, then payload reads round-robin among the outputs. Per slot a buffer
+sees at most 14 writes, 6 tag reads and 8 x 11.3 payload reads (eight outputs,
+each at 12 words per 1.06 us), 110.6 of 120 cycles.
+
+Out-of-service outputs
+----------------------
+
+While a transmit port is in reset its output is out of service, so that no
+port's oldest cell can be held by an output that cannot be served.
+
+* The output is closed.
+* Every port clears the owed bit for that output in each of its slots (a
+  scanner visits one slot per cycle) and counts each cleared bit as a discard.
+* The trap discards lane copies and new copies for that output.
+* Queued grants are flushed and a transfer in progress is abandoned. Each is
+  released and counted.
+
+Clocks and resets
+-----------------
+
+=============  ============  ==========================  ==========================
+Clock          Source        Period                      Registers
+=============  ============  ==========================  ==========================
+``core_clk``   north pad     8.333 ns (40 ns in shift)   all but the port ends
+``rx_clk``     west pad      10 ns                       receive ports
+``tx_clk``     east pad      10 ns                       transmit ports
+``tx_clk_out`` east pad      10 ns, generated on port    forwarded ``tx_clk``
+=============  ============  ==========================  ==========================
+
+The three clocks are mutually asynchronous. The crossings are the receive and
+transmit FIFOs (Gray-coded pointers through two-flop synchronizers, data words
+held while the pointer crosses), two-flop synchronizers on the SPI inputs and
+on single-bit status, and one reset synchronizer per domain.
+
+``rst_n`` is asserted asynchronously and released synchronously in each domain
+through its own reset synchronizer.
+
+A soft reset of one receive or transmit port is a handshake through that
+port's own synchronizer:
+
+#. The core side stops. For a receive port it drops the partial cell and frees
+   its slot. For a transmit port the output goes out of service.
+#. The request crosses to the port's domain, where the FIFO pointer and the
+   port logic are held in reset. The core-side FIFO pointer is held in reset
+   from the request on, so both pointers are reset together.
+#. The port's acknowledge crosses back. When the register bit is cleared the
+   port leaves reset first. The core side leaves reset only when the
+   acknowledge has dropped.
+#. The port resumes at a cell boundary. A receive port keeps its delineation
+   state through a soft reset, so the first complete cell after release is
+   accepted. Each FIFO word carries a start-of-cell bit, so the core never
+   splits a cell at the wrong word.
+
+In ``test_mode`` a clock mux at each of the ``rx_clk`` and ``tx_clk`` roots
+selects ``core_clk``, so every register shifts on one clock.
+
+Clock gating
+------------
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind the ``csw_clock_gate`` wrapper,
+with ``scan_en`` on the test enable. Synthesis adds a gate for each register
+group with an enable. Unit gates sit near the ``core_clk`` root, and their
+enables come straight from registers beside them, because the tree below them
+is up to 3.5 ns long. At least 90% of flip-flops are behind a gate.
+
+Memories
+--------
+
+=====================================  =====  ==============================
+Macro                                  Count  Use
+=====================================  =====  ==============================
+``RM_IHPSG13_1P_512x32_c2_bm_bist``    8      port buffers
+``RM_IHPSG13_1P_512x32_c2_bm_bist``    1      egress table
+``RM_IHPSG13_1P_256x32_c2_bm_bist``    1      connection table
+=====================================  =====  ==============================
+
+Every macro sits in a wrapper with its own March C- BIST engine, which drives
+the macro's BIST port. The read clock-to-output is 6.38 ns (512x32) and 5.14 ns
+(256x32) at the slow corner, so every DOUT goes straight into a register placed
+at the macro. MEN is asserted only in a cycle with a read or a write. A_DLY and
+B_DLY are tied to 1.
+
+Interface timing
+----------------
+
+Receive data is timed at the pins against ``rx_clk``, with 1.0 ns minimum and
+4.5 ns maximum input delay. Setup has about 5 ns to spare. Hold does not,
+because ``rx_clk`` reaches the capture registers through its tree, which grows
+about twice as much as the input pad from the fast to the slow corner. Receive
+hold therefore binds at the slow corner. With a tree of up to 3.0 ns at slow,
+the data needs about 2.2 ns more delay at slow. A chain of four
+``sg13g2_dlygate4sd3_1`` cells gives 2.2 to 2.6 ns at slow (1.0 to 1.2 ns at
+fast) and leaves about 3 ns of setup.
+
+Transmit data launches on the rising edge of ``tx_clk`` and is captured on the
+next rising edge of ``tx_clk_out``. The output pads take 1.83 ns rising and
+1.46 ns falling at the fast corner into 10 pF (4.11 and 3.91 ns at slow). The
+clock edge is always a rising one, so a falling data bit is the hold case. With
+5% OCV the data path needs about 1.8 ns more than the clock path at the fast
+corner. A chain of seven ``sg13g2_dlygate4sd3_1`` cells gives 1.7 to 2.0 ns at
+fast and 3.8 to 4.6 ns at slow, which leaves about 1.4 ns of setup at slow.
+
+Both chain lengths are parameters of ``csw_delay_line`` and are settled from
+the routed timing.
+
+Floorplan
+---------
+
+The die is pad-limited. The east edge holds 42 pads at the kit's pad pitch, so
+with corners, bond pads and the seal ring the die is about 4.0 mm tall. The core
+is three times as tall as wide at 52% starting utilization. The outline, row
+pitch and column widths are derived in the floorplan script from the first
+scan-inserted synthesis (runs/ records it).
+
+==============  ============================================================
+Region          Contents
+==============  ============================================================
+west column     the eight port buffers, one per port row, flush with the
+                core's west edge, pins facing the port's logic strip; the
+                receive port and ingress logic in that strip
+centre column   the crossbar's vertical input buses; the resolve cluster at
+                mid height; the connection table at the north end and the
+                egress table at the south end, rotated
+east column     the eight transmit ports and their grant queues, level with
+                their pads
+north band      SPI, registers, BIST control, reset synchronizers, clock root
+                and unit clock gates
+==============  ============================================================
+
+Signals route on Metal1 to Metal5. The grid is TopMetal1 and TopMetal2 with a
+core ring on both, Metal1 follow-pin rails, and Metal5 straps across the SRAMs'
+Metal4 supply pins.
+
+Budgets
+-------
+
+=====================  =====================================================
+Item                   Budget
+=====================  =====================================================
+setup                  slow corner (1.08 V, 125 C), 5% OCV, 0.25 ns
+hold                   slow and fast corners, 0.05 ns
+pass loop              18 cycles from sorter entry to lane register
+clock insertion        3.5 ns at most
+static IR drop         2% per rail at 1.25 x full load, 1.6% at full load
+standard-cell power    idle at most 15% of full load, 25% unicast at most 40%
+throughput             at least 7.50 Mcells/s of copies at the transmit pins
+cells                  about 32,000
+=====================  =====================================================

@@ -120,8 +120,9 @@ Bits   Field     Meaning
 Cell handling
 -------------
 
-Each port stores up to 36 cells. A received cell is discarded and counted when
-it finds no free cell slot (``DROP_FULL``), when its connection is unknown
+Each port stores up to 36 cells in slots that it uses in turn. A received cell
+is discarded and counted when the port's next slot in turn still holds a cell
+(``DROP_FULL``), when its connection is unknown
 (``DROP_UNKNOWN``), or when its connection is low priority and the port holds
 more cells than the port's ``THRESHOLD`` register (``DROP_THRESHOLD``). A cell
 that is accepted is counted in ``RX_CELLS`` and is copied to every output of
@@ -229,7 +230,8 @@ Address    Name             Access  Reset         Bits
                                                   in reset; 23:16: transmit port p held in reset;
                                                   24: BIST running
 0x05       IRQ_STATUS       RW1C    0             7:0: loss of delineation on receive port p;
-                                                  15:8: a cell discarded on receive port p;
+                                                  15:8: a cell discarded on receive port p
+                                                  (full, unknown, threshold or HEC error);
                                                   23:16: a copy discarded for output p out of service;
                                                   24: BIST done
 0x06       IRQ_ENABLE       RW      0             same bits as IRQ_STATUS
@@ -255,8 +257,10 @@ Address    Name             Access  Reset         Bits
 =========  ===============  ======  ============  ======================================================
 
 RO is read-only. RW1C bits are cleared by writing 1. RC counters saturate at
-0xFFFF and are cleared when they are captured for a read. Bits not listed read
-0.
+0xFFFF. A counter read returns its value at the capture, and the counter is
+cleared when the first bit of that word is sent, keeping the events counted
+since the capture. A word that is captured ahead in a burst but never sent,
+because ``spi_cs_n`` rose first, clears nothing. Bits not listed read 0.
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set together with the same
 bit of ``IRQ_ENABLE``.
@@ -284,8 +288,8 @@ Copies of one cell in one pass         Each copy is switched on its own. Which o
 Two cells of one port for one output   The older cell's copy is always sent first.
 A grant to an output whose transmit    The grant is discarded and counted in
 port enters reset                      ``OOS_DISCARDS``. Its copy never reaches a line.
-A counter read in the cycle it counts  The event is kept: the read returns the old
-                                       value and the counter then holds 1.
+A counter event in the cycle its      The event is kept: the read returns the value
+value is captured or cleared           before it, and the counter then holds 1.
 A write to RX_RESET in mid-cell        The partial cell is dropped and not counted.
 Cells for outputs in reset             Those copies are counted in ``OOS_DISCARDS``;
                                        copies for the other outputs are sent.

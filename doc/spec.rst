@@ -66,8 +66,10 @@ Word  Contents
 ====  ==============================================================
 
 The receive port sends word 1 with the received HEC in bits 31:24. The ingress
-does not write it and writes the tag there instead, so a cell costs exactly 14
-buffer writes.
+does not write it. It keeps the lookup result in a register and writes the tag
+there once the cell is complete, so a cell costs exactly 14 buffer writes. The
+tag is read back with every offer, which keeps the per-slot state in
+flip-flops small.
 
 ========  =====================================================
 Tag bits  Field
@@ -75,7 +77,8 @@ Tag bits  Field
 7:0       fanout bitmap of the connection
 16:8      copy base (egress table address of the first copy)
 20:17     PT and CLP of the received header
-31:21     zero
+30:21     stamp: the slot number in which the cell was queued
+31        zero
 ========  =====================================================
 
 A buffer holds 36 cell slots of 14 words. Slot s occupies addresses 14s to
@@ -85,36 +88,44 @@ Slot and pass timing
 --------------------
 
 A slot is 120 ``core_clk`` cycles (1.000 us). A 10-bit slot number counts
-slots and stamps each cell with the slot in which it completed. A receive line
+slots and stamps each cell with the slot in which it was queued. A receive line
 delivers one cell per 106 ``rx_clk`` cycles (1.060 us), so a port completes at
 most one cell per slot, and the core has 6% more capacity than the lines.
 
 Pass k of a slot (k = 0 to 5) owns cycles 20k to 20k+19. The table gives the
 cycle of each step relative to the start of its pass. The resolve loop, from
-sorter entry to the lane register, takes 9 cycles of the 18 that the pass
-period allows.
+sorter entry to the lanes, takes 16 cycles of the 18 that the pass period
+allows.
 
-=====  ==================================================================
-Cycle  Step
-=====  ==================================================================
--6     ports start selecting their oldest eligible cell
--3     tag word read from the buffer
-0      offers registered; copy network running adder
-1      taken bits back to the ports; concentrator and broadcast banyan
-2      copy lines registered with output, copy index and egress address
-3      defer rule; sorter entry (rotated key and age computed)
-4-7    Batcher sorter, ten compare stages over four cycles
-8      trap: winners and losers
-9      running adder ranks the losers
-10     reverse-banyan concentrator
-11     lane registers loaded; winners enter the grant queues; returns start
-12-27  returns (deferrals and discards) on the return bus, one per cycle
-=====  ==================================================================
+=======  ==================================================================
+Cycle    Step
+=======  ==================================================================
+-6       ports start selecting their oldest eligible cell
+-3       tag word read from the buffer
+-1       offers registered with their owed and open bits
+0        copy network: running adder and concentrator
+1        taken bits back to the ports; broadcast banyan
+2        copy lines registered; defer rule and rotated output; sorter loaded
+3-12     Batcher odd-even merge sort, one compare stage per cycle
+13       trap and ranking adder; returns stored
+14       closed-output mask updated with this pass's winners
+14-17    reverse-banyan concentrator stages on the sorter's register bank
+15-22    winners enter their grant queues, one output per cycle
+18       lanes in place
+15-30    returns on the return bus, one per cycle, at most 16
+=======  ==================================================================
 
-The first step of pass k overlaps pass k-1, so offers may be built from cell
+The sorter is one bank of 16 registers on which the compare stages of
+Batcher's network run one per cycle, since only one wave enters the loop per
+pass. The concentrator's stages then run on the same bank.
+
+The first steps of pass k overlap pass k-1, so offers may be built from cell
 state one pass old: returns of pass k-1 may still be arriving when the
 selection for pass k starts. All returns of pass k-1 are applied before the
-selection for pass k+1 starts.
+selection for pass k+1 starts (cycle 34 after the start of pass k-1).
+
+The winners of pass 5 reach their grant queues in the first cycles of the next
+slot. They count as grants of the slot in which they were decided.
 
 A grant made in slot n+1 may start its transfer from the first cycle of slot
 n+2. An uncontended cell therefore has its first payload word cross the
@@ -132,16 +143,26 @@ alloc       1      the slot holds a cell
 queued      1      the cell is complete and is a request
 owed        8      copies not yet offered, or deferred back
 count       4      copies in the network or granted and not yet fully read
-stamp       10     slot number in which the cell completed
 ==========  =====  ===========================================================
+
+The oldest eligible cell is the first queued slot in circular order from the
+allocation pointer that has an owed bit for an open output. A cell's stamp is
+kept in its tag word.
+
+A cell whose last word and tag are written before cycle 114 of slot n is
+queued at cycle 114, where the selection for pass 0 of slot n+1 starts. Its
+stamp is n.
 
 A slot is freed only when it is allocated, queued, owes nothing and its count
 is zero, or when the cell is discarded while it is being assembled. A copy in a
 lane or in a grant queue is counted, so its slot can never be freed and
 rewritten under it.
 
-Free slots are taken lowest index first. A cell that finds no free slot is
-discarded. A cell of a low-priority connection is also discarded when the
+Cell slots are taken in circular order by an allocation pointer. A new cell
+takes the slot at the pointer if it is free, and the pointer moves on. If that
+slot still holds a cell, the new cell is discarded. Index order starting at the
+pointer is therefore arrival order, which the offer selection uses. A hole left
+by a discarded or early-freed cell is reused when the pointer comes round. A cell of a low-priority connection is also discarded when the
 port's occupied slots exceed its threshold register at the time of the lookup
 result. A cell whose connection is unknown is discarded at the lookup result.
 Its slot is then freed and the rest of its words are dropped. Every discard is
@@ -151,8 +172,11 @@ Offers and the copy network
 ---------------------------
 
 In each pass every port offers its oldest queued cell with an owed bit for an
-open output, and the offer carries exactly those bits (owed AND open, taken at
-cycle 0). The copy network runs a running adder over the eight ports' copy
+open output, and the offer carries exactly those bits. The port latches the
+open mask when its selection starts and uses that same mask for the offered
+bits at the commit. An output that opens between the two must not be added at
+the commit: an older cell of the port may owe it and was passed over only
+because it was closed (the pipeline model's counterexample C2). The copy network runs a running adder over the eight ports' copy
 counts, starting at a port that rotates every pass, and gives each port a range
 of copy lines. At most eight copies are made in a pass. A port whose range is
 cut gets its lowest-numbered outputs first. The copy network returns the taken
@@ -170,8 +194,9 @@ still finds its own headers.
 Resolve loop
 ------------
 
-The sorter is a 16-input Batcher odd-even merge network. Its inputs are the
-eight copy lines and the L lanes (unused inputs are invalid). Each element
+The sorter is a 16-input Batcher odd-even merge network, run stage by stage on
+one register bank. Its inputs are the eight copy lines and the L lanes (unused
+inputs are invalid). Each element
 carries valid, port, cell slot, output, stamp, egress address and PT/CLP. The
 sort key, most significant first:
 
@@ -182,8 +207,13 @@ sort key, most significant first:
 #. port.
 
 Defer rule. A new copy from port p for output j is held when a copy from port p
-for output j was deferred in the previous pass. Held copies never win and never
-take a lane: they are deferred.
+for output j was deferred in the previous pass and the new copy's cell is
+younger than the oldest cell of port p with a copy deferred in that pass. Held
+copies never win and never take a lane: they are deferred, and count as
+deferrals for the next pass. The age condition is needed because the port
+offers its oldest cell again in the next pass: without it, that cell's own
+deferral would hold it in every pass and stop the port (the resolve unit's
+test found this with the plain rule).
 
 Trap. Within each output group of the sorted list, the first copy wins if the
 output is open. Every other copy of the group loses. An output is open when it
@@ -219,7 +249,8 @@ and output. Three rules keep it.
 * Offers are built from state up to one pass old. If an older cell's copy for j
   was deferred in pass k, a younger cell of the same port can be offered for j
   in pass k+1. The defer rule holds that younger copy, so the older one is
-  offered first again.
+  offered first again. The rule never holds the oldest cell of the port with a
+  deferral, so the port always makes progress.
 
 These rules, the lanes, deferral and slot freeing are model-checked in Murphi
 (models/README.rst).
@@ -236,8 +267,10 @@ the cell slot from the input buffer, one per cycle when the buffer grants it,
 and pushes them through the crossbar. When the last payload word has been read,
 the copy is released on the release bus and count is decremented.
 
-Each buffer is a single-port SRAM. Its arbiter serves writes first, then the
-tag read, then payload reads round-robin among the outputs. Per slot a buffer
+Each buffer is a single-port SRAM. Its arbiter serves the tag read first,
+because the offer needs it at a fixed cycle, then a cell word (one word waits
+in a register for at most a cycle), then payload reads round-robin among the
+outputs. Per slot a buffer
 sees at most 14 writes, 6 tag reads and 8 x 11.3 payload reads (eight outputs,
 each at 12 words per 1.06 us), 110.6 of 120 cycles.
 

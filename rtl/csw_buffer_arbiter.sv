@@ -1,0 +1,141 @@
+// Port buffer arbiter
+
+module csw_buffer_arbiter (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            tag_read_valid,
+  input  logic [5:0]      tag_read_slot,
+  input  logic            write_valid,
+  input  logic [5:0]      write_slot,
+  input  logic [3:0]      write_word,
+  input  logic [31:0]     write_data,
+  output logic            write_grant,
+  input  logic            tag_write_valid,
+  input  logic [31:0]     tag_write_data,
+  output logic            tag_write_grant,
+  input  logic [7:0]      rd_req,
+  input  logic [7:0][5:0] rd_slot,
+  input  logic [7:0][3:0] rd_word,
+  output logic [7:0]      rd_ack,
+  output logic            rd_data_valid,
+  output logic [2:0]      rd_data_output,
+  output logic            ram_ren,
+  output logic            ram_wen,
+  output logic [8:0]      ram_address,
+  output logic [31:0]     ram_wdata
+);
+
+  logic [2:0]      pointer;
+  logic            payload_turn;
+  logic [15:0]     doubled;
+  logic [15:0]     chosen_doubled;
+  logic [7:0]      chosen;
+  logic [2:0]      chosen_index;
+  logic [5:0]      chosen_slot;
+  logic [3:0]      chosen_word;
+  logic [5:0]      access_slot;
+  logic [3:0]      access_word;
+  logic [1:0]      read_valid_delay;
+  logic [1:0][2:0] read_output_delay;
+
+  // Serve the tag read first, because its word must reach the offer
+  // registers two cycles later. A data word then waits at most one cycle.
+  assign write_grant = write_valid && !tag_read_valid;
+  assign tag_write_grant = tag_write_valid && !tag_read_valid && !write_valid;
+  assign payload_turn = !tag_read_valid && !write_valid && !tag_write_valid;
+
+  // payload reads round robin, starting after the last one served
+  assign doubled = {rd_req, rd_req} >> pointer;
+
+  always_comb begin
+    chosen_doubled = '0;
+    for (int i = 15; i >= 0; i--) begin
+      if (doubled[i]) begin
+        chosen_doubled = 16'h0001 << i;
+      end
+    end
+  end
+
+  always_comb begin
+    chosen_index = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (chosen_doubled[i]) begin
+        chosen_index = pointer + 3'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    chosen = '0;
+    if (rd_req != 8'h00) begin
+      chosen[chosen_index] = 1'b1;
+    end
+  end
+
+  assign rd_ack = payload_turn ? chosen : 8'h00;
+
+  always_comb begin
+    chosen_slot = '0;
+    chosen_word = '0;
+    for (int j = 0; j < 8; j++) begin
+      chosen_slot = chosen_slot | (chosen[j] ? rd_slot[j] : 6'd0);
+      chosen_word = chosen_word | (chosen[j] ? rd_word[j] : 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pointer <= '0;
+    end else if (rd_ack != 8'h00) begin
+      pointer <= chosen_index + 3'd1;
+    end
+  end
+
+  // drive the macro
+  assign ram_wen = write_grant || tag_write_grant;
+  assign ram_ren = tag_read_valid || (rd_ack != 8'h00);
+  assign ram_wdata = write_valid ? write_data : tag_write_data;
+
+  // pick the slot and word, then form the one address 14 x slot + word
+  always_comb begin
+    if (tag_read_valid) begin
+      access_slot = tag_read_slot;
+      access_word = 4'd1;
+    end else if (write_valid) begin
+      access_slot = write_slot;
+      access_word = write_word;
+    end else if (tag_write_valid) begin
+      access_slot = write_slot;
+      access_word = 4'd1;
+    end else begin
+      access_slot = chosen_slot;
+      access_word = chosen_word;
+    end
+  end
+
+  assign ram_address = ({3'b000, access_slot} << 4) - ({3'b000, access_slot} << 1) + {5'b00000, access_word};
+
+  // mark payload data two cycles after the ack
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid_delay <= '0;
+      read_output_delay <= '0;
+    end else begin
+      read_valid_delay <= {read_valid_delay[0], rd_ack != 8'h00};
+      read_output_delay <= {read_output_delay[0], chosen_index};
+    end
+  end
+
+  assign rd_data_valid = read_valid_delay[1];
+  assign rd_data_output = read_output_delay[1];
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((rd_ack & (rd_ack - 8'd1)) == 8'h00)
+        else $error("payload read ack not one-hot");
+      assert (!(rd_ack != 8'h00) || ((rd_ack & rd_req) == rd_ack))
+        else $error("payload read acked without a request");
+    end
+  end
+
+endmodule

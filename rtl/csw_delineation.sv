@@ -1,0 +1,163 @@
+// Cell delineation and word assembly
+
+module csw_delineation (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        hold,
+  input  logic [3:0]  nibble,
+  output logic        push,
+  output logic [32:0] push_data,
+  output logic        in_sync,
+  output logic        hec_error,
+  output logic        lost_delineation
+);
+
+  localparam int DELTA = 6;
+  localparam int ALPHA = 7;
+  localparam int LAST_NIBBLE = 105;
+  localparam int HEC_NIBBLE = 9;
+
+  typedef enum logic [1:0] {
+    HUNT    = 2'd0,
+    PRESYNC = 2'd1,
+    SYNC    = 2'd2
+  } state_t;
+
+  state_t      state;
+  logic [39:0] window;
+  logic [6:0]  position;
+  logic [2:0]  confirm_count;
+  logic [2:0]  error_count;
+  logic        cell_clean;
+  logic        assembling;
+  logic [7:0]  expected_hec;
+  logic        hec_match;
+  logic        at_header;
+  logic        check;
+  logic        empty_header;
+  logic        forward;
+  logic        push_header;
+  logic        push_hec;
+  logic        push_payload;
+
+  // shift the line into the window
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window <= '0;
+    end else begin
+      window <= {window[35:0], nibble};
+    end
+  end
+
+  // check the header in the window
+  csw_hec u_hec (
+    .header (window[39:8]),
+    .hec    (expected_hec)
+  );
+
+  assign hec_match = expected_hec == window[7:0];
+  assign at_header = position == 7'(HEC_NIBBLE);
+  assign check = (state == HUNT) || at_header;
+
+  // idle and unassigned cells: GFC, VPI, VCI and PT all zero
+  assign empty_header = window[39:9] == '0;
+
+  // track the nibble position within the cell
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position <= '0;
+    end else if ((state == HUNT) && hec_match) begin
+      position <= 7'(HEC_NIBBLE + 1);
+    end else if (position == 7'(LAST_NIBBLE)) begin
+      position <= '0;
+    end else begin
+      position <= position + 7'd1;
+    end
+  end
+
+  // step the delineation state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= HUNT;
+      confirm_count <= '0;
+      error_count <= '0;
+    end else if (check) begin
+      case (state)
+        HUNT: begin
+          if (hec_match) begin
+            state <= PRESYNC;
+            confirm_count <= '0;
+          end
+        end
+        PRESYNC: begin
+          if (!hec_match) begin
+            state <= HUNT;
+          end else if (confirm_count == 3'(DELTA - 1)) begin
+            state <= SYNC;
+            error_count <= '0;
+          end else begin
+            confirm_count <= confirm_count + 3'd1;
+          end
+        end
+        default: begin
+          if (hec_match) begin
+            error_count <= '0;
+          end else if (error_count == 3'(ALPHA - 1)) begin
+            state <= HUNT;
+          end else begin
+            error_count <= error_count + 3'd1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Accept a cell only when the port was out of soft reset by its third
+  // nibble. The reset release crosses a two-flop synchronizer, so this
+  // margin still takes a cell that starts in the first cycle after release.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cell_clean <= 1'b0;
+    end else if (hold) begin
+      cell_clean <= 1'b0;
+    end else if (position == 7'd2) begin
+      cell_clean <= 1'b1;
+    end
+  end
+
+  // decide at the header check (in_sync is one state bit, so it can cross)
+  assign forward = (state == SYNC) && at_header && hec_match && !empty_header && cell_clean && !hold;
+  assign hec_error = (state == SYNC) && at_header && !hec_match && !hold;
+  assign lost_delineation = (state == SYNC) && at_header && !hec_match && (error_count == 3'(ALPHA - 1));
+  assign in_sync = state[1];
+
+  // follow the forwarded cell to its last nibble
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      assembling <= 1'b0;
+    end else if (hold) begin
+      assembling <= 1'b0;
+    end else if (forward) begin
+      assembling <= 1'b1;
+    end else if (position == 7'(LAST_NIBBLE)) begin
+      assembling <= 1'b0;
+    end
+  end
+
+  // push header, HEC word and payload words
+  assign push_header = forward;
+  assign push_hec = assembling && (position == 7'(HEC_NIBBLE + 1));
+  assign push_payload = assembling && (position[2:0] == 3'd1) && (position > 7'(HEC_NIBBLE));
+  assign push = !hold && (push_header || push_hec || push_payload);
+
+  always_comb begin
+    if (push_header) begin
+      push_data = {1'b1, window[39:8]};
+    end else if (push_hec) begin
+      push_data = {1'b0, window[11:4], 24'h000000};
+    end else begin
+      push_data = {1'b0, window[31:0]};
+    end
+  end
+
+endmodule

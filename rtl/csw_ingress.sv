@@ -1,0 +1,615 @@
+// Port ingress
+
+module csw_ingress #(
+  parameter int PORT = 0
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            port_reset,
+  input  logic            enable,
+  input  logic [5:0]      threshold,
+  input  logic            word_valid,
+  input  logic [31:0]     word_data,
+  input  logic            word_soc,
+  output logic            word_pop,
+  output logic            lookup_req,
+  output logic [7:0]      lookup_vpi,
+  output logic [15:0]     lookup_vci,
+  input  logic            lookup_grant,
+  input  logic            lookup_done,
+  input  logic            lookup_known,
+  input  logic [7:0]      lookup_fanout,
+  input  logic [8:0]      lookup_base,
+  input  logic            lookup_high_priority,
+  input  logic [9:0]      now,
+  input  logic            slot_start,
+  input  logic            select_start,
+  input  logic            tag_read,
+  input  logic            offer_commit,
+  input  logic [7:0]      open_mask,
+  output logic            offer_valid,
+  output logic [7:0]      offer_bits,
+  output logic [5:0]      offer_slot,
+  output logic [9:0]      offer_stamp,
+  output logic [7:0]      offer_fanout,
+  output logic [8:0]      offer_base,
+  output logic [3:0]      offer_pt_clp,
+  input  logic [7:0]      offer_taken,
+  input  logic            ret_valid,
+  input  logic [2:0]      ret_port,
+  input  logic [5:0]      ret_slot,
+  input  logic [2:0]      ret_output,
+  input  logic            ret_defer,
+  input  logic            rel_valid,
+  input  logic [2:0]      rel_port,
+  input  logic [5:0]      rel_slot,
+  input  logic [7:0]      rd_req,
+  input  logic [7:0][5:0] rd_slot,
+  input  logic [7:0][3:0] rd_word,
+  output logic [7:0]      rd_ack,
+  output logic [31:0]     rd_data,
+  output logic            rd_data_valid,
+  output logic [2:0]      rd_data_output,
+  input  logic [7:0]      out_of_service,
+  output logic [7:0]      purge_bits,
+  output logic            cell_accepted,
+  output logic            drop_full,
+  output logic            drop_unknown,
+  output logic            drop_threshold,
+  output logic [5:0]      occupancy,
+  input  logic            bist_start,
+  output logic            bist_done,
+  output logic            bist_fail,
+  input  logic            scan_en
+);
+
+  localparam int WORDS = 14;
+
+  // cell state
+  logic [35:0]       alloc;
+  logic [35:0]       queued;
+  logic [35:0][7:0]  owed;
+  logic [35:0]       candidate;
+  logic              select_phase;
+  logic              alloc_valid;
+  logic              discard_valid;
+  logic              queue_valid;
+  logic              scan_valid;
+  logic [5:0]        scan_slot;
+  logic              own_return;
+  logic              own_release;
+  logic              done_valid;
+  logic [5:0]        done_slot;
+
+  // input stage
+  logic              in_valid;
+  logic [31:0]       in_data;
+  logic              in_soc;
+  logic              accept;
+  logic [3:0]        word_index;
+  logic              hec_next;
+  logic              capture;
+
+  // free slot search
+  logic [35:0]       free_mask;
+  logic [35:0]       lowest_free;
+  logic              any_free;
+  logic [5:0]        free_slot;
+
+  // assembling cell
+  logic              start_cell;
+  logic              cell_active;
+  logic [5:0]        cell_slot;
+  logic [3:0]        cell_pt_clp;
+  logic [7:0]        cell_fanout;
+  logic [8:0]        cell_base;
+  logic              last_enqueued;
+  logic              last_written;
+  logic              lookup_waiting;
+  logic              lookup_orphan;
+  logic              tag_known;
+  logic              lookup_reject_unknown;
+  logic              lookup_reject_threshold;
+  logic              lookup_accept;
+  logic              own_result;
+  logic              abandon;
+  logic              port_reset_drop;
+
+  // buffer writes
+  logic              enqueue;
+  logic              write_pending;
+  logic [3:0]        write_word;
+  logic              write_grant;
+  logic              tag_write_valid;
+  logic              tag_write_grant;
+  logic [31:0]       tag_word;
+  logic              cell_complete;
+
+  // queue point and stamp
+  logic [2:0]        select_count;
+  logic              queue_point;
+  logic              past_queue_point;
+  logic [9:0]        stamp_next;
+
+  // completed cell waiting for the queue point
+  logic              waiting;
+  logic [5:0]        waiting_slot;
+  logic [7:0]        waiting_fanout;
+  logic [9:0]        waiting_stamp;
+
+  // offer path
+  logic              winner_valid;
+  logic [5:0]        winner_slot;
+  logic              tag_read_valid;
+  logic [2:0]        tag_read_delay;
+  logic [1:0]        tag_issue_delay;
+  logic              offer_load;
+  logic              taken_strobe;
+  logic              offer_live;
+  logic [7:0]        offer_candidate_bits;
+  logic              offer_found;
+  logic              select_delay1;
+  logic              select_delay2;
+  logic              select_delay3;
+
+  // buffer
+  logic              ram_ren;
+  logic              ram_wen;
+  logic [8:0]        ram_address;
+  logic [31:0]       ram_wdata;
+  logic [31:0]       ram_rdata;
+
+  // pop every word as it appears
+  assign word_pop = word_valid && !port_reset;
+
+  // The HEC word follows the header at once and is never written, so it is
+  // not captured. The header then stays in place until the buffer takes it.
+  assign hec_next = in_valid ? in_soc : (word_index == 4'd1);
+  assign capture = word_pop && (word_soc || !hec_next);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_soc <= 1'b0;
+      in_data <= '0;
+    end else begin
+      in_valid <= word_pop;
+      if (word_pop) begin
+        in_soc <= word_soc;
+      end
+      if (capture) begin
+        in_data <= word_data;
+      end
+    end
+  end
+
+  assign accept = in_valid && !port_reset;
+
+  // count words within the cell
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_index <= '0;
+    end else if (port_reset) begin
+      word_index <= '0;
+    end else if (accept) begin
+      if (in_soc || (word_index == 4'(WORDS - 1))) begin
+        word_index <= in_soc ? 4'd1 : 4'd0;
+      end else begin
+        word_index <= word_index + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!accept || (in_soc == (word_index == 4'd0)))
+        else $error("port %0d: start of cell at word %0d", PORT, word_index);
+    end
+  end
+
+  // find the lowest free slot
+  assign free_mask = ~alloc;
+  assign lowest_free = free_mask & ~(free_mask - 36'd1);
+  assign any_free = free_mask != '0;
+
+  always_comb begin
+    free_slot = '0;
+    for (int s = 0; s < 36; s++) begin
+      if (lowest_free[s]) begin
+        free_slot = free_slot | 6'(s);
+      end
+    end
+  end
+
+  // take a slot at the header word
+  assign start_cell = accept && in_soc && enable && any_free && !cell_active;
+  assign alloc_valid = start_cell;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(accept && in_soc && cell_active))
+        else $error("port %0d: header word while a cell is still assembling", PORT);
+    end
+  end
+
+  // judge the lookup result
+  assign own_result = lookup_done && lookup_waiting && !lookup_orphan;
+  assign lookup_reject_unknown = own_result && !lookup_known;
+  assign lookup_reject_threshold = own_result && lookup_known && !lookup_high_priority && (occupancy > threshold);
+  assign lookup_accept = own_result && lookup_known && !lookup_reject_threshold;
+
+  // drop a partial cell on a port reset
+  assign port_reset_drop = port_reset && cell_active && !last_enqueued;
+  assign abandon = lookup_reject_unknown || lookup_reject_threshold || port_reset_drop;
+  assign discard_valid = cell_active && abandon;
+
+  // The cell is complete when its tag is written, after the last word and
+  // the lookup result.
+  assign tag_write_valid = cell_active && last_written && tag_known && !abandon;
+  assign cell_complete = tag_write_valid && tag_write_grant;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cell_active <= 1'b0;
+      cell_slot <= '0;
+      cell_pt_clp <= '0;
+      last_enqueued <= 1'b0;
+      last_written <= 1'b0;
+    end else begin
+      if (start_cell) begin
+        cell_active <= 1'b1;
+        cell_slot <= free_slot;
+        cell_pt_clp <= in_data[3:0];
+        last_enqueued <= 1'b0;
+        last_written <= 1'b0;
+      end else if (abandon || cell_complete) begin
+        cell_active <= 1'b0;
+      end else if (cell_active) begin
+        if (enqueue && (word_index == 4'(WORDS - 1))) begin
+          last_enqueued <= 1'b1;
+        end
+        if (write_grant && (write_word == 4'(WORDS - 1))) begin
+          last_written <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // request the lookup at the header word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_req <= 1'b0;
+      lookup_vpi <= '0;
+      lookup_vci <= '0;
+      lookup_waiting <= 1'b0;
+      lookup_orphan <= 1'b0;
+    end else begin
+      if (start_cell) begin
+        lookup_req <= 1'b1;
+        lookup_vpi <= in_data[27:20];
+        lookup_vci <= in_data[19:4];
+      end else if (lookup_req && lookup_grant) begin
+        lookup_req <= 1'b0;
+      end else if (port_reset_drop) begin
+        lookup_req <= 1'b0;
+      end
+      if (lookup_req && lookup_grant) begin
+        lookup_waiting <= 1'b1;
+      end else if (lookup_done) begin
+        lookup_waiting <= 1'b0;
+      end
+      if (lookup_done) begin
+        lookup_orphan <= 1'b0;
+      end else if (port_reset_drop && (lookup_waiting || (lookup_req && lookup_grant))) begin
+        lookup_orphan <= 1'b1;
+      end
+    end
+  end
+
+  // hold the lookup result until the tag is written
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_known <= 1'b0;
+      cell_fanout <= '0;
+      cell_base <= '0;
+    end else begin
+      if (start_cell) begin
+        tag_known <= 1'b0;
+      end else if (lookup_accept && cell_active && !port_reset_drop) begin
+        tag_known <= 1'b1;
+        cell_fanout <= lookup_fanout;
+        cell_base <= lookup_base;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(lookup_done && !lookup_waiting))
+        else $error("port %0d: lookup result without a request", PORT);
+      assert (!(write_grant && (write_word == 4'(WORDS - 1)) && cell_active && !tag_known && !abandon))
+        else $error("port %0d: last word written before the lookup result", PORT);
+    end
+  end
+
+  // Count the selection starts of the slot. The one of pass 5 is the queue
+  // point, and the counter rests at 6 until the first slot start after reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_count <= 3'd6;
+    end else if (slot_start) begin
+      select_count <= '0;
+    end else if (select_start && (select_count != 3'd6)) begin
+      select_count <= select_count + 3'd1;
+    end
+  end
+
+  assign queue_point = select_start && (select_count == 3'd5);
+
+  // A tag written from the queue point on is queued in the next slot, so its
+  // stamp is the next slot number.
+  assign past_queue_point = !slot_start && ((select_count == 3'd6) || queue_point);
+  assign stamp_next = now + 10'(past_queue_point);
+  assign tag_word = {1'b0, stamp_next, cell_pt_clp, cell_base, cell_fanout};
+
+  // hold the completed cell until the queue point
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+      waiting_slot <= '0;
+      waiting_fanout <= '0;
+      waiting_stamp <= '0;
+    end else begin
+      if (cell_complete) begin
+        waiting <= 1'b1;
+        waiting_slot <= cell_slot;
+        waiting_fanout <= cell_fanout;
+        waiting_stamp <= stamp_next;
+      end else if (queue_point) begin
+        waiting <= 1'b0;
+      end
+    end
+  end
+
+  assign queue_valid = waiting && queue_point;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(cell_complete && waiting && !queue_point))
+        else $error("port %0d: cell completed while another waits for the queue point", PORT);
+      assert (!(queue_valid && (waiting_stamp != now)))
+        else $error("port %0d: tag stamp %0d differs from the queue slot %0d", PORT, waiting_stamp, now);
+      assert (!(slot_start && (select_count != 3'd6)))
+        else $error("port %0d: slot without six selection starts", PORT);
+    end
+  end
+
+  // hold one data word until the buffer takes it, skipping word 1 (the HEC)
+  assign enqueue = (start_cell || (accept && !in_soc && cell_active && !abandon && !cell_complete))
+                   && (word_index != 4'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+      write_word <= '0;
+    end else begin
+      if (enqueue) begin
+        write_pending <= 1'b1;
+        write_word <= word_index;
+      end else if (write_grant) begin
+        write_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(capture && write_pending && !write_grant))
+        else $error("port %0d: word arrived before the previous one was written", PORT);
+    end
+  end
+
+  // count the allocated slots
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occupancy <= '0;
+    end else begin
+      occupancy <= occupancy + 6'(alloc_valid) - 6'(discard_valid) - 6'(done_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (occupancy == 6'($countones(alloc)))
+        else $error("port %0d: occupancy %0d with %0d slots allocated", PORT, occupancy, $countones(alloc));
+    end
+  end
+
+  // report accepted and dropped cells
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cell_accepted <= 1'b0;
+      drop_full <= 1'b0;
+      drop_unknown <= 1'b0;
+      drop_threshold <= 1'b0;
+    end else begin
+      cell_accepted <= queue_valid;
+      drop_full <= accept && in_soc && enable && !any_free && !cell_active;
+      drop_unknown <= lookup_reject_unknown && cell_active;
+      drop_threshold <= lookup_reject_threshold && cell_active;
+    end
+  end
+
+  // returns and releases of this port
+  assign own_return = ret_valid && (ret_port == 3'(PORT));
+  assign own_release = rel_valid && (rel_port == 3'(PORT));
+
+  csw_oos_scanner u_scanner (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .out_of_service (out_of_service),
+    .hold           (taken_strobe),
+    .scan_valid     (scan_valid),
+    .scan_slot      (scan_slot)
+  );
+
+  csw_cell_state u_cell_state (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .alloc_valid    (alloc_valid),
+    .alloc_select   (lowest_free),
+    .discard_valid  (discard_valid),
+    .discard_slot   (cell_slot),
+    .queue_valid    (queue_valid),
+    .queue_slot     (waiting_slot),
+    .queue_fanout   (waiting_fanout),
+    .offer_live     (offer_live),
+    .offer_slot     (offer_slot),
+    .taken_valid    (taken_strobe && offer_live),
+    .taken_bits     (offer_taken),
+    .ret_valid      (own_return),
+    .ret_slot       (ret_slot),
+    .ret_output     (ret_output),
+    .ret_defer      (ret_defer),
+    .rel_valid      (own_release),
+    .rel_slot       (rel_slot),
+    .scan_valid     (scan_valid),
+    .scan_slot      (scan_slot),
+    .out_of_service (out_of_service),
+    .free_valid     (done_valid),
+    .free_slot      (done_slot),
+    .select_phase   (select_phase),
+    .open_mask      (open_mask),
+    .candidate      (candidate),
+    .purge_bits     (purge_bits),
+    .alloc          (alloc),
+    .queued         (queued),
+    .owed           (owed)
+  );
+
+  // select the oldest eligible cell and free done cells
+  csw_offer_select u_offer_select (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .select_start (select_start),
+    .queue_valid  (queue_valid),
+    .queue_slot   (waiting_slot),
+    .candidate    (candidate),
+    .select_phase (select_phase),
+    .winner_valid (winner_valid),
+    .winner_slot  (winner_slot),
+    .free_valid   (done_valid),
+    .free_slot    (done_slot)
+  );
+
+  // read the winner's tag word
+  assign tag_read_valid = tag_read && winner_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_read_delay <= '0;
+      tag_issue_delay <= '0;
+      select_delay1 <= 1'b0;
+      select_delay2 <= 1'b0;
+      select_delay3 <= 1'b0;
+      taken_strobe <= 1'b0;
+    end else begin
+      tag_read_delay <= {tag_read_delay[1:0], tag_read};
+      tag_issue_delay <= {tag_issue_delay[0], tag_read_valid};
+      select_delay1 <= select_start;
+      select_delay2 <= select_delay1;
+      select_delay3 <= select_delay2;
+      taken_strobe <= offer_commit;
+    end
+  end
+
+  // The offer registers load at the end of the cycle before the commit, so
+  // the copy network sees them in the commit cycle itself. Only a queued
+  // cell owes copies, so owed alone qualifies the winner.
+  assign offer_load = tag_read_delay[1];
+  assign offer_candidate_bits = owed[winner_slot] & open_mask;
+  assign offer_found = tag_issue_delay[1] && (offer_candidate_bits != 8'h00);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer_valid <= 1'b0;
+      offer_bits <= '0;
+      offer_slot <= '0;
+      offer_stamp <= '0;
+      offer_fanout <= '0;
+      offer_base <= '0;
+      offer_pt_clp <= '0;
+      offer_live <= 1'b0;
+    end else begin
+      if (offer_load) begin
+        offer_valid <= offer_found;
+        offer_bits <= offer_candidate_bits;
+        offer_slot <= winner_slot;
+        offer_stamp <= ram_rdata[30:21];
+        offer_fanout <= ram_rdata[7:0];
+        offer_base <= ram_rdata[16:8];
+        offer_pt_clp <= ram_rdata[20:17];
+        offer_live <= offer_found;
+      end else begin
+        offer_valid <= 1'b0;
+        if (taken_strobe) begin
+          offer_live <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (tag_read == select_delay3)
+        else $error("port %0d: tag read not three cycles after the selection start", PORT);
+      assert (offer_commit == tag_read_delay[2])
+        else $error("port %0d: commit not three cycles after the tag read", PORT);
+      assert (!taken_strobe || ((offer_taken & ~(offer_live ? offer_bits : 8'h00)) == 8'h00))
+        else $error("port %0d: taken bits outside the offer", PORT);
+      assert (!(offer_found && ((offer_candidate_bits & ~ram_rdata[7:0]) != 8'h00)))
+        else $error("port %0d: offer owes outputs outside the tag's fanout", PORT);
+    end
+  end
+
+  csw_buffer_arbiter u_arbiter (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .tag_read_valid  (tag_read_valid),
+    .tag_read_slot   (winner_slot),
+    .write_valid     (write_pending),
+    .write_slot      (cell_slot),
+    .write_word      (write_word),
+    .write_data      (in_data),
+    .write_grant     (write_grant),
+    .tag_write_valid (tag_write_valid),
+    .tag_write_data  (tag_word),
+    .tag_write_grant (tag_write_grant),
+    .rd_req          (rd_req),
+    .rd_slot         (rd_slot),
+    .rd_word         (rd_word),
+    .rd_ack          (rd_ack),
+    .rd_data_valid   (rd_data_valid),
+    .rd_data_output  (rd_data_output),
+    .ram_ren         (ram_ren),
+    .ram_wen         (ram_wen),
+    .ram_address     (ram_address),
+    .ram_wdata       (ram_wdata)
+  );
+
+  csw_sram_512x32 u_buffer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .ren        (ram_ren),
+    .wen        (ram_wen),
+    .addr       (ram_address),
+    .wdata      (ram_wdata),
+    .rdata      (ram_rdata),
+    .bist_start (bist_start),
+    .bist_done  (bist_done),
+    .bist_fail  (bist_fail)
+  );
+
+  assign rd_data = ram_rdata;
+
+endmodule

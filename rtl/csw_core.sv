@@ -213,6 +213,18 @@ module csw_core #(
     end
   end
 
+  // Delay the BIST start to the gated units by a cycle, so that their clock
+  // is already running when it arrives
+  logic bist_start_switch;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bist_start_switch <= 1'b0;
+    end else begin
+      bist_start_switch <= bist_start;
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       bist_running <= 1'b0;
@@ -440,7 +452,7 @@ module csw_core #(
     .tbl_wdata(egress_tbl_wdata),
     .tbl_ack(egress_tbl_ack),
     .tbl_rdata(egress_tbl_rdata),
-    .bist_start(bist_start),
+    .bist_start(bist_start_switch),
     .bist_done(bist_done[8]),
     .bist_fail(bist_fail[8]),
     .scan_en(scan_en)

@@ -40,3 +40,39 @@ sdc = ["constraints/csw_chip_shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/csw_chip_bist.sdc"]
+
+# Board side of every port: the kit's buf_4 as driver, 10 pF as load
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10000
+
+# Port budgets in the BIST mode, where the lines run as in normal operation
+[[timing.port]]
+name = "rx_data*"
+modes = ["bist"]
+input_ns = [1.0, 4.5]
+against = "pin"
+
+[[timing.port]]
+name = "tx_data*"
+modes = ["bist"]
+output_ns = [-1.0, 4.0]
+load_ff = 10000
+against = "pin"
+
+# Scan shift at 25 MHz: scan inputs and outputs on the port data pins
+[[timing.port]]
+name = "rx_data*"
+modes = ["shift"]
+input_ns = [1.0, 10.0]
+
+[[timing.port]]
+name = "tx_data*"
+modes = ["shift"]
+output_ns = [-1.0, 10.0]
+load_ff = 10000
+
+[[timing.macro_pin]]
+name = ["u_pad_tx_data_*/pad", "u_pad_tx_clk_out/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
+reason = "the 10 pF board load lies inside the 30 mA pad's 2 to 30 pF delay tables but above its 2.6 pF Liberty limit"

@@ -1,0 +1,270 @@
+# Floorplan of csw_chip
+source $::env(FLOW_DIR)/setup.tcl
+
+read_verilog $build/1_synth.v
+link_design csw_chip
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+read_constraints constraints/csw_chip_func.sdc
+check_constraints
+
+# Replace flops by scan flops
+# This must come before the power grid, because scan_replace crashes on a
+# database that has one.
+scan_replace
+set scan_enable [$block findNet scan_en_core]
+if {$scan_enable eq "NULL"} {
+  error "net scan_en_core not found"
+}
+
+# Tie every scan enable to scan_en, and close each scan input on its own Q
+# until the chains are stitched
+set scan_flops 0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_sdf* $master]} {
+    [$inst findITerm SCE] connect $scan_enable
+    set output [[$inst findITerm Q] getNet]
+    if {$output ne "NULL"} {
+      [$inst findITerm SCD] connect $output
+    }
+    incr scan_flops
+  } elseif {[string match sg13g2_df* $master]} {
+    incr flops
+  }
+}
+puts "Scan flops: $scan_flops, flops left without scan: $flops"
+
+# Sum the scan-inserted cell area and the macro area
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {[$master isCore]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Derive the die from the pad ring
+# The east edge is full: 42 pads of 80 um between two 180 um corners, with the
+# bond pads and the seal ring offset outside, so the die is
+# 2 x (70 + 70 + 180) + 42 x 80 = 4000 um tall. The north edge needs
+# 13 x 80 = 1040 um between its corners, so the die is at least 1680 um wide.
+set pad_master [[ord::get_db] findMaster sg13g2_IOPadIn]
+set pad_width [expr {double([$pad_master getWidth]) / $dbu}]
+set pad_height [expr {double([$pad_master getHeight]) / $dbu}]
+set io_offset [expr {$seal_ring_offset + $bond_pad_size}]
+set ring_depth [expr {$io_offset + $pad_height}]
+set edge_pads [expr {max([llength $pads_west], [llength $pads_east])}]
+set die_height [expr {2 * $ring_depth + $edge_pads * $pad_width}]
+set die_width_pads [expr {2 * $ring_depth + [llength $pads_north] * $pad_width}]
+
+# Derive the core from the cell and macro area
+# The core holds cells and macros at the starting utilization and is three
+# times as tall as wide. Its width snaps to the site and its height to rows.
+# The die is as wide as the north edge needs, or as the core plus the ring
+# depth and a margin for the core supply ring on each side if that is more.
+set site_width 0.48
+set row_height 3.78
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_width [expr {$site_width * ceil(sqrt($core_area / $core_aspect) / $site_width)}]
+set core_height [expr {$row_height * ceil($core_aspect * $core_width / $row_height)}]
+set die_width [expr {max($die_width_pads, $core_width + 2 * ($ring_depth + $ring_margin))}]
+set die_width [expr {2.0 * ceil($die_width / 2.0)}]
+puts [format "Cell area %.0f um2, macro area %.0f um2, core area %.0f um2" \
+  $cell_area $macro_area $core_area]
+puts [format "Die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+set core_room [expr {$die_height - 2 * ($ring_depth + $ring_margin)}]
+if {$core_height > $core_room} {
+  set room_area [expr {$core_room * $core_room / $core_aspect * $core_utilization - $macro_area}]
+  error [format "core height %.0f um exceeds the %.0f um inside the pad ring: %.0f um2 of scan-inserted cells against room for %.0f um2" \
+    $core_height $core_room $cell_area $room_area]
+}
+
+# Centre the core on the die, on the site and row grid
+set core_x [expr {$site_width * round(($die_width - $core_width) / 2 / $site_width)}]
+set core_y [expr {$row_height * round(($die_height - $core_height) / 2 / $row_height)}]
+set core_top [expr {$core_y + $core_height}]
+set core_right [expr {$core_x + $core_width}]
+
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x $core_y $core_right $core_top] \
+  -site CoreSite
+
+# Make tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Make the pad rows
+make_fake_io_site -name IOLibSite -width 1 -height $pad_height
+make_fake_io_site -name IOLibCSite -width $pad_height -height $pad_height
+make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite \
+  -corner_site IOLibCSite -offset $io_offset
+
+# Spread the pads of one edge evenly over the core's extent, so that each
+# port's pads stay level with its logic row, or pack them about the core's
+# centre where the edge has no room to spare
+proc place_edge {row pads low high descending} {
+  global pad_width ring_depth
+  set count [llength $pads]
+  set pitch [expr {max($pad_width, ($high - $low - $pad_width) / ($count - 1))}]
+  set span [expr {$pitch * ($count - 1) + $pad_width}]
+  set start [expr {($low + $high - $span) / 2}]
+  set index 0
+  foreach pad $pads {
+    set position [expr {$descending ? $start + $span - $pad_width - $index * $pitch : $start + $index * $pitch}]
+    set position [expr {round($position)}]
+    place_pad -row $row -location $position $pad
+    incr index
+  }
+}
+place_edge IO_WEST $pads_west $core_y $core_top 1
+place_edge IO_EAST $pads_east $core_y $core_top 1
+place_edge IO_NORTH $pads_north $core_x $core_right 0
+place_edge IO_SOUTH $pads_south $core_x $core_right 0
+
+# Close the ring, with its rails on the chip's supply nets
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+global_connect
+place_corners sg13g2_Corner
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+  place_io_fill -row $row {*}$io_fillers
+}
+connect_by_abutment
+place_bondpad -bond bondpad_70x70 u_pad_* -offset [list 5.0 [expr {-$bond_pad_size}]]
+remove_io_rows
+
+# Find the macros by master and path
+set buffers {}
+set egress_table ""
+set connection_table ""
+foreach inst $macros {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {$master eq "RM_IHPSG13_1P_512x32_c2_bm_bist" && [regexp {(\d+)\D*u_buffer.u_macro$} $name -> port]} {
+    dict set buffers $port $inst
+  } elseif {$master eq "RM_IHPSG13_1P_512x32_c2_bm_bist" && [string match *u_egress_table?u_macro $name]} {
+    set egress_table $inst
+  } elseif {$master eq "RM_IHPSG13_1P_256x32_c2_bm_bist" && [string match *u_connection_table?u_macro $name]} {
+    set connection_table $inst
+  } else {
+    error "macro $name ($master) has no place in the floorplan"
+  }
+}
+if {[dict size $buffers] != 8 || $egress_table eq "" || $connection_table eq ""} {
+  error "expected 8 port buffers, an egress table and a connection table"
+}
+
+# Place a macro with its lower left corner at x, y, moved down and west onto
+# the site and row grid
+proc place_at {inst x y orient} {
+  global dbu site_width row_height core_x core_y
+  set x [expr {$core_x + $site_width * floor(($x - $core_x) / $site_width + 1e-6)}]
+  set y [expr {$core_y + $row_height * floor(($y - $core_y) / $row_height + 1e-6)}]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+# Place each port buffer at the top of its port row, flush with the west edge,
+# pins down towards the port's logic strip
+set row_pitch [expr {$core_height / 8}]
+dict for {port inst} $buffers {
+  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+  set y [expr {$core_top - $port * $row_pitch - $height}]
+  place_at $inst $core_x $y $buffer_orient
+}
+
+# Place the tables in the centre column east of the bus channel, turned so
+# that they fit its width, with their pins to the east
+set buffer_width [expr {double([[[dict get $buffers 0] getMaster] getWidth]) / $dbu}]
+set table_x [expr {$core_x + $buffer_width + $macro_halo + $bus_channel_width + $macro_halo}]
+set table_length [expr {double([[$connection_table getMaster] getWidth]) / $dbu}]
+place_at $connection_table $table_x [expr {$core_top - $table_length}] $table_orient
+place_at $egress_table $table_x $core_y $table_orient
+
+# Stop at a macro outside the core, off the grid or on another macro
+set core_box [$block getCoreArea]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core_box xMin] || [$box yMin] < [$core_box yMin]
+      || [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax]} {
+    error "[$inst getName] lies outside the core"
+  }
+  if {[$box xMin] % 5 || [$box yMin] % 5} {
+    error "[$inst getName] lies off the manufacturing grid"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
+# Halos as placement blockages, narrower on the pin side so that the read
+# data registers sit at the pins
+set halo_blockages {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set left [expr {double([$box xMin]) / $dbu - $macro_halo}]
+  set bottom [expr {double([$box yMin]) / $dbu - $macro_halo}]
+  set right [expr {double([$box xMax]) / $dbu + $macro_halo}]
+  set top [expr {double([$box yMax]) / $dbu + $macro_halo}]
+  switch [$inst getOrient] {
+    R0 { set bottom [expr {$bottom + $macro_halo - $macro_halo_pin_side}] }
+    R90 { set right [expr {$right - $macro_halo + $macro_halo_pin_side}] }
+    R270 { set left [expr {$left + $macro_halo - $macro_halo_pin_side}] }
+    R180 { set top [expr {$top - $macro_halo + $macro_halo_pin_side}] }
+  }
+  set left [expr {max($left, $core_x)}]
+  set bottom [expr {max($bottom, $core_y)}]
+  set right [expr {min($right, $core_right)}]
+  set top [expr {min($top, $core_top)}]
+  odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+  lappend halo_blockages [list $left $bottom $right $top]
+}
+
+# Keep the bus channel beside each table free of logic in global placement
+set channel_left [expr {$core_x + $buffer_width + $macro_halo}]
+set channel_right [expr {$table_x - $macro_halo}]
+foreach table [list $connection_table $egress_table] {
+  set box [$table getBBox]
+  set channel [odb::dbBlockage_create $block [expr {round($channel_left * $dbu)}] [$box yMin] \
+    [expr {round($channel_right * $dbu)}] [$box yMax]]
+  $channel setSoft
+}
+
+# Cut rows under the macros
+cut_rows
+
+# Record the outline
+set report [open $build/floorplan.rpt w]
+puts $report [format "cell_area_um2 %.1f" $cell_area]
+puts $report [format "macro_area_um2 %.1f" $macro_area]
+puts $report [format "core_area_um2 %.1f" [expr {$core_width * $core_height}]]
+puts $report [format "core %.2f %.2f %.2f %.2f" $core_x $core_y $core_right $core_top]
+puts $report [format "die %.2f %.2f" $die_width $die_height]
+puts $report [format "utilization %.4f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report "scan_flops $scan_flops"
+puts $report "flops_without_scan $flops"
+close $report
+
+write_db $build/2_floorplan.odb

@@ -1,0 +1,87 @@
+# csw_chip flow stages
+
+SHELL := /bin/bash
+
+export FLOW_DIR := flow
+export FLOW_BUILD := build/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export TMPDIR := /tmp
+
+BUILD := $(FLOW_BUILD)
+OPENROAD := openroad -no_init -no_splash -exit
+PYTHON := $(or $(PYTHON_EXE),python3)
+SDC := $(wildcard constraints/*.sdc)
+SETUP := flow/setup.tcl flow/settings.tcl
+
+# Sources from design.json, else every file in rtl/, else the chip top over
+# a stand-in core kept in the build folder (STUB=1 forces it)
+STUB_FILES := $(addprefix rtl/,csw_pkg.sv csw_clock_gate.sv csw_clock_mux.sv csw_delay_line.sv \
+  csw_reset_sync.sv csw_sync.sv csw_bist_engine.sv csw_sram_512x32.sv csw_sram_256x32.sv) \
+  $(BUILD)/stub/csw_core.sv rtl/csw_chip.sv
+ifeq ($(STUB),1)
+export RTL_FILES := $(STUB_FILES)
+else ifneq ($(wildcard design.json),)
+export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else ifneq ($(wildcard rtl/csw_core.sv),)
+export RTL_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+else
+export RTL_FILES := $(STUB_FILES)
+endif
+
+# Record the source list, so that a change of list reruns synthesis
+SOURCES := $(BUILD)/sources.txt
+$(shell mkdir -p $(BUILD); echo "$(RTL_FILES)" | cmp -s - $(SOURCES) || echo "$(RTL_FILES)" > $(SOURCES))
+
+MODES := func shift bist
+SDC_LOGS := $(MODES:%=$(BUILD)/sdc_%.log)
+
+.PHONY: synth floorplan grid global_place place sdc-check floorplan-check floorplan-check-bad clean
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+grid: $(BUILD)/3_grid.odb
+global_place: $(BUILD)/4_global_place.odb
+place: $(BUILD)/place.odb $(BUILD)/place.png $(SDC_LOGS)
+sdc-check: $(SDC_LOGS)
+
+$(BUILD)/1_synth.v: flow/synth.tcl flow/abc.script $(RTL_FILES) $(SOURCES)
+	yosys -c flow/synth.tcl > $(BUILD)/1_synth.log 2>&1 || (tail -20 $(BUILD)/1_synth.log; exit 1)
+	tail -3 $(BUILD)/synth_stat.rpt
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(SETUP) $(SDC)
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/2_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/3_grid.odb: $(BUILD)/2_floorplan.odb flow/grid.tcl $(SETUP)
+	$(OPENROAD) flow/grid.tcl 2>&1 | tee $(BUILD)/3_grid.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/4_global_place.odb: $(BUILD)/3_grid.odb flow/global_place.tcl $(SETUP) $(SDC)
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/4_global_place.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/place.odb: $(BUILD)/4_global_place.odb flow/detail_place.tcl $(SETUP) $(SDC)
+	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/5_detail_place.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/place.png: $(BUILD)/place.odb flow/image.py
+	$(PYTHON) flow/image.py $(BUILD)/place.def $@ > $(BUILD)/image.log 2>&1 || (tail $(BUILD)/image.log; exit 1)
+
+# Read every mode's constraints on the placed database
+$(BUILD)/sdc_%.log: $(BUILD)/place.odb flow/check_constraints.tcl $(SDC) $(SETUP)
+	MODE=$* $(OPENROAD) flow/check_constraints.tcl > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+	grep "^Mode" $@
+
+floorplan-check: $(BUILD)/place.odb scripts/check_floorplan.tcl flow/settings.tcl
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/floorplan_check.log | grep -v "^\[INFO"; test $${PIPESTATUS[0]} -eq 0
+
+# Show that the check fails on planted faults
+FLOORPLAN_CASE := tests/cases/floorplan/swapped_port_turned_buffer.tcl
+floorplan-check-bad: $(BUILD)/place.odb scripts/check_floorplan.tcl $(FLOORPLAN_CASE)
+	if CASE=$(FLOORPLAN_CASE) $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/floorplan_check_bad.log 2>&1; then \
+	  echo "floorplan check passed on $(FLOORPLAN_CASE)"; exit 1; fi
+	grep "^FAIL" $(BUILD)/floorplan_check_bad.log
+	grep -q "^FAIL settings_west_order" $(BUILD)/floorplan_check_bad.log
+	grep -q "^FAIL buffers_placed: buffer 5 pins face north" $(BUILD)/floorplan_check_bad.log
+	echo "floorplan check failed on $(FLOORPLAN_CASE) as it should"
+
+# Remove the stage outputs, keeping the stand-in core
+clean:
+	find $(BUILD) -maxdepth 1 -type f -delete

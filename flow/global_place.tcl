@@ -1,0 +1,37 @@
+# Global placement of csw_chip
+source $::env(FLOW_DIR)/setup.tcl
+
+read_db $build/3_grid.odb
+set block [ord::get_db_block]
+read_constraints constraints/csw_chip_func.sdc
+check_constraints
+set_signal_layers
+
+# Keep the delay lines as the RTL builds them
+set delay_cells 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr delay_cells
+  }
+}
+puts "Delay cells kept: $delay_cells"
+
+# Keep pads, scan flops, clock gates and delay cells out of the repair
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*}
+
+# Give each tied pin its own tie cell
+repair_tie_fanout -separation 0 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
+repair_tie_fanout -separation 0 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
+
+# Place
+global_placement -density $place_density -timing_driven
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout
+repair_design
+
+estimate_parasitics -placement
+report_setup 4_global_place
+
+write_db $build/4_global_place.odb

@@ -1,0 +1,65 @@
+# Flow settings of csw_chip
+
+# Run
+set thread_count 4
+
+# Floorplan
+set core_utilization 0.52
+set core_aspect 3.0
+set ring_margin 40.0
+set seal_ring_offset 70.0
+set bond_pad_size 70.0
+
+# Pads, west and east from north to south, north from west to east
+set pads_west {
+  u_pad_rx_data_0 u_pad_rx_data_1 u_pad_rx_data_2 u_pad_rx_data_3
+  u_pad_rx_data_4 u_pad_rx_data_5 u_pad_rx_data_6 u_pad_rx_data_7
+  u_pad_vdd_w0 u_pad_vss_w0
+  u_pad_rx_data_8 u_pad_rx_data_9 u_pad_rx_data_10 u_pad_rx_data_11
+  u_pad_rx_data_12 u_pad_rx_data_13 u_pad_rx_data_14 u_pad_rx_data_15
+  u_pad_rx_clk
+  u_pad_rx_data_16 u_pad_rx_data_17 u_pad_rx_data_18 u_pad_rx_data_19
+  u_pad_rx_data_20 u_pad_rx_data_21 u_pad_rx_data_22 u_pad_rx_data_23
+  u_pad_vdd_w1 u_pad_vss_w1
+  u_pad_rx_data_24 u_pad_rx_data_25 u_pad_rx_data_26 u_pad_rx_data_27
+  u_pad_rx_data_28 u_pad_rx_data_29 u_pad_rx_data_30 u_pad_rx_data_31
+}
+set pads_east {
+  u_pad_tx_data_0 u_pad_tx_data_1 u_pad_tx_data_2 u_pad_tx_data_3
+  u_pad_tx_data_4 u_pad_tx_data_5 u_pad_tx_data_6 u_pad_tx_data_7
+  u_pad_iovdd_e0 u_pad_vdd_e0 u_pad_vss_e0 u_pad_iovss_e0
+  u_pad_tx_data_8 u_pad_tx_data_9 u_pad_tx_data_10 u_pad_tx_data_11
+  u_pad_tx_data_12 u_pad_tx_data_13 u_pad_tx_data_14 u_pad_tx_data_15
+  u_pad_tx_clk u_pad_tx_clk_out
+  u_pad_tx_data_16 u_pad_tx_data_17 u_pad_tx_data_18 u_pad_tx_data_19
+  u_pad_tx_data_20 u_pad_tx_data_21 u_pad_tx_data_22 u_pad_tx_data_23
+  u_pad_iovdd_e1 u_pad_vdd_e1 u_pad_vss_e1 u_pad_iovss_e1
+  u_pad_tx_data_24 u_pad_tx_data_25 u_pad_tx_data_26 u_pad_tx_data_27
+  u_pad_tx_data_28 u_pad_tx_data_29 u_pad_tx_data_30 u_pad_tx_data_31
+}
+set pads_north {
+  u_pad_test_mode u_pad_scan_en u_pad_rst_n u_pad_spi_cs_n
+  u_pad_vdd_n0 u_pad_vss_n0
+  u_pad_core_clk
+  u_pad_spi_sclk u_pad_spi_mosi u_pad_spi_miso
+  u_pad_iovdd_n0 u_pad_iovss_n0
+  u_pad_irq
+}
+set pads_south {
+  u_pad_vdd_s0 u_pad_vss_s0
+}
+
+# Macros
+set macro_halo 40.0
+set macro_halo_pin_side 20.0
+set buffer_orient R0
+set table_orient R90
+set bus_channel_width 100.0
+
+# Routing
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+
+# Placement
+set place_density 0.60

@@ -1,0 +1,520 @@
+# Floorplan and scan targets on the placed database
+
+# Inputs
+# CASE names a Tcl file that is sourced once the database and the settings
+# are read, so that a test can plant faults in either.
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/flow/place.odb"}]
+set settings [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/settings.tcl"}]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Targets
+set target_utilization 0.52
+set utilization_below 0.01
+set utilization_above 0.04
+set target_aspect 3.0
+set aspect_tolerance 0.02
+set halo_range {20.0 40.0}
+set allowed_signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set bus_channel_minimum 61.44
+set die_height_target 4000.0
+
+set passed 0
+set failed 0
+proc result {name ok detail} {
+  global passed failed
+  if {$ok} {
+    incr passed
+    puts "PASS $name: $detail"
+  } else {
+    incr failed
+    puts "FAIL $name: $detail"
+  }
+}
+
+# Read the kit's abstracts and the database
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_io.lef
+read_lef $platform/lef/bondpad_70x70.lef
+foreach sram {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+  read_lef $sram_dir/lef/$sram.lef
+}
+puts "Reading $database with settings $settings"
+read_db $database
+source $settings
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
+  puts "Planting the faults of $::env(CASE)"
+  source $::env(CASE)
+}
+
+proc microns {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set row_pitch [expr {$core_height / 8}]
+set die [$block getDieArea]
+
+puts "\nSettings"
+
+# Utilization target and the shape of the core
+result settings_utilization [expr {$core_utilization == $target_utilization}] \
+  "core_utilization $core_utilization, target $target_utilization"
+result settings_aspect [expr {$core_aspect == $target_aspect}] "core_aspect $core_aspect, target $target_aspect"
+
+# Halos within the plan's range
+set low [lindex $halo_range 0]
+set high [lindex $halo_range 1]
+result settings_halo [expr {$macro_halo_pin_side >= $low && $macro_halo_pin_side <= $macro_halo && $macro_halo <= $high}] \
+  "pin side $macro_halo_pin_side um, other sides $macro_halo um, range $low to $high um"
+
+# Signal layers
+set layers_ok [expr {[lsearch $allowed_signal_layers $min_signal_layer] >= 0 && [lsearch $allowed_signal_layers $max_signal_layer] >= 0}]
+foreach layer $signal_layers {
+  if {[lsearch $allowed_signal_layers $layer] < 0} {
+    set layers_ok 0
+  }
+}
+result settings_signal_layers $layers_ok "signals on $min_signal_layer to $max_signal_layer, allowed $allowed_signal_layers"
+
+# Bus channel wide enough for the crossbar's 256 input wires on two layers
+result settings_bus_channel [expr {$bus_channel_width >= $bus_channel_minimum}] \
+  "bus channel $bus_channel_width um, at least $bus_channel_minimum um"
+
+# Pad order in the settings
+# Port p of an edge owns data bits 4p to 4p+3, which must be contiguous and
+# run north to south in port order, with the edge's clocks between ports 3
+# and 4.
+proc port_order_faults {pads prefix clocks} {
+  set faults {}
+  set positions {}
+  for {set port 0} {$port < 8} {incr port} {
+    set indices {}
+    for {set bit [expr {4 * $port}]} {$bit < 4 * $port + 4} {incr bit} {
+      lappend indices [lsearch -exact $pads ${prefix}_$bit]
+    }
+    set indices [lsort -integer $indices]
+    if {[lindex $indices 0] < 0} {
+      lappend faults "port $port missing"
+      continue
+    }
+    if {[lindex $indices end] - [lindex $indices 0] != 3} {
+      lappend faults "port $port not contiguous"
+    }
+    lappend positions [lindex $indices 0]
+  }
+  if {$positions ne [lsort -integer $positions]} {
+    lappend faults "ports out of order"
+  }
+  foreach clock $clocks {
+    set index [lsearch -exact $pads $clock]
+    if {[llength $positions] == 8 && !($index > [lindex $positions 3] && $index < [lindex $positions 4])} {
+      lappend faults "$clock not between ports 3 and 4"
+    }
+  }
+  return $faults
+}
+
+set faults [port_order_faults $pads_west u_pad_rx_data u_pad_rx_clk]
+result settings_west_order [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults ", "] : "receive ports 0 to 7 from north, rx_clk between ports 3 and 4"}]
+set faults [port_order_faults $pads_east u_pad_tx_data {u_pad_tx_clk u_pad_tx_clk_out}]
+result settings_east_order [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults ", "] : "transmit ports 0 to 7 from north, tx_clk and tx_clk_out between ports 3 and 4"}]
+set centre [expr {([llength $pads_north] - 1) / 2}]
+result settings_north_clock [expr {[lindex $pads_north $centre] eq "u_pad_core_clk"}] \
+  "pad $centre of [llength $pads_north] on the north edge is [lindex $pads_north $centre]"
+
+puts "\nPads"
+
+# Find every pad's edge and position from the database
+set edge_of {}
+set pads_found {west {} east {} north {} south {}}
+set die_width [microns [$die dx]]
+set pad_half 40.0
+set die_height [microns [$die dy]]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match sg13g2_IOPad* [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
+  set y [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2}]
+  set distances [list west $x east [expr {$die_width - $x}] south $y north [expr {$die_height - $y}]]
+  set edge [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+  dict lappend pads_found $edge [list [$inst getName] [$master getName] $x $y]
+  dict set edge_of [$inst getName] $edge
+}
+
+# Sort each edge as the settings list it: west and east from north, north
+# and south from west
+set order {}
+foreach edge {west east north south} {
+  set entries [dict get $pads_found $edge]
+  if {$edge eq "west" || $edge eq "east"} {
+    set entries [lsort -real -decreasing -index 3 $entries]
+  } else {
+    set entries [lsort -real -index 2 $entries]
+  }
+  dict set order $edge [lmap entry $entries {lindex $entry 0}]
+  dict set pad_entries $edge $entries
+}
+
+# Supply pads per edge
+set supply_plan {
+  west {sg13g2_IOPadVdd 2 sg13g2_IOPadVss 2 sg13g2_IOPadIOVdd 0 sg13g2_IOPadIOVss 0}
+  east {sg13g2_IOPadVdd 2 sg13g2_IOPadVss 2 sg13g2_IOPadIOVdd 2 sg13g2_IOPadIOVss 2}
+  north {sg13g2_IOPadVdd 1 sg13g2_IOPadVss 1 sg13g2_IOPadIOVdd 1 sg13g2_IOPadIOVss 1}
+  south {sg13g2_IOPadVdd 1 sg13g2_IOPadVss 1 sg13g2_IOPadIOVdd 0 sg13g2_IOPadIOVss 0}
+}
+set signal_plan {
+  west {u_pad_rx_data_* u_pad_rx_clk}
+  east {u_pad_tx_data_* u_pad_tx_clk u_pad_tx_clk_out}
+  north {u_pad_core_clk u_pad_rst_n u_pad_spi_* u_pad_irq u_pad_test_mode u_pad_scan_en}
+  south {}
+}
+set edge_counts {west 37 east 42 north 13 south 2}
+foreach edge {west east north south} {
+  set entries [dict get $pad_entries $edge]
+  set faults {}
+  if {[llength $entries] != [dict get $edge_counts $edge]} {
+    lappend faults "[llength $entries] pads, plan [dict get $edge_counts $edge]"
+  }
+  dict for {master count} [dict get $supply_plan $edge] {
+    set found [llength [lsearch -all -index 1 $entries $master]]
+    if {$found != $count} {
+      lappend faults "$found $master, plan $count"
+    }
+  }
+  foreach entry $entries {
+    lassign $entry name master
+    if {[string match *Vdd $master] || [string match *Vss $master]} {
+      continue
+    }
+    set planned 0
+    foreach pattern [dict get $signal_plan $edge] {
+      if {[string match $pattern $name]} {
+        set planned 1
+      }
+    }
+    if {!$planned} {
+      lappend faults "$name does not belong here"
+    }
+  }
+  result pads_$edge [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults ", "] : "[llength $entries] pads on their planned edge"}]
+}
+
+# Order as placed, against the rules and against the settings
+set faults [port_order_faults [dict get $order west] u_pad_rx_data u_pad_rx_clk]
+result placed_west_order [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults ", "] : "receive ports in order from north"}]
+set faults [port_order_faults [dict get $order east] u_pad_tx_data {u_pad_tx_clk u_pad_tx_clk_out}]
+result placed_east_order [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults ", "] : "transmit ports in order from north"}]
+foreach edge {west east north south} {
+  set planned [set pads_$edge]
+  set same [expr {[dict get $order $edge] eq [lrange $planned 0 end]}]
+  result placed_${edge}_as_set $same "placed order [expr {$same ? "equals" : "differs from"}] the settings"
+}
+
+# core_clk at the centre of the north edge
+set entry [lsearch -inline -index 0 [dict get $pad_entries north] u_pad_core_clk]
+set offset [expr {abs([lindex $entry 2] - $die_width / 2)}]
+result placed_north_clock [expr {$offset <= 40.0}] [format "core_clk %.1f um from the die's centre line" $offset]
+
+# Each port's pads level with its logic row: the group's span overlaps the
+# row's band
+foreach {edge prefix} {west u_pad_rx_data east u_pad_tx_data} {
+  set faults {}
+  set worst 0.0
+  for {set port 0} {$port < 8} {incr port} {
+    set ys {}
+    for {set bit [expr {4 * $port}]} {$bit < 4 * $port + 4} {incr bit} {
+      lappend ys [lindex [lsearch -inline -index 0 [dict get $pad_entries $edge] ${prefix}_$bit] 3]
+    }
+    set ys [lsort -real $ys]
+    set low_edge [expr {[lindex $ys 0] - $pad_half}]
+    set high_edge [expr {[lindex $ys end] + $pad_half}]
+    set row_top [expr {$core_top - $port * $row_pitch}]
+    set row_bottom [expr {$row_top - $row_pitch}]
+    set overlap [expr {min($high_edge, $row_top) - max($low_edge, $row_bottom)}]
+    if {$overlap <= 0} {
+      lappend faults "port $port pads clear of its row"
+    }
+    set worst [expr {max($worst, abs(($low_edge + $high_edge) / 2 - ($row_top + $row_bottom) / 2))}]
+  }
+  result level_$edge [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults ", "] : [format "every port's pads overlap its row, centres at most %.1f um apart" $worst]}]
+}
+
+# Die height from the full east edge
+result die_height [expr {abs($die_height - $die_height_target) < 0.01}] [format "die %.2f x %.2f um" $die_width $die_height]
+
+puts "\nCore"
+
+# Utilization of cells and macros over the core
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {[$master isCore] && ![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+    lappend cells $inst
+  }
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+result utilization [expr {$utilization >= $target_utilization - $utilization_below && $utilization <= $target_utilization + $utilization_above}] \
+  [format "%.3f of the core (cells %.0f um2, macros %.0f um2), target %.2f, allowed %.2f to %.2f after ties and repair" \
+    $utilization $cell_area $macro_area $target_utilization [expr {$target_utilization - $utilization_below}] [expr {$target_utilization + $utilization_above}]]
+set aspect [expr {$core_height / $core_width}]
+result core_aspect [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
+  [format "core %.2f x %.2f um, height over width %.3f" $core_width $core_height $aspect]
+
+puts "\nMacros"
+
+# Find the macros by master and path
+set buffers {}
+set tables {}
+foreach inst $macros {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {$master eq "RM_IHPSG13_1P_512x32_c2_bm_bist" && [regexp {(\d+)\D*u_buffer.u_macro$} $name -> port]} {
+    dict set buffers $port $inst
+  } elseif {$master eq "RM_IHPSG13_1P_512x32_c2_bm_bist" && [string match *u_egress_table?u_macro $name]} {
+    dict set tables egress $inst
+  } elseif {$master eq "RM_IHPSG13_1P_256x32_c2_bm_bist" && [string match *u_connection_table?u_macro $name]} {
+    dict set tables connection $inst
+  }
+}
+result macros_found [expr {[dict size $buffers] == 8 && [dict size $tables] == 2 && [llength $macros] == 10}] \
+  "[dict size $buffers] port buffers, [dict size $tables] tables, [llength $macros] macros"
+
+# The side that a macro's signal pins face, from their placed shapes
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set sums {west 0 east 0 south 0 north 0}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set shape [$iterm getBBox]
+    set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+    set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    set distances [list west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+      south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+    set side [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+    dict incr sums $side
+  }
+  return [lindex [lsort -integer -decreasing -stride 2 -index 1 $sums] 0]
+}
+
+# Legal: inside the core, on the grid, fixed, apart
+set faults {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend faults "[$inst getName] outside the core"
+  }
+  if {[$box xMin] % 5 || [$box yMin] % 5} {
+    lappend faults "[$inst getName] off the manufacturing grid"
+  }
+  if {([$box xMin] - [$core xMin]) % 480 || ([$box yMin] - [$core yMin]) % 3780} {
+    lappend faults "[$inst getName] off the site and row grid"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend faults "[$inst getName] not fixed"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend faults "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+result macros_legal [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults ", "] : "inside the core, on the site grid, fixed, no overlap"}]
+
+# Port buffers: flush west, at the top of their port row, pins down to the
+# row's strip
+set faults {}
+dict for {port inst} $buffers {
+  set box [$inst getBBox]
+  set row_top [expr {$core_top - $port * $row_pitch}]
+  set row_bottom [expr {$row_top - $row_pitch}]
+  if {[$box xMin] != [$core xMin]} {
+    lappend faults "buffer $port not flush with the west edge"
+  }
+  if {[microns [$box yMax]] > $row_top + 0.01 || [microns [$box yMax]] < $row_top - 3.78 || [microns [$box yMin]] < $row_bottom} {
+    lappend faults "buffer $port outside its port row"
+  }
+  set side [pin_side $inst]
+  if {$side ne "south"} {
+    lappend faults "buffer $port pins face $side, not its strip to the south"
+  }
+}
+result buffers_placed [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults ", "] : "eight buffers flush west, each at the top of its port row, pins to the south"}]
+
+# Tables: north and south ends of the centre column, turned, pins east,
+# clear of the bus channel beside the buffers
+set faults {}
+set buffer_right 0
+dict for {port inst} $buffers {
+  set buffer_right [expr {max($buffer_right, [microns [[$inst getBBox] xMax]])}]
+}
+dict for {table inst} $tables {
+  set box [$inst getBBox]
+  if {[$inst getOrient] ni {R90 R270 MXR90 MYR90}} {
+    lappend faults "$table table not turned ([$inst getOrient])"
+  }
+  set side [pin_side $inst]
+  if {$side ne "east"} {
+    lappend faults "$table table pins face $side, not east"
+  }
+  set gap [expr {[microns [$box xMin]] - $buffer_right}]
+  if {$gap < 2 * $low + $bus_channel_minimum} {
+    lappend faults [format "$table table %.1f um from the buffers, leaving no bus channel" $gap]
+  }
+}
+if {[dict exists $tables connection]} {
+  if {[$core yMax] - [[[dict get $tables connection] getBBox] yMax] >= 3780} {
+    lappend faults "connection table not at the north end"
+  }
+}
+if {[dict exists $tables egress]} {
+  if {[[[dict get $tables egress] getBBox] yMin] - [$core yMin] >= 3780} {
+    lappend faults "egress table not at the south end"
+  }
+}
+result tables_placed [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults ", "] : "connection table north, egress table south, turned, pins east, clear of the bus channel"}]
+
+# Keep-outs: no cell within the halo of a macro, the pin side included
+set faults 0
+set margin [expr {round($low * $dbu) - 1}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] - $margin}]
+  set bottom [expr {[$box yMin] - $margin}]
+  set right [expr {[$box xMax] + $margin}]
+  set top [expr {[$box yMax] + $margin}]
+  foreach cell $cells {
+    set cell_box [$cell getBBox]
+    if {[$cell_box xMax] > $left && [$cell_box xMin] < $right && [$cell_box yMax] > $bottom && [$cell_box yMin] < $top} {
+      incr faults
+    }
+  }
+}
+result macro_keepouts [expr {$faults == 0}] "$faults cells within $low um of a macro"
+
+# Soft blockages in the channels
+set soft 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    incr soft
+  }
+}
+result channel_blockages [expr {$soft >= 2}] "$soft soft blockages"
+
+puts "\nScan"
+
+# Every flop a scan flop
+set scan_flops 0
+set plain_flops {}
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_sdf* $master]} {
+    incr scan_flops
+  } elseif {[string match sg13g2_df* $master]} {
+    lappend plain_flops [$inst getName]
+  }
+}
+set total [expr {$scan_flops + [llength $plain_flops]}]
+result scan_share [expr {$total > 0 && [llength $plain_flops] == 0}] \
+  [format "%d of %d flops are scan flops (%.1f%%)" $scan_flops $total [expr {$total ? 100.0 * $scan_flops / $total : 0}]]
+
+# The pins a pad's core-side output reaches, through buffers
+proc reached_pins {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } else {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+
+# scan_en on every scan enable and clock gate test enable
+set scan_enable [reached_pins [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]]
+set missing 0
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_sdf* $master] || $master eq "sg13g2_slgcp_1"} {
+    if {[lsearch -exact $scan_enable "[$inst getName]/SCE"] < 0} {
+      incr missing
+    }
+  }
+}
+result scan_enable_reach [expr {$missing == 0}] "$missing scan flops or clock gates whose SCE is not on scan_en, [llength $scan_enable] pins reached"
+
+# test_mode on the select of both clock muxes
+set test_mode [reached_pins [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]]
+set selects [lsearch -all -inline -glob $test_mode *u_cell/S]
+result test_mode_reach [expr {[llength $selects] == 2}] "test_mode selects [llength $selects] clock muxes: [join $selects {, }]"
+
+# Share of flops behind a clock gate, for information
+set gated 0
+foreach inst $cells {
+  if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+      incr gated
+      break
+    }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_mux2_* $master]} {
+      break
+    }
+    set input [expr {[string match sg13g2_mux2_* $master] ? "A0" : "A"}]
+    set net [[[$driver getInst] findITerm $input] getNet]
+  }
+}
+puts [format "INFO clock gating: %d of %d flops behind a gate (%.1f%%), not judged here" $gated $total [expr {$total ? 100.0 * $gated / $total : 0}]]
+
+puts "INFO not checked yet: scan chain order and balance (chains are not stitched, each SCD is closed on its own Q), routed layers (no wires yet)"
+
+puts "\n$passed passed, $failed failed"
+if {$failed} {
+  exit 1
+}

@@ -1,0 +1,1246 @@
+// Tantalite-CSW chip testbench
+`timescale 1ns / 1ps
+
+module csw_tb;
+
+  import csw_tb_pkg::*;
+  import csw_scoreboard_pkg::*;
+
+  // Register map
+  localparam logic [15:0] REG_ID = 16'h00;
+  localparam logic [15:0] REG_CONTROL = 16'h01;
+  localparam logic [15:0] REG_RX_RESET = 16'h02;
+  localparam logic [15:0] REG_TX_RESET = 16'h03;
+  localparam logic [15:0] REG_STATUS = 16'h04;
+  localparam logic [15:0] REG_IRQ_STATUS = 16'h05;
+  localparam logic [15:0] REG_IRQ_ENABLE = 16'h06;
+  localparam logic [15:0] REG_LANES = 16'h07;
+  localparam logic [15:0] REG_BIST_CONTROL = 16'h08;
+  localparam logic [15:0] REG_BIST_STATUS = 16'h09;
+  localparam logic [15:0] REG_SLOT_COUNT = 16'h0A;
+  localparam logic [15:0] REG_PASS_COUNT = 16'h0B;
+  localparam logic [15:0] REG_THRESHOLD = 16'h10;
+  localparam logic [15:0] REG_COUNTERS = 16'h20;
+  localparam logic [15:0] CONN_BASE = 16'h1000;
+  localparam logic [15:0] EGRESS_BASE = 16'h2000;
+  localparam logic [31:0] CHIP_ID = 32'h4353_5701;
+
+  // Table groups in the table file
+  localparam int GROUP_UNICAST = 1;
+  localparam int GROUP_LOW_PRIORITY = 2;
+  localparam int GROUP_MULTICAST = 4;
+  localparam int GROUP_UNKNOWN = 8;
+  localparam int GROUP_MULTICAST_FEW = 16;
+
+  localparam realtime WATCHDOG_NS = 4_000_000.0;
+  localparam realtime RELEASE_MARGIN_NS = 100.0;
+
+  // Pins
+  logic        core_clk;
+  logic        rx_clk;
+  logic        tx_clk;
+  logic        rst_n;
+  logic [31:0] rx_data;
+  logic [31:0] tx_data;
+  logic        tx_clk_out;
+  logic        spi_sclk;
+  logic        spi_cs_n;
+  logic        spi_mosi;
+  logic        spi_miso;
+  logic        irq;
+  logic        test_mode;
+  logic        scan_en;
+
+  realtime     core_period;
+  int          port_count = PORTS;
+  int          loop_scale = 1;
+  string       test_name;
+  int          lanes_built;
+  realtime     traffic_start;
+
+  logic [63:0] table_words[0:1023];
+  logic [7:0]  multicast_conns[$];
+  int          last_counters[7][PORTS];
+  logic [63:0] cell_words[0:4095];
+  logic [31:0] expect_words[0:63];
+
+  // Clocks with unrelated phases
+  initial begin
+    core_period = 8.333;
+    if ($value$plusargs("period_ns=%f", core_period))
+      $display("csw_tb: core_clk period %0.3f ns", core_period);
+    core_clk = 0;
+    #(1.3);
+    forever #(core_period / 2) core_clk = ~core_clk;
+  end
+
+  initial begin
+    rx_clk = 0;
+    #(3.7);
+    forever #(LINE_PERIOD_NS / 2) rx_clk = ~rx_clk;
+  end
+
+  initial begin
+    tx_clk = 0;
+    #(6.1);
+    forever #(LINE_PERIOD_NS / 2) tx_clk = ~tx_clk;
+  end
+
+  csw_chip dut (
+    .rx_data    (rx_data),
+    .rx_clk     (rx_clk),
+    .tx_data    (tx_data),
+    .tx_clk     (tx_clk),
+    .tx_clk_out (tx_clk_out),
+    .core_clk   (core_clk),
+    .rst_n      (rst_n),
+    .spi_sclk   (spi_sclk),
+    .spi_cs_n   (spi_cs_n),
+    .spi_mosi   (spi_mosi),
+    .spi_miso   (spi_miso),
+    .irq        (irq),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en)
+  );
+
+  csw_spi_master spi (
+    .spi_sclk (spi_sclk),
+    .spi_cs_n (spi_cs_n),
+    .spi_mosi (spi_mosi),
+    .spi_miso (spi_miso)
+  );
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    csw_rx_driver #(.PORT(p)) rx (
+      .rx_clk (rx_clk),
+      .nibble (rx_data[4 * p + 3 -: 4])
+    );
+    csw_tx_monitor #(.PORT(p)) tx (
+      .tx_clk_out (tx_clk_out),
+      .nibble     (tx_data[4 * p + 3 -: 4])
+    );
+  end
+
+  // Watchdog
+  initial begin
+    #(WATCHDOG_NS);
+    fail("watchdog: the run did not finish");
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // ---------------------------------------------------------------- helpers
+
+  task automatic spi_transfer(input int kind, input logic [15:0] address, input int count);
+    wait (!spi_busy);
+    spi_busy = 1;
+    spi_kind = kind;
+    spi_address = address;
+    spi_count = count;
+    spi_request = 1;
+    wait (!spi_request);
+    spi_busy = 0;
+  endtask
+
+  task automatic spi_write_burst(input logic [15:0] address, input logic [31:0] words[$]);
+    wait (!spi_busy);
+    spi_words = words;
+    spi_transfer(SPI_WRITE, address, words.size());
+  endtask
+
+  task automatic spi_read_burst(input logic [15:0] address, input int count, output logic [31:0] words[$]);
+    wait (!spi_busy);
+    spi_words.delete();
+    spi_transfer(SPI_READ, address, count);
+    words = spi_words;
+  endtask
+
+  task automatic spi_raw_frame(input logic [63:0] bits, input int length);
+    wait (!spi_busy);
+    spi_raw = bits;
+    spi_raw_length = length;
+    spi_transfer(SPI_RAW, 16'h0, 0);
+  endtask
+
+  // Loop bound that the compiler cannot unroll, which keeps the run code small
+  function automatic int count_of(int value);
+    return value * loop_scale;
+  endfunction
+
+  // Time from the start of a one-word write to the rising edge of its last bit
+  function automatic realtime write_length();
+    return (2 * (8 + 16 + 32)) * spi_half_period;
+  endfunction
+
+  task automatic read_reg(input logic [15:0] address, output logic [31:0] value);
+    logic [31:0] words[$];
+    spi_read_burst(address, 1, words);
+    value = words[0];
+  endtask
+
+  task automatic write_reg(input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] words[$];
+    words.push_back(value);
+    spi_write_burst(address, words);
+  endtask
+
+  task automatic do_expect_reg(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] value,
+                               input string name);
+    logic [31:0] read_value;
+    read_reg(address, read_value);
+    if ((read_value & mask) !== (value & mask))
+      fail($sformatf("%s (0x%04h) reads %h, expected %h under mask %h", name, address, read_value, value, mask));
+  endtask
+
+  // Assert and release the chip reset away from every clock edge
+  task automatic pulse_reset();
+    rst_n = 0;
+    #(100.0);
+    @(posedge core_clk);
+    #(1.0);
+    rst_n = 1;
+  endtask
+
+  task automatic start_chip();
+    test_mode = 0;
+    scan_en = 0;
+    rst_n = 0;
+    reset_board();
+    foreach (tx_lenient[j]) begin
+      tx_lenient[j] = 0;
+      tx_expect_zero[j] = 0;
+      window_nibbles[j] = 0;
+      copies_seen[j] = 0;
+      idle_seen[j] = 0;
+      last_copy_time[j] = 0;
+    end
+    window_open = 0;
+    #(40.0);
+    pulse_reset();
+    spi_half_period = (6 * core_period > 50.0) ? 6 * core_period : 50.0;
+    #(200.0);
+  endtask
+
+  // Load the groups of table entries in bursts of consecutive addresses
+  task automatic do_load_tables(input int groups);
+    int count;
+    logic [31:0] burst[$];
+    logic [15:0] burst_start;
+    logic [15:0] expected_next;
+    $readmemh("tests/cases/tables.hex", table_words);
+    multicast_conns.delete();
+    count = int'(table_words[0]);
+    burst.delete();
+    burst_start = 0;
+    expected_next = 0;
+    for (int k = 1; k <= count; k++) begin
+      logic [7:0] group;
+      logic [15:0] address;
+      logic [31:0] data;
+      group = table_words[k][63:56];
+      address = table_words[k][47:32];
+      data = table_words[k][31:0];
+      if ((group & groups) == 0)
+        continue;
+      if (burst.size() > 0 && address != expected_next) begin
+        spi_write_burst(burst_start, burst);
+        burst.delete();
+      end
+      if (burst.size() == 0)
+        burst_start = address;
+      burst.push_back(data);
+      expected_next = address + 1;
+      if (address >= EGRESS_BASE)
+        egress_image[address[8:0]] = data;
+      else begin
+        conn_image[address[7:0]] = data;
+        if (data[18] && popcount8(data[7:0]) > 1)
+          multicast_conns.push_back(address[7:0]);
+      end
+    end
+    if (burst.size() > 0)
+      spi_write_burst(burst_start, burst);
+    $display("csw_tb: tables loaded (groups %b) at %0t", groups[3:0], $realtime);
+  endtask
+
+  task automatic do_wait_sync(input logic [7:0] ports);
+    logic [31:0] status;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      read_reg(REG_STATUS, status);
+      if ((status[7:0] & ports) == ports)
+        return;
+    end
+    fail($sformatf("receive ports %b never reached SYNC (STATUS %h)", ports, status));
+  endtask
+
+  task automatic do_wait_tx_sync();
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      bit all;
+      all = 1;
+      foreach (tx_in_sync[j])
+        all &= tx_in_sync[j];
+      if (all)
+        return;
+      #(1000.0);
+    end
+    fail("a transmit line never showed a cell boundary");
+  endtask
+
+  task automatic do_enable_switch();
+    write_reg(REG_CONTROL, 32'h1);
+    do_wait_sync(8'hFF);
+    do_wait_tx_sync();
+  endtask
+
+  // Queue one cell on a receive line and register it
+  task automatic send_cell(input int port, input logic [31:0] header, input fate_t fate, input int gap,
+                           output logic [31:0] id);
+    line_cell_t queued;
+    id = new_cell(port, header, fate);
+    queued.header = header;
+    queued.id = id;
+    queued.hec_error = 8'h00;
+    queued.header_error = 32'h0;
+    queued.gap = gap;
+    rx_queue[port].push_back(queued);
+  endtask
+
+  function automatic logic [31:0] unicast_header(int output_port, logic [3:0] pt_clp);
+    return {4'h0, 8'h21, 8'h00, 8'h10 + 8'(output_port), pt_clp};
+  endfunction
+
+  function automatic logic [31:0] conn_header(logic [7:0] index, logic [3:0] pt_clp);
+    return {4'h0, 8'h21, 8'h00, index, pt_clp};
+  endfunction
+
+  // Header of one of the loaded multicast connections
+  function automatic logic [31:0] multicast_header(int choice, logic [3:0] pt_clp);
+    return conn_header(multicast_conns[choice % multicast_conns.size()], pt_clp);
+  endfunction
+
+  // Queue the cells of a generated case, all starting at one cell boundary
+  task automatic queue_case(input string name, input fate_t fate);
+    int count;
+    $readmemh({"tests/cases/", name, "_cells.hex"}, cell_words);
+    count = int'(cell_words[0]);
+    @(posedge rx_clk);
+    traffic_start = rx_next_boundary[0];
+    for (int k = 1; k <= count; k++) begin
+      line_cell_t queued;
+      int port;
+      int flags;
+      port = int'(cell_words[k][63:61]);
+      flags = int'(cell_words[k][60:56]);
+      queued.header = cell_words[k][31:0];
+      queued.id = new_cell(port, queued.header, fate);
+      queued.gap = int'(cell_words[k][55:40]);
+      queued.hec_error = (flags & FLAG_BAD_HEC) != 0 ? 8'h5A : 8'h00;
+      queued.header_error = (flags & FLAG_HEADER_ERROR) != 0 ? 32'h0000_0100 : 32'h0;
+      if ((flags & FLAG_PROBE) != 0)
+        records[queued.id].probe = 1;
+      rx_queue[port].push_back(queued);
+    end
+    $display("csw_tb: %0d cells of case %s queued, first boundary at %0t", count, name, traffic_start);
+  endtask
+
+  task automatic read_expect(input string name);
+    $readmemh({"tests/cases/", name, "_expect.hex"}, expect_words);
+  endtask
+
+  function automatic int expected(int index);
+    return int'(expect_words[index]);
+  endfunction
+
+  function automatic bit receive_idle();
+    for (int p = 0; p < port_count; p++)
+      if (rx_queue[p].size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // Wait until every line is idle and no copy has left for six microseconds
+  task automatic do_drain(input realtime limit_ns);
+    realtime begin_time;
+    begin_time = $realtime;
+    while (!receive_idle())
+      #(1000.0);
+    #(2 * CELL_TIME_NS);
+    forever begin
+      realtime last;
+      last = last_rx_end;
+      foreach (last_copy_time[j])
+        if (last_copy_time[j] > last)
+          last = last_copy_time[j];
+      if ($realtime - last > 6_000.0)
+        break;
+      if ($realtime - begin_time > limit_ns) begin
+        fail("the switch did not drain");
+        break;
+      end
+      #(1000.0);
+    end
+    $display("csw_tb: drained at %0t", $realtime);
+  endtask
+
+  // Compare every counter with the scoreboard's count of the same events
+  task automatic do_check_counters(input int tx_cut_slack[PORTS], input logic [6:0] groups);
+    logic [31:0] words[$];
+    logic [31:0] counter[7][PORTS];
+    range_t counters[9][PORTS];
+    string names[7] = '{"RX_CELLS", "DROP_FULL+DROP_THRESHOLD", "DROP_UNKNOWN", "DROP_THRESHOLD",
+                        "HEC_ERRORS", "TX_CELLS", "OOS_DISCARDS"};
+    int first;
+    settle(counters, tx_cut_slack);
+
+    // read each run of selected counter groups in one burst
+    foreach (counter[g, p])
+      counter[g][p] = 0;
+    first = -1;
+    for (int g = 0; g <= count_of(7); g++) begin
+      if (g < 7 && groups[g] && first < 0)
+        first = g;
+      if ((g == 7 || !groups[g]) && first >= 0) begin
+        spi_read_burst(REG_COUNTERS + 16'(8 * first), 8 * (g - first), words);
+        foreach (words[k])
+          counter[first + k / 8][k % 8] = words[k];
+        first = -1;
+      end
+    end
+
+    for (int p = 0; p < port_count; p++) begin
+      int value[7];
+      for (int g = 0; g < count_of(7); g++) begin
+        value[g] = int'(counter[g][p][15:0]);
+        if (counter[g][p][31:16] != 16'h0)
+          fail($sformatf("%s[%0d] has upper bits %h", names[g], p, counter[g][p][31:16]));
+      end
+      for (int g = 0; g < count_of(7); g++)
+        last_counters[g][p] = value[g];
+      value[1] = value[1] + value[3];
+      for (int g = 0; g < count_of(7); g++)
+        if (groups[g] && (value[g] < counters[g][p].low || value[g] > counters[g][p].high))
+          fail($sformatf("%s[%0d] is %0d, the bench counted %0d to %0d", names[g], p, value[g],
+                         counters[g][p].low, counters[g][p].high));
+      if (groups[5] && groups[6] &&
+          (value[5] + value[6] < counters[7][p].low || value[5] + value[6] > counters[7][p].high))
+        fail($sformatf("TX_CELLS[%0d] + OOS_DISCARDS[%0d] is %0d, the bench counted %0d to %0d", p, p,
+                       value[5] + value[6], counters[7][p].low, counters[7][p].high));
+      if (groups[0] && groups[1] && value[0] + value[1] != counters[8][p].low)
+        fail($sformatf("RX_CELLS[%0d] + DROP_FULL[%0d] + DROP_THRESHOLD[%0d] is %0d, the bench sent %0d", p, p, p,
+                       value[0] + value[1], counters[8][p].low));
+    end
+    $display("csw_tb: counters %b read, RX_CELLS %0d %0d %0d %0d %0d %0d %0d %0d, TX_CELLS %0d %0d %0d %0d %0d %0d %0d %0d",
+             groups, value_of(counter[0][0]), value_of(counter[0][1]), value_of(counter[0][2]),
+             value_of(counter[0][3]), value_of(counter[0][4]), value_of(counter[0][5]), value_of(counter[0][6]),
+             value_of(counter[0][7]), value_of(counter[5][0]), value_of(counter[5][1]), value_of(counter[5][2]),
+             value_of(counter[5][3]), value_of(counter[5][4]), value_of(counter[5][5]), value_of(counter[5][6]),
+             value_of(counter[5][7]));
+    next_epoch();
+  endtask
+
+  function automatic int value_of(logic [31:0] word);
+    return int'(word[15:0]);
+  endfunction
+
+  // Discards per port against the reference model
+  task automatic do_check_discards();
+    logic [31:0] words[$];
+    range_t counters[9][PORTS];
+    int tx_cut_slack[PORTS] = '{default: 0};
+    settle(counters, tx_cut_slack);
+    for (int p = 0; p < port_count; p++) begin
+      int measured;
+      measured = counters[1][p].low;
+      $display("csw_tb: port %0d discarded %0d cells, model %0d +- %0d", p, measured, expected(5 + p),
+               expected(13 + p));
+      if (measured < expected(5 + p) - expected(13 + p) || measured > expected(5 + p) + expected(13 + p))
+        fail($sformatf("port %0d discarded %0d cells, the model predicts %0d +- %0d", p, measured,
+                       expected(5 + p), expected(13 + p)));
+    end
+  endtask
+
+  // Run an SPI write so that its last bit lands a set time before a receive cell boundary
+  task automatic aligned_write(input logic [15:0] address, input logic [31:0] data, input int port,
+                               input realtime before_boundary, output realtime written);
+    realtime boundary;
+    realtime start;
+    @(posedge rx_clk);
+    boundary = rx_next_boundary[port] + 8 * CELL_TIME_NS;
+    start = boundary - before_boundary - write_length();
+    #(start - $realtime);
+    write_reg(address, data);
+    written = spi_last_rise;
+  endtask
+
+  task automatic finish_run();
+    int copies;
+    copies = 0;
+    foreach (copies_seen[j])
+      copies += int'(copies_seen[j]);
+    $display("csw_tb: %0d copies checked on the transmit lines", copies);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in +test=%s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------- services
+
+  // Long helpers run in one service process, so that each is compiled once
+  localparam int SERVICE_EXPECT = 1;
+  localparam int SERVICE_TABLES = 2;
+  localparam int SERVICE_SYNC = 3;
+  localparam int SERVICE_TX_SYNC = 4;
+  localparam int SERVICE_ENABLE = 5;
+  localparam int SERVICE_DRAIN = 6;
+  localparam int SERVICE_COUNTERS = 7;
+  localparam int SERVICE_DISCARDS = 8;
+
+  bit          service_request;
+  int          service_kind;
+  logic [15:0] service_address;
+  logic [31:0] service_mask;
+  logic [31:0] service_value;
+  string       service_name;
+  int          service_slack[PORTS];
+  logic [6:0]  service_groups;
+
+  task automatic call_service(input int kind);
+    wait (!service_request);
+    service_kind = kind;
+    service_request = 1;
+    wait (!service_request);
+  endtask
+
+  initial begin
+    service_request = 0;
+    forever begin
+      wait (service_request);
+      case (service_kind)
+        SERVICE_EXPECT:   do_expect_reg(service_address, service_mask, service_value, service_name);
+        SERVICE_TABLES:   do_load_tables(int'(service_value));
+        SERVICE_SYNC:     do_wait_sync(service_value[7:0]);
+        SERVICE_TX_SYNC:  do_wait_tx_sync();
+        SERVICE_ENABLE:   do_enable_switch();
+        SERVICE_DRAIN:    do_drain(600_000.0);
+        SERVICE_COUNTERS: do_check_counters(service_slack, service_groups);
+        SERVICE_DISCARDS: do_check_discards();
+        default:          fail($sformatf("unknown service %0d", service_kind));
+      endcase
+      service_request = 0;
+    end
+  end
+
+  task automatic expect_reg(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] value,
+                            input string name);
+    service_address = address;
+    service_mask = mask;
+    service_value = value;
+    service_name = name;
+    call_service(SERVICE_EXPECT);
+  endtask
+
+  task automatic load_tables(input int groups);
+    service_value = 32'(groups);
+    call_service(SERVICE_TABLES);
+  endtask
+
+  task automatic wait_sync(input logic [7:0] ports);
+    service_value = {24'h0, ports};
+    call_service(SERVICE_SYNC);
+  endtask
+
+  task automatic wait_tx_sync();
+    call_service(SERVICE_TX_SYNC);
+  endtask
+
+  task automatic enable_switch();
+    call_service(SERVICE_ENABLE);
+  endtask
+
+  task automatic drain();
+    call_service(SERVICE_DRAIN);
+  endtask
+
+  // Counter groups: RX_CELLS, DROP_FULL, DROP_UNKNOWN, DROP_THRESHOLD, HEC_ERRORS, TX_CELLS, OOS_DISCARDS
+  localparam logic [6:0] COUNT_ALL = 7'b111_1111;
+  localparam logic [6:0] COUNT_BASIC = 7'b010_0011;
+  localparam logic [6:0] COUNT_DELIVERY = 7'b010_0000;
+  localparam logic [6:0] COUNT_UNKNOWN = 7'b000_0100;
+  localparam logic [6:0] COUNT_HEC = 7'b001_0000;
+  localparam logic [6:0] COUNT_OOS = 7'b100_0000;
+
+  task automatic check_counters(input logic [6:0] groups = COUNT_ALL, input int tx_cut_slack[PORTS] = '{default: 0});
+    service_slack = tx_cut_slack;
+    service_groups = groups;
+    call_service(SERVICE_COUNTERS);
+  endtask
+
+  task automatic check_discards_against_model();
+    call_service(SERVICE_DISCARDS);
+  endtask
+
+  // ---------------------------------------------------------------- runs
+
+  task automatic run_workload();
+    logic [31:0] first[$];
+    logic [31:0] last[$];
+    realtime window_start;
+    realtime window_end;
+    real throughput;
+    real passes;
+    longint nibbles;
+    int slots;
+
+    read_expect("workload");
+    load_tables(GROUP_UNICAST | GROUP_MULTICAST);
+    enable_switch();
+    queue_case("workload", FATE_MAY_DROP);
+
+    // measure over the steady-state window
+    window_start = traffic_start + expected(3);
+    window_end = traffic_start + expected(4);
+    #(window_start - $realtime);
+    foreach (window_nibbles[j])
+      window_nibbles[j] = 0;
+    window_open = 1;
+    spi_read_burst(REG_SLOT_COUNT, 2, first);
+    #(window_end - $realtime);
+    window_open = 0;
+    spi_read_burst(REG_SLOT_COUNT, 2, last);
+
+    nibbles = 0;
+    foreach (window_nibbles[j])
+      nibbles += window_nibbles[j];
+    throughput = real'(nibbles) / CELL_NIBBLES / ((window_end - window_start) * 1.0e-9) / 1.0e3;
+    $display("FIGURE throughput_kcps %0d", int'(throughput));
+    $display("csw_tb: model predicts %0d +- %0d kcps", expected(1), expected(2));
+    if (throughput < 7500.0)
+      fail($sformatf("throughput %0.1f kcps is below 7500", throughput));
+    if (throughput < expected(1) - expected(2) || throughput > expected(1) + expected(2))
+      fail($sformatf("throughput %0.1f kcps is outside the model's %0d +- %0d", throughput, expected(1),
+                     expected(2)));
+
+    // six passes per slot under full load
+    slots = int'(last[0] - first[0]);
+    passes = real'(last[1] - first[1]) / real'(slots);
+    $display("FIGURE window_slots %0d", slots);
+    $display("FIGURE window_passes %0d", last[1] - first[1]);
+    $display("csw_tb: %0.3f passes per slot over %0d slots", passes, slots);
+    if (int'(last[1] - first[1]) < 6 * slots - 6 || int'(last[1] - first[1]) > 6 * slots + 6)
+      fail($sformatf("%0d passes in %0d slots under full load, expected six per slot", last[1] - first[1],
+                     slots));
+
+    drain();
+    check_discards_against_model();
+    check_counters(COUNT_BASIC);
+  endtask
+
+  task automatic run_idle();
+    longint idle_before[PORTS];
+    enable_switch();
+    write_reg(REG_IRQ_ENABLE, 32'h01FF_FFFF);
+    foreach (idle_before[j])
+      idle_before[j] = idle_seen[j];
+    $display("csw_tb: idle cells only for 40 us from %0t", $realtime);
+    #(40_000.0);
+    foreach (idle_before[j])
+      if (idle_seen[j] - idle_before[j] < 36)
+        fail($sformatf("output %0d sent %0d idle cells in 40 us", j, idle_seen[j] - idle_before[j]));
+    foreach (copies_seen[j])
+      if (copies_seen[j] != 0)
+        fail($sformatf("output %0d sent %0d cells with idle input", j, copies_seen[j]));
+    expect_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS");
+    if (irq !== 1'b0)
+      fail("irq is high with idle input");
+    expect_reg(REG_PASS_COUNT, 32'hFFFF_FFFF, 32'h0, "PASS_COUNT");
+    check_counters(COUNT_ALL);
+  endtask
+
+  task automatic run_partial();
+    load_tables(GROUP_UNICAST);
+    enable_switch();
+    queue_case("partial", FATE_DELIVER);
+    drain();
+    check_counters(COUNT_DELIVERY);
+    $display("csw_tb: %0d uncontended cells, pin latency %0.1f to %0.1f ns", probes_checked, latency_least,
+             latency_most);
+    $display("FIGURE latency_min_ns %0d", int'(latency_least));
+    $display("FIGURE latency_max_ns %0d", int'(latency_most));
+    if (probes_checked < 20)
+      fail($sformatf("only %0d uncontended cells were checked for latency", probes_checked));
+  endtask
+
+  task automatic set_lanes(input int lanes);
+    logic [31:0] value;
+    write_reg(REG_LANES, 32'(lanes));
+    read_reg(REG_LANES, value);
+    if (value != 32'(lanes))
+      fail($sformatf("LANES reads %0d after writing %0d", value, lanes));
+  endtask
+
+  task automatic run_contention(input string name);
+    fate_t fate;
+    read_expect(name);
+    load_tables(GROUP_UNICAST | GROUP_MULTICAST_FEW);
+    set_lanes(expected(32));
+    enable_switch();
+    fate = (expected(30) <= 32) ? FATE_DELIVER : FATE_MAY_DROP;
+    queue_case(name, fate);
+    drain();
+    check_discards_against_model();
+    check_counters(fate == FATE_DELIVER ? COUNT_DELIVERY : COUNT_BASIC);
+  endtask
+
+  task automatic run_buffer_full();
+    logic [31:0] value;
+
+    read_expect("buffer_full");
+    load_tables(GROUP_UNICAST | GROUP_LOW_PRIORITY | GROUP_UNKNOWN);
+    for (int p = 0; p < port_count; p++)
+      if (expected(33 + p) != 36)
+        write_reg(REG_THRESHOLD + 16'(p), 32'(expected(33 + p)));
+    write_reg(REG_IRQ_ENABLE, 32'h0000_0100);
+    enable_switch();
+    queue_case("buffer_full", FATE_MAY_DROP);
+    drain();
+    check_discards_against_model();
+    check_counters(COUNT_ALL & ~COUNT_OOS);
+
+    // threshold discards against the model
+    for (int p = 0; p < port_count; p++) begin
+      $display("csw_tb: port %0d DROP_THRESHOLD %0d, model %0d +- %0d", p, last_counters[3][p], expected(21 + p),
+               expected(29));
+      if (last_counters[3][p] < expected(21 + p) - expected(29) || last_counters[3][p] > expected(21 + p) + expected(29))
+        fail($sformatf("DROP_THRESHOLD[%0d] is %0d, the model predicts %0d +- %0d", p, last_counters[3][p],
+                       expected(21 + p), expected(29)));
+    end
+
+    // discard interrupt
+    read_reg(REG_IRQ_STATUS, value);
+    if (value[15:8] != 8'b0000_0111)
+      fail($sformatf("IRQ_STATUS discard bits are %b, expected ports 0, 1 and 2", value[15:8]));
+    if (irq !== 1'b1)
+      fail("irq is low with a discard on port 0 enabled");
+    write_reg(REG_IRQ_STATUS, 32'h0000_0100);
+    read_reg(REG_IRQ_STATUS, value);
+    if (value[15:8] != 8'b0000_0110)
+      fail($sformatf("IRQ_STATUS discard bits are %b after clearing port 0", value[15:8]));
+    if (irq !== 1'b0)
+      fail("irq stays high after its bit was cleared");
+  endtask
+
+  task automatic run_hec();
+    logic [31:0] id;
+    logic [31:0] value;
+
+    load_tables(GROUP_UNICAST);
+    write_reg(REG_IRQ_ENABLE, 32'h0000_0008);
+    enable_switch();
+
+    // background traffic on the other ports
+    @(posedge rx_clk);
+    for (int k = 0; k < count_of(30); k++)
+      for (int p = 0; p < port_count; p++)
+        if (p != 3)
+          send_cell(p, unicast_header((p + k) % PORTS, 4'(k)), FATE_DELIVER, 1, id);
+
+    // single errors in SYNC: a bad HEC and a header bit error, each discarded and counted
+    for (int k = 0; k < count_of(12); k++) begin
+      send_cell(3, unicast_header(k % PORTS, 4'(k)), FATE_DELIVER, 0, id);
+      if (k == 2 || k == 5 || k == 9) begin
+        records[id].fate = FATE_DROP;
+        records[id].hec_count = 1;
+        if (k == 5)
+          rx_queue[3][$].header_error = 32'h0001_0000;
+        else
+          rx_queue[3][$].hec_error = 8'h01;
+      end
+    end
+    while (rx_queue[3].size() > 0)
+      #(CELL_TIME_NS);
+    #(4 * CELL_TIME_NS);
+    expect_reg(REG_STATUS, 32'h0000_0008, 32'h0000_0008, "STATUS after single HEC errors");
+    expect_reg(REG_IRQ_STATUS, 32'h0000_0008, 32'h0, "IRQ_STATUS after single HEC errors");
+
+    // seven consecutive errors lose delineation; later errors are in HUNT and not counted
+    $display("csw_tb: seven consecutive HEC errors on port 3 at %0t", $realtime);
+    for (int k = 0; k < count_of(17); k++) begin
+      send_cell(3, unicast_header(3, 4'h0), FATE_DROP, 0, id);
+      records[id].hec_count = (k < 7) ? 1 : 0;
+      rx_queue[3][$].hec_error = 8'h80 >> (k % 8);
+    end
+    while (rx_queue[3].size() > 8)
+      #(100.0);
+    #(CELL_TIME_NS);
+    read_reg(REG_STATUS, value);
+    if (value[3])
+      fail("port 3 still in SYNC after seven consecutive HEC errors");
+    if (irq !== 1'b1)
+      fail("irq is low after loss of delineation on port 3");
+    expect_reg(REG_IRQ_STATUS, 32'h0000_00FF, 32'h0000_0008, "IRQ_STATUS after loss of delineation");
+    write_reg(REG_IRQ_STATUS, 32'h0000_0008);
+    if (irq !== 1'b0)
+      fail("irq stays high after the loss of delineation bit was cleared");
+
+    // resynchronize on idle cells, then cells are accepted again
+    while (rx_queue[3].size() > 0)
+      #(CELL_TIME_NS);
+    wait_sync(8'h08);
+    $display("csw_tb: port 3 back in SYNC at %0t", $realtime);
+    for (int k = 0; k < count_of(10); k++)
+      send_cell(3, unicast_header(k % PORTS, 4'(k)), FATE_DELIVER, 0, id);
+    drain();
+    check_counters(COUNT_DELIVERY | COUNT_HEC);
+  endtask
+
+  task automatic run_spi();
+    logic [31:0] words[$];
+    logic [31:0] value;
+    logic [31:0] id;
+    logic [31:0] new_conn;
+    realtime written;
+    logic [15:0] unused[3] = '{16'h000C, 16'h1100, 16'h2200};
+
+    // reset values
+    $display("csw_tb: register reset values at %0t", $realtime);
+    spi_read_burst(REG_ID, 12, words);
+    if (words[0] != CHIP_ID)
+      fail($sformatf("ID reads %h", words[0]));
+    if (words[1] != 0 || words[2] != 0 || words[3] != 0)
+      fail($sformatf("CONTROL, RX_RESET, TX_RESET read %h %h %h after reset", words[1], words[2], words[3]));
+    if (words[4][31:8] != 0)
+      fail($sformatf("STATUS reads %h after reset", words[4]));
+    if (words[5] != 0 || words[6] != 0)
+      fail($sformatf("IRQ_STATUS, IRQ_ENABLE read %h %h after reset", words[5], words[6]));
+    lanes_built = int'(words[7]);
+    $display("csw_tb: %0d lanes built", lanes_built);
+    if (lanes_built < 4 || lanes_built > 8)
+      fail($sformatf("LANES reads %0d after reset", words[7]));
+    if (words[8] != 0 || words[9] != 0)
+      fail($sformatf("BIST_CONTROL, BIST_STATUS read %h %h after reset", words[8], words[9]));
+    if (words[10] == 0 || words[11] != 0)
+      fail($sformatf("SLOT_COUNT %0d, PASS_COUNT %0d without traffic", words[10], words[11]));
+    value = words[10];
+    spi_read_burst(REG_THRESHOLD, 8, words);
+    foreach (words[p])
+      if (words[p] != 36)
+        fail($sformatf("THRESHOLD[%0d] reads %0d after reset", p, words[p]));
+    read_reg(REG_SLOT_COUNT, words[0]);
+    if (words[0] <= value)
+      fail("SLOT_COUNT does not advance");
+
+    // unused addresses read 0 and ignore writes
+    words.delete();
+    for (int k = 0; k < count_of(2); k++)
+      words.push_back(32'hFFFF_FFFF);
+    spi_write_burst(16'h000C, words);
+    write_reg(16'h1100, 32'hFFFF_FFFF);
+    write_reg(16'h2200, 32'hFFFF_FFFF);
+    foreach (unused[k]) begin
+      spi_read_burst(unused[k], 2, words);
+      foreach (words[n])
+        if (words[n] != 0)
+          fail($sformatf("unused address 0x%04h reads %h", unused[k] + 16'(n), words[n]));
+    end
+
+    // access types
+    $display("csw_tb: access types at %0t", $realtime);
+    words.delete();
+    words.push_back(32'h0);
+    words.push_back(32'hFFFF_FFFE);
+    spi_write_burst(REG_ID, words);
+    words.delete();
+    for (int k = 0; k < count_of(4); k++)
+      words.push_back(32'hFFFF_FFFF);
+    words[0] = 32'hFFFF_FFFE;
+    spi_write_burst(REG_BIST_CONTROL, words);
+    write_reg(REG_STATUS, 32'hFFFF_FFFF);
+    write_reg(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    write_reg(REG_THRESHOLD + 16'd5, 32'hFFFF_FFC5);
+    write_reg(REG_COUNTERS + 16'd3, 32'h1234);
+    spi_read_burst(REG_ID, 12, words);
+    if (words[0] != CHIP_ID || words[1] != 0 || words[4][31:8] != 0 || words[6] != 32'h01FF_FFFF ||
+        words[9] != 0 || words[11] != 0)
+      fail($sformatf("after writes ID %h, CONTROL %h, STATUS %h, IRQ_ENABLE %h, BIST_STATUS %h, PASS_COUNT %h",
+                     words[0], words[1], words[4], words[6], words[9], words[11]));
+    expect_reg(REG_THRESHOLD + 16'd5, 32'hFFFF_FFFF, 32'h05, "THRESHOLD[5]");
+    expect_reg(REG_COUNTERS + 16'd3, 32'hFFFF_FFFF, 32'h0, "RX_CELLS[3] after a write");
+    write_reg(REG_RX_RESET, 32'hFFFF_FF5A);
+    expect_reg(REG_RX_RESET, 32'hFFFF_FFFF, 32'h5A, "RX_RESET");
+    write_reg(REG_RX_RESET, 32'h0);
+
+    // lanes clamp
+    write_reg(REG_LANES, 32'hFFFF_FFF3);
+    expect_reg(REG_LANES, 32'hFFFF_FFFF, 32'd4, "LANES after writing 3");
+    write_reg(REG_LANES, 32'hF);
+    expect_reg(REG_LANES, 32'hFFFF_FFFF, 32'(lanes_built), "LANES after writing 15");
+    write_reg(REG_LANES, 32'(lanes_built));
+
+    // tables: bursts, read-back, a burst across the end of a table
+    $display("csw_tb: table access at %0t", $realtime);
+    words.delete();
+    for (int k = 0; k < count_of(6); k++)
+      words.push_back(32'h0000_0000 | (32'(k) << 19) | (32'h1 << 18) | (32'(9'h1A0 + k) << 8) | 32'(k + 1));
+    spi_write_burst(CONN_BASE + 16'h00FC, words);
+    begin
+      logic [31:0] back[$];
+      spi_read_burst(CONN_BASE + 16'h00FC, 6, back);
+      for (int k = 0; k < count_of(4); k++)
+        if (back[k] != words[k])
+          fail($sformatf("connection entry 0x%02h reads %h, wrote %h", 8'hFC + k, back[k], words[k]));
+      if (back[4] != 0 || back[5] != 0)
+        fail("a burst past the connection table reads non-zero");
+    end
+    words.delete();
+    for (int k = 0; k < count_of(5); k++)
+      words.push_back(32'h5A5A_5A50 ^ (32'(k) << 8));
+    spi_write_burst(EGRESS_BASE + 16'h01FE, words);
+    begin
+      logic [31:0] back[$];
+      spi_read_burst(EGRESS_BASE + 16'h01FE, 3, back);
+      for (int k = 0; k < count_of(2); k++)
+        if (back[k][31:4] != words[k][31:4])
+          fail($sformatf("egress entry 0x%03h reads %h, wrote %h", 10'h1FE + k, back[k], words[k]));
+      if (back[2] != 0)
+        fail("a burst past the egress table reads non-zero");
+      read_reg(EGRESS_BASE, value);
+      if (value[31:4] == words[2][31:4])
+        fail("a burst past the egress table wrapped to entry 0");
+    end
+
+    // a bad command and frames cut off within a word write nothing
+    write_reg(REG_THRESHOLD + 16'd1, 32'd20);
+    spi_raw_frame({8'h05, 16'h0011, 32'd7, 8'h0}, 64);
+    expect_reg(REG_THRESHOLD + 16'd1, 32'hFFFF_FFFF, 32'd20, "THRESHOLD[1] after an unknown command");
+    spi_raw_frame({8'h02, 16'h0011, 20'h00003}, 44);
+    expect_reg(REG_THRESHOLD + 16'd1, 32'hFFFF_FFFF, 32'd20, "THRESHOLD[1] after a frame cut off in its word");
+    spi_raw_frame({8'h02, 16'h0011, 32'd9, 8'h00}, 64);
+    spi_read_burst(REG_THRESHOLD + 16'd1, 2, words);
+    if (words[0] != 9 || words[1] != 36)
+      fail($sformatf("a burst cut off in its second word gives THRESHOLD[1..2] = %0d %0d", words[0], words[1]));
+    write_reg(REG_THRESHOLD + 16'd1, 32'd36);
+
+    // interrupt on a discard, cleared by writing 1
+    load_tables(GROUP_UNICAST | GROUP_UNKNOWN);
+    write_reg(REG_IRQ_ENABLE, 32'h0000_0400);
+    enable_switch();
+    send_cell(2, conn_header(8'h30, 4'h0), FATE_DROP, 0, id);
+    #(4 * CELL_TIME_NS);
+    if (irq !== 1'b1)
+      fail("irq is low after an unknown cell on port 2");
+    write_reg(REG_IRQ_STATUS, 32'hFFFF_FBFF);
+    expect_reg(REG_IRQ_STATUS, 32'h0000_0400, 32'h0000_0400, "IRQ_STATUS after writing 0 to its bit");
+    write_reg(REG_IRQ_STATUS, 32'h0000_0400);
+    expect_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after writing 1");
+    if (irq !== 1'b0)
+      fail("irq stays high after IRQ_STATUS was cleared");
+    write_reg(REG_IRQ_ENABLE, 32'h0);
+
+    // table writes while cells of the connection arrive
+    $display("csw_tb: table writes under traffic at %0t", $realtime);
+    new_conn = (32'h21 << 19) | (32'h1 << 18) | (32'h1 << 17) | (32'h1E0 << 8) | 32'h60;
+    words.delete();
+    words.push_back(32'h6A11_1110);
+    words.push_back(32'h6A22_2220);
+    spi_write_burst(EGRESS_BASE + 16'h01E0, words);
+    egress_image[9'h1E0] = 32'h6A11_1110;
+    egress_image[9'h1E1] = 32'h6A22_2220;
+    @(posedge rx_clk);
+    for (int k = 0; k < count_of(24); k++) begin
+      send_cell(1, conn_header(8'h14, 4'(k)), FATE_DELIVER, 1, id);
+      allow_entry(id, new_conn);
+      send_cell(6, unicast_header(k % 4, 4'(k)), FATE_DELIVER, 0, id);
+    end
+    #(16 * CELL_TIME_NS);
+    write_reg(CONN_BASE + 16'h0014, new_conn);
+    written = spi_last_rise;
+    conn_image[8'h14] = new_conn;
+
+    // rewrite an egress entry in place while its copies leave
+    egress_previous[9'h1E1] = egress_image[9'h1E1];
+    egress_flux[9'h1E1] = 1;
+    write_reg(EGRESS_BASE + 16'h01E1, 32'h6A33_3330);
+    egress_image[9'h1E1] = 32'h6A33_3330;
+    drain();
+    egress_flux[9'h1E1] = 0;
+    foreach (records[key])
+      if (records[key].entries == 2) begin
+        realtime header_time;
+        header_time = records[key].t_start + 80.0;
+        if (header_time < written - 500.0 && records[key].choice == 1)
+          fail($sformatf("cell %h arrived before the connection write but used the new entry", key));
+        if (header_time > written + 500.0 && records[key].choice == 0)
+          fail($sformatf("cell %h arrived after the connection write but used the old entry", key));
+      end
+    check_counters(COUNT_DELIVERY | COUNT_UNKNOWN);
+  endtask
+
+  task automatic run_bist();
+    logic [31:0] value;
+    logic [31:0] id;
+    bit done;
+
+    // start is ignored while the switch is enabled
+    write_reg(CONN_BASE + 16'h0010, 32'h0123_4567);
+    conn_image[8'h10] = 32'h0123_4567;
+    write_reg(REG_CONTROL, 32'h1);
+    write_reg(REG_BIST_CONTROL, 32'h1);
+    #(1000.0);
+    expect_reg(REG_BIST_STATUS, 32'hFFFF_FFFF, 32'h0, "BIST_STATUS after a start with ENABLE set");
+    expect_reg(REG_STATUS, 32'h0100_0000, 32'h0, "STATUS BIST bit after a start with ENABLE set");
+    expect_reg(CONN_BASE + 16'h0010, 32'hFFFF_FFFF, conn_image[8'h10], "connection entry 0x10");
+
+    // run the BIST
+    $display("csw_tb: memory BIST at %0t", $realtime);
+    write_reg(REG_CONTROL, 32'h0);
+    write_reg(REG_IRQ_ENABLE, 32'h0100_0000);
+    write_reg(REG_BIST_CONTROL, 32'h1);
+    read_reg(REG_BIST_STATUS, value);
+    if (value[1:0] != 2'b10)
+      fail($sformatf("BIST_STATUS reads %h after the start", value));
+    expect_reg(REG_STATUS, 32'h0100_0000, 32'h0100_0000, "STATUS BIST bit while it runs");
+    expect_reg(CONN_BASE + 16'h0010, 32'hFFFF_FFFF, 32'h0, "connection table while the BIST runs");
+    write_reg(REG_BIST_CONTROL, 32'h1);
+    done = 0;
+    for (int attempt = 0; attempt < count_of(45) && !done; attempt++) begin
+      read_reg(REG_BIST_STATUS, value);
+      done = value[0];
+    end
+    if (!done)
+      fail("the BIST did not finish within 300 us");
+    $display("csw_tb: BIST done at %0t, BIST_STATUS %h", $realtime, value);
+    if (value != 32'h1)
+      fail($sformatf("BIST_STATUS reads %h: a memory failed or the BIST still runs", value));
+    expect_reg(REG_STATUS, 32'h0100_0000, 32'h0, "STATUS BIST bit when done");
+    expect_reg(REG_IRQ_STATUS, 32'h0100_0000, 32'h0100_0000, "IRQ_STATUS BIST done bit");
+    if (irq !== 1'b1)
+      fail("irq is low after the BIST finished");
+    write_reg(REG_IRQ_STATUS, 32'h0100_0000);
+    if (irq !== 1'b0)
+      fail("irq stays high after the BIST done bit was cleared");
+
+    // reload and pass traffic
+    load_tables(GROUP_UNICAST | GROUP_MULTICAST_FEW);
+    enable_switch();
+    @(posedge rx_clk);
+    for (int k = 0; k < count_of(8); k++)
+      for (int p = 0; p < port_count; p++)
+        send_cell(p, (k % 3 == 2) ? multicast_header(k * 3 + p, 4'(k)) :
+                                    unicast_header((p + 3 * k) % PORTS, 4'(k)), FATE_DELIVER, 2, id);
+    drain();
+    check_counters(COUNT_DELIVERY);
+  endtask
+
+  task automatic run_chip_reset();
+    logic [31:0] id;
+    logic [31:0] value;
+    logic [31:0] words[$];
+
+    read_reg(REG_LANES, value);
+    lanes_built = int'(value);
+    load_tables(GROUP_UNICAST | GROUP_MULTICAST_FEW);
+    write_reg(REG_THRESHOLD + 16'd2, 32'd20);
+    set_lanes(4);
+    enable_switch();
+    @(posedge rx_clk);
+    for (int k = 0; k < count_of(40); k++)
+      for (int p = 0; p < port_count; p++)
+        send_cell(p, (k % 4 == 3) ? multicast_header(k + p, 4'(k)) :
+                                    unicast_header((p + k) % PORTS, 4'(k)), FATE_DELIVER, 0, id);
+    #(25_000.0);
+
+    // reset in mid-traffic, then a frame in the first core cycle after the release
+    $display("csw_tb: chip reset at %0t", $realtime);
+    foreach (tx_lenient[j])
+      tx_lenient[j] = 1;
+    foreach (rx_queue[p])
+      rx_queue[p].delete();
+    rst_n = 0;
+    void_all($realtime);
+    #(100.0);
+    @(posedge core_clk);
+    #(0.5);
+    rst_n = 1;
+    #(1.0);
+    read_reg(REG_ID, value);
+    if (value != CHIP_ID)
+      fail($sformatf("ID reads %h in a frame started in the first cycle after reset", value));
+    next_epoch();
+    spi_read_burst(REG_CONTROL, 7, words);
+    if (words[0] != 0 || words[1] != 0 || words[2] != 0 || words[6] != 32'(lanes_built))
+      fail($sformatf("CONTROL %h, RX_RESET %h, LANES %h after the chip reset", words[0], words[1], words[6]));
+    expect_reg(REG_THRESHOLD + 16'd2, 32'hFFFF_FFFF, 32'd36, "THRESHOLD[2] after the chip reset");
+
+    // the tables survive the reset
+    enable_switch();
+    #(3 * CELL_TIME_NS);
+    foreach (tx_lenient[j])
+      tx_lenient[j] = 0;
+    @(posedge rx_clk);
+    for (int k = 0; k < count_of(16); k++)
+      for (int p = 0; p < port_count; p++)
+        send_cell(p, (k % 4 == 1) ? multicast_header(k + 2 * p, 4'(k)) :
+                                    unicast_header((p + 2 * k) % PORTS, 4'(k)), FATE_DELIVER, 1, id);
+    drain();
+    check_counters(COUNT_DELIVERY);
+  endtask
+
+  task automatic run_rx_reset();
+    localparam int TARGET = 5;
+    logic [31:0] id;
+    logic [31:0] value;
+    realtime set_time;
+    realtime release_time;
+    realtime release_boundary;
+
+    load_tables(GROUP_UNICAST | GROUP_MULTICAST_FEW);
+    enable_switch();
+    @(posedge rx_clk);
+    for (int k = 0; k < count_of(36); k++)
+      for (int p = 0; p < port_count; p++)
+        send_cell(p, (k % 5 == 4) ? multicast_header(k + p, 4'(k)) :
+                                    unicast_header((p + k) % PORTS, 4'(k)), FATE_DELIVER,
+                  (p == TARGET) ? 0 : 2, id);
+
+    // hold the port in reset from the middle of a cell
+    #(15_000.0);
+    $display("csw_tb: receive port %0d soft reset", TARGET);
+    aligned_write(REG_RX_RESET, 32'(1 << TARGET), TARGET, CELL_TIME_NS / 2, set_time);
+    #(3_000.0);
+    expect_reg(REG_STATUS, 32'h0000_FF00, 32'(1 << (TARGET + 8)), "STATUS with one receive port in reset");
+    expect_reg(REG_RX_RESET, 32'hFFFF_FFFF, 32'(1 << TARGET), "RX_RESET");
+
+    // release so that a cell starts right after the port leaves reset
+    aligned_write(REG_RX_RESET, 32'h0, TARGET, RELEASE_MARGIN_NS, release_time);
+    release_boundary = release_time + RELEASE_MARGIN_NS;
+    $display("csw_tb: released at %0t, next cell at %0t", release_time, release_boundary);
+    read_reg(REG_STATUS, value);
+    if (value[TARGET + 8] || !value[TARGET])
+      fail($sformatf("STATUS %h after the receive port left reset", value));
+
+    // classify the target port's cells by the reset window
+    foreach (records[key])
+      if (records[key].port == TARGET && records[key].epoch == epoch) begin
+        realtime t_start;
+        realtime t_end;
+        t_start = records[key].t_start;
+        t_end = records[key].t_end;
+        if (!records[key].started || t_start >= release_boundary - 1.0)
+          continue;
+        if (t_end < set_time - 400.0)
+          continue;
+        records[key].counted_drop = 0;
+        if (t_end > set_time + RELEASE_MARGIN_NS && t_start < release_time - 1.0)
+          records[key].fate = FATE_DROP;
+        else
+          records[key].fate = FATE_MAY_DROP;
+      end
+    drain();
+    check_counters(COUNT_DELIVERY | COUNT_UNKNOWN | COUNT_HEC);
+  endtask
+
+  task automatic run_tx_reset();
+    localparam int TARGET = 2;
+    logic [31:0] id;
+    logic [31:0] value;
+    realtime set_time;
+    realtime release_time;
+    realtime window_start;
+    realtime window_end;
+    int tx_cut_slack[PORTS] = '{default: 0};
+
+    load_tables(GROUP_UNICAST | GROUP_MULTICAST_FEW);
+    write_reg(REG_IRQ_ENABLE, 32'(1 << (16 + TARGET)));
+    enable_switch();
+
+    // full load on ports 0 to 6, light cells on port 7
+    queue_case("tx_reset", FATE_MAY_DROP);
+    for (int k = 0; k < count_of(20); k++)
+      send_cell(7, unicast_header((3 * k) % PORTS, 4'(k)), FATE_DELIVER, 2, id);
+    #(traffic_start + 20_000.0 - $realtime);
+
+    // hold the output in reset
+    tx_lenient[TARGET] = 1;
+    lenient_output[TARGET] = 1;
+    write_reg(REG_TX_RESET, 32'(1 << TARGET));
+    set_time = spi_last_rise;
+    $display("csw_tb: transmit port %0d soft reset at %0t", TARGET, set_time);
+    expect_reg(REG_STATUS, 32'h00FF_0000, 32'(1 << (16 + TARGET)), "STATUS with one transmit port in reset");
+    tx_expect_zero[TARGET] = 1;
+    expect_reg(REG_TX_RESET, 32'hFFFF_FFFF, 32'(1 << TARGET), "TX_RESET");
+
+    // the other seven keep their throughput
+    window_start = $realtime;
+    foreach (window_nibbles[j])
+      window_nibbles[j] = 0;
+    window_open = 1;
+    #(20_000.0);
+    window_open = 0;
+    window_end = $realtime;
+    for (int j = 0; j < port_count; j++) begin
+      real rate;
+      rate = real'(window_nibbles[j]) / CELL_NIBBLES / ((window_end - window_start) * 1.0e-9) / 1.0e3;
+      $display("csw_tb: output %0d carries %0.1f kcps while output %0d is in reset", j, rate, TARGET);
+      if (j == TARGET && rate != 0.0)
+        fail($sformatf("output %0d sent cells while held in reset", j));
+      if (j != TARGET && rate < 0.95 * 1.0e6 / CELL_TIME_NS)
+        fail($sformatf("output %0d carries only %0.1f kcps while output %0d is in reset", j, rate, TARGET));
+    end
+    read_reg(REG_IRQ_STATUS, value);
+    if (!value[16 + TARGET] || irq !== 1'b1)
+      fail($sformatf("no out-of-service interrupt for output %0d (IRQ_STATUS %h)", TARGET, value));
+    write_reg(REG_IRQ_STATUS, 32'(1 << (16 + TARGET)));
+    write_reg(REG_IRQ_ENABLE, 32'h0);
+
+    // release, with a cell for the port starting right after
+    tx_expect_zero[TARGET] = 0;
+    first_kind[TARGET] = -1;
+    aligned_write(REG_TX_RESET, 32'h0, 7, RELEASE_MARGIN_NS, release_time);
+    lenient_until[TARGET] = release_time + RELEASE_MARGIN_NS - 1.0;
+    send_cell(7, unicast_header(TARGET, 4'h5), FATE_DELIVER, 0, id);
+    $display("csw_tb: transmit port %0d released at %0t", TARGET, release_time);
+    #(5 * CELL_TIME_NS);
+    if (first_kind[TARGET] != 0)
+      fail($sformatf("output %0d did not start with an idle cell after its reset", TARGET));
+    tx_lenient[TARGET] = 0;
+    foreach (rx_queue[p])
+      rx_queue[p].delete();
+    drain();
+    tx_cut_slack[TARGET] = 1;
+    check_counters(COUNT_BASIC | COUNT_OOS, tx_cut_slack);
+  endtask
+
+  // ---------------------------------------------------------------- main
+
+  initial begin
+    errors = 0;
+    $timeformat(-6, 2, " us", 0);
+    rst_n = 0;
+    test_mode = 0;
+    scan_en = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("csw_tb: +test=%s", test_name);
+    start_chip();
+    case (test_name)
+      "workload":    run_workload();
+      "idle":        run_idle();
+      "partial":     run_partial();
+      "multicast":   run_contention("multicast");
+      "order":       run_contention("order");
+      "buffer_full": run_buffer_full();
+      "hec":         run_hec();
+      "spi":         run_spi();
+      "bist":        run_bist();
+      "chip_reset":  run_chip_reset();
+      "rx_reset":    run_rx_reset();
+      "tx_reset":    run_tx_reset();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,135 @@
+// Transmit line monitor
+`timescale 1ns / 1ps
+
+module csw_tx_monitor #(
+  parameter int PORT = 0
+) (
+  input logic       tx_clk_out,
+  input logic [3:0] nibble
+);
+
+  import csw_tb_pkg::*;
+  import csw_scoreboard_pkg::*;
+
+  logic [3:0] current[CELL_NIBBLES];
+  logic [3:0] pending[CELL_NIBBLES];
+  logic [3:0] hunt[10];
+  int         hunt_count;
+  int         position;
+  bit         synced;
+  bit         have_pending;
+  realtime    cell_first;
+  realtime    pending_first;
+  int         cell_window;
+  int         pending_window;
+
+  initial begin
+    synced = 0;
+    have_pending = 0;
+    hunt_count = 0;
+    position = 0;
+    tx_in_sync[PORT] = 0;
+    first_kind[PORT] = 0;
+  end
+
+  function automatic logic [7:0] byte_of(logic [3:0] nibbles[CELL_NIBBLES], int index);
+    return {nibbles[2 * index], nibbles[2 * index + 1]};
+  endfunction
+
+  function automatic bit header_valid(logic [3:0] first[10]);
+    logic [31:0] header;
+    header = {first[0], first[1], first[2], first[3], first[4], first[5], first[6], first[7]};
+    return hec(header) == {first[8], first[9]};
+  endfunction
+
+  // Hand a complete cell to the idle check or the scoreboard
+  function automatic void deliver(logic [3:0] nibbles[CELL_NIBBLES], realtime first, int in_window);
+    logic [31:0] header;
+    logic [7:0] payload[PAYLOAD_BYTES];
+    header = {byte_of(nibbles, 0), byte_of(nibbles, 1), byte_of(nibbles, 2), byte_of(nibbles, 3)};
+    for (int k = 0; k < PAYLOAD_BYTES; k++)
+      payload[k] = byte_of(nibbles, 5 + k);
+    if (first_kind[PORT] == -1)
+      first_kind[PORT] = (header == IDLE_HEADER) ? 0 : 1;
+    if (header == IDLE_HEADER) begin
+      idle_seen[PORT]++;
+      for (int k = 0; k < PAYLOAD_BYTES; k++)
+        if (payload[k] != IDLE_PAYLOAD) begin
+          fail($sformatf("output %0d: idle cell with payload byte %0d = %h", PORT, k, payload[k]));
+          break;
+        end
+      return;
+    end
+    if (header == 32'h0) begin
+      fail($sformatf("output %0d: unassigned cell sent", PORT));
+      return;
+    end
+    copies_seen[PORT]++;
+    last_copy_time[PORT] = $realtime;
+    window_nibbles[PORT] += in_window;
+    check_copy(PORT, header, payload, first);
+  endfunction
+
+  // Sample on the falling edge, half a period after launch
+  always @(negedge tx_clk_out) begin
+    if (tx_expect_zero[PORT] && nibble !== 4'h0)
+      fail($sformatf("output %0d: nibble %h while the port is held in reset", PORT, nibble));
+
+    if (!synced) begin
+      for (int k = 0; k < 9; k++)
+        hunt[k] = hunt[k + 1];
+      hunt[9] = nibble;
+      if (hunt_count < 10)
+        hunt_count++;
+      if (hunt_count == 10 && header_valid(hunt)) begin
+        synced = 1;
+        tx_in_sync[PORT] = 1;
+        have_pending = 0;
+        for (int k = 0; k < 10; k++)
+          current[k] = hunt[k];
+        position = 10;
+        cell_first = $realtime - 9 * LINE_PERIOD_NS - LINE_PERIOD_NS / 2;
+        cell_window = window_open ? 10 : 0;
+      end
+    end else begin
+      if (position == 0) begin
+        cell_first = $realtime - LINE_PERIOD_NS / 2;
+        cell_window = 0;
+      end
+      current[position] = nibble;
+      if (window_open)
+        cell_window++;
+      position++;
+
+      // confirm the previous cell by this cell's HEC
+      if (position == 10) begin
+        logic [3:0] first[10];
+        for (int k = 0; k < 10; k++)
+          first[k] = current[k];
+        if (header_valid(first)) begin
+          if (have_pending)
+            deliver(pending, pending_first, pending_window);
+          have_pending = 0;
+        end else begin
+          if (!tx_lenient[PORT])
+            fail($sformatf("output %0d: incorrect HEC at a cell boundary", PORT));
+          synced = 0;
+          tx_in_sync[PORT] = 0;
+          have_pending = 0;
+          hunt = first;
+          hunt_count = 10;
+          position = 0;
+        end
+      end
+
+      if (position == CELL_NIBBLES) begin
+        pending = current;
+        pending_first = cell_first;
+        pending_window = cell_window;
+        have_pending = 1;
+        position = 0;
+      end
+    end
+  end
+
+endmodule

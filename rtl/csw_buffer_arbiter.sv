@@ -27,8 +27,8 @@ module csw_buffer_arbiter (
 
   logic [2:0]      pointer;
   logic            payload_turn;
-  logic [15:0]     doubled;
-  logic [15:0]     chosen_doubled;
+  logic [7:0]      from_pointer;
+  logic [7:0]      masked;
   logic [7:0]      chosen;
   logic [2:0]      chosen_index;
   logic [5:0]      chosen_slot;
@@ -45,30 +45,26 @@ module csw_buffer_arbiter (
   assign payload_turn = !tag_read_valid && !write_valid && !tag_write_valid;
 
   // payload reads round robin, starting after the last one served
-  assign doubled = {rd_req, rd_req} >> pointer;
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      from_pointer[i] = 3'(i) >= pointer;
+    end
+  end
+
+  assign masked = rd_req & from_pointer;
 
   always_comb begin
-    chosen_doubled = '0;
-    for (int i = 15; i >= 0; i--) begin
-      if (doubled[i]) begin
-        chosen_doubled = 16'h0001 << i;
-      end
+    if (masked != 8'h00) begin
+      chosen = masked & ~(masked - 8'd1);
+    end else begin
+      chosen = rd_req & ~(rd_req - 8'd1);
     end
   end
 
   always_comb begin
     chosen_index = '0;
     for (int i = 0; i < 8; i++) begin
-      if (chosen_doubled[i]) begin
-        chosen_index = pointer + 3'(i);
-      end
-    end
-  end
-
-  always_comb begin
-    chosen = '0;
-    if (rd_req != 8'h00) begin
-      chosen[chosen_index] = 1'b1;
+      chosen_index = chosen_index | (chosen[i] ? 3'(i) : 3'd0);
     end
   end
 

@@ -1,6 +1,6 @@
 // Tantalite-CSW core
 module csw_core #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   input  logic        core_clk,
   input  logic        rx_clk,
@@ -199,10 +199,12 @@ module csw_core #(
     .start_port(start_port)
   );
 
-  // Gate the switching units while no cell is stored and nothing is in flight.
-  // The gate also opens around each slot boundary so that per-slot state is
-  // renewed, and for table accesses and the BIST.
+  // Gate the switching units for whole slots in which no cell is stored and
+  // nothing is in flight. The decision is taken at the last cycle of a slot,
+  // where an empty pass pipeline is at rest, so no unit stops in mid-pass. A
+  // table access or the BIST opens the gate at once, until the next decision.
   logic switch_clock_on;
+  logic switch_work;
   logic any_cells;
   logic bist_running;
 
@@ -235,11 +237,15 @@ module csw_core #(
     end
   end
 
+  assign switch_work = any_cells | lanes_busy | copy_busy | grant_busy | egress_tbl_req | bist_running | bist_start;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       switch_clock_on <= 1'b1;
-    end else begin
-      switch_clock_on <= any_cells | lanes_busy | copy_busy | grant_busy | egress_tbl_req | bist_running | bist_start | (cycle >= 7'd118) | (cycle <= 7'd1);
+    end else if (cycle == 7'd119) begin
+      switch_clock_on <= switch_work;
+    end else if (egress_tbl_req || bist_start || bist_running) begin
+      switch_clock_on <= 1'b1;
     end
   end
 

@@ -67,10 +67,11 @@ module csw_ingress #(
 
   // cell state
   logic [35:0]       alloc;
-  logic [35:0]       queued;
   logic [35:0][7:0]  owed;
-  logic [35:0]       candidate;
-  logic              select_phase;
+  logic [7:0]        owed_read;
+  logic [5:0]        access_slot;
+  logic [5:0]        pointer;
+  logic              pointer_free;
   logic              alloc_valid;
   logic              discard_valid;
   logic              queue_valid;
@@ -78,8 +79,7 @@ module csw_ingress #(
   logic [5:0]        scan_slot;
   logic              own_return;
   logic              own_release;
-  logic              done_valid;
-  logic [5:0]        done_slot;
+  logic              free_valid;
 
   // input stage
   logic              in_valid;
@@ -89,12 +89,6 @@ module csw_ingress #(
   logic [3:0]        word_index;
   logic              hec_next;
   logic              capture;
-
-  // free slot search
-  logic [35:0]       free_mask;
-  logic [35:0]       lowest_free;
-  logic              any_free;
-  logic [5:0]        free_slot;
 
   // assembling cell
   logic              start_cell;
@@ -133,6 +127,8 @@ module csw_ingress #(
 
   // completed cell waiting for the queue point
   logic              waiting;
+  logic              queue_due;
+  logic              queue_request;
   logic [5:0]        waiting_slot;
   logic [7:0]        waiting_fanout;
   logic [9:0]        waiting_stamp;
@@ -140,6 +136,7 @@ module csw_ingress #(
   // offer path
   logic              winner_valid;
   logic [5:0]        winner_slot;
+  logic [7:0]        open_latched;
   logic              tag_read_valid;
   logic [2:0]        tag_read_delay;
   logic [1:0]        tag_issue_delay;
@@ -148,6 +145,8 @@ module csw_ingress #(
   logic              offer_live;
   logic [7:0]        offer_candidate_bits;
   logic              offer_found;
+  logic              offer_window;
+  logic              offer_window_next;
   logic              select_delay1;
   logic              select_delay2;
   logic              select_delay3;
@@ -207,28 +206,16 @@ module csw_ingress #(
     end
   end
 
-  // find the lowest free slot
-  assign free_mask = ~alloc;
-  assign lowest_free = free_mask & ~(free_mask - 36'd1);
-  assign any_free = free_mask != '0;
-
-  always_comb begin
-    free_slot = '0;
-    for (int s = 0; s < 36; s++) begin
-      if (lowest_free[s]) begin
-        free_slot = free_slot | 6'(s);
-      end
-    end
-  end
-
-  // take a slot at the header word
-  assign start_cell = accept && in_soc && enable && any_free && !cell_active;
+  // take the slot at the allocation pointer at the header word
+  assign start_cell = accept && in_soc && enable && pointer_free && !cell_active;
   assign alloc_valid = start_cell;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(accept && in_soc && cell_active))
         else $error("port %0d: header word while a cell is still assembling", PORT);
+      assert (!cell_active || (cell_slot == ((pointer == 6'd0) ? 6'd35 : pointer - 6'd1)))
+        else $error("port %0d: assembling slot %0d not just behind the pointer %0d", PORT, cell_slot, pointer);
     end
   end
 
@@ -258,7 +245,7 @@ module csw_ingress #(
     end else begin
       if (start_cell) begin
         cell_active <= 1'b1;
-        cell_slot <= free_slot;
+        cell_slot <= pointer;
         cell_pt_clp <= in_data[3:0];
         last_enqueued <= 1'b0;
         last_written <= 1'b0;
@@ -365,19 +352,31 @@ module csw_ingress #(
         waiting_slot <= cell_slot;
         waiting_fanout <= cell_fanout;
         waiting_stamp <= stamp_next;
-      end else if (queue_point) begin
+      end else if (queue_valid) begin
         waiting <= 1'b0;
       end
     end
   end
 
-  assign queue_valid = waiting && queue_point;
+  // The fanout is loaded through the return port, so a return to this
+  // port holds the load for a cycle. The return bus is idle at the queue
+  // point in normal operation.
+  assign queue_request = waiting && (queue_point || queue_due);
+  assign queue_valid = queue_request && !own_return;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_due <= 1'b0;
+    end else begin
+      queue_due <= queue_request && !queue_valid;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(cell_complete && waiting && !queue_point))
+      assert (!(cell_complete && waiting && !queue_valid))
         else $error("port %0d: cell completed while another waits for the queue point", PORT);
-      assert (!(queue_valid && (waiting_stamp != now)))
+      assert (!(queue_point && waiting && (waiting_stamp != now)))
         else $error("port %0d: tag stamp %0d differs from the queue slot %0d", PORT, waiting_stamp, now);
       assert (!(slot_start && (select_count != 3'd6)))
         else $error("port %0d: slot without six selection starts", PORT);
@@ -414,7 +413,7 @@ module csw_ingress #(
     if (!rst_n) begin
       occupancy <= '0;
     end else begin
-      occupancy <= occupancy + 6'(alloc_valid) - 6'(discard_valid) - 6'(done_valid);
+      occupancy <= occupancy + 6'(alloc_valid) - 6'(discard_valid) - 6'(free_valid);
     end
   end
 
@@ -434,7 +433,7 @@ module csw_ingress #(
       drop_threshold <= 1'b0;
     end else begin
       cell_accepted <= queue_valid;
-      drop_full <= accept && in_soc && enable && !any_free && !cell_active;
+      drop_full <= accept && in_soc && enable && !pointer_free && !cell_active;
       drop_unknown <= lookup_reject_unknown && cell_active;
       drop_threshold <= lookup_reject_threshold && cell_active;
     end
@@ -444,62 +443,63 @@ module csw_ingress #(
   assign own_return = ret_valid && (ret_port == 3'(PORT));
   assign own_release = rel_valid && (rel_port == 3'(PORT));
 
+  // The scanner rests from the offer load to the taken bits, so that the
+  // offered slot keeps its owed bits and cannot be freed under the offer.
+  assign offer_window = offer_load || tag_read_delay[2] || taken_strobe;
+  assign offer_window_next = tag_read_delay[0] || tag_read_delay[1] || offer_commit;
+
   csw_oos_scanner u_scanner (
     .clk            (clk),
     .rst_n          (rst_n),
     .out_of_service (out_of_service),
-    .hold           (taken_strobe),
+    .occupied       (occupancy != 6'd0),
+    .hold_next      (offer_window_next),
     .scan_valid     (scan_valid),
     .scan_slot      (scan_slot)
   );
+
+  // one port on owed serves the offer and the scanner
+  assign access_slot = scan_valid ? scan_slot : winner_slot;
+  assign purge_bits = scan_valid ? (owed_read & out_of_service) : 8'h00;
 
   csw_cell_state u_cell_state (
     .clk            (clk),
     .rst_n          (rst_n),
     .alloc_valid    (alloc_valid),
-    .alloc_select   (lowest_free),
     .discard_valid  (discard_valid),
-    .discard_slot   (cell_slot),
     .queue_valid    (queue_valid),
     .queue_slot     (waiting_slot),
     .queue_fanout   (waiting_fanout),
-    .offer_live     (offer_live),
-    .offer_slot     (offer_slot),
+    .access_slot    (access_slot),
     .taken_valid    (taken_strobe && offer_live),
     .taken_bits     (offer_taken),
+    .scan_valid     (scan_valid),
+    .out_of_service (out_of_service),
     .ret_valid      (own_return),
     .ret_slot       (ret_slot),
     .ret_output     (ret_output),
     .ret_defer      (ret_defer),
     .rel_valid      (own_release),
     .rel_slot       (rel_slot),
-    .scan_valid     (scan_valid),
-    .scan_slot      (scan_slot),
-    .out_of_service (out_of_service),
-    .free_valid     (done_valid),
-    .free_slot      (done_slot),
-    .select_phase   (select_phase),
-    .open_mask      (open_mask),
-    .candidate      (candidate),
-    .purge_bits     (purge_bits),
+    .pointer        (pointer),
+    .pointer_free   (pointer_free),
+    .free_valid     (free_valid),
+    .owed_read      (owed_read),
     .alloc          (alloc),
-    .queued         (queued),
     .owed           (owed)
   );
 
-  // select the oldest eligible cell and free done cells
+  // select the oldest eligible cell
   csw_offer_select u_offer_select (
     .clk          (clk),
     .rst_n        (rst_n),
     .select_start (select_start),
-    .queue_valid  (queue_valid),
-    .queue_slot   (waiting_slot),
-    .candidate    (candidate),
-    .select_phase (select_phase),
+    .open_mask    (open_mask),
+    .pointer      (pointer),
+    .owed         (owed),
+    .open_latched (open_latched),
     .winner_valid (winner_valid),
-    .winner_slot  (winner_slot),
-    .free_valid   (done_valid),
-    .free_slot    (done_slot)
+    .winner_slot  (winner_slot)
   );
 
   // read the winner's tag word
@@ -527,7 +527,7 @@ module csw_ingress #(
   // the copy network sees them in the commit cycle itself. Only a queued
   // cell owes copies, so owed alone qualifies the winner.
   assign offer_load = tag_read_delay[1];
-  assign offer_candidate_bits = owed[winner_slot] & open_mask;
+  assign offer_candidate_bits = owed_read & open_latched;
   assign offer_found = tag_issue_delay[1] && (offer_candidate_bits != 8'h00);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -559,16 +559,36 @@ module csw_ingress #(
     end
   end
 
+  // Check the pass steps once the slot timer has started its first selection
+  logic timing_armed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timing_armed <= 1'b0;
+    end else if (select_start) begin
+      timing_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && timing_armed) begin
       assert (tag_read == select_delay3)
         else $error("port %0d: tag read not three cycles after the selection start", PORT);
       assert (offer_commit == tag_read_delay[2])
         else $error("port %0d: commit not three cycles after the tag read", PORT);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
       assert (!taken_strobe || ((offer_taken & ~(offer_live ? offer_bits : 8'h00)) == 8'h00))
         else $error("port %0d: taken bits outside the offer", PORT);
       assert (!(offer_found && ((offer_candidate_bits & ~ram_rdata[7:0]) != 8'h00)))
         else $error("port %0d: offer owes outputs outside the tag's fanout", PORT);
+      assert (!(offer_window && scan_valid))
+        else $error("port %0d: scanner active while an offer is open", PORT);
+      assert (!(taken_strobe && offer_live && (winner_slot != offer_slot)))
+        else $error("port %0d: winner slot changed under the offer", PORT);
     end
   end
 

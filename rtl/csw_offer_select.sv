@@ -1,89 +1,68 @@
-// Arrival-order queue and oldest eligible cell selection
+// Oldest eligible cell selection
 
 module csw_offer_select (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        select_start,
-  input  logic        queue_valid,
-  input  logic [5:0]  queue_slot,
-  input  logic [35:0] candidate,
-  output logic        select_phase,
-  output logic        winner_valid,
-  output logic [5:0]  winner_slot,
-  output logic        free_valid,
-  output logic [5:0]  free_slot
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             select_start,
+  input  logic [7:0]       open_mask,
+  input  logic [5:0]       pointer,
+  input  logic [35:0][7:0] owed,
+  output logic [7:0]       open_latched,
+  output logic             winner_valid,
+  output logic [5:0]       winner_slot
 );
 
-  localparam int DEPTH = 36;
+  localparam int SLOTS = 36;
 
-  logic [35:0][5:0] entry;
-  logic [5:0]       length;
-  logic [35:0]      gathered;
-  logic [35:0]      marked;
-  logic             marked_valid;
-  logic             marked_select;
-  logic             gather_enable;
-  logic [35:0]      below;
+  logic             select_phase;
+  logic [35:0]      eligible;
+  logic [35:0]      from_pointer;
+  logic [71:0]      doubled;
+  logic [71:0]      doubled_below;
+  logic [71:0]      doubled_first;
   logic [35:0]      first;
-  logic [35:0]      shift;
   logic [5:0]       picked;
-  logic             any_marked;
-  logic             remove;
-  logic [35:0]      append_at;
 
-  // Each position takes its slot's flag: eligibility one cycle after the
-  // selection start, the free condition in other cycles.
+  // Latch the open mask as the selection starts. The offer uses the same
+  // mask, so an output that opens later cannot pass over an older cell.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      open_latched <= '0;
       select_phase <= 1'b0;
     end else begin
       select_phase <= select_start;
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      gathered[i] = (6'(i) < length) && candidate[entry[i]];
-    end
-  end
-
-  // Register the gathered flags. A removal moves the entries, so the flags
-  // gathered in that cycle are dropped, and none are gathered at the
-  // selection start, so that the eligible flags meet no removal.
-  assign gather_enable = !select_start && !remove;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      marked <= '0;
-      marked_valid <= 1'b0;
-      marked_select <= 1'b0;
-    end else begin
-      marked_valid <= gather_enable;
-      marked_select <= select_phase;
-      if (gather_enable) begin
-        marked <= gathered;
+      if (select_start) begin
+        open_latched <= open_mask;
       end
     end
   end
 
-  // find the first marked position and its slot
+  // mark the slots that owe an open output
+  for (genvar s = 0; s < SLOTS; s++) begin : gen_eligible
+    assign eligible[s] = (owed[s] & open_latched) != 8'h00;
+    assign from_pointer[s] = 6'(s) >= pointer;
+  end
+
+  // Slots from the pointer up come first, then the rest from slot 0, which
+  // is arrival order.
+  assign doubled = {eligible, eligible & from_pointer};
+
   always_comb begin
     logic seen;
     seen = 1'b0;
-    for (int i = 0; i < DEPTH; i++) begin
-      below[i] = seen;
-      seen = seen || marked[i];
+    for (int i = 0; i < 2 * SLOTS; i++) begin
+      doubled_below[i] = seen;
+      seen = seen || doubled[i];
     end
   end
 
-  assign first = marked & ~below;
-  assign shift = marked | below;
-  assign any_marked = marked != '0;
+  assign doubled_first = doubled & ~doubled_below;
+  assign first = doubled_first[35:0] | doubled_first[71:36];
 
   always_comb begin
     picked = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      picked = picked | (first[i] ? entry[i] : 6'd0);
+    for (int s = 0; s < SLOTS; s++) begin
+      picked = picked | (first[s] ? 6'(s) : 6'd0);
     end
   end
 
@@ -92,74 +71,25 @@ module csw_offer_select (
     if (!rst_n) begin
       winner_valid <= 1'b0;
       winner_slot <= '0;
-    end else if (marked_valid && marked_select) begin
-      winner_valid <= any_marked;
+    end else if (select_phase) begin
+      winner_valid <= eligible != 36'd0;
       winner_slot <= picked;
     end
   end
 
-  // Remove the first done cell. A removal waits for a cycle without an
-  // append, because both would move the tail.
-  assign remove = marked_valid && !marked_select && any_marked && !queue_valid;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      free_valid <= 1'b0;
-      free_slot <= '0;
-    end else begin
-      free_valid <= remove;
-      if (remove) begin
-        free_slot <= picked;
-      end
-    end
-  end
-
-  // close up at the removed position, or append at the tail
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      append_at[i] = queue_valid && (length == 6'(i));
-    end
-  end
-
-  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
-    logic [5:0] upper;
-
-    if (i == DEPTH - 1) begin : gen_top
-      assign upper = '0;
-    end else begin : gen_inner
-      assign upper = entry[i + 1];
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        entry[i] <= '0;
-      end else if (remove && shift[i]) begin
-        entry[i] <= upper;
-      end else if (append_at[i]) begin
-        entry[i] <= queue_slot;
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      length <= '0;
-    end else if (queue_valid) begin
-      length <= length + 6'd1;
-    end else if (remove) begin
-      length <= length - 6'd1;
-    end
-  end
-
-  // check the queue bounds
+  // No eligible slot lies between the pointer and the winner
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(queue_valid && (length == 6'(DEPTH))))
-        else $error("arrival queue overflow");
-      assert (!(remove && (length == 6'd0)))
-        else $error("arrival queue removal while empty");
-      assert (!(marked_valid && ((marked & ~((36'd1 << length) - 36'd1)) != '0)))
-        else $error("arrival queue flag above the tail");
+    if (rst_n && select_phase) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        int distance;
+        int winner_distance;
+        distance = (s + SLOTS - int'(pointer)) % SLOTS;
+        winner_distance = (int'(picked) + SLOTS - int'(pointer)) % SLOTS;
+        assert (!(eligible[s] && (distance < winner_distance)))
+          else $error("slot %0d is older than the selected slot %0d", s, picked);
+      end
+      assert ((eligible == 36'd0) || eligible[picked])
+        else $error("selected slot %0d is not eligible", picked);
     end
   end
 

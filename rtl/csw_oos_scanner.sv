@@ -1,15 +1,16 @@
-// Out-of-service owed bit scanner
+// Slot scanner for purge and free
 
 module csw_oos_scanner (
   input  logic       clk,
   input  logic       rst_n,
   input  logic [7:0] out_of_service,
-  input  logic       hold,
+  input  logic       occupied,
+  input  logic       hold_next,
   output logic       scan_valid,
   output logic [5:0] scan_slot
 );
 
-  // visit one slot per cycle while any output is out of service
+  // visit one slot per cycle while a slot is allocated or an output is out of service
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_slot <= '0;
@@ -22,7 +23,15 @@ module csw_oos_scanner (
     end
   end
 
-  // Rest in the cycle of the taken bits, which clear owed bits too
-  assign scan_valid = (out_of_service != 8'h00) && !hold;
+  // Register the visit flag a cycle ahead, because it steers the access
+  // slot that starts the longest path of the cell state. The scanner rests
+  // while an offer is open.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_valid <= 1'b0;
+    end else begin
+      scan_valid <= ((out_of_service != 8'h00) || occupied) && !hold_next;
+    end
+  end
 
 endmodule

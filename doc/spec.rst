@@ -416,5 +416,24 @@ clock insertion        3.5 ns at most
 static IR drop         2% per rail at 1.25 x full load, 1.6% at full load
 standard-cell power    idle at most 15% of full load, 25% unicast at most 40%
 throughput             at least 7.50 Mcells/s of copies at the transmit pins
-cells                  about 32,000
+cells                  about 95,000 synthesized (the plan's estimate was
+                       32,000; see Size)
 =====================  =====================================================
+
+Size
+----
+
+The plan estimated 32,000 cells from about 6,500 flip-flops. The first
+synthesis of the whole chip gave 110,862 cells with 17,397 flip-flops
+(runs/first_synthesis.rst). The eight ingress units were then rebuilt around
+circular slot allocation, and the resolve loop runs the Batcher network stage
+by stage on one register bank. The flow's synthesis of commit 8a90747 gives
+about 95,000 cells with 15,200 flip-flops. What remains is the function at its
+specified size: the eight receive and transmit FIFOs (4 and 8 words of 33
+bits), the per-slot cell state (36 slots of 13 bits per port), 56 counters of
+16 bits, and the copy, resolve and grant units.
+
+L is set to 4, the number of lanes nearest the planned size. The workload run
+gives 7547 kcps at the transmit pins with four lanes and with eight
+(commit 8a90747), so throughput holds with four. The lanes register can
+only select 4 at this build.

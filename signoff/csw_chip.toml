@@ -52,14 +52,12 @@ load_ff = 10000
 name = "rx_data*"
 modes = ["bist"]
 input_ns = [1.0, 4.5]
-against = "pin"
 
 [[timing.port]]
 name = "tx_data*"
 modes = ["bist"]
 output_ns = [-1.0, 4.0]
 load_ff = 10000
-against = "pin"
 
 # Scan shift at 25 MHz: scan inputs and outputs on the port data pins
 [[timing.port]]

@@ -16,6 +16,7 @@ const
   -- protocol options, the values below are the decided ones
   DEFER_RULE: true;
   DEFER_ONLY_YOUNGER: true;
+  DEFER_AGE_PER_PORT: true;
   LATCH_OPEN_AT_SELECT: true;
   FREE_ON_OWED_ONLY: false;
   SWEEP_OWED_IN_RESET: true;
@@ -253,12 +254,33 @@ end;
 -- Copies of the oldest cell deferred in the previous pass, and of older cells,
 -- pass. Deferring a cell for its own earlier deferral livelocks when its
 -- return arrives before the next selection.
+-- With DEFER_AGE_PER_PORT the age compared is that of the oldest copy of the
+-- port deferred in the previous pass for any output, as the RTL keeps it (one
+-- stamp a port); otherwise that of the output's own oldest deferral.
 function rule_defers(c: copy_t): boolean;
 var d: deferral_t;
+var oldest: slot_t;
+var found: boolean;
 begin
   if !DEFER_RULE then return false; end;
   d := deferred_previous[c.port][c.output];
   if !d.valid then return false; end;
+  if DEFER_ONLY_YOUNGER & DEFER_AGE_PER_PORT then
+    found := false;
+    oldest := d.slot;
+    for j: output_t do
+      if deferred_previous[c.port][j].valid & buffer[c.port][deferred_previous[c.port][j].slot].alloc then
+        if !found | older(c.port, deferred_previous[c.port][j].slot, oldest) then
+          oldest := deferred_previous[c.port][j].slot;
+          found := true;
+        end;
+      end;
+    end;
+    if found then
+      return older(c.port, oldest, c.slot);
+    end;
+    return true;
+  end;
   if DEFER_ONLY_YOUNGER & buffer[c.port][d.slot].alloc then
     return older(c.port, d.slot, c.slot);
   end;

@@ -15,7 +15,10 @@ module csw_offer_select (
   localparam int SLOTS = 36;
 
   logic             select_phase;
+  logic             pick_phase;
   logic [35:0]      eligible;
+  logic [35:0]      eligible_held;
+  logic [5:0]       pointer_held;
   logic [35:0]      from_pointer;
   logic [71:0]      doubled;
   logic [71:0]      doubled_below;
@@ -40,12 +43,27 @@ module csw_offer_select (
   // mark the slots that owe an open output
   for (genvar s = 0; s < SLOTS; s++) begin : gen_eligible
     assign eligible[s] = (owed[s] & open_latched) != 8'h00;
-    assign from_pointer[s] = 6'(s) >= pointer;
+    assign from_pointer[s] = 6'(s) >= pointer_held;
+  end
+
+  // Hold the eligible slots and the pointer for a cycle, then search
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_phase <= 1'b0;
+      eligible_held <= '0;
+      pointer_held <= '0;
+    end else begin
+      pick_phase <= select_phase;
+      if (select_phase) begin
+        eligible_held <= eligible;
+        pointer_held <= pointer;
+      end
+    end
   end
 
   // Slots from the pointer up come first, then the rest from slot 0, which
   // is arrival order.
-  assign doubled = {eligible, eligible & from_pointer};
+  assign doubled = {eligible_held, eligible_held & from_pointer};
 
   always_comb begin
     logic seen;
@@ -66,29 +84,29 @@ module csw_offer_select (
     end
   end
 
-  // register the oldest eligible cell
+  // Register the oldest eligible cell for the tag read in the next cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       winner_valid <= 1'b0;
       winner_slot <= '0;
-    end else if (select_phase) begin
-      winner_valid <= eligible != 36'd0;
+    end else if (pick_phase) begin
+      winner_valid <= eligible_held != 36'd0;
       winner_slot <= picked;
     end
   end
 
   // No eligible slot lies between the pointer and the winner
   always_ff @(posedge clk) begin
-    if (rst_n && select_phase) begin
+    if (rst_n && pick_phase) begin
       for (int s = 0; s < SLOTS; s++) begin
         int distance;
         int winner_distance;
-        distance = (s + SLOTS - int'(pointer)) % SLOTS;
-        winner_distance = (int'(picked) + SLOTS - int'(pointer)) % SLOTS;
-        assert (!(eligible[s] && (distance < winner_distance)))
+        distance = (s + SLOTS - int'(pointer_held)) % SLOTS;
+        winner_distance = (int'(picked) + SLOTS - int'(pointer_held)) % SLOTS;
+        assert (!(eligible_held[s] && (distance < winner_distance)))
           else $error("slot %0d is older than the selected slot %0d", s, picked);
       end
-      assert ((eligible == 36'd0) || eligible[picked])
+      assert ((eligible_held == 36'd0) || eligible_held[picked])
         else $error("selected slot %0d is not eligible", picked);
     end
   end

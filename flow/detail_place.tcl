@@ -34,6 +34,7 @@ foreach net {VDD VSS} {
 
 estimate_parasitics -placement
 report_setup 5_detail_place
+report_register_paths 5_detail_place 10
 
 write_db $build/place.odb
 write_def $build/place.def

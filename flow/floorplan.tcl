@@ -52,41 +52,40 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Derive the die from the pad ring
-# The east edge is full: 42 pads of 80 um between two 180 um corners, with the
-# bond pads and the seal ring offset outside, so the die is
-# 2 x (70 + 70 + 180) + 42 x 80 = 4000 um tall. The north edge needs
-# 13 x 80 = 1040 um between its corners, so the die is at least 1680 um wide.
+# Derive the pad-limited die
+# The east edge holds 42 pads of 80 um between two 180 um corners, with the
+# bond pads and the seal ring offset outside, so the pad ring alone needs a
+# die 2 x (70 + 70 + 180) + 42 x 80 = 4000 um tall. The north edge needs
+# 13 x 80 = 1040 um between its corners, so 1680 um of width.
 set pad_master [[ord::get_db] findMaster sg13g2_IOPadIn]
 set pad_width [expr {double([$pad_master getWidth]) / $dbu}]
 set pad_height [expr {double([$pad_master getHeight]) / $dbu}]
 set io_offset [expr {$seal_ring_offset + $bond_pad_size}]
 set ring_depth [expr {$io_offset + $pad_height}]
 set edge_pads [expr {max([llength $pads_west], [llength $pads_east])}]
-set die_height [expr {2 * $ring_depth + $edge_pads * $pad_width}]
+set die_height_pads [expr {2 * $ring_depth + $edge_pads * $pad_width}]
 set die_width_pads [expr {2 * $ring_depth + [llength $pads_north] * $pad_width}]
 
 # Derive the core from the cell and macro area
 # The core holds cells and macros at the starting utilization and is three
 # times as tall as wide. Its width snaps to the site and its height to rows.
-# The die is as wide as the north edge needs, or as the core plus the ring
-# depth and a margin for the core supply ring on each side if that is more.
 set site_width 0.48
 set row_height 3.78
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width [expr {$site_width * ceil(sqrt($core_area / $core_aspect) / $site_width)}]
 set core_height [expr {$row_height * ceil($core_aspect * $core_width / $row_height)}]
+
+# Grow the die around the core where the pad ring is too small for it
+# Each side keeps the ring depth and a margin for the core supply ring, and
+# the die snaps to 2 um, so that pad positions stay on whole microns.
 set die_width [expr {max($die_width_pads, $core_width + 2 * ($ring_depth + $ring_margin))}]
 set die_width [expr {2.0 * ceil($die_width / 2.0)}]
+set die_height [expr {max($die_height_pads, $core_height + 2 * ($ring_depth + $ring_margin))}]
+set die_height [expr {2.0 * ceil($die_height / 2.0)}]
 puts [format "Cell area %.0f um2, macro area %.0f um2, core area %.0f um2" \
   $cell_area $macro_area $core_area]
+puts [format "Pad ring alone %.0f x %.0f um" $die_width_pads $die_height_pads]
 puts [format "Die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
-set core_room [expr {$die_height - 2 * ($ring_depth + $ring_margin)}]
-if {$core_height > $core_room} {
-  set room_area [expr {$core_room * $core_room / $core_aspect * $core_utilization - $macro_area}]
-  error [format "core height %.0f um exceeds the %.0f um inside the pad ring: %.0f um2 of scan-inserted cells against room for %.0f um2" \
-    $core_height $core_room $cell_area $room_area]
-}
 
 # Centre the core on the die, on the site and row grid
 set core_x [expr {$site_width * round(($die_width - $core_width) / 2 / $site_width)}]
@@ -252,6 +251,27 @@ foreach table [list $connection_table $egress_table] {
   $channel setSoft
 }
 
+# Derive the column widths from the macros as placed
+# The west column holds the port buffers and their halos, the bus channel
+# follows, the centre column holds the turned tables with their pin-side
+# halo, and the east column takes the rest. The north band runs across the
+# channel and the columns east of it, down to the connection table's halo.
+set table_width 0.0
+foreach table [list $connection_table $egress_table] {
+  set table_width [expr {max($table_width, double([[$table getBBox] getDX]) / $dbu)}]
+}
+set centre_right [expr {$table_x + $table_width + $macro_halo_pin_side}]
+set north_bottom [expr {double([[$connection_table getBBox] yMin]) / $dbu - $macro_halo}]
+set columns [list \
+  west $core_x $channel_left \
+  channel $channel_left $channel_right \
+  centre $channel_right $centre_right \
+  east $centre_right $core_right]
+foreach {name left right} $columns {
+  puts [format "Column %s: %.2f um wide" $name [expr {$right - $left}]]
+}
+puts [format "Port rows: %.2f um, north band: %.2f um" $row_pitch [expr {$core_top - $north_bottom}]]
+
 # Cut rows under the macros
 cut_rows
 
@@ -263,6 +283,11 @@ puts $report [format "core_area_um2 %.1f" [expr {$core_width * $core_height}]]
 puts $report [format "core %.2f %.2f %.2f %.2f" $core_x $core_y $core_right $core_top]
 puts $report [format "die %.2f %.2f" $die_width $die_height]
 puts $report [format "utilization %.4f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "row_pitch %.2f" $row_pitch]
+foreach {name left right} $columns {
+  puts $report [format "column_%s %.2f %.2f" $name $left $right]
+}
+puts $report [format "north_band %.2f %.2f" $north_bottom $core_top]
 puts $report "scan_flops $scan_flops"
 puts $report "flops_without_scan $flops"
 close $report

@@ -73,14 +73,19 @@ floorplan-check: $(BUILD)/place.odb scripts/check_floorplan.tcl flow/settings.tc
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/floorplan_check.log | grep -v "^\[INFO"; test $${PIPESTATUS[0]} -eq 0
 
 # Show that the check fails on planted faults
-FLOORPLAN_CASE := tests/cases/floorplan/swapped_port_turned_buffer.tcl
-floorplan-check-bad: $(BUILD)/place.odb scripts/check_floorplan.tcl $(FLOORPLAN_CASE)
-	if CASE=$(FLOORPLAN_CASE) $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/floorplan_check_bad.log 2>&1; then \
-	  echo "floorplan check passed on $(FLOORPLAN_CASE)"; exit 1; fi
+FLOORPLAN_CASES := tests/cases/floorplan/swapped_port_turned_buffer.tcl tests/cases/floorplan/small_margin_crowded_north.tcl
+floorplan-check-bad: $(BUILD)/place.odb scripts/check_floorplan.tcl $(FLOORPLAN_CASES)
+	if CASE=tests/cases/floorplan/swapped_port_turned_buffer.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/floorplan_check_bad.log 2>&1; then \
+	  echo "floorplan check passed on swapped_port_turned_buffer"; exit 1; fi
 	grep "^FAIL" $(BUILD)/floorplan_check_bad.log
 	grep -q "^FAIL settings_west_order" $(BUILD)/floorplan_check_bad.log
 	grep -q "^FAIL buffers_placed: buffer 5 pins face north" $(BUILD)/floorplan_check_bad.log
-	echo "floorplan check failed on $(FLOORPLAN_CASE) as it should"
+	if CASE=tests/cases/floorplan/small_margin_crowded_north.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/floorplan_check_bad2.log 2>&1; then \
+	  echo "floorplan check passed on small_margin_crowded_north"; exit 1; fi
+	grep "^FAIL" $(BUILD)/floorplan_check_bad2.log
+	grep -q "^FAIL die_size" $(BUILD)/floorplan_check_bad2.log
+	grep -q "^FAIL region_utilization: north" $(BUILD)/floorplan_check_bad2.log
+	echo "floorplan check failed on both planted cases as it should"
 
 # Remove the stage outputs, keeping the stand-in core
 clean:

@@ -33,5 +33,6 @@ repair_design
 
 estimate_parasitics -placement
 report_setup 4_global_place
+report_register_paths 4_global_place 10
 
 write_db $build/4_global_place.odb

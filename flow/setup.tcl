@@ -74,31 +74,99 @@ proc set_signal_layers {} {
 }
 
 # Report setup timing at the slow corner
+# Register paths of core_clk, the receive inputs and the transmit outputs are
+# reported apart, because the port figures count from ideal clocks until the
+# tree is built.
 proc report_setup {stage} {
   global build
   set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-  puts [format "%s: worst setup slack %.3f ns, total negative slack %.1f ns" $stage $worst $total]
   set file $build/${stage}_timing.rpt
   set report [open $file w]
+  puts [format "%s: worst setup slack %.3f ns, total negative slack %.1f ns" $stage $worst $total]
   puts $report [format "worst_slack_ns %.3f" $worst]
   puts $report [format "total_negative_slack_ns %.1f" $total]
-  close $report
-  set groups {}
+  set registers [all_registers -clock core_clk -clock_pins]
+  set groups [list \
+    core_clk_registers [list -from $registers -to [all_registers -clock core_clk -data_pins]] \
+    rx_data [list -from [get_ports rx_data*]] \
+    tx_data [list -to [get_ports tx_data*]]]
   foreach clock [all_clocks] {
-    set registers [all_registers -clock $clock -data_pins]
-    if {[llength $registers]} {
-      lappend groups "[get_name $clock]_registers" $registers
+    set data_pins [all_registers -clock $clock -data_pins]
+    if {[llength $data_pins]} {
+      lappend groups "into_[get_name $clock]_registers" [list -to $data_pins]
     }
   }
-  lappend groups outputs [all_outputs]
-  foreach {name pins} $groups {
-    set slack [get_property [lindex [find_timing_paths -to $pins -path_delay max -sort_by_slack] 0] slack]
-    puts [format "%s: worst setup slack into %s %.3f ns" $stage $name $slack]
-    set report [open $file a]
-    puts $report [format "worst_slack_%s_ns %.3f" $name $slack]
-    close $report
+  foreach {name selection} $groups {
+    set paths [find_timing_paths {*}$selection -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+    set slack [expr {[llength $paths] ? "inf" : "none"}]
+    set failing 0
+    set negative 0.0
+    foreach path $paths {
+      set path_slack [get_property $path slack]
+      set slack [expr {min($slack, $path_slack)}]
+      if {$path_slack < 0} {
+        incr failing
+        set negative [expr {$negative + $path_slack}]
+      }
+    }
+    puts [format "%s: %s worst setup slack %s ns, %d failing endpoints, total %.1f ns" $stage $name \
+      [expr {$slack eq "none" ? $slack : [format %.3f $slack]}] $failing $negative]
+    puts $report [format "worst_slack_%s_ns %s" $name [expr {$slack eq "none" ? $slack : [format %.3f $slack]}]]
+    puts $report [format "failing_endpoints_%s %d" $name $failing]
   }
+  close $report
   report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew cap fanout} -digits 3 >> $file
+  foreach name {rx_data tx_data} {
+    report_checks {*}[dict get $groups $name] -path_delay max -fields {slew cap fanout} -digits 3 >> $file
+  }
+}
+
+# The unit that a register belongs to, from its instance name
+proc unit_of {name} {
+  if {[regexp {u_core\.g_port\[(\d+)\]\.u_(\w+)} $name -> port unit]} {
+    return "$unit $port"
+  }
+  if {[regexp {u_core\.u_(\w+)} $name -> unit]} {
+    return $unit
+  }
+  return "core"
+}
+
+# List the worst distinct core_clk register paths
+# Paths between the same two registers count once, whatever the bit or the
+# port, and depth counts every cell between the two registers.
+proc report_register_paths {stage count} {
+  global build
+  set paths [find_timing_paths -from [all_registers -clock core_clk -clock_pins] \
+    -to [all_registers -clock core_clk -data_pins] -path_delay max \
+    -group_path_count 20000 -endpoint_path_count 1 -sort_by_slack]
+  set seen {}
+  set report [open $build/${stage}_register_paths.rpt w]
+  puts $report [format "%-8s %-5s %-16s %-16s %-60s %s" slack depth from_unit to_unit startpoint endpoint]
+  foreach path $paths {
+    set instances {}
+    foreach point [get_property $path points] {
+      set pin [get_full_name [get_property $point pin]]
+      set instance [string map {\\ {}} [regsub {/[^/]*$} $pin {}]]
+      if {[lindex $instances end] ne $instance} {
+        lappend instances $instance
+      }
+    }
+    set start [lindex $instances 0]
+    set end [lindex $instances end]
+    set key [lmap name [list $start $end] {regsub -all {\[\d+\]} $name {}}]
+    if {[dict exists $seen $key]} {
+      continue
+    }
+    dict set seen $key 1
+    set depth [expr {[llength $instances] - 2}]
+    puts $report [format "%-8.3f %-5d %-16s %-16s %-60s %s" [get_property $path slack] $depth \
+      [unit_of $start] [unit_of $end] $start $end]
+    if {[dict size $seen] >= $count} {
+      break
+    }
+  }
+  close $report
 }

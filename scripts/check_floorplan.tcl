@@ -17,7 +17,7 @@ set aspect_tolerance 0.02
 set halo_range {20.0 40.0}
 set allowed_signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set bus_channel_minimum 61.44
-set die_height_target 4000.0
+set region_utilization_ceiling 0.70
 
 set passed 0
 set failed 0
@@ -253,8 +253,19 @@ foreach {edge prefix} {west u_pad_rx_data east u_pad_tx_data} {
   result level_$edge [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults ", "] : [format "every port's pads overlap its row, centres at most %.1f um apart" $worst]}]
 }
 
-# Die height from the full east edge
-result die_height [expr {abs($die_height - $die_height_target) < 0.01}] [format "die %.2f x %.2f um" $die_width $die_height]
+# Die from the pad ring, or grown around the core with the ring depth and
+# the supply ring margin on each side, on 2 um steps
+set pad_master [[ord::get_db] findMaster sg13g2_IOPadIn]
+set ring_depth [expr {$seal_ring_offset + $bond_pad_size + [microns [$pad_master getHeight]]}]
+set pad_width [microns [$pad_master getWidth]]
+set needed_height [expr {max(2 * $ring_depth + max([llength $pads_west], [llength $pads_east]) * $pad_width,
+  $core_height + 2 * ($ring_depth + $ring_margin))}]
+set needed_width [expr {max(2 * $ring_depth + [llength $pads_north] * $pad_width,
+  $core_width + 2 * ($ring_depth + $ring_margin))}]
+set needed_height [expr {2.0 * ceil($needed_height / 2.0 - 1e-6)}]
+set needed_width [expr {2.0 * ceil($needed_width / 2.0 - 1e-6)}]
+result die_size [expr {abs($die_height - $needed_height) < 0.01 && abs($die_width - $needed_width) < 0.01}] \
+  [format "die %.2f x %.2f um, derived %.2f x %.2f um" $die_width $die_height $needed_width $needed_height]
 
 puts "\nCore"
 
@@ -425,6 +436,82 @@ foreach blockage [$block getBlockages] {
   }
 }
 result channel_blockages [expr {$soft >= 2}] "$soft soft blockages"
+
+# Utilization of each floorplan region
+# Free area is the region less the macros and their halos. Cells count where
+# their centre lies.
+set buffer_right $core_left
+dict for {port inst} $buffers {
+  set buffer_right [expr {max($buffer_right, [microns [[$inst getBBox] xMax]])}]
+}
+set table_left $core_right
+set table_right $core_left
+set north_bottom $core_top
+dict for {table inst} $tables {
+  set box [$inst getBBox]
+  set table_left [expr {min($table_left, [microns [$box xMin]])}]
+  set table_right [expr {max($table_right, [microns [$box xMax]])}]
+  if {$table eq "connection"} {
+    set north_bottom [expr {[microns [$box yMin]] - $macro_halo}]
+  }
+}
+set channel_left [expr {$buffer_right + $macro_halo}]
+set channel_right [expr {$table_left - $macro_halo}]
+set centre_right [expr {$table_right + $macro_halo_pin_side}]
+set regions [list \
+  west [list $core_left $core_bottom $channel_left $core_top] \
+  channel [list $channel_left $core_bottom $channel_right $north_bottom] \
+  centre [list $channel_right $core_bottom $centre_right $north_bottom] \
+  east [list $centre_right $core_bottom $core_right $north_bottom] \
+  north [list $channel_left $north_bottom $core_right $core_top]]
+set hard {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend hard [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  }
+}
+proc overlap {a b} {
+  lassign $a left bottom right top
+  lassign $b other_left other_bottom other_right other_top
+  set width [expr {min($right, $other_right) - max($left, $other_left)}]
+  set height [expr {min($top, $other_top) - max($bottom, $other_bottom)}]
+  return [expr {$width > 0 && $height > 0 ? $width * $height : 0.0}]
+}
+set region_cells {}
+foreach {name box} $regions {
+  dict set region_cells $name 0.0
+}
+foreach inst $cells {
+  set box [$inst getBBox]
+  set x [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
+  set y [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2}]
+  foreach {name region} $regions {
+    lassign $region left bottom right top
+    if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+      dict set region_cells $name [expr {[dict get $region_cells $name] + [microns [$box getDX]] * [microns [$box getDY]]}]
+      break
+    }
+  }
+}
+set faults {}
+set figures {}
+foreach {name region} $regions {
+  lassign $region left bottom right top
+  set free [expr {($right - $left) * ($top - $bottom)}]
+  foreach box $hard {
+    set free [expr {$free - [overlap $region $box]}]
+  }
+  set used [expr {$free > 0 ? [dict get $region_cells $name] / $free : 1.0}]
+  puts [format "INFO region %s: %.1f x %.1f um, free %.0f um2, cells %.0f um2, utilization %.3f" \
+    $name [expr {$right - $left}] [expr {$top - $bottom}] $free [dict get $region_cells $name] $used]
+  lappend figures [format "%s %.2f" $name $used]
+  if {$used > $region_utilization_ceiling} {
+    lappend faults [format "%s at %.2f" $name $used]
+  }
+}
+result region_utilization [expr {![llength $faults]}] \
+  "[join [expr {[llength $faults] ? $faults : $figures}] {, }], ceiling $region_utilization_ceiling"
 
 puts "\nScan"
 

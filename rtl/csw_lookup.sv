@@ -38,6 +38,13 @@ module csw_lookup (
   logic [31:0] ram_rdata;
 
   // pipeline
+  logic        issue_lookup;
+  logic        issue_spi;
+  logic        issue_we;
+  logic [7:0]  issue_address;
+  logic [2:0]  issue_port;
+  logic [7:0]  issue_vpi;
+  logic        issue_high_vci;
   logic        lookup_stage1;
   logic [2:0]  port_stage1;
   logic [7:0]  vpi_stage1;
@@ -112,10 +119,37 @@ module csw_lookup (
     end
   end
 
+  // Register the chosen access before it drives the table. The requests come
+  // from the eight port strips along the west edge, too far away to reach the
+  // macro's address pins in the same cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_lookup <= 1'b0;
+      issue_spi <= 1'b0;
+      issue_we <= 1'b0;
+      issue_address <= '0;
+      issue_port <= '0;
+      issue_vpi <= '0;
+      issue_high_vci <= 1'b0;
+    end else begin
+      issue_lookup <= any_lookup;
+      issue_spi <= spi_serve;
+      issue_we <= spi_serve && tbl_we;
+      if (any_lookup) begin
+        issue_address <= lookup_vci[chosen_index][7:0];
+        issue_port <= chosen_index;
+        issue_vpi <= lookup_vpi[chosen_index];
+        issue_high_vci <= lookup_vci[chosen_index][15:8] != 8'h00;
+      end else if (spi_serve) begin
+        issue_address <= tbl_addr;
+      end
+    end
+  end
+
   // drive the table
-  assign ram_ren = any_lookup || (spi_serve && !tbl_we);
-  assign ram_wen = spi_serve && tbl_we;
-  assign ram_address = any_lookup ? lookup_vci[chosen_index][7:0] : tbl_addr;
+  assign ram_ren = issue_lookup || (issue_spi && !issue_we);
+  assign ram_wen = issue_spi && issue_we;
+  assign ram_address = issue_address;
 
   csw_sram_256x32 u_connection_table (
     .clk        (clk),
@@ -144,17 +178,17 @@ module csw_lookup (
       spi_stage1 <= 1'b0;
       spi_stage2 <= 1'b0;
     end else begin
-      lookup_stage1 <= any_lookup;
-      if (any_lookup) begin
-        port_stage1 <= chosen_index;
-        vpi_stage1 <= lookup_vpi[chosen_index];
-        high_vci_stage1 <= lookup_vci[chosen_index][15:8] != 8'h00;
+      lookup_stage1 <= issue_lookup;
+      if (issue_lookup) begin
+        port_stage1 <= issue_port;
+        vpi_stage1 <= issue_vpi;
+        high_vci_stage1 <= issue_high_vci;
       end
       lookup_stage2 <= lookup_stage1;
       port_stage2 <= port_stage1;
       vpi_stage2 <= vpi_stage1;
       high_vci_stage2 <= high_vci_stage1;
-      spi_stage1 <= spi_serve;
+      spi_stage1 <= issue_spi;
       spi_stage2 <= spi_stage1;
     end
   end

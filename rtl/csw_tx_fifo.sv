@@ -6,6 +6,7 @@ module csw_tx_fifo (
   input  logic        wr_en,
   input  logic [32:0] wr_data,
   output logic        wr_full,
+  output logic        wr_full_next,
   input  logic        rd_clk,
   input  logic        rd_rst_n,
   input  logic        rd_clear,
@@ -28,6 +29,13 @@ module csw_tx_fifo (
   // Write side
   assign wr_full = wr_gray == {~rd_gray_at_wr[3:2], rd_gray_at_wr[1:0]};
   assign wr_binary_next = wr_binary + 4'd1;
+
+  // Full after this cycle's write, against the read pointer seen now. The
+  // read pointer only moves on, so this never shows room that is not there.
+  logic [3:0] wr_gray_after;
+
+  assign wr_gray_after = wr_en ? (wr_binary_next ^ (wr_binary_next >> 1)) : wr_gray;
+  assign wr_full_next = wr_gray_after == {~rd_gray_at_wr[3:2], rd_gray_at_wr[1:0]};
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin

@@ -79,8 +79,22 @@ module csw_tx_port #(
 
   assign soft_reset_ack = ack_at_core;
 
-  // Accept words only while neither side is in reset
-  assign ready = !fifo_full && !soft_reset && !request && !ack_at_core;
+  // Accept words only while neither side is in reset. Ready comes from a
+  // register, because the pushing unit sits across the core and uses it in
+  // the same cycle. It is computed for the next cycle from this cycle's write,
+  // so it may show full a cycle longer than needed but never room too early.
+  // The pushing unit itself stops at once when the port is taken out of
+  // service, which covers the cycle in which a soft reset starts.
+  logic fifo_full_next;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= !fifo_full_next && !soft_reset && !request && !ack_at_core;
+    end
+  end
+
   assign write_enable = push && ready;
 
   always_ff @(posedge core_clk) begin
@@ -99,6 +113,7 @@ module csw_tx_port #(
     .wr_en(write_enable),
     .wr_data({soc, data}),
     .wr_full(fifo_full),
+    .wr_full_next(fifo_full_next),
     .rd_clk(tx_clk),
     .rd_rst_n(tx_rst_n),
     .rd_clear(line_reset),

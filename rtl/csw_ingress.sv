@@ -63,6 +63,34 @@ module csw_ingress #(
   input  logic            scan_en
 );
 
+  // Take the lookup result into a register first. It comes from the lookup
+  // unit at the north end, and the tag write it starts decides the buffer
+  // arbiter's answer to the outputs in the same cycle, a path that would
+  // otherwise cross the whole core twice.
+  logic       result_done;
+  logic       result_known;
+  logic [7:0] result_fanout;
+  logic [8:0] result_base;
+  logic       result_high_priority;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_done <= 1'b0;
+      result_known <= 1'b0;
+      result_fanout <= '0;
+      result_base <= '0;
+      result_high_priority <= 1'b0;
+    end else begin
+      result_done <= lookup_done;
+      if (lookup_done) begin
+        result_known <= lookup_known;
+        result_fanout <= lookup_fanout;
+        result_base <= lookup_base;
+        result_high_priority <= lookup_high_priority;
+      end
+    end
+  end
+
   localparam int WORDS = 14;
 
   // cell state
@@ -142,6 +170,8 @@ module csw_ingress #(
   logic [1:0]        tag_issue_delay;
   logic              offer_load;
   logic              taken_strobe;
+  logic              taken_arrive;
+  logic [7:0]        taken_held;
   logic              offer_live;
   logic [7:0]        offer_candidate_bits;
   logic              offer_found;
@@ -220,10 +250,10 @@ module csw_ingress #(
   end
 
   // judge the lookup result
-  assign own_result = lookup_done && lookup_waiting && !lookup_orphan;
-  assign lookup_reject_unknown = own_result && !lookup_known;
-  assign lookup_reject_threshold = own_result && lookup_known && !lookup_high_priority && (occupancy > threshold);
-  assign lookup_accept = own_result && lookup_known && !lookup_reject_threshold;
+  assign own_result = result_done && lookup_waiting && !lookup_orphan;
+  assign lookup_reject_unknown = own_result && !result_known;
+  assign lookup_reject_threshold = own_result && result_known && !result_high_priority && (occupancy > threshold);
+  assign lookup_accept = own_result && result_known && !lookup_reject_threshold;
 
   // drop a partial cell on a port reset
   assign port_reset_drop = port_reset && cell_active && !last_enqueued;
@@ -282,10 +312,10 @@ module csw_ingress #(
       end
       if (lookup_req && lookup_grant) begin
         lookup_waiting <= 1'b1;
-      end else if (lookup_done) begin
+      end else if (result_done) begin
         lookup_waiting <= 1'b0;
       end
-      if (lookup_done) begin
+      if (result_done) begin
         lookup_orphan <= 1'b0;
       end else if (port_reset_drop && (lookup_waiting || (lookup_req && lookup_grant))) begin
         lookup_orphan <= 1'b1;
@@ -304,15 +334,15 @@ module csw_ingress #(
         tag_known <= 1'b0;
       end else if (lookup_accept && cell_active && !port_reset_drop) begin
         tag_known <= 1'b1;
-        cell_fanout <= lookup_fanout;
-        cell_base <= lookup_base;
+        cell_fanout <= result_fanout;
+        cell_base <= result_base;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(lookup_done && !lookup_waiting))
+      assert (!(result_done && !lookup_waiting))
         else $error("port %0d: lookup result without a request", PORT);
       assert (!(write_grant && (write_word == 4'(WORDS - 1)) && cell_active && !tag_known && !abandon))
         else $error("port %0d: last word written before the lookup result", PORT);
@@ -445,8 +475,8 @@ module csw_ingress #(
 
   // The scanner rests from the offer load to the taken bits, so that the
   // offered slot keeps its owed bits and cannot be freed under the offer.
-  assign offer_window = offer_load || tag_read_delay[2] || taken_strobe;
-  assign offer_window_next = tag_read_delay[0] || tag_read_delay[1] || offer_commit;
+  assign offer_window = offer_load || tag_read_delay[2] || taken_arrive || taken_strobe;
+  assign offer_window_next = tag_read_delay[0] || tag_read_delay[1] || offer_commit || taken_arrive;
 
   csw_oos_scanner u_scanner (
     .clk            (clk),
@@ -472,7 +502,7 @@ module csw_ingress #(
     .queue_fanout   (waiting_fanout),
     .access_slot    (access_slot),
     .taken_valid    (taken_strobe && offer_live),
-    .taken_bits     (offer_taken),
+    .taken_bits     (taken_held),
     .scan_valid     (scan_valid),
     .out_of_service (out_of_service),
     .ret_valid      (own_return),
@@ -512,14 +542,22 @@ module csw_ingress #(
       select_delay1 <= 1'b0;
       select_delay2 <= 1'b0;
       select_delay3 <= 1'b0;
+      taken_arrive <= 1'b0;
       taken_strobe <= 1'b0;
+      taken_held <= '0;
     end else begin
       tag_read_delay <= {tag_read_delay[1:0], tag_read};
       tag_issue_delay <= {tag_issue_delay[0], tag_read_valid};
       select_delay1 <= select_start;
       select_delay2 <= select_delay1;
       select_delay3 <= select_delay2;
-      taken_strobe <= offer_commit;
+      // Take the copy network's taken bits into a register at cycle 1 and
+      // apply them at cycle 2: they come across the core from the centre.
+      taken_arrive <= offer_commit;
+      taken_strobe <= taken_arrive;
+      if (taken_arrive) begin
+        taken_held <= offer_taken;
+      end
     end
   end
 
@@ -581,7 +619,7 @@ module csw_ingress #(
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!taken_strobe || ((offer_taken & ~(offer_live ? offer_bits : 8'h00)) == 8'h00))
+      assert (!taken_strobe || ((taken_held & ~(offer_live ? offer_bits : 8'h00)) == 8'h00))
         else $error("port %0d: taken bits outside the offer", PORT);
       assert (!(offer_found && ((offer_candidate_bits & ~ram_rdata[7:0]) != 8'h00)))
         else $error("port %0d: offer owes outputs outside the tag's fanout", PORT);

@@ -104,8 +104,9 @@ Cycle    Step
 -3       tag word read from the buffer
 -1       offers registered with their owed and open bits
 0        copy network: running adder and concentrator
-1        taken bits back to the ports; broadcast banyan
-2        copy lines registered; defer rule and rotated output; sorter loaded
+1        taken bits sent to the ports; broadcast banyan
+2        copy lines registered; defer rule and rotated output; sorter
+         loaded; ports apply the taken bits
 3-12     Batcher odd-even merge sort, one compare stage per cycle
 13       trap and ranking adder; returns stored
 14       closed-output mask updated with this pass's winners
@@ -154,7 +155,9 @@ queued at cycle 114, where the selection for pass 0 of slot n+1 starts. Its
 stamp is n.
 
 A slot is freed only when it is allocated, queued, owes nothing and its count
-is zero, or when the cell is discarded while it is being assembled. A copy in a
+is zero, or when the cell is discarded while it is being assembled. A slot
+scanner finds the finished slots, so a slot is freed up to 45 cycles after its
+last copy has been read, and counts towards the port's occupancy until then. A copy in a
 lane or in a grant queue is counted, so its slot can never be freed and
 rewritten under it.
 
@@ -176,12 +179,16 @@ open output, and the offer carries exactly those bits. The port latches the
 open mask when its selection starts and uses that same mask for the offered
 bits at the commit. An output that opens between the two must not be added at
 the commit: an older cell of the port may owe it and was passed over only
-because it was closed (the pipeline model's counterexample C2). The copy network runs a running adder over the eight ports' copy
+because it was closed (the pipeline model's counterexample C2). The selection
+for pass 0 starts at cycle 114, after the slot's last trap, so its mask
+already shows the next slot: the slot's grants no longer close an output, but
+a full grant queue, a winner still on its way to the queue and a transmit
+port in reset do. The copy network runs a running adder over the eight ports' copy
 counts, starting at a port that rotates every pass, and gives each port a range
 of copy lines. At most eight copies are made in a pass. A port whose range is
-cut gets its lowest-numbered outputs first. The copy network returns the taken
-bits to each port at cycle 1, and the port clears them from owed and adds their
-number to count.
+cut gets its lowest-numbered outputs first. The copy network sends the taken
+bits to each port at cycle 1, and the port registers them and at cycle 2 clears
+them from owed and adds their number to count.
 
 A reverse-banyan concentrator packs the active offers, and a broadcast banyan
 with Boolean interval splitting copies each offer onto its range of lines. On
@@ -378,11 +385,16 @@ the routed timing.
 Floorplan
 ---------
 
-The die is pad-limited. The east edge holds 42 pads at the kit's pad pitch, so
-with corners, bond pads and the seal ring the die is about 4.0 mm tall. The core
-is three times as tall as wide at 52% starting utilization. The outline, row
-pitch and column widths are derived in the floorplan script from the first
-scan-inserted synthesis (runs/ records it).
+The core is three times as tall as wide at 52% starting utilization, and the
+floorplan script derives its outline from the scan-inserted synthesis. The
+plan expected a pad-limited die of about 1.7 x 4.0 mm, set by the 42 pads of
+the east edge. At the chip's real size (see Size) the core at 52% is
+1245 x 3738 um, which does not fit inside that pad ring, so the die grows
+around the core to 1966 x 4460 um. It is core-limited, not pad-limited as the
+requirements assume, and the pads of each edge are spread over the core's
+extent in the plan's order, each port's four pads level with its port row.
+runs/floorplan.rst gives the derivation, the row and column widths and the
+utilization of each region.
 
 ==============  ============================================================
 Region          Contents

@@ -1,7 +1,6 @@
 """Tantalite-CSW reference model at cell and slot level."""
 
 import heapq
-import math
 import random
 
 PORTS = 8
@@ -14,12 +13,16 @@ NIBBLE_NS = 10.0
 COPY_LINES = 8
 GRANT_QUEUE = 2
 
-# Receive and transmit pipeline delays (estimates; the tolerance covers them)
+CORE_NS = SLOT_NS / 120
+
+# Receive and transmit pipeline delays. These are estimates, so the cases are
+# predicted over a range of each.
 HEADER_DELAY_NS = 150.0
 LAST_WORD_DELAY_NS = 60.0
 HEADER_TO_LINE_NS = 80.0
 READ_AHEAD_NS = 400.0
 GRANT_IN_PASS_NS = 11 * SLOT_NS / 120
+SELECT_AHEAD_NS = 6 * SLOT_NS / 120
 
 IDLE_HEADER = 0x00000001
 EGRESS_FIRST = 0x1FC
@@ -66,13 +69,7 @@ def cell_header(vpi, vci, pt, clp):
 
 
 class Tables:
-    """Connection and egress table images, with the group of each entry."""
-
-    UNICAST = 1
-    LOW_PRIORITY = 2
-    MULTICAST = 4
-    UNKNOWN = 8
-    MULTICAST_FEW = 16
+    """Connection and egress table images; each run loads the entries it uses."""
 
     CELL_VPI = 0x21
 
@@ -80,58 +77,56 @@ class Tables:
         rng = random.Random(seed)
         self.conn = {}
         self.egress = {}
-        self.groups = {}
 
-        # egress entries shared by every connection: ten headers around the end of the table
-        # so that copy addresses wrap modulo 512
-        every = self.UNICAST | self.LOW_PRIORITY | self.MULTICAST | self.MULTICAST_FEW | self.UNKNOWN
-        for offset in range(10):
-            self.add_egress((EGRESS_FIRST + offset) % 512, every)
+        # egress entries shared by every connection: eight headers around the end of the
+        # table so that copy addresses wrap modulo 512
+        for offset in range(PORTS):
+            address = (EGRESS_FIRST + offset) % 512
+            self.egress[address] = egress_word(address)
 
         # unicast connections, high and low priority
         for j in range(PORTS):
             base = (EGRESS_FIRST + j) % 512
-            self.add_conn(0x10 + j, conn_word(1 << j, base, 1, 1, self.CELL_VPI), self.UNICAST)
-            self.add_conn(0x18 + j, conn_word(1 << j, base, 0, 1, self.CELL_VPI), self.LOW_PRIORITY)
+            self.add_conn(0x10 + j, conn_word(1 << j, base, 1, 1, self.CELL_VPI))
+            self.add_conn(0x18 + j, conn_word(1 << j, EGRESS_FIRST, 0, 1, self.CELL_VPI))
 
-        # multicast connections of each size 2 to 8: rotations of one random set, which has
-        # as many outputs in each residue class as the rotation step needs, so that every
-        # output is in the same number of connections of that size
+        # unicast connections that share one egress entry, for runs that
+        # check something other than the headers and load few entries
+        for j in range(PORTS):
+            self.add_conn(0x20 + j, conn_word(1 << j, EGRESS_FIRST, 1, 1, self.CELL_VPI))
+
+        # Multicast connections of sizes 2 to 8, in complementary pairs (2 and 6,
+        # 3 and 5, 4 and 4) so that a size drawn evenly loads every output
+        # evenly. The first seven, one of each size, are consecutive, so a run
+        # can load them in one burst.
         self.multicast_by_size = {}
         self.few_by_size = {}
-        index = 0x40
-        for size in range(2, PORTS + 1):
-            step = math.gcd(size, PORTS)
-            outputs = []
-            for residue in range(step):
-                outputs += rng.sample(range(residue, PORTS, step), size // step)
-            first = sum(1 << j for j in outputs)
-            fanouts = []
-            for rotation in range(0, PORTS, step):
-                fanout = ((first << rotation) | (first >> (PORTS - rotation))) & 0xFF
-                if fanout not in fanouts:
-                    fanouts.append(fanout)
-            for number, fanout in enumerate(fanouts):
-                base = (EGRESS_FIRST + 2 * (index % 2)) % 512
-                group = self.MULTICAST | (self.MULTICAST_FEW if number == 0 else 0)
-                self.add_conn(index, conn_word(fanout, base, 1, 1, self.CELL_VPI), group)
-                self.multicast_by_size.setdefault(size, []).append(index)
-                if number == 0:
-                    self.few_by_size.setdefault(size, []).append(index)
-                index += 1
+        outputs = list(range(PORTS))
+        rng.shuffle(outputs)
+        full = (1 << PORTS) - 1
+        two = (1 << outputs[0]) | (1 << outputs[1])
+        three = (1 << outputs[2]) | (1 << outputs[3]) | (1 << outputs[4])
+        four = sum(1 << outputs[k] for k in (0, 2, 5, 6))
+        missing = outputs[7]
+        fanouts = [
+            (2, two), (3, three), (4, four), (5, full & ~three), (6, full & ~two),
+            (7, full & ~(1 << missing)), (8, full),
+            (4, full & ~four), (7, full & ~(1 << ((missing + 4) % PORTS))),
+        ]
+        for number, (size, fanout) in enumerate(fanouts):
+            index = 0x40 + number
+            self.add_conn(index, conn_word(fanout, EGRESS_FIRST, 1, 1, self.CELL_VPI))
+            self.multicast_by_size.setdefault(size, []).append(index)
+            if number < 7:
+                self.few_by_size.setdefault(size, []).append(index)
 
         # entries that make a cell unknown
-        self.add_conn(0x30, conn_word(0x0F, EGRESS_FIRST, 1, 0, self.CELL_VPI), self.UNKNOWN)
-        self.add_conn(0x31, conn_word(0x0F, EGRESS_FIRST, 1, 1, self.CELL_VPI + 1), self.UNKNOWN)
-        self.add_conn(0x32, conn_word(0x00, EGRESS_FIRST, 1, 1, self.CELL_VPI), self.UNKNOWN)
+        self.add_conn(0x30, conn_word(0x0F, EGRESS_FIRST, 1, 0, self.CELL_VPI))
+        self.add_conn(0x31, conn_word(0x0F, EGRESS_FIRST, 1, 1, self.CELL_VPI + 1))
+        self.add_conn(0x32, conn_word(0x00, EGRESS_FIRST, 1, 1, self.CELL_VPI))
 
-    def add_conn(self, index, word, group):
+    def add_conn(self, index, word):
         self.conn[index] = word
-        self.groups[("conn", index)] = group
-
-    def add_egress(self, address, group):
-        self.egress[address] = egress_word(address)
-        self.groups[("egress", address)] = self.groups.get(("egress", address), 0) | group
 
     def known(self, header):
         vci = (header >> 4) & 0xFFFF
@@ -171,8 +166,12 @@ class SlotModel:
     """
 
     def __init__(self, tables, lanes=8, thresholds=None, slot_phase=0.0, tx_phase=0.0,
-                 threshold_counts_self=True):
+                 threshold_counts_self=True, free_delay_ns=0.0, header_delay_ns=HEADER_DELAY_NS,
+                 read_ahead_ns=READ_AHEAD_NS):
         self.tables = tables
+        self.free_delay_ns = free_delay_ns
+        self.header_delay_ns = header_delay_ns
+        self.read_ahead_ns = read_ahead_ns
         self.lanes = lanes
         self.thresholds = thresholds or [36] * PORTS
         self.slot_phase = slot_phase
@@ -199,7 +198,7 @@ class SlotModel:
                 start = index * LINE_NS
                 cell = Cell(port, seq, header, self.tables.known(header), start)
                 cells.append(cell)
-                push(start + HEADER_DELAY_NS, "header", cell)
+                push(start + self.header_delay_ns, "header", cell)
                 last_start = max(last_start, start)
 
         end_ns = end_ns or last_start + 400 * LINE_NS
@@ -209,9 +208,12 @@ class SlotModel:
             base = slot * SLOT_NS + self.slot_phase
             push(base, "slot", slot)
             for k in range(PASSES):
+                push(base + k * PASS_NS - SELECT_AHEAD_NS, "select", (slot, k))
                 push(base + k * PASS_NS + GRANT_IN_PASS_NS, "pass", (slot, k))
 
-        self.slots = [[] for _ in range(PORTS)]
+        self.ring = [[None] * CELL_SLOTS for _ in range(PORTS)]
+        self.pointer = [0] * PORTS
+        self.held = [0] * PORTS
         self.drop_full = [0] * PORTS
         self.drop_unknown = [0] * PORTS
         self.drop_threshold = [0] * PORTS
@@ -220,10 +222,13 @@ class SlotModel:
         self.pending_queue = []
         self.grant_queue = [[] for _ in range(PORTS)]
         self.granted = [False] * PORTS
+        self.select_mask = 0
         self.line_next = [self.tx_phase] * PORTS
         self.reading = [None] * PORTS
         self.lane_copies = []
-        self.deferred_previous = set()
+        self.deferred_previous = {}
+        self.beyond_lanes = [0] * PORTS
+        self.held_copies = 0
         self.pass_index = 0
         self.busy_passes = 0
         self.pass_total = 0
@@ -237,8 +242,9 @@ class SlotModel:
             if kind == "header":
                 self.on_header(data, time, push)
             elif kind == "last":
-                data.stamp = self.slot_of(time)
                 self.pending_queue.append(data)
+            elif kind == "select":
+                self.on_select(data)
             elif kind == "slot":
                 self.current_slot = data
                 self.on_slot(data, time, push)
@@ -248,18 +254,24 @@ class SlotModel:
                     self.start_read(j, time, push)
             elif kind == "read_done":
                 self.on_read_done(data, time, push)
+            elif kind == "free":
+                self.ring[data.port][data.alloc_slot] = None
+                self.held[data.port] -= 1
 
         self.cells = cells
         return self.figures(window)
 
     def occupancy(self, port):
-        return len(self.slots[port])
+        return self.held[port]
 
+    # Take the slot at the pointer in turn; a cell is lost when that slot still holds a cell
     def on_header(self, cell, time, push):
         port = cell.port
-        if self.occupancy(port) >= CELL_SLOTS:
+        slot = self.pointer[port]
+        if self.ring[port][slot] is not None:
             self.drop_full[port] += 1
             return
+        self.pointer[port] = (slot + 1) % CELL_SLOTS
         if cell.entry is None:
             self.drop_unknown[port] += 1
             return
@@ -267,29 +279,36 @@ class SlotModel:
         if not cell.entry["high"] and held > self.thresholds[port]:
             self.drop_threshold[port] += 1
             return
-        self.slots[port].append(cell)
+        cell.alloc_slot = slot
+        self.ring[port][slot] = cell
+        self.held[port] += 1
         self.accepted[port] += 1
         self.max_occupancy[port] = max(self.max_occupancy[port], self.occupancy(port))
         push(cell.start + LINE_NS + LAST_WORD_DELAY_NS, "last", cell)
 
-    def on_slot(self, slot, time, push):
-        # make requests of cells completed in the previous slot
-        still = []
-        for cell in self.pending_queue:
-            if cell.stamp < slot:
+    # Latch the open mask for the offers of one pass. Cells completed before
+    # cycle 114 are queued there, stamped with the slot that ends. Pass 0
+    # belongs to the next slot, so the grants of the ending slot do not close
+    # its outputs, but a full grant queue does.
+    def on_select(self, slot_pass):
+        slot, k = slot_pass
+        if k == 0:
+            for cell in self.pending_queue:
                 cell.queued = True
                 cell.owed = cell.entry["fanout"]
-            else:
-                still.append(cell)
-        self.pending_queue = still
+                cell.stamp = slot - 1
+            self.pending_queue = []
+        self.select_mask = self.open_outputs(new_slot=k == 0)
+
+    def on_slot(self, slot, time, push):
         self.granted = [False] * PORTS
         for j in range(PORTS):
             self.start_read(j, time, push)
 
-    def open_outputs(self):
+    def open_outputs(self, new_slot=False):
         mask = 0
         for j in range(PORTS):
-            if not self.granted[j] and len(self.grant_queue[j]) < GRANT_QUEUE:
+            if (new_slot or not self.granted[j]) and len(self.grant_queue[j]) < GRANT_QUEUE:
                 mask |= 1 << j
         return mask
 
@@ -298,13 +317,14 @@ class SlotModel:
         rotation = self.pass_index % PORTS
         self.pass_index += 1
         open_mask = self.open_outputs()
+        select_mask = self.select_mask
 
         # select each port's oldest eligible cell
         offers = []
         for port in range(PORTS):
             best = None
-            for cell in self.slots[port]:
-                if cell.queued and cell.owed & open_mask:
+            for cell in self.ring[port]:
+                if cell is not None and cell.queued and cell.owed & select_mask:
                     if best is None or (cell.stamp, cell.seq) < (best.stamp, best.seq):
                         best = cell
             offers.append(best)
@@ -317,13 +337,14 @@ class SlotModel:
             cell = offers[port]
             if cell is None or remaining == 0:
                 continue
-            bits = cell.owed & open_mask
+            bits = cell.owed & select_mask
             for j in range(PORTS):
                 if bits >> j & 1 and remaining:
                     cell.owed &= ~(1 << j)
                     cell.count += 1
                     remaining -= 1
-                    held = (port, j) in self.deferred_previous
+                    oldest = self.deferred_previous.get((port, j))
+                    held = oldest is not None and (cell.stamp, cell.seq) > oldest
                     copies.append((cell, j, held))
 
         elements = [(cell, j, False) for cell, j in self.lane_copies] + copies
@@ -355,12 +376,20 @@ class SlotModel:
             self.granted[j] = True
 
         self.lane_copies = losers[: self.lanes]
+        for cell, j in losers[self.lanes:]:
+            self.beyond_lanes[j] += 1
+        self.held_copies += len(deferred)
         deferred += losers[self.lanes:]
-        self.deferred_previous = set()
+
+        # keep the oldest deferred cell of each port and output for the defer rule
+        self.deferred_previous = {}
         for cell, j in deferred:
             cell.owed |= 1 << j
             cell.count -= 1
-            self.deferred_previous.add((cell.port, j))
+            key = (cell.port, j)
+            age = (cell.stamp, cell.seq)
+            if key not in self.deferred_previous or age < self.deferred_previous[key]:
+                self.deferred_previous[key] = age
 
     def start_read(self, j, time, push):
         if self.reading[j] is not None or not self.grant_queue[j]:
@@ -374,7 +403,7 @@ class SlotModel:
         self.line_next[j] = line_start + LINE_NS
         self.reading[j] = cell
         self.copies_sent.append((j, line_start, cell))
-        push(max(time + 13 * 8.333, line_start + READ_AHEAD_NS), "read_done", j)
+        push(max(time + 13 * CORE_NS, line_start + self.read_ahead_ns), "read_done", j)
 
     def on_read_done(self, j, time, push):
         cell = self.reading[j]
@@ -383,7 +412,7 @@ class SlotModel:
         cell.count -= 1
         cell.delivered |= 1 << j
         if cell.owed == 0 and cell.count == 0 and cell.queued:
-            self.slots[cell.port].remove(cell)
+            push(time + self.free_delay_ns, "free", cell)
         self.start_read(j, time, push)
 
     def figures(self, window):
@@ -404,4 +433,6 @@ class SlotModel:
             "max_occupancy": list(self.max_occupancy),
             "passes_per_slot": PASSES * self.busy_passes / max(1, self.pass_total),
             "copies": len(self.copies_sent),
+            "beyond_lanes": list(self.beyond_lanes),
+            "held": self.held_copies,
         }

@@ -25,6 +25,16 @@ EXPECT_WORDS = 48
 # tolerance.
 PHASES = [(slot, tx) for slot in (0.0, 250.0, 500.0, 750.0) for tx in (0.0, 530.0)]
 
+# Slot timing brackets: a slot freed as early or as late as the chip can free
+# it, against the header that wants it. The receive path takes 120 to 180 ns
+# to the header word, the last payload word of a copy is read 250 to 450 ns
+# after the copy starts on its line, and the slot scanner frees a finished
+# slot at once or up to 45 core cycles later.
+TIMINGS = [
+    {"header_delay_ns": 180.0, "read_ahead_ns": 250.0, "free_delay_ns": 0.0},
+    {"header_delay_ns": 120.0, "read_ahead_ns": 450.0, "free_delay_ns": 45 * model.CORE_NS},
+]
+
 
 # Build one port's cell list from (gap, header, flags) entries
 def place(entries):
@@ -37,8 +47,9 @@ def place(entries):
     return placed
 
 
-def unicast(rng, tables, output, low=False):
-    index = (0x18 if low else 0x10) + output
+# Unicast header; a shared connection sends every copy through egress entry 0x1FC
+def unicast(rng, tables, output, low=False, shared=False):
+    index = (0x18 if low else 0x20 if shared else 0x10) + output
     return model.cell_header(tables.CELL_VPI, index, rng.randrange(8), rng.randrange(2))
 
 
@@ -47,29 +58,34 @@ def multicast(rng, tables, size, few=False):
     return model.cell_header(tables.CELL_VPI, index, rng.randrange(8), rng.randrange(2))
 
 
+# Full load. The buffers fill and discards start 57 to 66 us after the first
+# cell, so the throughput window opens at 66 us and lasts 40 slots: one idle
+# cell on one line then costs 25 kcps, and the figure separates full lines
+# (7547 kcps) from the 7500 kcps floor by two idle cells. Cells keep arriving
+# until the window closes.
 def traffic_workload(rng, tables):
     ports = []
     for _ in range(model.PORTS):
         entries = []
-        for _ in range(140):
+        for _ in range(102):
             if rng.random() < 1 / 3:
                 header = multicast(rng, tables, rng.randint(2, 8))
             else:
                 header = unicast(rng, tables, rng.randrange(model.PORTS))
             entries.append((0, header, 0))
         ports.append(place(entries))
-    return ports, {"lanes": 8, "window": (65_000.0, 145_000.0)}
+    return ports, {"lanes": None, "window": (66_000.0, 106_000.0)}
 
 
 def traffic_partial(rng, tables):
     ports = []
     for _ in range(model.PORTS):
         entries = []
-        for _ in range(24):
+        for _ in range(12):
             gap = 0
             while rng.random() >= 0.25:
                 gap += 1
-            entries.append((gap, unicast(rng, tables, rng.randrange(model.PORTS)), 0))
+            entries.append((gap, unicast(rng, tables, rng.randrange(model.PORTS), shared=True), 0))
         ports.append(place(entries))
 
     # mark cells that no other cell contends with as latency probes
@@ -84,7 +100,7 @@ def traffic_partial(rng, tables):
                             if (other, other_header) != (index, header))
             cells.append((index, header, flags | (0 if contended else FLAG_PROBE)))
         marked.append(cells)
-    return marked, {"lanes": 8, "window": None}
+    return marked, {"lanes": None, "window": None}
 
 
 def traffic_multicast(rng, tables):
@@ -93,7 +109,7 @@ def traffic_multicast(rng, tables):
     # waves of fanout-8 cells from every port, with hot unicast outputs 0 and 1 between
     for port in range(model.PORTS):
         entries = []
-        for wave in range(10):
+        for wave in range(3):
             entries.append((0, multicast(rng, tables, 8, few=True), 0))
             for _ in range(9):
                 choice = rng.random()
@@ -120,63 +136,73 @@ def place_with_idle(entries):
     return place(merged)
 
 
+# Hot outputs 0 to 2 with four lanes: each port sends older unicast and younger
+# multicast cells that meet on the same outputs. After the second burst the
+# cells for output 0 stop while the other outputs stay contended, so copies
+# for output 0 that were deferred beyond the lanes must still leave once
+# nothing else wants output 0.
+STOPPED_OUTPUT = 0
+
+
+def order_cell(rng, tables):
+    if rng.random() < 0.6:
+        return unicast(rng, tables, rng.randrange(3))
+    return multicast(rng, tables, rng.randint(3, 8), few=True)
+
+
 def traffic_order(rng, tables):
     ports = []
     for _ in range(model.PORTS):
         entries = []
-        for burst in range(2):
-            for position in range(20):
-                choice = rng.random()
-                if choice < 0.6:
-                    header = unicast(rng, tables, rng.randrange(3))
-                else:
-                    header = multicast(rng, tables, rng.randint(3, 8), few=True)
-                gap = 20 if burst and position == 0 else 0
-                entries.append((gap, header, 0))
+        for _ in range(7):
+            entries.append((0, order_cell(rng, tables), 0))
+        for position in range(4):
+            entries.append((4 if position == 0 else 0, order_cell(rng, tables), 0))
+        for _ in range(4):
+            entries.append((0, unicast(rng, tables, rng.choice([1, 2, 3, 5])), 0))
         ports.append(place(entries))
-    return ports, {"lanes": 4, "window": None}
+    return ports, {"lanes": 4, "window": None, "stopped_output": STOPPED_OUTPUT}
 
 
 def traffic_buffer_full(rng, tables):
     ports = [[] for _ in range(model.PORTS)]
 
     # ports 0 and 1 oversubscribe output 3; port 0 mixes low priority
-    ports[0] = place([(0, unicast(rng, tables, 3, low=bool(k % 2)), 0) for k in range(90)])
-    ports[1] = place([(0, unicast(rng, tables, 3), 0) for _ in range(90)])
+    ports[0] = place([(0, unicast(rng, tables, 3, low=bool(k % 2), shared=not k % 2), 0) for k in range(78)])
+    ports[1] = place([(0, unicast(rng, tables, 3, shared=True), 0) for _ in range(78)])
 
     # port 2 sends unknown connections between cells for output 5
     unknown = [
         model.cell_header(tables.CELL_VPI, 0x30, 0, 0),
         model.cell_header(tables.CELL_VPI, 0x31, 0, 0),
         model.cell_header(tables.CELL_VPI, 0x32, 0, 0),
-        model.cell_header(tables.CELL_VPI, 0x110, 0, 0),
-        model.cell_header(tables.CELL_VPI, 0x8012, 0, 0),
+        model.cell_header(tables.CELL_VPI, 0x125, 0, 0),
+        model.cell_header(tables.CELL_VPI, 0x8026, 0, 0),
     ]
     entries = []
-    for k in range(30):
-        entries.append((2, unicast(rng, tables, 5), 0))
-        if k % 3 == 0:
-            entries.append((1, unknown[(k // 3) % len(unknown)], 0))
+    for k in range(10):
+        entries.append((0, unicast(rng, tables, 5, shared=True), 0))
+        if k % 2 == 0:
+            entries.append((0, unknown[k // 2], 0))
     ports[2] = place(entries)
 
-    # port 4 sends light traffic to output 6
-    ports[4] = place([(3, unicast(rng, tables, 6), 0) for _ in range(25)])
     thresholds = [10] + [36] * 7
-    return ports, {"lanes": 8, "window": None, "thresholds": thresholds}
+    return ports, {"lanes": None, "window": None, "thresholds": thresholds}
 
 
+# Full load on ports 0 to 6: a quarter of the cells go to all eight outputs
 def traffic_tx_reset(rng, tables):
     ports = []
     for port in range(model.PORTS):
         entries = []
-        for _ in range(60 if port < 7 else 0):
-            if rng.random() < 1 / 3:
-                header = multicast(rng, tables, rng.randint(2, 8), few=True)
+        for _ in range(24 if port < 7 else 0):
+            if rng.random() < 1 / 4:
+                header = multicast(rng, tables, 8)
             else:
-                header = unicast(rng, tables, rng.randrange(model.PORTS))
+                header = unicast(rng, tables, rng.randrange(model.PORTS), shared=True)
             entries.append((0, header, 0))
         ports.append(place(entries))
-    return ports, {"lanes": 8, "window": None}
+    return ports, {"lanes": None, "window": None}
 
 
 RUNS = {
@@ -193,12 +219,16 @@ def predict(tables, ports, config):
     thresholds = config.get("thresholds", [36] * model.PORTS)
     traffic = [[(index, header) for index, header, _ in port] for port in ports]
     results = []
-    for slot_phase, tx_phase in PHASES:
-        for counts_self in (True, False):
-            slot_model = model.SlotModel(tables, lanes=config["lanes"], thresholds=thresholds,
-                                         slot_phase=slot_phase, tx_phase=tx_phase,
-                                         threshold_counts_self=counts_self)
-            results.append(slot_model.run(traffic, window=config["window"]))
+
+    # A run that leaves LANES at its reset value runs at the built number, 4 to 8
+    for lanes in (4, 8) if config["lanes"] is None else (config["lanes"],):
+        for slot_phase, tx_phase in PHASES:
+            for counts_self in (True, False):
+                for timing in TIMINGS:
+                    slot_model = model.SlotModel(tables, lanes=lanes, thresholds=thresholds,
+                                                 slot_phase=slot_phase, tx_phase=tx_phase,
+                                                 threshold_counts_self=counts_self, **timing)
+                    results.append(slot_model.run(traffic, window=config["window"]))
     return results
 
 
@@ -215,34 +245,41 @@ def write_expect(path, name, tables, ports, config):
     def put(index, value, label):
         words[index] = (int(round(value)) & 0xFFFFFFFF, label)
 
-    # Throughput tolerance: the spread over phases plus 15 kcps for the
-    # receive and transmit pipeline delays, which the model only estimates.
+    # Throughput tolerance: the spread over the predictions plus one idle
+    # cell on one line, for a phase between those sampled.
     if config["window"]:
         centre, half = spread([result["throughput_kcps"] for result in results])
+        one_cell = 1e6 / (config["window"][1] - config["window"][0])
         put(1, centre, "throughput_kcps predicted")
-        put(2, half + 15, "throughput_kcps tolerance")
+        put(2, half + one_cell, "throughput_kcps tolerance")
         put(3, config["window"][0], "window start ns after the first cell boundary")
         put(4, config["window"][1], "window end ns")
 
-    # Discard tolerance: the spread over phases and both threshold readings,
-    # plus 3 percent of the port's cells and 2 cells for the same delays.
+    # Discard tolerance: the spread over phases, lane counts, both threshold
+    # readings and both slot timing brackets, plus one cell whose header
+    # meets the free of the slot it wants in the same cycle.
     worst_half = 0
     for port in range(model.PORTS):
         discards = [result["drop_full"][port] + result["drop_threshold"][port] for result in results]
         centre, half = spread(discards)
-        tolerance = half + 2 + 0.03 * len(ports[port])
+        tolerance = half + 1
         put(5 + port, centre, f"discards port {port} predicted")
         put(13 + port, tolerance, f"discards port {port} tolerance")
         thresholds_dropped = [result["drop_threshold"][port] for result in results]
         centre, half = spread(thresholds_dropped)
         put(21 + port, centre, f"threshold discards port {port} predicted")
         worst_half = max(worst_half, half)
-    put(29, worst_half + 2 + 0.03 * max(len(port) for port in ports), "threshold discards tolerance")
+    put(29, worst_half + 1, "threshold discards tolerance")
     put(30, max(max(result["max_occupancy"]) for result in results), "largest occupancy predicted")
     put(31, 100 * min(result["passes_per_slot"] for result in results), "busy passes per slot x100, least")
-    put(32, config["lanes"], "lanes")
+    put(32, config["lanes"] or 0, "lanes, 0 where the run leaves them at reset")
     for port in range(model.PORTS):
         put(33 + port, thresholds[port], f"threshold port {port}")
+    if "stopped_output" in config:
+        stopped = config["stopped_output"]
+        put(41, stopped, "output whose traffic stops early")
+        put(42, min(result["beyond_lanes"][stopped] for result in results),
+            "copies for it deferred beyond the lanes, least")
     put(0, EXPECT_WORDS - 1, "words that follow")
 
     with open(path, "w") as handle:
@@ -272,15 +309,15 @@ def write_cells(path, name, ports):
 def write_tables(path, tables):
     with open(path, "w") as handle:
         handle.write(f"{BANNER}\n")
-        handle.write("// table entries: group 63:56, word address 47:32, data 31:0\n")
+        handle.write("// table entries: word address 47:32, data 31:0\n")
         entries = []
         for index in sorted(tables.conn):
-            entries.append((tables.groups[("conn", index)], 0x1000 + index, tables.conn[index]))
+            entries.append((0x1000 + index, tables.conn[index]))
         for address in sorted(tables.egress):
-            entries.append((tables.groups[("egress", address)], 0x2000 + address, tables.egress[address]))
+            entries.append((0x2000 + address, tables.egress[address]))
         handle.write(f"{len(entries):016x}\n")
-        for group, address, data in entries:
-            handle.write(f"{(group << 56) | (address << 32) | data:016x}\n")
+        for address, data in entries:
+            handle.write(f"{(address << 32) | data:016x}\n")
 
 
 def main():
@@ -307,6 +344,7 @@ def main():
             line += f", throughput {min(values):.0f} to {max(values):.0f} kcps"
         line += f", largest occupancy {max(max(result['max_occupancy']) for result in results)}"
         line += f", busy passes per slot {min(result['passes_per_slot'] for result in results):.2f}"
+        line += f", deferred beyond the lanes {min(sum(result['beyond_lanes']) for result in results)}"
         print(line)
 
 

@@ -58,6 +58,9 @@ package csw_scoreboard_pkg;
   realtime     latency_most = 0.0;
   int          probes_checked;
 
+  // Start of the latest copy on each transmit line
+  realtime     latest_start[PORTS];
+
   function automatic void reset_board();
     records.delete();
     foreach (next_seq[p])
@@ -66,8 +69,12 @@ package csw_scoreboard_pkg;
       last_seq[p][j] = -1;
     foreach (copies_in_epoch[j])
       copies_in_epoch[j] = 0;
-    foreach (lenient_output[j])
+    foreach (lenient_output[j]) begin
       lenient_output[j] = 0;
+      lenient_until[j] = 0;
+    end
+    foreach (latest_start[j])
+      latest_start[j] = 0;
     epoch = 0;
     void_time = 0;
     probes_checked = 0;
@@ -208,8 +215,17 @@ package csw_scoreboard_pkg;
       fail($sformatf("output %0d: duplicate copy of cell %h", out, id));
       return;
     end
+
+    // after a transmit reset the output takes copies only of cells received from then on
+    if (lenient_output[out] && lenient_until[out] > 0 && record.t_start < lenient_until[out] &&
+        t_first > lenient_until[out]) begin
+      fail($sformatf("output %0d: copy of cell %h, received before its reset, sent after it", out, id));
+      return;
+    end
     records[id].delivered[out] = 1;
     copies_in_epoch[out]++;
+    if (t_first > latest_start[out])
+      latest_start[out] = t_first;
 
     // keep order per input port and output
     if (last_seq[record.port][out] > record.seq)
@@ -238,7 +254,7 @@ package csw_scoreboard_pkg;
   endfunction
 
   // Settle every cell of the epoch and give the counter ranges it implies
-  function automatic void settle(output range_t counters[9][PORTS], input int tx_cut_slack[PORTS]);
+  function automatic void settle(output range_t counters[9][PORTS], input int tx_cut[PORTS]);
     foreach (counters[k, p]) begin
       counters[k][p].low = 0;
       counters[k][p].high = 0;
@@ -335,14 +351,37 @@ package csw_scoreboard_pkg;
 
     // copies sent, and a copy cut off by a transmit reset after it was read out
     for (int j = 0; j < PORTS; j++) begin
-      counters[5][j].low = copies_in_epoch[j];
-      counters[5][j].high = copies_in_epoch[j] + tx_cut_slack[j];
-      counters[6][j].low = counters[6][j].low - tx_cut_slack[j];
+      counters[5][j].low = copies_in_epoch[j] + tx_cut[j];
+      counters[5][j].high = counters[5][j].low;
+      counters[6][j].low -= tx_cut[j];
+      counters[6][j].high -= tx_cut[j];
       if (counters[6][j].low < 0)
         counters[6][j].low = 0;
       counters[7][j].low += copies_in_epoch[j];
       counters[7][j].high += copies_in_epoch[j];
     end
+  endfunction
+
+  // Whether every cell of the epoch has had its fate: all required copies
+  // seen, or a discard that was certain. A cell that may have been discarded
+  // and has not shown all its copies leaves this open.
+  function automatic bit epoch_settled();
+    foreach (records[id]) begin
+      record_t record;
+      logic [7:0] required;
+      record = records[id];
+      if (record.epoch != epoch || record.void_cell || record.fate == FATE_DROP)
+        continue;
+      if (!record.ended)
+        return 0;
+      required = record.conn[record.choice == 1 ? 1 : 0][7:0];
+      for (int j = 0; j < PORTS; j++)
+        if (lenient_output[j] && record.t_start < lenient_until[j])
+          required[j] = 0;
+      if ((required & ~record.delivered) != 0)
+        return 0;
+    end
+    return 1;
   endfunction
 
   function automatic void next_epoch();

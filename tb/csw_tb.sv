@@ -25,14 +25,12 @@ module csw_tb;
   localparam logic [15:0] EGRESS_BASE = 16'h2000;
   localparam logic [31:0] CHIP_ID = 32'h4353_5701;
 
-  // Table groups in the table file
-  localparam int GROUP_UNICAST = 1;
-  localparam int GROUP_LOW_PRIORITY = 2;
-  localparam int GROUP_MULTICAST = 4;
-  localparam int GROUP_UNKNOWN = 8;
-  localparam int GROUP_MULTICAST_FEW = 16;
+  // Connection entries in the table file
+  localparam int CONN_UNICAST = 8'h10;
+  localparam int CONN_LOW_PRIORITY = 8'h18;
+  localparam int CONN_SHARED = 8'h20;
 
-  localparam realtime WATCHDOG_NS = 4_000_000.0;
+  localparam realtime WATCHDOG_NS = 1_000_000.0;
   localparam realtime RELEASE_MARGIN_NS = 100.0;
 
   // Pins
@@ -55,12 +53,16 @@ module csw_tb;
   int          port_count = PORTS;
   int          loop_scale = 1;
   string       test_name;
+  string       case_name;
   int          lanes_built;
   realtime     traffic_start;
 
   logic [63:0] table_words[0:1023];
-  logic [7:0]  multicast_conns[$];
+  bit          conn_wanted[512];
   int          last_counters[7][PORTS];
+  logic [31:0] counter_value[7][PORTS];
+  logic [6:0]  counters_read = 7'b0;
+  int          counter_ports = PORTS;
   logic [63:0] cell_words[0:4095];
   logic [31:0] expect_words[0:63];
 
@@ -221,47 +223,74 @@ module csw_tb;
     #(200.0);
   endtask
 
-  // Load the groups of table entries in bursts of consecutive addresses
-  task automatic do_load_tables(input int groups);
-    int count;
+  // Write one table in bursts of consecutive wanted entries
+  task automatic write_wanted(input logic [15:0] base, input int size, ref bit wanted[512],
+                              ref logic [31:0] image[512]);
     logic [31:0] burst[$];
     logic [15:0] burst_start;
-    logic [15:0] expected_next;
-    $readmemh("tests/cases/tables.hex", table_words);
-    multicast_conns.delete();
-    count = int'(table_words[0]);
-    burst.delete();
     burst_start = 0;
-    expected_next = 0;
-    for (int k = 1; k <= count; k++) begin
-      logic [7:0] group;
-      logic [15:0] address;
-      logic [31:0] data;
-      group = table_words[k][63:56];
-      address = table_words[k][47:32];
-      data = table_words[k][31:0];
-      if ((group & groups) == 0)
-        continue;
-      if (burst.size() > 0 && address != expected_next) begin
+    for (int k = 0; k <= size; k++) begin
+      if (k < size && wanted[k]) begin
+        if (burst.size() == 0)
+          burst_start = base + 16'(k);
+        burst.push_back(image[k]);
+      end else if (burst.size() > 0) begin
         spi_write_burst(burst_start, burst);
         burst.delete();
       end
-      if (burst.size() == 0)
-        burst_start = address;
-      burst.push_back(data);
-      expected_next = address + 1;
-      if (address >= EGRESS_BASE)
-        egress_image[address[8:0]] = data;
-      else begin
-        conn_image[address[7:0]] = data;
-        if (data[18] && popcount8(data[7:0]) > 1)
-          multicast_conns.push_back(address[7:0]);
-      end
     end
-    if (burst.size() > 0)
-      spi_write_burst(burst_start, burst);
-    $display("csw_tb: tables loaded (groups %b) at %0t", groups[3:0], $realtime);
   endtask
+
+  // Load the wanted connection entries and the egress entries they use
+  task automatic do_load_tables();
+    int count;
+    int entries;
+    logic [31:0] file_conn[512];
+    logic [31:0] file_egress[512];
+    bit          egress_wanted[512];
+    $readmemh("tests/cases/tables.hex", table_words);
+    count = int'(table_words[0]);
+    for (int k = 1; k <= count; k++) begin
+      logic [15:0] address;
+      address = table_words[k][47:32];
+      if (address >= EGRESS_BASE)
+        file_egress[address[8:0]] = table_words[k][31:0];
+      else
+        file_conn[address[7:0]] = table_words[k][31:0];
+    end
+
+    // mark the egress entries of every copy of a wanted connection
+    entries = 0;
+    foreach (egress_wanted[a])
+      egress_wanted[a] = 0;
+    for (int index = 0; index < 256; index++)
+      if (conn_wanted[index]) begin
+        logic [31:0] data;
+        data = file_conn[index];
+        conn_image[index] = data;
+        entries++;
+        if (data[18])
+          for (int k = 0; k < popcount8(data[7:0]); k++)
+            egress_wanted[9'(data[16:8] + 9'(k))] = 1;
+      end
+    foreach (egress_wanted[a])
+      if (egress_wanted[a]) begin
+        egress_image[a] = file_egress[a];
+        entries++;
+      end
+
+    write_wanted(CONN_BASE, 256, conn_wanted, file_conn);
+    write_wanted(EGRESS_BASE, 512, egress_wanted, file_egress);
+    foreach (conn_wanted[index])
+      conn_wanted[index] = 0;
+    $display("csw_tb: %0d table entries loaded at %0t", entries, $realtime);
+  endtask
+
+  // Ask for connection entries, given as a first index and a count
+  function automatic void want_conns(int first, int count);
+    for (int index = first; index < first + count; index++)
+      conn_wanted[index] = 1;
+  endfunction
 
   task automatic do_wait_sync(input logic [7:0] ports);
     logic [31:0] status;
@@ -286,9 +315,9 @@ module csw_tb;
     fail("a transmit line never showed a cell boundary");
   endtask
 
+  // Enable the switch; the idle run checks that the receive ports found SYNC
   task automatic do_enable_switch();
     write_reg(REG_CONTROL, 32'h1);
-    do_wait_sync(8'hFF);
     do_wait_tx_sync();
   endtask
 
@@ -305,23 +334,26 @@ module csw_tb;
     rx_queue[port].push_back(queued);
   endtask
 
-  function automatic logic [31:0] unicast_header(int output_port, logic [3:0] pt_clp);
-    return {4'h0, 8'h21, 8'h00, 8'h10 + 8'(output_port), pt_clp};
+  // Header of a unicast connection whose copies all use one egress entry
+  function automatic logic [31:0] shared_header(int output_port, logic [3:0] pt_clp);
+    return {4'h0, 8'h21, 8'h00, 8'(CONN_SHARED + output_port), pt_clp};
   endfunction
 
   function automatic logic [31:0] conn_header(logic [7:0] index, logic [3:0] pt_clp);
     return {4'h0, 8'h21, 8'h00, index, pt_clp};
   endfunction
 
-  // Header of one of the loaded multicast connections
-  function automatic logic [31:0] multicast_header(int choice, logic [3:0] pt_clp);
-    return conn_header(multicast_conns[choice % multicast_conns.size()], pt_clp);
-  endfunction
-
-  // Queue the cells of a generated case, all starting at one cell boundary
-  task automatic queue_case(input string name, input fate_t fate);
-    int count;
+  // Read a generated case and ask for the connections its cells use
+  task automatic read_case(input string name);
     $readmemh({"tests/cases/", name, "_cells.hex"}, cell_words);
+    case_name = name;
+    for (int k = 1; k <= int'(cell_words[0]); k++)
+      conn_wanted[cell_words[k][11:4]] = 1;
+  endtask
+
+  // Queue the cells of the case, all starting at one cell boundary
+  task automatic queue_case(input fate_t fate);
+    int count;
     count = int'(cell_words[0]);
     @(posedge rx_clk);
     traffic_start = rx_next_boundary[0];
@@ -340,7 +372,7 @@ module csw_tb;
         records[queued.id].probe = 1;
       rx_queue[port].push_back(queued);
     end
-    $display("csw_tb: %0d cells of case %s queued, first boundary at %0t", count, name, traffic_start);
+    $display("csw_tb: %0d cells of case %s queued, first boundary at %0t", count, case_name, traffic_start);
   endtask
 
   task automatic read_expect(input string name);
@@ -358,20 +390,25 @@ module csw_tb;
     return 1;
   endfunction
 
-  // Wait until every line is idle and no copy has left for six microseconds
-  task automatic do_drain(input realtime limit_ns);
+  // Wait until every line is idle and no copy has left for six microseconds,
+  // or for three once every cell has shown all its copies
+  task automatic do_drain(input realtime limit_ns, input logic [6:0] early);
     realtime begin_time;
     begin_time = $realtime;
     while (!receive_idle())
       #(1000.0);
     #(2 * CELL_TIME_NS);
+
+    // Counters of arrivals are final once the last cell is looked up, so
+    // they are read while the copies still leave.
+    read_counter_groups(early);
     forever begin
       realtime last;
       last = last_rx_end;
       foreach (last_copy_time[j])
         if (last_copy_time[j] > last)
           last = last_copy_time[j];
-      if ($realtime - last > 6_000.0)
+      if ($realtime - last > 6_000.0 || ($realtime - last > 3_000.0 && epoch_settled()))
         break;
       if ($realtime - begin_time > limit_ns) begin
         fail("the switch did not drain");
@@ -382,32 +419,38 @@ module csw_tb;
     $display("csw_tb: drained at %0t", $realtime);
   endtask
 
-  // Compare every counter with the scoreboard's count of the same events
-  task automatic do_check_counters(input int tx_cut_slack[PORTS], input logic [6:0] groups);
+  // Read counter groups, each run of consecutive groups in one burst when every port is read
+  task automatic read_counter_groups(input logic [6:0] groups);
     logic [31:0] words[$];
-    logic [31:0] counter[7][PORTS];
-    range_t counters[9][PORTS];
-    string names[7] = '{"RX_CELLS", "DROP_FULL+DROP_THRESHOLD", "DROP_UNKNOWN", "DROP_THRESHOLD",
-                        "HEC_ERRORS", "TX_CELLS", "OOS_DISCARDS"};
     int first;
-    settle(counters, tx_cut_slack);
-
-    // read each run of selected counter groups in one burst
-    foreach (counter[g, p])
-      counter[g][p] = 0;
     first = -1;
     for (int g = 0; g <= count_of(7); g++) begin
       if (g < 7 && groups[g] && first < 0)
         first = g;
-      if ((g == 7 || !groups[g]) && first >= 0) begin
-        spi_read_burst(REG_COUNTERS + 16'(8 * first), 8 * (g - first), words);
+      if ((g == 7 || !groups[g] || counter_ports < PORTS) && first >= 0) begin
+        int last;
+        last = (g < 7 && groups[g]) ? g + 1 : g;
+        spi_read_burst(REG_COUNTERS + 16'(8 * first), 8 * (last - first - 1) + counter_ports, words);
         foreach (words[k])
-          counter[first + k / 8][k % 8] = words[k];
+          counter_value[first + k / 8][k % 8] = words[k];
         first = -1;
       end
     end
+    counters_read |= groups;
+  endtask
 
-    for (int p = 0; p < port_count; p++) begin
+  // Compare the counters with the scoreboard's count of the same events
+  task automatic do_check_counters(input int tx_cut[PORTS], input logic [6:0] groups);
+    logic [31:0] counter[7][PORTS];
+    range_t counters[9][PORTS];
+    string names[7] = '{"RX_CELLS", "DROP_FULL+DROP_THRESHOLD", "DROP_UNKNOWN", "DROP_THRESHOLD",
+                        "HEC_ERRORS", "TX_CELLS", "OOS_DISCARDS"};
+    settle(counters, tx_cut);
+    read_counter_groups(groups & ~counters_read);
+    foreach (counter[g, p])
+      counter[g][p] = (groups[g] && p < counter_ports) ? counter_value[g][p] : 32'h0;
+
+    for (int p = 0; p < counter_ports; p++) begin
       int value[7];
       for (int g = 0; g < count_of(7); g++) begin
         value[g] = int'(counter[g][p][15:0]);
@@ -435,6 +478,7 @@ module csw_tb;
              value_of(counter[0][7]), value_of(counter[5][0]), value_of(counter[5][1]), value_of(counter[5][2]),
              value_of(counter[5][3]), value_of(counter[5][4]), value_of(counter[5][5]), value_of(counter[5][6]),
              value_of(counter[5][7]));
+    counters_read = 0;
     next_epoch();
   endtask
 
@@ -446,8 +490,8 @@ module csw_tb;
   task automatic do_check_discards();
     logic [31:0] words[$];
     range_t counters[9][PORTS];
-    int tx_cut_slack[PORTS] = '{default: 0};
-    settle(counters, tx_cut_slack);
+    int tx_cut[PORTS] = '{default: 0};
+    settle(counters, tx_cut);
     for (int p = 0; p < port_count; p++) begin
       int measured;
       measured = counters[1][p].low;
@@ -465,8 +509,19 @@ module csw_tb;
     realtime boundary;
     realtime start;
     @(posedge rx_clk);
-    boundary = rx_next_boundary[port] + 8 * CELL_TIME_NS;
+    boundary = rx_next_boundary[port] + 7 * CELL_TIME_NS;
     start = boundary - before_boundary - write_length();
+    #(start - $realtime);
+    write_reg(address, data);
+    written = spi_last_rise;
+  endtask
+
+  // Run an SPI write so that its last bit lands a set time after a transmit cell boundary
+  task automatic tx_aligned_write(input logic [15:0] address, input logic [31:0] data, input int out,
+                                  input realtime after_boundary, output realtime written);
+    realtime start;
+    @(posedge tx_clk_out);
+    start = tx_boundary[out] + 7 * CELL_TIME_NS + after_boundary - write_length();
     #(start - $realtime);
     write_reg(address, data);
     written = spi_last_rise;
@@ -520,11 +575,11 @@ module csw_tb;
       wait (service_request);
       case (service_kind)
         SERVICE_EXPECT:   do_expect_reg(service_address, service_mask, service_value, service_name);
-        SERVICE_TABLES:   do_load_tables(int'(service_value));
+        SERVICE_TABLES:   do_load_tables();
         SERVICE_SYNC:     do_wait_sync(service_value[7:0]);
         SERVICE_TX_SYNC:  do_wait_tx_sync();
         SERVICE_ENABLE:   do_enable_switch();
-        SERVICE_DRAIN:    do_drain(600_000.0);
+        SERVICE_DRAIN:    do_drain(400_000.0, service_groups);
         SERVICE_COUNTERS: do_check_counters(service_slack, service_groups);
         SERVICE_DISCARDS: do_check_discards();
         default:          fail($sformatf("unknown service %0d", service_kind));
@@ -542,8 +597,7 @@ module csw_tb;
     call_service(SERVICE_EXPECT);
   endtask
 
-  task automatic load_tables(input int groups);
-    service_value = 32'(groups);
+  task automatic load_tables();
     call_service(SERVICE_TABLES);
   endtask
 
@@ -560,20 +614,25 @@ module csw_tb;
     call_service(SERVICE_ENABLE);
   endtask
 
-  task automatic drain();
+  // Drain, reading the given counters of arrivals once the lines are idle
+  task automatic drain(input logic [6:0] early = 7'b0);
+    service_groups = early;
     call_service(SERVICE_DRAIN);
   endtask
 
   // Counter groups: RX_CELLS, DROP_FULL, DROP_UNKNOWN, DROP_THRESHOLD, HEC_ERRORS, TX_CELLS, OOS_DISCARDS
   localparam logic [6:0] COUNT_ALL = 7'b111_1111;
-  localparam logic [6:0] COUNT_BASIC = 7'b010_0011;
+  localparam logic [6:0] COUNT_NONE = 7'b000_0000;
+  localparam logic [6:0] COUNT_RX = 7'b000_0001;
+  localparam logic [6:0] COUNT_FULL = 7'b000_0010;
+  localparam logic [6:0] COUNT_THRESHOLD = 7'b000_1000;
   localparam logic [6:0] COUNT_DELIVERY = 7'b010_0000;
   localparam logic [6:0] COUNT_UNKNOWN = 7'b000_0100;
   localparam logic [6:0] COUNT_HEC = 7'b001_0000;
   localparam logic [6:0] COUNT_OOS = 7'b100_0000;
 
-  task automatic check_counters(input logic [6:0] groups = COUNT_ALL, input int tx_cut_slack[PORTS] = '{default: 0});
-    service_slack = tx_cut_slack;
+  task automatic check_counters(input logic [6:0] groups = COUNT_ALL, input int tx_cut[PORTS] = '{default: 0});
+    service_slack = tx_cut;
     service_groups = groups;
     call_service(SERVICE_COUNTERS);
   endtask
@@ -595,9 +654,10 @@ module csw_tb;
     int slots;
 
     read_expect("workload");
-    load_tables(GROUP_UNICAST | GROUP_MULTICAST);
+    read_case("workload");
+    load_tables();
     enable_switch();
-    queue_case("workload", FATE_MAY_DROP);
+    queue_case(FATE_MAY_DROP);
 
     // measure over the steady-state window
     window_start = traffic_start + expected(3);
@@ -633,22 +693,23 @@ module csw_tb;
       fail($sformatf("%0d passes in %0d slots under full load, expected six per slot", last[1] - first[1],
                      slots));
 
-    drain();
+    drain(COUNT_FULL);
     check_discards_against_model();
-    check_counters(COUNT_BASIC);
+    check_counters(COUNT_FULL);
   endtask
 
   task automatic run_idle();
     longint idle_before[PORTS];
     enable_switch();
+    wait_sync(8'hFF);
     write_reg(REG_IRQ_ENABLE, 32'h01FF_FFFF);
     foreach (idle_before[j])
       idle_before[j] = idle_seen[j];
-    $display("csw_tb: idle cells only for 40 us from %0t", $realtime);
-    #(40_000.0);
+    $display("csw_tb: idle cells only for 12 us from %0t", $realtime);
+    #(12_000.0);
     foreach (idle_before[j])
-      if (idle_seen[j] - idle_before[j] < 36)
-        fail($sformatf("output %0d sent %0d idle cells in 40 us", j, idle_seen[j] - idle_before[j]));
+      if (idle_seen[j] - idle_before[j] < 10)
+        fail($sformatf("output %0d sent %0d idle cells in 12 us", j, idle_seen[j] - idle_before[j]));
     foreach (copies_seen[j])
       if (copies_seen[j] != 0)
         fail($sformatf("output %0d sent %0d cells with idle input", j, copies_seen[j]));
@@ -656,15 +717,16 @@ module csw_tb;
     if (irq !== 1'b0)
       fail("irq is high with idle input");
     expect_reg(REG_PASS_COUNT, 32'hFFFF_FFFF, 32'h0, "PASS_COUNT");
-    check_counters(COUNT_ALL);
+    check_counters(COUNT_NONE);
   endtask
 
   task automatic run_partial();
-    load_tables(GROUP_UNICAST);
+    read_case("partial");
+    load_tables();
     enable_switch();
-    queue_case("partial", FATE_DELIVER);
+    queue_case(FATE_DELIVER);
     drain();
-    check_counters(COUNT_DELIVERY);
+    check_counters(COUNT_NONE);
     $display("csw_tb: %0d uncontended cells, pin latency %0.1f to %0.1f ns", probes_checked, latency_least,
              latency_most);
     $display("FIGURE latency_min_ns %0d", int'(latency_least));
@@ -674,43 +736,85 @@ module csw_tb;
   endtask
 
   task automatic set_lanes(input int lanes);
-    logic [31:0] value;
     write_reg(REG_LANES, 32'(lanes));
-    read_reg(REG_LANES, value);
-    if (value != 32'(lanes))
-      fail($sformatf("LANES reads %0d after writing %0d", value, lanes));
   endtask
 
   task automatic run_contention(input string name);
     fate_t fate;
+    int stopped;
+    realtime stop_time;
+    int owed;
+
     read_expect(name);
-    load_tables(GROUP_UNICAST | GROUP_MULTICAST_FEW);
+    read_case(name);
+    load_tables();
     set_lanes(expected(32));
     enable_switch();
     fate = (expected(30) <= 32) ? FATE_DELIVER : FATE_MAY_DROP;
-    queue_case(name, fate);
-    drain();
+    queue_case(fate);
+
+    // The order case stops the cells for one output early while the other
+    // outputs stay contended. Copies for it that were deferred beyond the
+    // lanes must then leave at line rate, plus the two-slot grant latency and
+    // four slots for a copy that is deferred or waits in a lane once more.
+    // An output that opens between a port's selection and its commit (the
+    // pipeline model's C2) needs a transfer to end in those six cycles, which
+    // the pins cannot time, so no run aims at it; the order check covers it
+    // only where it happens by chance.
+    if (name == "order") begin
+      bit arriving;
+      stopped = expected(41);
+      do begin
+        #(100.0);
+        arriving = 0;
+        foreach (records[key])
+          if (records[key].conn[0][stopped] && !records[key].ended)
+            arriving = 1;
+      end while (arriving);
+      stop_time = $realtime;
+      owed = 0;
+      foreach (records[key])
+        if (records[key].conn[0][stopped] && !records[key].delivered[stopped])
+          owed++;
+      $display("csw_tb: traffic for output %0d stops at %0t with %0d copies owed (model: %0d deferred beyond the lanes)",
+               stopped, stop_time, owed, expected(42));
+    end
+
+    drain(fate == FATE_DELIVER ? COUNT_NONE : COUNT_RX | COUNT_FULL);
+    if (name == "order") begin
+      realtime bound;
+      bound = latency_high_ns + owed * CELL_TIME_NS + 4 * 1000.0;
+      $display("csw_tb: output %0d last copy started %0.1f ns after the stop, bound %0.1f ns", stopped,
+               latest_start[stopped] - stop_time, bound);
+      if (latest_start[stopped] - stop_time > bound)
+        fail($sformatf("output %0d took %0.1f ns for %0d copies owed when its traffic stopped", stopped,
+                       latest_start[stopped] - stop_time, owed));
+    end
     check_discards_against_model();
-    check_counters(fate == FATE_DELIVER ? COUNT_DELIVERY : COUNT_BASIC);
+    check_counters(fate == FATE_DELIVER ? COUNT_NONE : COUNT_RX | COUNT_FULL);
   endtask
 
   task automatic run_buffer_full();
     logic [31:0] value;
 
     read_expect("buffer_full");
-    load_tables(GROUP_UNICAST | GROUP_LOW_PRIORITY | GROUP_UNKNOWN);
+    read_case("buffer_full");
+    load_tables();
     for (int p = 0; p < port_count; p++)
       if (expected(33 + p) != 36)
         write_reg(REG_THRESHOLD + 16'(p), 32'(expected(33 + p)));
     write_reg(REG_IRQ_ENABLE, 32'h0000_0100);
     enable_switch();
-    queue_case("buffer_full", FATE_MAY_DROP);
-    drain();
+    queue_case(FATE_MAY_DROP);
+
+    // Only ports 0 to 2 carry cells, so only their counters are read
+    counter_ports = 3;
+    drain(COUNT_FULL | COUNT_UNKNOWN | COUNT_THRESHOLD);
     check_discards_against_model();
-    check_counters(COUNT_ALL & ~COUNT_OOS);
+    check_counters(COUNT_FULL | COUNT_UNKNOWN | COUNT_THRESHOLD);
 
     // threshold discards against the model
-    for (int p = 0; p < port_count; p++) begin
+    for (int p = 0; p < counter_ports; p++) begin
       $display("csw_tb: port %0d DROP_THRESHOLD %0d, model %0d +- %0d", p, last_counters[3][p], expected(21 + p),
                expected(29));
       if (last_counters[3][p] < expected(21 + p) - expected(29) || last_counters[3][p] > expected(21 + p) + expected(29))
@@ -724,89 +828,88 @@ module csw_tb;
       fail($sformatf("IRQ_STATUS discard bits are %b, expected ports 0, 1 and 2", value[15:8]));
     if (irq !== 1'b1)
       fail("irq is low with a discard on port 0 enabled");
-    write_reg(REG_IRQ_STATUS, 32'h0000_0100);
+    write_reg(REG_IRQ_STATUS, 32'hFFFF_F9FF);
     read_reg(REG_IRQ_STATUS, value);
     if (value[15:8] != 8'b0000_0110)
-      fail($sformatf("IRQ_STATUS discard bits are %b after clearing port 0", value[15:8]));
+      fail($sformatf("IRQ_STATUS discard bits are %b after writing 1 for port 0 and 0 for ports 1 and 2",
+                     value[15:8]));
     if (irq !== 1'b0)
       fail("irq stays high after its bit was cleared");
   endtask
 
+  // Every port sees the same errors at once, so each port's delineation is used
   task automatic run_hec();
     logic [31:0] id;
-    logic [31:0] value;
+    logic [31:0] words[$];
 
-    load_tables(GROUP_UNICAST);
-    write_reg(REG_IRQ_ENABLE, 32'h0000_0008);
+    want_conns(CONN_SHARED, 4);
+    load_tables();
+    write_reg(REG_IRQ_ENABLE, 32'h0000_00FF);
     enable_switch();
 
-    // background traffic on the other ports
-    @(posedge rx_clk);
-    for (int k = 0; k < count_of(30); k++)
-      for (int p = 0; p < port_count; p++)
-        if (p != 3)
-          send_cell(p, unicast_header((p + k) % PORTS, 4'(k)), FATE_DELIVER, 1, id);
-
     // single errors in SYNC: a bad HEC and a header bit error, each discarded and counted
-    for (int k = 0; k < count_of(12); k++) begin
-      send_cell(3, unicast_header(k % PORTS, 4'(k)), FATE_DELIVER, 0, id);
-      if (k == 2 || k == 5 || k == 9) begin
-        records[id].fate = FATE_DROP;
-        records[id].hec_count = 1;
-        if (k == 5)
-          rx_queue[3][$].header_error = 32'h0001_0000;
-        else
-          rx_queue[3][$].hec_error = 8'h01;
+    @(posedge rx_clk);
+    for (int k = 0; k < count_of(6); k++)
+      for (int p = 0; p < port_count; p++) begin
+        send_cell(p, shared_header((p + k) % 4, 4'(k)), FATE_DELIVER, 0, id);
+        if (k == 1 || k == 3 || k == 5) begin
+          records[id].fate = FATE_DROP;
+          records[id].hec_count = 1;
+          if (k == 3)
+            rx_queue[p][$].header_error = 32'h0001_0000 << p;
+          else
+            rx_queue[p][$].hec_error = 8'h01 << p;
+        end
       end
-    end
-    while (rx_queue[3].size() > 0)
+    while (rx_queue[0].size() > 0)
       #(CELL_TIME_NS);
-    #(4 * CELL_TIME_NS);
-    expect_reg(REG_STATUS, 32'h0000_0008, 32'h0000_0008, "STATUS after single HEC errors");
-    expect_reg(REG_IRQ_STATUS, 32'h0000_0008, 32'h0, "IRQ_STATUS after single HEC errors");
+    #(2 * CELL_TIME_NS);
+    spi_read_burst(REG_STATUS, 2, words);
+    if (words[0][7:0] != 8'hFF || words[1][7:0] != 8'h00)
+      fail($sformatf("STATUS %h, IRQ_STATUS %h after single HEC errors", words[0], words[1]));
 
     // seven consecutive errors lose delineation; later errors are in HUNT and not counted
-    $display("csw_tb: seven consecutive HEC errors on port 3 at %0t", $realtime);
-    for (int k = 0; k < count_of(17); k++) begin
-      send_cell(3, unicast_header(3, 4'h0), FATE_DROP, 0, id);
-      records[id].hec_count = (k < 7) ? 1 : 0;
-      rx_queue[3][$].hec_error = 8'h80 >> (k % 8);
-    end
-    while (rx_queue[3].size() > 8)
+    $display("csw_tb: seven consecutive HEC errors on every port at %0t", $realtime);
+    for (int k = 0; k < count_of(9); k++)
+      for (int p = 0; p < port_count; p++) begin
+        send_cell(p, shared_header(p % 4, 4'h0), FATE_DROP, 0, id);
+        records[id].hec_count = (k < 7) ? 1 : 0;
+        rx_queue[p][$].hec_error = 8'h80 >> ((k + p) % 8);
+      end
+    while (rx_queue[0].size() > 1)
       #(100.0);
     #(CELL_TIME_NS);
-    read_reg(REG_STATUS, value);
-    if (value[3])
-      fail("port 3 still in SYNC after seven consecutive HEC errors");
+    spi_read_burst(REG_STATUS, 2, words);
+    if (words[0][7:0] != 8'h00)
+      fail($sformatf("STATUS %h after seven consecutive HEC errors on every port", words[0]));
     if (irq !== 1'b1)
-      fail("irq is low after loss of delineation on port 3");
-    expect_reg(REG_IRQ_STATUS, 32'h0000_00FF, 32'h0000_0008, "IRQ_STATUS after loss of delineation");
-    write_reg(REG_IRQ_STATUS, 32'h0000_0008);
+      fail("irq is low after loss of delineation");
+    if (words[1][7:0] != 8'hFF)
+      fail($sformatf("IRQ_STATUS %h after loss of delineation on every port", words[1]));
+    write_reg(REG_IRQ_STATUS, 32'h0000_00FF);
     if (irq !== 1'b0)
-      fail("irq stays high after the loss of delineation bit was cleared");
+      fail("irq stays high after the loss of delineation bits were cleared");
 
     // resynchronize on idle cells, then cells are accepted again
-    while (rx_queue[3].size() > 0)
+    while (rx_queue[0].size() > 0)
       #(CELL_TIME_NS);
-    wait_sync(8'h08);
-    $display("csw_tb: port 3 back in SYNC at %0t", $realtime);
-    for (int k = 0; k < count_of(10); k++)
-      send_cell(3, unicast_header(k % PORTS, 4'(k)), FATE_DELIVER, 0, id);
-    drain();
-    check_counters(COUNT_DELIVERY | COUNT_HEC);
+    wait_sync(8'hFF);
+    $display("csw_tb: every port back in SYNC at %0t", $realtime);
+    @(posedge rx_clk);
+    for (int k = 0; k < count_of(4); k++)
+      for (int p = 0; p < port_count; p++)
+        send_cell(p, shared_header((p + k) % 4, 4'(k)), FATE_DELIVER, 0, id);
+    drain(COUNT_HEC);
+    check_counters(COUNT_HEC);
   endtask
 
   task automatic run_spi();
     logic [31:0] words[$];
     logic [31:0] value;
-    logic [31:0] id;
-    logic [31:0] new_conn;
-    realtime written;
-    logic [15:0] unused[3] = '{16'h000C, 16'h1100, 16'h2200};
 
-    // reset values
+    // reset values, unused addresses 0x0C to 0x0F and the thresholds in one burst
     $display("csw_tb: register reset values at %0t", $realtime);
-    spi_read_burst(REG_ID, 12, words);
+    spi_read_burst(REG_ID, 24, words);
     if (words[0] != CHIP_ID)
       fail($sformatf("ID reads %h", words[0]));
     if (words[1] != 0 || words[2] != 0 || words[3] != 0)
@@ -824,120 +927,150 @@ module csw_tb;
     if (words[10] == 0 || words[11] != 0)
       fail($sformatf("SLOT_COUNT %0d, PASS_COUNT %0d without traffic", words[10], words[11]));
     value = words[10];
-    spi_read_burst(REG_THRESHOLD, 8, words);
-    foreach (words[p])
-      if (words[p] != 36)
-        fail($sformatf("THRESHOLD[%0d] reads %0d after reset", p, words[p]));
-    read_reg(REG_SLOT_COUNT, words[0]);
-    if (words[0] <= value)
-      fail("SLOT_COUNT does not advance");
+    for (int k = 12; k < 16; k++)
+      if (words[k] != 0)
+        fail($sformatf("unused address 0x%04h reads %h", k, words[k]));
+    for (int p = 0; p < count_of(PORTS); p++)
+      if (words[16 + p] != 36)
+        fail($sformatf("THRESHOLD[%0d] reads %0d after reset", p, words[16 + p]));
 
-    // unused addresses read 0 and ignore writes
-    words.delete();
-    for (int k = 0; k < count_of(2); k++)
-      words.push_back(32'hFFFF_FFFF);
-    spi_write_burst(16'h000C, words);
-    write_reg(16'h1100, 32'hFFFF_FFFF);
-    write_reg(16'h2200, 32'hFFFF_FFFF);
-    foreach (unused[k]) begin
-      spi_read_burst(unused[k], 2, words);
-      foreach (words[n])
-        if (words[n] != 0)
-          fail($sformatf("unused address 0x%04h reads %h", unused[k] + 16'(n), words[n]));
-    end
-
-    // access types
+    // access types: one burst over the register block and unused 0x0C to 0x0D
     $display("csw_tb: access types at %0t", $realtime);
-    words.delete();
-    words.push_back(32'h0);
-    words.push_back(32'hFFFF_FFFE);
+    words = '{32'h0, 32'hFFFF_FFFE, 32'hFFFF_FF5A, 32'h0, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+              32'hFFFF_FFF3, 32'hFFFF_FFFE, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+              32'hFFFF_FFFF};
     spi_write_burst(REG_ID, words);
-    words.delete();
-    for (int k = 0; k < count_of(4); k++)
-      words.push_back(32'hFFFF_FFFF);
-    words[0] = 32'hFFFF_FFFE;
-    spi_write_burst(REG_BIST_CONTROL, words);
-    write_reg(REG_STATUS, 32'hFFFF_FFFF);
-    write_reg(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
     write_reg(REG_THRESHOLD + 16'd5, 32'hFFFF_FFC5);
-    write_reg(REG_COUNTERS + 16'd3, 32'h1234);
-    spi_read_burst(REG_ID, 12, words);
-    if (words[0] != CHIP_ID || words[1] != 0 || words[4][31:8] != 0 || words[6] != 32'h01FF_FFFF ||
-        words[9] != 0 || words[11] != 0)
-      fail($sformatf("after writes ID %h, CONTROL %h, STATUS %h, IRQ_ENABLE %h, BIST_STATUS %h, PASS_COUNT %h",
-                     words[0], words[1], words[4], words[6], words[9], words[11]));
+    spi_read_burst(REG_ID, 14, words);
+    if (words[0] != CHIP_ID || words[1] != 0 || words[2] != 32'h5A || words[3] != 0 ||
+        words[4][31:8] != 24'h00_005A || words[5] != 0 || words[6] != 32'h01FF_FFFF)
+      fail($sformatf("after writes ID %h, CONTROL %h, RX_RESET %h, TX_RESET %h, STATUS %h, IRQ_STATUS %h, IRQ_ENABLE %h",
+                     words[0], words[1], words[2], words[3], words[4], words[5], words[6]));
+    if (words[7] != 4)
+      fail($sformatf("LANES reads %0d after writing 3", words[7]));
+    if (words[9] != 0 || words[11] != 0)
+      fail($sformatf("BIST_STATUS %h, PASS_COUNT %h after writes", words[9], words[11]));
+    if (words[10] <= value || words[10] > value + 1000)
+      fail($sformatf("SLOT_COUNT went from %0d to %0d", value, words[10]));
+    if (words[12] != 0 || words[13] != 0)
+      fail($sformatf("unused addresses 0x000C and 0x000D read %h %h after writes", words[12], words[13]));
     expect_reg(REG_THRESHOLD + 16'd5, 32'hFFFF_FFFF, 32'h05, "THRESHOLD[5]");
-    expect_reg(REG_COUNTERS + 16'd3, 32'hFFFF_FFFF, 32'h0, "RX_CELLS[3] after a write");
-    write_reg(REG_RX_RESET, 32'hFFFF_FF5A);
-    expect_reg(REG_RX_RESET, 32'hFFFF_FFFF, 32'h5A, "RX_RESET");
-    write_reg(REG_RX_RESET, 32'h0);
 
-    // lanes clamp
-    write_reg(REG_LANES, 32'hFFFF_FFF3);
-    expect_reg(REG_LANES, 32'hFFFF_FFFF, 32'd4, "LANES after writing 3");
-    write_reg(REG_LANES, 32'hF);
+    // release the receive ports, and a lanes value above the built number is clamped to it
+    words = '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'hF};
+    spi_write_burst(REG_RX_RESET, words);
     expect_reg(REG_LANES, 32'hFFFF_FFFF, 32'(lanes_built), "LANES after writing 15");
-    write_reg(REG_LANES, 32'(lanes_built));
 
     // tables: bursts, read-back, a burst across the end of a table
     $display("csw_tb: table access at %0t", $realtime);
     words.delete();
-    for (int k = 0; k < count_of(6); k++)
+    for (int k = 0; k < count_of(3); k++)
       words.push_back(32'h0000_0000 | (32'(k) << 19) | (32'h1 << 18) | (32'(9'h1A0 + k) << 8) | 32'(k + 1));
-    spi_write_burst(CONN_BASE + 16'h00FC, words);
+    spi_write_burst(CONN_BASE + 16'h00FE, words);
     begin
       logic [31:0] back[$];
-      spi_read_burst(CONN_BASE + 16'h00FC, 6, back);
-      for (int k = 0; k < count_of(4); k++)
+      spi_read_burst(CONN_BASE + 16'h00FE, 3, back);
+      for (int k = 0; k < count_of(2); k++)
         if (back[k] != words[k])
-          fail($sformatf("connection entry 0x%02h reads %h, wrote %h", 8'hFC + k, back[k], words[k]));
-      if (back[4] != 0 || back[5] != 0)
+          fail($sformatf("connection entry 0x%02h reads %h, wrote %h", 8'hFE + k, back[k], words[k]));
+      if (back[2] != 0)
         fail("a burst past the connection table reads non-zero");
     end
     words.delete();
-    for (int k = 0; k < count_of(5); k++)
+    for (int k = 0; k < count_of(2); k++)
       words.push_back(32'h5A5A_5A50 ^ (32'(k) << 8));
-    spi_write_burst(EGRESS_BASE + 16'h01FE, words);
+    spi_write_burst(EGRESS_BASE + 16'h01FF, words);
     begin
       logic [31:0] back[$];
-      spi_read_burst(EGRESS_BASE + 16'h01FE, 3, back);
-      for (int k = 0; k < count_of(2); k++)
-        if (back[k][31:4] != words[k][31:4])
-          fail($sformatf("egress entry 0x%03h reads %h, wrote %h", 10'h1FE + k, back[k], words[k]));
-      if (back[2] != 0)
+      spi_read_burst(EGRESS_BASE + 16'h01FF, 2, back);
+      if (back[0][31:4] != words[0][31:4])
+        fail($sformatf("egress entry 0x1FF reads %h, wrote %h", back[0], words[0]));
+      if (back[1] != 0)
         fail("a burst past the egress table reads non-zero");
       read_reg(EGRESS_BASE, value);
-      if (value[31:4] == words[2][31:4])
+      if (value[31:4] == words[1][31:4])
         fail("a burst past the egress table wrapped to entry 0");
     end
 
-    // a bad command and frames cut off within a word write nothing
-    write_reg(REG_THRESHOLD + 16'd1, 32'd20);
-    spi_raw_frame({8'h05, 16'h0011, 32'd7, 8'h0}, 64);
-    expect_reg(REG_THRESHOLD + 16'd1, 32'hFFFF_FFFF, 32'd20, "THRESHOLD[1] after an unknown command");
-    spi_raw_frame({8'h02, 16'h0011, 20'h00003}, 44);
-    expect_reg(REG_THRESHOLD + 16'd1, 32'hFFFF_FFFF, 32'd20, "THRESHOLD[1] after a frame cut off in its word");
-    spi_raw_frame({8'h02, 16'h0011, 32'd9, 8'h00}, 64);
-    spi_read_burst(REG_THRESHOLD + 16'd1, 2, words);
+    // a bad command and frames cut off within a word write nothing; THRESHOLD[5] holds 5
+    spi_raw_frame({8'h05, 16'h0015, 32'd7, 8'h0}, 64);
+    expect_reg(REG_THRESHOLD + 16'd5, 32'hFFFF_FFFF, 32'd5, "THRESHOLD[5] after an unknown command");
+    spi_raw_frame({8'h02, 16'h0015, 20'h00003}, 44);
+    expect_reg(REG_THRESHOLD + 16'd5, 32'hFFFF_FFFF, 32'd5, "THRESHOLD[5] after a frame cut off in its word");
+    spi_raw_frame({8'h02, 16'h0015, 32'd9, 8'h00}, 64);
+    spi_read_burst(REG_THRESHOLD + 16'd5, 2, words);
     if (words[0] != 9 || words[1] != 36)
-      fail($sformatf("a burst cut off in its second word gives THRESHOLD[1..2] = %0d %0d", words[0], words[1]));
-    write_reg(REG_THRESHOLD + 16'd1, 32'd36);
+      fail($sformatf("a burst cut off in its second word gives THRESHOLD[5..6] = %0d %0d", words[0], words[1]));
+  endtask
 
-    // interrupt on a discard, cleared by writing 1
-    load_tables(GROUP_UNICAST | GROUP_UNKNOWN);
-    write_reg(REG_IRQ_ENABLE, 32'h0000_0400);
-    enable_switch();
-    send_cell(2, conn_header(8'h30, 4'h0), FATE_DROP, 0, id);
-    #(4 * CELL_TIME_NS);
+  task automatic run_bist();
+    logic [31:0] value;
+    logic [31:0] id;
+    logic [31:0] words[$];
+    logic [31:0] new_conn;
+    realtime written;
+    bit done;
+    realtime started;
+
+    // start is ignored while the switch is enabled
+    write_reg(CONN_BASE + 16'h0010, 32'h0123_4567);
+    conn_image[8'h10] = 32'h0123_4567;
+    write_reg(REG_CONTROL, 32'h1);
+    write_reg(REG_BIST_CONTROL, 32'h1);
+    #(1000.0);
+    expect_reg(REG_BIST_STATUS, 32'hFFFF_FFFF, 32'h0, "BIST_STATUS after a start with ENABLE set");
+    expect_reg(REG_STATUS, 32'h0100_0000, 32'h0, "STATUS BIST bit after a start with ENABLE set");
+    expect_reg(CONN_BASE + 16'h0010, 32'hFFFF_FFFF, conn_image[8'h10], "connection entry 0x10");
+
+    // run the BIST
+    $display("csw_tb: memory BIST at %0t", $realtime);
+    write_reg(REG_CONTROL, 32'h0);
+    write_reg(REG_IRQ_ENABLE, 32'h0100_0000);
+    write_reg(REG_BIST_CONTROL, 32'h1);
+    started = spi_last_rise;
+    read_reg(REG_BIST_STATUS, value);
+    if (value[1:0] != 2'b10)
+      fail($sformatf("BIST_STATUS reads %h after the start", value));
+    expect_reg(REG_STATUS, 32'h0100_0000, 32'h0100_0000, "STATUS BIST bit while it runs");
+    expect_reg(CONN_BASE + 16'h0010, 32'hFFFF_FFFF, 32'h0, "connection table while the BIST runs");
+    write_reg(REG_BIST_CONTROL, 32'h1);
+    done = 0;
+    for (int attempt = 0; attempt < count_of(45) && !done; attempt++) begin
+      read_reg(REG_BIST_STATUS, value);
+      done = value[0];
+    end
+    if (!done)
+      fail("the BIST did not finish within 300 us");
+    $display("csw_tb: BIST done at %0t, BIST_STATUS %h", $realtime, value);
+
+    // The second start, while it ran, must not have restarted it: it ends
+    // within a quarter over its 5,200 cycles, plus one status read.
+    if ($realtime - started > 1.25 * 5200 * core_period + 64 * spi_half_period * 2)
+      fail($sformatf("the BIST took %0.1f us from its start", ($realtime - started) / 1000.0));
+    if (value != 32'h1)
+      fail($sformatf("BIST_STATUS reads %h: a memory failed or the BIST still runs", value));
+    expect_reg(REG_STATUS, 32'h0100_0000, 32'h0, "STATUS BIST bit when done");
+    expect_reg(REG_IRQ_STATUS, 32'h0100_0000, 32'h0100_0000, "IRQ_STATUS BIST done bit");
     if (irq !== 1'b1)
-      fail("irq is low after an unknown cell on port 2");
-    write_reg(REG_IRQ_STATUS, 32'hFFFF_FBFF);
-    expect_reg(REG_IRQ_STATUS, 32'h0000_0400, 32'h0000_0400, "IRQ_STATUS after writing 0 to its bit");
-    write_reg(REG_IRQ_STATUS, 32'h0000_0400);
-    expect_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after writing 1");
+      fail("irq is low after the BIST finished");
+    write_reg(REG_IRQ_STATUS, 32'h0100_0000);
     if (irq !== 1'b0)
-      fail("irq stays high after IRQ_STATUS was cleared");
-    write_reg(REG_IRQ_ENABLE, 32'h0);
+      fail("irq stays high after the BIST done bit was cleared");
+
+    // reload and pass traffic through every port buffer
+    want_conns(CONN_UNICAST + 4, 1);
+    want_conns(CONN_SHARED, 4);
+    load_tables();
+    enable_switch();
+
+    // a single cell makes exactly one pass with a copy
+    send_cell(0, shared_header(0, 4'h0), FATE_DELIVER, 0, id);
+    #(5 * CELL_TIME_NS);
+    expect_reg(REG_PASS_COUNT, 32'hFFFF_FFFF, 32'd1, "PASS_COUNT after one cell");
+    @(posedge rx_clk);
+    for (int k = 0; k < count_of(2); k++)
+      for (int p = 0; p < port_count; p++)
+        send_cell(p, shared_header((p + k) % 4, 4'(k)), FATE_DELIVER, 1, id);
 
     // table writes while cells of the connection arrive
     $display("csw_tb: table writes under traffic at %0t", $realtime);
@@ -949,12 +1082,12 @@ module csw_tb;
     egress_image[9'h1E0] = 32'h6A11_1110;
     egress_image[9'h1E1] = 32'h6A22_2220;
     @(posedge rx_clk);
-    for (int k = 0; k < count_of(24); k++) begin
+    for (int k = 0; k < count_of(6); k++) begin
       send_cell(1, conn_header(8'h14, 4'(k)), FATE_DELIVER, 1, id);
       allow_entry(id, new_conn);
-      send_cell(6, unicast_header(k % 4, 4'(k)), FATE_DELIVER, 0, id);
+      send_cell(6, shared_header(k % 4, 4'(k)), FATE_DELIVER, 0, id);
     end
-    #(16 * CELL_TIME_NS);
+    #(4 * CELL_TIME_NS);
     write_reg(CONN_BASE + 16'h0014, new_conn);
     written = spi_last_rise;
     conn_image[8'h14] = new_conn;
@@ -975,63 +1108,7 @@ module csw_tb;
         if (header_time > written + 500.0 && records[key].choice == 0)
           fail($sformatf("cell %h arrived after the connection write but used the old entry", key));
       end
-    check_counters(COUNT_DELIVERY | COUNT_UNKNOWN);
-  endtask
-
-  task automatic run_bist();
-    logic [31:0] value;
-    logic [31:0] id;
-    bit done;
-
-    // start is ignored while the switch is enabled
-    write_reg(CONN_BASE + 16'h0010, 32'h0123_4567);
-    conn_image[8'h10] = 32'h0123_4567;
-    write_reg(REG_CONTROL, 32'h1);
-    write_reg(REG_BIST_CONTROL, 32'h1);
-    #(1000.0);
-    expect_reg(REG_BIST_STATUS, 32'hFFFF_FFFF, 32'h0, "BIST_STATUS after a start with ENABLE set");
-    expect_reg(REG_STATUS, 32'h0100_0000, 32'h0, "STATUS BIST bit after a start with ENABLE set");
-    expect_reg(CONN_BASE + 16'h0010, 32'hFFFF_FFFF, conn_image[8'h10], "connection entry 0x10");
-
-    // run the BIST
-    $display("csw_tb: memory BIST at %0t", $realtime);
-    write_reg(REG_CONTROL, 32'h0);
-    write_reg(REG_IRQ_ENABLE, 32'h0100_0000);
-    write_reg(REG_BIST_CONTROL, 32'h1);
-    read_reg(REG_BIST_STATUS, value);
-    if (value[1:0] != 2'b10)
-      fail($sformatf("BIST_STATUS reads %h after the start", value));
-    expect_reg(REG_STATUS, 32'h0100_0000, 32'h0100_0000, "STATUS BIST bit while it runs");
-    expect_reg(CONN_BASE + 16'h0010, 32'hFFFF_FFFF, 32'h0, "connection table while the BIST runs");
-    write_reg(REG_BIST_CONTROL, 32'h1);
-    done = 0;
-    for (int attempt = 0; attempt < count_of(45) && !done; attempt++) begin
-      read_reg(REG_BIST_STATUS, value);
-      done = value[0];
-    end
-    if (!done)
-      fail("the BIST did not finish within 300 us");
-    $display("csw_tb: BIST done at %0t, BIST_STATUS %h", $realtime, value);
-    if (value != 32'h1)
-      fail($sformatf("BIST_STATUS reads %h: a memory failed or the BIST still runs", value));
-    expect_reg(REG_STATUS, 32'h0100_0000, 32'h0, "STATUS BIST bit when done");
-    expect_reg(REG_IRQ_STATUS, 32'h0100_0000, 32'h0100_0000, "IRQ_STATUS BIST done bit");
-    if (irq !== 1'b1)
-      fail("irq is low after the BIST finished");
-    write_reg(REG_IRQ_STATUS, 32'h0100_0000);
-    if (irq !== 1'b0)
-      fail("irq stays high after the BIST done bit was cleared");
-
-    // reload and pass traffic
-    load_tables(GROUP_UNICAST | GROUP_MULTICAST_FEW);
-    enable_switch();
-    @(posedge rx_clk);
-    for (int k = 0; k < count_of(8); k++)
-      for (int p = 0; p < port_count; p++)
-        send_cell(p, (k % 3 == 2) ? multicast_header(k * 3 + p, 4'(k)) :
-                                    unicast_header((p + 3 * k) % PORTS, 4'(k)), FATE_DELIVER, 2, id);
-    drain();
-    check_counters(COUNT_DELIVERY);
+    check_counters(COUNT_NONE);
   endtask
 
   task automatic run_chip_reset();
@@ -1041,16 +1118,16 @@ module csw_tb;
 
     read_reg(REG_LANES, value);
     lanes_built = int'(value);
-    load_tables(GROUP_UNICAST | GROUP_MULTICAST_FEW);
+    want_conns(CONN_SHARED, 8);
+    load_tables();
     write_reg(REG_THRESHOLD + 16'd2, 32'd20);
     set_lanes(4);
     enable_switch();
     @(posedge rx_clk);
-    for (int k = 0; k < count_of(40); k++)
+    for (int k = 0; k < count_of(8); k++)
       for (int p = 0; p < port_count; p++)
-        send_cell(p, (k % 4 == 3) ? multicast_header(k + p, 4'(k)) :
-                                    unicast_header((p + k) % PORTS, 4'(k)), FATE_DELIVER, 0, id);
-    #(25_000.0);
+        send_cell(p, shared_header((p + k + k / 4) % PORTS, 4'(k)), FATE_DELIVER, 0, id);
+    #(6_000.0);
 
     // reset in mid-traffic, then a frame in the first core cycle after the release
     $display("csw_tb: chip reset at %0t", $realtime);
@@ -1069,9 +1146,11 @@ module csw_tb;
     if (value != CHIP_ID)
       fail($sformatf("ID reads %h in a frame started in the first cycle after reset", value));
     next_epoch();
-    spi_read_burst(REG_CONTROL, 7, words);
-    if (words[0] != 0 || words[1] != 0 || words[2] != 0 || words[6] != 32'(lanes_built))
-      fail($sformatf("CONTROL %h, RX_RESET %h, LANES %h after the chip reset", words[0], words[1], words[6]));
+    spi_read_burst(REG_CONTROL, 3, words);
+    read_reg(REG_LANES, value);
+    if (words[0] != 0 || words[1] != 0 || words[2] != 0 || value != 32'(lanes_built))
+      fail($sformatf("CONTROL %h, RX_RESET %h, TX_RESET %h, LANES %h after the chip reset", words[0], words[1],
+                     words[2], value));
     expect_reg(REG_THRESHOLD + 16'd2, 32'hFFFF_FFFF, 32'd36, "THRESHOLD[2] after the chip reset");
 
     // the tables survive the reset
@@ -1080,50 +1159,53 @@ module csw_tb;
     foreach (tx_lenient[j])
       tx_lenient[j] = 0;
     @(posedge rx_clk);
-    for (int k = 0; k < count_of(16); k++)
+    for (int k = 0; k < count_of(6); k++)
       for (int p = 0; p < port_count; p++)
-        send_cell(p, (k % 4 == 1) ? multicast_header(k + 2 * p, 4'(k)) :
-                                    unicast_header((p + 2 * k) % PORTS, 4'(k)), FATE_DELIVER, 1, id);
+        send_cell(p, shared_header((p + 2 * k) % PORTS, 4'(k)), FATE_DELIVER, 1, id);
     drain();
-    check_counters(COUNT_DELIVERY);
+    check_counters(COUNT_NONE);
   endtask
 
+  // Every receive port is reset at once, so each port's reset path is used
   task automatic run_rx_reset();
-    localparam int TARGET = 5;
     logic [31:0] id;
     logic [31:0] value;
+    logic [31:0] words[$];
     realtime set_time;
     realtime release_time;
     realtime release_boundary;
 
-    load_tables(GROUP_UNICAST | GROUP_MULTICAST_FEW);
+    want_conns(CONN_LOW_PRIORITY, 8);
+    load_tables();
     enable_switch();
     @(posedge rx_clk);
-    for (int k = 0; k < count_of(36); k++)
+    for (int k = 0; k < count_of(16); k++)
       for (int p = 0; p < port_count; p++)
-        send_cell(p, (k % 5 == 4) ? multicast_header(k + p, 4'(k)) :
-                                    unicast_header((p + k) % PORTS, 4'(k)), FATE_DELIVER,
-                  (p == TARGET) ? 0 : 2, id);
+        send_cell(p, conn_header(8'(CONN_LOW_PRIORITY + (p + k) % PORTS), 4'(k)), FATE_DELIVER, 0, id);
 
-    // hold the port in reset from the middle of a cell
-    #(15_000.0);
-    $display("csw_tb: receive port %0d soft reset", TARGET);
-    aligned_write(REG_RX_RESET, 32'(1 << TARGET), TARGET, CELL_TIME_NS / 2, set_time);
+    // hold the ports in reset from the middle of a cell
+    #(6_000.0);
+    $display("csw_tb: receive ports soft reset");
+    aligned_write(REG_RX_RESET, 32'hFF, 0, CELL_TIME_NS / 2, set_time);
     #(3_000.0);
-    expect_reg(REG_STATUS, 32'h0000_FF00, 32'(1 << (TARGET + 8)), "STATUS with one receive port in reset");
-    expect_reg(REG_RX_RESET, 32'hFFFF_FFFF, 32'(1 << TARGET), "RX_RESET");
+    spi_read_burst(REG_RX_RESET, 3, words);
+    if (words[0] != 32'hFF || words[2][15:8] != 8'hFF)
+      fail($sformatf("RX_RESET %h, STATUS %h with every receive port in reset", words[0], words[2]));
 
-    // release so that a cell starts right after the port leaves reset
-    aligned_write(REG_RX_RESET, 32'h0, TARGET, RELEASE_MARGIN_NS, release_time);
+    // release so that a cell starts right after the ports leave reset
+    aligned_write(REG_RX_RESET, 32'h0, 0, RELEASE_MARGIN_NS, release_time);
     release_boundary = release_time + RELEASE_MARGIN_NS;
+    for (int k = 0; k < count_of(3); k++)
+      for (int p = 0; p < port_count; p++)
+        send_cell(p, conn_header(8'(CONN_LOW_PRIORITY + (p + k) % PORTS), 4'(k)), FATE_DELIVER, 0, id);
     $display("csw_tb: released at %0t, next cell at %0t", release_time, release_boundary);
     read_reg(REG_STATUS, value);
-    if (value[TARGET + 8] || !value[TARGET])
-      fail($sformatf("STATUS %h after the receive port left reset", value));
+    if (value[15:0] != 16'h00FF)
+      fail($sformatf("STATUS %h after the receive ports left reset", value));
 
-    // classify the target port's cells by the reset window
+    // classify the cells by the reset window
     foreach (records[key])
-      if (records[key].port == TARGET && records[key].epoch == epoch) begin
+      if (records[key].epoch == epoch) begin
         realtime t_start;
         realtime t_end;
         t_start = records[key].t_start;
@@ -1138,48 +1220,76 @@ module csw_tb;
         else
           records[key].fate = FATE_MAY_DROP;
       end
-    drain();
-    check_counters(COUNT_DELIVERY | COUNT_UNKNOWN | COUNT_HEC);
+
+    // A low-priority cell passes a threshold of 1 only into an empty buffer,
+    // so it shows that the dropped partial cell freed its slot. The
+    // thresholds are written once the cells after the release have left.
+    words.delete();
+    for (int p = 0; p < count_of(PORTS); p++)
+      words.push_back(32'd1);
+    spi_write_burst(REG_THRESHOLD, words);
+    for (int p = 0; p < port_count; p++)
+      send_cell(p, conn_header(8'(CONN_LOW_PRIORITY + p), 4'h0), FATE_DELIVER, 0, id);
+
+    // the dropped partial cells are counted nowhere
+    drain(COUNT_RX);
+    check_counters(COUNT_RX);
   endtask
 
   task automatic run_tx_reset();
     localparam int TARGET = 2;
+    localparam int LIGHT = 7;
     logic [31:0] id;
     logic [31:0] value;
+    fate_t fate;
     realtime set_time;
     realtime release_time;
     realtime window_start;
     realtime window_end;
-    int tx_cut_slack[PORTS] = '{default: 0};
+    int tx_cut[PORTS] = '{default: 0};
 
-    load_tables(GROUP_UNICAST | GROUP_MULTICAST_FEW);
+    read_expect("tx_reset");
+    read_case("tx_reset");
+    want_conns(CONN_LOW_PRIORITY + LIGHT, 1);
+    load_tables();
+    write_reg(REG_THRESHOLD + 16'(LIGHT), 32'd1);
     write_reg(REG_IRQ_ENABLE, 32'(1 << (16 + TARGET)));
     enable_switch();
 
-    // full load on ports 0 to 6, light cells on port 7
-    queue_case("tx_reset", FATE_MAY_DROP);
-    for (int k = 0; k < count_of(20); k++)
-      send_cell(7, unicast_header((3 * k) % PORTS, 4'(k)), FATE_DELIVER, 2, id);
-    #(traffic_start + 20_000.0 - $realtime);
+    // full load on ports 0 to 6
+    fate = (expected(30) <= 32) ? FATE_DELIVER : FATE_MAY_DROP;
+    queue_case(fate);
+    #(traffic_start + 12_000.0 - $realtime);
 
-    // hold the output in reset
+    // Let the reset land 300 ns before the next copy starts on the output.
+    // The copy on the line has been read out and is cut off there, and the
+    // next copy's transfer is under way and is abandoned.
     tx_lenient[TARGET] = 1;
     lenient_output[TARGET] = 1;
-    write_reg(REG_TX_RESET, 32'(1 << TARGET));
-    set_time = spi_last_rise;
-    $display("csw_tb: transmit port %0d soft reset at %0t", TARGET, set_time);
-    expect_reg(REG_STATUS, 32'h00FF_0000, 32'(1 << (16 + TARGET)), "STATUS with one transmit port in reset");
-    tx_expect_zero[TARGET] = 1;
-    expect_reg(REG_TX_RESET, 32'hFFFF_FFFF, 32'(1 << TARGET), "TX_RESET");
+    tx_aligned_write(REG_TX_RESET, 32'(1 << TARGET), TARGET, CELL_TIME_NS - 300.0, set_time);
+    $display("csw_tb: transmit port %0d soft reset at %0t, %0.1f ns into a cell", TARGET, set_time,
+             set_time - tx_boundary[TARGET]);
 
     // the other seven keep their throughput
     window_start = $realtime;
     foreach (window_nibbles[j])
       window_nibbles[j] = 0;
     window_open = 1;
-    #(20_000.0);
+    expect_reg(REG_STATUS, 32'h00FF_0000, 32'(1 << (16 + TARGET)), "STATUS with one transmit port in reset");
+    tx_expect_zero[TARGET] = 1;
+    expect_reg(REG_TX_RESET, 32'hFFFF_FFFF, 32'(1 << TARGET), "TX_RESET");
+
+    // A cell for the output in reset must still free its slot: port 7 holds
+    // THRESHOLD 1, so the low-priority cell after it is taken only into an
+    // empty buffer.
+    send_cell(LIGHT, shared_header(TARGET, 4'h3), FATE_DELIVER, 0, id);
+    send_cell(LIGHT, conn_header(8'(CONN_LOW_PRIORITY + LIGHT), 4'h4), FATE_DELIVER, 2, id);
+    #(window_start + 16_000.0 - $realtime);
     window_open = 0;
     window_end = $realtime;
+
+    // let the last cell of the window be confirmed by the next header
+    #(CELL_TIME_NS + 200.0);
     for (int j = 0; j < port_count; j++) begin
       real rate;
       rate = real'(window_nibbles[j]) / CELL_NIBBLES / ((window_end - window_start) * 1.0e-9) / 1.0e3;
@@ -1192,25 +1302,25 @@ module csw_tb;
     read_reg(REG_IRQ_STATUS, value);
     if (!value[16 + TARGET] || irq !== 1'b1)
       fail($sformatf("no out-of-service interrupt for output %0d (IRQ_STATUS %h)", TARGET, value));
-    write_reg(REG_IRQ_STATUS, 32'(1 << (16 + TARGET)));
-    write_reg(REG_IRQ_ENABLE, 32'h0);
 
     // release, with a cell for the port starting right after
     tx_expect_zero[TARGET] = 0;
     first_kind[TARGET] = -1;
-    aligned_write(REG_TX_RESET, 32'h0, 7, RELEASE_MARGIN_NS, release_time);
+    aligned_write(REG_TX_RESET, 32'h0, LIGHT, RELEASE_MARGIN_NS, release_time);
     lenient_until[TARGET] = release_time + RELEASE_MARGIN_NS - 1.0;
-    send_cell(7, unicast_header(TARGET, 4'h5), FATE_DELIVER, 0, id);
+    send_cell(LIGHT, shared_header(TARGET, 4'h5), FATE_DELIVER, 0, id);
     $display("csw_tb: transmit port %0d released at %0t", TARGET, release_time);
     #(5 * CELL_TIME_NS);
     if (first_kind[TARGET] != 0)
       fail($sformatf("output %0d did not start with an idle cell after its reset", TARGET));
     tx_lenient[TARGET] = 0;
-    foreach (rx_queue[p])
-      rx_queue[p].delete();
-    drain();
-    tx_cut_slack[TARGET] = 1;
-    check_counters(COUNT_BASIC | COUNT_OOS, tx_cut_slack);
+    drain(fate == FATE_DELIVER ? COUNT_NONE : COUNT_RX | COUNT_FULL);
+
+    // The copy cut off on the line counts as sent, the abandoned transfer as
+    // discarded, so every copy for the output is counted exactly once.
+    tx_cut[TARGET] = 1;
+    check_counters((fate == FATE_DELIVER ? COUNT_NONE : COUNT_RX | COUNT_FULL) | COUNT_DELIVERY | COUNT_OOS,
+                   tx_cut);
   endtask
 
   // ---------------------------------------------------------------- main

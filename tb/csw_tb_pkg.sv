@@ -39,6 +39,7 @@ package csw_tb_pkg;
   longint  copies_seen[PORTS];
   longint  idle_seen[PORTS];
   realtime last_copy_time[PORTS];
+  realtime tx_boundary[PORTS];
   bit      tx_in_sync[PORTS];
   int      first_kind[PORTS];
 

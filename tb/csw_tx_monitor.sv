@@ -94,6 +94,7 @@ module csw_tx_monitor #(
     end else begin
       if (position == 0) begin
         cell_first = $realtime - LINE_PERIOD_NS / 2;
+        tx_boundary[PORT] = cell_first;
         cell_window = 0;
       end
       current[position] = nibble;

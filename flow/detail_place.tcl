@@ -8,6 +8,15 @@ check_constraints
 set_signal_layers
 
 # Legalize
+# Repair setup on the register paths before legalizing. The forwarded clock
+# tx_clk_out has no latency until the clock tree is built, so the transmit
+# outputs are left out of this session's repair; they are timed with the tree.
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*}
+estimate_parasitics -placement
+set_false_path -to [get_ports {tx_data[*]}]
+repair_timing -setup -setup_margin 0.05 -max_passes 10 -repair_tns 50
+reset_path -to [get_ports {tx_data[*]}]
+
 detailed_placement
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} {

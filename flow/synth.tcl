@@ -28,6 +28,14 @@ read_slang -D SYNTHESIS --ignore-assertions --threads 4 --top csw_chip {*}$::env
 setattr -unset init
 hierarchy -check -top csw_chip
 
+# Keep each unit's registers its own. The eight ports hold registers that are
+# equal cycle by cycle (the latched open mask, the slot scanner's state), and
+# merging them leaves one register driving all eight port strips across the
+# die: the worst placed paths of the first run. The mark is removed after
+# mapping, so dead registers still go.
+yosys proc
+setattr -set keep 1 -set csw_own_register 1 t:$*dff*
+
 # Generic synthesis, flat
 # FSM extraction is skipped: on the ingress slot registers it enumerated
 # state codes for over 25 minutes, and the RTL encodes its states by hand.
@@ -67,6 +75,11 @@ yosys rename -wire -suffix _reg t:sg13g2_*df*
 
 # Tie constants
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+opt_clean -purge
+
+# Drop the mark from the registers, and with it those that nothing reads
+puts "Registers kept apart: [llength [tee -q -s result.string select -list a:csw_own_register]]"
+setattr -unset keep a:csw_own_register
 opt_clean -purge
 
 # Report and write

@@ -10,15 +10,23 @@ set_signal_layers
 # Legalize
 # Repair setup on the register paths before legalizing. The forwarded clock
 # tx_clk_out has no latency until the clock tree is built, so the transmit
-# outputs are left out of this session's repair; they are timed with the tree.
+# outputs get a budget they always meet for this repair alone, and the SDC is
+# read again after it; they are timed with the tree.
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*}
 estimate_parasitics -placement
-set_false_path -to [get_ports {tx_data[*]}]
+set_output_delay -clock tx_clk_out -max -10.0 [get_ports {tx_data[*]}]
 repair_timing -setup -setup_margin 0.05 -max_passes 10 -repair_tns 50
-reset_path -to [get_ports {tx_data[*]}]
+read_constraints constraints/csw_chip_func.sdc
 
 detailed_placement
 optimize_mirroring
+
+# Repair once more what legalizing moved, and legalize the changes
+estimate_parasitics -placement
+set_output_delay -clock tx_clk_out -max -10.0 [get_ports {tx_data[*]}]
+repair_timing -setup -setup_margin 0.05 -max_passes 5 -repair_tns 20
+read_constraints constraints/csw_chip_func.sdc
+detailed_placement
 if {[catch {check_placement -verbose} message]} {
   error "illegal placement: $message"
 }

@@ -474,12 +474,24 @@ module csw_core #(
     .xbar_data(xbar_data)
   );
 
-  // Count discards for out-of-service outputs from all sources
+  // Count discards for out-of-service outputs from all sources. The ports'
+  // purged bits are registered first: they come from the eight port strips,
+  // and the sum feeds the counters in the north band.
+  logic [7:0][7:0] purge_bits_held;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      purge_bits_held <= '0;
+    end else begin
+      purge_bits_held <= purge_bits;
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < PORTS; j++) begin
       oos_discard_count[j] = {3'b000, oos_discard[j]} + {3'b000, oos_flush[j]};
       for (int p = 0; p < PORTS; p++) begin
-        oos_discard_count[j] = oos_discard_count[j] + {3'b000, purge_bits[p][j]};
+        oos_discard_count[j] = oos_discard_count[j] + {3'b000, purge_bits_held[p][j]};
       end
     end
   end

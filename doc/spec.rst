@@ -106,7 +106,7 @@ Cycle    Step
 0        copy network: running adder and concentrator
 1        taken bits sent to the ports; broadcast banyan
 2        copy lines registered; defer rule and rotated output; sorter
-         loaded; ports apply the taken bits
+         loaded; taken bits registered halfway to the ports
 3-12     Batcher odd-even merge sort, one compare stage per cycle
 13       trap and ranking adder; returns stored
 14       closed-output mask updated with this pass's winners
@@ -187,8 +187,9 @@ port in reset do. The copy network runs a running adder over the eight ports' co
 counts, starting at a port that rotates every pass, and gives each port a range
 of copy lines. At most eight copies are made in a pass. A port whose range is
 cut gets its lowest-numbered outputs first. The copy network sends the taken
-bits to each port at cycle 1, and the port registers them and at cycle 2 clears
-them from owed and adds their number to count.
+bits towards the ports at cycle 1 through a register halfway, and the port
+registers them and at cycle 3 clears them from owed and adds their number to
+count.
 
 A reverse-banyan concentrator packs the active offers, and a broadcast banyan
 with Boolean interval splitting copies each offer onto its range of lines. On

@@ -21,12 +21,6 @@ read_constraints constraints/csw_chip_func.sdc
 detailed_placement
 optimize_mirroring
 
-# Repair once more what legalizing moved, and legalize the changes
-estimate_parasitics -placement
-set_output_delay -clock tx_clk_out -max -10.0 [get_ports {tx_data[*]}]
-repair_timing -setup -setup_margin 0.05 -max_passes 5 -repair_tns 20
-read_constraints constraints/csw_chip_func.sdc
-detailed_placement
 if {[catch {check_placement -verbose} message]} {
   error "illegal placement: $message"
 }

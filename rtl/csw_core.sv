@@ -256,6 +256,18 @@ module csw_core #(
     .gclk(switch_clk)
   );
 
+  // Register the taken bits halfway between the copy network in the centre
+  // and the port strips along the west edge
+  logic [7:0][7:0] offer_taken_held;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      offer_taken_held <= '0;
+    end else begin
+      offer_taken_held <= offer_taken;
+    end
+  end
+
   // Outputs are out of service from the reset request until the port is back
   assign out_of_service = tx_soft_reset | tx_reset_ack;
 
@@ -312,7 +324,7 @@ module csw_core #(
       .offer_fanout(offer_fanout[p]),
       .offer_base(offer_base[p]),
       .offer_pt_clp(offer_pt_clp[p]),
-      .offer_taken(offer_taken[p]),
+      .offer_taken(offer_taken_held[p]),
       .ret_valid(ret_valid),
       .ret_port(ret_port),
       .ret_slot(ret_slot),

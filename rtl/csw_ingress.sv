@@ -170,6 +170,7 @@ module csw_ingress #(
   logic [1:0]        tag_issue_delay;
   logic              offer_load;
   logic              taken_strobe;
+  logic              taken_wait;
   logic              taken_arrive;
   logic [7:0]        taken_held;
   logic              offer_live;
@@ -475,8 +476,8 @@ module csw_ingress #(
 
   // The scanner rests from the offer load to the taken bits, so that the
   // offered slot keeps its owed bits and cannot be freed under the offer.
-  assign offer_window = offer_load || tag_read_delay[2] || taken_arrive || taken_strobe;
-  assign offer_window_next = tag_read_delay[0] || tag_read_delay[1] || offer_commit || taken_arrive;
+  assign offer_window = offer_load || tag_read_delay[2] || taken_wait || taken_arrive || taken_strobe;
+  assign offer_window_next = tag_read_delay[0] || tag_read_delay[1] || offer_commit || taken_wait || taken_arrive;
 
   csw_oos_scanner u_scanner (
     .clk            (clk),
@@ -542,6 +543,7 @@ module csw_ingress #(
       select_delay1 <= 1'b0;
       select_delay2 <= 1'b0;
       select_delay3 <= 1'b0;
+      taken_wait <= 1'b0;
       taken_arrive <= 1'b0;
       taken_strobe <= 1'b0;
       taken_held <= '0;
@@ -551,9 +553,11 @@ module csw_ingress #(
       select_delay1 <= select_start;
       select_delay2 <= select_delay1;
       select_delay3 <= select_delay2;
-      // Take the copy network's taken bits into a register at cycle 1 and
-      // apply them at cycle 2: they come across the core from the centre.
-      taken_arrive <= offer_commit;
+      // Take the taken bits into a register at cycle 2 and apply them at
+      // cycle 3: they come from the copy network in the centre through a
+      // register halfway.
+      taken_wait <= offer_commit;
+      taken_arrive <= taken_wait;
       taken_strobe <= taken_arrive;
       if (taken_arrive) begin
         taken_held <= offer_taken;

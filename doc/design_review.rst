@@ -174,3 +174,43 @@ Budgets
 
 Also found: the SRAM read slack is about 1.0 ns at realistic slew and load, not
 1.5 ns. Every SRAM output still goes straight into a register at the macro.
+
+Status
+------
+
+What each row's test or run has shown so far. Bench figures are from commit
+e51382a (all twelve runs pass), the models from ``make model``.
+
+=======  ==================================================================
+Row      Status
+=======  ==================================================================
+O1       Met. ``test=workload`` gives 7547 kcps; the drop counters equal the
+         bench's own count in ``test=workload`` and ``test=buffer_full``.
+O2       Met. 7547 kcps at four lanes and at eight; the reference model
+         predicts 7547 for the same traffic.
+O3, L1   Met. Both models pass the ownership check and fail it when a slot is
+         freed on an empty owed bitmap alone; the bench finds every payload
+         intact with full buffers.
+O4, L4   Met. The pipeline model passes the order check and fails it without
+         the defer rule; ``test=order`` passes with four lanes. The model
+         also found that the rule as first written livelocks, which the age
+         condition fixes.
+O5       Met. ``test=partial`` checks each uncontended cell against 1.1 to
+         3.4 us.
+L2       Met. ``test=tx_reset`` keeps the other seven outputs at 95% of line
+         rate or more and delivers a cell sent right after release; the
+         message model finds no deadlock with an output held in reset.
+L3       Met. ``test=rx_reset`` resets all eight receive ports in mid-cell and
+         ``test=tx_reset`` one transmit port; the next cells arrive intact.
+L5       Met. ``test=multicast`` checks every copy's header with deferral
+         forced.
+B1       Met in simulation: six passes a slot under full load. The lookup
+         path's placed timing is in runs/placement_closure.rst.
+B2       Changed. The columns fit (runs/floorplan.rst gives each region's
+         utilization), but the core at 52% no longer fits a 4.0 mm die, so
+         the die is grown around it.
+B3       Open: needs the clock tree and routed timing.
+B4       Confirmed and larger: the first synthesis gave 110,862 cells
+         (runs/first_synthesis.rst); the reworked chip is about 76,000.
+B5       Open: needs the clock tree and routed timing.
+=======  ==================================================================

@@ -8,15 +8,56 @@ recirculation lanes. An 8x8 crossbar moves each granted copy to its transmit
 port, where the header is replaced from the egress table and the HEC is
 regenerated. The chip is configured over SPI.
 
-![Placed chip](runs/layout_place.png)
+<img src="runs/layout_place.png" alt="Placed chip: eight port buffers on the west, tables at the ends of the centre column, pad ring" width="240">
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures are from the commit and run named in each row; runs/ has the records.
+
+| Target | Specification | Measured | Commit, run |
+|---|---|---|---|
+| Throughput at the transmit pins, full load | at least 7500 kcps | 7547 kcps | e51382a, bench `test=workload` |
+| Passes a slot under full load | 6 | 6.000 | e51382a, bench `test=workload` |
+| Uncontended pin latency | 1.1 to 3.4 us | 2.28 us (the run's cells) | e51382a, bench `test=partial` |
+| Bench runs | 12 runs, under 40 s together | 12 pass, 30.4 s | ff321db, `runs/bench_and_mutants.rst` |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 (73f4220); bars passed again in the CI run of 90edcb9 | `runs/bench_and_mutants.rst` |
+| Protocol models | pass, under 5 min each | pass: 17 s and 73 s | `make model`, `models/README.rst` |
+| Cells | about 32,000 (locked plan 64,000, bar 96,000) | 76,450 synthesized (16,059 flip-flops); first synthesis 110,862 | e51382a flow synthesis; af53276, `runs/first_synthesis.rst` |
+| Recirculation lanes | 4 to 8, nearest the planned size | 4 | 8a90747, bench at 4 and 8 lanes |
+| Core outline | 3:1 at 52% | 1260 x 3780 um, 0.520 at the floorplan | e51382a, `make place` (derivation in `runs/floorplan.rst`) |
+| Die | pad-limited | 1980 x 4500 um, core-limited (open) | e51382a, `make place` (derivation in `runs/floorplan.rst`) |
+| Placed setup, `core_clk` registers, slow corner | no worse than -0.42 ns | -0.791 ns, 180 endpoints failing (open; best run -0.44 ns) | e51382a, `runs/placement_closure.rst` |
+| Receive data setup, placed | met | +0.824 ns | e51382a, `runs/placement_closure.rst` |
+| Early sign-off on the placed database | PARTIAL with nothing failing | PARTIAL, lock, sdc, constrained and exceptions pass | 90edcb9, CI run |
+| Flip-flops behind clock gates | at least 90% | 71.9% (open) | e51382a, floorplan check |
+| Transmit data timing, hold, clock tree, routing, IR drop, power | as specified | not run yet | |
 
 ## Status
 
-STATUS_TEXT
+The RTL of every unit is written at full size and passes all twelve bench
+runs; the protocol models pass; the flow takes the chip through detailed
+placement, and CI holds it to its constraints and floorplan. The design is
+not signed off: only the lock, design, bench and mutant checks and the early
+check have been run.
+
+Open, with the reason:
+
+- Size. The chip synthesizes to about 76,000 cells, over twice the plan's
+  estimate of 32,000, though under the locked bar of 96,000. The
+  specification's Size section gives the breakdown.
+- Die. At 52% utilization and 3:1 the core no longer fits the pad ring of a
+  4.0 mm die, so the die is grown around the core and is not pad-limited as
+  the requirements assume.
+- Placed setup misses the -0.42 ns target: -0.791 ns at e51382a, on the
+  copy network's taken bits to the ports (runs/placement_closure.rst).
+- Clock gating covers 71.9% of the flip-flops, short of 90%.
+- Transmit data timing needs the clock tree: before it, the forwarded clock
+  has no latency and the transmit outputs show -4.2 ns that is not real. The
+  delay chains are sized in the specification but not yet proved.
+- Scan chains are not stitched; the scan flops are in place.
+- The Murphi counterexamples C1 and C2 cannot be aimed at from the pins; the
+  models cover them, and four mutant survivors are listed in
+  `runs/bench_and_mutants.rst`.
 
 ## Tools
 

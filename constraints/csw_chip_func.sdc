@@ -1,7 +1,5 @@
 # csw_chip functional mode
 
-source /opt/signoff/sdc.tcl
-
 set core_period 8.333
 set line_period 10.0
 

@@ -1,7 +1,5 @@
 # csw_chip scan shift mode
 
-source /opt/signoff/sdc.tcl
-
 set shift_period 40.0
 
 # core_clk

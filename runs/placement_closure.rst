@@ -77,12 +77,22 @@ halfway, 57 cells deep::
     -0.287   28    ingress 0        ingress 0        u_core.g_port[0].u_ingress.scan_valid_reg  u_core.g_port[0].u_ingress.occupancy[5]_reg
     -0.265   32    resolve          resolve          u_core.u_resolve.u_sorter.step[0]_reg  u_core.u_resolve.bank_element[179]_reg
 
-The register halfway has a single load at its port, so the placer is free to
-put it next to the port, which leaves the long wire where it was. This is not
-yet fixed: the next step is to read the path's placement and either place the
-register by region or give the copy network's taken output its own register
-per port near the centre. The target of -0.42 ns is missed at this commit; the
-best placement so far, the third, reached -0.44 ns.
+Reading the path's cells on the placed database shows that the wire is not
+the problem: after about 1.8 ns of logic in the copy network, the path runs
+through a chain of about 35 cells named ``rebuffer*``, one after the other,
+all within some 20 um of each other::
+
+    1.82 _073282_/B            (2060100, 1088640)
+    2.98 rebuffer57895/X       (1995840, 1096320)
+    3.08 rebuffer57890/X       (1995840, 1088640)
+    ...
+    5.20 rebuffer57871/X       (2010960, 1088160)
+
+Setup repair built that chain; it adds about 3.5 ns and serves no load. This
+is not yet fixed. The next run should keep repair_timing from rebuffering on
+these nets (its move sequence, or a limit on buffers) and check the chain is
+gone before judging the RTL. The target of -0.42 ns is missed at this commit;
+the best placement so far, the third, reached -0.44 ns.
 
 ========================  =========  =========  =========  ==============
 Placement                 WNS        TNS        Failing    rx_data slack

@@ -48,8 +48,9 @@ Open, with the reason:
 - Die. At 52% utilization and 3:1 the core no longer fits the pad ring of a
   4.0 mm die, so the die is grown around the core and is not pad-limited as
   the requirements assume.
-- Placed setup misses the -0.42 ns target: -0.791 ns at e51382a, on the
-  copy network's taken bits to the ports (runs/placement_closure.rst).
+- Placed setup misses the -0.42 ns target: -0.791 ns at e51382a. The worst
+  path carries a chain of about 35 buffers that setup repair put in one spot
+  (runs/placement_closure.rst); the best run reached -0.44 ns.
 - Clock gating covers 71.9% of the flip-flops, short of 90%.
 - Transmit data timing needs the clock tree: before it, the forwarded clock
   has no latency and the transmit outputs show -4.2 ns that is not real. The

@@ -15,7 +15,7 @@ set_signal_layers
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*}
 estimate_parasitics -placement
 set_output_delay -clock tx_clk_out -max -10.0 [get_ports {tx_data[*]}]
-repair_timing -setup -setup_margin 0.05 -max_passes 10 -repair_tns 50
+repair_timing -setup -setup_margin 0.05 -max_passes 10 -repair_tns 50 -sequence "unbuffer,sizeup,swap"
 read_constraints constraints/csw_chip_func.sdc
 
 detailed_placement

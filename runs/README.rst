@@ -19,7 +19,8 @@ global place, ``&nf``    -2.292 ns  -347.5 ns  --         0.0998    --         1
 detailed place, ``&nf``  -2.311 ns  -422.8 ns  -0.399 ns  --        --         1.830 mm2  8a90747+   2026-12-20  placement.rst
 detailed place, apart    -2.860 ns  -941.3 ns  -0.399 ns  --        --         --         8fea751+   2026-12-20  placement_closure.rst
 detailed place, repair   -0.440 ns  -12.9 ns   -0.369 ns  --        --         --         73f4220+   2026-12-20  placement_closure.rst
-detailed place, final    -0.791 ns  -17.6 ns   -0.387 ns  --        --         1.887 mm2  e51382a    2026-12-20  placement_closure.rst
+detailed place, fifth    -0.791 ns  -17.6 ns   -0.387 ns  --        --         1.887 mm2  e51382a    2026-12-20  placement_closure.rst
+detailed place, sixth    -0.508 ns  -30.3 ns   --         --        --         --         1bf19d2+   2026-12-20  placement_closure.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The global placement area is the placer's own figure (cells and buffers as

@@ -88,11 +88,23 @@ all within some 20 um of each other::
     ...
     5.20 rebuffer57871/X       (2010960, 1088160)
 
-Setup repair built that chain; it adds about 3.5 ns and serves no load. This
-is not yet fixed. The next run should keep repair_timing from rebuffering on
-these nets (its move sequence, or a limit on buffers) and check the chain is
-gone before judging the RTL. The target of -0.42 ns is missed at this commit;
-the best placement so far, the third, reached -0.44 ns.
+Setup repair built that chain; it adds about 3.5 ns and serves no load.
+
+Sixth placement (1bf19d2, repair without buffering)
+---------------------------------------------------
+
+The repair before legalizing now only removes buffers, sizes cells and swaps
+pins (``-sequence "unbuffer,sizeup,swap"``). It reached -0.424 ns, and
+detailed placement left -0.508 ns with no buffer chain on any worst path::
+
+    5_detail_place: core_clk_registers worst setup slack -0.508 ns, 211 failing endpoints, total -30.3 ns
+    -0.508   30    copy_network     core             u_core.u_copy_network.order_port[19]_reg  u_core.offer_taken[47]_reg
+    -0.435   30    resolve          resolve          u_core.u_resolve.u_sorter.step[0]_reg     u_core.u_resolve.u_sorter.g_position[4].u_exchange.head_self[3]_reg
+
+The target of -0.42 ns is still missed by 0.09 ns. What is left is logic
+depth: 30 cells from the copy network's adder to its taken bits, and in the
+sorter's compare stage. The best placement so far, the third, reached
+-0.44 ns.
 
 ========================  =========  =========  =========  ==============
 Placement                 WNS        TNS        Failing    rx_data slack
@@ -102,6 +114,7 @@ second (8fea751, apart)   -2.860 ns  -941.3 ns  1,153      +0.771 ns
 third (73f4220, repair)   -0.440 ns  -12.9 ns   160        +0.758 ns
 fourth (90edcb9)          -1.536 ns  --         --         --
 fifth (e51382a)           -0.791 ns  -17.6 ns   180        +0.824 ns
+sixth (1bf19d2)           -0.508 ns  -30.3 ns   211        +0.824 ns
 ========================  =========  =========  =========  ==============
 
 The transmit outputs are left out: before the clock tree the forwarded clock

@@ -26,7 +26,7 @@ Figures are from the commit and run named in each row; runs/ has the records.
 | Recirculation lanes | 4 to 8, nearest the planned size | 4 | 8a90747, bench at 4 and 8 lanes |
 | Core outline | 3:1 at 52% | 1260 x 3780 um, 0.520 at the floorplan | e51382a, `make place` (derivation in `runs/floorplan.rst`) |
 | Die | pad-limited | 1980 x 4500 um, core-limited (open) | e51382a, `make place` (derivation in `runs/floorplan.rst`) |
-| Placed setup, `core_clk` registers, slow corner | no worse than -0.42 ns | -0.791 ns, 180 endpoints failing (open; best run -0.44 ns) | e51382a, `runs/placement_closure.rst` |
+| Placed setup, `core_clk` registers, slow corner | no worse than -0.42 ns | -0.508 ns, 211 endpoints failing (open; best run -0.44 ns) | 1bf19d2 with repair without buffering, `runs/placement_closure.rst` |
 | Receive data setup, placed | met | +0.824 ns | e51382a, `runs/placement_closure.rst` |
 | Early sign-off on the placed database | PARTIAL with nothing failing | PARTIAL, lock, sdc, constrained and exceptions pass | 90edcb9, CI run |
 | Flip-flops behind clock gates | at least 90% | 71.9% (open) | e51382a, floorplan check |
@@ -48,8 +48,8 @@ Open, with the reason:
 - Die. At 52% utilization and 3:1 the core no longer fits the pad ring of a
   4.0 mm die, so the die is grown around the core and is not pad-limited as
   the requirements assume.
-- Placed setup misses the -0.42 ns target: -0.791 ns at e51382a. The worst
-  path carries a chain of about 35 buffers that setup repair put in one spot
+- Placed setup misses the -0.42 ns target by 0.09 ns: -0.508 ns in the last
+  run, on the copy network's adder and the sorter's compare stage
   (runs/placement_closure.rst); the best run reached -0.44 ns.
 - Clock gating covers 71.9% of the flip-flops, short of 90%.
 - Transmit data timing needs the clock tree: before it, the forwarded clock

@@ -20,7 +20,7 @@ Figures are from the commit and run named in each row; runs/ has the records.
 | Passes a slot under full load | 6 | 6.000 | e51382a, bench `test=workload` |
 | Uncontended pin latency | 1.1 to 3.4 us | 2.28 us (the run's cells) | e51382a, bench `test=partial` |
 | Bench runs | 12 runs, under 40 s together | 12 pass, 30.4 s | ff321db, `runs/bench_and_mutants.rst` |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 (73f4220); bars passed again in the CI run of 90edcb9 | `runs/bench_and_mutants.rst` |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 (73f4220); bars passed again with the same four survivors at 5c7c6b3 | `runs/bench_and_mutants.rst` |
 | Protocol models | pass, under 5 min each | pass: 17 s and 73 s | `make model`, `models/README.rst` |
 | Cells | about 32,000 (locked plan 64,000, bar 96,000) | 76,450 synthesized (16,059 flip-flops); first synthesis 110,862 | e51382a flow synthesis; af53276, `runs/first_synthesis.rst` |
 | Recirculation lanes | 4 to 8, nearest the planned size | 4 | 8a90747, bench at 4 and 8 lanes |

@@ -9,40 +9,20 @@ set dbu [$block getDefUnits]
 read_constraints constraints/csw_chip_func.sdc
 check_constraints
 
-# Replace flops by scan flops
-# This must come before the power grid, because scan_replace crashes on a
-# database that has one.
-scan_replace
-set scan_enable [$block findNet scan_en_core]
-if {$scan_enable eq "NULL"} {
-  error "net scan_en_core not found"
-}
-
-# Tie every scan enable to scan_en, and close each scan input on its own Q
-# until the chains are stitched
-set scan_flops 0
-set flops 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match sg13g2_sdf* $master]} {
-    [$inst findITerm SCE] connect $scan_enable
-    set output [[$inst findITerm Q] getNet]
-    if {$output ne "NULL"} {
-      [$inst findITerm SCD] connect $output
-    }
-    incr scan_flops
-  } elseif {[string match sg13g2_df* $master]} {
-    incr flops
-  }
-}
-puts "Scan flops: $scan_flops, flops left without scan: $flops"
-
 # Sum the scan-inserted cell area and the macro area
+# Each flop counts at the area of its scan twin, which replaces it in the
+# next stage, so that the core is sized for the scan-inserted design.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regsub {^sg13g2_df} [$master getName] sg13g2_sdf twin_name]} {
+    set master [[ord::get_db] findMaster $twin_name]
+    if {$master eq "NULL"} {
+      error "[$inst getName] has no scan twin $twin_name"
+    }
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -288,8 +268,6 @@ foreach {name left right} $columns {
   puts $report [format "column_%s %.2f %.2f" $name $left $right]
 }
 puts $report [format "north_band %.2f %.2f" $north_bottom $core_top]
-puts $report "scan_flops $scan_flops"
-puts $report "flops_without_scan $flops"
 close $report
 
 write_db $build/2_floorplan.odb

@@ -35,12 +35,14 @@ $(shell mkdir -p $(BUILD); echo "$(RTL_FILES)" | cmp -s - $(SOURCES) || echo "$(
 MODES := func shift bist
 SDC_LOGS := $(MODES:%=$(BUILD)/sdc_%.log)
 
-.PHONY: synth floorplan grid global_place place sdc-check floorplan-check floorplan-check-bad clean
+.PHONY: synth floorplan scan_replace grid global_place scan_stitch place sdc-check floorplan-check floorplan-check-bad clean
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
+scan_replace: $(BUILD)/2_scan_replace.odb
 grid: $(BUILD)/3_grid.odb
 global_place: $(BUILD)/4_global_place.odb
+scan_stitch: $(BUILD)/4_scan_stitch.odb
 place: $(BUILD)/place.odb $(BUILD)/place.png $(SDC_LOGS)
 sdc-check: $(SDC_LOGS)
 
@@ -51,13 +53,19 @@ $(BUILD)/1_synth.v: flow/synth.tcl flow/abc.script $(RTL_FILES) $(SOURCES)
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(SETUP) $(SDC)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/2_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(BUILD)/3_grid.odb: $(BUILD)/2_floorplan.odb flow/grid.tcl $(SETUP)
+$(BUILD)/2_scan_replace.odb: $(BUILD)/2_floorplan.odb flow/scan_replace.tcl $(SETUP)
+	$(OPENROAD) flow/scan_replace.tcl 2>&1 | tee $(BUILD)/2_scan_replace.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/3_grid.odb: $(BUILD)/2_scan_replace.odb flow/grid.tcl $(SETUP)
 	$(OPENROAD) flow/grid.tcl 2>&1 | tee $(BUILD)/3_grid.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/4_global_place.odb: $(BUILD)/3_grid.odb flow/global_place.tcl $(SETUP) $(SDC)
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/4_global_place.log; test $${PIPESTATUS[0]} -eq 0
 
-$(BUILD)/place.odb: $(BUILD)/4_global_place.odb flow/detail_place.tcl $(SETUP) $(SDC)
+$(BUILD)/4_scan_stitch.odb: $(BUILD)/4_global_place.odb flow/scan_stitch.tcl $(SETUP)
+	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(BUILD)/4_scan_stitch.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/place.odb: $(BUILD)/4_scan_stitch.odb flow/detail_place.tcl $(SETUP) $(SDC)
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/5_detail_place.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/place.png: $(BUILD)/place.odb flow/image.py

@@ -1,7 +1,7 @@
 # Power grid of csw_chip
 source $::env(FLOW_DIR)/setup.tcl
 
-read_db $build/2_floorplan.odb
+read_db $build/2_scan_replace.odb
 set block [ord::get_db_block]
 
 # Connect supply pins

@@ -1,7 +1,7 @@
 # Flow settings of csw_chip
 
 # Run
-set thread_count 4
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
 # Floorplan
 set core_utilization 0.52

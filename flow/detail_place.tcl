@@ -1,7 +1,7 @@
 # Detailed placement of csw_chip
 source $::env(FLOW_DIR)/setup.tcl
 
-read_db $build/4_global_place.odb
+read_db $build/4_scan_stitch.odb
 set block [ord::get_db_block]
 read_constraints constraints/csw_chip_func.sdc
 check_constraints
@@ -49,3 +49,14 @@ report_register_paths 5_detail_place 10
 
 write_db $build/place.odb
 write_def $build/place.def
+
+# Write the netlist for the scan shift simulation, without the pad fillers,
+# corners and bond pads, which have no function
+set physical {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {PAD_SPACER COVER}} {
+    dict set physical [$master getName] 1
+  }
+}
+write_verilog -remove_cells [dict keys $physical] $build/place.v

@@ -530,13 +530,12 @@ set total [expr {$scan_flops + [llength $plain_flops]}]
 result scan_share [expr {$total > 0 && [llength $plain_flops] == 0}] \
   [format "%d of %d flops are scan flops (%.1f%%)" $scan_flops $total [expr {$total ? 100.0 * $scan_flops / $total : 0}]]
 
-# The pins a pad's core-side output reaches, through buffers
-proc reached_pins {net} {
-  set pins {}
+# The pins a net reaches, through buffers
+proc reached_iterms {net} {
+  set iterms {}
   set nets [list $net]
   while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
+    set nets [lassign $nets net]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
@@ -548,20 +547,27 @@ proc reached_pins {net} {
           lappend nets $output
         }
       } else {
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        lappend iterms $iterm
       }
     }
   }
-  return $pins
+  return $iterms
+}
+
+proc reached_pins {net} {
+  lmap iterm [reached_iterms $net] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }
 }
 
 # scan_en on every scan enable and clock gate test enable
 set scan_enable [reached_pins [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]]
+set scan_enable_pins [dict create {*}[concat {*}[lmap pin $scan_enable {list $pin 1}]]]
 set missing 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_sdf* $master] || $master eq "sg13g2_slgcp_1"} {
-    if {[lsearch -exact $scan_enable "[$inst getName]/SCE"] < 0} {
+    if {![dict exists $scan_enable_pins "[$inst getName]/SCE"]} {
       incr missing
     }
   }
@@ -572,6 +578,144 @@ result scan_enable_reach [expr {$missing == 0}] "$missing scan flops or clock ga
 set test_mode [reached_pins [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]]
 set selects [lsearch -all -inline -glob $test_mode *u_cell/S]
 result test_mode_reach [expr {[llength $selects] == 2}] "test_mode selects [llength $selects] clock muxes: [join $selects {, }]"
+
+# The clock domain of a clock net: the core_clk pad or the clock mux at the
+# rx_clk or tx_clk root, through buffers and clock gates
+proc clock_domain {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {$name eq "u_pad_core_clk"} {
+      return core_clk
+    } elseif {[string match *u_rx_clock_mux.u_cell $name]} {
+      return rx_clk
+    } elseif {[string match *u_tx_clock_mux.u_cell $name]} {
+      return tx_clk
+    } elseif {[string match sg13g2_slgcp_* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match sg13g2_*buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return unknown
+}
+
+# Trace each chain from its scan input to its scan output
+# A chain runs through scan inputs (SCD), lockup latches and, at its end, the
+# mux ahead of the output pad that scan_en selects.
+set chained {}
+set lengths {}
+set chain_faults {}
+set end_faults {}
+set lockup_faults {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set bit [expr {4 * $chain}]
+  set net [[[$block findInst u_pad_rx_data_$bit] findITerm p2c] getNet]
+  set length 0
+  set previous ""
+  set previous_domain ""
+  set latch ""
+  while {1} {
+    set next {}
+    foreach iterm [reached_iterms $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {([string match sg13g2_sdf* $master] && $pin eq "SCD") || ($master eq "sg13g2_dllrq_1" && $pin eq "D")
+          || ([string match sg13g2_mux2_* $master] && $pin eq "A1" && [dict exists $scan_enable_pins "[$inst getName]/S"])} {
+        lappend next $iterm
+      }
+    }
+    set after [expr {$previous eq "" ? "rx_data\[$bit\]" : [$previous getName]}]
+    if {[llength $next] != 1} {
+      lappend chain_faults "chain $chain: [llength $next] scan pins after $after"
+      break
+    }
+    set inst [[lindex $next 0] getInst]
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {[string match sg13g2_sdf* $master]} {
+      if {[dict exists $chained $name]} {
+        lappend chain_faults "chain $chain: loops back to $name"
+        break
+      }
+      dict set chained $name $chain
+      incr length
+      set domain [clock_domain [[$inst findITerm CLK] getNet]]
+      if {$previous_domain ne "" && $domain ne $previous_domain && $latch eq ""} {
+        lappend lockup_faults "chain $chain: $previous_domain to $domain at $name without a lockup latch"
+      }
+      if {$latch ne "" && [[$latch findITerm GATE_N] getNet] ne [[$previous findITerm CLK] getNet]} {
+        lappend lockup_faults "chain $chain: [$latch getName] not on the clock of [$previous getName]"
+      }
+      set latch ""
+      set previous $inst
+      set previous_domain $domain
+      set net [[$inst findITerm Q] getNet]
+      continue
+    }
+    if {$previous ne "" && [string match *sync_stage1* [$previous getName]]} {
+      lappend end_faults "chain $chain: [$previous getName] ends a segment"
+    }
+    if {$master eq "sg13g2_dllrq_1"} {
+      if {$latch ne ""} {
+        lappend lockup_faults "chain $chain: two latches in a row at $name"
+      }
+      set tie [[[$inst findITerm RESET_B] getNet] getFirstOutput]
+      if {$tie eq "NULL" || [[[$tie getInst] getMaster] getName] ne "sg13g2_tiehi"} {
+        lappend lockup_faults "chain $chain: $name has RESET_B not tied high"
+      }
+      set latch $inst
+      set net [[$inst findITerm Q] getNet]
+      continue
+    }
+    set pads [lmap iterm [reached_iterms [[$inst findITerm X] getNet]] {[$iterm getInst] getName}]
+    if {$pads ne [list u_pad_tx_data_$bit]} {
+      lappend chain_faults "chain $chain: ends through $name on [join $pads {, }], not tx_data\[$bit\]"
+    }
+    dict set lengths $chain $length
+    break
+  }
+}
+result scan_chains [expr {[dict size $lengths] == 8 && ![llength $chain_faults]}] \
+  [expr {[llength $chain_faults] ? [join $chain_faults {, }] : "8 chains, each from rx_data\[4p\] to tx_data\[4p\] through the scan output mux"}]
+
+# Chains balanced to one flop
+set counts [dict values $lengths]
+set spread [expr {[llength $counts] ? [tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] : -1}]
+result scan_balance [expr {[llength $counts] == 8 && $spread <= 1}] \
+  "lengths [join $counts {, }], spread $spread"
+
+# Every scan flop on a chain but the reset synchronizers, whose outputs are
+# the domains' asynchronous resets
+set held {}
+foreach iterm [reached_iterms [[[$block findInst u_pad_rst_n] findITerm p2c] getNet]] {
+  dict set held [[$iterm getInst] getName] 1
+}
+set unchained {}
+foreach inst $cells {
+  set name [$inst getName]
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $chained $name] && ![dict exists $held $name]} {
+    lappend unchained $name
+  }
+}
+result scan_coverage [expr {![llength $unchained]}] \
+  "[dict size $chained] flops on chains, [dict size $held] reset synchronizer flops held out, [llength $unchained] others off every chain[expr {[llength $unchained] ? ": [join [lrange $unchained 0 4] {, }]" : ""}]"
+
+# No chain or domain segment ends on a synchronizer's first stage
+result scan_segment_ends [expr {![llength $end_faults]}] \
+  [expr {[llength $end_faults] ? [join $end_faults {, }] : "no segment ends on a synchronizer's first stage"}]
+
+# A lockup latch at each change of domain, on the launching flop's clock
+result scan_lockups [expr {![llength $lockup_faults]}] \
+  [expr {[llength $lockup_faults] ? [join $lockup_faults {, }] : "a lockup latch at every change of domain, on the launching clock, RESET_B tied high"}]
 
 # Share of flops behind a clock gate, for information
 set gated 0
@@ -599,7 +743,7 @@ foreach inst $cells {
 }
 puts [format "INFO clock gating: %d of %d flops behind a gate (%.1f%%), not judged here" $gated $total [expr {$total ? 100.0 * $gated / $total : 0}]]
 
-puts "INFO not checked yet: scan chain order and balance (chains are not stitched, each SCD is closed on its own Q), routed layers (no wires yet)"
+puts "INFO not checked yet: routed layers (no wires yet)"
 
 puts "\n$passed passed, $failed failed"
 if {$failed} {

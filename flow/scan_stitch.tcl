@@ -324,6 +324,21 @@ close $map
 puts [format "Lockup latches: %d, scan wire %.1f mm in all" $lockups [expr {$wire / 1000.0 / [$block getDefUnits]}]]
 puts $report "lockup_latches $lockups"
 puts $report "held_flops [llength $held]"
+
+# Buffer scan_en and the new scan wires
+# The functional constraints hold scan_en at 0, and repair_design leaves a
+# constant net alone, so scan_en reached its 16,000 scan enables from the pad
+# unbuffered. The case is lifted for this repair alone.
+read_constraints constraints/csw_chip_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_signal_layers
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*}
+estimate_parasitics -placement
+set cells_before [llength [$block getInsts]]
+repair_design
+set added [expr {[llength [$block getInsts]] - $cells_before}]
+puts "Buffers added by repair: $added"
+puts $report "repair_buffers $added"
 close $report
 
 write_db $build/4_scan_stitch.odb

@@ -147,11 +147,15 @@ module scan_shift_tb;
     // Judge each chain: the bit shifted in at cycle c must come out after
     // exactly LENGTH cycles, at cycle c + LENGTH - 1
     for (int chain = 0; chain < CHAINS; chain++) begin
-      int best_length = -1;
-      int best_errors = CYCLES;
-      int errors_at_length = 0;
+      int best_length;
+      int best_errors;
+      int errors_at_length;
+      best_length = -1;
+      best_errors = CYCLES;
+      errors_at_length = 0;
       for (int length = LENGTH[chain] - WINDOW; length <= LENGTH[chain] + WINDOW; length++) begin
-        int errors = 0;
+        int errors;
+        errors = 0;
         for (int cycle = length - 1; cycle < CYCLES; cycle++) begin
           if (seen[chain][cycle] != pattern[chain][cycle + 1 - length]) errors++;
         end
@@ -193,7 +197,7 @@ command = [
     "--top-module", "scan_shift_tb", "--Mdir", os.path.join(args.out, "obj"),
     "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN",
     "--x-assign", "unique", "--x-initial", "unique",
-    "-CFLAGS", "-O1",
+    "-CFLAGS", "-O0",
     cells, macros, os.path.join(os.path.dirname(__file__), "scan_clock_gate.v"), args.netlist, bench,
 ]
 step(f"building {args.netlist} with Verilator")

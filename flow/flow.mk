@@ -35,7 +35,8 @@ $(shell mkdir -p $(BUILD); echo "$(RTL_FILES)" | cmp -s - $(SOURCES) || echo "$(
 MODES := func shift bist
 SDC_LOGS := $(MODES:%=$(BUILD)/sdc_%.log)
 
-.PHONY: synth floorplan scan_replace grid global_place scan_stitch place sdc-check floorplan-check floorplan-check-bad clean
+.PHONY: synth floorplan scan_replace grid global_place scan_stitch place sdc-check floorplan-check floorplan-check-bad \
+  scan-check scan-check-bad clean
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -81,7 +82,8 @@ floorplan-check: $(BUILD)/place.odb scripts/check_floorplan.tcl flow/settings.tc
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/floorplan_check.log | grep -v "^\[INFO"; test $${PIPESTATUS[0]} -eq 0
 
 # Show that the check fails on planted faults
-FLOORPLAN_CASES := tests/cases/floorplan/swapped_port_turned_buffer.tcl tests/cases/floorplan/small_margin_crowded_north.tcl
+FLOORPLAN_CASES := tests/cases/floorplan/swapped_port_turned_buffer.tcl tests/cases/floorplan/small_margin_crowded_north.tcl \
+  tests/cases/floorplan/broken_scan_chain.tcl
 floorplan-check-bad: $(BUILD)/place.odb scripts/check_floorplan.tcl $(FLOORPLAN_CASES)
 	if CASE=tests/cases/floorplan/swapped_port_turned_buffer.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/floorplan_check_bad.log 2>&1; then \
 	  echo "floorplan check passed on swapped_port_turned_buffer"; exit 1; fi
@@ -93,7 +95,27 @@ floorplan-check-bad: $(BUILD)/place.odb scripts/check_floorplan.tcl $(FLOORPLAN_
 	grep "^FAIL" $(BUILD)/floorplan_check_bad2.log
 	grep -q "^FAIL die_size" $(BUILD)/floorplan_check_bad2.log
 	grep -q "^FAIL region_utilization: north" $(BUILD)/floorplan_check_bad2.log
-	echo "floorplan check failed on both planted cases as it should"
+	if CASE=tests/cases/floorplan/broken_scan_chain.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/floorplan_check_bad3.log 2>&1; then \
+	  echo "floorplan check passed on broken_scan_chain"; exit 1; fi
+	grep "^FAIL" $(BUILD)/floorplan_check_bad3.log
+	grep -q "^FAIL scan_chains: chain 2: 0 scan pins after scan_chain2_lockup_tx_clk" $(BUILD)/floorplan_check_bad3.log
+	grep -q "^FAIL scan_lockups: chain 6: rx_clk to core_clk at .* without a lockup latch" $(BUILD)/floorplan_check_bad3.log
+	echo "floorplan check failed on all three planted cases as it should"
+
+# Shift a random pattern through every scan chain of the placed netlist
+scan-check: $(BUILD)/place.odb scripts/scan_shift.py scripts/scan_clock_gate.v
+	$(PYTHON) scripts/scan_shift.py --netlist $(BUILD)/place.v --chains $(BUILD)/scan_chains.txt --out build/scan_shift
+
+# Show that the simulation fails on a chain one flop short
+scan-check-bad: $(BUILD)/place.odb scripts/scan_shift.py scripts/scan_clock_gate.v tests/cases/scan/break_chain.py
+	mkdir -p build/scan_shift_bad
+	$(PYTHON) tests/cases/scan/break_chain.py $(BUILD)/place.v $(BUILD)/scan_chains.txt build/scan_shift_bad/broken.v
+	if $(PYTHON) scripts/scan_shift.py --netlist build/scan_shift_bad/broken.v --chains $(BUILD)/scan_chains.txt \
+	  --out build/scan_shift_bad > build/scan_shift_bad/run.log 2>&1; then \
+	  echo "scan shift simulation passed on a broken chain"; exit 1; fi
+	grep "^FAIL\|^PASS" build/scan_shift_bad/run.log
+	grep -q "^FAIL chain 5: the pattern came out after [0-9]* cycles, the map has [0-9]* flops" build/scan_shift_bad/run.log
+	echo "scan shift simulation failed on the broken chain as it should"
 
 # Remove the stage outputs, keeping the stand-in core
 clean:

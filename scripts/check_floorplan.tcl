@@ -11,7 +11,9 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # Targets
 set target_utilization 0.52
 set utilization_below 0.01
-set utilization_above 0.04
+# Placement may add 0.04 to the starting utilization for ties and repair,
+# and 0.01 for the buffer tree that scan_en needs at the fanout limit of 8
+set utilization_above 0.05
 set target_aspect 3.0
 set aspect_tolerance 0.02
 set halo_range {20.0 40.0}
@@ -633,7 +635,13 @@ for {set chain 0} {$chain < 8} {incr chain} {
         lappend next $iterm
       }
     }
-    set after [expr {$previous eq "" ? "rx_data\[$bit\]" : [$previous getName]}]
+    if {$latch ne ""} {
+      set after [$latch getName]
+    } elseif {$previous ne ""} {
+      set after [$previous getName]
+    } else {
+      set after "rx_data\[$bit\]"
+    }
     if {[llength $next] != 1} {
       lappend chain_faults "chain $chain: [llength $next] scan pins after $after"
       break

@@ -74,3 +74,14 @@ load_ff = 10000
 [[timing.macro_pin]]
 name = ["u_pad_tx_data_*/pad", "u_pad_tx_clk_out/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
 reason = "the 10 pF board load lies inside the 30 mA pad's 2 to 30 pF delay tables but above its 2.6 pF Liberty limit"
+
+# Scan, stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "Scan flops, lockup latches and the scan output muxes ahead of tx_data[4p] are added after synthesis. With scan_en low every flop takes D and every mux passes the functional bit."
+
+[[allow]]
+what = "latch"
+names = ["scan_chain*_lockup_core_clk", "scan_chain*_lockup_tx_clk"]
+reason = "Each scan chain has a lockup latch where it passes from rx_clk to core_clk and from core_clk to tx_clk. It holds the last bit of a domain for half a shift period against skew between the trees."

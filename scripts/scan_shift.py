@@ -14,7 +14,7 @@ parser.add_argument("--chains", default="build/flow/scan_chains.txt")
 parser.add_argument("--out", default="build/scan_shift")
 parser.add_argument("--extra", type=int, default=512, help="cycles shifted beyond the longest chain")
 parser.add_argument("--seed", type=int, default=1)
-parser.add_argument("--threads", type=int, default=2)
+parser.add_argument("--threads", type=int, default=1)
 args = parser.parse_args()
 
 started = time.time()
@@ -117,6 +117,7 @@ module scan_shift_tb;
   int failed = 0;
 
   initial begin
+    $timeformat(-9, 0, " ns", 0);
     for (int chain = 0; chain < CHAINS; chain++) begin
       for (int cycle = 0; cycle < CYCLES; cycle++) begin
         pattern[chain][cycle] = 1'($urandom);
@@ -127,7 +128,7 @@ module scan_shift_tb;
     repeat (4) @(negedge core_clk);
     rst_n = 1'b1;
     repeat (4) @(negedge core_clk);
-    $display("reset released at %0t ns, shifting %0d cycles", $time, CYCLES);
+    $display("reset released at %0t, shifting %0d cycles", $time, CYCLES);
 
     // Shift, one bit into each chain a cycle, and record each scan output
     scan_en = 1'b1;

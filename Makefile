@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/csw_chip.toml
 JOBS ?= 4
 
-.PHONY: help model bench mutants flow synth floorplan place early floorplan-check ci signoff
+.PHONY: help model bench mutants flow synth floorplan place early floorplan-check scan-check scan-check-bad ci signoff
 
 help:
 	@echo "make model            Murphi models of the scheduling protocol (needs rumur)"
@@ -12,6 +12,8 @@ help:
 	@echo "make synth|floorplan|place   the flow up to that stage (build/flow/)"
 	@echo "make early            signoff --early on the placed database"
 	@echo "make floorplan-check  floorplan and scan targets on the placed database"
+	@echo "make scan-check       scan shift simulation of every chain on the placed netlist"
+	@echo "make scan-check-bad   the same on a netlist with one chain a flop short, which must fail"
 	@echo "make ci               what CI runs"
 
 model:
@@ -31,6 +33,9 @@ early: place
 
 floorplan-check: place
 	$(MAKE) -f flow/flow.mk floorplan-check
+
+scan-check scan-check-bad: place
+	$(MAKE) -f flow/flow.mk $@
 
 ci:
 	bash .ci/run

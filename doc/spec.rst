@@ -343,6 +343,35 @@ group with an enable. Unit gates sit near the ``core_clk`` root, and their
 enables come straight from registers beside them, because the tree below them
 is up to 3.5 ns long. At least 90% of flip-flops are behind a gate.
 
+Scan
+----
+
+Every flip-flop is an ``sg13g2_sdfrbpq_1`` scan flop. The flow swaps them in
+after the floorplan, which is sized for their area, and stitches eight chains
+after global placement. Chain p starts at the receive pad of ``rx_data[4p]``
+and ends at a mux ahead of the ``tx_data[4p]`` pad that passes the chain's
+last flop while ``scan_en`` is high.
+
+Each chain holds port p's ``rx_clk`` flops, then a share of the ``core_clk``
+flops taken from north to south, then port p's ``tx_clk`` flops, each group
+ordered in strips to keep the wires short. The chains are balanced to one
+flop. In shift mode every flop is clocked by ``core_clk``, but the receive
+and transmit trees start behind their clock muxes, so an ``sg13g2_dllrq_1``
+lockup latch (``RESET_B`` tied high), open while the launching flop's clock is
+low, sits at each of the two changes of domain in a chain. No chain or domain
+group ends on the first stage of a synchronizer.
+
+The six flops of the three reset synchronizers are not on any chain. Their
+outputs are the domains' asynchronous resets and have no test-mode bypass,
+so they keep their functional input in shift mode and stay released once
+``rst_n`` has been released. The clock gates and the SRAMs are not on chains
+either. The gates are open while ``scan_en`` is high.
+
+The flow writes the chain map to ``build/flow/scan_chains.txt`` (chain, order,
+instance, clock). ``make scan-check`` shifts a random pattern through every
+chain of the placed netlist at 25 MHz and checks that it comes out after
+exactly the chain's length.
+
 Memories
 --------
 

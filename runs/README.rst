@@ -21,6 +21,8 @@ detailed place, apart    -2.860 ns  -941.3 ns  -0.399 ns  --        --         -
 detailed place, repair   -0.440 ns  -12.9 ns   -0.369 ns  --        --         --         73f4220+   2026-12-20  placement_closure.rst
 detailed place, fifth    -0.791 ns  -17.6 ns   -0.387 ns  --        --         1.887 mm2  e51382a    2026-12-20  placement_closure.rst
 detailed place, sixth    -0.508 ns  -30.3 ns   --         --        --         --         1bf19d2+   2026-12-20  placement_closure.rst
+detailed place, no scan  -0.102 ns  -0.4 ns    --         --        --         1.623 mm2  65476d3+   2026-12-20  scan_insertion.rst
+detailed place, scan     -0.581 ns  -24.0 ns   -0.376 ns  --        --         1.906 mm2  65476d3    2026-12-20  scan_insertion.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The global placement area is the placer's own figure (cells and buffers as

@@ -30,6 +30,7 @@ Figures are from the commit and run named in each row; runs/ has the records.
 | Receive data setup, placed | met | +0.824 ns | e51382a, `runs/placement_closure.rst` |
 | Early sign-off on the placed database | PARTIAL with nothing failing | PARTIAL, lock, sdc, constrained and exceptions pass | 90edcb9, CI run |
 | Flip-flops behind clock gates | at least 90% | 71.9% (open) | e51382a, floorplan check |
+| Scan chains | 8, balanced to one flop, shift at 25 MHz | 8 chains of 2006 and 2007 flops, each shifts out after exactly its length | 65476d3, `make scan-check`, `runs/scan_insertion.rst` |
 | Transmit data timing, hold, clock tree, routing, IR drop, power | as specified | not run yet | |
 
 ## Status
@@ -55,7 +56,11 @@ Open, with the reason:
 - Transmit data timing needs the clock tree: before it, the forwarded clock
   has no latency and the transmit outputs show -4.2 ns that is not real. The
   delay chains are sized in the specification but not yet proved.
-- Scan chains are not stitched; the scan flops are in place.
+- Scan flops cost about 0.48 ns of placed register slack: -0.10 ns without
+  them and -0.58 ns with the chains stitched (runs/scan_insertion.rst). Hold
+  in shift mode has not been repaired or checked after a clock tree, and the
+  reset synchronizers stay off the chains because the RTL has no test-mode
+  reset bypass.
 - The Murphi counterexamples C1 and C2 cannot be aimed at from the pins; the
   models cover them, and four mutant survivors are listed in
   `runs/bench_and_mutants.rst`.
@@ -79,6 +84,7 @@ is read from `$PDK_ROOT/ihp-sg13g2` and the flow platform from
 | `make place` | synthesis, floorplan, grid and placement into `build/flow/` |
 | `make early` | `signoff run --early` on the placed database |
 | `make floorplan-check` | the placed design against the floorplan and scan targets |
+| `make scan-check` | scan shift simulation of every chain on the placed netlist (`make scan-check-bad` shows it failing on a broken chain) |
 
 `build/` is a link to a cache folder and is never committed.
 

@@ -63,7 +63,7 @@ $(BUILD)/3_grid.odb: $(BUILD)/2_scan_replace.odb flow/grid.tcl $(SETUP)
 $(BUILD)/4_global_place.odb: $(BUILD)/3_grid.odb flow/global_place.tcl $(SETUP) $(SDC)
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/4_global_place.log; test $${PIPESTATUS[0]} -eq 0
 
-$(BUILD)/4_scan_stitch.odb: $(BUILD)/4_global_place.odb flow/scan_stitch.tcl $(SETUP)
+$(BUILD)/4_scan_stitch.odb: $(BUILD)/4_global_place.odb flow/scan_stitch.tcl $(SETUP) $(SDC)
 	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(BUILD)/4_scan_stitch.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/place.odb: $(BUILD)/4_scan_stitch.odb flow/detail_place.tcl $(SETUP) $(SDC)

@@ -107,6 +107,12 @@ moves one scan input of chain 5 past its neighbour and fails as it should::
     FAIL chain 5: the pattern came out after 2005 cycles, the map has 2006 flops
     SCAN FAIL: 1 of 8 chains broken
 
+The early sign-off check on the stitched placement (``signoff run
+signoff/csw_chip.toml --early build/flow/place.odb``) gave SIGNOFF PARTIAL
+with lock, sdc, constrained and exceptions passing, and
+``make floorplan-check`` passed all 39 items, the five scan chain items
+among them.
+
 Not checked
 -----------
 

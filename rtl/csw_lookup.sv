@@ -28,6 +28,7 @@ module csw_lookup (
   logic [15:0] doubled;
   logic [7:0]  rotated_first;
   logic [2:0]  chosen_index;
+  logic [15:0] chosen_vci;
   logic        any_lookup;
   logic        spi_serve;
   logic        spi_busy;
@@ -44,15 +45,18 @@ module csw_lookup (
   logic [7:0]  issue_address;
   logic [2:0]  issue_port;
   logic [7:0]  issue_vpi;
-  logic        issue_high_vci;
+  logic [4:0]  issue_vci_high;
+  logic        issue_vci_outside;
   logic        lookup_stage1;
   logic [2:0]  port_stage1;
   logic [7:0]  vpi_stage1;
-  logic        high_vci_stage1;
+  logic [4:0]  vci_high_stage1;
+  logic        vci_outside_stage1;
   logic        lookup_stage2;
   logic [2:0]  port_stage2;
   logic [7:0]  vpi_stage2;
-  logic        high_vci_stage2;
+  logic [4:0]  vci_high_stage2;
+  logic        vci_outside_stage2;
   logic        spi_stage1;
   logic        spi_stage2;
   logic        known;
@@ -84,6 +88,8 @@ module csw_lookup (
       end
     end
   end
+
+  assign chosen_vci = lookup_vci[chosen_index];
 
   always_comb begin
     lookup_grant = '0;
@@ -121,7 +127,8 @@ module csw_lookup (
 
   // Register the chosen access before it drives the table. The requests come
   // from the eight port strips along the west edge, too far away to reach the
-  // macro's address pins in the same cycle.
+  // macro's address pins in the same cycle. A lookup reads its own port's
+  // 32 entries at VCI[4:0], so ports never share a label.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_lookup <= 1'b0;
@@ -130,16 +137,18 @@ module csw_lookup (
       issue_address <= '0;
       issue_port <= '0;
       issue_vpi <= '0;
-      issue_high_vci <= 1'b0;
+      issue_vci_high <= '0;
+      issue_vci_outside <= 1'b0;
     end else begin
       issue_lookup <= any_lookup;
       issue_spi <= spi_serve;
       issue_we <= spi_serve && tbl_we;
       if (any_lookup) begin
-        issue_address <= lookup_vci[chosen_index][7:0];
+        issue_address <= {chosen_index, chosen_vci[4:0]};
         issue_port <= chosen_index;
         issue_vpi <= lookup_vpi[chosen_index];
-        issue_high_vci <= lookup_vci[chosen_index][15:8] != 8'h00;
+        issue_vci_high <= chosen_vci[9:5];
+        issue_vci_outside <= chosen_vci[15:10] != 6'd0;
       end else if (spi_serve) begin
         issue_address <= tbl_addr;
       end
@@ -170,11 +179,13 @@ module csw_lookup (
       lookup_stage1 <= 1'b0;
       port_stage1 <= '0;
       vpi_stage1 <= '0;
-      high_vci_stage1 <= 1'b0;
+      vci_high_stage1 <= '0;
+      vci_outside_stage1 <= 1'b0;
       lookup_stage2 <= 1'b0;
       port_stage2 <= '0;
       vpi_stage2 <= '0;
-      high_vci_stage2 <= 1'b0;
+      vci_high_stage2 <= '0;
+      vci_outside_stage2 <= 1'b0;
       spi_stage1 <= 1'b0;
       spi_stage2 <= 1'b0;
     end else begin
@@ -182,19 +193,22 @@ module csw_lookup (
       if (issue_lookup) begin
         port_stage1 <= issue_port;
         vpi_stage1 <= issue_vpi;
-        high_vci_stage1 <= issue_high_vci;
+        vci_high_stage1 <= issue_vci_high;
+        vci_outside_stage1 <= issue_vci_outside;
       end
       lookup_stage2 <= lookup_stage1;
       port_stage2 <= port_stage1;
       vpi_stage2 <= vpi_stage1;
-      high_vci_stage2 <= high_vci_stage1;
+      vci_high_stage2 <= vci_high_stage1;
+      vci_outside_stage2 <= vci_outside_stage1;
       spi_stage1 <= issue_spi;
       spi_stage2 <= spi_stage1;
     end
   end
 
-  // entry: fanout 7:0, copy base 16:8, high priority 17, valid 18, VPI 26:19
-  assign known = ram_rdata[18] && (ram_rdata[26:19] == vpi_stage2) && !high_vci_stage2 && (ram_rdata[7:0] != 8'h00);
+  // Compare the label bits the index does not cover
+  assign known = ram_rdata[18] && (ram_rdata[26:19] == vpi_stage2) && (ram_rdata[31:27] == vci_high_stage2) &&
+                 !vci_outside_stage2 && (ram_rdata[7:0] != 8'h00);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

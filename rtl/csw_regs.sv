@@ -101,6 +101,7 @@ module csw_regs #(
   logic                             bist_running;
   logic                             bist_finished;
   logic                             bist_request;
+  logic                             bist_accept;
   logic [31:0]                      slot_count;
   logic [31:0]                      pass_count;
 
@@ -190,16 +191,12 @@ module csw_regs #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       control_enable <= 1'b0;
-      rx_reset_bits <= '0;
       tx_reset_bits <= '0;
       irq_enable_bits <= '0;
       lanes_bits <= LANES_MAX;
     end else if (register_write) begin
       if (reg_addr[7:0] == ADDR_CONTROL) begin
         control_enable <= reg_wdata[0];
-      end
-      if (reg_addr[7:0] == ADDR_RX_RESET) begin
-        rx_reset_bits <= reg_wdata[7:0];
       end
       if (reg_addr[7:0] == ADDR_TX_RESET) begin
         tx_reset_bits <= reg_wdata[7:0];
@@ -226,6 +223,7 @@ module csw_regs #(
   // BIST start and completion. The engines clear their done flags on the
   // edge after the start pulse, so completion is looked at only after it.
   assign bist_request = register_write && (reg_addr[7:0] == ADDR_BIST_CONTROL) && reg_wdata[0];
+  assign bist_accept = bist_request && !control_enable && !bist_running;
   assign bist_finished = bist_running && !bist_start && (bist_done == '1);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -233,12 +231,25 @@ module csw_regs #(
       bist_start <= 1'b0;
       bist_running <= 1'b0;
     end else begin
-      bist_start <= bist_request && !control_enable && !bist_running;
-      if (bist_request && !control_enable && !bist_running) begin
+      bist_start <= bist_accept;
+      if (bist_accept) begin
         bist_running <= 1'b1;
       end else if (bist_finished) begin
         bist_running <= 1'b0;
       end
+    end
+  end
+
+  // Hold every receive port in soft reset after chip reset and from a BIST
+  // start, because the connection table then holds random data or test
+  // patterns until software rewrites it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_reset_bits <= '1;
+    end else if (bist_accept) begin
+      rx_reset_bits <= '1;
+    end else if (register_write && (reg_addr[7:0] == ADDR_RX_RESET)) begin
+      rx_reset_bits <= reg_wdata[7:0];
     end
   end
 

@@ -46,8 +46,9 @@ def egress_word(address):
     return (0x6 << 28) | (0x96 << 20) | ((0x4000 + address) << 4) | 0x9
 
 
-def conn_word(fanout, base, high_priority, valid, vpi):
-    return ((vpi & 0xFF) << 19) | (valid << 18) | (high_priority << 17) | ((base & 0x1FF) << 8) | (fanout & 0xFF)
+def conn_word(fanout, base, high_priority, valid, vpi, vci_high):
+    return (((vci_high & 0x1F) << 27) | ((vpi & 0xFF) << 19) | (valid << 18) | (high_priority << 17)
+            | ((base & 0x1FF) << 8) | (fanout & 0xFF))
 
 
 def decode_conn(word):
@@ -57,6 +58,7 @@ def decode_conn(word):
         "high": (word >> 17) & 1,
         "valid": (word >> 18) & 1,
         "vpi": (word >> 19) & 0xFF,
+        "vci_high": (word >> 27) & 0x1F,
     }
 
 
@@ -68,14 +70,44 @@ def cell_header(vpi, vci, pt, clp):
     return (vpi << 20) | (vci << 4) | (pt << 1) | clp
 
 
+# Each port has its own 32 connection entries, indexed by VCI[4:0]
+def conn_index(port, vci):
+    return (port << 5) | (vci & 0x1F)
+
+
 class Tables:
-    """Connection and egress table images; each run loads the entries it uses."""
+    """Connection and egress table images; every port gets the same layout of entries.
+
+    Entry {p, v} of the connection table serves VCI[4:0] = v on port p:
+
+    ======  =============================================================
+    v       Connection on port p
+    ======  =============================================================
+    0-7     unicast to output v, high priority, own egress entry
+    8-15    unicast to output v-8, low priority, egress entry 0x1FC
+    16-24   multicast, sizes 2 to 8 at 16-22, then 4 and 7
+    25      valid with an empty fanout, so every cell is unknown
+    26      unicast to output p: one label, a different output on each port
+    27      unicast to output p+4 mod 8, VCI[9:5] = p+2: known on port p only
+    28-31   not valid
+    ======  =============================================================
+
+    Every other valid entry has VCI[9:5] = 1, so VCI = 32 + v.
+    """
 
     CELL_VPI = 0x21
+    VCI_HIGH = 1
+    UNICAST = 0
+    LOW_PRIORITY = 8
+    MULTICAST = 16
+    EMPTY = 25
+    OWN_OUTPUT = 26
+    OWN_LABEL = 27
+    NOT_VALID = 28
 
     def __init__(self, seed=7):
         rng = random.Random(seed)
-        self.conn = {}
+        self.conn = [0] * (PORTS * 32)
         self.egress = {}
 
         # egress entries shared by every connection: eight headers around the end of the
@@ -83,17 +115,6 @@ class Tables:
         for offset in range(PORTS):
             address = (EGRESS_FIRST + offset) % 512
             self.egress[address] = egress_word(address)
-
-        # unicast connections, high and low priority
-        for j in range(PORTS):
-            base = (EGRESS_FIRST + j) % 512
-            self.add_conn(0x10 + j, conn_word(1 << j, base, 1, 1, self.CELL_VPI))
-            self.add_conn(0x18 + j, conn_word(1 << j, EGRESS_FIRST, 0, 1, self.CELL_VPI))
-
-        # unicast connections that share one egress entry, for runs that
-        # check something other than the headers and load few entries
-        for j in range(PORTS):
-            self.add_conn(0x20 + j, conn_word(1 << j, EGRESS_FIRST, 1, 1, self.CELL_VPI))
 
         # Multicast connections of sizes 2 to 8, in complementary pairs (2 and 6,
         # 3 and 5, 4 and 4) so that a size drawn evenly loads every output
@@ -113,29 +134,50 @@ class Tables:
             (7, full & ~(1 << missing)), (8, full),
             (4, full & ~four), (7, full & ~(1 << ((missing + 4) % PORTS))),
         ]
-        for number, (size, fanout) in enumerate(fanouts):
-            index = 0x40 + number
-            self.add_conn(index, conn_word(fanout, EGRESS_FIRST, 1, 1, self.CELL_VPI))
-            self.multicast_by_size.setdefault(size, []).append(index)
+        for number, (size, _) in enumerate(fanouts):
+            self.multicast_by_size.setdefault(size, []).append(self.MULTICAST + number)
             if number < 7:
-                self.few_by_size.setdefault(size, []).append(index)
+                self.few_by_size.setdefault(size, []).append(self.MULTICAST + number)
 
-        # entries that make a cell unknown
-        self.add_conn(0x30, conn_word(0x0F, EGRESS_FIRST, 1, 0, self.CELL_VPI))
-        self.add_conn(0x31, conn_word(0x0F, EGRESS_FIRST, 1, 1, self.CELL_VPI + 1))
-        self.add_conn(0x32, conn_word(0x00, EGRESS_FIRST, 1, 1, self.CELL_VPI))
+        for port in range(PORTS):
+            def add(index, fanout, base, high_priority, vci_high=self.VCI_HIGH):
+                self.conn[(port << 5) | index] = conn_word(fanout, base, high_priority, 1, self.CELL_VPI, vci_high)
 
-    def add_conn(self, index, word):
-        self.conn[index] = word
+            # unicast connections, high and low priority
+            for j in range(PORTS):
+                add(self.UNICAST + j, 1 << j, (EGRESS_FIRST + j) % 512, 1)
+                add(self.LOW_PRIORITY + j, 1 << j, EGRESS_FIRST, 0)
 
-    def known(self, header):
+            for number, (_, fanout) in enumerate(fanouts):
+                add(self.MULTICAST + number, fanout, EGRESS_FIRST, 1)
+
+            # a valid entry that can never forward a cell
+            add(self.EMPTY, 0, EGRESS_FIRST, 1)
+
+            # Entries that differ between ports. A lookup that used another
+            # port's entry would send the cell to the wrong output or discard it.
+            add(self.OWN_OUTPUT, 1 << port, (EGRESS_FIRST + port) % 512, 1)
+            other = (port + 4) % PORTS
+            add(self.OWN_LABEL, 1 << other, (EGRESS_FIRST + other) % 512, 1, self.own_label_high(port))
+
+    @staticmethod
+    def own_label_high(port):
+        return port + 2
+
+    # VCI that reaches entry v of a port
+    def vci(self, port, index):
+        high = self.own_label_high(port) if index == self.OWN_LABEL else self.VCI_HIGH
+        return (high << 5) | index
+
+    def header(self, port, index, pt, clp, vpi=None):
+        return cell_header(self.CELL_VPI if vpi is None else vpi, self.vci(port, index), pt, clp)
+
+    def known(self, port, header):
         vci = (header >> 4) & 0xFFFF
         vpi = (header >> 20) & 0xFF
-        word = self.conn.get(vci & 0xFF)
-        if word is None:
-            return None
-        entry = decode_conn(word)
-        if not entry["valid"] or entry["vpi"] != vpi or (vci >> 8) != 0 or entry["fanout"] == 0:
+        entry = decode_conn(self.conn[conn_index(port, vci)])
+        if (not entry["valid"] or entry["vpi"] != vpi or entry["vci_high"] != (vci >> 5) & 0x1F
+                or (vci >> 10) != 0 or entry["fanout"] == 0):
             return None
         return entry
 
@@ -196,7 +238,7 @@ class SlotModel:
         for port in range(PORTS):
             for seq, (index, header) in enumerate(traffic[port]):
                 start = index * LINE_NS
-                cell = Cell(port, seq, header, self.tables.known(header), start)
+                cell = Cell(port, seq, header, self.tables.known(port, header), start)
                 cells.append(cell)
                 push(start + self.header_delay_ns, "header", cell)
                 last_start = max(last_start, start)

@@ -47,15 +47,29 @@ def place(entries):
     return placed
 
 
-# Unicast header; a shared connection sends every copy through egress entry 0x1FC
-def unicast(rng, tables, output, low=False, shared=False):
-    index = (0x18 if low else 0x20 if shared else 0x10) + output
-    return model.cell_header(tables.CELL_VPI, index, rng.randrange(8), rng.randrange(2))
+def unicast(rng, tables, port, output, low=False):
+    index = (tables.LOW_PRIORITY if low else tables.UNICAST) + output
+    return tables.header(port, index, rng.randrange(8), rng.randrange(2))
 
 
-def multicast(rng, tables, size, few=False):
+def multicast(rng, tables, port, size, few=False):
     index = rng.choice((tables.few_by_size if few else tables.multicast_by_size)[size])
-    return model.cell_header(tables.CELL_VPI, index, rng.randrange(8), rng.randrange(2))
+    return tables.header(port, index, rng.randrange(8), rng.randrange(2))
+
+
+# Unicast header that uses an entry of the port's own label space where one
+# serves the output, so that a lookup in another port's entries shows
+def unicast_own_label(rng, tables, port, output):
+    choices = [tables.UNICAST + output]
+    if output == port:
+        choices.append(tables.OWN_OUTPUT)
+    if output == (port + 4) % model.PORTS:
+        choices.append(tables.OWN_LABEL)
+    return tables.header(port, rng.choice(choices), rng.randrange(8), rng.randrange(2))
+
+
+def unicast_output(tables, port, header):
+    return tables.known(port, header)["fanout"].bit_length() - 1
 
 
 # Full load. The buffers fill and discards start 57 to 66 us after the first
@@ -65,41 +79,44 @@ def multicast(rng, tables, size, few=False):
 # until the window closes.
 def traffic_workload(rng, tables):
     ports = []
-    for _ in range(model.PORTS):
+    for port in range(model.PORTS):
         entries = []
         for _ in range(102):
             if rng.random() < 1 / 3:
-                header = multicast(rng, tables, rng.randint(2, 8))
+                header = multicast(rng, tables, port, rng.randint(2, 8))
             else:
-                header = unicast(rng, tables, rng.randrange(model.PORTS))
+                header = unicast(rng, tables, port, rng.randrange(model.PORTS))
             entries.append((0, header, 0))
         ports.append(place(entries))
     return ports, {"lanes": None, "window": (66_000.0, 106_000.0)}
 
 
+# Light unicast load; cells for output p or p+4 on port p may use the port's
+# own label space
 def traffic_partial(rng, tables):
     ports = []
-    for _ in range(model.PORTS):
+    for port in range(model.PORTS):
         entries = []
         for _ in range(12):
             gap = 0
             while rng.random() >= 0.25:
                 gap += 1
-            entries.append((gap, unicast(rng, tables, rng.randrange(model.PORTS), shared=True), 0))
+            entries.append((gap, unicast_own_label(rng, tables, port, rng.randrange(model.PORTS)), 0))
         ports.append(place(entries))
 
     # mark cells that no other cell contends with as latency probes
-    every = [(index, header) for port in ports for index, header, _ in port]
+    every = [(index, unicast_output(tables, port, header), (port, index))
+             for port, cells in enumerate(ports) for index, header, _ in cells]
     marked = []
-    for port in ports:
-        cells = []
-        for index, header, flags in port:
-            output = (header >> 4) & 7
-            contended = any(abs(other - index) <= 3 and (other_header >> 4) & 7 == output
-                            for other, other_header in every
-                            if (other, other_header) != (index, header))
-            cells.append((index, header, flags | (0 if contended else FLAG_PROBE)))
-        marked.append(cells)
+    for port, cells in enumerate(ports):
+        probes = []
+        for index, header, flags in cells:
+            output = unicast_output(tables, port, header)
+            contended = any(abs(other - index) <= 3 and other_output == output
+                            for other, other_output, key in every
+                            if key != (port, index))
+            probes.append((index, header, flags | (0 if contended else FLAG_PROBE)))
+        marked.append(probes)
     return marked, {"lanes": None, "window": None}
 
 
@@ -110,13 +127,13 @@ def traffic_multicast(rng, tables):
     for port in range(model.PORTS):
         entries = []
         for wave in range(3):
-            entries.append((0, multicast(rng, tables, 8, few=True), 0))
+            entries.append((0, multicast(rng, tables, port, 8, few=True), 0))
             for _ in range(9):
                 choice = rng.random()
                 if choice < 0.12:
-                    entries.append((0, unicast(rng, tables, rng.randrange(2)), 0))
+                    entries.append((0, unicast(rng, tables, port, rng.randrange(2)), 0))
                 elif choice < 0.2:
-                    entries.append((0, multicast(rng, tables, rng.randint(5, 7), few=True), 0))
+                    entries.append((0, multicast(rng, tables, port, rng.randint(5, 7), few=True), 0))
                 else:
                     entries.append((1, None, 0))
         ports[port] = place_with_idle(entries)
@@ -144,22 +161,22 @@ def place_with_idle(entries):
 STOPPED_OUTPUT = 0
 
 
-def order_cell(rng, tables):
+def order_cell(rng, tables, port):
     if rng.random() < 0.6:
-        return unicast(rng, tables, rng.randrange(3))
-    return multicast(rng, tables, rng.randint(3, 8), few=True)
+        return unicast(rng, tables, port, rng.randrange(3))
+    return multicast(rng, tables, port, rng.randint(3, 8), few=True)
 
 
 def traffic_order(rng, tables):
     ports = []
-    for _ in range(model.PORTS):
+    for port in range(model.PORTS):
         entries = []
         for _ in range(7):
-            entries.append((0, order_cell(rng, tables), 0))
+            entries.append((0, order_cell(rng, tables, port), 0))
         for position in range(4):
-            entries.append((4 if position == 0 else 0, order_cell(rng, tables), 0))
+            entries.append((4 if position == 0 else 0, order_cell(rng, tables, port), 0))
         for _ in range(4):
-            entries.append((0, unicast(rng, tables, rng.choice([1, 2, 3, 5])), 0))
+            entries.append((0, unicast(rng, tables, port, rng.choice([1, 2, 3, 5])), 0))
         ports.append(place(entries))
     return ports, {"lanes": 4, "window": None, "stopped_output": STOPPED_OUTPUT}
 
@@ -168,20 +185,23 @@ def traffic_buffer_full(rng, tables):
     ports = [[] for _ in range(model.PORTS)]
 
     # ports 0 and 1 oversubscribe output 3; port 0 mixes low priority
-    ports[0] = place([(0, unicast(rng, tables, 3, low=bool(k % 2), shared=not k % 2), 0) for k in range(78)])
-    ports[1] = place([(0, unicast(rng, tables, 3, shared=True), 0) for _ in range(78)])
+    ports[0] = place([(0, unicast(rng, tables, 0, 3, low=bool(k % 2)), 0) for k in range(78)])
+    ports[1] = place([(0, unicast(rng, tables, 1, 3), 0) for _ in range(78)])
 
-    # port 2 sends unknown connections between cells for output 5
+    # Port 2 sends unknown cells between cells for output 5: an entry not
+    # valid, another VPI, an empty fanout, VCI 293 on the entry of VCI 37,
+    # a VCI above bit 9, and the label that port 3 alone knows
     unknown = [
-        model.cell_header(tables.CELL_VPI, 0x30, 0, 0),
-        model.cell_header(tables.CELL_VPI, 0x31, 0, 0),
-        model.cell_header(tables.CELL_VPI, 0x32, 0, 0),
+        tables.header(2, tables.NOT_VALID, 0, 0),
+        tables.header(2, tables.UNICAST + 5, 0, 0, vpi=tables.CELL_VPI + 1),
+        tables.header(2, tables.EMPTY, 0, 0),
         model.cell_header(tables.CELL_VPI, 0x125, 0, 0),
-        model.cell_header(tables.CELL_VPI, 0x8026, 0, 0),
+        model.cell_header(tables.CELL_VPI, 0x8000 | tables.vci(2, tables.UNICAST + 6), 0, 0),
+        tables.header(3, tables.OWN_LABEL, 0, 0),
     ]
     entries = []
-    for k in range(10):
-        entries.append((0, unicast(rng, tables, 5, shared=True), 0))
+    for k in range(12):
+        entries.append((0, unicast(rng, tables, 2, 5), 0))
         if k % 2 == 0:
             entries.append((0, unknown[k // 2], 0))
     ports[2] = place(entries)
@@ -197,9 +217,9 @@ def traffic_tx_reset(rng, tables):
         entries = []
         for _ in range(24 if port < 7 else 0):
             if rng.random() < 1 / 4:
-                header = multicast(rng, tables, 8)
+                header = multicast(rng, tables, port, 8)
             else:
-                header = unicast(rng, tables, rng.randrange(model.PORTS), shared=True)
+                header = unicast(rng, tables, port, rng.randrange(model.PORTS))
             entries.append((0, header, 0))
         ports.append(place(entries))
     return ports, {"lanes": None, "window": None}
@@ -306,13 +326,16 @@ def write_cells(path, name, ports):
         handle.write("\n".join(lines) + "\n")
 
 
+# Every connection entry is listed, those not in use as 0, because software
+# must write the whole table before it releases the receive ports
 def write_tables(path, tables):
     with open(path, "w") as handle:
         handle.write(f"{BANNER}\n")
         handle.write("// table entries: word address 47:32, data 31:0\n")
+        handle.write("// connection entry of port p and VCI[4:0] v at 0x1000 + 32p + v, all 256 listed\n")
         entries = []
-        for index in sorted(tables.conn):
-            entries.append((0x1000 + index, tables.conn[index]))
+        for index, word in enumerate(tables.conn):
+            entries.append((0x1000 + index, word))
         for address in sorted(tables.egress):
             entries.append((0x2000 + address, tables.egress[address]))
         handle.write(f"{len(entries):016x}\n")

@@ -26,6 +26,7 @@ package csw_scoreboard_pkg;
     bit          ended;
     realtime     t_start;
     realtime     t_end;
+    realtime     t_copy[PORTS];
   } record_t;
 
   // Expected counter range
@@ -80,8 +81,14 @@ package csw_scoreboard_pkg;
     probes_checked = 0;
   endfunction
 
+  // Connection entry of a cell: the receive port and VCI bits 4:0
+  function automatic logic [7:0] conn_index(int port, logic [31:0] header);
+    return {3'(port), header[8:4]};
+  endfunction
+
   function automatic bit conn_known(logic [31:0] conn, logic [31:0] header);
-    return conn[18] && conn[26:19] == header[27:20] && header[19:12] == 8'h00 && conn[7:0] != 8'h00;
+    return conn[18] && conn[26:19] == header[27:20] && conn[31:27] == header[13:9] && header[19:14] == 6'h00 &&
+           conn[7:0] != 8'h00;
   endfunction
 
   // Register a cell before it is queued on its line
@@ -92,7 +99,7 @@ package csw_scoreboard_pkg;
     record.port = port;
     record.seq = next_seq[port];
     record.header = header;
-    record.conn[0] = conn_image[header[11:4]];
+    record.conn[0] = conn_image[conn_index(port, header)];
     record.conn[1] = record.conn[0];
     record.entries = 1;
     record.choice = -1;
@@ -108,6 +115,8 @@ package csw_scoreboard_pkg;
     record.ended = 0;
     record.t_start = 0;
     record.t_end = 0;
+    foreach (record.t_copy[j])
+      record.t_copy[j] = 0;
     if (!conn_known(record.conn[0], header)) begin
       record.unknown = 1;
       record.fate = FATE_DROP;
@@ -223,6 +232,7 @@ package csw_scoreboard_pkg;
       return;
     end
     records[id].delivered[out] = 1;
+    records[id].t_copy[out] = t_first;
     copies_in_epoch[out]++;
     if (t_first > latest_start[out])
       latest_start[out] = t_first;

@@ -25,10 +25,15 @@ module csw_tb;
   localparam logic [15:0] EGRESS_BASE = 16'h2000;
   localparam logic [31:0] CHIP_ID = 32'h4353_5701;
 
-  // Connection entries in the table file
-  localparam int CONN_UNICAST = 8'h10;
-  localparam int CONN_LOW_PRIORITY = 8'h18;
-  localparam int CONN_SHARED = 8'h20;
+  // Bench connections in entries 28 to 31 of a port, which the table file
+  // leaves invalid, with egress entries 0x0F0 to 0x0F7
+  localparam logic [7:0] BENCH_VPI = 8'h2B;
+  localparam logic [4:0] BENCH_VCI_HIGH = 5'd3;
+  localparam int ENTRY_STRAIGHT = 28;
+  localparam int ENTRY_SPREAD = 29;
+  localparam int ENTRY_LOW = 30;
+  localparam int ENTRY_EXTRA = 31;
+  localparam logic [8:0] BENCH_EGRESS = 9'h0F0;
 
   localparam realtime WATCHDOG_NS = 1_000_000.0;
   localparam realtime RELEASE_MARGIN_NS = 100.0;
@@ -55,10 +60,19 @@ module csw_tb;
   string       test_name;
   string       case_name;
   int          lanes_built;
+  int          probes_queued;
   realtime     traffic_start;
 
   logic [63:0] table_words[0:1023];
   bit          conn_wanted[512];
+  bit          conn_own[256];
+  logic [31:0] conn_own_word[256];
+  bit          egress_own[512];
+  logic [31:0] egress_own_word[512];
+  bit          conn_written[512];
+  bit          egress_written[512];
+  logic [31:0] file_conn[512];
+  logic [31:0] file_egress[512];
   int          last_counters[7][PORTS];
   logic [31:0] counter_value[7][PORTS];
   logic [6:0]  counters_read = 7'b0;
@@ -241,13 +255,75 @@ module csw_tb;
     end
   endtask
 
-  // Load the wanted connection entries and the egress entries they use
+  // Load the wanted connection entries and the egress entries they use. Only
+  // the entries that the run's cells reach are written, because a full table
+  // takes 0.82 ms over SPI; no other entry is ever looked up.
   task automatic do_load_tables();
-    int count;
     int entries;
-    logic [31:0] file_conn[512];
-    logic [31:0] file_egress[512];
+    logic [31:0] load_conn[512];
+    logic [31:0] load_egress[512];
     bit          egress_wanted[512];
+
+    // bench entries replace the file's
+    load_conn = file_conn;
+    load_egress = file_egress;
+    foreach (conn_own[index])
+      if (conn_own[index])
+        load_conn[index] = conn_own_word[index];
+    foreach (egress_own[a])
+      if (egress_own[a])
+        load_egress[a] = egress_own_word[a];
+
+    // mark the egress entries of every copy of a wanted connection
+    foreach (egress_wanted[a])
+      egress_wanted[a] = 0;
+    for (int index = 0; index < 256; index++)
+      if (conn_wanted[index]) begin
+        logic [31:0] data;
+        data = load_conn[index];
+        if (data[18])
+          for (int k = 0; k < popcount8(data[7:0]); k++)
+            egress_wanted[9'(data[16:8] + 9'(k))] = 1;
+      end
+
+    // skip entries that an earlier load of the run wrote with the same word
+    entries = 0;
+    for (int index = 0; index < 256; index++)
+      if (conn_wanted[index]) begin
+        if (conn_written[index] && conn_image[index] == load_conn[index])
+          conn_wanted[index] = 0;
+        else
+          entries++;
+        conn_image[index] = load_conn[index];
+        conn_written[index] = 1;
+      end
+    foreach (egress_wanted[a])
+      if (egress_wanted[a]) begin
+        if (egress_written[a] && egress_image[a] == load_egress[a])
+          egress_wanted[a] = 0;
+        else
+          entries++;
+        egress_image[a] = load_egress[a];
+        egress_written[a] = 1;
+      end
+
+    write_wanted(CONN_BASE, 256, conn_wanted, load_conn);
+    write_wanted(EGRESS_BASE, 512, egress_wanted, load_egress);
+    foreach (conn_wanted[index])
+      conn_wanted[index] = 0;
+    $display("csw_tb: %0d table entries loaded at %0t", entries, $realtime);
+  endtask
+
+  // Tables written outside the loads, by the BIST or directly, are loaded again in full
+  function automatic void forget_written();
+    foreach (conn_written[index])
+      conn_written[index] = 0;
+    foreach (egress_written[a])
+      egress_written[a] = 0;
+  endfunction
+
+  task automatic read_table_file();
+    int count;
     $readmemh("tests/cases/tables.hex", table_words);
     count = int'(table_words[0]);
     for (int k = 1; k <= count; k++) begin
@@ -258,38 +334,64 @@ module csw_tb;
       else
         file_conn[address[7:0]] = table_words[k][31:0];
     end
-
-    // mark the egress entries of every copy of a wanted connection
-    entries = 0;
-    foreach (egress_wanted[a])
-      egress_wanted[a] = 0;
-    for (int index = 0; index < 256; index++)
-      if (conn_wanted[index]) begin
-        logic [31:0] data;
-        data = file_conn[index];
-        conn_image[index] = data;
-        entries++;
-        if (data[18])
-          for (int k = 0; k < popcount8(data[7:0]); k++)
-            egress_wanted[9'(data[16:8] + 9'(k))] = 1;
-      end
-    foreach (egress_wanted[a])
-      if (egress_wanted[a]) begin
-        egress_image[a] = file_egress[a];
-        entries++;
-      end
-
-    write_wanted(CONN_BASE, 256, conn_wanted, file_conn);
-    write_wanted(EGRESS_BASE, 512, egress_wanted, file_egress);
-    foreach (conn_wanted[index])
-      conn_wanted[index] = 0;
-    $display("csw_tb: %0d table entries loaded at %0t", entries, $realtime);
   endtask
 
-  // Ask for connection entries, given as a first index and a count
-  function automatic void want_conns(int first, int count);
-    for (int index = first; index < first + count; index++)
-      conn_wanted[index] = 1;
+  function automatic bit serves(logic [31:0] word, logic [7:0] fanout);
+    return word[18] && word[17] && word[7:0] == fanout;
+  endfunction
+
+  // Header of a high-priority connection of a port with a given fanout. An
+  // entry that the run has written is used first, then one of the table
+  // file, and only then a bench entry at the spare index, since every entry
+  // written costs 3.2 us of SPI.
+  function automatic logic [31:0] conn_with(int port, logic [7:0] fanout, int spare, logic [3:0] pt_clp);
+    int found;
+    logic [31:0] word;
+    found = -1;
+    for (int v = 0; v < 32; v++)
+      if (found < 0 && conn_written[32 * port + v] && serves(conn_image[32 * port + v], fanout))
+        found = v;
+    for (int v = 0; v < 32; v++)
+      if (found < 0 && !conn_own[32 * port + v] && serves(file_conn[32 * port + v], fanout))
+        found = v;
+    if (found < 0) begin
+      own_conn(port, spare, bench_conn(fanout, 0, 1));
+      found = spare;
+      word = bench_conn(fanout, 0, 1);
+    end else begin
+      conn_wanted[32 * port + found] = 1;
+      word = conn_written[32 * port + found] ? conn_image[32 * port + found] : file_conn[32 * port + found];
+    end
+    return {4'h0, word[26:19], 6'h00, word[31:27], 5'(found), pt_clp};
+  endfunction
+
+  // Bench connection word, using the bench egress entries from an offset on
+  function automatic logic [31:0] bench_conn(logic [7:0] fanout, int offset, bit high_priority);
+    return {BENCH_VCI_HIGH, BENCH_VPI, 1'b1, high_priority, 9'(BENCH_EGRESS + 9'(offset)), fanout};
+  endfunction
+
+  function automatic logic [31:0] bench_header(int entry, logic [3:0] pt_clp);
+    return {4'h0, BENCH_VPI, 6'h00, BENCH_VCI_HIGH, 5'(entry), pt_clp};
+  endfunction
+
+  // Set a bench connection entry of a port, to be written by the next load
+  function automatic void own_conn(int port, int entry, logic [31:0] word);
+    conn_own[32 * port + entry] = 1;
+    conn_own_word[32 * port + entry] = word;
+    conn_wanted[32 * port + entry] = 1;
+  endfunction
+
+  // Straight connections: port p to output p, all through one egress entry
+  function automatic void want_straight();
+    for (int p = 0; p < PORTS; p++)
+      own_conn(p, ENTRY_STRAIGHT, bench_conn(8'h01 << p, 0, 1));
+  endfunction
+
+  function automatic void set_bench_egress();
+    for (int k = 0; k < 8; k++) begin
+      egress_own[BENCH_EGRESS + 9'(k)] = 1;
+      egress_own_word[BENCH_EGRESS + 9'(k)] = {4'h7, 8'(8'hB0 + k), 16'(16'h0E00 + 16'(k)), 4'h0};
+    end
   endfunction
 
   task automatic do_wait_sync(input logic [7:0] ports);
@@ -315,9 +417,12 @@ module csw_tb;
     fail("a transmit line never showed a cell boundary");
   endtask
 
-  // Enable the switch; the idle run checks that the receive ports found SYNC
+  // Enable the switch and release the receive ports in one burst; the idle
+  // run checks that the receive ports found SYNC
   task automatic do_enable_switch();
-    write_reg(REG_CONTROL, 32'h1);
+    logic [31:0] words[$];
+    words = '{32'h1, 32'h0};
+    spi_write_burst(REG_CONTROL, words);
     do_wait_tx_sync();
   endtask
 
@@ -334,21 +439,12 @@ module csw_tb;
     rx_queue[port].push_back(queued);
   endtask
 
-  // Header of a unicast connection whose copies all use one egress entry
-  function automatic logic [31:0] shared_header(int output_port, logic [3:0] pt_clp);
-    return {4'h0, 8'h21, 8'h00, 8'(CONN_SHARED + output_port), pt_clp};
-  endfunction
-
-  function automatic logic [31:0] conn_header(logic [7:0] index, logic [3:0] pt_clp);
-    return {4'h0, 8'h21, 8'h00, index, pt_clp};
-  endfunction
-
   // Read a generated case and ask for the connections its cells use
   task automatic read_case(input string name);
     $readmemh({"tests/cases/", name, "_cells.hex"}, cell_words);
     case_name = name;
     for (int k = 1; k <= int'(cell_words[0]); k++)
-      conn_wanted[cell_words[k][11:4]] = 1;
+      conn_wanted[conn_index(int'(cell_words[k][63:61]), cell_words[k][31:0])] = 1;
   endtask
 
   // Queue the cells of the case, all starting at one cell boundary
@@ -368,8 +464,10 @@ module csw_tb;
       queued.gap = int'(cell_words[k][55:40]);
       queued.hec_error = (flags & FLAG_BAD_HEC) != 0 ? 8'h5A : 8'h00;
       queued.header_error = (flags & FLAG_HEADER_ERROR) != 0 ? 32'h0000_0100 : 32'h0;
-      if ((flags & FLAG_PROBE) != 0)
+      if ((flags & FLAG_PROBE) != 0) begin
         records[queued.id].probe = 1;
+        probes_queued++;
+      end
       rx_queue[port].push_back(queued);
     end
     $display("csw_tb: %0d cells of case %s queued, first boundary at %0t", count, case_name, traffic_start);
@@ -731,8 +829,9 @@ module csw_tb;
              latency_most);
     $display("FIGURE latency_min_ns %0d", int'(latency_least));
     $display("FIGURE latency_max_ns %0d", int'(latency_most));
-    if (probes_checked < 20)
-      fail($sformatf("only %0d uncontended cells were checked for latency", probes_checked));
+    if (probes_checked != probes_queued || probes_checked < 10)
+      fail($sformatf("%0d of %0d uncontended cells were checked for latency, at least 10 needed", probes_checked,
+                     probes_queued));
   endtask
 
   task automatic set_lanes(input int lanes);
@@ -794,6 +893,169 @@ module csw_tb;
     check_counters(fate == FATE_DELIVER ? COUNT_NONE : COUNT_RX | COUNT_FULL);
   endtask
 
+  // Port 0's cell A for output 3 meets older copies of ports 1 to 7 for
+  // outputs 0 to 5, which fill the four lanes, so A loses and is deferred
+  // beyond them while port 0's younger cell B also waits for output 3. With
+  // a defer rule that holds A for B's deferral and B for A's, neither would
+  // ever leave, and port 0 would offer nothing else. A and then B must leave
+  // within the time output 3 needs for the older copies, and port 0's cells
+  // for outputs 6 and 7, which no other cell wants, must keep leaving.
+  task automatic run_deferral_progress();
+    localparam int HOT_CELLS = 3;
+    logic [31:0] id;
+    logic [31:0] hot[PORTS];
+    logic [31:0] to_three;
+    logic [31:0] to_six;
+    logic [31:0] to_seven;
+    logic [31:0] cell_a;
+    logic [31:0] cell_b;
+    logic [31:0] flowing[$];
+    realtime bound;
+
+    $display("csw_tb: progress under deferral at %0t", $realtime);
+    to_three = conn_with(0, 8'b0000_1000, ENTRY_STRAIGHT, 4'h0);
+    to_six = conn_with(0, 8'b0100_0000, ENTRY_SPREAD, 4'h0);
+    to_seven = conn_with(0, 8'b1000_0000, ENTRY_LOW, 4'h0);
+    for (int p = 1; p < PORTS; p++)
+      hot[p] = conn_with(p, 8'b0011_1111, ENTRY_STRAIGHT, 4'h0);
+    load_tables();
+
+    // every hot cell is older than A, and B follows A on port 0
+    @(posedge rx_clk);
+    for (int k = 0; k < count_of(HOT_CELLS); k++)
+      for (int p = 1; p < port_count; p++)
+        send_cell(p, hot[p] | 32'(k), FATE_DELIVER, 0, id);
+    send_cell(0, to_three, FATE_DELIVER, 1, cell_a);
+    send_cell(0, to_three | 32'h1, FATE_DELIVER, 0, cell_b);
+    for (int k = 0; k < count_of(4); k++) begin
+      send_cell(0, (k % 2 == 0 ? to_six : to_seven) | 32'(k), FATE_DELIVER, 0, id);
+      flowing.push_back(id);
+    end
+    drain();
+
+    // A and B wait at most for every hot copy, one cell time each
+    bound = latency_high_ns + (HOT_CELLS * (PORTS - 1) + 1) * CELL_TIME_NS + 2000.0;
+    $display("csw_tb: output 3 sent A %0.1f ns and B %0.1f ns after their arrival, bound %0.1f ns",
+             records[cell_a].t_copy[3] - records[cell_a].t_end, records[cell_b].t_copy[3] - records[cell_b].t_end,
+             bound);
+    if (!records[cell_a].delivered[3] || records[cell_a].t_copy[3] - records[cell_a].t_end > bound)
+      fail("cell A of port 0 for output 3 did not leave in time under deferral");
+    if (!records[cell_b].delivered[3] || records[cell_b].t_copy[3] - records[cell_b].t_end > bound)
+      fail("cell B of port 0 for output 3 did not leave in time under deferral");
+    if (records[cell_b].t_copy[3] <= records[cell_a].t_copy[3])
+      fail("cell B of port 0 left output 3 before the older cell A");
+
+    // the port's other cells leave as uncontended cells do, give or take two slots
+    foreach (flowing[k]) begin
+      record_t record;
+      int out;
+      record = records[flowing[k]];
+      out = 6 + k % 2;
+      if (!record.delivered[out] || record.t_copy[out] - record.t_end > latency_high_ns + 2000.0)
+        fail($sformatf("port 0 cell %0d for output %0d took %0.1f ns while A and B waited", k, out,
+                       record.t_copy[out] - record.t_end));
+    end
+    check_counters(COUNT_NONE);
+  endtask
+
+  // Port 0 sends fanout-8 cells back to back while port k sends a unicast
+  // cell for output k every other cell time. The copy network's start port
+  // advances every pass, so each port comes first in one of every eight
+  // passes, and the sorter grants the older copy. Every port must therefore
+  // get at least one cell through in every eight slots of the window, and
+  // no cell may be lost to a full buffer.
+  task automatic run_broadcast_fairness();
+    localparam int BROADCAST_CELLS = 24;
+    logic [31:0] id;
+    logic [31:0] broadcast;
+    logic [31:0] unicast[PORTS];
+    logic [31:0] sent[PORTS][$];
+    realtime window_start;
+    realtime window_end;
+    int least;
+
+    $display("csw_tb: broadcast fairness at %0t", $realtime);
+    broadcast = conn_with(0, 8'hFF, ENTRY_EXTRA, 4'h0);
+    for (int p = 1; p < PORTS; p++)
+      unicast[p] = conn_with(p, 8'h01 << p, ENTRY_SPREAD, 4'h0);
+    load_tables();
+
+    @(posedge rx_clk);
+    window_start = rx_next_boundary[0];
+    for (int k = 0; k < count_of(BROADCAST_CELLS); k++) begin
+      send_cell(0, broadcast | 32'(k % 16), FATE_DELIVER, 0, id);
+      if (k % 2 == 0)
+        for (int p = 1; p < port_count; p++) begin
+          send_cell(p, unicast[p] | 32'(k % 16), FATE_DELIVER, k == 0 ? 0 : 1, id);
+          sent[p].push_back(id);
+        end
+    end
+    window_end = window_start + BROADCAST_CELLS * CELL_TIME_NS;
+    drain();
+
+    // copies of each port that started by the end of the window, plus the uncontended latency
+    least = int'((window_end - window_start) / 1000.0) / 8;
+    for (int p = 1; p < port_count; p++) begin
+      int through;
+      through = 0;
+      foreach (sent[p][k])
+        if (records[sent[p][k]].delivered[p] && records[sent[p][k]].t_copy[p] <= window_end + latency_high_ns)
+          through++;
+      $display("csw_tb: port %0d got %0d of %0d cells through in the window beside port 0's broadcast, at least %0d",
+               p, through, sent[p].size(), least);
+      if (through < least)
+        fail($sformatf("port %0d got only %0d cells through beside port 0's broadcast, at least %0d", p, through,
+                       least));
+    end
+    check_counters(COUNT_NONE);
+  endtask
+
+  // Ports 0 to 6 offer two copies each in every pass, so the copy lines can
+  // run out before port 7, which holds A and then B for output 3. A refused
+  // copy of A must stay owed, so A leaves output 3 before B. In the second
+  // half port 6 also sends cells for output 3 and keeps its grant queue full,
+  // so output 3 closes and opens again at passes that drift through the slot
+  // with the transmit line's cell boundary.
+  task automatic run_refused_copy();
+    localparam int ROUNDS = 8;
+    localparam int OTHERS[7] = '{0, 1, 2, 4, 5, 6, 7};
+    logic [31:0] id;
+    logic [31:0] pair[PORTS];
+    logic [31:0] to_three[PORTS];
+    logic [31:0] first[$];
+    logic [31:0] second[$];
+    int in_order;
+
+    $display("csw_tb: copies refused by the copy network at %0t", $realtime);
+    for (int p = 0; p < 7; p++)
+      pair[p] = conn_with(p, (8'h01 << OTHERS[p]) | (8'h01 << OTHERS[(p + 1) % 7]), ENTRY_SPREAD, 4'h0);
+    to_three[6] = conn_with(6, 8'b0000_1000, ENTRY_STRAIGHT, 4'h0);
+    to_three[7] = conn_with(7, 8'b0000_1000, ENTRY_STRAIGHT, 4'h0);
+    load_tables();
+
+    @(posedge rx_clk);
+    for (int round = 0; round < count_of(ROUNDS); round++) begin
+      for (int p = 0; p < 6; p++)
+        send_cell(p, pair[p] | 32'(round), FATE_DELIVER, round == 0 ? 0 : 1, id);
+      send_cell(6, (round < ROUNDS / 2 ? pair[6] : to_three[6]) | 32'(round), FATE_DELIVER, round == 0 ? 0 : 1, id);
+      send_cell(7, to_three[7] | 32'(round), FATE_DELIVER, 0, id);
+      first.push_back(id);
+      send_cell(7, to_three[7] | 32'(round), FATE_DELIVER, 0, id);
+      second.push_back(id);
+    end
+    drain();
+
+    in_order = 0;
+    foreach (first[k])
+      if (records[first[k]].delivered[3] && records[second[k]].delivered[3] &&
+          records[first[k]].t_copy[3] < records[second[k]].t_copy[3])
+        in_order++;
+    $display("csw_tb: %0d of %0d pairs of port 7 left output 3 in order", in_order, first.size());
+    if (in_order != first.size())
+      fail($sformatf("only %0d of %0d pairs of port 7 left output 3 in order", in_order, first.size()));
+    check_counters(COUNT_NONE);
+  endtask
+
   task automatic run_buffer_full();
     logic [31:0] value;
 
@@ -842,7 +1104,7 @@ module csw_tb;
     logic [31:0] id;
     logic [31:0] words[$];
 
-    want_conns(CONN_SHARED, 4);
+    want_straight();
     load_tables();
     write_reg(REG_IRQ_ENABLE, 32'h0000_00FF);
     enable_switch();
@@ -851,7 +1113,7 @@ module csw_tb;
     @(posedge rx_clk);
     for (int k = 0; k < count_of(6); k++)
       for (int p = 0; p < port_count; p++) begin
-        send_cell(p, shared_header((p + k) % 4, 4'(k)), FATE_DELIVER, 0, id);
+        send_cell(p, bench_header(ENTRY_STRAIGHT, 4'(k)), FATE_DELIVER, 0, id);
         if (k == 1 || k == 3 || k == 5) begin
           records[id].fate = FATE_DROP;
           records[id].hec_count = 1;
@@ -872,7 +1134,7 @@ module csw_tb;
     $display("csw_tb: seven consecutive HEC errors on every port at %0t", $realtime);
     for (int k = 0; k < count_of(9); k++)
       for (int p = 0; p < port_count; p++) begin
-        send_cell(p, shared_header(p % 4, 4'h0), FATE_DROP, 0, id);
+        send_cell(p, bench_header(ENTRY_STRAIGHT, 4'h0), FATE_DROP, 0, id);
         records[id].hec_count = (k < 7) ? 1 : 0;
         rx_queue[p][$].hec_error = 8'h80 >> ((k + p) % 8);
       end
@@ -898,7 +1160,7 @@ module csw_tb;
     @(posedge rx_clk);
     for (int k = 0; k < count_of(4); k++)
       for (int p = 0; p < port_count; p++)
-        send_cell(p, shared_header((p + k) % 4, 4'(k)), FATE_DELIVER, 0, id);
+        send_cell(p, bench_header(ENTRY_STRAIGHT, 4'(k)), FATE_DELIVER, 0, id);
     drain(COUNT_HEC);
     check_counters(COUNT_HEC);
   endtask
@@ -912,10 +1174,10 @@ module csw_tb;
     spi_read_burst(REG_ID, 24, words);
     if (words[0] != CHIP_ID)
       fail($sformatf("ID reads %h", words[0]));
-    if (words[1] != 0 || words[2] != 0 || words[3] != 0)
+    if (words[1] != 0 || words[2] != 32'hFF || words[3] != 0)
       fail($sformatf("CONTROL, RX_RESET, TX_RESET read %h %h %h after reset", words[1], words[2], words[3]));
-    if (words[4][31:8] != 0)
-      fail($sformatf("STATUS reads %h after reset", words[4]));
+    if (words[4][31:8] != 24'h00_00FF)
+      fail($sformatf("STATUS reads %h after reset, expected every receive port held in reset", words[4]));
     if (words[5] != 0 || words[6] != 0)
       fail($sformatf("IRQ_STATUS, IRQ_ENABLE read %h %h after reset", words[5], words[6]));
     lanes_built = int'(words[7]);
@@ -1001,6 +1263,44 @@ module csw_tb;
     spi_read_burst(REG_THRESHOLD + 16'd5, 2, words);
     if (words[0] != 9 || words[1] != 36)
       fail($sformatf("a burst cut off in its second word gives THRESHOLD[5..6] = %0d %0d", words[0], words[1]));
+
+    run_label_spaces();
+  endtask
+
+  // Ports 0 and 1 both carry VPI 0, VCI 37 on connections of their own. VCI
+  // 69 shares entry 5 with VCI 37, VCI 37 + 1024 has a bit above 9 set, and
+  // entry 5 of port 2 is not valid: those cells are unknown.
+  task automatic run_label_spaces();
+    logic [31:0] id;
+    logic [31:0] label_37;
+    logic [31:0] label_69;
+    logic [31:0] label_high;
+    $display("csw_tb: label spaces, VPI 0 and VCI 37 on ports 0 and 1, at %0t", $realtime);
+    own_conn(0, 5, {5'd1, 8'h00, 1'b1, 1'b1, 9'(BENCH_EGRESS + 9'd5), 8'b0000_0100});
+    own_conn(1, 5, {5'd1, 8'h00, 1'b1, 1'b1, 9'(BENCH_EGRESS + 9'd6), 8'b0101_0000});
+    own_conn(2, 5, 32'h0);
+    load_tables();
+    enable_switch();
+    label_37 = {4'h0, 8'h00, 16'd37, 4'h2};
+    label_69 = {4'h0, 8'h00, 16'd69, 4'h2};
+    label_high = {4'h0, 8'h00, 16'd1061, 4'h2};
+    @(posedge rx_clk);
+    send_cell(0, label_37, FATE_DELIVER, 0, id);
+    send_cell(0, label_69, FATE_DELIVER, 0, id);
+    send_cell(0, label_high, FATE_DELIVER, 0, id);
+    send_cell(0, label_37 | 32'h1, FATE_DELIVER, 0, id);
+    send_cell(1, label_37, FATE_DELIVER, 0, id);
+    send_cell(1, label_high, FATE_DELIVER, 0, id);
+    send_cell(1, label_37 | 32'h1, FATE_DELIVER, 0, id);
+    send_cell(2, label_37, FATE_DELIVER, 0, id);
+    counter_ports = 3;
+    drain(COUNT_UNKNOWN);
+    check_counters(COUNT_UNKNOWN);
+    $display("csw_tb: DROP_UNKNOWN %0d %0d %0d on ports 0 to 2", last_counters[2][0], last_counters[2][1],
+             last_counters[2][2]);
+    if (copies_seen[2] != 2 || copies_seen[4] != 2 || copies_seen[6] != 2)
+      fail($sformatf("outputs 2, 4 and 6 sent %0d, %0d and %0d copies of VCI 37, expected 2 each", copies_seen[2],
+                     copies_seen[4], copies_seen[6]));
   endtask
 
   task automatic run_bist();
@@ -1012,14 +1312,17 @@ module csw_tb;
     bit done;
     realtime started;
 
-    // start is ignored while the switch is enabled
+    // start is ignored while the switch is enabled, and leaves the ports released
     write_reg(CONN_BASE + 16'h0010, 32'h0123_4567);
     conn_image[8'h10] = 32'h0123_4567;
-    write_reg(REG_CONTROL, 32'h1);
+    words = '{32'h1, 32'h0};
+    spi_write_burst(REG_CONTROL, words);
     write_reg(REG_BIST_CONTROL, 32'h1);
     #(1000.0);
     expect_reg(REG_BIST_STATUS, 32'hFFFF_FFFF, 32'h0, "BIST_STATUS after a start with ENABLE set");
-    expect_reg(REG_STATUS, 32'h0100_0000, 32'h0, "STATUS BIST bit after a start with ENABLE set");
+    spi_read_burst(REG_RX_RESET, 3, words);
+    if (words[0] != 0 || words[2][24] != 1'b0)
+      fail($sformatf("RX_RESET %h, STATUS %h after a BIST start with ENABLE set", words[0], words[2]));
     expect_reg(CONN_BASE + 16'h0010, 32'hFFFF_FFFF, conn_image[8'h10], "connection entry 0x10");
 
     // run the BIST
@@ -1031,7 +1334,11 @@ module csw_tb;
     read_reg(REG_BIST_STATUS, value);
     if (value[1:0] != 2'b10)
       fail($sformatf("BIST_STATUS reads %h after the start", value));
-    expect_reg(REG_STATUS, 32'h0100_0000, 32'h0100_0000, "STATUS BIST bit while it runs");
+
+    // an accepted start holds every receive port in reset
+    spi_read_burst(REG_RX_RESET, 3, words);
+    if (words[0] != 32'hFF || words[2][24] != 1'b1)
+      fail($sformatf("RX_RESET %h, STATUS %h while the BIST runs", words[0], words[2]));
     expect_reg(CONN_BASE + 16'h0010, 32'hFFFF_FFFF, 32'h0, "connection table while the BIST runs");
     write_reg(REG_BIST_CONTROL, 32'h1);
     done = 0;
@@ -1058,23 +1365,24 @@ module csw_tb;
       fail("irq stays high after the BIST done bit was cleared");
 
     // reload and pass traffic through every port buffer
-    want_conns(CONN_UNICAST + 4, 1);
-    want_conns(CONN_SHARED, 4);
+    forget_written();
+    want_straight();
+    own_conn(1, ENTRY_EXTRA, bench_conn(8'h10, 4, 1));
     load_tables();
     enable_switch();
 
     // a single cell makes exactly one pass with a copy
-    send_cell(0, shared_header(0, 4'h0), FATE_DELIVER, 0, id);
+    send_cell(0, bench_header(ENTRY_STRAIGHT, 4'h0), FATE_DELIVER, 0, id);
     #(5 * CELL_TIME_NS);
     expect_reg(REG_PASS_COUNT, 32'hFFFF_FFFF, 32'd1, "PASS_COUNT after one cell");
     @(posedge rx_clk);
     for (int k = 0; k < count_of(2); k++)
       for (int p = 0; p < port_count; p++)
-        send_cell(p, shared_header((p + k) % 4, 4'(k)), FATE_DELIVER, 1, id);
+        send_cell(p, bench_header(ENTRY_STRAIGHT, 4'(k)), FATE_DELIVER, 1, id);
 
     // table writes while cells of the connection arrive
     $display("csw_tb: table writes under traffic at %0t", $realtime);
-    new_conn = (32'h21 << 19) | (32'h1 << 18) | (32'h1 << 17) | (32'h1E0 << 8) | 32'h60;
+    new_conn = {BENCH_VCI_HIGH, BENCH_VPI, 1'b1, 1'b1, 9'h1E0, 8'h60};
     words.delete();
     words.push_back(32'h6A11_1110);
     words.push_back(32'h6A22_2220);
@@ -1083,14 +1391,14 @@ module csw_tb;
     egress_image[9'h1E1] = 32'h6A22_2220;
     @(posedge rx_clk);
     for (int k = 0; k < count_of(6); k++) begin
-      send_cell(1, conn_header(8'h14, 4'(k)), FATE_DELIVER, 1, id);
+      send_cell(1, bench_header(ENTRY_EXTRA, 4'(k)), FATE_DELIVER, 1, id);
       allow_entry(id, new_conn);
-      send_cell(6, shared_header(k % 4, 4'(k)), FATE_DELIVER, 0, id);
+      send_cell(6, bench_header(ENTRY_STRAIGHT, 4'(k)), FATE_DELIVER, 0, id);
     end
     #(4 * CELL_TIME_NS);
-    write_reg(CONN_BASE + 16'h0014, new_conn);
+    write_reg(CONN_BASE + 16'(32 + ENTRY_EXTRA), new_conn);
     written = spi_last_rise;
-    conn_image[8'h14] = new_conn;
+    conn_image[32 + ENTRY_EXTRA] = new_conn;
 
     // rewrite an egress entry in place while its copies leave
     egress_previous[9'h1E1] = egress_image[9'h1E1];
@@ -1111,14 +1419,84 @@ module csw_tb;
     check_counters(COUNT_NONE);
   endtask
 
+  // Spread connections: port p to outputs p, p + 2 and p + 5
+  function automatic void want_spread();
+    for (int p = 0; p < PORTS; p++)
+      own_conn(p, ENTRY_SPREAD, bench_conn((8'h01 << p) | (8'h01 << ((p + 2) % PORTS)) | (8'h01 << ((p + 5) % PORTS)),
+                                           1, 1));
+  endfunction
+
+  // Fill the entries that the cells reach with random words, most of them
+  // valid and matching the cells' label, then apply the chip reset: the
+  // tables keep their contents through it as they do at power-up. Every
+  // receive port must then refuse cells until it is released.
+  task automatic run_power_up();
+    logic [31:0] id;
+    logic [31:0] words[$];
+    logic [31:0] value;
+
+    $display("csw_tb: power-up with random table contents at %0t", $realtime);
+    for (int p = 0; p < port_count; p++) begin
+      logic [31:0] random_word;
+      random_word = $urandom;
+      if (p != 3) begin
+        random_word[31:17] = {BENCH_VCI_HIGH, BENCH_VPI, 1'b1, random_word[17]};
+        random_word[16:8] = BENCH_EGRESS + 9'(random_word[9:8]);
+        random_word[7:0] = random_word[7:0] | (8'h01 << p);
+      end
+      write_reg(CONN_BASE + 16'(32 * p + ENTRY_STRAIGHT), random_word);
+    end
+    words.delete();
+    for (int k = 0; k < count_of(4); k++)
+      words.push_back($urandom);
+    spi_write_burst(EGRESS_BASE + 16'(BENCH_EGRESS), words);
+    forget_written();
+    foreach (tx_lenient[j])
+      tx_lenient[j] = 1;
+    pulse_reset();
+
+    // ports held in reset after rst_n
+    spi_read_burst(REG_CONTROL, 4, words);
+    if (words[0] != 0 || words[1] != 32'hFF || words[3][15:8] != 8'hFF)
+      fail($sformatf("CONTROL %h, RX_RESET %h, STATUS %h after power-up", words[0], words[1], words[3]));
+
+    // cells on every port with the switch enabled and the tables not yet written
+    write_reg(REG_CONTROL, 32'h1);
+    @(posedge rx_clk);
+    for (int k = 0; k < count_of(2); k++)
+      for (int p = 0; p < port_count; p++) begin
+        send_cell(p, bench_header(ENTRY_STRAIGHT, 4'(k)), FATE_DROP, 0, id);
+        records[id].unknown = 0;
+      end
+    while (!receive_idle())
+      #(CELL_TIME_NS);
+    #(latency_high_ns);
+    foreach (tx_lenient[j])
+      tx_lenient[j] = 0;
+    foreach (copies_seen[j])
+      if (copies_seen[j] != 0)
+        fail($sformatf("output %0d sent %0d copies before the receive ports were released", j, copies_seen[j]));
+    read_reg(REG_PASS_COUNT, value);
+    if (value != 0)
+      fail($sformatf("PASS_COUNT is %0d before the receive ports were released", value));
+    read_reg(REG_IRQ_STATUS, value);
+    if (value[15:8] != 8'h00)
+      fail($sformatf("IRQ_STATUS %h: a discard was counted before the receive ports were released", value));
+    $display("csw_tb: no copy and no count before release at %0t", $realtime);
+  endtask
+
   task automatic run_chip_reset();
     logic [31:0] id;
     logic [31:0] value;
     logic [31:0] words[$];
 
+    run_power_up();
+
+    // write the tables, release the ports, then traffic that fills the lanes
     read_reg(REG_LANES, value);
     lanes_built = int'(value);
-    want_conns(CONN_SHARED, 8);
+    want_straight();
+    want_spread();
     load_tables();
     write_reg(REG_THRESHOLD + 16'd2, 32'd20);
     set_lanes(4);
@@ -1126,8 +1504,11 @@ module csw_tb;
     @(posedge rx_clk);
     for (int k = 0; k < count_of(8); k++)
       for (int p = 0; p < port_count; p++)
-        send_cell(p, shared_header((p + k + k / 4) % PORTS, 4'(k)), FATE_DELIVER, 0, id);
+        send_cell(p, bench_header(k % 2 == 0 ? ENTRY_SPREAD : ENTRY_STRAIGHT, 4'(k)), FATE_DELIVER, 0, id);
     #(6_000.0);
+    foreach (copies_seen[j])
+      if (copies_seen[j] == 0)
+        fail($sformatf("output %0d sent no copy after the receive ports were released", j));
 
     // reset in mid-traffic, then a frame in the first core cycle after the release
     $display("csw_tb: chip reset at %0t", $realtime);
@@ -1148,7 +1529,7 @@ module csw_tb;
     next_epoch();
     spi_read_burst(REG_CONTROL, 3, words);
     read_reg(REG_LANES, value);
-    if (words[0] != 0 || words[1] != 0 || words[2] != 0 || value != 32'(lanes_built))
+    if (words[0] != 0 || words[1] != 32'hFF || words[2] != 0 || value != 32'(lanes_built))
       fail($sformatf("CONTROL %h, RX_RESET %h, TX_RESET %h, LANES %h after the chip reset", words[0], words[1],
                      words[2], value));
     expect_reg(REG_THRESHOLD + 16'd2, 32'hFFFF_FFFF, 32'd36, "THRESHOLD[2] after the chip reset");
@@ -1161,7 +1542,7 @@ module csw_tb;
     @(posedge rx_clk);
     for (int k = 0; k < count_of(6); k++)
       for (int p = 0; p < port_count; p++)
-        send_cell(p, shared_header((p + 2 * k) % PORTS, 4'(k)), FATE_DELIVER, 1, id);
+        send_cell(p, bench_header(k % 2 == 0 ? ENTRY_STRAIGHT : ENTRY_SPREAD, 4'(k)), FATE_DELIVER, 1, id);
     drain();
     check_counters(COUNT_NONE);
   endtask
@@ -1175,13 +1556,14 @@ module csw_tb;
     realtime release_time;
     realtime release_boundary;
 
-    want_conns(CONN_LOW_PRIORITY, 8);
+    for (int p = 0; p < PORTS; p++)
+      own_conn(p, ENTRY_LOW, bench_conn(8'h01 << p, 0, 0));
     load_tables();
     enable_switch();
     @(posedge rx_clk);
     for (int k = 0; k < count_of(16); k++)
       for (int p = 0; p < port_count; p++)
-        send_cell(p, conn_header(8'(CONN_LOW_PRIORITY + (p + k) % PORTS), 4'(k)), FATE_DELIVER, 0, id);
+        send_cell(p, bench_header(ENTRY_LOW, 4'(k)), FATE_DELIVER, 0, id);
 
     // hold the ports in reset from the middle of a cell
     #(6_000.0);
@@ -1197,7 +1579,7 @@ module csw_tb;
     release_boundary = release_time + RELEASE_MARGIN_NS;
     for (int k = 0; k < count_of(3); k++)
       for (int p = 0; p < port_count; p++)
-        send_cell(p, conn_header(8'(CONN_LOW_PRIORITY + (p + k) % PORTS), 4'(k)), FATE_DELIVER, 0, id);
+        send_cell(p, bench_header(ENTRY_LOW, 4'(k)), FATE_DELIVER, 0, id);
     $display("csw_tb: released at %0t, next cell at %0t", release_time, release_boundary);
     read_reg(REG_STATUS, value);
     if (value[15:0] != 16'h00FF)
@@ -1229,7 +1611,7 @@ module csw_tb;
       words.push_back(32'd1);
     spi_write_burst(REG_THRESHOLD, words);
     for (int p = 0; p < port_count; p++)
-      send_cell(p, conn_header(8'(CONN_LOW_PRIORITY + p), 4'h0), FATE_DELIVER, 0, id);
+      send_cell(p, bench_header(ENTRY_LOW, 4'h0), FATE_DELIVER, 0, id);
 
     // the dropped partial cells are counted nowhere
     drain(COUNT_RX);
@@ -1250,7 +1632,8 @@ module csw_tb;
 
     read_expect("tx_reset");
     read_case("tx_reset");
-    want_conns(CONN_LOW_PRIORITY + LIGHT, 1);
+    own_conn(LIGHT, ENTRY_LOW, bench_conn(8'h01 << LIGHT, 0, 0));
+    own_conn(LIGHT, ENTRY_EXTRA, bench_conn(8'h01 << TARGET, 0, 1));
     load_tables();
     write_reg(REG_THRESHOLD + 16'(LIGHT), 32'd1);
     write_reg(REG_IRQ_ENABLE, 32'(1 << (16 + TARGET)));
@@ -1282,8 +1665,8 @@ module csw_tb;
     // A cell for the output in reset must still free its slot: port 7 holds
     // THRESHOLD 1, so the low-priority cell after it is taken only into an
     // empty buffer.
-    send_cell(LIGHT, shared_header(TARGET, 4'h3), FATE_DELIVER, 0, id);
-    send_cell(LIGHT, conn_header(8'(CONN_LOW_PRIORITY + LIGHT), 4'h4), FATE_DELIVER, 2, id);
+    send_cell(LIGHT, bench_header(ENTRY_EXTRA, 4'h3), FATE_DELIVER, 0, id);
+    send_cell(LIGHT, bench_header(ENTRY_LOW, 4'h4), FATE_DELIVER, 2, id);
     #(window_start + 16_000.0 - $realtime);
     window_open = 0;
     window_end = $realtime;
@@ -1308,7 +1691,7 @@ module csw_tb;
     first_kind[TARGET] = -1;
     aligned_write(REG_TX_RESET, 32'h0, LIGHT, RELEASE_MARGIN_NS, release_time);
     lenient_until[TARGET] = release_time + RELEASE_MARGIN_NS - 1.0;
-    send_cell(LIGHT, shared_header(TARGET, 4'h5), FATE_DELIVER, 0, id);
+    send_cell(LIGHT, bench_header(ENTRY_EXTRA, 4'h5), FATE_DELIVER, 0, id);
     $display("csw_tb: transmit port %0d released at %0t", TARGET, release_time);
     #(5 * CELL_TIME_NS);
     if (first_kind[TARGET] != 0)
@@ -1334,13 +1717,22 @@ module csw_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     $display("csw_tb: +test=%s", test_name);
+    set_bench_egress();
+    read_table_file();
     start_chip();
     case (test_name)
       "workload":    run_workload();
       "idle":        run_idle();
       "partial":     run_partial();
-      "multicast":   run_contention("multicast");
-      "order":       run_contention("order");
+      "multicast": begin
+        run_contention("multicast");
+        run_deferral_progress();
+        run_broadcast_fairness();
+      end
+      "order": begin
+        run_contention("order");
+        run_refused_copy();
+      end
       "buffer_full": run_buffer_full();
       "hec":         run_hec();
       "spi":         run_spi();

@@ -1548,6 +1548,35 @@ module csw_tb;
   endtask
 
   // Every receive port is reset at once, so each port's reset path is used
+  // The first cell of every port since the chip reset starts at one
+  // boundary, and the soft reset takes effect while the header words wait
+  // for the lookup unit, which serves the ports in turn. The cells are
+  // dropped without a count, and the lookups in flight must not be taken
+  // for the first cells after the release.
+  task automatic run_lookup_window_reset();
+    // The last SPI bit lands 120 ns after the cells start, so that the reset
+    // reaches the core while the header words queue for the lookup unit; in
+    // this bench 100 to 140 ns fall in that window.
+    localparam realtime LOOKUP_AIM_NS = 120.0;
+    logic [31:0] id;
+    realtime boundary;
+    realtime written;
+
+    $display("csw_tb: receive reset in the lookup window of the first cells at %0t", $realtime);
+    @(posedge rx_clk);
+    boundary = rx_next_boundary[0] + 7 * CELL_TIME_NS;
+    for (int p = 0; p < port_count; p++) begin
+      send_cell(p, bench_header(ENTRY_LOW, 4'hF), FATE_DROP, 7, id);
+      records[id].unknown = 0;
+    end
+    #(boundary + LOOKUP_AIM_NS - write_length() - $realtime);
+    write_reg(REG_RX_RESET, 32'hFF);
+    written = spi_last_rise;
+    $display("csw_tb: reset written %0.1f ns after the cells started", written - boundary);
+    #(CELL_TIME_NS);
+    write_reg(REG_RX_RESET, 32'h0);
+  endtask
+
   task automatic run_rx_reset();
     logic [31:0] id;
     logic [31:0] value;
@@ -1560,6 +1589,8 @@ module csw_tb;
       own_conn(p, ENTRY_LOW, bench_conn(8'h01 << p, 0, 0));
     load_tables();
     enable_switch();
+    run_lookup_window_reset();
+
     @(posedge rx_clk);
     for (int k = 0; k < count_of(16); k++)
       for (int p = 0; p < port_count; p++)

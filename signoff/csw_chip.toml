@@ -74,3 +74,16 @@ load_ff = 10000
 [[timing.macro_pin]]
 name = ["u_pad_tx_data_*/pad", "u_pad_tx_clk_out/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
 reason = "the 10 pF board load lies inside the 30 mA pad's 2 to 30 pF delay tables but above its 2.6 pF Liberty limit"
+
+# Faults of the second review that the bench must catch
+[[fault]]
+patch = "tests/cases/bench_faults/rx_reset_clear_at_reset.patch"
+fails = "bench:run/test=chip_reset"
+
+[[fault]]
+patch = "tests/cases/bench_faults/rx_reset_kept_at_bist.patch"
+fails = "bench:run/test=bist"
+
+[[fault]]
+patch = "tests/cases/bench_faults/shared_label_space.patch"
+fails = "bench:run/test=spi"

@@ -60,12 +60,12 @@ def multicast(rng, tables, port, size, few=False):
 # Unicast header that uses an entry of the port's own label space where one
 # serves the output, so that a lookup in another port's entries shows
 def unicast_own_label(rng, tables, port, output):
-    choices = [tables.UNICAST + output]
+    index = tables.UNICAST + output
     if output == port:
-        choices.append(tables.OWN_OUTPUT)
+        index = tables.OWN_OUTPUT
     if output == (port + 4) % model.PORTS:
-        choices.append(tables.OWN_LABEL)
-    return tables.header(port, rng.choice(choices), rng.randrange(8), rng.randrange(2))
+        index = tables.OWN_LABEL
+    return tables.header(port, index, rng.randrange(8), rng.randrange(2))
 
 
 def unicast_output(tables, port, header):

@@ -175,6 +175,93 @@ Budgets
 Also found: the SRAM read slack is about 1.0 ns at realistic slew and load, not
 1.5 ns. Every SRAM output still goes straight into a register at the macro.
 
+Second review
+-------------
+
+A second review worked five cases through the plan and the RTL as written.
+Rows R1 to R3 hold for the plan as it stands. R4 and R5 changed the
+interface and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 30 30 24
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - The defer rule could hold one port for ever. In pass 5 the lanes are
+       full of older copies, and port 0's cell A for output 3 is deferred
+       beyond them. Port 0 also holds a younger cell B for output 3. Pass 0 of
+       the next slot offers B from state one pass old, and B is held because A
+       was deferred. Pass 1 offers A, which would be held because B was
+       deferred, and so on in every pass.
+     - None needed. A new copy is held only when its cell is younger than the
+       oldest cell of its port with a copy deferred in the previous pass
+       (``csw_defer_table`` keeps that stamp per port). In pass 1 the oldest
+       deferral of port 0 is B, and A is older, so A is not held. The oldest
+       deferred cell of a port is never held. The pipeline model found the
+       livelock of the rule without the age condition and checks that no port
+       and output is held in three passes in a row.
+     - Bench run ``multicast`` (progress); pipeline model, progress property
+       and its "defer rule as first written" variant.
+   * - R2
+     - high
+     - A copy refused by the copy network could escape the order rule. Port 7
+       holds A and B for output 3, A older. In pass k ports 0 to 6 use all
+       eight copy lines, so A is not expanded. If A's owed bit were cleared at
+       the offer, pass k+1 would offer B, and nothing holds B because no copy
+       of port 7 for output 3 was deferred in pass k. The same would happen
+       with output 3 closed in pass 5 and open again in pass 0.
+     - None needed. A port clears owed bits only for the taken bits that the
+       copy network returns, at cycle 3, before the next selection at cycle
+       14. A refused copy stays owed, so pass k+1 offers A again, and an
+       expanded copy is never offered twice. A copy for an output that is
+       closed when the selection starts is not offered at all and stays owed,
+       and A is then the oldest cell that owes output 3 when it opens. The
+       Order section of the specification now states this rule.
+     - Bench run ``order`` (refused copy); pipeline model, order property
+       with two copy lines for up to four offered copies.
+   * - R3
+     - medium
+     - Broadcast cells on port 0 could starve the other ports if the running
+       adder always started at port 0: its fanout-8 offer would take all
+       eight copy lines at pass 0 of every slot.
+     - None needed. The adder's start port advances by one every pass
+       (``start_port`` of the slot timer), so each port comes first in one of
+       every eight passes and then has its whole offer expanded. In the
+       sorter the older copy wins, so a waiting cell of another port soon
+       ranks ahead of port 0's newer cells. The models do not check
+       fairness.
+     - Bench run ``multicast`` (broadcast fairness: every port served while
+       port 0 sends fanout-8 cells without a gap).
+   * - R4
+     - high
+     - The connection table is an SRAM that reset does not clear, so at
+       power-up random entries can look valid and forward cells as soon as
+       ``rst_n`` rises. Writing the table over SPI takes at least 0.82 ms.
+     - ``RX_RESET`` resets to 0xFF, so every receive port is held in soft
+       reset until software has written all 256 entries and clears the bits.
+       An accepted BIST start sets every bit again, because the BIST leaves
+       test patterns in the tables.
+     - Bench run ``chip_reset`` (power-up with random SRAM contents).
+   * - R5
+     - high
+     - The table index was not defined, and unknown labels could alias onto
+       known ones. Indexed by VCI[7:0], ports 0 and 1 both receiving VPI 0,
+       VCI 37 share one entry, VCI 293 and VCI 37 share an entry, and the 13
+       spare bits of an entry cannot hold the rest of a 24-bit label.
+     - The table is indexed by receive port and VCI[4:0], 32 connections a
+       port. Entry bits 31:27 hold VCI_HIGH, compared with VCI[9:5]. VCI
+       bits 15:10 must be zero and the VPI must match. Any other cell is
+       discarded and counted in ``DROP_UNKNOWN``. Entry {p, v} is at SPI
+       address 0x1000 + 32p + v.
+     - Bench run ``spi`` (label spaces); the generated runs use entries that
+       differ by port, and ``buffer_full`` sends every kind of unknown cell.
+
 Status
 ------
 
@@ -213,4 +300,9 @@ B3       Open: needs the clock tree and routed timing.
 B4       Confirmed and larger: the first synthesis gave 110,862 cells
          (runs/first_synthesis.rst); the reworked chip is about 76,000.
 B5       Open: needs the clock tree and routed timing.
+R1-R3    Held, from the RTL and the pipeline model. The bench phases named
+         in the table are not written yet.
+R4, R5   RTL changed at commit 9b5b875. The bench still writes the old entry
+         format and never clears ``RX_RESET``, so eleven of its twelve runs
+         fail until it follows the new interface.
 =======  ==================================================================

@@ -3,9 +3,9 @@ Tantalite-CSW interface
 
 This is what you see of Tantalite-CSW at its pins and through its registers.
 The chip switches ATM cells between eight receive ports and eight transmit
-ports. You load the connection and egress tables over SPI, enable the switch,
-and it then copies each received cell to every output of its connection with a
-new header and a regenerated HEC.
+ports. You load the connection and egress tables over SPI, release the receive
+ports and enable the switch, and it then copies each received cell to every
+output of its connection with a new header and a regenerated HEC.
 
 Pins
 ----
@@ -87,12 +87,17 @@ cell, a regenerated HEC, and the received payload unchanged.
 Connections
 -----------
 
-A cell's connection is found in the connection table at the low eight bits of
-its VCI. The cell is known when the entry is valid, its VPI equals the cell's
-VPI, the cell's VCI bits 15:8 are zero and the fanout is not empty. A cell that
-is not known is discarded and counted in ``DROP_UNKNOWN``.
+Each receive port has its own 32 connections, so the same VPI and VCI can
+belong to different connections on different ports. A cell received on port p
+with VCI v is looked up in the entry at index 32p + v[4:0] of the connection
+table. The cell is known when the entry is valid, its VPI equals the cell's
+VPI, its VCI_HIGH equals the cell's VCI bits 9:5, the cell's VCI bits 15:10 are
+zero and the fanout is not empty. A cell that is not known is discarded and
+counted in ``DROP_UNKNOWN``. For example, VCI 37 and VCI 293 on one port share
+entry 5 of that port, and only the one whose bits 9:5 equal VCI_HIGH (1 or 9)
+is known.
 
-Connection table entry (256 entries, index VCI[7:0]):
+Connection table entry (256 entries, index 32 x port + VCI[4:0]):
 
 =====  =============  =====================================================
 Bits   Field          Meaning
@@ -102,7 +107,7 @@ Bits   Field          Meaning
 17     HIGH_PRIORITY  1: never discarded by the threshold
 18     VALID          1: the entry is in use
 26:19  VPI            VPI that the cell must carry
-31:27  reserved       write 0
+31:27  VCI_HIGH       bits 9:5 of the VCI that the cell must carry
 =====  =============  =====================================================
 
 Egress table entry (512 entries). The copy for output j of a connection uses
@@ -152,9 +157,20 @@ Resets
 
 After ``rst_n`` rises, every register has its reset value, the tables keep
 whatever they held (their contents are undefined at power-up), the switch is
-disabled, and every receive port starts in HUNT. The SPI interface accepts a
-frame whose ``spi_cs_n`` falls in the first ``core_clk`` cycle after ``rst_n``
-rises.
+disabled, and every receive port starts in HUNT and is held in soft reset
+(``RX_RESET`` is 0xFF). The SPI interface accepts a frame whose ``spi_cs_n``
+falls in the first ``core_clk`` cycle after ``rst_n`` rises.
+
+A receive port takes no cell until you clear its ``RX_RESET`` bit, so that no
+cell is looked up in a table that still holds power-up contents. Write every
+connection entry before you release a port, including the entries you do not
+use (write 0). Loading all 256 entries over SPI at 10 MHz takes at least
+0.82 ms. The delineation of each port runs while it is held in reset, so
+``STATUS`` can show SYNC before you release it.
+
+Starting the memory BIST sets every ``RX_RESET`` bit, because the BIST leaves
+test patterns in both tables. Rewrite both tables after the BIST before you
+release the ports again.
 
 Soft reset of a receive port (``RX_RESET`` bit p set). The port's partial cell
 is dropped without being counted, its FIFO is emptied, and no cell is accepted
@@ -224,7 +240,8 @@ Address    Name             Access  Reset         Bits
 =========  ===============  ======  ============  ======================================================
 0x00       ID               RO      0x43535701    chip identification
 0x01       CONTROL          RW      0             0: ENABLE, the switch accepts cells
-0x02       RX_RESET         RW      0             7:0: receive port p held in soft reset
+0x02       RX_RESET         RW      0xFF          7:0: receive port p held in soft reset; all set
+                                                  when the BIST starts
 0x03       TX_RESET         RW      0             7:0: transmit port p held in soft reset
 0x04       STATUS           RO      see bits      7:0: receive port p in SYNC; 15:8: receive port p held
                                                   in reset; 23:16: transmit port p held in reset;
@@ -267,7 +284,24 @@ bit of ``IRQ_ENABLE``.
 
 The BIST runs March C- on all ten memories at the core clock, about 5,200
 cycles for the 512-word memories. It overwrites both tables, so load them after
-it. Start it only with ``ENABLE`` at 0.
+it. Start it only with ``ENABLE`` at 0. An accepted start sets ``RX_RESET`` to
+0xFF.
+
+Start-up
+--------
+
+#. Hold ``rst_n`` low for at least three cycles of the slowest clock.
+#. If you run the memory BIST, start it with ``BIST_CONTROL`` and wait until
+   ``BIST_STATUS`` shows done.
+#. Write all 256 connection entries and the egress entries that your
+   connections use, and set the thresholds.
+#. Clear ``RX_RESET`` for the ports in use, and wait until ``STATUS`` shows
+   them out of reset and in SYNC.
+#. Set ``ENABLE`` in ``CONTROL``.
+
+To change one connection while the switch runs, you need not stop the port:
+write the entry, and each cell is looked up either in the old or in the new
+entry (see below).
 
 Where requests meet
 -------------------
@@ -277,6 +311,11 @@ Case                                   Outcome
 =====================================  ===============================================
 SPI write to a connection table        The lookup is served first and reads the old
 entry in the cycle a lookup reads it   entry. The write is done in the next cycle.
+Cells with the same VPI and VCI on     Each is looked up in its own port's entry and
+two receive ports                      follows that connection.
+Cells with VCIs that differ only in    Both read one entry. Only the cell whose bits
+bits 9:5 on one receive port           9:5 equal VCI_HIGH is known, and the other is
+                                       counted in ``DROP_UNKNOWN``.
 SPI write to an egress entry in the    The copy's header read is served first and
 cycle a copy's header is read          gets the old entry.
 A cell write and two outputs' reads    The write is done first. The reads follow in
@@ -288,7 +327,7 @@ Copies of one cell in one pass         Each copy is switched on its own. Which o
 Two cells of one port for one output   The older cell's copy is always sent first.
 A grant to an output whose transmit    The grant is discarded and counted in
 port enters reset                      ``OOS_DISCARDS``. Its copy never reaches a line.
-A counter event in the cycle its      The event is kept: the read returns the value
+A counter event in the cycle its       The event is kept: the read returns the value
 value is captured or cleared           before it, and the counter then holds 1.
 A write to RX_RESET in mid-cell        The partial cell is dropped and not counted.
 Cells for outputs in reset             Those copies are counted in ``OOS_DISCARDS``;

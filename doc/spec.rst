@@ -36,7 +36,8 @@ Data flow
    passes them through a 4-word asynchronous FIFO to the core.
 #. The ingress unit of the port writes the words into the port buffer. At the
    header word it takes a free cell slot and asks the lookup unit for the
-   connection. The lookup result is written into the slot's tag word.
+   connection, which is read from the port's own 32 entries of the connection
+   table at VCI[4:0]. The lookup result is written into the slot's tag word.
 #. At the end of the slot in which the last word was written, the cell becomes
    a request: its owed bitmap is loaded from the connection's fanout.
 #. In the next slot, six passes run. In each pass every port offers its oldest
@@ -246,7 +247,7 @@ Order
 -----
 
 Every cell of a connection enters on one port, so order is kept per input port
-and output. Three rules keep it.
+and output. Four rules keep it.
 
 * A port offers the oldest cell with an owed bit for an open output. On
   current state this means no port offers a copy for output j while an older
@@ -254,6 +255,11 @@ and output. Three rules keep it.
 * The sorter sorts by age within an output, the trap grants the oldest, and the
   ranking keeps age order within an output, so an older copy is never deferred
   while a younger copy of the same port and output takes a lane.
+* A port clears an owed bit only when the copy network returns it as taken,
+  at cycle 3, which is before the next selection starts at cycle 14. A copy
+  that was offered but not expanded, because the port's range of copy lines
+  was cut, therefore stays owed, and the port offers the same cell again in
+  the next pass. A copy that was expanded is never offered twice.
 * Offers are built from state up to one pass old. If an older cell's copy for j
   was deferred in pass k, a younger cell of the same port can be offered for j
   in pass k+1. The defer rule holds that younger copy, so the older one is
@@ -298,14 +304,14 @@ port's oldest cell can be held by an output that cannot be served.
 Clocks and resets
 -----------------
 
-=============  ============  ==========================  ==========================
-Clock          Source        Period                      Registers
-=============  ============  ==========================  ==========================
-``core_clk``   north pad     8.333 ns (40 ns in shift)   all but the port ends
-``rx_clk``     west pad      10 ns                       receive ports
-``tx_clk``     east pad      10 ns                       transmit ports
-``tx_clk_out`` east pad      10 ns, generated on port    forwarded ``tx_clk``
-=============  ============  ==========================  ==========================
+==============  =========  =========================  =====================
+Clock           Source     Period                     Registers
+==============  =========  =========================  =====================
+``core_clk``    north pad  8.333 ns (40 ns in shift)  all but the port ends
+``rx_clk``      west pad   10 ns                      receive ports
+``tx_clk``      east pad   10 ns                      transmit ports
+``tx_clk_out``  east pad   10 ns, generated on port   forwarded ``tx_clk``
+==============  =========  =========================  =====================
 
 The three clocks are mutually asynchronous. The crossings are the receive and
 transmit FIFOs (Gray-coded pointers through two-flop synchronizers, data words
@@ -314,6 +320,12 @@ on single-bit status, and one reset synchronizer per domain.
 
 ``rst_n`` is asserted asynchronously and released synchronously in each domain
 through its own reset synchronizer.
+
+``rst_n`` leaves every receive port in soft reset (``RX_RESET`` resets to
+0xFF), and an accepted BIST start sets every bit again. The connection table
+is not cleared by reset and holds random data at power-up and test patterns
+after the BIST, and a valid-looking entry would forward cells. Software
+therefore writes all 256 entries before it clears a port's bit.
 
 A soft reset of one receive or transmit port is a handshake through that
 port's own synchronizer:
@@ -358,7 +370,8 @@ Every macro sits in a wrapper with its own March C- BIST engine, which drives
 the macro's BIST port. The read clock-to-output is 6.38 ns (512x32) and 5.14 ns
 (256x32) at the slow corner, so every DOUT goes straight into a register placed
 at the macro. MEN is asserted only in a cycle with a read or a write. A_DLY and
-B_DLY are tied to 1.
+B_DLY are tied to 1. Starting the BIST puts every receive port into soft
+reset (see Clocks and resets).
 
 Interface timing
 ----------------

@@ -197,10 +197,12 @@ module csw_lookup (
         vci_outside_stage1 <= issue_vci_outside;
       end
       lookup_stage2 <= lookup_stage1;
-      port_stage2 <= port_stage1;
-      vpi_stage2 <= vpi_stage1;
-      vci_high_stage2 <= vci_high_stage1;
-      vci_outside_stage2 <= vci_outside_stage1;
+      if (lookup_stage1) begin
+        port_stage2 <= port_stage1;
+        vpi_stage2 <= vpi_stage1;
+        vci_high_stage2 <= vci_high_stage1;
+        vci_outside_stage2 <= vci_outside_stage1;
+      end
       spi_stage1 <= issue_spi;
       spi_stage2 <= spi_stage1;
     end

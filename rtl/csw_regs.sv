@@ -115,6 +115,8 @@ module csw_regs #(
   logic [7:0][3:0]                  oos_discard_step;
   logic                             slot_event;
   logic                             pass_event;
+  logic                             event_arriving;
+  logic                             event_held;
 
   logic [COUNTERS-1:0]              counter_clear;
   logic [COUNTERS-1:0][15:0]        counter_value;
@@ -131,7 +133,16 @@ module csw_regs #(
   logic [15:0]                      since_next;
   logic                             counter_commit;
 
-  // Register the event inputs, they come from across the core
+  // Register the event inputs, they come from across the core. Events are
+  // rare, so the group loads only while one is arriving or leaving, which
+  // puts it behind one clock gate.
+  assign event_arriving = (rx_cell_accepted != '0) || (drop_full != '0) || (drop_unknown != '0) ||
+                          (drop_threshold != '0) || (hec_error != '0) || (lost_delineation != '0) ||
+                          (tx_cell != '0) || (oos_discard_count != '0) || slot_start || pass_with_copies;
+  assign event_held = (rx_cell_event != '0) || (drop_full_event != '0) || (drop_unknown_event != '0) ||
+                      (drop_threshold_event != '0) || (hec_error_event != '0) || (lost_delineation_event != '0) ||
+                      (tx_cell_event != '0) || (oos_discard_step != '0) || slot_event || pass_event;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_cell_event <= '0;
@@ -144,7 +155,7 @@ module csw_regs #(
       oos_discard_step <= '0;
       slot_event <= 1'b0;
       pass_event <= 1'b0;
-    end else begin
+    end else if (event_arriving || event_held) begin
       rx_cell_event <= rx_cell_accepted;
       drop_full_event <= drop_full;
       drop_unknown_event <= drop_unknown;

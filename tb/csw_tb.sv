@@ -894,12 +894,13 @@ module csw_tb;
   endtask
 
   // Port 0's cell A for output 3 meets older copies of ports 1 to 7 for
-  // outputs 0 to 5, which fill the four lanes, so A loses and is deferred
-  // beyond them while port 0's younger cell B also waits for output 3. With
-  // a defer rule that holds A for B's deferral and B for A's, neither would
-  // ever leave, and port 0 would offer nothing else. A and then B must leave
-  // within the time output 3 needs for the older copies, and port 0's cells
-  // for outputs 6 and 7, which no other cell wants, must keep leaving.
+  // outputs 0 to 5, which fill the four lanes, so A can lose and be deferred
+  // beyond them while port 0's younger cell B also waits for output 3. A
+  // defer rule that held A for B's deferral and B for A's would keep both
+  // waiting once output 3 is free, and port 0 would offer nothing else. A and
+  // then B must leave within the time output 3 needs for the older copies,
+  // and port 0's cells for outputs 6 and 7, which no other cell wants, must
+  // keep leaving.
   task automatic run_deferral_progress();
     localparam int HOT_CELLS = 3;
     logic [31:0] id;

@@ -264,7 +264,7 @@ module csw_tb;
     logic [31:0] load_egress[512];
     bit          egress_wanted[512];
 
-    // bench entries replace the file's
+    // replace the file's entries with the bench's own
     load_conn = file_conn;
     load_egress = file_egress;
     foreach (conn_own[index])
@@ -921,7 +921,7 @@ module csw_tb;
       hot[p] = conn_with(p, 8'b0011_1111, ENTRY_STRAIGHT, 4'h0);
     load_tables();
 
-    // every hot cell is older than A, and B follows A on port 0
+    // send the hot cells first, then A and B on port 0
     @(posedge rx_clk);
     for (int k = 0; k < count_of(HOT_CELLS); k++)
       for (int p = 1; p < port_count; p++)
@@ -934,7 +934,7 @@ module csw_tb;
     end
     drain();
 
-    // A and B wait at most for every hot copy, one cell time each
+    // bound A and B by one cell time for every hot copy
     bound = latency_high_ns + (HOT_CELLS * (PORTS - 1) + 1) * CELL_TIME_NS + 2000.0;
     $display("csw_tb: output 3 sent A %0.1f ns and B %0.1f ns after their arrival, bound %0.1f ns",
              records[cell_a].t_copy[3] - records[cell_a].t_end, records[cell_b].t_copy[3] - records[cell_b].t_end,
@@ -946,7 +946,7 @@ module csw_tb;
     if (records[cell_b].t_copy[3] <= records[cell_a].t_copy[3])
       fail("cell B of port 0 left output 3 before the older cell A");
 
-    // the port's other cells leave as uncontended cells do, give or take two slots
+    // check that the port's other cells leave as uncontended cells do, give or take two slots
     foreach (flowing[k]) begin
       record_t record;
       int out;
@@ -994,7 +994,7 @@ module csw_tb;
     window_end = window_start + BROADCAST_CELLS * CELL_TIME_NS;
     drain();
 
-    // copies of each port that started by the end of the window, plus the uncontended latency
+    // count each port's copies that started by the end of the window, plus the uncontended latency
     least = int'((window_end - window_start) / 1000.0) / 8;
     for (int p = 1; p < port_count; p++) begin
       int through;
@@ -1313,7 +1313,7 @@ module csw_tb;
     bit done;
     realtime started;
 
-    // start is ignored while the switch is enabled, and leaves the ports released
+    // check that a start is ignored while the switch is enabled and leaves the ports released
     write_reg(CONN_BASE + 16'h0010, 32'h0123_4567);
     conn_image[8'h10] = 32'h0123_4567;
     words = '{32'h1, 32'h0};
@@ -1336,7 +1336,7 @@ module csw_tb;
     if (value[1:0] != 2'b10)
       fail($sformatf("BIST_STATUS reads %h after the start", value));
 
-    // an accepted start holds every receive port in reset
+    // check that an accepted start holds every receive port in reset
     spi_read_burst(REG_RX_RESET, 3, words);
     if (words[0] != 32'hFF || words[2][24] != 1'b1)
       fail($sformatf("RX_RESET %h, STATUS %h while the BIST runs", words[0], words[2]));
@@ -1456,12 +1456,12 @@ module csw_tb;
       tx_lenient[j] = 1;
     pulse_reset();
 
-    // ports held in reset after rst_n
+    // check that rst_n holds every receive port in reset
     spi_read_burst(REG_CONTROL, 4, words);
     if (words[0] != 0 || words[1] != 32'hFF || words[3][15:8] != 8'hFF)
       fail($sformatf("CONTROL %h, RX_RESET %h, STATUS %h after power-up", words[0], words[1], words[3]));
 
-    // cells on every port with the switch enabled and the tables not yet written
+    // send cells on every port with the switch enabled and the tables not yet written
     write_reg(REG_CONTROL, 32'h1);
     @(posedge rx_clk);
     for (int k = 0; k < count_of(2); k++)

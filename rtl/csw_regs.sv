@@ -101,6 +101,7 @@ module csw_regs #(
   logic                             bist_running;
   logic                             bist_finished;
   logic                             bist_request;
+  logic                             bist_accept;
   logic [31:0]                      slot_count;
   logic [31:0]                      pass_count;
 
@@ -114,6 +115,8 @@ module csw_regs #(
   logic [7:0][3:0]                  oos_discard_step;
   logic                             slot_event;
   logic                             pass_event;
+  logic                             event_arriving;
+  logic                             event_held;
 
   logic [COUNTERS-1:0]              counter_clear;
   logic [COUNTERS-1:0][15:0]        counter_value;
@@ -130,7 +133,16 @@ module csw_regs #(
   logic [15:0]                      since_next;
   logic                             counter_commit;
 
-  // Register the event inputs, they come from across the core
+  // Register the event inputs, they come from across the core. Events are
+  // rare, so the group loads only while one is arriving or leaving, which
+  // puts it behind one clock gate.
+  assign event_arriving = (rx_cell_accepted != '0) || (drop_full != '0) || (drop_unknown != '0) ||
+                          (drop_threshold != '0) || (hec_error != '0) || (lost_delineation != '0) ||
+                          (tx_cell != '0) || (oos_discard_count != '0) || slot_start || pass_with_copies;
+  assign event_held = (rx_cell_event != '0) || (drop_full_event != '0) || (drop_unknown_event != '0) ||
+                      (drop_threshold_event != '0) || (hec_error_event != '0) || (lost_delineation_event != '0) ||
+                      (tx_cell_event != '0) || (oos_discard_step != '0) || slot_event || pass_event;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_cell_event <= '0;
@@ -143,7 +155,7 @@ module csw_regs #(
       oos_discard_step <= '0;
       slot_event <= 1'b0;
       pass_event <= 1'b0;
-    end else begin
+    end else if (event_arriving || event_held) begin
       rx_cell_event <= rx_cell_accepted;
       drop_full_event <= drop_full;
       drop_unknown_event <= drop_unknown;
@@ -190,16 +202,12 @@ module csw_regs #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       control_enable <= 1'b0;
-      rx_reset_bits <= '0;
       tx_reset_bits <= '0;
       irq_enable_bits <= '0;
       lanes_bits <= LANES_MAX;
     end else if (register_write) begin
       if (reg_addr[7:0] == ADDR_CONTROL) begin
         control_enable <= reg_wdata[0];
-      end
-      if (reg_addr[7:0] == ADDR_RX_RESET) begin
-        rx_reset_bits <= reg_wdata[7:0];
       end
       if (reg_addr[7:0] == ADDR_TX_RESET) begin
         tx_reset_bits <= reg_wdata[7:0];
@@ -226,6 +234,7 @@ module csw_regs #(
   // BIST start and completion. The engines clear their done flags on the
   // edge after the start pulse, so completion is looked at only after it.
   assign bist_request = register_write && (reg_addr[7:0] == ADDR_BIST_CONTROL) && reg_wdata[0];
+  assign bist_accept = bist_request && !control_enable && !bist_running;
   assign bist_finished = bist_running && !bist_start && (bist_done == '1);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -233,12 +242,25 @@ module csw_regs #(
       bist_start <= 1'b0;
       bist_running <= 1'b0;
     end else begin
-      bist_start <= bist_request && !control_enable && !bist_running;
-      if (bist_request && !control_enable && !bist_running) begin
+      bist_start <= bist_accept;
+      if (bist_accept) begin
         bist_running <= 1'b1;
       end else if (bist_finished) begin
         bist_running <= 1'b0;
       end
+    end
+  end
+
+  // Hold every receive port in soft reset after chip reset and from a BIST
+  // start, because the connection table then holds random data or test
+  // patterns until software rewrites it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_reset_bits <= '1;
+    end else if (bist_accept) begin
+      rx_reset_bits <= '1;
+    end else if (register_write && (reg_addr[7:0] == ADDR_RX_RESET)) begin
+      rx_reset_bits <= reg_wdata[7:0];
     end
   end
 

@@ -85,3 +85,16 @@ reason = "Scan flops, lockup latches and the scan output muxes ahead of tx_data[
 what = "latch"
 names = ["scan_chain*_lockup_core_clk", "scan_chain*_lockup_tx_clk"]
 reason = "Each scan chain has a lockup latch where it passes from rx_clk to core_clk and from core_clk to tx_clk. It holds the last bit of a domain for half a shift period against skew between the trees."
+
+# Faults of the second review that the bench must catch
+[[fault]]
+patch = "tests/cases/bench_faults/rx_reset_clear_at_reset.patch"
+fails = "bench:run/test=chip_reset"
+
+[[fault]]
+patch = "tests/cases/bench_faults/rx_reset_kept_at_bist.patch"
+fails = "bench:run/test=bist"
+
+[[fault]]
+patch = "tests/cases/bench_faults/shared_label_space.patch"
+fails = "bench:run/test=spi"

@@ -158,8 +158,22 @@ module csw_batcher_sorter (
       end
     end
 
+    // Register the partner choice a step ahead. The partner select then
+    // comes straight from a register rather than through the step decode.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        choice <= CHOICE[0];
+      end else if (start) begin
+        choice <= CHOICE[0];
+      end else if (running) begin
+        choice <= CHOICE[4'(step + 4'd1)];
+      end
+    end
+
+    // Check the registered choice against the step
+    assert property (@(posedge clk) disable iff (!rst_n) choice == CHOICE[step]);
+
     // Select the partner of this step
-    assign choice = CHOICE[step];
     assign partner_held = candidate_held[choice[2:0]];
     assign partner_element = candidate_element[choice[2:0]];
     assign partner_win = candidate_win[choice[2:0]];

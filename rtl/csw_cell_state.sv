@@ -8,7 +8,8 @@ module csw_cell_state (
   input  logic             queue_valid,
   input  logic [5:0]       queue_slot,
   input  logic [7:0]       queue_fanout,
-  input  logic [5:0]       access_slot,
+  input  logic [5:0]       winner_slot,
+  input  logic [5:0]       scan_slot,
   input  logic             taken_valid,
   input  logic [7:0]       taken_bits,
   input  logic             scan_valid,
@@ -59,7 +60,11 @@ module csw_cell_state (
   endfunction
 
   assign pointer_hit = decode(1'b1, pointer);
-  assign access_hit = decode(1'b1, access_slot);
+
+  // The scanner and the offer share one access port. Both slots are
+  // decoded from their registers and the visit flag picks one after the
+  // decode, because the flag starts the longest paths of the cell state.
+  assign access_hit = scan_valid ? decode(1'b1, scan_slot) : decode(1'b1, winner_slot);
   assign rel_hit = decode(rel_valid, rel_slot);
 
   // The queue load shares the decoder and the set path of the returns
@@ -110,9 +115,10 @@ module csw_cell_state (
   end
 
   // A return or release on the offered slot in the taken cycle is merged
-  // into its written value.
-  assign ret_on_taken = ret_valid && (ret_slot == access_slot);
-  assign rel_on_taken = rel_valid && (rel_slot == access_slot);
+  // into its written value. The scanner rests in that cycle, so the access
+  // slot is the winner's.
+  assign ret_on_taken = ret_valid && (ret_slot == winner_slot);
+  assign rel_on_taken = rel_valid && (rel_slot == winner_slot);
   assign taken_next = count_read + taken_total - 4'(ret_on_taken) - 4'(rel_on_taken);
 
   // Free the scanned slot when it is queued, owes nothing and has no copy

@@ -1,16 +1,16 @@
 // Copy line adder
 module csw_copy_adder (
   input  logic [7:0][7:0] count,
+  input  logic [7:0]      start,
   output logic [7:0][7:0] ahead,
   output logic [7:0]      active,
   output logic [7:0][2:0] low,
-  output logic [7:0][2:0] high,
-  output logic [7:0][2:0] rank
+  output logic [7:0][2:0] high
 );
 
   logic [7:0][7:0] partial [4];
-  logic [7:0]      offering;
-  logic [2:0]      rank_total;
+  logic [7:0]      head [4];
+  logic [7:0][7:0] through;
 
   // Counts are thermometer codes (bit x set when the count exceeds x), so a
   // sum held at eight lines is a small AND-OR and the adder stays shallow.
@@ -38,43 +38,35 @@ module csw_copy_adder (
     return value;
   endfunction
 
-  // Sum the counts of the ports ahead of each one, starting port first
+  // Sum the counts from the start port round to each port, in port order.
+  // The scan is circular and restarts at the start port: a sum whose span
+  // already holds the start port takes nothing from further back. The
+  // start port is known a cycle ahead, so the masks are ready before the
+  // counts and the offers need no rotation.
   assign partial[0] = count;
+  assign head[0] = start;
 
   for (genvar level = 0; level < 3; level++) begin : g_level
-    for (genvar q = 0; q < 8; q++) begin : g_sum
-      if (q >= (1 << level)) begin : g_add
-        assign partial[level + 1][q] = add_saturated(partial[level][q], partial[level][q - (1 << level)]);
-      end else begin : g_keep
-        assign partial[level + 1][q] = partial[level][q];
-      end
+    localparam int DISTANCE = 1 << level;
+
+    for (genvar p = 0; p < 8; p++) begin : g_sum
+      localparam int BEHIND = (p + 8 - DISTANCE) % 8;
+
+      assign partial[level + 1][p] = add_saturated(partial[level][p], head[level][p] ? 8'h00 : partial[level][BEHIND]);
+      assign head[level + 1][p] = head[level][p] | head[level][BEHIND];
     end
   end
+
+  assign through = partial[3];
 
   // Give each port the lines after those ahead of it, cut at line 7
-  for (genvar q = 0; q < 8; q++) begin : g_range
-    if (q == 0) begin : g_first
-      assign ahead[q] = '0;
-    end else begin : g_rest
-      assign ahead[q] = partial[3][q - 1];
-    end
+  for (genvar p = 0; p < 8; p++) begin : g_range
+    localparam int BEFORE = (p + 7) % 8;
 
-    assign offering[q] = count[q][0];
-    assign active[q] = count[q][0] && !ahead[q][7];
-    assign low[q] = to_binary(ahead[q]);
-    assign high[q] = partial[3][q][7] ? 3'd7 : to_binary(partial[3][q]) - 3'd1;
+    assign ahead[p] = start[p] ? 8'h00 : through[BEFORE];
+    assign active[p] = count[p][0] && !ahead[p][7];
+    assign low[p] = to_binary(ahead[p]);
+    assign high[p] = to_binary({1'b0, through[p][7:1]});
   end
-
-  // Rank the offering ports. Every offering port ahead of an active one is
-  // active too, so this is also the rank among the active ports.
-  csw_running_adder #(
-    .INPUTS(8),
-    .IN_WIDTH(1),
-    .SUM_WIDTH(3)
-  ) u_rank (
-    .value(offering),
-    .offset(rank),
-    .total(rank_total)
-  );
 
 endmodule

@@ -17,23 +17,26 @@ module csw_copy_network (
   output logic                 busy
 );
 
-  // offers in order from the start port
-  logic [7:0][7:0] order_bits;
-  logic [7:0][2:0] order_port;
-  logic [7:0][7:0] order_count;
-  logic [7:0][7:0] order_ahead;
-  logic [7:0]      order_active;
-  logic [7:0][2:0] order_low;
-  logic [7:0][2:0] order_high;
-  logic [7:0][2:0] order_rank;
-  logic [7:0][7:0] order_taken;
-  logic [7:0][9:0] order_token;
-  logic [7:0]      order_offering;
+  // offers in port order
+  logic [7:0][7:0] port_bits;
+  logic [7:0][7:0] port_count;
+  logic [7:0]      port_offering;
+  logic [7:0]      port_start;
+  logic [7:0][7:0] port_ahead;
+  logic [7:0]      port_active;
+  logic [7:0][2:0] port_low;
+  logic [7:0][2:0] port_high;
   logic [7:0][7:0] port_taken;
+
+  // offering ports in order from the start port
+  logic [7:0][2:0] order_port;
+  logic [7:0]      order_offering;
+  logic [7:0][2:0] order_rank;
+  logic [2:0]      order_total;
 
   // concentrated offers
   logic [7:0]      packed_valid;
-  logic [7:0][9:0] packed_token;
+  logic [7:0][2:0] packed_port;
 
   // registered pass
   logic            pass_valid;
@@ -49,65 +52,92 @@ module csw_copy_network (
   logic [7:0][2:0] line_port;
   logic [7:0][2:0] line_index;
   logic [7:0][2:0] line_output;
-  logic [7:0][8:0] line_egress;
+  logic [7:0][2:0] line_offset;
   csw_pkg::copy_t [7:0] line_copy;
 
-  // Put the offers in order from the start port and count them
-  for (genvar q = 0; q < 8; q++) begin : g_order
-    assign order_port[q] = 3'(q) + start_port;
-    assign order_bits[q] = (offer_commit && offer_valid[order_port[q]]) ? offer_bits[order_port[q]] : 8'h00;
+  // registered lines, each address still without its offset
+  csw_pkg::copy_t [7:0] line_held;
+  logic [7:0][2:0]      offset_held;
 
-    for (genvar x = 0; x < 8; x++) begin : g_count
-      assign order_count[q][x] = $countones(order_bits[q]) > x;
+  // Count each offer as a thermometer code by sorting its bits, ones
+  // first, through an odd-even merge network of AND and OR gates. Each
+  // entry is a compared pair of bit positions in octal, the first entry
+  // lowest.
+  localparam int SORT_PAIRS = 19;
+  localparam logic [SORT_PAIRS-1:0][5:0] SORT_PAIR = {
+    6'o56, 6'o34, 6'o12, 6'o35, 6'o24, 6'o37, 6'o26, 6'o15, 6'o04, 6'o56, 6'o12, 6'o57, 6'o46, 6'o13, 6'o02, 6'o67, 6'o45, 6'o23, 6'o01
+  };
+
+  function automatic logic [7:0] count_code(input logic [7:0] bits);
+    logic [7:0] code;
+    logic       upper;
+    code = bits;
+    for (int c = 0; c < SORT_PAIRS; c++) begin
+      upper = code[SORT_PAIR[c][5:3]] | code[SORT_PAIR[c][2:0]];
+      code[SORT_PAIR[c][2:0]] = code[SORT_PAIR[c][5:3]] & code[SORT_PAIR[c][2:0]];
+      code[SORT_PAIR[c][5:3]] = upper;
     end
+    return code;
+  endfunction
+
+  for (genvar p = 0; p < 8; p++) begin : g_count
+    assign port_bits[p] = offer_valid[p] ? offer_bits[p] : 8'h00;
+    assign port_count[p] = count_code(port_bits[p]);
+    assign port_offering[p] = port_bits[p] != 8'h00;
+    assign port_start[p] = start_port == 3'(p);
   end
 
   // Give each port its range of copy lines
   csw_copy_adder u_adder (
-    .count(order_count),
-    .ahead(order_ahead),
-    .active(order_active),
-    .low(order_low),
-    .high(order_high),
-    .rank(order_rank)
+    .count(port_count),
+    .start(port_start),
+    .ahead(port_ahead),
+    .active(port_active),
+    .low(port_low),
+    .high(port_high)
   );
 
   // Take the lowest-numbered outputs of a port whose range is cut
-  for (genvar q = 0; q < 8; q++) begin : g_taken
+  for (genvar p = 0; p < 8; p++) begin : g_taken
     for (genvar i = 0; i < 8; i++) begin : g_bit
       localparam logic [7:0] BELOW = 8'((1 << i) - 1);
 
       logic [2:0] rank_in_port;
 
-      assign rank_in_port = 3'($countones(order_bits[q] & BELOW));
-      assign order_taken[q][i] = order_bits[q][i] && !order_ahead[q][3'd7 - rank_in_port];
+      assign rank_in_port = 3'($countones(port_bits[p] & BELOW));
+      assign port_taken[p][i] = port_bits[p][i] && !port_ahead[p][3'd7 - rank_in_port];
     end
   end
 
-  // Return the taken bits in port order
-  for (genvar p = 0; p < 8; p++) begin : g_port_taken
-    assign port_taken[p] = order_taken[3'(p) - start_port];
+  // Rank the offering ports from the start port. This needs only which
+  // ports offer, so the concentrator settles while the adder works.
+  for (genvar q = 0; q < 8; q++) begin : g_order
+    assign order_port[q] = 3'(q) + start_port;
+    assign order_offering[q] = port_offering[order_port[q]];
   end
 
-  // Pack every offering port onto the first inputs. Routing on the rank of
-  // all offering ports, rather than of those that got lines, lets the
-  // concentrator settle before the adder; ports past the cut are dropped
-  // at the banyan.
-  for (genvar q = 0; q < 8; q++) begin : g_token
-    assign order_offering[q] = order_count[q][0];
-    assign order_token[q] = {order_active[q], order_port[q], order_low[q], order_high[q]};
-  end
+  csw_running_adder #(
+    .INPUTS(8),
+    .IN_WIDTH(1),
+    .SUM_WIDTH(3)
+  ) u_rank (
+    .value(order_offering),
+    .offset(order_rank),
+    .total(order_total)
+  );
 
+  // Pack the numbers of the offering ports onto the first inputs; ports
+  // past the cut are dropped at the banyan
   csw_copy_concentrator #(
-    .WIDTH(10)
+    .WIDTH(3)
   ) u_concentrator (
     .clk(clk),
     .rst_n(rst_n),
     .request(order_offering),
     .destination(order_rank),
-    .data_in(order_token),
+    .data_in(order_port),
     .out_valid(packed_valid),
-    .data_out(packed_token)
+    .data_out(packed_port)
   );
 
   // Register the pass
@@ -129,10 +159,10 @@ module csw_copy_network (
     end else if (offer_commit) begin
       offer_taken <= port_taken;
       for (int q = 0; q < 8; q++) begin
-        pass_valid_input[q] <= packed_valid[q] && packed_token[q][9];
-        pass_port[q] <= packed_token[q][8:6];
-        pass_low[q] <= packed_token[q][5:3];
-        pass_high[q] <= packed_token[q][2:0];
+        pass_valid_input[q] <= packed_valid[q] && port_active[packed_port[q]];
+        pass_port[q] <= packed_port[q];
+        pass_low[q] <= port_low[packed_port[q]];
+        pass_high[q] <= port_high[packed_port[q]];
       end
     end
   end
@@ -156,9 +186,9 @@ module csw_copy_network (
     .data_out(line_data)
   );
 
-  // Translate each line's copy index into its output and egress address.
-  // The offer fields other than the bits are read here, a cycle after the
-  // commit, so the ports hold them until their next offer.
+  // Translate each line's copy index into its output and the offset of its
+  // egress address. The offer fields other than the bits are read here, a
+  // cycle after the commit, so the ports hold them until their next offer.
   for (genvar l = 0; l < 8; l++) begin : g_line
     assign line_port[l] = line_data[l][5:3];
     assign line_index[l] = 3'(l) - line_data[l][2:0];
@@ -167,9 +197,8 @@ module csw_copy_network (
       .index(line_index[l]),
       .taken(offer_taken[line_port[l]]),
       .fanout(offer_fanout[line_port[l]]),
-      .base(offer_base[line_port[l]]),
       .output_port(line_output[l]),
-      .egress(line_egress[l])
+      .offset(line_offset[l])
     );
 
     assign line_copy[l].valid = line_valid[l];
@@ -177,7 +206,7 @@ module csw_copy_network (
     assign line_copy[l].slot = offer_slot[line_port[l]];
     assign line_copy[l].output_port = line_output[l];
     assign line_copy[l].stamp = offer_stamp[line_port[l]];
-    assign line_copy[l].egress = line_egress[l];
+    assign line_copy[l].egress = offer_base[line_port[l]];
     assign line_copy[l].pt_clp = offer_pt_clp[line_port[l]];
   end
 
@@ -193,12 +222,22 @@ module csw_copy_network (
   for (genvar l = 0; l < 8; l++) begin : g_copy
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        copies[l] <= '0;
+        line_held[l] <= '0;
+        offset_held[l] <= '0;
       end else if (pass_valid) begin
-        copies[l] <= line_copy[l];
+        line_held[l] <= line_copy[l];
+        offset_held[l] <= line_offset[l];
       end else if (copies_valid_strobe) begin
-        copies[l].valid <= 1'b0;
+        line_held[l].valid <= 1'b0;
       end
+    end
+
+    // Add the offset to the copy base behind the register. Only the sorter
+    // load reads the copies in the next cycle, and it does not compare the
+    // address, so the add leaves the banyan's cycle for a short one.
+    always_comb begin
+      copies[l] = line_held[l];
+      copies[l].egress = line_held[l].egress + 9'(offset_held[l]);
     end
   end
 

@@ -3,15 +3,13 @@ module csw_copy_translator (
   input  logic [2:0] index,
   input  logic [7:0] taken,
   input  logic [7:0] fanout,
-  input  logic [8:0] base,
   output logic [2:0] output_port,
-  output logic [8:0] egress
+  output logic [2:0] offset
 );
 
   logic [7:0][2:0] taken_below;
   logic [7:0][2:0] fanout_below;
   logic [7:0]      hit;
-  logic [2:0]      offset;
 
   // Count the taken and fanout bits below each output
   for (genvar i = 0; i < 8; i++) begin : g_below
@@ -32,8 +30,5 @@ module csw_copy_translator (
       offset = offset | (hit[i] ? fanout_below[i] : 3'd0);
     end
   end
-
-  // Address the connection's entry for this output
-  assign egress = base + 9'(offset);
 
 endmodule

@@ -28,7 +28,10 @@ module csw_defer_table (
   logic [2:0]      second_output;
   logic [9:0]      second_stamp;
   logic            same_port;
+  logic            second_first;
   logic [9:0]      first_best;
+  logic            first_before_kept;
+  logic            second_before_kept;
   logic            first_write;
   logic            second_write;
 
@@ -64,10 +67,16 @@ module csw_defer_table (
   assign second_output = entry_output[2 * pair + 1];
   assign second_stamp = entry_stamp[2 * pair + 1];
 
-  // Merge a pair from one port first, then compare with the stamp kept for the port
+  // Merge a pair from one port first, then compare with the stamp kept for
+  // the port. Both stamps of the pair are compared with the kept one at
+  // once, and the pair's own compare only picks the result, so the three
+  // subtractions run side by side.
   assign same_port = first_defer && second_defer && (first_port == second_port);
-  assign first_best = (same_port && older(second_stamp, first_stamp)) ? second_stamp : first_stamp;
-  assign first_write = first_defer && (!oldest_valid[first_port] || older(first_best, oldest_stamp[first_port]));
+  assign second_first = same_port && older(second_stamp, first_stamp);
+  assign first_best = second_first ? second_stamp : first_stamp;
+  assign first_before_kept = older(first_stamp, oldest_stamp[first_port]);
+  assign second_before_kept = older(second_stamp, oldest_stamp[first_port]);
+  assign first_write = first_defer && (!oldest_valid[first_port] || (second_first ? second_before_kept : first_before_kept));
   assign second_write = second_defer && !same_port && (!oldest_valid[second_port] || older(second_stamp, oldest_stamp[second_port]));
 
   // Clear at the trap, then collect the pass's deferrals

@@ -97,7 +97,6 @@ module csw_ingress #(
   logic [35:0]       alloc;
   logic [35:0][7:0]  owed;
   logic [7:0]        owed_read;
-  logic [5:0]        access_slot;
   logic [5:0]        pointer;
   logic              pointer_free;
   logic              alloc_valid;
@@ -439,12 +438,23 @@ module csw_ingress #(
     end
   end
 
-  // count the allocated slots
+  // Count the allocated slots. The scanner's free arrives last, so it
+  // picks between two counts prepared without it.
+  logic [5:0] occupancy_kept;
+  logic [5:0] occupancy_freed;
+  logic       occupancy_up;
+  logic       occupancy_down;
+
+  assign occupancy_up = alloc_valid && !discard_valid;
+  assign occupancy_down = discard_valid && !alloc_valid;
+  assign occupancy_kept = occupancy_up ? occupancy + 6'd1 : (occupancy_down ? occupancy - 6'd1 : occupancy);
+  assign occupancy_freed = occupancy_up ? occupancy : (occupancy_down ? occupancy - 6'd2 : occupancy - 6'd1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       occupancy <= '0;
     end else begin
-      occupancy <= occupancy + 6'(alloc_valid) - 6'(discard_valid) - 6'(free_valid);
+      occupancy <= free_valid ? occupancy_freed : occupancy_kept;
     end
   end
 
@@ -490,7 +500,6 @@ module csw_ingress #(
   );
 
   // one port on owed serves the offer and the scanner
-  assign access_slot = scan_valid ? scan_slot : winner_slot;
   assign purge_bits = scan_valid ? (owed_read & out_of_service) : 8'h00;
 
   csw_cell_state u_cell_state (
@@ -501,7 +510,8 @@ module csw_ingress #(
     .queue_valid    (queue_valid),
     .queue_slot     (waiting_slot),
     .queue_fanout   (waiting_fanout),
-    .access_slot    (access_slot),
+    .winner_slot    (winner_slot),
+    .scan_slot      (scan_slot),
     .taken_valid    (taken_strobe && offer_live),
     .taken_bits     (taken_held),
     .scan_valid     (scan_valid),

@@ -19,6 +19,7 @@ module csw_offer_select (
   logic [35:0]      eligible;
   logic [35:0]      eligible_held;
   logic [5:0]       pointer_held;
+  logic [35:0]      from_pointer_next;
   logic [35:0]      from_pointer;
   logic [71:0]      doubled;
   logic [71:0]      doubled_below;
@@ -43,20 +44,24 @@ module csw_offer_select (
   // mark the slots that owe an open output
   for (genvar s = 0; s < SLOTS; s++) begin : gen_eligible
     assign eligible[s] = (owed[s] & open_latched) != 8'h00;
-    assign from_pointer[s] = 6'(s) >= pointer_held;
+    assign from_pointer_next[s] = 6'(s) >= pointer;
   end
 
-  // Hold the eligible slots and the pointer for a cycle, then search
+  // Hold the eligible slots and the pointer for a cycle, then search. The
+  // slots from the pointer up are held as a mask, so that the search does
+  // not start with a compare.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pick_phase <= 1'b0;
       eligible_held <= '0;
       pointer_held <= '0;
+      from_pointer <= '1;
     end else begin
       pick_phase <= select_phase;
       if (select_phase) begin
         eligible_held <= eligible;
         pointer_held <= pointer;
+        from_pointer <= from_pointer_next;
       end
     end
   end

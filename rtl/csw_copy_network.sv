@@ -80,10 +80,12 @@ module csw_copy_network (
     return code;
   endfunction
 
+  // A port raises its valid flag only with an offered bit, so the flag alone
+  // says which ports offer, without an OR over bits that cross the core
   for (genvar p = 0; p < 8; p++) begin : g_count
     assign port_bits[p] = offer_valid[p] ? offer_bits[p] : 8'h00;
     assign port_count[p] = count_code(port_bits[p]);
-    assign port_offering[p] = port_bits[p] != 8'h00;
+    assign port_offering[p] = offer_valid[p];
     assign port_start[p] = start_port == 3'(p);
   end
 
@@ -243,12 +245,18 @@ module csw_copy_network (
 
   assign busy = (|offer_valid) || pass_valid || copies_valid_strobe;
 
-  // Check the taken bits against the offers and the lines against the taken bits
+  // Check the offers, the taken bits and the lines
   always_ff @(posedge clk) begin
     if (rst_n && offer_commit) begin
       for (int p = 0; p < 8; p++) begin
         assert ((port_taken[p] & ~(offer_valid[p] ? offer_bits[p] : 8'h00)) == 8'h00)
           else $error("copy network took bits that port %0d did not offer", p);
+      end
+    end
+    if (rst_n) begin
+      for (int p = 0; p < 8; p++) begin
+        assert (!offer_valid[p] || (offer_commit && offer_bits[p] != 8'h00))
+          else $error("port %0d offers no bit or outside the commit", p);
       end
     end
     if (rst_n && pass_valid) begin

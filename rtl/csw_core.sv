@@ -437,11 +437,27 @@ module csw_core #(
     .pass_done(pass_done)
   );
 
+  // Register the end-of-slot flag a cycle ahead. It clears the closed
+  // outputs in the open mask, which the trap reads in the same cycle, so it
+  // must not start with a compare on the cycle count.
+  logic slot_end;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      slot_end <= 1'b1;
+    end else begin
+      slot_end <= (cycle >= 7'd113) && (cycle != 7'd119);
+    end
+  end
+
+  // Check it against the cycle count
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) slot_end == (cycle >= 7'd114));
+
   csw_grant u_grant (
     .clk(switch_clk),
     .rst_n(core_rst_n),
     .slot_start(slot_start),
-    .slot_end(cycle >= 7'd114),
+    .slot_end(slot_end),
     .late_window(cycle <= 7'd3),
     .win_valid(win_valid),
     .win_early(win_early),

@@ -21,10 +21,10 @@ module csw_offer_select (
   logic [5:0]       pointer_held;
   logic [35:0]      from_pointer_next;
   logic [35:0]      from_pointer;
-  logic [71:0]      doubled;
-  logic [71:0]      doubled_below;
-  logic [71:0]      doubled_first;
-  logic [35:0]      first;
+  logic             from_pointer_found;
+  logic [5:0]       from_pointer_slot;
+  logic             any_found;
+  logic [5:0]       any_slot;
   logic [5:0]       picked;
 
   // Latch the open mask as the selection starts. The offer uses the same
@@ -66,28 +66,29 @@ module csw_offer_select (
     end
   end
 
+  // Find the lowest set bit with a tree of first-one nodes, six levels deep.
+  // The index is zero when no bit is set.
+  function automatic logic [6:0] find_first(input logic [35:0] bits);
+    logic [63:0] found;
+    logic [5:0]  index [64];
+    found = 64'(bits);
+    for (int i = 0; i < 64; i++) begin
+      index[i] = (i < 36) ? 6'(i) : 6'd0;
+    end
+    for (int width = 32; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        index[i] = found[2 * i] ? index[2 * i] : index[2 * i + 1];
+        found[i] = found[2 * i] | found[2 * i + 1];
+      end
+    end
+    return {found[0], index[0]};
+  endfunction
+
   // Slots from the pointer up come first, then the rest from slot 0, which
-  // is arrival order.
-  assign doubled = {eligible_held, eligible_held & from_pointer};
-
-  always_comb begin
-    logic seen;
-    seen = 1'b0;
-    for (int i = 0; i < 2 * SLOTS; i++) begin
-      doubled_below[i] = seen;
-      seen = seen || doubled[i];
-    end
-  end
-
-  assign doubled_first = doubled & ~doubled_below;
-  assign first = doubled_first[35:0] | doubled_first[71:36];
-
-  always_comb begin
-    picked = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      picked = picked | (first[s] ? 6'(s) : 6'd0);
-    end
-  end
+  // is arrival order. Both searches run side by side.
+  assign {from_pointer_found, from_pointer_slot} = find_first(eligible_held & from_pointer);
+  assign {any_found, any_slot} = find_first(eligible_held);
+  assign picked = from_pointer_found ? from_pointer_slot : any_slot;
 
   // Register the oldest eligible cell for the tag read in the next cycle
   always_ff @(posedge clk or negedge rst_n) begin
@@ -95,7 +96,7 @@ module csw_offer_select (
       winner_valid <= 1'b0;
       winner_slot <= '0;
     end else if (pick_phase) begin
-      winner_valid <= eligible_held != 36'd0;
+      winner_valid <= any_found;
       winner_slot <= picked;
     end
   end

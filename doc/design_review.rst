@@ -206,8 +206,12 @@ interface and the RTL.
        deferred cell of a port is never held. The pipeline model found the
        livelock of the rule without the age condition and checks that no port
        and output is held in three passes in a row.
-     - Bench run ``multicast`` (progress); pipeline model, progress property
-       and its "defer rule as first written" variant.
+     - Pipeline model, progress property and its "defer rule as first
+       written" variant. Bench run ``multicast`` (progress) checks that A and
+       B leave in order within a bound, but it also passes with the age
+       condition removed: the livelock needs a transmit cell boundary in the
+       few cycles between a trap and the next selection, which the pins
+       cannot aim at.
    * - R2
      - high
      - A copy refused by the copy network could escape the order rule. Port 7
@@ -232,12 +236,15 @@ interface and the RTL.
        eight copy lines at pass 0 of every slot.
      - None needed. The adder's start port advances by one every pass
        (``start_port`` of the slot timer), so each port comes first in one of
-       every eight passes and then has its whole offer expanded. In the
-       sorter the older copy wins, so a waiting cell of another port soon
-       ranks ahead of port 0's newer cells. The models do not check
-       fairness.
-     - Bench run ``multicast`` (broadcast fairness: every port served while
-       port 0 sends fanout-8 cells without a gap).
+       every eight passes and then has its whole offer expanded. The rotation
+       is not the only guard: each port offers one cell a pass with only its
+       open owed bits, and a grant queue holds two entries, so port 0 falls
+       behind and the sorter's age order serves the older cells of the other
+       ports. The models do not check fairness.
+     - Bench run ``multicast`` (broadcast fairness: each of ports 1 to 7 got
+       11 or 12 of 12 cells through while port 0 sent fanout-8 cells without
+       a gap). The phase also passes with the start port fixed at 0, so it
+       shows fairness but cannot show the rotation.
    * - R4
      - high
      - The connection table is an SRAM that reset does not clear, so at
@@ -300,9 +307,11 @@ B3       Open: needs the clock tree and routed timing.
 B4       Confirmed and larger: the first synthesis gave 110,862 cells
          (runs/first_synthesis.rst); the reworked chip is about 76,000.
 B5       Open: needs the clock tree and routed timing.
-R1-R3    Held, from the RTL and the pipeline model. The bench phases named
-         in the table are not written yet.
-R4, R5   RTL changed at commit 9b5b875. The bench still writes the old entry
-         format and never clears ``RX_RESET``, so eleven of its twelve runs
-         fail until it follows the new interface.
+R1-R3    Held, from the RTL and the pipeline model. The bench phases pass
+         (runs/bench_second_review.rst); the R1 and R3 phases cannot tell
+         the faulty variants apart, as the table says.
+R4, R5   RTL changed at commit 9b5b875. The bench follows the new
+         interface, and three planted faults (``[[fault]]`` entries of the
+         sign-off configuration) fail the runs ``chip_reset``, ``bist`` and
+         ``spi``.
 =======  ==================================================================

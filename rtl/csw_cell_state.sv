@@ -35,6 +35,7 @@ module csw_cell_state (
   logic [35:0]      pointer_hit;
   logic [35:0]      discard_hit;
   logic [35:0]      access_hit;
+  logic [35:0]      winner_hit;
   logic [35:0]      ret_hit;
   logic [35:0]      rel_hit;
   logic             queued_read;
@@ -45,6 +46,7 @@ module csw_cell_state (
   logic [7:0]       defer_bit;
   logic [3:0]       taken_total;
   logic [3:0]       count_read;
+  logic [3:0]       count_offered;
   logic             ret_on_taken;
   logic             rel_on_taken;
   logic [3:0]       taken_next;
@@ -64,7 +66,8 @@ module csw_cell_state (
   // The scanner and the offer share one access port. Both slots are
   // decoded from their registers and the visit flag picks one after the
   // decode, because the flag starts the longest paths of the cell state.
-  assign access_hit = scan_valid ? decode(1'b1, scan_slot) : decode(1'b1, winner_slot);
+  assign winner_hit = decode(1'b1, winner_slot);
+  assign access_hit = scan_valid ? decode(1'b1, scan_slot) : winner_hit;
   assign rel_hit = decode(rel_valid, rel_slot);
 
   // The queue load shares the decoder and the set path of the returns
@@ -114,12 +117,21 @@ module csw_cell_state (
     end
   end
 
+  // Read the count of the offered slot on its own, from the winner's decode.
+  // The scanner rests in the taken cycle, so the taken update need not wait
+  // for the visit flag.
+  always_comb begin
+    count_offered = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      count_offered = count_offered | (winner_hit[s] ? count[s] : 4'd0);
+    end
+  end
+
   // A return or release on the offered slot in the taken cycle is merged
-  // into its written value. The scanner rests in that cycle, so the access
-  // slot is the winner's.
+  // into its written value.
   assign ret_on_taken = ret_valid && (ret_slot == winner_slot);
   assign rel_on_taken = rel_valid && (rel_slot == winner_slot);
-  assign taken_next = count_read + taken_total - 4'(ret_on_taken) - 4'(rel_on_taken);
+  assign taken_next = count_offered + taken_total - 4'(ret_on_taken) - 4'(rel_on_taken);
 
   // Free the scanned slot when it is queued, owes nothing and has no copy
   // out. No event can reach such a slot, so the check needs no merging.
@@ -132,7 +144,7 @@ module csw_cell_state (
     logic queue_hit;
     logic free_hit;
 
-    assign taken_hit = taken_valid && access_hit[s];
+    assign taken_hit = taken_valid && winner_hit[s];
     assign queue_hit = queue_valid && set_hit[s];
     assign free_hit = free_access && access_hit[s];
 

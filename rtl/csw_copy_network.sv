@@ -80,10 +80,12 @@ module csw_copy_network (
     return code;
   endfunction
 
-  // A port raises its valid flag only with an offered bit, so the flag alone
-  // says which ports offer, without an OR over bits that cross the core
+  // A port raises its valid flag only with an offered bit and clears the
+  // bits without an offer. The flag alone then says which ports offer, and
+  // the bits need no gating by it, which spares both paths a wait on the
+  // other across the core.
   for (genvar p = 0; p < 8; p++) begin : g_count
-    assign port_bits[p] = offer_valid[p] ? offer_bits[p] : 8'h00;
+    assign port_bits[p] = offer_bits[p];
     assign port_count[p] = count_code(port_bits[p]);
     assign port_offering[p] = offer_valid[p];
     assign port_start[p] = start_port == 3'(p);
@@ -253,11 +255,15 @@ module csw_copy_network (
           else $error("copy network took bits that port %0d did not offer", p);
       end
     end
-    if (rst_n) begin
+    if (rst_n && offer_commit) begin
       for (int p = 0; p < 8; p++) begin
-        assert (!offer_valid[p] || (offer_commit && offer_bits[p] != 8'h00))
-          else $error("port %0d offers no bit or outside the commit", p);
+        assert (offer_valid[p] == (offer_bits[p] != 8'h00))
+          else $error("port %0d offer flag does not match its bits", p);
       end
+    end
+    if (rst_n && !offer_commit) begin
+      assert (offer_valid == 8'h00)
+        else $error("offer outside the commit");
     end
     if (rst_n && pass_valid) begin
       assert ($countones(line_valid) == $countones(offer_taken))

@@ -577,7 +577,9 @@ module csw_ingress #(
 
   // The offer registers load at the end of the cycle before the commit, so
   // the copy network sees them in the commit cycle itself. Only a queued
-  // cell owes copies, so owed alone qualifies the winner.
+  // cell owes copies, so owed alone qualifies the winner. The bits are
+  // cleared without an offer, so the copy network counts them without
+  // waiting for the valid flag.
   assign offer_load = tag_read_delay[1];
   assign offer_candidate_bits = owed_read & open_latched;
   assign offer_found = tag_issue_delay[1] && (offer_candidate_bits != 8'h00);
@@ -595,7 +597,7 @@ module csw_ingress #(
     end else begin
       if (offer_load) begin
         offer_valid <= offer_found;
-        offer_bits <= offer_candidate_bits;
+        offer_bits <= offer_found ? offer_candidate_bits : 8'h00;
         offer_slot <= winner_slot;
         offer_stamp <= ram_rdata[30:21];
         offer_fanout <= ram_rdata[7:0];

@@ -3,7 +3,8 @@
 SIGNOFF_CONFIG := signoff/csw_chip.toml
 JOBS ?= 4
 
-.PHONY: help model bench mutants flow synth floorplan place early floorplan-check scan-check scan-check-bad ci signoff
+.PHONY: help model bench mutants flow synth floorplan place early floorplan-check scan-check scan-check-bad \
+  gating-check gating-check-bad ci signoff
 
 help:
 	@echo "make model            Murphi models of the scheduling protocol (needs rumur)"
@@ -14,6 +15,8 @@ help:
 	@echo "make floorplan-check  floorplan and scan targets on the placed database"
 	@echo "make scan-check       scan shift simulation of every chain on the placed netlist"
 	@echo "make scan-check-bad   the same on a netlist with one chain a flop short, which must fail"
+	@echo "make gating-check     share of flip-flops behind clock gates in the synthesized netlist"
+	@echo "make gating-check-bad the same on a netlist with 60% gated, which must fail"
 	@echo "make ci               what CI runs"
 
 model:
@@ -36,6 +39,13 @@ floorplan-check: place
 
 scan-check scan-check-bad: place
 	$(MAKE) -f flow/flow.mk $@
+
+gating-check: synth
+	python3 scripts/count_gated.py build/flow/1_synth.v
+
+# The check must fail on the bad netlist with its verdict, not with a read error
+gating-check-bad:
+	python3 scripts/count_gated.py tests/cases/gating/ungated.v; test $$? -eq 1 && echo "gating check failed on the bad netlist, as it must"
 
 ci:
 	bash .ci/run

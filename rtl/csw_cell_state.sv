@@ -148,42 +148,39 @@ module csw_cell_state (
     assign queue_hit = queue_valid && set_hit[s];
     assign free_hit = free_access && access_hit[s];
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        alloc[s] <= 1'b0;
-      end else if (alloc_valid && pointer_hit[s]) begin
-        alloc[s] <= 1'b1;
-      end else if (discard_hit[s] || free_hit) begin
-        alloc[s] <= 1'b0;
-      end
-    end
+    // Load the slot's registers together, only in cycles with an event on
+    // the slot, so that one clock gate serves them. The enable takes the scan
+    // visit from the scan slot and queued bit rather than from the free check,
+    // which ends the longest paths of this unit. A scan visit changes only a
+    // queued slot.
+    logic slot_load;
+    logic alloc_next;
+    logic queued_next;
+    logic [7:0] owed_next;
+    logic [3:0] count_next;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        queued[s] <= 1'b0;
-      end else if (queue_hit) begin
-        queued[s] <= 1'b1;
-      end else if (free_hit) begin
-        queued[s] <= 1'b0;
-      end
-    end
+    assign slot_load = (alloc_valid && pointer_hit[s]) || discard_hit[s] || set_hit[s] || rel_hit[s]
+                       || (taken_valid && winner_hit[s]) || (scan_valid && queued[s] && (scan_slot == 6'(s)));
+
+    // next state of the slot
+    assign alloc_next = (alloc_valid && pointer_hit[s]) || (alloc[s] && !(discard_hit[s] || free_hit));
+    assign queued_next = queue_hit || (queued[s] && !free_hit);
 
     // owed is empty before the queue event, so the fanout is merged in
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        owed[s] <= '0;
-      end else begin
-        owed[s] <= (owed[s] & ~(access_hit[s] ? clear_bits : 8'h00)) | (set_hit[s] ? set_bits : 8'h00);
-      end
-    end
+    assign owed_next = (owed[s] & ~(access_hit[s] ? clear_bits : 8'h00)) | (set_hit[s] ? set_bits : 8'h00);
+    assign count_next = taken_hit ? taken_next : count[s] - 4'(ret_hit[s]) - 4'(rel_hit[s]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        alloc[s] <= 1'b0;
+        queued[s] <= 1'b0;
+        owed[s] <= '0;
         count[s] <= '0;
-      end else if (taken_hit) begin
-        count[s] <= taken_next;
-      end else if (ret_hit[s] || rel_hit[s]) begin
-        count[s] <= count[s] - 4'(ret_hit[s]) - 4'(rel_hit[s]);
+      end else if (slot_load) begin
+        alloc[s] <= alloc_next;
+        queued[s] <= queued_next;
+        owed[s] <= owed_next;
+        count[s] <= count_next;
       end
     end
 

@@ -257,13 +257,23 @@ module csw_core #(
   );
 
   // Register the taken bits halfway between the copy network in the centre
-  // and the port strips along the west edge
+  // and the port strips along the west edge. The copy network loads them only
+  // at an offer commit, so they are copied here in the next cycle alone.
   logic [7:0][7:0] offer_taken_held;
+  logic            offer_taken_load;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      offer_taken_load <= 1'b0;
+    end else begin
+      offer_taken_load <= offer_commit;
+    end
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       offer_taken_held <= '0;
-    end else begin
+    end else if (offer_taken_load) begin
       offer_taken_held <= offer_taken;
     end
   end
@@ -505,12 +515,17 @@ module csw_core #(
   // Count discards for out-of-service outputs from all sources. The ports'
   // purged bits are registered first: they come from the eight port strips,
   // and the sum feeds the counters in the north band.
+  // A port purges only for an output out of service, so the enable is taken
+  // from the local out-of-service bits rather than from the far purged bits.
   logic [7:0][7:0] purge_bits_held;
+  logic            purge_load;
+
+  assign purge_load = (out_of_service != 8'h00) || (purge_bits_held != '0);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       purge_bits_held <= '0;
-    end else begin
+    end else if (purge_load) begin
       purge_bits_held <= purge_bits;
     end
   end

@@ -25,6 +25,9 @@ module csw_delineation (
 
   state_t      state;
   logic [39:0] window;
+  logic [31:0] window_low;
+  logic [7:0]  window_high;
+  logic        header_shift;
   logic [6:0]  position;
   logic [2:0]  confirm_count;
   logic [2:0]  error_count;
@@ -43,11 +46,27 @@ module csw_delineation (
   // shift the line into the window
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window <= '0;
+      window_low <= '0;
     end else begin
-      window <= {window[35:0], nibble};
+      window_low <= {window_low[27:0], nibble};
     end
   end
+
+  // The first header byte is read only while hunting and at the header
+  // check, so it shifts only then. It takes its two nibbles in the two cycles
+  // before the check, and it also shifts at the check, where a failed check
+  // starts the hunt on the next nibble.
+  assign header_shift = (state == HUNT) || ((position >= 7'(HEC_NIBBLE - 2)) && (position <= 7'(HEC_NIBBLE)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_high <= '0;
+    end else if (header_shift) begin
+      window_high <= {window_high[3:0], window_low[31:28]};
+    end
+  end
+
+  assign window = {window_high, window_low};
 
   // check the header in the window
   csw_hec u_hec (

@@ -104,9 +104,11 @@ Cycle    Step
 -3       tag word read from the buffer
 -1       offers registered with their owed and open bits
 0        copy network: running adder and concentrator
-1        taken bits sent to the ports; broadcast banyan
-2        copy lines registered; defer rule and rotated output; sorter
-         loaded; taken bits registered halfway to the ports
+1        taken bits sent to the ports; broadcast banyan; output and
+         egress offset of each copy line
+2        copy lines registered; egress address completed; defer rule and
+         rotated output; sorter loaded; taken bits registered halfway to
+         the ports
 3-12     Batcher odd-even merge sort, one compare stage per cycle
 13       trap and ranking adder; returns stored
 14       closed-output mask updated with this pass's winners

@@ -21,6 +21,10 @@ detailed place, apart    -2.860 ns  -941.3 ns  -0.399 ns  --        --         -
 detailed place, repair   -0.440 ns  -12.9 ns   -0.369 ns  --        --         --         73f4220+   2026-12-20  placement_closure.rst
 detailed place, fifth    -0.791 ns  -17.6 ns   -0.387 ns  --        --         1.887 mm2  e51382a    2026-12-20  placement_closure.rst
 detailed place, sixth    -0.508 ns  -30.3 ns   --         --        --         --         1bf19d2+   2026-12-20  placement_closure.rst
+detailed place, rerun    -0.508 ns  -30.3 ns   -0.387 ns  --        --         1.886 mm2  24f00e7    2026-12-20  rtl_timing.rst
+detailed place, RTL 1    -0.179 ns  -0.8 ns    -0.371 ns  --        --         1.879 mm2  cb74b9d    2026-12-20  rtl_timing.rst
+detailed place, RTL 2    -0.118 ns  -0.5 ns    -0.392 ns  --        --         1.877 mm2  43e946a    2026-12-20  rtl_timing.rst
+detailed place, RTL 3    -0.157 ns  -0.6 ns    -0.391 ns  --        --         1.889 mm2  dcbf2e2    2026-12-20  rtl_timing.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The global placement area is the placer's own figure (cells and buffers as

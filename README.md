@@ -22,14 +22,14 @@ Figures are from the commit and run named in each row; runs/ has the records.
 | Bench runs | 12 runs, under 40 s together | 12 pass, 30.4 s | ff321db, `runs/bench_and_mutants.rst` |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 (73f4220); bars passed again with the same four survivors at 5c7c6b3 | `runs/bench_and_mutants.rst` |
 | Protocol models | pass, under 5 min each | pass: 17 s and 73 s | `make model`, `models/README.rst` |
-| Cells | about 32,000 (locked plan 64,000, bar 96,000) | 76,450 synthesized (16,059 flip-flops); first synthesis 110,862 | e51382a flow synthesis; af53276, `runs/first_synthesis.rst` |
+| Cells | about 32,000 (locked plan 64,000, bar 96,000) | 77,142 synthesized (16,387 flip-flops); first synthesis 110,862 | dcbf2e2 flow synthesis; af53276, `runs/first_synthesis.rst` |
 | Recirculation lanes | 4 to 8, nearest the planned size | 4 | 8a90747, bench at 4 and 8 lanes |
 | Core outline | 3:1 at 52% | 1260 x 3780 um, 0.520 at the floorplan | e51382a, `make place` (derivation in `runs/floorplan.rst`) |
 | Die | pad-limited | 1980 x 4500 um, core-limited (open) | e51382a, `make place` (derivation in `runs/floorplan.rst`) |
-| Placed setup, `core_clk` registers, slow corner | no worse than -0.42 ns | -0.508 ns, 211 endpoints failing (open; best run -0.44 ns) | 1bf19d2 with repair without buffering, `runs/placement_closure.rst` |
+| Placed setup, `core_clk` registers, slow corner | no worse than -0.42 ns | -0.157 ns, 8 endpoints failing, all from the transmit ports' reset handshake | dcbf2e2, `runs/rtl_timing.rst` |
 | Receive data setup, placed | met | +0.824 ns | e51382a, `runs/placement_closure.rst` |
 | Early sign-off on the placed database | PARTIAL with nothing failing | PARTIAL, lock, sdc, constrained and exceptions pass | 90edcb9, CI run |
-| Flip-flops behind clock gates | at least 90% | 71.9% (open) | e51382a, floorplan check |
+| Flip-flops behind clock gates | at least 90% | 72.7% (open) | dcbf2e2, floorplan check |
 | Transmit data timing, hold, clock tree, routing, IR drop, power | as specified | not run yet | |
 
 ## Status
@@ -48,9 +48,10 @@ Open, with the reason:
 - Die. At 52% utilization and 3:1 the core no longer fits the pad ring of a
   4.0 mm die, so the die is grown around the core and is not pad-limited as
   the requirements assume.
-- Placed setup misses the -0.42 ns target by 0.09 ns: -0.508 ns in the last
-  run, on the copy network's adder and the sorter's compare stage
-  (runs/placement_closure.rst); the best run reached -0.44 ns.
+- Placed setup meets the -0.42 ns target but is not yet positive: -0.157 ns
+  in the last run, on paths from the transmit ports' reset acknowledge
+  through the out-of-service flag into the SRAM addresses and the trap
+  (runs/rtl_timing.rst).
 - Clock gating covers 71.9% of the flip-flops, short of 90%.
 - Transmit data timing needs the clock tree: before it, the forwarded clock
   has no latency and the transmit outputs show -4.2 ns that is not real. The

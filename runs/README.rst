@@ -23,10 +23,16 @@ detailed place, fifth    -0.791 ns  -17.6 ns   -0.387 ns  --        --         1
 detailed place, sixth    -0.508 ns  -30.3 ns   --         --        --         --         1bf19d2+   2026-12-20  placement_closure.rst
 detailed place, no scan  -0.102 ns  -0.4 ns    --         --        --         1.623 mm2  65476d3+   2026-12-20  scan_insertion.rst
 detailed place, scan     -0.581 ns  -24.0 ns   -0.376 ns  --        --         1.906 mm2  65476d3    2026-12-20  scan_insertion.rst
+detailed place, rerun    -0.508 ns  -30.3 ns   -0.387 ns  --        --         1.886 mm2  24f00e7    2026-12-20  rtl_timing.rst
+detailed place, RTL 1    -0.179 ns  -0.8 ns    -0.371 ns  --        --         1.879 mm2  cb74b9d    2026-12-20  rtl_timing.rst
+detailed place, RTL 2    -0.118 ns  -0.5 ns    -0.392 ns  --        --         1.877 mm2  43e946a    2026-12-20  rtl_timing.rst
+detailed place, RTL 3    -0.157 ns  -0.6 ns    -0.391 ns  --        --         1.889 mm2  dcbf2e2    2026-12-20  rtl_timing.rst
+synthesis, gating        --         --         --         --        --         --         abf389d    2026-12-20  clock_gating.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The global placement area is the placer's own figure (cells and buffers as
 placed). The ``map`` placement was a comparison run, so its overflow and area
 were not kept. The row marked 4 is ``&nf`` with the four-input NAND, NOR, AND
-and OR cells withheld from the mapper. The first synthesis of the whole chip, on an earlier commit,
-is recorded in first_synthesis.rst.
+and OR cells withheld from the mapper. The gating row reached 92.1% of
+flip-flops behind clock gates. The first synthesis of the whole chip, on an
+earlier commit, is recorded in first_synthesis.rst.

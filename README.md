@@ -22,14 +22,14 @@ Figures are from the commit and run named in each row; runs/ has the records.
 | Bench runs | 12 runs, under 40 s together | 12 pass, 30.4 s | ff321db, `runs/bench_and_mutants.rst` |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 (73f4220); bars passed again with the same four survivors at 5c7c6b3 | `runs/bench_and_mutants.rst` |
 | Protocol models | pass, under 5 min each | pass: 17 s and 73 s | `make model`, `models/README.rst` |
-| Cells | about 32,000 (locked plan 64,000, bar 96,000) | 76,450 synthesized (16,059 flip-flops); first synthesis 110,862 | e51382a flow synthesis; af53276, `runs/first_synthesis.rst` |
+| Cells | about 32,000 (locked plan 64,000, bar 96,000) | 77,142 synthesized (16,387 flip-flops); first synthesis 110,862 | dcbf2e2 flow synthesis; af53276, `runs/first_synthesis.rst` |
 | Recirculation lanes | 4 to 8, nearest the planned size | 4 | 8a90747, bench at 4 and 8 lanes |
 | Core outline | 3:1 at 52% | 1260 x 3780 um, 0.520 at the floorplan | e51382a, `make place` (derivation in `runs/floorplan.rst`) |
 | Die | pad-limited | 1980 x 4500 um, core-limited (open) | e51382a, `make place` (derivation in `runs/floorplan.rst`) |
-| Placed setup, `core_clk` registers, slow corner | no worse than -0.42 ns | -0.508 ns, 211 endpoints failing (open; best run -0.44 ns) | 1bf19d2 with repair without buffering, `runs/placement_closure.rst` |
+| Placed setup, `core_clk` registers, slow corner | no worse than -0.42 ns | -0.157 ns, 8 endpoints failing, all from the transmit ports' reset handshake | dcbf2e2, `runs/rtl_timing.rst` |
 | Receive data setup, placed | met | +0.824 ns | e51382a, `runs/placement_closure.rst` |
 | Early sign-off on the placed database | PARTIAL with nothing failing | PARTIAL, lock, sdc, constrained and exceptions pass | 90edcb9, CI run |
-| Flip-flops behind clock gates | at least 90% | 71.9% (open) | e51382a, floorplan check |
+| Flip-flops behind clock gates | at least 90% | 92.1% (15,104 of 16,403) in the synthesized netlist | abf389d, `make gating-check`, `runs/clock_gating.rst` |
 | Scan chains | 8, balanced to one flop, shift at 25 MHz | 8 chains of 2006 and 2007 flops, each shifts out after exactly its length | 65476d3, `make scan-check`, `runs/scan_insertion.rst` |
 | Transmit data timing, hold, clock tree, routing, IR drop, power | as specified | not run yet | |
 
@@ -49,10 +49,12 @@ Open, with the reason:
 - Die. At 52% utilization and 3:1 the core no longer fits the pad ring of a
   4.0 mm die, so the die is grown around the core and is not pad-limited as
   the requirements assume.
-- Placed setup misses the -0.42 ns target by 0.09 ns: -0.508 ns in the last
-  run, on the copy network's adder and the sorter's compare stage
-  (runs/placement_closure.rst); the best run reached -0.44 ns.
-- Clock gating covers 71.9% of the flip-flops, short of 90%.
+- Placed setup meets the -0.42 ns target but is not yet positive: -0.157 ns
+  in the last run, on paths from the transmit ports' reset acknowledge
+  through the out-of-service flag into the SRAM addresses and the trap
+  (runs/rtl_timing.rst).
+- Clock gating reaches 92.1% in the synthesized netlist, but the placed
+  timing of the new enables has not been run (runs/clock_gating.rst).
 - Transmit data timing needs the clock tree: before it, the forwarded clock
   has no latency and the transmit outputs show -4.2 ns that is not real. The
   delay chains are sized in the specification but not yet proved.
@@ -84,6 +86,7 @@ is read from `$PDK_ROOT/ihp-sg13g2` and the flow platform from
 | `make place` | synthesis, floorplan, grid and placement into `build/flow/` |
 | `make early` | `signoff run --early` on the placed database |
 | `make floorplan-check` | the placed design against the floorplan and scan targets |
+| `make gating-check` | the share of flip-flops behind clock gates in the synthesized netlist, which must be at least 90% (`make gating-check-bad` shows it failing on a netlist with 60%) |
 | `make scan-check` | scan shift simulation of every chain on the placed netlist (`make scan-check-bad` shows it failing on a broken chain) |
 
 `build/` is a link to a cache folder and is never committed.

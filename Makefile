@@ -4,6 +4,7 @@ SIGNOFF_CONFIG := signoff/csw_chip.toml
 JOBS ?= 4
 
 .PHONY: help model bench mutants flow synth floorplan place early floorplan-check ci signoff
+.PHONY: reset-x reset-x-bad
 
 help:
 	@echo "make model            Murphi models of the scheduling protocol (needs rumur)"
@@ -13,6 +14,8 @@ help:
 	@echo "make early            signoff --early on the placed database"
 	@echo "make floorplan-check  floorplan and scan targets on the placed database"
 	@echo "make ci               what CI runs"
+	@echo "make reset-x          four-state simulation: no control output unknown after reset"
+	@echo "make reset-x-bad      the same check on a planted fault, which must fail"
 
 model:
 	$(MAKE) -C models model
@@ -34,3 +37,17 @@ floorplan-check: place
 
 ci:
 	bash .ci/run
+
+# Four-state reset check, and its planted fault: the interrupt status
+# register without its reset
+reset-x:
+	python3 scripts/check_reset_x --out build/reset_x
+
+reset-x-bad:
+	mkdir -p build
+	if python3 scripts/check_reset_x --out build/reset_x_bad \
+	    --replace tests/cases/reset_x/csw_irq_status_unreset.sv > build/reset_x_bad.log 2>&1; then \
+	  cat build/reset_x_bad.log; echo "reset-x check passed on csw_irq_status_unreset"; exit 1; fi
+	grep "^FAIL" build/reset_x_bad.log
+	grep -q "^FAIL probe core irq unknown" build/reset_x_bad.log
+	echo "reset-x check failed on the planted fault as it should"

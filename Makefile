@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/csw_chip.toml
 JOBS ?= 4
 
 .PHONY: help model bench mutants flow synth floorplan place early floorplan-check ci signoff
-.PHONY: reset-x reset-x-bad
+.PHONY: reset-x reset-x-bad power power-bad ir ir-bad
 
 help:
 	@echo "make model            Murphi models of the scheduling protocol (needs rumur)"
@@ -16,6 +16,10 @@ help:
 	@echo "make ci               what CI runs"
 	@echo "make reset-x          four-state simulation: no control output unknown after reset"
 	@echo "make reset-x-bad      the same check on a planted fault, which must fail"
+	@echo "make power            standard-cell power of the three workloads (CHECK_ODB=...)"
+	@echo "make power-bad        the power check on windows that must fail"
+	@echo "make ir               static IR drop maps of VDD and VSS at full load"
+	@echo "make ir-bad           the IR check fed from one pad pair, which must fail"
 
 model:
 	$(MAKE) -C models model
@@ -51,3 +55,24 @@ reset-x-bad:
 	grep "^FAIL" build/reset_x_bad.log
 	grep -q "^FAIL probe core irq unknown" build/reset_x_bad.log
 	echo "reset-x check failed on the planted fault as it should"
+
+# Power and IR drop of the final database; before routing, give
+# CHECK_ODB=build/flow/place.odb
+CHECK_ODB ?= build/flow/final.odb
+
+power:
+	python3 scripts/check_power.py --odb $(CHECK_ODB) --out build/power
+
+# The idle row measured under full load must miss the idle limit
+power-bad:
+	mkdir -p build
+	if python3 scripts/check_power.py --odb $(CHECK_ODB) --out build/power_bad --bench-dir build/power/sim \
+	    --workloads tests/cases/power/idle_under_traffic.txt > build/power_bad.log 2>&1; then \
+	  cat build/power_bad.log; echo "power check passed on idle_under_traffic"; exit 1; fi
+	grep "^FAIL" build/power_bad.log
+	grep -q "^FAIL idle standard-cell power" build/power_bad.log
+	echo "power check failed on idle_under_traffic as it should"
+
+ir:
+	python3 scripts/check_power.py --odb $(CHECK_ODB) --out build/power --activity workload
+	python3 scripts/check_ir.py --odb $(CHECK_ODB) --saif build/power/workload.saif --out build/ir

@@ -1,0 +1,246 @@
+#!/usr/bin/env python3
+# Static IR drop maps of VDD and VSS
+
+import argparse
+import csv
+import os
+import re
+import shutil
+import struct
+import subprocess
+import sys
+import time
+import tomllib
+import zlib
+from pathlib import Path
+
+SUPPLY_V = 1.2
+SCALED_LIMIT_PCT = 2.0
+MICRONS_PER_PIXEL = 5.0
+
+# Glyphs of three by five pixels for the scale labels
+FONT = {
+    "0": ["111", "101", "101", "101", "111"], "1": ["010", "110", "010", "010", "111"],
+    "2": ["111", "001", "111", "100", "111"], "3": ["111", "001", "111", "001", "111"],
+    "4": ["101", "101", "111", "001", "001"], "5": ["111", "100", "111", "001", "111"],
+    "6": ["111", "100", "111", "101", "111"], "7": ["111", "001", "010", "010", "010"],
+    "8": ["111", "101", "111", "101", "111"], "9": ["111", "101", "111", "001", "111"],
+    ".": ["000", "000", "000", "000", "010"], " ": ["000", "000", "000", "000", "000"],
+    "m": ["000", "000", "110", "111", "101"], "V": ["101", "101", "101", "101", "010"],
+    "%": ["101", "001", "010", "100", "101"],
+}
+RAMP = [(0, 0, 160), (0, 160, 255), (0, 200, 0), (255, 220, 0), (230, 0, 0)]
+
+
+def fail(message):
+    print(f"FAIL {message}", flush=True)
+    print("IR CHECK FAIL", flush=True)
+    sys.exit(1)
+
+
+def color(fraction):
+    if fraction > 1.0:
+        return (255, 255, 255)
+    position = max(fraction, 0.0) * (len(RAMP) - 1)
+    index = min(int(position), len(RAMP) - 2)
+    weight = position - index
+    return tuple(round(low + (high - low) * weight) for low, high in zip(RAMP[index], RAMP[index + 1]))
+
+
+def write_png(path, rows):
+    height = len(rows)
+    width = len(rows[0])
+    raw = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in rows)
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
+
+    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
+    Path(path).write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9))
+                           + chunk(b"IEND", b""))
+
+
+def draw_text(rows, text, left, top, size):
+    for offset, character in enumerate(text):
+        for line, bits in enumerate(FONT[character]):
+            for column, bit in enumerate(bits):
+                if bit == "1":
+                    for dy in range(size):
+                        for dx in range(size):
+                            y = top + line * size + dy
+                            x = left + (offset * 4 + column) * size + dx
+                            if 0 <= y < len(rows) and 0 <= x < len(rows[0]):
+                                rows[y][x] = (255, 255, 255)
+
+
+# Draw the worst drop in each pixel over the die, the sources and a scale
+def draw_map(path, nodes, die, sources, limit_mv):
+    left, bottom, right, top = die
+    width = int((right - left) / MICRONS_PER_PIXEL) + 1
+    height = int((top - bottom) / MICRONS_PER_PIXEL) + 1
+    worst = [[None] * width for _ in range(height)]
+    for x, y, drop in nodes:
+        column = int((x - left) / MICRONS_PER_PIXEL)
+        row = height - 1 - int((y - bottom) / MICRONS_PER_PIXEL)
+        if 0 <= row < height and 0 <= column < width:
+            if worst[row][column] is None or drop > worst[row][column]:
+                worst[row][column] = drop
+    bar = 120
+    rows = [[(40, 40, 40)] * (width + bar) for _ in range(height)]
+    for row in range(height):
+        for column in range(width):
+            if worst[row][column] is not None:
+                rows[row][column] = color(worst[row][column] / limit_mv)
+    for x, y in sources:
+        column = int((x - left) / MICRONS_PER_PIXEL)
+        row = height - 1 - int((y - bottom) / MICRONS_PER_PIXEL)
+        for dy in range(-4, 5):
+            for dx in range(-4, 5):
+                if 0 <= row + dy < height and 0 <= column + dx < width:
+                    rows[row + dy][column + dx] = (255, 0, 255)
+    top_of_bar = 40
+    bottom_of_bar = height - 40
+    for row in range(top_of_bar, bottom_of_bar):
+        fraction = (bottom_of_bar - row) / (bottom_of_bar - top_of_bar)
+        for column in range(width + 10, width + 40):
+            rows[row][column] = color(fraction)
+    draw_text(rows, f"{limit_mv:.1f} mV", width + 10, top_of_bar - 25, 3)
+    draw_text(rows, "0", width + 10, bottom_of_bar + 8, 3)
+    write_png(path, rows)
+
+
+parser = argparse.ArgumentParser(description="static IR drop of VDD and VSS at full load and 1.25 times it")
+parser.add_argument("--odb", default="build/flow/final.odb")
+parser.add_argument("--saif", default="build/power/workload.saif", help="full-load activity from the power check")
+parser.add_argument("--spef", default="build/power/parasitics.spef", help="parasitics, shared with the power check")
+parser.add_argument("--out", default="build/ir")
+parser.add_argument("--threads", type=int, default=2)
+args = parser.parse_args()
+
+# Find the tools, the inputs and the limits
+if shutil.which("openroad") is None:
+    fail("openroad is not on the path")
+for variable in ("PDK_ROOT", "FLOW_HOME"):
+    if variable not in os.environ:
+        fail(f"{variable} is not set")
+for path in (args.odb, args.saif):
+    if not Path(path).is_file():
+        fail(f"missing {path}")
+limits = tomllib.loads(Path("signoff/csw_chip.limits.toml").read_text())
+full_limit_pct = limits["limits"]["ir_drop_pct"]
+limit_pct = {"1.00": full_limit_pct, "1.25": SCALED_LIMIT_PCT}
+print(f"odb: {args.odb}, activity: {args.saif}")
+print(f"limits: {full_limit_pct}% of {SUPPLY_V} V at full load, {SCALED_LIMIT_PCT}% at 1.25 times", flush=True)
+
+out = Path(args.out)
+out.mkdir(parents=True, exist_ok=True)
+for stale in out.glob("*.csv"):
+    stale.unlink()
+
+# Solve both rails at both loads
+log = out / "ir.log"
+environment = dict(os.environ, CHECK_ODB=args.odb, CHECK_SPEF=args.spef, IR_SAIF=args.saif, IR_OUT=str(out),
+                   IR_THREADS=str(args.threads))
+print(f"running openroad scripts/check_ir.tcl (log {log})", flush=True)
+start = time.time()
+try:
+    with open(log, "w") as handle:
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(args.threads),
+                                 "scripts/check_ir.tcl"], stdout=handle, stderr=subprocess.STDOUT,
+                                env=environment, timeout=7200)
+except subprocess.TimeoutExpired:
+    fail("openroad did not finish within 7200 s")
+if result.returncode != 0:
+    print(log.read_text()[-3000:])
+    fail(f"openroad exited with {result.returncode}")
+print(f"  took {time.time() - start:.0f} s", flush=True)
+
+# Read the report: die, sources, power and each solve
+text = log.read_text()
+die_match = re.search(r"^die ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)$", text, re.M)
+if not die_match:
+    fail("no die outline in the log")
+die = tuple(float(value) for value in die_match.groups())
+sources = {"VDD": [], "VSS": []}
+for net, layer, x, y in re.findall(r"^source (\w+) (\w+) ([\d.]+) ([\d.]+)$", text, re.M):
+    sources[net].append((float(x), float(y)))
+    print(f"source {net}: {layer} at ({x}, {y}) um")
+for net, points in sources.items():
+    if not points:
+        fail(f"{net} has no source")
+power_match = re.search(r"^instance power without pads: ([\d.]+) mW over (\d+) instances, (\d+) pads left out$",
+                        text, re.M)
+if not power_match:
+    fail("no instance power in the log")
+print(f"full-load power drawn from the grid: {power_match[1]} mW ({power_match[2]} instances, "
+      f"{power_match[3]} pads left out)")
+annotation = re.findall(r"^(saif|unannotated)\s+(\d+)\s*$", text, re.M)
+print(f"activity: {', '.join(f'{source} {count}' for source, count in annotation)} pins")
+
+solves = {}
+for net, scale, body in re.findall(r"^IR solve (\w+) ([\d.]+)$(.*?)^IR solved \1 \2$", text, re.M | re.S):
+    drop = re.search(r"Worstcase IR drop\s*:\s*([-\d.e+]+) V", body)
+    total = re.search(r"Total power\s*:\s*([-\d.e+]+) W", body)
+    if not drop or not total:
+        fail(f"no IR report for {net} at {scale} times full load")
+    solves[(net, scale)] = {"drop_v": float(drop[1]), "power_w": float(total[1])}
+failures = []
+rows = []
+for scale in ("1.00", "1.25"):
+    for net in ("VDD", "VSS"):
+        if (net, scale) not in solves:
+            fail(f"{net} at {scale} times full load was not solved")
+        voltages = out / f"{net}_{scale}.csv"
+        if not voltages.is_file():
+            fail(f"missing {voltages}")
+
+        # Read every node's voltage and check the worst against the report
+        nodes = []
+        nominal = SUPPLY_V if net == "VDD" else 0.0
+        with open(voltages) as handle:
+            reader = csv.reader(handle)
+            if next(reader, None) != ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]:
+                fail(f"unexpected header in {voltages}")
+            for record in reader:
+                if len(record) != 6:
+                    fail(f"unparsed line in {voltages}: {','.join(record)}")
+                try:
+                    x, y, voltage = float(record[3]), float(record[4]), float(record[5])
+                except ValueError:
+                    fail(f"unparsed line in {voltages}: {','.join(record)}")
+                nodes.append((x, y, abs(voltage - nominal) * 1e3))
+        if not nodes:
+            fail(f"{voltages} holds no node")
+        worst_mv = max(drop for _, _, drop in nodes)
+        reported_mv = solves[(net, scale)]["drop_v"] * 1e3
+        worst_pct = worst_mv / (SUPPLY_V * 1e3) * 100
+        limit_mv = limit_pct[scale] / 100 * SUPPLY_V * 1e3
+        picture = out / f"ir_{net}_{scale.replace('.', 'p')}.png"
+        draw_map(picture, nodes, die, sources[net], limit_mv)
+        verdict = "met" if worst_pct <= limit_pct[scale] else "missed"
+        rows.append(f"{net:4} {scale:>6} {solves[(net, scale)]['power_w'] * 1e3:9.2f} {reported_mv:9.2f} "
+                    f"{worst_mv:9.2f} {worst_pct:7.2f} {limit_pct[scale]:6.2f}  {verdict:7} {picture}")
+        print(f"  {net} at {scale} times: worst drop {worst_mv:.2f} mV at the cell pins, {reported_mv:.2f} mV "
+              f"reported, {worst_pct:.2f}% against {limit_pct[scale]}%, map {picture}", flush=True)
+        if worst_pct > limit_pct[scale]:
+            failures.append(f"{net} drops {worst_pct:.2f}% at {scale} times full load, over {limit_pct[scale]}%")
+        solves[(net, scale)]["worst_mv"] = worst_mv
+
+# The grid is linear, so the scaled solve must give 1.25 times the drop
+for net in ("VDD", "VSS"):
+    ratio = solves[(net, "1.25")]["worst_mv"] / solves[(net, "1.00")]["worst_mv"]
+    print(f"{net}: drop at 1.25 times over drop at full load = {ratio:.3f}")
+    if abs(ratio - 1.25) > 0.01:
+        failures.append(f"{net}: the scaled solve gives {ratio:.3f} times the drop, not 1.25")
+
+lines = [f"odb {args.odb}, activity {args.saif}",
+         f"{'net':4} {'load':>6} {'power':>9} {'reported':>9} {'worst':>9} {'drop':>7} {'limit':>6}  verdict  map",
+         f"{'':4} {'':>6} {'mW':>9} {'mV':>9} {'mV':>9} {'%':>7} {'%':>6}"] + rows
+print("\n".join(lines))
+(out / "summary.txt").write_text("\n".join(lines) + "\n")
+for failure in failures:
+    print(f"FAIL {failure}")
+if failures:
+    print("IR CHECK FAIL")
+    sys.exit(1)
+print("IR CHECK PASS")

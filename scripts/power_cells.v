@@ -1,0 +1,30 @@
+// Clock gate models for the gate-level activity run
+module sg13g2_slgcp_1 (GATE, SCE, CLK, GCLK);
+  input GATE;
+  input SCE;
+  input CLK;
+  output GCLK;
+
+  reg enable;
+
+  // Latch the enable while the clock is low
+  always @(*)
+    if (!CLK)
+      enable = GATE | SCE;
+
+  assign GCLK = CLK & enable;
+endmodule
+
+module sg13g2_lgcp_1 (GATE, CLK, GCLK);
+  input GATE;
+  input CLK;
+  output GCLK;
+
+  reg enable;
+
+  always @(*)
+    if (!CLK)
+      enable = GATE;
+
+  assign GCLK = CLK & enable;
+endmodule

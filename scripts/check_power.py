@@ -83,9 +83,10 @@ def read_workloads(path):
 # Keep the chip's part of the SAIF and count the window alone. The SAIF writer
 # counts time from zero and one rise for every net that is high when the file
 # opens, so DURATION and T0 are moved to the window and a net that stays high
-# loses that rise.
-def window_saif(raw, fixed, start_ps, end_ps):
-    duration = end_ps - start_ps
+# loses that rise. The file closes at the window's end, so DURATION gives the
+# end to the picosecond.
+def window_saif(raw, fixed, duration):
+    start_ps = None
     inside = ["csw_power_top", "tb", "dut"]
     instance = re.compile(r"^\s*\(INSTANCE (\S+)\s*$")
     counts = re.compile(r"\(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\) \(TB (\d+)\) \(TC (\d+)\)")
@@ -114,9 +115,12 @@ def window_saif(raw, fixed, start_ps, end_ps):
                 continue
             if header:
                 if text.startswith("(DURATION"):
+                    start_ps = int(text.strip("()").split()[1]) - duration
                     line = f"(DURATION {duration})\n"
                 target.write(line)
                 continue
+            if start_ps is None:
+                fail(f"{raw} has no DURATION")
             if stack[:3] != inside:
                 continue
             match = counts.search(line)
@@ -138,7 +142,7 @@ def window_saif(raw, fixed, start_ps, end_ps):
         fail(f"{raw} ends inside {'/'.join(stack)}")
     if nets == 0:
         fail(f"{raw} holds no net of the chip")
-    return nets, unknown, high_opening
+    return start_ps, nets, unknown, high_opening
 
 
 parser = argparse.ArgumentParser(description="standard-cell power of the three workloads")
@@ -241,9 +245,11 @@ for name, row in workloads.items():
     verdict = "BENCH PASS" if re.search(r"^BENCH PASS$", text, re.M) and "BENCH FAIL" not in text else "BENCH FAIL"
     if verdict != "BENCH PASS":
         fail(f"the bench fails on the netlist in the {name} run, so its activity is not trusted (see {log})")
-    start_ps = round(float(opens[1]) * 1000)
-    end_ps = round(float(closes[1]) * 1000)
-    nets, unknown, high_opening = window_saif(raw, out / f"{name}.saif", start_ps, end_ps)
+    length_ps = round((row["to_ns"] - row["from_ns"]) * 1000)
+    start_ps, nets, unknown, high_opening = window_saif(raw, out / f"{name}.saif", length_ps)
+    end_ps = start_ps + length_ps
+    if abs(start_ps - float(opens[1]) * 1000) > 1000 or abs(end_ps - float(closes[1]) * 1000) > 1000:
+        fail(f"the {name} SAIF spans {start_ps} to {end_ps} ps, the run's window {opens[1]} to {closes[1]} ns")
     raw.unlink()
     activity[name] = {"window_us": (end_ps - start_ps) / 1e6, "nets": nets, "unknown": unknown}
     print(f"  {name}: window {start_ps / 1e6:.3f} to {end_ps / 1e6:.3f} us, {nets} nets, {unknown} unknown "

@@ -13,7 +13,6 @@ report_activity_annotation -report_unannotated > $out.unannotated.txt
 
 # Report by group: total, sequential, combinational, clock, macro, pad
 report_power > $out.power.rpt
-report_power -highest_power_instances 20 >> $out.power.rpt
 set groups {total sequential combinational clock macro pad}
 set kinds {internal switching leakage sum}
 set values [sta::design_power [sta::cmd_scene]]

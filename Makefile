@@ -76,3 +76,13 @@ power-bad:
 ir:
 	python3 scripts/check_power.py --odb $(CHECK_ODB) --out build/power --activity workload
 	python3 scripts/check_ir.py --odb $(CHECK_ODB) --saif build/power/workload.saif --out build/ir
+
+# One supply pad per rail must miss the IR limit
+ir-bad:
+	python3 scripts/check_power.py --odb $(CHECK_ODB) --out build/power --activity workload
+	if python3 scripts/check_ir.py --odb $(CHECK_ODB) --saif build/power/workload.saif --out build/ir_bad \
+	    --sources tests/cases/ir/one_pad_per_rail.txt > build/ir_bad.log 2>&1; then \
+	  cat build/ir_bad.log; echo "IR check passed on one_pad_per_rail"; exit 1; fi
+	grep "^FAIL" build/ir_bad.log
+	grep -q "^FAIL V[DS][DS] drops" build/ir_bad.log
+	echo "IR check failed on one_pad_per_rail as it should"

@@ -114,6 +114,7 @@ parser.add_argument("--odb", default="build/flow/final.odb")
 parser.add_argument("--saif", default="build/power/workload.saif", help="full-load activity from the power check")
 parser.add_argument("--spef", default="build/power/parasitics.spef", help="parasitics, shared with the power check")
 parser.add_argument("--out", default="build/ir")
+parser.add_argument("--sources", default="", help="file of the pad pins to keep as sources: NET X Y in um")
 parser.add_argument("--threads", type=int, default=2)
 args = parser.parse_args()
 
@@ -123,7 +124,7 @@ if shutil.which("openroad") is None:
 for variable in ("PDK_ROOT", "FLOW_HOME"):
     if variable not in os.environ:
         fail(f"{variable} is not set")
-for path in (args.odb, args.saif):
+for path in [args.odb, args.saif] + ([args.sources] if args.sources else []):
     if not Path(path).is_file():
         fail(f"missing {path}")
 limits = tomllib.loads(Path("signoff/csw_chip.limits.toml").read_text())
@@ -134,56 +135,96 @@ print(f"limits: {full_limit_pct}% of {SUPPLY_V} V at full load, {SCALED_LIMIT_PC
 
 out = Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
-for stale in out.glob("*.csv"):
+for stale in list(out.glob("*.csv")) + list(out.glob("*.log")):
     stale.unlink()
 
-# Solve both rails at both loads
-log = out / "ir.log"
-environment = dict(os.environ, CHECK_ODB=args.odb, CHECK_SPEF=args.spef, IR_SAIF=args.saif, IR_OUT=str(out),
-                   IR_THREADS=str(args.threads))
-print(f"running openroad scripts/check_ir.tcl (log {log})", flush=True)
+# Raise every net's toggle rate by 1.25 through a shorter DURATION. Dynamic
+# power then grows by exactly 1.25, and leakage, under 0.1% of the total,
+# stays as it is.
+scaled_saif = out / "workload_1p25.saif"
+with open(args.saif) as source, open(scaled_saif, "w") as target:
+    duration = None
+    for line in source:
+        if line.startswith("(DURATION"):
+            duration = int(line.strip("()\n").split()[1])
+            line = f"(DURATION {round(duration / 1.25)})\n"
+        else:
+            match = re.search(r"\(T0 (\d+)\) \(T1 (\d+)\)", line)
+            if match:
+                if duration is None:
+                    fail(f"{args.saif} has no DURATION ahead of its nets")
+                high = round(int(match[2]) / 1.25)
+                line = line[:match.start()] + f"(T0 {round(duration / 1.25) - high}) (T1 {high})" + line[match.end():]
+        target.write(line)
+if duration is None:
+    fail(f"{args.saif} has no DURATION")
+
+# Solve each rail at each load in a session of its own, two at a time
+saifs = {"1.00": args.saif, "1.25": str(scaled_saif)}
+jobs = [(net, scale) for scale in ("1.00", "1.25") for net in ("VDD", "VSS")]
+parallel = max(1, min(args.threads, len(jobs)))
+running = []
+logs = {}
 start = time.time()
-try:
-    with open(log, "w") as handle:
-        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(args.threads),
-                                 "scripts/check_ir.tcl"], stdout=handle, stderr=subprocess.STDOUT,
-                                env=environment, timeout=7200)
-except subprocess.TimeoutExpired:
-    fail("openroad did not finish within 7200 s")
-if result.returncode != 0:
-    print(log.read_text()[-3000:])
-    fail(f"openroad exited with {result.returncode}")
-print(f"  took {time.time() - start:.0f} s", flush=True)
+while jobs or running:
+    while jobs and len(running) < parallel:
+        net, scale = jobs.pop(0)
+        stem = out / f"{net}_{scale}"
+        logs[(net, scale)] = Path(f"{stem}.log")
+        environment = dict(os.environ, CHECK_ODB=args.odb, CHECK_SPEF=args.spef, IR_SAIF=saifs[scale],
+                           IR_NET=net, IR_OUT=str(stem), IR_THREADS=str(max(1, args.threads // parallel)),
+                           IR_SCALE=scale, IR_SOURCES=args.sources)
+        print(f"running openroad scripts/check_ir.tcl for {net} at {scale} times full load (log {stem}.log)",
+              flush=True)
+        handle = open(f"{stem}.log", "w")
+        process = subprocess.Popen(["openroad", "-no_init", "-no_splash", "-exit", "-threads",
+                                    str(max(1, args.threads // parallel)), "scripts/check_ir.tcl"],
+                                   stdout=handle, stderr=subprocess.STDOUT, env=environment)
+        running.append((net, scale, process, handle))
+    time.sleep(5)
+    for job in list(running):
+        net, scale, process, handle = job
+        if process.poll() is None:
+            if time.time() - start > 7200:
+                process.kill()
+                fail(f"the {net} solve at {scale} did not finish within 7200 s")
+            continue
+        handle.close()
+        running.remove(job)
+        if process.returncode != 0:
+            print(logs[(net, scale)].read_text()[-3000:])
+            fail(f"openroad exited with {process.returncode} for {net} at {scale} times full load")
+        print(f"  {net} at {scale} done after {time.time() - start:.0f} s", flush=True)
 
-# Read the report: die, sources, power and each solve
-text = log.read_text()
-die_match = re.search(r"^die ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)$", text, re.M)
-if not die_match:
-    fail("no die outline in the log")
-die = tuple(float(value) for value in die_match.groups())
-sources = {"VDD": [], "VSS": []}
-for net, layer, x, y in re.findall(r"^source (\w+) (\w+) ([\d.]+) ([\d.]+)$", text, re.M):
-    sources[net].append((float(x), float(y)))
-    print(f"source {net}: {layer} at ({x}, {y}) um")
-for net, points in sources.items():
-    if not points:
-        fail(f"{net} has no source")
-power_match = re.search(r"^instance power without pads: ([\d.]+) mW over (\d+) instances, (\d+) pads left out$",
-                        text, re.M)
-if not power_match:
-    fail("no instance power in the log")
-print(f"full-load power drawn from the grid: {power_match[1]} mW ({power_match[2]} instances, "
-      f"{power_match[3]} pads left out)")
-annotation = re.findall(r"^(saif|unannotated)\s+(\d+)\s*$", text, re.M)
-print(f"activity: {', '.join(f'{source} {count}' for source, count in annotation)} pins")
-
+# Read each report: die, sources, power and the solve
 solves = {}
-for net, scale, body in re.findall(r"^IR solve (\w+) ([\d.]+)$(.*?)^IR solved \1 \2$", text, re.M | re.S):
-    drop = re.search(r"Worstcase IR drop\s*:\s*([-\d.e+]+) V", body)
-    total = re.search(r"Total power\s*:\s*([-\d.e+]+) W", body)
+die = None
+sources = {"VDD": [], "VSS": []}
+for (net, scale), log in logs.items():
+    text = log.read_text()
+    die_match = re.search(r"^die ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)$", text, re.M)
+    power_match = re.search(r"^design power: total ([\d.]+) mW, macros ([\d.]+) mW, pads ([\d.]+) mW$", text, re.M)
+    annotation = re.search(r"^saif\s+(\d+)\s*$", text, re.M)
+    body = re.search(rf"^IR solve {net}$(.*?)^IR solved {net}$", text, re.M | re.S)
+    if not die_match or not power_match or not annotation or not body:
+        fail(f"{log} lacks the die, the power, the annotation or the solve")
+    drop = re.search(r"Worstcase IR drop\s*:\s*([-\d.e+]+) V", body[1])
+    total = re.search(r"Total power\s*:\s*([-\d.e+]+) W", body[1])
     if not drop or not total:
-        fail(f"no IR report for {net} at {scale} times full load")
-    solves[(net, scale)] = {"drop_v": float(drop[1]), "power_w": float(total[1])}
+        fail(f"no IR report in {log}")
+    die = tuple(float(value) for value in die_match.groups())
+    if scale == "1.00":
+        sources[net] = [(float(x), float(y)) for _, layer, x, y in
+                        re.findall(rf"^source ({net}) (\w+) ([\d.]+) ([\d.]+)$", text, re.M)]
+        for x, y in sources[net]:
+            print(f"source {net} at ({x:.1f}, {y:.1f}) um")
+        if not sources[net]:
+            fail(f"{net} has no source")
+    solves[(net, scale)] = {"drop_v": float(drop[1]), "power_w": float(total[1]),
+                            "design_mw": float(power_match[1]), "pads_mw": float(power_match[3])}
+    print(f"{net} at {scale}: design power {power_match[1]} mW (SRAMs {power_match[2]} mW, pads "
+          f"{power_match[3]} mW), {annotation[1]} pins annotated, solver power {float(total[1]) * 1e3:.3f} mW")
+
 failures = []
 rows = []
 for scale in ("1.00", "1.25"):
@@ -196,6 +237,7 @@ for scale in ("1.00", "1.25"):
 
         # Read every node's voltage and check the worst against the report
         nodes = []
+        drops = {}
         nominal = SUPPLY_V if net == "VDD" else 0.0
         with open(voltages) as handle:
             reader = csv.reader(handle)
@@ -209,33 +251,55 @@ for scale in ("1.00", "1.25"):
                 except ValueError:
                     fail(f"unparsed line in {voltages}: {','.join(record)}")
                 nodes.append((x, y, abs(voltage - nominal) * 1e3))
+                drops[(record[0], record[1], record[3], record[4])] = nodes[-1][2]
         if not nodes:
             fail(f"{voltages} holds no node")
         worst_mv = max(drop for _, _, drop in nodes)
         reported_mv = solves[(net, scale)]["drop_v"] * 1e3
-        worst_pct = worst_mv / (SUPPLY_V * 1e3) * 100
+        solves[(net, scale)]["worst_mv"] = worst_mv
+        solves[(net, scale)]["drops"] = drops
+
+        # Judge the scaled load by the larger of its own solve and the
+        # full-load solve times 1.25, because an instance whose power the
+        # timer takes from its clocks may not rise by exactly 1.25
+        judged_mv = worst_mv
+        if scale == "1.25":
+            judged_mv = max(worst_mv, 1.25 * solves[(net, "1.00")]["worst_mv"])
+        worst_pct = judged_mv / (SUPPLY_V * 1e3) * 100
         limit_mv = limit_pct[scale] / 100 * SUPPLY_V * 1e3
         picture = out / f"ir_{net}_{scale.replace('.', 'p')}.png"
         draw_map(picture, nodes, die, sources[net], limit_mv)
         verdict = "met" if worst_pct <= limit_pct[scale] else "missed"
         rows.append(f"{net:4} {scale:>6} {solves[(net, scale)]['power_w'] * 1e3:9.2f} {reported_mv:9.2f} "
-                    f"{worst_mv:9.2f} {worst_pct:7.2f} {limit_pct[scale]:6.2f}  {verdict:7} {picture}")
+                    f"{worst_mv:9.2f} {judged_mv:9.2f} {worst_pct:7.2f} {limit_pct[scale]:6.2f}  {verdict:7} {picture}")
         print(f"  {net} at {scale} times: worst drop {worst_mv:.2f} mV at the cell pins, {reported_mv:.2f} mV "
-              f"reported, {worst_pct:.2f}% against {limit_pct[scale]}%, map {picture}", flush=True)
+              f"reported, judged {judged_mv:.2f} mV, {worst_pct:.2f}% against {limit_pct[scale]}%, map {picture}",
+              flush=True)
         if worst_pct > limit_pct[scale]:
             failures.append(f"{net} drops {worst_pct:.2f}% at {scale} times full load, over {limit_pct[scale]}%")
-        solves[(net, scale)]["worst_mv"] = worst_mv
 
-# The grid is linear, so the scaled solve must give 1.25 times the drop
+# The scaled activity must carry 1.25 times the power, and the grid, being
+# linear, must then drop 1.25 times as much
 for net in ("VDD", "VSS"):
-    ratio = solves[(net, "1.25")]["worst_mv"] / solves[(net, "1.00")]["worst_mv"]
-    print(f"{net}: drop at 1.25 times over drop at full load = {ratio:.3f}")
-    if abs(ratio - 1.25) > 0.01:
-        failures.append(f"{net}: the scaled solve gives {ratio:.3f} times the drop, not 1.25")
+    power_ratio = solves[(net, "1.25")]["power_w"] / solves[(net, "1.00")]["power_w"]
+    print(f"{net}: power at 1.25 times over full-load power = {power_ratio:.4f}")
+    if abs(power_ratio - 1.25) > 0.005:
+        failures.append(f"{net}: the scaled activity gives {power_ratio:.4f} times the power, not 1.25")
+    full = solves[(net, "1.00")]["drops"]
+    scaled = solves[(net, "1.25")]["drops"]
+    ratios = sorted(scaled[key] / drop for key, drop in full.items() if key in scaled and drop > 1.0)
+    if not ratios:
+        fail(f"{net}: no node drops more than 1 mV at full load")
+    median = ratios[len(ratios) // 2]
+    print(f"{net}: drop at 1.25 times over drop at full load, {len(ratios)} pins: median {median:.3f}, "
+          f"least {ratios[0]:.3f}, most {ratios[-1]:.3f}")
+    if abs(median - 1.25) > 0.0125:
+        failures.append(f"{net}: the scaled solve gives {median:.3f} times the drop at the median pin, not 1.25")
 
 lines = [f"odb {args.odb}, activity {args.saif}",
-         f"{'net':4} {'load':>6} {'power':>9} {'reported':>9} {'worst':>9} {'drop':>7} {'limit':>6}  verdict  map",
-         f"{'':4} {'':>6} {'mW':>9} {'mV':>9} {'mV':>9} {'%':>7} {'%':>6}"] + rows
+         f"{'net':4} {'load':>6} {'power':>9} {'reported':>9} {'worst':>9} {'judged':>9} {'drop':>7} {'limit':>6}  "
+         f"verdict  map",
+         f"{'':4} {'':>6} {'mW':>9} {'mV':>9} {'mV':>9} {'mV':>9} {'%':>7} {'%':>6}"] + rows
 print("\n".join(lines))
 (out / "summary.txt").write_text("\n".join(lines) + "\n")
 for failure in failures:

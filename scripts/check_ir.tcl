@@ -1,18 +1,62 @@
-# Static IR drop at full load and at 1.25 times it
+# Static IR drop of one rail
 set out $::env(IR_OUT)
 set supply 1.2
 set_thread_count $::env(IR_THREADS)
 source scripts/power_setup.tcl
 
-# Annotate the full-load activity
+# Annotate the activity. For a scaled load the clocks run faster by the same
+# factor, because the timer takes clock pins' activity from the clocks.
 read_saif -scope dut $::env(IR_SAIF)
 report_activity_annotation
+set scale $::env(IR_SCALE)
+if {$scale != 1.0} {
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} {
+      set period [expr {[get_property $clock period] / $scale}]
+      create_clock -name [get_name $clock] -period $period [get_property $clock sources]
+      puts [format "clock %s at %.4f ns" [get_name $clock] $period]
+    }
+  }
+}
 
 # Report the die outline for the maps
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 puts [format "die %.1f %.1f %.1f %.1f" [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] \
   [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
+
+# Keep only the listed sources when a list is given, to feed the grid from
+# fewer pads than the chip has
+if {$::env(IR_SOURCES) ne ""} {
+  set wanted {}
+  set file [open $::env(IR_SOURCES)]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*(\w+)\s+([\d.]+)\s+([\d.]+)\s*$} $line -> name x y]} {
+      lappend wanted [list $name $x $y]
+    } elseif {[string trim $line] ne "" && ![string match "#*" [string trim $line]]} {
+      error "unparsed source line: $line"
+    }
+  }
+  close $file
+  foreach name {VDD VSS} {
+    foreach bterm [[$block findNet $name] getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set box [lindex [$bpin getBoxes] 0]
+        set x [expr {([$box xMin] + [$box xMax]) / (2 * $dbu)}]
+        set y [expr {([$box yMin] + [$box yMax]) / (2 * $dbu)}]
+        set keep 0
+        foreach source $wanted {
+          if {[lindex $source 0] eq $name && abs([lindex $source 1] - $x) < 1.0 && abs([lindex $source 2] - $y) < 1.0} {
+            set keep 1
+          }
+        }
+        if {!$keep} {
+          odb::dbBPin_destroy $bpin
+        }
+      }
+    }
+  }
+}
 
 # List the sources: the pins of each supply net, which sit on the supply pads
 foreach name {VDD VSS} {
@@ -27,38 +71,15 @@ foreach name {VDD VSS} {
   }
 }
 
-# Leave out the pads' own current, and keep every other instance's power
+# Report the power that the grid carries
 set scene [sta::cmd_scene]
-set powers {}
-set pads 0
-set total 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isPad]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power 0.0
-    incr pads
-    continue
-  }
-  set cell [sta::find_instance [$inst getName]]
-  if {$cell eq "NULL" || $cell eq ""} {
-    continue
-  }
-  set power [lindex [sta::instance_power $cell $scene] 3]
-  lappend powers [$inst getName] $power
-  set total [expr {$total + $power}]
-}
-puts [format "instance power without pads: %.3f mW over %d instances, %d pads left out" \
-  [expr {$total * 1e3}] [expr {[llength $powers] / 2}] $pads]
+set values [sta::design_power $scene]
+puts [format "design power: total %.3f mW, macros %.3f mW, pads %.3f mW" [expr {[lindex $values 3] * 1e3}] \
+  [expr {[lindex $values 19] * 1e3}] [expr {[lindex $values 23] * 1e3}]]
 
-# Solve each rail at full load, then at 1.25 times
-foreach scale {1.00 1.25} {
-  foreach {name power} $powers {
-    set_pdnsim_inst_power -inst $name -power [expr {$power * $scale}]
-  }
-  foreach {net voltage} [list VDD $supply VSS 0.0] {
-    set_pdnsim_net_voltage -net $net -voltage $voltage
-    puts "IR solve $net $scale"
-    analyze_power_grid -net $net -voltage_file $out/${net}_$scale.csv -error_file $out/${net}_$scale.errors
-    puts "IR solved $net $scale"
-  }
-}
+# Solve the rail
+set net $::env(IR_NET)
+set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply : 0.0}]
+puts "IR solve $net"
+analyze_power_grid -net $net -voltage_file $out.csv -error_file $out.errors
+puts "IR solved $net"

@@ -1,0 +1,169 @@
+Checks beside sign-off
+======================
+
+The sign-off command simulates the testbench on the RTL and the netlists,
+measures power on the full-load workload and the static IR drop at that
+power. The specification sets further targets that the command does not
+judge: no control output may be unknown after reset, the standard-cell power
+must fall with the load, and the IR drop must stay within its limit at 1.25
+times full-load power. The scripts below check these. Each prints its figures
+as it runs, ends with a line ``... CHECK PASS`` or ``... CHECK FAIL``, and exits
+non-zero when a figure is missed or when an input is missing, cannot be read
+or a tool fails.
+
+=================  ===========================================  ============
+Command            What it checks                               Time
+=================  ===========================================  ============
+``make reset-x``   no unknown value on the control signals       about 1 min
+                   after reset (RTL, Icarus Verilog)
+``make power``     idle and partial-load standard-cell power     3 to 30 min
+                   against full load (netlist, Verilator and
+                   OpenSTA)
+``make ir``        static IR drop of VDD and VSS at full load    about 15 min
+                   and 1.25 times it, with a map of each
+=================  ===========================================  ============
+
+The power and IR checks read ``build/flow/final.odb``. Until the routed
+database exists, you can run them on the placed one with
+``make power CHECK_ODB=build/flow/place.odb``. Every check has a target with
+the suffix ``-bad`` that runs it on a planted fault from ``tests/cases/`` and
+passes only when the check fails there.
+
+Four-state reset check
+----------------------
+
+``scripts/check_reset_x`` elaborates the chip RTL with Yosys (``read_slang``,
+then ``proc``) and writes it as plain Verilog, because Icarus Verilog cannot
+read some of the SystemVerilog that the RTL uses. It simulates that Verilog
+in Icarus with the kit's pad, cell and SRAM models from ``$PDK_ROOT``
+(``-DFUNCTIONAL`` for the SRAMs). The elaboration turns every ``if`` and
+``case`` into multiplexers, so an unknown condition makes the result unknown
+where the RTL in a simulator would take the ``else`` branch. The check is
+therefore more pessimistic than an RTL simulation, as a netlist would be.
+
+The bench ``scripts/reset_x_tb.sv`` holds ``rst_n`` low for 200 ns with all
+three clocks running, releases it, and from then on samples every signal in
+the table below. Core signals are sampled on each falling edge of
+``core_clk``, line signals on each falling edge of ``tx_clk``. Meanwhile idle
+cells run on all eight receive lines, and over SPI the bench reads ``ID``,
+writes ``IRQ_ENABLE`` with every bit set and sets ``CONTROL.ENABLE``. At
+21 us it reads ``STATUS``.
+
+================================  =====  =====================================
+Signal                            Count  Where
+================================  =====  =====================================
+``irq``, ``spi_miso``             2      chip pins
+``tx_clk_out``                    1      chip pin
+``tx_data[31:0]``                 32     chip pins, from the release on
+``A_MEN``, ``A_WEN``, ``A_REN``   30     every SRAM macro
+``A_BIST_EN``, ``A_BIST_MEN``,    40     every SRAM macro
+``A_BIST_WEN``, ``A_BIST_REN``
+``GATE``, ``SCE``                 2      the switch clock gate
+``S``                             2      the two clock muxes
+================================  =====  =====================================
+
+The script finds the macros, the clock gate and the muxes in the elaborated
+design by cell name, and stops when it does not find all ten macros. The check
+passes when no sample is unknown, ``ID`` reads 0x43535701, ``STATUS`` shows
+all eight receive ports in SYNC and every transmit line has started an idle
+cell. The last three show that the simulation is alive.
+
+The check leaves out: cells with a known connection (the tables hold unknown
+values after power-up, so the bench sends idle cells only), soft resets of
+single ports, the BIST, scan mode, the netlist, and timing. ``make reset-x-bad``
+replaces ``csw_irq`` with ``tests/cases/reset_x/csw_irq_status_unreset.sv``,
+whose status register has lost its reset, and must see ``irq`` go unknown.
+
+Power of the three workloads
+----------------------------
+
+``scripts/check_power.py`` writes the netlist of the database, builds a
+gate-level testbench from it and the chip testbench in Verilator, runs the
+bench's ``workload``, ``idle`` and ``partial`` runs on it, and keeps the
+activity of a window of each run as SAIF. OpenSTA then reports power at the
+typical corner (1.2 V, 25 C) with the ``func`` mode's constraints. The cell
+models come from the kit's Liberty through Yosys, with the clock gate modelled
+in ``scripts/power_cells.v`` because Liberty gives it no function. The SRAMs
+use the kit's behavioural model. The first build of the gate-level bench takes
+10 to 30 minutes. It is rebuilt only when the netlist or a source changes.
+
+========  ============  ==========================================  ========
+Workload  Bench run     Window                                      Length
+========  ============  ==========================================  ========
+full      ``workload``  66 to 106 us after the first cell boundary  40 us
+idle      ``idle``      from the write of ``IRQ_ENABLE``, idle      12 us
+                        cells only
+partial   ``partial``   from the first cell boundary until the      25.44 us
+                        first port has sent its last cell
+========  ============  ==========================================  ========
+
+The windows are listed in ``scripts/power_workloads.txt``. The script checks
+the full and partial windows against the case files in ``tests/cases/`` and
+prints the load offered in the partial window (27.6% unicast with the current
+cases). Every run must end in ``BENCH PASS`` on the netlist, since activity
+from a failing run means nothing.
+
+Standard-cell power is the total less the SRAM macros and the pads, which are
+reported apart. The check passes when idle is at most 15% and partial at most
+40% of full load, when at least 90% of the pins are annotated from the SAIF,
+and when no net is unknown in a window. The annotation report lists the pins
+that were not annotated (``build/power/NAME.unannotated.txt``).
+
+The method leaves out glitches, because the simulation has no delays, and the
+clock tree until the database has one (the clocks are then ideal). Parasitics
+are extracted when the database is routed, and estimated from placement
+before. SRAM power comes from the kit's typical Liberty and is an estimate.
+Verilator's SAIF counts time from zero and a rise for every net that is high
+when the file opens, so the script moves each net's times to the window and
+drops that rise from nets that stay high. A net that is high at the start and
+toggles in the window keeps one extra transition, which adds less than 0.1%
+of the clock's transitions. ``make power-bad`` measures the idle row under full
+load (``tests/cases/power/idle_under_traffic.txt``) and must see the idle
+limit missed.
+
+IR drop of VDD and VSS
+----------------------
+
+``scripts/check_ir.py`` takes the full-load activity from the power check
+(``build/power/workload.saif``) and solves each rail with OpenROAD's
+``analyze_power_grid``, which draws each instance's power from the timer. Each
+supply net is fed at its pins, which the flow places on the bond pads of the
+six VDD and six VSS pads, so current enters the core ring only where the
+supply pads are. For 1.25 times full-load power the script writes a copy of
+the activity with every toggle rate raised by 1.25 (a shorter ``DURATION``)
+and runs the clocks 1.25 times faster, since the timer takes the clock pins'
+activity from the clocks. Dynamic power then grows by 1.25, and leakage is
+under 0.1% of the total. Each rail at each load is solved in an OpenROAD
+session of its own, two at a time. The script reads the voltage of every
+cell's supply pin, checks the worst drop against the solver's report, and
+draws a map of each rail at each load (``build/ir/ir_NET_1p00.png`` and
+``_1p25.png``).
+
+==========================  ========  =====================================
+Load                        Limit     Source of the limit
+==========================  ========  =====================================
+full-load power             1.6%      ``ir_drop_pct`` in
+                                      ``signoff/csw_chip.limits.toml``
+1.25 times full-load power  2.0%      the specification's static IR budget
+==========================  ========  =====================================
+
+Besides the limits, the check fails when the scaled run does not carry 1.25
+times the power (within 0.5%) or does not drop 1.25 times as much (within
+1%), since the grid is linear and either miss means that the scaled solve
+is wrong.
+
+In a map, each pixel of 5 um shows the worst drop of the cell pins inside it,
+from blue through green and yellow to red at the limit. White marks a drop
+over the limit, magenta squares mark the sources, and the bar at the right
+runs from zero to the limit.
+
+The pads' power is included in what the grid carries, although most of it is
+drawn from IOVDD, so the figures are pessimistic by the pads' share (about
+three quarters of the power at full load, most of it entering the ring next to
+the sources). The solver's per-instance override (``set_pdnsim_inst_power``)
+is not used: on the placed database, a solve with every instance set to zero
+power still reported the 13.4 mV of full load. The check leaves out the
+resistance of the pad ring's supply bus, the package and the bond wires,
+dynamic drop, and current density (electromigration). ``make ir-bad`` feeds
+each rail from one pad on the south edge
+(``tests/cases/ir/one_pad_per_rail.txt``) and must see the limit missed.

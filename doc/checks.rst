@@ -19,7 +19,7 @@ Command            What it checks                               Time
 ``make power``     idle and partial-load standard-cell power     3 to 30 min
                    against full load (netlist, Verilator and
                    OpenSTA)
-``make ir``        static IR drop of VDD and VSS at full load    about 15 min
+``make ir``        static IR drop of VDD and VSS at full load    about 10 min
                    and 1.25 times it, with a map of each
 =================  ===========================================  ============
 

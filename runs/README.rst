@@ -28,3 +28,22 @@ placed). The ``map`` placement was a comparison run, so its overflow and area
 were not kept. The row marked 4 is ``&nf`` with the four-input NAND, NOR, AND
 and OR cells withheld from the mapper. The first synthesis of the whole chip, on an earlier commit,
 is recorded in first_synthesis.rst.
+
+Checks beside sign-off
+----------------------
+
+These are the project's own checks (doc/checks.rst). Power ratios are of
+standard-cell power to full load, IR drops are the worst of VDD and VSS.
+
+================  =========================  ============  ======  =======  ==========  =================
+Check             Figure                     Limit         Result  Commit   Date        Record
+================  =========================  ============  ======  =======  ==========  =================
+reset-x, RTL      0 of 109 signals unknown   none unknown  pass    2c7bcac  2026-12-20  checks_placed.rst
+power, placed     idle 67.0%                 15%           missed  930aad8  2026-12-20  checks_placed.rst
+power, placed     partial 86.6%              40%           missed  930aad8  2026-12-20  checks_placed.rst
+IR drop, placed   1.12% at full load         1.6%          met     066b9e4  2026-12-20  checks_placed.rst
+IR drop, placed   1.40% at 1.25 times        2.0%          met     066b9e4  2026-12-20  checks_placed.rst
+================  =========================  ============  ======  =======  ==========  =================
+
+The placed figures use the database of the 24f00e7 flow run, before the
+clock tree and routing.

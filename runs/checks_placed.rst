@@ -69,8 +69,10 @@ Count  Registers
 1,373  others, among them the line FIFOs' synchronizers and counters
 =====  ====================================================
 
-The cell state of every slot is clocked in every cycle although it changes
-only when a cell is stored, offered or returned. Gating the owed, alloc and
+Summing the instances' idle power in a session set up as the check's, the
+owed registers take 12.08 mW and the alloc and queued registers 3.02 mW of
+the 31.98 mW. The cell state of every slot is clocked in every cycle although
+it changes only when a cell is stored, offered or returned. Gating the owed, alloc and
 queued registers by their write enables is the first fix for the RTL. The
 receive and transmit line logic must run on idle cells, so the idle limit also
 needs the line clocks' share to be small. Until then the limits stay missed

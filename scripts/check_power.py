@@ -191,7 +191,7 @@ print(f"offered load in the partial window: {offered:.1%} of the receive lines, 
 
 out = Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
-environment = dict(os.environ, TMPDIR="/tmp")
+environment = dict(os.environ)
 
 # Write the netlist and the cell models
 netlist = out / "netlist.v"

@@ -158,11 +158,11 @@ over the limit, magenta squares mark the sources, and the bar at the right
 runs from zero to the limit.
 
 The pads' power is included in what the grid carries, although most of it is
-drawn from IOVDD, so the figures are pessimistic by the pads' share (about
-three quarters of the power at full load, most of it entering the ring next to
-the sources). The solver's per-instance override (``set_pdnsim_inst_power``)
-is not used: on the placed database, a solve with every instance set to zero
-power still reported the 13.4 mV of full load. The check leaves out the
+drawn from IOVDD, so the figures are pessimistic by the pads' share. The
+solver's per-instance override (``set_pdnsim_inst_power``) is not used,
+because on the placed database a solve with every instance set to zero power
+still reported the full-load drop (runs/checks_placed.rst, which also gives
+the pads' share). The check leaves out the
 resistance of the pad ring's supply bus, the package and the bond wires,
 dynamic drop, and current density (electromigration). ``make ir-bad`` feeds
 each rail from one pad on the south edge

@@ -18,7 +18,7 @@ help:
 	@echo "make reset-x-bad      the same check on a planted fault, which must fail"
 	@echo "make power            standard-cell power of the three workloads (CHECK_ODB=...)"
 	@echo "make power-bad        the power check on windows that must fail"
-	@echo "make ir               static IR drop maps of VDD and VSS at full load"
+	@echo "make ir               static IR drop maps of VDD and VSS, full load and 1.25 times"
 	@echo "make ir-bad           the IR check fed from one pad pair, which must fail"
 
 model:

@@ -114,7 +114,7 @@ parser.add_argument("--odb", default="build/flow/final.odb")
 parser.add_argument("--saif", default="build/power/workload.saif", help="full-load activity from the power check")
 parser.add_argument("--spef", default="build/power/parasitics.spef", help="parasitics, shared with the power check")
 parser.add_argument("--out", default="build/ir")
-parser.add_argument("--sources", default="", help="file of the pad pins to keep as sources: NET X Y in um")
+parser.add_argument("--sources", default="", help="file of the supply pads whose pins stay sources, one name a line")
 parser.add_argument("--threads", type=int, default=2)
 args = parser.parse_args()
 

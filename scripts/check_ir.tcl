@@ -25,16 +25,26 @@ set die [$block getDieArea]
 puts [format "die %.1f %.1f %.1f %.1f" [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] \
   [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
 
-# Keep only the listed sources when a list is given, to feed the grid from
-# fewer pads than the chip has
+# Keep only the sources on the listed supply pads when a list is given, to
+# feed the grid from fewer pads than the chip has
 if {$::env(IR_SOURCES) ne ""} {
-  set wanted {}
+  set boxes {}
   set file [open $::env(IR_SOURCES)]
   foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*(\w+)\s+([\d.]+)\s+([\d.]+)\s*$} $line -> name x y]} {
-      lappend wanted [list $name $x $y]
-    } elseif {[string trim $line] ne "" && ![string match "#*" [string trim $line]]} {
-      error "unparsed source line: $line"
+    set name [string trim $line]
+    if {$name eq "" || [string match "#*" $name]} {
+      continue
+    }
+    set found 0
+    foreach inst_name [list $name IO_BOND_$name] {
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL"} {
+        lappend boxes [$inst getBBox]
+        incr found
+      }
+    }
+    if {!$found} {
+      error "no pad named $name"
     }
   }
   close $file
@@ -42,11 +52,11 @@ if {$::env(IR_SOURCES) ne ""} {
     foreach bterm [[$block findNet $name] getBTerms] {
       foreach bpin [$bterm getBPins] {
         set box [lindex [$bpin getBoxes] 0]
-        set x [expr {([$box xMin] + [$box xMax]) / (2 * $dbu)}]
-        set y [expr {([$box yMin] + [$box yMax]) / (2 * $dbu)}]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set keep 0
-        foreach source $wanted {
-          if {[lindex $source 0] eq $name && abs([lindex $source 1] - $x) < 1.0 && abs([lindex $source 2] - $y) < 1.0} {
+        foreach pad $boxes {
+          if {$x >= [$pad xMin] && $x <= [$pad xMax] && $y >= [$pad yMin] && $y <= [$pad yMax]} {
             set keep 1
           }
         }

@@ -27,7 +27,8 @@ foreach net [$block getNets] {
 set spef $::env(CHECK_SPEF)
 if {$routed > $signal_nets / 2} {
   if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(CHECK_ODB)]} {
-    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
   }
   read_spef $spef

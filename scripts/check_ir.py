@@ -135,7 +135,7 @@ print(f"limits: {full_limit_pct}% of {SUPPLY_V} V at full load, {SCALED_LIMIT_PC
 
 out = Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
-for stale in list(out.glob("*.csv")) + list(out.glob("*.log")):
+for stale in list(out.glob("*.csv")) + list(out.glob("*.log")) + list(out.glob("*.png")):
     stale.unlink()
 
 # Raise every net's toggle rate by 1.25 through a shorter DURATION. Dynamic
@@ -158,6 +158,24 @@ with open(args.saif) as source, open(scaled_saif, "w") as target:
         target.write(line)
 if duration is None:
     fail(f"{args.saif} has no DURATION")
+
+# Extract the parasitics once, ahead of the parallel sessions that read them
+setup_log = out / "setup.log"
+print(f"running openroad scripts/power_setup.tcl (log {setup_log})", flush=True)
+try:
+    with open(setup_log, "w") as handle:
+        setup = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(args.threads),
+                                "scripts/power_setup.tcl"], stdout=handle, stderr=subprocess.STDOUT,
+                               env=dict(os.environ, CHECK_ODB=args.odb, CHECK_SPEF=args.spef), timeout=7200)
+except subprocess.TimeoutExpired:
+    fail("openroad did not finish scripts/power_setup.tcl within 7200 s")
+if setup.returncode != 0:
+    print(setup_log.read_text()[-3000:])
+    fail(f"openroad exited with {setup.returncode} in scripts/power_setup.tcl")
+parasitics = re.search(r"^parasitics: (.*)$", setup_log.read_text(), re.M)
+if not parasitics:
+    fail(f"{setup_log} does not say how the parasitics were taken")
+print(f"parasitics: {parasitics[1]}", flush=True)
 
 # Solve each rail at each load in a session of its own, two at a time
 saifs = {"1.00": args.saif, "1.25": str(scaled_saif)}

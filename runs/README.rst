@@ -43,7 +43,12 @@ power, placed     idle 67.0%                 15%           missed  930aad8  2026
 power, placed     partial 86.6%              40%           missed  930aad8  2026-12-20  checks_placed.rst
 IR drop, placed   1.12% at full load         1.6%          met     066b9e4  2026-12-20  checks_placed.rst
 IR drop, placed   1.40% at 1.25 times        2.0%          met     066b9e4  2026-12-20  checks_placed.rst
+reset-x, RTL      0 of 109 signals unknown   none unknown  pass    eab8464  2026-12-20  checks_placed.rst
+power, placed     idle 65.6%                 15%           missed  eab8464  2026-12-20  checks_placed.rst
+power, placed     partial 86.7%              40%           missed  eab8464  2026-12-20  checks_placed.rst
+IR drop, placed   1.23% at 1.25 times        2.0%          met     eab8464  2026-12-20  checks_placed.rst
 ================  =========================  ============  ======  =======  ==========  =================
 
-The placed figures use the database of the 24f00e7 flow run, before the
-clock tree and routing.
+The placed figures use the database of the flow run of the commit named in
+the row (for the checks' own commits, 24f00e7), before the clock tree and
+routing.

@@ -129,11 +129,36 @@ south edge, failed as it should::
     FAIL VDD drops 9.51% at 1.25 times full load, over 2.0%
     FAIL VSS drops 8.91% at 1.25 times full load, over 2.0%
 
+``make ir CHECK_ODB=build/flow/place.odb`` at d36e100, with the parasitics
+step and the pad list of the bad case by name, gave the same four figures.
+
 The power includes the pads (142 mW at full load), so the drops are
 pessimistic. The worst drop lies in the middle of the core's east half, at the
 resolve and grant logic, furthest from the six pad pairs. The maps are
 ``ir_place_VDD_1p00.png``, ``ir_place_VSS_1p00.png``, ``ir_place_VDD_1p25.png``
 and ``ir_place_VSS_1p25.png`` in this folder, drawn by scripts/check_ir.py.
+
+Placed design of eab8464
+------------------------
+
+The same scripts (1b8c0c0 for power, 24c9046 for the IR check, without its
+later parasitics step) ran in a clean export of eab8464, the main line after
+the timing and testbench merges, on the ``place.odb`` of its flow run (scan
+chains stitched). This also shows that the checks run from a checkout with
+the installed tools alone. Every bench run passed on the netlist, and 368,707
+of 368,783 pins were annotated.
+
+=====================  ========  ========
+Figure                 Measured  Limit
+=====================  ========  ========
+reset-x                0 of 109  none
+idle power             65.6%     15%
+partial power          86.7%     40%
+VDD, full load         0.98%     1.6%
+VSS, full load         0.92%     1.6%
+VDD, 1.25 times        1.23%     2.0%
+VSS, 1.25 times        1.15%     2.0%
+=====================  ========  ========
 
 Not checked
 -----------

@@ -4,7 +4,8 @@ SIGNOFF_CONFIG := signoff/csw_chip.toml
 JOBS ?= 4
 
 .PHONY: help model bench mutants flow synth floorplan place early floorplan-check scan-check scan-check-bad \
-  gating-check gating-check-bad ci signoff
+  gating-check gating-check-bad ci signoff \
+  reset-x reset-x-bad power power-bad ir ir-bad
 
 help:
 	@echo "make model            Murphi models of the scheduling protocol (needs rumur)"
@@ -18,6 +19,12 @@ help:
 	@echo "make gating-check     share of flip-flops behind clock gates in the synthesized netlist"
 	@echo "make gating-check-bad the same on a netlist with 60% gated, which must fail"
 	@echo "make ci               what CI runs"
+	@echo "make reset-x          four-state simulation: no control output unknown after reset"
+	@echo "make reset-x-bad      the same check on a planted fault, which must fail"
+	@echo "make power            standard-cell power of the three workloads (CHECK_ODB=...)"
+	@echo "make power-bad        the power check on windows that must fail"
+	@echo "make ir               static IR drop maps of VDD and VSS, full load and 1.25 times"
+	@echo "make ir-bad           the IR check fed from one pad pair, which must fail"
 
 model:
 	$(MAKE) -C models model
@@ -49,3 +56,48 @@ gating-check-bad:
 
 ci:
 	bash .ci/run
+
+# Four-state reset check, and its planted fault: the interrupt status
+# register without its reset
+reset-x:
+	python3 scripts/check_reset_x --out build/reset_x
+
+reset-x-bad:
+	mkdir -p build
+	if python3 scripts/check_reset_x --out build/reset_x_bad \
+	    --replace tests/cases/reset_x/csw_irq_status_unreset.sv > build/reset_x_bad.log 2>&1; then \
+	  cat build/reset_x_bad.log; echo "reset-x check passed on csw_irq_status_unreset"; exit 1; fi
+	grep "^FAIL" build/reset_x_bad.log
+	grep -q "^FAIL probe core irq unknown" build/reset_x_bad.log
+	echo "reset-x check failed on the planted fault as it should"
+
+# Power and IR drop of the final database; before routing, give
+# CHECK_ODB=build/flow/place.odb
+CHECK_ODB ?= build/flow/final.odb
+
+power:
+	python3 scripts/check_power.py --odb $(CHECK_ODB) --out build/power
+
+# The idle row measured under full load must miss the idle limit
+power-bad:
+	mkdir -p build
+	if python3 scripts/check_power.py --odb $(CHECK_ODB) --out build/power_bad --bench-dir build/power/sim \
+	    --workloads tests/cases/power/idle_under_traffic.txt > build/power_bad.log 2>&1; then \
+	  cat build/power_bad.log; echo "power check passed on idle_under_traffic"; exit 1; fi
+	grep "^FAIL" build/power_bad.log
+	grep -q "^FAIL idle standard-cell power" build/power_bad.log
+	echo "power check failed on idle_under_traffic as it should"
+
+ir:
+	python3 scripts/check_power.py --odb $(CHECK_ODB) --out build/power --activity workload
+	python3 scripts/check_ir.py --odb $(CHECK_ODB) --saif build/power/workload.saif --out build/ir
+
+# One supply pad per rail must miss the IR limit
+ir-bad:
+	python3 scripts/check_power.py --odb $(CHECK_ODB) --out build/power --activity workload
+	if python3 scripts/check_ir.py --odb $(CHECK_ODB) --saif build/power/workload.saif --out build/ir_bad \
+	    --sources tests/cases/ir/one_pad_per_rail.txt > build/ir_bad.log 2>&1; then \
+	  cat build/ir_bad.log; echo "IR check passed on one_pad_per_rail"; exit 1; fi
+	grep "^FAIL" build/ir_bad.log
+	grep -q "^FAIL V[DS][DS] drops" build/ir_bad.log
+	echo "IR check failed on one_pad_per_rail as it should"

@@ -14,11 +14,15 @@ module csw_spi_master (
   logic        in_bit;
   logic [63:0] frame_bits;
   int          frame_length;
+  realtime     frame_start;
 
   initial begin
     spi_sclk = 0;
     spi_cs_n = 1;
     spi_mosi = 0;
+    spi_busy_ns = 0;
+    spi_table_ns = 0;
+    spi_frames = 0;
   end
 
   // Shift one bit; the slave samples on the rising edge and answers after the falling one
@@ -38,6 +42,7 @@ module csw_spi_master (
   initial begin
     forever begin
       wait (spi_request);
+      frame_start = $realtime;
       if (spi_miso !== 1'b0)
         fail($sformatf("spi_miso is %b with spi_cs_n high", spi_miso));
       spi_cs_n = 0;
@@ -70,6 +75,10 @@ module csw_spi_master (
       spi_cs_n = 1;
       spi_mosi = 0;
       #(2 * spi_half_period);
+      spi_busy_ns += $realtime - frame_start;
+      if (spi_address >= 16'h1000 && spi_kind != SPI_RAW)
+        spi_table_ns += $realtime - frame_start;
+      spi_frames++;
       spi_request = 0;
     end
   end

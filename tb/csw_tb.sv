@@ -631,6 +631,8 @@ module csw_tb;
     foreach (copies_seen[j])
       copies += int'(copies_seen[j]);
     $display("csw_tb: %0d copies checked on the transmit lines", copies);
+    $display("csw_tb: SPI busy %0.1f us in %0d frames, %0.1f us of them on the tables, of %0.1f us simulated",
+             spi_busy_ns / 1000.0, spi_frames, spi_table_ns / 1000.0, $realtime / 1000.0);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

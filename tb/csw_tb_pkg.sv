@@ -59,6 +59,11 @@ package csw_tb_pkg;
   realtime     spi_half_period = 50.0;
   realtime     spi_last_rise;
 
+  // SPI time of the run
+  realtime     spi_busy_ns;
+  realtime     spi_table_ns;
+  int          spi_frames;
+
   // Error count of the run
   int errors;
 

@@ -57,14 +57,32 @@ def multicast(rng, tables, port, size, few=False):
     return tables.header(port, index, rng.randrange(8), rng.randrange(2))
 
 
-# Unicast header that uses an entry of the port's own label space where one
-# serves the output, so that a lookup in another port's entries shows
+def multicast_entry(rng, tables, port, index):
+    return tables.header(port, index, rng.randrange(8), rng.randrange(2))
+
+
+# Every connection entry that a run uses costs 3.2 us of SPI on each port
+# that uses it, and the entries of a port that lie side by side load in one
+# burst. The runs below therefore give each port only the few connections
+# that their traffic needs, in neighbouring entries.
+
+# The two outputs whose unicast entries a port uses, so that every output
+# takes unicast cells from exactly two ports
+def output_pair(port):
+    return [port & ~1, port | 1]
+
+
+# Two multicast connections of neighbouring sizes, rotating over the ports so
+# that the sizes 2 to 8 all occur
+def multicast_pair(tables, port):
+    first = tables.MULTICAST + port % 6
+    return [first, first + 1]
+
+
+# Unicast header through the port's own label space: output p on entry 26
+# and output p+4 on entry 27, which another port's entries would send elsewhere
 def unicast_own_label(rng, tables, port, output):
-    index = tables.UNICAST + output
-    if output == port:
-        index = tables.OWN_OUTPUT
-    if output == (port + 4) % model.PORTS:
-        index = tables.OWN_LABEL
+    index = tables.OWN_OUTPUT if output == port else tables.OWN_LABEL
     return tables.header(port, index, rng.randrange(8), rng.randrange(2))
 
 
@@ -76,23 +94,24 @@ def unicast_output(tables, port, header):
 # cell, so the throughput window opens at 66 us and lasts 40 slots: one idle
 # cell on one line then costs 25 kcps, and the figure separates full lines
 # (7547 kcps) from the 7500 kcps floor by two idle cells. Cells keep arriving
-# until the window closes.
+# until the window closes. A third of the cells are multicast on the port's
+# two multicast connections, the others unicast to one of its two outputs.
 def traffic_workload(rng, tables):
     ports = []
     for port in range(model.PORTS):
         entries = []
         for _ in range(102):
             if rng.random() < 1 / 3:
-                header = multicast(rng, tables, port, rng.randint(2, 8))
+                header = multicast_entry(rng, tables, port, rng.choice(multicast_pair(tables, port)))
             else:
-                header = unicast(rng, tables, port, rng.randrange(model.PORTS))
+                header = unicast(rng, tables, port, rng.choice(output_pair(port)))
             entries.append((0, header, 0))
         ports.append(place(entries))
     return ports, {"lanes": None, "window": (66_000.0, 106_000.0)}
 
 
-# Light unicast load; cells for output p or p+4 on port p may use the port's
-# own label space
+# Light unicast load: port p sends to outputs p and p+4, both through its own
+# label space
 def traffic_partial(rng, tables):
     ports = []
     for port in range(model.PORTS):
@@ -101,7 +120,8 @@ def traffic_partial(rng, tables):
             gap = 0
             while rng.random() >= 0.25:
                 gap += 1
-            entries.append((gap, unicast_own_label(rng, tables, port, rng.randrange(model.PORTS)), 0))
+            output = rng.choice([port, (port + 4) % model.PORTS])
+            entries.append((gap, unicast_own_label(rng, tables, port, output), 0))
         ports.append(place(entries))
 
     # mark cells that no other cell contends with as latency probes
@@ -120,10 +140,11 @@ def traffic_partial(rng, tables):
     return marked, {"lanes": None, "window": None}
 
 
+# Waves of fanout-8 cells from every port, with fanout-7 cells and cells for
+# the hot unicast outputs 0 and 1 between; port p sends its unicast cells
+# to output p mod 2
 def traffic_multicast(rng, tables):
     ports = [[] for _ in range(model.PORTS)]
-
-    # waves of fanout-8 cells from every port, with hot unicast outputs 0 and 1 between
     for port in range(model.PORTS):
         entries = []
         for wave in range(3):
@@ -131,9 +152,9 @@ def traffic_multicast(rng, tables):
             for _ in range(9):
                 choice = rng.random()
                 if choice < 0.12:
-                    entries.append((0, unicast(rng, tables, port, rng.randrange(2)), 0))
+                    entries.append((0, unicast(rng, tables, port, port % 2), 0))
                 elif choice < 0.2:
-                    entries.append((0, multicast(rng, tables, port, rng.randint(5, 7), few=True), 0))
+                    entries.append((0, multicast(rng, tables, port, 7, few=True), 0))
                 else:
                     entries.append((1, None, 0))
         ports[port] = place_with_idle(entries)
@@ -155,16 +176,25 @@ def place_with_idle(entries):
 
 # Hot outputs 0 to 2 with four lanes: each port sends older unicast and younger
 # multicast cells that meet on the same outputs. After the second burst the
-# cells for output 0 stop while the other outputs stay contended, so copies
-# for output 0 that were deferred beyond the lanes must still leave once
-# nothing else wants output 0.
+# cells for output 0 stop while outputs 1 to 3 and the multicast outputs stay
+# contended, so copies for output 0 that were deferred beyond the lanes must
+# still leave once nothing else wants output 0. A port uses unicast entries 0
+# to 3 and two multicast connections of neighbouring sizes, 5 to 8 on three
+# ports in four and 3 and 4 on the fourth. Most of these fanouts hold output 0,
+# so that at least 29 of its copies are deferred beyond the lanes in every
+# prediction.
 STOPPED_OUTPUT = 0
+
+
+def order_multicast(tables, port):
+    first = tables.MULTICAST + (3, 4, 5, 1)[port % 4]
+    return [first, first + 1]
 
 
 def order_cell(rng, tables, port):
     if rng.random() < 0.6:
         return unicast(rng, tables, port, rng.randrange(3))
-    return multicast(rng, tables, port, rng.randint(3, 8), few=True)
+    return multicast_entry(rng, tables, port, rng.choice(order_multicast(tables, port)))
 
 
 def traffic_order(rng, tables):
@@ -176,7 +206,7 @@ def traffic_order(rng, tables):
         for position in range(4):
             entries.append((4 if position == 0 else 0, order_cell(rng, tables, port), 0))
         for _ in range(4):
-            entries.append((0, unicast(rng, tables, port, rng.choice([1, 2, 3, 5])), 0))
+            entries.append((0, unicast(rng, tables, port, rng.choice([1, 2, 3])), 0))
         ports.append(place(entries))
     return ports, {"lanes": 4, "window": None, "stopped_output": STOPPED_OUTPUT}
 
@@ -210,7 +240,8 @@ def traffic_buffer_full(rng, tables):
     return ports, {"lanes": None, "window": None, "thresholds": thresholds}
 
 
-# Full load on ports 0 to 6: a quarter of the cells go to all eight outputs
+# Full load on ports 0 to 6: a quarter of the cells go to all eight outputs,
+# the others to one of the port's two unicast outputs
 def traffic_tx_reset(rng, tables):
     ports = []
     for port in range(model.PORTS):
@@ -219,7 +250,7 @@ def traffic_tx_reset(rng, tables):
             if rng.random() < 1 / 4:
                 header = multicast(rng, tables, port, 8)
             else:
-                header = unicast(rng, tables, port, rng.randrange(model.PORTS))
+                header = unicast(rng, tables, port, rng.choice(output_pair(port)))
             entries.append((0, header, 0))
         ports.append(place(entries))
     return ports, {"lanes": None, "window": None}

@@ -80,6 +80,16 @@ module csw_tb;
   logic [63:0] cell_words[0:4095];
   logic [31:0] expect_words[0:63];
 
+  // Headers of the phases that follow a generated case
+  logic [31:0] deferral_three;
+  logic [31:0] deferral_six;
+  logic [31:0] deferral_seven;
+  logic [31:0] deferral_hot[PORTS];
+  logic [31:0] fairness_broadcast;
+  logic [31:0] fairness_unicast[PORTS];
+  logic [31:0] refused_pair[PORTS];
+  logic [31:0] refused_three[PORTS];
+
   // Clocks with unrelated phases
   initial begin
     core_period = 8.333;
@@ -840,6 +850,31 @@ module csw_tb;
     write_reg(REG_LANES, 32'(lanes));
   endtask
 
+  // Connections of the phases that follow a generated case
+  function automatic void want_deferral_progress();
+    deferral_three = conn_with(0, 8'b0000_1000, ENTRY_STRAIGHT, 4'h0);
+    deferral_six = conn_with(0, 8'b0100_0000, ENTRY_SPREAD, 4'h0);
+    deferral_seven = conn_with(0, 8'b1000_0000, ENTRY_LOW, 4'h0);
+    for (int p = 1; p < PORTS; p++)
+      deferral_hot[p] = conn_with(p, 8'b0011_1111, ENTRY_STRAIGHT, 4'h0);
+  endfunction
+
+  function automatic void want_broadcast_fairness();
+    fairness_broadcast = conn_with(0, 8'hFF, ENTRY_EXTRA, 4'h0);
+    for (int p = 1; p < PORTS; p++)
+      fairness_unicast[p] = conn_with(p, 8'h01 << p, ENTRY_SPREAD, 4'h0);
+  endfunction
+
+  localparam int REFUSED_OTHERS[7] = '{0, 1, 2, 4, 5, 6, 7};
+
+  function automatic void want_refused_copy();
+    for (int p = 0; p < 7; p++)
+      refused_pair[p] = conn_with(p, (8'h01 << REFUSED_OTHERS[p]) | (8'h01 << REFUSED_OTHERS[(p + 1) % 7]),
+                                  ENTRY_SPREAD, 4'h0);
+    refused_three[6] = conn_with(6, 8'b0000_1000, ENTRY_STRAIGHT, 4'h0);
+    refused_three[7] = conn_with(7, 8'b0000_1000, ENTRY_STRAIGHT, 4'h0);
+  endfunction
+
   task automatic run_contention(input string name);
     fate_t fate;
     int stopped;
@@ -853,6 +888,19 @@ module csw_tb;
     enable_switch();
     fate = (expected(30) <= 32) ? FATE_DELIVER : FATE_MAY_DROP;
     queue_case(fate);
+
+    // Load the connections of the run's later phases while these cells pass.
+    // None of them is an entry that the case uses, so the cells in flight
+    // keep their lookups.
+    if (name == "multicast") begin
+      want_deferral_progress();
+      want_broadcast_fairness();
+    end else
+      want_refused_copy();
+    fork
+      load_tables();
+    join_none
+    wait (service_request);
 
     // The order case stops the cells for one output early while the other
     // outputs stay contended. Copies for it that were deferred beyond the
@@ -906,32 +954,23 @@ module csw_tb;
   task automatic run_deferral_progress();
     localparam int HOT_CELLS = 3;
     logic [31:0] id;
-    logic [31:0] hot[PORTS];
-    logic [31:0] to_three;
-    logic [31:0] to_six;
-    logic [31:0] to_seven;
     logic [31:0] cell_a;
     logic [31:0] cell_b;
     logic [31:0] flowing[$];
     realtime bound;
 
     $display("csw_tb: progress under deferral at %0t", $realtime);
-    to_three = conn_with(0, 8'b0000_1000, ENTRY_STRAIGHT, 4'h0);
-    to_six = conn_with(0, 8'b0100_0000, ENTRY_SPREAD, 4'h0);
-    to_seven = conn_with(0, 8'b1000_0000, ENTRY_LOW, 4'h0);
-    for (int p = 1; p < PORTS; p++)
-      hot[p] = conn_with(p, 8'b0011_1111, ENTRY_STRAIGHT, 4'h0);
     load_tables();
 
     // send the hot cells first, then A and B on port 0
     @(posedge rx_clk);
     for (int k = 0; k < count_of(HOT_CELLS); k++)
       for (int p = 1; p < port_count; p++)
-        send_cell(p, hot[p] | 32'(k), FATE_DELIVER, 0, id);
-    send_cell(0, to_three, FATE_DELIVER, 1, cell_a);
-    send_cell(0, to_three | 32'h1, FATE_DELIVER, 0, cell_b);
+        send_cell(p, deferral_hot[p] | 32'(k), FATE_DELIVER, 0, id);
+    send_cell(0, deferral_three, FATE_DELIVER, 1, cell_a);
+    send_cell(0, deferral_three | 32'h1, FATE_DELIVER, 0, cell_b);
     for (int k = 0; k < count_of(4); k++) begin
-      send_cell(0, (k % 2 == 0 ? to_six : to_seven) | 32'(k), FATE_DELIVER, 0, id);
+      send_cell(0, (k % 2 == 0 ? deferral_six : deferral_seven) | 32'(k), FATE_DELIVER, 0, id);
       flowing.push_back(id);
     end
     drain();
@@ -970,26 +1009,21 @@ module csw_tb;
   task automatic run_broadcast_fairness();
     localparam int BROADCAST_CELLS = 24;
     logic [31:0] id;
-    logic [31:0] broadcast;
-    logic [31:0] unicast[PORTS];
     logic [31:0] sent[PORTS][$];
     realtime window_start;
     realtime window_end;
     int least;
 
     $display("csw_tb: broadcast fairness at %0t", $realtime);
-    broadcast = conn_with(0, 8'hFF, ENTRY_EXTRA, 4'h0);
-    for (int p = 1; p < PORTS; p++)
-      unicast[p] = conn_with(p, 8'h01 << p, ENTRY_SPREAD, 4'h0);
     load_tables();
 
     @(posedge rx_clk);
     window_start = rx_next_boundary[0];
     for (int k = 0; k < count_of(BROADCAST_CELLS); k++) begin
-      send_cell(0, broadcast | 32'(k % 16), FATE_DELIVER, 0, id);
+      send_cell(0, fairness_broadcast | 32'(k % 16), FATE_DELIVER, 0, id);
       if (k % 2 == 0)
         for (int p = 1; p < port_count; p++) begin
-          send_cell(p, unicast[p] | 32'(k % 16), FATE_DELIVER, k == 0 ? 0 : 1, id);
+          send_cell(p, fairness_unicast[p] | 32'(k % 16), FATE_DELIVER, k == 0 ? 0 : 1, id);
           sent[p].push_back(id);
         end
     end
@@ -1021,29 +1055,23 @@ module csw_tb;
   // with the transmit line's cell boundary.
   task automatic run_refused_copy();
     localparam int ROUNDS = 8;
-    localparam int OTHERS[7] = '{0, 1, 2, 4, 5, 6, 7};
     logic [31:0] id;
-    logic [31:0] pair[PORTS];
-    logic [31:0] to_three[PORTS];
     logic [31:0] first[$];
     logic [31:0] second[$];
     int in_order;
 
     $display("csw_tb: copies refused by the copy network at %0t", $realtime);
-    for (int p = 0; p < 7; p++)
-      pair[p] = conn_with(p, (8'h01 << OTHERS[p]) | (8'h01 << OTHERS[(p + 1) % 7]), ENTRY_SPREAD, 4'h0);
-    to_three[6] = conn_with(6, 8'b0000_1000, ENTRY_STRAIGHT, 4'h0);
-    to_three[7] = conn_with(7, 8'b0000_1000, ENTRY_STRAIGHT, 4'h0);
     load_tables();
 
     @(posedge rx_clk);
     for (int round = 0; round < count_of(ROUNDS); round++) begin
       for (int p = 0; p < 6; p++)
-        send_cell(p, pair[p] | 32'(round), FATE_DELIVER, round == 0 ? 0 : 1, id);
-      send_cell(6, (round < ROUNDS / 2 ? pair[6] : to_three[6]) | 32'(round), FATE_DELIVER, round == 0 ? 0 : 1, id);
-      send_cell(7, to_three[7] | 32'(round), FATE_DELIVER, 0, id);
+        send_cell(p, refused_pair[p] | 32'(round), FATE_DELIVER, round == 0 ? 0 : 1, id);
+      send_cell(6, (round < ROUNDS / 2 ? refused_pair[6] : refused_three[6]) | 32'(round), FATE_DELIVER,
+                round == 0 ? 0 : 1, id);
+      send_cell(7, refused_three[7] | 32'(round), FATE_DELIVER, 0, id);
       first.push_back(id);
-      send_cell(7, to_three[7] | 32'(round), FATE_DELIVER, 0, id);
+      send_cell(7, refused_three[7] | 32'(round), FATE_DELIVER, 0, id);
       second.push_back(id);
     end
     drain();

@@ -90,24 +90,26 @@ def unicast_output(tables, port, header):
     return tables.known(port, header)["fanout"].bit_length() - 1
 
 
-# Full load. The buffers fill and discards start 57 to 66 us after the first
-# cell, so the throughput window opens at 66 us and lasts 40 slots: one idle
-# cell on one line then costs 25 kcps, and the figure separates full lines
-# (7547 kcps) from the 7500 kcps floor by two idle cells. Cells keep arriving
-# until the window closes. A third of the cells are multicast on the port's
-# two multicast connections, the others unicast to one of its two outputs.
+# Full load. Every line carries a copy in every cell time from about 7 us
+# after the first cell in every prediction, so the throughput window opens at
+# 25 us and lasts 40 slots: one idle cell on one line then costs 25 kcps, and
+# the figure separates full lines (7547 kcps) from the 7500 kcps floor by two
+# idle cells. The buffers fill 57 to 66 us after the first cell, and the 70
+# cells of each port keep arriving until 74 us, so that every port discards
+# some. A third of the cells are multicast on the port's two multicast
+# connections, the others unicast to one of its two outputs.
 def traffic_workload(rng, tables):
     ports = []
     for port in range(model.PORTS):
         entries = []
-        for _ in range(102):
+        for _ in range(70):
             if rng.random() < 1 / 3:
                 header = multicast_entry(rng, tables, port, rng.choice(multicast_pair(tables, port)))
             else:
                 header = unicast(rng, tables, port, rng.choice(output_pair(port)))
             entries.append((0, header, 0))
         ports.append(place(entries))
-    return ports, {"lanes": None, "window": (66_000.0, 106_000.0)}
+    return ports, {"lanes": None, "window": (25_000.0, 65_000.0)}
 
 
 # Light unicast load: port p sends to outputs p and p+4, both through its own
@@ -176,25 +178,23 @@ def place_with_idle(entries):
 
 # Hot outputs 0 to 2 with four lanes: each port sends older unicast and younger
 # multicast cells that meet on the same outputs. After the second burst the
-# cells for output 0 stop while outputs 1 to 3 and the multicast outputs stay
+# cells for output 0 stop while outputs 1 and 2 and the multicast outputs stay
 # contended, so copies for output 0 that were deferred beyond the lanes must
 # still leave once nothing else wants output 0. A port uses unicast entries 0
-# to 3 and two multicast connections of neighbouring sizes, 5 to 8 on three
-# ports in four and 3 and 4 on the fourth. Most of these fanouts hold output 0,
-# so that at least 29 of its copies are deferred beyond the lanes in every
-# prediction.
+# to 2 and one multicast connection, of size 6, 7, 8 or 3 in turn over the
+# ports. All but the last hold output 0, so that some tens of its copies are
+# deferred beyond the lanes in every prediction (word 42 of the expect file).
 STOPPED_OUTPUT = 0
 
 
 def order_multicast(tables, port):
-    first = tables.MULTICAST + (3, 4, 5, 1)[port % 4]
-    return [first, first + 1]
+    return tables.MULTICAST + (4, 5, 6, 1)[port % 4]
 
 
 def order_cell(rng, tables, port):
     if rng.random() < 0.6:
         return unicast(rng, tables, port, rng.randrange(3))
-    return multicast_entry(rng, tables, port, rng.choice(order_multicast(tables, port)))
+    return multicast_entry(rng, tables, port, order_multicast(tables, port))
 
 
 def traffic_order(rng, tables):
@@ -206,7 +206,7 @@ def traffic_order(rng, tables):
         for position in range(4):
             entries.append((4 if position == 0 else 0, order_cell(rng, tables, port), 0))
         for _ in range(4):
-            entries.append((0, unicast(rng, tables, port, rng.choice([1, 2, 3])), 0))
+            entries.append((0, unicast(rng, tables, port, rng.choice([1, 2])), 0))
         ports.append(place(entries))
     return ports, {"lanes": 4, "window": None, "stopped_output": STOPPED_OUTPUT}
 

@@ -82,7 +82,7 @@ module csw_spi_master (
 
       // list every frame with +spi_trace
       if ($test$plusargs("spi_trace"))
-        $display("csw_tb: SPI %s 0x%04h, %0d words, %0.2f to %0.2f us",
+        $display("csw_tb: SPI %0s 0x%04h, %0d words, %0.2f to %0.2f us",
                  spi_kind == SPI_WRITE ? "write" : spi_kind == SPI_READ ? "read" : "raw", spi_address, spi_count,
                  frame_start / 1000.0, $realtime / 1000.0);
       spi_request = 0;

@@ -1694,17 +1694,21 @@ module csw_tb;
 
     read_expect("tx_reset");
     read_case("tx_reset");
+    load_tables();
+    enable_switch();
+
+    // Queue full load on ports 0 to 6. Port 7's connections, its threshold
+    // and the interrupt enable are written while the load builds up, since
+    // port 7 sends nothing before the reset.
+    fate = (expected(30) <= 32) ? FATE_DELIVER : FATE_MAY_DROP;
+    queue_case(fate);
     own_conn(LIGHT, ENTRY_LOW, bench_conn(8'h01 << LIGHT, 0, 0));
     own_conn(LIGHT, ENTRY_EXTRA, bench_conn(8'h01 << TARGET, 0, 1));
     load_tables();
     write_reg(REG_THRESHOLD + 16'(LIGHT), 32'd1);
     write_reg(REG_IRQ_ENABLE, 32'(1 << (16 + TARGET)));
-    enable_switch();
-
-    // full load on ports 0 to 6
-    fate = (expected(30) <= 32) ? FATE_DELIVER : FATE_MAY_DROP;
-    queue_case(fate);
-    #(traffic_start + 12_000.0 - $realtime);
+    if ($realtime < traffic_start + 12_000.0)
+      #(traffic_start + 12_000.0 - $realtime);
 
     // Let the reset land 300 ns before the next copy starts on the output.
     // The copy on the line has been read out and is cut off there, and the

@@ -22,6 +22,7 @@ module csw_tx_monitor #(
   realtime    pending_first;
   int         cell_window;
   int         pending_window;
+  event       cell_ready;
 
   initial begin
     synced = 0;
@@ -32,23 +33,29 @@ module csw_tx_monitor #(
     first_kind[PORT] = 0;
   end
 
-  function automatic logic [7:0] byte_of(logic [3:0] nibbles[CELL_NIBBLES], int index);
-    return {nibbles[2 * index], nibbles[2 * index + 1]};
-  endfunction
-
-  function automatic bit header_valid(logic [3:0] first[10]);
+  // Check the HEC of the last ten nibbles while hunting
+  function automatic bit hunt_valid();
     logic [31:0] header;
-    header = {first[0], first[1], first[2], first[3], first[4], first[5], first[6], first[7]};
-    return hec(header) == {first[8], first[9]};
+    header = {hunt[0], hunt[1], hunt[2], hunt[3], hunt[4], hunt[5], hunt[6], hunt[7]};
+    return hec(header) == {hunt[8], hunt[9]};
   endfunction
 
-  // Hand a complete cell to the idle check or the scoreboard
-  function automatic void deliver(logic [3:0] nibbles[CELL_NIBBLES], realtime first, int in_window);
+  // Check the HEC of the cell being received
+  function automatic bit current_valid();
+    logic [31:0] header;
+    header = {current[0], current[1], current[2], current[3], current[4], current[5], current[6], current[7]};
+    return hec(header) == {current[8], current[9]};
+  endfunction
+
+  // Hand the pending cell to the idle check or the scoreboard. This runs in
+  // its own process on an event, because the sampling process would clear all
+  // of its locals at every nibble.
+  task automatic deliver();
     logic [31:0] header;
     logic [7:0] payload[PAYLOAD_BYTES];
-    header = {byte_of(nibbles, 0), byte_of(nibbles, 1), byte_of(nibbles, 2), byte_of(nibbles, 3)};
+    header = {pending[0], pending[1], pending[2], pending[3], pending[4], pending[5], pending[6], pending[7]};
     for (int k = 0; k < PAYLOAD_BYTES; k++)
-      payload[k] = byte_of(nibbles, 5 + k);
+      payload[k] = {pending[10 + 2 * k], pending[11 + 2 * k]};
     if (first_kind[PORT] == -1)
       first_kind[PORT] = (header == IDLE_HEADER) ? 0 : 1;
     if (header == IDLE_HEADER) begin
@@ -66,9 +73,12 @@ module csw_tx_monitor #(
     end
     copies_seen[PORT]++;
     last_copy_time[PORT] = $realtime;
-    window_nibbles[PORT] += in_window;
-    check_copy(PORT, header, payload, first);
-  endfunction
+    window_nibbles[PORT] += pending_window;
+    check_copy(PORT, header, payload, pending_first);
+  endtask
+
+  always @(cell_ready)
+    deliver();
 
   // Sample on the falling edge, half a period after launch
   always @(negedge tx_clk_out) begin
@@ -81,7 +91,7 @@ module csw_tx_monitor #(
       hunt[9] = nibble;
       if (hunt_count < 10)
         hunt_count++;
-      if (hunt_count == 10 && header_valid(hunt)) begin
+      if (hunt_count == 10 && hunt_valid()) begin
         synced = 1;
         tx_in_sync[PORT] = 1;
         have_pending = 0;
@@ -104,12 +114,9 @@ module csw_tx_monitor #(
 
       // confirm the previous cell by this cell's HEC
       if (position == 10) begin
-        logic [3:0] first[10];
-        for (int k = 0; k < 10; k++)
-          first[k] = current[k];
-        if (header_valid(first)) begin
+        if (current_valid()) begin
           if (have_pending)
-            deliver(pending, pending_first, pending_window);
+            -> cell_ready;
           have_pending = 0;
         end else begin
           if (!tx_lenient[PORT])
@@ -117,7 +124,8 @@ module csw_tx_monitor #(
           synced = 0;
           tx_in_sync[PORT] = 0;
           have_pending = 0;
-          hunt = first;
+          for (int k = 0; k < 10; k++)
+            hunt[k] = current[k];
           hunt_count = 10;
           position = 0;
         end

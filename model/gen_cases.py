@@ -2,6 +2,7 @@
 """Traffic and expected figures for the csw_tb runs."""
 
 import argparse
+import copy
 import os
 import random
 import sys
@@ -72,11 +73,10 @@ def output_pair(port):
     return [port & ~1, port | 1]
 
 
-# Two multicast connections of neighbouring sizes, rotating over the ports so
-# that the sizes 2 to 8 all occur
-def multicast_pair(tables, port):
-    first = tables.MULTICAST + port % 6
-    return [first, first + 1]
+# One multicast connection, a different one on each port, so that the sizes
+# 2 to 8 all occur
+def port_multicast(tables, port):
+    return tables.MULTICAST + port
 
 
 # Unicast header through the port's own label space: output p on entry 26
@@ -96,15 +96,15 @@ def unicast_output(tables, port, header):
 # the figure separates full lines (7547 kcps) from the 7500 kcps floor by two
 # idle cells. The buffers fill 57 to 66 us after the first cell, and the 70
 # cells of each port keep arriving until 74 us, so that every port discards
-# some. A third of the cells are multicast on the port's two multicast
-# connections, the others unicast to one of its two outputs.
+# some. A third of the cells are multicast on the port's multicast
+# connection, the others unicast to one of its two outputs.
 def traffic_workload(rng, tables):
     ports = []
     for port in range(model.PORTS):
         entries = []
         for _ in range(70):
             if rng.random() < 1 / 3:
-                header = multicast_entry(rng, tables, port, rng.choice(multicast_pair(tables, port)))
+                header = multicast_entry(rng, tables, port, port_multicast(tables, port))
             else:
                 header = unicast(rng, tables, port, rng.choice(output_pair(port)))
             entries.append((0, header, 0))
@@ -118,7 +118,7 @@ def traffic_partial(rng, tables):
     ports = []
     for port in range(model.PORTS):
         entries = []
-        for _ in range(12):
+        for _ in range(8):
             gap = 0
             while rng.random() >= 0.25:
                 gap += 1
@@ -256,6 +256,28 @@ def traffic_tx_reset(rng, tables):
     return ports, {"lanes": None, "window": None}
 
 
+# Move the connections that a case uses to the edges of the label spaces: the
+# top of an even port's entries and the bottom of the next odd port's, so that
+# one SPI burst loads both ports. Each header follows its entry; the entry keeps
+# its word, and with it its VPI and VCI[9:5].
+def relocate(tables, ports):
+    run_tables = copy.copy(tables)
+    run_tables.conn = list(tables.conn)
+    moved = []
+    relocated = []
+    for port, cells in enumerate(ports):
+        used = sorted({(header >> 4) & 0x1F for _, header, _ in cells})
+        first = 32 - len(used) if port % 2 == 0 else 0
+        place_of = {old: first + rank for rank, old in enumerate(used)}
+        for old, new in place_of.items():
+            word = tables.conn[model.conn_index(port, old)]
+            run_tables.conn[model.conn_index(port, new)] = word
+            moved.append((model.conn_index(port, new), word))
+        relocated.append([(index, (header & ~(0x1F << 4)) | (place_of[(header >> 4) & 0x1F] << 4), flags)
+                          for index, header, flags in cells])
+    return relocated, run_tables, sorted(moved)
+
+
 RUNS = {
     "workload": traffic_workload,
     "partial": traffic_partial,
@@ -264,6 +286,10 @@ RUNS = {
     "buffer_full": traffic_buffer_full,
     "tx_reset": traffic_tx_reset,
 }
+
+# Cases whose connections move to the edges of the label spaces; the buffer
+# case keeps the table file's entries, some of which it must find invalid
+RELOCATED = {"workload", "partial", "multicast", "order", "tx_reset"}
 
 
 def predict(tables, ports, config):
@@ -374,6 +400,16 @@ def write_tables(path, tables):
             handle.write(f"{(address << 32) | data:016x}\n")
 
 
+# Connection entries of one case, which replace those of tables.hex in its run
+def write_run_tables(path, name, moved):
+    with open(path, "w") as handle:
+        handle.write(f"{BANNER}\n")
+        handle.write(f"// connection entries of +test={name} in place of tables.hex: word address 47:32, data 31:0\n")
+        handle.write(f"{len(moved):016x}\n")
+        for index, word in moved:
+            handle.write(f"{((0x1000 + index) << 32) | word:016x}\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="tests/cases")
@@ -388,8 +424,12 @@ def main():
     for number, (name, build) in enumerate(RUNS.items()):
         rng = random.Random(args.seed + number)
         ports, config = build(rng, tables)
+        run_tables, moved = tables, []
+        if name in RELOCATED:
+            ports, run_tables, moved = relocate(tables, ports)
+        write_run_tables(os.path.join(args.out, f"{name}_tables.hex"), name, moved)
         write_cells(os.path.join(args.out, f"{name}_cells.hex"), name, ports)
-        results = write_expect(os.path.join(args.out, f"{name}_expect.hex"), name, tables, ports, config)
+        results = write_expect(os.path.join(args.out, f"{name}_expect.hex"), name, run_tables, ports, config)
         cells = sum(len(port) for port in ports)
         discards = sum(sum(result["drop_full"]) + sum(result["drop_threshold"]) for result in results) / len(results)
         line = f"{name}: {cells} cells, mean discards {discards:.1f}"

@@ -25,14 +25,16 @@ module csw_tb;
   localparam logic [15:0] EGRESS_BASE = 16'h2000;
   localparam logic [31:0] CHIP_ID = 32'h4353_5701;
 
-  // Bench connections in entries 28 to 31 of a port, which the table file
-  // leaves invalid, with egress entries 0x0F0 to 0x0F7
+  // Bench connections in entries 12 to 15 of a port, low-priority entries of
+  // the table file that no case uses, with egress entries 0x0F0 to 0x0F7. The
+  // generated cases keep the edges of the label spaces, entries 0 to 3 and 28
+  // to 31, for themselves.
   localparam logic [7:0] BENCH_VPI = 8'h2B;
   localparam logic [4:0] BENCH_VCI_HIGH = 5'd3;
-  localparam int ENTRY_STRAIGHT = 28;
-  localparam int ENTRY_SPREAD = 29;
-  localparam int ENTRY_LOW = 30;
-  localparam int ENTRY_EXTRA = 31;
+  localparam int ENTRY_STRAIGHT = 12;
+  localparam int ENTRY_SPREAD = 13;
+  localparam int ENTRY_LOW = 14;
+  localparam int ENTRY_EXTRA = 15;
   localparam logic [8:0] BENCH_EGRESS = 9'h0F0;
 
   localparam realtime WATCHDOG_NS = 1_000_000.0;
@@ -332,9 +334,10 @@ module csw_tb;
       egress_written[a] = 0;
   endfunction
 
-  task automatic read_table_file();
+  // Read a table file into the file images, over what they held
+  task automatic read_table_file(input string name);
     int count;
-    $readmemh("tests/cases/tables.hex", table_words);
+    $readmemh({"tests/cases/", name}, table_words);
     count = int'(table_words[0]);
     for (int k = 1; k <= count; k++) begin
       logic [15:0] address;
@@ -449,8 +452,10 @@ module csw_tb;
     rx_queue[port].push_back(queued);
   endtask
 
-  // Read a generated case and ask for the connections its cells use
+  // Read a generated case and its own connection entries, and ask for the
+  // connections its cells use
   task automatic read_case(input string name);
+    read_table_file({name, "_tables.hex"});
     $readmemh({"tests/cases/", name, "_cells.hex"}, cell_words);
     case_name = name;
     for (int k = 1; k <= int'(cell_words[0]); k++)
@@ -504,25 +509,29 @@ module csw_tb;
     realtime begin_time;
     begin_time = $realtime;
     while (!receive_idle())
-      #(1000.0);
+      #(100.0);
     #(2 * CELL_TIME_NS);
 
     // Counters of arrivals are final once the last cell is looked up, so
     // they are read while the copies still leave.
     read_counter_groups(early);
+
+    // sleep until the quiet time reaches the next of its two marks
     forever begin
       realtime last;
+      realtime quiet;
       last = last_rx_end;
       foreach (last_copy_time[j])
         if (last_copy_time[j] > last)
           last = last_copy_time[j];
-      if ($realtime - last > 6_000.0 || ($realtime - last > 3_000.0 && epoch_settled()))
+      quiet = $realtime - last;
+      if (quiet > 6_000.0 || (quiet > 3_000.0 && epoch_settled()))
         break;
       if ($realtime - begin_time > limit_ns) begin
         fail("the switch did not drain");
         break;
       end
-      #(1000.0);
+      #((quiet > 3_000.0 ? 6_000.0 : 3_000.0) - quiet + 1.0);
     end
     $display("csw_tb: drained at %0t", $realtime);
   endtask
@@ -1784,7 +1793,7 @@ module csw_tb;
       test_name = "workload";
     $display("csw_tb: +test=%s", test_name);
     set_bench_egress();
-    read_table_file();
+    read_table_file("tables.hex");
     start_chip();
     case (test_name)
       "workload":    run_workload();

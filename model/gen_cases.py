@@ -220,7 +220,9 @@ def traffic_buffer_full(rng, tables):
 
     # Port 2 sends unknown cells between cells for output 5: an entry not
     # valid, another VPI, an empty fanout, VCI 293 on the entry of VCI 37,
-    # a VCI above bit 9, and the label that port 3 alone knows
+    # a VCI above bit 9, and the label that port 3 alone knows. It starts 40
+    # cell times after the others, so that the bench can write its entries
+    # while ports 0 and 1 fill their buffers.
     unknown = [
         tables.header(2, tables.NOT_VALID, 0, 0),
         tables.header(2, tables.UNICAST + 5, 0, 0, vpi=tables.CELL_VPI + 1),
@@ -231,7 +233,7 @@ def traffic_buffer_full(rng, tables):
     ]
     entries = []
     for k in range(12):
-        entries.append((0, unicast(rng, tables, 2, 5), 0))
+        entries.append((40 if k == 0 else 0, unicast(rng, tables, 2, 5), 0))
         if k % 2 == 0:
             entries.append((0, unknown[k // 2], 0))
     ports[2] = place(entries)

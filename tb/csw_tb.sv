@@ -25,16 +25,14 @@ module csw_tb;
   localparam logic [15:0] EGRESS_BASE = 16'h2000;
   localparam logic [31:0] CHIP_ID = 32'h4353_5701;
 
-  // Bench connections in entries 12 to 15 of a port, low-priority entries of
-  // the table file that no case uses, with egress entries 0x0F0 to 0x0F7. The
-  // generated cases keep the edges of the label spaces, entries 0 to 3 and 28
-  // to 31, for themselves.
+  // Bench connections, four kinds on each port, with egress entries 0x0F0 to
+  // 0x0F7. bench_entry places them.
   localparam logic [7:0] BENCH_VPI = 8'h2B;
   localparam logic [4:0] BENCH_VCI_HIGH = 5'd3;
-  localparam int ENTRY_STRAIGHT = 12;
-  localparam int ENTRY_SPREAD = 13;
-  localparam int ENTRY_LOW = 14;
-  localparam int ENTRY_EXTRA = 15;
+  localparam int BENCH_STRAIGHT = 0;
+  localparam int BENCH_SPREAD = 1;
+  localparam int BENCH_LOW = 2;
+  localparam int BENCH_EXTRA = 3;
   localparam logic [8:0] BENCH_EGRESS = 9'h0F0;
 
   localparam realtime WATCHDOG_NS = 1_000_000.0;
@@ -91,6 +89,11 @@ module csw_tb;
   logic [31:0] fairness_unicast[PORTS];
   logic [31:0] refused_pair[PORTS];
   logic [31:0] refused_three[PORTS];
+
+  // Connections first reached this long after a case starts load under its traffic
+  localparam realtime LATE_NS = 30_000.0;
+  realtime     conn_first_ns[256];
+  bit          conn_late[256];
 
   // Clocks with unrelated phases
   initial begin
@@ -355,11 +358,13 @@ module csw_tb;
 
   // Header of a high-priority connection of a port with a given fanout. An
   // entry that the run has written is used first, then one of the table
-  // file, and only then a bench entry at the spare index, since every entry
+  // file, and only then the bench entry of the spare kind, since every entry
   // written costs 3.2 us of SPI.
-  function automatic logic [31:0] conn_with(int port, logic [7:0] fanout, int spare, logic [3:0] pt_clp);
+  function automatic logic [31:0] conn_with(int port, logic [7:0] fanout, int spare_kind, logic [3:0] pt_clp);
     int found;
+    int spare;
     logic [31:0] word;
+    spare = bench_entry(port, spare_kind);
     found = -1;
     for (int v = 0; v < 32; v++)
       if (found < 0 && conn_written[32 * port + v] && serves(conn_image[32 * port + v], fanout))
@@ -383,8 +388,19 @@ module csw_tb;
     return {BENCH_VCI_HIGH, BENCH_VPI, 1'b1, high_priority, 9'(BENCH_EGRESS + 9'(offset)), fanout};
   endfunction
 
-  function automatic logic [31:0] bench_header(int entry, logic [3:0] pt_clp);
-    return {4'h0, BENCH_VPI, 6'h00, BENCH_VCI_HIGH, 5'(entry), pt_clp};
+  // Entry of a bench connection. A run without a case keeps them at the
+  // edges of the label spaces, the top of an even port's entries and the
+  // bottom of the next odd port's, so that one burst loads two ports. A case
+  // holds the edges itself, so beside one they take entries 12 to 15, which
+  // are low-priority entries of the table file that no case uses.
+  function automatic int bench_entry(int port, int kind);
+    if (case_name != "")
+      return 12 + kind;
+    return (port % 2 == 0) ? 31 - kind : kind;
+  endfunction
+
+  function automatic logic [31:0] bench_header(int port, int kind, logic [3:0] pt_clp);
+    return {4'h0, BENCH_VPI, 6'h00, BENCH_VCI_HIGH, 5'(bench_entry(port, kind)), pt_clp};
   endfunction
 
   // Set a bench connection entry of a port, to be written by the next load
@@ -395,9 +411,9 @@ module csw_tb;
   endfunction
 
   // Straight connections: port p to output p, all through one egress entry
-  function automatic void want_straight();
+  function automatic void want_straight(bit high_priority = 1);
     for (int p = 0; p < PORTS; p++)
-      own_conn(p, ENTRY_STRAIGHT, bench_conn(8'h01 << p, 0, 1));
+      own_conn(p, bench_entry(p, BENCH_STRAIGHT), bench_conn(8'h01 << p, 0, high_priority));
   endfunction
 
   function automatic void set_bench_egress();
@@ -453,13 +469,60 @@ module csw_tb;
   endtask
 
   // Read a generated case and its own connection entries, and ask for the
-  // connections its cells use
+  // connections its cells use, noting when each is first reached
   task automatic read_case(input string name);
+    int position[PORTS] = '{default: 0};
     read_table_file({name, "_tables.hex"});
     $readmemh({"tests/cases/", name, "_cells.hex"}, cell_words);
     case_name = name;
-    for (int k = 1; k <= int'(cell_words[0]); k++)
-      conn_wanted[conn_index(int'(cell_words[k][63:61]), cell_words[k][31:0])] = 1;
+    foreach (conn_first_ns[index])
+      conn_first_ns[index] = 1.0e9;
+    for (int k = 1; k <= int'(cell_words[0]); k++) begin
+      int port;
+      int index;
+      port = int'(cell_words[k][63:61]);
+      index = int'(conn_index(port, cell_words[k][31:0]));
+      position[port] += int'(cell_words[k][55:40]);
+      conn_wanted[index] = 1;
+      if (position[port] * CELL_TIME_NS < conn_first_ns[index])
+        conn_first_ns[index] = position[port] * CELL_TIME_NS;
+      position[port]++;
+    end
+  endtask
+
+  // Load the case's connections that its cells reach in the first LATE_NS,
+  // and keep the others for load_late_tables. The scoreboard takes the late
+  // entries' words now, since the cells are registered before they load.
+  task automatic load_case_tables();
+    foreach (conn_late[index]) begin
+      conn_late[index] = conn_wanted[index] && conn_first_ns[index] >= LATE_NS;
+      if (conn_late[index]) begin
+        conn_wanted[index] = 0;
+        conn_image[index] = file_conn[index];
+      end
+    end
+    load_tables();
+  endtask
+
+  // Load the rest once the cells are queued, and check that every entry was
+  // written before the first header that reaches it
+  task automatic load_late_tables();
+    realtime first;
+    first = 1.0e9;
+    foreach (conn_late[index])
+      if (conn_late[index]) begin
+        conn_wanted[index] = 1;
+        conn_late[index] = 0;
+        if (conn_first_ns[index] < first)
+          first = conn_first_ns[index];
+      end
+    if (first == 1.0e9)
+      return;
+    load_tables();
+    $display("csw_tb: late entries written %0.1f us before the first cell that reaches them",
+             (traffic_start + first - $realtime) / 1000.0);
+    if ($realtime > traffic_start + first)
+      fail("a connection entry was written after the first cell that reaches it had started");
   endtask
 
   // Queue the cells of the case, all starting at one cell boundary
@@ -486,6 +549,7 @@ module csw_tb;
       rx_queue[port].push_back(queued);
     end
     $display("csw_tb: %0d cells of case %s queued, first boundary at %0t", count, case_name, traffic_start);
+    load_late_tables();
   endtask
 
   task automatic read_expect(input string name);
@@ -774,7 +838,7 @@ module csw_tb;
 
     read_expect("workload");
     read_case("workload");
-    load_tables();
+    load_case_tables();
     enable_switch();
     queue_case(FATE_MAY_DROP);
 
@@ -841,7 +905,7 @@ module csw_tb;
 
   task automatic run_partial();
     read_case("partial");
-    load_tables();
+    load_case_tables();
     enable_switch();
     queue_case(FATE_DELIVER);
     drain();
@@ -861,17 +925,17 @@ module csw_tb;
 
   // Connections of the phases that follow a generated case
   function automatic void want_deferral_progress();
-    deferral_three = conn_with(0, 8'b0000_1000, ENTRY_STRAIGHT, 4'h0);
-    deferral_six = conn_with(0, 8'b0100_0000, ENTRY_SPREAD, 4'h0);
-    deferral_seven = conn_with(0, 8'b1000_0000, ENTRY_LOW, 4'h0);
+    deferral_three = conn_with(0, 8'b0000_1000, BENCH_STRAIGHT, 4'h0);
+    deferral_six = conn_with(0, 8'b0100_0000, BENCH_SPREAD, 4'h0);
+    deferral_seven = conn_with(0, 8'b1000_0000, BENCH_LOW, 4'h0);
     for (int p = 1; p < PORTS; p++)
-      deferral_hot[p] = conn_with(p, 8'b0011_1111, ENTRY_STRAIGHT, 4'h0);
+      deferral_hot[p] = conn_with(p, 8'b0011_1111, BENCH_STRAIGHT, 4'h0);
   endfunction
 
   function automatic void want_broadcast_fairness();
-    fairness_broadcast = conn_with(0, 8'hFF, ENTRY_EXTRA, 4'h0);
+    fairness_broadcast = conn_with(0, 8'hFF, BENCH_EXTRA, 4'h0);
     for (int p = 1; p < PORTS; p++)
-      fairness_unicast[p] = conn_with(p, 8'h01 << p, ENTRY_SPREAD, 4'h0);
+      fairness_unicast[p] = conn_with(p, 8'h01 << p, BENCH_SPREAD, 4'h0);
   endfunction
 
   localparam int REFUSED_OTHERS[7] = '{0, 1, 2, 4, 5, 6, 7};
@@ -879,9 +943,9 @@ module csw_tb;
   function automatic void want_refused_copy();
     for (int p = 0; p < 7; p++)
       refused_pair[p] = conn_with(p, (8'h01 << REFUSED_OTHERS[p]) | (8'h01 << REFUSED_OTHERS[(p + 1) % 7]),
-                                  ENTRY_SPREAD, 4'h0);
-    refused_three[6] = conn_with(6, 8'b0000_1000, ENTRY_STRAIGHT, 4'h0);
-    refused_three[7] = conn_with(7, 8'b0000_1000, ENTRY_STRAIGHT, 4'h0);
+                                  BENCH_SPREAD, 4'h0);
+    refused_three[6] = conn_with(6, 8'b0000_1000, BENCH_STRAIGHT, 4'h0);
+    refused_three[7] = conn_with(7, 8'b0000_1000, BENCH_STRAIGHT, 4'h0);
   endfunction
 
   task automatic run_contention(input string name);
@@ -892,7 +956,7 @@ module csw_tb;
 
     read_expect(name);
     read_case(name);
-    load_tables();
+    load_case_tables();
     set_lanes(expected(32));
     enable_switch();
     fate = (expected(30) <= 32) ? FATE_DELIVER : FATE_MAY_DROP;
@@ -1101,13 +1165,13 @@ module csw_tb;
 
     read_expect("buffer_full");
     read_case("buffer_full");
-    load_tables();
+    load_case_tables();
     for (int p = 0; p < port_count; p++)
       if (expected(33 + p) != 36)
         write_reg(REG_THRESHOLD + 16'(p), 32'(expected(33 + p)));
-    write_reg(REG_IRQ_ENABLE, 32'h0000_0100);
     enable_switch();
     queue_case(FATE_MAY_DROP);
+    write_reg(REG_IRQ_ENABLE, 32'h0000_0100);
 
     // Only ports 0 to 2 carry cells, so only their counters are read
     counter_ports = 3;
@@ -1153,7 +1217,7 @@ module csw_tb;
     @(posedge rx_clk);
     for (int k = 0; k < count_of(6); k++)
       for (int p = 0; p < port_count; p++) begin
-        send_cell(p, bench_header(ENTRY_STRAIGHT, 4'(k)), FATE_DELIVER, 0, id);
+        send_cell(p, bench_header(p, BENCH_STRAIGHT, 4'(k)), FATE_DELIVER, 0, id);
         if (k == 1 || k == 3 || k == 5) begin
           records[id].fate = FATE_DROP;
           records[id].hec_count = 1;
@@ -1174,7 +1238,7 @@ module csw_tb;
     $display("csw_tb: seven consecutive HEC errors on every port at %0t", $realtime);
     for (int k = 0; k < count_of(9); k++)
       for (int p = 0; p < port_count; p++) begin
-        send_cell(p, bench_header(ENTRY_STRAIGHT, 4'h0), FATE_DROP, 0, id);
+        send_cell(p, bench_header(p, BENCH_STRAIGHT, 4'h0), FATE_DROP, 0, id);
         records[id].hec_count = (k < 7) ? 1 : 0;
         rx_queue[p][$].hec_error = 8'h80 >> ((k + p) % 8);
       end
@@ -1200,7 +1264,7 @@ module csw_tb;
     @(posedge rx_clk);
     for (int k = 0; k < count_of(4); k++)
       for (int p = 0; p < port_count; p++)
-        send_cell(p, bench_header(ENTRY_STRAIGHT, 4'(k)), FATE_DELIVER, 0, id);
+        send_cell(p, bench_header(p, BENCH_STRAIGHT, 4'(k)), FATE_DELIVER, 0, id);
     drain(COUNT_HEC);
     check_counters(COUNT_HEC);
   endtask
@@ -1407,18 +1471,18 @@ module csw_tb;
     // reload and pass traffic through every port buffer
     forget_written();
     want_straight();
-    own_conn(1, ENTRY_EXTRA, bench_conn(8'h10, 4, 1));
+    own_conn(1, bench_entry(1, BENCH_EXTRA), bench_conn(8'h10, 1, 1));
     load_tables();
     enable_switch();
 
     // a single cell makes exactly one pass with a copy
-    send_cell(0, bench_header(ENTRY_STRAIGHT, 4'h0), FATE_DELIVER, 0, id);
+    send_cell(0, bench_header(0, BENCH_STRAIGHT, 4'h0), FATE_DELIVER, 0, id);
     #(5 * CELL_TIME_NS);
     expect_reg(REG_PASS_COUNT, 32'hFFFF_FFFF, 32'd1, "PASS_COUNT after one cell");
     @(posedge rx_clk);
     for (int k = 0; k < count_of(2); k++)
       for (int p = 0; p < port_count; p++)
-        send_cell(p, bench_header(ENTRY_STRAIGHT, 4'(k)), FATE_DELIVER, 1, id);
+        send_cell(p, bench_header(p, BENCH_STRAIGHT, 4'(k)), FATE_DELIVER, 1, id);
 
     // table writes while cells of the connection arrive
     $display("csw_tb: table writes under traffic at %0t", $realtime);
@@ -1431,14 +1495,14 @@ module csw_tb;
     egress_image[9'h1E1] = 32'h6A22_2220;
     @(posedge rx_clk);
     for (int k = 0; k < count_of(6); k++) begin
-      send_cell(1, bench_header(ENTRY_EXTRA, 4'(k)), FATE_DELIVER, 1, id);
+      send_cell(1, bench_header(1, BENCH_EXTRA, 4'(k)), FATE_DELIVER, 1, id);
       allow_entry(id, new_conn);
-      send_cell(6, bench_header(ENTRY_STRAIGHT, 4'(k)), FATE_DELIVER, 0, id);
+      send_cell(6, bench_header(6, BENCH_STRAIGHT, 4'(k)), FATE_DELIVER, 0, id);
     end
     #(4 * CELL_TIME_NS);
-    write_reg(CONN_BASE + 16'(32 + ENTRY_EXTRA), new_conn);
+    write_reg(CONN_BASE + 16'(32 + bench_entry(1, BENCH_EXTRA)), new_conn);
     written = spi_last_rise;
-    conn_image[32 + ENTRY_EXTRA] = new_conn;
+    conn_image[32 + bench_entry(1, BENCH_EXTRA)] = new_conn;
 
     // rewrite an egress entry in place while its copies leave
     egress_previous[9'h1E1] = egress_image[9'h1E1];
@@ -1462,7 +1526,7 @@ module csw_tb;
   // Spread connections: port p to outputs p, p + 2 and p + 5
   function automatic void want_spread();
     for (int p = 0; p < PORTS; p++)
-      own_conn(p, ENTRY_SPREAD, bench_conn((8'h01 << p) | (8'h01 << ((p + 2) % PORTS)) | (8'h01 << ((p + 5) % PORTS)),
+      own_conn(p, bench_entry(p, BENCH_SPREAD), bench_conn((8'h01 << p) | (8'h01 << ((p + 2) % PORTS)) | (8'h01 << ((p + 5) % PORTS)),
                                            1, 1));
   endfunction
 
@@ -1476,15 +1540,19 @@ module csw_tb;
     logic [31:0] value;
 
     $display("csw_tb: power-up with random table contents at %0t", $realtime);
-    for (int p = 0; p < port_count; p++) begin
-      logic [31:0] random_word;
-      random_word = $urandom;
-      if (p != 3) begin
-        random_word[31:17] = {BENCH_VCI_HIGH, BENCH_VPI, 1'b1, random_word[17]};
-        random_word[16:8] = BENCH_EGRESS + 9'(random_word[9:8]);
-        random_word[7:0] = random_word[7:0] | (8'h01 << p);
+    for (int p = 0; p < port_count; p += 2) begin
+      words.delete();
+      for (int q = p; q < p + 2; q++) begin
+        logic [31:0] random_word;
+        random_word = $urandom;
+        if (q != 3) begin
+          random_word[31:17] = {BENCH_VCI_HIGH, BENCH_VPI, 1'b1, random_word[17]};
+          random_word[16:8] = BENCH_EGRESS + 9'(random_word[9:8]);
+          random_word[7:0] = random_word[7:0] | (8'h01 << q);
+        end
+        words.push_back(random_word);
       end
-      write_reg(CONN_BASE + 16'(32 * p + ENTRY_STRAIGHT), random_word);
+      spi_write_burst(CONN_BASE + 16'(32 * p + bench_entry(p, BENCH_STRAIGHT)), words);
     end
     words.delete();
     for (int k = 0; k < count_of(4); k++)
@@ -1505,7 +1573,7 @@ module csw_tb;
     @(posedge rx_clk);
     for (int k = 0; k < count_of(2); k++)
       for (int p = 0; p < port_count; p++) begin
-        send_cell(p, bench_header(ENTRY_STRAIGHT, 4'(k)), FATE_DROP, 0, id);
+        send_cell(p, bench_header(p, BENCH_STRAIGHT, 4'(k)), FATE_DROP, 0, id);
         records[id].unknown = 0;
       end
     while (!receive_idle())
@@ -1544,7 +1612,7 @@ module csw_tb;
     @(posedge rx_clk);
     for (int k = 0; k < count_of(8); k++)
       for (int p = 0; p < port_count; p++)
-        send_cell(p, bench_header(k % 2 == 0 ? ENTRY_SPREAD : ENTRY_STRAIGHT, 4'(k)), FATE_DELIVER, 0, id);
+        send_cell(p, bench_header(p, k % 2 == 0 ? BENCH_SPREAD : BENCH_STRAIGHT, 4'(k)), FATE_DELIVER, 0, id);
     #(6_000.0);
     foreach (copies_seen[j])
       if (copies_seen[j] == 0)
@@ -1582,7 +1650,7 @@ module csw_tb;
     @(posedge rx_clk);
     for (int k = 0; k < count_of(6); k++)
       for (int p = 0; p < port_count; p++)
-        send_cell(p, bench_header(k % 2 == 0 ? ENTRY_STRAIGHT : ENTRY_SPREAD, 4'(k)), FATE_DELIVER, 1, id);
+        send_cell(p, bench_header(p, k % 2 == 0 ? BENCH_STRAIGHT : BENCH_SPREAD, 4'(k)), FATE_DELIVER, 1, id);
     drain();
     check_counters(COUNT_NONE);
   endtask
@@ -1606,7 +1674,7 @@ module csw_tb;
     @(posedge rx_clk);
     boundary = rx_next_boundary[0] + 7 * CELL_TIME_NS;
     for (int p = 0; p < port_count; p++) begin
-      send_cell(p, bench_header(ENTRY_LOW, 4'hF), FATE_DROP, 7, id);
+      send_cell(p, bench_header(p, BENCH_STRAIGHT, 4'hF), FATE_DROP, 7, id);
       records[id].unknown = 0;
     end
     #(boundary + LOOKUP_AIM_NS - write_length() - $realtime);
@@ -1625,8 +1693,7 @@ module csw_tb;
     realtime release_time;
     realtime release_boundary;
 
-    for (int p = 0; p < PORTS; p++)
-      own_conn(p, ENTRY_LOW, bench_conn(8'h01 << p, 0, 0));
+    want_straight(0);
     load_tables();
     enable_switch();
     run_lookup_window_reset();
@@ -1634,7 +1701,7 @@ module csw_tb;
     @(posedge rx_clk);
     for (int k = 0; k < count_of(16); k++)
       for (int p = 0; p < port_count; p++)
-        send_cell(p, bench_header(ENTRY_LOW, 4'(k)), FATE_DELIVER, 0, id);
+        send_cell(p, bench_header(p, BENCH_STRAIGHT, 4'(k)), FATE_DELIVER, 0, id);
 
     // hold the ports in reset from the middle of a cell
     #(6_000.0);
@@ -1650,7 +1717,7 @@ module csw_tb;
     release_boundary = release_time + RELEASE_MARGIN_NS;
     for (int k = 0; k < count_of(3); k++)
       for (int p = 0; p < port_count; p++)
-        send_cell(p, bench_header(ENTRY_LOW, 4'(k)), FATE_DELIVER, 0, id);
+        send_cell(p, bench_header(p, BENCH_STRAIGHT, 4'(k)), FATE_DELIVER, 0, id);
     $display("csw_tb: released at %0t, next cell at %0t", release_time, release_boundary);
     read_reg(REG_STATUS, value);
     if (value[15:0] != 16'h00FF)
@@ -1682,7 +1749,7 @@ module csw_tb;
       words.push_back(32'd1);
     spi_write_burst(REG_THRESHOLD, words);
     for (int p = 0; p < port_count; p++)
-      send_cell(p, bench_header(ENTRY_LOW, 4'h0), FATE_DELIVER, 0, id);
+      send_cell(p, bench_header(p, BENCH_STRAIGHT, 4'h0), FATE_DELIVER, 0, id);
 
     // the dropped partial cells are counted nowhere
     drain(COUNT_RX);
@@ -1703,7 +1770,7 @@ module csw_tb;
 
     read_expect("tx_reset");
     read_case("tx_reset");
-    load_tables();
+    load_case_tables();
     enable_switch();
 
     // Queue full load on ports 0 to 6. Port 7's connections, its threshold
@@ -1711,8 +1778,8 @@ module csw_tb;
     // port 7 sends nothing before the reset.
     fate = (expected(30) <= 32) ? FATE_DELIVER : FATE_MAY_DROP;
     queue_case(fate);
-    own_conn(LIGHT, ENTRY_LOW, bench_conn(8'h01 << LIGHT, 0, 0));
-    own_conn(LIGHT, ENTRY_EXTRA, bench_conn(8'h01 << TARGET, 0, 1));
+    own_conn(LIGHT, bench_entry(LIGHT, BENCH_LOW), bench_conn(8'h01 << LIGHT, 0, 0));
+    own_conn(LIGHT, bench_entry(LIGHT, BENCH_EXTRA), bench_conn(8'h01 << TARGET, 0, 1));
     load_tables();
     write_reg(REG_THRESHOLD + 16'(LIGHT), 32'd1);
     write_reg(REG_IRQ_ENABLE, 32'(1 << (16 + TARGET)));
@@ -1740,8 +1807,8 @@ module csw_tb;
     // A cell for the output in reset must still free its slot: port 7 holds
     // THRESHOLD 1, so the low-priority cell after it is taken only into an
     // empty buffer.
-    send_cell(LIGHT, bench_header(ENTRY_EXTRA, 4'h3), FATE_DELIVER, 0, id);
-    send_cell(LIGHT, bench_header(ENTRY_LOW, 4'h4), FATE_DELIVER, 2, id);
+    send_cell(LIGHT, bench_header(LIGHT, BENCH_EXTRA, 4'h3), FATE_DELIVER, 0, id);
+    send_cell(LIGHT, bench_header(LIGHT, BENCH_LOW, 4'h4), FATE_DELIVER, 2, id);
     #(window_start + 16_000.0 - $realtime);
     window_open = 0;
     window_end = $realtime;
@@ -1766,7 +1833,7 @@ module csw_tb;
     first_kind[TARGET] = -1;
     aligned_write(REG_TX_RESET, 32'h0, LIGHT, RELEASE_MARGIN_NS, release_time);
     lenient_until[TARGET] = release_time + RELEASE_MARGIN_NS - 1.0;
-    send_cell(LIGHT, bench_header(ENTRY_EXTRA, 4'h5), FATE_DELIVER, 0, id);
+    send_cell(LIGHT, bench_header(LIGHT, BENCH_EXTRA, 4'h5), FATE_DELIVER, 0, id);
     $display("csw_tb: transmit port %0d released at %0t", TARGET, release_time);
     #(5 * CELL_TIME_NS);
     if (first_kind[TARGET] != 0)
@@ -1789,6 +1856,7 @@ module csw_tb;
     rst_n = 0;
     test_mode = 0;
     scan_en = 0;
+    case_name = "";
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     $display("csw_tb: +test=%s", test_name);

@@ -112,19 +112,15 @@ def traffic_workload(rng, tables):
     return ports, {"lanes": None, "window": (25_000.0, 65_000.0)}
 
 
-# Light unicast load: port p sends to outputs p and p+4, both through its own
-# label space
+# Light unicast load: each port sends 8 cells in 32 cell times, at places
+# drawn at random, to outputs p and p+4, both through its own label space
 def traffic_partial(rng, tables):
     ports = []
     for port in range(model.PORTS):
-        entries = []
-        for _ in range(8):
-            gap = 0
-            while rng.random() >= 0.25:
-                gap += 1
+        ports.append([])
+        for index in sorted(rng.sample(range(32), 8)):
             output = rng.choice([port, (port + 4) % model.PORTS])
-            entries.append((gap, unicast_own_label(rng, tables, port, output), 0))
-        ports.append(place(entries))
+            ports[port].append((index, unicast_own_label(rng, tables, port, output), 0))
 
     # mark cells that no other cell contends with as latency probes
     every = [(index, unicast_output(tables, port, header), (port, index))

@@ -25,14 +25,14 @@ module csw_tb;
   localparam logic [15:0] EGRESS_BASE = 16'h2000;
   localparam logic [31:0] CHIP_ID = 32'h4353_5701;
 
-  // Bench connections, four kinds on each port, with egress entries 0x0F0 to
-  // 0x0F7. bench_entry places them.
+  // Bench connections, in up to four slots on each port, with egress entries
+  // 0x0F0 to 0x0F7; bench_entry places a slot
   localparam logic [7:0] BENCH_VPI = 8'h2B;
   localparam logic [4:0] BENCH_VCI_HIGH = 5'd3;
-  localparam int BENCH_STRAIGHT = 0;
-  localparam int BENCH_SPREAD = 1;
-  localparam int BENCH_LOW = 2;
-  localparam int BENCH_EXTRA = 3;
+  localparam int FIRST_SLOT = 0;
+  localparam int SECOND_SLOT = 1;
+  localparam int THIRD_SLOT = 2;
+  localparam int FOURTH_SLOT = 3;
   localparam logic [8:0] BENCH_EGRESS = 9'h0F0;
 
   localparam realtime WATCHDOG_NS = 1_000_000.0;
@@ -358,13 +358,13 @@ module csw_tb;
 
   // Header of a high-priority connection of a port with a given fanout. An
   // entry that the run has written is used first, then one of the table
-  // file, and only then the bench entry of the spare kind, since every entry
+  // file, and only then the bench entry of the spare slot, since every entry
   // written costs 3.2 us of SPI.
-  function automatic logic [31:0] conn_with(int port, logic [7:0] fanout, int spare_kind, logic [3:0] pt_clp);
+  function automatic logic [31:0] conn_with(int port, logic [7:0] fanout, int spare_slot, logic [3:0] pt_clp);
     int found;
     int spare;
     logic [31:0] word;
-    spare = bench_entry(port, spare_kind);
+    spare = bench_entry(port, spare_slot);
     found = -1;
     for (int v = 0; v < 32; v++)
       if (found < 0 && conn_written[32 * port + v] && serves(conn_image[32 * port + v], fanout))
@@ -393,14 +393,14 @@ module csw_tb;
   // bottom of the next odd port's, so that one burst loads two ports. A case
   // holds the edges itself, so beside one they take entries 12 to 15, which
   // are low-priority entries of the table file that no case uses.
-  function automatic int bench_entry(int port, int kind);
+  function automatic int bench_entry(int port, int slot);
     if (case_name != "")
-      return 12 + kind;
-    return (port % 2 == 0) ? 31 - kind : kind;
+      return 12 + slot;
+    return (port % 2 == 0) ? 31 - slot : slot;
   endfunction
 
-  function automatic logic [31:0] bench_header(int port, int kind, logic [3:0] pt_clp);
-    return {4'h0, BENCH_VPI, 6'h00, BENCH_VCI_HIGH, 5'(bench_entry(port, kind)), pt_clp};
+  function automatic logic [31:0] bench_header(int port, int slot, logic [3:0] pt_clp);
+    return {4'h0, BENCH_VPI, 6'h00, BENCH_VCI_HIGH, 5'(bench_entry(port, slot)), pt_clp};
   endfunction
 
   // Set a bench connection entry of a port, to be written by the next load
@@ -413,7 +413,7 @@ module csw_tb;
   // Straight connections: port p to output p, all through one egress entry
   function automatic void want_straight(bit high_priority = 1);
     for (int p = 0; p < PORTS; p++)
-      own_conn(p, bench_entry(p, BENCH_STRAIGHT), bench_conn(8'h01 << p, 0, high_priority));
+      own_conn(p, bench_entry(p, FIRST_SLOT), bench_conn(8'h01 << p, 0, high_priority));
   endfunction
 
   function automatic void set_bench_egress();
@@ -924,18 +924,25 @@ module csw_tb;
   endtask
 
   // Connections of the phases that follow a generated case
+  task automatic load_under_traffic();
+    fork
+      load_tables();
+    join_none
+    wait (service_request);
+  endtask
+
   function automatic void want_deferral_progress();
-    deferral_three = conn_with(0, 8'b0000_1000, BENCH_STRAIGHT, 4'h0);
-    deferral_six = conn_with(0, 8'b0100_0000, BENCH_SPREAD, 4'h0);
-    deferral_seven = conn_with(0, 8'b1000_0000, BENCH_LOW, 4'h0);
+    deferral_three = conn_with(0, 8'b0000_1000, FIRST_SLOT, 4'h0);
+    deferral_six = conn_with(0, 8'b0100_0000, SECOND_SLOT, 4'h0);
+    deferral_seven = conn_with(0, 8'b1000_0000, THIRD_SLOT, 4'h0);
     for (int p = 1; p < PORTS; p++)
-      deferral_hot[p] = conn_with(p, 8'b0011_1111, BENCH_STRAIGHT, 4'h0);
+      deferral_hot[p] = conn_with(p, 8'b0011_1111, FIRST_SLOT, 4'h0);
   endfunction
 
   function automatic void want_broadcast_fairness();
-    fairness_broadcast = conn_with(0, 8'hFF, BENCH_EXTRA, 4'h0);
+    fairness_broadcast = conn_with(0, 8'hFF, FOURTH_SLOT, 4'h0);
     for (int p = 1; p < PORTS; p++)
-      fairness_unicast[p] = conn_with(p, 8'h01 << p, BENCH_SPREAD, 4'h0);
+      fairness_unicast[p] = conn_with(p, 8'h01 << p, SECOND_SLOT, 4'h0);
   endfunction
 
   localparam int REFUSED_OTHERS[7] = '{0, 1, 2, 4, 5, 6, 7};
@@ -943,9 +950,9 @@ module csw_tb;
   function automatic void want_refused_copy();
     for (int p = 0; p < 7; p++)
       refused_pair[p] = conn_with(p, (8'h01 << REFUSED_OTHERS[p]) | (8'h01 << REFUSED_OTHERS[(p + 1) % 7]),
-                                  BENCH_SPREAD, 4'h0);
-    refused_three[6] = conn_with(6, 8'b0000_1000, BENCH_STRAIGHT, 4'h0);
-    refused_three[7] = conn_with(7, 8'b0000_1000, BENCH_STRAIGHT, 4'h0);
+                                  SECOND_SLOT, 4'h0);
+    refused_three[6] = conn_with(6, 8'b0000_1000, FIRST_SLOT, 4'h0);
+    refused_three[7] = conn_with(7, 8'b0000_1000, FIRST_SLOT, 4'h0);
   endfunction
 
   task automatic run_contention(input string name);
@@ -962,18 +969,14 @@ module csw_tb;
     fate = (expected(30) <= 32) ? FATE_DELIVER : FATE_MAY_DROP;
     queue_case(fate);
 
-    // Load the connections of the run's later phases while these cells pass.
-    // None of them is an entry that the case uses, so the cells in flight
-    // keep their lookups.
-    if (name == "multicast") begin
+    // Load the connections of the next phase while these cells pass. None of
+    // them is an entry that the case uses, so the cells in flight keep their
+    // lookups.
+    if (name == "multicast")
       want_deferral_progress();
-      want_broadcast_fairness();
-    end else
+    else
       want_refused_copy();
-    fork
-      load_tables();
-    join_none
-    wait (service_request);
+    load_under_traffic();
 
     // The order case stops the cells for one output early while the other
     // outputs stay contended. Copies for it that were deferred beyond the
@@ -1046,6 +1049,8 @@ module csw_tb;
       send_cell(0, (k % 2 == 0 ? deferral_six : deferral_seven) | 32'(k), FATE_DELIVER, 0, id);
       flowing.push_back(id);
     end
+    want_broadcast_fairness();
+    load_under_traffic();
     drain();
 
     // bound A and B by one cell time for every hot copy
@@ -1217,7 +1222,7 @@ module csw_tb;
     @(posedge rx_clk);
     for (int k = 0; k < count_of(6); k++)
       for (int p = 0; p < port_count; p++) begin
-        send_cell(p, bench_header(p, BENCH_STRAIGHT, 4'(k)), FATE_DELIVER, 0, id);
+        send_cell(p, bench_header(p, FIRST_SLOT, 4'(k)), FATE_DELIVER, 0, id);
         if (k == 1 || k == 3 || k == 5) begin
           records[id].fate = FATE_DROP;
           records[id].hec_count = 1;
@@ -1238,7 +1243,7 @@ module csw_tb;
     $display("csw_tb: seven consecutive HEC errors on every port at %0t", $realtime);
     for (int k = 0; k < count_of(9); k++)
       for (int p = 0; p < port_count; p++) begin
-        send_cell(p, bench_header(p, BENCH_STRAIGHT, 4'h0), FATE_DROP, 0, id);
+        send_cell(p, bench_header(p, FIRST_SLOT, 4'h0), FATE_DROP, 0, id);
         records[id].hec_count = (k < 7) ? 1 : 0;
         rx_queue[p][$].hec_error = 8'h80 >> ((k + p) % 8);
       end
@@ -1264,7 +1269,7 @@ module csw_tb;
     @(posedge rx_clk);
     for (int k = 0; k < count_of(4); k++)
       for (int p = 0; p < port_count; p++)
-        send_cell(p, bench_header(p, BENCH_STRAIGHT, 4'(k)), FATE_DELIVER, 0, id);
+        send_cell(p, bench_header(p, FIRST_SLOT, 4'(k)), FATE_DELIVER, 0, id);
     drain(COUNT_HEC);
     check_counters(COUNT_HEC);
   endtask
@@ -1471,18 +1476,18 @@ module csw_tb;
     // reload and pass traffic through every port buffer
     forget_written();
     want_straight();
-    own_conn(1, bench_entry(1, BENCH_EXTRA), bench_conn(8'h10, 1, 1));
+    own_conn(1, bench_entry(1, SECOND_SLOT), bench_conn(8'h10, 1, 1));
     load_tables();
     enable_switch();
 
     // a single cell makes exactly one pass with a copy
-    send_cell(0, bench_header(0, BENCH_STRAIGHT, 4'h0), FATE_DELIVER, 0, id);
+    send_cell(0, bench_header(0, FIRST_SLOT, 4'h0), FATE_DELIVER, 0, id);
     #(5 * CELL_TIME_NS);
     expect_reg(REG_PASS_COUNT, 32'hFFFF_FFFF, 32'd1, "PASS_COUNT after one cell");
     @(posedge rx_clk);
     for (int k = 0; k < count_of(2); k++)
       for (int p = 0; p < port_count; p++)
-        send_cell(p, bench_header(p, BENCH_STRAIGHT, 4'(k)), FATE_DELIVER, 1, id);
+        send_cell(p, bench_header(p, FIRST_SLOT, 4'(k)), FATE_DELIVER, 1, id);
 
     // table writes while cells of the connection arrive
     $display("csw_tb: table writes under traffic at %0t", $realtime);
@@ -1495,14 +1500,14 @@ module csw_tb;
     egress_image[9'h1E1] = 32'h6A22_2220;
     @(posedge rx_clk);
     for (int k = 0; k < count_of(6); k++) begin
-      send_cell(1, bench_header(1, BENCH_EXTRA, 4'(k)), FATE_DELIVER, 1, id);
+      send_cell(1, bench_header(1, SECOND_SLOT, 4'(k)), FATE_DELIVER, 1, id);
       allow_entry(id, new_conn);
-      send_cell(6, bench_header(6, BENCH_STRAIGHT, 4'(k)), FATE_DELIVER, 0, id);
+      send_cell(6, bench_header(6, FIRST_SLOT, 4'(k)), FATE_DELIVER, 0, id);
     end
     #(4 * CELL_TIME_NS);
-    write_reg(CONN_BASE + 16'(32 + bench_entry(1, BENCH_EXTRA)), new_conn);
+    write_reg(CONN_BASE + 16'(32 + bench_entry(1, SECOND_SLOT)), new_conn);
     written = spi_last_rise;
-    conn_image[32 + bench_entry(1, BENCH_EXTRA)] = new_conn;
+    conn_image[32 + bench_entry(1, SECOND_SLOT)] = new_conn;
 
     // rewrite an egress entry in place while its copies leave
     egress_previous[9'h1E1] = egress_image[9'h1E1];
@@ -1526,7 +1531,7 @@ module csw_tb;
   // Spread connections: port p to outputs p, p + 2 and p + 5
   function automatic void want_spread();
     for (int p = 0; p < PORTS; p++)
-      own_conn(p, bench_entry(p, BENCH_SPREAD), bench_conn((8'h01 << p) | (8'h01 << ((p + 2) % PORTS)) | (8'h01 << ((p + 5) % PORTS)),
+      own_conn(p, bench_entry(p, SECOND_SLOT), bench_conn((8'h01 << p) | (8'h01 << ((p + 2) % PORTS)) | (8'h01 << ((p + 5) % PORTS)),
                                            1, 1));
   endfunction
 
@@ -1552,7 +1557,7 @@ module csw_tb;
         end
         words.push_back(random_word);
       end
-      spi_write_burst(CONN_BASE + 16'(32 * p + bench_entry(p, BENCH_STRAIGHT)), words);
+      spi_write_burst(CONN_BASE + 16'(32 * p + bench_entry(p, FIRST_SLOT)), words);
     end
     words.delete();
     for (int k = 0; k < count_of(4); k++)
@@ -1573,7 +1578,7 @@ module csw_tb;
     @(posedge rx_clk);
     for (int k = 0; k < count_of(2); k++)
       for (int p = 0; p < port_count; p++) begin
-        send_cell(p, bench_header(p, BENCH_STRAIGHT, 4'(k)), FATE_DROP, 0, id);
+        send_cell(p, bench_header(p, FIRST_SLOT, 4'(k)), FATE_DROP, 0, id);
         records[id].unknown = 0;
       end
     while (!receive_idle())
@@ -1612,7 +1617,7 @@ module csw_tb;
     @(posedge rx_clk);
     for (int k = 0; k < count_of(8); k++)
       for (int p = 0; p < port_count; p++)
-        send_cell(p, bench_header(p, k % 2 == 0 ? BENCH_SPREAD : BENCH_STRAIGHT, 4'(k)), FATE_DELIVER, 0, id);
+        send_cell(p, bench_header(p, k % 2 == 0 ? SECOND_SLOT : FIRST_SLOT, 4'(k)), FATE_DELIVER, 0, id);
     #(6_000.0);
     foreach (copies_seen[j])
       if (copies_seen[j] == 0)
@@ -1650,7 +1655,7 @@ module csw_tb;
     @(posedge rx_clk);
     for (int k = 0; k < count_of(6); k++)
       for (int p = 0; p < port_count; p++)
-        send_cell(p, bench_header(p, k % 2 == 0 ? BENCH_STRAIGHT : BENCH_SPREAD, 4'(k)), FATE_DELIVER, 1, id);
+        send_cell(p, bench_header(p, k % 2 == 0 ? FIRST_SLOT : SECOND_SLOT, 4'(k)), FATE_DELIVER, 1, id);
     drain();
     check_counters(COUNT_NONE);
   endtask
@@ -1674,7 +1679,7 @@ module csw_tb;
     @(posedge rx_clk);
     boundary = rx_next_boundary[0] + 7 * CELL_TIME_NS;
     for (int p = 0; p < port_count; p++) begin
-      send_cell(p, bench_header(p, BENCH_STRAIGHT, 4'hF), FATE_DROP, 7, id);
+      send_cell(p, bench_header(p, FIRST_SLOT, 4'hF), FATE_DROP, 7, id);
       records[id].unknown = 0;
     end
     #(boundary + LOOKUP_AIM_NS - write_length() - $realtime);
@@ -1701,7 +1706,7 @@ module csw_tb;
     @(posedge rx_clk);
     for (int k = 0; k < count_of(16); k++)
       for (int p = 0; p < port_count; p++)
-        send_cell(p, bench_header(p, BENCH_STRAIGHT, 4'(k)), FATE_DELIVER, 0, id);
+        send_cell(p, bench_header(p, FIRST_SLOT, 4'(k)), FATE_DELIVER, 0, id);
 
     // hold the ports in reset from the middle of a cell
     #(6_000.0);
@@ -1717,7 +1722,7 @@ module csw_tb;
     release_boundary = release_time + RELEASE_MARGIN_NS;
     for (int k = 0; k < count_of(3); k++)
       for (int p = 0; p < port_count; p++)
-        send_cell(p, bench_header(p, BENCH_STRAIGHT, 4'(k)), FATE_DELIVER, 0, id);
+        send_cell(p, bench_header(p, FIRST_SLOT, 4'(k)), FATE_DELIVER, 0, id);
     $display("csw_tb: released at %0t, next cell at %0t", release_time, release_boundary);
     read_reg(REG_STATUS, value);
     if (value[15:0] != 16'h00FF)
@@ -1749,7 +1754,7 @@ module csw_tb;
       words.push_back(32'd1);
     spi_write_burst(REG_THRESHOLD, words);
     for (int p = 0; p < port_count; p++)
-      send_cell(p, bench_header(p, BENCH_STRAIGHT, 4'h0), FATE_DELIVER, 0, id);
+      send_cell(p, bench_header(p, FIRST_SLOT, 4'h0), FATE_DELIVER, 0, id);
 
     // the dropped partial cells are counted nowhere
     drain(COUNT_RX);
@@ -1778,8 +1783,8 @@ module csw_tb;
     // port 7 sends nothing before the reset.
     fate = (expected(30) <= 32) ? FATE_DELIVER : FATE_MAY_DROP;
     queue_case(fate);
-    own_conn(LIGHT, bench_entry(LIGHT, BENCH_LOW), bench_conn(8'h01 << LIGHT, 0, 0));
-    own_conn(LIGHT, bench_entry(LIGHT, BENCH_EXTRA), bench_conn(8'h01 << TARGET, 0, 1));
+    own_conn(LIGHT, bench_entry(LIGHT, THIRD_SLOT), bench_conn(8'h01 << LIGHT, 0, 0));
+    own_conn(LIGHT, bench_entry(LIGHT, FOURTH_SLOT), bench_conn(8'h01 << TARGET, 0, 1));
     load_tables();
     write_reg(REG_THRESHOLD + 16'(LIGHT), 32'd1);
     write_reg(REG_IRQ_ENABLE, 32'(1 << (16 + TARGET)));
@@ -1807,8 +1812,8 @@ module csw_tb;
     // A cell for the output in reset must still free its slot: port 7 holds
     // THRESHOLD 1, so the low-priority cell after it is taken only into an
     // empty buffer.
-    send_cell(LIGHT, bench_header(LIGHT, BENCH_EXTRA, 4'h3), FATE_DELIVER, 0, id);
-    send_cell(LIGHT, bench_header(LIGHT, BENCH_LOW, 4'h4), FATE_DELIVER, 2, id);
+    send_cell(LIGHT, bench_header(LIGHT, FOURTH_SLOT, 4'h3), FATE_DELIVER, 0, id);
+    send_cell(LIGHT, bench_header(LIGHT, THIRD_SLOT, 4'h4), FATE_DELIVER, 2, id);
     #(window_start + 16_000.0 - $realtime);
     window_open = 0;
     window_end = $realtime;
@@ -1833,7 +1838,7 @@ module csw_tb;
     first_kind[TARGET] = -1;
     aligned_write(REG_TX_RESET, 32'h0, LIGHT, RELEASE_MARGIN_NS, release_time);
     lenient_until[TARGET] = release_time + RELEASE_MARGIN_NS - 1.0;
-    send_cell(LIGHT, bench_header(LIGHT, BENCH_EXTRA, 4'h5), FATE_DELIVER, 0, id);
+    send_cell(LIGHT, bench_header(LIGHT, FOURTH_SLOT, 4'h5), FATE_DELIVER, 0, id);
     $display("csw_tb: transmit port %0d released at %0t", TARGET, release_time);
     #(5 * CELL_TIME_NS);
     if (first_kind[TARGET] != 0)

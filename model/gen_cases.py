@@ -176,11 +176,16 @@ def place_with_idle(entries):
 # multicast cells that meet on the same outputs. After the second burst the
 # cells for output 0 stop while outputs 1 and 2 and the multicast outputs stay
 # contended, so copies for output 0 that were deferred beyond the lanes must
-# still leave once nothing else wants output 0. A port uses unicast entries 0
-# to 2 and one multicast connection, of size 6, 7, 8 or 3 in turn over the
-# ports. All but the last hold output 0, so that some tens of its copies are
-# deferred beyond the lanes in every prediction (word 42 of the expect file).
+# still leave once nothing else wants output 0. Port p sends unicast cells to
+# the two hot outputs other than p mod 3, and multicast cells on one
+# connection, of size 6, 7, 8 or 3 in turn over the ports. All but the last
+# hold output 0, so that some tens of its copies are deferred beyond the lanes
+# in every prediction (word 42 of the expect file).
 STOPPED_OUTPUT = 0
+
+
+def order_outputs(port):
+    return [output for output in range(3) if output != port % 3]
 
 
 def order_multicast(tables, port):
@@ -189,20 +194,21 @@ def order_multicast(tables, port):
 
 def order_cell(rng, tables, port):
     if rng.random() < 0.6:
-        return unicast(rng, tables, port, rng.randrange(3))
+        return unicast(rng, tables, port, rng.choice(order_outputs(port)))
     return multicast_entry(rng, tables, port, order_multicast(tables, port))
 
 
 def traffic_order(rng, tables):
     ports = []
     for port in range(model.PORTS):
+        later = [output for output in order_outputs(port) if output != STOPPED_OUTPUT]
         entries = []
         for _ in range(7):
             entries.append((0, order_cell(rng, tables, port), 0))
         for position in range(4):
             entries.append((4 if position == 0 else 0, order_cell(rng, tables, port), 0))
         for _ in range(4):
-            entries.append((0, unicast(rng, tables, port, rng.choice([1, 2])), 0))
+            entries.append((0, unicast(rng, tables, port, rng.choice(later)), 0))
         ports.append(place(entries))
     return ports, {"lanes": 4, "window": None, "stopped_output": STOPPED_OUTPUT}
 

@@ -923,12 +923,20 @@ module csw_tb;
     write_reg(REG_LANES, 32'(lanes));
   endtask
 
-  // Connections of the phases that follow a generated case
+  // Connections of the phases that follow a generated case. The forked load
+  // claims the service process before the run goes on, so the run's next
+  // service waits for it; the load may also take no time at all.
+  bit          load_claimed;
+
   task automatic load_under_traffic();
+    load_claimed = 0;
     fork
-      load_tables();
+      begin
+        load_claimed = 1;
+        load_tables();
+      end
     join_none
-    wait (service_request);
+    wait (load_claimed);
   endtask
 
   function automatic void want_deferral_progress();

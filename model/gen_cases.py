@@ -90,7 +90,7 @@ def unicast_output(tables, port, header):
     return tables.known(port, header)["fanout"].bit_length() - 1
 
 
-# Full load. Every line carries a copy in every cell time from about 7 us
+# Full load. Every line carries a copy in every cell time from about 4 us
 # after the first cell in every prediction, so the throughput window opens at
 # 25 us and lasts 40 slots: one idle cell on one line then costs 25 kcps, and
 # the figure separates full lines (7547 kcps) from the 7500 kcps floor by two

@@ -140,6 +140,7 @@ The bench writes only the entries that its cells reach, skips entries that an
 earlier load of the run wrote with the same word, and keeps its own
 connections in single-entry frames. Meeting 40 s needs generated runs whose
 cells use fewer entries per port, which the case generator decides.
+bench_time.rst records how the runs came under 40 s.
 
 Coverage
 --------

@@ -2,6 +2,7 @@
 """Traffic and expected figures for the csw_tb runs."""
 
 import argparse
+import copy
 import os
 import random
 import sys
@@ -57,14 +58,31 @@ def multicast(rng, tables, port, size, few=False):
     return tables.header(port, index, rng.randrange(8), rng.randrange(2))
 
 
-# Unicast header that uses an entry of the port's own label space where one
-# serves the output, so that a lookup in another port's entries shows
+def multicast_entry(rng, tables, port, index):
+    return tables.header(port, index, rng.randrange(8), rng.randrange(2))
+
+
+# Every connection entry that a run uses costs 3.2 us of SPI on each port
+# that uses it, and the entries of a port that lie side by side load in one
+# burst. The runs below therefore give each port only the few connections
+# that their traffic needs, in neighbouring entries.
+
+# The two outputs whose unicast entries a port uses, so that every output
+# takes unicast cells from exactly two ports
+def output_pair(port):
+    return [port & ~1, port | 1]
+
+
+# One multicast connection, a different one on each port, so that the sizes
+# 2 to 8 all occur
+def port_multicast(tables, port):
+    return tables.MULTICAST + port
+
+
+# Unicast header through the port's own label space: output p on entry 26
+# and output p+4 on entry 27, which another port's entries would send elsewhere
 def unicast_own_label(rng, tables, port, output):
-    index = tables.UNICAST + output
-    if output == port:
-        index = tables.OWN_OUTPUT
-    if output == (port + 4) % model.PORTS:
-        index = tables.OWN_LABEL
+    index = tables.OWN_OUTPUT if output == port else tables.OWN_LABEL
     return tables.header(port, index, rng.randrange(8), rng.randrange(2))
 
 
@@ -72,37 +90,37 @@ def unicast_output(tables, port, header):
     return tables.known(port, header)["fanout"].bit_length() - 1
 
 
-# Full load. The buffers fill and discards start 57 to 66 us after the first
-# cell, so the throughput window opens at 66 us and lasts 40 slots: one idle
-# cell on one line then costs 25 kcps, and the figure separates full lines
-# (7547 kcps) from the 7500 kcps floor by two idle cells. Cells keep arriving
-# until the window closes.
+# Full load. Every line carries a copy in every cell time from about 4 us
+# after the first cell in every prediction, so the throughput window opens at
+# 25 us and lasts 40 slots: one idle cell on one line then costs 25 kcps, and
+# the figure separates full lines (7547 kcps) from the 7500 kcps floor by two
+# idle cells. The buffers fill 57 to 66 us after the first cell, and the 70
+# cells of each port keep arriving until 74 us, so that every port discards
+# some. A third of the cells are multicast on the port's multicast
+# connection, the others unicast to one of its two outputs.
 def traffic_workload(rng, tables):
     ports = []
     for port in range(model.PORTS):
         entries = []
-        for _ in range(102):
+        for _ in range(70):
             if rng.random() < 1 / 3:
-                header = multicast(rng, tables, port, rng.randint(2, 8))
+                header = multicast_entry(rng, tables, port, port_multicast(tables, port))
             else:
-                header = unicast(rng, tables, port, rng.randrange(model.PORTS))
+                header = unicast(rng, tables, port, rng.choice(output_pair(port)))
             entries.append((0, header, 0))
         ports.append(place(entries))
-    return ports, {"lanes": None, "window": (66_000.0, 106_000.0)}
+    return ports, {"lanes": None, "window": (25_000.0, 65_000.0)}
 
 
-# Light unicast load; cells for output p or p+4 on port p may use the port's
-# own label space
+# Light unicast load: each port sends 8 cells in 32 cell times, at places
+# drawn at random, to outputs p and p+4, both through its own label space
 def traffic_partial(rng, tables):
     ports = []
     for port in range(model.PORTS):
-        entries = []
-        for _ in range(12):
-            gap = 0
-            while rng.random() >= 0.25:
-                gap += 1
-            entries.append((gap, unicast_own_label(rng, tables, port, rng.randrange(model.PORTS)), 0))
-        ports.append(place(entries))
+        ports.append([])
+        for index in sorted(rng.sample(range(32), 8)):
+            output = rng.choice([port, (port + 4) % model.PORTS])
+            ports[port].append((index, unicast_own_label(rng, tables, port, output), 0))
 
     # mark cells that no other cell contends with as latency probes
     every = [(index, unicast_output(tables, port, header), (port, index))
@@ -120,10 +138,11 @@ def traffic_partial(rng, tables):
     return marked, {"lanes": None, "window": None}
 
 
+# Waves of fanout-8 cells from every port, with fanout-7 cells and cells for
+# the hot unicast outputs 0 and 1 between; port p sends its unicast cells
+# to output p mod 2
 def traffic_multicast(rng, tables):
     ports = [[] for _ in range(model.PORTS)]
-
-    # waves of fanout-8 cells from every port, with hot unicast outputs 0 and 1 between
     for port in range(model.PORTS):
         entries = []
         for wave in range(3):
@@ -131,9 +150,9 @@ def traffic_multicast(rng, tables):
             for _ in range(9):
                 choice = rng.random()
                 if choice < 0.12:
-                    entries.append((0, unicast(rng, tables, port, rng.randrange(2)), 0))
+                    entries.append((0, unicast(rng, tables, port, port % 2), 0))
                 elif choice < 0.2:
-                    entries.append((0, multicast(rng, tables, port, rng.randint(5, 7), few=True), 0))
+                    entries.append((0, multicast(rng, tables, port, 7, few=True), 0))
                 else:
                     entries.append((1, None, 0))
         ports[port] = place_with_idle(entries)
@@ -155,28 +174,41 @@ def place_with_idle(entries):
 
 # Hot outputs 0 to 2 with four lanes: each port sends older unicast and younger
 # multicast cells that meet on the same outputs. After the second burst the
-# cells for output 0 stop while the other outputs stay contended, so copies
-# for output 0 that were deferred beyond the lanes must still leave once
-# nothing else wants output 0.
+# cells for output 0 stop while outputs 1 and 2 and the multicast outputs stay
+# contended, so copies for output 0 that were deferred beyond the lanes must
+# still leave once nothing else wants output 0. Port p sends unicast cells to
+# the two hot outputs other than p mod 3, and multicast cells on one
+# connection, of size 6, 7, 8 or 3 in turn over the ports. All but the last
+# hold output 0, so that some tens of its copies are deferred beyond the lanes
+# in every prediction (word 42 of the expect file).
 STOPPED_OUTPUT = 0
+
+
+def order_outputs(port):
+    return [output for output in range(3) if output != port % 3]
+
+
+def order_multicast(tables, port):
+    return tables.MULTICAST + (4, 5, 6, 1)[port % 4]
 
 
 def order_cell(rng, tables, port):
     if rng.random() < 0.6:
-        return unicast(rng, tables, port, rng.randrange(3))
-    return multicast(rng, tables, port, rng.randint(3, 8), few=True)
+        return unicast(rng, tables, port, rng.choice(order_outputs(port)))
+    return multicast_entry(rng, tables, port, order_multicast(tables, port))
 
 
 def traffic_order(rng, tables):
     ports = []
     for port in range(model.PORTS):
+        later = [output for output in order_outputs(port) if output != STOPPED_OUTPUT]
         entries = []
         for _ in range(7):
             entries.append((0, order_cell(rng, tables, port), 0))
         for position in range(4):
             entries.append((4 if position == 0 else 0, order_cell(rng, tables, port), 0))
         for _ in range(4):
-            entries.append((0, unicast(rng, tables, port, rng.choice([1, 2, 3, 5])), 0))
+            entries.append((0, unicast(rng, tables, port, rng.choice(later)), 0))
         ports.append(place(entries))
     return ports, {"lanes": 4, "window": None, "stopped_output": STOPPED_OUTPUT}
 
@@ -190,7 +222,9 @@ def traffic_buffer_full(rng, tables):
 
     # Port 2 sends unknown cells between cells for output 5: an entry not
     # valid, another VPI, an empty fanout, VCI 293 on the entry of VCI 37,
-    # a VCI above bit 9, and the label that port 3 alone knows
+    # a VCI above bit 9, and the label that port 3 alone knows. It starts 40
+    # cell times after the others, so that the bench can write its entries
+    # while ports 0 and 1 fill their buffers.
     unknown = [
         tables.header(2, tables.NOT_VALID, 0, 0),
         tables.header(2, tables.UNICAST + 5, 0, 0, vpi=tables.CELL_VPI + 1),
@@ -201,7 +235,7 @@ def traffic_buffer_full(rng, tables):
     ]
     entries = []
     for k in range(12):
-        entries.append((0, unicast(rng, tables, 2, 5), 0))
+        entries.append((40 if k == 0 else 0, unicast(rng, tables, 2, 5), 0))
         if k % 2 == 0:
             entries.append((0, unknown[k // 2], 0))
     ports[2] = place(entries)
@@ -210,7 +244,8 @@ def traffic_buffer_full(rng, tables):
     return ports, {"lanes": None, "window": None, "thresholds": thresholds}
 
 
-# Full load on ports 0 to 6: a quarter of the cells go to all eight outputs
+# Full load on ports 0 to 6: a quarter of the cells go to all eight outputs,
+# the others to one of the port's two unicast outputs
 def traffic_tx_reset(rng, tables):
     ports = []
     for port in range(model.PORTS):
@@ -219,10 +254,32 @@ def traffic_tx_reset(rng, tables):
             if rng.random() < 1 / 4:
                 header = multicast(rng, tables, port, 8)
             else:
-                header = unicast(rng, tables, port, rng.randrange(model.PORTS))
+                header = unicast(rng, tables, port, rng.choice(output_pair(port)))
             entries.append((0, header, 0))
         ports.append(place(entries))
     return ports, {"lanes": None, "window": None}
+
+
+# Move the connections that a case uses to the edges of the label spaces: the
+# top of an even port's entries and the bottom of the next odd port's, so that
+# one SPI burst loads both ports. Each header follows its entry; the entry keeps
+# its word, and with it its VPI and VCI[9:5].
+def relocate(tables, ports):
+    run_tables = copy.copy(tables)
+    run_tables.conn = list(tables.conn)
+    moved = []
+    relocated = []
+    for port, cells in enumerate(ports):
+        used = sorted({(header >> 4) & 0x1F for _, header, _ in cells})
+        first = 32 - len(used) if port % 2 == 0 else 0
+        place_of = {old: first + rank for rank, old in enumerate(used)}
+        for old, new in place_of.items():
+            word = tables.conn[model.conn_index(port, old)]
+            run_tables.conn[model.conn_index(port, new)] = word
+            moved.append((model.conn_index(port, new), word))
+        relocated.append([(index, (header & ~(0x1F << 4)) | (place_of[(header >> 4) & 0x1F] << 4), flags)
+                          for index, header, flags in cells])
+    return relocated, run_tables, sorted(moved)
 
 
 RUNS = {
@@ -233,6 +290,10 @@ RUNS = {
     "buffer_full": traffic_buffer_full,
     "tx_reset": traffic_tx_reset,
 }
+
+# Cases whose connections move to the edges of the label spaces; the buffer
+# case keeps the table file's entries, some of which it must find invalid
+RELOCATED = {"workload", "partial", "multicast", "order", "tx_reset"}
 
 
 def predict(tables, ports, config):
@@ -343,6 +404,16 @@ def write_tables(path, tables):
             handle.write(f"{(address << 32) | data:016x}\n")
 
 
+# Connection entries of one case, which replace those of tables.hex in its run
+def write_run_tables(path, name, moved):
+    with open(path, "w") as handle:
+        handle.write(f"{BANNER}\n")
+        handle.write(f"// connection entries of +test={name} in place of tables.hex: word address 47:32, data 31:0\n")
+        handle.write(f"{len(moved):016x}\n")
+        for index, word in moved:
+            handle.write(f"{((0x1000 + index) << 32) | word:016x}\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="tests/cases")
@@ -357,8 +428,12 @@ def main():
     for number, (name, build) in enumerate(RUNS.items()):
         rng = random.Random(args.seed + number)
         ports, config = build(rng, tables)
+        run_tables, moved = tables, []
+        if name in RELOCATED:
+            ports, run_tables, moved = relocate(tables, ports)
+        write_run_tables(os.path.join(args.out, f"{name}_tables.hex"), name, moved)
         write_cells(os.path.join(args.out, f"{name}_cells.hex"), name, ports)
-        results = write_expect(os.path.join(args.out, f"{name}_expect.hex"), name, tables, ports, config)
+        results = write_expect(os.path.join(args.out, f"{name}_expect.hex"), name, run_tables, ports, config)
         cells = sum(len(port) for port in ports)
         discards = sum(sum(result["drop_full"]) + sum(result["drop_threshold"]) for result in results) / len(results)
         line = f"{name}: {cells} cells, mean discards {discards:.1f}"

@@ -29,7 +29,9 @@ global_placement -density $place_density -timing_driven
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
-repair_design
+# Hold data slews to 40% of the library's 2.5 ns limit. A small gate left
+# driving a long wire at 1.9 ns of slew cost the worst placed path 3 ns.
+repair_design -slew_margin 60 -cap_margin 20
 
 estimate_parasitics -placement
 report_setup 4_global_place

@@ -29,6 +29,8 @@ detailed place, RTL 1    -0.179 ns  -0.8 ns    -0.371 ns  --        --         1
 detailed place, RTL 2    -0.118 ns  -0.5 ns    -0.392 ns  --        --         1.877 mm2  43e946a    2026-12-20  rtl_timing.rst
 detailed place, RTL 3    -0.157 ns  -0.6 ns    -0.391 ns  --        --         1.889 mm2  dcbf2e2    2026-12-20  rtl_timing.rst
 synthesis, gating        --         --         --         --        --         --         abf389d    2026-12-20  clock_gating.rst
+detailed place, gating   -0.916 ns  -2.8 ns    --         --        --         --         7ff6140    2026-12-20  placement_slew_repair.rst
+detailed place, slew     -0.086 ns  -1.0 ns    --         --        --         --         955bc56    2026-12-20  placement_slew_repair.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The global placement area is the placer's own figure (cells and buffers as

@@ -58,6 +58,8 @@ reset-x, RTL      0 of 109 signals unknown   none unknown  pass    eab8464  2026
 power, placed     idle 65.6%                 15%           missed  eab8464  2026-12-20  checks_placed.rst
 power, placed     partial 86.7%              40%           missed  eab8464  2026-12-20  checks_placed.rst
 IR drop, placed   1.23% at 1.25 times        2.0%          met     eab8464  2026-12-20  checks_placed.rst
+power, placed     idle 46.7%                 15%           missed  7ff6140  2026-12-20  checks_placed.rst
+power, placed     partial 77.5%              40%           missed  7ff6140  2026-12-20  checks_placed.rst
 ================  =========================  ============  ======  =======  ==========  =================
 
 The placed figures use the database of the flow run of the commit named in

@@ -160,6 +160,29 @@ VDD, 1.25 times        1.23%     2.0%
 VSS, 1.25 times        1.15%     2.0%
 =====================  ========  ========
 
+Placed design of 7ff6140, with the clock gating
+-----------------------------------------------
+
+``make power CHECK_ODB=build/flow/place.odb`` on the placement of 7ff6140,
+which has 92.1% of flip-flops behind clock gates. Every pin but the 76 bond
+pads was annotated (379,181 of 379,257)::
+
+    workload     window    cells      seq     comb    clock     SRAM     pads
+                     us       mW       mW       mW       mW       mW       mW
+    workload      40.00   32.555   18.028   11.741    2.788    1.128  140.340
+    idle          12.00   15.206   11.477    1.947    1.782    0.003  135.397
+    partial       25.44   25.238   14.607    8.153    2.477    0.229  135.773
+    FAIL idle standard-cell power 46.7% of full load, over 15%
+    FAIL partial standard-cell power 77.5% of full load, over 40%
+
+The gating took idle from 65.6% to 46.7% of full load, but both targets are
+still missed. Sequential power is most of the idle figure (11.5 of 15.2 mW):
+the receive ports run on every idle cell, and the flip-flops behind the
+gates still draw internal power on the clock pins of their gates' leaf
+nets. The next RTL work on power starts from the per-instance table
+(build/power/idle.instances.tsv of this run is not kept). Clocks are ideal
+here, so the clock tree's power is not in these figures.
+
 Not checked
 -----------
 

@@ -2,12 +2,25 @@
 
 set block [ord::get_db_block]
 
-# The scan input that a latch's output feeds
+# The scan input that a latch's output feeds, through any buffers that
+# placement repair put on the scan path
 proc next_scan_input {latch} {
-  foreach iterm [[[$latch findITerm Q] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      return $iterm
+  set net [[$latch findITerm Q] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set buffer_output ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return $iterm
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match sg13g2_buf_* [$master getName]] && [$iterm isInputSignal]} {
+        set buffer_output [[$iterm getInst] findITerm X]
+      }
     }
+    if {$buffer_output eq ""} {
+      break
+    }
+    set net [$buffer_output getNet]
   }
   error "[$latch getName] feeds no scan input"
 }

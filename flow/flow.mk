@@ -35,7 +35,8 @@ $(shell mkdir -p $(BUILD); echo "$(RTL_FILES)" | cmp -s - $(SOURCES) || echo "$(
 MODES := func shift bist
 SDC_LOGS := $(MODES:%=$(BUILD)/sdc_%.log)
 
-.PHONY: synth floorplan grid global_place place sdc-check floorplan-check floorplan-check-bad clean
+.PHONY: synth floorplan grid global_place place sdc-check floorplan-check floorplan-check-bad clean \
+  cts global_route detail_route final gds density ports clocks-check clocks-check-bad
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -43,6 +44,11 @@ grid: $(BUILD)/3_grid.odb
 global_place: $(BUILD)/4_global_place.odb
 place: $(BUILD)/place.odb $(BUILD)/place.png $(SDC_LOGS)
 sdc-check: $(SDC_LOGS)
+cts: $(BUILD)/5_cts.odb
+global_route: $(BUILD)/6_global_route.odb
+detail_route: $(BUILD)/7_detail_route.odb
+final: $(BUILD)/final.odb $(BUILD)/route.png
+gds: $(BUILD)/final.gds
 
 $(BUILD)/1_synth.v: flow/synth.tcl flow/abc.script $(RTL_FILES) $(SOURCES)
 	yosys -c flow/synth.tcl > $(BUILD)/1_synth.log 2>&1 || (tail -20 $(BUILD)/1_synth.log; exit 1)
@@ -63,10 +69,69 @@ $(BUILD)/place.odb: $(BUILD)/4_global_place.odb flow/detail_place.tcl $(SETUP) $
 $(BUILD)/place.png: $(BUILD)/place.odb flow/image.py
 	$(PYTHON) flow/image.py $(BUILD)/place.def $@ > $(BUILD)/image.log 2>&1 || (tail $(BUILD)/image.log; exit 1)
 
+# Clock trees, then routing, each stage timed
+$(BUILD)/5_cts.odb: $(BUILD)/place.odb flow/cts.tcl $(SETUP) $(SDC)
+	SECONDS=0; $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/5_cts.log; status=$${PIPESTATUS[0]}; \
+	  echo "cts: $$SECONDS s" | tee $(BUILD)/5_cts.time; test $$status -eq 0
+
+$(BUILD)/6_global_route.odb: $(BUILD)/5_cts.odb flow/global_route.tcl $(SETUP) $(SDC)
+	SECONDS=0; $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/6_global_route.log; status=$${PIPESTATUS[0]}; \
+	  echo "global_route: $$SECONDS s" | tee $(BUILD)/6_global_route.time; test $$status -eq 0
+
+$(BUILD)/7_detail_route.odb $(BUILD)/final.odb $(BUILD)/final.def &: $(BUILD)/6_global_route.odb flow/detail_route.tcl $(SETUP) $(SDC)
+	SECONDS=0; $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/7_detail_route.log; status=$${PIPESTATUS[0]}; \
+	  echo "detail_route: $$SECONDS s" | tee $(BUILD)/7_detail_route.time; test $$status -eq 0
+
+$(BUILD)/route.png: $(BUILD)/final.def flow/image.py
+	$(PYTHON) flow/image.py $(BUILD)/final.def $@ > $(BUILD)/route_image.log 2>&1 || (tail $(BUILD)/route_image.log; exit 1)
+
+# Stream the layout, then add the seal ring and the metal fill in its top cell
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
+	date +%s > $(BUILD)/8_gds.start
+	$(PYTHON) flow/gds.py $(BUILD)/final.def $(BUILD)/8_streamed.gds 2>&1 | tee $(BUILD)/8_gds.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	read width height < <(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit, ($$8 - $$4) / unit}' $(BUILD)/final.def); \
+	  echo "Seal ring around the die, $$width x $$height um"; \
+	  $(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	    -rd width=$$width -rd height=$$height -rd input=$(BUILD)/8_streamed.gds -rd output=$(BUILD)/8_sealed.gds \
+	    >> $(BUILD)/8_gds.log 2>&1 || { tail $(BUILD)/8_gds.log; exit 1; }
+	$(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
+	  -rd output_file=$(BUILD)/8_filled.gds -rd no_activ $(BUILD)/8_sealed.gds >> $(BUILD)/8_gds.log 2>&1 || { tail $(BUILD)/8_gds.log; exit 1; }
+	mv $(BUILD)/8_filled.gds $@
+	echo "gds: $$(( $$(date +%s) - $$(cat $(BUILD)/8_gds.start) )) s" | tee $(BUILD)/8_gds.time
+
+# Check the fill against the kit's density rules
+density: $(BUILD)/final.gds
+	rm -rf $(BUILD)/density
+	python3 $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$(BUILD)/final.gds --topcell=csw_chip --density_only \
+	  --mp=4 --density_thr=4 --run_dir=$(BUILD)/density 2>&1 | tee $(BUILD)/density.log; test $${PIPESTATUS[0]} -eq 0
+
+# Receive and transmit pin timing with the built tree, one corner a session
+ports: $(BUILD)/port_timing_slow_summary.rpt $(BUILD)/port_timing_fast_summary.rpt
+$(BUILD)/port_timing_%_summary.rpt: $(BUILD)/5_cts.odb flow/port_timing.tcl $(SETUP) $(SDC)
+	CORNER=$* $(OPENROAD) flow/port_timing.tcl > $(BUILD)/port_timing_$*.log 2>&1 || { tail -20 $(BUILD)/port_timing_$*.log; exit 1; }
+	cat $@
+
+# Clock tree figures on the latest database
+CLOCK_DB ?= $(BUILD)/5_cts.odb
+clocks-check: $(CLOCK_DB) scripts/check_clocks.tcl
+	DATABASE=$(CLOCK_DB) $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(BUILD)/clocks_check.log | grep -v "^\[INFO"; test $${PIPESTATUS[0]} -eq 0
+
+# Show that the clock check fails on a planted late root
+CLOCK_CASES := tests/cases/clocks/late_receive_root.tcl
+clocks-check-bad: $(CLOCK_DB) scripts/check_clocks.tcl $(CLOCK_CASES)
+	if DATABASE=$(CLOCK_DB) CASE=tests/cases/clocks/late_receive_root.tcl $(OPENROAD) scripts/check_clocks.tcl > $(BUILD)/clocks_check_bad.log 2>&1; then \
+	  echo "clock check passed on late_receive_root"; exit 1; fi
+	grep "^FAIL" $(BUILD)/clocks_check_bad.log
+	grep -q "^FAIL insertion_rx_clk" $(BUILD)/clocks_check_bad.log
+	echo "clock check failed on the planted late root as it should"
+
 # Read every mode's constraints on the placed database
 $(BUILD)/sdc_%.log: $(BUILD)/place.odb flow/check_constraints.tcl $(SDC) $(SETUP)
 	MODE=$* $(OPENROAD) flow/check_constraints.tcl > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
-	mv $@.part $@
+	mv $(BUILD)/8_filled.gds $@
 	grep "^Mode" $@
 
 floorplan-check: $(BUILD)/place.odb scripts/check_floorplan.tcl flow/settings.tcl

@@ -60,6 +60,7 @@ set bus_channel_width 100.0
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set min_signal_layer Metal2
 set max_signal_layer Metal5
+set route_thread_count 8
 
 # Placement
 set place_density 0.60

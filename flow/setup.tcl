@@ -7,7 +7,7 @@ set srams {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 
 set_thread_count $thread_count
 
-# Read views at the slow corner
+# Read abstracts
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/sg13g2_io.lef
@@ -15,10 +15,27 @@ read_lef $platform/lef/bondpad_70x70.lef
 foreach sram $srams {
   read_lef $sram_dir/lef/$sram.lef
 }
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-foreach sram $srams {
-  read_liberty $sram_dir/lib/${sram}_slow_1p08V_125C.lib
+
+# Read views at the slow corner, or at the corners that a stage names in
+# flow_corners before it sources this file
+if {![info exists flow_corners]} {
+  set flow_corners slow
+}
+set corner_views {
+  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+if {[llength $flow_corners] > 1} {
+  define_corners {*}$flow_corners
+}
+foreach corner $flow_corners {
+  set corner_option [expr {[llength $flow_corners] > 1 ? [list -corner $corner] : {}}]
+  lassign [dict get $corner_views $corner] cell_view pad_view sram_view
+  read_liberty {*}$corner_option $platform/lib/$cell_view.lib
+  read_liberty {*}$corner_option $platform/lib/$pad_view.lib
+  foreach sram $srams {
+    read_liberty {*}$corner_option $sram_dir/lib/${sram}_$sram_view.lib
+  }
 }
 
 # Read constraints, and stop at any name or pattern that matches nothing

@@ -1,0 +1,307 @@
+# Clock trees of csw_chip
+set flow_corners {slow fast}
+source $::env(FLOW_DIR)/setup.tcl
+
+read_db $build/place.odb
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+read_constraints constraints/csw_chip_func.sdc
+check_constraints
+set_signal_layers
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*}
+
+set clock_gate_master sg13g2_slgcp_1
+set root_buffer_master sg13g2_buf_16
+set core_box [$block getCoreArea]
+set row_height [expr {round(3.78 * $dbu)}]
+set site_width [expr {round(0.48 * $dbu)}]
+
+# Move a cell to x, y (database units) on the site and row grid, for the
+# detailed placer to legalize
+proc place_near {inst x y} {
+  global core_box row_height site_width
+  set x [expr {max([$core_box xMin], min($x, [$core_box xMax] - [[$inst getMaster] getWidth]))}]
+  set y [expr {max([$core_box yMin], min($y, [$core_box yMax] - $row_height))}]
+  set x [expr {[$core_box xMin] + $site_width * (($x - [$core_box xMin]) / $site_width)}]
+  set y [expr {[$core_box yMin] + $row_height * (($y - [$core_box yMin]) / $row_height)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# The timer's pin of a database pin
+proc pin_of {iterm} {
+  return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# The net and the point where a clock pad's output enters the core
+proc clock_entry {pad_name} {
+  global block
+  set iterm [[$block findInst $pad_name] findITerm p2c]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    error "$pad_name/p2c has no pin shape"
+  }
+  return [list [$iterm getNet] $x $y]
+}
+
+# Place the clock muxes at the line clock entries
+# Each mux passes its line clock in normal operation and core_clk in test
+# mode, so it sits where the line clock enters and the test leg runs long.
+foreach {pad mux_name} {u_pad_rx_clk u_core.u_rx_clock_mux.u_cell u_pad_tx_clk u_core.u_tx_clock_mux.u_cell} {
+  lassign [clock_entry $pad] net x y
+  set mux [$block findInst $mux_name]
+  if {$mux eq "NULL"} {
+    error "clock mux $mux_name not found"
+  }
+  place_near $mux $x $y
+  puts "Clock mux [$mux getName] placed at the entry of [$net getName]"
+}
+
+# Find the root clock gates
+# A root gate is clocked straight from the core_clk pad and gates further
+# clock gates. It sits at the entry with its enable register beside it, so
+# that its branch starts where the ungated tree starts.
+lassign [clock_entry u_pad_core_clk] core_root entry_x entry_y
+set root_gates {}
+foreach iterm [$core_root getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] ne $clock_gate_master} {
+    continue
+  }
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$load getInst] ne $inst && [[[$load getInst] getMaster] getName] eq $clock_gate_master} {
+      lappend root_gates $inst
+      break
+    }
+  }
+}
+if {![llength $root_gates]} {
+  error "no root clock gate found on [$core_root getName]"
+}
+
+# Place the root gates and their enable registers below the entry
+# The enable may pass an inverter or a buffer on its way from the register,
+# which moves along.
+set offset 0
+foreach gate $root_gates {
+  set y [expr {[$core_box yMax] - 2 * $row_height}]
+  place_near $gate [expr {$entry_x + $offset}] $y
+  set net [[$gate findITerm GATE] getNet]
+  set register ""
+  for {set depth 0} {$depth < 3 && $register eq ""} {incr depth} {
+    set driver [[$net getFirstOutput] getInst]
+    set y [expr {$y - $row_height}]
+    place_near $driver [expr {$entry_x + $offset}] $y
+    if {[[$driver getMaster] isSequential]} {
+      set register $driver
+    } elseif {[regexp {^sg13g2_(inv|buf)_} [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  if {$register eq ""} {
+    error "root gate [$gate getName] has no enable register within three cells of its GATE pin"
+  }
+  puts "Root gate [$gate getName] and its enable register [$register getName] placed at the core_clk entry"
+  incr offset [expr {20 * $site_width}]
+}
+
+# Take the SRAM clock pins off the tree
+# The tree builder would give the macros a tree of their own with its own
+# latency. They are hung on the register tree once it is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $srams} {
+    continue
+  }
+  foreach pin {A_CLK A_BIST_CLK} {
+    set iterm [$inst findITerm $pin]
+    dict set sram_clock_pins $inst $pin [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+}
+puts "SRAM clock pins taken off the tree: [expr {2 * [dict size $sram_clock_pins]}]"
+
+# List the nets that get a tree
+# They are the core_clk pad's net, the outputs of both clock muxes and of
+# every clock gate. The short nets from the line clock pads to the muxes are
+# left as they are.
+set tree_nets [list [$core_root getName]]
+foreach mux_name {u_core.u_rx_clock_mux.u_cell u_core.u_tx_clock_mux.u_cell} {
+  lappend tree_nets [[[[$block findInst $mux_name] findITerm X] getNet] getName]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_master} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+puts "Nets to build trees on: [llength $tree_nets]"
+
+# Build the trees
+# Leaves take at most eight sinks, the Liberty fanout limit. Repeaters on the
+# trunks stand 400 um apart: a sg13g2_buf_16 costs about 0.11 ns at the slow
+# corner, so closer spacing lengthens the 4.4 mm run from the north entry to
+# the far corner of the core by more than the wire it saves.
+clock_tree_synthesis -clk_nets [join $tree_nets " "] \
+  -root_buf $root_buffer_master -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 400
+
+# Buffer the runs from the pads to the tree roots
+repair_clock_nets -max_wire_length 400
+
+# Clock the root gates straight from the pad
+# The tree builder hangs them on its leaves like any other sink. Moved to
+# the pad's net, each one starts its own tree at the entry, level with the
+# root buffer of the ungated tree.
+foreach gate $root_gates {
+  set leaf [[$gate findITerm CLK] getNet]
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $core_root
+  puts "Root gate [$gate getName] moved from [$leaf getName] to [$core_root getName]"
+  set loads [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {![llength $loads]} {
+    set driver [[$leaf getFirstOutput] getInst]
+    puts "Tree buffer [$driver getName] left without loads, removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $leaf
+  }
+}
+
+# Find the ungated tree net nearest to a point, driven by a tree buffer
+# that the ungated root reaches through buffers alone
+proc on_ungated_tree {net} {
+  global core_root
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {$net eq $core_root} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# Hang each SRAM's clock pins on a buffer of its own
+# The new buffer shares the parent net of the nearest ungated leaf buffer,
+# so the macro is clocked with the registers around it.
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_buf_* $master]} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL" || ![string match clknet* [$output getName]]} {
+    continue
+  }
+  set has_register 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      set has_register 1
+      break
+    }
+  }
+  if {$has_register && [on_ungated_tree $output]} {
+    lappend leaf_buffers $inst
+  }
+}
+puts "Ungated leaf buffers: [llength $leaf_buffers]"
+if {![llength $leaf_buffers]} {
+  error "no leaf buffer on the ungated core_clk tree"
+}
+set sram_index 0
+dict for {sram pins} $sram_clock_pins {
+  lassign [[$sram findITerm A_CLK] getAvgXY] found pin_x pin_y
+  set nearest ""
+  set best 1e30
+  foreach buffer $leaf_buffers {
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $buffer
+    }
+  }
+  set parent [[$nearest findITerm A] getNet]
+  foreach pin {A_CLK A_BIST_CLK} {
+    [$sram findITerm $pin] connect $parent
+  }
+  set buffer_name sram_clock_buffer_$sram_index
+  insert_buffer -net [sta::find_net [$parent getName]] -load_pins [lmap pin {A_CLK A_BIST_CLK} {pin_of [$sram findITerm $pin]}] \
+    -buffer_cell [[$nearest getMaster] getName] -buffer_name $buffer_name -net_name sram_clock_$sram_index \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+  puts [format "SRAM %s clocked by %s beside %s, %.0f um away" [$sram getName] $buffer_name \
+    [$nearest getName] [expr {double($best) / $dbu}]]
+  incr sram_index
+}
+
+# Legalize the tree
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+  error "illegal placement after the tree: $message"
+}
+
+# Time with the built trees
+set ::clock_tree_built 1
+read_constraints constraints/csw_chip_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_cts -out_file $build/5_cts_tree.rpt
+foreach clock {core_clk rx_clk tx_clk} {
+  report_clock_latency -clocks $clock
+}
+report_setup 5_1_cts_tree
+write_db $build/5_1_cts_tree.odb
+
+# Repair setup, then hold with a margin
+# The forwarded clock's latency mixes the two corners in this session, so
+# the transmit outputs get budgets they always meet for the repair alone.
+# They are judged with one corner loaded.
+set_output_delay -clock tx_clk_out -max -10.0 [get_ports {tx_data[*]}]
+set_output_delay -clock tx_clk_out -min 10.0 [get_ports {tx_data[*]}]
+repair_timing -setup -setup_margin 0.05 -max_passes 10 -repair_tns 50 -sequence "unbuffer,sizeup,swap"
+repair_timing -hold -hold_margin 0.03
+read_constraints constraints/csw_chip_func.sdc
+set_propagated_clock [all_clocks]
+
+# Legalize the repairs
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} message]} {
+  error "illegal placement after repair: $message"
+}
+
+# Connect supply pins of the new cells
+global_connect
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected} {
+  error "$unconnected supply pins are unconnected"
+}
+
+estimate_parasitics -placement
+report_setup 5_cts
+report_register_paths 5_cts 10
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts [format "5_cts: worst hold slack %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+write_db $build/5_cts.odb

@@ -1,0 +1,119 @@
+# Global routing of csw_chip
+set flow_corners {slow fast}
+source $::env(FLOW_DIR)/setup.tcl
+
+read_db $build/5_cts.odb
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set ::clock_tree_built 1
+read_constraints constraints/csw_chip_func.sdc
+check_constraints
+set_propagated_clock [all_clocks]
+set_signal_layers
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*}
+
+# Check the routing tracks
+# The floorplan puts Metal1 to Metal5 on the cells' grid, 0.48 um across and
+# 0.42 um up.
+foreach layer $signal_layers {
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {$grid eq "NULL"} {
+    error "$layer has no tracks"
+  }
+  lassign [$grid getGridPatternX 0] origin_x count_x step_x
+  lassign [$grid getGridPatternY 0] origin_y count_y step_y
+  if {$step_x != round(0.48 * $dbu) || $step_y != round(0.42 * $dbu)} {
+    error "$layer tracks are $step_x x $step_y, not on the cells' grid"
+  }
+}
+
+# Put antenna diodes at the SRAMs
+# A diode goes beside each SRAM input and beside each cell input that an
+# SRAM output drives, so that the long nets across a macro's edge are
+# protected in the layout as well as by the abstract's antenna figures.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set row_height [expr {round(3.78 * $dbu)}]
+set diodes 0
+proc add_diode {net x y} {
+  global block diode_master diodes
+  set diode [odb::dbInst_create $block $diode_master sram_antenna_$diodes]
+  [$diode findITerm A] connect $net
+  $diode setLocation [expr {$x - [$diode_master getWidth] / 2}] $y
+  $diode setPlacementStatus PLACED
+  incr diodes
+}
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getName] ni $srams} {
+    continue
+  }
+  set box [$sram getBBox]
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      add_diode $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [$load getInst] ne $sram} {
+          lassign [$load getAvgXY] found x y
+          add_diode $net $x $y
+        }
+      }
+    }
+  }
+}
+puts "Antenna diodes at the SRAMs: $diodes"
+global_connect
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+  error "illegal placement after the diodes: $message"
+}
+
+# Route
+# Metal2 is kept the least full, because crowding it slows detailed routing
+# most. Over the SRAMs only Metal5 is free.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $build/6_congestion.rpt -verbose
+
+# Repair antennas on the global routes
+estimate_parasitics -global_routing
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+if {[catch {check_placement -verbose} message]} {
+  error "illegal placement after antenna repair: $message"
+}
+check_antennas -report_file $build/6_antennas.rpt
+
+# Repair timing on the global routes
+# The transmit outputs again get budgets they always meet while both corners
+# are loaded.
+estimate_parasitics -global_routing
+report_setup 6_global_route_before_repair
+set_output_delay -clock tx_clk_out -max -10.0 [get_ports {tx_data[*]}]
+set_output_delay -clock tx_clk_out -min 10.0 [get_ports {tx_data[*]}]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05 -max_passes 10 -repair_tns 50 -sequence "unbuffer,sizeup,swap"
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/6_congestion_repair.rpt
+read_constraints constraints/csw_chip_func.sdc
+set_propagated_clock [all_clocks]
+if {[catch {check_placement -verbose} message]} {
+  error "illegal placement after repair: $message"
+}
+global_connect
+
+estimate_parasitics -global_routing
+report_setup 6_global_route
+report_register_paths 6_global_route 10
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts [format "6_global_route: worst hold slack %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+write_db $build/6_global_route.odb

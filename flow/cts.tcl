@@ -8,6 +8,7 @@ set dbu [$block getDefUnits]
 read_constraints constraints/csw_chip_func.sdc
 check_constraints
 set_signal_layers
+set_clock_layers
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*}
 
 set clock_gate_master sg13g2_slgcp_1
@@ -16,14 +17,38 @@ set core_box [$block getCoreArea]
 set row_height [expr {round(3.78 * $dbu)}]
 set site_width [expr {round(0.48 * $dbu)}]
 
-# Move a cell to x, y (database units) on the site and row grid, for the
-# detailed placer to legalize
+# Collect the macros and their halos, where no cell may go
+set keep_out {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend keep_out [$blockage getBBox]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend keep_out [$inst getBBox]
+  }
+}
+
+# Move a cell to x, y (database units) on the site and row grid, stepping
+# west off any macro or halo there, for the detailed placer to legalize
 proc place_near {inst x y} {
-  global core_box row_height site_width
-  set x [expr {max([$core_box xMin], min($x, [$core_box xMax] - [[$inst getMaster] getWidth]))}]
+  global core_box row_height site_width keep_out
+  set width [[$inst getMaster] getWidth]
   set y [expr {max([$core_box yMin], min($y, [$core_box yMax] - $row_height))}]
-  set x [expr {[$core_box xMin] + $site_width * (($x - [$core_box xMin]) / $site_width)}]
   set y [expr {[$core_box yMin] + $row_height * (($y - [$core_box yMin]) / $row_height)}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach box $keep_out {
+      if {$x + $width > [$box xMin] && $x < [$box xMax] && $y + $row_height > [$box yMin] && $y < [$box yMax]} {
+        set x [expr {[$box xMin] - $width}]
+        set moved 1
+      }
+    }
+  }
+  set x [expr {max([$core_box xMin], min($x, [$core_box xMax] - $width))}]
+  set x [expr {[$core_box xMin] + $site_width * (($x - [$core_box xMin]) / $site_width)}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
@@ -103,6 +128,7 @@ foreach gate $root_gates {
   if {$register eq ""} {
     error "root gate [$gate getName] has no enable register within three cells of its GATE pin"
   }
+  $gate setPlacementStatus FIRM
   puts "Root gate [$gate getName] and its enable register [$register getName] placed at the core_clk entry"
   incr offset [expr {20 * $site_width}]
 }
@@ -125,31 +151,49 @@ puts "SRAM clock pins taken off the tree: [expr {2 * [dict size $sram_clock_pins
 
 # List the nets that get a tree
 # They are the core_clk pad's net, the outputs of both clock muxes and of
-# every clock gate. The short nets from the line clock pads to the muxes are
-# left as they are.
+# every clock gate but those with eight registers or fewer close by, which
+# the gate drives itself. A tree there would add two buffer stages. The
+# short nets from the line clock pads to the muxes are left as they are.
 set tree_nets [list [$core_root getName]]
 foreach mux_name {u_core.u_rx_clock_mux.u_cell u_core.u_tx_clock_mux.u_cell} {
   lappend tree_nets [[[[$block findInst $mux_name] findITerm X] getNet] getName]
 }
+set direct 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $clock_gate_master} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  if {[[$inst getMaster] getName] ne $clock_gate_master} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $xs] <= 9 && $spread <= 80 * $dbu} {
+    incr direct
+  } else {
+    lappend tree_nets [$net getName]
   }
 }
+puts "Clock gates that drive their registers directly: $direct"
 puts "Nets to build trees on: [llength $tree_nets]"
 
 # Build the trees
 # Leaves take at most eight sinks, the Liberty fanout limit. Repeaters on the
-# trunks stand 400 um apart: a sg13g2_buf_16 costs about 0.11 ns at the slow
-# corner, so closer spacing lengthens the 4.4 mm run from the north entry to
-# the far corner of the core by more than the wire it saves.
+# trunks stand 800 um apart: a sg13g2_buf_16 costs about 0.1 ns at the slow
+# corner and a 400 um stage about 0.18 ns, so closer spacing lengthens the
+# 4.4 mm run from the north entry to the far corner of the core.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
   -root_buf $root_buffer_master -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 400
+  -distance_between_buffers 800
 
 # Buffer the runs from the pads to the tree roots
-repair_clock_nets -max_wire_length 400
+repair_clock_nets -max_wire_length 800
 
 # Clock the root gates straight from the pad
 # The tree builder hangs them on its leaves like any other sink. Moved to
@@ -159,7 +203,8 @@ foreach gate $root_gates {
   set leaf [[$gate findITerm CLK] getNet]
   [$gate findITerm CLK] disconnect
   [$gate findITerm CLK] connect $core_root
-  puts "Root gate [$gate getName] moved from [$leaf getName] to [$core_root getName]"
+  puts "Root gate [$gate getName] moved from [$leaf getName] to [$core_root getName], at [$gate getLocation]"
+  $gate setPlacementStatus PLACED
   set loads [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   if {![llength $loads]} {
     set driver [[$leaf getFirstOutput] getInst]
@@ -167,6 +212,15 @@ foreach gate $root_gates {
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $leaf
   }
+}
+
+# Drive each root gate's trunk through a strong buffer beside it
+foreach gate $root_gates {
+  lassign [[$gate findITerm GCLK] getAvgXY] found x y
+  set net [[$gate findITerm GCLK] getNet]
+  insert_buffer -net [sta::find_net [$net getName]] -buffer_cell $root_buffer_master \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name root_gate_buffer -net_name root_gate_trunk
 }
 
 # Find the ungated tree net nearest to a point, driven by a tree buffer
@@ -251,6 +305,11 @@ dict for {sram pins} $sram_clock_pins {
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
   error "illegal placement after the tree: $message"
+}
+foreach gate $root_gates {
+  lassign [[$gate findITerm CLK] getAvgXY] found x y
+  puts [format "Root gate %s legalized %.0f um from the core_clk entry" [$gate getName] \
+    [expr {double(abs($x - $entry_x) + abs($y - $entry_y)) / $dbu}]]
 }
 
 # Time with the built trees

@@ -92,10 +92,11 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
 	date +%s > $(BUILD)/8_gds.start
 	$(PYTHON) flow/gds.py $(BUILD)/final.def $(BUILD)/8_streamed.gds 2>&1 | tee $(BUILD)/8_gds.log; \
 	  test $${PIPESTATUS[0]} -eq 0
+	# The kit's script passes its width to the seal ring's Y axis and its height to X
 	read width height < <(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit, ($$8 - $$4) / unit}' $(BUILD)/final.def); \
 	  echo "Seal ring around the die, $$width x $$height um"; \
 	  $(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-	    -rd width=$$width -rd height=$$height -rd input=$(BUILD)/8_streamed.gds -rd output=$(BUILD)/8_sealed.gds \
+	    -rd width=$$height -rd height=$$width -rd input=$(BUILD)/8_streamed.gds -rd output=$(BUILD)/8_sealed.gds \
 	    >> $(BUILD)/8_gds.log 2>&1 || { tail $(BUILD)/8_gds.log; exit 1; }
 	$(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
 	  -rd output_file=$(BUILD)/8_filled.gds -rd no_activ $(BUILD)/8_sealed.gds >> $(BUILD)/8_gds.log 2>&1 || { tail $(BUILD)/8_gds.log; exit 1; }

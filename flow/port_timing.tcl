@@ -27,6 +27,9 @@ proc chain_delay {path} {
   set entry ""
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
+    if {[get_property $pin is_port]} {
+      continue
+    }
     set cell [get_cells -of_objects $pin]
     if {![string match sg13g2_dlygate* [get_property $cell ref_name]]} {
       continue
@@ -55,8 +58,9 @@ proc report_port {name selection} {
   set line [format "%s %s: worst slack %.3f ns, through %d delay stages of %.3f ns together" \
     $corner $name $slack $stages $delay]
   if {$slack < 0 && $stages} {
-    set extra [expr {int(ceil(-$slack / ($delay / $stages)))}]
-    append line [format ", short by %d stages of %.3f ns" $extra [expr {$delay / $stages}]]
+    set count [expr {int(ceil(-$slack / ($delay / $stages)))}]
+    set change [expr {[string match *hold* $name] ? "more" : "fewer"}]
+    append line [format ", met with %d %s stages of %.3f ns" $count $change [expr {$delay / $stages}]]
   }
   puts $line
   puts $report $line

@@ -61,6 +61,8 @@ set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set min_signal_layer Metal2
 set max_signal_layer Metal5
 set route_thread_count 8
+set min_clock_layer Metal3
+set max_clock_layer Metal5
 
 # Placement
 set place_density 0.60

@@ -90,6 +90,13 @@ proc set_signal_layers {} {
   source $platform/setRC.tcl
 }
 
+# Keep clock nets on the upper signal layers, and estimate them there
+proc set_clock_layers {} {
+  global min_signal_layer max_signal_layer min_clock_layer max_clock_layer
+  set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
+  set_wire_rc -clock -layers [list $min_clock_layer Metal4]
+}
+
 # Report setup timing at the slow corner
 # Register paths of core_clk, the receive inputs and the transmit outputs are
 # reported apart, because the port figures count from ideal clocks until the

@@ -85,21 +85,25 @@ $(BUILD)/7_detail_route.odb $(BUILD)/final.odb $(BUILD)/final.def &: $(BUILD)/6_
 $(BUILD)/route.png: $(BUILD)/final.def flow/image.py
 	$(PYTHON) flow/image.py $(BUILD)/final.def $@ > $(BUILD)/route_image.log 2>&1 || (tail $(BUILD)/route_image.log; exit 1)
 
-# Stream the layout, then add the seal ring and the metal fill in its top cell
+# Stream the layout, then add the seal ring, the front-end fill and the
+# metal fill in its top cell
+# The kit's seal ring script passes its width to the ring's Y axis and its
+# height to X, so the die's width goes in as height.
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
-$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py flow/fill.py
 	date +%s > $(BUILD)/8_gds.start
 	$(PYTHON) flow/gds.py $(BUILD)/final.def $(BUILD)/8_streamed.gds 2>&1 | tee $(BUILD)/8_gds.log; \
 	  test $${PIPESTATUS[0]} -eq 0
-	# The kit's script passes its width to the seal ring's Y axis and its height to X
 	read width height < <(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit, ($$8 - $$4) / unit}' $(BUILD)/final.def); \
 	  echo "Seal ring around the die, $$width x $$height um"; \
 	  $(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	    -rd width=$$height -rd height=$$width -rd input=$(BUILD)/8_streamed.gds -rd output=$(BUILD)/8_sealed.gds \
 	    >> $(BUILD)/8_gds.log 2>&1 || { tail $(BUILD)/8_gds.log; exit 1; }
+	$(PYTHON) flow/fill.py $(BUILD)/8_sealed.gds $(BUILD)/8_front_end_fill.gds 2>&1 | tee -a $(BUILD)/8_gds.log; \
+	  test $${PIPESTATUS[0]} -eq 0
 	$(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
-	  -rd output_file=$(BUILD)/8_filled.gds -rd no_activ $(BUILD)/8_sealed.gds >> $(BUILD)/8_gds.log 2>&1 || { tail $(BUILD)/8_gds.log; exit 1; }
+	  -rd output_file=$(BUILD)/8_filled.gds -rd no_activ $(BUILD)/8_front_end_fill.gds >> $(BUILD)/8_gds.log 2>&1 || { tail $(BUILD)/8_gds.log; exit 1; }
 	mv $(BUILD)/8_filled.gds $@
 	echo "gds: $$(( $$(date +%s) - $$(cat $(BUILD)/8_gds.start) )) s" | tee $(BUILD)/8_gds.time
 

@@ -10,6 +10,7 @@ read_constraints constraints/csw_chip_func.sdc
 check_constraints
 set_propagated_clock [all_clocks]
 set_signal_layers
+set_clock_layers
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*}
 
 # Check the routing tracks

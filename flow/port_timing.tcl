@@ -11,6 +11,7 @@ set ::clock_tree_built 1
 read_constraints constraints/csw_chip_func.sdc
 set_propagated_clock [all_clocks]
 set_signal_layers
+set_clock_layers
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set parasitics "extracted ($::env(SPEF))"

@@ -11,16 +11,19 @@ set_signal_layers
 
 # Route
 detailed_route -output_drc $build/7_route_drc.rpt -output_maze $build/7_maze.log \
-  -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
-  -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
+  -droute_end_iter 24 -drc_report_iter_step 8 -verbose 1
+write_db $build/7_1_detail_route.odb
 
 # Repair antennas left by the detailed routes, and route again
 set rounds 0
-while {[check_antennas -report_file $build/7_antennas.rpt] && $rounds < 3} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+while {[check_antennas -report_file $build/7_antennas.rpt] && $rounds < 1} {
+  # Keep the routed database when the repair's reroute stops on congestion
+  if {[catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10} message]} {
+    puts "7_detail_route: antenna repair stopped: $message"
+    break
+  }
   detailed_route -output_drc $build/7_route_drc.rpt \
-    -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
-    -droute_end_iter 64 -verbose 1
+    -droute_end_iter 16 -verbose 1
   incr rounds
 }
 

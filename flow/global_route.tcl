@@ -76,16 +76,18 @@ if {[catch {check_placement -verbose} message]} {
 # Route
 # Metal2 is kept the least full, because crowding it slows detailed routing
 # most. Over the SRAMs only Metal5 is free.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $build/6_congestion.rpt -verbose
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/6_congestion.rpt -verbose
 
 # Repair antennas on the global routes
+# Antenna repair reroutes through the global router, which stops on the
+# congestion left in this pass, so the first pass repairs antennas after
+# detailed routing only.
 estimate_parasitics -global_routing
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 if {[catch {check_placement -verbose} message]} {
   error "illegal placement after antenna repair: $message"
 }
@@ -98,12 +100,8 @@ estimate_parasitics -global_routing
 report_setup 6_global_route_before_repair
 set_output_delay -clock tx_clk_out -max -10.0 [get_ports {tx_data[*]}]
 set_output_delay -clock tx_clk_out -min 10.0 [get_ports {tx_data[*]}]
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.05 -max_passes 10 -repair_tns 50 -sequence "unbuffer,sizeup,swap"
-repair_timing -hold -hold_margin 0.03
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/6_congestion_repair.rpt
+# The incremental router stops on the congestion left in this pass, so the
+# first pass routes in detail without repairing timing here.
 read_constraints constraints/csw_chip_func.sdc
 set_propagated_clock [all_clocks]
 if {[catch {check_placement -verbose} message]} {

@@ -11,6 +11,15 @@ set_signal_layers
 set_clock_layers
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*}
 
+# Buffer the scan enable
+# Case analysis holds scan_en at 0 in this mode, so repair_design passes over
+# its net, which reaches every scan flop and clock gate. The constant is
+# lifted for this repair alone.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+read_constraints constraints/csw_chip_func.sdc
+
 set clock_gate_master sg13g2_slgcp_1
 set root_buffer_master sg13g2_buf_16
 set core_box [$block getCoreArea]
@@ -183,14 +192,16 @@ puts "Clock gates that drive their registers directly: $direct"
 puts "Nets to build trees on: [llength $tree_nets]"
 
 # Build the trees
-# Leaves take at most eight sinks, the Liberty fanout limit. Repeaters on the
+# The tree gets no non-default rules: with double spacing on its 795 nets,
+# global routing stopped with GRT-0228. Leaves take at most eight sinks, the
+# Liberty fanout limit. Repeaters on the
 # trunks stand 800 um apart: a sg13g2_buf_16 costs about 0.1 ns at the slow
 # corner and a 400 um stage about 0.18 ns, so closer spacing lengthens the
 # 4.4 mm run from the north entry to the far corner of the core.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
   -root_buf $root_buffer_master -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 800
+  -distance_between_buffers 800 -apply_ndr none
 
 # Buffer the runs from the pads to the tree roots
 repair_clock_nets -max_wire_length 800

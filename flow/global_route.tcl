@@ -74,12 +74,14 @@ if {[catch {check_placement -verbose} message]} {
 }
 
 # Route
-# Metal2 is kept the least full, because crowding it slows detailed routing
-# most. Over the SRAMs only Metal5 is free.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Metal2 and Metal3 keep the most spare tracks, because crowding them slows
+# detailed routing most. With 0.65, 0.5 and 0.15 the router still had
+# overflow after 20 rounds, at the SRAMs' pin edges; with these it had 74
+# overflowing edges after two.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build/6_congestion.rpt -verbose
 

@@ -55,7 +55,9 @@ if {$spef ne ""} {
   puts "Reading parasitics from $spef"
   read_spef $spef
 } else {
+  # Estimate clock wires on Metal3 and Metal4, where the flow routes them
   puts "Estimating parasitics from the placement"
+  set_wire_rc -clock -layers {Metal3 Metal4}
   estimate_parasitics -placement
 }
 

@@ -64,6 +64,13 @@ if {$unconnected} {
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
+
+# Extract parasitics for the flow's own checks
+# This comes after the database and the DEF are written, because extraction
+# drops the router's patches.
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
 if {$violations || $antenna_nets} {
   error "routing left $violations violations and $antenna_nets antenna nets"
 }

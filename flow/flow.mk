@@ -78,7 +78,7 @@ $(BUILD)/6_global_route.odb: $(BUILD)/5_cts.odb flow/global_route.tcl $(SETUP) $
 	SECONDS=0; $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/6_global_route.log; status=$${PIPESTATUS[0]}; \
 	  echo "global_route: $$SECONDS s" | tee $(BUILD)/6_global_route.time; test $$status -eq 0
 
-$(BUILD)/7_detail_route.odb $(BUILD)/final.odb $(BUILD)/final.def &: $(BUILD)/6_global_route.odb flow/detail_route.tcl $(SETUP) $(SDC)
+$(BUILD)/7_detail_route.odb $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.spef &: $(BUILD)/6_global_route.odb flow/detail_route.tcl $(SETUP) $(SDC)
 	SECONDS=0; $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/7_detail_route.log; status=$${PIPESTATUS[0]}; \
 	  echo "detail_route: $$SECONDS s" | tee $(BUILD)/7_detail_route.time; test $$status -eq 0
 
@@ -113,16 +113,21 @@ density: $(BUILD)/final.gds
 	python3 $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$(BUILD)/final.gds --topcell=csw_chip --density_only \
 	  --mp=4 --density_thr=4 --run_dir=$(BUILD)/density 2>&1 | tee $(BUILD)/density.log; test $${PIPESTATUS[0]} -eq 0
 
-# Receive and transmit pin timing with the built tree, one corner a session
+# Receive and transmit pin timing with the built tree, one corner a session,
+# on the tree's database or on another with its parasitics (PORT_DB, PORT_SPEF)
+PORT_DB ?= $(BUILD)/5_cts.odb
+PORT_SPEF ?=
 ports: $(BUILD)/port_timing_slow_summary.rpt $(BUILD)/port_timing_fast_summary.rpt
-$(BUILD)/port_timing_%_summary.rpt: $(BUILD)/5_cts.odb flow/port_timing.tcl $(SETUP) $(SDC)
-	CORNER=$* $(OPENROAD) flow/port_timing.tcl > $(BUILD)/port_timing_$*.log 2>&1 || { tail -20 $(BUILD)/port_timing_$*.log; exit 1; }
+$(BUILD)/port_timing_%_summary.rpt: $(PORT_DB) $(PORT_SPEF) flow/port_timing.tcl $(SETUP) $(SDC)
+	CORNER=$* DATABASE=$(PORT_DB) SPEF=$(PORT_SPEF) $(OPENROAD) flow/port_timing.tcl > $(BUILD)/port_timing_$*.log 2>&1 || \
+	  { tail -20 $(BUILD)/port_timing_$*.log; exit 1; }
 	cat $@
 
 # Clock tree figures on the latest database
 CLOCK_DB ?= $(BUILD)/5_cts.odb
-clocks-check: $(CLOCK_DB) scripts/check_clocks.tcl
-	DATABASE=$(CLOCK_DB) $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(BUILD)/clocks_check.log | grep -v "^\[INFO"; test $${PIPESTATUS[0]} -eq 0
+CLOCK_SPEF ?=
+clocks-check: $(CLOCK_DB) $(CLOCK_SPEF) scripts/check_clocks.tcl
+	DATABASE=$(CLOCK_DB) SPEF=$(CLOCK_SPEF) $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(BUILD)/clocks_check.log | grep -v "^\[INFO"; test $${PIPESTATUS[0]} -eq 0
 
 # Show that the clock check fails on a planted late root
 CLOCK_CASES := tests/cases/clocks/late_receive_root.tcl

@@ -85,14 +85,6 @@ set_global_routing_layer_adjustment Metal5 0.1
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build/6_congestion.rpt -verbose
 
-# Repair antennas on the global routes
-estimate_parasitics -global_routing
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-if {[catch {check_placement -verbose} message]} {
-  error "illegal placement after antenna repair: $message"
-}
-check_antennas -report_file $build/6_antennas.rpt
-
 # Repair timing on the global routes
 # The transmit outputs again get budgets they always meet while both corners
 # are loaded.
@@ -100,18 +92,31 @@ estimate_parasitics -global_routing
 report_setup 6_global_route_before_repair
 set_output_delay -clock tx_clk_out -max -10.0 [get_ports {tx_data[*]}]
 set_output_delay -clock tx_clk_out -min 10.0 [get_ports {tx_data[*]}]
-global_route -start_incremental
 repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/6_congestion_repair_design.rpt
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -max_passes 10 -repair_tns 50 -sequence "unbuffer,sizeup,swap"
 repair_timing -hold -hold_margin 0.03
+global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/6_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $build/6_congestion_repair_timing.rpt
 read_constraints constraints/csw_chip_func.sdc
 set_propagated_clock [all_clocks]
 if {[catch {check_placement -verbose} message]} {
   error "illegal placement after repair: $message"
 }
 global_connect
+
+# Repair antennas on the global routes
+# This comes after the timing repair, whose incremental routing does not
+# follow the diodes and jumpers.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+if {[catch {check_placement -verbose} message]} {
+  error "illegal placement after antenna repair: $message"
+}
+check_antennas -report_file $build/6_antennas.rpt
 
 estimate_parasitics -global_routing
 report_setup 6_global_route

@@ -74,24 +74,16 @@ if {[catch {check_placement -verbose} message]} {
 }
 
 # Route
-# Metal2 is kept the least full, because crowding it slows detailed routing
-# most. Over the SRAMs only Metal5 is free.
+# Metal2 and Metal3 keep the most spare tracks, because crowding them slows
+# detailed routing most. With 0.65, 0.5 and 0.15 the router still had
+# overflow after 20 rounds, at the SRAMs' pin edges; with these it had 74
+# overflowing edges after two.
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 pin_access
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/6_congestion.rpt -verbose
-
-# Repair antennas on the global routes
-# Antenna repair reroutes through the global router, which stops on the
-# congestion left in this pass, so the first pass repairs antennas after
-# detailed routing only.
-estimate_parasitics -global_routing
-if {[catch {check_placement -verbose} message]} {
-  error "illegal placement after antenna repair: $message"
-}
-check_antennas -report_file $build/6_antennas.rpt
+global_route -congestion_iterations 100 -congestion_report_file $build/6_congestion.rpt -verbose
 
 # Repair timing on the global routes
 # The transmit outputs again get budgets they always meet while both corners
@@ -100,14 +92,31 @@ estimate_parasitics -global_routing
 report_setup 6_global_route_before_repair
 set_output_delay -clock tx_clk_out -max -10.0 [get_ports {tx_data[*]}]
 set_output_delay -clock tx_clk_out -min 10.0 [get_ports {tx_data[*]}]
-# The incremental router stops on the congestion left in this pass, so the
-# first pass routes in detail without repairing timing here.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/6_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -max_passes 10 -repair_tns 50 -sequence "unbuffer,sizeup,swap"
+repair_timing -hold -hold_margin 0.03
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/6_congestion_repair_timing.rpt
 read_constraints constraints/csw_chip_func.sdc
 set_propagated_clock [all_clocks]
 if {[catch {check_placement -verbose} message]} {
   error "illegal placement after repair: $message"
 }
 global_connect
+
+# Repair antennas on the global routes
+# This comes after the timing repair, whose incremental routing does not
+# follow the diodes and jumpers.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+if {[catch {check_placement -verbose} message]} {
+  error "illegal placement after antenna repair: $message"
+}
+check_antennas -report_file $build/6_antennas.rpt
 
 estimate_parasitics -global_routing
 report_setup 6_global_route

@@ -31,6 +31,9 @@ detailed place, RTL 3    -0.157 ns  -0.6 ns    -0.391 ns  --        --         1
 synthesis, gating        --         --         --         --        --         --         abf389d    2026-12-20  clock_gating.rst
 detailed place, gating   -0.916 ns  -2.8 ns    --         --        --         --         7ff6140    2026-12-20  placement_slew_repair.rst
 detailed place, slew     -0.086 ns  -1.0 ns    --         --        --         --         955bc56    2026-12-20  placement_slew_repair.rst
+clock tree, first pass   -1.547 ns  -11.9 ns   -1.704 ns  --        --         --         5ae769b    2026-12-20  routing_first_pass.rst
+global route, 0.65       --         --         --         stopped   --         --         5ae769b    2026-12-20  routing_first_pass.rst
+global route, 0.3        -3.391 ns  -1020.9 ns -1.608 ns  37        --         --         47edb28    2026-12-20  routing_first_pass.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The global placement area is the placer's own figure (cells and buffers as

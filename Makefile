@@ -19,6 +19,7 @@ help:
 	@echo "make gating-check     share of flip-flops behind clock gates in the synthesized netlist"
 	@echo "make gating-check-bad the same on a netlist with 60% gated, which must fail"
 	@echo "make ci               what CI runs"
+	@echo "make signoff          the flow to the GDS, the whole sign-off and every own check (hours)"
 	@echo "make reset-x          four-state simulation: no control output unknown after reset"
 	@echo "make reset-x-bad      the same check on a planted fault, which must fail"
 	@echo "make power            standard-cell power of the three workloads (CHECK_ODB=...)"
@@ -101,3 +102,16 @@ ir-bad:
 	grep "^FAIL" build/ir_bad.log
 	grep -q "^FAIL V[DS][DS] drops" build/ir_bad.log
 	echo "IR check failed on one_pad_per_rail as it should"
+
+# Rebuild from the RTL to the GDS, then run the whole sign-off and every own
+# check. Each check runs even when an earlier one fails, and the target
+# fails at the end if any did.
+signoff:
+	$(MAKE) -f flow/flow.mk gds
+	status=0; \
+	for target in floorplan-check scan-check gating-check reset-x power ir; do \
+	  echo "=== $$target"; $(MAKE) $$target || { echo "=== $$target: FAIL"; status=1; }; \
+	done; \
+	echo "=== clocks-check"; $(MAKE) -f flow/flow.mk clocks-check || { echo "=== clocks-check: FAIL"; status=1; }; \
+	echo "=== signoff"; signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/full || status=1; \
+	exit $$status

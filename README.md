@@ -16,56 +16,66 @@ Figures are from the commit and run named in each row; runs/ has the records.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Throughput at the transmit pins, full load | at least 7500 kcps | 7547 kcps | e51382a, bench `test=workload` |
-| Passes a slot under full load | 6 | 6.000 | e51382a, bench `test=workload` |
-| Uncontended pin latency | 1.1 to 3.4 us | 2.28 us (the run's cells) | e51382a, bench `test=partial` |
-| Bench runs | 12 runs, under 40 s together | 12 pass, 30.4 s | ff321db, `runs/bench_and_mutants.rst` |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 (73f4220); bars passed again with the same four survivors at 5c7c6b3 | `runs/bench_and_mutants.rst` |
+| Throughput at the transmit pins, full load | at least 7500 kcps | 7547 kcps | a3cd1b8, bench `test=workload` |
+| Passes a slot under full load | 6 | 6.000 | a3cd1b8, bench `test=workload` |
+| Uncontended pin latency | 1.1 to 3.4 us | 2.28 us (the run's cells) | a3cd1b8, bench `test=partial` |
+| Bench runs | 12 runs, under 40 s together | 12 pass, 36 to 39 s | a3cd1b8, `runs/bench_time.rst` |
+| Coverage | 90% of lines and branches | 99.76% of lines, 99.35% of branches | a3cd1b8, `runs/bench_time.rst` |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 (survivors 17, 28, 30, 95) | a3cd1b8, `runs/bench_time.rst` |
+| Second-review faults | each caught | 3 of 3 caught | a3cd1b8, `[[fault]]` entries |
 | Protocol models | pass, under 5 min each | pass: 17 s and 73 s | `make model`, `models/README.rst` |
-| Cells | about 32,000 (locked plan 64,000, bar 96,000) | 77,142 synthesized (16,387 flip-flops); first synthesis 110,862 | dcbf2e2 flow synthesis; af53276, `runs/first_synthesis.rst` |
+| Cells | about 32,000 (locked plan 64,000, bar 96,000) | 78,402 synthesized (16,403 flip-flops); first synthesis 110,862 | abf389d, `runs/clock_gating.rst`; af53276, `runs/first_synthesis.rst` |
 | Recirculation lanes | 4 to 8, nearest the planned size | 4 | 8a90747, bench at 4 and 8 lanes |
 | Core outline | 3:1 at 52% | 1260 x 3780 um, 0.520 at the floorplan | e51382a, `make place` (derivation in `runs/floorplan.rst`) |
 | Die | pad-limited | 1980 x 4500 um, core-limited (open) | e51382a, `make place` (derivation in `runs/floorplan.rst`) |
-| Placed setup, `core_clk` registers, slow corner | no worse than -0.42 ns | -0.157 ns, 8 endpoints failing, all from the transmit ports' reset handshake | dcbf2e2, `runs/rtl_timing.rst` |
-| Receive data setup, placed | met | +0.824 ns | e51382a, `runs/placement_closure.rst` |
-| Early sign-off on the placed database | PARTIAL with nothing failing | PARTIAL, lock, sdc, constrained and exceptions pass | 90edcb9, CI run |
+| Placed setup, `core_clk` registers, slow corner | no worse than -0.42 ns | -0.086 ns, 33 endpoints failing | 955bc56, `runs/placement_slew_repair.rst` |
+| Receive data setup, placed | met | +0.703 ns | 955bc56, `runs/placement_slew_repair.rst` |
+| Early sign-off on the placed database | PARTIAL with nothing failing | PARTIAL, lock, sdc, constrained and exceptions pass | 955bc56, CI steps in a clean clone |
 | Flip-flops behind clock gates | at least 90% | 92.1% (15,104 of 16,403) in the synthesized netlist | abf389d, `make gating-check`, `runs/clock_gating.rst` |
-| Scan chains | 8, balanced to one flop, shift at 25 MHz | 8 chains of 2006 and 2007 flops, each shifts out after exactly its length | 65476d3, `make scan-check`, `runs/scan_insertion.rst` |
-| Transmit data timing, hold, clock tree, routing, IR drop, power | as specified | not run yet | |
+| Scan chains | 8, balanced to one flop, shift at 25 MHz | 8 chains of 2049 and 2050 flops (floorplan check at 955bc56); each shifted out after exactly its length at 65476d3 | `make floorplan-check`, `make scan-check`, `runs/scan_insertion.rst` |
+| No control output unknown after reset | none | 0 of 109 | eab8464, `make reset-x`, `runs/checks_placed.rst` |
+| Idle standard-cell power | at most 15% of full load | 46.7% (placed, ideal clocks): missed | 7ff6140, `make power`, `runs/checks_placed.rst` |
+| 25% unicast standard-cell power | at most 40% of full load | 77.5% (placed, ideal clocks): missed | 7ff6140, `make power`, `runs/checks_placed.rst` |
+| Static IR drop | 1.6% at full load, 2% at 1.25 times | 0.98% and 1.23% (placed) | eab8464, `make ir`, `runs/checks_placed.rst` |
+| Clock insertion delay | at most 3.5 ns | 3.54 ns for `core_clk` at the slow corner, placement parasitics | 24f00e7 placement, `runs/clock_tree.rst` |
+| Transmit and receive interface timing, hold, routing, GDS, sign-off | as specified | not yet met or not yet run: see Status | |
 
 ## Status
 
 The RTL of every unit is written at full size and passes all twelve bench
-runs; the protocol models pass; the flow takes the chip through detailed
-placement, and CI holds it to its constraints and floorplan. The design is
-not signed off: only the lock, design, bench and mutant checks and the early
-check have been run.
+runs with 99.8% line coverage; the protocol models pass; the flow takes the
+chip through scan insertion and detailed placement, and CI holds it to its
+constraints, floorplan and scan targets. Clock tree, routing and stream
+scripts exist and have been run on earlier placements, but no routed, filled
+and sealed GDS has come out of them yet, so the full sign-off has not been
+run. **The design is not signed off.**
 
 Open, with the reason:
 
-- Size. The chip synthesizes to about 76,000 cells, over twice the plan's
+- Routing. Global routing of the chip overflowed with the routing-layer
+  adjustments first chosen (0.65 on Metal2), because the stacked port
+  buffers on the west leave no vertical tracks over them. With 0.3, 0.25,
+  0.1 and 0.1 it left 37 overflows, and the incremental router used by
+  antenna and timing repair then stops on them (`runs/routing_first_pass.rst`).
+- Power. Idle and 25% unicast standard-cell power are 46.7% and 77.5% of
+  full load against 15% and 40% (`signoff/pending`). The receive ports run
+  on every idle cell, and most idle power is sequential.
+- Transmit data timing. The seven-stage transmit delay chain costs about
+  5 ns at the slow corner, which misses the 4.0 ns output budget by about
+  2 ns once the forwarded clock has its tree (`runs/clock_tree.rst`).
+- Size. The chip synthesizes to about 78,000 cells, over twice the plan's
   estimate of 32,000, though under the locked bar of 96,000. The
   specification's Size section gives the breakdown.
 - Die. At 52% utilization and 3:1 the core no longer fits the pad ring of a
   4.0 mm die, so the die is grown around the core and is not pad-limited as
   the requirements assume.
-- Placed setup meets the -0.42 ns target but is not yet positive: -0.157 ns
-  in the last run, on paths from the transmit ports' reset acknowledge
-  through the out-of-service flag into the SRAM addresses and the trap
-  (runs/rtl_timing.rst).
-- Clock gating reaches 92.1% in the synthesized netlist, but the placed
-  timing of the new enables has not been run (runs/clock_gating.rst).
-- Transmit data timing needs the clock tree: before it, the forwarded clock
-  has no latency and the transmit outputs show -4.2 ns that is not real. The
-  delay chains are sized in the specification but not yet proved.
-- Scan flops cost about 0.48 ns of placed register slack: -0.10 ns without
-  them and -0.58 ns with the chains stitched (runs/scan_insertion.rst). Hold
-  in shift mode has not been repaired or checked after a clock tree, and the
-  reset synchronizers stay off the chains because the RTL has no test-mode
-  reset bypass.
-- The Murphi counterexamples C1 and C2 cannot be aimed at from the pins; the
-  models cover them, and four mutant survivors are listed in
-  `runs/bench_and_mutants.rst`.
+- Scan. Hold in shift mode has not been repaired or checked after a clock
+  tree, and the reset synchronizers stay off the chains because the RTL has
+  no test-mode reset bypass.
+- Verification. The Murphi counterexamples C1 and C2 and the second
+  review's cases 1 and 3 cannot be aimed at from the pins: the bench phases
+  for them pass with the faulty variants too (`doc/design_review.rst`). Four
+  mutant survivors are listed in `runs/bench_time.rst`.
 
 ## Tools
 
@@ -84,10 +94,13 @@ is read from `$PDK_ROOT/ihp-sg13g2` and the flow platform from
 | `make bench` | sign-off lock, design and bench on the RTL |
 | `make model` | the Murphi models of the scheduling protocol |
 | `make place` | synthesis, floorplan, grid and placement into `build/flow/` |
+| `make -f flow/flow.mk cts global_route final gds` | clock trees, global and detailed routing with fill, and the streamed GDS with seal ring and metal fill, each stage from the one before (`runs/routing_first_pass.rst` says how far they have run) |
+| `make signoff` | the flow to the GDS, then every own check and the whole sign-off (hours, outside CI) |
 | `make early` | `signoff run --early` on the placed database |
 | `make floorplan-check` | the placed design against the floorplan and scan targets |
 | `make gating-check` | the share of flip-flops behind clock gates in the synthesized netlist, which must be at least 90% (`make gating-check-bad` shows it failing on a netlist with 60%) |
 | `make scan-check` | scan shift simulation of every chain on the placed netlist (`make scan-check-bad` shows it failing on a broken chain) |
+| `make reset-x`, `make power`, `make ir` | the project's own checks beside sign-off: no unknown control output after reset, power ratios of the three workloads, IR-drop maps (`doc/checks.rst`; each has a `-bad` target that shows it failing) |
 
 `build/` is a link to a cache folder and is never committed.
 
@@ -95,7 +108,7 @@ is read from `$PDK_ROOT/ihp-sg13g2` and the flow platform from
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the specification (`spec.rst`), the interface (`interface.rst`), the design review table (`design_review.rst`) |
+| `doc/` | the specification (`spec.rst`), the interface (`interface.rst`), the design review table (`design_review.rst`), integration notes (`integration.rst`), the own checks (`checks.rst`) |
 | `rtl/` | the RTL, one module per file; `csw_chip` is the top with its pad ring |
 | `tb/` | the self-checking testbench and its open items (`tb/pending`) |
 | `model/` | the reference model and the generator of `tests/cases/` |

@@ -110,7 +110,7 @@ is read from `$PDK_ROOT/ihp-sg13g2` and the flow platform from
 |---|---|
 | `doc/` | the specification (`spec.rst`), the interface (`interface.rst`), the design review table (`design_review.rst`), integration notes (`integration.rst`), the own checks (`checks.rst`) |
 | `rtl/` | the RTL, one module per file; `csw_chip` is the top with its pad ring |
-| `tb/` | the self-checking testbench and its open items (`tb/pending`) |
+| `tb/` | the self-checking testbench |
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `models/` | the Murphi models |
 | `constraints/` | SDC for the `func`, `shift` and `bist` modes |

@@ -33,7 +33,7 @@ detailed place, gating   -0.916 ns  -2.8 ns    --         --        --         -
 detailed place, slew     -0.086 ns  -1.0 ns    --         --        --         --         955bc56    2026-12-20  placement_slew_repair.rst
 clock tree, first pass   -1.547 ns  -11.9 ns   -1.704 ns  --        --         --         5ae769b    2026-12-20  routing_first_pass.rst
 global route, 0.65       --         --         --         stopped   --         --         5ae769b    2026-12-20  routing_first_pass.rst
-global route, 0.3        -3.391 ns  -1020.9 ns -1.608 ns  37        --         --         47edb28    2026-12-20  routing_first_pass.rst
+global route, 0.3        -3.391 ns  -1021 ns   -1.608 ns  37        --         --         47edb28    2026-12-20  routing_first_pass.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The global placement area is the placer's own figure (cells and buffers as

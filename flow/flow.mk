@@ -149,7 +149,7 @@ clocks-check-bad: $(CLOCK_DB) scripts/check_clocks.tcl $(CLOCK_CASES)
 # Read every mode's constraints on the placed database
 $(BUILD)/sdc_%.log: $(BUILD)/place.odb flow/check_constraints.tcl $(SDC) $(SETUP)
 	MODE=$* $(OPENROAD) flow/check_constraints.tcl > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
-	mv $(BUILD)/8_filled.gds $@
+	mv $@.part $@
 	grep "^Mode" $@
 
 floorplan-check: $(BUILD)/place.odb scripts/check_floorplan.tcl flow/settings.tcl

@@ -83,6 +83,14 @@ placement, partly because the placement is the one before the data slew
 limit (placement_slew_repair.rst) and partly the longer clock tree. Hold is
 not repaired in this pass.
 
+Detailed routing of 47edb28 ran at eight threads. Its first round read::
+
+    Completing 40% with 19162 violations.
+    elapsed time = 00:18:34, memory = 5269.31 (MB).
+    Completing 80% with 60680 violations.
+    elapsed time = 00:33:28, memory = 5573.50 (MB).
+
+so the overflow and the unrepaired placement leave far more than the later
+rounds can clear in the time, and the run was stopped with the session.
 Not run: detailed routing to the end, fill, the seal ring, the GDS and the
-sign-off on it. The detailed-routing run of 47edb28 was still in its first
-rounds when this record was written.
+sign-off on it.

@@ -421,8 +421,11 @@ next rising edge of ``tx_clk_out``. The output pads take 1.83 ns rising and
 1.46 ns falling at the fast corner into 10 pF (4.11 and 3.91 ns at slow). The
 clock edge is always a rising one, so a falling data bit is the hold case. With
 5% OCV the data path needs about 1.8 ns more than the clock path at the fast
-corner. A chain of seven ``sg13g2_dlygate4sd3_1`` cells gives 1.7 to 2.0 ns at
-fast and 3.8 to 4.6 ns at slow, which leaves about 1.4 ns of setup at slow.
+corner, of which the ``tx_clk`` tree at the launch registers gives part. A
+chain of four ``sg13g2_dlygate4sd3_1`` cells gives 1.0 to 1.1 ns at fast and
+2.2 to 2.8 ns at slow. With the placed tree (runs/clock_tree.rst, pin timing)
+it leaves about 0.3 ns of falling-data hold at fast and 0.1 ns of setup at
+slow, where seven cells missed setup by 1.9 ns.
 
 Both chain lengths are parameters of ``csw_delay_line`` and are settled from
 the routed timing.

@@ -1,6 +1,6 @@
 // Transmit port
 module csw_tx_port #(
-  parameter int TX_DELAY_STAGES = 7
+  parameter int TX_DELAY_STAGES = 4
 ) (
   input  logic        tx_clk,
   input  logic        tx_rst_n,

@@ -374,4 +374,4 @@ report_register_paths 5_cts 10
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 puts [format "5_cts: worst hold slack %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-write_db $build/5_cts.odb
+write_db $build/5_cts_func.odb

@@ -52,8 +52,10 @@ set die_width_pads [expr {2 * $ring_depth + [llength $pads_north] * $pad_width}]
 set site_width 0.48
 set row_height 3.78
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {$site_width * ceil(sqrt($core_area / $core_aspect) / $site_width)}]
-set core_height [expr {$row_height * ceil($core_aspect * $core_width / $row_height)}]
+# The west routing channel comes on top of the width, not the height.
+set placeable_width [expr {sqrt($core_area / $core_aspect)}]
+set core_width [expr {$site_width * ceil(($placeable_width + $west_channel_width) / $site_width)}]
+set core_height [expr {$row_height * ceil($core_aspect * $placeable_width / $row_height)}]
 
 # Grow the die around the core where the pad ring is too small for it
 # Each side keeps the ring depth and a margin for the core supply ring, and
@@ -160,19 +162,19 @@ proc place_at {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# Place each port buffer at the top of its port row, flush with the west edge,
-# pins down towards the port's logic strip
+# Place each port buffer at the top of its port row, a routing channel east
+# of the west edge, pins down towards the port's logic strip
 set row_pitch [expr {$core_height / 8}]
 dict for {port inst} $buffers {
   set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
   set y [expr {$core_top - $port * $row_pitch - $height}]
-  place_at $inst $core_x $y $buffer_orient
+  place_at $inst [expr {$core_x + $west_channel_width}] $y $buffer_orient
 }
 
 # Place the tables in the centre column east of the bus channel, turned so
 # that they fit its width, with their pins to the east
 set buffer_width [expr {double([[[dict get $buffers 0] getMaster] getWidth]) / $dbu}]
-set table_x [expr {$core_x + $buffer_width + $macro_halo + $bus_channel_width + $macro_halo}]
+set table_x [expr {$core_x + $west_channel_width + $buffer_width + $macro_halo + $bus_channel_width + $macro_halo}]
 set table_length [expr {double([[$connection_table getMaster] getWidth]) / $dbu}]
 place_at $connection_table $table_x [expr {$core_top - $table_length}] $table_orient
 place_at $egress_table $table_x $core_y $table_orient
@@ -222,7 +224,7 @@ foreach inst $macros {
 }
 
 # Keep the bus channel beside each table free of logic in global placement
-set channel_left [expr {$core_x + $buffer_width + $macro_halo}]
+set channel_left [expr {$core_x + $west_channel_width + $buffer_width + $macro_halo}]
 set channel_right [expr {$table_x - $macro_halo}]
 foreach table [list $connection_table $egress_table] {
   set box [$table getBBox]

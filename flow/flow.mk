@@ -78,9 +78,13 @@ $(BUILD)/place.png: $(BUILD)/place.odb flow/image.py
 	$(PYTHON) flow/image.py $(BUILD)/place.def $@ > $(BUILD)/image.log 2>&1 || (tail $(BUILD)/image.log; exit 1)
 
 # Clock trees, then routing, each stage timed
-$(BUILD)/5_cts.odb: $(BUILD)/place.odb flow/cts.tcl $(SETUP) $(SDC)
+$(BUILD)/5_cts_func.odb: $(BUILD)/place.odb flow/cts.tcl $(SETUP) $(SDC)
 	SECONDS=0; $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/5_cts.log; status=$${PIPESTATUS[0]}; \
 	  echo "cts: $$SECONDS s" | tee $(BUILD)/5_cts.time; test $$status -eq 0
+
+# Repair scan shift hold in a session of its own, with the shift mode alone
+$(BUILD)/5_cts.odb: $(BUILD)/5_cts_func.odb flow/shift_hold.tcl $(SETUP) $(SDC)
+	$(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(BUILD)/5_cts_shift.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/6_global_route.odb: $(BUILD)/5_cts.odb flow/global_route.tcl $(SETUP) $(SDC)
 	SECONDS=0; $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/6_global_route.log; status=$${PIPESTATUS[0]}; \

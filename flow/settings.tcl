@@ -55,12 +55,20 @@ set macro_halo_pin_side 20.0
 set buffer_orient R0
 set table_orient R90
 set bus_channel_width 100.0
+# Vertical routing channel between the core's west edge and the port
+# buffers: Metal2 and Metal4 are blocked over the buffers, so nets between
+# port rows need a way past them inside the core
+set west_channel_width 40.0
 
 # Routing
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set min_signal_layer Metal2
 set max_signal_layer Metal5
-set route_thread_count 8
+set route_thread_count [expr {[info exists ::env(FLOW_ROUTE_THREADS)] ? $::env(FLOW_ROUTE_THREADS) : 8}]
+
+# Spare tracks at global routing, most on Metal2 and Metal3, whose crowding
+# slows detailed routing most
+set global_route_adjustments [expr {[info exists ::env(FLOW_GR_ADJUST)] ? $::env(FLOW_GR_ADJUST) : {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1}}]
 set min_clock_layer Metal3
 set max_clock_layer Metal5
 

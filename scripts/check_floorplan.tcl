@@ -287,13 +287,16 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
-set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+# The west routing channel beside the port buffers is left out of the
+# utilization and the aspect ratio, as the floorplan adds it on top
+set placeable_width [expr {$core_width - $west_channel_width}]
+set utilization [expr {($cell_area + $macro_area) / ($placeable_width * $core_height)}]
 result utilization [expr {$utilization >= $target_utilization - $utilization_below && $utilization <= $target_utilization + $utilization_above}] \
   [format "%.3f of the core (cells %.0f um2, macros %.0f um2), target %.2f, allowed %.2f to %.2f after ties and repair" \
     $utilization $cell_area $macro_area $target_utilization [expr {$target_utilization - $utilization_below}] [expr {$target_utilization + $utilization_above}]]
-set aspect [expr {$core_height / $core_width}]
+set aspect [expr {$core_height / $placeable_width}]
 result core_aspect [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
-  [format "core %.2f x %.2f um, height over width %.3f" $core_width $core_height $aspect]
+  [format "core %.2f x %.2f um, height over width %.3f without the %.0f um west channel" $core_width $core_height $aspect $west_channel_width]
 
 puts "\nMacros"
 
@@ -359,15 +362,16 @@ foreach inst $macros {
 }
 result macros_legal [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults ", "] : "inside the core, on the site grid, fixed, no overlap"}]
 
-# Port buffers: flush west, at the top of their port row, pins down to the
+# Port buffers: beside the west routing channel, at the top of their port row, pins down to the
 # row's strip
 set faults {}
 dict for {port inst} $buffers {
   set box [$inst getBBox]
   set row_top [expr {$core_top - $port * $row_pitch}]
   set row_bottom [expr {$row_top - $row_pitch}]
-  if {[$box xMin] != [$core xMin]} {
-    lappend faults "buffer $port not flush with the west edge"
+  set channel [expr {[microns [$box xMin]] - [microns [$core xMin]]}]
+  if {abs($channel - $west_channel_width) > 0.48} {
+    lappend faults [format "buffer $port %.2f um from the west edge, not the %.2f um routing channel" $channel $west_channel_width]
   }
   if {[microns [$box yMax]] > $row_top + 0.01 || [microns [$box yMax]] < $row_top - 3.78 || [microns [$box yMin]] < $row_bottom} {
     lappend faults "buffer $port outside its port row"
@@ -377,7 +381,7 @@ dict for {port inst} $buffers {
     lappend faults "buffer $port pins face $side, not its strip to the south"
   }
 }
-result buffers_placed [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults ", "] : "eight buffers flush west, each at the top of its port row, pins to the south"}]
+result buffers_placed [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults ", "] : "eight buffers beside the west routing channel, each at the top of its port row, pins to the south"}]
 
 # Tables: north and south ends of the centre column, turned, pins east,
 # clear of the bus channel beside the buffers

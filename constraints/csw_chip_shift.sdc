@@ -57,7 +57,7 @@ set_false_path -hold -from [get_ports {rx_data[*]}] -to [get_pins {u_core.g_port
 # are not captured. The paths are the transmit FIFO's memory into the
 # framer and the delay lines, and the first stage of every synchronizer.
 # The scan shift simulation (make scan-check) shows the argument on the
-# routed netlist: with scan_en at 1 every register of every chain takes its
+# netlist: with scan_en at 1 every register of every chain takes its
 # predecessor's value and nothing from D.
 set_false_path -hold -from [get_pins {u_core.g_port*u_tx_port.u_fifo.memory*_reg/CLK}] \
   -to [get_pins {u_core.g_port*u_tx_port.u_framer.*_reg/D u_core.g_port*u_tx_port.g_delay*u_delay.a_reg/D}]

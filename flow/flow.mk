@@ -86,9 +86,13 @@ $(BUILD)/5_cts_func.odb: $(BUILD)/place.odb flow/cts.tcl $(SETUP) $(SDC)
 $(BUILD)/5_cts.odb: $(BUILD)/5_cts_func.odb flow/shift_hold.tcl $(SETUP) $(SDC)
 	$(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(BUILD)/5_cts_shift.log; test $${PIPESTATUS[0]} -eq 0
 
-$(BUILD)/6_global_route.odb: $(BUILD)/5_cts.odb flow/global_route.tcl $(SETUP) $(SDC)
+$(BUILD)/6_1_global_route.odb: $(BUILD)/5_cts.odb flow/global_route.tcl $(SETUP) $(SDC)
 	SECONDS=0; $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/6_global_route.log; status=$${PIPESTATUS[0]}; \
 	  echo "global_route: $$SECONDS s" | tee $(BUILD)/6_global_route.time; test $$status -eq 0
+
+$(BUILD)/6_global_route.odb: $(BUILD)/6_1_global_route.odb flow/global_route_repair.tcl $(SETUP) $(SDC)
+	SECONDS=0; $(OPENROAD) flow/global_route_repair.tcl 2>&1 | tee $(BUILD)/6_global_route_repair.log; status=$${PIPESTATUS[0]}; \
+	  echo "global_route_repair: $$SECONDS s" | tee $(BUILD)/6_global_route_repair.time; test $$status -eq 0
 
 $(BUILD)/7_detail_route.odb $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.spef &: $(BUILD)/6_global_route.odb flow/detail_route.tcl $(SETUP) $(SDC)
 	SECONDS=0; $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/7_detail_route.log; status=$${PIPESTATUS[0]}; \
@@ -180,9 +184,11 @@ floorplan-check-bad: $(BUILD)/place.odb scripts/check_floorplan.tcl $(FLOORPLAN_
 	grep -q "^FAIL scan_lockups: chain 6: rx_clk to core_clk at .* without a lockup latch" $(BUILD)/floorplan_check_bad3.log
 	echo "floorplan check failed on all three planted cases as it should"
 
-# Shift a random pattern through every scan chain of the placed netlist
-scan-check: $(BUILD)/place.odb scripts/scan_shift.py scripts/scan_clock_gate.v
-	$(PYTHON) scripts/scan_shift.py --netlist $(BUILD)/place.v --chains $(BUILD)/scan_chains.txt --out build/scan_shift
+# Shift a random pattern through every scan chain of the placed netlist, or
+# of another (SCAN_NETLIST=build/flow/final.v)
+SCAN_NETLIST ?= $(BUILD)/place.v
+scan-check: $(SCAN_NETLIST) scripts/scan_shift.py scripts/scan_clock_gate.v
+	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(BUILD)/scan_chains.txt --out build/scan_shift
 
 # Show that the simulation fails on a chain one flop short
 scan-check-bad: $(BUILD)/place.odb scripts/scan_shift.py scripts/scan_clock_gate.v tests/cases/scan/break_chain.py

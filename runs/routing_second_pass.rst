@@ -1,0 +1,111 @@
+Routing, second pass
+====================
+
+Runs: the flow of commit 61a824d and its successors in this record, from
+synthesis (``make -f flow/flow.mk place``, eight threads) through the clock
+tree (four threads), the shift hold stage and global routing (four threads),
+in the main build folder. The transmit delay chain has four stages
+(3931d32).
+
+Floorplan
+---------
+
+The first pass overflowed where nets between port rows had to pass the west
+column of port buffers, which blocks Metal2 and Metal4 over its whole height
+(routing_first_pass.rst). The buffers now stand 40 um east of the core's west
+edge, and the halo blockage covers that channel, so it carries routing only.
+The core grows by the channel's width and keeps its height.
+
+==========================  =====================  =====================
+Figure                      First pass             Second pass
+==========================  =====================  =====================
+core                        1270.08 x 3810.24 um   1309.92 x 3810.24 um
+die                         1992 x 4532 um         2030 x 4532 um
+placed core_clk WNS         -0.086 ns (955bc56)    -0.028 ns, 1 endpoint
+placed rx_data slack        +0.703 ns              +0.797 ns
+placed tx_data slack        -4.55 ns (7 stages)    -2.087 ns (4 stages)
+==========================  =====================  =====================
+
+Port timing before the tree counts from ideal clocks, so the transmit figure
+lacks the forwarded clock's latency.
+
+Clock tree
+----------
+
+The tree stage took 375 s. ``make -f flow/flow.mk clocks-check`` on its
+database, slow corner, placement parasitics::
+
+    FAIL insertion_core_clk: 3.719 ns at most over 14257 clock pins, limit 3.5 ns
+    PASS skew_core_clk: 1.560 ns between the earliest (2.159 ns) and the latest register
+    PASS insertion_rx_clk: 2.921 ns at most over 1634 clock pins, limit 3.5 ns
+    PASS insertion_tx_clk: 2.554 ns at most over 538 clock pins, limit 3.5 ns
+    PASS gated_share: 15104 of 16403 flip-flops behind a clock gate, 92.1%, target 90%
+
+The root clock gate ended 119 um from the ``core_clk`` entry after
+legalization. Setup after the tree's repair was -1.677 ns on three
+``core_clk`` endpoints, and functional hold repair inserted 3,203 buffers.
+The scan data pins are timed in the functional mode as well, because the scan
+flop's Liberty gives their hold arcs no condition on SCE.
+
+Shift-mode hold
+---------------
+
+The functional constraints hold ``scan_en`` at 0, so the tree stage never
+saw shift-mode hold. ``flow/shift_hold.tcl`` now repairs it in a session of
+its own with the shift constraints alone. The first run found 2,787
+endpoints and inserted 9,618 buffers. Most of them sat on paths that cross
+between ``core_clk`` and a line clock in normal operation and run on one
+clock in shift, with the line registers 1 to 2 ns late through the clock
+muxes::
+
+      224  -0.814 u_core.g_port[*].u_tx_port.u_framer.shift_data[*]_reg/D  <-  u_tx_port.u_fifo.memory[*]_reg
+       32  -1.721 u_core.g_port[*].u_tx_port.u_fifo.u_wr_pointer_sync.sync_stage1[*]_reg/D
+        8  -1.837 u_core.g_port[*].u_rx_port.u_fifo.u_request_sync.sync_stage1_reg/D
+
+A scan flop takes SCD while ``scan_en`` is 1, so those D pins are not
+captured in shift. The shift constraints now cut hold on them (the transmit
+FIFO into the framer and the delay lines, every synchronizer's first stage,
+and each scan input into bit 0 of its nibble register), and hold the 24
+receive pins without a scan input low. The repair then inserted 1,078
+buffers, and shift hold read +0.028 ns after legalization. The early
+sign-off check passes on these constraints (lock, exceptions, constrained,
+sdc), and lists the two exceptions inside ``core_clk`` as needing the
+project's argument, which the constraint file gives with the scan shift
+simulation.
+
+Global routing
+--------------
+
+With the channel, the adjustments of the first pass (0.3 on Metal2, 0.25 on
+Metal3, 0.1 on Metal4 and Metal5) routed with no overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2         1060343        437879           41.30%             0 /  0 /  0
+    Metal3         1371039        430590           31.41%             0 /  0 /  0
+    Metal4         1384106        356972           25.79%             0 /  0 /  0
+    Metal5         1683956        113946            6.77%             0 /  0 /  0
+    Total          5499444       1339387           24.35%             0 /  0 /  0
+
+A run beside it with 0.5, 0.4, 0.15 and 0.15 was still in its extra rounds
+after 21 of 50 and was stopped. Two trials on the placement, before the tree
+and without pin access, overflowed at the pads and are not counted.
+
+On the global routes, before repair, setup read -3.441 ns on 1,320
+endpoints. The worst paths are slew-bound: a ``nor2b_2`` drives 0.313 pF
+with a 2.0 ns slew. After ``repair_design`` and resizing, -1.355 ns on 133
+endpoints remained. Hold repair on the global-route parasitics then found
+2,597 endpoints (worst -0.717 ns, scan data pins) and had not finished its
+first pass after 25 minutes. Repairing hold on placement parasitics instead
+found 183 endpoints and inserted 180 buffers, but the detailed placement
+that followed crashed the global router's net tracking::
+
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in openroad
+     5# dpl::Opendp::updateDbInstLocations() in openroad
+
+The stage is now split. ``flow/global_route.tcl`` writes the routed database
+before any repair (``6_1_global_route.odb``), and
+``flow/global_route_repair.tcl`` reads it, repairs design rules and setup
+and then antennas, and leaves hold to the routed database. The difference
+between the placement estimate and the global routes, 0.7 ns on the worst
+scan data pin, comes from the clock nets as routed.

@@ -55,6 +55,7 @@ if {[catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30} mes
 if {[catch {check_placement -verbose} message]} {
   error "illegal placement after antenna repair: $message"
 }
+global_connect
 check_antennas -report_file $build/6_antennas.rpt
 
 estimate_parasitics -global_routing

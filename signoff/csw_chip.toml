@@ -98,3 +98,29 @@ fails = "bench:run/test=bist"
 [[fault]]
 patch = "tests/cases/bench_faults/shared_label_space.patch"
 fails = "bench:run/test=spi"
+
+# Clock-domain crossings (doc/spec.rst, Clocks and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n", "spi_mosi", "spi_sclk"]
+reason = "The SPI pins are asynchronous to core_clk and each passes a two-flop synchronizer before the slave reads it."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_port[*].u_rx_port.hec_error_toggle_reg", "u_core.g_port[*].u_rx_port.hold_reg", "u_core.g_port[*].u_rx_port.lost_toggle_reg", "u_core.g_port[*].u_rx_port.rx_in_sync_reg", "u_core.g_port[*].u_rx_port.u_fifo.request_reg", "u_core.g_port[*].u_rx_port.u_fifo.u_wr_pointer_sync.d[*]_reg", "u_core.g_port[*].u_tx_port.held_in_reset_reg", "u_core.g_port[*].u_tx_port.request_reg", "u_core.g_port[*].u_tx_port.u_fifo.rd_gray[*]_reg", "u_core.g_port[*].u_tx_port.u_fifo.u_wr_pointer_sync.d[*]_reg"]
+reason = "Single-bit status toggles, the soft-reset request and acknowledge levels, and the Gray-coded FIFO pointers of the receive and transmit ports each pass a two-flop synchronizer into the other domain."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "rst_n asserts every domain's reset asynchronously and is released through one reset synchronizer per domain."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.g_port[*].u_rx_port.u_fifo.memory[*]_reg"]
+reason = "Receive FIFO words are written in rx_clk and read in core_clk only once the synchronized Gray write pointer shows them written, and stay unchanged until the synchronized read pointer frees them."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.g_port[*].u_tx_port.u_fifo.memory[*]_reg"]
+reason = "Transmit FIFO words are written in core_clk and read in tx_clk only once the synchronized Gray write pointer shows them written, and stay unchanged until the synchronized read pointer frees them."

@@ -437,19 +437,24 @@ The core is three times as tall as wide at 52% starting utilization, and the
 floorplan script derives its outline from the scan-inserted synthesis. The
 plan expected a pad-limited die of about 1.7 x 4.0 mm, set by the 42 pads of
 the east edge. At the chip's real size (see Size) the core at 52% is
-1245 x 3738 um, which does not fit inside that pad ring, so the die grows
-around the core to 1966 x 4460 um. It is core-limited, not pad-limited as the
-requirements assume, and the pads of each edge are spread over the core's
-extent in the plan's order, each port's four pads level with its port row.
+1270 x 3810 um, which does not fit inside that pad ring, so the die grows
+around the core. It is core-limited, not pad-limited as the requirements
+assume, and the pads of each edge are spread over the core's extent in the
+plan's order, each port's four pads level with its port row. A 40 um routing
+channel runs along the core's west edge, beside the port buffers, and is
+added to the core's width: the buffers block Metal2 and Metal4 over their
+whole height, and without the channel global routing overflowed where nets
+between port rows pass them (runs/routing_first_pass.rst). The core is then
+1310 x 3810 um and the die 2030 x 4532 um (runs/routing_second_pass.rst).
 runs/floorplan.rst gives the derivation, the row and column widths and the
 utilization of each region.
 
 ==============  ============================================================
 Region          Contents
 ==============  ============================================================
-west column     the eight port buffers, one per port row, flush with the
-                core's west edge, pins facing the port's logic strip; the
-                receive port and ingress logic in that strip
+west column     the routing channel, then the eight port buffers, one per
+                port row, pins facing the port's logic strip; the receive
+                port and ingress logic in that strip
 centre column   the crossbar's vertical input buses; the resolve cluster at
                 mid height; the connection table at the north end and the
                 egress table at the south end, rotated

@@ -234,12 +234,10 @@ foreach gate $root_gates {
     -buffer_name root_gate_buffer -net_name root_gate_trunk
 }
 
-# Find the ungated tree net nearest to a point, driven by a tree buffer
-# that the ungated root reaches through buffers alone
-proc on_ungated_tree {net} {
-  global core_root
+# Tell whether a net hangs, through buffers alone, on the root net given
+proc on_tree {net root} {
   for {set depth 0} {$depth < 40} {incr depth} {
-    if {$net eq $core_root} {
+    if {[$net getName] eq $root} {
       return 1
     }
     set driver [$net getFirstOutput]
@@ -258,9 +256,7 @@ proc on_ungated_tree {net} {
   return 0
 }
 
-# Hang each SRAM's clock pins on a buffer of its own
-# The new buffer shares the parent net of the nearest ungated leaf buffer,
-# so the macro is clocked with the registers around it.
+# List the leaf buffers of the tree that drive registers
 set leaf_buffers {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -271,33 +267,34 @@ foreach inst [$block getInsts] {
   if {$output eq "NULL" || ![string match clknet* [$output getName]]} {
     continue
   }
-  set has_register 0
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
-      set has_register 1
+      lappend leaf_buffers $inst
       break
     }
   }
-  if {$has_register && [on_ungated_tree $output]} {
-    lappend leaf_buffers $inst
-  }
 }
-puts "Ungated leaf buffers: [llength $leaf_buffers]"
-if {![llength $leaf_buffers]} {
-  error "no leaf buffer on the ungated core_clk tree"
-}
+
+# Hang each SRAM's clock pins on a buffer of its own
+# The new buffer shares the parent net of the nearest leaf buffer on the
+# SRAM's own clock, the ungated one or a gate's, so the macro is clocked
+# with the registers around it and keeps the gating that synthesis gave it.
 set sram_index 0
 dict for {sram pins} $sram_clock_pins {
+  set root [dict get $pins A_CLK]
   lassign [[$sram findITerm A_CLK] getAvgXY] found pin_x pin_y
   set nearest ""
   set best 1e30
   foreach buffer $leaf_buffers {
     lassign [$buffer getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best} {
+    if {$distance < $best && [on_tree [[$buffer findITerm X] getNet] $root]} {
       set best $distance
       set nearest $buffer
     }
+  }
+  if {$nearest eq ""} {
+    error "no leaf buffer on $root for [$sram getName]"
   }
   set parent [[$nearest findITerm A] getNet]
   foreach pin {A_CLK A_BIST_CLK} {
@@ -307,7 +304,7 @@ dict for {sram pins} $sram_clock_pins {
   insert_buffer -net [sta::find_net [$parent getName]] -load_pins [lmap pin {A_CLK A_BIST_CLK} {pin_of [$sram findITerm $pin]}] \
     -buffer_cell [[$nearest getMaster] getName] -buffer_name $buffer_name -net_name sram_clock_$sram_index \
     -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
-  puts [format "SRAM %s clocked by %s beside %s, %.0f um away" [$sram getName] $buffer_name \
+  puts [format "SRAM %s on %s clocked by %s beside %s, %.0f um away" [$sram getName] $root $buffer_name \
     [$nearest getName] [expr {double($best) / $dbu}]]
   incr sram_index
 }

@@ -34,6 +34,10 @@ detailed place, slew     -0.086 ns  -1.0 ns    --         --        --         -
 clock tree, first pass   -1.547 ns  -11.9 ns   -1.704 ns  --        --         --         5ae769b    2026-12-20  routing_first_pass.rst
 global route, 0.65       --         --         --         stopped   --         --         5ae769b    2026-12-20  routing_first_pass.rst
 global route, 0.3        -3.391 ns  -1021 ns   -1.608 ns  37        --         --         47edb28    2026-12-20  routing_first_pass.rst
+detailed place, channel  -0.028 ns  -0.0 ns    --         --        --         --         3931d32+   2026-12-20  routing_second_pass.rst
+clock tree, second pass  -1.677 ns  -2.0 ns    --         --        --         --         3931d32+   2026-12-20  routing_second_pass.rst
+global route, channel    -3.441 ns  -642.5 ns  --         0         --         --         61a824d    2026-12-20  routing_second_pass.rst
+global route, repaired   -1.132 ns  -36.1 ns   -0.696 ns  0         --         --         1da89be    2026-12-20  routing_second_pass.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The global placement area is the placer's own figure (cells and buffers as

@@ -109,3 +109,51 @@ before any repair (``6_1_global_route.odb``), and
 and then antennas, and leaves hold to the routed database. The difference
 between the placement estimate and the global routes, 0.7 ns on the worst
 scan data pin, comes from the clock nets as routed.
+
+The repair stage (``flow/global_route_repair.tcl``, 427 s at eight threads)
+then read, on the global routes::
+
+    6_global_route: core_clk_registers worst setup slack -1.132 ns, 131 failing endpoints, total -36.1 ns
+    6_global_route: rx_data worst setup slack 2.327 ns, 0 failing endpoints, total 0.0 ns
+    6_global_route: into_rx_clk_registers worst setup slack -0.282 ns, 12 failing endpoints, total -1.4 ns
+
+Antenna repair on the global routes ended with no violation (716 nets at
+first, then 291 jumpers and 938 diodes over four rounds). The transmit
+figures of this session mix the two corners, so the pins were timed with one
+corner loaded (``make -f flow/flow.mk ports`` on this database, placement
+parasitics)::
+
+    slow tx_data_setup: worst slack -0.084 ns, through 4 delay stages of 2.799 ns together, met with 1 fewer stages of 0.700 ns
+    fast tx_data_hold_falling: worst slack 0.339 ns, through 4 delay stages of 1.076 ns together
+    slow rx_data_hold: worst slack 1.357 ns, through 4 delay stages of 2.150 ns together
+
+Functional hold on the same database, the transmit pins aside, with both
+corners loaded: on the global routes 2,220 endpoints fail (679 scan data
+pins, 1,541 others), worst -0.696 ns, and on the placement estimate none.
+Hold repair on the routed and extracted database is left for the next pass.
+
+Sign-off checks on the global-route database
+--------------------------------------------
+
+To find problems ahead of detailed routing, the logic and layout checks that
+read only the database were run on a copy of ``6_global_route.odb`` placed
+as the final database (``signoff run ... --only
+equiv,rtl,structure,crossings,gatesim,placement,macros,grid``):
+
+* placement, structure and macros pass.
+* crossings found 18,889 crossings without an entry. The configuration had
+  none. Five entries in the specification's terms (the SPI and status
+  synchronizers with the Gray pointers, the reset, and the two FIFOs' words
+  qualified by their pointers) make it pass, 9 of 9 items.
+* grid failed on 1,876 supply pins of the antenna diodes and jumpers that
+  the repair added after the last ``global_connect``. The repair stage now
+  connects them, and the detailed-routing stage connects every cell again
+  after fill.
+* equiv and rtl fail on the egress table's clock pins::
+
+      fail macros: 2 of 1558 macro inputs differ from the synthesised netlist: u_core.u_grant.u_egress_table.u_macro/A_BIST_CLK, u_core.u_grant.u_egress_table.u_macro/A_CLK
+
+  Synthesis clocks the egress table from the switch clock gate
+  (``u_core.switch_clk``), and the tree stage hung every SRAM on the ungated
+  tree. ``flow/cts.tcl`` now hangs each SRAM on a leaf of its own clock's
+  tree. The routed database of this pass still has the old connection.

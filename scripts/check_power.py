@@ -259,6 +259,34 @@ if args.activity:
     print(f"activity written for {', '.join(workloads)}; no power reported")
     sys.exit(0)
 
+# Group instances by register name with the indices taken out. Logic cells
+# have no names of their own after synthesis, so they group by kind.
+def instance_groups(table):
+    groups = {}
+    lines = Path(table).read_text().splitlines()
+    if not lines or lines[0].split("\t")[0] != "instance":
+        fail(f"{table} has no header")
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != 6:
+            fail(f"unparsed line in {table}: {line}")
+        name, cell = fields[0], fields[1]
+        total = float(fields[5]) * 1e3
+        if re.match(r"sg13g2_s?df", cell):
+            group = re.sub(r"_reg\b.*$", "", re.sub(r"\[\d+\]", "[*]", name.replace("\\", "")))
+        elif cell.startswith("sg13g2_slgcp"):
+            group = "(clock gates)"
+        elif cell.startswith("RM_IHPSG13"):
+            group = "(SRAM macros)"
+        elif cell.startswith("sg13g2_IOPad"):
+            group = "(pads)"
+        else:
+            group = "(logic and buffers)"
+        count, power = groups.get(group, (0, 0.0))
+        groups[group] = (count + 1, power + total)
+    return groups
+
+
 # Report power at the typical corner
 results = {}
 for name in workloads:
@@ -297,6 +325,12 @@ for name in workloads:
         "annotation": annotation,
         "notes": notes,
     }
+    groups = instance_groups(out / f"{name}.instances.tsv")
+    ranked = sorted(groups.items(), key=lambda item: -item[1][1])
+    with open(out / f"{name}.groups.txt", "w") as handle:
+        for group, (count, power) in ranked:
+            handle.write(f"{power:9.3f} mW {count:7d}  {group}\n")
+    results[name]["groups"] = ranked
     print(f"  {name}: parasitics {notes['parasitics']}, clocks {notes['clocks']}")
     print(f"  {name}: {annotation['saif']} of {pins} pins annotated from the SAIF "
           f"({', '.join(f'{source} {count}' for source, count in annotation.items())})", flush=True)
@@ -325,6 +359,10 @@ for name, figures in results.items():
         failures.append(f"{name}: only {figures['annotated']:.1%} of pins annotated, under {MIN_ANNOTATED:.0%}")
     if activity[name]["unknown"]:
         failures.append(f"{name}: {activity[name]['unknown']} nets unknown in the window")
+for name in ("idle", "partial"):
+    lines.append(f"largest groups of the {name} run (mW, instances):")
+    for group, (count, power) in results[name]["groups"][:12]:
+        lines.append(f"  {power:8.3f} {count:7d}  {group}")
 print("\n".join(lines))
 (out / "summary.txt").write_text("\n".join(lines) + "\n")
 

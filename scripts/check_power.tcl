@@ -20,6 +20,15 @@ if {[llength $values] != [llength $groups] * [llength $kinds]} {
   error "design_power returned [llength $values] values"
 }
 
+# Write the power of every instance
+set table [open $out.instances.tsv w]
+puts $table "instance\tcell\tinternal\tswitching\tleakage\ttotal"
+foreach instance [get_cells *] {
+  set figures [sta::instance_power $instance [sta::cmd_scene]]
+  puts $table [join [list [get_full_name $instance] [get_property $instance ref_name] {*}$figures] "\t"]
+}
+close $table
+
 set result [open $out.result w]
 puts $result "parasitics $parasitics"
 puts $result "clocks $clocks"

@@ -28,6 +28,7 @@ module csw_delineation (
   logic [31:0] window_low;
   logic [7:0]  window_high;
   logic        header_shift;
+  logic        line_shift;
   logic [6:0]  position;
   logic [2:0]  confirm_count;
   logic [2:0]  error_count;
@@ -43,11 +44,18 @@ module csw_delineation (
   logic        push_hec;
   logic        push_payload;
 
-  // shift the line into the window
+  // Shift the line into the window only while its contents can be read:
+  // while hunting, over the header span of every cell and through a
+  // forwarded cell. On an idle cell in PRESYNC or SYNC it then rests for 95
+  // of the 106 nibbles. The header span starts at nibble 105 of the cell
+  // before, whose nibble reaches the first header byte at the check.
+  assign line_shift = (state == HUNT) || assembling || (position <= 7'(HEC_NIBBLE))
+                      || (position == 7'(LAST_NIBBLE));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_low <= '0;
-    end else begin
+    end else if (line_shift) begin
       window_low <= {window_low[27:0], nibble};
     end
   end

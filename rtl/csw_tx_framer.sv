@@ -26,6 +26,7 @@ module csw_tx_framer (
   logic [31:0] payload_word;
   logic [7:0]  head_hec;
   logic        payload_missing;
+  logic [3:0]  idle_nibble;
 
   // Decode the nibble position within the 106-nibble cell
   assign fifo_empty = fifo_count == 4'd0;
@@ -36,15 +37,7 @@ module csw_tx_framer (
   // Select the header and payload words
   assign header_word = start_copy ? fifo_data[31:0] : IDLE_HEADER;
 
-  always_comb begin
-    if (!copy_active) begin
-      payload_word = IDLE_PAYLOAD;
-    end else if (fifo_empty) begin
-      payload_word = '0;
-    end else begin
-      payload_word = fifo_data[31:0];
-    end
-  end
+  assign payload_word = fifo_empty ? 32'h0000_0000 : fifo_data[31:0];
 
   // Regenerate the HEC from the FIFO head, ahead of the copy decision
   csw_hec u_hec (
@@ -53,6 +46,18 @@ module csw_tx_framer (
   );
 
   assign fifo_pop = start_copy || (load_payload && copy_active && !fifo_empty);
+
+  // Take the nibbles of an idle cell from the position, so that the shift
+  // register rests between copies
+  always_comb begin
+    if (position >= 7'd10) begin
+      idle_nibble = position[0] ? IDLE_PAYLOAD[27:24] : IDLE_PAYLOAD[31:28];
+    end else if (position == 7'd7) begin
+      idle_nibble = IDLE_HEADER[3:0];
+    end else begin
+      idle_nibble = 4'h0;
+    end
+  end
 
   // Step through the cell
   always_ff @(posedge clk or negedge rst_n) begin
@@ -78,11 +83,15 @@ module csw_tx_framer (
         copy_active <= start_copy;
         hec_byte <= start_copy ? head_hec : IDLE_HEC;
         line_nibble <= header_word[31:28];
-        shift_data <= header_word[27:0];
+        if (start_copy) begin
+          shift_data <= header_word[27:0];
+        end
       end else if (position == 7'd8) begin
         line_nibble <= hec_byte[7:4];
       end else if (position == 7'd9) begin
         line_nibble <= hec_byte[3:0];
+      end else if (!copy_active) begin
+        line_nibble <= idle_nibble;
       end else if (load_payload) begin
         line_nibble <= payload_word[31:28];
         shift_data <= payload_word[27:0];

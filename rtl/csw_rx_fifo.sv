@@ -41,18 +41,20 @@ module csw_rx_fifo (
 
   // carry the request to the write side
   csw_sync #(.WIDTH(1)) u_request_sync (
-    .clk   (wr_clk),
-    .rst_n (wr_rst_n),
-    .d     (request),
-    .q     (wr_hold)
+    .clk    (wr_clk),
+    .rst_n  (wr_rst_n),
+    .enable (1'b1),
+    .d      (request),
+    .q      (wr_hold)
   );
 
   // carry the acknowledge back
   csw_sync #(.WIDTH(1)) u_ack_sync (
-    .clk   (rd_clk),
-    .rst_n (rd_rst_n),
-    .d     (wr_hold),
-    .q     (ack_at_rd)
+    .clk    (rd_clk),
+    .rst_n  (rd_rst_n),
+    .enable (1'b1),
+    .d      (wr_hold),
+    .q      (ack_at_rd)
   );
 
   assign soft_reset_ack = ack_at_rd;
@@ -90,20 +92,30 @@ module csw_rx_fifo (
     end
   end
 
+  // Stop the read pointer's synchronizer while the write side sees the FIFO
+  // empty and is not writing. The read pointer cannot pass the write
+  // pointer, so it and both stages then hold the write pointer's value.
   // The pointer jumps to zero when held, so the synchronized copy can show
-  // a wrong value for a cycle. Both sides stay held until it has settled.
+  // a wrong value for a cycle. Both sides stay held until it has settled,
+  // and the synchronizer runs throughout.
+  logic rd_pointer_moving;
+
+  assign rd_pointer_moving = wr_en || wr_hold || (rd_gray_at_wr != wr_gray);
+
   csw_sync #(.WIDTH(3)) u_rd_pointer_sync (
-    .clk   (wr_clk),
-    .rst_n (wr_rst_n),
-    .d     (rd_gray),
-    .q     (rd_gray_at_wr)
+    .clk    (wr_clk),
+    .rst_n  (wr_rst_n),
+    .enable (rd_pointer_moving),
+    .d      (rd_gray),
+    .q      (rd_gray_at_wr)
   );
 
   csw_sync #(.WIDTH(3)) u_wr_pointer_sync (
-    .clk   (rd_clk),
-    .rst_n (rd_rst_n),
-    .d     (wr_gray),
-    .q     (wr_gray_at_rd)
+    .clk    (rd_clk),
+    .rst_n  (rd_rst_n),
+    .enable (1'b1),
+    .d      (wr_gray),
+    .q      (wr_gray_at_rd)
   );
 
   // read side

@@ -91,10 +91,11 @@ module csw_rx_port (
   end
 
   csw_sync #(.WIDTH(3)) u_status_sync (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .d     ({rx_in_sync, hec_error_toggle, lost_toggle}),
-    .q     (status_at_core)
+    .clk    (core_clk),
+    .rst_n  (core_rst_n),
+    .enable (1'b1),
+    .d      ({rx_in_sync, hec_error_toggle, lost_toggle}),
+    .q      (status_at_core)
   );
 
   // turn toggles back into pulses

@@ -51,6 +51,7 @@ module csw_spi (
   ) u_input_sync (
     .clk(clk),
     .rst_n(rst_n),
+    .enable(1'b1),
     .d({spi_sclk, !spi_cs_n, spi_mosi}),
     .q({sclk_sync, selected, mosi_sync})
   );

@@ -4,6 +4,7 @@ module csw_sync #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             enable,
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
@@ -15,7 +16,7 @@ module csw_sync #(
     if (!rst_n) begin
       sync_stage1 <= '0;
       sync_stage2 <= '0;
-    end else begin
+    end else if (enable) begin
       sync_stage1 <= d;
       sync_stage2 <= sync_stage1;
     end

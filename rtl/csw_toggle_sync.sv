@@ -26,6 +26,7 @@ module csw_toggle_sync (
   ) u_sync (
     .clk(dst_clk),
     .rst_n(dst_rst_n),
+    .enable(1'b1),
     .d(src_toggle),
     .q(dst_toggle)
   );

@@ -63,12 +63,22 @@ module csw_tx_fifo (
     end
   end
 
-  // Cross the pointers
+  // Cross the pointers. The read pointer's synchronizer stops while the
+  // write side sees the FIFO empty and is not writing: the read pointer
+  // cannot pass the write pointer, so it and both stages hold the write
+  // pointer's value. The read side clears its pointer first in a soft
+  // reset, and the synchronizer runs through the write side's clear, which
+  // lasts longer than its two stages.
+  logic rd_pointer_moving;
+
+  assign rd_pointer_moving = wr_en || wr_clear || (rd_gray_at_wr != wr_gray);
+
   csw_sync #(
     .WIDTH(4)
   ) u_rd_pointer_sync (
     .clk(wr_clk),
     .rst_n(wr_rst_n),
+    .enable(rd_pointer_moving),
     .d(rd_gray),
     .q(rd_gray_at_wr)
   );
@@ -78,6 +88,7 @@ module csw_tx_fifo (
   ) u_wr_pointer_sync (
     .clk(rd_clk),
     .rst_n(rd_rst_n),
+    .enable(1'b1),
     .d(wr_gray),
     .q(wr_gray_at_rd)
   );

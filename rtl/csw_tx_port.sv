@@ -52,6 +52,7 @@ module csw_tx_port #(
   ) u_request_sync (
     .clk(tx_clk),
     .rst_n(tx_rst_n),
+    .enable(1'b1),
     .d(request),
     .q(request_at_tx)
   );
@@ -73,6 +74,7 @@ module csw_tx_port #(
   ) u_ack_sync (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .enable(1'b1),
     .d(held_in_reset),
     .q(ack_at_core)
   );

@@ -215,8 +215,8 @@ module csw_core #(
     end
   end
 
-  // Delay the BIST start to the gated units by a cycle, so that their clock
-  // is already running when it arrives
+  // Delay the BIST start to the gated units and the port buffers by a
+  // cycle, so that their clock is already running when it arrives
   logic bist_start_switch;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -357,7 +357,8 @@ module csw_core #(
       .drop_unknown(drop_unknown[p]),
       .drop_threshold(drop_threshold[p]),
       .occupancy(occupancy[p]),
-      .bist_start(bist_start),
+      .bist_start(bist_start_switch),
+      .bist_wake(bist_start | bist_running),
       .bist_done(bist_done[p]),
       .bist_fail(bist_fail[p]),
       .scan_en(scan_en)

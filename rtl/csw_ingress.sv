@@ -58,10 +58,15 @@ module csw_ingress #(
   output logic            drop_threshold,
   output logic [5:0]      occupancy,
   input  logic            bist_start,
+  input  logic            bist_wake,
   output logic            bist_done,
   output logic            bist_fail,
   input  logic            scan_en
 );
+
+  logic port_clk;
+  logic port_clock_on;
+  logic port_idle;
 
   // Take the lookup result into a register first. It comes from the lookup
   // unit at the north end, and the tag write it starts decides the buffer
@@ -73,7 +78,7 @@ module csw_ingress #(
   logic [8:0] result_base;
   logic       result_high_priority;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_done <= 1'b0;
       result_known <= 1'b0;
@@ -188,6 +193,34 @@ module csw_ingress #(
   logic [31:0]       ram_wdata;
   logic [31:0]       ram_rdata;
 
+  // Gate the port's clock while it holds no cell, assembles none and has
+  // no word waiting. The input stage, the word count and the selection
+  // count run on clk, so the first word wakes the port in the cycle it is
+  // popped and the queue point stays in step. The gate closes only after the
+  // taken bits of a pass, when every pass pulse of the port is at rest, so
+  // no pulse is frozen half way. The BIST start reaches the buffer a cycle
+  // after it opens the gate.
+  csw_clock_gate u_port_clock_gate (
+    .clk     (clk),
+    .enable  (port_clock_on),
+    .scan_en (scan_en),
+    .gclk    (port_clk)
+  );
+
+  assign port_idle = (occupancy == 6'd0) && !cell_active && !in_valid && !word_valid && !write_pending
+                     && !lookup_req && !lookup_waiting && !lookup_orphan && !result_done && !waiting && !queue_due
+                     && (out_of_service == 8'h00) && !scan_valid && !bist_wake;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_clock_on <= 1'b1;
+    end else if (!port_idle) begin
+      port_clock_on <= 1'b1;
+    end else if (taken_strobe) begin
+      port_clock_on <= 1'b0;
+    end
+  end
+
   // pop every word as it appears
   assign word_pop = word_valid && !port_reset;
 
@@ -265,7 +298,7 @@ module csw_ingress #(
   assign tag_write_valid = cell_active && last_written && tag_known && !abandon;
   assign cell_complete = tag_write_valid && tag_write_grant;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       cell_active <= 1'b0;
       cell_slot <= '0;
@@ -293,7 +326,7 @@ module csw_ingress #(
   end
 
   // request the lookup at the header word
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       lookup_req <= 1'b0;
       lookup_vpi <= '0;
@@ -324,7 +357,7 @@ module csw_ingress #(
   end
 
   // hold the lookup result until the tag is written
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_known <= 1'b0;
       cell_fanout <= '0;
@@ -370,7 +403,7 @@ module csw_ingress #(
   assign tag_word = {1'b0, stamp_next, cell_pt_clp, cell_base, cell_fanout};
 
   // hold the completed cell until the queue point
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting <= 1'b0;
       waiting_slot <= '0;
@@ -394,7 +427,7 @@ module csw_ingress #(
   assign queue_request = waiting && (queue_point || queue_due);
   assign queue_valid = queue_request && !own_return;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_due <= 1'b0;
     end else begin
@@ -417,7 +450,7 @@ module csw_ingress #(
   assign enqueue = (start_cell || (accept && !in_soc && cell_active && !abandon && !cell_complete))
                    && (word_index != 4'd1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
       write_word <= '0;
@@ -450,7 +483,7 @@ module csw_ingress #(
   assign occupancy_kept = occupancy_up ? occupancy + 6'd1 : (occupancy_down ? occupancy - 6'd1 : occupancy);
   assign occupancy_freed = occupancy_up ? occupancy : (occupancy_down ? occupancy - 6'd2 : occupancy - 6'd1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       occupancy <= '0;
     end else begin
@@ -466,7 +499,7 @@ module csw_ingress #(
   end
 
   // report accepted and dropped cells
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       cell_accepted <= 1'b0;
       drop_full <= 1'b0;
@@ -490,7 +523,7 @@ module csw_ingress #(
   assign offer_window_next = tag_read_delay[0] || tag_read_delay[1] || offer_commit || taken_wait || taken_arrive;
 
   csw_oos_scanner u_scanner (
-    .clk            (clk),
+    .clk            (port_clk),
     .rst_n          (rst_n),
     .out_of_service (out_of_service),
     .occupied       (occupancy != 6'd0),
@@ -503,7 +536,7 @@ module csw_ingress #(
   assign purge_bits = scan_valid ? (owed_read & out_of_service) : 8'h00;
 
   csw_cell_state u_cell_state (
-    .clk            (clk),
+    .clk            (port_clk),
     .rst_n          (rst_n),
     .alloc_valid    (alloc_valid),
     .discard_valid  (discard_valid),
@@ -532,7 +565,7 @@ module csw_ingress #(
 
   // select the oldest eligible cell
   csw_offer_select u_offer_select (
-    .clk          (clk),
+    .clk          (port_clk),
     .rst_n        (rst_n),
     .select_start (select_start),
     .open_mask    (open_mask),
@@ -546,7 +579,7 @@ module csw_ingress #(
   // read the winner's tag word
   assign tag_read_valid = tag_read && winner_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_read_delay <= '0;
       tag_issue_delay <= '0;
@@ -584,7 +617,7 @@ module csw_ingress #(
   assign offer_candidate_bits = owed_read & open_latched;
   assign offer_found = tag_issue_delay[1] && (offer_candidate_bits != 8'h00);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       offer_valid <= 1'b0;
       offer_bits <= '0;
@@ -613,11 +646,14 @@ module csw_ingress #(
     end
   end
 
-  // Check the pass steps once the slot timer has started its first selection
+  // Check the pass steps from a selection start seen with the port clock
+  // running. Pulses in flight are lost while the gate is closed.
   logic timing_armed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      timing_armed <= 1'b0;
+    end else if (!port_clock_on) begin
       timing_armed <= 1'b0;
     end else if (select_start) begin
       timing_armed <= 1'b1;
@@ -647,7 +683,7 @@ module csw_ingress #(
   end
 
   csw_buffer_arbiter u_arbiter (
-    .clk             (clk),
+    .clk             (port_clk),
     .rst_n           (rst_n),
     .tag_read_valid  (tag_read_valid),
     .tag_read_slot   (winner_slot),
@@ -672,7 +708,7 @@ module csw_ingress #(
   );
 
   csw_sram_512x32 u_buffer (
-    .clk        (clk),
+    .clk        (port_clk),
     .rst_n      (rst_n),
     .ren        (ram_ren),
     .wen        (ram_wen),

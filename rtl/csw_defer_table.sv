@@ -3,6 +3,7 @@ module csw_defer_table (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             start,
+  input  logic             clear,
   input  logic [15:0]      entry_defer,
   input  logic [15:0][2:0] entry_port,
   input  logic [15:0][2:0] entry_output,
@@ -83,7 +84,7 @@ module csw_defer_table (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       deferred <= '0;
-    end else if (start) begin
+    end else if (start || clear) begin
       deferred <= '0;
     end else if (first_defer || second_defer) begin
       if (first_defer) begin
@@ -98,7 +99,7 @@ module csw_defer_table (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       oldest_valid <= '0;
-    end else if (start) begin
+    end else if (start || clear) begin
       oldest_valid <= '0;
     end else if (first_write || second_write) begin
       if (first_write) begin

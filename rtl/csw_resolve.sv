@@ -94,10 +94,24 @@ module csw_resolve #(
     assign query_stamp[i] = copies[i].stamp;
   end
 
+  // Run the sorter only in a pass with a new copy or a lane copy. A pass
+  // without either would end with no winner, loser or return, so it is
+  // skipped, and the defer table is cleared as its trap would have left it.
+  // No query reads the table before the next pass's copies arrive.
+  logic copies_any;
+  logic pass_start;
+  logic pass_skip;
+
+  assign copies_any = copies[0].valid | copies[1].valid | copies[2].valid | copies[3].valid |
+                      copies[4].valid | copies[5].valid | copies[6].valid | copies[7].valid;
+  assign pass_start = copies_valid_strobe && (copies_any || lanes_busy);
+  assign pass_skip = copies_valid_strobe && !pass_start;
+
   csw_defer_table u_defer_table (
     .clk          (clk),
     .rst_n        (rst_n),
     .start        (sorted),
+    .clear        (pass_skip),
     .entry_defer  (entry_defer),
     .entry_port   (entry_port),
     .entry_output (entry_output),
@@ -139,7 +153,7 @@ module csw_resolve #(
   csw_batcher_sorter u_sorter (
     .clk          (clk),
     .rst_n        (rst_n),
-    .start        (copies_valid_strobe),
+    .start        (pass_start),
     .held_in      (entry_held),
     .element_in   (entry_element),
     .win_in       (win_now),
@@ -301,8 +315,7 @@ module csw_resolve #(
     if (!rst_n) begin
       pass_copies <= 1'b0;
     end else if (copies_valid_strobe) begin
-      pass_copies <= (copies[0].valid | copies[1].valid | copies[2].valid | copies[3].valid |
-                      copies[4].valid | copies[5].valid | copies[6].valid | copies[7].valid | lanes_busy);
+      pass_copies <= copies_any | lanes_busy;
     end
   end
 

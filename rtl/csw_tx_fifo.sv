@@ -37,16 +37,14 @@ module csw_tx_fifo (
   assign wr_gray_after = wr_en ? (wr_binary_next ^ (wr_binary_next >> 1)) : wr_gray;
   assign wr_full_next = wr_gray_after == {~rd_gray_at_wr[3:2], rd_gray_at_wr[1:0]};
 
+  // Load the pointer only on a clear or a write, so that synthesis gates it
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_binary <= '0;
       wr_gray <= '0;
-    end else if (wr_clear) begin
-      wr_binary <= '0;
-      wr_gray <= '0;
-    end else if (wr_en) begin
-      wr_binary <= wr_binary_next;
-      wr_gray <= wr_binary_next ^ (wr_binary_next >> 1);
+    end else if (wr_clear || wr_en) begin
+      wr_binary <= wr_clear ? 4'd0 : wr_binary_next;
+      wr_gray <= wr_clear ? 4'd0 : (wr_binary_next ^ (wr_binary_next >> 1));
     end
   end
 
@@ -106,12 +104,9 @@ module csw_tx_fifo (
     if (!rd_rst_n) begin
       rd_binary <= '0;
       rd_gray <= '0;
-    end else if (rd_clear) begin
-      rd_binary <= '0;
-      rd_gray <= '0;
-    end else if (rd_en) begin
-      rd_binary <= rd_binary_next;
-      rd_gray <= rd_binary_next ^ (rd_binary_next >> 1);
+    end else if (rd_clear || rd_en) begin
+      rd_binary <= rd_clear ? 4'd0 : rd_binary_next;
+      rd_gray <= rd_clear ? 4'd0 : (rd_binary_next ^ (rd_binary_next >> 1));
     end
   end
 

@@ -89,16 +89,24 @@ module csw_delineation (
   // idle and unassigned cells: GFC, VPI, VCI and PT all zero
   assign empty_header = window[39:9] == '0;
 
-  // track the nibble position within the cell
+  // Track the nibble position within the cell. The upper bits load only on
+  // a carry, a wrap or a match in HUNT, so that synthesis gates them.
+  logic       position_found;
+  logic       position_wrap;
+  logic [6:0] position_next;
+
+  assign position_found = (state == HUNT) && hec_match;
+  assign position_wrap = position == 7'(LAST_NIBBLE);
+  assign position_next = position_found ? 7'(HEC_NIBBLE + 1) : (position_wrap ? 7'd0 : position + 7'd1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
-    end else if ((state == HUNT) && hec_match) begin
-      position <= 7'(HEC_NIBBLE + 1);
-    end else if (position == 7'(LAST_NIBBLE)) begin
-      position <= '0;
     end else begin
-      position <= position + 7'd1;
+      position[2:0] <= position_next[2:0];
+      if (position_found || position_wrap || (position[2:0] == 3'd7)) begin
+        position[6:3] <= position_next[6:3];
+      end
     end
   end
 

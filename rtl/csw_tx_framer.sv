@@ -59,17 +59,32 @@ module csw_tx_framer (
     end
   end
 
-  // Step through the cell
+  // Count the nibble position. The upper bits load only on a carry, a wrap
+  // or a clear, so that synthesis gates them.
+  logic position_restart;
+
+  assign position_restart = clear || (position == LAST_POSITION);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
+    end else begin
+      position[2:0] <= position_restart ? 3'd0 : position[2:0] + 3'd1;
+      if (position_restart || (position[2:0] == 3'd7)) begin
+        position[6:3] <= position_restart ? 4'd0 : position[6:3] + 4'd1;
+      end
+    end
+  end
+
+  // Step through the cell
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       copy_active <= 1'b0;
       shift_data <= '0;
       hec_byte <= '0;
       line_nibble <= '0;
       underrun <= 1'b0;
     end else if (clear) begin
-      position <= '0;
       copy_active <= 1'b0;
       shift_data <= '0;
       hec_byte <= '0;
@@ -77,7 +92,6 @@ module csw_tx_framer (
       underrun <= 1'b0;
     end else begin
       underrun <= payload_missing;
-      position <= (position == LAST_POSITION) ? 7'd0 : position + 7'd1;
 
       if (position == 7'd0) begin
         copy_active <= start_copy;

@@ -90,16 +90,16 @@ use the kit's behavioural model. The first build of the gate-level bench takes
 ========  ============  ==========================================  ========
 Workload  Bench run     Window                                      Length
 ========  ============  ==========================================  ========
-full      ``workload``  66 to 106 us after the first cell boundary  40 us
+full      ``workload``  25 to 65 us after the first cell boundary   40 us
 idle      ``idle``      from the write of ``IRQ_ENABLE``, idle      12 us
                         cells only
-partial   ``partial``   from the first cell boundary until the      25.44 us
+partial   ``partial``   from the first cell boundary until the      26.5 us
                         first port has sent its last cell
 ========  ============  ==========================================  ========
 
 The windows are listed in ``scripts/power_workloads.txt``. The script checks
 the full and partial windows against the case files in ``tests/cases/`` and
-prints the load offered in the partial window (27.6% unicast with the current
+prints the load offered in the partial window (24.5% unicast with the current
 cases). Every run must end in ``BENCH PASS`` on the netlist, since activity
 from a failing run means nothing.
 
@@ -108,6 +108,20 @@ reported apart. The check passes when idle is at most 15% and partial at most
 40% of full load, when at least 90% of the pins are annotated from the SAIF,
 and when no net is unknown in a window. The annotation report lists the pins
 that were not annotated (``build/power/NAME.unannotated.txt``).
+
+Each run also writes the power of every instance
+(``build/power/NAME.instances.tsv``) and sums it by register, with the bit
+and port indices taken out (``build/power/NAME.groups.txt``). Logic cells
+and clock gates have no names of their own after synthesis, so each kind
+is one group. The summary lists the twelve largest groups of the idle and
+partial runs, which is where you start when power must fall.
+
+The timer takes the activity of a clock pin on a running clock from the
+clock itself (two transitions a period), and that of every pin behind a
+clock gate from the SAIF. A flip-flop behind a gate that stays closed is
+therefore charged nothing for its clock pin, while the gate's own clock pin
+is charged in full. ``tests/cases/power/gated_clock_probe.tcl`` shows this
+on one gate (``openroad -exit tests/cases/power/gated_clock_probe.tcl``).
 
 The method leaves out glitches, because the simulation has no delays, and the
 clock tree until the database has one (the clocks are then ideal). Parasitics

@@ -11,6 +11,7 @@ module csw_tx_fifo (
   input  logic        rd_rst_n,
   input  logic        rd_clear,
   input  logic        rd_en,
+  input  logic        rd_sample,
   output logic [32:0] rd_data,
   output logic [3:0]  rd_count
 );
@@ -81,12 +82,14 @@ module csw_tx_fifo (
     .q(rd_gray_at_wr)
   );
 
+  // The read side looks at the write pointer only when the framer asks for
+  // it, so its synchronizer runs only then and through a clear
   csw_sync #(
     .WIDTH(4)
   ) u_wr_pointer_sync (
     .clk(rd_clk),
     .rst_n(rd_rst_n),
-    .enable(1'b1),
+    .enable(rd_clear || rd_sample),
     .d(wr_gray),
     .q(wr_gray_at_rd)
   );

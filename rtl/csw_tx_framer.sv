@@ -6,6 +6,7 @@ module csw_tx_framer (
   input  logic [32:0] fifo_data,
   input  logic [3:0]  fifo_count,
   output logic        fifo_pop,
+  output logic        fifo_sample,
   output logic [3:0]  line_nibble,
   output logic        underrun
 );
@@ -46,6 +47,11 @@ module csw_tx_framer (
   );
 
   assign fifo_pop = start_copy || (load_payload && copy_active && !fifo_empty);
+
+  // The FIFO count is read at the start decision and within a copy. The
+  // write pointer's synchronizer must take its last two samples before the
+  // decision, so it runs in the two nibbles ahead of it and through a copy.
+  assign fifo_sample = copy_active || (position >= LAST_POSITION - 7'd1);
 
   // Take the nibbles of an idle cell from the position, so that the shift
   // register rests between copies

@@ -27,6 +27,7 @@ module csw_tx_port #(
   logic [32:0] head_data;
   logic [3:0] head_count;
   logic       pop;
+  logic       sample;
   logic [3:0] line_nibble;
   logic       underrun;
 
@@ -120,6 +121,7 @@ module csw_tx_port #(
     .rd_rst_n(tx_rst_n),
     .rd_clear(line_reset),
     .rd_en(pop),
+    .rd_sample(sample),
     .rd_data(head_data),
     .rd_count(head_count)
   );
@@ -131,6 +133,7 @@ module csw_tx_port #(
     .fifo_data(head_data),
     .fifo_count(head_count),
     .fifo_pop(pop),
+    .fifo_sample(sample),
     .line_nibble(line_nibble),
     .underrun(underrun)
   );

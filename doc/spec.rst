@@ -318,7 +318,10 @@ Clock           Source     Period                     Registers
 The three clocks are mutually asynchronous. The crossings are the receive and
 transmit FIFOs (Gray-coded pointers through two-flop synchronizers, data words
 held while the pointer crosses), two-flop synchronizers on the SPI inputs and
-on single-bit status, and one reset synchronizer per domain.
+on single-bit status, and one reset synchronizer per domain. The read
+pointer's synchronizer on each FIFO's write side and the write pointer's
+synchronizer on the transmit FIFO's read side have enables, which stop them
+while their value cannot change or is not read (see Clock gating).
 
 ``rst_n`` is asserted asynchronously and released synchronously in each domain
 through its own reset synchronizer.
@@ -356,6 +359,48 @@ with ``scan_en`` on the test enable. Synthesis adds a gate for each register
 group with an enable. Unit gates sit near the ``core_clk`` root, and their
 enables come straight from registers beside them, because the tree below them
 is up to 3.5 ns long. At least 90% of flip-flops are behind a gate.
+
+=================  ===========================================================
+Unit gate          Closed while
+=================  ===========================================================
+switch             no cell is stored and nothing is in flight, decided at the
+                   last cycle of each slot (copy network, resolve loop, grant
+                   unit, crossbar)
+port ingress       the port holds no cell, assembles none, has no word at the
+                   FIFO head, no lookup outstanding, no output out of service
+                   and no BIST running; it closes only after the taken bits of
+                   a pass, when the port's pass pulses are at rest
+=================  ===========================================================
+
+A port's input stage, word count and selection count stay on the ungated
+clock, so the first word of a cell reopens the gate in the cycle it is
+popped and the queue point stays in step with the slot. The buffer BIST of
+each port, like that of the egress table, starts a cycle after the BIST
+start, once its unit's gate is open.
+
+The line logic must run on idle cells, so it is kept to what delineation and
+framing need:
+
+* The receive window shifts only while hunting, over the header span of each
+  cell (from the last nibble of the cell before to the HEC check) and through
+  a forwarded cell. On an idle cell in SYNC it rests for 95 of 106 nibbles,
+  and the FIFO words behind it rest too.
+* The transmit framer takes the nibbles of an idle cell from the nibble
+  position, so its shift register loads only for copies.
+* The write side of each FIFO stops its copy of the read pointer while it
+  sees the FIFO empty and does not write. The read pointer cannot pass the
+  write pointer, so both synchronizer stages then hold its value. The
+  synchronizer runs while its FIFO is cleared or held for a soft reset.
+* The transmit FIFO's read side synchronizes the write pointer only through
+  a copy and in the two nibbles before each start decision, because the
+  framer reads the FIFO count nowhere else. The two samples that reach the
+  decision are the same as with the synchronizer always running.
+* The upper four bits of each nibble position load only on a carry, a wrap
+  or a resynchronization.
+
+The sorter runs only in a pass with a new copy or a lane copy. A pass
+without either would end with no winner, loser or return, so it is skipped,
+and the defer table is cleared as that pass's trap would have left it.
 
 Scan
 ----

@@ -58,11 +58,11 @@ Signal                            Count  Where
 ``A_MEN``, ``A_WEN``, ``A_REN``   30     every SRAM macro
 ``A_BIST_EN``, ``A_BIST_MEN``,    40     every SRAM macro
 ``A_BIST_WEN``, ``A_BIST_REN``
-``GATE``, ``SCE``                 2      the switch clock gate
+``GATE``, ``SCE``                 18     the switch and port clock gates
 ``S``                             2      the two clock muxes
 ================================  =====  =====================================
 
-The script finds the macros, the clock gate and the muxes in the elaborated
+The script finds the macros, the clock gates and the muxes in the elaborated
 design by cell name, and stops when it does not find all ten macros. The check
 passes when no sample is unknown, ``ID`` reads 0x43535701, ``STATUS`` shows
 all eight receive ports in SYNC and every transmit line has started an idle

@@ -34,6 +34,10 @@ detailed place, slew     -0.086 ns  -1.0 ns    --         --        --         -
 clock tree, first pass   -1.547 ns  -11.9 ns   -1.704 ns  --        --         --         5ae769b    2026-12-20  routing_first_pass.rst
 global route, 0.65       --         --         --         stopped   --         --         5ae769b    2026-12-20  routing_first_pass.rst
 global route, 0.3        -3.391 ns  -1021 ns   -1.608 ns  37        --         --         47edb28    2026-12-20  routing_first_pass.rst
+detailed place, power 0  -0.119 ns  -0.4 ns    -0.389 ns  --        --         --         3931d32    2026-12-20  power_measurement.rst
+detailed place, power 1  -0.253 ns  -1.6 ns    -0.392 ns  --        --         --         8a20351    2026-12-20  power_idle.rst
+detailed place, power 2  -0.113 ns  -0.2 ns    -0.422 ns  --        --         --         d78633d    2026-12-20  power_idle.rst
+detailed place, power 3  -0.461 ns  -1.9 ns    -0.408 ns  --        --         --         bdba7be    2026-12-20  power_idle.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The global placement area is the placer's own figure (cells and buffers as
@@ -63,6 +67,15 @@ power, placed     partial 86.7%              40%           missed  eab8464  2026
 IR drop, placed   1.23% at 1.25 times        2.0%          met     eab8464  2026-12-20  checks_placed.rst
 power, placed     idle 46.7%                 15%           missed  7ff6140  2026-12-20  checks_placed.rst
 power, placed     partial 77.5%              40%           missed  7ff6140  2026-12-20  checks_placed.rst
+power, placed     idle 47.2%                 15%           missed  3931d32  2026-12-20  power_measurement.rst
+power, placed     partial 77.4%              40%           missed  3931d32  2026-12-20  power_measurement.rst
+power, placed     idle 16.8%                 15%           missed  8a20351  2026-12-20  power_idle.rst
+power, placed     partial 58.8%              40%           missed  8a20351  2026-12-20  power_idle.rst
+power, placed     idle 15.9%                 15%           missed  d78633d  2026-12-20  power_idle.rst
+power, placed     partial 46.9%              40%           missed  d78633d  2026-12-20  power_idle.rst
+power, placed     idle 15.1%                 15%           missed  bdba7be  2026-12-20  power_idle.rst
+power, placed     partial 46.3%              40%           missed  bdba7be  2026-12-20  power_idle.rst
+reset-x, RTL      0 of 125 signals unknown   none unknown  pass    bdba7be  2026-12-20  power_idle.rst
 ================  =========================  ============  ======  =======  ==========  =================
 
 The placed figures use the database of the flow run of the commit named in

@@ -31,11 +31,11 @@ Figures are from the commit and run named in each row; runs/ has the records.
 | Placed setup, `core_clk` registers, slow corner | no worse than -0.42 ns | -0.086 ns, 33 endpoints failing | 955bc56, `runs/placement_slew_repair.rst` |
 | Receive data setup, placed | met | +0.703 ns | 955bc56, `runs/placement_slew_repair.rst` |
 | Early sign-off on the placed database | PARTIAL with nothing failing | PARTIAL, lock, sdc, constrained and exceptions pass | 955bc56, CI steps in a clean clone |
-| Flip-flops behind clock gates | at least 90% | 92.1% (15,104 of 16,403) in the synthesized netlist | abf389d, `make gating-check`, `runs/clock_gating.rst` |
+| Flip-flops behind clock gates | at least 90% | 97.2% (15,944 of 16,411) in the synthesized netlist | bdba7be, `make gating-check`, `runs/power_idle.rst` |
 | Scan chains | 8, balanced to one flop, shift at 25 MHz | 8 chains of 2049 and 2050 flops (floorplan check at 955bc56); each shifted out after exactly its length at 65476d3 | `make floorplan-check`, `make scan-check`, `runs/scan_insertion.rst` |
-| No control output unknown after reset | none | 0 of 109 | eab8464, `make reset-x`, `runs/checks_placed.rst` |
-| Idle standard-cell power | at most 15% of full load | 46.7% (placed, ideal clocks): missed | 7ff6140, `make power`, `runs/checks_placed.rst` |
-| 25% unicast standard-cell power | at most 40% of full load | 77.5% (placed, ideal clocks): missed | 7ff6140, `make power`, `runs/checks_placed.rst` |
+| No control output unknown after reset | none | 0 of 125 | bdba7be, `make reset-x`, `runs/power_idle.rst` |
+| Idle standard-cell power | at most 15% of full load | 15.1% (4.99 of 32.98 mW, placed, ideal clocks): missed | bdba7be, `make power`, `runs/power_idle.rst` |
+| 25% unicast standard-cell power | at most 40% of full load | 46.3% (15.27 of 32.98 mW, placed, ideal clocks): missed | bdba7be, `make power`, `runs/power_idle.rst` |
 | Static IR drop | 1.6% at full load, 2% at 1.25 times | 0.98% and 1.23% (placed) | eab8464, `make ir`, `runs/checks_placed.rst` |
 | Clock insertion delay | at most 3.5 ns | 3.54 ns for `core_clk` at the slow corner, placement parasitics | 24f00e7 placement, `runs/clock_tree.rst` |
 | Transmit and receive interface timing, hold, routing, GDS, sign-off | as specified | not yet met or not yet run: see Status | |
@@ -57,9 +57,11 @@ Open, with the reason:
   buffers on the west leave no vertical tracks over them. With 0.3, 0.25,
   0.1 and 0.1 it left 37 overflows, and the incremental router used by
   antenna and timing repair then stops on them (`runs/routing_first_pass.rst`).
-- Power. Idle and 25% unicast standard-cell power are 46.7% and 77.5% of
-  full load against 15% and 40% (`signoff/pending`). The receive ports run
-  on every idle cell, and most idle power is sequential.
+- Power. Idle and 25% unicast standard-cell power are 15.1% and 46.3% of
+  full load against 15% and 40% (`signoff/pending`). Idle power is now the
+  line logic that must run on idle cells, and at 25% unicast the switch
+  units and the ports that hold a cell keep running
+  (`runs/power_idle.rst`).
 - Transmit data timing. The seven-stage transmit delay chain costs about
   5 ns at the slow corner, which misses the 4.0 ns output budget by about
   2 ns once the forwarded clock has its tree (`runs/clock_tree.rst`).

@@ -30,7 +30,7 @@ transmit ports              3.01     the framer's 28-bit shift register
                                      pointer synchronizers ran
 ingress                     2.28     33 flops per port without a gate (pass
                                      pulses, offer and status registers) and
-                                     about 50 gates on the root clock
+                                     52 gates per port on the root clock
 logic and buffers           2.30     the window's HEC tree, the input and
                                      output delay lines, the clock muxes
 clock gates                 1.43     610 gates clocked straight from a root
@@ -72,9 +72,10 @@ bdba7be     The transmit FIFO's read side runs its write pointer
 ==========  ===============================================================
 
 The specification's Clock gating section describes the gates and the rules
-they keep. No behaviour at the pins or registers changed: every bench run
-passed after each step (``make bench JOBS=3``, 12 runs, 7547 kcps, latency
-2282 ns), and every gate-level run of the power check passed on its netlist.
+they keep. No behaviour at the pins or registers was meant to change. The
+bench passed on the trees of 8a20351, 90f4216, d78633d and bdba7be
+(``make bench JOBS=3``, 12 runs, 7547 kcps, latency 2282 ns each time), and
+every gate-level run of the power check passed on its netlist.
 
 Results
 -------
@@ -154,8 +155,10 @@ Not checked
 -----------
 
 The figures are before the clock tree and routing, and no database with a
-tree has been measured. The port gates' enables come from registers that the clock tree
-script places beside the gates at the ``core_clk`` entry, so the ports'
-idle flags then travel from the port strips to the north band within a
-cycle. This path has not been timed after the clock tree. No design review
-was held for the port gates and the skipped passes.
+tree has been measured. The port gates' enables come from registers that
+the clock tree script places beside the gates at the ``core_clk`` entry, so
+the ports' idle flags then travel from the port strips to the north band
+within a cycle. This path has not been timed after the clock tree. The
+gated synchronizers need their enables listed as ``gated_by`` once the
+sign-off crossings check is configured. No design review was held for the
+port gates and the skipped passes.

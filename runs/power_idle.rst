@@ -151,6 +151,18 @@ bdba7be still fails as it must, with the idle row measured under full load::
 ``make reset-x`` at bdba7be passes with the nine clock gates now probed
 (125 control signals, none unknown).
 
+``make mutants JOBS=3`` on the RTL of bdba7be passed, with fewer mutants
+caught than the 27 of 30 and 19 of 20 of a3cd1b8 (the campaign draws its
+mutants from the changed RTL)::
+
+    PASS  mutants      2 of 2 items passed, 1020 s
+    all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+    control: 85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
+
+Survivor 91 lies in the new port gate: its register never closes the gate.
+That changes power only, which no bench run observes. The other survivors
+(14, 19, 27, 29, 103, 107) lie in logic that these changes did not touch.
+
 Not checked
 -----------
 

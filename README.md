@@ -21,7 +21,7 @@ Figures are from the commit and run named in each row; runs/ has the records.
 | Uncontended pin latency | 1.1 to 3.4 us | 2.28 us (the run's cells) | a3cd1b8, bench `test=partial` |
 | Bench runs | 12 runs, under 40 s together | 12 pass, 36 to 39 s | a3cd1b8, `runs/bench_time.rst` |
 | Coverage | 90% of lines and branches | 99.76% of lines, 99.35% of branches | a3cd1b8, `runs/bench_time.rst` |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 (survivors 17, 28, 30, 95) | a3cd1b8, `runs/bench_time.rst` |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 (survivors 14, 19, 27, 29, 91, 103, 107) | bdba7be, `make mutants JOBS=3`, `runs/power_idle.rst` |
 | Second-review faults | each caught | 3 of 3 caught | a3cd1b8, `[[fault]]` entries |
 | Protocol models | pass, under 5 min each | pass: 17 s and 73 s | `make model`, `models/README.rst` |
 | Cells | about 32,000 (locked plan 64,000, bar 96,000) | 78,402 synthesized (16,403 flip-flops); first synthesis 110,862 | abf389d, `runs/clock_gating.rst`; af53276, `runs/first_synthesis.rst` |

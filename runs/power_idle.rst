@@ -159,9 +159,13 @@ mutants from the changed RTL)::
     all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
     control: 85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
 
-Survivor 91 lies in the new port gate: its register never closes the gate.
-That changes power only, which no bench run observes. The other survivors
-(14, 19, 27, 29, 103, 107) lie in logic that these changes did not touch.
+Survivor 91 lies in the new port gate (``rtl/csw_ingress.sv`` line 220,
+the value after ``port_clock_on <= 1'b0`` stuck at 0). As read, it lets the
+gate close in any idle cycle instead of only after a pass's taken bits, so a
+pass pulse can freeze in an empty port. No bench run shows a difference,
+which means the rule that the gate closes only at rest is kept by the design
+and not by a test. The other survivors (14, 19, 27, 29, 103, 107) lie in
+logic that these changes did not touch.
 
 Not checked
 -----------

@@ -28,6 +28,7 @@ module csw_delineation (
   logic [31:0] window_low;
   logic [7:0]  window_high;
   logic        header_shift;
+  logic        line_shift;
   logic [6:0]  position;
   logic [2:0]  confirm_count;
   logic [2:0]  error_count;
@@ -43,11 +44,18 @@ module csw_delineation (
   logic        push_hec;
   logic        push_payload;
 
-  // shift the line into the window
+  // Shift the line into the window only while its contents can be read:
+  // while hunting, over the header span of every cell and through a
+  // forwarded cell. On an idle cell in PRESYNC or SYNC it then rests for 95
+  // of the 106 nibbles. The header span starts at nibble 105 of the cell
+  // before, whose nibble reaches the first header byte at the check.
+  assign line_shift = (state == HUNT) || assembling || (position <= 7'(HEC_NIBBLE))
+                      || (position == 7'(LAST_NIBBLE));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_low <= '0;
-    end else begin
+    end else if (line_shift) begin
       window_low <= {window_low[27:0], nibble};
     end
   end
@@ -81,16 +89,24 @@ module csw_delineation (
   // idle and unassigned cells: GFC, VPI, VCI and PT all zero
   assign empty_header = window[39:9] == '0;
 
-  // track the nibble position within the cell
+  // Track the nibble position within the cell. The upper bits load only on
+  // a carry, a wrap or a match in HUNT, so that synthesis gates them.
+  logic       position_found;
+  logic       position_wrap;
+  logic [6:0] position_next;
+
+  assign position_found = (state == HUNT) && hec_match;
+  assign position_wrap = position == 7'(LAST_NIBBLE);
+  assign position_next = position_found ? 7'(HEC_NIBBLE + 1) : (position_wrap ? 7'd0 : position + 7'd1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
-    end else if ((state == HUNT) && hec_match) begin
-      position <= 7'(HEC_NIBBLE + 1);
-    end else if (position == 7'(LAST_NIBBLE)) begin
-      position <= '0;
     end else begin
-      position <= position + 7'd1;
+      position[2:0] <= position_next[2:0];
+      if (position_found || position_wrap || (position[2:0] == 3'd7)) begin
+        position[6:3] <= position_next[6:3];
+      end
     end
   end
 

@@ -11,6 +11,7 @@ module csw_tx_fifo (
   input  logic        rd_rst_n,
   input  logic        rd_clear,
   input  logic        rd_en,
+  input  logic        rd_sample,
   output logic [32:0] rd_data,
   output logic [3:0]  rd_count
 );
@@ -37,16 +38,14 @@ module csw_tx_fifo (
   assign wr_gray_after = wr_en ? (wr_binary_next ^ (wr_binary_next >> 1)) : wr_gray;
   assign wr_full_next = wr_gray_after == {~rd_gray_at_wr[3:2], rd_gray_at_wr[1:0]};
 
+  // Load the pointer only on a clear or a write, so that synthesis gates it
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_binary <= '0;
       wr_gray <= '0;
-    end else if (wr_clear) begin
-      wr_binary <= '0;
-      wr_gray <= '0;
-    end else if (wr_en) begin
-      wr_binary <= wr_binary_next;
-      wr_gray <= wr_binary_next ^ (wr_binary_next >> 1);
+    end else if (wr_clear || wr_en) begin
+      wr_binary <= wr_clear ? 4'd0 : wr_binary_next;
+      wr_gray <= wr_clear ? 4'd0 : (wr_binary_next ^ (wr_binary_next >> 1));
     end
   end
 
@@ -63,21 +62,34 @@ module csw_tx_fifo (
     end
   end
 
-  // Cross the pointers
+  // Cross the pointers. The read pointer's synchronizer stops while the
+  // write side sees the FIFO empty and is not writing: the read pointer
+  // cannot pass the write pointer, so it and both stages hold the write
+  // pointer's value. The read side clears its pointer first in a soft
+  // reset, and the synchronizer runs through the write side's clear, which
+  // lasts longer than its two stages.
+  logic rd_pointer_moving;
+
+  assign rd_pointer_moving = wr_en || wr_clear || (rd_gray_at_wr != wr_gray);
+
   csw_sync #(
     .WIDTH(4)
   ) u_rd_pointer_sync (
     .clk(wr_clk),
     .rst_n(wr_rst_n),
+    .enable(rd_pointer_moving),
     .d(rd_gray),
     .q(rd_gray_at_wr)
   );
 
+  // The read side looks at the write pointer only when the framer asks for
+  // it, so its synchronizer runs only then and through a clear
   csw_sync #(
     .WIDTH(4)
   ) u_wr_pointer_sync (
     .clk(rd_clk),
     .rst_n(rd_rst_n),
+    .enable(rd_clear || rd_sample),
     .d(wr_gray),
     .q(wr_gray_at_rd)
   );
@@ -95,12 +107,9 @@ module csw_tx_fifo (
     if (!rd_rst_n) begin
       rd_binary <= '0;
       rd_gray <= '0;
-    end else if (rd_clear) begin
-      rd_binary <= '0;
-      rd_gray <= '0;
-    end else if (rd_en) begin
-      rd_binary <= rd_binary_next;
-      rd_gray <= rd_binary_next ^ (rd_binary_next >> 1);
+    end else if (rd_clear || rd_en) begin
+      rd_binary <= rd_clear ? 4'd0 : rd_binary_next;
+      rd_gray <= rd_clear ? 4'd0 : (rd_binary_next ^ (rd_binary_next >> 1));
     end
   end
 

@@ -6,6 +6,7 @@ module csw_tx_framer (
   input  logic [32:0] fifo_data,
   input  logic [3:0]  fifo_count,
   output logic        fifo_pop,
+  output logic        fifo_sample,
   output logic [3:0]  line_nibble,
   output logic        underrun
 );
@@ -26,6 +27,7 @@ module csw_tx_framer (
   logic [31:0] payload_word;
   logic [7:0]  head_hec;
   logic        payload_missing;
+  logic [3:0]  idle_nibble;
 
   // Decode the nibble position within the 106-nibble cell
   assign fifo_empty = fifo_count == 4'd0;
@@ -36,15 +38,7 @@ module csw_tx_framer (
   // Select the header and payload words
   assign header_word = start_copy ? fifo_data[31:0] : IDLE_HEADER;
 
-  always_comb begin
-    if (!copy_active) begin
-      payload_word = IDLE_PAYLOAD;
-    end else if (fifo_empty) begin
-      payload_word = '0;
-    end else begin
-      payload_word = fifo_data[31:0];
-    end
-  end
+  assign payload_word = fifo_empty ? 32'h0000_0000 : fifo_data[31:0];
 
   // Regenerate the HEC from the FIFO head, ahead of the copy decision
   csw_hec u_hec (
@@ -54,17 +48,49 @@ module csw_tx_framer (
 
   assign fifo_pop = start_copy || (load_payload && copy_active && !fifo_empty);
 
-  // Step through the cell
+  // The FIFO count is read at the start decision and within a copy. The
+  // write pointer's synchronizer must take its last two samples before the
+  // decision, so it runs in the two nibbles ahead of it and through a copy.
+  assign fifo_sample = copy_active || (position >= LAST_POSITION - 7'd1);
+
+  // Take the nibbles of an idle cell from the position, so that the shift
+  // register rests between copies
+  always_comb begin
+    if (position >= 7'd10) begin
+      idle_nibble = position[0] ? IDLE_PAYLOAD[27:24] : IDLE_PAYLOAD[31:28];
+    end else if (position == 7'd7) begin
+      idle_nibble = IDLE_HEADER[3:0];
+    end else begin
+      idle_nibble = 4'h0;
+    end
+  end
+
+  // Count the nibble position. The upper bits load only on a carry, a wrap
+  // or a clear, so that synthesis gates them.
+  logic position_restart;
+
+  assign position_restart = clear || (position == LAST_POSITION);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
+    end else begin
+      position[2:0] <= position_restart ? 3'd0 : position[2:0] + 3'd1;
+      if (position_restart || (position[2:0] == 3'd7)) begin
+        position[6:3] <= position_restart ? 4'd0 : position[6:3] + 4'd1;
+      end
+    end
+  end
+
+  // Step through the cell
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       copy_active <= 1'b0;
       shift_data <= '0;
       hec_byte <= '0;
       line_nibble <= '0;
       underrun <= 1'b0;
     end else if (clear) begin
-      position <= '0;
       copy_active <= 1'b0;
       shift_data <= '0;
       hec_byte <= '0;
@@ -72,17 +98,20 @@ module csw_tx_framer (
       underrun <= 1'b0;
     end else begin
       underrun <= payload_missing;
-      position <= (position == LAST_POSITION) ? 7'd0 : position + 7'd1;
 
       if (position == 7'd0) begin
         copy_active <= start_copy;
         hec_byte <= start_copy ? head_hec : IDLE_HEC;
         line_nibble <= header_word[31:28];
-        shift_data <= header_word[27:0];
+        if (start_copy) begin
+          shift_data <= header_word[27:0];
+        end
       end else if (position == 7'd8) begin
         line_nibble <= hec_byte[7:4];
       end else if (position == 7'd9) begin
         line_nibble <= hec_byte[3:0];
+      end else if (!copy_active) begin
+        line_nibble <= idle_nibble;
       end else if (load_payload) begin
         line_nibble <= payload_word[31:28];
         shift_data <= payload_word[27:0];

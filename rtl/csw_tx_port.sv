@@ -27,6 +27,7 @@ module csw_tx_port #(
   logic [32:0] head_data;
   logic [3:0] head_count;
   logic       pop;
+  logic       sample;
   logic [3:0] line_nibble;
   logic       underrun;
 
@@ -52,6 +53,7 @@ module csw_tx_port #(
   ) u_request_sync (
     .clk(tx_clk),
     .rst_n(tx_rst_n),
+    .enable(1'b1),
     .d(request),
     .q(request_at_tx)
   );
@@ -73,6 +75,7 @@ module csw_tx_port #(
   ) u_ack_sync (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .enable(1'b1),
     .d(held_in_reset),
     .q(ack_at_core)
   );
@@ -118,6 +121,7 @@ module csw_tx_port #(
     .rd_rst_n(tx_rst_n),
     .rd_clear(line_reset),
     .rd_en(pop),
+    .rd_sample(sample),
     .rd_data(head_data),
     .rd_count(head_count)
   );
@@ -129,6 +133,7 @@ module csw_tx_port #(
     .fifo_data(head_data),
     .fifo_count(head_count),
     .fifo_pop(pop),
+    .fifo_sample(sample),
     .line_nibble(line_nibble),
     .underrun(underrun)
   );

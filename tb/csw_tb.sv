@@ -148,6 +148,7 @@ module csw_tb;
     );
     csw_tx_monitor #(.PORT(p)) tx (
       .tx_clk_out (tx_clk_out),
+      .reset_n    (rst_n),
       .nibble     (tx_data[4 * p + 3 -: 4])
     );
   end

@@ -5,6 +5,7 @@ module csw_tx_monitor #(
   parameter int PORT = 0
 ) (
   input logic       tx_clk_out,
+  input logic       reset_n,
   input logic [3:0] nibble
 );
 
@@ -89,7 +90,13 @@ module csw_tx_monitor #(
       for (int k = 0; k < 9; k++)
         hunt[k] = hunt[k + 1];
       hunt[9] = nibble;
-      if (hunt_count < 10)
+
+      // Restart the hunt while rst_n is low. Until the reset has acted the
+      // line shows the power-up state of the output registers, and a stale 6
+      // followed by nine zeros of reset passes for a header with its HEC.
+      if (!reset_n)
+        hunt_count = 0;
+      else if (hunt_count < 10)
         hunt_count++;
       if (hunt_count == 10 && hunt_valid()) begin
         synced = 1;

@@ -5,7 +5,7 @@ JOBS ?= 4
 
 .PHONY: help model bench mutants flow synth floorplan place early floorplan-check scan-check scan-check-bad \
   gating-check gating-check-bad ci signoff \
-  reset-x reset-x-bad power power-bad ir ir-bad
+  reset-x reset-x-bad power power-bad ir ir-bad monitor-check monitor-check-bad
 
 help:
 	@echo "make model            Murphi models of the scheduling protocol (needs rumur)"
@@ -26,6 +26,8 @@ help:
 	@echo "make power-bad        the power check on windows that must fail"
 	@echo "make ir               static IR drop maps of VDD and VSS, full load and 1.25 times"
 	@echo "make ir-bad           the IR check fed from one pad pair, which must fail"
+	@echo "make monitor-check    transmit monitor on a line with a stale power-up nibble"
+	@echo "make monitor-check-bad the same line with a wrong HEC after sync, which must fail"
 
 model:
 	$(MAKE) -C models model
@@ -115,3 +117,27 @@ signoff:
 	echo "=== clocks-check"; $(MAKE) -f flow/flow.mk clocks-check || { echo "=== clocks-check: FAIL"; status=1; }; \
 	echo "=== signoff"; signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/full || status=1; \
 	exit $$status
+
+MONITOR_DIR := build/tx_monitor
+MONITOR_SOURCES := tb/csw_tb_pkg.sv tb/csw_scoreboard_pkg.sv tb/csw_tx_monitor.sv scripts/tx_monitor_tb.sv
+
+$(MONITOR_DIR)/obj/monitor: $(MONITOR_SOURCES)
+	mkdir -p $(MONITOR_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module csw_tx_monitor_tb \
+	  --Mdir $(MONITOR_DIR)/obj -o monitor -j $(JOBS) $(MONITOR_SOURCES) > $(MONITOR_DIR)/build.log 2>&1 \
+	  || (tail -20 $(MONITOR_DIR)/build.log; exit 1)
+
+monitor-check: $(MONITOR_DIR)/obj/monitor
+	$(MONITOR_DIR)/obj/monitor +stream=tests/cases/tx_monitor/power_up.hex +cells=3 > $(MONITOR_DIR)/power_up.log 2>&1 \
+	  || (cat $(MONITOR_DIR)/power_up.log; exit 1)
+	grep "^tx_monitor_tb\|^BENCH\|^MONITOR" $(MONITOR_DIR)/power_up.log
+	grep -q "^MONITOR CHECK PASS" $(MONITOR_DIR)/power_up.log
+
+# The wrong HEC must be reported as such, not as a read or build error
+monitor-check-bad: $(MONITOR_DIR)/obj/monitor
+	if $(MONITOR_DIR)/obj/monitor +stream=tests/cases/tx_monitor/bad_hec.hex +cells=3 \
+	    > $(MONITOR_DIR)/bad_hec.log 2>&1 && grep -q "^MONITOR CHECK PASS" $(MONITOR_DIR)/bad_hec.log; then \
+	  cat $(MONITOR_DIR)/bad_hec.log; echo "monitor passed a wrong HEC"; exit 1; fi
+	grep "^tx_monitor_tb\|^BENCH\|^MONITOR" $(MONITOR_DIR)/bad_hec.log
+	grep -q "^BENCH FAIL output 0: incorrect HEC at a cell boundary" $(MONITOR_DIR)/bad_hec.log
+	@echo "monitor failed the wrong HEC, as it must"

@@ -21,6 +21,8 @@ Command            What it checks                               Time
                    OpenSTA)
 ``make ir``        static IR drop of VDD and VSS at full load    about 10 min
                    and 1.25 times it, with a map of each
+``make             the testbench's transmit monitor on a line    under 1 min
+monitor-check``    that shows a power-up nibble before reset
 =================  ===========================================  ============
 
 The power and IR checks read ``build/flow/final.odb``. Until the routed
@@ -167,3 +169,24 @@ resistance of the pad ring's supply bus, the package and the bond wires,
 dynamic drop, and current density (electromigration). ``make ir-bad`` feeds
 each rail from one pad on the south edge
 (``tests/cases/ir/one_pad_per_rail.txt``) and must see the limit missed.
+
+Transmit monitor test
+---------------------
+
+The transmit monitor of the testbench hunts for a cell boundary by the HEC of
+the last ten nibbles, and it restarts the hunt while ``rst_n`` is low. Before
+the reset has acted, the line shows the power-up state of the output
+registers. A stale nibble 6 followed by nine zeros of reset is a header of
+0x60000000 with a correct HEC of 0x00, so without the restart the monitor can
+lock 17 nibbles off the real boundary and fail the next cell. The gate-level
+runs from a random start showed this (runs/gatesim_random_start.rst).
+
+``scripts/tx_monitor_tb.sv`` drives one monitor from a recorded line
+(``tests/cases/tx_monitor/power_up.hex``, written by
+``scripts/monitor_streams.py``): one sample of 6 with ``rst_n`` high, twelve
+zeros with it low, five zeros after the release and four idle cells. The check
+passes when the monitor confirms exactly three idle cells with no error. The
+last cell stays unconfirmed because no header follows it. ``make
+monitor-check-bad`` plays the same line with the HEC of the third cell
+flipped in its lowest bit (``bad_hec.hex``) and must see the monitor report
+an incorrect HEC.

@@ -11,19 +11,19 @@ as it runs, ends with a line ``... CHECK PASS`` or ``... CHECK FAIL``, and exits
 non-zero when a figure is missed or when an input is missing, cannot be read
 or a tool fails.
 
-=================  ===========================================  ============
-Command            What it checks                               Time
-=================  ===========================================  ============
-``make reset-x``   no unknown value on the control signals       about 1 min
-                   after reset (RTL, Icarus Verilog)
-``make power``     idle and partial-load standard-cell power     3 to 30 min
-                   against full load (netlist, Verilator and
-                   OpenSTA)
-``make ir``        static IR drop of VDD and VSS at full load    about 10 min
-                   and 1.25 times it, with a map of each
-``make             the testbench's transmit monitor on a line    under 1 min
-monitor-check``    that shows a power-up nibble before reset
-=================  ===========================================  ============
+=========================  ===========================================  ============
+Command                    What it checks                               Time
+=========================  ===========================================  ============
+``make reset-x``           no unknown value on the control signals       about 1 min
+                           after reset (RTL, Icarus Verilog)
+``make power``             idle and partial-load standard-cell power     3 to 30 min
+                           against full load (netlist, Verilator and
+                           OpenSTA)
+``make ir``                static IR drop of VDD and VSS at full load    about 10 min
+                           and 1.25 times it, with a map of each
+``make monitor-check``     the testbench's transmit monitor on a line    under 1 min
+                           that shows a power-up nibble before reset
+=========================  ===========================================  ============
 
 The power and IR checks read ``build/flow/final.odb``. Until the routed
 database exists, you can run them on the placed one with

@@ -67,6 +67,7 @@ power, placed     partial 86.7%              40%           missed  eab8464  2026
 IR drop, placed   1.23% at 1.25 times        2.0%          met     eab8464  2026-12-20  checks_placed.rst
 power, placed     idle 46.7%                 15%           missed  7ff6140  2026-12-20  checks_placed.rst
 power, placed     partial 77.5%              40%           missed  7ff6140  2026-12-20  checks_placed.rst
+monitor, bench    3 of 3 idle cells          no error      pass    636e5d9  2026-12-21  gatesim_random_start.rst
 ================  =========================  ============  ======  =======  ==========  =================
 
 The placed figures use the database of the flow run of the commit named in

@@ -80,6 +80,7 @@ power, placed     partial 46.9%              40%           missed  d78633d  2026
 power, placed     idle 15.1%                 15%           missed  bdba7be  2026-12-20  power_idle.rst
 power, placed     partial 46.3%              40%           missed  bdba7be  2026-12-20  power_idle.rst
 reset-x, RTL      0 of 125 signals unknown   none unknown  pass    bdba7be  2026-12-20  power_idle.rst
+monitor, bench    3 of 3 idle cells          no error      pass    636e5d9  2026-12-21  gatesim_random_start.rst
 ================  =========================  ============  ======  =======  ==========  =================
 
 The placed figures use the database of the flow run of the commit named in

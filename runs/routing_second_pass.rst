@@ -157,3 +157,24 @@ equiv,rtl,structure,crossings,gatesim,placement,macros,grid``):
   (``u_core.switch_clk``), and the tree stage hung every SRAM on the ungated
   tree. ``flow/cts.tcl`` now hangs each SRAM on a leaf of its own clock's
   tree. The routed database of this pass still has the old connection.
+
+Detailed routing
+----------------
+
+``flow/detail_route.tcl`` on the repaired global-route database, at twelve
+threads (``FLOW_ROUTE_THREADS=12``), started with pin access and track
+assignment in about ten minutes. Its rounds::
+
+    [INFO DRT-0199]   Number of violations = 133658.
+    [INFO DRT-0267] cpu time = 06:48:40, elapsed time = 00:41:02, memory = 5831.32 (MB), peak = 6519.43 (MB)
+    [INFO DRT-0199]   Number of violations = 88269.
+    [INFO DRT-0267] cpu time = 06:03:53, elapsed time = 00:32:30, memory = 6173.79 (MB), peak = 7045.39 (MB)
+    [INFO DRT-0199]   Number of violations = 81024.
+    [INFO DRT-0267] cpu time = 05:14:03, elapsed time = 00:27:54, memory = 6192.57 (MB), peak = 7109.11 (MB)
+        Completing 90% with 27312 violations.
+
+The first round has about twice the violations of the first pass's route
+(60,680 at 80% of its first round), because Metal2 carries 41% of its
+tracks at the light adjustment that the channel made routable. The
+remaining rounds, the fill, the stream and the full sign-off were left
+running when this record was written, and their results are not in it.

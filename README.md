@@ -8,7 +8,7 @@ recirculation lanes. An 8x8 crossbar moves each granted copy to its transmit
 port, where the header is replaced from the egress table and the HEC is
 regenerated. The chip is configured over SPI.
 
-<img src="runs/layout_place.png" alt="Placed chip: eight port buffers on the west, tables at the ends of the centre column, pad ring" width="240">
+<img src="runs/layout_place.png" alt="Placed chip: eight port buffers on the west beside a routing channel, tables at the ends of the centre column, pad ring" width="240">
 
 ## Targets and results
 
@@ -24,12 +24,12 @@ Figures are from the commit and run named in each row; runs/ has the records.
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 (survivors 14, 19, 27, 29, 91, 103, 107) | bdba7be, `make mutants JOBS=3`, `runs/power_idle.rst` |
 | Second-review faults | each caught | 3 of 3 caught | a3cd1b8, `[[fault]]` entries |
 | Protocol models | pass, under 5 min each | pass: 17 s and 73 s | `make model`, `models/README.rst` |
-| Cells | about 32,000 (locked plan 64,000, bar 96,000) | 78,402 synthesized (16,403 flip-flops); first synthesis 110,862 | abf389d, `runs/clock_gating.rst`; af53276, `runs/first_synthesis.rst` |
+| Cells | about 32,000 (locked plan 64,000, bar 96,000) | 78,526 synthesized (16,403 flip-flops); first synthesis 110,862 | 3931d32, sign-off `size`; af53276, `runs/first_synthesis.rst` |
 | Recirculation lanes | 4 to 8, nearest the planned size | 4 | 8a90747, bench at 4 and 8 lanes |
-| Core outline | 3:1 at 52% | 1260 x 3780 um, 0.520 at the floorplan | e51382a, `make place` (derivation in `runs/floorplan.rst`) |
-| Die | pad-limited | 1980 x 4500 um, core-limited (open) | e51382a, `make place` (derivation in `runs/floorplan.rst`) |
-| Placed setup, `core_clk` registers, slow corner | no worse than -0.42 ns | -0.086 ns, 33 endpoints failing | 955bc56, `runs/placement_slew_repair.rst` |
-| Receive data setup, placed | met | +0.703 ns | 955bc56, `runs/placement_slew_repair.rst` |
+| Core outline | 3:1 at 52% | 1310 x 3810 um: 3:1 at 52% plus a 40 um routing channel along the west edge | 61a824d, `make place`, `runs/routing_second_pass.rst` |
+| Die | pad-limited | 2030 x 4532 um, core-limited (open) | 61a824d, `make place`, `runs/routing_second_pass.rst` |
+| Placed setup, `core_clk` registers, slow corner | no worse than -0.42 ns | -0.028 ns, 1 endpoint failing | 3931d32 with the channel, `runs/routing_second_pass.rst` |
+| Receive data setup, placed | met | +0.797 ns | 3931d32 with the channel, `runs/routing_second_pass.rst` |
 | Early sign-off on the placed database | PARTIAL with nothing failing | PARTIAL, lock, sdc, constrained and exceptions pass | 955bc56, CI steps in a clean clone |
 | Flip-flops behind clock gates | at least 90% | 97.2% (15,944 of 16,411) in the synthesized netlist | bdba7be, `make gating-check`, `runs/power_idle.rst` |
 | Scan chains | 8, balanced to one flop, shift at 25 MHz | 8 chains of 2049 and 2050 flops (floorplan check at 955bc56); each shifted out after exactly its length at 65476d3 | `make floorplan-check`, `make scan-check`, `runs/scan_insertion.rst` |
@@ -37,47 +37,66 @@ Figures are from the commit and run named in each row; runs/ has the records.
 | Idle standard-cell power | at most 15% of full load | 15.1% (4.99 of 32.98 mW, placed, ideal clocks): missed | bdba7be, `make power`, `runs/power_idle.rst` |
 | 25% unicast standard-cell power | at most 40% of full load | 46.3% (15.27 of 32.98 mW, placed, ideal clocks): missed | bdba7be, `make power`, `runs/power_idle.rst` |
 | Static IR drop | 1.6% at full load, 2% at 1.25 times | 0.98% and 1.23% (placed) | eab8464, `make ir`, `runs/checks_placed.rst` |
-| Clock insertion delay | at most 3.5 ns | 3.54 ns for `core_clk` at the slow corner, placement parasitics | 24f00e7 placement, `runs/clock_tree.rst` |
-| Transmit and receive interface timing, hold, routing, GDS, sign-off | as specified | not yet met or not yet run: see Status | |
+| Clock insertion delay | at most 3.5 ns | 3.719 ns for `core_clk`, 2.921 ns `rx_clk`, 2.554 ns `tx_clk`, slow corner, placement parasitics: missed | 61a824d, `make -f flow/flow.mk clocks-check`, `runs/routing_second_pass.rst` |
+| Transmit data at the pins, slow and fast | 4.0 ns setup budget, falling-data hold | setup -0.084 ns, hold +0.339 ns (four delay stages, global-route database, placement parasitics) | 1da89be, `make -f flow/flow.mk ports`, `runs/routing_second_pass.rst` |
+| Receive data hold at the pins | met at slow and fast | +1.357 ns slow, +1.001 ns fast | 1da89be, same run |
+| Global routing | no overflow | 0 overflowing edges | 61a824d, `runs/routing_second_pass.rst` |
+| Setup after global routing, `core_clk` | met | -1.132 ns, 131 endpoints | 1da89be, `runs/routing_second_pass.rst` |
+| Detailed routing, GDS, sign-off | as specified | not finished: see Status | |
 
 ## Status
 
 The RTL of every unit is written at full size and passes all twelve bench
-runs with 99.8% line coverage; the protocol models pass; the flow takes the
-chip through scan insertion and detailed placement, and CI holds it to its
-constraints, floorplan and scan targets. Clock tree, routing and stream
-scripts exist and have been run on earlier placements, but no routed, filled
-and sealed GDS has come out of them yet, so the full sign-off has not been
-run. **The design is not signed off.**
+runs with 99.8% line coverage; the protocol models pass. The second layout
+pass took the RTL of 23eaf99 through scan insertion, the clock trees, the
+shift-mode hold repair and global routing with no overflow, and its detailed
+routing was still converging when this was written: its fourth round was at
+27,312 violations, down from 133,658 after the first
+(`runs/routing_second_pass.rst`). No routed, filled and sealed GDS has come
+out yet, so the full sign-off has not run on one. **The design is not signed
+off.**
+
+The RTL has changed since that layout: the power changes (`runs/power_idle.rst`)
+came after it, so the next layout pass starts again from synthesis.
 
 Open, with the reason:
 
-- Routing. Global routing of the chip overflowed with the routing-layer
-  adjustments first chosen (0.65 on Metal2), because the stacked port
-  buffers on the west leave no vertical tracks over them. With 0.3, 0.25,
-  0.1 and 0.1 it left 37 overflows, and the incremental router used by
-  antenna and timing repair then stops on them (`runs/routing_first_pass.rst`).
+- Detailed routing, fill, seal ring, GDS and the full sign-off of the second
+  pass have not finished. The sign-off checks that read only the database,
+  run on the global-route database, found the egress table clocked from the
+  ungated tree (equiv and rtl fail; `flow/cts.tcl` is fixed at 23eaf99, after
+  that layout), no crossing entries (now listed, and the check passes) and
+  unconnected supplies of the repair diodes (fixed in the flow).
+- Timing. On the global routes `core_clk` setup is -1.132 ns on 131
+  endpoints, and functional hold fails on 2,220 endpoints by up to 0.696 ns,
+  where the placement estimate shows none. Hold repair on the global routes
+  did not finish a first pass in 25 minutes. There is no post-route repair
+  stage yet. Transmit data misses setup at the pins by 0.084 ns with four
+  delay stages.
+- Clock insertion delay. `core_clk` reaches its latest registers at 3.719 ns
+  against 3.5 ns.
 - Power. Idle and 25% unicast standard-cell power are 15.1% and 46.3% of
-  full load against 15% and 40% (`signoff/pending`). Idle power is now the
-  line logic that must run on idle cells, and at 25% unicast the switch
-  units and the ports that hold a cell keep running
-  (`runs/power_idle.rst`).
-- Transmit data timing. The seven-stage transmit delay chain costs about
-  5 ns at the slow corner, which misses the 4.0 ns output budget by about
-  2 ns once the forwarded clock has its tree (`runs/clock_tree.rst`).
-- Size. The chip synthesizes to about 78,000 cells, over twice the plan's
-  estimate of 32,000, though under the locked bar of 96,000. The
-  specification's Size section gives the breakdown.
+  full load against 15% and 40% (`signoff/pending`), measured at placement
+  with ideal clocks. Idle power is now the line logic that must run on idle
+  cells, and at 25% unicast the switch units and the ports that hold a cell
+  keep running. With these changes placed `core_clk` setup reads -0.55 ns and
+  the transmit pins lose about 1 ns (third-pass placement, not yet recorded).
+- Scan. Shift-mode hold is repaired with the shift constraints alone (1,078
+  buffers), with hold cut on the line crossings and the receive nibble
+  registers' D pins, which scan flops do not capture in shift. The reset
+  synchronizers stay off the chains because the RTL has no test-mode reset
+  bypass.
+- Size. The chip synthesizes to about 78,500 cells, over twice the plan's
+  estimate of 32,000, though under the locked bar of 96,000.
 - Die. At 52% utilization and 3:1 the core no longer fits the pad ring of a
   4.0 mm die, so the die is grown around the core and is not pad-limited as
   the requirements assume.
-- Scan. Hold in shift mode has not been repaired or checked after a clock
-  tree, and the reset synchronizers stay off the chains because the RTL has
-  no test-mode reset bypass.
 - Verification. The Murphi counterexamples C1 and C2 and the second
   review's cases 1 and 3 cannot be aimed at from the pins: the bench phases
-  for them pass with the faulty variants too (`doc/design_review.rst`). Four
-  mutant survivors are listed in `runs/bench_time.rst`.
+  for them pass with the faulty variants too (`doc/design_review.rst`). The
+  mutant survivors are listed in `runs/power_idle.rst`.
+- RTL freeze. The RTL is not frozen: the power and transmit timing figures
+  above still call for RTL changes.
 
 ## Tools
 

@@ -92,14 +92,19 @@ foreach {pad mux_name} {u_pad_rx_clk u_core.u_rx_clock_mux.u_cell u_pad_tx_clk u
 }
 
 # Find the root clock gates
-# A root gate is clocked straight from the core_clk pad and gates further
-# clock gates. It sits at the entry with its enable register beside it, so
-# that its branch starts where the ungated tree starts.
+# A root gate is named in the settings, is clocked straight from the
+# core_clk pad and gates further clock gates. It sits at the entry with its
+# enable register beside it, so that its branch starts where the ungated
+# tree starts. The ports' own gates also gate further gates, but their
+# registers are in the port rows, so they stay on the tree there.
 lassign [clock_entry u_pad_core_clk] core_root entry_x entry_y
 set root_gates {}
 foreach iterm [$core_root getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] ne $clock_gate_master} {
+    continue
+  }
+  if {[$inst getName] ni $root_clock_gates} {
     continue
   }
   foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
@@ -108,6 +113,9 @@ foreach iterm [$core_root getITerms] {
       break
     }
   }
+}
+if {[llength $root_gates] != [llength $root_clock_gates]} {
+  error "root clock gates found: [lmap gate $root_gates {$gate getName}], expected $root_clock_gates"
 }
 if {![llength $root_gates]} {
   error "no root clock gate found on [$core_root getName]"
@@ -210,12 +218,18 @@ repair_clock_nets -max_wire_length 800
 # The tree builder hangs them on its leaves like any other sink. Moved to
 # the pad's net, each one starts its own tree at the entry, level with the
 # root buffer of the ungated tree.
+set leaves {}
 foreach gate $root_gates {
   set leaf [[$gate findITerm CLK] getNet]
   [$gate findITerm CLK] disconnect
   [$gate findITerm CLK] connect $core_root
   puts "Root gate [$gate getName] moved from [$leaf getName] to [$core_root getName], at [$gate getLocation]"
   $gate setPlacementStatus PLACED
+  if {$leaf ni $leaves} {
+    lappend leaves $leaf
+  }
+}
+foreach leaf $leaves {
   set loads [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   if {![llength $loads]} {
     set driver [[$leaf getFirstOutput] getInst]

@@ -60,6 +60,9 @@ set bus_channel_width 100.0
 # port rows need a way past them inside the core
 set west_channel_width 40.0
 
+# Clock trees
+set root_clock_gates {u_core.u_switch_clock_gate.u_cell}
+
 # Routing
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set min_signal_layer Metal2

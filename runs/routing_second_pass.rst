@@ -178,3 +178,28 @@ The first round has about twice the violations of the first pass's route
 tracks at the light adjustment that the channel made routable. The
 remaining rounds, the fill, the stream and the full sign-off were left
 running when this record was written, and their results are not in it.
+
+Third pass, started
+-------------------
+
+With the power changes merged (``runs/power_idle.rst``), a third pass was
+started from synthesis in a build folder of its own, at three threads beside
+the second pass's routing. Its placement read, slow corner::
+
+    5_detail_place: core_clk_registers worst setup slack -0.55 ns, 29 failing endpoints, total -2.1 ns
+    5_detail_place: tx_data worst setup slack -3.108 ns, 32 failing endpoints, total -68.6 ns
+
+which is 0.5 ns worse on ``core_clk`` and 1.0 ns worse at the transmit pins
+(ideal clocks) than the second pass. Its first tree stage stopped after
+taking the eight new port clock gates for root gates, since each gates
+further gates, and moving them all to the north entry::
+
+    Error: cts.tcl, 226 invalid command name "NULL"
+
+``flow/cts.tcl`` now takes the root gates from the settings (the switch
+gate alone, 710cb11). The second tree run hung each port buffer on its own
+port gate's tree and the egress table on the switch gate's, and read::
+
+    5_cts: core_clk_registers worst setup slack -1.01 ns, 14 failing endpoints, total -2.3 ns
+
+The rest of that pass was left running.

@@ -202,4 +202,8 @@ port gate's tree and the egress table on the switch gate's, and read::
 
     5_cts: core_clk_registers worst setup slack -1.01 ns, 14 failing endpoints, total -2.3 ns
 
-The rest of that pass was left running.
+Its functional hold repair inserted 10,391 buffers, against 3,203 in the
+second pass: the ingress registers now hang on eight gated port trees, and
+the tree builder balances those branches against the ungated ones only
+coarsely. The shift stage then inserted 701. The rest of that pass was left
+running.

@@ -171,7 +171,14 @@ assignment in about ten minutes. Its rounds::
     [INFO DRT-0267] cpu time = 06:03:53, elapsed time = 00:32:30, memory = 6173.79 (MB), peak = 7045.39 (MB)
     [INFO DRT-0199]   Number of violations = 81024.
     [INFO DRT-0267] cpu time = 05:14:03, elapsed time = 00:27:54, memory = 6192.57 (MB), peak = 7109.11 (MB)
-        Completing 90% with 27312 violations.
+    [INFO DRT-0199]   Number of violations = 10043.
+    [INFO DRT-0199]   Number of violations = 3043.
+    [INFO DRT-0199]   Number of violations = 1626.
+    [INFO DRT-0199]   Number of violations = 1125.
+    [INFO DRT-0199]   Number of violations = 610.
+    [INFO DRT-0199]   Number of violations = 441.
+    [INFO DRT-0199]   Number of violations = 359.
+        Completing 90% with 315 violations.
 
 The first round has about twice the violations of the first pass's route
 (60,680 at 80% of its first round), because Metal2 carries 41% of its
@@ -205,5 +212,11 @@ port gate's tree and the egress table on the switch gate's, and read::
 Its functional hold repair inserted 10,391 buffers, against 3,203 in the
 second pass: the ingress registers now hang on eight gated port trees, and
 the tree builder balances those branches against the ungated ones only
-coarsely. The shift stage then inserted 701. The rest of that pass was left
-running.
+coarsely. The shift stage then inserted 701. Global routing again ended
+with no overflow (Metal2 at 39.4%), and after the repair stage::
+
+    6_global_route: core_clk_registers worst setup slack -1.541 ns, 145 failing endpoints, total -49.5 ns
+    6_global_route: into_rx_clk_registers worst setup slack 0.071 ns, 0 failing endpoints, total 0.0 ns
+
+with antennas repaired to none (571 nets at first). Its detailed routing,
+stream and sign-off were left to follow the second pass's.

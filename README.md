@@ -50,8 +50,8 @@ The RTL of every unit is written at full size and passes all twelve bench
 runs with 99.8% line coverage; the protocol models pass. The second layout
 pass took the RTL of 23eaf99 through scan insertion, the clock trees, the
 shift-mode hold repair and global routing with no overflow, and its detailed
-routing was still converging when this was written: its fourth round was at
-27,312 violations, down from 133,658 after the first
+routing was still converging when this was written: its eleventh round was
+at 315 violations, down from 133,658 after the first
 (`runs/routing_second_pass.rst`). No routed, filled and sealed GDS has come
 out yet, so the full sign-off has not run on one. **The design is not signed
 off.**
@@ -79,8 +79,10 @@ Open, with the reason:
   full load against 15% and 40% (`signoff/pending`), measured at placement
   with ideal clocks. Idle power is now the line logic that must run on idle
   cells, and at 25% unicast the switch units and the ports that hold a cell
-  keep running. With these changes placed `core_clk` setup reads -0.55 ns and
-  the transmit pins lose about 1 ns (third-pass placement, not yet recorded).
+  keep running. With these changes placed `core_clk` setup reads -0.55 ns,
+  the transmit pins lose about 1 ns, and the tree stage inserts 10,391 hold
+  buffers where the second pass needed 3,203 (third pass,
+  `runs/routing_second_pass.rst`).
 - Scan. Shift-mode hold is repaired with the shift constraints alone (1,078
   buffers), with hold cut on the line crossings and the receive nibble
   registers' D pins, which scan flops do not capture in shift. The reset

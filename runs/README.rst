@@ -42,6 +42,9 @@ detailed place, channel  -0.028 ns  -0.0 ns    --         --        --         -
 clock tree, second pass  -1.677 ns  -2.0 ns    --         --        --         --         3931d32+   2026-12-20  routing_second_pass.rst
 global route, channel    -3.441 ns  -642.5 ns  --         0         --         --         61a824d    2026-12-20  routing_second_pass.rst
 global route, repaired   -1.132 ns  -36.1 ns   -0.696 ns  0         --         --         1da89be    2026-12-20  routing_second_pass.rst
+detailed place, third    -0.550 ns  -2.1 ns    --         --        --         --         ad4b1a8    2026-12-21  routing_second_pass.rst
+clock tree, third pass   -1.010 ns  -2.3 ns    --         --        --         --         710cb11    2026-12-21  routing_second_pass.rst
+global route, third      -1.541 ns  -49.5 ns   --         0         --         --         710cb11    2026-12-21  routing_second_pass.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The global placement area is the placer's own figure (cells and buffers as

@@ -41,10 +41,10 @@ detailed place, power 3  -0.461 ns  -1.9 ns    -0.408 ns  --        --         -
 detailed place, channel  -0.028 ns  -0.0 ns    --         --        --         --         3931d32+   2026-12-20  routing_second_pass.rst
 clock tree, second pass  -1.677 ns  -2.0 ns    --         --        --         --         3931d32+   2026-12-20  routing_second_pass.rst
 global route, channel    -3.441 ns  -642.5 ns  --         0         --         --         61a824d    2026-12-20  routing_second_pass.rst
-global route, repaired   -1.132 ns  -36.1 ns   -0.696 ns  0         --         --         1da89be    2026-12-20  routing_second_pass.rst
-detailed place, third    -0.550 ns  -2.1 ns    --         --        --         --         ad4b1a8    2026-12-21  routing_second_pass.rst
-clock tree, third pass   -1.010 ns  -2.3 ns    --         --        --         --         710cb11    2026-12-21  routing_second_pass.rst
-global route, third      -1.541 ns  -49.5 ns   --         0         --         --         710cb11    2026-12-21  routing_second_pass.rst
+global route, repaired   -1.132 ns  -36.1 ns   -0.696 ns  0         --         --         ee483b7    2026-12-20  routing_second_pass.rst
+detailed place, third    -0.550 ns  -2.1 ns    --         --        --         --         dc1bf78    2026-12-21  routing_second_pass.rst
+clock tree, third pass   -1.010 ns  -2.3 ns    --         --        --         --         8d845ea    2026-12-21  routing_second_pass.rst
+global route, third      -1.541 ns  -49.5 ns   --         0         --         --         8d845ea    2026-12-21  routing_second_pass.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The global placement area is the placer's own figure (cells and buffers as
@@ -83,7 +83,7 @@ power, placed     partial 46.9%              40%           missed  d78633d  2026
 power, placed     idle 15.1%                 15%           missed  bdba7be  2026-12-20  power_idle.rst
 power, placed     partial 46.3%              40%           missed  bdba7be  2026-12-20  power_idle.rst
 reset-x, RTL      0 of 125 signals unknown   none unknown  pass    bdba7be  2026-12-20  power_idle.rst
-monitor, bench    3 of 3 idle cells          no error      pass    636e5d9  2026-12-21  gatesim_random_start.rst
+monitor, bench    3 of 3 idle cells          no error      pass    2b200c1  2026-12-21  gatesim_random_start.rst
 ================  =========================  ============  ======  =======  ==========  =================
 
 The placed figures use the database of the flow run of the commit named in

@@ -4,7 +4,7 @@ Gate-level simulation from a random start
 The sign-off check ``gatesim`` runs the twelve bench runs on the synthesized
 and the final netlist, each from three random starts (Verilator
 ``+verilator+rand+reset+2`` with seeds 1 to 3) and from all ones. On the
-netlist synthesized from 23eaf99, every run failed from seed 1 in the same
+netlist synthesized from 1c73418, every run failed from seed 1 in the same
 way, while the other starts and the final netlist passed::
 
     BENCH FAIL output 0: incorrect HEC at a cell boundary (at 1.16 us)
@@ -58,7 +58,7 @@ message. Seeds 1 to 3 of the final netlist happened to miss it.
 Fix
 ---
 
-The monitor takes ``rst_n`` from the testbench (043cd43) and restarts its hunt
+The monitor takes ``rst_n`` from the testbench (4d30a79) and restarts its hunt
 while it is low, so it locks only on samples taken after the reset. Outputs
 that are in sync are unchanged, so a chip reset during traffic (the
 ``chip_reset`` run) is checked as before.
@@ -75,30 +75,30 @@ The sweeps ran ``test=idle`` with ``+verilator+rand+reset+2`` and seeds 1 to
 60, three at a time, on the benches that the two ``signoff`` runs compiled
 for each netlist. ``signoff`` was run as ``signoff run
 signoff/csw_chip.toml -j 3 --only gatesim --out build/signoff/gatesim``, on the synthesized netlist built by ``make -f
-flow/flow.mk synth`` at 23eaf99 (the same file, by SHA-256, as in the
+flow/flow.mk synth`` at 1c73418 (the same file, by SHA-256, as in the
 failing run) and on the global-routed database (``6_global_route.odb``)
 that the failing run had read as ``final.odb``, copied to
 ``build/flow/final.odb``.
 
 The failing run was the same ``signoff`` command with ``--out
-build/signoff/pre`` at 23eaf99.
+build/signoff/pre`` at 1c73418.
 
 =====================  =======  =================================  ==============
 Netlist                Bench    ``gatesim``, twelve runs           Idle sweep,
                                                                    60 seeds
 =====================  =======  =================================  ==============
-synthesized            23eaf99  all fail from seed 1               11 fail
-final, global-routed   23eaf99  all pass from seeds 1 to 3, ones   13 fail
-synthesized            043cd43  all pass from seeds 1 to 3, ones   none fail
-final, global-routed   043cd43  all pass from seeds 1 to 3, ones   none fail
+synthesized            1c73418  all fail from seed 1               11 fail
+final, global-routed   1c73418  all pass from seeds 1 to 3, ones   13 fail
+synthesized            4d30a79  all pass from seeds 1 to 3, ones   none fail
+final, global-routed   4d30a79  all pass from seeds 1 to 3, ones   none fail
 =====================  =======  =================================  ==============
 
 Every failure in the sweeps was ``incorrect HEC at a cell boundary (at 1.16
-us)``, on outputs 0 to 7. The run at 043cd43 ended with::
+us)``, on outputs 0 to 7. The run at 4d30a79 ended with::
 
     PASS  gatesim      24 of 24 items passed, 2069 s
 
-``make bench JOBS=3`` at 043cd43 passed the lock, design and bench checks on
+``make bench JOBS=3`` at 4d30a79 passed the lock, design and bench checks on
 the RTL (17 of 17 bench items). Its note said that the twelve runs took 42 s
 in all, over the 40 s aim, on a machine loaded with routing runs. The monitor test
 passed, and with the restart taken out it failed at 1.155 us as the netlist
@@ -107,7 +107,7 @@ runs did::
     tx_monitor_tb: 3 idle cells confirmed, 3 expected, 0 errors
     MONITOR CHECK PASS
 
-``make monitor-check-bad`` reported the flipped HEC (636e5d9)::
+``make monitor-check-bad`` reported the flipped HEC (2b200c1)::
 
     BENCH FAIL output 0: incorrect HEC at a cell boundary (at 2395000)
     monitor failed the wrong HEC, as it must

@@ -204,7 +204,7 @@ further gates, and moving them all to the north entry::
     Error: cts.tcl, 226 invalid command name "NULL"
 
 ``flow/cts.tcl`` now takes the root gates from the settings (the switch
-gate alone, 710cb11). The second tree run hung each port buffer on its own
+gate alone, 8d845ea). The second tree run hung each port buffer on its own
 port gate's tree and the egress table on the switch gate's, and read::
 
     5_cts: core_clk_registers worst setup slack -1.01 ns, 14 failing endpoints, total -2.3 ns

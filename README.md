@@ -38,17 +38,17 @@ Figures are from the commit and run named in each row; runs/ has the records.
 | 25% unicast standard-cell power | at most 40% of full load | 46.3% (15.27 of 32.98 mW, placed, ideal clocks): missed | bdba7be, `make power`, `runs/power_idle.rst` |
 | Static IR drop | 1.6% at full load, 2% at 1.25 times | 0.98% and 1.23% (placed) | eab8464, `make ir`, `runs/checks_placed.rst` |
 | Clock insertion delay | at most 3.5 ns | 3.719 ns for `core_clk`, 2.921 ns `rx_clk`, 2.554 ns `tx_clk`, slow corner, placement parasitics: missed | 61a824d, `make -f flow/flow.mk clocks-check`, `runs/routing_second_pass.rst` |
-| Transmit data at the pins, slow and fast | 4.0 ns setup budget, falling-data hold | setup -0.084 ns, hold +0.339 ns (four delay stages, global-route database, placement parasitics) | 1da89be, `make -f flow/flow.mk ports`, `runs/routing_second_pass.rst` |
-| Receive data hold at the pins | met at slow and fast | +1.357 ns slow, +1.001 ns fast | 1da89be, same run |
+| Transmit data at the pins, slow and fast | 4.0 ns setup budget, falling-data hold | setup -0.084 ns, hold +0.339 ns (four delay stages, global-route database, placement parasitics) | ee483b7, `make -f flow/flow.mk ports`, `runs/routing_second_pass.rst` |
+| Receive data hold at the pins | met at slow and fast | +1.357 ns slow, +1.001 ns fast | ee483b7, same run |
 | Global routing | no overflow | 0 overflowing edges | 61a824d, `runs/routing_second_pass.rst` |
-| Setup after global routing, `core_clk` | met | -1.132 ns, 131 endpoints | 1da89be, `runs/routing_second_pass.rst` |
+| Setup after global routing, `core_clk` | met | -1.132 ns, 131 endpoints | ee483b7, `runs/routing_second_pass.rst` |
 | Detailed routing, GDS, sign-off | as specified | not finished: see Status | |
 
 ## Status
 
 The RTL of every unit is written at full size and passes all twelve bench
 runs with 99.8% line coverage; the protocol models pass. The second layout
-pass took the RTL of 23eaf99 through scan insertion, the clock trees, the
+pass took the RTL of 1c73418 through scan insertion, the clock trees, the
 shift-mode hold repair and global routing with no overflow, and its detailed
 routing was still converging when this was written: its eleventh round was
 at 315 violations, down from 133,658 after the first
@@ -64,7 +64,7 @@ Open, with the reason:
 - Detailed routing, fill, seal ring, GDS and the full sign-off of the second
   pass have not finished. The sign-off checks that read only the database,
   run on the global-route database, found the egress table clocked from the
-  ungated tree (equiv and rtl fail; `flow/cts.tcl` is fixed at 23eaf99, after
+  ungated tree (equiv and rtl fail; `flow/cts.tcl` is fixed at 1c73418, after
   that layout), no crossing entries (now listed, and the check passes) and
   unconnected supplies of the repair diodes (fixed in the flow).
 - Timing. On the global routes `core_clk` setup is -1.132 ns on 131

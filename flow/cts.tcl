@@ -20,6 +20,35 @@ estimate_parasitics -placement
 repair_design
 read_constraints constraints/csw_chip_func.sdc
 
+# Buffer the scan link out of each transmit delay register
+# The register's output runs through the delay cells to its pad. Its scan
+# link to the next register of the chain can run a millimetre: at global
+# routing one such link loaded a sg13g2_sdfrbpq_1 with 0.204 pF and cost the
+# pin 1.25 ns at the slow corner. A buffer beside the register takes the
+# link off the pin path.
+set scan_link_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match {*u_tx_port.g_delay*u_delay.a_reg} [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Q] getNet]
+  set links {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_dlygate* [[[$iterm getInst] getMaster] getName]]} {
+      lappend links [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {![llength $links]} {
+    continue
+  }
+  lassign [[$inst findITerm Q] getAvgXY] found x y
+  insert_buffer -net [sta::find_net [$net getName]] -load_pins $links -buffer_cell sg13g2_buf_1 \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name scan_link_buffer -net_name scan_link
+  incr scan_link_buffers
+}
+puts "Scan links of transmit delay registers buffered: $scan_link_buffers"
+
 set clock_gate_master sg13g2_slgcp_1
 set root_buffer_master sg13g2_buf_16
 set core_box [$block getCoreArea]
@@ -123,17 +152,18 @@ if {![llength $root_gates]} {
 
 # Place the root gates and their enable registers below the entry
 # The enable may pass an inverter or a buffer on its way from the register,
-# which moves along.
+# which moves along. Each gate takes rows of its own: stacked on one spot,
+# six of nine enable registers came out of the tree builder unclocked.
 set offset 0
 foreach gate $root_gates {
-  set y [expr {[$core_box yMax] - 2 * $row_height}]
-  place_near $gate [expr {$entry_x + $offset}] $y
+  set y [expr {[$core_box yMax] - (2 + $offset) * $row_height}]
+  place_near $gate $entry_x $y
   set net [[$gate findITerm GATE] getNet]
   set register ""
   for {set depth 0} {$depth < 3 && $register eq ""} {incr depth} {
     set driver [[$net getFirstOutput] getInst]
     set y [expr {$y - $row_height}]
-    place_near $driver [expr {$entry_x + $offset}] $y
+    place_near $driver $entry_x $y
     if {[[$driver getMaster] isSequential]} {
       set register $driver
     } elseif {[regexp {^sg13g2_(inv|buf)_} [[$driver getMaster] getName]]} {
@@ -147,7 +177,23 @@ foreach gate $root_gates {
   }
   $gate setPlacementStatus FIRM
   puts "Root gate [$gate getName] and its enable register [$register getName] placed at the core_clk entry"
-  incr offset [expr {20 * $site_width}]
+  incr offset 4
+}
+
+# Buffer the wires to and from the moved enable registers
+# A port's enable register also feeds the port's own logic, 2.7 mm from the
+# entry for the southern ports. Left unbuffered until global routing, those
+# wires missed setup by up to 8.8 ns at the tree.
+estimate_parasitics -placement
+repair_design
+
+# Take the root gates' clock pins off the tree
+# They are clocked from the pad's net once the tree is built.
+foreach gate $root_gates {
+  if {[[$gate findITerm CLK] getNet] ne $core_root} {
+    error "root gate [$gate getName] is not on [$core_root getName]"
+  }
+  [$gate findITerm CLK] disconnect
 }
 
 # Take the SRAM clock pins off the tree
@@ -215,28 +261,14 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
 repair_clock_nets -max_wire_length 800
 
 # Clock the root gates straight from the pad
-# The tree builder hangs them on its leaves like any other sink. Moved to
-# the pad's net, each one starts its own tree at the entry, level with the
-# root buffer of the ungated tree.
-set leaves {}
+# They were taken off the pad's net before the tree was built: left on it
+# as sinks, six of nine root gates came out of the tree builder with no
+# net on their clock pins. Each one starts its own tree at the entry, level
+# with the root buffer of the ungated tree.
 foreach gate $root_gates {
-  set leaf [[$gate findITerm CLK] getNet]
-  [$gate findITerm CLK] disconnect
   [$gate findITerm CLK] connect $core_root
-  puts "Root gate [$gate getName] moved from [$leaf getName] to [$core_root getName], at [$gate getLocation]"
+  puts "Root gate [$gate getName] clocked from [$core_root getName], at [$gate getLocation]"
   $gate setPlacementStatus PLACED
-  if {$leaf ni $leaves} {
-    lappend leaves $leaf
-  }
-}
-foreach leaf $leaves {
-  set loads [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {![llength $loads]} {
-    set driver [[$leaf getFirstOutput] getInst]
-    puts "Tree buffer [$driver getName] left without loads, removed"
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $leaf
-  }
 }
 
 # Drive each root gate's trunk through a strong buffer beside it
@@ -337,6 +369,7 @@ foreach gate $root_gates {
 # Time with the built trees
 set ::clock_tree_built 1
 read_constraints constraints/csw_chip_func.sdc
+check_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts -out_file $build/5_cts_tree.rpt

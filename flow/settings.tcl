@@ -61,7 +61,16 @@ set bus_channel_width 100.0
 set west_channel_width 40.0
 
 # Clock trees
+# Root clock gates are clocked straight from the core_clk pad at the north
+# entry and drive trunks of their own. Besides the switch gate, each port's
+# ingress gate is one: hung on a leaf of the ungated tree in the port rows,
+# it put its registers 1.3 ns after the rest of core_clk at global routing
+# (up to 4.9 ns of insertion), which cost setup on the paths out of the
+# ports and 10,391 hold buffers on the paths into them.
 set root_clock_gates {u_core.u_switch_clock_gate.u_cell}
+for {set port 0} {$port < 8} {incr port} {
+  lappend root_clock_gates "u_core.g_port\\\[$port\\\].u_ingress.u_port_clock_gate.u_cell"
+}
 
 # Routing
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}

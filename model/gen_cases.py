@@ -238,10 +238,25 @@ def traffic_buffer_full(rng, tables):
         entries.append((40 if k == 0 else 0, unicast(rng, tables, 2, 5), 0))
         if k % 2 == 0:
             entries.append((0, unknown[k // 2], 0))
+
+    # Port 2 then takes its pointer round twice. The unknown cell in slot 32
+    # leaves a hole that the pointer must find free on the next round, or
+    # the port discards every cell from there on.
+    while len(entries) < 32:
+        entries.append((0, unicast(rng, tables, 2, 5), 0))
+    entries.append((0, unknown[0], 0))
+    while len(entries) < 72:
+        entries.append((0, unicast(rng, tables, 2, 5), 0))
     ports[2] = place(entries)
 
+    # Port 5 sends its first 14 cells to the crowded output 3 and the rest
+    # to the free output 4, so that the cell in slot 12 is still waiting
+    # when the pointer comes round to slots 0 to 12. It must then be offered
+    # before the cell in slot 13 and leave before the pointer reaches it.
+    ports[5] = place([(0, unicast(rng, tables, 5, 3 if k < 14 else 4), 0) for k in range(52)])
+
     thresholds = [10] + [36] * 7
-    return ports, {"lanes": None, "window": None, "thresholds": thresholds}
+    return ports, {"lanes": None, "window": None, "thresholds": thresholds, "held_over": (5, 12)}
 
 
 # Full load on ports 0 to 6: a quarter of the cells go to all eight outputs,
@@ -309,8 +324,22 @@ def predict(tables, ports, config):
                     slot_model = model.SlotModel(tables, lanes=lanes, thresholds=thresholds,
                                                  slot_phase=slot_phase, tx_phase=tx_phase,
                                                  threshold_counts_self=counts_self, **timing)
-                    results.append(slot_model.run(traffic, window=config["window"]))
+                    result = slot_model.run(traffic, window=config["window"])
+                    if "held_over" in config:
+                        result["held_over"] = held_over_margins(slot_model, ports, *config["held_over"])
+                    results.append(result)
     return results
+
+
+# Cell times from the header that brings the pointer round to slot 0 until
+# the held cell's copy starts, and from then until the header that finds the
+# pointer at the held cell's slot. The port discards nothing before it.
+def held_over_margins(slot_model, ports, port, seq):
+    starts = [index * model.LINE_NS for index, _, _ in ports[port]]
+    cell = next(cell for cell in slot_model.cells if cell.port == port and cell.seq == seq)
+    sent = min(start for _, start, copy in slot_model.copies_sent if copy is cell)
+    return ((sent - starts[model.CELL_SLOTS - 1]) / model.LINE_NS,
+            (starts[seq + model.CELL_SLOTS] - sent) / model.LINE_NS)
 
 
 def spread(values):
@@ -443,6 +472,10 @@ def main():
         line += f", largest occupancy {max(max(result['max_occupancy']) for result in results)}"
         line += f", busy passes per slot {min(result['passes_per_slot'] for result in results):.2f}"
         line += f", deferred beyond the lanes {min(sum(result['beyond_lanes']) for result in results)}"
+        if "held_over" in config:
+            after = min(result["held_over"][0] for result in results)
+            before = min(result["held_over"][1] for result in results)
+            line += f", held cell sent {after:.1f} cell times after the pointer comes round and {before:.1f} before it returns"
         print(line)
 
 

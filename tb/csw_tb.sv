@@ -1187,7 +1187,7 @@ module csw_tb;
     queue_case(FATE_MAY_DROP);
     write_reg(REG_IRQ_ENABLE, 32'h0000_0100);
 
-    // Only ports 0 to 2 carry cells, so only their counters are read
+    // Only ports 0 to 2 discard cells, so only their counters are read
     counter_ports = 3;
     drain(COUNT_FULL | COUNT_UNKNOWN | COUNT_THRESHOLD);
     check_discards_against_model();

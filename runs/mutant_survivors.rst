@@ -1,0 +1,154 @@
+Mutant survivors of the power changes
+=====================================
+
+The mutant campaign on the RTL of bdba7be (runs/power_idle.rst) caught 26
+of 30 mutants over all modules and 17 of 20 in control logic. Seven
+survived, and each is answered here with a better test or with the reason
+why none can be written. The RTL is unchanged.
+
+======  ===============================  =====================================================
+Number  Place                            Change
+======  ===============================  =====================================================
+14      ``csw_offer_select.sv`` line 80  port 5's search from the pointer returns slot 13
+                                         when slot 12 is the first eligible slot
+19      ``csw_return_serializer.sv``     bit 2 of the port of return entry 15 inverted
+        line 60
+27      ``csw_core.sv`` line 472         the late-winner window ends at cycle 1 instead of 3
+29      ``csw_concentrator.sv`` line 26  the concentrator node at sorter position 10 swaps
+                                         whenever only its upper input requests
+91      ``csw_ingress.sv`` line 220      port 4's clock gate closes in any idle cycle instead
+                                         of after the taken bits of a pass
+103     ``csw_cell_state.sv`` line 59    port 2's pointer decode of slot 33 stuck at 0
+107     ``csw_broadcast_banyan.sv``      the upper line of banyan stage 1 taken as valid in
+        line 56                          its lower-half request
+======  ===============================  =====================================================
+
+Cause
+-----
+
+Mutants 14 and 103 break the circular slot rule, but only where the
+allocation pointer has gone round the buffer. Mutant 103 leaves slot 32
+allocated after a discard there, so the pointer stops at slot 32 on its next
+round and the port discards every later cell as full. Mutant 14 passes over
+a cell that has stayed in slot 12 while the pointer wrapped, so the cell is
+never offered and the pointer stops behind it. The buffer case sent only 18
+cells on port 2 and none on port 5, and no run took port 2's pointer round
+past a discard in slot 32 or port 5's past a waiting cell in slot 12.
+
+Fix
+---
+
+Both checks now run in the buffer case (``+test=buffer_full``), on lines
+that were idle or nearly idle there. The traffic comes from
+``model/gen_cases.py``, which predicts the discards as before.
+
+* Port 2 sends 72 cells instead of 18. The unknown cells of the case stay
+  where they were, and one more unknown cell falls in slot 32. On the next
+  round the pointer must find that slot free again.
+* Port 5 sends 52 cells, the first 14 to output 3, which ports 0 and 1
+  already oversubscribe, and the rest to output 4. Its cell in slot 12 waits
+  for output 3 until the pointer has wrapped to slots 0 to 12, so it must
+  then be offered before the younger cell in slot 13, and leave before the
+  pointer returns to its slot. The generator prints the margins over every
+  prediction: the copy starts at least 5.5 cell times after the wrap and
+  6.5 cell times before the pointer returns.
+
+A lost cell on either port shows in the discard check against the model,
+which predicts 0 +- 1 for both ports. With the campaign's mutant binary and
+the new case, the runs fail as they should::
+
+    mutant 14:  BENCH FAIL port 5 discarded 5 cells, the model predicts 0 +- 1
+    mutant 103: BENCH FAIL port 2 discarded 4 cells, the model predicts 0 +- 1
+
+Results
+-------
+
+Both campaigns ran with ``make mutants JOBS=2`` (sign-off lock, design,
+bench and mutants), first on the starting commit 3d8c47a, whose RTL and
+generated cases are those of bdba7be, and then on 7cf6b51::
+
+    3d8c47a  PASS  mutants      2 of 2 items passed, 1394 s
+             86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+             85 % (at least 70), 17 of 20 caught (3 others proved equivalent)
+    7cf6b51  PASS  mutants      2 of 2 items passed, 1242 s
+             90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+             90 % (at least 70), 18 of 20 caught (3 others proved equivalent)
+
+============================  ==============================  ====================
+Figure                        3d8c47a                         7cf6b51
+============================  ==============================  ====================
+mutants, all                  26 of 30                        27 of 30
+mutants, control              17 of 20                        18 of 20
+survivors                     14, 19, 27, 29, 91, 103, 107    19, 27, 29, 91, 107
+bench, simulated              2643 us                         2680 us
+bench, run time               19.3 s                          16.2 s, 17.5 s
+``buffer_full``, simulated    200.2 us                        237.2 us
+============================  ==============================  ====================
+
+The run times are sign-off's own figure for the twelve runs, inside each
+campaign and once more with ``make bench JOBS=2`` at 7cf6b51, so they follow
+the machine's load more than the bench. The buffer run grew by 37 us because
+port 5's two entries load before the traffic (two more SPI frames) and output
+3 carries 14 more cells, which lengthens the drain. Throughput (7547 kcps),
+passes a slot (6.000) and pin latency (2282 ns) are unchanged.
+
+Survivors left
+--------------
+
+Mutant 91 does not change the pins. With the gate closing in any idle
+cycle, a pass pulse of port 4 (the selection, tag read and taken delays) can
+stop half way and resume when the port wakes. The port is idle only with no
+cell, no word, no lookup and no BIST, so it has no owed bits, and an offer
+made from a resumed pulse finds nothing to offer and clears its bits as in
+normal operation. The first cell after the wake needs about 1 us to be
+queued, and every resumed pulse is flushed within a pass, long before. The
+rule that the gate closes only after the taken bits is an internal rule of
+the specification (Clock gating), and the bench cannot observe it, because
+the bench may not reach inside the chip and sign-off drops the RTL's
+assertions from the mutated design.
+
+Mutant 107 cannot change a copy. Stage 1 line 0 of the broadcast banyan is
+invalid only in a pass in which no port offers, because the first offering
+port always starts at line 0. In such a pass every copy count is zero, so
+every interval end is zero and the mutated request to the lower half finds
+bit 1 clear.
+
+Mutant 19 cannot be reached with four lanes. The sorter holds at most the
+eight new copies and four lane copies, sorted valid first, so entry 15 of
+the return serializer never carries a return.
+
+Mutant 27 delays by one slot a winner of pass 5 whose grant enters its queue
+in cycle 2 of the next slot. It shows at the pins only when that queue was
+empty, so an output must stay open through passes 0 to 4 and get its only
+copy in pass 5. As bench_and_mutants.rst found for the same mutant (then
+number 29), a pass-5 winner in the runs follows an earlier grant still in
+its queue, and the line does not idle. A port offers only copies for open
+outputs, so a copy reaches pass 5 untouched only if the copy network cut it
+in every earlier pass, which depends on the start port's rotation. The
+rotation is not visible at the pins, and the extra slot lies within the
+spread that the bench must allow for the unknown slot phase.
+
+Mutant 29 needs a pass that grants all eight outputs and sends the third
+lane copy from sorter position 10 or 11, with the first one not at position
+8 or 9. Only then does the node at position 10 drop a lane copy in the
+concentrator's second stage. A probe of the reference model with that
+condition, over six phases of each case, found it once in the multicast
+case, twice in the transmit reset case and never in the workload. Such a
+pass needs lane copies from the slot before for just the right outputs, one
+of them the output that the rotation puts last, and the rotation is not
+visible at the pins. A burst of two fanout-8 cells from every port, tried in the
+multicast run, did not catch the mutant (each pass 0 then grants one copy
+of every output and no copy loses), and about ten minutes of random search
+over bursts of two to four rounds found no traffic that met the condition
+in every one of 13 sampled phases. The burst was not kept.
+
+What was not run
+----------------
+
+Coverage, the planted faults and the gate-level runs were not run on the
+new case. The model margins of port 5's held cell were checked over the
+generator's phases only, and the RTL run at one phase per run. A first
+campaign at 3d8c47a was started before the new case was written and read it
+halfway through, so its figures are not used. Its logs of mutants 14 and
+103 show the failures above. Mutant 91's and 107's equivalence rests on the
+arguments above and not on a proof.

@@ -19,9 +19,9 @@ Figures are from the commit and run named in each row; runs/ has the records.
 | Throughput at the transmit pins, full load | at least 7500 kcps | 7547 kcps | a3cd1b8, bench `test=workload` |
 | Passes a slot under full load | 6 | 6.000 | a3cd1b8, bench `test=workload` |
 | Uncontended pin latency | 1.1 to 3.4 us | 2.28 us (the run's cells) | a3cd1b8, bench `test=partial` |
-| Bench runs | 12 runs, under 40 s together | 12 pass, 36 to 39 s | a3cd1b8, `runs/bench_time.rst` |
+| Bench runs | 12 runs, under 40 s together | 12 pass, 17.5 s | 7cf6b51, `make bench JOBS=2`, `runs/mutant_survivors.rst` |
 | Coverage | 90% of lines and branches | 99.76% of lines, 99.35% of branches | a3cd1b8, `runs/bench_time.rst` |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 (survivors 14, 19, 27, 29, 91, 103, 107) | bdba7be, `make mutants JOBS=3`, `runs/power_idle.rst` |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 (survivors 19, 27, 29, 91, 107) | 7cf6b51, `make mutants JOBS=2`, `runs/mutant_survivors.rst` |
 | Second-review faults | each caught | 3 of 3 caught | a3cd1b8, `[[fault]]` entries |
 | Protocol models | pass, under 5 min each | pass: 17 s and 73 s | `make model`, `models/README.rst` |
 | Cells | about 32,000 (locked plan 64,000, bar 96,000) | 78,526 synthesized (16,403 flip-flops); first synthesis 110,862 | 3931d32, sign-off `size`; af53276, `runs/first_synthesis.rst` |
@@ -95,8 +95,9 @@ Open, with the reason:
   the requirements assume.
 - Verification. The Murphi counterexamples C1 and C2 and the second
   review's cases 1 and 3 cannot be aimed at from the pins: the bench phases
-  for them pass with the faulty variants too (`doc/design_review.rst`). The
-  mutant survivors are listed in `runs/power_idle.rst`.
+  for them pass with the faulty variants too (`doc/design_review.rst`). Five
+  mutants survive: three change nothing at the pins and two need a pass
+  that the rotation decides (`runs/mutant_survivors.rst`).
 - RTL freeze. The RTL is not frozen: the power and transmit timing figures
   above still call for RTL changes.
 

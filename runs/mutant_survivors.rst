@@ -142,12 +142,16 @@ of every output and no copy loses), and about ten minutes of random search
 over bursts of two to four rounds found no traffic that met the condition
 in every one of 13 sampled phases. The burst was not kept.
 
-What was not run
-----------------
+Other runs and what was not checked
+-----------------------------------
 
-Coverage, the planted faults and the gate-level runs were not run on the
-new case. The model margins of port 5's held cell were checked over the
-generator's phases only, and the RTL run at one phase per run. A first
+Coverage and the planted faults were run at 7cf6b51 with ``signoff run
+signoff/csw_chip.toml -j 2 --only lock,design,bench,coverage,faults``.
+Coverage reads 99.762% of lines (1674 of 1678) and 99.392% of branches (818
+of 823), and all three faults are still caught, by the BIST, chip reset and
+SPI runs. The bench took 15.5 s in that run. The gate-level runs were not
+run on the new case. The margins of port 5's held cell were checked over
+the model's phases only, and each RTL run has one phase. A first
 campaign at 3d8c47a was started before the new case was written and read it
 halfway through, so its figures are not used. Its logs of mutants 14 and
 103 show the failures above. Mutant 91's and 107's equivalence rests on the

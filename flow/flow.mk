@@ -36,7 +36,7 @@ MODES := func shift bist
 SDC_LOGS := $(MODES:%=$(BUILD)/sdc_%.log)
 
 .PHONY: synth floorplan scan_replace grid global_place scan_stitch place sdc-check floorplan-check floorplan-check-bad \
-  scan-check scan-check-bad clean cts global_route detail_route final gds density ports clocks-check clocks-check-bad
+  scan-check scan-check-bad clean cts global_route detail_route eco final gds density ports clocks-check clocks-check-bad
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -94,9 +94,17 @@ $(BUILD)/6_global_route.odb: $(BUILD)/6_1_global_route.odb flow/global_route_rep
 	SECONDS=0; $(OPENROAD) flow/global_route_repair.tcl 2>&1 | tee $(BUILD)/6_global_route_repair.log; status=$${PIPESTATUS[0]}; \
 	  echo "global_route_repair: $$SECONDS s" | tee $(BUILD)/6_global_route_repair.time; test $$status -eq 0
 
-$(BUILD)/7_detail_route.odb $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.spef &: $(BUILD)/6_global_route.odb flow/detail_route.tcl $(SETUP) $(SDC)
+$(BUILD)/7_detail_route.odb $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.spef &: $(BUILD)/6_global_route.odb flow/detail_route.tcl flow/finish.tcl $(SETUP) $(SDC)
 	SECONDS=0; $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/7_detail_route.log; status=$${PIPESTATUS[0]}; \
 	  echo "detail_route: $$SECONDS s" | tee $(BUILD)/7_detail_route.time; test $$status -eq 0
+
+# Timing repair on the routed database, with the parasitics of a sign-off run
+# of its final database (ECO_SPEF_DIR); it writes the final database again
+ECO_SPEF_DIR ?= build/signoff/full/parasitics
+eco: $(BUILD)/8_eco.odb
+$(BUILD)/8_eco.odb: $(BUILD)/7_detail_route.odb flow/eco.tcl flow/finish.tcl $(SETUP) $(SDC)
+	SECONDS=0; ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/8_eco.log; status=$${PIPESTATUS[0]}; \
+	  echo "eco: $$SECONDS s" | tee $(BUILD)/8_eco.time; test $$status -eq 0
 
 $(BUILD)/route.png: $(BUILD)/final.def flow/image.py
 	$(PYTHON) flow/image.py $(BUILD)/final.def $@ > $(BUILD)/route_image.log 2>&1 || (tail $(BUILD)/route_image.log; exit 1)

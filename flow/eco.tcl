@@ -1,0 +1,129 @@
+# Timing repair of csw_chip on the routed database (ECO)
+# Reads the routed database before fill and the parasitics that sign-off
+# extracted from its final database, one file for each corner (ECO_SPEF_DIR,
+# the folder parasitics/ of a sign-off run), repairs setup and then hold,
+# legalizes only the new and resized cells, and routes again what changed.
+set flow_corners {slow fast}
+source $::env(FLOW_DIR)/setup.tcl
+
+set spef_dir $::env(ECO_SPEF_DIR)
+set spef_files [dict create slow $spef_dir/slow_1p08V_125C.spef fast $spef_dir/fast_1p32V_m40C.spef]
+dict for {corner file} $spef_files {
+  if {![file exists $file]} {
+    error "no parasitics for the $corner corner: $file"
+  }
+}
+
+read_db $build/7_detail_route.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints constraints/csw_chip_func.sdc
+set_propagated_clock [all_clocks]
+set_signal_layers
+set_clock_layers
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*}
+foreach {layer adjustment} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+dict for {corner file} $spef_files {
+  read_spef -corner $corner $file
+}
+
+proc report_hold {stage} {
+  set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  puts [format "%s: worst hold slack %.3f ns, %d failing endpoints" $stage \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [llength $paths]]
+}
+report_setup 8_eco_before
+report_hold 8_eco_before
+
+# Record every cell's master and place, to find what the repair changes
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# Repair setup by sizing alone, then hold
+# The transmit outputs get budgets they always meet while both corners are
+# loaded, since the forwarded clock's latency then mixes them; they are
+# judged with one corner loaded. A hold margin of 0.03 ns is left for the
+# difference between this session's parasitics of the new nets and
+# sign-off's extraction.
+set_output_delay -clock tx_clk_out -max -10.0 [get_ports {tx_data[*]}]
+set_output_delay -clock tx_clk_out -min 10.0 [get_ports {tx_data[*]}]
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.0 -max_passes 5 -sequence "sizeup,swap"
+repair_timing -hold -hold_margin 0.03
+read_constraints constraints/csw_chip_func.sdc
+set_propagated_clock [all_clocks]
+
+# Legalize the new and resized cells alone
+# Unchanged cells are locked around the detailed placement and get their
+# status back after it.
+set changed {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+    incr added
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    incr resized
+  } elseif {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {PLACED FIRM}} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "8_eco: $added cells added, $resized resized"
+detailed_placement
+dict for {name record} $before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED" && [lindex $record 3] ne "LOCKED"} {
+    $inst setPlacementStatus [lindex $record 3]
+  }
+}
+if {[catch {check_placement -verbose} message]} {
+  error "illegal placement after the ECO: $message"
+}
+
+# Route again every net whose pins were added, resized or moved
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set rerouted 0
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "8_eco: $rerouted nets routed again"
+global_connect
+global_route -end_incremental -allow_congestion -congestion_report_file $build/8_eco_congestion.rpt
+detailed_route -output_drc $build/8_eco_route_drc.rpt -droute_end_iter 24 -verbose 1
+
+# Repair antennas on the new routes, and route again
+if {[check_antennas -report_file $build/8_eco_antennas_before.rpt]} {
+  if {[catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10} message]} {
+    puts "8_eco: antenna repair stopped: $message"
+  } else {
+    detailed_route -output_drc $build/8_eco_route_drc.rpt -droute_end_iter 16 -verbose 1
+  }
+}
+
+# Time the result on this session's parasitics: the sign-off extraction of
+# the old nets, the estimate of the new ones
+report_setup 8_eco
+report_hold 8_eco
+
+set stage 8_eco
+set drc_report $build/8_eco_route_drc.rpt
+source $::env(FLOW_DIR)/finish.tcl

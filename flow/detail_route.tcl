@@ -15,8 +15,11 @@ detailed_route -output_drc $build/7_route_drc.rpt -output_maze $build/7_maze.log
 write_db $build/7_1_detail_route.odb
 
 # Repair antennas left by the detailed routes, and route again
+# FLOW_ANTENNA_ROUNDS=0 leaves the antennas to the timing repair stage,
+# whose own routing repairs them, and saves a second full routing here.
+set antenna_rounds [expr {[info exists ::env(FLOW_ANTENNA_ROUNDS)] ? $::env(FLOW_ANTENNA_ROUNDS) : 1}]
 set rounds 0
-while {[check_antennas -report_file $build/7_antennas.rpt] && $rounds < 1} {
+while {[check_antennas -report_file $build/7_antennas.rpt] && $rounds < $antenna_rounds} {
   # Keep the routed database when the repair's reroute stops on congestion
   if {[catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10} message]} {
     puts "7_detail_route: antenna repair stopped: $message"

@@ -46,7 +46,17 @@ if {$unconnected} {
 
 write_db $build/final.odb
 write_def $build/final.def
-write_verilog $build/final.v
+
+# Write the netlist without the pad fillers, corners and bond pads, which
+# have no function
+set physical {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {PAD_SPACER COVER}} {
+    dict set physical [$master getName] 1
+  }
+}
+write_verilog -remove_cells [dict keys $physical] $build/final.v
 
 # Extract parasitics for the flow's own checks
 # This comes after the database and the DEF are written, because extraction

@@ -45,6 +45,10 @@ global route, repaired   -1.132 ns  -36.1 ns   -0.696 ns  0         --         -
 detailed place, third    -0.550 ns  -2.1 ns    --         --        --         --         dc1bf78    2026-12-21  routing_second_pass.rst
 clock tree, third pass   -1.010 ns  -2.3 ns    --         --        --         --         8d845ea    2026-12-21  routing_second_pass.rst
 global route, third      -1.541 ns  -49.5 ns   --         0         --         --         8d845ea    2026-12-21  routing_second_pass.rst
+detailed route, third    --         --         --         --        0          --         3d8c47a    2026-12-21  routing_third_pass.rst
+routed, sign-off         -2.115 ns  -563.3 ns  -0.152 ns  --        0          --         3d8c47a    2026-12-21  routing_third_pass.rst
+clock tree, root gates   -0.980 ns  -5.4 ns    --         --        --         --         7010920    2026-12-21  routing_third_pass.rst
+global route, root gates -1.182 ns  -30.9 ns   -0.330 ns  0         --         --         7010920    2026-12-21  routing_third_pass.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The global placement area is the placer's own figure (cells and buffers as

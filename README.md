@@ -8,7 +8,7 @@ recirculation lanes. An 8x8 crossbar moves each granted copy to its transmit
 port, where the header is replaced from the egress table and the HEC is
 regenerated. The chip is configured over SPI.
 
-<img src="runs/layout_place.png" alt="Placed chip: eight port buffers on the west beside a routing channel, tables at the ends of the centre column, pad ring" width="240">
+<img src="runs/layout_route.png" alt="Routed chip, third pass: eight port buffers on the west beside a routing channel, tables at the ends of the centre column, pad ring" width="240">
 
 ## Targets and results
 
@@ -32,62 +32,64 @@ Figures are from the commit and run named in each row; runs/ has the records.
 | Receive data setup, placed | met | +0.797 ns | 3931d32 with the channel, `runs/routing_second_pass.rst` |
 | Early sign-off on the placed database | PARTIAL with nothing failing | PARTIAL, lock, sdc, constrained and exceptions pass | 955bc56, CI steps in a clean clone |
 | Flip-flops behind clock gates | at least 90% | 97.2% (15,944 of 16,411) in the synthesized netlist | bdba7be, `make gating-check`, `runs/power_idle.rst` |
-| Scan chains | 8, balanced to one flop, shift at 25 MHz | 8 chains of 2049 and 2050 flops (floorplan check at 955bc56); each shifted out after exactly its length at 65476d3 | `make floorplan-check`, `make scan-check`, `runs/scan_insertion.rst` |
+| Scan chains | 8, balanced to one flop, shift at 25 MHz | 8 chains of 2050 and 2051 flops; on the routed netlist each shifted out after exactly its length | third pass, `make -f flow/flow.mk scan-check SCAN_NETLIST=build/flow/final.v`, `runs/routing_third_pass.rst` |
 | No control output unknown after reset | none | 0 of 125 | bdba7be, `make reset-x`, `runs/power_idle.rst` |
-| Idle standard-cell power | at most 15% of full load | 15.1% (4.99 of 32.98 mW, placed, ideal clocks): missed | bdba7be, `make power`, `runs/power_idle.rst` |
-| 25% unicast standard-cell power | at most 40% of full load | 46.3% (15.27 of 32.98 mW, placed, ideal clocks): missed | bdba7be, `make power`, `runs/power_idle.rst` |
-| Static IR drop | 1.6% at full load, 2% at 1.25 times | 0.98% and 1.23% (placed) | eab8464, `make ir`, `runs/checks_placed.rst` |
-| Clock insertion delay | at most 3.5 ns | 3.719 ns for `core_clk`, 2.921 ns `rx_clk`, 2.554 ns `tx_clk`, slow corner, placement parasitics: missed | 61a824d, `make -f flow/flow.mk clocks-check`, `runs/routing_second_pass.rst` |
-| Transmit data at the pins, slow and fast | 4.0 ns setup budget, falling-data hold | setup -0.084 ns, hold +0.339 ns (four delay stages, global-route database, placement parasitics) | ee483b7, `make -f flow/flow.mk ports`, `runs/routing_second_pass.rst` |
-| Receive data hold at the pins | met at slow and fast | +1.357 ns slow, +1.001 ns fast | ee483b7, same run |
+| Idle standard-cell power | at most 15% of full load | routed: 24.5% (14.87 of 60.67 mW, 10.74 mW of it clock network): missed; 15.1% at placement with ideal clocks | third pass, `scripts/check_power.py` on `final.odb`, `runs/routing_third_pass.rst` |
+| 25% unicast standard-cell power | at most 40% of full load | routed: 57.2% (34.70 of 60.67 mW): missed; 46.3% at placement with ideal clocks | third pass, same run |
+| Static IR drop | 1.6% at full load, 2% at 1.25 times | routed: 1.01% and 1.26% (VDD) | third pass, `scripts/check_ir.py` on `final.odb`, `runs/routing_third_pass.rst` |
+| Clock insertion delay | at most 3.5 ns | routed: 5.226 ns for `core_clk`, 3.331 ns `rx_clk`, 3.482 ns `tx_clk`, slow corner, sign-off SPEF: missed. With the port gates as root gates (7010920): 3.58 ns at placement | third pass on 3d8c47a, `scripts/check_clocks.tcl`, `runs/routing_third_pass.rst` |
+| Transmit data at the pins, slow and fast | 4.0 ns setup budget, falling-data hold | routed: setup -1.041 ns (missed), falling hold +0.220 ns, four delay stages | third pass, `flow/port_timing.tcl` with the sign-off SPEFs, `runs/routing_third_pass.rst` |
+| Receive data hold at the pins | met at slow and fast | routed: +1.151 ns slow, +0.952 ns fast | third pass, same run |
 | Global routing | no overflow | 0 overflowing edges | 61a824d, `runs/routing_second_pass.rst` |
-| Setup after global routing, `core_clk` | met | -1.132 ns, 131 endpoints | ee483b7, `runs/routing_second_pass.rst` |
-| Detailed routing, GDS, sign-off | as specified | not finished: see Status | |
+| Setup after global routing, `core_clk` | met | -1.182 ns, 127 endpoints (root-gate trees); -1.541 ns, 145 endpoints before | 7010920 on the third pass's placement, `runs/routing_third_pass.rst` |
+| Detailed routing | no violation | 0 after 19 rounds, 3 h 53 min at 13 threads; 245 antenna nets left | third pass, `runs/routing_third_pass.rst` |
+| Full sign-off on the GDS | SIGNOFF PASS | antenna, electrical, clocks and routing fail, slack open, the other reported checks pass; the DRC and LVS decks had not reported | third pass, `signoff run signoff/csw_chip.toml`, `runs/routing_third_pass.rst` |
 
 ## Status
 
 The RTL of every unit is written at full size and passes all twelve bench
-runs with 99.8% line coverage; the protocol models pass. The second layout
-pass took the RTL of 1c73418 through scan insertion, the clock trees, the
-shift-mode hold repair and global routing with no overflow, and its detailed
-routing was still converging when this was written: its eleventh round was
-at 315 violations, down from 133,658 after the first
-(`runs/routing_second_pass.rst`). No routed, filled and sealed GDS has come
-out yet, so the full sign-off has not run on one. **The design is not signed
+runs with 99.8% line coverage; the protocol models pass. The third layout
+pass took the RTL of bdba7be (the power changes) from synthesis through scan
+insertion, the clock trees, global and detailed routing with no violation,
+fill, seal ring and metal fill to a GDS, and the whole sign-off ran on it
+(`runs/routing_third_pass.rst`). Of the checks that reported, the logic,
+equivalence, gate-level, crossing, grid, power and IR checks pass, while
+antennas, the electrical limits, the clocks and the routing layer fail and
+timing is open. The layout decks (DRC and LVS) had not reported when this
+was written, so the run has no verdict yet. **The design is not signed
 off.**
 
-The RTL has changed since that layout: the power changes (`runs/power_idle.rst`)
-came after it, so the next layout pass starts again from synthesis.
+The RTL is frozen at bdba7be (`runs/rtl_freeze.rst`). Every RTL change after
+it needs a reason from a report, a review or a failing test, recorded in
+`runs/`.
 
 Open, with the reason:
 
-- Detailed routing, fill, seal ring, GDS and the full sign-off of the second
-  pass have not finished. The sign-off checks that read only the database,
-  run on the global-route database, found the egress table clocked from the
-  ungated tree (equiv and rtl fail; `flow/cts.tcl` is fixed at 1c73418, after
-  that layout), no crossing entries (now listed, and the check passes) and
-  unconnected supplies of the repair diodes (fixed in the flow).
-- Timing. On the global routes `core_clk` setup is -1.132 ns on 131
-  endpoints, and functional hold fails on 2,220 endpoints by up to 0.696 ns,
-  where the placement estimate shows none. Hold repair on the global routes
-  did not finish a first pass in 25 minutes. There is no post-route repair
-  stage yet. Transmit data misses setup at the pins by 0.084 ns with four
-  delay stages.
-- Clock insertion delay. `core_clk` reaches its latest registers at 3.719 ns
-  against 3.5 ns.
-- Power. Idle and 25% unicast standard-cell power are 15.1% and 46.3% of
-  full load against 15% and 40% (`signoff/pending`), measured at placement
-  with ideal clocks. Idle power is now the line logic that must run on idle
-  cells, and at 25% unicast the switch units and the ports that hold a cell
-  keep running. With these changes placed `core_clk` setup reads -0.55 ns,
-  the transmit pins lose about 1 ns, and the tree stage inserts 10,391 hold
-  buffers where the second pass needed 3,203 (third pass,
-  `runs/routing_second_pass.rst`).
-- Scan. Shift-mode hold is repaired with the shift constraints alone (1,078
-  buffers), with hold cut on the line crossings and the receive nibble
-  registers' D pins, which scan flops do not capture in shift. The reset
-  synchronizers stay off the chains because the RTL has no test-mode reset
-  bypass.
+- Timing. On the routed third pass `core_clk` setup is -2.115 ns on 1,678
+  endpoints and hold fails on 318 endpoints at the fast corner. Most of it
+  is the port gates' late branch, which the root-gate trees of 7010920 take
+  out (setup -1.182 ns on the global routes, against -1.541 ns); that fourth
+  pass has not been routed yet. The repair stage on the routed database
+  (`flow/eco.tcl`) ran its sizing and hold repair on the third pass, but its
+  routing had not finished at this writing.
+- Clocks. Insertion reaches 5.226 ns on the third pass and 3.58 ns at
+  placement with root-gate trees, against 3.5 ns. Small gate nets get a
+  single tree buffer for up to 32 sinks, which breaks the fanout limit of
+  eight and the clock-pin slew at typical; the receive pin registers spread
+  0.73 ns.
+- Antennas. 245 nets are over the ratio, since the stage's antenna round was
+  left to the repair stage to save a second full routing.
+- Transmit pins. Setup misses by 1.041 ns at the slow corner with four delay
+  stages, which the falling-data hold at fast needs (+0.220 ns).
+- Routing layer. The locked top layer of Metal5 also counts the 76 signal
+  ports, which this chip has on its bond pads' TopMetal2
+  (`signoff/pending`).
+- Power. On the routed third pass idle and 25% unicast standard-cell power
+  are 24.5% and 57.2% of full load against 15% and 40%; the clock network
+  is half of full-load power and most of idle power (15.1% and 46.3% at
+  placement with ideal clocks, `runs/power_idle.rst`).
+- Scan. The reset synchronizers stay off the chains because the RTL has no
+  test-mode reset bypass.
 - Size. The chip synthesizes to about 78,500 cells, over twice the plan's
   estimate of 32,000, though under the locked bar of 96,000.
 - Die. At 52% utilization and 3:1 the core no longer fits the pad ring of a
@@ -98,8 +100,6 @@ Open, with the reason:
   for them pass with the faulty variants too (`doc/design_review.rst`). Five
   mutants survive: three change nothing at the pins and two need a pass
   that the rotation decides (`runs/mutant_survivors.rst`).
-- RTL freeze. The RTL is not frozen: the power and transmit timing figures
-  above still call for RTL changes.
 
 ## Tools
 
@@ -118,7 +118,8 @@ is read from `$PDK_ROOT/ihp-sg13g2` and the flow platform from
 | `make bench` | sign-off lock, design and bench on the RTL |
 | `make model` | the Murphi models of the scheduling protocol |
 | `make place` | synthesis, floorplan, grid and placement into `build/flow/` |
-| `make -f flow/flow.mk cts global_route final gds` | clock trees, global and detailed routing with fill, and the streamed GDS with seal ring and metal fill, each stage from the one before (`runs/routing_first_pass.rst` says how far they have run) |
+| `make -f flow/flow.mk cts global_route final gds` | clock trees, global and detailed routing with fill, and the streamed GDS with seal ring and metal fill, each stage from the one before (`runs/routing_third_pass.rst` says how far they have run; `FLOW_ANTENNA_ROUNDS=0` leaves antennas to the repair stage) |
+| `make -f flow/flow.mk eco` | timing and antenna repair on the routed database with the parasitics of a sign-off run (`ECO_SPEF_DIR`, default `build/signoff/full/parasitics`); it writes the final database again |
 | `make signoff` | the flow to the GDS, then every own check and the whole sign-off (hours, outside CI) |
 | `make early` | `signoff run --early` on the placed database |
 | `make floorplan-check` | the placed design against the floorplan and scan targets |

@@ -355,6 +355,57 @@ dict for {sram pins} $sram_clock_pins {
   incr sram_index
 }
 
+# Split the loads of clock buffers over the fanout limit
+# The tree builder gives some small gate nets a root buffer that drives
+# every branch of its H-tree (up to 32), and the core_clk pad drives the
+# root gates and the ungated tree. Their loads go in groups of eight in row
+# order, each behind a copy of the buffer.
+set split_buffers 0
+foreach inst [$block getInsts] {
+  if {[$inst getName] eq "u_pad_core_clk"} {
+    set output [$inst findITerm p2c]
+    set master sg13g2_buf_16
+  } elseif {[string match clkbuf* [$inst getName]]} {
+    set output [$inst findITerm X]
+    set master [[$inst getMaster] getName]
+  } else {
+    continue
+  }
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -integer -index 2 [lsort -integer -index 1 $loads]]
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load iterm x y
+      lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $group]
+    insert_buffer -net [sta::find_net [$net getName]] -load_pins $pins -buffer_cell $master \
+      -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]] \
+      -buffer_name clkbuf_split -net_name clknet_split
+    incr split_buffers
+  }
+}
+puts "Clock buffers added to split loads over eight: $split_buffers"
+
 # Legalize the tree
 detailed_placement
 if {[catch {check_placement -verbose} message]} {

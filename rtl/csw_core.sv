@@ -278,8 +278,31 @@ module csw_core #(
     end
   end
 
-  // Outputs are out of service from the reset request until the port is back
-  assign out_of_service = tx_soft_reset | tx_reset_ack;
+  // Outputs are out of service from the reset request until the port is back.
+  // The bits and their OR come from registers, because they start long paths
+  // into the buffer addresses and the grant queues. The transmit ports take
+  // the reset bits through a register of their own, so that an output is out
+  // of service in every cycle in which its port sees the reset. An output
+  // stays out of service for a cycle after the acknowledge drops, which is
+  // the first cycle in which its port can be ready again.
+  logic [7:0] tx_port_reset;
+  logic       any_out_of_service;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      tx_port_reset <= '0;
+      out_of_service <= '0;
+      any_out_of_service <= 1'b0;
+    end else begin
+      tx_port_reset <= tx_soft_reset;
+      out_of_service <= tx_soft_reset | tx_reset_ack;
+      any_out_of_service <= (tx_soft_reset | tx_reset_ack) != 8'h00;
+    end
+  end
+
+  // Check the alignment with the ports
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) (tx_port_reset & ~out_of_service) == 8'h00);
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) any_out_of_service == (out_of_service != 8'h00));
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
 
@@ -351,6 +374,7 @@ module csw_core #(
       .rd_data_valid(rd_data_valid[p]),
       .rd_data_output(rd_data_output[p]),
       .out_of_service(out_of_service),
+      .any_out_of_service(any_out_of_service),
       .purge_bits(purge_bits[p]),
       .cell_accepted(cell_accepted[p]),
       .drop_full(drop_full[p]),
@@ -369,7 +393,7 @@ module csw_core #(
       .tx_rst_n(tx_rst_n),
       .core_clk(core_clk),
       .core_rst_n(core_rst_n),
-      .soft_reset(tx_soft_reset[p]),
+      .soft_reset(tx_port_reset[p]),
       .soft_reset_ack(tx_reset_ack[p]),
       .push(fifo_push[p]),
       .data(fifo_data[p]),
@@ -521,7 +545,7 @@ module csw_core #(
   logic [7:0][7:0] purge_bits_held;
   logic            purge_load;
 
-  assign purge_load = (out_of_service != 8'h00) || (purge_bits_held != '0);
+  assign purge_load = any_out_of_service || (purge_bits_held != '0);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -51,6 +51,7 @@ module csw_ingress #(
   output logic            rd_data_valid,
   output logic [2:0]      rd_data_output,
   input  logic [7:0]      out_of_service,
+  input  logic            any_out_of_service,
   output logic [7:0]      purge_bits,
   output logic            cell_accepted,
   output logic            drop_full,
@@ -209,7 +210,7 @@ module csw_ingress #(
 
   assign port_idle = (occupancy == 6'd0) && !cell_active && !in_valid && !word_valid && !write_pending
                      && !lookup_req && !lookup_waiting && !lookup_orphan && !result_done && !waiting && !queue_due
-                     && (out_of_service == 8'h00) && !scan_valid && !bist_wake;
+                     && !any_out_of_service && !scan_valid && !bist_wake;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -523,13 +524,13 @@ module csw_ingress #(
   assign offer_window_next = tag_read_delay[0] || tag_read_delay[1] || offer_commit || taken_wait || taken_arrive;
 
   csw_oos_scanner u_scanner (
-    .clk            (port_clk),
-    .rst_n          (rst_n),
-    .out_of_service (out_of_service),
-    .occupied       (occupancy != 6'd0),
-    .hold_next      (offer_window_next),
-    .scan_valid     (scan_valid),
-    .scan_slot      (scan_slot)
+    .clk                (port_clk),
+    .rst_n              (rst_n),
+    .any_out_of_service (any_out_of_service),
+    .occupied           (occupancy != 6'd0),
+    .hold_next          (offer_window_next),
+    .scan_valid         (scan_valid),
+    .scan_slot          (scan_slot)
   );
 
   // one port on owed serves the offer and the scanner

@@ -3,7 +3,7 @@
 module csw_oos_scanner (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic [7:0] out_of_service,
+  input  logic       any_out_of_service,
   input  logic       occupied,
   input  logic       hold_next,
   output logic       scan_valid,
@@ -30,7 +30,7 @@ module csw_oos_scanner (
     if (!rst_n) begin
       scan_valid <= 1'b0;
     end else begin
-      scan_valid <= ((out_of_service != 8'h00) || occupied) && !hold_next;
+      scan_valid <= (any_out_of_service || occupied) && !hold_next;
     end
   end
 

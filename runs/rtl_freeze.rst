@@ -28,6 +28,9 @@ global routes, fourth pass               setup -1.182 ns from the transmit ports
                                          soft-reset registers through the
                                          out-of-service logic to the buffer SRAM
                                          addresses (about 9 ns of logic)
+``register_paths``, fourth pass          taken up at 58cff2c: the out-of-service     rtl_out_of_service.rst
+                                         bits, their OR and the transmit ports'
+                                         soft resets come from registers
 ``flow/port_timing.tcl``, routed         transmit setup -1.041 ns at slow with four  routing_third_pass.rst
                                          delay stages, falling hold +0.220 ns at
                                          fast

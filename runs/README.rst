@@ -48,7 +48,7 @@ global route, third      -1.541 ns  -49.5 ns   --         0         --         -
 detailed route, third    --         --         --         --        0          --         3d8c47a    2026-12-21  routing_third_pass.rst
 routed, sign-off         -2.115 ns  -563.3 ns  -0.152 ns  --        0          --         3d8c47a    2026-12-21  routing_third_pass.rst
 clock tree, root gates   -0.980 ns  -5.4 ns    --         --        --         --         7010920    2026-12-21  routing_third_pass.rst
-global route, root gates -1.182 ns  -30.9 ns   -0.330 ns  0         --         --         7010920    2026-12-21  routing_third_pass.rst
+global route, root gate  -1.182 ns  -30.9 ns   -0.330 ns  0         --         --         7010920    2026-12-21  routing_third_pass.rst
 synthesis, OOS           --         --         --         --        --         1.511 mm2  58cff2c    2026-12-21  rtl_out_of_service.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 

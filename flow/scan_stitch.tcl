@@ -217,6 +217,31 @@ proc end_off_first_stage {order} {
   error "a segment holds only synchronizer first stages"
 }
 
+# Start a receive segment on a pin register
+# The scan input then lands on a register that the rx_data pins feed anyway.
+# Started on the nearest flop instead, a chain began on a gated header
+# register, which joined the pin registers' group at the clock checks with
+# the gate's latency.
+proc start_on_pin_register {order point} {
+  set best ""
+  foreach inst $order {
+    if {![string match {*u_rx_port.nibble*_reg} [$inst getName]]} {
+      continue
+    }
+    lassign [location $inst] x y
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "a receive segment holds no pin register"
+  }
+  set index [lsearch -exact $order $best]
+  return [concat [list $best] [lreplace $order $index $index]]
+}
+
 # Connect an input pin to a net, wherever it was before
 proc join_pin {inst pin net} {
   set iterm [$inst findITerm $pin]
@@ -263,6 +288,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set flops [snake [dict get $segments $chain $domain] [lindex $previous_point 1]]
     if {![llength $flops]} {
       continue
+    }
+    if {$domain eq "rx_clk"} {
+      set flops [start_on_pin_register $flops $previous_point]
     }
     set flops [end_off_first_stage $flops]
     foreach inst $flops {

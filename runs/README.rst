@@ -88,8 +88,11 @@ power, placed     idle 15.1%                 15%           missed  bdba7be  2026
 power, placed     partial 46.3%              40%           missed  bdba7be  2026-12-20  power_idle.rst
 reset-x, RTL      0 of 125 signals unknown   none unknown  pass    bdba7be  2026-12-20  power_idle.rst
 monitor, bench    3 of 3 idle cells          no error      pass    2b200c1  2026-12-21  gatesim_random_start.rst
+power, routed     idle 24.5%                 15%           missed  3d8c47a  2026-12-21  power_clock_tree.rst
+power, routed     partial 57.2%              40%           missed  3d8c47a  2026-12-21  power_clock_tree.rst
 ================  =========================  ============  ======  =======  ==========  =================
 
 The placed figures use the database of the flow run of the commit named in
 the row (for the checks' own commits, 24f00e7), before the clock tree and
-routing.
+routing. The routed figures are those of the routed third pass, whose clock
+trees take 10.7 of the 14.9 mW idle figure.

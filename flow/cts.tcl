@@ -183,9 +183,15 @@ foreach gate $root_gates {
 # Buffer the wires to and from the moved enable registers
 # A port's enable register also feeds the port's own logic, 2.7 mm from the
 # entry for the southern ports. Left unbuffered until global routing, those
-# wires missed setup by up to 8.8 ns at the tree.
+# wires missed setup by up to 8.8 ns at the tree. The scan enable and
+# test_mode constants are lifted for this repair, as for the first one: the
+# moved gates and registers left scan enable pins at 3.7 ns of transition
+# against 2.51 ns, and the clock muxes' select at 3.0 ns.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design
+read_constraints constraints/csw_chip_func.sdc
 
 # Take the root gates' clock pins off the tree
 # They are clocked from the pad's net once the tree is built.
@@ -405,6 +411,55 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock buffers added to split loads over eight: $split_buffers"
+
+# Size the leaf buffers down
+# The tree builder puts a sg13g2_buf_16 at every level, also on leaves that
+# drive four to eight clock pins close by. Each leaf takes the smallest
+# buffer, sg13g2_buf_2 and up, whose slowest clock pin stays within
+# 0.16 ns of transition at the slow corner. In an analysis session on the
+# routed third pass this took 3.2 mW off the idle clock power for 0.03 ns of
+# insertion.
+estimate_parasitics -placement
+set leaf_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set leaf_slew_limit 0.16
+set leaf_counts [dict create]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL" || ![string match clk* [$output getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [pin_of $iterm]
+    }
+  }
+  set leaf [llength $loads]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+    }
+  }
+  if {!$leaf} {
+    continue
+  }
+  set sta_inst [sta::find_instance [$inst getName]]
+  foreach master $leaf_masters {
+    replace_cell $sta_inst $master
+    set worst 0.0
+    foreach pin $loads {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $leaf_slew_limit} {
+      break
+    }
+  }
+  dict incr leaf_counts $master
+}
+puts "Leaf buffers sized: $leaf_counts"
 
 # Legalize the tree
 detailed_placement

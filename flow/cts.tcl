@@ -461,6 +461,73 @@ foreach inst [$block getInsts] {
 }
 puts "Leaf buffers sized: $leaf_counts"
 
+# Delay each SRAM's clock toward balance
+# An SRAM hangs on the parent net of a leaf, a stage above the registers
+# around it, and the registers that drive its address sit behind further
+# gates. On the fifth pass's tree its inputs missed setup by up to 1.95 ns
+# while its outputs kept 0.86 to 1.57 ns. Buffers of about 0.1 ns go in
+# front of its clock pins until it is clocked later by half the difference,
+# its inputs keep 0.5 ns, or its outputs would keep less than 0.3 ns. The
+# hold repair that follows takes up what the later clock costs at its
+# inputs.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set sram_output_margin 0.3
+set sram_input_margin 0.5
+set sram_stage_delay 0.1
+proc sram_slacks {sram} {
+  set inputs 1e30
+  set outputs 1e30
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match *CLK [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set slack [get_property [pin_of $iterm] slack_max]
+    if {![string is double -strict $slack] || $slack > 1e6} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set outputs [expr {min($outputs, $slack)}]
+    } else {
+      set inputs [expr {min($inputs, $slack)}]
+    }
+  }
+  return [list $inputs $outputs]
+}
+set sram_delay_buffers 0
+dict for {sram pins} $sram_clock_pins {
+  lassign [sram_slacks $sram] inputs outputs
+  if {$inputs >= 0 || $outputs > 1e6} {
+    continue
+  }
+  set shift [expr {min(($outputs - $inputs) / 2.0, $outputs - $sram_output_margin, $sram_input_margin - $inputs)}]
+  set clock_pin [pin_of [$sram findITerm A_CLK]]
+  set start [get_property $clock_pin arrival_max_rise]
+  lassign [[$sram findITerm A_CLK] getAvgXY] found pin_x pin_y
+  set added 0
+  set batch [expr {int($shift / $sram_stage_delay)}]
+  while {$shift > 0 && $added < 16} {
+    for {set stage 0} {$stage < max(1, $batch)} {incr stage} {
+      set net [[$sram findITerm A_CLK] getNet]
+      insert_buffer -net [sta::find_net [$net getName]] -load_pins [lmap pin {A_CLK A_BIST_CLK} {pin_of [$sram findITerm $pin]}] \
+        -buffer_cell sg13g2_buf_2 -buffer_name sram_clock_delay -net_name sram_clock_delayed \
+        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+      incr added
+    }
+    estimate_parasitics -placement
+    if {[get_property $clock_pin arrival_max_rise] - $start >= $shift - 0.05} {
+      break
+    }
+    set batch 1
+  }
+  incr sram_delay_buffers $added
+  lassign [sram_slacks $sram] after_inputs after_outputs
+  puts [format "SRAM %s clocked %.3f ns later through %d buffers: inputs %.3f to %.3f ns, outputs %.3f to %.3f ns" \
+    [$sram getName] [expr {[get_property $clock_pin arrival_max_rise] - $start}] $added $inputs $after_inputs $outputs $after_outputs]
+}
+puts "SRAM clock delay buffers: $sram_delay_buffers"
+
 # Legalize the tree
 detailed_placement
 if {[catch {check_placement -verbose} message]} {

@@ -14,8 +14,7 @@ module csw_buffer_arbiter (
   input  logic [31:0]     tag_write_data,
   output logic            tag_write_grant,
   input  logic [7:0]      rd_req,
-  input  logic [7:0][5:0] rd_slot,
-  input  logic [7:0][3:0] rd_word,
+  input  logic [7:0][8:0] rd_address,
   output logic [7:0]      rd_ack,
   output logic            rd_data_valid,
   output logic [2:0]      rd_data_output,
@@ -31,10 +30,10 @@ module csw_buffer_arbiter (
   logic [7:0]      masked;
   logic [7:0]      chosen;
   logic [2:0]      chosen_index;
-  logic [5:0]      chosen_slot;
-  logic [3:0]      chosen_word;
+  logic [8:0]      chosen_address;
   logic [5:0]      access_slot;
   logic [3:0]      access_word;
+  logic [8:0]      access_address;
   logic [1:0]      read_valid_delay;
   logic [1:0][2:0] read_output_delay;
 
@@ -71,11 +70,9 @@ module csw_buffer_arbiter (
   assign rd_ack = payload_turn ? chosen : 8'h00;
 
   always_comb begin
-    chosen_slot = '0;
-    chosen_word = '0;
+    chosen_address = '0;
     for (int j = 0; j < 8; j++) begin
-      chosen_slot = chosen_slot | (chosen[j] ? rd_slot[j] : 6'd0);
-      chosen_word = chosen_word | (chosen[j] ? rd_word[j] : 4'd0);
+      chosen_address = chosen_address | (chosen[j] ? rd_address[j] : 9'd0);
     end
   end
 
@@ -92,7 +89,9 @@ module csw_buffer_arbiter (
   assign ram_ren = tag_read_valid || (rd_ack != 8'h00);
   assign ram_wdata = write_valid ? write_data : tag_write_data;
 
-  // pick the slot and word, then form the one address 14 x slot + word
+  // Form the port's own address 14 x slot + word here. A payload read comes
+  // with its address already formed, so the output's request passes no adder
+  // on its way to the macro.
   always_comb begin
     if (tag_read_valid) begin
       access_slot = tag_read_slot;
@@ -100,16 +99,14 @@ module csw_buffer_arbiter (
     end else if (write_valid) begin
       access_slot = write_slot;
       access_word = write_word;
-    end else if (tag_write_valid) begin
+    end else begin
       access_slot = write_slot;
       access_word = 4'd1;
-    end else begin
-      access_slot = chosen_slot;
-      access_word = chosen_word;
     end
   end
 
-  assign ram_address = ({3'b000, access_slot} << 4) - ({3'b000, access_slot} << 1) + {5'b00000, access_word};
+  assign access_address = ({3'b000, access_slot} << 4) - ({3'b000, access_slot} << 1) + {5'b00000, access_word};
+  assign ram_address = payload_turn ? chosen_address : access_address;
 
   // mark payload data two cycles after the ack
   always_ff @(posedge clk or negedge rst_n) begin

@@ -118,8 +118,7 @@ module csw_core #(
   logic [7:0][31:0]      fifo_data;
   logic [7:0]            fifo_soc;
   logic [7:0][7:0]       rd_req_to;
-  logic [7:0][5:0]       rd_slot;
-  logic [7:0][3:0]       rd_word;
+  logic [7:0][8:0]       rd_address;
   logic [7:0][7:0]       rd_ack_from;
   logic [7:0][31:0]      rd_data;
   logic [7:0]            rd_data_valid;
@@ -367,8 +366,7 @@ module csw_core #(
       .rel_port(rel_port),
       .rel_slot(rel_slot),
       .rd_req(rd_req_to[p]),
-      .rd_slot(rd_slot),
-      .rd_word(rd_word),
+      .rd_address(rd_address),
       .rd_ack(rd_ack_from[p]),
       .rd_data(rd_data[p]),
       .rd_data_valid(rd_data_valid[p]),
@@ -504,8 +502,7 @@ module csw_core #(
     .fifo_data(fifo_data),
     .fifo_soc(fifo_soc),
     .rd_req_to(rd_req_to),
-    .rd_slot(rd_slot),
-    .rd_word(rd_word),
+    .rd_address(rd_address),
     .rd_ack_from(rd_ack_from),
     .xbar_valid(xbar_valid),
     .xbar_data(xbar_data),

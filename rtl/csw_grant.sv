@@ -15,8 +15,7 @@ module csw_grant (
   output logic [7:0][31:0]     fifo_data,
   output logic [7:0]           fifo_soc,
   output logic [7:0][7:0]      rd_req_to,
-  output logic [7:0][5:0]      rd_slot,
-  output logic [7:0][3:0]      rd_word,
+  output logic [7:0][8:0]      rd_address,
   input  logic [7:0][7:0]      rd_ack_from,
   input  logic [7:0]           xbar_valid,
   input  logic [7:0][31:0]     xbar_data,
@@ -128,13 +127,13 @@ module csw_grant (
     end
 
     assign rd_ack[j] = rd_ack_from[head_port[j]][j];
-    assign rd_slot[j] = head_slot[j];
 
     csw_transfer_engine u_engine (
       .clk(clk),
       .rst_n(rst_n),
       .out_of_service(out_of_service[j]),
       .grant_ready(head_ready[j]),
+      .grant_slot(head_slot[j]),
       .grant_pt_clp(head_pt_clp[j]),
       .release_free(!release_pending[j]),
       .header_req(header_req[j]),
@@ -142,7 +141,7 @@ module csw_grant (
       .header_valid(header_valid[j]),
       .header_entry(ram_rdata),
       .rd_req(rd_req[j]),
-      .rd_word(rd_word[j]),
+      .rd_address(rd_address[j]),
       .rd_ack(rd_ack[j]),
       .xbar_valid(xbar_valid[j]),
       .xbar_data(xbar_data[j]),

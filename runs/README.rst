@@ -50,6 +50,7 @@ routed, sign-off         -2.115 ns  -563.3 ns  -0.152 ns  --        0          -
 clock tree, root gates   -0.980 ns  -5.4 ns    --         --        --         --         7010920    2026-12-21  routing_third_pass.rst
 global route, root gate  -1.182 ns  -30.9 ns   -0.330 ns  0         --         --         7010920    2026-12-21  routing_third_pass.rst
 synthesis, OOS           --         --         --         --        --         1.511 mm2  58cff2c    2026-12-21  rtl_out_of_service.rst
+synthesis, read address  --         --         --         --        --         1.518 mm2  cee854d    2026-12-21  rtl_buffer_read.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The global placement area is the placer's own figure (cells and buffers as
@@ -91,6 +92,7 @@ reset-x, RTL      0 of 125 signals unknown   none unknown  pass    bdba7be  2026
 monitor, bench    3 of 3 idle cells          no error      pass    2b200c1  2026-12-21  gatesim_random_start.rst
 power, routed     idle 24.5%                 15%           missed  3d8c47a  2026-12-21  power_clock_tree.rst
 power, routed     partial 57.2%              40%           missed  3d8c47a  2026-12-21  power_clock_tree.rst
+reset-x, RTL      0 of 125 signals unknown   none unknown  pass    cee854d  2026-12-21  rtl_buffer_read.rst
 ================  =========================  ============  ======  =======  ==========  =================
 
 The placed figures use the database of the flow run of the commit named in

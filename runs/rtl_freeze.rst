@@ -31,6 +31,9 @@ global routes, fourth pass               setup -1.182 ns from the transmit ports
 ``register_paths``, fourth pass          taken up at 58cff2c: the out-of-service     rtl_out_of_service.rst
                                          bits, their OR and the transmit ports'
                                          soft resets come from registers
+``register_paths``, fifth pass           taken up at cee854d: the read request and   rtl_buffer_read.rst
+                                         the payload read address leave the
+                                         transfer engines from registers
 ``flow/port_timing.tcl``, routed         transmit setup -1.041 ns at slow with four  routing_third_pass.rst
                                          delay stages, falling hold +0.220 ns at
                                          fast

@@ -29,11 +29,14 @@ edge_seal = layout.layer(39, 0)
 activ_filler = layout.layer(1, 22)
 gatpoly_filler = layout.layer(5, 22)
 
-# Fill inside the seal ring only
+# Fill inside the seal ring only, with the cells' clearance from it
+# The ring's corners are stepped in Activ and pSD, and a GatPoly filler
+# against the hole's edge came within 1.1 um of one (GFil.d).
 seal = db.Region(top.begin_shapes_rec(edge_seal)).merged()
 frame = seal.holes()
 if frame.is_empty():
     sys.exit("no seal ring found: the fill needs its inner edge")
+frame.size(-int(round(clearance / dbu)))
 print(f"fill frame: {frame.bbox().to_dtype(dbu)}")
 
 # Keep out of every cell with front-end layers, with its clearance

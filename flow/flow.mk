@@ -109,13 +109,13 @@ $(BUILD)/8_eco.odb: $(BUILD)/7_detail_route.odb flow/eco.tcl flow/finish.tcl $(S
 $(BUILD)/route.png: $(BUILD)/final.def flow/image.py
 	$(PYTHON) flow/image.py $(BUILD)/final.def $@ > $(BUILD)/route_image.log 2>&1 || (tail $(BUILD)/route_image.log; exit 1)
 
-# Stream the layout, then add the seal ring, the front-end fill and the
-# metal fill in its top cell
+# Stream the layout, then add the seal ring, the front-end fill, the kit's
+# metal fill and a closer metal fill after it, in its top cell
 # The kit's seal ring script passes its width to the ring's Y axis and its
 # height to X, so the die's width goes in as height.
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
-$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py flow/fill.py
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py flow/fill.py flow/metal_fill.py
 	date +%s > $(BUILD)/8_gds.start
 	$(PYTHON) flow/gds.py $(BUILD)/final.def $(BUILD)/8_streamed.gds 2>&1 | tee $(BUILD)/8_gds.log; \
 	  test $${PIPESTATUS[0]} -eq 0
@@ -127,7 +127,9 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py flow/fill.py
 	$(PYTHON) flow/fill.py $(BUILD)/8_sealed.gds $(BUILD)/8_front_end_fill.gds 2>&1 | tee -a $(BUILD)/8_gds.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	$(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
-	  -rd output_file=$(BUILD)/8_filled.gds -rd no_activ $(BUILD)/8_front_end_fill.gds >> $(BUILD)/8_gds.log 2>&1 || { tail $(BUILD)/8_gds.log; exit 1; }
+	  -rd output_file=$(BUILD)/8_kit_fill.gds -rd no_activ $(BUILD)/8_front_end_fill.gds >> $(BUILD)/8_gds.log 2>&1 || { tail $(BUILD)/8_gds.log; exit 1; }
+	$(PYTHON) flow/metal_fill.py $(BUILD)/8_kit_fill.gds $(BUILD)/8_filled.gds 2>&1 | tee -a $(BUILD)/8_gds.log; \
+	  test $${PIPESTATUS[0]} -eq 0
 	mv $(BUILD)/8_filled.gds $@
 	echo "gds: $$(( $$(date +%s) - $$(cat $(BUILD)/8_gds.start) )) s" | tee $(BUILD)/8_gds.time
 

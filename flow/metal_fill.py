@@ -1,0 +1,75 @@
+"""Metal2 to Metal5 fill of csw_chip, added to the kit's."""
+import sys
+import time
+
+import klayout.db as db
+
+gds_in, gds_out = sys.argv[1], sys.argv[2]
+top_name = "csw_chip"
+
+# Fill squares and their spacing
+# The kit's fill script keeps 1.5 um to 2 um between its squares on a fixed
+# grid, which left the core's 800 um windows at 20% to 24% of Metal2 to
+# Metal5 against 25% (MxFil.h) and Metal2 at 34.5% of the chip against 35%
+# (M2.j). This fill runs after it: squares of 2 um, then of 1 um, go in
+# what is left, 0.42 um from each other, from the kit's squares and from the
+# layer's own metal (MxFil.a1, MxFil.b), and 1 um off the TRANS marker
+# (MxFil.d). The grid origin is chosen in each free polygon, so a channel
+# between routes takes a row of squares wherever one fits.
+spacing = 0.42
+square_sizes = (2.0, 1.0)
+metal_layers = {"Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+
+layout = db.Layout()
+layout.read(gds_in)
+top = layout.cell(top_name)
+if top is None:
+    sys.exit(f"{gds_in} has no cell {top_name}")
+dbu = layout.dbu
+
+
+def shapes(number, datatype):
+    index = layout.find_layer(number, datatype)
+    if index is None:
+        return db.Region()
+    region = db.Region(top.begin_shapes_rec(index))
+    region.merge()
+    return region
+
+
+def micron(value):
+    return int(round(value / dbu))
+
+
+# Fill inside the seal ring only, off the TRANS marker and no-fill layers
+seal = shapes(39, 0)
+frame = seal.holes()
+if frame.is_empty():
+    sys.exit("no seal ring found: the fill needs its inner edge")
+trans = shapes(26, 0)
+no_metal_fill = shapes(160, 0)
+print(f"fill frame: {frame.bbox().to_dtype(dbu)}")
+
+for name, number in metal_layers.items():
+    start = time.time()
+    metal = shapes(number, 0) + shapes(number, 2) + shapes(number, 22)
+    blocked = metal.sized(micron(spacing / 2)) + trans.sized(micron(1.0)) + no_metal_fill
+    blocked += shapes(number, 23) + shapes(number, 24)
+    free = frame - blocked
+    target = layout.layer(number, 22)
+    placed = 0
+    for size in square_sizes:
+        cell = layout.create_cell(f"csw_{name.lower()}_fill_{int(size * 1000)}")
+        cell.shapes(target).insert(db.DBox(0.0, 0.0, size, size))
+        footprint = db.DBox(-spacing / 2, -spacing / 2, size + spacing / 2, size + spacing / 2).to_itype(dbu)
+        remaining = db.Region()
+        before = top.child_instances()
+        top.fill_region(free, cell.cell_index(), footprint, None, None, db.Vector(), remaining, db.Box())
+        count = top.child_instances() - before
+        placed += count * size * size
+        free = remaining
+        print(f"{name}: {count} squares of {size:.1f} um")
+    print(f"{name}: {placed:.0f} um2 of fill in {time.time() - start:.0f} s")
+
+layout.write(gds_out)
+print(f"wrote {gds_out}")

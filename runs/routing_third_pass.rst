@@ -149,6 +149,50 @@ also give the slow clock pins. The routing item counts the bond-pad ports:
 a padded chip has its signal ports on TopMetal2, while no signal wire runs
 above Metal5.
 
+Layout decks
+------------
+
+The decks were run again on their own, ``signoff run signoff/csw_chip.toml
+--only drc,lvs`` on the same GDS, and reported after 99 minutes (LVS) and
+107 minutes (DRC). LVS passes 25 of 25 items with the SRAMs, pads and bond
+pads as the kit's black boxes. The DRC deck's rule set is clean, and the
+misses are all fill and density:
+
+=============  =====  ====================================================
+Rule           Count  Finding
+=============  =====  ====================================================
+M2.j           1      Metal2 at 34.48% of the chip, at least 35%
+M2Fil.h        11     800 um windows under 25% of Metal2 and its fill
+M3Fil.h        10     the same on Metal3
+M4Fil.h        6      the same on Metal4
+M5Fil.h        11     the same on Metal5
+GFil.d         1      a GatPoly filler 1.1 um or less from the seal
+                      ring's Activ at its north-east corner
+=============  =====  ====================================================
+
+The windows lie in the core's logic (x 400 to 1600 um), where the routes
+leave gaps too narrow for the kit's fill squares, 1 to 3.5 um on a fixed
+grid 1.5 to 2 um apart, and over the SRAM column, which carries no Metal5.
+``flow/metal_fill.py`` now adds squares of 2 um and then 1 um after the
+kit's fill, 0.42 um from each other and from the layer's metal, with the
+grid origin chosen in each free polygon. On this GDS it adds 0.10 mm2 on
+each of Metal2 to Metal5. Measured in 800 um windows at a 400 um step with
+KLayout (a script of the session, not the deck):
+
+=======  ===================  ===================  ===========================
+Layer    Chip, kit fill       Chip, both fills     Windows under 25%, both
+=======  ===================  ===================  ===========================
+Metal2   34.5% (deck)         37.2%                6 (worst 23.3%)
+Metal3   41.3% (deck)         45.1%                6 (worst 23.4%)
+Metal4   42.5% (deck)         47.2%                0 (worst 27.4%)
+Metal5   43.3% (deck)         49.0%                0 (worst 32.2%)
+=======  ===================  ===================  ===========================
+
+The remaining Metal2 and Metal3 windows are in the logic between x 800 and
+1600 um, where what is left between routes is under the 1.84 um a 1 um
+square needs with its spacing. The front-end fill now keeps its 1.5 um
+clearance from the seal ring's inner edge too.
+
 Own checks on the final database
 --------------------------------
 

@@ -51,6 +51,11 @@ clock tree, root gates   -0.980 ns  -5.4 ns    --         --        --         -
 global route, root gate  -1.182 ns  -30.9 ns   -0.330 ns  0         --         --         7010920    2026-12-21  routing_third_pass.rst
 synthesis, OOS           --         --         --         --        --         1.511 mm2  58cff2c    2026-12-21  rtl_out_of_service.rst
 synthesis, read address  --         --         --         --        --         1.518 mm2  cee854d    2026-12-21  rtl_buffer_read.rst
+detailed place, pass 5   -0.875 ns  --         --         --        --         --         c61d69f    2026-12-21  clock_tree_fifth_pass.rst
+clock tree, pass 5       -1.918 ns  --         --         --        --         --         c61d69f    2026-12-21  clock_tree_fifth_pass.rst
+global route, pass 5     -2.137 ns  --         --         0         --         --         c61d69f    2026-12-21  clock_tree_fifth_pass.rst
+detailed place, pass 6   +0.069 ns  0.0 ns     --         --        --         --         8a49a34    2026-12-21  clock_tree_fifth_pass.rst
+clock tree, pass 6       -1.183 ns  --         --         --        --         --         8a49a34    2026-12-21  clock_tree_fifth_pass.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The global placement area is the placer's own figure (cells and buffers as

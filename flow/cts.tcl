@@ -437,9 +437,14 @@ foreach inst [$block getInsts] {
       lappend loads [pin_of $iterm]
     }
   }
+  # A buffer that drives another buffer or a clock gate is not a leaf: a
+  # smaller one there delays the whole subtree behind it. On the fifth pass
+  # the core_clk pad's split buffers, which drive the root gates, were
+  # sized down to sg13g2_buf_2 and added 0.18 ns to every gated register.
   set leaf [llength $loads]
   foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    set load_master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ([string match sg13g2_buf_* $load_master] || $load_master eq $clock_gate_master)} {
       set leaf 0
     }
   }

@@ -43,7 +43,7 @@ Figures are from the commit and run named in each row; runs/ has the records.
 | Global routing | no overflow | 0 overflowing edges | 61a824d, `runs/routing_second_pass.rst` |
 | Setup after global routing, `core_clk` | met | -1.182 ns, 127 endpoints (root-gate trees); -1.541 ns, 145 endpoints before | 7010920 on the third pass's placement, `runs/routing_third_pass.rst` |
 | Detailed routing | no violation | 0 after 19 rounds, 3 h 53 min at 13 threads; 245 antenna nets left | third pass, `runs/routing_third_pass.rst` |
-| Full sign-off on the GDS | SIGNOFF PASS | antenna, electrical, clocks and routing fail, slack open, the other reported checks pass; the DRC and LVS decks had not reported | third pass, `signoff run signoff/csw_chip.toml`, `runs/routing_third_pass.rst` |
+| Full sign-off on the GDS | SIGNOFF PASS | antenna, electrical, clocks and routing fail, slack open, the other reported checks pass; in a run of the decks alone LVS passes 25 of 25 and DRC fails on fill density only (Metal2 34.48% against 35%, 800 um windows under 25% on Metal2 to Metal5, one front-end filler at the seal ring) | third pass, `signoff run signoff/csw_chip.toml` and `--only drc,lvs`, `runs/routing_third_pass.rst` |
 
 ## Status
 
@@ -55,9 +55,9 @@ fill, seal ring and metal fill to a GDS, and the whole sign-off ran on it
 (`runs/routing_third_pass.rst`). Of the checks that reported, the logic,
 equivalence, gate-level, crossing, grid, power and IR checks pass, while
 antennas, the electrical limits, the clocks and the routing layer fail and
-timing is open. The layout decks (DRC and LVS) had not reported when this
-was written, so the run has no verdict yet. **The design is not signed
-off.**
+timing is open. Run on their own on the same GDS, the layout decks gave
+LVS PASS and a DRC that fails only on fill density; `flow/metal_fill.py`
+since adds a closer metal fill. **The design is not signed off.**
 
 The RTL is frozen at bdba7be (`runs/rtl_freeze.rst`). Every RTL change after
 it needs a reason from a report, a review or a failing test, recorded in

@@ -264,7 +264,12 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
   -distance_between_buffers 800 -apply_ndr none
 
 # Buffer the runs from the pads to the tree roots
-repair_clock_nets -max_wire_length 800
+# At 800 um the repair put seven buffers of 0.13 to 0.19 ns each on the
+# seventh pass's slowest core_clk branch (3.698 ns of insertion at
+# placement, to port 7's ingress registers), and the resizer warns that a
+# limit under 1471 um lengthens wire delays (RSZ-0065): a sg13g2_buf_16
+# drives 1.5 mm of Metal3 for about 0.1 ns of wire delay.
+repair_clock_nets -max_wire_length 1500
 
 # Clock the root gates straight from the pad
 # They were taken off the pad's net before the tree was built: left on it

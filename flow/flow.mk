@@ -90,9 +90,14 @@ $(BUILD)/6_1_global_route.odb: $(BUILD)/5_cts.odb flow/global_route.tcl $(SETUP)
 	SECONDS=0; $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/6_global_route.log; status=$${PIPESTATUS[0]}; \
 	  echo "global_route: $$SECONDS s" | tee $(BUILD)/6_global_route.time; test $$status -eq 0
 
-$(BUILD)/6_global_route.odb: $(BUILD)/6_1_global_route.odb flow/global_route_repair.tcl $(SETUP) $(SDC)
+$(BUILD)/6_2_global_route_sized.odb: $(BUILD)/6_1_global_route.odb flow/global_route_repair.tcl $(SETUP) $(SDC)
 	SECONDS=0; $(OPENROAD) flow/global_route_repair.tcl 2>&1 | tee $(BUILD)/6_global_route_repair.log; status=$${PIPESTATUS[0]}; \
 	  echo "global_route_repair: $$SECONDS s" | tee $(BUILD)/6_global_route_repair.time; test $$status -eq 0
+
+# Then buffer the paths that sizing and pin swaps left failing
+$(BUILD)/6_global_route.odb: $(BUILD)/6_2_global_route_sized.odb flow/global_route_buffer.tcl $(SETUP) $(SDC)
+	SECONDS=0; $(OPENROAD) flow/global_route_buffer.tcl 2>&1 | tee $(BUILD)/6_global_route_buffer.log; status=$${PIPESTATUS[0]}; \
+	  echo "global_route_buffer: $$SECONDS s" | tee $(BUILD)/6_global_route_buffer.time; test $$status -eq 0
 
 $(BUILD)/7_detail_route.odb $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.spef &: $(BUILD)/6_global_route.odb flow/detail_route.tcl flow/finish.tcl $(SETUP) $(SDC)
 	SECONDS=0; $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/7_detail_route.log; status=$${PIPESTATUS[0]}; \

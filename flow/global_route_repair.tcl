@@ -59,9 +59,9 @@ global_connect
 check_antennas -report_file $build/6_antennas.rpt
 
 estimate_parasitics -global_routing
-report_setup 6_global_route
-report_register_paths 6_global_route 10
+report_setup 6_2_global_route_sized
+report_register_paths 6_2_global_route_sized 10
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-puts [format "6_global_route: worst hold slack %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts [format "6_2_global_route_sized: worst hold slack %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-write_db $build/6_global_route.odb
+write_db $build/6_2_global_route_sized.odb

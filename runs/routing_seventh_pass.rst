@@ -1,0 +1,104 @@
+Routing, seventh pass
+=====================
+
+Runs: the RTL of 8a49a34 (registered out-of-service bits and payload read
+address) with every flow change since the third pass, from synthesis to
+the GDS on a machine whose build folders had been lost. Thread counts,
+which decide the results: placement 12 (``FLOW_THREADS=12``), tree 4,
+global routing and its sizing repair 8, the buffering repair 6, detailed
+routing 14 (``FLOW_ROUTE_THREADS=14``). The flow is that of 257c631, with
+the buffering repair run by hand as a session of its own on the sized
+database; ccdeaa5 commits it as ``flow/global_route_buffer.tcl``, with the
+same commands in the same order. Figures are at the slow corner unless
+named.
+
+Synthesis and placement
+-----------------------
+
+78,501 cells, 3.64 mm2 with the SRAMs and pads (``synth_stat.rpt``). At
+detailed placement, with ideal clocks, ``core_clk`` registers meet timing
+(worst +0.069 ns), as on the sixth pass. The transmit pins read -2.7 ns
+there, since their budgets follow the tree. The floorplan check
+(``scripts/check_floorplan.tcl``) passes all 41 items, among them scan
+balance (2,064 and 2,063 flops), lockups and segment ends.
+
+Clock trees
+-----------
+
+The first tree (6e5ea68) read 3.698 ns of ``core_clk`` insertion at
+placement with the clock script. Its slowest branch, to port 7's ingress
+registers, ran through seven buffers that ``repair_clock_nets
+-max_wire_length 800`` had put on the long tree nets (``wire*`` and
+``max_length*``, 0.13 to 0.19 ns each), while the resizer itself warned
+that a limit under 1471 um lengthens wire delays (RSZ-0065). 257c631 sets
+1500 um, and the tree was built again on the same placement:
+
+=======================================  ================  ================
+Figure                                   800 um (6e5ea68)  1500 um (257c631)
+=======================================  ================  ================
+setup after the tree, before repair      -1.137 ns, 197    -0.825 ns, 120
+setup after the tree's repair            -0.005 ns, 1      -0.083 ns, 2
+functional hold buffers                  4,580             4,996
+shift hold, after its repair             +0.028 ns         +0.020 ns
+``core_clk`` insertion (limit 3.5 ns)    3.698 ns          3.575 ns
+``core_clk`` register skew               1.822 ns          1.659 ns
+``rx_clk``, ``tx_clk`` insertion         2.904, 2.823 ns   2.791, 2.801 ns
+receive, transmit pin register spread    0.215, 0.246 ns   0.102, 0.135 ns
+flip-flops behind clock gates            97.1%             97.1%
+=======================================  ================  ================
+
+The clock figures are from ``make -f flow/flow.mk clocks-check`` on each
+tree database (placement parasitics). Insertion still misses by 0.075 ns.
+The slowest register is now behind the switch gate: its tree's root buffer
+``clkbuf_0_u_core.switch_clk`` (``sg13g2_buf_16``) drives 0.41 pF across
+the core to eight branches and takes 0.965 ns, a third of the insertion.
+
+At the pins with the first tree (``make -f flow/flow.mk ports``, one
+corner a session): transmit setup -0.095 ns at slow with four delay stages
+(met with three), transmit falling-data hold +0.312 ns at fast, receive
+hold +1.507 ns at slow and +1.049 ns at fast.
+
+Global routing
+--------------
+
+Three layer adjustments were routed side by side on the first tree, with
+``congestion_iterations 50``:
+
+=============================  ===============  ==========  ==========  ===========
+Adjustment, Metal2 to Metal5   Overflow         Metal2      Metal5      Wire length
+=============================  ===============  ==========  ==========  ===========
+0.3, 0.25, 0.1, 0.1 (flow's)   0, in 106 s      417,728     93,224      12.10 m
+0.5, 0.4, 0.15, 0.15           0 after 28       335,412     223,096     13.32 m
+                               rounds, 24 min
+0.65, 0.5, 0.15, 0.15          stopped at       --          --          --
+                               round 16
+=============================  ===============  ==========  ==========  ===========
+
+The Metal2 and Metal5 columns are the router's demand in its own units
+(``GRT`` usage table). The router leaves Metal5 nearly empty with the
+flow's adjustment (5.5% of its resources). The
+second row would take demand off Metal2, whose crowding slowed the third
+pass's detailed routing, but costs 10% of wire and 24 minutes, and was not
+taken further; the second tree was routed with the flow's adjustment (0
+overflow, Metal2 39.1%).
+
+The repair that sizes and swaps pins took setup from -1.655 ns on 957
+endpoints to -1.330 ns on 78 (total -14.4 ns). The worst path, from port
+6's ``lookup_req`` to the lookup unit's ``issue_vci_outside``, spent 1.0 ns
+in a ``sg13g2_o21ai_1`` driving 0.109 pF with 1.14 ns of slew, a cell the
+kit has in one size only, and 0.8 ns in clock skew (launch 3.42 ns, capture
+2.61 ns). A second repair with buffering, capped at 2% of the instances,
+added 68 buffers and resized 47 cells:
+
+===================================  ==================  ==================
+Figure, global routes                Sizing repair       Buffering repair
+===================================  ==================  ==================
+``core_clk`` setup                   -1.330 ns, 78       -0.541 ns, 5
+total negative slack                 -14.4 ns            -0.8 ns
+receive-clock register setup         +0.045 ns           +1.040 ns
+===================================  ==================  ==================
+
+The worst register paths after it (``6_2_global_route_register_paths.rpt``): port 6's lookup request into
+``issue_vci_outside`` (-0.541 ns) and ``issue_address[0]`` (-0.099 ns),
+and ports 5 and 7's arbiter tag into ``occupancy[0]`` and
+``offer_valid`` (-0.077 and -0.015 ns).

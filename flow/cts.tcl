@@ -291,14 +291,6 @@ foreach gate $root_gates {
     -buffer_name root_gate_buffer -net_name root_gate_trunk
 }
 
-# Repeat the trunks from the root gates to their trees
-# These nets come after the repair above: the switch gate's ran 2.6 mm from
-# the north entry to its tree's root buffer in one stage, and the ports'
-# 1.1 to 3.0 mm. In an analysis session on the seventh pass's tree this
-# took the slowest core_clk register from 3.575 ns to 3.434 ns at
-# placement (3.460 ns at 1000 um).
-repair_clock_nets -max_wire_length 1500
-
 # Tell whether a net hangs, through buffers alone, on the root net given
 proc on_tree {net root} {
   for {set depth 0} {$depth < 40} {incr depth} {
@@ -489,6 +481,16 @@ puts "Leaf buffers sized: $leaf_counts"
 # hold repair that follows takes up what the later clock costs at its
 # inputs.
 set_propagated_clock [all_clocks]
+
+# Repeat the trunks from the root gates to their trees
+# These nets come after the repair above: the switch gate's ran 2.6 mm from
+# the north entry to its tree's root buffer in one stage, and the ports'
+# 1.1 to 3.0 mm. In an analysis session on the seventh pass's tree this
+# took the slowest core_clk register from 3.575 ns to 3.434 ns at
+# placement (3.460 ns at 1000 um). Called right after the root gates'
+# buffers went in, it found no long wire: it runs here, once the clocks are
+# propagated again.
+repair_clock_nets -max_wire_length 1500
 estimate_parasitics -placement
 set sram_output_margin 0.3
 set sram_input_margin 0.5

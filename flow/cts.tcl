@@ -417,6 +417,18 @@ foreach inst [$block getInsts] {
 }
 puts "Clock buffers added to split loads over eight: $split_buffers"
 
+# Repeat the trunks from the root gates to their trees
+# These nets come after the repair above: the switch gate's ran 2.6 mm from
+# the north entry to its tree's root buffer in one stage, and the ports'
+# 1.1 to 3.0 mm. In an analysis session on the seventh pass's tree this
+# took the slowest core_clk register from 3.575 ns to 3.434 ns at
+# placement (3.460 ns at 1000 um). Called right after the root gates'
+# buffers went in, it found no long wire, and after the leaf sizing's
+# parasitics the next estimate stopped with EST-0104: it runs here, with
+# the clocks propagated again and ahead of any estimate.
+set_propagated_clock [all_clocks]
+repair_clock_nets -max_wire_length 1500
+
 # Size the leaf buffers down
 # The tree builder puts a sg13g2_buf_16 at every level, also on leaves that
 # drive four to eight clock pins close by. Each leaf takes the smallest
@@ -481,16 +493,6 @@ puts "Leaf buffers sized: $leaf_counts"
 # hold repair that follows takes up what the later clock costs at its
 # inputs.
 set_propagated_clock [all_clocks]
-
-# Repeat the trunks from the root gates to their trees
-# These nets come after the repair above: the switch gate's ran 2.6 mm from
-# the north entry to its tree's root buffer in one stage, and the ports'
-# 1.1 to 3.0 mm. In an analysis session on the seventh pass's tree this
-# took the slowest core_clk register from 3.575 ns to 3.434 ns at
-# placement (3.460 ns at 1000 um). Called right after the root gates'
-# buffers went in, it found no long wire: it runs here, once the clocks are
-# propagated again.
-repair_clock_nets -max_wire_length 1500
 estimate_parasitics -placement
 set sram_output_margin 0.3
 set sram_input_margin 0.5

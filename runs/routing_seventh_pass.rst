@@ -102,3 +102,33 @@ The worst register paths after it (``6_2_global_route_register_paths.rpt``): por
 ``issue_vci_outside`` (-0.541 ns) and ``issue_address[0]`` (-0.099 ns),
 and ports 5 and 7's arbiter tag into ``occupancy[0]`` and
 ``offer_valid`` (-0.077 and -0.015 ns).
+
+Repeated root-gate trunks (68d509b)
+-----------------------------------
+
+The trunks from the root gates at the north entry to their trees' root
+buffers are made after the tree repair above, by ``insert_buffer``, and
+ran 1.1 to 3.0 mm in one stage. In an analysis session on the second
+tree, ``repair_clock_nets -max_wire_length 1500`` found six of them long
+and put eight ``sg13g2_buf_16`` on them, which took the slowest register
+from 3.575 to 3.434 ns (3.460 ns at 1000 um). In the tree stage the same
+command found no long wire when called right after the trunk buffers
+(daa62df), and stopped the next estimate with EST-0104 when called after
+the leaf sizing (4c9384a); 68d509b calls it ahead of the leaf sizing with
+the clocks propagated again, where it found the six. The tree was then
+built again on the same placement at two threads (``FLOW_THREADS=2``):
+
+=======================================  ==================  ==================
+Figure                                   Second tree         Repeated trunks
+=======================================  ==================  ==================
+setup after the tree, before repair      -0.825 ns, 120      -0.947 ns, 101
+setup after the tree's repair            -0.083 ns, 2        +0.002 ns, 0
+functional hold buffers                  4,996               2,394
+shift hold, after its repair             +0.020 ns           +0.035 ns
+``core_clk`` insertion (limit 3.5 ns)    3.575 ns, FAIL      3.433 ns, pass
+``core_clk`` register skew               1.659 ns            1.516 ns
+=======================================  ==================  ==================
+
+``rx_clk`` and ``tx_clk`` figures and the pin register spreads are
+unchanged, and every item of the clock script passes. This tree came too
+late for the routing of this pass, which went on with the second tree.

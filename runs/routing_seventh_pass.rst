@@ -132,3 +132,19 @@ shift hold, after its repair             +0.020 ns           +0.035 ns
 ``rx_clk`` and ``tx_clk`` figures and the pin register spreads are
 unchanged, and every item of the clock script passes. This tree came too
 late for the routing of this pass, which went on with the second tree.
+
+The repeated-trunk tree through global routing (flow of a8eea9c, two
+threads, the flow's layer adjustment): no overflow (Metal2 38.9%), setup
+-2.541 ns on 1,143 endpoints before repair, -0.200 ns on 37 after sizing,
+and -0.131 ns on 2 after buffering (32 buffers, 25 cells resized), total
+-0.1 ns. The worst register path is port 7's arbiter tag into
+``occupancy[0]``. The repair's own count, which also takes clock-gating
+checks, ends at -0.706 ns on the enable of ``_116663_``, the inferred gate
+of 96 registers of the register unit (``irq_events``, ``pass_event``,
+``slot_event``): its enable comes through about 20 levels from the grant
+unit's queue entries, and the gate is clocked 1.4 ns before the registers
+that launch it. The second tree's routing shows the same path at -0.870
+ns. At the pins on this tree (``make -f flow/flow.mk ports``): transmit
+setup -0.054 ns at slow with four delay stages (met with three, 0.745 ns
+less), transmit falling-data hold +0.355 ns at fast, receive hold +1.543
+ns at slow and +1.064 ns at fast.

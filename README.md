@@ -37,11 +37,11 @@ Figures are from the commit and run named in each row; runs/ has the records.
 | Idle standard-cell power | at most 15% of full load | routed: 24.5% (14.87 of 60.67 mW, 10.74 mW of it clock network): missed; 15.1% at placement with ideal clocks | third pass, `scripts/check_power.py` on `final.odb`, `runs/routing_third_pass.rst` |
 | 25% unicast standard-cell power | at most 40% of full load | routed: 57.2% (34.70 of 60.67 mW): missed; 46.3% at placement with ideal clocks | third pass, same run |
 | Static IR drop | 1.6% at full load, 2% at 1.25 times | routed: 1.01% and 1.26% (VDD) | third pass, `scripts/check_ir.py` on `final.odb`, `runs/routing_third_pass.rst` |
-| Clock insertion delay | at most 3.5 ns | routed: 5.226 ns for `core_clk`, 3.331 ns `rx_clk`, 3.482 ns `tx_clk`, slow corner, sign-off SPEF: missed. With the port gates as root gates (7010920): 3.58 ns at placement | third pass on 3d8c47a, `scripts/check_clocks.tcl`, `runs/routing_third_pass.rst` |
+| Clock insertion delay | at most 3.5 ns | placement estimate: 3.433 ns for `core_clk` with the root-gate trunks repeated (every clock-script item passes), 3.575 ns without; routed third pass: 5.226 ns, sign-off SPEF: missed | 68d509b on the seventh pass's placement, `make -f flow/flow.mk clocks-check`, `runs/routing_seventh_pass.rst`; third pass, `runs/routing_third_pass.rst` |
 | Transmit data at the pins, slow and fast | 4.0 ns setup budget, falling-data hold | routed: setup -1.041 ns (missed), falling hold +0.220 ns, four delay stages | third pass, `flow/port_timing.tcl` with the sign-off SPEFs, `runs/routing_third_pass.rst` |
 | Receive data hold at the pins | met at slow and fast | routed: +1.151 ns slow, +0.952 ns fast | third pass, same run |
-| Global routing | no overflow | 0 overflowing edges | 61a824d, `runs/routing_second_pass.rst` |
-| Setup after global routing, `core_clk` | met | -1.182 ns, 127 endpoints (root-gate trees); -1.541 ns, 145 endpoints before | 7010920 on the third pass's placement, `runs/routing_third_pass.rst` |
+| Global routing | no overflow | 0 overflowing edges (Metal2 39.1%) | seventh pass, `runs/routing_seventh_pass.rst` |
+| Setup after global routing, `core_clk` | met | -0.131 ns on 2 register endpoints with the repeated trunks (a clock-gate enable at -0.706 ns); -0.541 ns on 5 on the tree that was routed | a8eea9c and 257c631 on the seventh pass's placement, `runs/routing_seventh_pass.rst` |
 | Detailed routing | no violation | 0 after 19 rounds, 3 h 53 min at 13 threads; 245 antenna nets left | third pass, `runs/routing_third_pass.rst` |
 | Full sign-off on the GDS | SIGNOFF PASS | antenna, electrical, clocks and routing fail, slack open, the other reported checks pass; in a run of the decks alone LVS passes 25 of 25 and DRC fails on fill density only (Metal2 34.48% against 35%, 800 um windows under 25% on Metal2 to Metal5, one front-end filler at the seal ring) | third pass, `signoff run signoff/csw_chip.toml` and `--only drc,lvs`, `runs/routing_third_pass.rst` |
 
@@ -59,6 +59,17 @@ timing is open. Run on their own on the same GDS, the layout decks gave
 LVS PASS and a DRC that fails only on fill density; `flow/metal_fill.py`
 since adds a closer metal fill. **The design is not signed off.**
 
+A seventh pass took the RTL of 8a49a34 (registered out-of-service bits and
+payload read address) with the flow changes since the third pass (leaf
+buffers sized to their loads, SRAM clocks delayed toward balance, repeaters
+every 1.5 mm on long clock nets, a buffering setup repair at global route)
+from synthesis to detailed routing (`runs/routing_seventh_pass.rst`).
+Placement meets timing with ideal clocks, and global routing has no
+overflow and -0.541 ns on 5 endpoints. On the same placement, repeating the
+root gates' trunks (68d509b) brought `core_clk` insertion to 3.433 ns and
+halved the hold buffers, and reached -0.131 ns on 2 register endpoints at
+global route.
+
 The RTL is frozen at bdba7be (`runs/rtl_freeze.rst`). Every RTL change after
 it needs a reason from a report, a review or a failing test, recorded in
 `runs/`.
@@ -66,21 +77,32 @@ it needs a reason from a report, a review or a failing test, recorded in
 Open, with the reason:
 
 - Timing. On the routed third pass `core_clk` setup is -2.115 ns on 1,678
-  endpoints and hold fails on 318 endpoints at the fast corner. Most of it
-  is the port gates' late branch, which the root-gate trees of 7010920 take
-  out (setup -1.182 ns on the global routes, against -1.541 ns); that fourth
-  pass has not been routed yet. The repair stage on the routed database
-  (`flow/eco.tcl`) ran its sizing and hold repair on the third pass, but its
-  routing had not finished at this writing.
-- Clocks. Insertion reaches 5.226 ns on the third pass and 3.58 ns at
-  placement with root-gate trees, against 3.5 ns. Small gate nets get a
-  single tree buffer for up to 32 sinks, which breaks the fanout limit of
-  eight and the clock-pin slew at typical; the receive pin registers spread
-  0.73 ns.
+  endpoints and hold fails on 318 endpoints at the fast corner. On the
+  seventh pass's global routes it is -0.541 ns on 5 register endpoints
+  (-0.131 ns on 2 with the repeated trunks), and a clock-gate enable in
+  the register unit, about 20 levels deep from the grant unit's queues and
+  clocked 1.4 ns before its launching registers, misses by 0.706 to 0.870
+  ns. The repair stage on the routed database (`flow/eco.tcl`) has not run
+  to its end on any pass.
+- Clocks. Insertion reaches 5.226 ns on the routed third pass against 3.5
+  ns; at placement the seventh pass's tree with repeated trunks reads 3.433
+  ns and passes every item of the clock script, which routing has still to
+  confirm. The third pass's small gate nets had a single tree buffer for up
+  to 32 sinks; the tree stage now splits such loads in eights.
 - Antennas. 245 nets are over the ratio, since the stage's antenna round was
   left to the repair stage to save a second full routing.
-- Transmit pins. Setup misses by 1.041 ns at the slow corner with four delay
-  stages, which the falling-data hold at fast needs (+0.220 ns).
+- Transmit pins. On the routed third pass setup misses by 1.041 ns at the
+  slow corner with four delay stages, which the falling-data hold at fast
+  needs (+0.220 ns). At the seventh pass's tree setup misses by 0.054 ns
+  with four stages and would meet with three, while the falling-data hold
+  at fast keeps +0.355 ns with four; the stage count is an RTL parameter.
+- Fill density. The deck run on the third pass's GDS misses Metal2 density
+  (34.48% against 35%) and 800 um windows on Metal2 to Metal5;
+  `flow/metal_fill.py` leaves 6 Metal2 and 6 Metal3 windows at 23.3% to
+  24.2% by a measurement of the session, not the deck.
+- Run time. Detailed routing takes about four hours at 13 to 14 threads
+  (79,000 cells and 5,000 hold buffers), so one pass from the RTL through
+  the decks does not fit in one working session.
 - Routing layer. The locked top layer of Metal5 also counts the 76 signal
   ports, which this chip has on its bond pads' TopMetal2
   (`signoff/pending`).

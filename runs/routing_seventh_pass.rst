@@ -148,3 +148,25 @@ ns. At the pins on this tree (``make -f flow/flow.mk ports``): transmit
 setup -0.054 ns at slow with four delay stages (met with three, 0.745 ns
 less), transmit falling-data hold +0.355 ns at fast, receive hold +1.543
 ns at slow and +1.064 ns at fast.
+
+Power on the repeated-trunk tree
+--------------------------------
+
+``scripts/check_power.py --threads 1`` on that tree's global-route
+database (estimated parasitics; the bench passes on the netlist in every
+window):
+
+========  =========  ========  =======  ========  =====  =============
+Workload  Cells, mW  Seq, mW   Comb     Clock     SRAM   Share of full
+========  =========  ========  =======  ========  =====  =============
+workload  45.274     17.568    12.016   15.694    1.958  --
+idle      9.822      3.245     1.034    5.543     0.003  21.7% (15%)
+partial   24.652     8.390     4.641    11.623    0.149  54.4% (40%)
+========  =========  ========  =======  ========  =====  =============
+
+Both limits are still missed. On the routed third pass, with the sign-off
+SPEF, the same check read 60.67 mW at full load and 14.87 mW idle, of which
+10.74 mW was the clock network (runs/power_clock_tree.rst); the leaf sizing
+and the smaller hold-buffer count are the main differences, but the two
+readings differ in parasitics as well, so the routed figure of this tree is
+what will tell.

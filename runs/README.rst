@@ -56,9 +56,17 @@ clock tree, pass 5       -1.918 ns  --         --         --        --         -
 global route, pass 5     -2.137 ns  --         --         0         --         --         c61d69f    2026-12-21  clock_tree_fifth_pass.rst
 detailed place, pass 6   +0.069 ns  0.0 ns     --         --        --         --         8a49a34    2026-12-21  clock_tree_fifth_pass.rst
 clock tree, pass 6       -1.183 ns  --         --         --        --         --         8a49a34    2026-12-21  clock_tree_fifth_pass.rst
+detailed place, pass 7   +0.069 ns  0.0 ns     --         --        --         --         6e5ea68    2026-12-21  routing_seventh_pass.rst
+clock tree, pass 7       -0.083 ns  -0.1 ns    --         --        --         --         257c631    2026-12-21  routing_seventh_pass.rst
+global route, pass 7     -1.330 ns  -14.4 ns   --         0         --         --         257c631    2026-12-21  routing_seventh_pass.rst
+global route, buffered   -0.541 ns  -0.8 ns    --         0         --         --         ccdeaa5    2026-12-21  routing_seventh_pass.rst
+detailed route, pass 7   --         --         --         --        51         --         ccdeaa5    2026-12-21  routing_seventh_pass.rst
+clock tree, trunks       +0.002 ns  0.0 ns     --         --        --         --         68d509b    2026-12-21  routing_seventh_pass.rst
+global route, trunks     -0.131 ns  -0.1 ns    --         0         --         --         a8eea9c    2026-12-21  routing_seventh_pass.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
-The global placement area is the placer's own figure (cells and buffers as
+The seventh pass's detailed-route row is the count after its twelfth round, with the run
+unfinished. The global placement area is the placer's own figure (cells and buffers as
 placed). The ``map`` placement was a comparison run, so its overflow and area
 were not kept. The row marked 4 is ``&nf`` with the four-input NAND, NOR, AND
 and OR cells withheld from the mapper. The gating row reached 92.1% of

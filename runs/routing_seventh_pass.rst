@@ -103,6 +103,41 @@ The worst register paths after it (``6_2_global_route_register_paths.rpt``): por
 and ports 5 and 7's arbiter tag into ``occupancy[0]`` and
 ``offer_valid`` (-0.077 and -0.015 ns).
 
+Detailed routing
+----------------
+
+``flow/detail_route.tcl`` at fourteen threads on the buffered global-route
+database, started at 12:46. The rounds' counts and times, from
+``7_detail_route.log``:
+
+=====  ==========  ========  =====  ==========  ========
+Round  Violations  Time      Round  Violations  Time
+=====  ==========  ========  =====  ==========  ========
+0      134,699     28 min    7      937         6 min
+1      92,187      26 min    8      626         8 min
+2      84,287      24 min    9      495         14 min
+3      12,503      23 min    10     172         12 min
+4      4,681       10 min    11     89          10 min
+5      2,361       10 min    12     51          28 min
+6      1,612       6 min
+=====  ==========  ========  =====  ==========  ========
+
+Round 12 is the router's first "guides tiles" round. After 3 h 42 min the
+run was in round 13 with 51 violations when this record was written, close
+to the third pass's course (92 in its round 14, 0 in round 19), and was
+left running; so this pass has no routed database, GDS or sign-off here.
+
+The report of round 8 (``7_route_drc.rpt-8.rpt``, 626 violations) has 315
+shorts and 310 spacing violations, 549 of them on Metal2. They lie in the
+centre column between x 800 and 1250 um, most in two spots at y 1550 to
+1800 um and y 2500 to 2750 um, as on the third pass. Cell utilization
+there is 0.57 to 0.65 against 0.557 for the core (a session's count of
+cell area in 150 x 200 um boxes of the global-route database). Global
+routing reserves 30% of Metal2 with the flow's adjustment and uses only
+5.5% of Metal5, so the router packs the lower layers; the heavier
+adjustment of the table above moves demand from Metal2 to Metal5 and is
+the change to try next, at the cost of 10% of wire.
+
 Repeated root-gate trunks (68d509b)
 -----------------------------------
 

@@ -42,7 +42,7 @@ Figures are from the commit and run named in each row; runs/ has the records.
 | Receive data hold at the pins | met at slow and fast | routed: +1.151 ns slow, +0.952 ns fast | third pass, same run |
 | Global routing | no overflow | 0 overflowing edges (Metal2 39.1%) | seventh pass, `runs/routing_seventh_pass.rst` |
 | Setup after global routing, `core_clk` | met | -0.131 ns on 2 register endpoints with the repeated trunks (a clock-gate enable at -0.706 ns); -0.541 ns on 5 on the tree that was routed | a8eea9c and 257c631 on the seventh pass's placement, `runs/routing_seventh_pass.rst` |
-| Detailed routing | no violation | 0 after 19 rounds, 3 h 53 min at 13 threads; 245 antenna nets left | third pass, `runs/routing_third_pass.rst` |
+| Detailed routing | no violation | third pass: 0 after 19 rounds, 3 h 53 min at 13 threads, 245 antenna nets left; seventh pass: 51 after 12 rounds (3 h 42 min at 14 threads), unfinished at this writing | third pass, `runs/routing_third_pass.rst`; seventh pass on ccdeaa5's flow, `runs/routing_seventh_pass.rst` |
 | Full sign-off on the GDS | SIGNOFF PASS | antenna, electrical, clocks and routing fail, slack open, the other reported checks pass; in a run of the decks alone LVS passes 25 of 25 and DRC fails on fill density only (Metal2 34.48% against 35%, 800 um windows under 25% on Metal2 to Metal5, one front-end filler at the seal ring) | third pass, `signoff run signoff/csw_chip.toml` and `--only drc,lvs`, `runs/routing_third_pass.rst` |
 
 ## Status

@@ -122,10 +122,12 @@ Round  Violations  Time      Round  Violations  Time
 6      1,612       6 min
 =====  ==========  ========  =====  ==========  ========
 
-Round 12 is the router's first "guides tiles" round. After 3 h 42 min the
-run was in round 13 with 51 violations when this record was written, close
-to the third pass's course (92 in its round 14, 0 in round 19), and was
-left running; so this pass has no routed database, GDS or sign-off here.
+Round 12 is the router's first "guides tiles" round. Round 13, a second
+one, took 16 minutes and left the same 51 violations; round 14, the first
+"stubborn tiles" round, was running at 3 h 58 min when this record was
+written. The third pass had 92 in its round 14 and 0 in round 19. The run
+was left running, so this pass has no routed database, GDS or sign-off
+here.
 
 The report of round 8 (``7_route_drc.rpt-8.rpt``, 626 violations) has 315
 shorts and 310 spacing violations, 549 of them on Metal2. They lie in the

@@ -19,7 +19,7 @@ Synthesis and placement
 detailed placement, with ideal clocks, ``core_clk`` registers meet timing
 (worst +0.069 ns), as on the sixth pass. The transmit pins read -2.7 ns
 there, since their budgets follow the tree. The floorplan check
-(``scripts/check_floorplan.tcl``) passes all 41 items, among them scan
+(``scripts/check_floorplan.tcl``) passes all 39 items, among them scan
 balance (2,064 and 2,063 flops), lockups and segment ends.
 
 Clock trees

@@ -6,10 +6,6 @@ cells = 64000
 [limits]
 ir_drop_pct = 1.6
 
-[routing]
-top_layer = "Metal5"
-top_supply_layer = "TopMetal2"
-
 [decks]
 density = true
 
@@ -59,3 +55,8 @@ against = "pin"
 [[goal]]
 figure = "bench_throughput_kcps"
 min = 7500
+
+# Outline at RTL freeze: core 3:1 at 52% starting utilization, die 2030 x 4532 um
+[[goal]]
+figure = "die_area_um2"
+max = 9200000

@@ -32,6 +32,7 @@
     "rtl/csw_lookup.sv",
     "rtl/csw_offer_select.sv",
     "rtl/csw_oos_scanner.sv",
+    "rtl/csw_pad_driver.sv",
     "rtl/csw_regs.sv",
     "rtl/csw_release_arbiter.sv",
     "rtl/csw_reset_sync.sv",

@@ -8,6 +8,7 @@ module csw_core #(
   input  logic        rst_n,
   input  logic [31:0] rx_data,
   output logic [31:0] tx_data,
+  output logic        tx_clk_forward,
   input  logic        spi_sclk,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
@@ -165,6 +166,10 @@ module csw_core #(
     .select(test_mode),
     .clk_out(tx_clk_root)
   );
+
+  // Forward the transmit clock from behind its mux. The flow hangs the pad's
+  // driver on the tree leaf of the transmit launch registers.
+  assign tx_clk_forward = tx_clk_root;
 
   csw_reset_sync u_core_reset_sync (
     .clk(core_clk),

@@ -1,12 +1,13 @@
 // Delay line wrapper
 module csw_delay_line #(
-  parameter int STAGES = 4
+  parameter int STAGES = 4,
+  parameter int TRIM_STAGES = 0
 ) (
   input  logic a,
   output logic y
 );
 
-  logic [STAGES:0] tap;
+  logic [STAGES+TRIM_STAGES:0] tap;
 
   assign tap[0] = a;
 
@@ -17,6 +18,15 @@ module csw_delay_line #(
     );
   end
 
-  assign y = tap[STAGES];
+  // Trim with the kit's shorter delay cell, which gives about 0.30 ns at
+  // slow and 0.12 ns at fast against 0.67 and 0.26 ns for a full stage
+  for (genvar i = STAGES; i < STAGES + TRIM_STAGES; i++) begin : g_trim
+    sg13g2_dlygate4sd2_1 u_stage (
+      .A(tap[i]),
+      .X(tap[i+1])
+    );
+  end
+
+  assign y = tap[STAGES+TRIM_STAGES];
 
 endmodule

@@ -1,6 +1,7 @@
 // Transmit port
 module csw_tx_port #(
-  parameter int TX_DELAY_STAGES = 4
+  parameter int TX_DELAY_STAGES = 6,
+  parameter int TX_TRIM_STAGES = 1
 ) (
   input  logic        tx_clk,
   input  logic        tx_rst_n,
@@ -151,7 +152,8 @@ module csw_tx_port #(
   // Delay the line for hold at the far end
   for (genvar i = 0; i < 4; i++) begin : g_delay
     csw_delay_line #(
-      .STAGES(TX_DELAY_STAGES)
+      .STAGES(TX_DELAY_STAGES),
+      .TRIM_STAGES(TX_TRIM_STAGES)
     ) u_delay (
       .a(line_nibble[i]),
       .y(tx_nibble[i])

@@ -550,6 +550,8 @@ dict for {sram pins} $sram_clock_pins {
 }
 puts "SRAM clock delay buffers: $sram_delay_buffers"
 
+source $::env(FLOW_DIR)/cts_tx_clock.tcl
+
 # Legalize the tree
 detailed_placement
 if {[catch {check_placement -verbose} message]} {

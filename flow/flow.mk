@@ -15,7 +15,7 @@ SETUP := flow/setup.tcl flow/settings.tcl
 
 # Sources from design.json, else every file in rtl/, else the chip top over
 # a stand-in core kept in the build folder (STUB=1 forces it)
-STUB_FILES := $(addprefix rtl/,csw_pkg.sv csw_clock_gate.sv csw_clock_mux.sv csw_delay_line.sv \
+STUB_FILES := $(addprefix rtl/,csw_pkg.sv csw_clock_gate.sv csw_clock_mux.sv csw_delay_line.sv csw_pad_driver.sv \
   csw_reset_sync.sv csw_sync.sv csw_bist_engine.sv csw_sram_512x32.sv csw_sram_256x32.sv) \
   $(BUILD)/stub/csw_core.sv rtl/csw_chip.sv
 ifeq ($(STUB),1)
@@ -78,7 +78,7 @@ $(BUILD)/place.png: $(BUILD)/place.odb flow/image.py
 	$(PYTHON) flow/image.py $(BUILD)/place.def $@ > $(BUILD)/image.log 2>&1 || (tail $(BUILD)/image.log; exit 1)
 
 # Clock trees, then routing, each stage timed
-$(BUILD)/5_cts_func.odb: $(BUILD)/place.odb flow/cts.tcl $(SETUP) $(SDC)
+$(BUILD)/5_cts_func.odb: $(BUILD)/place.odb flow/cts.tcl flow/cts_tx_clock.tcl $(SETUP) $(SDC)
 	SECONDS=0; $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/5_cts.log; status=$${PIPESTATUS[0]}; \
 	  echo "cts: $$SECONDS s" | tee $(BUILD)/5_cts.time; test $$status -eq 0
 

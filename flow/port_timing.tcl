@@ -75,4 +75,63 @@ report_port rx_data_setup [list -from [get_ports {rx_data[*]}] -path_delay max]
 report_port tx_data_hold_falling [list -fall_to [get_ports {tx_data[*]}] -path_delay min]
 report_port tx_data_hold_rising [list -rise_to [get_ports {tx_data[*]}] -path_delay min]
 report_port tx_data_setup [list -to [get_ports {tx_data[*]}] -path_delay max]
+
+# Find the forwarding point, the input of the cell that drives tx_clk_out
+set forward_net [get_nets -of_objects [get_pins u_pad_tx_clk_out/c2p]]
+set forward_driver [get_pins -of_objects $forward_net -filter "direction == output"]
+set forward_point [get_pins [get_full_name [get_cells -of_objects $forward_driver]]/A]
+set forward_arrival [get_property $forward_point arrival_max_rise]
+set line [format "%s forwarding point %s: clock arrival %.3f ns" $corner [get_full_name $forward_point] $forward_arrival]
+puts $line
+puts $report $line
+
+# Time the high and low phases of tx_clk_out at the pin
+# Its rising edge must come from the rising edge of tx_clk, so the falling
+# edge arrives about half a period after the rising one.
+set rise [get_property [get_pins u_pad_tx_clk_out/pad] arrival_max_rise]
+set fall [get_property [get_pins u_pad_tx_clk_out/pad] arrival_max_fall]
+set high [expr {$fall - $rise}]
+if {$high < 2.5 || $high > 7.5} {
+  error [format "tx_clk_out at the $corner corner: rising edge at %.3f ns, falling at %.3f ns, not from the rising edge of tx_clk" $rise $fall]
+}
+set line [format "%s tx_clk_out: rising edge at %.3f ns, falling at %.3f ns, high %.3f ns and low %.3f ns for a tx_clk of 50%% duty" \
+  $corner $rise $fall $high [expr {10.0 - $high}]]
+puts $line
+puts $report $line
 close $report
+
+# Report every transmit pin
+# Skew is the launch register's clock arrival less the forwarding point's.
+set pins [open $build/port_timing_${corner}_pins.rpt w]
+puts $pins [format "%-12s %8s %10s %10s %8s %10s %10s  %s" pin setup hold_fall hold_rise skew slew_rise slew_fall register]
+set skews {}
+for {set bit 0} {$bit < 32} {incr bit} {
+  set port [get_ports "tx_data\[$bit\]"]
+  set setup_path [lindex [find_timing_paths -to $port -path_delay max] 0]
+  if {$setup_path eq ""} {
+    error "tx_data\[$bit\] has no setup path at the $corner corner"
+  }
+  set setup [get_property $setup_path slack]
+  set start [get_property $setup_path startpoint]
+  set clock_pin [get_pins -of_objects [get_cells -of_objects $start] -filter "is_register_clock == 1"]
+  set skew [expr {[get_property $clock_pin arrival_max_rise] - $forward_arrival}]
+  lappend skews $skew
+  set hold {}
+  foreach edge {-fall_to -rise_to} {
+    set path [lindex [find_timing_paths $edge $port -path_delay min] 0]
+    if {$path eq ""} {
+      error "tx_data\[$bit\] has no hold path ($edge) at the $corner corner"
+    }
+    lappend hold [get_property $path slack]
+  }
+  set pad_input [get_pins u_pad_tx_data_$bit/c2p]
+  puts $pins [format "%-12s %8.3f %10.3f %10.3f %8.3f %10.3f %10.3f  %s" "tx_data\[$bit\]" \
+    $setup {*}$hold $skew \
+    [get_property $pad_input slew_max_rise] [get_property $pad_input slew_max_fall] [get_full_name $start]]
+}
+set clock_input [get_pins u_pad_tx_clk_out/c2p]
+puts $pins [format "%-12s %8s %10s %10s %8s %10.3f %10.3f  %s" tx_clk_out - - - - \
+  [get_property $clock_input slew_max_rise] [get_property $clock_input slew_max_fall] [get_full_name $forward_point]]
+close $pins
+puts [format "%s launch register skew to the forwarding point: %.3f to %.3f ns ($build/port_timing_%s_pins.rpt)" \
+  $corner [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews] $corner]

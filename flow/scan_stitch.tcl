@@ -326,20 +326,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  # Select the chain's end at the output pad while scan_en is high
-  set functional [[$output_pad findITerm c2p] getNet]
-  set pad_net [add_net scan_chain${chain}_out]
+  # Select the chain's end ahead of the output pad's driver while scan_en is
+  # high
+  # The mux goes in front of the driver, so that tx_data[4p] reaches its pad
+  # through the same cell as every other transmit pad.
+  set driver [[[[$output_pad findITerm c2p] getNet] getFirstOutput] getInst]
+  if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    error "[$output_pad getName] is driven by [$driver getName], not a pad driver"
+  }
+  set driver_input [$driver findITerm A]
+  set functional [$driver_input getNet]
+  set select_net [add_net scan_chain${chain}_out]
   set core [$block getCoreArea]
   set mux_master [$db findMaster sg13g2_mux2_1]
   lassign [location $output_pad] pad_x pad_y
   set mux [add_cell sg13g2_mux2_1 scan_chain${chain}_out_mux \
     [expr {[$core xMax] - [$mux_master getWidth]}] $pad_y]
-  [$output_pad findITerm c2p] disconnect
-  [$output_pad findITerm c2p] connect $pad_net
+  $driver_input disconnect
+  $driver_input connect $select_net
   [$mux findITerm A0] connect $functional
   [$mux findITerm A1] connect $previous
   [$mux findITerm S] connect $scan_enable
-  [$mux findITerm X] connect $pad_net
+  [$mux findITerm X] connect $select_net
   set chain_wire [expr {$chain_wire + abs([$core xMax] - [lindex $previous_point 0]) + abs($pad_y - [lindex $previous_point 1])}]
   set wire [expr {$wire + $chain_wire}]
 

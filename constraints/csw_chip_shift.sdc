@@ -5,6 +5,11 @@ set shift_period 40.0
 # core_clk
 create_clock -name core_clk -period $shift_period [get_ports core_clk]
 
+# Forwarded clock
+# tx_clk_out is taken from the tx_clk tree behind its clock mux, so in test
+# mode it carries core_clk.
+create_generated_clock -name tx_clk_out -source [get_ports core_clk] -divide_by 1 [get_ports tx_clk_out]
+
 # Uncertainty
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -23,8 +28,7 @@ set_case_analysis 1 [get_ports test_mode]
 # clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 # Hold rx_clk and tx_clk low, as the tester does while it shifts, because
-# they reach no register in this mode and tx_clk would otherwise drive
-# tx_clk_out unclocked.
+# they reach no register in this mode.
 set_case_analysis 0 [get_ports {rx_clk tx_clk}]
 # Hold the receive pins that carry no scan input low as well. They reach
 # only the receive nibble registers, which take their scan input here.
@@ -66,6 +70,11 @@ set_false_path -hold -to [get_pins {u_core*sync_stage1*_reg/D}]
 # Scan outputs on the transmit data pins
 set_output_delay -clock core_clk -max 10.0 [get_ports {tx_data[*]}]
 set_output_delay -clock core_clk -min -1.0 [get_ports {tx_data[*]}]
+
+# Forwarded clock port
+# Refer tx_clk_out to its own source so that the port is not an unconstrained
+# endpoint; the clock itself is timed as the generated clock above.
+set_output_delay -clock core_clk 0.0 [get_ports tx_clk_out]
 
 # Asynchronous inputs
 set async_inputs [get_ports {rst_n spi_sclk spi_cs_n spi_mosi}]

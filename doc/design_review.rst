@@ -269,6 +269,124 @@ interface and the RTL.
      - Bench run ``spi`` (label spaces); the generated runs use entries that
        differ by port, and ``buffer_full`` sends every kind of unknown cell.
 
+Transmit clock forwarding
+-------------------------
+
+Forwarding ``tx_clk_out`` from the ``tx_clk`` tree beside the transmit launch
+registers, instead of from the ``tx_clk`` pad, changed the architecture and
+was reviewed in the same way: against the requirements, the specification,
+the interface specification, the integration notes and this page, with the
+RTL and the records of the clock trees and routing passes. The change was
+accepted on the conditions that the fixes below state. With the clock taken
+from the pad, the tree sat on the data path alone, helped falling-data hold
+at fast and cost setup at slow by a different amount on every build: four
+stages read -0.054 ns of setup on the seventh pass and -1.041 ns on the
+routed third pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 30 30 24
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - medium
+     - From the tree, ``tx_clk_out`` follows ``tx_clk`` by the input pad, the
+       clock mux and the tree, about 2.8 ns more at slow, and the delay
+       moves with each tree build. A downstream framer that supplies
+       ``tx_clk`` and takes ``tx_data`` against it loses the window.
+     - The window at the pins against ``tx_clk_out`` is unchanged and is the
+       only relation the board may use. The interface specification and the
+       integration notes say that ``tx_clk_out`` comes from the transmit
+       clock tree and that its phase to ``tx_clk`` is not specified.
+     - The documents. The bench's transmit monitor takes ``tx_data`` on
+       ``tx_clk_out``.
+   * - T2
+     - high
+     - With the clock taken at the launch registers' level, falling-data hold
+       at fast rests on the clock-to-output and the chain alone, and four
+       stages miss it by an estimated 0.45 ns. A stage grows by a factor of
+       about 2.7 from fast to slow, so a stage moves setup by about 0.73 ns
+       and hold by about 0.25 ns, and the count is coarse.
+     - The specification (Interface timing) derives the count from terms
+       measured at both corners and takes the one with the larger of the two
+       smaller slacks: six ``sg13g2_dlygate4sd3_1`` and one
+       ``sg13g2_dlygate4sd2_1`` as trim. Each slack must keep 0.2 ns at
+       sign-off.
+     - ``make -f flow/flow.mk ports`` at slow and fast: setup and hold with
+       rising and falling data on every pin. Sign-off timing.
+   * - T3
+     - high
+     - A pad input tapped onto a built tree is not a sink, and its insertion
+       changes with each rebuild. The leaves' spread over the eight port rows
+       becomes skew between clock and data. The data pads were driven by a
+       delay cell and the clock pad by a clock buffer, and a pad's delay
+       follows its input slew.
+     - The ``tx_clk_out`` pad driver is hung on the leaf net of the launch
+       registers nearest its pad once the tree is built
+       (``flow/cts_tx_clock.tcl``), so its insertion is that leaf's. The tree
+       builder balances only register clock pins and puts any other load
+       with the clock gates, so the balance comes from the shared leaf. Every
+       transmit pad is driven by the same ``sg13g2_buf_8``, placed at the
+       core edge beside it.
+     - The pin timing reports each launch register's skew to the forwarding
+       point and every pad's input slew.
+   * - T4
+     - medium
+     - The path holds the input pad, the clock mux, the tree and the output
+       pad, whose rising and falling delays differ, so the pin's high and low
+       time change, and no document stated them. An inverting path would
+       shift the capture edge by half a period.
+     - The specification gives the high and low time at both corners for a
+       ``tx_clk`` of 50% duty. The path has no inverting cell.
+     - The pin timing reports both edges at the pin and stops when the
+       rising edge there does not come from a rising edge of ``tx_clk``.
+   * - T5
+     - medium
+     - Taken behind the clock mux, ``tx_clk_out`` carries ``core_clk`` in
+       test mode. The shift constraints relied on ``tx_clk`` being held low
+       to keep the pin quiet, and the pin would be an unconstrained clock
+       output there.
+     - The shift constraints make ``tx_clk_out`` a generated clock of
+       ``core_clk``. The interface specification and the integration notes
+       say what the pin does in test mode. In the BIST ``test_mode`` is low
+       and the pin behaves as in normal operation.
+     - ``make -f flow/flow.mk sdc-check`` in each mode. Sign-off timing in
+       shift.
+   * - T6
+     - medium
+     - A forwarding point behind one of the transmit ports' inferred clock
+       gates, or with a reset, would stop ``tx_clk_out`` in chip reset, soft
+       reset or BIST. The clock mux is a plain cell, so a change of
+       ``test_mode`` can put a short pulse on the pin.
+     - The forwarding point is on the ungated leaf of the launch registers
+       and has no reset. The integration notes say that ``tx_clk_out`` is
+       not clean while ``test_mode`` changes.
+     - The four-state reset check (``make reset-x``), which samples
+       ``tx_clk_out``.
+   * - T7
+     - medium
+     - The interface timing now depends on each tree build. The wire from
+       the port row to the pad needs a driver beside the pad. The pin sees
+       the input pad, the tree and the output pad, about 7.5 ns at slow,
+       which the 3.5 ns insertion limit for registers must not count.
+     - The pin timing is run on every pass, one corner a session, and the
+       sign-off figures are compared with it. The pad drivers stand beside
+       the pads. The clock check counts register clock pins only.
+     - ``make -f flow/flow.mk ports`` and ``clocks-check``.
+   * - T8
+     - low
+     - Two registers, one on each edge of ``tx_clk``, combined into the
+       forwarded clock would also match the clock-to-output, but they need a
+       falling-edge register on the tree, make the duty cycle follow
+       ``tx_clk``'s, stop in reset unless kept out of it, and put scan data
+       on the pin.
+     - Not built. The plain forwarding driver of T3 is used.
+     - None needed.
+
 Status
 ------
 

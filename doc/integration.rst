@@ -28,8 +28,13 @@ tx_clk        100 MHz     a local oscillator or the downstream framer
 ============  ==========  =============================================
 
 The three clocks need no relation to each other. ``tx_clk_out`` is
-``tx_clk`` forwarded through an output pad matched to the data pads, and the
-downstream framer captures ``tx_data`` on its rising edge.
+``tx_clk`` forwarded from the chip's transmit clock tree, beside the
+registers that launch ``tx_data``, through the same pad driver and pad as the
+data. Its delay from ``tx_clk`` (about 6.7 ns at slow and 3.0 ns at fast) is
+not specified, so the downstream framer must capture ``tx_data`` on the
+rising edge of ``tx_clk_out`` alone, also where it supplies ``tx_clk``
+itself. For a ``tx_clk`` of 50% duty, ``tx_clk_out`` is high for 4.9 to
+5.5 ns over the corners.
 
 Board timing
 ------------
@@ -61,6 +66,11 @@ Test modes
 roots. With ``scan_en`` high the eight scan chains shift at 25 MHz, scan
 input p on ``rx_data[4p]`` and scan output p on ``tx_data[4p]``. Both pins
 must be low in normal operation and during BIST.
+
+In test mode ``tx_clk_out`` carries ``core_clk``, in shift and in capture.
+The clock roots switch through a plain mux, so ``tx_clk_out`` can give a
+short pulse while ``test_mode`` changes. The board must not count on
+``tx_clk_out`` until ``test_mode`` has settled.
 
 The reset synchronizers are not on the chains, so you must release the
 domains' resets before shifting:

@@ -19,8 +19,8 @@ Port            Dir    Width  Edge    Use
 ``tx_data``     out    32     east    transmit port p on bits 4p+3..4p; in
                                       shift mode bit 4p is scan output p
 ``tx_clk``      in     1      east    100 MHz transmit clock
-``tx_clk_out``  out    1      east    ``tx_clk`` forwarded through a matched
-                                      output pad
+``tx_clk_out``  out    1      east    ``tx_clk`` forwarded from its clock
+                                      tree; ``core_clk`` in test mode
 ``core_clk``    in     1      north   120 MHz (25 MHz in shift mode)
 ``rst_n``       in     1      north   chip reset, active low, asynchronous
 ``spi_sclk``    in     1      north   SPI clock, at most 10 MHz
@@ -44,7 +44,9 @@ no framing signal: four header bytes, the HEC byte, and 48 payload bytes. Each
 byte is sent as two nibbles, the most significant nibble first, so a cell takes
 106 clock cycles. Receive nibbles are sampled on the rising edge of ``rx_clk``.
 Transmit nibbles are launched on the rising edge of ``tx_clk`` and are captured
-by the far end on the next rising edge of ``tx_clk_out``.
+by the far end on the next rising edge of ``tx_clk_out``. The phase of
+``tx_clk_out`` to ``tx_clk`` is not specified, so the far end must take
+``tx_data`` on ``tx_clk_out`` alone.
 
 The header is in the UNI format:
 

@@ -349,7 +349,8 @@ port's own synchronizer:
    splits a cell at the wrong word.
 
 In ``test_mode`` a clock mux at each of the ``rx_clk`` and ``tx_clk`` roots
-selects ``core_clk``, so every register shifts on one clock.
+selects ``core_clk``, so every register shifts on one clock and
+``tx_clk_out`` carries ``core_clk``.
 
 Clock gating
 ------------
@@ -462,18 +463,79 @@ the data needs about 2.2 ns more delay at slow. A chain of four
 fast) and leaves about 3 ns of setup.
 
 Transmit data launches on the rising edge of ``tx_clk`` and is captured on the
-next rising edge of ``tx_clk_out``. The output pads take 1.83 ns rising and
-1.46 ns falling at the fast corner into 10 pF (4.11 and 3.91 ns at slow). The
-clock edge is always a rising one, so a falling data bit is the hold case. With
-5% OCV the data path needs about 1.8 ns more than the clock path at the fast
-corner, of which the ``tx_clk`` tree at the launch registers gives part. A
-chain of four ``sg13g2_dlygate4sd3_1`` cells gives 1.0 to 1.1 ns at fast and
-2.2 to 2.8 ns at slow. With the placed tree (runs/clock_tree.rst, pin timing)
-it leaves about 0.3 ns of falling-data hold at fast and 0.1 ns of setup at
-slow, where seven cells missed setup by 1.9 ns.
+next rising edge of ``tx_clk_out``. ``tx_clk_out`` is taken from the
+``tx_clk`` tree behind its clock mux: the flow hangs its pad driver on the
+leaf net of the transmit launch registers nearest the ``tx_clk_out`` pad
+(``flow/cts_tx_clock.tcl``). The tree is then common to the data and the clock
+up to the leaves and drops out of both checks, so the stage count no longer
+follows each tree build. Every transmit pad, the 32 data pads and
+``tx_clk_out`` alike, is driven by an ``sg13g2_buf_8`` (``csw_pad_driver``)
+placed at the core edge beside it. The pad's delay follows its input slew,
+and with the same driver every pad sees 0.07 to 0.09 ns of input slew at
+slow.
 
-Both chain lengths are parameters of ``csw_delay_line`` and are settled from
-the routed timing.
+The clock edge is always a rising one. The output pads take 1.83 ns rising and
+1.46 ns falling at the fast corner into 10 pF (4.11 and 3.91 ns at slow), so a
+falling data bit is the hold case at fast. At slow, where the clock is taken
+early and the data late, a falling bit on ``tx_data[4p]`` binds setup, since
+the scan output mux sits in its path.
+
+The terms below are the worst pins of the pin timing on the seventh pass's
+tree, with the forwarding and pad drivers added to that database
+(runs/transmit_clock_forwarding.rst). Delays are in ns with 5% OCV applied.
+Skew is the launch register's clock arrival less the forwarding leaf's.
+
+=====================================  =========================  =========================
+Term                                   Setup, slow, tx_data[28]   Hold, fast, tx_data[10]
+=====================================  =========================  =========================
+launch register clock-to-output        0.395                      0.141
+six ``sg13g2_dlygate4sd3_1``           4.011                      1.479
+one ``sg13g2_dlygate4sd2_1``           0.373                      0.154
+scan output mux                        0.228                      none
+data pad driver and pad, falling       4.270                      1.441
+clock pad driver and pad, rising       4.053                      1.986
+skew                                   +0.425                     -0.116
+common path credit                     0.196                      0.101
+uncertainty and output delay           0.25 and 4.0               0.05 and 1.0
+slack                                  +0.297                     +0.163
+=====================================  =========================  =========================
+
+Setup slack is the period less the output delay and uncertainty, less the
+data path, plus the clock path, less the skew, plus the credit. Hold slack is
+the data path less the clock path, plus the skew and the credit, less the
+output delay and uncertainty. A full stage moves setup by 0.67 ns and hold by
+0.25 ns, and the trim stage by 0.37 and 0.15 ns:
+
+==============================  ===========  ==========
+Delay line                      Setup, slow  Hold, fast
+==============================  ===========  ==========
+five stages and the trim        +0.965       -0.084
+six stages                      +0.628       +0.048
+six stages and the trim         +0.297       +0.163
+seven stages and the trim       -0.371       +0.410
+==============================  ===========  ==========
+
+The rows with six stages were measured, the others follow from the stage
+delays. Six stages and the trim give the larger of the two smaller slacks,
+and ``csw_tx_port`` sets ``TX_DELAY_STAGES`` to 6 and ``TX_TRIM_STAGES`` to 1.
+Each slack must keep at least 0.2 ns at sign-off, because the launch
+registers' spread has ranged from 0.10 to 0.25 ns between tree builds. On the seventh
+pass's tree hold keeps 0.163 ns, so this is not yet met there.
+
+``tx_clk_out`` passes the input pad, the clock mux, the tree and the output
+pad, whose rising and falling delays differ. For a ``tx_clk`` of 50% duty the
+pin is high for 5.50 ns and low for 4.50 ns at slow, and high for 4.92 ns and
+low for 5.08 ns at fast. The path does not invert: its rising edge comes from
+the rising edge of ``tx_clk``, which the pin timing checks. Its delay from
+``tx_clk`` (about 6.7 ns at slow and 3.0 ns at fast) is not specified.
+
+In test mode the clock mux passes ``core_clk``, so ``tx_clk_out`` carries
+``core_clk``. The shift constraints time it as a generated clock of
+``core_clk``.
+
+The chain lengths are parameters of ``csw_rx_port`` and ``csw_tx_port``.
+``make -f flow/flow.mk ports`` reports every term above for each pin at one
+corner a session, and must be run on every routed pass.
 
 Floorplan
 ---------

@@ -36,7 +36,7 @@ MODES := func shift bist
 SDC_LOGS := $(MODES:%=$(BUILD)/sdc_%.log)
 
 .PHONY: synth floorplan scan_replace grid global_place scan_stitch place sdc-check floorplan-check floorplan-check-bad \
-  scan-check scan-check-bad clean cts global_route detail_route eco final gds density ports clocks-check clocks-check-bad
+  scan-check scan-check-bad clean cts global_route detail_route eco final gds density ports ports-bad clocks-check clocks-check-bad
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -153,6 +153,15 @@ $(BUILD)/port_timing_%_summary.rpt: $(PORT_DB) $(PORT_SPEF) flow/port_timing.tcl
 	CORNER=$* DATABASE=$(PORT_DB) SPEF=$(PORT_SPEF) $(OPENROAD) flow/port_timing.tcl > $(BUILD)/port_timing_$*.log 2>&1 || \
 	  { tail -20 $(BUILD)/port_timing_$*.log; exit 1; }
 	cat $@
+
+# Show that the pin timing stops on a forwarded clock that is inverted
+PORT_CASES := tests/cases/ports/inverted_forward.tcl
+ports-bad: $(PORT_DB) flow/port_timing.tcl $(PORT_CASES)
+	if CORNER=slow DATABASE=$(PORT_DB) CASE=tests/cases/ports/inverted_forward.tcl $(OPENROAD) flow/port_timing.tcl \
+	    > $(BUILD)/port_timing_bad.log 2>&1; then \
+	  echo "pin timing passed on inverted_forward"; exit 1; fi
+	grep "not from the rising edge of tx_clk" $(BUILD)/port_timing_bad.log
+	echo "pin timing stopped on the inverted forwarded clock as it should"
 
 # Clock tree figures on the latest database
 CLOCK_DB ?= $(BUILD)/5_cts.odb

@@ -10,6 +10,10 @@ read_db $database
 set ::clock_tree_built 1
 read_constraints constraints/csw_chip_func.sdc
 set_propagated_clock [all_clocks]
+if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
+  puts "Planting the faults of $::env(CASE)"
+  source $::env(CASE)
+}
 set_signal_layers
 set_clock_layers
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
@@ -79,7 +83,10 @@ report_port tx_data_setup [list -to [get_ports {tx_data[*]}] -path_delay max]
 # Find the forwarding point, the input of the cell that drives tx_clk_out
 set forward_net [get_nets -of_objects [get_pins u_pad_tx_clk_out/c2p]]
 set forward_driver [get_pins -of_objects $forward_net -filter "direction == output"]
-set forward_point [get_pins [get_full_name [get_cells -of_objects $forward_driver]]/A]
+set forward_point [get_pins -quiet [get_full_name [get_cells -of_objects $forward_driver]]/A]
+if {$forward_point eq ""} {
+  set forward_point $forward_driver
+}
 set forward_arrival [get_property $forward_point arrival_max_rise]
 set line [format "%s forwarding point %s: clock arrival %.3f ns" $corner [get_full_name $forward_point] $forward_arrival]
 puts $line

@@ -18,10 +18,10 @@ module csw_delay_line #(
     );
   end
 
-  // Trim with the kit's shorter delay cell, which gives about 0.30 ns at
-  // slow and 0.12 ns at fast against 0.67 and 0.26 ns for a full stage
+  // Trim with the kit's shortest delay cell, which gives about 0.3 ns at
+  // slow and 0.1 ns at fast against 0.7 and 0.25 ns for a full stage
   for (genvar i = STAGES; i < STAGES + TRIM_STAGES; i++) begin : g_trim
-    sg13g2_dlygate4sd2_1 u_stage (
+    sg13g2_dlygate4sd1_1 u_stage (
       .A(tap[i]),
       .X(tap[i+1])
     );

@@ -156,11 +156,13 @@ $(BUILD)/port_timing_%_summary.rpt: $(PORT_DB) $(PORT_SPEF) flow/port_timing.tcl
 
 # Show that the pin timing stops on a forwarded clock that is inverted
 PORT_CASES := tests/cases/ports/inverted_forward.tcl
+# Its reports go to a folder of their own, away from those of make ports.
 ports-bad: $(PORT_DB) flow/port_timing.tcl $(PORT_CASES)
-	if CORNER=slow DATABASE=$(PORT_DB) CASE=tests/cases/ports/inverted_forward.tcl $(OPENROAD) flow/port_timing.tcl \
-	    > $(BUILD)/port_timing_bad.log 2>&1; then \
+	mkdir -p $(BUILD)/ports_bad
+	if FLOW_BUILD=$(BUILD)/ports_bad CORNER=slow DATABASE=$(PORT_DB) CASE=tests/cases/ports/inverted_forward.tcl \
+	    $(OPENROAD) flow/port_timing.tcl > $(BUILD)/ports_bad/port_timing.log 2>&1; then \
 	  echo "pin timing passed on inverted_forward"; exit 1; fi
-	grep "not from the rising edge of tx_clk" $(BUILD)/port_timing_bad.log
+	grep "not from the rising edge of tx_clk" $(BUILD)/ports_bad/port_timing.log
 	echo "pin timing stopped on the inverted forwarded clock as it should"
 
 # Clock tree figures on the latest database

@@ -467,8 +467,8 @@ next rising edge of ``tx_clk_out``. ``tx_clk_out`` is taken from the
 ``tx_clk`` tree behind its clock mux: the flow hangs its pad driver on the
 leaf net of the transmit launch registers nearest the ``tx_clk_out`` pad
 (``flow/cts_tx_clock.tcl``). The tree is then common to the data and the clock
-up to the leaves and drops out of both checks, so the stage count no longer
-follows each tree build. Every transmit pad, the 32 data pads and
+up to the leaves, and only the spread between its leaves enters the checks,
+not its growth from fast to slow. Every transmit pad, the 32 data pads and
 ``tx_clk_out`` alike, is driven by an ``sg13g2_buf_8`` (``csw_pad_driver``)
 placed at the core edge beside it. The pad's delay follows its input slew,
 and with the same driver every pad sees 0.07 to 0.09 ns of input slew at
@@ -480,54 +480,62 @@ falling data bit is the hold case at fast. At slow, where the clock is taken
 early and the data late, a falling bit on ``tx_data[4p]`` binds setup, since
 the scan output mux sits in its path.
 
-The terms below are the worst pins of the pin timing on the seventh pass's
-tree, with the forwarding and pad drivers added to that database
-(runs/transmit_clock_forwarding.rst). Delays are in ns with 5% OCV applied.
-Skew is the launch register's clock arrival less the forwarding leaf's.
+The terms below are the worst pins of the pin timing on the tree of
+commit 0984548 (runs/transmit_clock_forwarding.rst). Delays are in ns with
+5% OCV applied. Skew is the launch register's clock arrival less the
+forwarding leaf's.
 
-=====================================  =========================  =========================
-Term                                   Setup, slow, tx_data[28]   Hold, fast, tx_data[10]
-=====================================  =========================  =========================
-launch register clock-to-output        0.395                      0.141
-six ``sg13g2_dlygate4sd3_1``           4.011                      1.479
-one ``sg13g2_dlygate4sd2_1``           0.373                      0.154
-scan output mux                        0.228                      none
-data pad driver and pad, falling       4.270                      1.441
-clock pad driver and pad, rising       4.053                      1.986
-skew                                   +0.425                     -0.116
-common path credit                     0.196                      0.101
-uncertainty and output delay           0.25 and 4.0               0.05 and 1.0
-slack                                  +0.297                     +0.163
-=====================================  =========================  =========================
+=====================================  ========================  =========================
+Term                                   Setup, slow, tx_data[0]   Hold, fast, tx_data[19]
+=====================================  ========================  =========================
+launch register clock-to-output        0.460                     0.145
+six ``sg13g2_dlygate4sd3_1``           4.248                     1.509
+one ``sg13g2_dlygate4sd1_1``           0.331                     0.134
+scan output mux                        0.228                     none
+data pad driver and pad, falling       4.274                     1.452
+clock pad driver and pad, rising       4.045                     1.965
+skew                                   +0.401                    -0.088
+common path credit                     0.232                     0.099
+uncertainty and output delay           0.25 and 4.0              0.05 and 1.0
+slack                                  +0.085                    +0.235
+=====================================  ========================  =========================
 
 Setup slack is the period less the output delay and uncertainty, less the
 data path, plus the clock path, less the skew, plus the credit. Hold slack is
 the data path less the clock path, plus the skew and the credit, less the
-output delay and uncertainty. A full stage moves setup by 0.67 ns and hold by
-0.25 ns, and the trim stage by 0.37 and 0.15 ns:
+output delay and uncertainty. A full stage moves setup by 0.71 ns and hold by
+0.25 ns, so the count is coarse, and the trim cell sets the balance. The
+launch registers' spread moves both slacks from one tree build to the next,
+so the delay line was timed on three trees: the seventh pass's, with the
+drivers and forwarding added in the database, and two builds of this design.
+Each entry gives setup at slow, then falling-data hold at fast. In the first
+build, with the RTL of 94cf4a9, the trim cells were swapped in the database:
 
-==============================  ===========  ==========
-Delay line                      Setup, slow  Hold, fast
-==============================  ===========  ==========
-five stages and the trim        +0.965       -0.084
-six stages                      +0.628       +0.048
-six stages and the trim         +0.297       +0.163
-seven stages and the trim       -0.371       +0.410
-==============================  ===========  ==========
+===========================  ================  ================  ================
+Delay line                   Seventh pass      First build       0984548
+===========================  ================  ================  ================
+six stages                   +0.628, +0.048    not timed         +0.352, +0.123
+six stages and sd1           +0.386, +0.118    +0.144, +0.231    +0.085, +0.235
+six stages and sd2           +0.291, +0.160    +0.051, +0.274    -0.012, +0.277
+five stages and sd1          --                --                +0.793, -0.016
+seven stages and sd1         --                --                -0.623, +0.486
+===========================  ================  ================  ================
 
-The rows with six stages were measured, the others follow from the stage
-delays. Six stages and the trim give the larger of the two smaller slacks,
-and ``csw_tx_port`` sets ``TX_DELAY_STAGES`` to 6 and ``TX_TRIM_STAGES`` to 1.
-Each slack must keep at least 0.2 ns at sign-off, because the launch
-registers' spread has ranged from 0.10 to 0.25 ns between tree builds. On the seventh
-pass's tree hold keeps 0.163 ns, so this is not yet met there.
+The last two rows follow from the stage delays, the others were measured.
+Six stages and the ``sg13g2_dlygate4sd1_1`` trim keep the largest smaller
+slack over the three trees (+0.085 ns, against +0.048 ns without the trim
+and -0.012 ns with the longer one), and ``csw_tx_port`` sets
+``TX_DELAY_STAGES`` to 6 and ``TX_TRIM_STAGES`` to 1. Each slack must keep at
+least 0.2 ns at sign-off, because the launch registers' spread has ranged
+from 0.10 to 0.25 ns between tree builds. Setup at slow does not meet it yet
+on any of the three trees.
 
 ``tx_clk_out`` passes the input pad, the clock mux, the tree and the output
 pad, whose rising and falling delays differ. For a ``tx_clk`` of 50% duty the
-pin is high for 5.50 ns and low for 4.50 ns at slow, and high for 4.92 ns and
-low for 5.08 ns at fast. The path does not invert: its rising edge comes from
+pin is high for 5.48 ns and low for 4.52 ns at slow, and high for 4.91 ns and
+low for 5.09 ns at fast. The path does not invert: its rising edge comes from
 the rising edge of ``tx_clk``, which the pin timing checks. Its delay from
-``tx_clk`` (about 6.7 ns at slow and 3.0 ns at fast) is not specified.
+``tx_clk`` (about 6.6 ns at slow and 2.9 ns at fast) is not specified.
 
 In test mode the clock mux passes ``core_clk``, so ``tx_clk_out`` carries
 ``core_clk``. The shift constraints time it as a generated clock of

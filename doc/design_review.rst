@@ -421,7 +421,8 @@ B1       Met in simulation: six passes a slot under full load. The lookup
 B2       Changed. The columns fit (runs/floorplan.rst gives each region's
          utilization), but the core at 52% no longer fits a 4.0 mm die, so
          the die is grown around it.
-B3       Open: needs the clock tree and routed timing.
+B3       Replaced by T2: the transmit chain is derived again for the
+         forwarded clock.
 B4       Confirmed and larger: the first synthesis gave 110,862 cells
          (runs/first_synthesis.rst); the reworked chip is about 76,000.
 B5       Open: needs the clock tree and routed timing.
@@ -432,4 +433,21 @@ R4, R5   RTL changed at commit 9b5b875. The bench follows the new
          interface, and three planted faults (``[[fault]]`` entries of the
          sign-off configuration) fail the runs ``chip_reset``, ``bist`` and
          ``spi``.
+T1, T4   Met on the tree of 0984548: ``tx_clk_out`` is high 5.48 ns and
+         low 4.52 ns at slow, 4.91 and 5.09 ns at fast, and not inverted.
+T2       Open. Six stages and the sd1 trim keep +0.085 ns of setup at slow
+         and +0.235 ns of falling-data hold at fast on the tree of 0984548
+         (every pin in runs/transmit_clock_forwarding.rst), under the
+         0.2 ns asked for at sign-off, which has not been run.
+T3       Met at the tree: launch registers 0.00 to 0.16 ns after the
+         forwarding leaf, every pad's input slew 0.076 to 0.090 ns at slow.
+T5       Met in the flow: every mode's constraints read clean, and shift
+         hold after the tree keeps +0.033 ns. Sign-off timing in shift has
+         not been run.
+T6       Met: the forwarding driver hangs on an ungated leaf, and
+         ``make reset-x`` finds ``tx_clk_out`` known after reset. The
+         pulse-width monitor is not written.
+T7       Met at the tree: the pin timing reports every term there, and
+         the clock check passes. No routed pass has been timed.
+T8       Not built.
 =======  ==================================================================

@@ -63,6 +63,10 @@ global route, buffered   -0.541 ns  -0.8 ns    --         0         --         -
 detailed route, pass 7   --         --         --         --        51         --         ccdeaa5    2026-12-21  routing_seventh_pass.rst
 clock tree, trunks       +0.002 ns  0.0 ns     --         --        --         --         68d509b    2026-12-21  routing_seventh_pass.rst
 global route, trunks     -0.131 ns  -0.1 ns    --         0         --         --         a8eea9c    2026-12-21  routing_seventh_pass.rst
+detailed place, tx 1     -0.042 ns  -0.1 ns    --         --        --         --         94cf4a9    2026-12-21  transmit_clock_forwarding.rst
+clock tree, tx 1         -0.119 ns  -0.3 ns    --         --        --         --         94cf4a9    2026-12-21  transmit_clock_forwarding.rst
+detailed place, tx 2     -0.049 ns  -0.0 ns    --         --        --         --         0984548    2026-12-21  transmit_clock_forwarding.rst
+clock tree, tx 2         +0.078 ns  0.0 ns     --         --        --         --         0984548    2026-12-21  transmit_clock_forwarding.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The seventh pass's detailed-route row is the count after its twelfth round, with the run

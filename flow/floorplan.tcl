@@ -46,28 +46,32 @@ set edge_pads [expr {max([llength $pads_west], [llength $pads_east])}]
 set die_height_pads [expr {2 * $ring_depth + $edge_pads * $pad_width}]
 set die_width_pads [expr {2 * $ring_depth + [llength $pads_north] * $pad_width}]
 
-# Derive the core from the cell and macro area
-# The core holds cells and macros at the starting utilization and is three
-# times as tall as wide. Its width snaps to the site and its height to rows.
+# Check the frozen outline
+# The die and core were fixed at RTL freeze. The core is a whole number of
+# sites and rows, and each side keeps the ring depth and a margin for the
+# core supply ring.
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-# The west routing channel comes on top of the width, not the height.
-set placeable_width [expr {sqrt($core_area / $core_aspect)}]
-set core_width [expr {$site_width * ceil(($placeable_width + $west_channel_width) / $site_width)}]
-set core_height [expr {$row_height * ceil($core_aspect * $placeable_width / $row_height)}]
-
-# Grow the die around the core where the pad ring is too small for it
-# Each side keeps the ring depth and a margin for the core supply ring, and
-# the die snaps to 2 um, so that pad positions stay on whole microns.
-set die_width [expr {max($die_width_pads, $core_width + 2 * ($ring_depth + $ring_margin))}]
-set die_width [expr {2.0 * ceil($die_width / 2.0)}]
-set die_height [expr {max($die_height_pads, $core_height + 2 * ($ring_depth + $ring_margin))}]
-set die_height [expr {2.0 * ceil($die_height / 2.0)}]
+set core_width [expr {$site_width * $core_sites}]
+set core_height [expr {$row_height * $core_rows}]
+if {$die_width < $die_width_pads || $die_height < $die_height_pads} {
+  error [format "die %.0f x %.0f um is smaller than the pad ring's %.0f x %.0f um" \
+    $die_width $die_height $die_width_pads $die_height_pads]
+}
+if {$core_width + 2 * ($ring_depth + $ring_margin) > $die_width + 1e-6 ||
+    $core_height + 2 * ($ring_depth + $ring_margin) > $die_height + 1e-6} {
+  error [format "core %.2f x %.2f um does not fit the die %.0f x %.0f um inside the pad ring" \
+    $core_width $core_height $die_width $die_height]
+}
+set core_area [expr {$core_width * $core_height}]
+set placeable_area [expr {($core_width - $west_channel_width) * $core_height}]
 puts [format "Cell area %.0f um2, macro area %.0f um2, core area %.0f um2" \
   $cell_area $macro_area $core_area]
 puts [format "Pad ring alone %.0f x %.0f um" $die_width_pads $die_height_pads]
-puts [format "Die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+puts [format "Die %.2f x %.2f um (%.0f um2), core %.2f x %.2f um" \
+  $die_width $die_height [expr {$die_width * $die_height}] $core_width $core_height]
+puts [format "Utilization %.3f of the core, %.3f of the core beside the west channel" \
+  [expr {($cell_area + $macro_area) / $core_area}] [expr {($cell_area + $macro_area) / $placeable_area}]]
 
 # Centre the core on the die, on the site and row grid
 set core_x [expr {$site_width * round(($die_width - $core_width) / 2 / $site_width)}]

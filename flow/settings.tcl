@@ -4,8 +4,12 @@
 set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
 # Floorplan
-set core_utilization 0.52
-set core_aspect 3.0
+# Outline frozen at RTL freeze: 2729 sites by 1008 rows, three times as
+# tall as wide, sized at 52% for the frozen netlist
+set die_width 2030.0
+set die_height 4532.0
+set core_sites 2729
+set core_rows 1008
 set ring_margin 40.0
 set seal_ring_offset 70.0
 set bond_pad_size 70.0
@@ -85,4 +89,8 @@ set min_clock_layer Metal3
 set max_clock_layer Metal5
 
 # Placement
-set place_density 0.60
+# The cells take 50.6% of the free core. At a target of 0.60 the
+# timing-driven rounds raised it to 0.64, and the seventh pass's detailed
+# routing spent its last rounds in ingress logic packed to 0.57 to 0.65 in
+# the centre column. A target near the mean spreads those clusters.
+set place_density 0.55

@@ -9,6 +9,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # Targets
+# The frozen outline was sized at 52% for the frozen netlist
 set target_utilization 0.52
 set utilization_below 0.01
 # Placement may add 0.04 to the starting utilization for ties and repair,
@@ -69,10 +70,18 @@ set die [$block getDieArea]
 
 puts "\nSettings"
 
-# Utilization target and the shape of the core
-result settings_utilization [expr {$core_utilization == $target_utilization}] \
-  "core_utilization $core_utilization, target $target_utilization"
-result settings_aspect [expr {$core_aspect == $target_aspect}] "core_aspect $core_aspect, target $target_aspect"
+# Outline frozen at RTL freeze
+set die_area_goal 9200000.0
+set frozen_die [expr {$die_width * $die_height}]
+result settings_die_area [expr {$frozen_die <= $die_area_goal}] \
+  [format "die %.0f x %.0f um, %.0f um2, goal at most %.0f um2" $die_width $die_height $frozen_die $die_area_goal]
+set outline_ok [expr {abs([microns [$die xMax]] - [microns [$die xMin]] - $die_width) < 1e-3 &&
+  abs([microns [$die yMax]] - [microns [$die yMin]] - $die_height) < 1e-3 &&
+  abs($core_width - 0.48 * $core_sites) < 1e-3 && abs($core_height - 3.78 * $core_rows) < 1e-3}]
+result settings_outline $outline_ok \
+  [format "database die %.2f x %.2f um and core %.2f x %.2f um, frozen %.0f x %.0f um and %d sites by %d rows" \
+    [expr {[microns [$die xMax]] - [microns [$die xMin]]}] [expr {[microns [$die yMax]] - [microns [$die yMin]]}] \
+    $core_width $core_height $die_width $die_height $core_sites $core_rows]
 
 # Halos within the plan's range
 set low [lindex $halo_range 0]

@@ -8,10 +8,14 @@ check_constraints
 set_signal_layers
 
 # Keep the delay lines as the RTL builds them
+# Their nets are kept too: at a target density of 0.55 the timing-driven
+# rounds tried to buffer a tap between two kept cells and stopped with
+# RSZ-3006.
 set delay_cells 0
 foreach inst [$block getInsts] {
   if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
     $inst setDoNotTouch 1
+    [[$inst findITerm X] getNet] setDoNotTouch 1
     incr delay_cells
   }
 }

@@ -5,7 +5,7 @@ JOBS ?= 4
 
 .PHONY: help model bench mutants flow synth floorplan place early floorplan-check scan-check scan-check-bad \
   gating-check gating-check-bad ci signoff \
-  reset-x reset-x-bad power power-bad ir ir-bad monitor-check monitor-check-bad
+  reset-x reset-x-bad power power-bad ir ir-bad monitor-check monitor-check-bad routing-check routing-check-bad
 
 help:
 	@echo "make model            Murphi models of the scheduling protocol (needs rumur)"
@@ -26,6 +26,8 @@ help:
 	@echo "make power-bad        the power check on windows that must fail"
 	@echo "make ir               static IR drop maps of VDD and VSS, full load and 1.25 times"
 	@echo "make ir-bad           the IR check fed from one pad pair, which must fail"
+	@echo "make routing-check    no signal wire or via above Metal5 on the routed database (CHECK_ODB=...)"
+	@echo "make routing-check-bad the same with a TopMetal1 wire planted, which must fail"
 	@echo "make monitor-check    transmit monitor on a line with a stale power-up nibble"
 	@echo "make monitor-check-bad the same line with a wrong HEC after sync, which must fail"
 
@@ -111,12 +113,27 @@ ir-bad:
 signoff:
 	$(MAKE) -f flow/flow.mk gds
 	status=0; \
-	for target in floorplan-check scan-check gating-check reset-x power ir; do \
+	for target in floorplan-check scan-check gating-check reset-x power ir routing-check; do \
 	  echo "=== $$target"; $(MAKE) $$target || { echo "=== $$target: FAIL"; status=1; }; \
 	done; \
 	echo "=== clocks-check"; $(MAKE) -f flow/flow.mk clocks-check || { echo "=== clocks-check: FAIL"; status=1; }; \
 	echo "=== signoff"; signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/full || status=1; \
 	exit $$status
+
+routing-check:
+	mkdir -p build
+	DATABASE=$(CHECK_ODB) openroad -no_init -no_splash -exit scripts/check_routing_layers.tcl > build/routing_check.log 2>&1; \
+	  status=$$?; grep -v "^\[INFO" build/routing_check.log; exit $$status
+
+# The planted TopMetal1 wire must be reported as such, not as a read error
+routing-check-bad:
+	mkdir -p build
+	if DATABASE=$(CHECK_ODB) CASE=tests/cases/routing/signal_on_top_metal.tcl openroad -no_init -no_splash -exit \
+	    scripts/check_routing_layers.tcl > build/routing_check_bad.log 2>&1; then \
+	  cat build/routing_check_bad.log; echo "routing layer check passed on signal_on_top_metal"; exit 1; fi
+	grep "^FAIL\|CHECK" build/routing_check_bad.log
+	grep -q "^FAIL .* on TopMetal1" build/routing_check_bad.log
+	echo "routing layer check failed on signal_on_top_metal as it should"
 
 MONITOR_DIR := build/tx_monitor
 MONITOR_SOURCES := tb/csw_tb_pkg.sv tb/csw_scoreboard_pkg.sv tb/csw_tx_monitor.sv scripts/tx_monitor_tb.sv

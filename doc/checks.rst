@@ -21,11 +21,13 @@ Command                    What it checks                               Time
                            OpenSTA)
 ``make ir``                static IR drop of VDD and VSS at full load    about 10 min
                            and 1.25 times it, with a map of each
+``make routing-check``     no signal wire or via above Metal5 on the      under 1 min
+                           routed database (OpenROAD)
 ``make monitor-check``     the testbench's transmit monitor on a line    under 1 min
                            that shows a power-up nibble before reset
 =========================  ===========================================  ============
 
-The power and IR checks read ``build/flow/final.odb``. Until the routed
+The power, IR and routing-layer checks read ``build/flow/final.odb``. Until the routed
 database exists, you can run them on the placed one with
 ``make power CHECK_ODB=build/flow/place.odb``. Every check has a target with
 the suffix ``-bad`` that runs it on a planted fault from ``tests/cases/`` and
@@ -204,3 +206,16 @@ last cell stays unconfirmed because no header follows it. ``make
 monitor-check-bad`` plays the same line with the HEC of the third cell
 flipped in its lowest bit (``bad_hec.hex``) and must see the monitor report
 an incorrect HEC.
+
+Routing-layer check
+-------------------
+
+Signals are routed on Metal1 to Metal5, and TopMetal1 and TopMetal2 carry
+only the supply grid and the bond pads. ``scripts/check_routing_layers.tcl``
+decodes the wire of every net that is neither power nor ground, and its
+special wires, and fails on any segment or via that touches a layer above
+Metal5. The bond-pad ports are pins of the chip, not wires, so they are not
+counted. A database without any routed signal net fails the check.
+``make routing-check-bad`` plants a TopMetal1 segment on one signal net
+(``tests/cases/routing/signal_on_top_metal.tcl``) and passes only when the
+check reports it.

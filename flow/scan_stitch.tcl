@@ -6,6 +6,15 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 8
 
+# Release the delay lines' nets, which global placement kept
+# The scan output muxes go in between the last delay cells and the
+# transmit pads.
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+    [[$inst findITerm X] getNet] setDoNotTouch 0
+  }
+}
+
 proc location {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

@@ -84,7 +84,11 @@ set route_thread_count [expr {[info exists ::env(FLOW_ROUTE_THREADS)] ? $::env(F
 
 # Spare tracks at global routing, most on Metal2 and Metal3, whose crowding
 # slows detailed routing most
-set global_route_adjustments [expr {[info exists ::env(FLOW_GR_ADJUST)] ? $::env(FLOW_GR_ADJUST) : {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1}}]
+# With 0.3 and 0.25 there the seventh pass's global routes left Metal5 at
+# 5.5% of its resources and its detailed routing spent 3 h 42 min, most of
+# its last rounds on Metal2. These figures moved a fifth of the Metal2
+# demand to Metal5 for 10% more wire.
+set global_route_adjustments [expr {[info exists ::env(FLOW_GR_ADJUST)] ? $::env(FLOW_GR_ADJUST) : {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}}]
 set min_clock_layer Metal3
 set max_clock_layer Metal5
 

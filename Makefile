@@ -5,7 +5,8 @@ JOBS ?= 4
 
 .PHONY: help model bench mutants flow synth floorplan place early floorplan-check scan-check scan-check-bad \
   gating-check gating-check-bad ci signoff \
-  reset-x reset-x-bad power power-bad ir ir-bad monitor-check monitor-check-bad routing-check routing-check-bad
+  reset-x reset-x-bad power power-bad ir ir-bad monitor-check monitor-check-bad routing-check routing-check-bad \
+  handoff units
 
 help:
 	@echo "make model            Murphi models of the scheduling protocol (needs rumur)"
@@ -30,6 +31,8 @@ help:
 	@echo "make routing-check-bad the same with a TopMetal1 wire planted, which must fail"
 	@echo "make monitor-check    transmit monitor on a line with a stale power-up nibble"
 	@echo "make monitor-check-bad the same line with a wrong HEC after sync, which must fail"
+	@echo "make handoff          GDS, netlists, SPEF, SDC, LEF, Liberty, power and IR of the final database"
+	@echo "make units            cells and flip-flops per unit of the synthesized netlist"
 
 model:
 	$(MAKE) -C models model
@@ -106,6 +109,14 @@ ir-bad:
 	grep "^FAIL" build/ir_bad.log
 	grep -q "^FAIL V[DS][DS] drops" build/ir_bad.log
 	echo "IR check failed on one_pad_per_rail as it should"
+
+# Hand-off views into build/handoff; HANDOFF_ODB and HANDOFF_GDS name
+# other inputs than the final database and GDS
+handoff:
+	$(MAKE) -f flow/handoff.mk handoff THREADS=$(JOBS)
+
+units: synth
+	python3 scripts/count_units.py build/flow/1_synth.v --out build/units.txt
 
 # Rebuild from the RTL to the GDS, then run the whole sign-off and every own
 # check. Each check runs even when an earlier one fails, and the target

@@ -526,7 +526,7 @@ clock insertion        3.5 ns at most
 static IR drop         2% per rail at 1.25 x full load, 1.6% at full load
 standard-cell power    idle at most 15% of full load, 25% unicast at most 40%
 throughput             at least 7.50 Mcells/s of copies at the transmit pins
-cells                  about 95,000 synthesized (the plan's estimate was
+cells                  78,501 synthesized (the plan's estimate was
                        32,000; see Size)
 =====================  =====================================================
 
@@ -537,11 +537,50 @@ The plan estimated 32,000 cells from about 6,500 flip-flops. The first
 synthesis of the whole chip gave 110,862 cells with 17,397 flip-flops
 (runs/first_synthesis.rst). The eight ingress units were then rebuilt around
 circular slot allocation, and the resolve loop runs the Batcher network stage
-by stage on one register bank. The flow's synthesis of commit 8a90747 gives
-about 95,000 cells with 15,200 flip-flops. What remains is the function at its
-specified size: the eight receive and transmit FIFOs (4 and 8 words of 33
-bits), the per-slot cell state (36 slots of 13 bits per port), 56 counters of
-16 bits, and the copy, resolve and grant units.
+by stage on one register bank. The synthesis of the seventh layout pass
+(runs/routing_seventh_pass.rst) gives 78,501 cells with 16,516 flip-flops and
+888 clock gates. That is 2.5 times the plan's estimate in cells and in
+flip-flops alike, and within the sign-off bar of 1.5 times the locked 64,000.
+
+The table gives each unit's share of that netlist. The netlist is flat, so
+flip-flops, clock gates, macros and pads are counted by their instance names.
+Every other cell is counted with the nearest named cell that it feeds, which
+is found breadth first backwards from the named cells through the netlist.
+Logic shared by two units therefore counts with the one whose register is
+fewer cells away. ``make units`` prints the table (``scripts/count_units.py``
+on ``build/flow/1_synth.v``).
+
+=========================  =========  ======  =====  ==========  ===========
+Unit                       Instances  Cells   Share  Flip-flops  Clock gates
+=========================  =========  ======  =====  ==========  ===========
+ingress                    8          33,633  42.8%  7,139       452
+resolve                    1          10,236  13.0%  1,289       67
+transmit port              8          7,442   9.5%   2,833       120
+core level                 1          7,166   9.1%   798         20
+registers                  1          6,196   7.9%   1,128       63
+receive port               8          4,395   5.6%   1,817       89
+grant                      1          4,361   5.6%   896         44
+memory wrappers and BIST   10         2,656   3.4%   199         21
+copy network               1          1,633   2.1%   180         1
+lookup                     1          411     0.5%   109         5
+SPI                        1          252     0.3%   126         6
+pads and chip level        --         120     0.2%   2           0
+total                                 78,501  100%   16,516      888
+=========================  =========  ======  =====  ==========  ===========
+
+The ingress units are the bulk of the chip. Each holds the state of its 36
+cell slots (see Cell state, 2,304 owed bits over the eight ports alone), the
+offer selection over those slots and the buffer arbiter. The registers unit is mostly the 56 counters of 16 bits (896
+flip-flops) with their increment and clear logic. The resolve unit holds the
+16-element register bank of the sorter (576 flip-flops), the compare-exchange
+stage, the defer table and the return serializer. The crossbar has no
+register of its own: its multiplexers feed the core-level registers in front
+of the transmit FIFOs and are counted at the core level, which also holds the
+pipeline registers between units, the slot timer, the reset synchronizers and
+the clock muxes. Memory wrappers include the ten SRAM macros, their output
+registers and their BIST engines. The chip level is the 94 pads, and two
+core registers that take their names from the chip-level nets that they
+drive (``irq_core`` and ``spi_miso_core``).
 
 L is set to 4, the number of lanes nearest the planned size. The workload run
 gives 7547 kcps at the transmit pins with four lanes and with eight

@@ -306,30 +306,69 @@ entry (see below).
 Where requests meet
 -------------------
 
-=====================================  ===============================================
-Case                                   Outcome
-=====================================  ===============================================
-SPI write to a connection table        The lookup is served first and reads the old
-entry in the cycle a lookup reads it   entry. The write is done in the next cycle.
-Cells with the same VPI and VCI on     Each is looked up in its own port's entry and
-two receive ports                      follows that connection.
-Cells with VCIs that differ only in    Both read one entry. Only the cell whose bits
-bits 9:5 on one receive port           9:5 equal VCI_HIGH is known, and the other is
-                                       counted in ``DROP_UNKNOWN``.
-SPI write to an egress entry in the    The copy's header read is served first and
-cycle a copy's header is read          gets the old entry.
-A cell write and two outputs' reads    The write is done first. The reads follow in
-on one buffer in one cycle             round-robin order. Each output's words stay
-                                       in order, so nothing shows at the pins but a
-                                       few cycles of latency.
-Copies of one cell in one pass         Each copy is switched on its own. Which of
-                                       them wins first is free.
-Two cells of one port for one output   The older cell's copy is always sent first.
-A grant to an output whose transmit    The grant is discarded and counted in
-port enters reset                      ``OOS_DISCARDS``. Its copy never reaches a line.
-A counter event in the cycle its       The event is kept: the read returns the value
-value is captured or cleared           before it, and the counter then holds 1.
-A write to RX_RESET in mid-cell        The partial cell is dropped and not counted.
-Cells for outputs in reset             Those copies are counted in ``OOS_DISCARDS``;
-                                       copies for the other outputs are sent.
-=====================================  ===============================================
+The table gives the outcome wherever two requests meet on one address or
+resource, as the RTL resolves it. Where it says that the order is free, the
+bench accepts either outcome and you must not rely on one.
+
+==========================================  ====================================================
+Case                                        Outcome
+==========================================  ====================================================
+SPI write to a connection table entry       Lookups go first. The write waits while any port
+while a lookup reads it                     requests a lookup, at most eight cycles in a row,
+                                            and is done in the first cycle without a request.
+                                            A lookup granted before that cycle reads the old
+                                            entry, and every later one reads the new entry. A
+                                            cell is looked up a few ``core_clk`` cycles after
+                                            its header word reaches the core.
+SPI write to an egress entry while a        Header reads go first in the same way. A read
+copy's header reads it                      granted before the write gets the old entry, and
+                                            every later one the new entry.
+Cells with the same VPI and VCI on two      Each is looked up in its own port's entry and
+receive ports                               follows that connection.
+Cells with VCIs that differ only in bits    Both read one entry. Only the cell whose bits 9:5
+9:5 on one receive port                     equal VCI_HIGH is known, and the other is counted
+                                            in ``DROP_UNKNOWN``.
+Copies from two receive ports for one       The copy of the cell stored in the earlier slot
+output in one pass                          wins, and between cells of the same slot the copy
+                                            from the lower-numbered receive port wins. The
+                                            other copy goes to a recirculation lane, or is
+                                            deferred when every lane in use is taken, and is
+                                            sent in a later slot, because the output takes one
+                                            copy per slot.
+Copies of one cell in one pass              Each copy competes for its own output, so the
+                                            copies of one cell can leave in different slots.
+                                            Which of them leaves first is free.
+Two cells of one port for one output        The older cell's copy is always sent first.
+A cell write and two outputs' reads on      The write is done first. The reads follow in
+one buffer in one cycle                     round-robin order. Each output's words stay in
+                                            order, so nothing shows at the pins but a few
+                                            cycles of latency.
+A counter event in the cycle its value      The event is kept: the read returns the value
+is captured or cleared                      before it, and the counter then holds 1.
+``RX_RESET`` bit p set while cells of port  Only the arrival of cells stops. The partial cell
+p are owed, in the lanes or granted         is dropped and not counted, even when its lookup
+                                            is under way. Cells already stored are switched and
+                                            sent as usual, and their slots are freed when their
+                                            last copy has been read.
+``TX_RESET`` bit j set while copies for     The output goes out of service at once. Owed
+output j are owed, in the lanes or          copies, lane copies, queued grants and a transfer
+granted                                     under way are discarded and each is counted once
+                                            in ``OOS_DISCARDS``. A copy that was read out of
+                                            the buffer in full before the reset counts in
+                                            ``TX_CELLS``, even though the line cuts it off.
+                                            Copies of the same cells for other outputs are
+                                            sent.
+SPI frame whose ``spi_cs_n`` falls in the   The frame is served, and reads return the reset
+first ``core_clk`` cycle after ``rst_n``    values.
+rises
+SPI access in the first cycle after a       Served as at any other time, because soft resets
+``RX_RESET`` or ``TX_RESET`` bit is         touch neither the registers nor the SPI slave.
+cleared                                     ``STATUS`` shows the port held in reset until its
+                                            handshake ends.
+Table access in the first cycle after the   Served, once ``BIST_STATUS`` reads done. Table
+BIST ends                                   accesses while the BIST runs are ignored and
+                                            read 0.
+A cell that starts on the line in the       Accepted. It is the first cell that starts after
+first cycle after a receive port leaves     the port left reset.
+reset
+==========================================  ====================================================

@@ -1,0 +1,47 @@
+# Timing model of csw_chip at one corner
+# Only this corner is loaded, because with several the fast model takes the
+# slow clock-to-output and hides hold misses.
+set corner $::env(CORNER)
+set flow_corners [list $corner]
+source $::env(FLOW_DIR)/setup.tcl
+set out $::env(HANDOFF_OUT)
+read_db $::env(HANDOFF_ODB)
+
+# Read the functional constraints without the board's drivers
+# write_timing_model adds the clock ports' driving cell to every arc, so the
+# model is written from a copy of the constraints without set_driving_cell.
+set file [open constraints/csw_chip_func.sdc]
+set text [read $file]
+close $file
+set drivers [regexp -all -line {^set_driving_cell} $text]
+if {$drivers == 0} {
+  error "no set_driving_cell in constraints/csw_chip_func.sdc to leave out"
+}
+regsub -all -line {^set_driving_cell.*$} $text {} text
+set copy $out/lib/csw_chip_func_model.sdc
+set file [open $copy w]
+puts $file $text
+close $file
+read_constraints $copy
+set_propagated_clock [all_clocks]
+
+# Take the corner's extracted parasitics, or estimate them when told to
+set spef_name [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set spef $out/spef/csw_chip_$spef_name.spef
+if {[file exists $spef]} {
+  read_spef $spef
+  set parasitics "extracted, spef/csw_chip_$spef_name.spef"
+} elseif {[info exists ::env(HANDOFF_PARASITICS)] && $::env(HANDOFF_PARASITICS) eq "estimate"} {
+  set_signal_layers
+  set_clock_layers
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+} else {
+  error "no parasitics at $spef; run the spef step first"
+}
+
+# Write the model
+set name csw_chip_$corner
+write_timing_model -library_name $name -cell_name csw_chip $out/lib/$name.lib
+puts [format "handoff: wrote lib/%s.lib, parasitics %s, worst setup slack %.3f ns, worst hold slack %.3f ns" $name \
+  $parasitics [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -352,7 +352,9 @@ because with several corners loaded the fast model takes the slow
 clock-to-output and hides hold misses. The models are written from the
 ``func`` constraints without ``set_driving_cell``, since the writer would add
 the driving cell's delay to every arc. Apply your own board drivers when you
-use them. Note that the abstract's TopMetal2 blockage covers the bond pad
+use them. In the models ``tx_clk_out`` is an output timed from ``tx_clk``, and
+the transmit data count from ``tx_clk`` too, because the writer gives a clock
+generated on an output port arcs from that port itself, which a reader drops. Note that the abstract's TopMetal2 blockage covers the bond pad
 pins as well.
 
 Known limits

@@ -18,6 +18,15 @@ if {$drivers == 0} {
   error "no set_driving_cell in constraints/csw_chip_func.sdc to leave out"
 }
 regsub -all -line {^set_driving_cell.*$} $text {} text
+
+# Time tx_clk_out as an output of tx_clk, not as a generated clock
+# A clock generated on the output port gives that port arcs from itself,
+# which a reader drops, so the forwarded clock would have no delay from
+# tx_clk in the model. The transmit data then count from tx_clk too.
+if {![regsub -line {^create_generated_clock -name tx_clk_out .*$} $text {} text]} {
+  error "no generated clock tx_clk_out in constraints/csw_chip_func.sdc"
+}
+regsub -all -- {-clock tx_clk_out } $text {-clock tx_clk } text
 set copy $out/lib/csw_chip_func_model.sdc
 set file [open $copy w]
 puts $file $text
@@ -43,5 +52,4 @@ if {[file exists $spef]} {
 # Write the model
 set name csw_chip_$corner
 write_timing_model -library_name $name -cell_name csw_chip $out/lib/$name.lib
-puts [format "handoff: wrote lib/%s.lib, parasitics %s, worst setup slack %.3f ns, worst hold slack %.3f ns" $name \
-  $parasitics [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts "handoff: wrote lib/$name.lib, parasitics $parasitics"

@@ -1,6 +1,8 @@
 # Timing model of csw_chip at one corner
-# Only this corner is loaded, because with several the fast model takes the
-# slow clock-to-output and hides hold misses.
+
+# Load this corner alone
+# With several corners loaded, the fast model takes the slow clock-to-output
+# and hides hold misses.
 set corner $::env(CORNER)
 set flow_corners [list $corner]
 source $::env(FLOW_DIR)/setup.tcl

@@ -8,7 +8,7 @@ import sys
 from collections import deque
 from pathlib import Path
 
-# Units by instance name, first match wins
+# Units by instance name, the first match taken
 UNITS = [
     ("memory wrappers and BIST", r"\.u_(buffer|egress_table|connection_table)\."),
     ("receive ports", r"^u_core\.g_port\[\d+\]\.u_rx_port\."),
@@ -130,7 +130,7 @@ while queue:
             units[driver] = units[index]
             queue.append(driver)
 
-# Cells that feed nothing named take the unit of what drives them
+# Give the cells that feed nothing named the unit of their driver
 pending = [index for index, unit in enumerate(units) if unit is None]
 for _ in range(len(pending)):
     changed = False

@@ -27,8 +27,16 @@ FONT = {
     "8": ["111", "101", "111", "101", "111"], "9": ["111", "101", "111", "001", "111"],
     ".": ["000", "000", "000", "000", "010"], " ": ["000", "000", "000", "000", "000"],
     "m": ["000", "000", "110", "111", "101"], "V": ["101", "101", "101", "101", "010"],
-    "%": ["101", "001", "010", "100", "101"],
+    "%": ["101", "001", "010", "100", "101"], "x": ["000", "101", "010", "101", "000"],
+    "A": ["010", "101", "111", "101", "101"], "D": ["110", "101", "101", "101", "110"],
+    "E": ["111", "100", "110", "100", "111"], "I": ["111", "010", "010", "010", "111"],
+    "L": ["100", "100", "100", "100", "111"], "M": ["101", "111", "111", "101", "101"],
+    "N": ["110", "101", "101", "101", "101"], "O": ["010", "101", "101", "101", "010"],
+    "R": ["110", "101", "110", "101", "101"], "S": ["011", "100", "010", "001", "110"],
+    "T": ["111", "010", "010", "010", "010"], "W": ["101", "101", "111", "111", "101"],
+    ",": ["000", "000", "000", "010", "100"],
 }
+HEADER_PIXELS = 30
 RAMP = [(0, 0, 160), (0, 160, 255), (0, 200, 0), (255, 220, 0), (230, 0, 0)]
 
 
@@ -73,8 +81,9 @@ def draw_text(rows, text, left, top, size):
                                 rows[y][x] = (255, 255, 255)
 
 
-# Draw the worst drop in each pixel over the die, the sources and a scale
-def draw_map(path, nodes, die, sources, limit_mv):
+# Draw the worst drop in each pixel over the die, the sources with their
+# pads' names, a scale, and a title line with the worst drop and the limit
+def draw_map(path, nodes, die, sources, limit_mv, title):
     left, bottom, right, top = die
     width = int((right - left) / MICRONS_PER_PIXEL) + 1
     height = int((top - bottom) / MICRONS_PER_PIXEL) + 1
@@ -91,13 +100,22 @@ def draw_map(path, nodes, die, sources, limit_mv):
         for column in range(width):
             if worst[row][column] is not None:
                 rows[row][column] = color(worst[row][column] / limit_mv)
-    for x, y in sources:
+    for x, y, pad in sources:
         column = int((x - left) / MICRONS_PER_PIXEL)
         row = height - 1 - int((y - bottom) / MICRONS_PER_PIXEL)
         for dy in range(-4, 5):
             for dx in range(-4, 5):
                 if 0 <= row + dy < height and 0 <= column + dx < width:
                     rows[row + dy][column + dx] = (255, 0, 255)
+
+        # Label the pad by its edge and number (W0 for u_pad_vdd_w0), inward
+        label = pad.rsplit("_", 1)[-1].upper()
+        if all(character in FONT for character in label):
+            label_left = column + 8 if column < width // 2 else column - 8 - 8 * len(label)
+            label_top = row + 8 if row < height // 2 else row - 18
+            if column > width // 4 and column < 3 * width // 4:
+                label_left = column + 8
+            draw_text(rows, label, label_left, label_top, 2)
     top_of_bar = 40
     bottom_of_bar = height - 40
     for row in range(top_of_bar, bottom_of_bar):
@@ -106,7 +124,9 @@ def draw_map(path, nodes, die, sources, limit_mv):
             rows[row][column] = color(fraction)
     draw_text(rows, f"{limit_mv:.1f} mV", width + 10, top_of_bar - 25, 3)
     draw_text(rows, "0", width + 10, bottom_of_bar + 8, 3)
-    write_png(path, rows)
+    header = [[(0, 0, 0)] * (width + bar) for _ in range(HEADER_PIXELS)]
+    draw_text(header, title, 6, 8, 3 if 12 * len(title) + 12 <= width + bar else 2)
+    write_png(path, header + rows)
 
 
 parser = argparse.ArgumentParser(description="static IR drop of VDD and VSS at full load and 1.25 times it")
@@ -232,10 +252,10 @@ for (net, scale), log in logs.items():
         fail(f"no IR report in {log}")
     die = tuple(float(value) for value in die_match.groups())
     if scale == "1.00":
-        sources[net] = [(float(x), float(y)) for _, layer, x, y in
-                        re.findall(rf"^source ({net}) (\w+) ([\d.]+) ([\d.]+)$", text, re.M)]
-        for x, y in sources[net]:
-            print(f"source {net} at ({x:.1f}, {y:.1f}) um")
+        sources[net] = [(float(x), float(y), pad) for _, layer, x, y, pad in
+                        re.findall(rf"^source ({net}) (\w+) ([\d.]+) ([\d.]+) (\S+)$", text, re.M)]
+        for x, y, pad in sources[net]:
+            print(f"source {net} at ({x:.1f}, {y:.1f}) um, pad {pad}")
         if not sources[net]:
             fail(f"{net} has no source")
     solves[(net, scale)] = {"drop_v": float(drop[1]), "power_w": float(total[1]),
@@ -286,8 +306,9 @@ for scale in ("1.00", "1.25"):
         worst_pct = judged_mv / (SUPPLY_V * 1e3) * 100
         limit_mv = limit_pct[scale] / 100 * SUPPLY_V * 1e3
         picture = out / f"ir_{net}_{scale.replace('.', 'p')}.png"
-        draw_map(picture, nodes, die, sources[net], limit_mv)
         verdict = "met" if worst_pct <= limit_pct[scale] else "missed"
+        title = f"{net} {scale}x LOAD  WORST {judged_mv:.2f} mV  {worst_pct:.2f}%  LIMIT {limit_pct[scale]:.1f}%"
+        draw_map(picture, nodes, die, sources[net], limit_mv, title)
         rows.append(f"{net:4} {scale:>6} {solves[(net, scale)]['power_w'] * 1e3:9.2f} {reported_mv:9.2f} "
                     f"{worst_mv:9.2f} {judged_mv:9.2f} {worst_pct:7.2f} {limit_pct[scale]:6.2f}  {verdict:7} {picture}")
         print(f"  {net} at {scale} times: worst drop {worst_mv:.2f} mV at the cell pins, {reported_mv:.2f} mV "
@@ -314,7 +335,11 @@ for net in ("VDD", "VSS"):
     if abs(median - 1.25) > 0.0125:
         failures.append(f"{net}: the scaled solve gives {median:.3f} times the drop at the median pin, not 1.25")
 
-lines = [f"odb {args.odb}, activity {args.saif}",
+feeds = []
+for net in ("VDD", "VSS"):
+    pads = sorted(pad for _, _, pad in sources[net])
+    feeds.append(f"{net} fed at {len(pads)} pads: {', '.join(pads)}")
+lines = [f"odb {args.odb}, activity {args.saif}"] + feeds + [
          f"{'net':4} {'load':>6} {'power':>9} {'reported':>9} {'worst':>9} {'judged':>9} {'drop':>7} {'limit':>6}  "
          f"verdict  map",
          f"{'':4} {'':>6} {'mW':>9} {'mV':>9} {'mV':>9} {'mV':>9} {'%':>7} {'%':>6}"] + rows

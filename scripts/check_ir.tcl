@@ -68,14 +68,29 @@ if {$::env(IR_SOURCES) ne ""} {
   }
 }
 
-# List the sources: the pins of each supply net, which sit on the supply pads
+# List the sources: the pins of each supply net, which sit on the supply
+# pads' bond pads, each with its pad's name
+set bond_pads {}
+foreach inst [$block getInsts] {
+  if {[string match IO_BOND_* [$inst getName]]} {
+    lappend bond_pads [string range [$inst getName] 8 end] [$inst getBBox]
+  }
+}
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   foreach bterm [$net getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        puts [format "source %s %s %.1f %.1f" $name [[$box getTechLayer] getName] \
-          [expr {([$box xMin] + [$box xMax]) / (2 * $dbu)}] [expr {([$box yMin] + [$box yMax]) / (2 * $dbu)}]]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set pad none
+        foreach {pad_name pad_box} $bond_pads {
+          if {$x >= [$pad_box xMin] && $x <= [$pad_box xMax] && $y >= [$pad_box yMin] && $y <= [$pad_box yMax]} {
+            set pad $pad_name
+          }
+        }
+        puts [format "source %s %s %.1f %.1f %s" $name [[$box getTechLayer] getName] [expr {$x / $dbu}] \
+          [expr {$y / $dbu}] $pad]
       }
     }
   }

@@ -108,7 +108,9 @@ cases). Every run must end in ``BENCH PASS`` on the netlist, since activity
 from a failing run means nothing.
 
 Standard-cell power is the total less the SRAM macros and the pads, which are
-reported apart. The check passes when idle is at most 15% and partial at most
+reported apart, and is split into sequential, combinational and clock network
+power. The summary marks the SRAM column as an estimate and gives the chip's
+total beside it. The check passes when idle is at most 15% and partial at most
 40% of full load, when at least 90% of the pins are annotated from the SAIF,
 and when no net is unknown in a window. The annotation report lists the pins
 that were not annotated (``build/power/NAME.unannotated.txt``).
@@ -172,8 +174,10 @@ is wrong.
 
 In a map, each pixel of 5 um shows the worst drop of the cell pins inside it,
 from blue through green and yellow to red at the limit. White marks a drop
-over the limit, magenta squares mark the sources, and the bar at the right
-runs from zero to the limit.
+over the limit, and the bar at the right runs from zero to the limit. Magenta
+squares mark the sources, each labelled with its pad's edge and number (W0
+for ``u_pad_vdd_w0``), and a title line gives the rail, the load, the judged
+worst drop and the limit. The summary lists the pads that feed each rail.
 
 The pads' power is included in what the grid carries, although most of it is
 drawn from IOVDD, so the figures are pessimistic by the pads' share. The

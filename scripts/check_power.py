@@ -337,16 +337,20 @@ for name in workloads:
 
 # Report the figures
 full = results["workload"]["standard"]
-lines = [f"odb {odb}", f"{'workload':10} {'window':>8} {'cells':>8} {'seq':>8} {'comb':>8} {'clock':>8} "
-         f"{'SRAM':>8} {'pads':>8} {'annotated':>9}",
-         f"{'':10} {'us':>8} {'mW':>8} {'mW':>8} {'mW':>8} {'mW':>8} {'mW':>8} {'mW':>8} {'pins':>9}"]
+notes = results["workload"]["notes"]
+lines = [f"odb {odb}", f"typical corner, parasitics {notes['parasitics']}, clocks {notes['clocks']}",
+         f"{'workload':10} {'window':>8} {'cells':>8} {'seq':>8} {'comb':>8} {'clock':>8} "
+         f"{'SRAM*':>8} {'pads':>8} {'chip':>8} {'annotated':>9}",
+         f"{'':10} {'us':>8} {'mW':>8} {'mW':>8} {'mW':>8} {'mW':>8} {'mW':>8} {'mW':>8} {'mW':>8} {'pins':>9}"]
 for name in ("workload", "idle", "partial"):
     figures = results[name]
     power = figures["power"]
     lines.append(f"{name:10} {activity[name]['window_us']:8.2f} {figures['standard']:8.3f} "
                  f"{power[('sequential', 'sum')]:8.3f} {power[('combinational', 'sum')]:8.3f} "
                  f"{power[('clock', 'sum')]:8.3f} {power[('macro', 'sum')]:8.3f} {power[('pad', 'sum')]:8.3f} "
-                 f"{figures['annotated']:9.1%}")
+                 f"{power[('total', 'sum')]:8.3f} {figures['annotated']:9.1%}")
+lines.append("cells: standard cells (seq + comb + clock); * SRAM: estimate, from the kit's typical Liberty model "
+             "of the macros")
 failures = []
 for name, limit in LIMITS.items():
     ratio = results[name]["standard"] / full if full > 0 else float("inf")

@@ -303,9 +303,10 @@ the functional ``core_clk`` of 120 MHz. You start and read them over SPI with
 #. Write 1 to bit 0 of ``BIST_CONTROL`` (address 0x08). The start sets every
    ``RX_RESET`` bit, and ``STATUS`` bit 24 shows the BIST running.
 #. Wait about 5,200 cycles (43 us) until ``BIST_STATUS`` (address 0x09) shows
-   done in bit 0, or enable ``IRQ_STATUS`` bit 24 to get ``irq``.
+   done in bit 0, or set bit 24 of ``IRQ_ENABLE`` to get ``irq`` when it ends.
 #. Read the result: bits 9:2 flag a failed port buffer p, bit 10 the egress
-   table and bit 11 the connection table. All zero is a pass.
+   table and bit 11 the connection table. The BIST passes when bits 11:2
+   are all zero.
 #. Rewrite both tables before you release the receive ports.
 
 Table accesses over SPI are ignored, and read 0, while the BIST runs.

@@ -25,109 +25,109 @@ data pads are contiguous.
 
 The pads are numbered in the table's order. Positions are the centres of the
 70 x 70 um bond pads on TopMetal2, measured from the lower left corner of the
-die. They are read from the seventh layout pass's database, whose die is
-2034 x 4538 um. The pads of each edge are spread over the core's height, so
-their positions follow the core size. ``make handoff`` writes the same list
-from the final database (``lef/csw_chip_pads.txt``), and that list is the one
-to bond to.
+die. They come from the floorplan script on the frozen outline of
+2030 x 4532 um, where the pads of each edge are spread over the core's
+height, and the pads do not move after the floorplan. ``make handoff`` writes
+the same list from the final database (``lef/csw_chip_pads.txt``), and that
+list is the one to bond to.
 
 ===  =====  ======  ======  =============  ===============  ===================
 Pad  Edge   X (um)  Y (um)  Kind           Signal           Cell
 ===  =====  ======  ======  =============  ===============  ===================
-1    west   105     4137    input          ``rx_data[0]``   sg13g2_IOPadIn
-2    west   105     4033    input          ``rx_data[1]``   sg13g2_IOPadIn
-3    west   105     3929    input          ``rx_data[2]``   sg13g2_IOPadIn
-4    west   105     3825    input          ``rx_data[3]``   sg13g2_IOPadIn
-5    west   105     3722    input          ``rx_data[4]``   sg13g2_IOPadIn
-6    west   105     3618    input          ``rx_data[5]``   sg13g2_IOPadIn
-7    west   105     3514    input          ``rx_data[6]``   sg13g2_IOPadIn
-8    west   105     3410    input          ``rx_data[7]``   sg13g2_IOPadIn
-9    west   105     3306    core supply    ``VDD``          sg13g2_IOPadVdd
-10   west   105     3202    core ground    ``VSS``          sg13g2_IOPadVss
-11   west   105     3099    input          ``rx_data[8]``   sg13g2_IOPadIn
-12   west   105     2995    input          ``rx_data[9]``   sg13g2_IOPadIn
-13   west   105     2891    input          ``rx_data[10]``  sg13g2_IOPadIn
-14   west   105     2787    input          ``rx_data[11]``  sg13g2_IOPadIn
-15   west   105     2683    input          ``rx_data[12]``  sg13g2_IOPadIn
-16   west   105     2579    input          ``rx_data[13]``  sg13g2_IOPadIn
-17   west   105     2476    input          ``rx_data[14]``  sg13g2_IOPadIn
-18   west   105     2372    input          ``rx_data[15]``  sg13g2_IOPadIn
-19   west   105     2268    input          ``rx_clk``       sg13g2_IOPadIn
-20   west   105     2164    input          ``rx_data[16]``  sg13g2_IOPadIn
-21   west   105     2060    input          ``rx_data[17]``  sg13g2_IOPadIn
-22   west   105     1957    input          ``rx_data[18]``  sg13g2_IOPadIn
-23   west   105     1853    input          ``rx_data[19]``  sg13g2_IOPadIn
-24   west   105     1749    input          ``rx_data[20]``  sg13g2_IOPadIn
-25   west   105     1645    input          ``rx_data[21]``  sg13g2_IOPadIn
-26   west   105     1541    input          ``rx_data[22]``  sg13g2_IOPadIn
-27   west   105     1437    input          ``rx_data[23]``  sg13g2_IOPadIn
-28   west   105     1334    core supply    ``VDD``          sg13g2_IOPadVdd
-29   west   105     1230    core ground    ``VSS``          sg13g2_IOPadVss
-30   west   105     1126    input          ``rx_data[24]``  sg13g2_IOPadIn
-31   west   105     1022    input          ``rx_data[25]``  sg13g2_IOPadIn
-32   west   105     918     input          ``rx_data[26]``  sg13g2_IOPadIn
+1    west   105     4129    input          ``rx_data[0]``   sg13g2_IOPadIn
+2    west   105     4026    input          ``rx_data[1]``   sg13g2_IOPadIn
+3    west   105     3922    input          ``rx_data[2]``   sg13g2_IOPadIn
+4    west   105     3818    input          ``rx_data[3]``   sg13g2_IOPadIn
+5    west   105     3715    input          ``rx_data[4]``   sg13g2_IOPadIn
+6    west   105     3611    input          ``rx_data[5]``   sg13g2_IOPadIn
+7    west   105     3508    input          ``rx_data[6]``   sg13g2_IOPadIn
+8    west   105     3404    input          ``rx_data[7]``   sg13g2_IOPadIn
+9    west   105     3300    core supply    ``VDD``          sg13g2_IOPadVdd
+10   west   105     3197    core ground    ``VSS``          sg13g2_IOPadVss
+11   west   105     3093    input          ``rx_data[8]``   sg13g2_IOPadIn
+12   west   105     2990    input          ``rx_data[9]``   sg13g2_IOPadIn
+13   west   105     2886    input          ``rx_data[10]``  sg13g2_IOPadIn
+14   west   105     2782    input          ``rx_data[11]``  sg13g2_IOPadIn
+15   west   105     2679    input          ``rx_data[12]``  sg13g2_IOPadIn
+16   west   105     2575    input          ``rx_data[13]``  sg13g2_IOPadIn
+17   west   105     2471    input          ``rx_data[14]``  sg13g2_IOPadIn
+18   west   105     2368    input          ``rx_data[15]``  sg13g2_IOPadIn
+19   west   105     2264    input          ``rx_clk``       sg13g2_IOPadIn
+20   west   105     2161    input          ``rx_data[16]``  sg13g2_IOPadIn
+21   west   105     2057    input          ``rx_data[17]``  sg13g2_IOPadIn
+22   west   105     1953    input          ``rx_data[18]``  sg13g2_IOPadIn
+23   west   105     1850    input          ``rx_data[19]``  sg13g2_IOPadIn
+24   west   105     1746    input          ``rx_data[20]``  sg13g2_IOPadIn
+25   west   105     1643    input          ``rx_data[21]``  sg13g2_IOPadIn
+26   west   105     1539    input          ``rx_data[22]``  sg13g2_IOPadIn
+27   west   105     1435    input          ``rx_data[23]``  sg13g2_IOPadIn
+28   west   105     1332    core supply    ``VDD``          sg13g2_IOPadVdd
+29   west   105     1228    core ground    ``VSS``          sg13g2_IOPadVss
+30   west   105     1124    input          ``rx_data[24]``  sg13g2_IOPadIn
+31   west   105     1021    input          ``rx_data[25]``  sg13g2_IOPadIn
+32   west   105     917     input          ``rx_data[26]``  sg13g2_IOPadIn
 33   west   105     814     input          ``rx_data[27]``  sg13g2_IOPadIn
-34   west   105     711     input          ``rx_data[28]``  sg13g2_IOPadIn
-35   west   105     607     input          ``rx_data[29]``  sg13g2_IOPadIn
+34   west   105     710     input          ``rx_data[28]``  sg13g2_IOPadIn
+35   west   105     606     input          ``rx_data[29]``  sg13g2_IOPadIn
 36   west   105     503     input          ``rx_data[30]``  sg13g2_IOPadIn
 37   west   105     399     input          ``rx_data[31]``  sg13g2_IOPadIn
-38   north  401     4433    input          ``test_mode``    sg13g2_IOPadIn
-39   north  504     4433    input          ``scan_en``      sg13g2_IOPadIn
-40   north  606     4433    input          ``rst_n``        sg13g2_IOPadIn
-41   north  709     4433    input          ``spi_cs_n``     sg13g2_IOPadIn
-42   north  812     4433    core supply    ``VDD``          sg13g2_IOPadVdd
-43   north  914     4433    core ground    ``VSS``          sg13g2_IOPadVss
-44   north  1017    4433    input          ``core_clk``     sg13g2_IOPadIn
-45   north  1120    4433    input          ``spi_sclk``     sg13g2_IOPadIn
-46   north  1223    4433    input          ``spi_mosi``     sg13g2_IOPadIn
-47   north  1325    4433    output, 30 mA  ``spi_miso``     sg13g2_IOPadOut30mA
-48   north  1428    4433    I/O supply     ``IOVDD``        sg13g2_IOPadIOVdd
-49   north  1531    4433    I/O ground     ``IOVSS``        sg13g2_IOPadIOVss
-50   north  1633    4433    output, 30 mA  ``irq``          sg13g2_IOPadOut30mA
-51   east   1929    4137    output, 30 mA  ``tx_data[0]``   sg13g2_IOPadOut30mA
-52   east   1929    4046    output, 30 mA  ``tx_data[1]``   sg13g2_IOPadOut30mA
-53   east   1929    3955    output, 30 mA  ``tx_data[2]``   sg13g2_IOPadOut30mA
-54   east   1929    3863    output, 30 mA  ``tx_data[3]``   sg13g2_IOPadOut30mA
-55   east   1929    3772    output, 30 mA  ``tx_data[4]``   sg13g2_IOPadOut30mA
-56   east   1929    3681    output, 30 mA  ``tx_data[5]``   sg13g2_IOPadOut30mA
-57   east   1929    3590    output, 30 mA  ``tx_data[6]``   sg13g2_IOPadOut30mA
-58   east   1929    3499    output, 30 mA  ``tx_data[7]``   sg13g2_IOPadOut30mA
-59   east   1929    3408    I/O supply     ``IOVDD``        sg13g2_IOPadIOVdd
-60   east   1929    3316    core supply    ``VDD``          sg13g2_IOPadVdd
-61   east   1929    3225    core ground    ``VSS``          sg13g2_IOPadVss
-62   east   1929    3134    I/O ground     ``IOVSS``        sg13g2_IOPadIOVss
-63   east   1929    3043    output, 30 mA  ``tx_data[8]``   sg13g2_IOPadOut30mA
-64   east   1929    2952    output, 30 mA  ``tx_data[9]``   sg13g2_IOPadOut30mA
-65   east   1929    2861    output, 30 mA  ``tx_data[10]``  sg13g2_IOPadOut30mA
-66   east   1929    2769    output, 30 mA  ``tx_data[11]``  sg13g2_IOPadOut30mA
-67   east   1929    2678    output, 30 mA  ``tx_data[12]``  sg13g2_IOPadOut30mA
-68   east   1929    2587    output, 30 mA  ``tx_data[13]``  sg13g2_IOPadOut30mA
-69   east   1929    2496    output, 30 mA  ``tx_data[14]``  sg13g2_IOPadOut30mA
-70   east   1929    2405    output, 30 mA  ``tx_data[15]``  sg13g2_IOPadOut30mA
-71   east   1929    2314    input          ``tx_clk``       sg13g2_IOPadIn
-72   east   1929    2222    output, 30 mA  ``tx_clk_out``   sg13g2_IOPadOut30mA
-73   east   1929    2131    output, 30 mA  ``tx_data[16]``  sg13g2_IOPadOut30mA
-74   east   1929    2040    output, 30 mA  ``tx_data[17]``  sg13g2_IOPadOut30mA
-75   east   1929    1949    output, 30 mA  ``tx_data[18]``  sg13g2_IOPadOut30mA
-76   east   1929    1858    output, 30 mA  ``tx_data[19]``  sg13g2_IOPadOut30mA
-77   east   1929    1767    output, 30 mA  ``tx_data[20]``  sg13g2_IOPadOut30mA
-78   east   1929    1675    output, 30 mA  ``tx_data[21]``  sg13g2_IOPadOut30mA
-79   east   1929    1584    output, 30 mA  ``tx_data[22]``  sg13g2_IOPadOut30mA
-80   east   1929    1493    output, 30 mA  ``tx_data[23]``  sg13g2_IOPadOut30mA
-81   east   1929    1402    I/O supply     ``IOVDD``        sg13g2_IOPadIOVdd
-82   east   1929    1311    core supply    ``VDD``          sg13g2_IOPadVdd
-83   east   1929    1220    core ground    ``VSS``          sg13g2_IOPadVss
-84   east   1929    1128    I/O ground     ``IOVSS``        sg13g2_IOPadIOVss
-85   east   1929    1037    output, 30 mA  ``tx_data[24]``  sg13g2_IOPadOut30mA
-86   east   1929    946     output, 30 mA  ``tx_data[25]``  sg13g2_IOPadOut30mA
-87   east   1929    855     output, 30 mA  ``tx_data[26]``  sg13g2_IOPadOut30mA
-88   east   1929    764     output, 30 mA  ``tx_data[27]``  sg13g2_IOPadOut30mA
-89   east   1929    673     output, 30 mA  ``tx_data[28]``  sg13g2_IOPadOut30mA
-90   east   1929    581     output, 30 mA  ``tx_data[29]``  sg13g2_IOPadOut30mA
-91   east   1929    490     output, 30 mA  ``tx_data[30]``  sg13g2_IOPadOut30mA
-92   east   1929    399     output, 30 mA  ``tx_data[31]``  sg13g2_IOPadOut30mA
-93   south  401     105     core supply    ``VDD``          sg13g2_IOPadVdd
-94   south  1633    105     core ground    ``VSS``          sg13g2_IOPadVss
+38   north  400     4427    input          ``test_mode``    sg13g2_IOPadIn
+39   north  502     4427    input          ``scan_en``      sg13g2_IOPadIn
+40   north  605     4427    input          ``rst_n``        sg13g2_IOPadIn
+41   north  707     4427    input          ``spi_cs_n``     sg13g2_IOPadIn
+42   north  810     4427    core supply    ``VDD``          sg13g2_IOPadVdd
+43   north  912     4427    core ground    ``VSS``          sg13g2_IOPadVss
+44   north  1015    4427    input          ``core_clk``     sg13g2_IOPadIn
+45   north  1117    4427    input          ``spi_sclk``     sg13g2_IOPadIn
+46   north  1220    4427    input          ``spi_mosi``     sg13g2_IOPadIn
+47   north  1322    4427    output, 30 mA  ``spi_miso``     sg13g2_IOPadOut30mA
+48   north  1425    4427    I/O supply     ``IOVDD``        sg13g2_IOPadIOVdd
+49   north  1527    4427    I/O ground     ``IOVSS``        sg13g2_IOPadIOVss
+50   north  1630    4427    output, 30 mA  ``irq``          sg13g2_IOPadOut30mA
+51   east   1925    4129    output, 30 mA  ``tx_data[0]``   sg13g2_IOPadOut30mA
+52   east   1925    4038    output, 30 mA  ``tx_data[1]``   sg13g2_IOPadOut30mA
+53   east   1925    3947    output, 30 mA  ``tx_data[2]``   sg13g2_IOPadOut30mA
+54   east   1925    3856    output, 30 mA  ``tx_data[3]``   sg13g2_IOPadOut30mA
+55   east   1925    3765    output, 30 mA  ``tx_data[4]``   sg13g2_IOPadOut30mA
+56   east   1925    3674    output, 30 mA  ``tx_data[5]``   sg13g2_IOPadOut30mA
+57   east   1925    3583    output, 30 mA  ``tx_data[6]``   sg13g2_IOPadOut30mA
+58   east   1925    3492    output, 30 mA  ``tx_data[7]``   sg13g2_IOPadOut30mA
+59   east   1925    3401    I/O supply     ``IOVDD``        sg13g2_IOPadIOVdd
+60   east   1925    3311    core supply    ``VDD``          sg13g2_IOPadVdd
+61   east   1925    3220    core ground    ``VSS``          sg13g2_IOPadVss
+62   east   1925    3129    I/O ground     ``IOVSS``        sg13g2_IOPadIOVss
+63   east   1925    3038    output, 30 mA  ``tx_data[8]``   sg13g2_IOPadOut30mA
+64   east   1925    2947    output, 30 mA  ``tx_data[9]``   sg13g2_IOPadOut30mA
+65   east   1925    2856    output, 30 mA  ``tx_data[10]``  sg13g2_IOPadOut30mA
+66   east   1925    2765    output, 30 mA  ``tx_data[11]``  sg13g2_IOPadOut30mA
+67   east   1925    2674    output, 30 mA  ``tx_data[12]``  sg13g2_IOPadOut30mA
+68   east   1925    2583    output, 30 mA  ``tx_data[13]``  sg13g2_IOPadOut30mA
+69   east   1925    2492    output, 30 mA  ``tx_data[14]``  sg13g2_IOPadOut30mA
+70   east   1925    2401    output, 30 mA  ``tx_data[15]``  sg13g2_IOPadOut30mA
+71   east   1925    2310    input          ``tx_clk``       sg13g2_IOPadIn
+72   east   1925    2219    output, 30 mA  ``tx_clk_out``   sg13g2_IOPadOut30mA
+73   east   1925    2128    output, 30 mA  ``tx_data[16]``  sg13g2_IOPadOut30mA
+74   east   1925    2037    output, 30 mA  ``tx_data[17]``  sg13g2_IOPadOut30mA
+75   east   1925    1946    output, 30 mA  ``tx_data[18]``  sg13g2_IOPadOut30mA
+76   east   1925    1855    output, 30 mA  ``tx_data[19]``  sg13g2_IOPadOut30mA
+77   east   1925    1764    output, 30 mA  ``tx_data[20]``  sg13g2_IOPadOut30mA
+78   east   1925    1673    output, 30 mA  ``tx_data[21]``  sg13g2_IOPadOut30mA
+79   east   1925    1582    output, 30 mA  ``tx_data[22]``  sg13g2_IOPadOut30mA
+80   east   1925    1491    output, 30 mA  ``tx_data[23]``  sg13g2_IOPadOut30mA
+81   east   1925    1400    I/O supply     ``IOVDD``        sg13g2_IOPadIOVdd
+82   east   1925    1309    core supply    ``VDD``          sg13g2_IOPadVdd
+83   east   1925    1218    core ground    ``VSS``          sg13g2_IOPadVss
+84   east   1925    1127    I/O ground     ``IOVSS``        sg13g2_IOPadIOVss
+85   east   1925    1036    output, 30 mA  ``tx_data[24]``  sg13g2_IOPadOut30mA
+86   east   1925    945     output, 30 mA  ``tx_data[25]``  sg13g2_IOPadOut30mA
+87   east   1925    854     output, 30 mA  ``tx_data[26]``  sg13g2_IOPadOut30mA
+88   east   1925    763     output, 30 mA  ``tx_data[27]``  sg13g2_IOPadOut30mA
+89   east   1925    672     output, 30 mA  ``tx_data[28]``  sg13g2_IOPadOut30mA
+90   east   1925    581     output, 30 mA  ``tx_data[29]``  sg13g2_IOPadOut30mA
+91   east   1925    490     output, 30 mA  ``tx_data[30]``  sg13g2_IOPadOut30mA
+92   east   1925    399     output, 30 mA  ``tx_data[31]``  sg13g2_IOPadOut30mA
+93   south  400     105     core supply    ``VDD``          sg13g2_IOPadVdd
+94   south  1630    105     core ground    ``VSS``          sg13g2_IOPadVss
 ===  =====  ======  ======  =============  ===============  ===================
 
 Every output is an ``sg13g2_IOPadOut30mA`` driver. Every input is an
@@ -369,7 +369,7 @@ Item                               State
 =================================  ==============================================
 sign-off                           not passed. Timing, antennas, electrical
                                    limits, clocks and fill density are open.
-die size                           2034 x 4538 um on the seventh pass, set by the
+die size                           2030 x 4532 um (frozen), set by the
                                    core, against a pad-limited 1.7 x 4.0 mm in
                                    the plan. The package cavity must take the
                                    larger die.

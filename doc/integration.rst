@@ -149,8 +149,10 @@ IOVSS                       drivers, one pair on the north edge
 Connect every supply pad. The core is timed from 1.08 V to 1.32 V (the slow
 and fast corners). The static IR drop inside the chip is held to 1.6% of VDD
 at the full-load workload and 2% at 1.25 times that power, with the grid fed
-from the six core pad pairs only. Any drop on the board and in the package
-comes on top of it.
+from the six core pad pairs only. ``make handoff`` on the seventh pass's
+global-route database, a stand-in for the routed chip, gave a worst drop of
+0.92% on VDD and 0.80% on VSS at full load, and 1.15% and 1.00% at 1.25
+times. Any drop on the board and in the package comes on top of it.
 
 The power of the three workloads at the typical corner (1.2 V, 25 C) is
 below. The figures come from ``make handoff`` on the seventh pass's

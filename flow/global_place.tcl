@@ -29,7 +29,7 @@ repair_tie_fanout -separation 0 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 0 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 
 # Place
-global_placement -density $place_density -timing_driven
+global_placement -density $place_density -timing_driven -routability_driven
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout

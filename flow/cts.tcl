@@ -483,6 +483,8 @@ foreach inst [$block getInsts] {
 }
 puts "Leaf buffers sized: $leaf_counts"
 
+source $::env(FLOW_DIR)/clock_balance.tcl
+
 # Delay each SRAM's clock toward balance
 # An SRAM hangs on the parent net of a leaf, a stage above the registers
 # around it, and the registers that drive its address sit behind further

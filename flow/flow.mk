@@ -78,7 +78,7 @@ $(BUILD)/place.png: $(BUILD)/place.odb flow/image.py
 	$(PYTHON) flow/image.py $(BUILD)/place.def $@ > $(BUILD)/image.log 2>&1 || (tail $(BUILD)/image.log; exit 1)
 
 # Clock trees, then routing, each stage timed
-$(BUILD)/5_cts_func.odb: $(BUILD)/place.odb flow/cts.tcl $(SETUP) $(SDC)
+$(BUILD)/5_cts_func.odb: $(BUILD)/place.odb flow/cts.tcl flow/clock_balance.tcl $(SETUP) $(SDC)
 	SECONDS=0; $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/5_cts.log; status=$${PIPESTATUS[0]}; \
 	  echo "cts: $$SECONDS s" | tee $(BUILD)/5_cts.time; test $$status -eq 0
 

@@ -90,8 +90,23 @@ foreach clock {core_clk rx_clk tx_clk} {
   set earliest [tcl::mathfunc::min {*}$arrivals]
   result insertion_$clock [expr {$latest <= $insertion_limit}] \
     [format "%.3f ns at most over %d clock pins, limit %.1f ns" $latest [llength $pins] $insertion_limit]
-  result skew_$clock 1 [format "%.3f ns between the earliest (%.3f ns) and the latest register" \
+  result skew_$clock 1 [format "%.3f ns between the earliest (%.3f ns) and the latest clock pin" \
     [expr {$latest - $earliest}] $earliest]
+
+  # Give the flip-flops' spread apart from the SRAMs, which the flow clocks
+  # earlier or later on purpose by their slack
+  set flop_arrivals {}
+  foreach pin $pins arrival $arrivals {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend flop_arrivals $arrival
+    }
+  }
+  if {[llength $flop_arrivals] < [llength $arrivals]} {
+    set flop_latest [tcl::mathfunc::max {*}$flop_arrivals]
+    set flop_earliest [tcl::mathfunc::min {*}$flop_arrivals]
+    result flop_skew_$clock 1 [format "%.3f ns between the earliest (%.3f ns) and the latest of %d flip-flops" \
+      [expr {$flop_latest - $flop_earliest}] $flop_earliest [llength $flop_arrivals]]
+  }
 }
 
 # Registers on the pin paths within reach of their mean arrival
@@ -131,7 +146,7 @@ proc behind_gate {net} {
     if {[string match sg13g2_*lgcp* $name]} {
       return 1
     }
-    if {![string match sg13g2_buf_* $name] && ![string match sg13g2_inv_* $name]} {
+    if {![string match sg13g2_buf_* $name] && ![string match sg13g2_inv_* $name] && ![string match sg13g2_dlygate* $name]} {
       return 0
     }
     set net [[[$driver getInst] findITerm A] getNet]

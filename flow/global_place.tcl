@@ -8,10 +8,14 @@ check_constraints
 set_signal_layers
 
 # Keep the delay lines as the RTL builds them
+# Their nets are kept too: at a target density of 0.55 the timing-driven
+# rounds tried to buffer a tap between two kept cells and stopped with
+# RSZ-3006.
 set delay_cells 0
 foreach inst [$block getInsts] {
   if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
     $inst setDoNotTouch 1
+    [[$inst findITerm X] getNet] setDoNotTouch 1
     incr delay_cells
   }
 }
@@ -25,7 +29,11 @@ repair_tie_fanout -separation 0 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 0 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 
 # Place
-global_placement -density $place_density -timing_driven
+# The routability rounds inflate cells where the estimated routing demand
+# runs high. Beside the timing-driven rounds alone, on the same netlist and
+# outline, they left 22 of 1,521 tiles of 50 um over 0.7 of cell area
+# against 30, and core_clk setup at +0.008 ns against -0.198 ns.
+global_placement -density $place_density -timing_driven -routability_driven
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout

@@ -82,9 +82,9 @@ if {$tap eq ""} {
 }
 
 # Hang the tx_clk_out pad driver on that leaf
-# The tree builder takes the driver's input for a clock gate's and builds
-# it a branch of its own, which the move leaves without loads. That branch
-# is removed, buffer by buffer.
+# The tree builder groups the driver's input with the clock gates, since it
+# balances register clock pins only. A buffer of that group that the move
+# leaves without loads is removed, and so on up the branch.
 set input [$forward_driver findITerm A]
 set old_net [$input getNet]
 $input disconnect

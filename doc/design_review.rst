@@ -274,12 +274,12 @@ Transmit clock forwarding
 
 Forwarding ``tx_clk_out`` from the ``tx_clk`` tree beside the transmit launch
 registers, instead of from the ``tx_clk`` pad, changed the architecture and
-was reviewed in the same way: against the requirements, the specification,
+was reviewed in the same way, against the requirements, the specification,
 the interface specification, the integration notes and this page, with the
 RTL and the records of the clock trees and routing passes. The change was
 accepted on the conditions that the fixes below state. With the clock taken
 from the pad, the tree sat on the data path alone, helped falling-data hold
-at fast and cost setup at slow by a different amount on every build: four
+at fast and cost setup at slow by a different amount on every build. Four
 stages read -0.054 ns of setup on the seventh pass and -1.041 ns on the
 routed third pass.
 
@@ -313,11 +313,11 @@ routed third pass.
        and hold by about 0.25 ns, and the count is coarse.
      - The specification (Interface timing) derives the count from terms
        measured at both corners and takes the one with the larger of the two
-       smaller slacks: six ``sg13g2_dlygate4sd3_1`` and one
-       ``sg13g2_dlygate4sd2_1`` as trim. Each slack must keep 0.2 ns at
+       smaller slacks over three trees, six ``sg13g2_dlygate4sd3_1`` and one
+       ``sg13g2_dlygate4sd1_1`` as trim. Each slack must keep 0.2 ns at
        sign-off.
-     - ``make -f flow/flow.mk ports`` at slow and fast: setup and hold with
-       rising and falling data on every pin. Sign-off timing.
+     - ``make -f flow/flow.mk ports`` at slow and fast, with setup and hold
+       for rising and falling data on every pin. Sign-off timing.
    * - T3
      - high
      - A pad input tapped onto a built tree is not a sink, and its insertion
@@ -433,21 +433,21 @@ R4, R5   RTL changed at commit 9b5b875. The bench follows the new
          interface, and three planted faults (``[[fault]]`` entries of the
          sign-off configuration) fail the runs ``chip_reset``, ``bist`` and
          ``spi``.
-T1, T4   Met on the tree of 0984548: ``tx_clk_out`` is high 5.48 ns and
+T1, T4   Met on the tree of 0984548. ``tx_clk_out`` is high 5.48 ns and
          low 4.52 ns at slow, 4.91 and 5.09 ns at fast, and not inverted.
 T2       Open. Six stages and the sd1 trim keep +0.085 ns of setup at slow
          and +0.235 ns of falling-data hold at fast on the tree of 0984548
          (every pin in runs/transmit_clock_forwarding.rst), under the
          0.2 ns asked for at sign-off, which has not been run.
-T3       Met at the tree: launch registers 0.00 to 0.16 ns after the
+T3       Met at the tree. Launch registers 0.00 to 0.16 ns after the
          forwarding leaf, every pad's input slew 0.076 to 0.090 ns at slow.
-T5       Met in the flow: every mode's constraints read clean, and shift
+T5       Met in the flow. Every mode's constraints read clean, and shift
          hold after the tree keeps +0.033 ns. Sign-off timing in shift has
          not been run.
-T6       Met: the forwarding driver hangs on an ungated leaf, and
+T6       Met. The forwarding driver hangs on an ungated leaf, and
          ``make reset-x`` finds ``tx_clk_out`` known after reset. The
          pulse-width monitor is not written.
-T7       Met at the tree: the pin timing reports every term there, and
+T7       Met at the tree. The pin timing reports every term there, and
          the clock check passes. No routed pass has been timed.
 T8       Not built.
 =======  ==================================================================

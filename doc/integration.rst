@@ -388,8 +388,8 @@ die size                           2030 x 4532 um (frozen), set by the
 transmit setup at the pins         +0.085 ns at slow and +0.235 ns of hold at
                                    fast with the clock forwarded from the tree,
                                    before routing, against 0.2 ns asked at
-                                   sign-off; missed by 1.041 ns on the routed
-                                   third pass with the clock from its pad
+                                   sign-off. The routed third pass, with the
+                                   clock from its pad, missed by 1.041 ns.
 ``core_clk`` timing                setup -2.115 ns and 318 hold misses at fast on
                                    the routed third pass; -0.131 ns at the
                                    seventh pass's global route

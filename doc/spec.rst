@@ -464,7 +464,7 @@ fast) and leaves about 3 ns of setup.
 
 Transmit data launches on the rising edge of ``tx_clk`` and is captured on the
 next rising edge of ``tx_clk_out``. ``tx_clk_out`` is taken from the
-``tx_clk`` tree behind its clock mux: the flow hangs its pad driver on the
+``tx_clk`` tree behind its clock mux. The flow hangs its pad driver on the
 leaf net of the transmit launch registers nearest the ``tx_clk_out`` pad
 (``flow/cts_tx_clock.tcl``). The tree is then common to the data and the clock
 up to the leaves, and only the spread between its leaves enters the checks,
@@ -533,8 +533,8 @@ on any of the three trees.
 ``tx_clk_out`` passes the input pad, the clock mux, the tree and the output
 pad, whose rising and falling delays differ. For a ``tx_clk`` of 50% duty the
 pin is high for 5.48 ns and low for 4.52 ns at slow, and high for 4.91 ns and
-low for 5.09 ns at fast. The path does not invert: its rising edge comes from
-the rising edge of ``tx_clk``, which the pin timing checks. Its delay from
+low for 5.09 ns at fast. The path does not invert, and its rising edge comes
+from the rising edge of ``tx_clk``, which the pin timing checks. Its delay from
 ``tx_clk`` (about 6.6 ns at slow and 2.9 ns at fast) is not specified.
 
 In test mode the clock mux passes ``core_clk``, so ``tx_clk_out`` carries

@@ -95,7 +95,7 @@ Open, with the reason:
   beside the launch registers, and every transmit pad has the same driver.
   On the tree of 0984548 setup keeps +0.085 ns at slow and falling-data
   hold +0.235 ns at fast with six delay stages and a trim stage, under the
-  0.2 ns that the specification asks at sign-off; no routed pass has this
+  0.2 ns that the specification asks at sign-off. No routed pass has this
   change yet (`runs/transmit_clock_forwarding.rst`).
 - Fill density. The deck run on the third pass's GDS misses Metal2 density
   (34.48% against 35%) and 800 um windows on Metal2 to Metal5;

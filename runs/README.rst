@@ -67,6 +67,8 @@ detailed place, tx 1     -0.042 ns  -0.1 ns    --         --        --         -
 clock tree, tx 1         -0.119 ns  -0.3 ns    --         --        --         --         94cf4a9    2026-12-21  transmit_clock_forwarding.rst
 detailed place, tx 2     -0.049 ns  -0.0 ns    --         --        --         --         0984548    2026-12-21  transmit_clock_forwarding.rst
 clock tree, tx 2         +0.078 ns  0.0 ns     --         --        --         --         0984548    2026-12-21  transmit_clock_forwarding.rst
+detailed place, tx 3     -0.100 ns  -0.5 ns    --         --        --         --         c544e64    2026-12-21  transmit_clock_forwarding.rst
+clock tree, tx 3         +0.036 ns  0.0 ns     --         --        --         --         c544e64    2026-12-21  transmit_clock_forwarding.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The seventh pass's detailed-route row is the count after its twelfth round, with the run

@@ -3,8 +3,8 @@ Transmit clock forwarding
 
 Runs: the pin timing (``flow/port_timing.tcl`` of this change) on a copy of
 the seventh pass's tree database, edited in OpenROAD sessions, and then the
-flow from synthesis through the clock tree, twice, with two threads
-(``FLOW_THREADS=2``). Figures come from placement parasitics, with one
+flow from synthesis through the clock tree, twice with two threads
+(``FLOW_THREADS=2``) and once more after merging main with three. Figures come from placement parasitics, with one
 corner loaded a session. Nothing here was routed.
 
 Cause
@@ -195,11 +195,37 @@ mutants (``-j 1``)                          branches; mutants 27 of 30 and 18 of
 The mutant survivors are 19, 27, 29, 91 and 108, none in the transmit path.
 The sign-off run is in ``build/signoff/tx_clock``.
 
+After merging main
+------------------
+
+c544e64 merges main into this change, with its balance of the gated
+``core_clk`` branches and its placement and floorplan changes. It was
+built again from the floorplan through the clock tree at three threads
+(``FLOW_THREADS=3``), on the same synthesis:
+
+::
+
+    slow tx_data_setup: worst slack 0.148 ns, through 7 delay stages of 4.537 ns together
+    slow tx_clk_out: rising edge at 6.761 ns, falling at 12.254 ns, high 5.493 ns and low 4.507 ns for a tx_clk of 50% duty
+    slow launch register skew to the forwarding point: -0.009 to 0.129 ns
+    fast tx_data_hold_falling: worst slack 0.197 ns, through 7 delay stages of 1.640 ns together
+    fast tx_data_hold_rising: worst slack 0.499 ns, through 7 delay stages of 1.601 ns together
+    fast tx_clk_out: rising edge at 3.023 ns, falling at 7.937 ns, high 4.914 ns and low 5.086 ns for a tx_clk of 50% duty
+
+The worst setup pins are ``tx_data[9]``, ``[8]`` and ``[28]``, the worst hold
+pins ``tx_data[19]`` and ``[18]``. Pad input slews are 0.076 to 0.099 ns at
+slow. The forwarding driver hangs on ``clknet_4_11__leaf_tx_clk_forward_regs``,
+143 um from its pad. ``core_clk`` registers keep +0.036 ns after the tree's
+repair, and shift hold +0.038 ns. The clock check passes 9 of 10 items: the
+transmit pin registers lie within 0.079 ns of their mean, and
+``core_clk`` insertion fails at 3.544 ns against 3.5 ns, behind main's
+balance cells.
+
 Open
 ----
 
-* Setup at slow keeps +0.085 ns, and the specification asks for 0.2 ns at
-  sign-off. The scan output mux and the spread of the launch leaves take
+* Setup at slow keeps +0.085 ns (+0.148 ns after the merge, with hold
+  +0.197 ns), and the specification asks for 0.2 ns at sign-off. The scan output mux and the spread of the launch leaves take
   most of the window, and the same netlist read 0.06 ns apart on two
   placements. Ending each chain on the launch register of ``tx_data[4p]``
   would take the mux out of the path. It has not been tried.

@@ -38,7 +38,7 @@ Figures are from the commit and run named in each row; runs/ has the records.
 | 25% unicast standard-cell power | at most 40% of full load | routed: 57.2% (34.70 of 60.67 mW): missed; 46.3% at placement with ideal clocks | third pass, same run |
 | Static IR drop | 1.6% at full load, 2% at 1.25 times | routed: 1.01% and 1.26% (VDD) | third pass, `scripts/check_ir.py` on `final.odb`, `runs/routing_third_pass.rst` |
 | Clock insertion delay | at most 3.5 ns | placement estimate: 3.433 ns for `core_clk` with the root-gate trunks repeated (every clock-script item passes), 3.575 ns without; routed third pass: 5.226 ns, sign-off SPEF: missed | 68d509b on the seventh pass's placement, `make -f flow/flow.mk clocks-check`, `runs/routing_seventh_pass.rst`; third pass, `runs/routing_third_pass.rst` |
-| Transmit data at the pins, slow and fast | 4.0 ns setup budget, falling-data hold, 0.2 ns kept on each side at sign-off | tree with `tx_clk_out` forwarded from it: setup +0.085 ns, falling hold +0.235 ns with six delay stages and a trim stage (under 0.2 ns); routed third pass with `tx_clk_out` from its pad: setup -1.041 ns | 0984548, `make -f flow/flow.mk ports`, `runs/transmit_clock_forwarding.rst`; third pass, `runs/routing_third_pass.rst` |
+| Transmit data at the pins, slow and fast | 4.0 ns setup budget, falling-data hold, 0.2 ns kept on each side at sign-off | tree with `tx_clk_out` forwarded from it: setup +0.148 ns, falling hold +0.197 ns with six delay stages and a trim stage (under 0.2 ns); routed third pass with `tx_clk_out` from its pad: setup -1.041 ns | c544e64, `make -f flow/flow.mk ports`, `runs/transmit_clock_forwarding.rst`; third pass, `runs/routing_third_pass.rst` |
 | Receive data hold at the pins | met at slow and fast | routed: +1.151 ns slow, +0.952 ns fast | third pass, same run |
 | Global routing | no overflow | 0 overflowing edges (Metal2 39.1%) | seventh pass, `runs/routing_seventh_pass.rst` |
 | Setup after global routing, `core_clk` | met | -0.131 ns on 2 register endpoints with the repeated trunks (a clock-gate enable at -0.706 ns); -0.541 ns on 5 on the tree that was routed | a8eea9c and 257c631 on the seventh pass's placement, `runs/routing_seventh_pass.rst` |
@@ -93,8 +93,8 @@ Open, with the reason:
   left to the repair stage to save a second full routing.
 - Transmit pins. `tx_clk_out` is now forwarded from the `tx_clk` tree
   beside the launch registers, and every transmit pad has the same driver.
-  On the tree of 0984548 setup keeps +0.085 ns at slow and falling-data
-  hold +0.235 ns at fast with six delay stages and a trim stage, under the
+  On the tree of c544e64 setup keeps +0.148 ns at slow and falling-data
+  hold +0.197 ns at fast with six delay stages and a trim stage, under the
   0.2 ns that the specification asks at sign-off. No routed pass has this
   change yet (`runs/transmit_clock_forwarding.rst`).
 - Fill density. The deck run on the third pass's GDS misses Metal2 density

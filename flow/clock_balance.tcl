@@ -48,14 +48,17 @@ proc register_arrivals {} {
 }
 
 # Put delay on a net, in front of the given loads or all of them
-# Where the loads are more than one buffer, a sg13g2_buf_4 at their centre
-# takes them first, so that no delay cell drives a spread of clock pins.
-# The stages then go in beside that buffer, the coarsest first, so that
-# each one drives the next finer one.
-set balance_driver sg13g2_buf_4
+# Where the loads are more than one buffer, a buffer at their centre takes
+# them first, so that no delay cell drives a spread of clock pins. It is a
+# copy of the net's own driver where that is a buffer, which the leaf
+# sizing chose for these loads, and a sg13g2_buf_4 behind a gate: a
+# sg13g2_buf_4 put in front of three spread registers of the eighth pass
+# drove 0.154 pF and brought them to 3.81 ns. The stages then go in beside
+# that buffer, the coarsest first, so that each one drives the next finer
+# one.
 set balance_driver_delay 0.12
 proc add_delay {net delay loads} {
-  global balance_stages balance_driver balance_driver_delay dbu balance_cells
+  global balance_stages balance_driver_delay dbu balance_cells
   if {![llength $loads]} {
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
@@ -86,6 +89,10 @@ proc add_delay {net delay loads} {
     }
     set centre [list [expr {double($xs) / [llength $loads] / $dbu}] [expr {double($ys) / [llength $loads] / $dbu}]]
     set net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+    set balance_driver [[[[$net getFirstOutput] getInst] getMaster] getName]
+    if {![string match sg13g2_buf_* $balance_driver] || $balance_driver in {sg13g2_buf_1 sg13g2_buf_2}} {
+      set balance_driver sg13g2_buf_4
+    }
     set buffer [insert_buffer -net [sta::find_net [$net getName]] -load_pins $loads -buffer_cell $balance_driver \
       -location $centre -buffer_name clock_balance -net_name clock_balanced]
     dict incr balance_cells $balance_driver

@@ -890,7 +890,9 @@ module csw_tb;
     foreach (idle_before[j])
       idle_before[j] = idle_seen[j];
     $display("csw_tb: idle cells only for 12 us from %0t", $realtime);
+    idle_window_open = 1;
     #(12_000.0);
+    idle_window_open = 0;
     foreach (idle_before[j])
       if (idle_seen[j] - idle_before[j] < 10)
         fail($sformatf("output %0d sent %0d idle cells in 12 us", j, idle_seen[j] - idle_before[j]));

@@ -64,6 +64,9 @@ package csw_tb_pkg;
   realtime     spi_table_ns;
   int          spi_frames;
 
+  // Idle window of the idle run, for the checks bound into the design
+  bit      idle_window_open;
+
   // Error count of the run
   int errors;
 

@@ -5,12 +5,13 @@ JOBS ?= 4
 
 .PHONY: help model bench mutants flow synth floorplan place early floorplan-check scan-check scan-check-bad \
   gating-check gating-check-bad ci signoff \
-  reset-x reset-x-bad power power-bad ir ir-bad monitor-check monitor-check-bad
+  reset-x reset-x-bad power power-bad ir ir-bad monitor-check monitor-check-bad internal-check
 
 help:
 	@echo "make model            Murphi models of the scheduling protocol (needs rumur)"
 	@echo "make bench            sign-off lock, design and bench checks on the RTL"
 	@echo "make mutants          the same plus mutants"
+	@echo "make internal-check   the bench with checks bound into the RTL and the RTL's assertions on"
 	@echo "make synth|floorplan|place   the flow up to that stage (build/flow/)"
 	@echo "make early            signoff --early on the placed database"
 	@echo "make floorplan-check  floorplan and scan targets on the placed database"
@@ -37,6 +38,10 @@ bench:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/mutants
+
+# The sign-off bench may not reach inside the chip, so these checks run in a build of their own
+internal-check:
+	python3 scripts/check_internal.py --out build/internal --jobs $(JOBS)
 
 synth floorplan place:
 	$(MAKE) -f flow/flow.mk $@

@@ -99,6 +99,31 @@ fails = "bench:run/test=bist"
 patch = "tests/cases/bench_faults/shared_label_space.patch"
 fails = "bench:run/test=spi"
 
+# Faults inside the chip that only the internal-state checks see
+[[fault]]
+name = "sram_enable_after_read"
+patch = "tests/cases/bench_faults/sram_enable_after_read.patch"
+command = "python3 scripts/check_internal.py --out build/fault_sram spi"
+says = "u_pin_check: MEN high with REN 0 and WEN 0"
+
+[[fault]]
+name = "defer_rule_without_age"
+patch = "tests/cases/bench_faults/defer_rule_without_age.patch"
+command = "python3 scripts/check_internal.py --out build/fault_defer multicast"
+says = "u_defer_check: copy of port"
+
+[[fault]]
+name = "start_port_fixed"
+patch = "tests/cases/bench_faults/start_port_fixed.patch"
+command = "python3 scripts/check_internal.py --out build/fault_start spi"
+says = "start port: copy adder starts at 00000001"
+
+[[fault]]
+name = "open_mask_at_commit"
+patch = "tests/cases/bench_faults/open_mask_at_commit.patch"
+command = "python3 scripts/check_internal.py --out build/fault_open multicast"
+says = "holds outputs closed at its selection"
+
 # Clock-domain crossings (doc/spec.rst, Clocks and resets)
 [[crossing]]
 scheme = "synchroniser"

@@ -232,10 +232,14 @@ module csw_defer_check (
                           older(oldest_stamp[copies[i].port], copies[i].stamp);
             checked++;
             holds += held[i];
-            if (held[i] != expect_held)
-              log.report($sformatf("copy of port %0d stamp %0d for output %0d %s, oldest deferral stamp %0d",
+            if (held[i] && !expect_held)
+              log.report($sformatf("copy of port %0d stamp %0d for output %0d held, oldest deferral stamp %0d",
                                    copies[i].port, copies[i].stamp, copies[i].output_port,
-                                   held[i] ? "held" : "not held", oldest_stamp[copies[i].port]));
+                                   oldest_stamp[copies[i].port]));
+            if (!held[i] && expect_held)
+              log.report($sformatf("copy of port %0d stamp %0d for output %0d not held, oldest deferral stamp %0d",
+                                   copies[i].port, copies[i].stamp, copies[i].output_port,
+                                   oldest_stamp[copies[i].port]));
             offered[copies[i].port][copies[i].output_port] = 1'b1;
             held_now[copies[i].port][copies[i].output_port] |= held[i];
           end
@@ -360,9 +364,9 @@ module csw_core_checks;
           bit expect_ready;
           expect_ready = decided[j][0] != int'(csw_tb.dut.u_core.now);
           if (csw_tb.dut.u_core.u_grant.head_ready[j] != expect_ready)
-            grant_log.report($sformatf("output %0d grant of slot %0d %s in slot %0d cycle %0d", j, decided[j][0],
-                                       expect_ready ? "not ready" : "ready", csw_tb.dut.u_core.now,
-                                       csw_tb.dut.u_core.cycle));
+            grant_log.report($sformatf("output %0d grant of slot %0d with ready %b in slot %0d cycle %0d", j,
+                                       decided[j][0], csw_tb.dut.u_core.u_grant.head_ready[j],
+                                       csw_tb.dut.u_core.now, csw_tb.dut.u_core.cycle));
         end
       end
 

@@ -5,13 +5,13 @@ JOBS ?= 4
 
 .PHONY: help model bench mutants flow synth floorplan place early floorplan-check scan-check scan-check-bad \
   gating-check gating-check-bad ci signoff \
-  reset-x reset-x-bad power power-bad ir ir-bad monitor-check monitor-check-bad internal-check
+  reset-x reset-x-bad power power-bad ir ir-bad monitor-check monitor-check-bad routing-check routing-check-bad \
+  handoff units
 
 help:
 	@echo "make model            Murphi models of the scheduling protocol (needs rumur)"
 	@echo "make bench            sign-off lock, design and bench checks on the RTL"
 	@echo "make mutants          the same plus mutants"
-	@echo "make internal-check   the bench with checks bound into the RTL and the RTL's assertions on"
 	@echo "make synth|floorplan|place   the flow up to that stage (build/flow/)"
 	@echo "make early            signoff --early on the placed database"
 	@echo "make floorplan-check  floorplan and scan targets on the placed database"
@@ -27,8 +27,12 @@ help:
 	@echo "make power-bad        the power check on windows that must fail"
 	@echo "make ir               static IR drop maps of VDD and VSS, full load and 1.25 times"
 	@echo "make ir-bad           the IR check fed from one pad pair, which must fail"
+	@echo "make routing-check    no signal wire or via above Metal5 on the routed database (CHECK_ODB=...)"
+	@echo "make routing-check-bad the same with a TopMetal1 wire planted, which must fail"
 	@echo "make monitor-check    transmit monitor on a line with a stale power-up nibble"
 	@echo "make monitor-check-bad the same line with a wrong HEC after sync, which must fail"
+	@echo "make handoff          GDS, netlists, SPEF, SDC, LEF, Liberty, power and IR of the final database"
+	@echo "make units            cells and flip-flops per unit of the synthesized netlist"
 
 model:
 	$(MAKE) -C models model
@@ -38,10 +42,6 @@ bench:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/mutants
-
-# The sign-off bench may not reach inside the chip, so these checks run in a build of their own
-internal-check:
-	python3 scripts/check_internal.py --out build/internal --jobs $(JOBS)
 
 synth floorplan place:
 	$(MAKE) -f flow/flow.mk $@
@@ -110,18 +110,41 @@ ir-bad:
 	grep -q "^FAIL V[DS][DS] drops" build/ir_bad.log
 	echo "IR check failed on one_pad_per_rail as it should"
 
+# Hand-off views into build/handoff; HANDOFF_ODB and HANDOFF_GDS name
+# other inputs than the final database and GDS
+handoff:
+	$(MAKE) -f flow/handoff.mk handoff THREADS=$(JOBS)
+
+units: synth
+	python3 scripts/count_units.py build/flow/1_synth.v --out build/units.txt
+
 # Rebuild from the RTL to the GDS, then run the whole sign-off and every own
 # check. Each check runs even when an earlier one fails, and the target
 # fails at the end if any did.
 signoff:
 	$(MAKE) -f flow/flow.mk gds
 	status=0; \
-	for target in floorplan-check scan-check gating-check reset-x power ir; do \
+	for target in floorplan-check scan-check gating-check reset-x power ir routing-check; do \
 	  echo "=== $$target"; $(MAKE) $$target || { echo "=== $$target: FAIL"; status=1; }; \
 	done; \
 	echo "=== clocks-check"; $(MAKE) -f flow/flow.mk clocks-check || { echo "=== clocks-check: FAIL"; status=1; }; \
 	echo "=== signoff"; signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/full || status=1; \
 	exit $$status
+
+routing-check:
+	mkdir -p build
+	DATABASE=$(CHECK_ODB) openroad -no_init -no_splash -exit scripts/check_routing_layers.tcl > build/routing_check.log 2>&1; \
+	  status=$$?; grep -v "^\[INFO" build/routing_check.log; exit $$status
+
+# The planted TopMetal1 wire must be reported as such, not as a read error
+routing-check-bad:
+	mkdir -p build
+	if DATABASE=$(CHECK_ODB) CASE=tests/cases/routing/signal_on_top_metal.tcl openroad -no_init -no_splash -exit \
+	    scripts/check_routing_layers.tcl > build/routing_check_bad.log 2>&1; then \
+	  cat build/routing_check_bad.log; echo "routing layer check passed on signal_on_top_metal"; exit 1; fi
+	grep "^FAIL\|CHECK" build/routing_check_bad.log
+	grep -q "^FAIL .* on TopMetal1" build/routing_check_bad.log
+	echo "routing layer check failed on signal_on_top_metal as it should"
 
 MONITOR_DIR := build/tx_monitor
 MONITOR_SOURCES := tb/csw_tb_pkg.sv tb/csw_scoreboard_pkg.sv tb/csw_tx_monitor.sv scripts/tx_monitor_tb.sv

@@ -103,26 +103,38 @@ fails = "bench:run/test=spi"
 [[fault]]
 name = "sram_enable_after_read"
 patch = "tests/cases/bench_faults/sram_enable_after_read.patch"
-command = "python3 scripts/check_internal.py --out build/fault_sram spi"
+command = "python3 tb/check_internal.py --out build/fault_sram spi"
 says = "u_pin_check: MEN high with REN 0 and WEN 0"
 
 [[fault]]
 name = "defer_rule_without_age"
 patch = "tests/cases/bench_faults/defer_rule_without_age.patch"
-command = "python3 scripts/check_internal.py --out build/fault_defer multicast"
+command = "python3 tb/check_internal.py --out build/fault_defer multicast"
 says = "u_defer_check: copy of port"
 
 [[fault]]
 name = "start_port_fixed"
 patch = "tests/cases/bench_faults/start_port_fixed.patch"
-command = "python3 scripts/check_internal.py --out build/fault_start spi"
+command = "python3 tb/check_internal.py --out build/fault_start spi"
 says = "start port: copy adder starts at 00000001"
 
 [[fault]]
 name = "open_mask_at_commit"
 patch = "tests/cases/bench_faults/open_mask_at_commit.patch"
-command = "python3 scripts/check_internal.py --out build/fault_open multicast"
+command = "python3 tb/check_internal.py --out build/fault_open multicast"
 says = "holds outputs closed at its selection"
+
+[[fault]]
+name = "port_gate_closes_when_idle"
+patch = "tests/cases/bench_faults/port_gate_closes_when_idle.patch"
+command = "python3 tb/check_internal.py --out build/fault_gate spi"
+says = "u_port_gate_check: gate closed without the taken bits of a pass"
+
+[[fault]]
+name = "late_window_to_cycle_1"
+patch = "tests/cases/bench_faults/late_window_to_cycle_1.patch"
+command = "python3 tb/check_internal.py --out build/fault_late rx_reset"
+says = "grant slot: output"
 
 # Clock-domain crossings (doc/spec.rst, Clocks and resets)
 [[crossing]]

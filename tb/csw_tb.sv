@@ -1176,6 +1176,52 @@ module csw_tb;
     check_counters(COUNT_NONE);
   endtask
 
+  // Outputs 1, 3 and 5 are each wanted by two cells of one slot, so their
+  // three losers circulate in the lanes, closed out, to pass 0 of the next
+  // slot. One cell for every output arrives for that pass too, so the pass
+  // grants all eight outputs and sends three copies to the lanes, the third
+  // from the last output group of the sorted list whenever the rotation puts
+  // output 1, 3 or 5 last. That lane copy must cross the concentrator's
+  // second stage alone. The rotation cannot be seen at the pins, so the round
+  // is repeated at spacings that walk it through its four values at pass 0.
+  localparam int LANE_OUTPUTS[3] = '{1, 3, 5};
+
+  logic [31:0] lane_pair[PORTS];
+  logic [31:0] lane_spread[PORTS];
+
+  function automatic void want_lane_rounds();
+    for (int p = 0; p < 6; p++)
+      lane_pair[p] = conn_with(p, 8'h01 << LANE_OUTPUTS[p / 2], THIRD_SLOT, 4'h0);
+    for (int p = 0; p < PORTS; p++)
+      lane_spread[p] = conn_with(p, 8'h01 << p, FOURTH_SLOT, 4'h0);
+  endfunction
+
+  task automatic run_lane_rounds();
+    localparam int ROUNDS = 8;
+    logic [31:0] id;
+
+    $display("csw_tb: lane copies beside a full pass at %0t", $realtime);
+    want_lane_rounds();
+    load_tables();
+
+    for (int round = 0; round < count_of(ROUNDS); round++) begin
+      // send the contended pairs, then one cell per output right behind them
+      @(posedge rx_clk);
+      for (int p = 0; p < port_count; p++) begin
+        if (p < 6)
+          send_cell(p, lane_pair[p] | 32'(round), FATE_DELIVER, 0, id);
+        send_cell(p, lane_spread[p] | 32'(round), FATE_DELIVER, p < 6 ? 0 : 1, id);
+      end
+      while (!receive_idle())
+        #(100.0);
+
+      // let the copies leave, then start the next round a different number of slots on
+      #(6_000.0 + 1_000.0 * round);
+    end
+    drain();
+    check_counters(COUNT_NONE);
+  endtask
+
   task automatic run_buffer_full();
     logic [31:0] value;
 
@@ -1891,6 +1937,7 @@ module csw_tb;
       "order": begin
         run_contention("order");
         run_refused_copy();
+        run_lane_rounds();
       end
       "buffer_full": run_buffer_full();
       "hec":         run_hec();

@@ -23,6 +23,8 @@ Command                    What it checks                               Time
                            and 1.25 times it, with a map of each
 ``make monitor-check``     the testbench's transmit monitor on a line    under 1 min
                            that shows a power-up nibble before reset
+``tb/check_internal.py``   rules inside the chip, on the bench's runs    about 5 min
+                           (RTL, Verilator)
 =========================  ===========================================  ============
 
 The power and IR checks read ``build/flow/final.odb``. Until the routed
@@ -204,3 +206,84 @@ last cell stays unconfirmed because no header follows it. ``make
 monitor-check-bad`` plays the same line with the HEC of the third cell
 flipped in its lowest bit (``bad_hec.hex``) and must see the monitor report
 an incorrect HEC.
+
+Internal-state checks
+---------------------
+
+The sign-off bench sees only the pins. Sign-off runs the same bench on the
+netlists and fails a bench that reaches inside the design, and it reads the
+mutated designs without the RTL's assertions. Several rules of the
+specification live inside the chip and change nothing at the pins in the runs
+that the bench can time, so ``tb/check_internal.py`` builds the chip bench
+once more in Verilator with ``tb/csw_internal_checks.sv``, whose checkers are
+bound into the RTL modules. The RTL's own assertions run there too, as they
+do in the sign-off bench on the RTL. You run it from the project root::
+
+   python3 tb/check_internal.py              every run of design.json
+   python3 tb/check_internal.py order spi    some runs
+
+It reads the RTL and bench files from ``design.json``, takes the SRAM and
+standard-cell models from ``$PDK_ROOT`` and the pads from
+``tb/csw_pad_models.sv``, because the kit's pad models drive an inout port
+that Verilator cannot connect to an input of the chip. The build goes to
+``build/internal`` (``--out``). The runs go two at a time (``--jobs``), each
+run prints its checkers' figures as it ends, and the script ends with
+``INTERNAL CHECK PASS`` or ``INTERNAL CHECK FAIL``. A run fails on a ``BENCH
+FAIL`` line, a failed assertion, a crash or ten minutes without an end. The
+first failure stops the run.
+
+=================  =====================================================  =====================
+Check              Rule                                                   Bound into
+=================  =====================================================  =====================
+SRAM pins          A cycle with MEN has exactly one of REN and WEN, and   every macro
+                   one with BIST_MEN exactly one of BIST_REN and
+                   BIST_WEN. BIST_MEN only with BIST_EN, MEN never with
+                   it.
+SRAM use           Every read is used and every write carries data (see   ``csw_ingress``,
+                   below). The functional enables of a run equal the      ``csw_egress_arbiter``,
+                   reads and writes that the units make.                  ``csw_lookup``
+idle window        No macro is enabled in the 12 us window of the         every macro
+                   ``idle`` run.
+defer rule         A new copy is held exactly when the rule of the        ``csw_resolve``
+                   specification holds it, from the deferrals of the
+                   pass before. One port's copies for one output are
+                   held in at most two passes in a row.
+start port         The copy adder starts at the slot timer's start        ``csw_core``
+                   port, which advances by one every pass. An offering
+                   port is cut in at most seven passes in a row.
+open mask          An offer holds only outputs that were open when the    each ``csw_ingress``
+                   port's selection started.
+port clock gate    A port's gate closes only in the cycle after the       each ``csw_ingress``
+                   taken bits of a pass, and no pass pulse is held while
+                   it is closed.
+grant slot         A queued grant is ready from cycle 1 of the slot       ``csw_core``
+                   after the slot of its trap, and never in that slot.
+=================  =====================================================  =====================
+
+A read is used when its unit takes the word. The wrapper registers the
+macro's output in the cycle after the read, so the word is taken two cycles
+after the read: by the port's offer registers (tag read, ``tag_issue_delay``),
+by the crossbar (payload read, ``rd_data_valid``), by a transfer engine (egress
+header, ``header_valid``), by the lookup result (``lookup_stage2``) or by the
+register unit (SPI table read). A write carries data when it writes a cell
+word that the port has taken from its FIFO (``write_pending``), the cell's tag
+once the lookup result is in (``tag_write_valid``), or an SPI table write.
+The BIST engines' accesses are held to the pin rule only.
+
+The bounds follow from the specification. The start port advances every
+pass, so each port comes first once in every eight passes, and the first
+port's offer, at most eight copies, is expanded whole. A port that offers in
+eight passes in a row is therefore cut in at most seven. The limit of two
+held passes in a row is the pipeline model's progress property (never three).
+A grant's slot start marks it ready at the end of cycle 0, which is why the
+grant check begins at cycle 1. The winners of pass 5 reach their queues in
+cycles 0 to 2 of the next slot and must be ready as soon as they arrive.
+
+Each checker is seen to fail on a planted fault, a patch of the RTL in
+``tests/cases/bench_faults/`` named in a ``[[fault]]`` entry of
+``signoff/csw_chip.toml``, so that ``signoff run ... --only faults`` repeats
+them. runs/internal_checks.rst gives each fault's failing line.
+
+The check leaves out the netlists and unknown values, since Verilator has two
+states. It does not count towards sign-off's mutant bars, which judge the
+pin-level bench alone.

@@ -99,6 +99,11 @@ fails = "bench:run/test=bist"
 patch = "tests/cases/bench_faults/shared_label_space.patch"
 fails = "bench:run/test=spi"
 
+# Survivor 29 of the mutant campaign, which the lane rounds of test=order now catch at the pins
+[[fault]]
+patch = "tests/cases/bench_faults/concentrator_node_10_swaps.patch"
+fails = "bench:run/test=order"
+
 # Faults inside the chip that only the internal-state checks see
 [[fault]]
 name = "sram_enable_after_read"

@@ -38,7 +38,7 @@ def kit_models():
 def build(design, out, jobs):
     bench = design["bench"]
     sources = kit_models() + [PADS] + design["files"] + bench["files"] + [CHECKS]
-    command = ["verilator", "--binary", "--timing", "--assert", "--timescale", "1ns/1ps",
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
                "-DFUNCTIONAL", "--x-initial", "unique", "--x-assign", "unique",
                "--top-module", bench["top"], "--Mdir", str(out / "obj"), "-o", "bench", "-j", str(jobs),

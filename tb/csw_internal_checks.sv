@@ -81,9 +81,7 @@ module csw_sram_pin_check (
 endmodule
 
 // SRAM accesses that the function uses
-module csw_sram_use_check #(
-  parameter string MEMORY = ""
-) (
+module csw_sram_use_check (
   input logic clk,
   input logic rst_n,
   input logic ren,
@@ -427,7 +425,7 @@ bind RM_IHPSG13_1P_256x32_c2_bm_bist csw_sram_pin_check u_pin_check (
   .A_BIST_WEN (A_BIST_WEN)
 );
 
-bind csw_ingress csw_sram_use_check #(.MEMORY("port buffer")) u_buffer_use (
+bind csw_ingress csw_sram_use_check u_buffer_use (
   .clk         (port_clk),
   .rst_n       (rst_n),
   .ren         (ram_ren),
@@ -436,7 +434,7 @@ bind csw_ingress csw_sram_use_check #(.MEMORY("port buffer")) u_buffer_use (
   .write_valid ((write_grant && write_pending) || (tag_write_grant && tag_write_valid))
 );
 
-bind csw_egress_arbiter csw_sram_use_check #(.MEMORY("egress table")) u_table_use (
+bind csw_egress_arbiter csw_sram_use_check u_table_use (
   .clk         (clk),
   .rst_n       (rst_n),
   .ren         (ram_ren),
@@ -445,7 +443,7 @@ bind csw_egress_arbiter csw_sram_use_check #(.MEMORY("egress table")) u_table_us
   .write_valid (tbl_req && tbl_we)
 );
 
-bind csw_lookup csw_sram_use_check #(.MEMORY("connection table")) u_table_use (
+bind csw_lookup csw_sram_use_check u_table_use (
   .clk         (clk),
   .rst_n       (rst_n),
   .ren         (ram_ren),

@@ -204,9 +204,18 @@ it passes, so each takes two builds of the internal bench.
 Not checked
 -----------
 
-* The bound on cut passes and the bound on held passes were not seen to fail.
-  On their faulty variants the rotation check and the rule check fail first
-  and stop the run.
+* The bound on cut passes and the bound on held passes do not catch their
+  faulty variants. With the rotation check taken out of a copy, the fixed
+  start port still leaves no offering port cut in more than two passes in a
+  row (multicast, order), far inside the limit of seven. With the rule check
+  taken out, the defer rule without its age condition holds one port's
+  copies for one output in two passes in a row (workload, tx_reset), which
+  the limit of two allows, against one on the real RTL. The rotation and
+  rule checks are what catch these variants.
+* In the same copy the fixed start port fails the workload run at the pins
+  (``port 7 discarded 13 cells, the model predicts 9 +- 2``), which
+  bench_second_review.rst did not see with its variant and the multicast
+  run. The sign-off bench was not run on this patch.
 * Survivor 27's fault is caught only in rx_reset, the one run in which
   winners of pass 5 reach their queues in cycle 2. A change of traffic or
   timing there can leave the check without a case.

@@ -17,8 +17,8 @@ check refused it::
             fail bench/inside: 2 places where the bench reaches inside the design:
             tb/csw_sram_monitor.sv:49 bind RM_IHPSG13_1P_512x32_c2_bm_bist, ...
 
-The checks that these cases need therefore run in a build of their own. You start
-it with ``python3 tb/check_internal.py``. It builds the chip bench with
+The checks that these cases need therefore run in a build of their own.
+You start it with ``python3 tb/check_internal.py``. It builds the chip bench with
 ``tb/csw_internal_checks.sv``, whose checkers are bound into the RTL, and runs
 the twelve bench runs. doc/checks.rst (Internal-state checks) lists the rules
 and how their bounds follow from the specification. The order run also gained
@@ -37,10 +37,9 @@ loaded with layout runs:
   project with each patch of ``tests/cases/bench_faults/`` applied.
 * ``signoff run signoff/csw_chip.toml -j 2 --only
   lock,design,bench,coverage,mutants --out build/signoff/verif_ci``, the
-  command that CI now runs, at c18c2ae with the check descriptions of the next
-  commit.
+  command that CI now runs (there at ``-j 8``), at ebb024f.
 * ``signoff run signoff/csw_chip.toml -j 2 --only faults --out
-  build/signoff/verif_faults`` for the ``[[fault]]`` entries.
+  build/signoff/verif_faults`` for the ``[[fault]]`` entries, at ebb024f.
 
 Clean RTL
 ---------
@@ -86,7 +85,7 @@ patched copy with all twelve runs. The first failure stops a run.
 ==============================  ============  ==========================================================
 Fault (case)                    Runs failed   First failing line
 ==============================  ============  ==========================================================
-``sram_enable_after_read``:     11 of 12      ``u_connection_table.u_macro.u_pin_check: MEN high with
+``sram_enable_after_read``      11 of 12      ``u_connection_table.u_macro.u_pin_check: MEN high with
 connection table enabled in                   REN 0 and WEN 0`` (partial, 101.94 us). The idle run
 the cycle after each read                     passes, since it reads no table.
 ``defer_rule_without_age``      workload,     ``u_defer_check: copy of port 6 stamp 130 for output 0
@@ -123,7 +122,7 @@ Survivor    Mutant                                    Answer
 19          bit 2 of the port of return entry 15      Equivalent in the built chip. With LANES = 4 the
             inverted in the return serializer's pick  sorter holds at most the eight new copies and four
                                                       lane copies, sorted valid first, so position 15 is
-                                                      never valid. The trap classes every need a valid
+                                                      never valid. Every class of the trap needs a valid
                                                       element, so entry 15 never requests a return and
                                                       its pick bit stays 0.
 27          the late-winner window ends at cycle 1    The grant slot check fails rx_reset

@@ -221,6 +221,10 @@ transmit pin registers lie within 0.079 ns of their mean, and
 ``core_clk`` insertion fails at 3.544 ns against 3.5 ns, behind main's
 balance cells.
 
+fd3a2e3 merges main once more, with its internal-state checks, and was not
+built. On it the sign-off lock, design and bench checks pass (``-j 3``,
+12 runs, 7547 kcps), and ``tb/check_internal.py`` passes all 12 runs.
+
 Open
 ----
 

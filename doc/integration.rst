@@ -222,9 +222,13 @@ cell in 106 ``rx_clk`` cycles, so ``rx_clk`` must stay at or below 106/120 of
 ``core_clk`` (106 MHz at 120 MHz) for a fully loaded port to be served at
 line rate.
 
-``tx_clk_out`` is ``tx_clk`` forwarded through an output pad of the same kind
-as the data pads, and the downstream framer captures ``tx_data`` on its rising
-edge.
+``tx_clk_out`` is ``tx_clk`` forwarded from the chip's transmit clock tree,
+beside the registers that launch ``tx_data``, through the same pad driver and
+pad as the data. Its delay from ``tx_clk`` (about 6.6 ns at slow and 2.9 ns
+at fast) is not specified, so the downstream framer must capture ``tx_data``
+on the rising edge of ``tx_clk_out`` alone, also where it supplies ``tx_clk``
+itself. For a ``tx_clk`` of 50% duty, ``tx_clk_out`` is high for 4.9 to
+5.5 ns over the corners.
 
 Pin timing
 ----------
@@ -251,12 +255,13 @@ Pins              Clock             Budget at the pins
 ================  ================  ==============================================
 
 On the routed third pass (runs/routing_third_pass.rst), receive hold at the
-pins had +1.151 ns of slack at slow and +0.952 ns at fast. The transmit
-figures depend on the number of delay stages in front of the output pads,
-which is being changed, and are to be updated: on the routed third pass with
-four stages, setup at slow missed by 1.041 ns and falling-data hold at fast
-had +0.220 ns. Until they are updated, treat the ``tx_data`` budget as not met
-at the slow corner.
+pins had +1.151 ns of slack at slow and +0.952 ns at fast. With
+``tx_clk_out`` forwarded from the tree and six delay stages and a trim stage
+in front of the output pads, the clock tree of commit 0984548 gives
+``tx_data`` +0.085 ns of setup at slow and +0.235 ns of falling-data hold at
+fast, from placement parasitics (runs/transmit_clock_forwarding.rst). No
+routed pass has these stages yet, so treat the ``tx_data`` budget as met
+with a small margin only.
 
 The SPI slave uses mode 0 at up to 10 MHz. Because ``core_clk`` samples the
 SPI pins, ``spi_sclk`` must be high and low for at least 50 ns each,
@@ -279,6 +284,11 @@ order.
 In shift mode a scan input must be stable from 10 ns after a rising edge of
 ``core_clk`` until 1.0 ns after the next one, and a scan output changes
 between 1.0 ns after a rising edge and 10 ns before the next one, into 10 pF.
+
+In test mode ``tx_clk_out`` carries ``core_clk``, in shift and in capture.
+The clock roots switch through a plain mux, so ``tx_clk_out`` can give a
+short pulse while ``test_mode`` changes. The board must not count on
+``tx_clk_out`` until ``test_mode`` has settled.
 
 The reset synchronizers are not on the chains, so you must release the
 domains' resets before shifting:
@@ -375,9 +385,11 @@ die size                           2030 x 4532 um (frozen), set by the
                                    core, against a pad-limited 1.7 x 4.0 mm in
                                    the plan. The package cavity must take the
                                    larger die.
-transmit setup at the pins         missed by 1.041 ns at slow on the routed
-                                   third pass; to be updated with the new delay
-                                   stages
+transmit setup at the pins         +0.085 ns at slow and +0.235 ns of hold at
+                                   fast with the clock forwarded from the tree,
+                                   before routing, against 0.2 ns asked at
+                                   sign-off. The routed third pass, with the
+                                   clock from its pad, missed by 1.041 ns.
 ``core_clk`` timing                setup -2.115 ns and 318 hold misses at fast on
                                    the routed third pass; -0.131 ns at the
                                    seventh pass's global route

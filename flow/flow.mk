@@ -15,7 +15,7 @@ SETUP := flow/setup.tcl flow/settings.tcl
 
 # Sources from design.json, else every file in rtl/, else the chip top over
 # a stand-in core kept in the build folder (STUB=1 forces it)
-STUB_FILES := $(addprefix rtl/,csw_pkg.sv csw_clock_gate.sv csw_clock_mux.sv csw_delay_line.sv \
+STUB_FILES := $(addprefix rtl/,csw_pkg.sv csw_clock_gate.sv csw_clock_mux.sv csw_delay_line.sv csw_pad_driver.sv \
   csw_reset_sync.sv csw_sync.sv csw_bist_engine.sv csw_sram_512x32.sv csw_sram_256x32.sv) \
   $(BUILD)/stub/csw_core.sv rtl/csw_chip.sv
 ifeq ($(STUB),1)
@@ -36,7 +36,7 @@ MODES := func shift bist
 SDC_LOGS := $(MODES:%=$(BUILD)/sdc_%.log)
 
 .PHONY: synth floorplan scan_replace grid global_place scan_stitch place sdc-check floorplan-check floorplan-check-bad \
-  scan-check scan-check-bad clean cts global_route detail_route eco final gds density ports clocks-check clocks-check-bad
+  scan-check scan-check-bad clean cts global_route detail_route eco final gds density ports ports-bad clocks-check clocks-check-bad
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -78,7 +78,7 @@ $(BUILD)/place.png: $(BUILD)/place.odb flow/image.py
 	$(PYTHON) flow/image.py $(BUILD)/place.def $@ > $(BUILD)/image.log 2>&1 || (tail $(BUILD)/image.log; exit 1)
 
 # Clock trees, then routing, each stage timed
-$(BUILD)/5_cts_func.odb: $(BUILD)/place.odb flow/cts.tcl flow/clock_balance.tcl $(SETUP) $(SDC)
+$(BUILD)/5_cts_func.odb: $(BUILD)/place.odb flow/cts.tcl flow/clock_balance.tcl flow/cts_tx_clock.tcl $(SETUP) $(SDC)
 	SECONDS=0; $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/5_cts.log; status=$${PIPESTATUS[0]}; \
 	  echo "cts: $$SECONDS s" | tee $(BUILD)/5_cts.time; test $$status -eq 0
 
@@ -153,6 +153,17 @@ $(BUILD)/port_timing_%_summary.rpt: $(PORT_DB) $(PORT_SPEF) flow/port_timing.tcl
 	CORNER=$* DATABASE=$(PORT_DB) SPEF=$(PORT_SPEF) $(OPENROAD) flow/port_timing.tcl > $(BUILD)/port_timing_$*.log 2>&1 || \
 	  { tail -20 $(BUILD)/port_timing_$*.log; exit 1; }
 	cat $@
+
+# Show that the pin timing stops on a forwarded clock that is inverted
+PORT_CASES := tests/cases/ports/inverted_forward.tcl
+# Its reports go to a folder of their own, away from those of make ports.
+ports-bad: $(PORT_DB) flow/port_timing.tcl $(PORT_CASES)
+	mkdir -p $(BUILD)/ports_bad
+	if FLOW_BUILD=$(BUILD)/ports_bad CORNER=slow DATABASE=$(PORT_DB) CASE=tests/cases/ports/inverted_forward.tcl \
+	    $(OPENROAD) flow/port_timing.tcl > $(BUILD)/ports_bad/port_timing.log 2>&1; then \
+	  echo "pin timing passed on inverted_forward"; exit 1; fi
+	grep "not from the rising edge of tx_clk" $(BUILD)/ports_bad/port_timing.log
+	echo "pin timing stopped on the inverted forwarded clock as it should"
 
 # Clock tree figures on the latest database
 CLOCK_DB ?= $(BUILD)/5_cts.odb

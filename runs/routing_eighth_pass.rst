@@ -1,0 +1,140 @@
+Routing, eighth pass
+====================
+
+Runs: the seventh pass's synthesized netlist (RTL 8a49a34, 78,501 cells),
+placed again on the frozen outline and taken through a balanced clock
+tree, global routing and detailed routing. Placement ran at 4 threads on
+3f83ffb (the routability-driven trial, committed to main as 3a6b0c5); the
+tree, global routing and its repairs at 8 threads and detailed routing at
+10 (``FLOW_ROUTE_THREADS=10``) on 933c7f8. Figures are at the slow corner
+unless named.
+
+Outline
+-------
+
+The floorplan now takes the outline frozen at RTL freeze from
+``flow/settings.tcl``: a die of 2030 x 4532 um (9,199,960 um2, goal at
+most 9,200,000 um2) and a core of 2729 sites by 1008 rows (1309.92 x
+3810.24 um). The seventh pass had derived 2034 x 4538 um from its netlist.
+The floorplan reports 0.506 of the core at the start (0.522 beside the west
+channel), and the floorplan check passes all 39 items on the placed
+database, with 0.560 of the core after ties and repair (allowed 0.51 to
+0.57) and scan chains of 2,064 and 2,063 flops.
+
+Placement
+---------
+
+The seventh pass's detailed routing spent its last rounds on Metal2 in the
+centre column, where ingress logic sat at 0.57 to 0.65 of cell area. Its
+global placement had run at a target density of 0.60, which the
+timing-driven rounds raised to 0.643. Two placements of the same netlist
+were run side by side at a target of 0.55:
+
+==========================================  ===========  ============  ==================
+Figure, detailed placement                  seventh      0.55          0.55, routability
+==========================================  ===========  ============  ==================
+target density after timing-driven rounds   0.643/0.630  0.596/0.581   0.583, +1.7% inflation
+50 um tiles over 0.8 / 0.7 of cell area     3 / 123      0 / 30        1 / 22
+tiles over 0.6 of cell area                 598          363           334
+``core_clk`` setup (ideal clocks)           +0.069 ns    -0.198 ns     +0.008 ns
+==========================================  ===========  ============  ==================
+
+The tile counts are of standard-cell area in 1,521 tiles of 50 x 50 um, by
+an analysis session on each ``place.odb``. The routability-driven
+placement was kept (3a6b0c5). Both first stopped in the timing-driven
+repair with RSZ-3006 on a net between two kept cells of a transmit delay
+line; the delay lines' nets are now kept with their cells during global
+placement (fa7ae37) and released before scan stitching (4736e29), which
+puts its output muxes after them.
+
+Clock tree
+----------
+
+The trees are built one gate net at a time. On the seventh pass the
+medians of the gates' registers ran from 2.00 to 3.39 ns at placement,
+while the registers of any one gate lay within 0.055 ns of each other on
+average (an analysis session that grouped the 14,370 ``core_clk`` clock
+pins by their nearest gate). The register spread of 1.516 ns was therefore
+between gates. ``flow/clock_balance.tcl`` (933c7f8) puts delay cells
+(``sg13g2_dlygate4sd3_1``, ``sd2``, ``sd1`` and ``sg13g2_buf_1``) behind
+each gate, top down, until its latest register comes within a stage of
+the clock's latest less 0.15 ns, and at the leaves of the registers that
+share a net with further gates. On this pass's tree, by its own estimate:
+
+===============================  ==============  ==============
+Figure, after the tree           seventh pass    eighth pass
+===============================  ==============  ==============
+registers, balance estimate      --              3.012 to 3.457 ns (1.947 to 3.433 before)
+balance cells                    --              1,564
+functional hold buffers          2,394           1,548
+setup before the tree's repair   --              -0.770 ns, 326
+setup after the tree's repair    +0.002 ns, 0    +0.078 ns, 0
+tree stage time                  --              1,001 s
+===============================  ==============  ==============
+
+The clock script on the tree's database (``make -f flow/flow.mk
+clocks-check``, which estimates clock wires on Metal3 and Metal4) reads
+more:
+
+====================================  ===============  ==========================
+Figure                                seventh, trunks  eighth
+====================================  ===============  ==========================
+``core_clk`` insertion (3.5 ns)       3.433 ns         3.809 ns, FAIL
+flip-flop spread                      1.516 ns         0.995 ns (2.814 to 3.809)
+flip-flops, 1st to 99th percentile    --               2.969 to 3.405 ns
+SRAM clock pins                       --               from 2.222 ns
+receive, transmit pin registers       0.102, 0.135 ns  0.108, 0.083 ns
+flip-flops behind clock gates         97.1%            97.1%
+====================================  ===============  ==========================
+
+Three registers came out late: a ``sg13g2_buf_4`` that the balance put at
+the centre of three spread registers of the ungated tree drove 0.154 pF
+and brought them to 3.81 ns. 7bc4d2e drives such registers through a copy
+of the leaf's own buffer instead; on the seventh pass's tree the registers
+then span 3.041 to 3.433 ns, with none past the unbalanced latest. That
+change is not in this pass. The clock script first counted 40.8% of the
+flip-flops behind gates, since it stopped at the delay cells; 338efec lets
+it walk through them, and it now gives the flip-flops' spread apart from
+the SRAMs, which ``flow/cts.tcl`` clocks earlier or later by their slack.
+
+Global routing
+--------------
+
+With spare capacity of 0.5, 0.4, 0.15 and 0.15 on Metal2 to Metal5
+(4736e29), global routing ended with no overflow in 705 s:
+
+=========  =========  ==========  ========
+Layer      Resource   Demand      Usage
+=========  =========  ==========  ========
+Metal2     748,840    348,008     46.5%
+Metal3     1,115,977  409,099     36.7%
+Metal4     1,288,695  467,479     36.3%
+Metal5     1,570,518  172,927     11.0%
+=========  =========  ==========  ========
+
+Wire length 12.99 m. On the seventh pass's first tree, with 0.3 and 0.25,
+Metal2 carried 417,728 and Metal5 93,224.
+
+=====================================  ==================  ==================
+``core_clk`` register setup            seventh, trunks     eighth
+=====================================  ==================  ==================
+before repair                          -2.541 ns, 1,143    -2.202 ns, 2,437
+after sizing and pin swaps             -0.200 ns, 37       -1.200 ns, 192
+after buffering                        -0.131 ns, 2        -0.361 ns, 14
+=====================================  ==================  ==================
+
+The worst paths after buffering are port 6's lookup request into the
+lookup unit (-0.361 ns, 24 levels) and output 1's out-of-service register
+into port 1's buffer SRAM and the return queue (-0.337 and -0.217 ns).
+The repair's own worst endpoint is the enable of the register unit's
+inferred clock gate ``_116663_`` at -2.001 ns (-0.706 ns on the seventh
+pass): the balance delays its registers behind the gate, so the gate is
+now clocked still earlier than the registers that launch its 20-level
+enable. The register-unit change that forms that enable from flops answers
+both. Balancing moved paths that the old skew had helped: the sizing
+repair left 192 endpoints against 37.
+
+Detailed routing
+----------------
+
+Started at 19:49 on the buffered global-route database.

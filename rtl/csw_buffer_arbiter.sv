@@ -17,6 +17,7 @@ module csw_buffer_arbiter (
   input  logic [7:0][8:0] rd_address,
   output logic [7:0]      rd_ack,
   output logic            rd_data_valid,
+  output logic            read_busy,
   output logic [2:0]      rd_data_output,
   output logic            ram_ren,
   output logic            ram_wen,
@@ -120,6 +121,7 @@ module csw_buffer_arbiter (
   end
 
   assign rd_data_valid = read_valid_delay[1];
+  assign read_busy = read_valid_delay != 2'b00;
   assign rd_data_output = read_output_delay[1];
 
   always_ff @(posedge clk) begin

@@ -23,6 +23,7 @@ module csw_cell_state (
   output logic [5:0]       pointer,
   output logic             pointer_free,
   output logic             free_valid,
+  output logic             free_waiting,
   output logic [7:0]       owed_read,
   output logic [35:0]      alloc,
   output logic [35:0][7:0] owed
@@ -137,6 +138,14 @@ module csw_cell_state (
   // out. No event can reach such a slot, so the check needs no merging.
   assign free_access = scan_valid && queued_read && ((owed_read & ~clear_bits) == 8'h00) && (count_read == 4'd0);
   assign free_valid = free_access;
+
+  // Find a slot for the scanner to free
+  always_comb begin
+    free_waiting = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      free_waiting = free_waiting | (queued[s] && (owed[s] == 8'h00) && (count[s] == 4'd0));
+    end
+  end
 
   // update each slot
   for (genvar s = 0; s < SLOTS; s++) begin : gen_slot

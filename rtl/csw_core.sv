@@ -33,7 +33,9 @@ module csw_core #(
   logic [6:0] cycle;
   logic [9:0] now;
   logic       slot_start;
+  logic       slot_end;
   logic [2:0] pass;
+  logic       select_soon;
   logic       select_start;
   logic       tag_read;
   logic       offer_commit;
@@ -59,6 +61,8 @@ module csw_core #(
 
   // Receive ports to ingress
   logic [7:0]       rx_reset_ack;
+  logic [7:0]       rx_reset_busy;
+  logic [7:0]       port_clk;
   logic [7:0]       word_valid;
   logic [7:0][31:0] word_data;
   logic [7:0]       word_soc;
@@ -107,6 +111,7 @@ module csw_core #(
   logic [2:0]  ret_output;
   logic        ret_defer;
   logic [7:0]  oos_discard;
+  logic [7:0]  return_waiting;
   logic        lanes_busy;
   logic        pass_done;
 
@@ -118,6 +123,8 @@ module csw_core #(
   logic [7:0][31:0]      fifo_data;
   logic [7:0]            fifo_soc;
   logic [7:0][7:0]       rd_req_to;
+  logic [7:0]            read_waiting;
+  logic [7:0]            release_waiting;
   logic [7:0][8:0]       rd_address;
   logic [7:0][7:0]       rd_ack_from;
   logic [7:0][31:0]      rd_data;
@@ -149,6 +156,7 @@ module csw_core #(
 
   // Transmit ports
   logic [7:0] tx_reset_ack;
+  logic [7:0] tx_reset_busy;
   logic [7:0] underrun;
 
   // Select core_clk at the port clock roots in test mode
@@ -191,6 +199,7 @@ module csw_core #(
     .now(now),
     .slot_start(slot_start),
     .pass(pass),
+    .select_soon(select_soon),
     .select_start(select_start),
     .tag_read(tag_read),
     .offer_commit(offer_commit),
@@ -236,14 +245,20 @@ module csw_core #(
     end
   end
 
-  assign switch_work = any_cells | lanes_busy | copy_busy | grant_busy | egress_tbl_req | bist_running | bist_start;
+  // The transmit ports' core side runs on this clock too, so a soft reset
+  // handshake of a transmit port opens the gate at once and holds it open
+  logic tx_reset_work;
+
+  assign tx_reset_work = (tx_soft_reset != 8'h00) || (tx_reset_busy != 8'h00);
+  assign switch_work = any_cells | lanes_busy | copy_busy | grant_busy | egress_tbl_req | bist_running | bist_start
+                       | tx_reset_work;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       switch_clock_on <= 1'b1;
     end else if (cycle == 7'd119) begin
       switch_clock_on <= switch_work;
-    end else if (egress_tbl_req || bist_start || bist_running) begin
+    end else if (egress_tbl_req || bist_start || bist_running || tx_reset_work) begin
       switch_clock_on <= 1'b1;
     end
   end
@@ -261,7 +276,7 @@ module csw_core #(
   logic [7:0][7:0] offer_taken_held;
   logic            offer_taken_load;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge switch_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       offer_taken_load <= 1'b0;
     end else begin
@@ -269,7 +284,7 @@ module csw_core #(
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge switch_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       offer_taken_held <= '0;
     end else if (offer_taken_load) begin
@@ -310,9 +325,11 @@ module csw_core #(
       .rx_rst_n(rx_rst_n),
       .rx_nibble(rx_data[4*p +: 4]),
       .core_clk(core_clk),
+      .port_clk(port_clk[p]),
       .core_rst_n(core_rst_n),
       .soft_reset(rx_soft_reset[p]),
       .soft_reset_ack(rx_reset_ack[p]),
+      .reset_busy(rx_reset_busy[p]),
       .word_valid(word_valid[p]),
       .word_data(word_data[p]),
       .word_soc(word_soc[p]),
@@ -326,8 +343,10 @@ module csw_core #(
       .PORT(p)
     ) u_ingress (
       .clk(core_clk),
+      .port_clk(port_clk[p]),
       .rst_n(core_rst_n),
       .port_reset(rx_soft_reset[p] | rx_reset_ack[p]),
+      .line_reset_busy(rx_reset_busy[p]),
       .enable(enable),
       .threshold(threshold[p]),
       .word_valid(word_valid[p]),
@@ -345,6 +364,8 @@ module csw_core #(
       .lookup_high_priority(lookup_high_priority),
       .now(now),
       .slot_start(slot_start),
+      .slot_end(slot_end),
+      .select_soon(select_soon),
       .select_start(select_start),
       .tag_read(tag_read),
       .offer_commit(offer_commit),
@@ -362,10 +383,13 @@ module csw_core #(
       .ret_slot(ret_slot),
       .ret_output(ret_output),
       .ret_defer(ret_defer),
+      .return_waiting(return_waiting[p]),
       .rel_valid(rel_valid),
       .rel_port(rel_port),
       .rel_slot(rel_slot),
+      .release_waiting(release_waiting[p]),
       .rd_req(rd_req_to[p]),
+      .read_waiting(read_waiting[p]),
       .rd_address(rd_address),
       .rd_ack(rd_ack_from[p]),
       .rd_data(rd_data[p]),
@@ -389,10 +413,11 @@ module csw_core #(
     csw_tx_port u_tx_port (
       .tx_clk(tx_clk_root),
       .tx_rst_n(tx_rst_n),
-      .core_clk(core_clk),
+      .core_clk(switch_clk),
       .core_rst_n(core_rst_n),
       .soft_reset(tx_port_reset[p]),
       .soft_reset_ack(tx_reset_ack[p]),
+      .reset_busy(tx_reset_busy[p]),
       .push(fifo_push[p]),
       .data(fifo_data[p]),
       .soc(fifo_soc[p]),
@@ -466,6 +491,7 @@ module csw_core #(
     .ret_output(ret_output),
     .ret_defer(ret_defer),
     .oos_discard(oos_discard),
+    .return_waiting(return_waiting),
     .lanes_busy(lanes_busy),
     .pass_done(pass_done)
   );
@@ -473,7 +499,6 @@ module csw_core #(
   // Register the end-of-slot flag a cycle ahead. It clears the closed
   // outputs in the open mask, which the trap reads in the same cycle, so it
   // must not start with a compare on the cycle count.
-  logic slot_end;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -502,6 +527,7 @@ module csw_core #(
     .fifo_data(fifo_data),
     .fifo_soc(fifo_soc),
     .rd_req_to(rd_req_to),
+    .read_waiting(read_waiting),
     .rd_address(rd_address),
     .rd_ack_from(rd_ack_from),
     .xbar_valid(xbar_valid),
@@ -509,6 +535,7 @@ module csw_core #(
     .rel_valid(rel_valid),
     .rel_port(rel_port),
     .rel_slot(rel_slot),
+    .release_waiting(release_waiting),
     .oos_flush(oos_flush),
     .tx_cells(tx_cell),
     .busy(grant_busy),

@@ -15,6 +15,7 @@ module csw_grant (
   output logic [7:0][31:0]     fifo_data,
   output logic [7:0]           fifo_soc,
   output logic [7:0][7:0]      rd_req_to,
+  output logic [7:0]           read_waiting,
   output logic [7:0][8:0]      rd_address,
   input  logic [7:0][7:0]      rd_ack_from,
   input  logic [7:0]           xbar_valid,
@@ -22,6 +23,7 @@ module csw_grant (
   output logic                 rel_valid,
   output logic [2:0]           rel_port,
   output logic [5:0]           rel_slot,
+  output logic [7:0]           release_waiting,
   output logic [7:0]           oos_flush,
   output logic [7:0]           tx_cells,
   output logic                 busy,
@@ -53,6 +55,7 @@ module csw_grant (
   logic [7:0]      header_grant;
   logic [7:0]      header_valid;
   logic [7:0]      rd_req;
+  logic [7:0]      rd_soon;
   logic [7:0]      rd_ack;
   logic [7:0]      done;
   logic [7:0]      engine_busy;
@@ -141,6 +144,7 @@ module csw_grant (
       .header_valid(header_valid[j]),
       .header_entry(ram_rdata),
       .rd_req(rd_req[j]),
+      .rd_soon(rd_soon[j]),
       .rd_address(rd_address[j]),
       .rd_ack(rd_ack[j]),
       .xbar_valid(xbar_valid[j]),
@@ -170,6 +174,16 @@ module csw_grant (
       end else if (release_grant[j]) begin
         release_pending[j] <= 1'b0;
       end
+    end
+  end
+
+  // Tell each input port of reads and releases a cycle ahead
+  always_comb begin
+    read_waiting = '0;
+    release_waiting = '0;
+    for (int j = 0; j < 8; j++) begin
+      read_waiting[head_port[j]] = read_waiting[head_port[j]] | rd_soon[j];
+      release_waiting[release_port[j]] = release_waiting[release_port[j]] | release_pending[j];
     end
   end
 

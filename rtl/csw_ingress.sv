@@ -5,7 +5,9 @@ module csw_ingress #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  output logic            port_clk,
   input  logic            port_reset,
+  input  logic            line_reset_busy,
   input  logic            enable,
   input  logic [5:0]      threshold,
   input  logic            word_valid,
@@ -23,6 +25,8 @@ module csw_ingress #(
   input  logic            lookup_high_priority,
   input  logic [9:0]      now,
   input  logic            slot_start,
+  input  logic            slot_end,
+  input  logic            select_soon,
   input  logic            select_start,
   input  logic            tag_read,
   input  logic            offer_commit,
@@ -40,10 +44,13 @@ module csw_ingress #(
   input  logic [5:0]      ret_slot,
   input  logic [2:0]      ret_output,
   input  logic            ret_defer,
+  input  logic            return_waiting,
   input  logic            rel_valid,
   input  logic [2:0]      rel_port,
   input  logic [5:0]      rel_slot,
+  input  logic            release_waiting,
   input  logic [7:0]      rd_req,
+  input  logic            read_waiting,
   input  logic [7:0][8:0] rd_address,
   output logic [7:0]      rd_ack,
   output logic [31:0]     rd_data,
@@ -64,9 +71,8 @@ module csw_ingress #(
   input  logic            scan_en
 );
 
-  logic port_clk;
   logic port_clock_on;
-  logic port_idle;
+  logic port_wake;
 
   // Take the lookup result into a register first. It comes from the lookup
   // unit at the north end, and the tag write it starts decides the buffer
@@ -104,6 +110,7 @@ module csw_ingress #(
   logic [7:0]        owed_read;
   logic [5:0]        pointer;
   logic              pointer_free;
+  logic              free_waiting;
   logic              alloc_valid;
   logic              discard_valid;
   logic              queue_valid;
@@ -152,7 +159,6 @@ module csw_ingress #(
   logic              cell_complete;
 
   // queue point and stamp
-  logic [2:0]        select_count;
   logic              queue_point;
   logic              past_queue_point;
   logic [9:0]        stamp_next;
@@ -185,6 +191,10 @@ module csw_ingress #(
   logic              select_delay1;
   logic              select_delay2;
   logic              select_delay3;
+  logic              engaged;
+  logic              pass_busy;
+  logic              tag_commit;
+  logic              read_busy;
 
   // buffer
   logic              ram_ren;
@@ -193,13 +203,13 @@ module csw_ingress #(
   logic [31:0]       ram_wdata;
   logic [31:0]       ram_rdata;
 
-  // Gate the port's clock while it holds no cell, assembles none and has
-  // no word waiting. The input stage, the word count and the selection
-  // count run on clk, so the first word wakes the port in the cycle it is
-  // popped and the queue point stays in step. The gate closes only after the
-  // taken bits of a pass, when every pass pulse of the port is at rest, so
-  // no pulse is frozen half way. The BIST start reaches the buffer a cycle
-  // after it opens the gate.
+  // Open the port's clock only for the edges that change its state or use
+  // its buffer. The enable register is placed beside the gate at the clock
+  // entry, so the enable it loads in a cycle gates the edge after the next.
+  // Each term is therefore either an event that changes state at the next
+  // edge, so that pulses it starts are cleared, or a warning of one a cycle
+  // later: a word at the FIFO head, the selection after next, a return,
+  // release or payload read that the switch has queued for this port.
   csw_clock_gate u_port_clock_gate (
     .clk     (clk),
     .enable  (port_clock_on),
@@ -207,17 +217,40 @@ module csw_ingress #(
     .gclk    (port_clk)
   );
 
-  assign port_idle = (occupancy == 6'd0) && !cell_active && !in_valid && !word_valid && !write_pending
-                     && !lookup_req && !lookup_waiting && !lookup_orphan && !result_done && !waiting && !queue_due
-                     && !any_out_of_service && !scan_valid && !bist_wake;
+  // A port takes part in a pass while it owes a copy or its offer registers
+  // still hold the last one, so that they are cleared by the next pass
+  assign engaged = (owed != '0) || winner_valid || (offer_bits != 8'h00);
+  assign pass_busy = select_delay1 || select_delay2 || select_delay3 || (tag_read_delay != 3'b000)
+                     || taken_wait || taken_arrive || taken_strobe;
+
+  assign port_wake = word_valid || in_valid || write_pending || tag_write_valid
+                     || lookup_req || lookup_waiting || lookup_orphan || result_done
+                     || (waiting && (select_soon || select_start)) || queue_due
+                     || ((select_soon || select_start) && engaged) || pass_busy
+                     || own_return || return_waiting || own_release || release_waiting
+                     || (rd_req != 8'h00) || read_waiting || read_busy
+                     || scan_valid || free_waiting || any_out_of_service
+                     || line_reset_busy || bist_wake;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_clock_on <= 1'b1;
-    end else if (!port_idle) begin
-      port_clock_on <= 1'b1;
-    end else if (taken_strobe) begin
-      port_clock_on <= 1'b0;
+    end else begin
+      port_clock_on <= port_wake;
+    end
+  end
+
+  // Check that nothing reaches the port while its gate is closed
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (port_clock_on || (rd_req == 8'h00))
+        else $error("port %0d: payload read while the port clock is stopped", PORT);
+      assert (port_clock_on || !(own_return || own_release || (lookup_req && lookup_grant) || lookup_done))
+        else $error("port %0d: return, release or lookup while the port clock is stopped", PORT);
+      assert (port_clock_on || !(select_start && engaged))
+        else $error("port %0d: selection missed while the port owes a copy", PORT);
+      assert (port_clock_on || !queue_request)
+        else $error("port %0d: queue point missed while a cell waits", PORT);
     end
   end
 
@@ -229,7 +262,7 @@ module csw_ingress #(
   assign hec_next = in_valid ? in_soc : (word_index == 4'd1);
   assign capture = word_pop && (word_soc || !hec_next);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
       in_soc <= 1'b0;
@@ -248,7 +281,7 @@ module csw_ingress #(
   assign accept = in_valid && !port_reset;
 
   // count words within the cell
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_index <= '0;
     end else if (port_reset) begin
@@ -382,23 +415,13 @@ module csw_ingress #(
     end
   end
 
-  // Count the selection starts of the slot. The one of pass 5 is the queue
-  // point, and the counter rests at 6 until the first slot start after reset.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      select_count <= 3'd6;
-    end else if (slot_start) begin
-      select_count <= '0;
-    end else if (select_start && (select_count != 3'd6)) begin
-      select_count <= select_count + 3'd1;
-    end
-  end
-
-  assign queue_point = select_start && (select_count == 3'd5);
+  // The queue point is the slot's last selection start, at cycle 114, where
+  // the late part of the slot begins
+  assign queue_point = select_start && slot_end;
 
   // A tag written from the queue point on is queued in the next slot, so its
   // stamp is the next slot number.
-  assign past_queue_point = !slot_start && ((select_count == 3'd6) || queue_point);
+  assign past_queue_point = slot_end;
   assign stamp_next = now + 10'(past_queue_point);
   assign tag_word = {1'b0, stamp_next, cell_pt_clp, cell_base, cell_fanout};
 
@@ -441,8 +464,6 @@ module csw_ingress #(
         else $error("port %0d: cell completed while another waits for the queue point", PORT);
       assert (!(queue_point && waiting && (waiting_stamp != now)))
         else $error("port %0d: tag stamp %0d differs from the queue slot %0d", PORT, waiting_stamp, now);
-      assert (!(slot_start && (select_count != 3'd6)))
-        else $error("port %0d: slot without six selection starts", PORT);
     end
   end
 
@@ -520,13 +541,13 @@ module csw_ingress #(
   // The scanner rests from the offer load to the taken bits, so that the
   // offered slot keeps its owed bits and cannot be freed under the offer.
   assign offer_window = offer_load || tag_read_delay[2] || taken_wait || taken_arrive || taken_strobe;
-  assign offer_window_next = tag_read_delay[0] || tag_read_delay[1] || offer_commit || taken_wait || taken_arrive;
+  assign offer_window_next = tag_read_delay[0] || tag_read_delay[1] || tag_commit || taken_wait || taken_arrive;
 
   csw_oos_scanner u_scanner (
     .clk                (port_clk),
     .rst_n              (rst_n),
     .any_out_of_service (any_out_of_service),
-    .occupied           (occupancy != 6'd0),
+    .free_waiting       (free_waiting),
     .hold_next          (offer_window_next),
     .scan_valid         (scan_valid),
     .scan_slot          (scan_slot)
@@ -558,6 +579,7 @@ module csw_ingress #(
     .pointer        (pointer),
     .pointer_free   (pointer_free),
     .free_valid     (free_valid),
+    .free_waiting   (free_waiting),
     .owed_read      (owed_read),
     .alloc          (alloc),
     .owed           (owed)
@@ -576,8 +598,10 @@ module csw_ingress #(
     .winner_slot  (winner_slot)
   );
 
-  // read the winner's tag word
-  assign tag_read_valid = tag_read && winner_valid;
+  // Read the winner's tag word. The pass steps run from the port's own
+  // delay line, which starts only when the port takes part in the pass.
+  assign tag_read_valid = select_delay3 && winner_valid;
+  assign tag_commit = tag_read_delay[2];
 
   always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -591,15 +615,15 @@ module csw_ingress #(
       taken_strobe <= 1'b0;
       taken_held <= '0;
     end else begin
-      tag_read_delay <= {tag_read_delay[1:0], tag_read};
+      tag_read_delay <= {tag_read_delay[1:0], select_delay3};
       tag_issue_delay <= {tag_issue_delay[0], tag_read_valid};
-      select_delay1 <= select_start;
+      select_delay1 <= select_start && engaged;
       select_delay2 <= select_delay1;
       select_delay3 <= select_delay2;
       // Take the taken bits into a register at cycle 2 and apply them at
       // cycle 3: they come from the copy network in the centre through a
       // register halfway.
-      taken_wait <= offer_commit;
+      taken_wait <= tag_commit;
       taken_arrive <= taken_wait;
       taken_strobe <= taken_arrive;
       if (taken_arrive) begin
@@ -646,25 +670,12 @@ module csw_ingress #(
     end
   end
 
-  // Check the pass steps from a selection start seen with the port clock
-  // running. Pulses in flight are lost while the gate is closed.
-  logic timing_armed;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      timing_armed <= 1'b0;
-    end else if (!port_clock_on) begin
-      timing_armed <= 1'b0;
-    end else if (select_start) begin
-      timing_armed <= 1'b1;
-    end
-  end
-
+  // Check the port's pass steps against the slot timer
   always_ff @(posedge clk) begin
-    if (rst_n && timing_armed) begin
-      assert (tag_read == select_delay3)
+    if (rst_n) begin
+      assert (!select_delay3 || tag_read)
         else $error("port %0d: tag read not three cycles after the selection start", PORT);
-      assert (offer_commit == tag_read_delay[2])
+      assert (!tag_commit || offer_commit)
         else $error("port %0d: commit not three cycles after the tag read", PORT);
     end
   end
@@ -699,6 +710,7 @@ module csw_ingress #(
     .rd_address      (rd_address),
     .rd_ack          (rd_ack),
     .rd_data_valid   (rd_data_valid),
+    .read_busy       (read_busy),
     .rd_data_output  (rd_data_output),
     .ram_ren         (ram_ren),
     .ram_wen         (ram_wen),

@@ -4,13 +4,13 @@ module csw_oos_scanner (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       any_out_of_service,
-  input  logic       occupied,
+  input  logic       free_waiting,
   input  logic       hold_next,
   output logic       scan_valid,
   output logic [5:0] scan_slot
 );
 
-  // visit one slot per cycle while a slot is allocated or an output is out of service
+  // visit one slot per cycle while a slot can be freed or an output is out of service
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_slot <= '0;
@@ -30,7 +30,7 @@ module csw_oos_scanner (
     if (!rst_n) begin
       scan_valid <= 1'b0;
     end else begin
-      scan_valid <= (any_out_of_service || occupied) && !hold_next;
+      scan_valid <= (any_out_of_service || free_waiting) && !hold_next;
     end
   end
 

@@ -20,6 +20,7 @@ module csw_resolve #(
   output logic [2:0]           ret_output,
   output logic                 ret_defer,
   output logic [7:0]           oos_discard,
+  output logic [7:0]           return_waiting,
   output logic                 lanes_busy,
   output logic                 pass_done
 );
@@ -304,6 +305,7 @@ module csw_resolve #(
     .ret_output   (ret_output),
     .ret_defer    (ret_defer),
     .oos_discard  (oos_discard),
+    .port_pending (return_waiting),
     .entry_defer  (entry_defer),
     .entry_port   (entry_port),
     .entry_output (entry_output),

@@ -15,6 +15,7 @@ module csw_return_serializer (
   output logic [2:0]        ret_output,
   output logic              ret_defer,
   output logic [7:0]        oos_discard,
+  output logic [7:0]        port_pending,
   output logic [15:0]       entry_defer,
   output logic [15:0][2:0]  entry_port,
   output logic [15:0][2:0]  entry_output,
@@ -79,6 +80,14 @@ module csw_return_serializer (
   end
 
   assign busy = |pending;
+
+  // Tell each port that a return for it waits, a cycle before it is on the bus
+  always_comb begin
+    port_pending = '0;
+    for (int i = 0; i < 16; i++) begin
+      port_pending[entry_port[i]] = port_pending[entry_port[i]] | pending[i];
+    end
+  end
 
   // Register the bus
   always_ff @(posedge clk or negedge rst_n) begin

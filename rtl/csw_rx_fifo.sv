@@ -7,9 +7,11 @@ module csw_rx_fifo (
   input  logic [32:0] wr_data,
   output logic        wr_hold,
   input  logic        rd_clk,
+  input  logic        rd_sync_clk,
   input  logic        rd_rst_n,
   input  logic        soft_reset,
   output logic        soft_reset_ack,
+  output logic        reset_busy,
   input  logic        rd_en,
   output logic        rd_valid,
   output logic [32:0] rd_data
@@ -61,6 +63,7 @@ module csw_rx_fifo (
 
   // hold the read side from the request until the acknowledge drops
   assign rd_hold = soft_reset || request || ack_at_rd;
+  assign reset_busy = rd_hold;
 
   // write side
   assign full = wr_gray == {~rd_gray_at_wr[2:1], rd_gray_at_wr[0]};
@@ -110,8 +113,10 @@ module csw_rx_fifo (
     .q      (rd_gray_at_wr)
   );
 
+  // The write pointer is synchronized on the free-running clock, because a
+  // word must be seen while the read side's clock is stopped
   csw_sync #(.WIDTH(3)) u_wr_pointer_sync (
-    .clk    (rd_clk),
+    .clk    (rd_sync_clk),
     .rst_n  (rd_rst_n),
     .enable (1'b1),
     .d      (wr_gray),

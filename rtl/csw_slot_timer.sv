@@ -6,6 +6,7 @@ module csw_slot_timer (
   output logic [9:0] now,
   output logic       slot_start,
   output logic [2:0] pass,
+  output logic       select_soon,
   output logic       select_start,
   output logic       tag_read,
   output logic       offer_commit,
@@ -59,11 +60,13 @@ module csw_slot_timer (
     if (!rst_n) begin
       slot_start <= 1'b0;
       offer_commit <= 1'b0;
+      select_soon <= 1'b0;
       select_start <= 1'b0;
       tag_read <= 1'b0;
     end else begin
       slot_start <= slot_end;
       offer_commit <= pass_end;
+      select_soon <= (pass_cycle == 5'(SELECT_CYCLE - 2));
       select_start <= (pass_cycle == 5'(SELECT_CYCLE - 1));
       tag_read <= (pass_cycle == 5'(TAG_CYCLE - 1));
     end

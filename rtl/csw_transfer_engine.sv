@@ -12,6 +12,7 @@ module csw_transfer_engine (
   input  logic        header_valid,
   input  logic [31:0] header_entry,
   output logic        rd_req,
+  output logic        rd_soon,
   output logic [8:0]  rd_address,
   input  logic        rd_ack,
   input  logic        xbar_valid,
@@ -63,6 +64,10 @@ module csw_transfer_engine (
   assign header_issued = header_req && header_grant;
   assign rd_req = (phase == PAYLOAD) && !out_of_service && room && (!last_word || release_free);
   assign word_issued = rd_req && rd_ack;
+
+  // Warn the input buffer a cycle ahead of a read. Room can only return
+  // through a push, and a push needs the FIFO ready.
+  assign rd_soon = (phase != IDLE) && (room || fifo_ready);
   assign done = word_issued && last_word;
 
   always_ff @(posedge clk or negedge rst_n) begin

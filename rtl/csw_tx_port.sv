@@ -8,6 +8,7 @@ module csw_tx_port #(
   input  logic        core_rst_n,
   input  logic        soft_reset,
   output logic        soft_reset_ack,
+  output logic        reset_busy,
   input  logic        push,
   input  logic [31:0] data,
   input  logic        soc,
@@ -81,6 +82,7 @@ module csw_tx_port #(
   );
 
   assign soft_reset_ack = ack_at_core;
+  assign reset_busy = soft_reset || request || ack_at_core;
 
   // Accept words only while neither side is in reset. Ready comes from a
   // register, because the pushing unit sits across the core and uses it in

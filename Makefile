@@ -5,7 +5,7 @@ JOBS ?= 4
 
 .PHONY: help model bench mutants flow synth floorplan place early floorplan-check scan-check scan-check-bad \
   gating-check gating-check-bad ci signoff \
-  reset-x reset-x-bad power power-bad ir ir-bad monitor-check monitor-check-bad
+  reset-x reset-x-bad power power-bad gate-open ir ir-bad monitor-check monitor-check-bad
 
 help:
 	@echo "make model            Murphi models of the scheduling protocol (needs rumur)"
@@ -24,6 +24,7 @@ help:
 	@echo "make reset-x-bad      the same check on a planted fault, which must fail"
 	@echo "make power            standard-cell power of the three workloads (CHECK_ODB=...)"
 	@echo "make power-bad        the power check on windows that must fail"
+	@echo "make gate-open        open time of the unit clock gates in the power windows (RTL)"
 	@echo "make ir               static IR drop maps of VDD and VSS, full load and 1.25 times"
 	@echo "make ir-bad           the IR check fed from one pad pair, which must fail"
 	@echo "make monitor-check    transmit monitor on a line with a stale power-up nibble"
@@ -80,6 +81,9 @@ CHECK_ODB ?= build/flow/final.odb
 
 power:
 	python3 scripts/check_power.py --odb $(CHECK_ODB) --out build/power
+
+gate-open:
+	python3 scripts/gate_open.py --out build/gate_open --threads $(JOBS)
 
 # The idle row measured under full load must miss the idle limit
 power-bad:

@@ -137,6 +137,17 @@ of the clock's transitions. ``make power-bad`` measures the idle row under full
 load (``tests/cases/power/idle_under_traffic.txt``) and must see the idle
 limit missed.
 
+Open time of the unit gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make gate-open`` runs the same three windows on the RTL and prints the
+share of each window in which the switch gate and each port gate are enabled
+(``scripts/gate_open.py``, build and runs in ``build/gate_open``). It judges
+nothing. You use it to see what an RTL change does to the gates before any
+layout exists. It stops with ``FAIL`` when a tool or kit file is missing,
+when a run does not end in ``BENCH PASS``, or when an enable net is not in
+the SAIF.
+
 IR drop of VDD and VSS
 ----------------------
 

@@ -356,27 +356,74 @@ Clock gating
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind the ``csw_clock_gate`` wrapper,
 with ``scan_en`` on the test enable. Synthesis adds a gate for each register
-group with an enable. Unit gates sit near the ``core_clk`` root, and their
-enables come straight from registers beside them, because the tree below them
-is up to 3.5 ns long. At least 90% of flip-flops are behind a gate.
+group with an enable. The nine unit gates (the switch gate and one per port)
+are root gates: each is clocked straight from the ``core_clk`` entry, with
+its enable register beside it, because the tree below it is up to 3.5 ns
+long. An enable loaded in a cycle therefore gates the edge after the next.
+At least 90% of flip-flops are behind a gate.
 
-=================  ===========================================================
-Unit gate          Closed while
-=================  ===========================================================
-switch             no cell is stored and nothing is in flight, decided at the
-                   last cycle of each slot (copy network, resolve loop, grant
-                   unit, crossbar)
-port ingress       the port holds no cell, assembles none, has no word at the
-                   FIFO head, no lookup outstanding, no output out of service
-                   and no BIST running; it closes only after the taken bits of
-                   a pass, when the port's pass pulses are at rest
-=================  ===========================================================
+==============  ===================================  ==========================================
+Unit gate       Clocks                               Open
+==============  ===================================  ==========================================
+switch          copy network, resolve loop, grant    for whole slots while a cell is stored or
+                unit, crossbar, held taken bits,     anything is in flight, decided at the last
+                core side of the eight transmit      cycle of each slot; at once for a table
+                ports                                access, the BIST or a transmit soft reset
+port ingress    the port's ingress, its buffer, and  for the edges at which the port's state can
+                the read side of its receive FIFO    change or its buffer is used (see below)
+==============  ===================================  ==========================================
 
-A port's input stage, word count and selection count stay on the ungated
-clock, so the first word of a cell reopens the gate in the cycle it is
-popped and the queue point stays in step with the slot. The buffer BIST of
-each port, like that of the egress table, starts a cycle after the BIST
-start, once its unit's gate is open.
+A port gate's enable is the OR of the terms below, each taken in the cycle
+before the enable register loads. A term is either an event that changes
+the port's state at the next edge, which keeps the edge after it open so
+that the pulses it starts are cleared, or a warning of an event one cycle
+later.
+
+==============================  ==============================================================
+Term                            Meaning
+==============================  ==============================================================
+word                            a word at the FIFO head, or the last one popped
+                                (``word_valid``, ``in_valid``)
+assembly                        a buffer write or tag write waiting, a lookup requested,
+                                outstanding or just answered
+queue point                     a completed cell waits and a selection starts now or in
+                                the next cycle
+pass                            the port takes part in the pass and a selection starts now
+                                or in the next cycle, or a step of its pass is under way
+return, release                 one on the bus for this port, or one queued for it in the
+                                return serializer or the release arbiter
+payload read                    a read request to this port, a read word on its way out,
+                                or a transfer engine of this port's copy that can request
+                                in the next cycle (in its header phase, or with room in its
+                                hold buffer or a ready transmit FIFO)
+scanner                         a slot can be freed, an output is out of service, or the
+                                scanner is visiting
+reset, BIST                     the receive FIFO's soft reset handshake, or the BIST
+==============================  ==============================================================
+
+A port takes part in a pass while it owes a copy, its last selection found a
+winner, or its offer registers still hold bits, so that the pass after its
+last offer clears them. The steps of its pass (tag read, offer load, taken
+bits) come from the port's own delay line, started by the selection start
+only when the port takes part, and the testbench checks them against the
+slot timer's pulses. A port that does not take part ignores the pass even
+when its gate is open for another reason. The scanner visits slots only
+while a queued slot owes nothing and has no copy out, or while an output is
+out of service, and it frees such a slot within 36 visits as before.
+
+When a word reaches the FIFO head while the gate is closed, it is popped one
+cycle later than with the gate open. The FIFO holds four words, which is
+enough for this delay. The testbench asserts that no payload read, return,
+release or lookup answer reaches a port, and that no selection or queue
+point passes a port that needs it, while its gate is closed.
+
+The following stay on the free-running ``core_clk``: the slot timer, the
+registers, the SPI, the lookup unit, the BIST control, the reset
+synchronizers, the nine enable registers, the held purged bits, and in each
+port strip the receive FIFO's write pointer synchronizer and the status
+synchronizers (14 flip-flops a port). Everything else on ``core_clk`` is
+behind a unit gate. The buffer BIST of each port, like that of the egress
+table, starts a cycle after the BIST start, once its unit's gate is open.
 
 The line logic must run on idle cells, so it is kept to what delineation and
 framing need:

@@ -269,6 +269,170 @@ interface and the RTL.
      - Bench run ``spi`` (label spaces); the generated runs use entries that
        differ by port, and ``buffer_full`` sends every kind of unknown cell.
 
+Pass skipping
+-------------
+
+Closing the resolve cluster's clock in passes that carry no copy, to lower
+power at 25% unicast, changes the architecture, and it was reviewed before it
+was built. The review worked the cases below through the specification and the
+RTL. A gate decided afresh for every pass is accepted for the copy network and
+the resolve loop alone. Ending the slot's passes after an empty one, and
+gating the whole switch gate by pass, are rejected. Each row's fix is a
+condition on the change, and its last column is the verification it asks for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 30 30 24
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - At 25% unicast a copy granted in pass 0 of slot n+1 is read in slot
+       n+2 over about a cell time, while passes 1 to 5 carry nothing. A
+       switch gate that follows the passes stops the transfer engine in
+       mid-cell, so the line underruns and the release never comes. It also
+       misses the ``slot_start`` that clears ``granted``, which leaves the
+       outputs granted in slot n closed for good.
+     - The per-pass gate clocks the copy network and the resolve loop only.
+       The grant unit and the crossbar keep the slot-level enable and are
+       clocked at every ``slot_start`` while ``granted`` is not zero.
+     - Lockstep run (P12); bench case with the winners of pass 5 reaching
+       their queues in cycles 0 to 2 with nothing else stored.
+   * - P2
+     - high
+     - Output 3's grant queue is full in pass 1, so port 0's cell for output
+       3 is not offered. Pass 2 carries nothing, and in pass 3 the queue gets
+       room. If the empty pass ended the slot's passes, the cell would be
+       offered in pass 0 of the next slot rather than in pass 4, against the
+       offer rule (see Offers and the copy network), and a loaded output
+       could send an idle cell.
+     - The skip is decided for each pass, never for the rest of the slot.
+       At 25% unicast this costs nothing, because passes 1 to 5 are empty
+       and skipped anyway.
+     - Bench case of a full grant queue that frees room in mid-slot, checked
+       against the reference model's grant slot.
+   * - P3
+     - high
+     - The decision for pass k+1 falls while the returns of pass k (to cycle
+       30), its winners (cycles 15 to 22) and its defer-table walk still run,
+       and an output can open between a port's selection and the decision,
+       as in the pipeline model's counterexample C2. An empty pass k does not
+       mean that no work is left.
+     - The cluster closes for a pass only when no port holds a queued cell
+       with an owed bit (read without the open mask), the lanes are empty,
+       the copy network, sorter and concentrator are idle, no winner waits
+       for its queue, the return serializer is empty with ``ret_valid`` low,
+       the defer table is clear and not walking, and ``pass_done`` and
+       ``oos_discard`` are low. Each port registers its own owed flag, the OR
+       is registered again beside the gate, and the enable register loads a
+       cycle before the first edge it enables.
+     - Planted faults, each of which must fail a run: the enable without the
+       return term, without the lanes term, and with the open mask in the
+       owed term.
+   * - P4
+     - high
+     - The held taken bits beside the ports load the copy network's
+       ``offer_taken`` at every commit. At a commit with the cluster closed a
+       port would take the old bits again, clear owed bits of a copy that
+       never entered the network and raise its count. The slot is then never
+       freed and the buffer leaks until ``DROP_FULL``.
+     - The held taken bits load zero at a commit at which the cluster was not
+       clocked.
+     - Assertions: a commit with any valid offer has the cluster clocked, and
+       at every load a port's held taken bits lie within its offered bits and
+       are zero when it offered nothing.
+   * - P5
+     - low
+     - Pass k defers port 0's cell A for output 3. Port 3 enters reset and
+       the scanner clears A's owed bit before the decision for pass k+1. The
+       defer table is cleared for a skipped pass by the copy network's strobe
+       inside the cluster, so with the cluster closed it keeps pass k's entry,
+       and a younger cell of port 0 for output 3 is held once for nothing
+       when port 3 is back.
+     - The defer table is cleared before the cluster closes.
+     - Assertion that the table is empty while the cluster is closed.
+   * - P6
+     - high
+     - The cluster closes while one of its outputs is high: ``ret_valid``
+       (a port applies a return every cycle), ``oos_discard`` and
+       ``pass_done`` (counted every cycle), ``win_valid`` and ``win_early``
+       (a winner is queued again and again), ``copies_valid_strobe`` or
+       ``lanes_busy``.
+     - Every output of the cluster is at rest while its clock is stopped.
+     - One assertion per output, and ``pass_done`` at most once a pass.
+   * - P7
+     - medium
+     - After slots with no cell, a cell is queued at cycle 114. Its owed
+       bits must open the cluster before the commit of pass 0, or the
+       two-slot latency at the crossbar is lost.
+     - The slot timer, its pass pulses and ``SLOT_COUNT`` stay on the free
+       clock. ``PASS_COUNT`` keeps counting passes in which a copy entered
+       the sorter, so the check of row B1 still holds.
+     - Bench case of a cell queued at cycle 113 after empty slots;
+       ``PASS_COUNT`` and ``SLOT_COUNT`` read while the cluster is closed.
+   * - P8
+     - none
+     - Broadcast cells on port 0 (row R3), and a port held by the defer rule
+       (row R1).
+     - None needed. ``start_port`` and the sort rotation step on the free
+       clock, and a skipped pass has no offer, so the passes that carry
+       copies are those of today and rows R1 and R3 stand.
+     - Lockstep run (P12).
+   * - P9
+     - low
+     - A transmit port enters soft reset while a lane holds a copy for its
+       output, and again while the cluster is closed. A receive port enters
+       soft reset in mid-slot, and ``rst_n`` is released.
+     - None beyond P3. The lanes term keeps the cluster open and the trap
+       discards the copy, and the new enable register resets to open.
+     - Bench cases of both transmit resets, each with a cell in the first
+       cycle after release, and of a receive reset in mid-slot.
+   * - P10
+     - medium
+     - The BIST, scan shift and capture. The third pass found 2.846 ns of
+       slew on the switch gate enable register's ``SCE``.
+     - The new gate is a ``csw_clock_gate`` with ``scan_en`` on its test
+       enable, and its enable register is a scan flop on a balanced chain,
+       fed from the buffered scan enable. The four-state reset check takes
+       its ``GATE`` and ``SCE`` pins. The cluster holds no SRAM and may stay
+       closed in the BIST.
+     - Scan shift through every chain; ``make reset-x``; BIST start and
+       egress-table writes with the cluster closed.
+   * - P11
+     - high
+     - A gate under the switch gate adds a gate and a tree level (about
+       0.23 and 0.54 ns) to the 3.433 ns of ``core_clk`` insertion of the
+       seventh pass, over the 3.5 ns limit.
+     - The cluster gate is a root gate at the north entry with its own trunk
+       to mid height, like the port gates, and so is the gate of the grant
+       unit and crossbar.
+     - Insertion, the enable path, the new gate's clock-gating check and the
+       paths between the two trees (``win_early`` into the open mask, the
+       returns and the winners) on a routed pass at both corners.
+   * - P12
+     - medium
+     - Throughput and latency of the gated design.
+     - With P3 to P6 met, the gated design equals the ungated one cycle for
+       cycle at every pin, so 7547 kcps and 1.1 to 3.4 us hold.
+     - Lockstep run: ``workload``, ``partial``, ``multicast``, ``order`` and
+       ``tx_reset``, each again with the cluster enable forced open,
+       comparing every transmit nibble, release and counter cycle for cycle.
+
+When the change is built, the specification's Clock gating section gets a
+row for the new gate and says what runs in a skipped pass: the slot timer and
+its pass pulses, the ports' selection and tag reads, the held taken bits
+(loading zero), the grant unit with its open mask, queues, transfers and
+releases, the crossbar, the scanner and purge, and the counters. Coverage
+must show the cluster closed in each of the six passes and opened at each of
+them. The saving must be estimated again for the cluster alone before it is
+counted towards the 40% limit. The clock-tree power record's estimate with
+this change (44.5%) does not reach the limit, so the specification claims no
+such figure.
+
 Status
 ------
 
@@ -314,4 +478,6 @@ R4, R5   RTL changed at commit 9b5b875. The bench follows the new
          interface, and three planted faults (``[[fault]]`` entries of the
          sign-off configuration) fail the runs ``chip_reset``, ``bist`` and
          ``spi``.
+P1-P12   Open: pass skipping is not built. The slot-level switch gate and
+         the sorter's skip of an empty pass stand as before.
 =======  ==================================================================

@@ -179,11 +179,13 @@ module csw_grant (
 
   // Tell each input port of reads and releases a cycle ahead
   always_comb begin
-    read_waiting = '0;
-    release_waiting = '0;
-    for (int j = 0; j < 8; j++) begin
-      read_waiting[head_port[j]] = read_waiting[head_port[j]] | rd_soon[j];
-      release_waiting[release_port[j]] = release_waiting[release_port[j]] | release_pending[j];
+    for (int i = 0; i < 8; i++) begin
+      read_waiting[i] = 1'b0;
+      release_waiting[i] = 1'b0;
+      for (int j = 0; j < 8; j++) begin
+        read_waiting[i] = read_waiting[i] | (rd_soon[j] && (head_port[j] == 3'(i)));
+        release_waiting[i] = release_waiting[i] | (release_pending[j] && (release_port[j] == 3'(i)));
+      end
     end
   end
 

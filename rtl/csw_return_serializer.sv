@@ -83,9 +83,11 @@ module csw_return_serializer (
 
   // Tell each port that a return for it waits, a cycle before it is on the bus
   always_comb begin
-    port_pending = '0;
-    for (int i = 0; i < 16; i++) begin
-      port_pending[entry_port[i]] = port_pending[entry_port[i]] | pending[i];
+    for (int p = 0; p < 8; p++) begin
+      port_pending[p] = 1'b0;
+      for (int i = 0; i < 16; i++) begin
+        port_pending[p] = port_pending[p] | (pending[i] && (entry_port[i] == 3'(p)));
+      end
     end
   end
 

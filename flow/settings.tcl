@@ -67,7 +67,10 @@ set west_channel_width 40.0
 # it put its registers 1.3 ns after the rest of core_clk at global routing
 # (up to 4.9 ns of insertion), which cost setup on the paths out of the
 # ports and 10,391 hold buffers on the paths into them.
-set root_clock_gates {u_core.u_switch_clock_gate.u_cell}
+# The resolve gate clocks the copy network and the resolve loop pass by pass.
+# Stacked under the switch gate it would add a gate and a tree level to the
+# insertion delay, so it takes its own trunk from the entry.
+set root_clock_gates {u_core.u_switch_clock_gate.u_cell u_core.u_resolve_clock_gate.u_cell}
 for {set port 0} {$port < 8} {incr port} {
   lappend root_clock_gates "u_core.g_port\\\[$port\\\].u_ingress.u_port_clock_gate.u_cell"
 }

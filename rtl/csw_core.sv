@@ -23,6 +23,7 @@ module csw_core #(
   logic rx_clk_root;
   logic tx_clk_root;
   logic switch_clk;
+  logic resolve_clk;
 
   // Resets, one synchronizer per domain
   logic core_rst_n;
@@ -35,6 +36,7 @@ module csw_core #(
   logic       slot_start;
   logic       slot_end;
   logic [2:0] pass;
+  logic       pass_last;
   logic       select_soon;
   logic       select_start;
   logic       tag_read;
@@ -114,6 +116,7 @@ module csw_core #(
   logic [7:0]  return_waiting;
   logic        lanes_busy;
   logic        pass_done;
+  logic        resolve_busy;
 
   // Grant, crossbar and buffers
   logic [7:0]            open_mask;
@@ -151,6 +154,7 @@ module csw_core #(
   logic [7:0]      drop_unknown;
   logic [7:0]      drop_threshold;
   logic [7:0][5:0] occupancy;
+  logic [7:0]      port_owes;
   logic [7:0][7:0] purge_bits;
   logic [7:0][3:0] oos_discard_count;
 
@@ -199,6 +203,7 @@ module csw_core #(
     .now(now),
     .slot_start(slot_start),
     .pass(pass),
+    .pass_last(pass_last),
     .select_soon(select_soon),
     .select_start(select_start),
     .tag_read(tag_read),
@@ -270,11 +275,46 @@ module csw_core #(
     .gclk(switch_clk)
   );
 
+  // Clock the copy network and the resolve loop pass by pass. The decision
+  // for a pass is loaded in the last cycle of the pass before it, from the
+  // ports' owed flags (registered in each port and again here) and from the
+  // loop's own work, which covers the winners, returns and defer-table walk
+  // of the pass before, which run on into the next one.
+  logic resolve_clock_on;
+  logic owes_any;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      owes_any <= 1'b1;
+    end else begin
+      owes_any <= port_owes != 8'h00;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      resolve_clock_on <= 1'b1;
+    end else if (pass_last) begin
+      resolve_clock_on <= owes_any || copy_busy || resolve_busy;
+    end
+  end
+
+  csw_clock_gate u_resolve_clock_gate (
+    .clk(core_clk),
+    .enable(resolve_clock_on),
+    .scan_en(scan_en),
+    .gclk(resolve_clk)
+  );
+
   // Register the taken bits halfway between the copy network in the centre
   // and the port strips along the west edge. The copy network loads them only
-  // at an offer commit, so they are copied here in the next cycle alone.
+  // at an offer commit, so they are copied here in the next cycle alone, and
+  // as zero when the copy network was not clocked at that commit.
   logic [7:0][7:0] offer_taken_held;
+  logic [7:0][7:0] offer_taken_next;
   logic            offer_taken_load;
+
+  assign offer_taken_next = resolve_clock_on ? offer_taken : '0;
 
   always_ff @(posedge switch_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -288,9 +328,39 @@ module csw_core #(
     if (!core_rst_n) begin
       offer_taken_held <= '0;
     end else if (offer_taken_load) begin
-      offer_taken_held <= offer_taken;
+      offer_taken_held <= offer_taken_next;
     end
   end
+
+  // Check the pass gate: offers find the loop clocked, the held taken bits
+  // stay within the offers, and the loop's outputs rest while it is stopped
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) begin
+      assert (!(offer_commit && (offer_valid != 8'h00)) || resolve_clock_on)
+        else $error("offers committed while the resolve cluster is stopped");
+      for (int p = 0; p < PORTS; p++) begin
+        assert (!offer_taken_load || ((offer_taken_next[p] & ~offer_bits[p]) == 8'h00))
+          else $error("taken bits of port %0d outside its offer", p);
+      end
+      assert (resolve_clock_on || !(resolve_busy || copy_busy || copies_valid_strobe || pass_done))
+        else $error("resolve cluster stopped with work under way");
+    end
+  end
+
+  // Check that the loop ends at most one pass with copies in each pass
+  logic pass_done_seen;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pass_done_seen <= 1'b0;
+    end else if (offer_commit) begin
+      pass_done_seen <= 1'b0;
+    end else if (pass_done) begin
+      pass_done_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) !(pass_done && pass_done_seen));
 
   // Outputs are out of service from the reset request until the port is back.
   // The bits and their OR come from registers, because they start long paths
@@ -403,6 +473,7 @@ module csw_core #(
       .drop_unknown(drop_unknown[p]),
       .drop_threshold(drop_threshold[p]),
       .occupancy(occupancy[p]),
+      .owes(port_owes[p]),
       .bist_start(bist_start_switch),
       .bist_wake(bist_start | bist_running),
       .bist_done(bist_done[p]),
@@ -453,7 +524,7 @@ module csw_core #(
   );
 
   csw_copy_network u_copy_network (
-    .clk(switch_clk),
+    .clk(resolve_clk),
     .rst_n(core_rst_n),
     .offer_valid(offer_valid),
     .offer_bits(offer_bits),
@@ -473,7 +544,7 @@ module csw_core #(
   csw_resolve #(
     .LANES(LANES)
   ) u_resolve (
-    .clk(switch_clk),
+    .clk(resolve_clk),
     .rst_n(core_rst_n),
     .copies(copies),
     .copies_valid_strobe(copies_valid_strobe),
@@ -493,7 +564,8 @@ module csw_core #(
     .oos_discard(oos_discard),
     .return_waiting(return_waiting),
     .lanes_busy(lanes_busy),
-    .pass_done(pass_done)
+    .pass_done(pass_done),
+    .busy(resolve_busy)
   );
 
   // Register the end-of-slot flag a cycle ahead. It clears the closed

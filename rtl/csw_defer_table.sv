@@ -13,7 +13,8 @@ module csw_defer_table (
   input  logic [7:0][2:0]  query_output,
   input  logic [7:0][9:0]  query_stamp,
   output logic [7:0]       held,
-  output logic             scanning
+  output logic             scanning,
+  output logic             empty
 );
 
   logic [7:0][7:0] deferred;
@@ -144,5 +145,7 @@ module csw_defer_table (
       end
     end
   end
+
+  assign empty = (deferred == '0) && (oldest_valid == '0);
 
 endmodule

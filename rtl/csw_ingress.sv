@@ -64,6 +64,7 @@ module csw_ingress #(
   output logic            drop_unknown,
   output logic            drop_threshold,
   output logic [5:0]      occupancy,
+  output logic            owes,
   input  logic            bist_start,
   input  logic            bist_wake,
   output logic            bist_done,
@@ -584,6 +585,16 @@ module csw_ingress #(
     .alloc          (alloc),
     .owed           (owed)
   );
+
+  // Tell the resolve cluster's gate that this port owes a copy. The flag
+  // reads every owed bit, whether its output is open or not.
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owes <= 1'b0;
+    end else begin
+      owes <= owed != '0;
+    end
+  end
 
   // select the oldest eligible cell
   csw_offer_select u_offer_select (

@@ -22,7 +22,8 @@ module csw_resolve #(
   output logic [7:0]           oos_discard,
   output logic [7:0]           return_waiting,
   output logic                 lanes_busy,
-  output logic                 pass_done
+  output logic                 pass_done,
+  output logic                 busy
 );
 
   localparam int LOOP_LIMIT = 18;
@@ -102,6 +103,7 @@ module csw_resolve #(
   logic copies_any;
   logic pass_start;
   logic pass_skip;
+  logic table_empty;
 
   assign copies_any = copies[0].valid | copies[1].valid | copies[2].valid | copies[3].valid |
                       copies[4].valid | copies[5].valid | copies[6].valid | copies[7].valid;
@@ -122,7 +124,8 @@ module csw_resolve #(
     .query_output (query_output),
     .query_stamp  (query_stamp),
     .held         (new_held),
-    .scanning     (scanning)
+    .scanning     (scanning),
+    .empty        (table_empty)
   );
 
   // Re-rotate the lane copies left in the first bank positions
@@ -322,6 +325,12 @@ module csw_resolve #(
   end
 
   assign pass_done = lanes_loaded && pass_copies;
+
+  // Report any work of the loop still under way, so that its clock is not
+  // stopped before the pass has drained and the defer table is clear
+  assign busy = lanes_busy || running || sorted || lanes_loaded || win_pending || (win_valid != 8'h00)
+                || (win_early != 8'h00) || (return_waiting != 8'h00) || ret_valid || (oos_discard != 8'h00)
+                || scanning || !table_empty;
 
   // Count the loop from sorter entry to the lanes
   always_ff @(posedge clk or negedge rst_n) begin

@@ -6,6 +6,7 @@ module csw_slot_timer (
   output logic [9:0] now,
   output logic       slot_start,
   output logic [2:0] pass,
+  output logic       pass_last,
   output logic       select_soon,
   output logic       select_start,
   output logic       tag_read,
@@ -23,6 +24,7 @@ module csw_slot_timer (
 
   assign slot_end = (cycle == 7'(csw_pkg::SLOT_CYCLES - 1));
   assign pass_end = (pass_cycle == 5'(csw_pkg::PASS_CYCLES - 1));
+  assign pass_last = pass_end;
 
   // Reset to the last cycle of a slot, so the first cycle after reset starts slot 0 and pass 0
   always_ff @(posedge clk or negedge rst_n) begin

@@ -13,6 +13,7 @@ from pathlib import Path
 # Enable registers of the root gates, by the name of the net in the SAIF
 ENABLES = {
     "switch": ("u_core", "switch_clock_on"),
+    "resolve": ("u_core", "resolve_clock_on"),
 }
 for port in range(8):
     ENABLES[f"port {port}"] = (f"u_core.g_port[{port}].u_ingress", "port_clock_on")

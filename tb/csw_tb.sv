@@ -35,7 +35,7 @@ module csw_tb;
   localparam int FOURTH_SLOT = 3;
   localparam logic [8:0] BENCH_EGRESS = 9'h0F0;
 
-  localparam realtime WATCHDOG_NS = 1_000_000.0;
+  localparam realtime WATCHDOG_NS = 1_200_000.0;
   localparam realtime RELEASE_MARGIN_NS = 100.0;
 
   // Pins
@@ -1780,6 +1780,7 @@ module csw_tb;
     realtime release_time;
     realtime window_start;
     realtime window_end;
+    realtime sweep_start;
     int tx_cut[PORTS] = '{default: 0};
 
     read_expect("tx_reset");
@@ -1860,6 +1861,24 @@ module csw_tb;
     tx_cut[TARGET] = 1;
     check_counters((fate == FATE_DELIVER ? COUNT_NONE : COUNT_RX | COUNT_FULL) | COUNT_DELIVERY | COUNT_OOS,
                    tx_cut);
+
+    // Reset and release the output again with the switch empty, each release
+    // 3.5 core cycles later in the slot than the one before, so that in one
+    // of them the acknowledge is still high when the switch gate decides at
+    // the slot's end. The port must leave reset every time.
+    tx_lenient[TARGET] = 1;
+    sweep_start = $realtime;
+    for (int k = 0; k < 35; k++) begin
+      if ($realtime > sweep_start + k * 21_028.333)
+        fail("transmit reset sweep fell behind its release times");
+      #(sweep_start + k * 21_028.333 - $realtime);
+      write_reg(REG_TX_RESET, 32'(1 << TARGET));
+      #(300.0);
+      write_reg(REG_TX_RESET, 32'h0);
+      #(1_000.0);
+      expect_reg(REG_STATUS, 32'h00FF_0000, 32'h0, "STATUS after a transmit release with the switch empty");
+    end
+    $display("csw_tb: transmit port %0d reset and released 35 times with the switch empty", TARGET);
   endtask
 
   // ---------------------------------------------------------------- main

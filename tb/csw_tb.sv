@@ -1765,6 +1765,13 @@ module csw_tb;
     for (int p = 0; p < port_count; p++)
       send_cell(p, bench_header(p, FIRST_SLOT, 4'h0), FATE_DELIVER, 0, id);
 
+    // Send port 0 one cell at a time, each delivered before the next arrives,
+    // through every slot of its buffer. Each slot is then the only one that
+    // can be freed, and with the threshold at 1 a slot left allocated drops
+    // the next cell.
+    for (int k = 0; k < 40; k++)
+      send_cell(0, bench_header(0, FIRST_SLOT, 4'h0), FATE_DELIVER, 4, id);
+
     // the dropped partial cells are counted nowhere
     drain(COUNT_RX);
     check_counters(COUNT_RX);

@@ -356,19 +356,21 @@ Clock gating
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind the ``csw_clock_gate`` wrapper,
 with ``scan_en`` on the test enable. Synthesis adds a gate for each register
-group with an enable. The nine unit gates (the switch gate and one per port)
-are root gates: each is clocked straight from the ``core_clk`` entry, with
-its enable register beside it, because the tree below it is up to 3.5 ns
-long. An enable loaded in a cycle therefore gates the edge after the next.
-At least 90% of flip-flops are behind a gate.
+group with an enable. The ten unit gates (the switch gate, the resolve gate
+and one gate per port) are root gates: each is clocked straight from the
+``core_clk`` entry, with its enable register beside it, because the tree
+below it is up to 3.5 ns long. An enable loaded in a cycle therefore gates
+the edge after the next. At least 90% of flip-flops are behind a gate.
 
 ==============  ===================================  ==========================================
 Unit gate       Clocks                               Open
 ==============  ===================================  ==========================================
-switch          copy network, resolve loop, grant    for whole slots while a cell is stored or
-                unit, crossbar, held taken bits,     anything is in flight, decided at the last
-                core side of the eight transmit      cycle of each slot; at once for a table
-                ports                                access, the BIST or a transmit soft reset
+switch          grant unit, crossbar, held taken     for whole slots while a cell is stored or
+                bits, core side of the eight         anything is in flight, decided at the last
+                transmit ports                       cycle of each slot; at once for a table
+                                                     access, the BIST or a transmit soft reset
+resolve         copy network, resolve loop           for whole passes, decided at the last cycle
+                                                     of the pass before (see Pass skipping)
 port ingress    the port's ingress, its buffer, and  for the edges at which the port's state can
                 the read side of its receive FIFO    change or its buffer is used (see below)
 ==============  ===================================  ==========================================
@@ -403,13 +405,18 @@ reset, BIST                     the receive FIFO's soft reset handshake, or the 
 
 A port takes part in a pass while it owes a copy, its last selection found a
 winner, or its offer registers still hold bits, so that the pass after its
-last offer clears them. The steps of its pass (tag read, offer load, taken
+last offer clears them. Whether it owes a copy is read from a register of the
+OR of its owed bits, because the OR is too slow for the enable register at
+the entry. No return or queue load sets an owed bit in the three cycles
+before a selection start (the returns of a pass end at its cycle 30), and
+the testbench asserts this. The steps of its pass (tag read, offer load, taken
 bits) come from the port's own delay line, started by the selection start
 only when the port takes part, and the testbench checks them against the
 slot timer's pulses. A port that does not take part ignores the pass even
 when its gate is open for another reason. The scanner visits slots only
-while a queued slot owes nothing and has no copy out, or while an output is
-out of service, and it frees such a slot within 36 visits as before.
+while a queued slot owes nothing and has no copy out (read from a register,
+for the same reason), or while an output is out of service, and it frees
+such a slot within 36 visits as before.
 
 When a word reaches the FIFO head while the gate is closed, it is popped one
 cycle later than with the gate open. The FIFO holds four words, which is
@@ -419,7 +426,7 @@ point passes a port that needs it, while its gate is closed.
 
 The following stay on the free-running ``core_clk``: the slot timer, the
 registers, the SPI, the lookup unit, the BIST control, the reset
-synchronizers, the nine enable registers, the held purged bits, and in each
+synchronizers, the ten enable registers and the owed flags' OR, the held purged bits, and in each
 port strip the receive FIFO's write pointer synchronizer and the status
 synchronizers (14 flip-flops a port). Everything else on ``core_clk`` is
 behind a unit gate. The buffer BIST of each port, like that of the egress
@@ -445,9 +452,47 @@ framing need:
 * The upper four bits of each nibble position load only on a carry, a wrap
   or a resynchronization.
 
+Pass skipping
+~~~~~~~~~~~~~
+
 The sorter runs only in a pass with a new copy or a lane copy. A pass
 without either would end with no winner, loser or return, so it is skipped,
 and the defer table is cleared as that pass's trap would have left it.
+
+The resolve gate goes further and stops the copy network and the resolve
+loop for whole passes. Its enable register loads in the last cycle of each
+pass (cycle 19) and holds for the next pass, whose first edge in the cluster
+is the commit. It opens the next pass when any of these holds:
+
+* a port owes a copy, for any output, open or closed. Each port registers
+  its own flag and the OR is registered again, so the flags read the owed
+  bits at cycle 17. A return that sets an owed bit later belongs to the
+  pass just ending, which keeps the next pass open anyway.
+* the copy network was busy at cycle 18 (an offer, a pass in the network,
+  the copy strobe).
+* the loop had work under way at cycle 18: lanes in use, the sorter or
+  concentrator running, a winner not yet delivered, a return queued or on
+  the bus, a discard count, the defer table walking or not clear.
+
+Both work terms are registered a cycle ahead for timing. The loop's work
+starts only at a commit and runs without a gap until it drains, so none of
+it starts at cycle 19.
+
+A pass that carries copies therefore always opens the pass after it, in
+which its winners, returns and defer-table walk drain and, with no copy in
+it, the defer table is cleared. The cluster closes from the pass after that
+unless another copy is owed. The held taken bits beside the ports load zero
+at a commit with the cluster stopped.
+
+In a skipped pass these still run: the slot timer and its pass pulses, the
+ports' selections and tag reads, the held taken bits, the grant unit with
+its open mask, queues, transfers and releases, the crossbar, the
+out-of-service scanner and purge, and the counters. ``PASS_COUNT`` counts the
+passes in which a copy entered the sorter, as before. The cluster holds no
+SRAM, so it may stay closed during the BIST. The testbench asserts that a
+commit with an offer finds the cluster clocked, that a port's held taken
+bits lie within its offer, that the cluster's outputs and work are at rest
+while it is stopped, and that a pass ends at most once.
 
 Scan
 ----

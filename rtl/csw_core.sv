@@ -282,12 +282,15 @@ module csw_core #(
   // of the pass before, which run on into the next one.
   logic resolve_clock_on;
   logic owes_any;
+  logic cluster_busy;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       owes_any <= 1'b1;
+      cluster_busy <= 1'b1;
     end else begin
       owes_any <= port_owes != 8'h00;
+      cluster_busy <= copy_busy || resolve_busy;
     end
   end
 
@@ -295,7 +298,7 @@ module csw_core #(
     if (!core_rst_n) begin
       resolve_clock_on <= 1'b1;
     end else if (pass_last) begin
-      resolve_clock_on <= owes_any || copy_busy || resolve_busy;
+      resolve_clock_on <= owes_any || cluster_busy;
     end
   end
 

@@ -112,6 +112,7 @@ module csw_ingress #(
   logic [5:0]        pointer;
   logic              pointer_free;
   logic              free_waiting;
+  logic              free_ready;
   logic              alloc_valid;
   logic              discard_valid;
   logic              queue_valid;
@@ -219,8 +220,11 @@ module csw_ingress #(
   );
 
   // A port takes part in a pass while it owes a copy or its offer registers
-  // still hold the last one, so that they are cleared by the next pass
-  assign engaged = (owed != '0) || winner_valid || (offer_bits != 8'h00);
+  // still hold the last one, so that they are cleared by the next pass. The
+  // owed flag comes from a register, because the OR of all owed bits is too
+  // slow for the enable register at the clock entry. No return or queue load
+  // sets an owed bit in the three cycles before a selection start.
+  assign engaged = owes || winner_valid || (offer_bits != 8'h00);
   assign pass_busy = select_delay1 || select_delay2 || select_delay3 || (tag_read_delay != 3'b000)
                      || taken_wait || taken_arrive || taken_strobe;
 
@@ -230,7 +234,7 @@ module csw_ingress #(
                      || ((select_soon || select_start) && engaged) || pass_busy
                      || own_return || return_waiting || own_release || release_waiting
                      || (rd_req != 8'h00) || read_waiting || read_busy
-                     || scan_valid || free_waiting || any_out_of_service
+                     || scan_valid || free_ready || any_out_of_service
                      || line_reset_busy || bist_wake;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -250,6 +254,8 @@ module csw_ingress #(
         else $error("port %0d: return, release or lookup while the port clock is stopped", PORT);
       assert (port_clock_on || !(select_start && engaged))
         else $error("port %0d: selection missed while the port owes a copy", PORT);
+      assert (!select_start || owes || (owed == '0))
+        else $error("port %0d: owed bits set just before a selection start", PORT);
       assert (port_clock_on || !queue_request)
         else $error("port %0d: queue point missed while a cell waits", PORT);
     end
@@ -548,7 +554,7 @@ module csw_ingress #(
     .clk                (port_clk),
     .rst_n              (rst_n),
     .any_out_of_service (any_out_of_service),
-    .free_waiting       (free_waiting),
+    .free_waiting       (free_ready),
     .hold_next          (offer_window_next),
     .scan_valid         (scan_valid),
     .scan_slot          (scan_slot)
@@ -586,13 +592,16 @@ module csw_ingress #(
     .owed           (owed)
   );
 
-  // Tell the resolve cluster's gate that this port owes a copy. The flag
-  // reads every owed bit, whether its output is open or not.
+  // Flag in registers that the port owes a copy, for any output, open or
+  // not, and that a slot can be freed. Both feed the clock enables at the
+  // entry, far from the port.
   always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       owes <= 1'b0;
+      free_ready <= 1'b0;
     end else begin
       owes <= owed != '0;
+      free_ready <= free_waiting;
     end
   end
 

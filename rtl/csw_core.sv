@@ -316,8 +316,21 @@ module csw_core #(
   logic [7:0][7:0] offer_taken_held;
   logic [7:0][7:0] offer_taken_next;
   logic            offer_taken_load;
+  logic            commit_clocked;
 
-  assign offer_taken_next = resolve_clock_on ? offer_taken : '0;
+  // Note whether the copy network was clocked at the last commit. A register
+  // of its own leaves the enable register driving the gate alone: with the
+  // taken bits' 64 multiplexers on it as well, the clock tree script no
+  // longer found the register behind the buffers on the gate's enable.
+  always_ff @(posedge switch_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      commit_clocked <= 1'b1;
+    end else if (offer_commit) begin
+      commit_clocked <= resolve_clock_on;
+    end
+  end
+
+  assign offer_taken_next = commit_clocked ? offer_taken : '0;
 
   always_ff @(posedge switch_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

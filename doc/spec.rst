@@ -365,9 +365,9 @@ the edge after the next. At least 90% of flip-flops are behind a gate.
 ==============  ===================================  ==========================================
 Unit gate       Clocks                               Open
 ==============  ===================================  ==========================================
-switch          grant unit, crossbar, held taken     for whole slots while a cell is stored or
-                bits, core side of the eight         anything is in flight, decided at the last
-                transmit ports                       cycle of each slot; at once for a table
+switch          grant unit, crossbar, core side of   for whole slots while a cell is stored or
+                the eight transmit ports             anything is in flight, decided at the last
+                                                     cycle of each slot; at once for a table
                                                      access, the BIST or a transmit soft reset
 resolve         copy network, resolve loop           for whole passes, decided at the last cycle
                                                      of the pass before (see Pass skipping)
@@ -426,9 +426,9 @@ point passes a port that needs it, while its gate is closed.
 
 The following stay on the free-running ``core_clk``: the slot timer, the
 registers, the SPI, the lookup unit, the BIST control, the reset
-synchronizers, the ten enable registers and the owed flags' OR, the held purged bits, and in each
-port strip the receive FIFO's write pointer synchronizer and the status
-synchronizers (14 flip-flops a port). Everything else on ``core_clk`` is
+synchronizers, the ten enable registers, the owed flags' OR, the held taken
+and purged bits, and in each port strip the receive FIFO's write pointer
+synchronizer and the status synchronizers (14 flip-flops a port). Everything else on ``core_clk`` is
 behind a unit gate. The buffer BIST of each port, like that of the egress
 table, starts a cycle after the BIST start, once its unit's gate is open.
 

@@ -322,7 +322,10 @@ module csw_core #(
   // of its own leaves the enable register driving the gate alone: with the
   // taken bits' 64 multiplexers on it as well, the clock tree script no
   // longer found the register behind the buffers on the gate's enable.
-  always_ff @(posedge switch_clk or negedge core_rst_n) begin
+  // These registers stay on the free clock: they sit by the port strips,
+  // and on the switch gate's tree they were the latest core_clk registers
+  // (3.551 ns of insertion).
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       commit_clocked <= 1'b1;
     end else if (offer_commit) begin
@@ -332,7 +335,7 @@ module csw_core #(
 
   assign offer_taken_next = commit_clocked ? offer_taken : '0;
 
-  always_ff @(posedge switch_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       offer_taken_load <= 1'b0;
     end else begin
@@ -340,7 +343,7 @@ module csw_core #(
     end
   end
 
-  always_ff @(posedge switch_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       offer_taken_held <= '0;
     end else if (offer_taken_load) begin

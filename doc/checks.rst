@@ -60,7 +60,7 @@ Signal                            Count  Where
 ``A_MEN``, ``A_WEN``, ``A_REN``   30     every SRAM macro
 ``A_BIST_EN``, ``A_BIST_MEN``,    40     every SRAM macro
 ``A_BIST_WEN``, ``A_BIST_REN``
-``GATE``, ``SCE``                 18     the switch and port clock gates
+``GATE``, ``SCE``                 20     the switch, resolve and port clock gates
 ``S``                             2      the two clock muxes
 ================================  =====  =====================================
 

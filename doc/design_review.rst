@@ -279,6 +279,7 @@ RTL. A gate decided afresh for every pass is accepted for the copy network and
 the resolve loop alone. Ending the slot's passes after an empty one, and
 gating the whole switch gate by pass, are rejected. Each row's fix is a
 condition on the change, and its last column is the verification it asks for.
+The specification's section Pass skipping describes the gate as built.
 
 .. list-table::
    :header-rows: 1
@@ -422,16 +423,11 @@ condition on the change, and its last column is the verification it asks for.
        ``tx_reset``, each again with the cluster enable forced open,
        comparing every transmit nibble, release and counter cycle for cycle.
 
-When the change is built, the specification's Clock gating section gets a
-row for the new gate and says what runs in a skipped pass: the slot timer and
-its pass pulses, the ports' selection and tag reads, the held taken bits
-(loading zero), the grant unit with its open mask, queues, transfers and
-releases, the crossbar, the scanner and purge, and the counters. Coverage
-must show the cluster closed in each of the six passes and opened at each of
-them. The saving must be estimated again for the cluster alone before it is
-counted towards the 40% limit. The clock-tree power record's estimate with
-this change (44.5%) does not reach the limit, so the specification claims no
-such figure.
+The review also asks for coverage of the cluster closed in each of the six
+passes and opened at each of them, and for the saving to be estimated again
+for the cluster alone before it counts towards the 40% limit. The clock-tree
+power record's estimate with this change (44.5%) does not reach the limit,
+so the specification claims no such figure.
 
 Status
 ------
@@ -478,6 +474,12 @@ R4, R5   RTL changed at commit 9b5b875. The bench follows the new
          interface, and three planted faults (``[[fault]]`` entries of the
          sign-off configuration) fail the runs ``chip_reset``, ``bist`` and
          ``spi``.
-P1-P12   Open: pass skipping is not built. The slot-level switch gate and
-         the sorter's skip of an empty pass stand as before.
+P1-P12   Built at commit ec2be5b with the fixes above; the bench passes
+         with the assertions of P4 to P6 and ``make reset-x`` takes the
+         new gate's pins (runs/power_gating_activity.rst). Open: the
+         lockstep run, the new bench cases, the coverage points, the
+         planted faults, scan shift and routed timing. The return and
+         lanes terms of P3 are covered by the defer-table walk term, which
+         is high at every decision after a pass with copies, so those two
+         planted faults would not fail a run.
 =======  ==================================================================

@@ -409,7 +409,7 @@ last offer clears them. Whether it owes a copy is read from a register of the
 OR of its owed bits, because the OR is too slow for the enable register at
 the entry. No return or queue load sets an owed bit in the three cycles
 before a selection start (the returns of a pass end at its cycle 30), and
-the testbench asserts this. The steps of its pass (tag read, offer load, taken
+an assertion checks this. The steps of its pass (tag read, offer load, taken
 bits) come from the port's own delay line, started by the selection start
 only when the port takes part, and the testbench checks them against the
 slot timer's pulses. A port that does not take part ignores the pass even
@@ -428,9 +428,11 @@ The following stay on the free-running ``core_clk``: the slot timer, the
 registers, the SPI, the lookup unit, the BIST control, the reset
 synchronizers, the ten enable registers, the owed flags' OR, the held taken
 and purged bits, and in each port strip the receive FIFO's write pointer
-synchronizer and the status synchronizers (14 flip-flops a port). Everything else on ``core_clk`` is
-behind a unit gate. The buffer BIST of each port, like that of the egress
-table, starts a cycle after the BIST start, once its unit's gate is open.
+synchronizer and the status synchronizers (14 flip-flops a port). Everything
+else on ``core_clk`` is behind a unit gate. In idle every unit gate stays
+closed, so only these, the line logic below and the two line clock trees
+run. The buffer BIST of each port, like that of the egress table, starts a
+cycle after the BIST start, once its unit's gate is open.
 
 The line logic must run on idle cells, so it is kept to what delineation and
 framing need:
@@ -485,7 +487,7 @@ unless another copy is owed. The held taken bits beside the ports load zero
 at a commit with the cluster stopped.
 
 In a skipped pass these still run: the slot timer and its pass pulses, the
-ports' selections and tag reads, the held taken bits, the grant unit with
+selections and tag reads of ports that take part, the held taken bits, the grant unit with
 its open mask, queues, transfers and releases, the crossbar, the
 out-of-service scanner and purge, and the counters. ``PASS_COUNT`` counts the
 passes in which a copy entered the sorter, as before. The cluster holds no

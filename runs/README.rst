@@ -63,6 +63,8 @@ global route, buffered   -0.541 ns  -0.8 ns    --         0         --         -
 detailed route, pass 7   --         --         --         --        51         --         ccdeaa5    2026-12-21  routing_seventh_pass.rst
 clock tree, trunks       +0.002 ns  0.0 ns     --         --        --         --         68d509b    2026-12-21  routing_seventh_pass.rst
 global route, trunks     -0.131 ns  -0.1 ns    --         0         --         --         a8eea9c    2026-12-21  routing_seventh_pass.rst
+clock tree, gating       -1.608 ns  -5.7 ns    -2.600 ns  --        --         --         ec2be5b    2026-12-21  power_gating_activity.rst
+clock tree, gating 2     +0.053 ns  0.0 ns     -2.539 ns  --        --         --         24cdf8a    2026-12-21  power_gating_activity.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The seventh pass's detailed-route row is the count after its twelfth round, with the run

@@ -221,7 +221,30 @@ and placement had buffered that net: the register stood behind an inverter
 and three ``sg13g2_buf_1`` (traced on ``build/flow/place.odb``). d928eaa
 gives the multiplexers a register of their own.
 
-TIMING3_PENDING
+The flow was run to the clock tree again on 24cdf8a. Its timing report
+(``build/flow/5_cts_timing.rpt``) and the clock check gave::
+
+    worst_slack_core_clk_registers_ns 0.053
+    failing_endpoints_core_clk_registers 0
+    PASS insertion_core_clk: 3.300 ns at most over 14398 clock pins, limit 3.5 ns
+    PASS port_registers_rx_data: 32 registers within 0.075 ns of their mean arrival 2.172 ns, limit 0.3 ns
+    PASS port_registers_tx_data: 32 registers within 0.072 ns of their mean arrival 2.473 ns, limit 0.3 ns
+    PASS gated_share: 16137 of 16544 flip-flops behind a clock gate, 97.5%, target 90%
+
+The paths into the enable registers now keep 0.076 ns (port 7, from its
+offer bits) and 0.131 ns (the switch gate, from the copy network). The
+functional hold repair added 2,394 buffers for -2.539 ns, and the shift mode
+reached +0.032 ns, as on the seventh pass (2,394 buffers, -2.547 ns and
++0.035 ns).
+
+=================================  ============  ============  ============
+Figure at the clock tree           seventh pass  ec2be5b       24cdf8a
+=================================  ============  ============  ============
+``core_clk`` register slack        +0.002 ns     -1.608 ns     +0.053 ns
+failing ``core_clk`` endpoints     0             5             0
+``core_clk`` insertion             3.433 ns      3.551 ns      3.300 ns
+shift-mode hold                    +0.035 ns     -0.597 ns     +0.032 ns
+=================================  ============  ============  ============
 
 Checks
 ------
@@ -229,11 +252,11 @@ Checks
 ``signoff run signoff/csw_chip.toml -j 3 --only
 lock,design,bench,coverage,mutants --out build/signoff/power``:
 
-On 36e229b::
+On 24cdf8a, the last RTL change::
 
-    PASS  bench        17 of 17 items passed, 244 s
-    PASS  coverage     3 of 3 items passed, 261 s
-    PASS  mutants      2 of 2 items passed, 1029 s
+    PASS  bench        17 of 17 items passed, 184 s
+    PASS  coverage     3 of 3 items passed, 249 s
+    PASS  mutants      2 of 2 items passed, 994 s
     figures: bench_throughput_kcps=7547 ... bench_latency_min_ns=2282 bench_latency_max_ns=2282
 
 Coverage reached 99.8% of lines and 99.4% of branches. The mutants check

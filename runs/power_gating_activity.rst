@@ -145,18 +145,18 @@ build/power``, which is ``make power`` on that file). It printed::
 Both databases have a built tree and parasitics estimated from placement
 (the seventh pass's global route holds no wires), so the figures compare.
 
-=====================  ==================  ==================
-Figure                 seventh pass        ec2be5b, tree
-=====================  ==================  ==================
-full load              45.274 mW           42.131 mW
-idle                   9.822 mW            7.566 mW
-25% unicast            24.652 mW           18.946 mW
-idle ratio             21.7%               18.0%
-25% unicast ratio      54.4%               45.0%
-clock network, idle    5.543 mW            3.783 mW
-clock network, 25%     11.623 mW           8.323 mW
-clock network, full    15.694 mW           13.617 mW
-=====================  ==================  ==================
+=====================  ============  ============  ============
+Figure                 seventh pass  ec2be5b       24cdf8a
+=====================  ============  ============  ============
+full load              45.274 mW     42.131 mW     42.347 mW
+idle                   9.822 mW      7.566 mW      7.952 mW
+25% unicast            24.652 mW     18.946 mW     19.228 mW
+idle ratio             21.7%         18.0%         18.8%
+25% unicast ratio      54.4%         45.0%         45.4%
+clock network, idle    5.543 mW      3.783 mW      4.160 mW
+clock network, 25%     11.623 mW     8.323 mW      8.646 mW
+clock network, full    15.694 mW     13.617 mW     13.936 mW
+=====================  ============  ============  ============
 
 Traced from the pads through buffers to the first gate in the netlist that
 each check wrote (``netlist.v`` in its output folder) and summed from the
@@ -167,8 +167,24 @@ buffers and 1.643 mW, and the clock pins of the gates on it from 0.408 to
 ``tx_clk`` 47 buffers and 0.578 mW. Full load fell by 3.1 mW as well, most
 of it the same free tree, so the ratios fall less than the idle figure.
 
-Both limits are still missed. Idle must lose another 1.25 mW and 25% unicast
-another 2.1 mW at this full load. What runs in idle now is the line logic
+The check was repeated on the tree of 24cdf8a (``python3
+scripts/check_power.py --odb build/cts_24cdf8a/5_cts.odb --out
+build/power_final --threads 3``)::
+
+    workload      40.00   42.347   17.028   11.386   13.936    1.660  138.377    100.0%
+    idle          12.00    7.952    2.820    0.971    4.160    0.003  134.384    100.0%
+    partial       26.50   19.228    7.034    3.549    8.646    0.108  134.786    100.0%
+    idle standard-cell power is 18.8% of full load (limit 15%): missed
+    partial standard-cell power is 45.4% of full load (limit 40%): missed
+
+The free ``core_clk`` tree grew back to 135 buffers and 2.038 mW, because
+the held taken bits, 64 flip-flops by the port strips, are on it again
+(24cdf8a). That costs 0.4 mW in every workload, and with it the tree meets
+the insertion limit. The line trees read ``rx_clk`` 72 buffers and
+0.966 mW, ``tx_clk`` 44 buffers and 0.660 mW.
+
+Both limits are still missed. At the last figures idle must lose another
+1.6 mW and 25% unicast another 2.3 mW. What runs in idle now is the line logic
 that idle cells need, the two line trees, the free ``core_clk`` tree to the
 north band and the receive synchronizers, and the clock pins of the 883
 gates (0.419 mW).
@@ -281,9 +297,7 @@ Not run
 Only the clock-tree stage was run. Global and detailed routing, extracted
 parasitics, the sign-off timing, gate-level simulation, the scan shift check
 and the floorplan check were not run on these changes, and the power figures
-rest on placement parasitics and the typical SRAM model. The power check was
-not repeated on the tree of 36e229b, whose RTL differs from ec2be5b only in
-three flag registers. The planted faults, the lockstep run, the bench cases
+rest on placement parasitics and the typical SRAM model. The planted faults, the lockstep run, the bench cases
 and the coverage points that the review of pass skipping asks for were not
 written, and its routed timing of the resolve gate's trunk and of the paths
 between the two trees at both corners is open. ``make power-bad`` was not

@@ -64,7 +64,7 @@ Signal                            Count  Where
 ``A_MEN``, ``A_WEN``, ``A_REN``   30     every SRAM macro
 ``A_BIST_EN``, ``A_BIST_MEN``,    40     every SRAM macro
 ``A_BIST_WEN``, ``A_BIST_REN``
-``GATE``, ``SCE``                 18     the switch and port clock gates
+``GATE``, ``SCE``                 20     the switch, resolve and port clock gates
 ``S``                             2      the two clock muxes
 ================================  =====  =====================================
 
@@ -142,6 +142,17 @@ toggles in the window keeps one extra transition, which adds less than 0.1%
 of the clock's transitions. ``make power-bad`` measures the idle row under full
 load (``tests/cases/power/idle_under_traffic.txt``) and must see the idle
 limit missed.
+
+Open time of the unit gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make gate-open`` runs the same three windows on the RTL and prints the
+share of each window in which the switch gate and each port gate are enabled
+(``scripts/gate_open.py``, build and runs in ``build/gate_open``). It judges
+nothing. You use it to see what an RTL change does to the gates before any
+layout exists. It stops with ``FAIL`` when a tool or kit file is missing,
+when a run does not end in ``BENCH PASS``, or when an enable net is not in
+the SAIF.
 
 IR drop of VDD and VSS
 ----------------------

@@ -24,6 +24,7 @@ module csw_core #(
   logic rx_clk_root;
   logic tx_clk_root;
   logic switch_clk;
+  logic resolve_clk;
 
   // Resets, one synchronizer per domain
   logic core_rst_n;
@@ -34,7 +35,10 @@ module csw_core #(
   logic [6:0] cycle;
   logic [9:0] now;
   logic       slot_start;
+  logic       slot_end;
   logic [2:0] pass;
+  logic       pass_last;
+  logic       select_soon;
   logic       select_start;
   logic       tag_read;
   logic       offer_commit;
@@ -60,6 +64,8 @@ module csw_core #(
 
   // Receive ports to ingress
   logic [7:0]       rx_reset_ack;
+  logic [7:0]       rx_reset_busy;
+  logic [7:0]       port_clk;
   logic [7:0]       word_valid;
   logic [7:0][31:0] word_data;
   logic [7:0]       word_soc;
@@ -108,8 +114,10 @@ module csw_core #(
   logic [2:0]  ret_output;
   logic        ret_defer;
   logic [7:0]  oos_discard;
+  logic [7:0]  return_waiting;
   logic        lanes_busy;
   logic        pass_done;
+  logic        resolve_busy;
 
   // Grant, crossbar and buffers
   logic [7:0]            open_mask;
@@ -119,6 +127,8 @@ module csw_core #(
   logic [7:0][31:0]      fifo_data;
   logic [7:0]            fifo_soc;
   logic [7:0][7:0]       rd_req_to;
+  logic [7:0]            read_waiting;
+  logic [7:0]            release_waiting;
   logic [7:0][8:0]       rd_address;
   logic [7:0][7:0]       rd_ack_from;
   logic [7:0][31:0]      rd_data;
@@ -145,11 +155,13 @@ module csw_core #(
   logic [7:0]      drop_unknown;
   logic [7:0]      drop_threshold;
   logic [7:0][5:0] occupancy;
+  logic [7:0]      port_owes;
   logic [7:0][7:0] purge_bits;
   logic [7:0][3:0] oos_discard_count;
 
   // Transmit ports
   logic [7:0] tx_reset_ack;
+  logic [7:0] tx_reset_busy;
   logic [7:0] underrun;
 
   // Select core_clk at the port clock roots in test mode
@@ -196,6 +208,8 @@ module csw_core #(
     .now(now),
     .slot_start(slot_start),
     .pass(pass),
+    .pass_last(pass_last),
+    .select_soon(select_soon),
     .select_start(select_start),
     .tag_read(tag_read),
     .offer_commit(offer_commit),
@@ -241,14 +255,20 @@ module csw_core #(
     end
   end
 
-  assign switch_work = any_cells | lanes_busy | copy_busy | grant_busy | egress_tbl_req | bist_running | bist_start;
+  // The transmit ports' core side runs on this clock too, so a soft reset
+  // handshake of a transmit port opens the gate at once and holds it open
+  logic tx_reset_work;
+
+  assign tx_reset_work = (tx_soft_reset != 8'h00) || (tx_reset_busy != 8'h00);
+  assign switch_work = any_cells | lanes_busy | copy_busy | grant_busy | egress_tbl_req | bist_running | bist_start
+                       | tx_reset_work;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       switch_clock_on <= 1'b1;
     end else if (cycle == 7'd119) begin
       switch_clock_on <= switch_work;
-    end else if (egress_tbl_req || bist_start || bist_running) begin
+    end else if (egress_tbl_req || bist_start || bist_running || tx_reset_work) begin
       switch_clock_on <= 1'b1;
     end
   end
@@ -260,11 +280,65 @@ module csw_core #(
     .gclk(switch_clk)
   );
 
+  // Clock the copy network and the resolve loop pass by pass. The decision
+  // for a pass is loaded in the last cycle of the pass before it, from the
+  // ports' owed flags (registered in each port and again here) and from the
+  // loop's own work, which covers the winners, returns and defer-table walk
+  // of the pass before, which run on into the next one.
+  logic resolve_clock_on;
+  logic owes_any;
+  logic cluster_busy;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      owes_any <= 1'b1;
+      cluster_busy <= 1'b1;
+    end else begin
+      owes_any <= port_owes != 8'h00;
+      cluster_busy <= copy_busy || resolve_busy;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      resolve_clock_on <= 1'b1;
+    end else if (pass_last) begin
+      resolve_clock_on <= owes_any || cluster_busy;
+    end
+  end
+
+  csw_clock_gate u_resolve_clock_gate (
+    .clk(core_clk),
+    .enable(resolve_clock_on),
+    .scan_en(scan_en),
+    .gclk(resolve_clk)
+  );
+
   // Register the taken bits halfway between the copy network in the centre
   // and the port strips along the west edge. The copy network loads them only
-  // at an offer commit, so they are copied here in the next cycle alone.
+  // at an offer commit, so they are copied here in the next cycle alone, and
+  // as zero when the copy network was not clocked at that commit.
   logic [7:0][7:0] offer_taken_held;
+  logic [7:0][7:0] offer_taken_next;
   logic            offer_taken_load;
+  logic            commit_clocked;
+
+  // Note whether the copy network was clocked at the last commit. A register
+  // of its own leaves the enable register driving the gate alone: with the
+  // taken bits' 64 multiplexers on it as well, the clock tree script no
+  // longer found the register behind the buffers on the gate's enable.
+  // These registers stay on the free clock: they sit by the port strips,
+  // and on the switch gate's tree they were the latest core_clk registers
+  // (3.551 ns of insertion).
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      commit_clocked <= 1'b1;
+    end else if (offer_commit) begin
+      commit_clocked <= resolve_clock_on;
+    end
+  end
+
+  assign offer_taken_next = commit_clocked ? offer_taken : '0;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -278,9 +352,39 @@ module csw_core #(
     if (!core_rst_n) begin
       offer_taken_held <= '0;
     end else if (offer_taken_load) begin
-      offer_taken_held <= offer_taken;
+      offer_taken_held <= offer_taken_next;
     end
   end
+
+  // Check the pass gate: offers find the loop clocked, the held taken bits
+  // stay within the offers, and the loop's outputs rest while it is stopped
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) begin
+      assert (!(offer_commit && (offer_valid != 8'h00)) || resolve_clock_on)
+        else $error("offers committed while the resolve cluster is stopped");
+      for (int p = 0; p < PORTS; p++) begin
+        assert (!offer_taken_load || ((offer_taken_next[p] & ~offer_bits[p]) == 8'h00))
+          else $error("taken bits of port %0d outside its offer", p);
+      end
+      assert (resolve_clock_on || !(resolve_busy || copy_busy || copies_valid_strobe || pass_done))
+        else $error("resolve cluster stopped with work under way");
+    end
+  end
+
+  // Check that the loop ends at most one pass with copies in each pass
+  logic pass_done_seen;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pass_done_seen <= 1'b0;
+    end else if (offer_commit) begin
+      pass_done_seen <= 1'b0;
+    end else if (pass_done) begin
+      pass_done_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) !(pass_done && pass_done_seen));
 
   // Outputs are out of service from the reset request until the port is back.
   // The bits and their OR come from registers, because they start long paths
@@ -315,9 +419,11 @@ module csw_core #(
       .rx_rst_n(rx_rst_n),
       .rx_nibble(rx_data[4*p +: 4]),
       .core_clk(core_clk),
+      .port_clk(port_clk[p]),
       .core_rst_n(core_rst_n),
       .soft_reset(rx_soft_reset[p]),
       .soft_reset_ack(rx_reset_ack[p]),
+      .reset_busy(rx_reset_busy[p]),
       .word_valid(word_valid[p]),
       .word_data(word_data[p]),
       .word_soc(word_soc[p]),
@@ -331,8 +437,10 @@ module csw_core #(
       .PORT(p)
     ) u_ingress (
       .clk(core_clk),
+      .port_clk(port_clk[p]),
       .rst_n(core_rst_n),
       .port_reset(rx_soft_reset[p] | rx_reset_ack[p]),
+      .line_reset_busy(rx_reset_busy[p]),
       .enable(enable),
       .threshold(threshold[p]),
       .word_valid(word_valid[p]),
@@ -350,6 +458,8 @@ module csw_core #(
       .lookup_high_priority(lookup_high_priority),
       .now(now),
       .slot_start(slot_start),
+      .slot_end(slot_end),
+      .select_soon(select_soon),
       .select_start(select_start),
       .tag_read(tag_read),
       .offer_commit(offer_commit),
@@ -367,10 +477,13 @@ module csw_core #(
       .ret_slot(ret_slot),
       .ret_output(ret_output),
       .ret_defer(ret_defer),
+      .return_waiting(return_waiting[p]),
       .rel_valid(rel_valid),
       .rel_port(rel_port),
       .rel_slot(rel_slot),
+      .release_waiting(release_waiting[p]),
       .rd_req(rd_req_to[p]),
+      .read_waiting(read_waiting[p]),
       .rd_address(rd_address),
       .rd_ack(rd_ack_from[p]),
       .rd_data(rd_data[p]),
@@ -384,6 +497,7 @@ module csw_core #(
       .drop_unknown(drop_unknown[p]),
       .drop_threshold(drop_threshold[p]),
       .occupancy(occupancy[p]),
+      .owes(port_owes[p]),
       .bist_start(bist_start_switch),
       .bist_wake(bist_start | bist_running),
       .bist_done(bist_done[p]),
@@ -394,10 +508,11 @@ module csw_core #(
     csw_tx_port u_tx_port (
       .tx_clk(tx_clk_root),
       .tx_rst_n(tx_rst_n),
-      .core_clk(core_clk),
+      .core_clk(switch_clk),
       .core_rst_n(core_rst_n),
       .soft_reset(tx_port_reset[p]),
       .soft_reset_ack(tx_reset_ack[p]),
+      .reset_busy(tx_reset_busy[p]),
       .push(fifo_push[p]),
       .data(fifo_data[p]),
       .soc(fifo_soc[p]),
@@ -433,7 +548,7 @@ module csw_core #(
   );
 
   csw_copy_network u_copy_network (
-    .clk(switch_clk),
+    .clk(resolve_clk),
     .rst_n(core_rst_n),
     .offer_valid(offer_valid),
     .offer_bits(offer_bits),
@@ -453,7 +568,7 @@ module csw_core #(
   csw_resolve #(
     .LANES(LANES)
   ) u_resolve (
-    .clk(switch_clk),
+    .clk(resolve_clk),
     .rst_n(core_rst_n),
     .copies(copies),
     .copies_valid_strobe(copies_valid_strobe),
@@ -471,14 +586,15 @@ module csw_core #(
     .ret_output(ret_output),
     .ret_defer(ret_defer),
     .oos_discard(oos_discard),
+    .return_waiting(return_waiting),
     .lanes_busy(lanes_busy),
-    .pass_done(pass_done)
+    .pass_done(pass_done),
+    .busy(resolve_busy)
   );
 
   // Register the end-of-slot flag a cycle ahead. It clears the closed
   // outputs in the open mask, which the trap reads in the same cycle, so it
   // must not start with a compare on the cycle count.
-  logic slot_end;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -507,6 +623,7 @@ module csw_core #(
     .fifo_data(fifo_data),
     .fifo_soc(fifo_soc),
     .rd_req_to(rd_req_to),
+    .read_waiting(read_waiting),
     .rd_address(rd_address),
     .rd_ack_from(rd_ack_from),
     .xbar_valid(xbar_valid),
@@ -514,6 +631,7 @@ module csw_core #(
     .rel_valid(rel_valid),
     .rel_port(rel_port),
     .rel_slot(rel_slot),
+    .release_waiting(release_waiting),
     .oos_flush(oos_flush),
     .tx_cells(tx_cell),
     .busy(grant_busy),

@@ -6,6 +6,8 @@ module csw_slot_timer (
   output logic [9:0] now,
   output logic       slot_start,
   output logic [2:0] pass,
+  output logic       pass_last,
+  output logic       select_soon,
   output logic       select_start,
   output logic       tag_read,
   output logic       offer_commit,
@@ -22,6 +24,7 @@ module csw_slot_timer (
 
   assign slot_end = (cycle == 7'(csw_pkg::SLOT_CYCLES - 1));
   assign pass_end = (pass_cycle == 5'(csw_pkg::PASS_CYCLES - 1));
+  assign pass_last = pass_end;
 
   // Reset to the last cycle of a slot, so the first cycle after reset starts slot 0 and pass 0
   always_ff @(posedge clk or negedge rst_n) begin
@@ -59,11 +62,13 @@ module csw_slot_timer (
     if (!rst_n) begin
       slot_start <= 1'b0;
       offer_commit <= 1'b0;
+      select_soon <= 1'b0;
       select_start <= 1'b0;
       tag_read <= 1'b0;
     end else begin
       slot_start <= slot_end;
       offer_commit <= pass_end;
+      select_soon <= (pass_cycle == 5'(SELECT_CYCLE - 2));
       select_start <= (pass_cycle == 5'(SELECT_CYCLE - 1));
       tag_read <= (pass_cycle == 5'(TAG_CYCLE - 1));
     end

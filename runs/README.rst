@@ -69,6 +69,8 @@ detailed place, tx 2     -0.049 ns  -0.0 ns    --         --        --         -
 clock tree, tx 2         +0.078 ns  0.0 ns     --         --        --         --         0984548    2026-12-21  transmit_clock_forwarding.rst
 detailed place, tx 3     -0.100 ns  -0.5 ns    --         --        --         --         c544e64    2026-12-21  transmit_clock_forwarding.rst
 clock tree, tx 3         +0.036 ns  0.0 ns     --         --        --         --         c544e64    2026-12-21  transmit_clock_forwarding.rst
+clock tree, gating       -1.608 ns  -5.7 ns    -2.600 ns  --        --         --         ec2be5b    2026-12-21  power_gating_activity.rst
+clock tree, gating 2     +0.053 ns  0.0 ns     -2.539 ns  --        --         --         24cdf8a    2026-12-21  power_gating_activity.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The seventh pass's detailed-route row is the count after its twelfth round, with the run

@@ -398,6 +398,17 @@ framing need:
 * The upper four bits of each nibble position load only on a carry, a wrap
   or a resynchronization.
 
+The register unit's event registers share one inferred gate, which the
+tree clocks well ahead of them, so every event reaches that gate's enable
+straight from a register. The grant unit registers its transfer-done and
+flush pulses, and the core registers the per-output sum of out-of-service
+discards. A transfer's end and an out-of-service discard therefore pass one
+more register on their way to ``TX_CELLS``, ``OOS_DISCARDS`` and
+``IRQ_STATUS``, and a flushed grant passes two. That is a few core cycles,
+far less than an SPI read can resolve, and no event is lost or counted
+twice. The grant unit's registers are clear whenever the switch gate closes
+(an assertion in the core checks it), so a closed gate cannot hold an event.
+
 The sorter runs only in a pass with a new copy or a lane copy. A pass
 without either would end with no winner, loser or return, so it is skipped,
 and the defer table is cleared as that pass's trap would have left it.

@@ -173,8 +173,19 @@ module csw_grant (
     end
   end
 
-  assign oos_flush = flush;
-  assign tx_cells = done;
+  // Register the counter events
+  // The register unit's event clock gate takes its enable from these, and
+  // its gate is clocked well ahead of the registers, so the enable must not
+  // run through the queues and the transfer engines as well.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      oos_flush <= '0;
+      tx_cells <= '0;
+    end else begin
+      oos_flush <= flush;
+      tx_cells <= done;
+    end
+  end
 
   csw_release_arbiter u_release_arbiter (
     .clk(clk),

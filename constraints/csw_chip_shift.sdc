@@ -26,6 +26,10 @@ set_case_analysis 1 [get_ports scan_en]
 # they reach no register in this mode and tx_clk would otherwise drive
 # tx_clk_out unclocked.
 set_case_analysis 0 [get_ports {rx_clk tx_clk}]
+# Hold rst_n high, as the tester does while it shifts. In test mode the
+# reset synchronizers are bypassed and rst_n drives every register's
+# asynchronous reset directly, so it is no longer an input to be timed here.
+set_case_analysis 1 [get_ports rst_n]
 # Hold the receive pins that carry no scan input low as well. They reach
 # only the receive nibble registers, which take their scan input here.
 set_case_analysis 0 [get_ports {rx_data[1] rx_data[2] rx_data[3] rx_data[5] rx_data[6] rx_data[7]
@@ -68,9 +72,9 @@ set_output_delay -clock core_clk -max 10.0 [get_ports {tx_data[*]}]
 set_output_delay -clock core_clk -min -1.0 [get_ports {tx_data[*]}]
 
 # Asynchronous inputs
-set async_inputs [get_ports {rst_n spi_sclk spi_cs_n spi_mosi}]
+set async_inputs [get_ports {spi_sclk spi_cs_n spi_mosi}]
 set_input_delay -clock core_clk 0.0 $async_inputs
-# Bound the reset and SPI inputs to one functional core period up to their
+# Bound the SPI inputs to one functional core period up to their
 # synchronizers, and drop hold, because the tester drives them with no
 # relation to core_clk.
 set_max_delay -ignore_clock_latency -from $async_inputs 8.333

@@ -324,7 +324,8 @@ synchronizer on the transmit FIFO's read side have enables, which stop them
 while their value cannot change or is not read (see Clock gating).
 
 ``rst_n`` is asserted asynchronously and released synchronously in each domain
-through its own reset synchronizer.
+through its own reset synchronizer. In ``test_mode`` the synchronizers are
+bypassed (see Scan).
 
 ``rst_n`` leaves every receive port in soft reset (``RX_RESET`` resets to
 0xFF), and an accepted BIST start sets every bit again. The connection table
@@ -431,11 +432,12 @@ lockup latch (``RESET_B`` tied high), open while the launching flop's clock is
 low, sits at each of the two changes of domain in a chain. No chain or domain
 group ends on the first stage of a synchronizer.
 
-The six flops of the three reset synchronizers are not on any chain. Their
-outputs are the domains' asynchronous resets and have no test-mode bypass,
-so they keep their functional input in shift mode and stay released once
-``rst_n`` has been released. The clock gates and the SRAMs are not on chains
-either. The gates are open while ``scan_en`` is high.
+In ``test_mode`` a mux in each reset synchronizer passes ``rst_n`` straight
+to its domain, so you control every asynchronous reset from the pin and the
+six synchronizer flops shift on the chains like the others (the ``rx_clk``
+and ``tx_clk`` ones on chain 0). Hold ``rst_n`` high while you shift. The
+clock gates and the SRAMs are not on chains. The gates are open while
+``scan_en`` is high.
 
 The flow writes the chain map to ``build/flow/scan_chains.txt`` (chain, order,
 instance, clock). ``make scan-check`` shifts a random pattern through every

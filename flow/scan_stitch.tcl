@@ -70,28 +70,30 @@ proc reached_iterms {net} {
   return $iterms
 }
 
-# Hold the reset synchronizers out of the chains
-# Their outputs are the asynchronous resets of whole domains, and the RTL has
-# no test-mode bypass, so a zero shifted through them would clear the chains
-# behind them. Each keeps its functional input on SCD, so that it stays
-# released while the chains shift.
+# Find the reset bypass muxes
+# rst_n reaches only the reset synchronizers' own flops and the muxes that
+# pass it to the domains in test mode. The muxes' outputs are the domain
+# resets, so the synchronizer flops can shift on the chains like any other.
 set raw_reset [[[$block findInst u_pad_rst_n] findITerm p2c] getNet]
-set held {}
+set bypasses {}
+set synchronizer_flops 0
 foreach iterm [reached_iterms $raw_reset] {
   set inst [$iterm getInst]
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "RESET_B"} {
-    error "rst_n reaches [$inst getName]/[[$iterm getMTerm] getName], which is no reset synchronizer"
+  set master [[$inst getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  if {[string match *reset_sync.u_bypass [$inst getName]] && [string match sg13g2_mux2_* $master] && $pin eq "A1"} {
+    lappend bypasses $inst
+  } elseif {[string match *reset_sync.sync_stage* [$inst getName]] && [string match sg13g2_sdf* $master] && $pin eq "RESET_B"} {
+    incr synchronizer_flops
+  } else {
+    error "rst_n reaches [$inst getName]/$pin, which is neither a reset synchronizer nor its bypass"
   }
-  lappend held $inst
 }
-set domain_resets {}
-foreach inst $held {
-  set input [[$inst findITerm D] getNet]
-  [$inst findITerm SCD] disconnect
-  [$inst findITerm SCD] connect $input
-  lappend domain_resets [[$inst findITerm Q] getNet]
+if {[llength $bypasses] != 3 || $synchronizer_flops != 6} {
+  error "rst_n reaches [llength $bypasses] bypass muxes and $synchronizer_flops synchronizer flops, not 3 and 6"
 }
-puts "Reset synchronizer flops held out of the chains: [llength $held]"
+set domain_resets [lmap inst $bypasses {[$inst findITerm X] getNet}]
+puts "Reset bypass muxes: [llength $bypasses], synchronizer flops chained: $synchronizer_flops"
 
 # Stop at any other register output that reaches a reset pin, since the
 # flop behind it would be cleared while the chains shift
@@ -120,7 +122,7 @@ set core_flops {}
 set port_flops {}
 set first_stages 0
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [lsearch -exact $held $inst] >= 0} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     continue
   }
   set domain [clock_domain [[$inst findITerm CLK] getNet]]
@@ -131,6 +133,10 @@ foreach inst [$block getInsts] {
     lappend core_flops $inst
   } elseif {[regexp {g_port\\?\[(\d)\\?\]} [$inst getName] -> port]} {
     dict lappend port_flops "$domain $port" $inst
+  } elseif {[string match *reset_sync.sync_stage* [$inst getName]]} {
+    # Give the rx_clk and tx_clk reset synchronizers to chain 0, which also
+    # takes the northmost core_clk flops beside them
+    dict lappend port_flops "$domain 0" $inst
   } else {
     error "[$inst getName] is on $domain but belongs to no port"
   }
@@ -351,7 +357,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $map
 puts [format "Lockup latches: %d, scan wire %.1f mm in all" $lockups [expr {$wire / 1000.0 / [$block getDefUnits]}]]
 puts $report "lockup_latches $lockups"
-puts $report "held_flops [llength $held]"
+puts $report "reset_bypasses [llength $bypasses]"
 
 # Buffer scan_en and the new scan wires
 # The functional constraints hold scan_en at 0, and repair_design leaves a

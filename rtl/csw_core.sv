@@ -169,18 +169,21 @@ module csw_core #(
   csw_reset_sync u_core_reset_sync (
     .clk(core_clk),
     .rst_n_in(rst_n),
+    .test_mode(test_mode),
     .rst_n_out(core_rst_n)
   );
 
   csw_reset_sync u_rx_reset_sync (
     .clk(rx_clk_root),
     .rst_n_in(rst_n),
+    .test_mode(test_mode),
     .rst_n_out(rx_rst_n)
   );
 
   csw_reset_sync u_tx_reset_sync (
     .clk(tx_clk_root),
     .rst_n_in(rst_n),
+    .test_mode(test_mode),
     .rst_n_out(tx_rst_n)
   );
 

@@ -705,21 +705,16 @@ set spread [expr {[llength $counts] ? [tcl::mathfunc::max {*}$counts] - [tcl::ma
 result scan_balance [expr {[llength $counts] == 8 && $spread <= 1}] \
   "lengths [join $counts {, }], spread $spread"
 
-# Every scan flop on a chain but the reset synchronizers, whose outputs are
-# the domains' asynchronous resets
-set held {}
-foreach iterm [reached_iterms [[[$block findInst u_pad_rst_n] findITerm p2c] getNet]] {
-  dict set held [[$iterm getInst] getName] 1
-}
+# Every scan flop on a chain, the reset synchronizers included
 set unchained {}
 foreach inst $cells {
   set name [$inst getName]
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $chained $name] && ![dict exists $held $name]} {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $chained $name]} {
     lappend unchained $name
   }
 }
 result scan_coverage [expr {![llength $unchained]}] \
-  "[dict size $chained] flops on chains, [dict size $held] reset synchronizer flops held out, [llength $unchained] others off every chain[expr {[llength $unchained] ? ": [join [lrange $unchained 0 4] {, }]" : ""}]"
+  "[dict size $chained] flops on chains, [llength $unchained] off every chain[expr {[llength $unchained] ? ": [join [lrange $unchained 0 4] {, }]" : ""}]"
 
 # No chain or domain segment ends on a synchronizer's first stage
 result scan_segment_ends [expr {![llength $end_faults]}] \

@@ -124,7 +124,7 @@ module scan_shift_tb;
       end
     end
 
-    // Reset with scan_en low, then let the reset synchronizers release
+    // Reset with scan_en low. In test mode every domain reset follows rst_n
     repeat (4) @(negedge core_clk);
     rst_n = 1'b1;
     repeat (4) @(negedge core_clk);

@@ -113,7 +113,14 @@ reason = "Single-bit status toggles, the soft-reset request and acknowledge leve
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+modes = ["func", "bist"]
 reason = "rst_n asserts every domain's reset asynchronously and is released through one reset synchronizer per domain."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "In test mode a mux in each reset synchronizer passes rst_n straight to its domain, so that the tester controls the resets and the synchronizer flops shift on the chains. The tester holds rst_n high while it shifts, and the shift constraints hold it there by case analysis."
 
 [[crossing]]
 scheme = "qualified"

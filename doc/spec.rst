@@ -402,13 +402,13 @@ framing need:
 The register unit's event registers share one inferred gate, which the
 tree clocks well ahead of them, so every event reaches that gate's enable
 straight from a register. The grant unit registers its transfer-done and
-flush pulses, and the core registers the per-output sum of out-of-service
-discards. A transfer's end and an out-of-service discard therefore pass one
-more register on their way to ``TX_CELLS``, ``OOS_DISCARDS`` and
-``IRQ_STATUS``, and a flushed grant passes two. That is a few core cycles,
-far less than an SPI read can resolve, and no event is lost or counted
-twice. The grant unit's registers are clear whenever the switch gate closes
-(an assertion in the core checks it), so a closed gate cannot hold an event.
+flush pulses, and the out-of-service discards are flagged from the
+registered bits that feed their sums rather than from the sums. A copy read
+out and a flushed grant therefore reach ``TX_CELLS``, ``OOS_DISCARDS`` and
+``IRQ_STATUS`` one cycle later than the other events. No event is lost or
+counted twice. The grant unit's registers are clear whenever the switch
+gate closes (an assertion in the core checks it), so a closed gate cannot
+hold an event.
 
 The sorter runs only in a pass with a new copy or a lane copy. A pass
 without either would end with no winner, loser or return, so it is skipped,

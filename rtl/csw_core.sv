@@ -146,6 +146,7 @@ module csw_core #(
   logic [7:0][5:0] occupancy;
   logic [7:0][7:0] purge_bits;
   logic [7:0][3:0] oos_discard_count;
+  logic            oos_discard_any;
 
   // Transmit ports
   logic [7:0] tx_reset_ack;
@@ -555,32 +556,20 @@ module csw_core #(
     end
   end
 
-  // Register the sums as well, so that the register unit's event gate sees
-  // flops. The load enable is the OR of the registered sources, not of the
-  // sums, which keeps the adders off this register group's own gate.
-  logic [7:0][3:0] oos_discard_sum;
-  logic            oos_source_any;
-  logic            oos_count_load;
-
   always_comb begin
     for (int j = 0; j < PORTS; j++) begin
-      oos_discard_sum[j] = {3'b000, oos_discard[j]} + {3'b000, oos_flush[j]};
+      oos_discard_count[j] = {3'b000, oos_discard[j]} + {3'b000, oos_flush[j]};
       for (int p = 0; p < PORTS; p++) begin
-        oos_discard_sum[j] = oos_discard_sum[j] + {3'b000, purge_bits_held[p][j]};
+        oos_discard_count[j] = oos_discard_count[j] + {3'b000, purge_bits_held[p][j]};
       end
     end
   end
 
-  assign oos_source_any = (oos_discard != 8'h00) || (oos_flush != 8'h00) || (purge_bits_held != '0);
-  assign oos_count_load = oos_source_any || (oos_discard_count != '0);
+  // Flag a discard from the registered bits rather than from the sums, so
+  // that the register unit's event gate sees no adder
+  assign oos_discard_any = (oos_discard != 8'h00) || (oos_flush != 8'h00) || (purge_bits_held != '0);
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      oos_discard_count <= '0;
-    end else if (oos_count_load) begin
-      oos_discard_count <= oos_discard_sum;
-    end
-  end
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) oos_discard_any == (oos_discard_count != '0));
 
   // Check that the grant unit's registered events are clear whenever its
   // clock is about to stop, since they would be held and counted again
@@ -635,6 +624,7 @@ module csw_core #(
     .lost_delineation(lost_delineation),
     .tx_cell(tx_cell),
     .oos_discard_count(oos_discard_count),
+    .oos_discard_any(oos_discard_any),
     .lookup_tbl_req(lookup_tbl_req),
     .lookup_tbl_we(lookup_tbl_we),
     .lookup_tbl_addr(lookup_tbl_addr),

@@ -36,6 +36,7 @@ module csw_regs #(
   input  logic [7:0]      lost_delineation,
   input  logic [7:0]      tx_cell,
   input  logic [7:0][3:0] oos_discard_count,
+  input  logic            oos_discard_any,
 
   output logic            lookup_tbl_req,
   output logic            lookup_tbl_we,
@@ -135,10 +136,12 @@ module csw_regs #(
 
   // Register the event inputs, they come from across the core. Events are
   // rare, so the group loads only while one is arriving or leaving, which
-  // puts it behind one clock gate.
+  // puts it behind one clock gate. That gate is clocked well ahead of the
+  // group, so every input of its enable must come straight from a register
+  // in its unit (oos_discard_any stands in for the discard sums).
   assign event_arriving = (rx_cell_accepted != '0) || (drop_full != '0) || (drop_unknown != '0) ||
                           (drop_threshold != '0) || (hec_error != '0) || (lost_delineation != '0) ||
-                          (tx_cell != '0) || (oos_discard_count != '0) || slot_start || pass_with_copies;
+                          (tx_cell != '0) || oos_discard_any || slot_start || pass_with_copies;
   assign event_held = (rx_cell_event != '0) || (drop_full_event != '0) || (drop_unknown_event != '0) ||
                       (drop_threshold_event != '0) || (hec_error_event != '0) || (lost_delineation_event != '0) ||
                       (tx_cell_event != '0) || (oos_discard_step != '0) || slot_event || pass_event;

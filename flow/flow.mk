@@ -198,6 +198,7 @@ floorplan-check-bad: $(BUILD)/place.odb scripts/check_floorplan.tcl $(FLOORPLAN_
 	grep -q "^FAIL scan_chains: chain 2: 0 scan pins after scan_chain2_lockup_tx_clk" $(BUILD)/floorplan_check_bad3.log
 	grep -q "^FAIL scan_lockups: chain 6: rx_clk to core_clk at .* without a lockup latch" $(BUILD)/floorplan_check_bad3.log
 	grep -q "^FAIL scan_coverage: .* off every chain" $(BUILD)/floorplan_check_bad3.log
+	grep -q "^FAIL test_mode_reach: test_mode selects 2 clock muxes and 2 reset bypasses" $(BUILD)/floorplan_check_bad3.log
 	echo "floorplan check failed on all three planted cases as it should"
 
 # Shift a random pattern through every scan chain of the placed netlist, or

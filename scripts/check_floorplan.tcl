@@ -580,10 +580,12 @@ foreach inst $cells {
 }
 result scan_enable_reach [expr {$missing == 0}] "$missing scan flops or clock gates whose SCE is not on scan_en, [llength $scan_enable] pins reached"
 
-# test_mode on the select of both clock muxes
+# test_mode on the select of both clock muxes and the three reset bypasses
 set test_mode [reached_pins [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]]
 set selects [lsearch -all -inline -glob $test_mode *u_cell/S]
-result test_mode_reach [expr {[llength $selects] == 2}] "test_mode selects [llength $selects] clock muxes: [join $selects {, }]"
+set bypasses [lsearch -all -inline -glob $test_mode *reset_sync.u_bypass/S]
+result test_mode_reach [expr {[llength $selects] == 2 && [llength $bypasses] == 3}] \
+  "test_mode selects [llength $selects] clock muxes and [llength $bypasses] reset bypasses: [join [concat $selects $bypasses] {, }]"
 
 # The clock domain of a clock net: the core_clk pad or the clock mux at the
 # rx_clk or tx_clk root, through buffers and clock gates

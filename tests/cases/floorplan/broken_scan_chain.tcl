@@ -1,4 +1,5 @@
-# Chain 2 cut, chain 6 without its lockup latch into core_clk
+# Chain 2 cut, chain 6 without its lockup latch into core_clk, and the
+# transmit reset bypass off test_mode
 
 set block [ord::get_db_block]
 
@@ -38,3 +39,6 @@ set launch [[$latch findITerm D] getNet]
 [$latch findITerm D] disconnect
 $input disconnect
 $input connect $launch
+
+# Take test_mode off the transmit domain's reset bypass
+[[$block findInst u_core.u_tx_reset_sync.u_bypass] findITerm S] disconnect

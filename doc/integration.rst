@@ -62,16 +62,15 @@ roots. With ``scan_en`` high the eight scan chains shift at 25 MHz, scan
 input p on ``rx_data[4p]`` and scan output p on ``tx_data[4p]``. Both pins
 must be low in normal operation and during BIST.
 
-The reset synchronizers are not on the chains, so you must release the
-domains' resets before shifting:
+In test mode each reset synchronizer is bypassed, so every domain's reset
+follows ``rst_n`` directly and the synchronizer flops are on the chains:
 
-#. Set ``test_mode`` high and ``scan_en`` low, hold ``rst_n`` low, and give
-   ``core_clk`` at least one cycle.
-#. Release ``rst_n`` and give at least three more ``core_clk`` cycles, so
-   that every reset synchronizer releases.
+#. Set ``test_mode`` high and ``scan_en`` low, and pulse ``rst_n`` low if you
+   want the registers cleared.
 #. Set ``scan_en`` high and shift. Drive each scan input before the rising
    edge of ``core_clk``. The bit shifted in at an edge appears on the scan
    output after as many edges as the chain has flops.
 
-Keep ``rst_n`` high while you shift. The chain lengths are in the chain map
-that the flow writes (2,006 or 2,007 flops at commit 65476d3).
+Keep ``rst_n`` high while you shift, because in test mode it clears every register
+at once. The chain lengths are in the chain map that the flow writes (2,066
+or 2,067 flops at commit 14175bc).

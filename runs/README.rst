@@ -63,6 +63,8 @@ global route, buffered   -0.541 ns  -0.8 ns    --         0         --         -
 detailed route, pass 7   --         --         --         --        51         --         ccdeaa5    2026-12-21  routing_seventh_pass.rst
 clock tree, trunks       +0.002 ns  0.0 ns     --         --        --         --         68d509b    2026-12-21  routing_seventh_pass.rst
 global route, trunks     -0.131 ns  -0.1 ns    --         0         --         --         a8eea9c    2026-12-21  routing_seventh_pass.rst
+synthesis, events        --         --         --         --        --         1.518 mm2  14175bc    2026-12-21  rtl_register_events.rst
+detailed place, bypass   -0.051 ns  -0.5 ns    -0.376 ns  --        --         1.941 mm2  14175bc    2026-12-21  rtl_reset_bypass.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The seventh pass's detailed-route row is the count after its twelfth round, with the run
@@ -106,6 +108,7 @@ monitor, bench    3 of 3 idle cells          no error      pass    2b200c1  2026
 power, routed     idle 24.5%                 15%           missed  3d8c47a  2026-12-21  power_clock_tree.rst
 power, routed     partial 57.2%              40%           missed  3d8c47a  2026-12-21  power_clock_tree.rst
 reset-x, RTL      0 of 125 signals unknown   none unknown  pass    cee854d  2026-12-21  rtl_buffer_read.rst
+reset-x, RTL      0 of 128 signals unknown   none unknown  pass    14175bc  2026-12-21  rtl_register_events.rst
 ================  =========================  ============  ======  =======  ==========  =================
 
 The placed figures use the database of the flow run of the commit named in

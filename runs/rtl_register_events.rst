@@ -1,0 +1,133 @@
+Register unit event gate
+========================
+
+The register unit loads its 90 event registers (``rx_cell_event`` to
+``oos_discard_step``, ``slot_event`` and ``pass_event`` in ``csw_regs``)
+only while an event arrives or is held, so synthesis puts them behind one
+inferred clock gate. Yosys names the registers after the nets they drive,
+so they appear as ``counter_step``, ``irq_events``, ``slot_event`` and
+``pass_event``.
+
+Report
+------
+
+On the seventh pass's global route with the repeated-trunk tree
+(routing_seventh_pass.rst), the buffering repair ended on that gate::
+
+    Iter | Removed | Resized | Inserted | Cloned | Pin   | Area  | WNS    | StTNS | EnTNS | Viol | Worst
+     0*  |       0 |       0 |        0 |      0 |     0 | +0.0% | -1.236 | -71.4 | -3.6  | 64   | _116663_/GATE
+    final|       0 |      25 |       32 |      0 |    42 | +0.0% | -0.706 | -30.8 | -0.8  | 4    | _116663_/GATE
+
+The timing report of the same database gives the path (cut)::
+
+    Startpoint: u_core.u_grant.g_output[1].u_queue.entry[19]_reg
+    Endpoint: _116663_ (rising clock gating-check end-point clocked by core_clk)
+                 3.396    3.396   clock network delay (propagated)
+       0.707    4.103 ^ u_core.u_grant.g_output[1].u_queue.entry[19]_reg/Q (sg13g2_sdfrbpq_1)
+       ...      (15 gates and 3 buffers)
+       1.066   10.452 v _114182_/Y (sg13g2_nand4_1)
+                10.462 v _116663_/GATE (sg13g2_slgcp_1)
+                 2.067   10.400   clock network delay (propagated)
+                         10.249 ^ _116663_/CLK (sg13g2_slgcp_1)
+                -0.503    9.746   library setup time
+                         -0.716   slack (VIOLATED)
+
+The gate sits near the ``core_clk`` root and is clocked 1.33 ns before the
+queue entry that launches the path, so the enable has about 6.35 ns from
+the launching edge, clock-to-output included.
+
+Cause
+-----
+
+The load enable is ``event_arriving || event_held``. ``event_held`` is an
+OR of the event registers themselves, but ``event_arriving`` is an OR of the
+event inputs, and two of them were not registers:
+
+* ``tx_cell`` was the transfer engines' ``done``, which depends on the
+  buffer arbiters' read acknowledge and the grant queue heads.
+* ``oos_discard_count`` was the sum of the resolve unit's discards, the
+  grant unit's combinational ``flush`` and the ports' registered purged bits.
+
+In the synthesized netlist of ce0a03a the longest input of the enable ran
+20 levels, from ``g_port[2].u_ingress.u_arbiter.tag_read_slot[5]_reg``
+through ``done`` into the ``TX_CELLS`` events. The flush paths ran 8 to 11
+levels from ``u_grant.release_pending``, followed by the adder.
+
+Change
+------
+
+* ``csw_grant`` registers ``tx_cells`` and ``oos_flush`` (16 flops). They are
+  clocked by the switch gate, which closes only after a slot's last cycle
+  in which the grant unit was idle, and ``done`` and ``flush`` are 0 in such
+  a cycle. A new assertion in ``csw_core`` checks that both registers are
+  clear whenever ``switch_clock_on`` is low.
+* ``csw_core`` forms ``oos_discard_any``, the OR of the registered bits that
+  feed the discard sums, and ``csw_regs`` uses it in ``event_arriving`` in
+  place of ``oos_discard_count != 0``. The sums of at most ten single bits
+  cannot wrap, so the two are equal, and a second assertion checks it in
+  every bench run. The adders stay on the data path only.
+
+A registered sum was tried first (48 flops in all, 5 levels). It was dropped
+in favour of the flag because it added 32 flops and a cycle to every
+out-of-service discard.
+
+Event timing
+^^^^^^^^^^^^
+
+=================================================  ======  =====
+Event                                              Before  After
+=================================================  ======  =====
+copy read out (``TX_CELLS``)                       n+2     n+3
+grant flushed (``OOS_DISCARDS``, ``IRQ_STATUS``)   n+2     n+3
+other discards and the receive events              n+2     n+2
+=================================================  ======  =====
+
+Here n is the cycle of the event pulse at its unit, and each column gives
+the first cycle in which the counter's new value can be read. The interface
+document states no cycle count for the counters or the interrupt, and an SPI
+read captures a word at least 8 SCLK periods ahead of its first bit, so the
+interface document was not changed. The specification's Clock gating
+section now describes the event registers.
+
+Results
+-------
+
+The levels were counted on ``build/flow/1_synth.v`` by a short script that
+walks from the gate's ``GATE`` pin back to the first flip-flop or SRAM. It
+is not kept in the repository. The before figures come from the seventh
+pass's synthesis (RTL of ce0a03a) and from the runs recorded in
+rtl_buffer_read.rst, whose RTL and testbench equal those of ce0a03a.
+
+==========================  ====================  ====================  ==============================================
+Figure                      Before                After                 Command
+==========================  ====================  ====================  ==============================================
+event gate enable, levels   20                    6                     level walk on ``1_synth.v``
+deepest start               ingress arbiter       port 5's
+                            ``tag_read_slot``     ``drop_full_reg``
+registers behind the gate   90                    90                    same walk
+bench                       17 of 17 runs pass    17 of 17 runs pass    BENCH_RESULT
+throughput                  7547 kcps             7547 kcps             same run (``+test=workload``)
+pin latency                 2282 ns               2282 ns               same runs
+line coverage               99.764%, 1694 of      COVERAGE_LINE
+                            1698
+branch coverage             99.401%, 830 of 835   COVERAGE_BRANCH
+mutants, all                27 of 30              MUTANTS_ALL
+mutants, control            18 of 20              MUTANTS_CONTROL
+synthesized cells           78,501                78,500                ``make -f flow/flow.mk synth``
+flip-flops                  16,516                16,532                ``scripts/count_gated.py``
+behind a clock gate         97.1%                 97.1%                 same run
+reset-x                     125 signals known     128 signals known     ``make reset-x``
+==========================  ====================  ====================  ==============================================
+
+BENCH_NOTE
+
+Not run
+-------
+
+The gate's slack is not known yet: the clock tree and global route were
+not run on this RTL, and the placement run (rtl_reset_bypass.rst) times
+with ideal clocks, where the gate's 1.33 ns lead does not show. At 6 levels
+from registers the enable should meet the 6.35 ns that the seventh pass's
+tree leaves it, but the wire from the port strips and the grant unit to the
+north band stays. Gate-level runs, equivalence, the clock-domain crossing
+check and the power runs were not made on the new RTL.

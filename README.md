@@ -110,8 +110,6 @@ Open, with the reason:
   are 24.5% and 57.2% of full load against 15% and 40%; the clock network
   is half of full-load power and most of idle power (15.1% and 46.3% at
   placement with ideal clocks, `runs/power_idle.rst`).
-- Scan. The reset synchronizers stay off the chains because the RTL has no
-  test-mode reset bypass.
 - Size. The chip synthesizes to about 78,500 cells, over twice the plan's
   estimate of 32,000, though under the locked bar of 96,000.
 - Die. At 52% utilization and 3:1 the core no longer fits the pad ring of a

@@ -94,8 +94,12 @@ Results
 
 The levels were counted on ``build/flow/1_synth.v`` by a short script that
 walks from the gate's ``GATE`` pin back to the first flip-flop or SRAM. It
-is not kept in the repository. The before figures come from the seventh
-pass's synthesis (RTL of ce0a03a) and from the runs recorded in
+is not kept in the repository. The bench, coverage and mutants ran at
+14175bc with ``signoff run signoff/csw_chip.toml -j 1 --only
+lock,design,bench,coverage,mutants --out build/signoff/rtl_regs`` (one job,
+beside the placement run, 45 min), and synthesis with ``make -f
+flow/flow.mk synth``. The before figures come from the seventh pass's
+synthesis (RTL of ce0a03a) and from the runs recorded in
 rtl_buffer_read.rst, whose RTL and testbench equal those of ce0a03a.
 
 ==========================  ====================  ====================  ==============================================
@@ -105,21 +109,27 @@ event gate enable, levels   20                    6                     level wa
 deepest start               ingress arbiter       port 5's
                             ``tag_read_slot``     ``drop_full_reg``
 registers behind the gate   90                    90                    same walk
-bench                       17 of 17 runs pass    17 of 17 runs pass    BENCH_RESULT
+bench                       17 of 17 runs pass    17 of 17 runs pass    sign-off run
 throughput                  7547 kcps             7547 kcps             same run (``+test=workload``)
 pin latency                 2282 ns               2282 ns               same runs
-line coverage               99.764%, 1694 of      COVERAGE_LINE
-                            1698
-branch coverage             99.401%, 830 of 835   COVERAGE_BRANCH
-mutants, all                27 of 30              MUTANTS_ALL
-mutants, control            18 of 20              MUTANTS_CONTROL
+line coverage               99.764%, 1694 of      99.765%, 1701 of      same run
+                            1698                  1705
+branch coverage             99.401%, 830 of 835   99.403%, 832 of 837   same run
+mutants, all                27 of 30              27 of 30              same run
+mutants, control            18 of 20              18 of 20              same run
 synthesized cells           78,501                78,500                ``make -f flow/flow.mk synth``
 flip-flops                  16,516                16,532                ``scripts/count_gated.py``
 behind a clock gate         97.1%                 97.1%                 same run
 reset-x                     125 signals known     128 signals known     ``make reset-x``
 ==========================  ====================  ====================  ==============================================
 
-BENCH_NOTE
+Every run passed. The bench's Verilator build contains both new assertions
+(``csw_core.sv`` lines 572 and 576), and no run reported a failed one. The
+survivors are those of
+the freeze (19, 27, 29 and 91). The banyan survivor listed as 107 in
+mutant_survivors.rst is number 108 in this draw, because mutant 101 now
+falls on the changed ``event_arriving`` line (``tx_cell != '0`` inverted),
+which the ``tx_reset`` run catches. Cells include the pads and SRAMs.
 
 Not run
 -------

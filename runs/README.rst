@@ -65,6 +65,7 @@ clock tree, trunks       +0.002 ns  0.0 ns     --         --        --         -
 global route, trunks     -0.131 ns  -0.1 ns    --         0         --         --         a8eea9c    2026-12-21  routing_seventh_pass.rst
 synthesis, events        --         --         --         --        --         1.518 mm2  14175bc    2026-12-21  rtl_register_events.rst
 detailed place, bypass   -0.051 ns  -0.5 ns    -0.376 ns  --        --         1.941 mm2  14175bc    2026-12-21  rtl_reset_bypass.rst
+clock tree, events       -0.090 ns  -0.1 ns    --         --        --         --         14175bc    2026-12-21  rtl_register_events.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The seventh pass's detailed-route row is the count after its twelfth round, with the run

@@ -21,11 +21,13 @@ Command                    What it checks                               Time
                            OpenSTA)
 ``make ir``                static IR drop of VDD and VSS at full load    about 10 min
                            and 1.25 times it, with a map of each
+``make routing-check``     no signal wire or via above Metal5 on the      under 1 min
+                           routed database (OpenROAD)
 ``make monitor-check``     the testbench's transmit monitor on a line    under 1 min
                            that shows a power-up nibble before reset
 =========================  ===========================================  ============
 
-The power and IR checks read ``build/flow/final.odb``. Until the routed
+The power, IR and routing-layer checks read ``build/flow/final.odb``. Until the routed
 database exists, you can run them on the placed one with
 ``make power CHECK_ODB=build/flow/place.odb``. Every check has a target with
 the suffix ``-bad`` that runs it on a planted fault from ``tests/cases/`` and
@@ -106,7 +108,9 @@ cases). Every run must end in ``BENCH PASS`` on the netlist, since activity
 from a failing run means nothing.
 
 Standard-cell power is the total less the SRAM macros and the pads, which are
-reported apart. The check passes when idle is at most 15% and partial at most
+reported apart, and is split into sequential, combinational and clock network
+power. The summary marks the SRAM column as an estimate and gives the chip's
+total beside it. The check passes when idle is at most 15% and partial at most
 40% of full load, when at least 90% of the pins are annotated from the SAIF,
 and when no net is unknown in a window. The annotation report lists the pins
 that were not annotated (``build/power/NAME.unannotated.txt``).
@@ -170,8 +174,10 @@ is wrong.
 
 In a map, each pixel of 5 um shows the worst drop of the cell pins inside it,
 from blue through green and yellow to red at the limit. White marks a drop
-over the limit, magenta squares mark the sources, and the bar at the right
-runs from zero to the limit.
+over the limit, and the bar at the right runs from zero to the limit. Magenta
+squares mark the sources, each labelled with its pad's edge and number (W0
+for ``u_pad_vdd_w0``), and a title line gives the rail, the load, the judged
+worst drop and the limit. The summary lists the pads that feed each rail.
 
 The pads' power is included in what the grid carries, although most of it is
 drawn from IOVDD, so the figures are pessimistic by the pads' share. The
@@ -204,3 +210,16 @@ last cell stays unconfirmed because no header follows it. ``make
 monitor-check-bad`` plays the same line with the HEC of the third cell
 flipped in its lowest bit (``bad_hec.hex``) and must see the monitor report
 an incorrect HEC.
+
+Routing-layer check
+-------------------
+
+Signals are routed on Metal1 to Metal5, and TopMetal1 and TopMetal2 carry
+only the supply grid and the bond pads. ``scripts/check_routing_layers.tcl``
+decodes the wire of every net that is neither power nor ground, and its
+special wires, and fails on any segment or via that touches a layer above
+Metal5. The bond-pad ports are pins of the chip, not wires, so they are not
+counted. A database without any routed signal net fails the check.
+``make routing-check-bad`` plants a TopMetal1 segment on one signal net
+(``tests/cases/routing/signal_on_top_metal.tcl``) and passes only when the
+check reports it.

@@ -4,8 +4,12 @@
 set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
 # Floorplan
-set core_utilization 0.52
-set core_aspect 3.0
+# Outline frozen at RTL freeze: 2729 sites by 1008 rows, three times as
+# tall as wide, sized at 52% for the frozen netlist
+set die_width 2030.0
+set die_height 4532.0
+set core_sites 2729
+set core_rows 1008
 set ring_margin 40.0
 set seal_ring_offset 70.0
 set bond_pad_size 70.0
@@ -80,9 +84,17 @@ set route_thread_count [expr {[info exists ::env(FLOW_ROUTE_THREADS)] ? $::env(F
 
 # Spare tracks at global routing, most on Metal2 and Metal3, whose crowding
 # slows detailed routing most
-set global_route_adjustments [expr {[info exists ::env(FLOW_GR_ADJUST)] ? $::env(FLOW_GR_ADJUST) : {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1}}]
+# With 0.3 and 0.25 there the seventh pass's global routes left Metal5 at
+# 5.5% of its resources and its detailed routing spent 3 h 42 min, most of
+# its last rounds on Metal2. These figures moved a fifth of the Metal2
+# demand to Metal5 for 10% more wire.
+set global_route_adjustments [expr {[info exists ::env(FLOW_GR_ADJUST)] ? $::env(FLOW_GR_ADJUST) : {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}}]
 set min_clock_layer Metal3
 set max_clock_layer Metal5
 
 # Placement
-set place_density 0.60
+# The cells take 50.6% of the free core. At a target of 0.60 the
+# timing-driven rounds raised it to 0.64, and the seventh pass's detailed
+# routing spent its last rounds in ingress logic packed to 0.57 to 0.65 in
+# the centre column. A target near the mean spreads those clusters.
+set place_density 0.55

@@ -55,34 +55,37 @@ Change
 Results
 -------
 
-The flow ran at 14175bc to detailed placement with ``make -f flow/flow.mk
-place FLOW_THREADS=2`` (20 min), then ``make -f flow/flow.mk
-floorplan-check``, ``make scan-check``, ``make scan-check-bad`` and ``make -f
-flow/flow.mk floorplan-check-bad`` on its database. The floorplan checks
-were run again after a82c444 changed the check. The before column is the
-seventh pass's placement (the same chains and modes, RTL of ce0a03a).
+The flow ran to detailed placement twice: at 14175bc, whose floorplan still
+derived the outline from the cell area, and at afea947, after main was
+merged with its frozen outline of 2030 x 4532 um. Each run was followed by
+``make -f flow/flow.mk floorplan-check``, ``make scan-check``, ``make
+scan-check-bad`` and ``make -f flow/flow.mk floorplan-check-bad`` on its
+database (``place`` took 20 min at ``FLOW_THREADS=2`` and 24 min at 3). The
+before column is the seventh pass's build (RTL of ce0a03a).
 
-===============================  ======================  ======================
-Figure                           Before (seventh pass)   After (14175bc)
-===============================  ======================  ======================
-scan flops                       16,516                  16,532
-flops on chains                  16,510                  16,532
-held out                         6                       0
-chain lengths                    2064 (six), 2063 (two)  2067 (four), 2066 (four)
-scan wire                        --                      304.7 mm
-lockup latches                   16                      16
-shift mode, setup (ideal)        2.926 ns                2.807 ns
-shift mode, hold (ideal)         -0.389 ns               -0.376 ns
-floorplan check                  --                      39 of 39 pass
-scan shift simulation            --                      8 chains pass
-===============================  ======================  ======================
+===============================  ======================  ======================  ======================
+Figure                           Before (seventh pass)   After (14175bc)         After (afea947)
+===============================  ======================  ======================  ======================
+scan flops                       16,516                  16,532                  16,532
+flops on chains                  16,510                  16,532                  16,532
+held out                         6                       0                       0
+chain lengths                    2064 (six), 2063 (two)  2067 (four), 2066       2067 (four), 2066
+                                                         (four)                  (four)
+scan wire                        --                      304.7 mm                309.2 mm
+lockup latches                   16                      16                      16
+shift mode, setup (ideal)        2.926 ns                2.807 ns                2.925 ns
+shift mode, hold (ideal)         -0.389 ns               -0.376 ns               -0.376 ns
+floorplan check                  --                      39 of 39 pass           39 of 39 pass
+scan shift simulation            --                      8 chains pass           8 chains pass
+die                              2030 x 4532 um          2034 x 4538 um          2030 x 4532 um
+===============================  ======================  ======================  ======================
 
-The stitch stage printed::
+The stitch stage of the second run printed::
 
     Reset bypass muxes: 3, synchronizer flops chained: 6
-    chain 0: 2067 flops, rx_data[0] to tx_data[0], 41.9 mm of scan wire
-    chain 7: 2066 flops, rx_data[28] to tx_data[28], 37.2 mm of scan wire
-    Lockup latches: 16, scan wire 304.7 mm in all
+    chain 0: 2067 flops, rx_data[0] to tx_data[0], 41.0 mm of scan wire
+    chain 7: 2066 flops, rx_data[28] to tx_data[28], 38.7 mm of scan wire
+    Lockup latches: 16, scan wire 309.2 mm in all
 
 and the floorplan check::
 
@@ -92,26 +95,32 @@ and the floorplan check::
     PASS scan_segment_ends: no segment ends on a synchronizer's first stage
 
 All three constraint modes read with every name matched and a clean
-``check_setup``. The shift simulation shifts 2579 cycles at 25 MHz with
-``test_mode`` high and ``rst_n`` high, so every synchronizer flop carries
-random data while the chains shift. ``make scan-check-bad`` still fails on
-its broken chain 5. To see that the simulation depends on the bypass, it
-was also run once on a copy of ``place.v`` with the core synchronizer's
-bypass select tied low (not kept as a target). Every chain failed, because
-the random bits in ``sync_stage2`` reset the core domain while it shifted::
+``check_setup`` in both runs. The shift simulation shifts 2579 cycles at 25
+MHz with ``test_mode`` and ``rst_n`` high, so every synchronizer flop
+carries random data while the chains shift. ``make scan-check-bad`` still
+fails on its broken chain 5. To see that the simulation depends on the
+bypass, it was also run once on a copy of the first run's ``place.v`` with
+the core synchronizer's bypass select tied low (not kept as a target).
+Every chain failed, because the random bits in ``sync_stage2`` reset the
+core domain while it shifted::
 
     FAIL chain 1: 238 of 513 bits wrong after 2067 cycles, and no length within 16 fits
     FAIL chain 7: 258 of 514 bits wrong after 2066 cycles, and no length within 16 fits
     SCAN FAIL: 8 of 8 chains broken
 
-The ``core_clk`` register paths of this placement end at -0.051 ns on 24
-endpoints (TNS -0.5 ns, ideal clocks), where the seventh pass placed at
-+0.069 ns. The failing paths run from port 7's threshold register into
-output 4's grant queue and within port 6's ingress, and none passes through
-the changed logic. The floorplan derived a die of 2034 x 4538 um from
-1,757,517 um2 of cells, where the seventh pass's record gives 2030 x 4532 um
-for 1,757,952 um2, so the larger die does not come from this change's area.
-Its cause was not looked for.
+The first run's die was derived from the cell area (1,757,517 um2 here),
+since the outline was frozen on main only after this branch started. The
+second run used the frozen outline at 0.506 of the core, and its floorplan
+check passes ``settings_die_area`` (9,199,960 um2 against the 9,200,000 um2
+goal).
+
+At detailed placement the ``core_clk`` register paths end at -0.051 ns on
+24 endpoints in the first run and at -0.735 ns on 38 endpoints in the
+second (ideal clocks). The worst of the second run goes from port 7's
+``lookup_req`` into the lookup unit's ``issue_vci_outside`` register, and
+the next one (-0.116 ns) from the register unit's ``capture_index`` into a
+counter. Neither passes through the changed logic, and the cause of the
+difference between the runs was not looked into.
 
 Not run
 -------

@@ -134,42 +134,46 @@ which the ``tx_reset`` run catches. Cells include the pads and SRAMs.
 Clock tree
 ----------
 
-The placement of rtl_reset_bypass.rst was taken through ``make -f
-flow/flow.mk cts FLOW_THREADS=3`` (583 s, then the shift hold session,
-which ended at +0.028 ns). Its setup repair no longer starts at the gate::
+The placements of rtl_reset_bypass.rst were taken through the clock tree
+stage: at 14175bc with ``make -f flow/flow.mk cts FLOW_THREADS=3`` (583 s,
+shift hold +0.028 ns after its session), and at afea947, after main was
+merged with its clock balancing, at ``FLOW_THREADS=2`` (23 min, shift hold
++0.020 ns). The setup repair of the first no longer starts at the gate::
 
     before  0*    | ... | -2.178 | -86.9 | -35.4 | 171 | _116663_/GATE
     before  final | ... | -0.934 | -33.5 | -1.0  | 4   | _116663_/GATE
     after   0*    | ... | -0.843 | -27.4 | -49.4 | 291 | u_core.u_grant.g_output\[3\].u_queue.ready\[0\]_reg/D
     after   final | ... | -0.139 | -0.4  | -0.2  | 5   | u_core.u_grant.g_output\[3\].u_queue.ready\[0\]_reg/D
 
-Both gates were also timed in one OpenROAD session each on the tree's
-final database (``5_cts.odb``, functional constraints, propagated clocks,
+The gates were also timed in one OpenROAD session each on the tree's final
+database (``5_cts.odb``, functional constraints, propagated clocks,
 placement parasitics, slow corner), with ``report_checks`` to the gate's
-``GATE`` pin.
-The session script lies in the build folder and is not kept.
+``GATE`` pin. The session script lies in the build folder and is not kept.
 
-========================  ================================  ==============================
-Figure                    Before (seventh pass, ``5_cts``)  After (14175bc, ``5_cts``)
-========================  ================================  ==============================
-gate                      ``_116663_``                      ``_116289_``
-worst start               output 1's queue ``entry[21]``    port 7's ``status_at_core[0]``
-cells from Q to ``GATE``  14 gates and 3 buffers            5 gates and 2 buffers
-launch clock, gate clock  3.908 ns, 2.518 ns                2.951 ns, 2.452 ns
-arrival at ``GATE``       11.308 ns                         7.835 ns
-slack                     -1.114 ns                         +2.564 ns
-========================  ================================  ==============================
+========================  =====================  =====================  ==================
+Figure                    Before (seventh pass)  After (14175bc)        After (afea947)
+========================  =====================  =====================  ==================
+gate                      ``_116663_``           ``_116289_``           ``_116289_``
+worst start               output 1's queue       port 7's               port 0's
+                          ``entry[21]``          ``status_at_core[0]``  ``slot_start``
+cells from Q to ``GATE``  14 gates, 3 buffers    5 gates, 2 buffers     5 gates, 2 buffers
+launch clock              3.908 ns               2.951 ns               3.663 ns
+gate clock                2.518 ns               2.452 ns               2.490 ns
+arrival at ``GATE``       11.308 ns              7.835 ns               8.377 ns
+slack                     -1.114 ns              +2.564 ns              +2.032 ns
+========================  =====================  =====================  ==================
 
 For the seventh pass the session reads -1.114 ns where the repair ended at
 -0.934 ns. The session reads the database after the shift hold session,
-and the difference was not looked into further. The clock tree stage's ``core_clk`` register paths end at
--0.090 ns on 2 endpoints (the repair's -0.139 ns on 5 counts the gate
-checks as well).
+and the difference was not looked into further. The clock tree stage's
+``core_clk`` register paths end at -0.090 ns on 2 endpoints in the first
+run and at -0.986 ns on 1 endpoint in the second, the lookup unit's
+``issue_vci_outside`` register, which was also the worst at its placement.
 
 Not run
 -------
 
-Global route and the routed timing were not reached at the time of this
-record, so the slack that called for the change (-0.706 ns at global route)
-has no after figure yet. Gate-level runs, equivalence, the clock-domain
+Global route was started on the first run's tree and stopped in its
+pin access, to free the threads for the merged run, so the slack that
+called for the change (-0.706 ns at global route) has no after figure yet. Gate-level runs, equivalence, the clock-domain
 crossing check and the power runs were not made on the new RTL.

@@ -68,6 +68,7 @@ detailed place, bypass   -0.051 ns  -0.5 ns    -0.376 ns  --        --         1
 clock tree, events       -0.090 ns  -0.1 ns    --         --        --         --         14175bc    2026-12-21  rtl_register_events.rst
 detailed place, merged   -0.735 ns  -2.3 ns    -0.375 ns  --        --         1.940 mm2  afea947    2026-12-21  rtl_reset_bypass.rst
 clock tree, merged       -0.986 ns  -1.0 ns    --         --        --         --         afea947    2026-12-21  rtl_register_events.rst
+global route, merged     -2.948 ns  -13.0 ns   --         0         --         --         afea947    2026-12-21  rtl_register_events.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The seventh pass's detailed-route row is the count after its twelfth round, with the run

@@ -170,10 +170,46 @@ and the difference was not looked into further. The clock tree stage's
 run and at -0.986 ns on 1 endpoint in the second, the lookup unit's
 ``issue_vci_outside`` register, which was also the worst at its placement.
 
+Global route
+------------
+
+The merged run was taken on through ``make -f flow/flow.mk global_route
+FLOW_THREADS=3`` (global route 1086 s with no overflow, then the sizing and
+buffering repairs). The gate was timed as above, but with the global
+routes' parasitics (``estimate_parasitics -global_routing`` and the flow's
+layer settings). On the seventh pass's database the same session reads
+-0.716 ns, as its timing report did.
+
+==========================  =====================  ======================
+Figure                      Before (seventh pass)  After (afea947)
+==========================  =====================  ======================
+worst start                 output 1's queue       port 0's
+                            ``entry[19]``          ``slot_start``
+cells from Q to ``GATE``    15 gates, 3 buffers    5 gates, 3 buffers
+launch clock                3.396 ns               4.161 ns
+gate clock                  2.067 ns               2.314 ns
+arrival at ``GATE``         10.462 ns              9.988 ns
+slack after sizing          --                     +0.336 ns
+slack after buffering       -0.716 ns              +0.239 ns
+==========================  =====================  ======================
+
+The enable now meets setup, but by less than after the tree: main's clock
+balancing puts the launching registers 1.85 ns after the gate, and
+``slot_start`` crosses from port 0's strip to the north band through
+single-strength buffers (0.9 ns each before the buffering repair). The
+stage's own figures are dominated by other paths: ``core_clk`` register
+paths end at -2.948 ns on 27 endpoints. The eight worst in the register
+path report start at port 6's ``lookup_req`` and end in the lookup unit or
+port 3's ingress, which the change does not touch::
+
+    6_global_route: core_clk_registers worst setup slack -2.948 ns, 27 failing endpoints, total -13.0 ns
+    -2.948   31    ingress 6        lookup           u_core.g_port[6].u_ingress.lookup_req_reg    u_core.u_lookup.issue_vci_outside_reg
+
 Not run
 -------
 
-Global route was started on the first run's tree and stopped in its
-pin access, to free the threads for the merged run, so the slack that
-called for the change (-0.706 ns at global route) has no after figure yet. Gate-level runs, equivalence, the clock-domain
+Global route was started on the first run's tree and stopped in its pin
+access, to free the threads for the merged run, so only the merged run has
+a global-route figure. Detailed routing and sign-off timing with extracted
+parasitics were not run. Gate-level runs, equivalence, the clock-domain
 crossing check and the power runs were not made on the new RTL.

@@ -83,7 +83,7 @@ Open, with the reason:
   the register unit, about 20 levels deep from the grant unit's queues and
   clocked 1.4 ns before its launching registers, misses by 0.706 to 0.870
   ns. Since 14175bc that enable comes from registers through 6 levels and
-  meets setup by 2.032 ns after the clock tree, not yet routed
+  meets setup by 0.239 ns at global route after main's clock balancing
   (`runs/rtl_register_events.rst`). The repair stage on the routed database (`flow/eco.tcl`) has not run
   to its end on any pass.
 - Clocks. Insertion reaches 5.226 ns on the routed third pass against 3.5

@@ -125,9 +125,11 @@ difference between the runs was not looked into.
 Not run
 -------
 
-The clock tree, routing and sign-off timing were not run, so the shift
-mode's hold after the tree and the reset tree's recovery in the functional
-mode are not known. The ``crossings`` check needs the final netlist and was
+Both placements were taken through the clock tree, where the shift hold
+session ended at +0.028 ns and +0.020 ns, and the merged one through
+global route (rtl_register_events.rst). Detailed routing and sign-off
+timing were not run, and the reset tree's recovery and removal in the
+functional mode were not looked at separately. The ``crossings`` check needs the final netlist and was
 not run, so the new crossing entries are read only by ``signoff validate``.
 No capture-mode simulation or ATPG was run, so the use of ``rst_n`` as a
 controlled reset in capture is untested beyond the shift simulation.

@@ -123,6 +123,12 @@ behind a clock gate         97.1%                 97.1%                 same run
 reset-x                     125 signals known     128 signals known     ``make reset-x``
 ==========================  ====================  ====================  ==============================================
 
+After main's bench changes were merged (5f72cd9), ``signoff run
+signoff/csw_chip.toml -j 3 --only lock,design,bench`` passed 17 of 17 runs
+again with the same figures, and ``python3 tb/check_internal.py --jobs 3``
+passed all 12 runs with the internal-state checks bound in. Coverage and
+mutants were not repeated on that commit.
+
 Every run passed. The bench's Verilator build contains both new assertions
 (``csw_core.sv`` lines 572 and 576), and no run reported a failed one. The
 survivors are those of

@@ -123,19 +123,18 @@ behind a clock gate         97.1%                 97.1%                 same run
 reset-x                     125 signals known     128 signals known     ``make reset-x``
 ==========================  ====================  ====================  ==============================================
 
+Every run passed. The bench's Verilator build contains both new assertions
+(``csw_core.sv`` lines 572 and 576), and no run reported a failed one. The
+survivors are those of the freeze (19, 27, 29 and 91). The banyan survivor listed as 107 in
+mutant_survivors.rst is number 108 in this draw, because mutant 101 now
+falls on the changed ``event_arriving`` line (``tx_cell != '0`` inverted),
+which the ``tx_reset`` run catches. Cells include the pads and SRAMs.
+
 After main's bench changes were merged (5f72cd9), ``signoff run
 signoff/csw_chip.toml -j 3 --only lock,design,bench`` passed 17 of 17 runs
 again with the same figures, and ``python3 tb/check_internal.py --jobs 3``
 passed all 12 runs with the internal-state checks bound in. Coverage and
 mutants were not repeated on that commit.
-
-Every run passed. The bench's Verilator build contains both new assertions
-(``csw_core.sv`` lines 572 and 576), and no run reported a failed one. The
-survivors are those of
-the freeze (19, 27, 29 and 91). The banyan survivor listed as 107 in
-mutant_survivors.rst is number 108 in this draw, because mutant 101 now
-falls on the changed ``event_arriving`` line (``tx_cell != '0`` inverted),
-which the ``tx_reset`` run catches. Cells include the pads and SRAMs.
 
 Clock tree
 ----------

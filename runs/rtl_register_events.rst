@@ -133,8 +133,10 @@ which the ``tx_reset`` run catches. Cells include the pads and SRAMs.
 After main's bench changes were merged (5f72cd9), ``signoff run
 signoff/csw_chip.toml -j 3 --only lock,design,bench`` passed 17 of 17 runs
 again with the same figures, and ``python3 tb/check_internal.py --jobs 3``
-passed all 12 runs with the internal-state checks bound in. Coverage and
-mutants were not repeated on that commit.
+passed all 12 runs with the internal-state checks bound in. ``signoff run
+signoff/csw_chip.toml -j 3 --only lock,design,bench,faults`` then caught
+all 10 planted faults (801 s). Coverage and mutants were not repeated on
+that commit.
 
 Clock tree
 ----------

@@ -275,9 +275,10 @@ Scan test
 roots, so every register runs on ``core_clk``. With ``scan_en`` high the eight
 scan chains shift at 25 MHz. Scan input p is ``rx_data[4p]`` and scan output p
 is ``tx_data[4p]``. Hold the other receive data pins, ``rx_clk`` and
-``tx_clk`` low while you shift. On the seventh pass the chains hold 2,064 or
-2,063 flops each, with a lockup latch where a chain passes from the receive
-registers to the core and from the core to the transmit registers. The chain
+``tx_clk`` low while you shift. With the reset synchronizers on them the
+chains hold 2,066 or 2,067 flops each (runs/rtl_reset_bypass.rst), with a
+lockup latch where a chain passes from the receive registers to the core
+and from the core to the transmit registers. The chain
 map that the flow writes (``scan_chains.txt``) gives the final lengths and
 order.
 
@@ -290,18 +291,17 @@ The clock roots switch through a plain mux, so ``tx_clk_out`` can give a
 short pulse while ``test_mode`` changes. The board must not count on
 ``tx_clk_out`` until ``test_mode`` has settled.
 
-The reset synchronizers are not on the chains, so you must release the
-domains' resets before shifting:
+In test mode each reset synchronizer is bypassed, so every domain's reset
+follows ``rst_n`` directly and the synchronizer flops are on the chains:
 
-#. Set ``test_mode`` high and ``scan_en`` low, hold ``rst_n`` low, and give
-   ``core_clk`` at least one cycle.
-#. Release ``rst_n`` and give at least three more ``core_clk`` cycles, so
-   that every reset synchronizer releases.
-#. Set ``scan_en`` high and shift. The bit shifted in at a rising edge of
-   ``core_clk`` appears on the scan output after as many edges as the chain
-   has flops.
+#. Set ``test_mode`` high and ``scan_en`` low, and pulse ``rst_n`` low if you
+   want the registers cleared.
+#. Set ``scan_en`` high and shift. Drive each scan input before the rising
+   edge of ``core_clk``. The bit shifted in at an edge appears on the scan
+   output after as many edges as the chain has flops.
 
-Keep ``rst_n`` high while you shift.
+Keep ``rst_n`` high while you shift, because in test mode it clears every
+register at once.
 
 Memory BIST
 -----------

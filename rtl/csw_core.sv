@@ -158,6 +158,7 @@ module csw_core #(
   logic [7:0]      port_owes;
   logic [7:0][7:0] purge_bits;
   logic [7:0][3:0] oos_discard_count;
+  logic            oos_discard_any;
 
   // Transmit ports
   logic [7:0] tx_reset_ack;
@@ -186,18 +187,21 @@ module csw_core #(
   csw_reset_sync u_core_reset_sync (
     .clk(core_clk),
     .rst_n_in(rst_n),
+    .test_mode(test_mode),
     .rst_n_out(core_rst_n)
   );
 
   csw_reset_sync u_rx_reset_sync (
     .clk(rx_clk_root),
     .rst_n_in(rst_n),
+    .test_mode(test_mode),
     .rst_n_out(rx_rst_n)
   );
 
   csw_reset_sync u_tx_reset_sync (
     .clk(tx_clk_root),
     .rst_n_in(rst_n),
+    .test_mode(test_mode),
     .rst_n_out(tx_rst_n)
   );
 
@@ -684,6 +688,16 @@ module csw_core #(
     end
   end
 
+  // Flag a discard from the registered bits rather than from the sums, so
+  // that the register unit's event gate sees no adder
+  assign oos_discard_any = (oos_discard != 8'h00) || (oos_flush != 8'h00) || (purge_bits_held != '0);
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) oos_discard_any == (oos_discard_count != '0));
+
+  // Check that the grant unit's registered events are clear whenever its
+  // clock is about to stop, since they would be held and counted again
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) !switch_clock_on |-> (tx_cell == 8'h00) && (oos_flush == 8'h00));
+
   csw_spi u_spi (
     .clk(core_clk),
     .rst_n(core_rst_n),
@@ -733,6 +747,7 @@ module csw_core #(
     .lost_delineation(lost_delineation),
     .tx_cell(tx_cell),
     .oos_discard_count(oos_discard_count),
+    .oos_discard_any(oos_discard_any),
     .lookup_tbl_req(lookup_tbl_req),
     .lookup_tbl_we(lookup_tbl_we),
     .lookup_tbl_addr(lookup_tbl_addr),

@@ -71,6 +71,12 @@ detailed place, tx 3     -0.100 ns  -0.5 ns    --         --        --         -
 clock tree, tx 3         +0.036 ns  0.0 ns     --         --        --         --         c544e64    2026-12-21  transmit_clock_forwarding.rst
 clock tree, gating       -1.608 ns  -5.7 ns    -2.600 ns  --        --         --         ec2be5b    2026-12-21  power_gating_activity.rst
 clock tree, gating 2     +0.053 ns  0.0 ns     -2.539 ns  --        --         --         24cdf8a    2026-12-21  power_gating_activity.rst
+synthesis, events        --         --         --         --        --         1.518 mm2  14175bc    2026-12-21  rtl_register_events.rst
+detailed place, bypass   -0.051 ns  -0.5 ns    -0.376 ns  --        --         1.941 mm2  14175bc    2026-12-21  rtl_reset_bypass.rst
+clock tree, events       -0.090 ns  -0.1 ns    --         --        --         --         14175bc    2026-12-21  rtl_register_events.rst
+detailed place, merged   -0.735 ns  -2.3 ns    -0.375 ns  --        --         1.940 mm2  afea947    2026-12-21  rtl_reset_bypass.rst
+clock tree, merged       -0.986 ns  -1.0 ns    --         --        --         --         afea947    2026-12-21  rtl_register_events.rst
+global route, merged     -2.948 ns  -13.0 ns   --         0         --         --         afea947    2026-12-21  rtl_register_events.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The seventh pass's detailed-route row is the count after its twelfth round, with the run
@@ -114,6 +120,7 @@ monitor, bench    3 of 3 idle cells          no error      pass    2b200c1  2026
 power, routed     idle 24.5%                 15%           missed  3d8c47a  2026-12-21  power_clock_tree.rst
 power, routed     partial 57.2%              40%           missed  3d8c47a  2026-12-21  power_clock_tree.rst
 reset-x, RTL      0 of 125 signals unknown   none unknown  pass    cee854d  2026-12-21  rtl_buffer_read.rst
+reset-x, RTL      0 of 128 signals unknown   none unknown  pass    14175bc  2026-12-21  rtl_register_events.rst
 ================  =========================  ============  ======  =======  ==========  =================
 
 The placed figures use the database of the flow run of the commit named in

@@ -589,10 +589,12 @@ foreach inst $cells {
 }
 result scan_enable_reach [expr {$missing == 0}] "$missing scan flops or clock gates whose SCE is not on scan_en, [llength $scan_enable] pins reached"
 
-# test_mode on the select of both clock muxes
+# test_mode on the select of both clock muxes and the three reset bypasses
 set test_mode [reached_pins [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]]
 set selects [lsearch -all -inline -glob $test_mode *u_cell/S]
-result test_mode_reach [expr {[llength $selects] == 2}] "test_mode selects [llength $selects] clock muxes: [join $selects {, }]"
+set bypasses [lsearch -all -inline -glob $test_mode *reset_sync.u_bypass/S]
+result test_mode_reach [expr {[llength $selects] == 2 && [llength $bypasses] == 3}] \
+  "test_mode selects [llength $selects] clock muxes and [llength $bypasses] reset bypasses: [join [concat $selects $bypasses] {, }]"
 
 # The clock domain of a clock net: the core_clk pad or the clock mux at the
 # rx_clk or tx_clk root, through buffers and clock gates
@@ -714,21 +716,16 @@ set spread [expr {[llength $counts] ? [tcl::mathfunc::max {*}$counts] - [tcl::ma
 result scan_balance [expr {[llength $counts] == 8 && $spread <= 1}] \
   "lengths [join $counts {, }], spread $spread"
 
-# Every scan flop on a chain but the reset synchronizers, whose outputs are
-# the domains' asynchronous resets
-set held {}
-foreach iterm [reached_iterms [[[$block findInst u_pad_rst_n] findITerm p2c] getNet]] {
-  dict set held [[$iterm getInst] getName] 1
-}
+# Every scan flop on a chain, the reset synchronizers included
 set unchained {}
 foreach inst $cells {
   set name [$inst getName]
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $chained $name] && ![dict exists $held $name]} {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $chained $name]} {
     lappend unchained $name
   }
 }
 result scan_coverage [expr {![llength $unchained]}] \
-  "[dict size $chained] flops on chains, [dict size $held] reset synchronizer flops held out, [llength $unchained] others off every chain[expr {[llength $unchained] ? ": [join [lrange $unchained 0 4] {, }]" : ""}]"
+  "[dict size $chained] flops on chains, [llength $unchained] off every chain[expr {[llength $unchained] ? ": [join [lrange $unchained 0 4] {, }]" : ""}]"
 
 # No chain or domain segment ends on a synchronizer's first stage
 result scan_segment_ends [expr {![llength $end_faults]}] \

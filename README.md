@@ -82,7 +82,9 @@ Open, with the reason:
   (-0.131 ns on 2 with the repeated trunks), and a clock-gate enable in
   the register unit, about 20 levels deep from the grant unit's queues and
   clocked 1.4 ns before its launching registers, misses by 0.706 to 0.870
-  ns. The repair stage on the routed database (`flow/eco.tcl`) has not run
+  ns. Since 14175bc that enable comes from registers through 6 levels and
+  meets setup by 0.239 ns at global route after main's clock balancing
+  (`runs/rtl_register_events.rst`). The repair stage on the routed database (`flow/eco.tcl`) has not run
   to its end on any pass.
 - Clocks. Insertion reaches 5.226 ns on the routed third pass against 3.5
   ns; at placement the seventh pass's tree with repeated trunks reads 3.433
@@ -111,8 +113,6 @@ Open, with the reason:
   are 24.5% and 57.2% of full load against 15% and 40%; the clock network
   is half of full-load power and most of idle power (15.1% and 46.3% at
   placement with ideal clocks, `runs/power_idle.rst`).
-- Scan. The reset synchronizers stay off the chains because the RTL has no
-  test-mode reset bypass.
 - Size. The chip synthesizes to about 78,500 cells, over twice the plan's
   estimate of 32,000, though under the locked bar of 96,000.
 - Die. At 52% utilization and 3:1 the core no longer fits the pad ring of a

@@ -6,7 +6,7 @@ JOBS ?= 4
 .PHONY: help model bench mutants flow synth floorplan place early floorplan-check scan-check scan-check-bad \
   gating-check gating-check-bad ci signoff \
   reset-x reset-x-bad power power-bad gate-open ir ir-bad monitor-check monitor-check-bad routing-check routing-check-bad \
-  handoff units
+  handoff units internal-check
 
 help:
 	@echo "make model            Murphi models of the scheduling protocol (needs rumur)"
@@ -28,6 +28,7 @@ help:
 	@echo "make gate-open        open time of the unit clock gates in the power windows (RTL)"
 	@echo "make ir               static IR drop maps of VDD and VSS, full load and 1.25 times"
 	@echo "make ir-bad           the IR check fed from one pad pair, which must fail"
+	@echo "make internal-check   the bench runs with the checks bound inside the RTL (SRAM enables, defer rule, ...)"
 	@echo "make routing-check    no signal wire or via above Metal5 on the routed database (CHECK_ODB=...)"
 	@echo "make routing-check-bad the same with a TopMetal1 wire planted, which must fail"
 	@echo "make monitor-check    transmit monitor on a line with a stale power-up nibble"
@@ -128,12 +129,15 @@ units: synth
 signoff:
 	$(MAKE) -f flow/flow.mk gds
 	status=0; \
-	for target in floorplan-check scan-check gating-check reset-x power ir routing-check; do \
+	for target in floorplan-check scan-check gating-check reset-x internal-check power ir routing-check; do \
 	  echo "=== $$target"; $(MAKE) $$target || { echo "=== $$target: FAIL"; status=1; }; \
 	done; \
 	echo "=== clocks-check"; $(MAKE) -f flow/flow.mk clocks-check || { echo "=== clocks-check: FAIL"; status=1; }; \
 	echo "=== signoff"; signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/full || status=1; \
 	exit $$status
+
+internal-check:
+	python3 tb/check_internal.py --jobs $(JOBS)
 
 routing-check:
 	mkdir -p build

@@ -137,4 +137,24 @@ repair left 192 endpoints against 37.
 Detailed routing
 ----------------
 
-Started at 19:49 on the buffered global-route database.
+``flow/detail_route.tcl`` at ten threads on the buffered global-route
+database reached zero violations in seven rounds, in 1 h 03 min of
+routing after 5 minutes of pin access (``7_detail_route.log``):
+
+=====  ==========  ========  ==========  ========
+Round  Eighth      Time      Seventh     Time
+=====  ==========  ========  ==========  ========
+0      80,695      20.6 min  134,699     28 min
+1      41,528      18.8 min  92,187      26 min
+2      38,919      12.9 min  84,287      24 min
+3      3,009       6.5 min   12,503      23 min
+4      491         1.4 min   4,681       10 min
+5      65          1.6 min   2,361       10 min
+6      0           1.1 min   1,612       6 min
+=====  ==========  ========  ==========  ========
+
+The seventh pass ran at fourteen threads and had 51 violations left after
+twelve rounds and 3 h 42 min. Round 0 left 34,268 shorts and 14,781
+spacing violations on Metal2, so that layer still decides the first three
+rounds. The router found 119 nets over the antenna ratio (135 pins), and
+the stage's antenna round put in 189 diodes and routed again.

@@ -158,3 +158,89 @@ twelve rounds and 3 h 42 min. Round 0 left 34,268 shorts and 14,781
 spacing violations on Metal2, so that layer still decides the first three
 rounds. The router found 119 nets over the antenna ratio (135 pins), and
 the stage's antenna round put in 189 diodes and routed again.
+
+The stage fails by design when nets over the antenna ratio are left: after
+its antenna round 10 nets remained (``7_detail_route_antennas.rpt``). It
+wrote the routed database, the final database, DEF, netlist and parasitics
+before stopping. Fill, seal ring and metal fill (``make -f flow/flow.mk
+build/flow/final.gds``) took 772 s.
+
+Sign-off on the routed database
+-------------------------------
+
+``signoff run signoff/csw_chip.toml -j 6 --only`` every check but the
+bench, coverage, mutants, faults, record and the decks, in a checkout of
+933c7f8 with this pass's build (``build/signoff/nodecks``), 26 minutes:
+
+==============  =======  ==================================================
+Check           Verdict  Figure
+==============  =======  ==================================================
+routing         pass     0 violations, 0 shorts, 0 of 109,771 nets open
+antenna         open     10 nets, ratios up to 751.8 against 200
+slack           open     setup -2.511 ns (``_116663_/GATE``), 1,140
+                         endpoints; transmit pins -0.101 ns on 4; hold
+                         -1.413 ns slow, -0.909 ns fast on 1,357
+clocks          open     receive pin registers 0.540 ns against 0.5 ns;
+                         179 clock pins over 150 ps at typical (346 ps)
+electrical      open     39 pins over their slew at slow, 24 over their
+                         capacitance
+power, ir       pass     IR drop 0.25% (the command's own figure)
+goals           fail     no bench in the run, so no throughput figure;
+                         die area 9,199,960 um2
+others          pass     equiv, gatesim (24 of 24), crossings, grid,
+                         macros, structure, placement, sdc, constrained,
+                         exceptions, corners, parasitics, rtl, size, lock,
+                         design
+==============  =======  ==================================================
+
+The run ended ``SIGNOFF FAIL`` only on goals, which wants the bench's
+throughput in the same run. This is the first pass whose routing check
+passes. The decks run on the GDS in a run of their own
+(``build/signoff/decks``).
+
+The own checks on the same database:
+
+=============================================  ================================
+Check                                          Result
+=============================================  ================================
+routing layers (``make routing-check``)        pass, 3,446,509 shapes and vias
+scan shift on ``final.v``                      pass, 8 chains of 2,064 and 2,063
+IR drop, full load and 1.25 times              VDD 1.15% and 1.44%, VSS 0.86% and 1.08%: pass
+power (``scripts/check_power.py``)             idle 24.7%, 25% unicast 58.9%: fail
+clock script with the sign-off SPEF            ``core_clk`` 5.074 ns, ``rx_clk`` 4.893 ns: fail
+transmit pins, slow setup, four stages         -0.101 ns
+transmit falling-data hold, fast               +0.251 ns
+receive hold, slow and fast                    +1.393 and +1.037 ns
+=============================================  ================================
+
+Full-load power is 58.68 mW of standard cells, of which the clock network
+takes 28.27 mW; at the seventh pass's global routes it took 15.69 mW.
+
+Clock latency after routing
+---------------------------
+
+At the tree the flip-flops spanned 2.814 to 3.809 ns; with the sign-off
+SPEF they span 3.102 to 5.074 ns (median 3.662, 99th percentile 4.343 ns).
+The latest are the ungated tree's registers in the port rows, 687 of them
+in port 6's ingress. The path to one of them (``in_soc_reg``) shows where
+the time went:
+
+================================================  ==========  =======
+Stage                                             Load        Delay
+================================================  ==========  =======
+``clkbuf_0_core_clk_core_regs`` (``buf_16``)      0.711 pF    0.181
+``clkbuf_1_0_0_core_clk_core_regs``               0.648 pF    0.983
+``clkbuf_3_0_0_core_clk_core_regs``               0.104 pF    0.602
+balance ``sg13g2_dlygate4sd3_1`` at the leaf      0.006 pF    0.600
+================================================  ==========  =======
+
+The upper levels of the ungated tree's H-tree span the core, and their
+routed wires cost 1.6 ns where the placement estimate (``set_wire_rc
+-clock`` on Metal3 and Metal4) gave about 0.5 ns. The balance step had
+added 0.6 ns at the leaf against that estimate, so these registers came
+out last. The third pass showed the same gap (3.58 ns at placement, 5.226
+ns routed). The tree therefore has to be built against routed clock wire
+resistance: the upper trunk levels want a non-default rule of double
+width (the tree's nets run without one since global routing stopped with
+GRT-0228 when all 795 had it), and the estimate that the tree and the
+balance step use must be checked against the routed figure.

@@ -20,109 +20,91 @@ Figures are from the commit and run named in each row; runs/ has the records.
 | Passes a slot under full load | 6 | 6.000 | a3cd1b8, bench `test=workload` |
 | Uncontended pin latency | 1.1 to 3.4 us | 2.28 us (the run's cells) | a3cd1b8, bench `test=partial` |
 | Bench runs | 12 runs, under 40 s together | 12 pass, 17.5 s | 7cf6b51, `make bench JOBS=2`, `runs/mutant_survivors.rst` |
-| Coverage | 90% of lines and branches | 99.76% of lines, 99.35% of branches | a3cd1b8, `runs/bench_time.rst` |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 (survivors 19, 27, 29, 91, 107) | 7cf6b51, `make mutants JOBS=2`, `runs/mutant_survivors.rst` |
-| Second-review faults | each caught | 3 of 3 caught | a3cd1b8, `[[fault]]` entries |
+| Coverage | 90% of lines and branches | 99.76% of lines, 99.40% of branches | ebb024f, `signoff run --only lock,design,bench,coverage,mutants`, `runs/internal_checks.rst` |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (survivors 19, 27, 91 and 108 by number at ebb024f); 27 of 30 and 19 of 20 after the clock-gating changes | ebb024f, `runs/internal_checks.rst`; 24cdf8a, `runs/power_gating_activity.rst` |
+| Planted faults | each caught | 10 of 10 caught, among them the second review's cases, the model's counterexamples C1 and C2, an SRAM enabled without an access and three mutant survivors, by the internal-state checks | ccc4182, `signoff run --only faults`, `runs/internal_checks.rst` |
 | Protocol models | pass, under 5 min each | pass: 17 s and 73 s | `make model`, `models/README.rst` |
 | Cells | about 32,000 (locked plan 64,000, bar 96,000) | 78,526 synthesized (16,403 flip-flops); first synthesis 110,862 | 3931d32, sign-off `size`; af53276, `runs/first_synthesis.rst` |
 | Recirculation lanes | 4 to 8, nearest the planned size | 4 | 8a90747, bench at 4 and 8 lanes |
-| Core outline | 3:1 at 52% | 1310 x 3810 um: 3:1 at 52% plus a 40 um routing channel along the west edge | 61a824d, `make place`, `runs/routing_second_pass.rst` |
-| Die | pad-limited | 2030 x 4532 um, core-limited (open) | 61a824d, `make place`, `runs/routing_second_pass.rst` |
+| Core outline | 3:1 at 52%, frozen at RTL freeze | 2729 sites by 1008 rows (1309.92 x 3810.24 um) with a 40 um routing channel along the west edge; 0.560 of the core after placement | eighth pass, `make -f flow/flow.mk floorplan-check`, `runs/routing_eighth_pass.rst` |
+| Die area | at most 9,200,000 um2; pad-limited | 2030 x 4532 um, 9,199,960 um2 (met); core-limited, the pad ring alone needs 1680 x 4000 um (open) | eighth pass, sign-off `goals` figure, `runs/routing_eighth_pass.rst` |
 | Placed setup, `core_clk` registers, slow corner | no worse than -0.42 ns | -0.028 ns, 1 endpoint failing | 3931d32 with the channel, `runs/routing_second_pass.rst` |
 | Receive data setup, placed | met | +0.797 ns | 3931d32 with the channel, `runs/routing_second_pass.rst` |
 | Early sign-off on the placed database | PARTIAL with nothing failing | PARTIAL, lock, sdc, constrained and exceptions pass | 955bc56, CI steps in a clean clone |
 | Flip-flops behind clock gates | at least 90% | 97.2% (15,944 of 16,411) in the synthesized netlist | bdba7be, `make gating-check`, `runs/power_idle.rst` |
-| Scan chains | 8, balanced to one flop, shift at 25 MHz | 8 chains of 2050 and 2051 flops; on the routed netlist each shifted out after exactly its length | third pass, `make -f flow/flow.mk scan-check SCAN_NETLIST=build/flow/final.v`, `runs/routing_third_pass.rst` |
+| Scan chains | 8, balanced to one flop, shift at 25 MHz | with the reset synchronizers on them, 8 chains of 2067 and 2066 flops, each shifted out after exactly its length at placement; on the routed eighth pass (synchronizers off the chains) 2064 and 2063 | 14175bc, `runs/rtl_reset_bypass.rst`; eighth pass, `scan_shift.py` on `final.v`, `runs/routing_eighth_pass.rst` |
 | No control output unknown after reset | none | 0 of 125 | bdba7be, `make reset-x`, `runs/power_idle.rst` |
-| Idle standard-cell power | at most 15% of full load | routed: 24.5% (14.87 of 60.67 mW, 10.74 mW of it clock network): missed; 15.1% at placement with ideal clocks | third pass, `scripts/check_power.py` on `final.odb`, `runs/routing_third_pass.rst` |
-| 25% unicast standard-cell power | at most 40% of full load | routed: 57.2% (34.70 of 60.67 mW): missed; 46.3% at placement with ideal clocks | third pass, same run |
-| Static IR drop | 1.6% at full load, 2% at 1.25 times | routed: 1.01% and 1.26% (VDD) | third pass, `scripts/check_ir.py` on `final.odb`, `runs/routing_third_pass.rst` |
-| Clock insertion delay | at most 3.5 ns | placement estimate: 3.433 ns for `core_clk` with the root-gate trunks repeated (every clock-script item passes), 3.575 ns without; routed third pass: 5.226 ns, sign-off SPEF: missed | 68d509b on the seventh pass's placement, `make -f flow/flow.mk clocks-check`, `runs/routing_seventh_pass.rst`; third pass, `runs/routing_third_pass.rst` |
-| Transmit data at the pins, slow and fast | 4.0 ns setup budget, falling-data hold, 0.2 ns kept on each side at sign-off | tree with `tx_clk_out` forwarded from it: setup +0.148 ns, falling hold +0.197 ns with six delay stages and a trim stage (under 0.2 ns); routed third pass with `tx_clk_out` from its pad: setup -1.041 ns | c544e64, `make -f flow/flow.mk ports`, `runs/transmit_clock_forwarding.rst`; third pass, `runs/routing_third_pass.rst` |
+| Idle standard-cell power | at most 15% of full load | 18.8% at the tree of 24cdf8a with the clock-gating changes (placement parasitics): missed; routed eighth pass (RTL without them): 24.7%, 28.27 mW of 58.68 mW full-load power in the clock network | 24cdf8a, `make power`, `runs/power_gating_activity.rst`; eighth pass, `runs/routing_eighth_pass.rst` |
+| 25% unicast standard-cell power | at most 40% of full load | 45.4% at the tree of 24cdf8a: missed; routed eighth pass: 58.9% | same runs |
+| Static IR drop | 1.6% at full load, 2% at 1.25 times | routed eighth pass: VDD 1.15% and 1.44%, VSS 0.86% and 1.08% | eighth pass, `scripts/check_ir.py` on `final.odb`, `runs/routing_eighth_pass.rst` |
+| Clock insertion delay | at most 3.5 ns | routed eighth pass, sign-off SPEF: `core_clk` 5.074 ns, `rx_clk` 4.893 ns (missed); at its tree 3.809 ns. Flip-flop spread at the tree 0.995 ns (1.516 ns on the seventh pass) with the latency-matched gates; 0.470 ns at the tree of the merged RTL (a024e74) | eighth pass, `make -f flow/flow.mk clocks-check`, `runs/routing_eighth_pass.rst` |
+| Transmit data at the pins, slow and fast | 4.0 ns setup budget, falling-data hold, 0.2 ns kept on each side at sign-off | tree with `tx_clk_out` forwarded from it: setup +0.148 ns, falling hold +0.197 ns with six delay stages and a trim stage (under 0.2 ns); routed third pass with `tx_clk_out` from its pad: setup -1.041 ns; routed eighth pass with `tx_clk_out` from its pad and four stages: setup -0.101 ns, falling hold +0.251 ns at fast | c544e64, `make -f flow/flow.mk ports`, `runs/transmit_clock_forwarding.rst`; third pass, `runs/routing_third_pass.rst`; eighth pass, `runs/routing_eighth_pass.rst` |
 | Receive data hold at the pins | met at slow and fast | routed: +1.151 ns slow, +0.952 ns fast | third pass, same run |
-| Global routing | no overflow | 0 overflowing edges (Metal2 39.1%) | seventh pass, `runs/routing_seventh_pass.rst` |
-| Setup after global routing, `core_clk` | met | -0.131 ns on 2 register endpoints with the repeated trunks (a clock-gate enable at -0.706 ns); -0.541 ns on 5 on the tree that was routed | a8eea9c and 257c631 on the seventh pass's placement, `runs/routing_seventh_pass.rst` |
-| Detailed routing | no violation | third pass: 0 after 19 rounds, 3 h 53 min at 13 threads, 245 antenna nets left; seventh pass: 51 after 12 rounds (3 h 42 min at 14 threads), unfinished at this writing | third pass, `runs/routing_third_pass.rst`; seventh pass on ccdeaa5's flow, `runs/routing_seventh_pass.rst` |
-| Full sign-off on the GDS | SIGNOFF PASS | antenna, electrical, clocks and routing fail, slack open, the other reported checks pass; in a run of the decks alone LVS passes 25 of 25 and DRC fails on fill density only (Metal2 34.48% against 35%, 800 um windows under 25% on Metal2 to Metal5, one front-end filler at the seal ring) | third pass, `signoff run signoff/csw_chip.toml` and `--only drc,lvs`, `runs/routing_third_pass.rst` |
+| Global routing | no overflow | 0 overflowing edges in 705 s, Metal2 46.5%, Metal5 11.0% | eighth pass, `runs/routing_eighth_pass.rst` |
+| Setup after global routing, `core_clk` | met | eighth pass: -0.361 ns on 14 register endpoints; the register unit's clock-gate enable -2.001 ns (+0.239 ns with the enable from flops, afea947) | eighth pass, `runs/routing_eighth_pass.rst`; `runs/rtl_register_events.rst` |
+| Detailed routing | no violation, within about 90 minutes | eighth pass: 0 violations after 7 rounds in 1 h 03 min at 10 threads (seventh pass: 51 left after 3 h 42 min at 14); 10 antenna nets left after the antenna round | eighth pass, `make -f flow/flow.mk final`, `runs/routing_eighth_pass.rst` |
+| Full sign-off on the GDS | SIGNOFF PASS | eighth pass without the decks: routing passes for the first time; antenna (10 nets), slack, clocks and electrical open; goals unjudged without the bench in the run; the other 19 reported checks pass. Decks on its GDS: see `runs/routing_eighth_pass.rst` | eighth pass, `signoff run --only` all but bench and decks, `runs/routing_eighth_pass.rst` |
 
 ## Status
 
 The RTL of every unit is written at full size and passes all twelve bench
-runs with 99.8% line coverage; the protocol models pass. The third layout
-pass took the RTL of bdba7be (the power changes) from synthesis through scan
-insertion, the clock trees, global and detailed routing with no violation,
-fill, seal ring and metal fill to a GDS, and the whole sign-off ran on it
-(`runs/routing_third_pass.rst`). Of the checks that reported, the logic,
-equivalence, gate-level, crossing, grid, power and IR checks pass, while
-antennas, the electrical limits, the clocks and the routing layer fail and
-timing is open. Run on their own on the same GDS, the layout decks gave
-LVS PASS and a DRC that fails only on fill density; `flow/metal_fill.py`
-since adds a closer metal fill. **The design is not signed off.**
+runs with 99.8% line coverage, and the internal-state checks bound into it
+pass. **The design is not signed off.**
 
-A seventh pass took the RTL of 8a49a34 (registered out-of-service bits and
-payload read address) with the flow changes since the third pass (leaf
-buffers sized to their loads, SRAM clocks delayed toward balance, repeaters
-every 1.5 mm on long clock nets, a buffering setup repair at global route)
-from synthesis to detailed routing (`runs/routing_seventh_pass.rst`).
-Placement meets timing with ideal clocks, and global routing has no
-overflow and -0.541 ns on 5 endpoints. On the same placement, repeating the
-root gates' trunks (68d509b) brought `core_clk` insertion to 3.433 ns and
-halved the hold buffers, and reached -0.131 ns on 2 register endpoints at
-global route.
+The eighth layout pass (`runs/routing_eighth_pass.rst`) took the seventh
+pass's netlist (RTL 8a49a34) through the frozen outline, a
+routability-driven placement at a target density of 0.55, a clock tree
+whose gated branches are matched in latency, and global routing with more
+spare capacity on Metal2 and Metal3. Detailed routing reached zero
+violations in 1 h 03 min at ten threads, where the seventh pass had 51 left
+after 3 h 42 min. On its routed database the routing check passes for the
+first time, as do equivalence, gate-level simulation, crossings, the grid,
+power and IR, while antennas (10 nets), slack, clocks and the electrical
+limits stay open. Routed, `core_clk` insertion is 5.074 ns: the upper levels
+of the ungated tree cost 1.6 ns of wire where the placement estimate gave
+0.5 ns, so the tree has to be built against the routed wire figures.
 
-The RTL is frozen at bdba7be (`runs/rtl_freeze.rst`). Every RTL change after
-it needs a reason from a report, a review or a failing test, recorded in
-`runs/`.
+After the eighth pass the RTL took the changes that the reports called for,
+each with its record: the register unit's event gate enable from flops
+(`runs/rtl_register_events.rst`), the test-mode reset bypass with the
+synchronizers on the chains (`runs/rtl_reset_bypass.rst`), activity-driven
+port gates and a per-pass gate for the copy network and resolve loop
+(`runs/power_gating_activity.rst`), and `tx_clk_out` forwarded from the
+transmit tree beside its launch registers (`runs/transmit_clock_forwarding.rst`).
+The architecture changes among them were reviewed first (`doc/design_review.rst`).
+A ninth pass of the merged RTL (a024e74) has been taken to global routing
+only. The RTL was frozen at bdba7be, and every change since has its reason
+from a report or a review, recorded in `runs/`.
 
 Open, with the reason:
 
-- Timing. On the routed third pass `core_clk` setup is -2.115 ns on 1,678
-  endpoints and hold fails on 318 endpoints at the fast corner. On the
-  seventh pass's global routes it is -0.541 ns on 5 register endpoints
-  (-0.131 ns on 2 with the repeated trunks), and a clock-gate enable in
-  the register unit, about 20 levels deep from the grant unit's queues and
-  clocked 1.4 ns before its launching registers, misses by 0.706 to 0.870
-  ns. Since 14175bc that enable comes from registers through 6 levels and
-  meets setup by 0.239 ns at global route after main's clock balancing
-  (`runs/rtl_register_events.rst`). The repair stage on the routed database (`flow/eco.tcl`) has not run
-  to its end on any pass.
-- Clocks. Insertion reaches 5.226 ns on the routed third pass against 3.5
-  ns; at placement the seventh pass's tree with repeated trunks reads 3.433
-  ns and passes every item of the clock script, which routing has still to
-  confirm. The third pass's small gate nets had a single tree buffer for up
-  to 32 sinks; the tree stage now splits such loads in eights.
-- Antennas. 245 nets are over the ratio, since the stage's antenna round was
-  left to the repair stage to save a second full routing.
-- Transmit pins. `tx_clk_out` is now forwarded from the `tx_clk` tree
-  beside the launch registers, and every transmit pad has the same driver.
-  On the tree of c544e64 setup keeps +0.148 ns at slow and falling-data
-  hold +0.197 ns at fast with six delay stages and a trim stage, under the
-  0.2 ns that the specification asks at sign-off. No routed pass has this
-  change yet (`runs/transmit_clock_forwarding.rst`).
-- Fill density. The deck run on the third pass's GDS misses Metal2 density
-  (34.48% against 35%) and 800 um windows on Metal2 to Metal5;
-  `flow/metal_fill.py` leaves 6 Metal2 and 6 Metal3 windows at 23.3% to
-  24.2% by a measurement of the session, not the deck.
-- Run time. Detailed routing takes about four hours at 13 to 14 threads
-  (79,000 cells and 5,000 hold buffers), so one pass from the RTL through
-  the decks does not fit in one working session.
-- Routing layer. The locked top layer of Metal5 also counts the 76 signal
-  ports, which this chip has on its bond pads' TopMetal2
-  (`signoff/pending`).
-- Power. On the routed third pass idle and 25% unicast standard-cell power
-  are 24.5% and 57.2% of full load against 15% and 40%; the clock network
-  is half of full-load power and most of idle power (15.1% and 46.3% at
-  placement with ideal clocks, `runs/power_idle.rst`).
-- Size. The chip synthesizes to about 78,500 cells, over twice the plan's
-  estimate of 32,000, though under the locked bar of 96,000.
-- Die. At 52% utilization and 3:1 the core no longer fits the pad ring of a
-  4.0 mm die, so the die is grown around the core and is not pad-limited as
-  the requirements assume.
-- Verification. The Murphi counterexamples C1 and C2 and the second
-  review's cases 1 and 3 cannot be aimed at from the pins: the bench phases
-  for them pass with the faulty variants too (`doc/design_review.rst`). Five
-  mutants survive: three change nothing at the pins and two need a pass
-  that the rotation decides (`runs/mutant_survivors.rst`).
+- Timing. On the routed eighth pass setup misses by 2.511 ns at the
+  register unit's clock-gate enable, which the RTL now forms from flops,
+  and on 1,140 endpoints in all; hold misses on 1,357 endpoints at fast. The
+  repair stage `flow/eco.tcl` ran on it (`runs/routing_eighth_pass.rst`).
+- Clocks. Routed insertion is 5.074 ns for `core_clk` and 4.893 ns for
+  `rx_clk` against 3.5 ns, 179 clock pins see more than 150 ps of slew at
+  typical, and the receive pin registers spread 0.540 ns against 0.5 ns.
+- Power. Idle and 25% unicast are 18.8% and 45.4% of full load at the tree
+  of the clock-gating changes, against 15% and 40%; routed, the clock
+  network is half of full-load power.
+- Antennas. 10 nets are left after the routing stage's antenna round.
+- Electrical. 39 pins over their slew and 24 over their capacitance at slow
+  on the routed eighth pass.
+- Transmit pins. With the forwarded clock the tree gives +0.148 ns of
+  setup and +0.197 ns of falling-data hold, under the 0.2 ns each that the
+  specification asks at sign-off; no routed pass has the change yet.
+- Fill density. The decks on the third pass's GDS missed Metal2 density and
+  800 um windows; the eighth pass's deck run is recorded in its record.
+- Die. The frozen outline meets the die-area goal, but the die is set by the
+  core, not by the pad ring (`signoff/pending`, `die_core_limited`).
+- Size. The chip synthesizes to about 78,500 cells (80,764 with the merged
+  RTL), over twice the plan's estimate of 32,000, under the locked bar of
+  96,000.
+- Verification. Mutant survivors 19 and 108 are argued equivalent, 27 and
+  91 are caught only by the internal-state checks, which sign-off's mutant
+  campaign does not count (`runs/internal_checks.rst`). The internal port
+  clock gate check was rewritten for the activity-driven gates.
 
 ## Tools
 
@@ -137,7 +119,7 @@ is read from `$PDK_ROOT/ihp-sg13g2` and the flow platform from
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off lock, design, bench and mutants; the flow through placement; the early sign-off check; the floorplan check and its bad case |
+| `bash .ci/run` | the test command: sign-off lock, design, bench, coverage and mutants; the internal-state checks; the transmit monitor and its bad case; the flow through placement; the early sign-off check; the floorplan check and its bad case |
 | `make bench` | sign-off lock, design and bench on the RTL |
 | `make model` | the Murphi models of the scheduling protocol |
 | `make place` | synthesis, floorplan, grid and placement into `build/flow/` |
@@ -148,6 +130,9 @@ is read from `$PDK_ROOT/ihp-sg13g2` and the flow platform from
 | `make floorplan-check` | the placed design against the floorplan and scan targets |
 | `make gating-check` | the share of flip-flops behind clock gates in the synthesized netlist, which must be at least 90% (`make gating-check-bad` shows it failing on a netlist with 60%) |
 | `make scan-check` | scan shift simulation of every chain on the placed netlist (`make scan-check-bad` shows it failing on a broken chain) |
+| `make internal-check` | the bench runs again with the checks bound inside the RTL: SRAM enables and their use, the defer rule, start port, open mask, port clock gate and grant slot (`runs/internal_checks.rst`) |
+| `make routing-check` | no signal wire or via above Metal5 on the routed database (`make routing-check-bad` shows it failing on a planted TopMetal1 wire) |
+| `make handoff` | the hand-off views of the final database into `build/handoff/` (`flow/handoff.mk`) |
 | `make reset-x`, `make power`, `make ir` | the project's own checks beside sign-off: no unknown control output after reset, power ratios of the three workloads, IR-drop maps (`doc/checks.rst`; each has a `-bad` target that shows it failing) |
 
 `build/` is a link to a cache folder and is never committed.

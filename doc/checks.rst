@@ -283,9 +283,8 @@ start port         The copy adder starts at the slot timer's start        ``csw_
                    port is cut in at most seven passes in a row.
 open mask          An offer holds only outputs that were open when the    each ``csw_ingress``
                    port's selection started.
-port clock gate    A port's gate closes only in the cycle after the       each ``csw_ingress``
-                   taken bits of a pass, and no pass pulse is held while
-                   it is closed.
+port clock gate    No pass pulse is in flight while a port's gate is      each ``csw_ingress``
+                   closed.
 grant slot         A queued grant is ready from cycle 1 of the slot       ``csw_core``
                    after the slot of its trap, and never in that slot.
 =================  =====================================================  =====================

@@ -223,3 +223,22 @@ Not checked
   move the rounds off it.
 * The internal checks run on the RTL only, not on the netlists, and not in
   CI.
+
+Port clock gate after the activity-driven gates
+-----------------------------------------------
+
+The clock-gating changes merged afterwards (runs/power_gating_activity.rst)
+let a port's gate close in any cycle without a wake term. Survivor 91's
+mutant lived in the gate logic that they replaced, and the first rule of the
+port clock gate check, that the gate closes only after the taken bits of a
+pass, failed every run of the merged RTL in CI (``gate closed without the
+taken bits of a pass``). The rule was dropped, and the check keeps its
+second rule: no pass pulse is in flight while the gate is closed. The
+planted fault ``port_gate_closes_when_idle`` no longer applied to the new
+RTL; ``port_gate_without_pass_wake`` takes its place, a port 4 gate whose
+wake lacks the pass pulses. On c6544be with the rewritten check,
+``python3 tb/check_internal.py`` passes 12 of 12 runs, and the fault fails
+``workload`` and ``multicast`` with ``g_port[4].u_ingress.u_port_gate_check:
+gate closed with pass pulses 01000000000 in flight`` (130.32 and 132.32 us)
+while ``spi`` passes. Whether sign-off's mutant campaign on the merged RTL
+still leaves 91 as a survivor, under its new number, has not been run.

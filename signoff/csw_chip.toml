@@ -130,10 +130,10 @@ command = "python3 tb/check_internal.py --out build/fault_open multicast"
 says = "holds outputs closed at its selection"
 
 [[fault]]
-name = "port_gate_closes_when_idle"
-patch = "tests/cases/bench_faults/port_gate_closes_when_idle.patch"
-command = "python3 tb/check_internal.py --out build/fault_gate spi"
-says = "u_port_gate_check: gate closed without the taken bits of a pass"
+name = "port_gate_without_pass_wake"
+patch = "tests/cases/bench_faults/port_gate_without_pass_wake.patch"
+command = "python3 tb/check_internal.py --out build/fault_gate workload"
+says = "u_port_gate_check: gate closed with pass pulses"
 
 [[fault]]
 name = "late_window_to_cycle_1"

@@ -150,28 +150,24 @@ module csw_port_gate_check (
   input logic       clk,
   input logic       rst_n,
   input logic       port_clock_on,
-  input logic       taken_strobe,
   input logic [10:0] pulses
 );
 
   csw_check_log log = new($sformatf("%m"));
   logic         was_on;
-  logic         strobe_before;
 
+  // Count the closings and check that no pass pulse is in flight while
+  // the gate is closed. The gate closes in any cycle without a wake term,
+  // so its closings are no longer tied to the taken bits of a pass.
   always @(negedge clk) begin
     if (!rst_n) begin
       was_on = 1'b1;
-      strobe_before = 1'b0;
     end else begin
-      if (was_on && !port_clock_on) begin
+      if (was_on && !port_clock_on)
         csw_internal_pkg::gate_closings++;
-        if (!strobe_before)
-          log.report("gate closed without the taken bits of a pass");
-      end
       if (!port_clock_on && pulses != 11'h000)
         log.report($sformatf("gate closed with pass pulses %b in flight", pulses));
       was_on = port_clock_on;
-      strobe_before = taken_strobe;
     end
   end
 
@@ -466,7 +462,6 @@ bind csw_ingress csw_port_gate_check u_port_gate_check (
   .clk           (clk),
   .rst_n         (rst_n),
   .port_clock_on (port_clock_on),
-  .taken_strobe  (taken_strobe),
   .pulses        ({select_delay1, select_delay2, select_delay3, tag_read_delay, tag_issue_delay, taken_wait,
                    taken_arrive, taken_strobe})
 );

@@ -244,3 +244,36 @@ resistance: the upper trunk levels want a non-default rule of double
 width (the tree's nets run without one since global routing stopped with
 GRT-0228 when all 795 had it), and the estimate that the tree and the
 balance step use must be checked against the routed figure.
+
+Ninth pass to global routing
+----------------------------
+
+The merged RTL of a024e74 (the register unit's event gate enable, the reset
+bypass, the activity-driven port gates and the resolve gate, the forwarded
+transmit clock) went from synthesis to global routing at four threads on the
+same flow, with the balance step's leaf drivers of 7bc4d2e. It synthesizes
+to 80,764 cells.
+
+==========================================  ==============  ==============
+Figure                                      eighth pass     ninth pass
+==========================================  ==============  ==============
+``core_clk`` setup at placement             +0.008 ns       -0.122 ns, 7
+functional hold buffers at the tree         1,548           1,076
+setup after the tree's repair               +0.078 ns       -0.510 ns, 1
+flip-flop spread, clock script              0.995 ns        0.470 ns
+``core_clk`` latest flip-flop               3.809 ns        3.240 ns
+``core_clk`` insertion with the SRAMs       3.809 ns        3.570 ns
+global routing                              0 overflow      0 overflow, 661 s
+setup after sizing                          -1.200 ns, 192  -2.264 ns, 421
+setup after buffering                       -0.361 ns, 14   -1.481 ns, 40
+==========================================  ==============  ==============
+
+The clock figures are from ``make -f flow/flow.mk clocks-check`` on each
+tree. The ninth tree's insertion is set by an SRAM, which the tree stage
+clocks later by its slack; the latest flip-flop is at 3.240 ns. The register
+unit's gate enable no longer appears among the failing endpoints. The
+worst paths at global routing now run from ports 6 and 7's lookup request
+into the lookup unit's issue registers, 25 to 39 levels deep (-1.481 to
+-1.239 ns), and from port 5's offer into the switch gate's enable register
+at the clock entry (-0.573 ns). The lookup request arbitration is the next
+RTL change the reports call for; this pass was not routed further.

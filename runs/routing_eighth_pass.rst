@@ -277,3 +277,5 @@ into the lookup unit's issue registers, 25 to 39 levels deep (-1.481 to
 -1.239 ns), and from port 5's offer into the switch gate's enable register
 at the clock entry (-0.573 ns). The lookup request arbitration is the next
 RTL change the reports call for; this pass was not routed further.
+
+The picture `runs/layout_route_eighth.png` is `build/flow/route.png` of this pass, drawn by `flow/image.py` from `final.def`.

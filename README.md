@@ -8,7 +8,7 @@ recirculation lanes. An 8x8 crossbar moves each granted copy to its transmit
 port, where the header is replaced from the egress table and the HEC is
 regenerated. The chip is configured over SPI.
 
-<img src="runs/layout_route.png" alt="Routed chip, third pass: eight port buffers on the west beside a routing channel, tables at the ends of the centre column, pad ring" width="240">
+<img src="runs/layout_route_eighth.png" alt="Routed chip, eighth pass: eight port buffers on the west beside a routing channel, tables at the ends of the centre column, pad ring" width="240">
 
 ## Targets and results
 

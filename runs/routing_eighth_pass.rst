@@ -279,3 +279,32 @@ at the clock entry (-0.573 ns). The lookup request arbitration is the next
 RTL change the reports call for; this pass was not routed further.
 
 The picture `runs/layout_route_eighth.png` is `build/flow/route.png` of this pass, drawn by `flow/image.py` from `final.def`.
+
+Repair stage
+------------
+
+``flow/eco.tcl`` ran to its end on the routed database, with the parasitics
+of the sign-off run above (``ECO_SPEF_DIR``), at six threads in a copy of
+the build folder, in 52 minutes. It repairs setup by sizing and pin swaps,
+then hold with a margin of 0.03 ns, legalizes only the new and resized
+cells, and routes again every net whose pins changed:
+
+=========================================  ==================  ==================
+Figure, the stage's own timing             before              after
+=========================================  ==================  ==================
+``core_clk`` register setup                -1.168 ns, 988      -0.579 ns, 130
+total negative slack                       -272.6 ns           -11.7 ns
+hold, worst and failing endpoints          1,389 endpoints     388 endpoints
+cells added, resized                       --                  4,096, 434
+nets routed again                          --                  7,211
+routing violations                         --                  0 after 5 rounds
+nets over the antenna ratio                56 before its       6
+                                           antenna round
+=========================================  ==================  ==================
+
+The timing before the stage is on the sign-off parasitics, and after it on
+those for the old nets and an estimate for the new ones. Hold repair
+stopped with RSZ-0064 at -1.125 ns on scan links between the receive FIFO
+registers of port 4 (``memory[70]_reg/SCD``), where the routed ``rx_clk``
+tree spreads its registers by 2.99 ns. As the routing stage does, the stage
+ends with an error when antenna nets are left, after writing its databases.

@@ -285,7 +285,7 @@ Repair stage
 
 ``flow/eco.tcl`` ran to its end on the routed database, with the parasitics
 of the sign-off run above (``ECO_SPEF_DIR``), at six threads in a copy of
-the build folder, in 52 minutes. It repairs setup by sizing and pin swaps,
+the build folder, in 50 minutes. It repairs setup by sizing and pin swaps,
 then hold with a margin of 0.03 ns, legalizes only the new and resized
 cells, and routes again every net whose pins changed:
 

@@ -308,3 +308,31 @@ stopped with RSZ-0064 at -1.125 ns on scan links between the receive FIFO
 registers of port 4 (``memory[70]_reg/SCD``), where the routed ``rx_clk``
 tree spreads its registers by 2.99 ns. As the routing stage does, the stage
 ends with an error when antenna nets are left, after writing its databases.
+
+Sign-off after the repair stage
+-------------------------------
+
+The same ``signoff run --only`` on the repaired database, in a checkout of
+933c7f8 over the repair stage's build folder (``build/signoff/nodecks``):
+
+====================================  ==================  ==================
+Figure                                routed              repaired
+====================================  ==================  ==================
+setup, func, slow                     -2.511 ns, 1,140    -2.300 ns, 539
+setup without the gate enable         see the repair      the register unit's
+                                      stage's table       gate enable binds
+transmit pins, slow setup             -0.101 ns, 4        -0.090 ns, 4
+hold, func, slow                      -1.413 ns, 378      -1.103 ns, 102
+hold, func, fast                      -0.909 ns, 1,357    -0.776 ns, 385
+antenna nets                          10                  6
+pins over slew / capacitance, slow    39 / 24             38 / 22
+clock pins over 150 ps at typical     179                 169
+receive pin-register spread           0.540 ns            0.544 ns
+routing                               pass                pass
+====================================  ==================  ==================
+
+The worst setup path is still the register unit's clock-gate enable
+(``_116663_/GATE``), which the merged RTL forms from flops. The clock
+script with the sign-off SPEF reads ``core_clk`` insertion 5.061 ns and
+``rx_clk`` 4.868 ns, and the routing-layer check passes (3,521,699 shapes
+and vias).

@@ -43,7 +43,7 @@ Figures are from the commit and run named in each row; runs/ has the records.
 | Global routing | no overflow | 0 overflowing edges in 705 s, Metal2 46.5%, Metal5 11.0% | eighth pass, `runs/routing_eighth_pass.rst` |
 | Setup after global routing, `core_clk` | met | eighth pass: -0.361 ns on 14 register endpoints; the register unit's clock-gate enable -2.001 ns (+0.239 ns with the enable from flops, afea947) | eighth pass, `runs/routing_eighth_pass.rst`; `runs/rtl_register_events.rst` |
 | Detailed routing | no violation, within about 90 minutes | eighth pass: 0 violations after 7 rounds in 1 h 03 min at 10 threads (seventh pass: 51 left after 3 h 42 min at 14); 10 antenna nets left after the antenna round | eighth pass, `make -f flow/flow.mk final`, `runs/routing_eighth_pass.rst` |
-| Full sign-off on the GDS | SIGNOFF PASS | eighth pass without the decks: routing passes for the first time; antenna (10 nets), slack, clocks and electrical open; goals unjudged without the bench in the run; the other 19 reported checks pass. Decks on its GDS: see `runs/routing_eighth_pass.rst` | eighth pass, `signoff run --only` all but bench and decks, `runs/routing_eighth_pass.rst` |
+| Full sign-off on the GDS | SIGNOFF PASS | eighth pass after its repair stage, without the bench and decks: routing passes; antenna (6 nets), slack (setup -2.300 ns on 539 endpoints, hold -0.776 ns on 385 at fast), clocks and electrical open; the other reported checks pass | eighth pass, `signoff run --only` all but bench and decks, `runs/routing_eighth_pass.rst` |
 
 ## Status
 
@@ -78,17 +78,19 @@ from a report or a review, recorded in `runs/`.
 
 Open, with the reason:
 
-- Timing. On the routed eighth pass setup misses by 2.511 ns at the
-  register unit's clock-gate enable, which the RTL now forms from flops,
-  and on 1,140 endpoints in all; hold misses on 1,357 endpoints at fast. The
-  repair stage `flow/eco.tcl` ran on it (`runs/routing_eighth_pass.rst`).
+- Timing. The repair stage `flow/eco.tcl` ran to its end on the routed
+  eighth pass. After it setup misses by 2.300 ns at the register unit's
+  clock-gate enable, which the RTL now forms from flops, and on 539
+  endpoints in all (1,140 before); hold misses on 385 endpoints at fast
+  (1,357 before) (`runs/routing_eighth_pass.rst`). At the ninth pass's
+  global routes the lookup request paths bind (-1.481 ns).
 - Clocks. Routed insertion is 5.074 ns for `core_clk` and 4.893 ns for
   `rx_clk` against 3.5 ns, 179 clock pins see more than 150 ps of slew at
   typical, and the receive pin registers spread 0.540 ns against 0.5 ns.
 - Power. Idle and 25% unicast are 18.8% and 45.4% of full load at the tree
   of the clock-gating changes, against 15% and 40%; routed, the clock
   network is half of full-load power.
-- Antennas. 10 nets are left after the routing stage's antenna round.
+- Antennas. 6 nets are left after the repair stage's antenna round.
 - Electrical. 39 pins over their slew and 24 over their capacitance at slow
   on the routed eighth pass.
 - Transmit pins. With the forwarded clock the tree gives +0.148 ns of

@@ -336,3 +336,14 @@ The worst setup path is still the register unit's clock-gate enable
 script with the sign-off SPEF reads ``core_clk`` insertion 5.061 ns and
 ``rx_clk`` 4.868 ns, and the routing-layer check passes (3,521,699 shapes
 and vias).
+
+Power of the ninth pass at global routing
+-----------------------------------------
+
+``scripts/check_power.py`` on the ninth pass's global-route database
+(typical corner, placement parasitics): full load 45.265 mW of standard
+cells (clock network 16.061 mW), idle 9.218 mW (clock network 5.097 mW),
+25% unicast 21.270 mW. Idle is 20.4% and 25% unicast 47.0% of full load,
+against 18.8% and 45.4% at the tree of 24cdf8a without the balance cells
+(runs/power_gating_activity.rst): the delay cells behind the gates cost
+about 0.9 mW of clock power in idle there. Both limits are still missed.

@@ -34,8 +34,8 @@ Figures are from the commit and run named in each row; runs/ has the records.
 | Flip-flops behind clock gates | at least 90% | 97.2% (15,944 of 16,411) in the synthesized netlist | bdba7be, `make gating-check`, `runs/power_idle.rst` |
 | Scan chains | 8, balanced to one flop, shift at 25 MHz | with the reset synchronizers on them, 8 chains of 2067 and 2066 flops, each shifted out after exactly its length at placement; on the routed eighth pass (synchronizers off the chains) 2064 and 2063 | 14175bc, `runs/rtl_reset_bypass.rst`; eighth pass, `scan_shift.py` on `final.v`, `runs/routing_eighth_pass.rst` |
 | No control output unknown after reset | none | 0 of 125 | bdba7be, `make reset-x`, `runs/power_idle.rst` |
-| Idle standard-cell power | at most 15% of full load | 18.8% at the tree of 24cdf8a with the clock-gating changes (placement parasitics): missed; routed eighth pass (RTL without them): 24.7%, 28.27 mW of 58.68 mW full-load power in the clock network | 24cdf8a, `make power`, `runs/power_gating_activity.rst`; eighth pass, `runs/routing_eighth_pass.rst` |
-| 25% unicast standard-cell power | at most 40% of full load | 45.4% at the tree of 24cdf8a: missed; routed eighth pass: 58.9% | same runs |
+| Idle standard-cell power | at most 15% of full load | 18.8% at the tree of 24cdf8a with the clock-gating changes, 20.4% at the ninth pass's global routes with the balanced tree (placement parasitics): missed; routed eighth pass (RTL without them): 24.7%, 28.27 mW of 58.68 mW full-load power in the clock network | 24cdf8a, `make power`, `runs/power_gating_activity.rst`; eighth pass, `runs/routing_eighth_pass.rst` |
+| 25% unicast standard-cell power | at most 40% of full load | 45.4% at the tree of 24cdf8a, 47.0% at the ninth pass's global routes: missed; routed eighth pass: 58.9% | same runs |
 | Static IR drop | 1.6% at full load, 2% at 1.25 times | routed eighth pass: VDD 1.15% and 1.44%, VSS 0.86% and 1.08% | eighth pass, `scripts/check_ir.py` on `final.odb`, `runs/routing_eighth_pass.rst` |
 | Clock insertion delay | at most 3.5 ns | routed eighth pass, sign-off SPEF: `core_clk` 5.074 ns, `rx_clk` 4.893 ns (missed); at its tree 3.809 ns. Flip-flop spread at the tree 0.995 ns (1.516 ns on the seventh pass) with the latency-matched gates; 0.470 ns at the tree of the merged RTL (a024e74) | eighth pass, `make -f flow/flow.mk clocks-check`, `runs/routing_eighth_pass.rst` |
 | Transmit data at the pins, slow and fast | 4.0 ns setup budget, falling-data hold, 0.2 ns kept on each side at sign-off | tree with `tx_clk_out` forwarded from it: setup +0.148 ns, falling hold +0.197 ns with six delay stages and a trim stage (under 0.2 ns); routed third pass with `tx_clk_out` from its pad: setup -1.041 ns; routed eighth pass with `tx_clk_out` from its pad and four stages: setup -0.101 ns, falling hold +0.251 ns at fast | c544e64, `make -f flow/flow.mk ports`, `runs/transmit_clock_forwarding.rst`; third pass, `runs/routing_third_pass.rst`; eighth pass, `runs/routing_eighth_pass.rst` |

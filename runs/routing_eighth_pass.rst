@@ -331,7 +331,10 @@ receive pin-register spread           0.540 ns            0.544 ns
 routing                               pass                pass
 ====================================  ==================  ==================
 
-The worst setup path is still the register unit's clock-gate enable
+The run ended ``SIGNOFF PARTIAL``: 19 checks pass, among them routing,
+equivalence, gate-level simulation (24 of 24), power and IR, and antenna,
+slack, clocks and electrical are open, each on its pending row. The worst
+setup path is still the register unit's clock-gate enable
 (``_116663_/GATE``), which the merged RTL forms from flops. The clock
 script with the sign-off SPEF reads ``core_clk`` insertion 5.061 ns and
 ``rx_clk`` 4.868 ns, and the routing-layer check passes (3,521,699 shapes
@@ -347,3 +350,11 @@ cells (clock network 16.061 mW), idle 9.218 mW (clock network 5.097 mW),
 against 18.8% and 45.4% at the tree of 24cdf8a without the balance cells
 (runs/power_gating_activity.rst): the delay cells behind the gates cost
 about 0.9 mW of clock power in idle there. Both limits are still missed.
+
+Layout decks
+------------
+
+``signoff run signoff/csw_chip.toml -j 4 --only drc,lvs`` on the GDS of
+the routed database before the repair stage (fill, seal ring and metal
+fill, ``build/signoff/decks``): LVS passes 25 of 25 items in 3,901 s, with
+the SRAMs, pads and bond pads as the kit's black boxes.

@@ -15,8 +15,13 @@ top_name = "csw_chip"
 # what is left, 0.42 um from each other, from the kit's squares and from the
 # layer's own metal (MxFil.a1, MxFil.b), and 1 um off the TRANS marker
 # (MxFil.d). The grid origin is chosen in each free polygon, so a channel
-# between routes takes a row of squares wherever one fits.
-spacing = 0.42
+# between routes takes a row of squares wherever one fits. Each placement is
+# then moved to the 5 nm drawing grid: left where the fill put it, the
+# eighth pass's squares broke metal3_filler_Offgrid and its Metal4 and
+# Metal5 twins 10,284 times. The spacing is 0.43 um so that the move of at
+# most 2.5 nm on each axis keeps 0.42 um.
+spacing = 0.43
+grid = 0.005
 square_sizes = (2.0, 1.0)
 metal_layers = {"Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 
@@ -66,6 +71,14 @@ for name, number in metal_layers.items():
         before = top.child_instances()
         top.fill_region(free, cell.cell_index(), footprint, None, None, db.Vector(), remaining, db.Box())
         count = top.child_instances() - before
+        step = micron(grid)
+        for instance in top.each_inst():
+            if instance.cell_index != cell.cell_index():
+                continue
+            shift = instance.trans.disp
+            snapped = db.Vector(step * round(shift.x / step), step * round(shift.y / step))
+            if snapped != shift:
+                instance.transform(db.Trans(snapped - shift))
         placed += count * size * size
         free = remaining
         print(f"{name}: {count} squares of {size:.1f} um")

@@ -358,3 +358,28 @@ Layout decks
 the routed database before the repair stage (fill, seal ring and metal
 fill, ``build/signoff/decks``): LVS passes 25 of 25 items in 3,901 s, with
 the SRAMs, pads and bond pads as the kit's black boxes.
+
+DRC fails in 3 of 8 items, in 4,518 s. The front-end filler at the seal
+ring's corner and Metal2's global density, which the third pass's GDS
+missed, no longer appear, and the 800 um windows of Metal4 and Metal5 pass:
+
+=======================  ======================================================
+Rule                     Result
+=======================  ======================================================
+M2Fil.h, M3Fil.h         7 windows of 800 um each under 25% (third pass: 11 and
+                         10, with 6 on Metal4 and 11 on Metal5)
+metal3/4/5_filler_       2,600, 3,676 and 4,008 edges of fill squares off the
+Offgrid                  5 nm drawing grid
+=======================  ======================================================
+
+The off-grid edges are those of ``flow/metal_fill.py``, which let KLayout's
+``fill_region`` choose each polygon's grid origin. A KLayout count of the
+fill shapes on the GDS found 650, 919 and 1,002 squares with an edge off
+the grid on Metal3, Metal4 and Metal5 (each with four such edges, the
+deck's figures). The script now moves every placement to the 5 nm grid, at
+a spacing of 0.43 um so that the move keeps 0.42 um. Run again on this
+pass's filled GDS before its own step, it left 0 squares off the grid on
+Metal2 to Metal5, with 1% to 2% less added fill (Metal3 93,441 against
+94,904 um2). The decks were not run again on that GDS. The remaining
+window misses are in the core's logic, where the gaps between routes are
+too narrow for a square.

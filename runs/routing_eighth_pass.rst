@@ -379,7 +379,7 @@ the grid on Metal3, Metal4 and Metal5 (each with four such edges, the
 deck's figures). The script now moves every placement to the 5 nm grid, at
 a spacing of 0.43 um so that the move keeps 0.42 um. Run again on this
 pass's filled GDS before its own step, it left 0 squares off the grid on
-Metal2 to Metal5, with 1% to 2% less added fill (Metal3 93,441 against
-94,904 um2). The decks were not run again on that GDS. The remaining
+Metal2 to Metal5, with 1% to 4% less added fill (Metal3 93,441 against
+96,937 um2). The decks were not run again on that GDS. The remaining
 window misses are in the core's logic, where the gaps between routes are
 too narrow for a square.

@@ -43,7 +43,7 @@ Figures are from the commit and run named in each row; runs/ has the records.
 | Global routing | no overflow | 0 overflowing edges in 705 s, Metal2 46.5%, Metal5 11.0% | eighth pass, `runs/routing_eighth_pass.rst` |
 | Setup after global routing, `core_clk` | met | eighth pass: -0.361 ns on 14 register endpoints; the register unit's clock-gate enable -2.001 ns (+0.239 ns with the enable from flops, afea947) | eighth pass, `runs/routing_eighth_pass.rst`; `runs/rtl_register_events.rst` |
 | Detailed routing | no violation, within about 90 minutes | eighth pass: 0 violations after 7 rounds in 1 h 03 min at 10 threads (seventh pass: 51 left after 3 h 42 min at 14); 10 antenna nets left after the antenna round | eighth pass, `make -f flow/flow.mk final`, `runs/routing_eighth_pass.rst` |
-| Full sign-off on the GDS | SIGNOFF PASS | eighth pass after its repair stage, without the bench and decks: routing passes; antenna (6 nets), slack (setup -2.300 ns on 539 endpoints, hold -0.776 ns on 385 at fast), clocks and electrical open; the other reported checks pass | eighth pass, `signoff run --only` all but bench and decks, `runs/routing_eighth_pass.rst` |
+| Full sign-off on the GDS | SIGNOFF PASS | eighth pass after its repair stage, without the bench and decks: routing passes; antenna (6 nets), slack (setup -2.300 ns on 539 endpoints, hold -0.776 ns on 385 at fast), clocks and electrical open; the other reported checks pass; decks on its GDS before the repair: LVS 25 of 25, DRC fails on 7 Metal2 and 7 Metal3 density windows and off-grid fill | eighth pass, `signoff run --only` all but bench and decks and `--only drc,lvs`, `runs/routing_eighth_pass.rst` |
 
 ## Status
 
@@ -96,8 +96,10 @@ Open, with the reason:
 - Transmit pins. With the forwarded clock the tree gives +0.148 ns of
   setup and +0.197 ns of falling-data hold, under the 0.2 ns each that the
   specification asks at sign-off; no routed pass has the change yet.
-- Fill density. The decks on the third pass's GDS missed Metal2 density and
-  800 um windows; the eighth pass's deck run is recorded in its record.
+- Layout decks. On the eighth pass's GDS LVS passes 25 of 25; DRC misses 7
+  windows of 800 um on Metal2 and 7 on Metal3 and found 10,284 fill edges off
+  the 5 nm grid, which `flow/metal_fill.py` now snaps (not yet run through
+  the decks).
 - Die. The frozen outline meets the die-area goal, but the die is set by the
   core, not by the pad ring (`signoff/pending`, `die_core_limited`).
 - Size. The chip synthesizes to about 78,500 cells (80,764 with the merged

@@ -383,3 +383,20 @@ Metal2 to Metal5, with 1% to 4% less added fill (Metal3 93,441 against
 96,937 um2). The decks were not run again on that GDS. The remaining
 window misses are in the core's logic, where the gaps between routes are
 too narrow for a square.
+
+Hand-off views
+--------------
+
+``make handoff JOBS=4`` in a checkout of 3abf486's predecessor (c6544be's
+tree) over this pass's routed database before the repair stage and its
+GDS, with the SPEF of the sign-off run above (``HANDOFF_SPEF_RUN``), built
+every view into ``build/handoff/`` in about 25 minutes: the netlist with
+and without pads, the per-mode SDC (each read back with every name
+matched), the LEF abstract and the list of 94 pads, Liberty models at the
+slow, typical and fast corners (one corner a session), the SPEF of the
+three corners, the GDS, the power reports and the IR maps. The power
+reports give idle 24.7% and 25% unicast 58.9% (missed), and the IR maps
+VDD 1.15% and 1.44%, VSS 0.86% and 1.08% at full load and 1.25 times
+(met). The maps are ``runs/ir_eighth_*.png``, with the six feed points of
+each rail marked. These views are of the RTL of 8a49a34, not of the merged
+RTL, and of the database before the repair stage.

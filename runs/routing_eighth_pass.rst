@@ -387,8 +387,8 @@ too narrow for a square.
 Hand-off views
 --------------
 
-``make handoff JOBS=4`` in a checkout of 3abf486's predecessor (c6544be's
-tree) over this pass's routed database before the repair stage and its
+``make handoff JOBS=4`` in a checkout of 4558154 over this pass's routed
+database before the repair stage and its
 GDS, with the SPEF of the sign-off run above (``HANDOFF_SPEF_RUN``), built
 every view into ``build/handoff/`` in about 25 minutes: the netlist with
 and without pads, the per-mode SDC (each read back with every name

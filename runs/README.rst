@@ -77,10 +77,21 @@ clock tree, events       -0.090 ns  -0.1 ns    --         --        --         -
 detailed place, merged   -0.735 ns  -2.3 ns    -0.375 ns  --        --         1.940 mm2  afea947    2026-12-21  rtl_reset_bypass.rst
 clock tree, merged       -0.986 ns  -1.0 ns    --         --        --         --         afea947    2026-12-21  rtl_register_events.rst
 global route, merged     -2.948 ns  -13.0 ns   --         0         --         --         afea947    2026-12-21  rtl_register_events.rst
+detailed place, eighth   +0.008 ns  0.0 ns     --         --        --         --         3f83ffb    2026-12-21  routing_eighth_pass.rst
+clock tree, eighth       +0.078 ns  0.0 ns     --         --        --         --         933c7f8    2026-12-21  routing_eighth_pass.rst
+global route, eighth     -0.361 ns  -2.4 ns    --         0         --         --         933c7f8    2026-12-21  routing_eighth_pass.rst
+detailed route, eighth   --         --         --         --        0          --         933c7f8    2026-12-21  routing_eighth_pass.rst
+routed, sign-off, 8th    -2.511 ns  -319.1 ns  -0.909 ns  --        0          --         933c7f8    2026-12-21  routing_eighth_pass.rst
+repair stage, eighth     -2.300 ns  -146.3 ns  -0.776 ns  --        0          --         933c7f8    2026-12-21  routing_eighth_pass.rst
+detailed place, ninth    -0.122 ns  -0.4 ns    --         --        --         --         a024e74    2026-12-21  routing_eighth_pass.rst
+clock tree, ninth        -0.510 ns  -0.5 ns    --         --        --         --         a024e74    2026-12-21  routing_eighth_pass.rst
+global route, ninth      -1.481 ns  -24.2 ns   --         0         --         --         a024e74    2026-12-21  routing_eighth_pass.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The seventh pass's detailed-route row is the count after its twelfth round, with the run
-unfinished. The global placement area is the placer's own figure (cells and buffers as
+unfinished. The eighth pass's sign-off rows are of all endpoints with the sign-off SPEF
+(setup at slow, hold at fast), so their worst setup is the register unit's clock-gate
+enable. The global placement area is the placer's own figure (cells and buffers as
 placed). The ``map`` placement was a comparison run, so its overflow and area
 were not kept. The row marked 4 is ``&nf`` with the four-input NAND, NOR, AND
 and OR cells withheld from the mapper. The gating row reached 92.1% of

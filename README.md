@@ -72,6 +72,9 @@ port gates and a per-pass gate for the copy network and resolve loop
 (`runs/power_gating_activity.rst`), and `tx_clk_out` forwarded from the
 transmit tree beside its launch registers (`runs/transmit_clock_forwarding.rst`).
 The architecture changes among them were reviewed first (`doc/design_review.rst`).
+`make handoff` built every hand-off view from the eighth pass's routed
+database (netlists, per-mode SDC, LEF abstract, Liberty models at three
+corners, SPEF, GDS, power reports and IR maps, `runs/ir_eighth_*.png`).
 A ninth pass of the merged RTL (a024e74) has been taken to global routing
 only. The RTL was frozen at bdba7be, and every change since has its reason
 from a report or a review, recorded in `runs/`.
@@ -96,6 +99,8 @@ Open, with the reason:
 - Transmit pins. With the forwarded clock the tree gives +0.148 ns of
   setup and +0.197 ns of falling-data hold, under the 0.2 ns each that the
   specification asks at sign-off; no routed pass has the change yet.
+- Release. No release run and no `v1.0` tag yet: the views above are of the
+  eighth pass, whose RTL predates the merged changes.
 - Layout decks. On the eighth pass's GDS LVS passes 25 of 25; DRC misses 7
   windows of 800 um on Metal2 and 7 on Metal3 and found 10,284 fill edges off
   the 5 nm grid, which `flow/metal_fill.py` now snaps (not yet run through

@@ -24,12 +24,15 @@ module csw_lookup (
   input  logic             scan_en
 );
 
+  logic [7:0]  waiting;
+  logic        any_waiting;
   logic [2:0]  pointer;
   logic [15:0] doubled;
   logic [7:0]  rotated_first;
   logic [2:0]  chosen_index;
+  logic [7:0]  chosen;
   logic [15:0] chosen_vci;
-  logic        any_lookup;
+  logic        any_grant;
   logic        spi_serve;
   logic        spi_busy;
   logic        ack_delay;
@@ -67,9 +70,22 @@ module csw_lookup (
   logic [8:0]  result_base;
   logic        result_high_priority;
 
-  // pick a lookup round robin, starting after the last one granted
-  assign doubled = {lookup_req, lookup_req} >> pointer;
-  assign any_lookup = lookup_req != 8'h00;
+  // Keep each request that was up and not granted in a flop of this unit.
+  // The requests come from the port strips along the west edge, so the
+  // choice and the data mux work on these flops, and a live request passes
+  // only through the grant gate.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= '0;
+    end else begin
+      waiting <= lookup_req & ~lookup_grant;
+    end
+  end
+
+  assign any_waiting = waiting != 8'h00;
+
+  // pick a waiting request round robin, starting after the last one granted
+  assign doubled = {waiting, waiting} >> pointer;
 
   always_comb begin
     rotated_first = '0;
@@ -89,27 +105,32 @@ module csw_lookup (
     end
   end
 
-  assign chosen_vci = lookup_vci[chosen_index];
-
   always_comb begin
-    lookup_grant = '0;
-    if (any_lookup) begin
-      lookup_grant[chosen_index] = 1'b1;
+    chosen = '0;
+    if (any_waiting) begin
+      chosen[chosen_index] = 1'b1;
     end
   end
+
+  assign chosen_vci = lookup_vci[chosen_index];
+
+  // A port reset can withdraw a waiting request, so the grant also needs
+  // the live request. The cycle is then lost and the pointer stays.
+  assign lookup_grant = chosen & lookup_req;
+  assign any_grant = lookup_grant != 8'h00;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pointer <= '0;
-    end else if (any_lookup) begin
+    end else if (any_grant) begin
       pointer <= chosen_index + 3'd1;
     end
   end
 
-  // Serve a table access only in a cycle without a lookup. The unit waits
-  // one cycle after tbl_ack before it takes tbl_req again, so a request
-  // dropped in the cycle after the ack is not served twice.
-  assign spi_serve = tbl_req && !spi_busy && !any_lookup;
+  // Serve a table access only in a cycle without a waiting lookup. The unit
+  // waits one cycle after tbl_ack before it takes tbl_req again, so a
+  // request dropped in the cycle after the ack is not served twice.
+  assign spi_serve = tbl_req && !spi_busy && !any_waiting;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,10 +146,11 @@ module csw_lookup (
     end
   end
 
-  // Register the chosen access before it drives the table. The requests come
-  // from the eight port strips along the west edge, too far away to reach the
-  // macro's address pins in the same cycle. A lookup reads its own port's
-  // 32 entries at VCI[4:0], so ports never share a label.
+  // Register the chosen access before it drives the table, whose macro is
+  // at the north end. The lookup fields load whenever a request waits,
+  // because only issue_lookup makes them count, and this keeps the live
+  // requests off their enables. A lookup reads its own port's 32 entries at
+  // VCI[4:0], so ports never share a label.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_lookup <= 1'b0;
@@ -140,10 +162,10 @@ module csw_lookup (
       issue_vci_high <= '0;
       issue_vci_outside <= 1'b0;
     end else begin
-      issue_lookup <= any_lookup;
+      issue_lookup <= any_grant;
       issue_spi <= spi_serve;
       issue_we <= spi_serve && tbl_we;
-      if (any_lookup) begin
+      if (any_waiting) begin
         issue_address <= {chosen_index, chosen_vci[4:0]};
         issue_port <= chosen_index;
         issue_vpi <= lookup_vpi[chosen_index];

@@ -315,9 +315,10 @@ bench accepts either outcome and you must not rely on one.
 ==========================================  ====================================================
 Case                                        Outcome
 ==========================================  ====================================================
-SPI write to a connection table entry       Lookups go first. The write waits while any port
-while a lookup reads it                     requests a lookup, at most eight cycles in a row,
-                                            and is done in the first cycle without a request.
+SPI write to a connection table entry       Lookups go first. The write waits in every cycle
+while a lookup reads it                     that follows one in which a port requested a lookup
+                                            and was not granted, at most eight cycles in a row,
+                                            and is done in the first other cycle.
                                             A lookup granted before that cycle reads the old
                                             entry, and every later one reads the new entry. A
                                             cell is looked up a few ``core_clk`` cycles after

@@ -85,6 +85,45 @@ Tag bits  Field
 A buffer holds 36 cell slots of 14 words. Slot s occupies addresses 14s to
 14s+13. Addresses 504 to 511 are not used.
 
+Connection lookup
+-----------------
+
+The lookup unit lies at the north end of the core beside the connection
+table, and the ingress units that use it lie along the west edge. It serves
+one lookup per ``core_clk`` cycle. An ingress raises ``lookup_req`` at the
+edge after it takes the header word, and holds the request, VPI and VCI until
+it sees ``lookup_grant``. The unit keeps every request that was up and not
+granted in the cycle before in a register of its own, and picks among those
+round-robin, starting after the port granted last. The chosen port is
+granted only while its request is still up, because a receive-port reset can
+withdraw it. A cycle in which the chosen request was withdrawn is lost, and
+the pointer stays. A live request therefore passes only the grant gate on
+its way across the core, and the choice and the VPI and VCI multiplexer work
+from the unit's own registers.
+
+The table gives the cycles of an uncontended lookup, counted from the first
+cycle in which ``lookup_req`` is up. Each cycle that a request waits behind
+another adds one, so with all eight ports asking at once the last answer
+comes in cycle 12.
+
+=====  ================================================================
+Cycle  Step
+=====  ================================================================
+0      ``lookup_req``, VPI and VCI up at the unit
+1      request registered in the unit, round-robin choice,
+       ``lookup_grant`` to the chosen port
+2      table address registered, macro read
+3      macro output registered in the wrapper
+4      label compare
+5      ``lookup_done`` and the result at the ports
+6      result registered in the ingress, cell judged
+=====  ================================================================
+
+An SPI access to the table is taken only in a cycle in which no request
+waits in the unit's register, so it never delays a lookup. A new request
+does not hold it off in its first cycle, because the request cannot be
+granted before the next one.
+
 Slot and pass timing
 --------------------
 

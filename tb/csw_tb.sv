@@ -1724,10 +1724,10 @@ module csw_tb;
   // dropped without a count, and the lookups in flight must not be taken
   // for the first cells after the release.
   task automatic run_lookup_window_reset();
-    // The last SPI bit lands 120 ns after the cells start, so that the reset
-    // reaches the core while the header words queue for the lookup unit; in
-    // this bench 100 to 140 ns fall in that window.
-    localparam realtime LOOKUP_AIM_NS = 120.0;
+    // The last SPI bit lands 130 ns after the cells start, so that the reset
+    // reaches the core while port 0's lookup is under way, port 1 is being
+    // granted and the other headers still wait for the lookup unit.
+    localparam realtime LOOKUP_AIM_NS = 130.0;
     logic [31:0] id;
     realtime boundary;
     realtime written;

@@ -86,6 +86,7 @@ repair stage, eighth     -2.300 ns  -146.3 ns  -0.776 ns  --        0          -
 detailed place, ninth    -0.122 ns  -0.4 ns    --         --        --         --         a024e74    2026-12-21  routing_eighth_pass.rst
 clock tree, ninth        -0.510 ns  -0.5 ns    --         --        --         --         a024e74    2026-12-21  routing_eighth_pass.rst
 global route, ninth      -1.481 ns  -24.2 ns   --         0         --         --         a024e74    2026-12-21  routing_eighth_pass.rst
+synthesis, lookup        --         --         --         --        --         1.544 mm2  aeba3e3    2026-12-21  rtl_lookup_arbitration.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The seventh pass's detailed-route row is the count after its twelfth round, with the run

@@ -93,26 +93,26 @@ Figure (all six runs)                59a81e6         aeba3e3
 longest wait for the grant           8 cycles        9 cycles
 longest run of held requests         8 cycles        8 cycles
 SPI accesses held by a lookup        0               0
-requests withdrawn (``rx_reset``)    6               7
-lost choice cycles (``rx_reset``)    0               1
 ===================================  ==============  ==============
 
-The extra cycle matters nowhere else that was checked:
+The table lists the other places that the extra cycle could reach. Only
+the bench's aim for the receive reset needed a change.
 
 =============================  ===========================================================
 Place                          Finding
 =============================  ===========================================================
 tag write and queue slot       The tag is written once the last word is in, about 125
-                               cycles after the header word, so a result at cycle 12 is
-                               long early. Pin latency stays 2282 ns in every run.
+                               cycles after the header word, so a result at cycle 12
+                               comes long before it. Pin latency stays 2282 ns in every
+                               run.
 threshold discard              It is judged at the lookup result, now 8.3 ns later. The
                                reference model judges it at the header with a 120 to
                                180 ns bracket for the receive path, which was not derived
                                again. ``buffer_full`` stays within the model's tolerance.
-receive reset in the lookup    The 120 ns aim of ``rx_reset`` still lands while the
-window                         headers wait. Every port drops a cell with its request up,
-                               port 0 takes an orphan result, and one choice is lost to a
-                               withdrawn request.
+receive reset in the lookup    The bench aimed the reset 120 ns after the cells start.
+window                         With the extra cycle it reached the core while all eight
+                               requests still waited, so no port had a lookup under way.
+                               The aim is now 130 ns (below).
 SPI and table writes           The ordering rule in doc/interface.rst (Where requests
                                meet) now names held requests. No run makes an SPI access
                                wait behind a lookup, before or after the change.
@@ -125,6 +125,31 @@ Murphi models                  Neither model contains the lookup, since the pipe
 
 doc/spec.rst gains a Connection lookup section with the cycle table, and the
 planted fault ``shared_label_space.patch`` was moved to the new line numbers.
+
+The receive reset in the lookup window
+--------------------------------------
+
+``rx_reset`` sends one cell on every port at one line boundary and writes
+``RX_RESET`` so that the reset reaches the core while the headers queue for
+the lookup unit. The probe counted, per port, a reset drop with the request
+still up, one with the lookup under way (granted, result not yet back), and
+the results thrown away as orphans:
+
+==============  ===================  ===================  ====================
+Port            59a81e6, 120 ns      aeba3e3, 120 ns      e3dd9c0, 130 ns
+==============  ===================  ===================  ====================
+0               under way, orphan    request up, orphan   under way, orphan
+1               request up, orphan   request up           request up, orphan
+2 to 7          request up           request up           request up
+lost choices    0                    1                    1
+==============  ===================  ===================  ====================
+
+At 120 ns the reset that used to find port 0's lookup under way found all
+eight ports still asking, so the orphan path through ``lookup_waiting`` was
+no longer taken, though line and branch coverage could not show it, since
+both terms sit in one condition. At 130 ns the run again has a lookup under
+way, one granted in the reset cycle and six still asking, and the lost
+choice cycle of a withdrawn request is taken too.
 
 Results
 -------

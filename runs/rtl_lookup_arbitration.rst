@@ -156,19 +156,24 @@ Results
 
 The before column is main at 59a81e6, exported into the build folder and
 run with the same commands. Its ``lock`` check reads N/A there, because the
-export has no lock folder beside it.
+export has no lock folder beside it. The after column is e3dd9c0, whose RTL
+is that of aeba3e3. The bench, coverage, mutant and internal-check runs
+were made on both after commits and gave the same figures. The coverage and
+mutants ran in one command, ``signoff run signoff/csw_chip.toml -j 3 --only
+lock,design,bench,coverage,mutants``, on e3dd9c0.
 
 =====================  =======================  =======================  ======================================
-Figure                 Before (59a81e6)         After (aeba3e3)          Command
+Figure                 Before (59a81e6)         After (e3dd9c0)          Command
 =====================  =======================  =======================  ======================================
 bench                  17 of 17 items pass      17 of 17 items pass      ``make bench JOBS=3``
 throughput             7547 kcps                7547 kcps                same run (``+test=workload``)
 pin latency            2282 ns                  2282 ns                  same runs
 internal checks        not run                  12 of 12 runs pass       ``make internal-check JOBS=3``
 line coverage          99.770%, 1738 of 1742    99.771%, 1743 of 1747    ``signoff run signoff/csw_chip.toml -j
-                                                                         3 --only lock,design,bench,coverage``
+                                                                         3 --only
+                                                                         lock,design,bench,coverage,mutants``
 branch coverage        99.408%, 840 of 845      99.410%, 842 of 847      same run
-mutants, all           27 of 30                 27 of 30                 ``make mutants JOBS=3``
+mutants, all           27 of 30                 27 of 30                 same run
 mutants, control       19 of 20                 19 of 20                 same run
 survivors              11, 20, 28, 108          11, 20, 28, 108          same run
 planted faults         see below                9 of 10                  ``signoff run ... --only
@@ -182,7 +187,8 @@ flip-flops             16,560                   16,568                   same
 standard-cell area     1.5430 mm2               1.5436 mm2               same synthesis
 =====================  =======================  =======================  ======================================
 
-The before synthesis is the ninth pass's own ``1_synth.v``. The eight new
+The before synthesis is the ninth pass's own ``1_synth.v``, and the after
+one ran at aeba3e3 with ``FLOW_THREADS=3``. The eight new
 flip-flops are ``waiting``. The other units move by up to 187 cells between
 the two netlists, which comes from the mapper and from counting shared
 logic with the nearest register, since their RTL is unchanged. Every line
@@ -206,9 +212,10 @@ passes ``order`` and fails ``chip_reset``, in a build of the internal-check
 runner with the probe. The probe counts the cycles in which node 10 of the
 concentrator carries a lone lane copy on its upper input while it routes,
 which is where the fault acts. It finds none in ``order`` and one in
-``chip_reset`` (at 200.02 us), on both commits. The lane rounds of
-``order`` were aimed at this case before the clock-gating merges, and they
-no longer reach it. The entry stays as it is and is listed in
+``chip_reset`` (at 200.02 us), on both commits. The last record of all ten
+faults passing (rtl_register_events.rst) was made on a commit that did not
+yet have the clock-gating changes, which a024e74 merged with it. Which later change moved the lane rounds away from the
+case was not looked into. The entry stays as it is and is listed in
 signoff/pending.
 
 Not run

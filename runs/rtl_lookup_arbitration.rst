@@ -176,7 +176,7 @@ branch coverage        99.408%, 840 of 845      99.410%, 842 of 847      same ru
 mutants, all           27 of 30                 27 of 30                 same run
 mutants, control       19 of 20                 19 of 20                 same run
 survivors              11, 20, 28, 108          11, 20, 28, 108          same run
-planted faults         see below                9 of 10                  ``signoff run ... --only
+planted faults         see below                9 of 10, open            ``signoff run ... --only
                                                                          lock,design,bench,faults``
 lookup cells           430                      442                      ``scripts/count_units.py``
 lookup flip-flops      109                      117                      same
@@ -200,9 +200,10 @@ survivors are those of main and are not answered here.
 Planted fault that no longer fails its run
 ------------------------------------------
 
-The faults check failed one entry::
+The faults check failed one entry, first at aeba3e3 and again at 3ac58b3
+(the bench of e3dd9c0), where the pending row below makes it open::
 
-    FAIL  faults       9 of 10 items passed, 577 s
+    OPEN  faults       9 of 10 items passed, 610 s
             fail concentrator_node_10_swaps: no item of bench:run/test=order went from pass to fail
             (fail run/test=chip_reset: %Error: csw_grant_queue.sv:104: Assertion failed in
             csw_tb.dut.u_core.u_grant.g_output[6].u_queue: grant pushed into a full queue)

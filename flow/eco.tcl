@@ -52,6 +52,13 @@ foreach inst [$block getInsts] {
 set_output_delay -clock tx_clk_out -max -10.0 [get_ports {tx_data[*]}]
 set_output_delay -clock tx_clk_out -min 10.0 [get_ports {tx_data[*]}]
 global_route -start_incremental
+
+# Repair slew and capacitance first
+# Sign-off found 38 pins over their slew and 22 over their capacitance on the
+# eighth pass after this stage, among them SRAM data outputs over the
+# macro's 64 fF limit at fast, which the repairs on estimated parasitics had
+# passed.
+repair_design
 repair_timing -setup -setup_margin 0.0 -max_passes 5 -sequence "sizeup,swap"
 repair_timing -hold -hold_margin 0.03
 read_constraints constraints/csw_chip_func.sdc

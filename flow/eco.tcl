@@ -59,6 +59,53 @@ global_route -start_incremental
 # macro's 64 fF limit at fast, which the repairs on estimated parasitics had
 # passed.
 repair_design
+
+# Strengthen the drivers of clock pins with a slow edge
+# Sign-off wants at most 150 ps of clock slew at the typical corner. On the
+# eighth pass 169 clock pins missed it, up to 344 ps, mostly registers that a
+# sg13g2_slgcp_1 drives directly and leaves behind a sg13g2_buf_2. At the
+# slow corner loaded here a slew of 0.20 ns stands for that limit. A leaf
+# buffer is sized up, and a clock gate gets a sg13g2_buf_4 beside it in
+# front of all its loads.
+set clock_slew_limit 0.20
+set clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_drivers_sized 0
+set clock_drivers_buffered 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set worst 0.0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend loads $pin
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if {$worst <= $clock_slew_limit} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set index [lsearch $clock_buffer_sizes $master]
+  if {$index >= 0 && $index < [llength $clock_buffer_sizes] - 1} {
+    replace_cell [sta::find_instance [$inst getName]] [lindex $clock_buffer_sizes [expr {$index + 1}]]
+    incr clock_drivers_sized
+  } elseif {[string match sg13g2_*lgcp* $master]} {
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -net [sta::find_net [$net getName]] -load_pins $loads -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]] \
+      -buffer_name clock_slew_buffer -net_name clock_slew
+    incr clock_drivers_buffered
+  }
+}
+puts "8_eco: clock drivers sized up $clock_drivers_sized, clock gates buffered $clock_drivers_buffered"
 repair_timing -setup -setup_margin 0.0 -max_passes 5 -sequence "sizeup,swap"
 repair_timing -hold -hold_margin 0.03
 read_constraints constraints/csw_chip_func.sdc
@@ -99,7 +146,7 @@ set nets [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set nets [$net getName] $net
     }
   }

@@ -165,12 +165,19 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/8
 detailed_route -output_drc $build/8_eco_route_drc.rpt -droute_end_iter 24 -verbose 1
 
 # Repair antennas on the new routes, and route again
-if {[check_antennas -report_file $build/8_eco_antennas_before.rpt]} {
-  if {[catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10} message]} {
-    puts "8_eco: antenna repair stopped: $message"
-  } else {
-    detailed_route -output_drc $build/8_eco_route_drc.rpt -droute_end_iter 16 -verbose 1
+# The routes around the diodes can break the rule on other nets: on the
+# eighth pass one round took 56 nets to 0 by the repair's own count and the
+# routing after it left 6, so the rounds go on while nets remain, up to
+# three. A routed source takes one repair iteration a round (GRT-0121).
+for {set round 1} {$round <= 3} {incr round} {
+  if {![check_antennas -report_file $build/8_eco_antennas_round$round.rpt]} {
+    break
   }
+  if {[catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10} message]} {
+    puts "8_eco: antenna repair round $round stopped: $message"
+    break
+  }
+  detailed_route -output_drc $build/8_eco_route_drc.rpt -droute_end_iter 16 -verbose 1
 }
 
 # Time the result on this session's parasitics: the sign-off extraction of

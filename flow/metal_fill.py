@@ -24,6 +24,9 @@ spacing = 0.43
 grid = 0.005
 square_sizes = (2.0, 1.0)
 metal_layers = {"Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+polygon_layers = ("Metal2", "Metal3")
+polygon_width = 1.02
+tile = 100.0
 
 layout = db.Layout()
 layout.read(gds_in)
@@ -82,6 +85,49 @@ for name, number in metal_layers.items():
         placed += count * size * size
         free = remaining
         print(f"{name}: {count} squares of {size:.1f} um")
+
+    # Fill what is left at least 1 um wide with polygons
+    # Squares on a raster still left the centre column's 800 um windows at
+    # 22% to 23% on Metal2 and Metal3 on the eighth pass, while about a
+    # tenth of each such window was free and at least 1 um wide between the
+    # routes. The free space is taken again around everything placed, opened
+    # to 1.02 um, shrunk by 5 nm and moved onto the 5 nm grid, which keeps
+    # the width and the spacing. Pieces that an opening leaves closer than
+    # the spacing, across a neck or a notch, are dropped. The work goes tile
+    # by tile, each tile's pieces kept half the spacing inside its edges,
+    # because on the whole chip the free space of Metal3 is one polygon with
+    # a hole for every route and took over 25 minutes without finishing.
+    if name in polygon_layers:
+        count = 0
+        dropped_count = 0
+        area = 0.0
+        layers = [layout.find_layer(number, datatype) for datatype in (0, 2, 22, 23, 24)]
+        layers = [index for index in layers if index is not None]
+        bounds = frame.bbox()
+        step = micron(tile)
+        margin = micron(spacing + 1.0)
+        for x in range(bounds.left, bounds.right, step):
+            for y in range(bounds.bottom, bounds.top, step):
+                box = db.Box(x, y, min(x + step, bounds.right), min(y + step, bounds.top))
+                reach = box.enlarged(margin, margin)
+                taken = db.Region()
+                for index in layers:
+                    taken.insert(top.begin_shapes_rec_touching(index, reach))
+                inner = db.Region(box.enlarged(-micron(spacing / 2), -micron(spacing / 2)))
+                room = (frame & inner) - taken.sized(micron(spacing)) - trans.sized(micron(1.0)) - no_metal_fill
+                opening = micron(polygon_width / 2)
+                polygons = room.sized(-opening).sized(opening).sized(-micron(grid)).snapped(micron(grid), micron(grid))
+                polygons = polygons.with_area(micron(polygon_width) ** 2, None, False)
+                close = polygons.space_check(micron(0.42)).polygons(1)
+                narrow = polygons.width_check(micron(1.0)).polygons(1)
+                dropped = polygons.interacting(close + narrow)
+                polygons -= dropped
+                top.shapes(target).insert(polygons)
+                count += polygons.count()
+                dropped_count += dropped.count()
+                area += polygons.area() * dbu * dbu
+        placed += area
+        print(f"{name}: {count} polygons, {area:.0f} um2, {dropped_count} dropped for spacing or width")
     print(f"{name}: {placed:.0f} um2 of fill in {time.time() - start:.0f} s")
 
 layout.write(gds_out)

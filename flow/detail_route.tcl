@@ -38,7 +38,7 @@ while {[check_antennas -report_file $build/7_antennas.rpt] && $rounds < $antenna
     break
   }
   detailed_route -output_drc $build/7_route_drc.rpt \
-    -droute_end_iter 16 -verbose 1
+    -droute_end_iter 8 -verbose 1
   incr rounds
 }
 

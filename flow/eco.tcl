@@ -162,7 +162,16 @@ dict for {name net} $nets {
 puts "8_eco: $rerouted nets routed again"
 global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $build/8_eco_congestion.rpt
-detailed_route -output_drc $build/8_eco_route_drc.rpt -droute_end_iter 24 -verbose 1
+# Route in calls of eight rounds, as the routing stage does: from the ninth
+# round on the router can run a single worker for over half an hour.
+for {set call 1} {$call <= 3} {incr call} {
+  detailed_route -output_drc $build/8_eco_route_drc.rpt -droute_end_iter 8 -verbose 1
+  set left [detailed_route_num_drvs]
+  puts "8_eco: routing call $call left $left violations"
+  if {!$left} {
+    break
+  }
+}
 
 # Repair antennas on the new routes, and route again
 # The routes around the diodes can break the rule on other nets: on the
@@ -177,7 +186,7 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "8_eco: antenna repair round $round stopped: $message"
     break
   }
-  detailed_route -output_drc $build/8_eco_route_drc.rpt -droute_end_iter 16 -verbose 1
+  detailed_route -output_drc $build/8_eco_route_drc.rpt -droute_end_iter 8 -verbose 1
 }
 
 # Time the result on this session's parasitics: the sign-off extraction of

@@ -194,7 +194,9 @@ kept in its tag word.
 
 A cell whose last word and tag are written before cycle 114 of slot n is
 queued at cycle 114, where the selection for pass 0 of slot n+1 starts. Its
-stamp is n.
+stamp is n. Note that a port takes part in that selection only if it already
+owed a copy before the cell was queued (Clock gating). A cell queued at a
+port that owed nothing is therefore first offered in pass 1 of slot n+1.
 
 A slot is freed only when it is allocated, queued, owes nothing and its count
 is zero, or when the cell is discarded while it is being assembled. A slot

@@ -284,6 +284,50 @@ module csw_defer_check (
 
 endmodule
 
+// Concentrator node 10 reached with a lone upper lane copy that must stay
+module csw_concentrator_reach (
+  input logic             clk,
+  input logic             rst_n,
+  input logic             concentrating,
+  input logic [3:0]       step,
+  input logic [15:0]      lane,
+  input logic [15:0][2:0] rank
+);
+
+  localparam int NODE = 10;
+  localparam int FIRST_STAGE_STEP = 11;
+
+  int reached[3];
+
+  // Count the steps in which only the upper input of node 10's pair holds a
+  // lane copy and its destination bit keeps it on the upper side. That is
+  // the one case in which the node must not swap on a lone request. Ranks
+  // stay below 8, so stage 3 never has it.
+  always @(negedge clk) begin
+    if (rst_n && concentrating) begin
+      int stage;
+      int partner;
+      int low;
+      int high;
+      stage = int'(step) - FIRST_STAGE_STEP;
+      partner = NODE ^ (1 << stage);
+      low = (partner < NODE) ? partner : NODE;
+      high = (partner < NODE) ? NODE : partner;
+      if (stage < 3 && lane[high] && !lane[low] && rank[high][stage])
+        reached[stage]++;
+    end
+  end
+
+  // The lane rounds of the order run are built to reach the case
+  final begin
+    $display("csw_tb: internal: concentrator node %0d kept a lone upper lane copy in %0d %0d %0d steps of stages 0 to 2",
+             NODE, reached[0], reached[1], reached[2]);
+    if (csw_tb.test_name == "order" && reached.sum() == 0)
+      csw_tb_pkg::fail($sformatf("concentrator node %0d never kept a lone upper lane copy in the order run", NODE));
+  end
+
+endmodule
+
 // Start port rotation and the grant queues' slot rule, read across the core
 module csw_core_checks;
 
@@ -478,4 +522,13 @@ bind csw_resolve csw_defer_check u_defer_check (
   .element_port        (element_port),
   .element_output      (element_output),
   .element_stamp       (element_stamp)
+);
+
+bind csw_batcher_sorter csw_concentrator_reach u_concentrator_reach (
+  .clk           (clk),
+  .rst_n         (rst_n),
+  .concentrating (concentrating),
+  .step          (step),
+  .lane          (lane),
+  .rank          (rank)
 );

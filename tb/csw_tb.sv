@@ -1176,48 +1176,51 @@ module csw_tb;
     check_counters(COUNT_NONE);
   endtask
 
-  // Outputs 1, 3 and 5 are each wanted by two cells of one slot, so their
-  // three losers circulate in the lanes, closed out, to pass 0 of the next
-  // slot. One cell for every output arrives for that pass too, so the pass
-  // grants all eight outputs and sends three copies to the lanes, the third
-  // from the last output group of the sorted list whenever the rotation puts
-  // output 1, 3 or 5 last. That lane copy must cross the concentrator's
-  // second stage alone. The rotation cannot be seen at the pins, so the round
-  // is repeated at spacings that walk it through its four values at pass 0.
-  localparam int LANE_OUTPUTS[3] = '{1, 3, 5};
-
-  logic [31:0] lane_pair[PORTS];
-  logic [31:0] lane_spread[PORTS];
+  // Lane rounds. Ports 2k and 2k+1 each send a cell for output 2k+1 and,
+  // right behind it, a cell for outputs 2k and 2k+1. The first cells meet in
+  // one pass, and their four losers circulate to pass 0 of the next slot,
+  // where they win and close the odd outputs for that slot. The second cells
+  // are then offered for their even output alone, and four losers take the
+  // lanes. Their ports still owe the odd outputs, so they are offered again in
+  // pass 0 of the following slot, two copies for each odd output beside four
+  // lane copies for the even ones. Rotation is even in every pass 0, so the
+  // sorted list there alternates one even and two odd copies whatever its
+  // value, and ends with the winner and the rank-3 loser of an odd output at
+  // positions 10 and 11. The concentrator must carry that loser alone across
+  // its first stage without disturbing the winner beside it.
+  //
+  // The odd outputs are granted in three slots in a row, so the meeting needs
+  // the first grant's transfer to end before cycle 114 of the second slot,
+  // which depends on where the transmit line's cell boundary falls in the
+  // slot. The rounds start 12 cells apart, which moves the lines by 280 ns
+  // against the slots from one round to the next, so that four rounds cover
+  // the slot at that spacing.
+  logic [31:0] lane_first[PORTS];
+  logic [31:0] lane_second[PORTS];
 
   function automatic void want_lane_rounds();
-    for (int p = 0; p < 6; p++)
-      lane_pair[p] = conn_with(p, 8'h01 << LANE_OUTPUTS[p / 2], THIRD_SLOT, 4'h0);
-    for (int p = 0; p < PORTS; p++)
-      lane_spread[p] = conn_with(p, 8'h01 << p, FOURTH_SLOT, 4'h0);
+    for (int p = 0; p < PORTS; p++) begin
+      lane_first[p] = conn_with(p, 8'h02 << (2 * (p / 2)), THIRD_SLOT, 4'h0);
+      lane_second[p] = conn_with(p, 8'h03 << (2 * (p / 2)), FOURTH_SLOT, 4'h0);
+    end
   endfunction
 
   task automatic run_lane_rounds();
-    localparam int ROUNDS = 8;
+    localparam int ROUNDS = 4;
+    localparam int ROUND_CELLS = 12;
     logic [31:0] id;
 
     $display("csw_tb: lane copies beside a full pass at %0t", $realtime);
     want_lane_rounds();
     load_tables();
 
-    for (int round = 0; round < count_of(ROUNDS); round++) begin
-      // send the contended pairs, then one cell per output right behind them
-      @(posedge rx_clk);
+    // queue every round, each starting ROUND_CELLS line cells after the last
+    @(posedge rx_clk);
+    for (int round = 0; round < count_of(ROUNDS); round++)
       for (int p = 0; p < port_count; p++) begin
-        if (p < 6)
-          send_cell(p, lane_pair[p] | 32'(round), FATE_DELIVER, 0, id);
-        send_cell(p, lane_spread[p] | 32'(round), FATE_DELIVER, p < 6 ? 0 : 1, id);
+        send_cell(p, lane_first[p] | 32'(round), FATE_DELIVER, round == 0 ? 0 : ROUND_CELLS - 2, id);
+        send_cell(p, lane_second[p] | 32'(round), FATE_DELIVER, 0, id);
       end
-      while (!receive_idle())
-        #(100.0);
-
-      // let the copies leave, then start the next round a different number of slots on
-      #(6_000.0 + 1_000.0 * round);
-    end
     drain();
     check_counters(COUNT_NONE);
   endtask

@@ -1840,6 +1840,7 @@ module csw_tb;
     realtime window_end;
     realtime sweep_start;
     int tx_cut[PORTS] = '{default: 0};
+    logic [31:0] broadcast;
 
     read_expect("tx_reset");
     read_case("tx_reset");
@@ -1937,6 +1938,26 @@ module csw_tb;
       expect_reg(REG_STATUS, 32'h00FF_0000, 32'h0, "STATUS after a transmit release with the switch empty");
     end
     $display("csw_tb: transmit port %0d reset and released 35 times with the switch empty", TARGET);
+
+    // Hold all eight transmit ports in reset together. STATUS must show each
+    // one held, and after the release each must carry its copy of a
+    // broadcast cell.
+    broadcast = conn_with(LIGHT, 8'hFF, SECOND_SLOT, 4'h6);
+    load_tables();
+    foreach (tx_lenient[j])
+      tx_lenient[j] = 1;
+    write_reg(REG_TX_RESET, 32'hFF);
+    #(1_000.0);
+    expect_reg(REG_STATUS, 32'h00FF_0000, 32'h00FF_0000, "STATUS with every transmit port in reset");
+    write_reg(REG_TX_RESET, 32'h0);
+    #(1_000.0);
+    expect_reg(REG_STATUS, 32'h00FF_0000, 32'h0, "STATUS after every transmit port was released");
+    #(5 * CELL_TIME_NS);
+    foreach (tx_lenient[j])
+      tx_lenient[j] = 0;
+    send_cell(LIGHT, broadcast, FATE_DELIVER, 0, id);
+    drain();
+    $display("csw_tb: every transmit port reset together, released and sent its copy");
   endtask
 
   // ---------------------------------------------------------------- main

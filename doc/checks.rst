@@ -287,6 +287,11 @@ port clock gate    No pass pulse is in flight while a port's gate is      each `
                    closed.
 grant slot         A queued grant is ready from cycle 1 of the slot       ``csw_core``
                    after the slot of its trap, and never in that slot.
+concentrator case  In the ``order`` run, node 10 of the concentrator      ``csw_batcher_sorter``
+                   carries at least once a lane copy alone on the upper
+                   input of its pair whose destination bit keeps it
+                   there. This is the case that the lane rounds are
+                   built for.
 =================  =====================================================  =====================
 
 A read is used when its unit takes the word. The wrapper registers the
@@ -311,7 +316,9 @@ cycles 0 to 2 of the next slot and must be ready as soon as they arrive.
 Each checker is seen to fail on a planted fault, a patch of the RTL in
 ``tests/cases/bench_faults/`` named in a ``[[fault]]`` entry of
 ``signoff/csw_chip.toml``, so that ``signoff run ... --only faults`` repeats
-them. runs/internal_checks.rst gives each fault's failing line.
+them. runs/internal_checks.rst gives each fault's failing line. The
+concentrator case check guards the bench rather than the RTL, so its planted
+fault is a patch of the lane rounds (runs/bench_lane_rounds.rst).
 
 The check leaves out the netlists and unknown values, since Verilator has two
 states. It does not count towards sign-off's mutant bars, which judge the

@@ -254,7 +254,8 @@ sort key, most significant first:
 
 #. valid (valid first),
 #. held (a copy deferred by the defer rule goes last),
-#. rotated output, (output - r) mod 8, where r rotates every pass,
+#. rotated output, (output - r) mod 8, where r counts the passes since reset
+   modulo 8 (0 in pass 0 of slot 0, so r is even in every pass 0),
 #. age, the current slot number minus the stamp modulo 1024 (older first),
 #. port.
 

@@ -141,6 +141,13 @@ patch = "tests/cases/bench_faults/late_window_to_cycle_1.patch"
 command = "python3 tb/check_internal.py --out build/fault_late rx_reset"
 says = "grant slot: output"
 
+# Lane rounds that no longer reach the case of concentrator_node_10_swaps
+[[fault]]
+name = "lane_rounds_even_only"
+patch = "tests/cases/bench_faults/lane_rounds_even_only.patch"
+command = "python3 tb/check_internal.py --out build/fault_reach order"
+says = "never kept a lone upper lane copy"
+
 # Clock-domain crossings (doc/spec.rst, Clocks and resets)
 [[crossing]]
 scheme = "synchroniser"

@@ -141,6 +141,12 @@ patch = "tests/cases/bench_faults/late_window_to_cycle_1.patch"
 command = "python3 tb/check_internal.py --out build/fault_late rx_reset"
 says = "grant slot: output"
 
+[[fault]]
+name = "tx_reset_busy_without_ack"
+patch = "tests/cases/bench_faults/tx_reset_busy_without_ack.patch"
+command = "python3 tb/check_internal.py --out build/fault_busy tx_reset"
+says = "u_reset_busy_check: handshake not busy"
+
 # Lane rounds that no longer reach the case of concentrator_node_10_swaps
 [[fault]]
 name = "lane_rounds_even_only"

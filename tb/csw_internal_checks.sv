@@ -32,6 +32,7 @@ package csw_internal_pkg;
   longint offers;
   longint offers_opened;
   longint gate_closings;
+  longint tx_ack_cycles;
 endpackage
 
 // SRAM macro pins: every enabled cycle carries exactly one access
@@ -284,6 +285,32 @@ module csw_defer_check (
 
 endmodule
 
+// A transmit port keeps its reset handshake busy until the acknowledge falls
+module csw_tx_reset_busy_check (
+  input logic clk,
+  input logic rst_n,
+  input logic soft_reset,
+  input logic request,
+  input logic ack_at_core,
+  input logic reset_busy
+);
+
+  csw_check_log log = new($sformatf("%m"));
+
+  // The switch gate stays open on reset_busy, and the port's core side runs
+  // on that gate. Busy must therefore cover the acknowledge's fall too, or the
+  // gate may close at a slot end over a high acknowledge.
+  always @(negedge clk) begin
+    if (rst_n) begin
+      if ((soft_reset || request || ack_at_core) && !reset_busy)
+        log.report($sformatf("handshake not busy with soft reset %b, request %b, acknowledge %b", soft_reset,
+                             request, ack_at_core));
+      csw_internal_pkg::tx_ack_cycles += ack_at_core;
+    end
+  end
+
+endmodule
+
 // Concentrator node 10 reached with a lone upper lane copy that must stay
 module csw_concentrator_reach (
   input logic             clk,
@@ -433,6 +460,7 @@ module csw_core_checks;
     $display("csw_tb: internal: %0d offers, %0d of them with an output opened since their selection",
              csw_internal_pkg::offers, csw_internal_pkg::offers_opened);
     $display("csw_tb: internal: %0d port clock gate closings", csw_internal_pkg::gate_closings);
+    $display("csw_tb: internal: transmit acknowledges high in %0d port cycles", csw_internal_pkg::tx_ack_cycles);
     $display("csw_tb: internal: start port on %0d passes, an offering port cut in at most %0d passes in a row",
              commits, longest_unserved);
     $display("csw_tb: internal: %0d grants, %0d %0d %0d %0d of them queued in cycles 0 to 3 after their trap's slot",
@@ -531,4 +559,13 @@ bind csw_batcher_sorter csw_concentrator_reach u_concentrator_reach (
   .step          (step),
   .lane          (lane),
   .rank          (rank)
+);
+
+bind csw_tx_port csw_tx_reset_busy_check u_reset_busy_check (
+  .clk         (core_clk),
+  .rst_n       (core_rst_n),
+  .soft_reset  (soft_reset),
+  .request     (request),
+  .ack_at_core (ack_at_core),
+  .reset_busy  (reset_busy)
 );

@@ -111,10 +111,17 @@ module csw_tb;
     forever #(LINE_PERIOD_NS / 2) rx_clk = ~rx_clk;
   end
 
+  // The transmit clock can be held low for a while (tx_clock_stopped)
+  bit tx_clock_stopped = 0;
+
   initial begin
     tx_clk = 0;
     #(6.1);
-    forever #(LINE_PERIOD_NS / 2) tx_clk = ~tx_clk;
+    forever begin
+      #(LINE_PERIOD_NS / 2);
+      if (tx_clk || !tx_clock_stopped)
+        tx_clk = ~tx_clk;
+    end
   end
 
   csw_chip dut (
@@ -1939,13 +1946,30 @@ module csw_tb;
     end
     $display("csw_tb: transmit port %0d reset and released 35 times with the switch empty", TARGET);
 
+    // Release each transmit port alone with tx_clk stopped. Its acknowledge
+    // then stays high after its request has fallen, across a slot end at which
+    // the switch gate has nothing else to stay open for. The gate must stay
+    // open for the handshake, and the port must leave reset once tx_clk runs.
+    foreach (tx_lenient[j])
+      tx_lenient[j] = 1;
+    for (int p = 0; p < port_count; p++) begin
+      write_reg(REG_TX_RESET, 32'(1 << p));
+      #(500.0);
+      tx_clock_stopped = 1;
+      write_reg(REG_TX_RESET, 32'h0);
+      #(1_500.0);
+      tx_clock_stopped = 0;
+      #(500.0);
+      expect_reg(REG_STATUS, 32'h00FF_0000, 32'h0,
+                 $sformatf("STATUS after transmit port %0d was released with tx_clk stopped", p));
+    end
+    $display("csw_tb: every transmit port released alone with tx_clk stopped for 1.5 us");
+
     // Hold all eight transmit ports in reset together. STATUS must show each
     // one held, and after the release each must carry its copy of a
     // broadcast cell.
     broadcast = conn_with(LIGHT, 8'hFF, SECOND_SLOT, 4'h6);
     load_tables();
-    foreach (tx_lenient[j])
-      tx_lenient[j] = 1;
     write_reg(REG_TX_RESET, 32'hFF);
     #(1_000.0);
     expect_reg(REG_STATUS, 32'h00FF_0000, 32'h00FF_0000, "STATUS with every transmit port in reset");

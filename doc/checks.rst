@@ -287,6 +287,10 @@ port clock gate    No pass pulse is in flight while a port's gate is      each `
                    closed.
 grant slot         A queued grant is ready from cycle 1 of the slot       ``csw_core``
                    after the slot of its trap, and never in that slot.
+transmit reset     A transmit port holds ``reset_busy`` while its soft    each ``csw_tx_port``
+                   reset bit, its request or its acknowledge is high, so
+                   that the switch gate, which clocks the port's core
+                   side, stays open until the handshake ends.
 concentrator case  In the ``order`` run, node 10 of the concentrator      ``csw_batcher_sorter``
                    carries at least once a lane copy alone on the upper
                    input of its pair whose destination bit keeps it

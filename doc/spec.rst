@@ -412,7 +412,9 @@ Unit gate       Clocks                               Open
 switch          grant unit, crossbar, core side of   for whole slots while a cell is stored or
                 the eight transmit ports             anything is in flight, decided at the last
                                                      cycle of each slot; at once for a table
-                                                     access, the BIST or a transmit soft reset
+                                                     access, the BIST or a transmit soft reset,
+                                                     which holds it until the port's
+                                                     acknowledge has dropped
 resolve         copy network, resolve loop           for whole passes, decided at the last cycle
                                                      of the pass before (see Pass skipping)
 port ingress    the port's ingress, its buffer, and  for the edges at which the port's state can

@@ -242,3 +242,50 @@ wake lacks the pass pulses. On c6544be with the rewritten check,
 gate closed with pass pulses 01000000000 in flight`` (130.32 and 132.32 us)
 while ``spi`` passes. Whether sign-off's mutant campaign on the merged RTL
 still leaves 91 as a survivor, under its new number, has not been run.
+
+Concentrator case and transmit reset handshake
+----------------------------------------------
+
+The lane rounds stopped reaching their case when the activity-driven port
+gates moved a new cell's first offer to pass 1, and the planted
+concentrator fault then passed ``order`` (rtl_lookup_arbitration.rst). The
+rounds were rewritten so that they reach the case by construction in every
+pass 0, whatever the rotation (bench_lane_rounds.rst), so the item about the
+rotation under Not checked above no longer applies to them. Two checks were
+added:
+
+==================  ============================================  =============================================
+Check               Fault that must fail it                       First failing line
+==================  ============================================  =============================================
+concentrator case   ``lane_rounds_even_only``: the second cells   ``order: BENCH FAIL concentrator node 10
+                    of the lane rounds want their even output     never kept a lone upper lane copy in the
+                    alone                                         order run (at 353.07 us)``
+transmit reset      ``tx_reset_busy_without_ack``: survivor 11,   ``tx_reset: BENCH FAIL
+                    port 4's ``reset_busy`` without the           ...g_port[4].u_tx_port.u_reset_busy_check:
+                    acknowledge                                   handshake not busy with soft reset 0,
+                                                                  request 0, acknowledge 1 (at 1075.61 us)``
+==================  ============================================  =============================================
+
+The lines are from the faults run below, which applies each patch to a copy
+of the project and runs the entry's command there. The concentrator case
+check also fails with the whole bench of f16b9fd, at 386.15 us. On the clean
+RTL the concentrator case is reached in 3 steps of ``order``, all in stage
+0.
+
+``make internal-check JOBS=3`` at 169d481 passes all 12 runs::
+
+    INTERNAL CHECK PASS 12 runs
+
+=============  ==========================================  ====================================
+Run            node 10 steps, stages 0, 1, 2               transmit acknowledge cycles
+=============  ==========================================  ====================================
+order          3, 0, 0                                     0
+chip_reset     0, 1, 0                                     0
+tx_reset       0, 0, 0                                     49,929
+others         0, 0, 0                                     0
+=============  ==========================================  ====================================
+
+The stage-1 step in ``chip_reset`` is the one that the lookup record's probe
+found at 200.02 us. It comes from the traffic around the chip reset and not
+from a round built for it, which is why the check asks for the case in
+``order`` only.

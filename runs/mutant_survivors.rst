@@ -156,3 +156,98 @@ campaign at 3d8c47a was started before the new case was written and read it
 halfway through, so its figures are not used. Its logs of mutants 14 and
 103 show the failures above. Mutant 91's and 107's equivalence rests on the
 arguments above and not on a proof.
+
+Survivors after the lookup change
+---------------------------------
+
+The campaign on main at e3dd9c0 (rtl_lookup_arbitration.rst), whose RTL and
+bench main still had at f16b9fd, left four survivors. The draw is fixed by
+each expression's text, so three of them are survivors of earlier draws
+under new numbers, and their reasons stand:
+
+======  ===================================  ==================================================
+Number  Mutant                               Answer
+======  ===================================  ==================================================
+11      ``csw_tx_port.sv`` line 86: port     Killed at the pins by the stopped-clock releases
+        4's acknowledge left out of          of ``tx_reset`` (below), and by the new transmit
+        ``reset_busy``                       reset check of the internal-state checks.
+20      ``csw_return_serializer.sv`` line    Number 19 above and in internal_checks.rst.
+        61: bit 2 of the port of return      Equivalent in the built chip, because position
+        entry 15 inverted                    15 of the sorter is never valid with four lanes.
+28      ``csw_core.sv`` line 619: the        Number 27 above and in internal_checks.rst. The
+        late-winner window ends at cycle 1   grant slot check catches it in ``rx_reset``
+        instead of 3                         (fault ``late_window_to_cycle_1``). The pins
+                                             cannot show it.
+108     ``csw_broadcast_banyan.sv`` line     Number 107 above, 108 in internal_checks.rst.
+        56: stage 1 line 0 taken as valid    Equivalent under the reachable states, because
+        in its lower-half request            line 0 is invalid only in a pass with no offer.
+======  ===================================  ==================================================
+
+Survivor 11
+~~~~~~~~~~~
+
+``reset_busy`` of a transmit port is ``soft_reset || request ||
+ack_at_core``, and its OR over the ports holds the switch gate open during a
+soft reset. The gate clocks the port's core side, including the acknowledge
+synchronizer. Without the acknowledge term, the gate can close at the last
+cycle of a slot in the few cycles after the request has fallen and before the
+acknowledge follows. The acknowledge then stays high, so ``STATUS`` shows the
+port held and the output stays out of service until some other work opens the
+gate.
+
+The bench reset only port 2, in the release sweep of ``tx_reset``, so port
+4's handshake never ran. Resetting every port together does not help either,
+because the other ports' acknowledges keep the gate open in the same cycles.
+``tx_reset`` now ends with two steps:
+
+* Each port is reset alone, and ``tx_clk`` is held low from just before its
+  release until 1.5 us after it. The acknowledge cannot fall while the
+  transmit clock stands, so the request-low, acknowledge-high state spans at
+  least one slot end, whatever the slot phase. ``STATUS`` must read the port
+  released 500 ns after the clock runs again.
+* All eight ports are reset together, ``STATUS`` must show all eight held
+  and then all released, and a broadcast cell from port 7 must reach every
+  output.
+
+The specification's clock gating table now says that a transmit soft reset
+holds the switch gate until the port's acknowledge has dropped. A copy of
+the RTL with survivor 11 planted (``tests/cases/bench_faults/tx_reset_busy_without_ack.patch``)
+fails at the pins, with the RTL's assertions off::
+
+    BENCH FAIL STATUS after transmit port 4 was released with tx_clk stopped (0x0004) reads 001000ff,
+    expected 00000000 under mask 00ff0000 (at 1084.35 us)
+
+and the internal check fails on the same patch as the ``[[fault]]`` entry
+``tx_reset_busy_without_ack``, in the faults run of bench_lane_rounds.rst::
+
+    tx_reset: BENCH FAIL csw_tb.dut.u_core.g_port[4].u_tx_port.u_reset_busy_check: handshake not busy
+    with soft reset 0, request 0, acknowledge 1 (at 1075.61 us)
+
+Campaign
+~~~~~~~~
+
+=======================  ==========================  ==========================
+Figure                   Before (e3dd9c0, f16b9fd)   After (169d481)
+=======================  ==========================  ==========================
+mutants, all             27 of 30                    28 of 30
+mutants, control         19 of 20                    19 of 20
+survivors                11, 20, 28, 108             20, 28, 108
+bench simulation time    27.1 s                      30.0 s
+``tx_reset`` simulated   980.9 us                    1193.5 us
+=======================  ==========================  ==========================
+
+The before column's mutant figures are the lookup record's campaign at
+e3dd9c0, and its times come from an export of f16b9fd, which has the same
+RTL and bench. The after column is ``make mutants JOBS=3`` on branch
+``verif2`` at 169d481,
+whose bench is the one above and the lane rounds of bench_lane_rounds.rst.
+Sign-off now reports mutant 11 caught by ``test=tx_reset``::
+
+    PASS  mutants      2 of 2 items passed, 741 s
+    all      93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+    control  95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+
+The bench time is sign-off's ``rtl_simulation_s`` from ``make bench JOBS=3``
+at the same commit, on a machine shared with layout runs. The two new steps
+add 212.6 us to ``tx_reset``, most of it in SPI frames. The simulated times
+are the bench's own figures.

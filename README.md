@@ -19,10 +19,10 @@ Figures are from the commit and run named in each row; runs/ has the records.
 | Throughput at the transmit pins, full load | at least 7500 kcps | 7547 kcps | a3cd1b8, bench `test=workload` |
 | Passes a slot under full load | 6 | 6.000 | a3cd1b8, bench `test=workload` |
 | Uncontended pin latency | 1.1 to 3.4 us | 2.28 us (the run's cells) | a3cd1b8, bench `test=partial` |
-| Bench runs | 12 runs, under 40 s together | 12 pass, 17.5 s | 7cf6b51, `make bench JOBS=2`, `runs/mutant_survivors.rst` |
+| Bench runs | 12 runs, under 40 s together | 12 pass, 30.0 s | 169d481, `make bench JOBS=3`, `runs/mutant_survivors.rst` |
 | Coverage | 90% of lines and branches | 99.76% of lines, 99.40% of branches | ebb024f, `signoff run --only lock,design,bench,coverage,mutants`, `runs/internal_checks.rst` |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (survivors 19, 27, 91 and 108 by number at ebb024f); 27 of 30 and 19 of 20 after the clock-gating changes | ebb024f, `runs/internal_checks.rst`; 24cdf8a, `runs/power_gating_activity.rst` |
-| Planted faults | each caught | 10 of 10 caught, among them the second review's cases, the model's counterexamples C1 and C2, an SRAM enabled without an access and three mutant survivors, by the internal-state checks | ccc4182, `signoff run --only faults`, `runs/internal_checks.rst` |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 (survivors 20, 28 and 108 by number at 169d481); 27 of 30 and 19 of 20 before the transmit reset steps | 169d481, `make mutants JOBS=3`, `runs/mutant_survivors.rst`; e3dd9c0, `runs/rtl_lookup_arbitration.rst` |
+| Planted faults | each caught | 12 of 12 caught: four by the bench runs (three of the second review's cases and the concentrator fault, survivor 29, on the rebuilt lane rounds) and eight by the internal-state checks (among them the model's counterexamples C1 and C2, an SRAM enabled without an access, survivors 11, 27 and 91, and lane rounds that miss the concentrator case) | 169d481, `signoff run --only lock,design,bench,faults`, `runs/bench_lane_rounds.rst` |
 | Protocol models | pass, under 5 min each | pass: 17 s and 73 s | `make model`, `models/README.rst` |
 | Cells | about 32,000 (locked plan 64,000, bar 96,000) | 78,526 synthesized (16,403 flip-flops); first synthesis 110,862 | 3931d32, sign-off `size`; af53276, `runs/first_synthesis.rst` |
 | Recirculation lanes | 4 to 8, nearest the planned size | 4 | 8a90747, bench at 4 and 8 lanes |
@@ -110,10 +110,12 @@ Open, with the reason:
 - Size. The chip synthesizes to about 78,500 cells (80,764 with the merged
   RTL), over twice the plan's estimate of 32,000, under the locked bar of
   96,000.
-- Verification. Mutant survivors 19 and 108 are argued equivalent, 27 and
-  91 are caught only by the internal-state checks, which sign-off's mutant
-  campaign does not count (`runs/internal_checks.rst`). The internal port
-  clock gate check was rewritten for the activity-driven gates.
+- Verification. Mutant survivors 20 and 108 are argued equivalent, and 28
+  is caught only by the internal-state checks, which sign-off's mutant
+  campaign does not count (`runs/mutant_survivors.rst`). The internal port
+  clock gate check was rewritten for the activity-driven gates. The lane
+  rounds reach the concentrator case in three of four rounds, depending on
+  the transmit lines' phase in the slot (`runs/bench_lane_rounds.rst`).
 
 ## Tools
 

@@ -189,7 +189,9 @@ port leaves reset, starts with idle cells, and takes copies of cells received
 from then on.
 
 ``STATUS`` shows when each port is actually held in reset. A port leaves reset
-a few cycles of its own clock after you clear its bit.
+a few cycles of its own clock after you clear its bit. A transmit port whose
+``tx_clk`` stands still stays held, and ``STATUS`` shows it held, until the
+clock runs again.
 
 SPI
 ---

@@ -123,7 +123,8 @@ Results
 
 The before column is main at f16b9fd. Its faults figure is the lookup
 record's run at 3ac58b3, and its mutant figures are from the same record's run
-at e3dd9c0, both with the RTL and bench of f16b9fd. The after column is
+at e3dd9c0, both with the RTL and bench of f16b9fd, as are its coverage
+figures, from the same record. The after column is
 branch ``verif2`` at 169d481, which also has the transmit reset steps of
 mutant_survivors.rst, run with three threads. The first faults run was made
 on the tree of 4c31181, with the ten entries of main and the pending row.
@@ -137,6 +138,9 @@ bench simulation time      27.1 s                     30.0 s                    
 planted faults             9 of 10                    10 of 10 (4c31181),        ``signoff run ... -j 3 --only
                                                       12 of 12 (169d481)         lock,design,bench,faults``
 concentrator case steps    0                          3                          ``python3 tb/check_internal.py order``
+line coverage              99.771%, 1743 of 1747      99.771%, 1743 of 1747      ``signoff run ... -j 3 --only
+                                                                                 lock,design,bench,coverage``
+branch coverage            99.410%, 842 of 847        99.410%, 842 of 847        same run
 mutants, all               27 of 30                   28 of 30                   ``make mutants JOBS=3``
 mutants, control           19 of 20                   19 of 20                   same run
 survivors                  11, 20, 28, 108            20, 28, 108                same run
@@ -174,5 +178,6 @@ Not checked
   loses a winner, which is enough for the fault.
 * The probe, the bisection trees and the diagnostic line in ``csw_ingress``
   stay in the build folder.
-* Coverage and the gate-level runs were not run on the new bench, so the
-  stopped transmit clock of ``tx_reset`` has not been simulated on a netlist.
+* The gate-level runs were not run on the new bench, so the stopped
+  transmit clock of ``tx_reset`` has not been simulated on a netlist. The
+  coverage run was made at f601d7e, whose bench is that of 169d481.

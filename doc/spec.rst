@@ -194,7 +194,9 @@ kept in its tag word.
 
 A cell whose last word and tag are written before cycle 114 of slot n is
 queued at cycle 114, where the selection for pass 0 of slot n+1 starts. Its
-stamp is n.
+stamp is n. Note that a port takes part in that selection only if it already
+owed a copy before the cell was queued (Clock gating). A cell queued at a
+port that owed nothing is therefore first offered in pass 1 of slot n+1.
 
 A slot is freed only when it is allocated, queued, owes nothing and its count
 is zero, or when the cell is discarded while it is being assembled. A slot
@@ -252,7 +254,8 @@ sort key, most significant first:
 
 #. valid (valid first),
 #. held (a copy deferred by the defer rule goes last),
-#. rotated output, (output - r) mod 8, where r rotates every pass,
+#. rotated output, (output - r) mod 8, where r counts the passes since reset
+   modulo 8 (0 in pass 0 of slot 0, so r is even in every pass 0),
 #. age, the current slot number minus the stamp modulo 1024 (older first),
 #. port.
 
@@ -409,7 +412,9 @@ Unit gate       Clocks                               Open
 switch          grant unit, crossbar, core side of   for whole slots while a cell is stored or
                 the eight transmit ports             anything is in flight, decided at the last
                                                      cycle of each slot; at once for a table
-                                                     access, the BIST or a transmit soft reset
+                                                     access, the BIST or a transmit soft reset,
+                                                     which holds it until the port's
+                                                     acknowledge has dropped
 resolve         copy network, resolve loop           for whole passes, decided at the last cycle
                                                      of the pass before (see Pass skipping)
 port ingress    the port's ingress, its buffer, and  for the edges at which the port's state can

@@ -171,11 +171,12 @@ from = ["rst_n"]
 modes = ["func", "bist"]
 reason = "rst_n asserts every domain's reset asynchronously and is released through one reset synchronizer per domain."
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "In test mode a mux in each reset synchronizer passes rst_n straight to its domain, so that the tester controls the resets and the synchronizer flops shift on the chains. The tester holds rst_n high while it shifts, and the shift constraints hold it there by case analysis."
+# In test mode a mux in each reset synchronizer passes rst_n straight to its
+# domain, so that the tester controls the resets and the synchronizer flops
+# shift on the chains. The tester holds rst_n high while it shifts, and the
+# shift constraints hold it there by case analysis. The crossing search
+# leaves the shift mode out, so an entry for it matched nothing and failed
+# the tenth pass's crossings check.
 
 [[crossing]]
 scheme = "qualified"

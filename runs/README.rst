@@ -87,6 +87,11 @@ detailed place, ninth    -0.122 ns  -0.4 ns    --         --        --         -
 clock tree, ninth        -0.510 ns  -0.5 ns    --         --        --         --         a024e74    2026-12-21  routing_eighth_pass.rst
 global route, ninth      -1.481 ns  -24.2 ns   --         0         --         --         a024e74    2026-12-21  routing_eighth_pass.rst
 synthesis, lookup        --         --         --         --        --         1.544 mm2  aeba3e3    2026-12-21  rtl_lookup_arbitration.rst
+detailed place, tenth    -0.012 ns  --         --         --        --         --         64fb3a3    2026-12-22  routing_tenth_pass.rst
+clock tree, tenth        +0.020 ns  0.0 ns     --         --        --         --         64fb3a3    2026-12-22  routing_tenth_pass.rst
+global route, tenth      -0.731 ns  -9.4 ns    --         0         --         --         64fb3a3    2026-12-22  routing_tenth_pass.rst
+detailed route, tenth    --         --         --         --        0          --         58100b3    2026-12-22  routing_tenth_pass.rst
+routed, sign-off, 10th   -2.388 ns  -1041 ns   -1.171 ns  --        0          --         948b631    2026-12-22  routing_tenth_pass.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The seventh pass's detailed-route row is the count after its twelfth round, with the run

@@ -8,7 +8,7 @@ recirculation lanes. An 8x8 crossbar moves each granted copy to its transmit
 port, where the header is replaced from the egress table and the HEC is
 regenerated. The chip is configured over SPI.
 
-<img src="runs/layout_route_eighth.png" alt="Routed chip, eighth pass: eight port buffers on the west beside a routing channel, tables at the ends of the centre column, pad ring" width="240">
+<img src="runs/layout_route_tenth.png" alt="Routed chip, tenth pass: eight port buffers on the west beside a routing channel, tables at the ends of the centre column, pad ring" width="240">
 
 ## Targets and results
 
@@ -37,13 +37,13 @@ Figures are from the commit and run named in each row; runs/ has the records.
 | Idle standard-cell power | at most 15% of full load | 18.8% at the tree of 24cdf8a with the clock-gating changes, 20.4% at the ninth pass's global routes with the balanced tree (placement parasitics): missed; routed eighth pass (RTL without them): 24.7%, 28.27 mW of 58.68 mW full-load power in the clock network | 24cdf8a, `make power`, `runs/power_gating_activity.rst`; eighth pass, `runs/routing_eighth_pass.rst` |
 | 25% unicast standard-cell power | at most 40% of full load | 45.4% at the tree of 24cdf8a, 47.0% at the ninth pass's global routes: missed; routed eighth pass: 58.9% | same runs |
 | Static IR drop | 1.6% at full load, 2% at 1.25 times | routed eighth pass: VDD 1.15% and 1.44%, VSS 0.86% and 1.08% | eighth pass, `scripts/check_ir.py` on `final.odb`, `runs/routing_eighth_pass.rst` |
-| Clock insertion delay | at most 3.5 ns | routed eighth pass, sign-off SPEF: `core_clk` 5.074 ns, `rx_clk` 4.893 ns (missed); at its tree 3.809 ns. Flip-flop spread at the tree 0.995 ns (1.516 ns on the seventh pass) with the latency-matched gates; 0.470 ns at the tree of the merged RTL (a024e74) | eighth pass, `make -f flow/flow.mk clocks-check`, `runs/routing_eighth_pass.rst` |
-| Transmit data at the pins, slow and fast | 4.0 ns setup budget, falling-data hold, 0.2 ns kept on each side at sign-off | tree with `tx_clk_out` forwarded from it: setup +0.148 ns, falling hold +0.197 ns with six delay stages and a trim stage (under 0.2 ns); routed third pass with `tx_clk_out` from its pad: setup -1.041 ns; routed eighth pass with `tx_clk_out` from its pad and four stages: setup -0.101 ns, falling hold +0.251 ns at fast | c544e64, `make -f flow/flow.mk ports`, `runs/transmit_clock_forwarding.rst`; third pass, `runs/routing_third_pass.rst`; eighth pass, `runs/routing_eighth_pass.rst` |
-| Receive data hold at the pins | met at slow and fast | routed: +1.151 ns slow, +0.952 ns fast | third pass, same run |
-| Global routing | no overflow | 0 overflowing edges in 705 s, Metal2 46.5%, Metal5 11.0% | eighth pass, `runs/routing_eighth_pass.rst` |
-| Setup after global routing, `core_clk` | met | eighth pass: -0.361 ns on 14 register endpoints; the register unit's clock-gate enable -2.001 ns (+0.239 ns with the enable from flops, afea947) | eighth pass, `runs/routing_eighth_pass.rst`; `runs/rtl_register_events.rst` |
-| Detailed routing | no violation, within about 90 minutes | eighth pass: 0 violations after 7 rounds in 1 h 03 min at 10 threads (seventh pass: 51 left after 3 h 42 min at 14); 10 antenna nets left after the antenna round | eighth pass, `make -f flow/flow.mk final`, `runs/routing_eighth_pass.rst` |
-| Full sign-off on the GDS | SIGNOFF PASS | eighth pass after its repair stage, without the bench and decks: routing passes; antenna (6 nets), slack (setup -2.300 ns on 539 endpoints, hold -0.776 ns on 385 at fast), clocks and electrical open; the other reported checks pass; decks on its GDS before the repair: LVS 25 of 25, DRC fails on 7 Metal2 and 7 Metal3 density windows and off-grid fill | eighth pass, `signoff run --only` all but bench and decks and `--only drc,lvs`, `runs/routing_eighth_pass.rst` |
+| Clock insertion delay | at most 3.5 ns | routed tenth pass before its repair stage, sign-off SPEF: `core_clk` 5.986 ns (missed), `rx_clk` 3.431 ns, `tx_clk` 3.478 ns; at its tree 3.377 ns with a flip-flop spread of 0.500 ns. Routed eighth pass: `core_clk` 5.074 ns. Repeaters 600 um apart and a second balance on the global routes did not lower it | tenth pass, `scripts/check_clocks.tcl`, `runs/routing_tenth_pass.rst`; eighth pass, `runs/routing_eighth_pass.rst` |
+| Transmit data at the pins, slow and fast | 4.0 ns setup budget, falling-data hold, 0.2 ns kept on each side at sign-off | routed tenth pass with `tx_clk_out` forwarded from the transmit tree, sign-off SPEF: setup +0.214 ns at slow, falling hold +0.098 ns at fast (under 0.2 ns), rising hold +0.400 ns; routed eighth pass with `tx_clk_out` from its pad: setup -0.101 ns | tenth pass, `make -f flow/flow.mk ports` with the sign-off SPEF, `runs/routing_tenth_pass.rst`; `runs/transmit_clock_forwarding.rst` |
+| Receive data hold at the pins | met at slow and fast | routed tenth pass: +0.199 ns slow, +0.447 ns fast | tenth pass, same run |
+| Global routing | no overflow | tenth pass: 0 overflowing edges in 803 s, Metal2 47.3%, Metal5 13.1% | tenth pass, `runs/routing_tenth_pass.rst` |
+| Setup after global routing, `core_clk` | met | tenth pass: -0.731 ns on 35 register endpoints, at the lookup unit's VCI select (ninth pass: -1.481 ns on 40, at the lookup requests) | tenth pass, `runs/routing_tenth_pass.rst`; `runs/rtl_lookup_arbitration.rst` |
+| Detailed routing | no violation, within about 90 minutes | tenth pass: 337 violations after the first call of eight rounds (83 min at 10 threads), 418 after the second (23 min), 0 after the antenna round's call (16 min); 4 antenna nets left. Eighth pass: 0 after 7 rounds in 1 h 03 min | tenth pass, `flow/detail_route.tcl`, `runs/routing_tenth_pass.rst` |
+| Full sign-off on the GDS | SIGNOFF PASS | not signed off. Routed tenth pass before its repair stage, without the bench and decks: routing, equiv, power, grid, macros, sdc, constrained, exceptions and the others reported pass; antenna (4 nets), slack (setup -2.388 ns on 2,908 endpoints, hold -1.171 ns at fast), clocks and electrical open; crossings failed on a shift-mode entry that the search never reaches (removed since). The repair stage did not finish in the session | tenth pass, `signoff run --only` all but bench and decks, `runs/routing_tenth_pass.rst` |
 
 ## Status
 
@@ -75,47 +75,48 @@ The architecture changes among them were reviewed first (`doc/design_review.rst`
 `make handoff` built every hand-off view from the eighth pass's routed
 database (netlists, per-mode SDC, LEF abstract, Liberty models at three
 corners, SPEF, GDS, power reports and IR maps, `runs/ir_eighth_*.png`).
-A ninth pass of the merged RTL (a024e74) has been taken to global routing
-only. The RTL was frozen at bdba7be, and every change since has its reason
-from a report or a review, recorded in `runs/`.
+The lookup unit now chooses among requests that it registers itself
+(`runs/rtl_lookup_arbitration.rst`), and the bench's lane rounds and
+transmit reset steps were rebuilt so that every planted fault is caught
+again (`runs/bench_lane_rounds.rst`). The tenth pass (`runs/routing_tenth_pass.rst`)
+took this RTL from synthesis to a routed database with 0 routing
+violations. Detailed routing now runs in calls of eight rounds, since the
+router's ninth round had run a single worker for 46 minutes on the ninth
+pass, and the metal fill adds polygons in the channels that the squares
+miss. The transmit pins keep positive slack on both sides with the
+sign-off SPEF for the first time. The repair stage gained slew,
+capacitance and clock-slew steps, but its first run stopped in its antenna
+round (DRT-0352) and its second had not finished when the session closed.
+The RTL was frozen at bdba7be, and every change since has its reason from a
+report or a review, recorded in `runs/`.
 
 Open, with the reason:
 
-- Timing. The repair stage `flow/eco.tcl` ran to its end on the routed
-  eighth pass. After it setup misses by 2.300 ns at the register unit's
-  clock-gate enable, which the RTL now forms from flops, and on 539
-  endpoints in all (1,140 before); hold misses on 385 endpoints at fast
-  (1,357 before) (`runs/routing_eighth_pass.rst`). At the ninth pass's
-  global routes the lookup request paths bind (-1.481 ns).
-- Clocks. Routed insertion is 5.074 ns for `core_clk` and 4.893 ns for
-  `rx_clk` against 3.5 ns, 179 clock pins see more than 150 ps of slew at
-  typical, and the receive pin registers spread 0.540 ns against 0.5 ns.
+- Timing. On the routed tenth pass before any repair, setup misses by
+  2.388 ns on 2,908 endpoints and hold by 1.171 ns at fast on 883. The
+  ungated tree's two upper stages cost 2.3 ns of routed wire, so its
+  registers are clocked up to 3.2 ns after the gated ones. The repair
+  stage's first run reached -1.559 ns on 305 endpoints by its own timing
+  before it stopped.
+- Clocks. Routed `core_clk` insertion is 5.986 ns against 3.5 ns, 122 clock
+  pins see more than 150 ps of slew at typical, and the receive pin
+  registers spread 0.608 ns against 0.5 ns. Three tree changes have not
+  moved the routed insertion; the trunks need wider or less detoured
+  routes.
 - Power. Idle and 25% unicast are 18.8% and 45.4% of full load at the tree
   of the clock-gating changes, against 15% and 40%; routed, the clock
   network is half of full-load power.
-- Antennas. 6 nets are left after the repair stage's antenna round.
-- Electrical. 39 pins over their slew and 24 over their capacitance at slow
-  on the routed eighth pass.
-- Transmit pins. With the forwarded clock the tree gives +0.148 ns of
-  setup and +0.197 ns of falling-data hold, under the 0.2 ns each that the
-  specification asks at sign-off; no routed pass has the change yet.
-- Release. No release run and no `v1.0` tag yet: the views above are of the
-  eighth pass, whose RTL predates the merged changes.
-- Layout decks. On the eighth pass's GDS LVS passes 25 of 25; DRC misses 7
-  windows of 800 um on Metal2 and 7 on Metal3 and found 10,284 fill edges off
-  the 5 nm grid, which `flow/metal_fill.py` now snaps (not yet run through
-  the decks).
-- Die. The frozen outline meets the die-area goal, but the die is set by the
-  core, not by the pad ring (`signoff/pending`, `die_core_limited`).
-- Size. The chip synthesizes to about 78,500 cells (80,764 with the merged
-  RTL), over twice the plan's estimate of 32,000, under the locked bar of
-  96,000.
-- Verification. Mutant survivors 20 and 108 are argued equivalent, and 28
-  is caught only by the internal-state checks, which sign-off's mutant
-  campaign does not count (`runs/mutant_survivors.rst`). The internal port
-  clock gate check was rewritten for the activity-driven gates. The lane
-  rounds reach the concentrator case in three of four rounds, depending on
-  the transmit lines' phase in the slot (`runs/bench_lane_rounds.rst`).
+- Antennas. 4 nets are left after the routing stage's antenna round.
+- Electrical. 86 pins over their slew and 37 over their capacitance at slow
+  on the routed tenth pass before its repair stage.
+- Transmit pins. Routed, setup keeps +0.214 ns and the falling-data hold
+  +0.098 ns, under the 0.2 ns that the specification asks at sign-off.
+- Release. No release run and no `v1.0` tag yet: the hand-off views are of
+  the eighth pass.
+- Layout decks. On the eighth pass's GDS LVS passes 25 of 25 and DRC
+  missed 7 windows on Metal2 and 7 on Metal3 and off-grid fill; the decks
+  on the tenth pass's GDS, with the snapped squares and the new fill
+  polygons, had not finished when the session closed.
 
 ## Tools
 

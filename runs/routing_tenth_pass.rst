@@ -229,10 +229,12 @@ antenna round:
 
 It had taken the antenna repair down to one iteration a round on the
 advice of GRT-0121, which left the guides congested. The rounds take five
-iterations again (948b631), as in the routing stage, and the second run
-started at 04:08 on 6 threads. It had not finished when the session
-closed, so the figures below are of the routing stage's database, before
-any repair.
+iterations again (948b631), as in the routing stage. The second run
+(6 threads, from 04:08) was killed by the kernel's out-of-memory killer
+at 04:22 while it routed, with 8.3 GB resident beside the sign-off run,
+the decks and the power check. A third run started at 04:35 and had not
+finished when the session closed, so the figures below are of the routing
+stage's database, before any repair.
 
 ``signoff run --only`` every check but the bench, the decks and the
 release items (5 jobs, ``build/signoff/nodecks``, checkout 948b631):
@@ -251,7 +253,7 @@ crossings       fail     9 of 10: the ``rst_n`` entry for the shift mode
                          matched nothing, since the search leaves that mode
                          out; the entry is a comment since 729cbb4
 others          pass     lock, design, size, placement, structure, equiv,
-                         macros, grid, rtl, parasitics, corners, power,
+                         macros, grid, rtl, parasitics, corners, power, ir,
                          exceptions, constrained, sdc
 ==============  =======  ==================================================
 
@@ -269,6 +271,8 @@ clock script with the sign-off SPEF            ``core_clk`` 5.986 ns (fail),
                                                receive pin registers within
                                                0.478 ns of their mean (fail,
                                                at most 0.3)
+power (``scripts/check_power.py``)             idle 22.4%, 25% unicast 49.9%
+                                               of 55.727 mW full load: fail
 transmit pins, slow setup                      +0.214 ns, seven stages
 transmit falling-data hold, fast               +0.098 ns (rising +0.400 ns)
 receive hold, slow and fast                    +0.199 and +0.447 ns

@@ -34,8 +34,8 @@ Figures are from the commit and run named in each row; runs/ has the records.
 | Flip-flops behind clock gates | at least 90% | 97.2% (15,944 of 16,411) in the synthesized netlist | bdba7be, `make gating-check`, `runs/power_idle.rst` |
 | Scan chains | 8, balanced to one flop, shift at 25 MHz | with the reset synchronizers on them, 8 chains of 2067 and 2066 flops, each shifted out after exactly its length at placement; on the routed eighth pass (synchronizers off the chains) 2064 and 2063 | 14175bc, `runs/rtl_reset_bypass.rst`; eighth pass, `scan_shift.py` on `final.v`, `runs/routing_eighth_pass.rst` |
 | No control output unknown after reset | none | 0 of 125 | bdba7be, `make reset-x`, `runs/power_idle.rst` |
-| Idle standard-cell power | at most 15% of full load | 18.8% at the tree of 24cdf8a with the clock-gating changes, 20.4% at the ninth pass's global routes with the balanced tree (placement parasitics): missed; routed eighth pass (RTL without them): 24.7%, 28.27 mW of 58.68 mW full-load power in the clock network | 24cdf8a, `make power`, `runs/power_gating_activity.rst`; eighth pass, `runs/routing_eighth_pass.rst` |
-| 25% unicast standard-cell power | at most 40% of full load | 45.4% at the tree of 24cdf8a, 47.0% at the ninth pass's global routes: missed; routed eighth pass: 58.9% | same runs |
+| Idle standard-cell power | at most 15% of full load | routed tenth pass before its repair stage: 22.4% (12.475 of 55.727 mW, 8.391 mW of it in the clock network): missed; routed eighth pass (RTL without the clock-gating changes): 24.7% | tenth pass, `scripts/check_power.py` on `final.odb`, `runs/routing_tenth_pass.rst`; eighth pass, `runs/routing_eighth_pass.rst` |
+| 25% unicast standard-cell power | at most 40% of full load | routed tenth pass: 49.9% (27.811 mW): missed; routed eighth pass: 58.9% | same runs |
 | Static IR drop | 1.6% at full load, 2% at 1.25 times | routed eighth pass: VDD 1.15% and 1.44%, VSS 0.86% and 1.08% | eighth pass, `scripts/check_ir.py` on `final.odb`, `runs/routing_eighth_pass.rst` |
 | Clock insertion delay | at most 3.5 ns | routed tenth pass before its repair stage, sign-off SPEF: `core_clk` 5.986 ns (missed), `rx_clk` 3.431 ns, `tx_clk` 3.478 ns; at its tree 3.377 ns with a flip-flop spread of 0.500 ns. Routed eighth pass: `core_clk` 5.074 ns. Repeaters 600 um apart and a second balance on the global routes did not lower it | tenth pass, `scripts/check_clocks.tcl`, `runs/routing_tenth_pass.rst`; eighth pass, `runs/routing_eighth_pass.rst` |
 | Transmit data at the pins, slow and fast | 4.0 ns setup budget, falling-data hold, 0.2 ns kept on each side at sign-off | routed tenth pass with `tx_clk_out` forwarded from the transmit tree, sign-off SPEF: setup +0.214 ns at slow, falling hold +0.098 ns at fast (under 0.2 ns), rising hold +0.400 ns; routed eighth pass with `tx_clk_out` from its pad: setup -0.101 ns | tenth pass, `make -f flow/flow.mk ports` with the sign-off SPEF, `runs/routing_tenth_pass.rst`; `runs/transmit_clock_forwarding.rst` |
@@ -103,9 +103,9 @@ Open, with the reason:
   registers spread 0.608 ns against 0.5 ns. Three tree changes have not
   moved the routed insertion; the trunks need wider or less detoured
   routes.
-- Power. Idle and 25% unicast are 18.8% and 45.4% of full load at the tree
-  of the clock-gating changes, against 15% and 40%; routed, the clock
-  network is half of full-load power.
+- Power. Idle and 25% unicast are 22.4% and 49.9% of full load on the routed
+  tenth pass, against 15% and 40%; the clock network takes 26.1 of the
+  55.7 mW of full-load standard-cell power.
 - Antennas. 4 nets are left after the routing stage's antenna round.
 - Electrical. 86 pins over their slew and 37 over their capacitance at slow
   on the routed tenth pass before its repair stage.

@@ -177,12 +177,15 @@ for {set call 1} {$call <= 3} {incr call} {
 # The routes around the diodes can break the rule on other nets: on the
 # eighth pass one round took 56 nets to 0 by the repair's own count and the
 # routing after it left 6, so the rounds go on while nets remain, up to
-# three. A routed source takes one repair iteration a round (GRT-0121).
+# three. With one repair iteration, as GRT-0121 advises for a routed
+# source, the tenth pass's first round left its guides congested and the
+# router stopped (DRT-0352), so each round takes five, as the routing stage
+# does.
 for {set round 1} {$round <= 3} {incr round} {
   if {![check_antennas -report_file $build/8_eco_antennas_round$round.rpt]} {
     break
   }
-  if {[catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10} message]} {
+  if {[catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10} message]} {
     puts "8_eco: antenna repair round $round stopped: $message"
     break
   }

@@ -37,6 +37,44 @@ proc report_hold {stage} {
 report_setup 8_eco_before
 report_hold 8_eco_before
 
+# Find the cells under the routing stage's last violations
+# The router leaves a few dozen Metal2 shorts in three 50 um tiles of the
+# centre column, where a22oi and nand4 cells crowd their pins, and further
+# calls of the router do not clear them. Cells within 3 um of a violation
+# get two sites of padding on each side, are legalized with the repaired
+# cells, and their nets are routed again.
+set units [$block getDefUnits]
+set margin [expr {3 * $units}]
+set boxes {}
+set drc_file $build/7_route_drc.rpt
+if {[file exists $drc_file]} {
+  set file [open $drc_file]
+  foreach line [split [read $file] \n] {
+    if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [list [expr {round($x1 * $units) - $margin}] [expr {round($y1 * $units) - $margin}] \
+        [expr {round($x2 * $units) + $margin}] [expr {round($y2 * $units) + $margin}]]
+    }
+  }
+  close $file
+}
+set spread [dict create]
+if {[llength $boxes]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ni {PLACED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x1 y1 x2 y2
+      if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+        dict set spread [$inst getName] 1
+        break
+      }
+    }
+  }
+}
+puts "8_eco: [llength $boxes] routing violations left by the routing stage, [dict size $spread] cells beside them"
+
 # Record every cell's master and place, to find what the repair changes
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -125,12 +163,27 @@ foreach inst [$block getInsts] {
   } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     lappend changed $inst
     incr resized
+  } elseif {[dict exists $spread $name]} {
+    lappend changed $inst
   } elseif {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {PLACED FIRM}} {
     $inst setPlacementStatus LOCKED
   }
 }
-puts "8_eco: $added cells added, $resized resized"
+puts "8_eco: $added cells added, $resized resized, [dict size $spread] spread"
+set padded {}
+foreach name [dict keys $spread] {
+  set inst [sta::find_instance $name]
+  if {$inst ne "NULL"} {
+    lappend padded $inst
+  }
+}
+if {[llength $padded]} {
+  set_placement_padding -instances $padded -left 2 -right 2
+}
 detailed_placement
+if {[llength $padded]} {
+  set_placement_padding -instances $padded -left 0 -right 0
+}
 dict for {name record} $before {
   set inst [$block findInst $name]
   if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED" && [lindex $record 3] ne "LOCKED"} {

@@ -1,0 +1,80 @@
+Routing, eleventh pass
+======================
+
+Runs: the frozen RTL with the lookup change (aeba3e3, the same sources as
+the tenth pass) from synthesis through the repair stage, the GDS and the
+sign-off, in a fresh checkout with an empty build folder. The machine that
+held the tenth pass's databases had been replaced, so nothing was reused.
+Synthesis ran at 1cafa29, which adds the repair stage's five antenna
+iterations a round (60d17a0) to the tenth pass's flow. Placement, the tree
+and global routing ran at 8 threads, detailed routing at 11
+(``FLOW_ROUTE_THREADS=11``) and the repair stage at 8. Figures are at the
+slow corner unless named.
+
+Synthesis to global routing
+---------------------------
+
+The stages up to global routing ran by ``make -f flow/flow.mk
+global_route`` in 44 minutes and gave the tenth pass's figures to the last
+digit, although the tenth pass had placed at 3 threads and routed globally
+at 4:
+
+===========================================  ==================
+Figure                                       eleventh pass
+===========================================  ==================
+cells after synthesis                        80,676
+``core_clk`` setup at placement (ideal)      -0.012 ns, 2
+setup after the tree's repair                +0.020 ns, 0
+functional hold buffers at the tree          596
+shift-mode hold buffers at the tree          409
+registers at the tree (balance report)       2.872 to 3.344 ns
+global routing overflow                      0 (522 s)
+setup on the global routes, before repair    -2.612 ns, 2,443
+after sizing                                 -1.001 ns, 293
+after buffering                              -0.731 ns, 35
+===========================================  ==================
+
+Global routing used 47.3% of Metal2, 37.7% of Metal3, 36.7% of Metal4 and
+13.1% of Metal5, as on the tenth pass.
+
+Detailed routing
+----------------
+
+The first call of eight rounds repeated the tenth pass's counts exactly
+and ended at 337 violations after 63 minutes at 11 threads (92,708,
+51,350, 48,831, 6,061, 2,284, 1,232, 803, 435, 337). Since on the tenth
+pass a second plain call had gone from 337 to 418 and only the call after
+the antenna repair had cleared them, ``flow/detail_route.tcl`` was changed
+during this call (fc24254) to run the antenna round straight after the
+first call and plain calls only after it, with ``FLOW_ROUTE_RESUME`` to
+go on from the saved first call. The running stage was stopped once it had
+saved that call, and the stage was run again with ``FLOW_ROUTE_RESUME=1``:
+
+=================  =================================================================  ==========
+Call               Violations after rounds 0 to 8                                      Time
+=================  =================================================================  ==========
+1                  92,708  51,350  48,831  6,061  2,284  1,232  803  435  337          63 min
+antenna round      3,861  619  552  321  172  154  96  75  75                          19 min
+2 (plain)          150  150  150  148  148  148  148  148  143                         15 min
+=================  =================================================================  ==========
+
+The antenna round (``repair_antennas`` on 136 nets, 275 diodes) left 75
+violations, and the plain call after it doubled them in its round 0 and
+ended at 143, as the tenth pass's second call had done. The stage saves
+its database only after a plain call, so the antenna round's routes were
+lost. To keep the session's time, the stage was stopped before its third
+call, and its end (``flow/finish.tcl``: fill, supplies, final database,
+DEF, netlist and parasitics) was run by hand on the second call's
+database, so this database differs from what the committed stage would
+give from a clean checkout by that third call. The 143 violations are 133
+on Metal2 and 10 on Metal3 (98 shorts, 45 spacing), in three 50 um tiles of
+the centre column: x 850 to 900 um, y 2,750 to 2,800 um (72), x 950 to 1,000
+um, y 3,300 to 3,350 um (52) and x 900 to 950 um, y 1,050 to 1,100 um (17),
+the tiles where the tenth pass left its violations too.
+
+The repair stage now spreads the cells beside these violations (720914f):
+cells within 3 um of a violation get two sites of padding on each side and
+are legalized with the repaired cells, and their nets are routed again. On
+the first call's routes this picked 224 cells for the 337 violations and
+moved 191 of them by at most 13.7 um, with ``check_placement`` clean (a
+trial in an OpenROAD session on ``7_1_detail_route.odb``, not a stage).

@@ -92,6 +92,11 @@ clock tree, tenth        +0.020 ns  0.0 ns     --         --        --         -
 global route, tenth      -0.731 ns  -9.4 ns    --         0         --         --         64fb3a3    2026-12-22  routing_tenth_pass.rst
 detailed route, tenth    --         --         --         --        0          --         58100b3    2026-12-22  routing_tenth_pass.rst
 routed, sign-off, 10th   -2.388 ns  -1041 ns   -1.171 ns  --        0          --         948b631    2026-12-22  routing_tenth_pass.rst
+global route, 11th base  -2.612 ns  -1291 ns   --         0         --         --         2925b6b    2026-12-22  clock_trunk_trials.rst
+global route, trunk A    -2.028 ns  -587.5 ns  --         0         --         --         2925b6b    2026-12-22  clock_trunk_trials.rst
+global route, trunk A2   -3.555 ns  -727.9 ns  --         0         --         --         2925b6b    2026-12-22  clock_trunk_trials.rst
+global route, trunk B1   -1.735 ns  -385.6 ns  --         0         --         --         2925b6b    2026-12-22  clock_trunk_trials.rst
+global route, trunk B1A  -2.906 ns  -1022 ns   --         0         --         --         2925b6b    2026-12-22  clock_trunk_trials.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The seventh pass's detailed-route row is the count after its twelfth round, with the run
@@ -102,7 +107,9 @@ placed). The ``map`` placement was a comparison run, so its overflow and area
 were not kept. The row marked 4 is ``&nf`` with the four-input NAND, NOR, AND
 and OR cells withheld from the mapper. The gating row reached 92.1% of
 flip-flops behind clock gates. The first synthesis of the whole chip, on an
-earlier commit, is recorded in first_synthesis.rst.
+earlier commit, is recorded in first_synthesis.rst. The trunk rows are
+trials on a copy of the eleventh pass's tree, read on the global routes
+before any repair.
 
 Checks beside sign-off
 ----------------------

@@ -97,6 +97,7 @@ global route, trunk A    -2.028 ns  -587.5 ns  --         0         --         -
 global route, trunk A2   -3.555 ns  -727.9 ns  --         0         --         --         2925b6b    2026-12-22  clock_trunk_trials.rst
 global route, trunk B1   -1.735 ns  -385.6 ns  --         0         --         --         2925b6b    2026-12-22  clock_trunk_trials.rst
 global route, trunk B1A  -2.906 ns  -1022 ns   --         0         --         --         2925b6b    2026-12-22  clock_trunk_trials.rst
+global route, null run   -3.134 ns  -988.0 ns  --         0         --         --         2925b6b    2026-12-22  clock_trunk_trials.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The seventh pass's detailed-route row is the count after its twelfth round, with the run

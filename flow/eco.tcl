@@ -226,23 +226,92 @@ for {set call 1} {$call <= 3} {incr call} {
   }
 }
 
-# Repair antennas on the new routes, and route again
-# The routes around the diodes can break the rule on other nets: on the
-# eighth pass one round took 56 nets to 0 by the repair's own count and the
-# routing after it left 6, so the rounds go on while nets remain, up to
-# three. With one repair iteration, as GRT-0121 advises for a routed
-# source, the tenth pass's first round left its guides congested and the
-# router stopped (DRT-0352), so each round takes five, as the routing stage
-# does.
+# Route the changed nets and save them
+write_db $build/8_eco_routed.odb
+
+# Put diodes at the input pins over the antenna ratio, and route again
+# After the incremental global routing, which ends with congestion here,
+# repair_antennas leaves guides that the router refuses (DRT-0352 on the
+# tenth and eleventh passes, with one repair iteration and with five). The
+# diodes therefore go in as the repaired cells do: placed at the pins that
+# the check reports, legalized, and routed within an incremental global
+# routing. The rounds go on while nets remain, up to three.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_width [$diode_master getWidth]
+set diodes 0
 for {set round 1} {$round <= 3} {incr round} {
-  if {![check_antennas -report_file $build/8_eco_antennas_round$round.rpt]} {
+  set report $build/8_eco_antennas_round$round.rpt
+  if {![check_antennas -report_file $report]} {
     break
   }
-  if {[catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10} message]} {
-    puts "8_eco: antenna repair round $round stopped: $message"
-    break
+
+  # Read the pins over the ratio
+  set pins [dict create]
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net_name]} {
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+    } elseif {[string match "*VIOLATED*" $line]} {
+      dict set pins $pin_name $net_name
+    }
   }
+  close $file
+
+  # Place a diode beside each of them
+  global_route -start_incremental
+  set added_diodes {}
+  set touched [dict create]
+  dict for {pin_name net_name} $pins {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $net_name]]
+    }
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
+    if {$net eq "NULL" || $iterm eq "NULL"} {
+      error "antenna report names $pin_name on $net_name, which the database does not have"
+    }
+    lassign [$iterm getAvgXY] found x y
+    set diode [odb::dbInst_create $block $diode_master eco_antenna_$diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation [expr {$x - $diode_width / 2}] [lindex [[$iterm getInst] getLocation] 1]
+    $diode setPlacementStatus PLACED
+    lappend added_diodes $diode
+    dict set touched $net_name $net
+    incr diodes
+  }
+
+  # Legalize the diodes alone
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {PLACED FIRM} && ![[$inst getMaster] isBlock] && $inst ni $added_diodes} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Route their nets again
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  puts "8_eco: antenna round $round, [dict size $pins] pins on [dict size $touched] nets, [llength $added_diodes] diodes"
   detailed_route -output_drc $build/8_eco_route_drc.rpt -droute_end_iter 8 -verbose 1
+}
+if {[catch {check_placement -verbose} message]} {
+  error "illegal placement after the antenna diodes: $message"
 }
 
 # Time the result on this session's parasitics: the sign-off extraction of

@@ -98,6 +98,11 @@ global route, trunk A2   -3.555 ns  -727.9 ns  --         0         --         -
 global route, trunk B1   -1.735 ns  -385.6 ns  --         0         --         --         2925b6b    2026-12-22  clock_trunk_trials.rst
 global route, trunk B1A  -2.906 ns  -1022 ns   --         0         --         --         2925b6b    2026-12-22  clock_trunk_trials.rst
 global route, null run   -3.134 ns  -988.0 ns  --         0         --         --         2925b6b    2026-12-22  clock_trunk_trials.rst
+detailed place, 11th     -0.012 ns  -0.0 ns    --         --        --         --         1cafa29    2026-12-22  routing_eleventh_pass.rst
+clock tree, 11th         +0.020 ns  0.0 ns     --         --        --         --         1cafa29    2026-12-22  routing_eleventh_pass.rst
+global route, 11th       -0.731 ns  -9.4 ns    --         0         --         --         1cafa29    2026-12-22  routing_eleventh_pass.rst
+detailed route, 11th     --         --         --         --        143        --         fc24254    2026-12-22  routing_eleventh_pass.rst
+repair stage, 11th       -1.473 ns  -53.6 ns   -4.180 ns  --        0          --         26be1f4    2026-12-22  routing_eleventh_pass.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The seventh pass's detailed-route row is the count after its twelfth round, with the run
@@ -110,7 +115,9 @@ and OR cells withheld from the mapper. The gating row reached 92.1% of
 flip-flops behind clock gates. The first synthesis of the whole chip, on an
 earlier commit, is recorded in first_synthesis.rst. The trunk rows are
 trials on a copy of the eleventh pass's tree, read on the global routes
-before any repair.
+before any repair. The eleventh pass's repair-stage row is the stage's own
+timing with both corners loaded (its hold figure is of every path, the
+transmit pins among them).
 
 Checks beside sign-off
 ----------------------

@@ -78,3 +78,54 @@ are legalized with the repaired cells, and their nets are routed again. On
 the first call's routes this picked 224 cells for the 337 violations and
 moved 191 of them by at most 13.7 um, with ``check_placement`` clean (a
 trial in an OpenROAD session on ``7_1_detail_route.odb``, not a stage).
+
+Repair stage
+------------
+
+``make -f flow/flow.mk eco`` ran on the routing stage's database with the
+parasitics of ``signoff run --only parasitics`` on its final database
+(``build/signoff/dr_parasitics``, 4 minutes). Its first run (720914f)
+repaired, spread and routed as below and then stopped in its antenna round
+exactly as the tenth pass's first run had:
+
+::
+
+    8_eco: 143 routing violations left by the routing stage, 73 cells beside them
+    [INFO RSZ-0038] Inserted 125 buffers in 142 nets.
+    8_eco: clock drivers sized up 36, clock gates buffered 15
+    final |  0 | 1070 | 0 | 0 | 491 | +0.2% | -1.553 | -122.0 | -68.9 | 308 | _120216_/GATE
+    [INFO RSZ-0032] Inserted 1154 hold buffers.
+    8_eco: 3314 cells added, 996 resized, 73 spread
+    8_eco: 7213 nets routed again
+    [WARNING GRT-0115] Global routing finished with congestion.
+    8_eco: routing call 1 left 0 violations
+    [INFO GRT-0012] Found 78 antenna violations.
+    [INFO GRT-0015] Inserted 134 diodes.
+    [ERROR DRT-0352] Input route guides are congested.
+
+The first routing call of the stage took the 143 violations that the
+routing stage had left, with the new cells and the spread cells, to 0 in
+eight rounds, so the spread is what the centre column's tiles needed. The
+antenna repair, however, failed with five iterations a round as it had with
+one: the stage's incremental global routing ends with congestion
+(GRT-0115), and after ``repair_antennas`` has routed its diodes' nets
+globally the router refuses the guides. The antenna round now places the
+diodes itself, as the repair places its cells (26be1f4): a diode beside
+each pin that ``check_antennas`` reports over the ratio, legalized with
+every other cell locked, and the nets routed again within an incremental
+global routing. The routed database is saved before the round
+(``8_eco_routed.odb``). The second run went through in 46 minutes (12
+routing threads):
+
+::
+
+    8_eco: routing call 1 left 0 violations
+    8_eco: antenna round 1, 85 pins on 78 nets, 85 diodes
+    8_eco: antenna round 2, 4 pins on 3 nets, 4 diodes
+    8_eco: core_clk_registers worst setup slack -1.473 ns, 248 failing endpoints, total -53.6 ns
+    8_eco: worst hold slack -4.180 ns, 317 failing endpoints
+    8_eco: 0 routing violations, 0 nets over the antenna ratio
+
+These slacks are the stage's own, on the sign-off extraction of the old
+nets and the estimate of the new ones, with both corners loaded; the
+sign-off figures are below.

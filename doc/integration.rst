@@ -149,29 +149,29 @@ IOVSS                       drivers, one pair on the north edge
 Connect every supply pad. The core is timed from 1.08 V to 1.32 V (the slow
 and fast corners). The static IR drop inside the chip is held to 1.6% of VDD
 at the full-load workload and 2% at 1.25 times that power, with the grid fed
-from the six core pad pairs only. ``make handoff`` on the seventh pass's
-global-route database, a stand-in for the routed chip, gave a worst drop of
-0.92% on VDD and 0.80% on VSS at full load, and 1.15% and 1.00% at 1.25
-times. Any drop on the board and in the package comes on top of it.
+from the six core pad pairs only. ``make handoff`` on the routed and
+repaired eleventh pass (commit 26be1f4, runs/routing_eleventh_pass.rst)
+gave a worst drop of 1.05% on VDD and 0.97% on VSS at full load, and 1.31%
+and 1.22% at 1.25 times. Any drop on the board and in the package comes on top of it.
 
 The power of the three workloads at the typical corner (1.2 V, 25 C) is
-below. The figures come from ``make handoff`` on the seventh pass's
-global-route database, which stands in for the routed chip, with parasitics
-estimated from placement. The SRAM figures are estimates from the kit's
+below. The figures come from ``make handoff`` on the routed and repaired
+eleventh pass, with the parasitics that sign-off extracted from it. The
+SRAM figures are estimates from the kit's
 typical model of the macros. The pad figure is the power that the kit's
 Liberty gives for the 94 pad cells.
 
 ===========  ==============  ==========  =============  =============  =============  ======  ======
 Workload     Standard cells  Sequential  Combinational  Clock network  SRAM estimate  Pads    Chip
 ===========  ==============  ==========  =============  =============  =============  ======  ======
-full load    45.27           17.57       12.02          15.69          1.96           138.39  185.63
-idle         9.82            3.25        1.03           5.54           0.00           134.40  144.23
-25% unicast  24.65           8.39        4.64           11.62          0.15           134.80  159.60
+full load    56.16           17.17       12.81          26.19          1.66           138.56  196.38
+idle         12.54           2.85        1.28           8.42           0.00           134.58  147.12
+25% unicast  27.99           7.13        4.13           16.74          0.11           134.97  163.07
 ===========  ==============  ==========  =============  =============  =============  ======  ======
 
 All figures are in mW. Most of the pad power is drawn from IOVDD. The
 specification asks for idle standard-cell power of at most 15% and 25%
-unicast of at most 40% of full load. This run gives 21.7% and 54.4%, so both
+unicast of at most 40% of full load. This run gives 22.3% and 49.8%, so both
 are missed (see Known limits).
 
 Power-up and start-up
@@ -254,14 +254,15 @@ Pins              Clock             Budget at the pins
 ``irq``
 ================  ================  ==============================================
 
-On the routed third pass (runs/routing_third_pass.rst), receive hold at the
-pins had +1.151 ns of slack at slow and +0.952 ns at fast. With
-``tx_clk_out`` forwarded from the tree and six delay stages and a trim stage
-in front of the output pads, the clock tree of commit 0984548 gives
-``tx_data`` +0.085 ns of setup at slow and +0.235 ns of falling-data hold at
-fast, from placement parasitics (runs/transmit_clock_forwarding.rst). No
-routed pass has these stages yet, so treat the ``tx_data`` budget as met
-with a small margin only.
+On the routed and repaired eleventh pass, with the parasitics that
+sign-off extracted (runs/routing_eleventh_pass.rst), receive hold at the
+pins has +0.211 ns of slack at slow and +0.445 ns at fast. With
+``tx_clk_out`` forwarded from the transmit tree and seven delay stages in
+front of the output pads, ``tx_data`` has +0.192 ns of setup at slow,
++0.098 ns of falling-data hold and +0.400 ns of rising-data hold at fast.
+Both transmit margins are under the 0.2 ns that the specification keeps
+for the board, so treat the ``tx_data`` budget as met with a small margin
+only.
 
 The SPI slave uses mode 0 at up to 10 MHz. Because ``core_clk`` samples the
 SPI pins, ``spi_sclk`` must be high and low for at least 50 ns each,
@@ -276,7 +277,7 @@ roots, so every register runs on ``core_clk``. With ``scan_en`` high the eight
 scan chains shift at 25 MHz. Scan input p is ``rx_data[4p]`` and scan output p
 is ``tx_data[4p]``. Hold the other receive data pins, ``rx_clk`` and
 ``tx_clk`` low while you shift. With the reset synchronizers on them the
-chains hold 2,066 or 2,067 flops each (runs/rtl_reset_bypass.rst), with a
+chains hold 2,071 flops each on the eleventh pass, with a
 lockup latch where a chain passes from the receive registers to the core
 and from the core to the transmit registers. The chain
 map that the flow writes (``scan_chains.txt``) gives the final lengths and
@@ -379,34 +380,29 @@ in the latest runs. Each affects what you can rely on.
 =================================  ==============================================
 Item                               State
 =================================  ==============================================
-sign-off                           not passed. Timing, antennas, electrical
-                                   limits, clocks and fill density are open.
+sign-off                           not passed. Timing, electrical limits, clocks
+                                   and power are open on the routed and repaired
+                                   eleventh pass (runs/routing_eleventh_pass.rst).
 die size                           2030 x 4532 um (frozen), set by the
                                    core, against a pad-limited 1.7 x 4.0 mm in
                                    the plan. The package cavity must take the
                                    larger die.
-transmit setup at the pins         +0.085 ns at slow and +0.235 ns of hold at
-                                   fast with the clock forwarded from the tree,
-                                   before routing, against 0.2 ns asked at
-                                   sign-off. The routed third pass, with the
-                                   clock from its pad, missed by 1.041 ns.
-``core_clk`` timing                setup -2.115 ns and 318 hold misses at fast on
-                                   the routed third pass; -0.131 ns at the
-                                   seventh pass's global route
-clock insertion                    5.226 ns against 3.5 ns on the routed third
-                                   pass; 3.433 ns on the seventh pass's placement
-idle power                         21.7% of full-load standard-cell power
-                                   against 15% on the seventh pass's global route
-25% unicast power                  54.4% against 40%, same run
-slew, load and fanout              41 pins over their slew and 17 clock buffers
-                                   over fanout 8 on the routed third pass, among
-                                   them the pad output of ``test_mode``
-clock spread and slew              receive and transmit pin registers spread
-                                   0.730 ns and 0.531 ns against 0.5 ns, and 219
-                                   clock pins see 221 ps of slew at typical
-                                   against 150 ps, on the routed third pass
-antennas                           245 nets over the antenna ratio on the routed
-                                   third pass, whose antenna repair had not run
-fill density                       six Metal2 and six Metal3 windows of 800 um
-                                   under 25% in the core
+transmit pins                      +0.192 ns of setup at slow and +0.098 ns of
+                                   falling-data hold at fast, against 0.2 ns
+                                   asked at sign-off
+``core_clk`` timing                setup -4.615 ns on 3,417 endpoints at slow,
+                                   hold -1.071 ns on 231 endpoints at fast,
+                                   recovery -1.612 ns at slow from the core
+                                   reset synchronizer. The chip does not meet
+                                   120 MHz at the slow corner.
+clock insertion                    ``core_clk`` 5.373 ns and ``tx_clk`` 3.531 ns
+                                   against 3.5 ns
+idle power                         22.3% of full-load standard-cell power
+                                   against 15%
+25% unicast power                  49.8% against 40%
+slew and load                      226 pins over their slew and 74 over their
+                                   load at slow
+clock spread and slew              receive pin registers spread 0.600 ns
+                                   against 0.5 ns, and 62 clock pins see up to
+                                   655 ps of slew at typical against 150 ps
 =================================  ==============================================

@@ -129,3 +129,103 @@ routing threads):
 These slacks are the stage's own, on the sign-off extraction of the old
 nets and the estimate of the new ones, with both corners loaded; the
 sign-off figures are below.
+
+Sign-off and own checks
+-----------------------
+
+``make signoff JOBS=9`` ran at 26be1f4 on the repaired database. It made
+the GDS from the repaired DEF (seal ring, front-end fill, the kit's metal
+fill and the polygon fill), ran every own check and then the whole
+sign-off into ``build/signoff/full``. Beside it, ``signoff run --record
+-j 5`` ran every check into ``build/signoff/record`` and wrote
+``runs/signoff.csv``. ``--record`` cannot be given with ``--release``
+(``SIGNOFF ERROR: CI and releases compare figures with the record; write
+it in a run of your own``), so the release run has to follow the record
+run. Both sign-off runs read the pending list before its antenna row was
+removed, so their antenna check reports that nothing fails under that
+row.
+
+The sign-off verdicts of the record run, in the order printed:
+
+==============  =======  ==================================================
+Check           Verdict  Figures
+==============  =======  ==================================================
+routing         pass     4 of 4
+antenna         fail     only because the antenna row of the pending list
+                         had nothing left under it (removed since)
+slack           open     setup -4.615 ns on 3,417 endpoints at slow; hold
+                         -1.357 ns slow, -1.199 ns typical, -1.071 ns fast
+                         (231 endpoints); recovery -1.612 ns at slow on 393
+                         endpoints from the core reset synchronizer
+electrical      open     226 pins over their slew at slow (worst 5.096 ns
+                         against 2.507 ns), 74 over their capacitance (worst
+                         732.3 fF against 300 fF)
+clocks          open     receive pin registers spread 0.600 ns against
+                         0.5 ns; 62 clock pins up to 654.6 ps at typical
+pass            pass     lock, design, size, placement, structure,
+                         crossings, grid, bench, equiv, macros, parasitics,
+                         corners, coverage, constrained, exceptions, sdc
+==============  =======  ==================================================
+
+RECORD_REST
+
+The worst setup path shows what the repair stage's routing did to the
+congested tiles:
+
+::
+
+    u_core.g_port[3].u_ingress.scan_valid_reg/CLK at 3.422 ns
+    _089996_/Y (sg13g2_o21ai_1)     154.5 fF  1.479 ns slew   1.339 ns
+    _092210_/Y (sg13g2_nand4_1)     288.4 fF  5.089 ns slew   4.061 ns
+    _092216_/X (sg13g2_or4_1)                                 1.200 ns
+    u_core.g_port[3].u_ingress.occupancy[3]_reg/D at 15.517 ns, required 10.902 ns
+
+A single-input net of 288 fF is about 1.5 mm of wire for a cell in a
+tile of 50 um. The stage repairs slew and capacitance on the routing
+stage's extraction, before it routes 7,213 nets again, and times its
+result with estimates for those nets, so it read -1.473 ns where the
+extraction of its routes gives -4.615 ns. The stage needs a second
+repair on its own routes' extraction. That was not run in this session.
+
+The own checks in ``make signoff``:
+
+=============================================  ================================
+Check                                          Result
+=============================================  ================================
+floorplan (``floorplan-check``)                pass, utilization 0.565
+scan (``floorplan-check``, ``scan-check``)     pass, 8 chains of 2071 flops,
+                                               each shifted out after exactly
+                                               its length on ``place.v``
+gating (``gating-check``)                      pass, 97.5%
+reset (``reset-x``)                            pass
+internal-state checks                          pass, 12 runs
+power (``scripts/check_power.py``)             idle 22.3%, 25% unicast 49.8%
+                                               of 56.159 mW full load: fail
+IR (``scripts/check_ir.py``)                   pass: VDD 1.05% and 1.31%,
+                                               VSS 0.97% and 1.22%
+routing layers (``routing-check``)             pass
+clocks (``clocks-check``)                      pass, but on the tree stage's
+                                               database (``5_cts.odb``, 3.377
+                                               ns), not on the routed one
+=============================================  ================================
+
+The clock script and the pin timing on the repaired database with the
+record run's SPEF (``CLOCK_DB``, ``PORT_DB`` and their SPEF given by
+hand):
+
+=============================================  ================================
+Figure                                         Result
+=============================================  ================================
+``core_clk`` insertion                         5.373 ns (fail), flip-flops
+                                               3.074 to 5.372 ns
+``rx_clk``, ``tx_clk`` insertion               3.387 ns, 3.531 ns (fail)
+receive pin registers                          within 0.485 ns of their mean
+                                               (fail, at most 0.3)
+transmit pins, slow setup                      +0.192 ns, seven stages
+transmit falling-data hold, fast               +0.098 ns (rising +0.400 ns)
+receive hold, slow and fast                    +0.211 and +0.445 ns
+=============================================  ================================
+
+``make handoff JOBS=3`` with the record run's parasitics built every view
+into ``build/handoff`` in 27 minutes, with the power reports and the IR
+maps (``runs/ir_eleventh_*.png``, the same figures as the own checks).

@@ -8,7 +8,7 @@ recirculation lanes. An 8x8 crossbar moves each granted copy to its transmit
 port, where the header is replaced from the egress table and the HEC is
 regenerated. The chip is configured over SPI.
 
-<img src="runs/layout_route_tenth.png" alt="Routed chip, tenth pass: eight port buffers on the west beside a routing channel, tables at the ends of the centre column, pad ring" width="240">
+<img src="runs/layout_route_eleventh.png" alt="Routed and repaired chip, eleventh pass: eight port buffers on the west beside a routing channel, tables at the ends of the centre column, pad ring" width="240">
 
 ## Targets and results
 
@@ -24,99 +24,97 @@ Figures are from the commit and run named in each row; runs/ has the records.
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 (survivors 20, 28 and 108 by number at 169d481); 27 of 30 and 19 of 20 before the transmit reset steps | 169d481, `make mutants JOBS=3`, `runs/mutant_survivors.rst`; e3dd9c0, `runs/rtl_lookup_arbitration.rst` |
 | Planted faults | each caught | 12 of 12 caught: four by the bench runs (three of the second review's cases and the concentrator fault, survivor 29, on the rebuilt lane rounds) and eight by the internal-state checks (among them the model's counterexamples C1 and C2, an SRAM enabled without an access, survivors 11, 27 and 91, and lane rounds that miss the concentrator case) | 169d481, `signoff run --only lock,design,bench,faults`, `runs/bench_lane_rounds.rst` |
 | Protocol models | pass, under 5 min each | pass: 17 s and 73 s | `make model`, `models/README.rst` |
-| Cells | about 32,000 (locked plan 64,000, bar 96,000) | 78,526 synthesized (16,403 flip-flops); first synthesis 110,862 | 3931d32, sign-off `size`; af53276, `runs/first_synthesis.rst` |
+| Cells | about 32,000 (locked plan 64,000, bar 96,000) | 80,676 synthesized (16,568 flip-flops, 882 clock gates); first synthesis 110,862 | 1cafa29, `make units` on the eleventh pass, `doc/spec.rst` Size; af53276, `runs/first_synthesis.rst` |
 | Recirculation lanes | 4 to 8, nearest the planned size | 4 | 8a90747, bench at 4 and 8 lanes |
-| Core outline | 3:1 at 52%, frozen at RTL freeze | 2729 sites by 1008 rows (1309.92 x 3810.24 um) with a 40 um routing channel along the west edge; 0.560 of the core after placement | eighth pass, `make -f flow/flow.mk floorplan-check`, `runs/routing_eighth_pass.rst` |
+| Core outline | 3:1 at 52%, frozen at RTL freeze | 2729 sites by 1008 rows (1309.92 x 3810.24 um) with a 40 um routing channel along the west edge; 0.565 of the core on the repaired eleventh pass | 26be1f4, `make signoff` (floorplan-check), `runs/routing_eleventh_pass.rst` |
 | Die area | at most 9,200,000 um2; pad-limited | 2030 x 4532 um, 9,199,960 um2 (met); core-limited, the pad ring alone needs 1680 x 4000 um (open) | eighth pass, sign-off `goals` figure, `runs/routing_eighth_pass.rst` |
 | Placed setup, `core_clk` registers, slow corner | no worse than -0.42 ns | -0.028 ns, 1 endpoint failing | 3931d32 with the channel, `runs/routing_second_pass.rst` |
 | Receive data setup, placed | met | +0.797 ns | 3931d32 with the channel, `runs/routing_second_pass.rst` |
 | Early sign-off on the placed database | PARTIAL with nothing failing | PARTIAL, lock, sdc, constrained and exceptions pass | 955bc56, CI steps in a clean clone |
-| Flip-flops behind clock gates | at least 90% | 97.2% (15,944 of 16,411) in the synthesized netlist | bdba7be, `make gating-check`, `runs/power_idle.rst` |
-| Scan chains | 8, balanced to one flop, shift at 25 MHz | with the reset synchronizers on them, 8 chains of 2067 and 2066 flops, each shifted out after exactly its length at placement; on the routed eighth pass (synchronizers off the chains) 2064 and 2063 | 14175bc, `runs/rtl_reset_bypass.rst`; eighth pass, `scan_shift.py` on `final.v`, `runs/routing_eighth_pass.rst` |
-| No control output unknown after reset | none | 0 of 125 | bdba7be, `make reset-x`, `runs/power_idle.rst` |
-| Idle standard-cell power | at most 15% of full load | routed tenth pass before its repair stage: 22.4% (12.475 of 55.727 mW, 8.391 mW of it in the clock network): missed; routed eighth pass (RTL without the clock-gating changes): 24.7% | tenth pass, `scripts/check_power.py` on `final.odb`, `runs/routing_tenth_pass.rst`; eighth pass, `runs/routing_eighth_pass.rst` |
-| 25% unicast standard-cell power | at most 40% of full load | routed tenth pass: 49.9% (27.811 mW): missed; routed eighth pass: 58.9% | same runs |
-| Static IR drop | 1.6% at full load, 2% at 1.25 times | routed eighth pass: VDD 1.15% and 1.44%, VSS 0.86% and 1.08% | eighth pass, `scripts/check_ir.py` on `final.odb`, `runs/routing_eighth_pass.rst` |
-| Clock insertion delay | at most 3.5 ns | routed tenth pass before its repair stage, sign-off SPEF: `core_clk` 5.986 ns (missed), `rx_clk` 3.431 ns, `tx_clk` 3.478 ns; at its tree 3.377 ns with a flip-flop spread of 0.500 ns. Routed eighth pass: `core_clk` 5.074 ns. Repeaters 600 um apart and a second balance on the global routes did not lower it | tenth pass, `scripts/check_clocks.tcl`, `runs/routing_tenth_pass.rst`; eighth pass, `runs/routing_eighth_pass.rst` |
-| Transmit data at the pins, slow and fast | 4.0 ns setup budget, falling-data hold, 0.2 ns kept on each side at sign-off | routed tenth pass with `tx_clk_out` forwarded from the transmit tree, sign-off SPEF: setup +0.214 ns at slow, falling hold +0.098 ns at fast (under 0.2 ns), rising hold +0.400 ns; routed eighth pass with `tx_clk_out` from its pad: setup -0.101 ns | tenth pass, `make -f flow/flow.mk ports` with the sign-off SPEF, `runs/routing_tenth_pass.rst`; `runs/transmit_clock_forwarding.rst` |
-| Receive data hold at the pins | met at slow and fast | routed tenth pass: +0.199 ns slow, +0.447 ns fast | tenth pass, same run |
-| Global routing | no overflow | tenth pass: 0 overflowing edges in 803 s, Metal2 47.3%, Metal5 13.1% | tenth pass, `runs/routing_tenth_pass.rst` |
-| Setup after global routing, `core_clk` | met | tenth pass: -0.731 ns on 35 register endpoints, at the lookup unit's VCI select (ninth pass: -1.481 ns on 40, at the lookup requests) | tenth pass, `runs/routing_tenth_pass.rst`; `runs/rtl_lookup_arbitration.rst` |
-| Detailed routing | no violation, within about 90 minutes | tenth pass: 337 violations after the first call of eight rounds (83 min at 10 threads), 418 after the second (23 min), 0 after the antenna round's call (16 min); 4 antenna nets left. Eighth pass: 0 after 7 rounds in 1 h 03 min | tenth pass, `flow/detail_route.tcl`, `runs/routing_tenth_pass.rst` |
-| Full sign-off on the GDS | SIGNOFF PASS | not signed off. Routed tenth pass before its repair stage, without the bench and decks: routing, equiv, power, grid, macros, sdc, constrained, exceptions and the others reported pass; antenna (4 nets), slack (setup -2.388 ns on 2,908 endpoints, hold -1.171 ns at fast), clocks and electrical open; crossings failed on a shift-mode entry that the search never reaches (removed since). The repair stage did not finish in the session | tenth pass, `signoff run --only` all but bench and decks, `runs/routing_tenth_pass.rst` |
+| Flip-flops behind clock gates | at least 90% | 97.5% (16,153 of 16,568) in the synthesized netlist | 26be1f4, `make signoff` (gating-check), `runs/routing_eleventh_pass.rst` |
+| Scan chains | 8, balanced to one flop, shift at 25 MHz | 8 chains of 2071 flops with the reset synchronizers on them, each shifted out after exactly its length on the placed netlist | 26be1f4, `make signoff` (floorplan-check, scan-check), `runs/routing_eleventh_pass.rst` |
+| No control output unknown after reset | none | pass | 26be1f4, `make signoff` (reset-x) |
+| Idle standard-cell power | at most 15% of full load | routed and repaired eleventh pass: 22.3% (12.541 of 56.159 mW, 8.415 mW of it in the clock network): missed; tenth pass 22.4%, eighth pass (without the clock-gating changes) 24.7% | 26be1f4, `make signoff` (power) on `final.odb`, `runs/routing_eleventh_pass.rst` |
+| 25% unicast standard-cell power | at most 40% of full load | eleventh pass: 49.8% (27.992 mW, 16.743 mW clock network): missed; tenth 49.9%, eighth 58.9% | same run |
+| Static IR drop | 1.6% at full load, 2% at 1.25 times | eleventh pass: VDD 1.05% and 1.31%, VSS 0.97% and 1.22% | 26be1f4, `make signoff` (ir) on `final.odb`, `runs/routing_eleventh_pass.rst` |
+| Clock insertion delay | at most 3.5 ns | routed and repaired eleventh pass, sign-off SPEF: `core_clk` 5.373 ns (missed), `tx_clk` 3.531 ns (missed), `rx_clk` 3.387 ns; 3.377 ns at the tree. A trunk rule of three times the width took the latest ungated pin from 4.585 to 3.464 ns on the global routes and is not yet in the flow | 26be1f4, `scripts/check_clocks.tcl` with the record run's SPEF, `runs/routing_eleventh_pass.rst`; `runs/clock_trunk_trials.rst` |
+| Transmit data at the pins, slow and fast | 4.0 ns setup budget, falling-data hold, 0.2 ns kept on each side at sign-off | eleventh pass with `tx_clk_out` forwarded from the transmit tree, sign-off SPEF: setup +0.192 ns at slow and falling hold +0.098 ns at fast (both under 0.2 ns), rising hold +0.400 ns | 26be1f4, `make -f flow/flow.mk ports` with the record run's SPEF, `runs/routing_eleventh_pass.rst`; `runs/transmit_clock_forwarding.rst` |
+| Receive data hold at the pins | met at slow and fast | eleventh pass: +0.211 ns slow, +0.445 ns fast | 26be1f4, same run |
+| Global routing | no overflow | eleventh pass: 0 overflowing edges in 522 s, Metal2 47.3%, Metal5 13.1% (the tenth pass's figures exactly) | 1cafa29, `runs/routing_eleventh_pass.rst` |
+| Setup after global routing, `core_clk` | met | eleventh pass: -0.731 ns on 35 register endpoints, at the lookup unit's VCI select | 1cafa29, `runs/routing_eleventh_pass.rst` |
+| Detailed routing | no violation, within about 90 minutes | eleventh pass: 337 violations after the first call (63 min at 11 threads), 75 after the antenna round (19 min), 143 after a plain call (15 min); the repair stage, which spreads the cells beside them, routed to 0 violations and 0 antenna nets | fc24254 and 26be1f4, `runs/routing_eleventh_pass.rst` |
+| Full sign-off on the GDS | SIGNOFF PASS | not signed off. Routed and repaired eleventh pass: routing and antenna pass for the first time, with equiv, bench, coverage, crossings, grid, macros, power, constraints and the others; slack (setup -4.615 ns on 3,417 endpoints, hold -1.071 ns at fast), electrical and clocks open; decks not finished in the session | 26be1f4, `signoff run --record` and `make signoff`, `runs/routing_eleventh_pass.rst` |
 
 ## Status
 
 The RTL of every unit is written at full size and passes all twelve bench
 runs with 99.8% line coverage, and the internal-state checks bound into it
-pass. **The design is not signed off.**
+pass. **The design is not signed off.** Release 1.0 hands over the
+eleventh layout pass as it stands, with every open item below.
 
-The eighth layout pass (`runs/routing_eighth_pass.rst`) took the seventh
-pass's netlist (RTL 8a49a34) through the frozen outline, a
-routability-driven placement at a target density of 0.55, a clock tree
-whose gated branches are matched in latency, and global routing with more
-spare capacity on Metal2 and Metal3. Detailed routing reached zero
-violations in 1 h 03 min at ten threads, where the seventh pass had 51 left
-after 3 h 42 min. On its routed database the routing check passes for the
-first time, as do equivalence, gate-level simulation, crossings, the grid,
-power and IR, while antennas (10 nets), slack, clocks and the electrical
-limits stay open. Routed, `core_clk` insertion is 5.074 ns: the upper levels
-of the ungated tree cost 1.6 ns of wire where the placement estimate gave
-0.5 ns, so the tree has to be built against the routed wire figures.
+The eleventh pass (`runs/routing_eleventh_pass.rst`) rebuilt the frozen
+RTL with the lookup change (aeba3e3) from synthesis in a fresh checkout and
+repeated the tenth pass's figures exactly up to the first call of
+detailed routing. The routing stage now runs its antenna round straight
+after that call, and left 143 violations in three 50 um tiles of the
+centre column, where wide AND-OR cells crowd their pins. The repair stage
+spreads the cells beside those violations and now places its antenna
+diodes itself, since `repair_antennas` after its congested incremental
+routing left guides that the router refused. It took the database to 0
+routing violations and 0 antenna nets, so routing and antennas pass at
+sign-off for the first time, together with equivalence, gate-level
+simulation, crossings, the grid, power, IR and the constraints. The
+kit's density deck finds a single 800 um window under 25%, on Metal5, where
+the eighth pass had fourteen on Metal2 and Metal3. The repair stage's new routes in the congested
+tiles are long, however, and sign-off's extraction of them puts setup at
+-4.615 ns, where the stage's own estimate had read -1.473 ns. Trials on
+the global routes found that a wide-wire rule on the ungated tree's trunk
+nets takes the latest of its clock pins from 4.585 to 3.464 ns
+(`runs/clock_trunk_trials.rst`).
 
-After the eighth pass the RTL took the changes that the reports called for,
-each with its record: the register unit's event gate enable from flops
-(`runs/rtl_register_events.rst`), the test-mode reset bypass with the
-synchronizers on the chains (`runs/rtl_reset_bypass.rst`), activity-driven
-port gates and a per-pass gate for the copy network and resolve loop
-(`runs/power_gating_activity.rst`), and `tx_clk_out` forwarded from the
-transmit tree beside its launch registers (`runs/transmit_clock_forwarding.rst`).
-The architecture changes among them were reviewed first (`doc/design_review.rst`).
-`make handoff` built every hand-off view from the eighth pass's routed
-database (netlists, per-mode SDC, LEF abstract, Liberty models at three
-corners, SPEF, GDS, power reports and IR maps, `runs/ir_eighth_*.png`).
-The lookup unit now chooses among requests that it registers itself
-(`runs/rtl_lookup_arbitration.rst`), and the bench's lane rounds and
-transmit reset steps were rebuilt so that every planted fault is caught
-again (`runs/bench_lane_rounds.rst`). The tenth pass (`runs/routing_tenth_pass.rst`)
-took this RTL from synthesis to a routed database with 0 routing
-violations. Detailed routing now runs in calls of eight rounds, since the
-router's ninth round had run a single worker for 46 minutes on the ninth
-pass, and the metal fill adds polygons in the channels that the squares
-miss. The transmit pins keep positive slack on both sides with the
-sign-off SPEF for the first time. The repair stage gained slew,
-capacitance and clock-slew steps, but its first run stopped in its antenna
-round (DRT-0352) and its second had not finished when the session closed.
-The RTL was frozen at bdba7be, and every change since has its reason from a
-report or a review, recorded in `runs/`.
+Earlier passes are recorded in `runs/`: the eighth pass first routed to
+zero violations within the target time (`runs/routing_eighth_pass.rst`),
+the RTL changes after it have their records and reviews
+(`doc/design_review.rst`), and the tenth pass took the lookup change
+through routing (`runs/routing_tenth_pass.rst`). The RTL was frozen at
+bdba7be, and every change since has its reason from a report or a review,
+recorded in `runs/`.
 
 Open, with the reason:
 
-- Timing. On the routed tenth pass before any repair, setup misses by
-  2.388 ns on 2,908 endpoints and hold by 1.171 ns at fast on 883. The
-  ungated tree's two upper stages cost 2.3 ns of routed wire, so its
-  registers are clocked up to 3.2 ns after the gated ones. The repair
-  stage's first run reached -1.559 ns on 305 endpoints by its own timing
-  before it stopped.
-- Clocks. Routed `core_clk` insertion is 5.986 ns against 3.5 ns, 122 clock
-  pins see more than 150 ps of slew at typical, and the receive pin
-  registers spread 0.608 ns against 0.5 ns. Three tree changes have not
-  moved the routed insertion; the trunks need wider or less detoured
-  routes.
-- Power. Idle and 25% unicast are 22.4% and 49.9% of full load on the routed
-  tenth pass, against 15% and 40%; the clock network takes 26.1 of the
-  55.7 mW of full-load standard-cell power.
-- Antennas. 4 nets are left after the routing stage's antenna round.
-- Electrical. 86 pins over their slew and 37 over their capacitance at slow
-  on the routed tenth pass before its repair stage.
-- Transmit pins. Routed, setup keeps +0.214 ns and the falling-data hold
+- Timing. On the repaired eleventh pass `core_clk` setup misses by 4.615 ns
+  on 3,417 endpoints, worst through a `nand4_1` whose output net the
+  repair stage routed at 288 fF. Hold misses by 1.071 ns at fast on 231
+  endpoints and recovery by 1.612 ns at slow from the core reset
+  synchronizer. The ungated tree's trunks still clock its registers up to
+  about 2 ns after the gated ones. The next step is a second repair on the
+  repaired database's own extraction, and the trunk rule in the tree stage.
+- Electrical. 226 pins over their slew and 74 over their capacitance at
+  slow, mostly on the nets that the repair stage routed again.
+- Clocks. `core_clk` insertion is 5.373 ns and `tx_clk` 3.531 ns against
+  3.5 ns; 62 clock pins see more than 150 ps of slew at typical, and the
+  receive pin registers spread 0.600 ns against 0.5 ns.
+- Power. Idle and 25% unicast are 22.3% and 49.8% of full load against 15%
+  and 40%; the clock network takes 26.2 of the 56.2 mW of full-load
+  standard-cell power.
+- Transmit pins. Setup keeps +0.192 ns and the falling-data hold
   +0.098 ns, under the 0.2 ns that the specification asks at sign-off.
-- Release. No release run and no `v1.0` tag yet: the hand-off views are of
-  the eighth pass.
-- Layout decks. On the eighth pass's GDS LVS passes 25 of 25 and DRC
-  missed 7 windows on Metal2 and 7 on Metal3 and off-grid fill; the decks
-  on the tenth pass's GDS, with the snapped squares and the new fill
-  polygons, had not finished when the session closed.
+- Layout decks. On the eleventh pass's GDS the density deck finds one
+  Metal5 window at 24.642% against 25% (the polygon fill covers Metal2 and
+  Metal3 only). The other DRC rule sets and LVS had not finished when the
+  session closed; LVS last passed on the eighth pass's GDS.
+- Release. No `signoff run --release` has been made and there is no `v1.0`
+  tag: the release run has to follow the record run (`runs/signoff.csv`,
+  recorded at 26be1f4 if its run finished), and it could not be started in
+  this session.
+- Flow. The release database was made in steps (runs/routing_eleventh_pass.rst),
+  not by one `make signoff` from a clean checkout: the routing stage was
+  run on from its saved first call and its end by hand, and the repair
+  stage ran by `make -f flow/flow.mk eco` on parasitics from a sign-off run
+  of its own. `make signoff` then made the GDS and ran every check. The
+  own clock check in `make signoff` reads the tree stage's database, so its
+  pass does not speak for the routed clocks; the routed figures above come
+  from the same script with the sign-off SPEF.
 
 ## Tools
 

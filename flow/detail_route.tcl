@@ -16,20 +16,19 @@ set_signal_layers
 # hour on the ninth pass with 50 violations left in one column of the core.
 if {$resume} {
   puts "7_detail_route: resumed from 7_1_detail_route.odb"
-  set left -1
 } else {
   detailed_route -output_drc $build/7_route_drc.rpt -output_maze $build/7_maze.log \
     -droute_end_iter 8 -verbose 1
   write_db $build/7_1_detail_route.odb
-  set left [detailed_route_num_drvs]
-  puts "7_detail_route: call 1 left $left violations"
+  puts "7_detail_route: call 1 left [detailed_route_num_drvs] violations"
 }
 
 # Repair antennas, and route again from the first call's routes
-# On the tenth pass a second plain call started again from round 0 and went
-# from 337 violations to 418, while the call after the antenna repair took
-# those 418 to 0. FLOW_ANTENNA_ROUNDS=0 leaves the antennas to the timing
-# repair stage.
+# Plain calls after the first made things worse: on the tenth pass a second
+# call went from 337 violations to 418, and on the eleventh a call after the
+# antenna round went from 75 to 143. What the antenna round leaves goes to
+# the repair stage, which spreads the cells beside it.
+# FLOW_ANTENNA_ROUNDS=0 leaves the antennas to the repair stage as well.
 set antenna_rounds [expr {[info exists ::env(FLOW_ANTENNA_ROUNDS)] ? $::env(FLOW_ANTENNA_ROUNDS) : 1}]
 set rounds 0
 while {[check_antennas -report_file $build/7_antennas.rpt] && $rounds < $antenna_rounds} {
@@ -40,16 +39,8 @@ while {[check_antennas -report_file $build/7_antennas.rpt] && $rounds < $antenna
   }
   detailed_route -output_drc $build/7_route_drc.rpt \
     -droute_end_iter 8 -verbose 1
-  set left [detailed_route_num_drvs]
-  puts "7_detail_route: antenna round [incr rounds] left $left violations"
-}
-
-# Route again while violations remain, in up to two more calls
-for {set call 2} {$call <= 3 && $left != 0} {incr call} {
-  detailed_route -output_drc $build/7_route_drc.rpt -droute_end_iter 8 -verbose 1
   write_db $build/7_1_detail_route.odb
-  set left [detailed_route_num_drvs]
-  puts "7_detail_route: call $call left $left violations"
+  puts "7_detail_route: antenna round [incr rounds] left [detailed_route_num_drvs] violations"
 }
 
 set stage 7_detail_route

@@ -99,15 +99,28 @@ $(BUILD)/6_global_route.odb: $(BUILD)/6_2_global_route_sized.odb flow/global_rou
 	SECONDS=0; $(OPENROAD) flow/global_route_buffer.tcl 2>&1 | tee $(BUILD)/6_global_route_buffer.log; status=$${PIPESTATUS[0]}; \
 	  echo "global_route_buffer: $$SECONDS s" | tee $(BUILD)/6_global_route_buffer.time; test $$status -eq 0
 
+# The routing stage may leave violations and antenna nets to the repair
+# stage, which fails on any; every other error of the stage stops here.
 $(BUILD)/7_detail_route.odb $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.spef &: $(BUILD)/6_global_route.odb flow/detail_route.tcl flow/finish.tcl $(SETUP) $(SDC)
 	SECONDS=0; $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/7_detail_route.log; status=$${PIPESTATUS[0]}; \
-	  echo "detail_route: $$SECONDS s" | tee $(BUILD)/7_detail_route.time; test $$status -eq 0
+	  echo "detail_route: $$SECONDS s" | tee $(BUILD)/7_detail_route.time; \
+	  if [ $$status -ne 0 ] && grep -q "^Error: .*routing left [0-9]* violations and [0-9]* antenna nets" $(BUILD)/7_detail_route.log; then \
+	    echo "detail_route: violations left to the repair stage"; status=0; fi; \
+	  test $$status -eq 0
+
+# Extract the routed database in a sign-off run of its own for the repair stage
+ROUTE_SPEF_RUN := build/signoff/route_parasitics
+$(BUILD)/route_parasitics.done: $(BUILD)/7_detail_route.odb
+	signoff run signoff/csw_chip.toml -j $${FLOW_THREADS:-4} --only parasitics --out $(ROUTE_SPEF_RUN) \
+	  > $(BUILD)/route_parasitics.log 2>&1 || { tail -20 $(BUILD)/route_parasitics.log; exit 1; }
+	touch $@
 
 # Timing repair on the routed database, with the parasitics of a sign-off run
 # of its final database (ECO_SPEF_DIR); it writes the final database again
-ECO_SPEF_DIR ?= build/signoff/full/parasitics
+ECO_SPEF_DIR ?= $(ROUTE_SPEF_RUN)/parasitics
 eco: $(BUILD)/8_eco.odb
-$(BUILD)/8_eco.odb: $(BUILD)/7_detail_route.odb flow/eco.tcl flow/finish.tcl $(SETUP) $(SDC)
+$(BUILD)/8_eco.odb: $(BUILD)/7_detail_route.odb $(if $(filter $(ROUTE_SPEF_RUN)/parasitics,$(ECO_SPEF_DIR)),$(BUILD)/route_parasitics.done) \
+  flow/eco.tcl flow/finish.tcl $(SETUP) $(SDC)
 	SECONDS=0; ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/8_eco.log; status=$${PIPESTATUS[0]}; \
 	  echo "eco: $$SECONDS s" | tee $(BUILD)/8_eco.time; test $$status -eq 0
 
@@ -120,7 +133,7 @@ $(BUILD)/route.png: $(BUILD)/final.def flow/image.py
 # height to X, so the die's width goes in as height.
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
-$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py flow/fill.py flow/metal_fill.py
+$(BUILD)/final.gds: $(BUILD)/8_eco.odb $(BUILD)/final.def flow/gds.py flow/fill.py flow/metal_fill.py
 	date +%s > $(BUILD)/8_gds.start
 	$(PYTHON) flow/gds.py $(BUILD)/final.def $(BUILD)/8_streamed.gds 2>&1 | tee $(BUILD)/8_gds.log; \
 	  test $${PIPESTATUS[0]} -eq 0

@@ -306,7 +306,9 @@ for {set round 1} {$round <= 3} {incr round} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental -allow_congestion
+  # Name the congestion report, since without one the router writes it to a
+  # file named after whatever string took the earlier name's place
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/8_eco_antenna_congestion_round$round.rpt
   puts "8_eco: antenna round $round, [dict size $pins] pins on [dict size $touched] nets, [llength $added_diodes] diodes"
   detailed_route -output_drc $build/8_eco_route_drc.rpt -droute_end_iter 8 -verbose 1
 }

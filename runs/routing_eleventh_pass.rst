@@ -167,7 +167,12 @@ pass            pass     lock, design, size, placement, structure,
                          corners, coverage, constrained, exceptions, sdc
 ==============  =======  ==================================================
 
-RECORD_REST
+The kit's density deck, run by the record run on the repaired GDS, found
+one window under 25%: Metal5 at x 800 to 1,600 um, y 1,600 to 2,400 um,
+with 24.642%. Every Metal2 and Metal3 window passes with the polygon fill,
+where the eighth pass had missed seven of each, and the global densities
+are within their bounds (Metal1 46.19%, Metal2 39.09%, Metal5 46.97%).
+DECKS_STATE
 
 The worst setup path shows what the repair stage's routing did to the
 congested tiles:

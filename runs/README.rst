@@ -103,6 +103,7 @@ clock tree, 11th         +0.020 ns  0.0 ns     --         --        --         -
 global route, 11th       -0.731 ns  -9.4 ns    --         0         --         --         1cafa29    2026-12-22  routing_eleventh_pass.rst
 detailed route, 11th     --         --         --         --        143        --         fc24254    2026-12-22  routing_eleventh_pass.rst
 repair stage, 11th       -1.473 ns  -53.6 ns   -4.180 ns  --        0          --         26be1f4    2026-12-22  routing_eleventh_pass.rst
+routed, sign-off, 11th   -4.615 ns  -3134 ns   -1.071 ns  --        0          --         26be1f4    2026-12-22  routing_eleventh_pass.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The seventh pass's detailed-route row is the count after its twelfth round, with the run
@@ -153,9 +154,15 @@ power, routed     idle 24.5%                 15%           missed  3d8c47a  2026
 power, routed     partial 57.2%              40%           missed  3d8c47a  2026-12-21  power_clock_tree.rst
 reset-x, RTL      0 of 125 signals unknown   none unknown  pass    cee854d  2026-12-21  rtl_buffer_read.rst
 reset-x, RTL      0 of 128 signals unknown   none unknown  pass    14175bc  2026-12-21  rtl_register_events.rst
+power, routed     idle 22.3%                 15%           missed  26be1f4  2026-12-22  routing_eleventh_pass.rst
+power, routed     partial 49.8%              40%           missed  26be1f4  2026-12-22  routing_eleventh_pass.rst
+IR drop, routed   1.05% at full load         1.6%          met     26be1f4  2026-12-22  routing_eleventh_pass.rst
+IR drop, routed   1.31% at 1.25 times        2.0%          met     26be1f4  2026-12-22  routing_eleventh_pass.rst
+reset-x, RTL      pass                       none unknown  pass    26be1f4  2026-12-22  routing_eleventh_pass.rst
 ================  =========================  ============  ======  =======  ==========  =================
 
 The placed figures use the database of the flow run of the commit named in
 the row (for the checks' own commits, 24f00e7), before the clock tree and
-routing. The routed figures are those of the routed third pass, whose clock
-trees take 10.7 of the 14.9 mW idle figure.
+routing. The routed figures of 3d8c47a are those of the routed third pass,
+whose clock trees take 10.7 of the 14.9 mW idle figure; those of 26be1f4
+are of the routed and repaired eleventh pass, from ``make signoff``.

@@ -172,7 +172,14 @@ one window under 25%: Metal5 at x 800 to 1,600 um, y 1,600 to 2,400 um,
 with 24.642%. Every Metal2 and Metal3 window passes with the polygon fill,
 where the eighth pass had missed seven of each, and the global densities
 are within their bounds (Metal1 46.19%, Metal2 39.09%, Metal5 46.97%).
-DECKS_STATE
+The sign-off run of ``make signoff`` (``build/signoff/full``) had reported
+by 18:30 pass on lock, design, size, placement, structure, antenna (with the
+row removed), macros, crossings, grid, bench, equiv, parasitics,
+constrained, exceptions, sdc, power, routing, rtl, ir, gatesim (24 of 24)
+and mutants. At that time the decks (the other DRC rule sets and LVS) were
+still running in both runs, so neither run had printed its verdict, and the
+record run had not written ``runs/signoff.csv``. The session closed
+without them, and no ``--release`` run was made.
 
 The worst setup path shows what the repair stage's routing did to the
 congested tiles:

@@ -123,17 +123,20 @@ handoff:
 units: synth
 	python3 scripts/count_units.py build/flow/1_synth.v --out build/units.txt
 
-# Rebuild from the RTL to the GDS, then run the whole sign-off and every own
-# check. Each check runs even when an earlier one fails, and the target
-# fails at the end if any did.
+# Rebuild from the RTL to the GDS, then run the whole sign-off, which records
+# its figures in runs/signoff.csv, and every own check. The clock check reads
+# the final database with the sign-off run's slow-corner parasitics. Each
+# check runs even when an earlier one fails, and the target fails at the end
+# if any did.
 signoff:
 	$(MAKE) -f flow/flow.mk gds
 	status=0; \
 	for target in floorplan-check scan-check gating-check reset-x internal-check power ir routing-check; do \
 	  echo "=== $$target"; $(MAKE) $$target || { echo "=== $$target: FAIL"; status=1; }; \
 	done; \
-	echo "=== clocks-check"; $(MAKE) -f flow/flow.mk clocks-check || { echo "=== clocks-check: FAIL"; status=1; }; \
-	echo "=== signoff"; signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/full || status=1; \
+	echo "=== signoff"; signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --record --out build/signoff/full || status=1; \
+	echo "=== clocks-check"; $(MAKE) -f flow/flow.mk clocks-check CLOCK_DB=build/flow/final.odb \
+	  CLOCK_SPEF=build/signoff/full/parasitics/slow_1p08V_125C.spef || { echo "=== clocks-check: FAIL"; status=1; }; \
 	exit $$status
 
 internal-check:

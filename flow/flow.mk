@@ -86,7 +86,7 @@ $(BUILD)/5_cts_func.odb: $(BUILD)/place.odb flow/cts.tcl flow/clock_balance.tcl 
 $(BUILD)/5_cts.odb: $(BUILD)/5_cts_func.odb flow/shift_hold.tcl $(SETUP) $(SDC)
 	$(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(BUILD)/5_cts_shift.log; test $${PIPESTATUS[0]} -eq 0
 
-$(BUILD)/6_1_global_route.odb: $(BUILD)/5_cts.odb flow/global_route.tcl $(SETUP) $(SDC)
+$(BUILD)/6_1_global_route.odb: $(BUILD)/5_cts.odb flow/global_route.tcl flow/clock_trunk.tcl $(SETUP) $(SDC)
 	SECONDS=0; $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/6_global_route.log; status=$${PIPESTATUS[0]}; \
 	  echo "global_route: $$SECONDS s" | tee $(BUILD)/6_global_route.time; test $$status -eq 0
 

@@ -77,6 +77,7 @@ if {[catch {check_placement -verbose} message]} {
 foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+source $::env(FLOW_DIR)/clock_trunk.tcl
 pin_access
 # Overflow left after the rounds is reported and routed on, so that the
 # congestion report and the timing can be read. Detailed routing clears

@@ -24,7 +24,7 @@ spacing = 0.43
 grid = 0.005
 square_sizes = (2.0, 1.0)
 metal_layers = {"Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
-polygon_layers = ("Metal2", "Metal3")
+polygon_layers = ("Metal2", "Metal3", "Metal4", "Metal5")
 polygon_width = 1.02
 tile = 100.0
 
@@ -93,7 +93,9 @@ for name, number in metal_layers.items():
     # routes. The free space is taken again around everything placed, opened
     # to 1.02 um, shrunk by 5 nm and moved onto the 5 nm grid, which keeps
     # the width and the spacing. Pieces that an opening leaves closer than
-    # the spacing, across a neck or a notch, are dropped. The work goes tile
+    # the spacing, across a neck or a notch, are dropped.
+    # Metal4 and Metal5 get the polygons too since the eleventh pass, whose
+    # squares alone left one 800 um window of Metal5 at 24.642% against 25%. The work goes tile
     # by tile, each tile's pieces kept half the spacing inside its edges,
     # because on the whole chip the free space of Metal3 is one polygon with
     # a hole for every route and took over 25 minutes without finishing.

@@ -3,6 +3,10 @@
 # extracted from its final database, one file for each corner (ECO_SPEF_DIR,
 # the folder parasitics/ of a sign-off run), repairs setup and then hold,
 # legalizes only the new and resized cells, and routes again what changed.
+# ECO_INPUT names the database it starts from (default 7_detail_route, with
+# the routing stage's violation report 7_route_drc.rpt) and ECO_STAGE the
+# one it writes (default 8_eco), so that a second round can start from the
+# first round's database with the parasitics of that round's extraction.
 set flow_corners {slow fast}
 source $::env(FLOW_DIR)/setup.tcl
 
@@ -14,7 +18,9 @@ dict for {corner file} $spef_files {
   }
 }
 
-read_db $build/7_detail_route.odb
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "7_detail_route"}]
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "8_eco"}]
+read_db $build/$input.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints constraints/csw_chip_func.sdc
@@ -22,9 +28,13 @@ set_propagated_clock [all_clocks]
 set_signal_layers
 set_clock_layers
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*}
-foreach {layer adjustment} $global_route_adjustments {
+# The incremental global routing sees the other nets' global routes at the
+# adjustments of the routing stage unless ECO_GR_ADJUST gives its own
+set eco_adjustments [expr {[info exists ::env(ECO_GR_ADJUST)] ? $::env(ECO_GR_ADJUST) : $global_route_adjustments}]
+foreach {layer adjustment} $eco_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+puts "$stage: global routing adjustments $eco_adjustments"
 dict for {corner file} $spef_files {
   read_spef -corner $corner $file
 }
@@ -34,8 +44,8 @@ proc report_hold {stage} {
   puts [format "%s: worst hold slack %.3f ns, %d failing endpoints" $stage \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [llength $paths]]
 }
-report_setup 8_eco_before
-report_hold 8_eco_before
+report_setup ${stage}_before
+report_hold ${stage}_before
 
 # Find the cells under the routing stage's last violations
 # The router leaves a few dozen Metal2 shorts in three 50 um tiles of the
@@ -46,7 +56,7 @@ report_hold 8_eco_before
 set units [$block getDefUnits]
 set margin [expr {3 * $units}]
 set boxes {}
-set drc_file $build/7_route_drc.rpt
+set drc_file [expr {$input eq "7_detail_route" ? "$build/7_route_drc.rpt" : "$build/${input}_route_drc.rpt"}]
 if {[file exists $drc_file]} {
   set file [open $drc_file]
   foreach line [split [read $file] \n] {
@@ -73,7 +83,7 @@ if {[llength $boxes]} {
     }
   }
 }
-puts "8_eco: [llength $boxes] routing violations left by the routing stage, [dict size $spread] cells beside them"
+puts "$stage: [llength $boxes] routing violations left by the routing stage, [dict size $spread] cells beside them"
 
 # Record every cell's master and place, to find what the repair changes
 set before [dict create]
@@ -143,7 +153,7 @@ foreach net [$block getNets] {
     incr clock_drivers_buffered
   }
 }
-puts "8_eco: clock drivers sized up $clock_drivers_sized, clock gates buffered $clock_drivers_buffered"
+puts "$stage: clock drivers sized up $clock_drivers_sized, clock gates buffered $clock_drivers_buffered"
 repair_timing -setup -setup_margin 0.0 -max_passes 5 -sequence "sizeup,swap"
 repair_timing -hold -hold_margin 0.03
 read_constraints constraints/csw_chip_func.sdc
@@ -169,7 +179,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-puts "8_eco: $added cells added, $resized resized, [dict size $spread] spread"
+puts "$stage: $added cells added, $resized resized, [dict size $spread] spread"
 set padded {}
 foreach name [dict keys $spread] {
   set inst [sta::find_instance $name]
@@ -212,22 +222,22 @@ dict for {name net} $nets {
   }
   incr rerouted
 }
-puts "8_eco: $rerouted nets routed again"
+puts "$stage: $rerouted nets routed again"
 global_connect
-global_route -end_incremental -allow_congestion -congestion_report_file $build/8_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/${stage}_congestion.rpt
 # Route in calls of eight rounds, as the routing stage does: from the ninth
 # round on the router can run a single worker for over half an hour.
 for {set call 1} {$call <= 3} {incr call} {
-  detailed_route -output_drc $build/8_eco_route_drc.rpt -droute_end_iter 8 -verbose 1
+  detailed_route -output_drc $build/${stage}_route_drc.rpt -droute_end_iter 8 -verbose 1
   set left [detailed_route_num_drvs]
-  puts "8_eco: routing call $call left $left violations"
+  puts "$stage: routing call $call left $left violations"
   if {!$left} {
     break
   }
 }
 
 # Route the changed nets and save them
-write_db $build/8_eco_routed.odb
+write_db $build/${stage}_routed.odb
 
 # Put diodes at the input pins over the antenna ratio, and route again
 # After the incremental global routing, which ends with congestion here,
@@ -240,7 +250,7 @@ set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_width [$diode_master getWidth]
 set diodes 0
 for {set round 1} {$round <= 3} {incr round} {
-  set report $build/8_eco_antennas_round$round.rpt
+  set report $build/${stage}_antennas_round$round.rpt
   if {![check_antennas -report_file $report]} {
     break
   }
@@ -277,7 +287,15 @@ for {set round 1} {$round <= 3} {incr round} {
       error "antenna report names $pin_name on $net_name, which the database does not have"
     }
     lassign [$iterm getAvgXY] found x y
-    set diode [odb::dbInst_create $block $diode_master eco_antenna_$diodes]
+    # A database from an earlier round already holds diodes of this name
+    set diode_name eco_antenna_$diodes
+    for {set n $diodes} {[$block findInst $diode_name] ne "NULL"} {incr n} {
+      set diode_name eco_antenna_${stage}_$n
+    }
+    set diode [odb::dbInst_create $block $diode_master $diode_name]
+    if {$diode eq "NULL"} {
+      error "could not create the antenna diode $diode_name"
+    }
     [$diode findITerm A] connect $net
     $diode setLocation [expr {$x - $diode_width / 2}] [lindex [[$iterm getInst] getLocation] 1]
     $diode setPlacementStatus PLACED
@@ -308,9 +326,9 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   # Name the congestion report, since without one the router writes it to a
   # file named after whatever string took the earlier name's place
-  global_route -end_incremental -allow_congestion -congestion_report_file $build/8_eco_antenna_congestion_round$round.rpt
-  puts "8_eco: antenna round $round, [dict size $pins] pins on [dict size $touched] nets, [llength $added_diodes] diodes"
-  detailed_route -output_drc $build/8_eco_route_drc.rpt -droute_end_iter 8 -verbose 1
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/${stage}_antenna_congestion_round$round.rpt
+  puts "$stage: antenna round $round, [dict size $pins] pins on [dict size $touched] nets, [llength $added_diodes] diodes"
+  detailed_route -output_drc $build/${stage}_route_drc.rpt -droute_end_iter 8 -verbose 1
 }
 if {[catch {check_placement -verbose} message]} {
   error "illegal placement after the antenna diodes: $message"
@@ -318,9 +336,8 @@ if {[catch {check_placement -verbose} message]} {
 
 # Time the result on this session's parasitics: the sign-off extraction of
 # the old nets, the estimate of the new ones
-report_setup 8_eco
-report_hold 8_eco
+report_setup $stage
+report_hold $stage
 
-set stage 8_eco
-set drc_report $build/8_eco_route_drc.rpt
+set drc_report $build/${stage}_route_drc.rpt
 source $::env(FLOW_DIR)/finish.tcl

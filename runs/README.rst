@@ -104,6 +104,10 @@ global route, 11th       -0.731 ns  -9.4 ns    --         0         --         -
 detailed route, 11th     --         --         --         --        143        --         fc24254    2026-12-22  routing_eleventh_pass.rst
 repair stage, 11th       -1.473 ns  -53.6 ns   -4.180 ns  --        0          --         26be1f4    2026-12-22  routing_eleventh_pass.rst
 routed, sign-off, 11th   -4.615 ns  -3134 ns   -1.071 ns  --        0          --         26be1f4    2026-12-22  routing_eleventh_pass.rst
+detailed place, 12th     -0.012 ns  -0.0 ns    --         --        --         --         396f547    2026-12-22  routing_twelfth_pass.rst
+clock tree, 12th         +0.020 ns  0.0 ns     --         --        --         --         396f547    2026-12-22  routing_twelfth_pass.rst
+global route, 12th       -0.546 ns  -0.7 ns    --         0         --         --         396f547    2026-12-22  routing_twelfth_pass.rst
+detailed route, 12th     --         --         --         --        152        --         396f547    2026-12-23  routing_twelfth_pass.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The seventh pass's detailed-route row is the count after its twelfth round, with the run
@@ -116,7 +120,7 @@ and OR cells withheld from the mapper. The gating row reached 92.1% of
 flip-flops behind clock gates. The first synthesis of the whole chip, on an
 earlier commit, is recorded in first_synthesis.rst. The trunk rows are
 trials on a copy of the eleventh pass's tree, read on the global routes
-before any repair. The eleventh pass's repair-stage row is the stage's own
+before any repair. The twelfth pass's detailed-route row is the routing stage's count after its antenna round, left to the repair stage. The eleventh pass's repair-stage row is the stage's own
 timing with both corners loaded (its hold figure is of every path, the
 transmit pins among them).
 

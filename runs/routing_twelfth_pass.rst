@@ -1,0 +1,192 @@
+Routing, twelfth pass: a clean-checkout ``make signoff`` of 396f547
+==================================================================
+
+Runs: a clone of 396f547 (the trunk rule of ``runs/clock_trunk_trials.rst``
+in ``flow/clock_trunk.tcl``, polygon fill on Metal2 to Metal5, ``make
+signoff`` recording its sign-off run and checking the clocks on the final
+database) in an empty folder, with an empty build folder, by
+
+::
+
+    make signoff JOBS=9 FLOW_THREADS=8 FLOW_ROUTE_THREADS=11
+
+started at 21:12 on 2026-12-22. The machine that held the eleventh pass's
+databases had been replaced again, so nothing was reused. Figures are at
+the slow corner unless named.
+
+Stage times
+-----------
+
+The stages repeat the figures of an earlier run of the same commit on the
+machine before (a run that the end of that session cut off in detailed
+routing) to the last digit, but every stage took about 2.2 times as long:
+
+=====================================  ============  ============
+Stage                                  earlier run   this run
+=====================================  ============  ============
+synthesis to placement                 --            37 min
+clock tree (``5_cts``)                 501 s         1,179 s
+global routing (``6_1``)               554 s         1,199 s
+global-route sizing repair             263 s         697 s
+global-route buffering repair          102 s         262 s
+synthesis to the start of routing      43 min        96 min
+=====================================  ============  ============
+
+At this speed the chain of ``make signoff`` (routing, the repair stage, the
+GDS, the own checks and the sign-off with its layout decks, which took 65
+to 107 minutes on earlier passes) does not fit in one working session of
+eight hours.
+
+Global routing
+--------------
+
+With the trunk rule on the 12 upper ``core_clk`` trunk nets
+(``clock trunk: rule clock_trunk on ...`` in ``6_global_route.log``):
+
+===========================================  ==========================
+Figure                                       this run
+===========================================  ==========================
+overflow                                     0
+wire length                                  13,528,375 um
+Metal2 / Metal3 / Metal4 / Metal5            47.57% / 38.41% / 36.62% /
+                                             12.76%
+``core_clk`` setup before repair             -2.028 ns, 1,417 endpoints
+after sizing                                 -0.755 ns, 204
+===========================================  ==========================
+
+Detours on the routes
+---------------------
+
+``scripts/route_detours.tcl`` writes each signal net's route length beside
+the half-perimeter of its pins: on a routed database the router's own
+wire length (``report_wire_length -detailed_route``), on a globally routed
+one the guides (a segment as long as its row of routing cells less one
+cell). Summed, the guides of the global routes give 10.459 m and the wires
+of the first routing call 10.498 m (the router's ``Total wire length`` at
+its round 0 is 10,486,953 um; the global router's own figure of 13.53 m
+counts differently). A single net's guides can read longer than its wire:
+``_001449_``, 145 um between its two pins, has 1,397 um of guides and
+373 um of wire. Summed up by ``scripts/route_detours.py``:
+
+=======================================  ===========  ===========  ===========
+Database                                 nets over    two-pin      two-pin
+                                         300 um of    nets over    nets over
+                                         detour       300 um       1000 um
+=======================================  ===========  ===========  ===========
+global routes (``6_1``), guides          1,711        466          48
+first routing call (``7_1``), wires      1,366        381          33
+=======================================  ===========  ===========  ===========
+
+A net's detour here is its route less the half-perimeter of its pins; on a
+net of two pins all of it is detour. These detours come from the main
+global routing, which keeps half of Metal2 and 40% of Metal3 in reserve for
+pin access (the adjustments that let detailed routing converge since the
+seventh pass) in the crowded centre column, while Metal5 stays at 12.76%.
+
+Detailed routing
+----------------
+
+The routing stage (``detail_route: 10708 s`` at 11 threads) ran its first
+call of eight rounds in 128 minutes and its antenna round in 50:
+
+::
+
+    Number of violations = 91440, 49378, 46808, 5455, 1103, 585, 339, 219, 129
+    7_detail_route: call 1 left 129 violations
+    [INFO GRT-0012] Found 114 antenna violations.
+    [INFO GRT-0015] Inserted 209 diodes.
+    Number of violations = 6540, 1725, 1503, 439, 380, 194, 181, 181, 152
+    7_detail_route: antenna round 1 left 152 violations
+    7_detail_route: 152 routing violations, 9 nets over the antenna ratio
+    detail_route: violations left to the repair stage
+
+The first call ends at 129 violations where the eleventh pass's ended at
+337, and its round 0 has the same 91,440; the antenna round ends at 152,
+where the eleventh pass's ended at 75. The stage leaves them, as designed,
+to the repair stage, which spreads the cells beside them.
+
+The repair stage's incremental global routing
+---------------------------------------------
+
+The eleventh pass's repair stage routed 7,213 nets again. A script of the
+session before (since lost with the machine) measured the routed wire of
+single nets before and after the stage: for example the output of
+``_092210_`` (the ``nand4_1`` on the worst path) went from 49 to 1,372 um,
+``_090641_``'s from 53 to 2,044 um and ``_112705_``'s from 152 to 1,490 um,
+while no existing cell had moved more than 38 um.
+
+``scripts/eco_reroute_trial.tcl`` repeats what the stage does to a net on a
+small scale: it moves 400 cells of the congested box x 800 to 1250 um, y
+1550 to 1800 um two sites east, removes the wires of their 856 nets and
+routes those nets again inside ``global_route -start_incremental`` and
+``-end_incremental -allow_congestion``. ``scripts/route_detours.tcl``
+measures the guides it leaves (``GUIDES=1``) against the routes before
+(``scripts/route_detours.py BEFORE AFTER --nets``). On the guides of the
+routing stage's own database the same measure gives 257.1 mm for these
+nets where their wires are 260.7 mm, so guides and wires compare. Run on
+the global routes (``6_1_global_route.odb``) and on the first routing call
+(``7_1_detail_route.odb``) of this pass, at 2 threads:
+
+=======================================  =============  ==========  ========  ============
+Database, adjustments on Metal2 to       route of the   grown by    over 1    incremental
+Metal5                                   856 nets       over 1 mm   mm of     routing
+                                                                    detour
+=======================================  =============  ==========  ========  ============
+global routes, before                    274 mm         --          16        --
+global routes, flow's 0.5/0.4/0.15/0.15  -3.1%          0           14        0 s
+global routes, 0/0/0/0                   -3.1%          0           14        1 s
+routed, before (wires)                   261 mm         --          10        --
+routed, flow's 0.5/0.4/0.15/0.15         +23.8%         16          32        46 s
+routed, 0/0/0/0                          +11.5%         4           15        6 s
+=======================================  =============  ==========  ========  ============
+
+"Over 1 mm of detour" counts nets whose route exceeds the half-perimeter of
+their pins by more than 1000 um. Both routed rows end with
+``[WARNING GRT-0115] Global routing finished with congestion``;
+``-congestion_iterations 0`` gave the same guides as the rows without it.
+
+On the global routes the incremental routing redoes the moved nets as
+short as before or shorter, whatever the adjustments. On the routed
+database it sees the other nets' wires, which fill the centre column's
+tracks, and sends the moved nets round them: a move of one micron costs
+the 856 nets 62 mm of route, and 16 of them grow by over a millimetre.
+That is the cause of the repair stage's long routes and of the setup that
+sign-off finds after it. Lower adjustments halve the growth but do not
+remove it, and were not taken through detailed routing. The repair stage
+takes ``ECO_GR_ADJUST`` for its incremental routing (af765af); its
+default stays the flow's. The change that removes the cause is to keep
+the routing stage's guides for the nets whose cells were only resized or
+moved within their routing cell, and to route globally only the nets that
+the repair creates; it has not been written.
+
+Repair stage: a second round
+----------------------------
+
+A second round of the repair stage, run on the eleventh pass's repaired
+database with that database's own sign-off extraction in the session
+before (``ECO_INPUT=8_eco ECO_STAGE=9_eco``, working files since lost with
+the machine), repaired setup on the extraction from -4.307 to -2.650 ns by
+sizing, inserted 1,922 hold buffers, routed 4,993 nets again to 0
+violations, and then stopped in its antenna round with ``invalid command
+name "NULL"``. The cause, shown in a session on the floorplan database:
+``odb::dbInst_create`` gives NULL for a name that is taken, and the second
+round named its diodes ``eco_antenna_0`` onward like the first. The stage
+now takes the next free name (af765af). The second round was not run again
+and has no sign-off figures.
+
+State at the close
+------------------
+
+When the session closed, the chain was in the repair stage (or in the
+sign-off extraction before it), so this pass has no repaired database, no
+GDS, no own-check results, no sign-off verdict and no ``runs/signoff.csv``,
+and no ``--release`` run was made. The sign-off figures of the design are
+still those of the eleventh pass (``runs/routing_eleventh_pass.rst``).
+The clone and its build folder are kept in the machine's cache; if a
+later session finds them, ``make signoff`` there goes on from the stage
+that was cut off. Otherwise the chain has to start again from synthesis,
+which on a machine of this speed takes longer than a session.
+
+Not done here: the repair stage with ``ECO_GR_ADJUST`` or with the
+routing stage's guides kept, taken through detailed routing; a global
+routing with other layer adjustments, judged against the detours above.

@@ -105,6 +105,43 @@ The first call ends at 129 violations where the eleventh pass's ended at
 where the eleventh pass's ended at 75. The stage leaves them, as designed,
 to the repair stage, which spreads the cells beside them.
 
+Repair stage, as far as it ran
+------------------------------
+
+The sign-off extraction of the routing stage's database
+(``build/signoff/route_parasitics``) and the repair stage's first steps,
+from ``8_eco.log``:
+
+::
+
+    8_eco_before: core_clk_registers worst setup slack -2.032 ns, 1146 failing endpoints, total -323.6 ns
+    8_eco_before: worst hold slack -4.232 ns, 2196 failing endpoints
+    8_eco: 152 routing violations left by the routing stage, 104 cells beside them
+    [INFO RSZ-0038] Inserted 117 buffers in 164 nets.
+    8_eco: clock drivers sized up 31, clock gates buffered 15
+        final |       0 |     540 |        0 |      0 |   299 |    +0.1% |   -0.937 |     -100.5 |      -16.7 |     87 | _120647_/D
+    [INFO RSZ-0046] Found 2434 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 6807 hold buffers.
+    8_eco: 6939 cells added, 543 resized, 104 spread
+    8_eco: 10550 nets routed again
+
+The tree stage inserted the same 596 functional hold buffers as on the
+eleventh pass, but on the routed database the repair stage found 2,434
+hold endpoints and inserted 6,807 hold buffers where the eleventh pass's
+inserted 1,154; its last endpoint is a scan data input
+(``u_core.g_port[4].u_rx_port.u_delineation.window[4]_reg/SCD``). The one
+change between the two passes before routing is the trunk rule, which
+makes the ungated tree's trunk wires faster on the routed database than
+the tree stage, which balanced the tree on estimated wires, expected; the new hold
+endpoints are therefore taken to be paths launched by ungated registers,
+whose clock now arrives early, into registers behind gates. That was reasoned from the figures and not
+checked path by path. With the repair's incremental routing described
+below, 10,550 nets routed again in the centre column, against 7,213 on
+the eleventh pass, make long routes more likely, not fewer. The trunk
+rule needs the tree stage to balance with it (the rule set before the
+tree's balance and its latency figures read with it), or a second
+balance on the global routes.
+
 The repair stage's incremental global routing
 ---------------------------------------------
 

@@ -214,8 +214,10 @@ and has no sign-off figures.
 State at the close
 ------------------
 
-When the session closed, the chain was in the repair stage (or in the
-sign-off extraction before it), so this pass has no repaired database, no
+When the session closed, the chain was in the repair stage: its first
+routing call had left 0 violations (``8_eco: routing call 1 left 0
+violations``) and it was in its first antenna round (``8_eco: antenna
+round 1, 100 pins on 96 nets, 100 diodes``). This pass has no repaired database, no
 GDS, no own-check results, no sign-off verdict and no ``runs/signoff.csv``,
 and no ``--release`` run was made. The sign-off figures of the design are
 still those of the eleventh pass (``runs/routing_eleventh_pass.rst``).

@@ -95,9 +95,14 @@ $(BUILD)/6_2_global_route_sized.odb: $(BUILD)/6_1_global_route.odb flow/global_r
 	  echo "global_route_repair: $$SECONDS s" | tee $(BUILD)/6_global_route_repair.time; test $$status -eq 0
 
 # Then buffer the paths that sizing and pin swaps left failing
-$(BUILD)/6_global_route.odb: $(BUILD)/6_2_global_route_sized.odb flow/global_route_buffer.tcl $(SETUP) $(SDC)
+$(BUILD)/6_3_global_route_buffered.odb: $(BUILD)/6_2_global_route_sized.odb flow/global_route_buffer.tcl $(SETUP) $(SDC)
 	SECONDS=0; $(OPENROAD) flow/global_route_buffer.tcl 2>&1 | tee $(BUILD)/6_global_route_buffer.log; status=$${PIPESTATUS[0]}; \
 	  echo "global_route_buffer: $$SECONDS s" | tee $(BUILD)/6_global_route_buffer.time; test $$status -eq 0
+
+# Then balance the receive clock's ungated registers on the global routes
+$(BUILD)/6_global_route.odb: $(BUILD)/6_3_global_route_buffered.odb flow/clock_rebalance.tcl $(SETUP) $(SDC)
+	SECONDS=0; $(OPENROAD) flow/clock_rebalance.tcl 2>&1 | tee $(BUILD)/6_clock_rebalance.log; status=$${PIPESTATUS[0]}; \
+	  echo "clock_rebalance: $$SECONDS s" | tee $(BUILD)/6_clock_rebalance.time; test $$status -eq 0
 
 # The routing stage may leave violations and antenna nets to the repair
 # stage, which fails on any; every other error of the stage stops here.

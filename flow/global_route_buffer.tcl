@@ -41,4 +41,4 @@ report_setup 6_global_route
 report_register_paths 6_global_route 10
 puts [format "6_global_route: worst hold slack %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-write_db $build/6_global_route.odb
+write_db $build/6_3_global_route_buffered.odb

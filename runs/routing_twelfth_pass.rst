@@ -129,18 +129,79 @@ The tree stage inserted the same 596 functional hold buffers as on the
 eleventh pass, but on the routed database the repair stage found 2,434
 hold endpoints and inserted 6,807 hold buffers where the eleventh pass's
 inserted 1,154; its last endpoint is a scan data input
-(``u_core.g_port[4].u_rx_port.u_delineation.window[4]_reg/SCD``). The one
-change between the two passes before routing is the trunk rule, which
-makes the ungated tree's trunk wires faster on the routed database than
-the tree stage, which balanced the tree on estimated wires, expected; the new hold
-endpoints are therefore taken to be paths launched by ungated registers,
-whose clock now arrives early, into registers behind gates. That was reasoned from the figures and not
-checked path by path. With the repair's incremental routing described
-below, 10,550 nets routed again in the centre column, against 7,213 on
-the eleventh pass, make long routes more likely, not fewer. The trunk
-rule needs the tree stage to balance with it (the rule set before the
-tree's balance and its latency figures read with it), or a second
-balance on the global routes.
+(``u_core.g_port[4].u_rx_port.u_delineation.window[4]_reg/SCD``). The
+session before took the trunk rule for the cause, by reasoning alone. The
+paths, read in the session after (next section), do not bear that out.
+
+Hold on the routed database, read path by path
+----------------------------------------------
+
+``scripts/hold_endpoints.tcl`` timed the routing stage's database
+(``7_detail_route.odb``) with the sign-off extraction of
+``build/signoff/route_parasitics``, once with the fast corner alone, as
+sign-off times it, and once with both corners loaded, as the repair stage
+does; ``scripts/hold_endpoints.py`` sums up the two lists:
+
+::
+
+    HOLD corners {fast}: worst -0.777 ns, 2163 failing endpoints
+    HOLD corners {slow fast}: worst -4.232 ns, 2195 failing endpoints
+    endpoints by unit: u_core.g_port[].u_rx_port 1124, u_core.g_port[].u_ingress 565,
+      u_core.u_grant.g_output[] 271, u_core.g_port[].u_tx_port 60, u_core.fifo_data[]_reg 19, ...
+    only in the first: 0, only in the second: 32, common endpoints with another slack: 0
+
+The two views agree on every register endpoint to the last digit. The 32
+that only the two-corner session shows are the ``tx_data`` pins at -3.96 to
+-4.23 ns: with both corners loaded, the forwarded clock ``tx_clk_out`` takes
+the slow corner's latency at the fast one. The repair stage already gives
+those pins budgets that they always meet and times them with one corner
+loaded (``flow/port_timing.tcl``), so they cost no hold buffers. The
+worst figure of ``8_eco_before`` is therefore not a register figure; the
+registers' worst is -0.777 ns.
+
+Half of the failing endpoints are in the receive ports, which the
+``core_clk`` trunk rule does not touch. The worst path runs inside port 1's
+receive logic, from a register of the ungated ``rx_clk_regs`` branch
+(clock at 0.82 ns) to a FIFO register behind a receive clock gate (clock at
+1.98 ns): 1.16 ns of skew at the fast corner, of which the net from the
+receive tree's root buffer ``clkbuf_0_u_core.g_port[0].u_rx_port.rx_clk``
+to its two children takes 0.79 ns. ``scripts/spef_net_delay.py`` on the
+fast-corner SPEF:
+
+::
+
+    net clknet_0_u_core.g_port[0].u_rx_port.rx_clk: 1.130 pF, 4594 ohm
+      sink clkbuf_1_1_0_u_core.g_port[0].u_rx_port.rx_clk/A: Elmore 0.692 ns
+      sink clkbuf_1_0_0_u_core.g_port[0].u_rx_port.rx_clk/A: Elmore 0.561 ns
+    net clknet_0_u_core.g_port[0].u_rx_port.rx_clk_regs: 0.571 pF, 2355 ohm
+      sink clkbuf_1_1_0_u_core.g_port[0].u_rx_port.rx_clk_regs/A: Elmore 0.062 ns
+      sink clkbuf_1_0_0_u_core.g_port[0].u_rx_port.rx_clk_regs/A: Elmore 0.267 ns
+    net net57696 (wire57697/X, port 6's ingress clock after its root gate): 0.598 pF, 2817 ohm
+      sink clkbuf_0_u_core.g_port[6].u_ingress.port_clk/A: Elmore 0.596 ns
+
+The first of these nets has pins 1,594 um apart (half-perimeter) and a
+route of 5,158 um; its global route was already 5,537 um (``route_detours``
+lists of the routing stage's guides and wires). The upper nets of the
+receive tree and of the ingress port clocks detour by 2 to 3.5 times in
+the global routes, in steps of one routing cell on Metal3, Metal4 and
+Metal5 through the centre column (x 720 to 970 um), after the global router
+needed extra iterations to remove its overflow. The tree stage balanced
+these trees on estimated wires, so the detours come out as skew between
+the gated and ungated branches, larger at the fast corner, where the cells
+are quicker and the wires are not. The second largest group, the ingress
+ports (565), has the same shape: port 6's worst path (-0.73 ns, launched
+in the grant unit) is clocked 1.00 ns later at its capture register than at
+its launch register, and the step from ``wire57697`` to the port clock's
+root buffer takes 0.73 ns of it, 0.60 ns of that on the wire above.
+
+Whether the trunk rule's wide wires, which take tracks from the same
+column, made these detours longer than on the eleventh pass was not
+measured: the eleventh pass's databases were lost with the machine. The
+fixes that follow from the paths are to balance the receive and ingress
+trees again on the global routes (the balance step covers only
+``core_clk``'s gates today), or to keep their upper nets out of the
+crowded column (routed before the signal nets, or on tracks set aside for
+them). Neither was tried in this session.
 
 The repair stage's incremental global routing
 ---------------------------------------------

@@ -97,11 +97,33 @@ shift, hold at fast                        2,244 failing,  1,172 failing,
 The step costs 101 cells on a branch that runs whenever ``rx_clk`` runs,
 idle included; their power was not measured.
 
+Delaying whole clock gates: tried, not taken
+--------------------------------------------
+
+``scripts/gate_rebalance_trial.tcl`` took the database after the step
+above and, with both corners loaded, looked at each leaf clock gate (873)
+whose registers launch a hold miss. It delayed the gate's output where the
+registers' launch setup slack at slow and their own capture hold slack
+left room:
+
+::
+
+    before: hold worst -1.401 ns, 1208 failing; setup worst -0.546 ns, 10 failing
+    leaf gates considered 873, delayed 35
+    cells added: sg13g2_dlygate4sd1_1 27 sg13g2_dlygate4sd2_1 8
+    after: hold worst -1.401 ns, 1171 failing; setup worst -0.546 ns, 10 failing
+
+Most gates whose registers launch a miss also capture one (capture hold
+slack below zero), so a delay behind the whole gate has no room: the
+misses between gated ``core_clk`` registers are spread inside the gates'
+groups, not between them. The trial is not part of the flow. (The
+two-corner session's worst of -1.401 ns against -0.905 ns with the fast
+corner alone was not looked into.)
+
 Not done
 --------
 
 The step has not been taken through detailed routing, the repair stage or
 sign-off. The hold misses between gated ``core_clk`` registers (924 on
-the global routes, mostly launched behind one gate of the grant unit's
-output queues, 227 of them) need the tree stage's balance done again on
-the global routes at the fast corner, which was not tried.
+the global routes; 227 of them launched behind one gate of the grant
+unit's output queues) remain for the repair stage.

@@ -101,10 +101,10 @@ Delaying whole clock gates: tried, not taken
 --------------------------------------------
 
 ``scripts/gate_rebalance_trial.tcl`` took the database after the step
-above and, with both corners loaded, looked at each leaf clock gate (873)
-whose registers launch a hold miss. It delayed the gate's output where the
-registers' launch setup slack at slow and their own capture hold slack
-left room:
+above and, with both corners loaded, looked at the 873 leaf clock gates;
+the registers of 179 of them launch a hold miss. It delayed a gate's
+output where its registers' launch setup slack at slow and their own
+capture hold slack left room, which was so for 35:
 
 ::
 

@@ -121,13 +121,19 @@ $(BUILD)/route_parasitics.done: $(BUILD)/7_detail_route.odb
 	touch $@
 
 # Timing repair on the routed database, with the parasitics of a sign-off run
-# of its final database (ECO_SPEF_DIR); it writes the final database again
+# of its final database (ECO_SPEF_DIR); it writes the final database again.
+# The stage writes its databases before it fails on violations or antenna
+# nets left; the database is then renamed 8_eco_failed.odb, so that a later
+# make does not take it for a finished stage (on the twelfth pass, which
+# left two antenna nets, it would have).
 ECO_SPEF_DIR ?= $(ROUTE_SPEF_RUN)/parasitics
 eco: $(BUILD)/8_eco.odb
 $(BUILD)/8_eco.odb: $(BUILD)/7_detail_route.odb $(if $(filter $(ROUTE_SPEF_RUN)/parasitics,$(ECO_SPEF_DIR)),$(BUILD)/route_parasitics.done) \
   flow/eco.tcl flow/finish.tcl $(SETUP) $(SDC)
 	SECONDS=0; ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/8_eco.log; status=$${PIPESTATUS[0]}; \
-	  echo "eco: $$SECONDS s" | tee $(BUILD)/8_eco.time; test $$status -eq 0
+	  echo "eco: $$SECONDS s" | tee $(BUILD)/8_eco.time; \
+	  if [ $$status -ne 0 ] && [ -f $@ ]; then mv $@ $(BUILD)/8_eco_failed.odb; echo "eco: failed, database kept as 8_eco_failed.odb"; fi; \
+	  test $$status -eq 0
 
 $(BUILD)/route.png: $(BUILD)/final.def flow/image.py
 	$(PYTHON) flow/image.py $(BUILD)/final.def $@ > $(BUILD)/route_image.log 2>&1 || (tail $(BUILD)/route_image.log; exit 1)

@@ -272,20 +272,44 @@ round named its diodes ``eco_antenna_0`` onward like the first. The stage
 now takes the next free name (af765af). The second round was not run again
 and has no sign-off figures.
 
-State at the close
-------------------
+The repair stage to its end
+---------------------------
 
-When the session closed, the chain was in the repair stage: its first
-routing call had left 0 violations (``8_eco: routing call 1 left 0
-violations``) and it was in its first antenna round (``8_eco: antenna
-round 1, 100 pins on 96 nets, 100 diodes``). This pass has no repaired database, no
-GDS, no own-check results, no sign-off verdict and no ``runs/signoff.csv``,
-and no ``--release`` run was made. The sign-off figures of the design are
-still those of the eleventh pass (``runs/routing_eleventh_pass.rst``).
-The clone and its build folder are kept in the machine's cache; if a
-later session finds them, ``make signoff`` there goes on from the stage
-that was cut off. Otherwise the chain has to start again from synthesis,
-which on a machine of this speed takes longer than a session.
+The session after went on in the same clone and build folder: ``make
+signoff`` started the repair stage again from the routed database (the
+stage had been cut off, so nothing of it was kept) and repeated its first
+steps to the digit. It ran to its end in 8,552 s (``eco: 8552 s``), from
+``8_eco.log``:
+
+::
+
+    8_eco: routing call 1 left 0 violations
+    8_eco: antenna round 1, 100 pins on 96 nets, 100 diodes
+    8_eco: antenna round 2, 8 pins on 8 nets, 8 diodes
+    8_eco: antenna round 3, 2 pins on 2 nets, 2 diodes
+    8_eco: core_clk_registers worst setup slack -0.937 ns, 73 failing endpoints, total -13.4 ns
+    8_eco: worst hold slack -4.232 ns, 32 failing endpoints
+    8_eco: 0 routing violations, 2 nets over the antenna ratio
+    Error: eco.tcl, 326 routing left 0 violations and 2 antenna nets
+
+The stage's own timing counts the routing stage's extraction for the old
+nets and estimates for the new ones; its hold figure is the 32 ``tx_data``
+pins of the two-corner session alone. After the three antenna rounds two
+nets stay over the ratio: ``net43731`` (cumulative ratio 274.8 against
+200 on Metal4, at ``_088070_/B``) and the receive clock leaf
+``clknet_5_17_0_u_core.g_port[0].u_rx_port.rx_clk_regs`` (246.8 on Metal2,
+at ``u_core.g_port[2].u_rx_port.nibble[1]_reg/CLK``). The stage writes its
+databases before it fails on what is left, so ``final.odb``,
+``final.def`` and ``8_eco.odb`` were in place, and ``make signoff``
+stopped with an error at the repair stage.
+
+The rest of ``make signoff`` was then run by hand in the clone, with the
+same commands, from that database: ``make -f flow/flow.mk gds`` (which
+took ``8_eco.odb`` as done, since it was newer than its inputs: the flow
+now renames a failed stage's database, 5ce9786), the own checks one after
+the other, and the record run of the sign-off side by side with them and
+with the ``--release`` run, to fit the session. What these gave is in the
+sections below.
 
 Not done here: the repair stage with ``ECO_GR_ADJUST`` or with the
 routing stage's guides kept, taken through detailed routing; a global

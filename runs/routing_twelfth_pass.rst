@@ -311,6 +311,100 @@ the other, and the record run of the sign-off side by side with them and
 with the ``--release`` run, to fit the session. What these gave is in the
 sections below.
 
+Own checks
+----------
+
+Run in the clone after the GDS (``/var/cache``-side logs, ``make
+TARGET JOBS=4`` one after the other, as ``make signoff`` runs them):
+
+==================  ========  ================================================
+Check               Result    Figures
+==================  ========  ================================================
+floorplan-check     pass      39 passed, 0 failed; 0.565 of the core
+scan-check          pass      8 chains of 2,071 flops, each shifted out after
+                              exactly its length
+gating-check        pass      16,153 of 16,568 flip-flops behind a gate, 97.5%
+reset-x             pass      ``RESET-X CHECK PASS``
+internal-check      pass      ``INTERNAL CHECK PASS 12 runs``
+power               fail      idle 22.2% (12.527 of 56.529 mW), 25% unicast
+                              49.7% (28.113 mW); clock network 8.096, 16.532
+                              and 26.110 mW
+clocks-check        fail      insertion ``core_clk`` 4.697 ns, ``rx_clk``
+                              4.145 ns, ``tx_clk`` 3.751 ns against 3.5 ns;
+                              receive pin registers within 0.339 ns of their
+                              mean against 0.3 ns; transmit pin registers
+                              0.149 ns; 97.5% gated
+==================  ========  ================================================
+
+The power figures from ``make power``::
+
+                     us       mW       mW       mW       mW       mW       mW       mW      pins
+    workload      40.00   56.529   17.166   13.259   26.110    1.662  138.554  196.745    100.0%
+    idle          12.00   12.527    2.835    1.596    8.096    0.003  134.573  147.104    100.0%
+    partial       26.50   28.113    7.118    4.467   16.532    0.108  134.972  163.193    100.0%
+
+(columns: window, standard cells, sequential, combinational, clock network,
+SRAM (an estimate from the kit's typical model), pads, total, annotated
+pins). The clock check read the record run's slow SPEF; five ``core_clk``
+trunk nets are in pieces there (below), so its ``core_clk`` figure leaves
+out part of their wire.
+
+Sign-off
+--------
+
+The record run (``signoff run signoff/csw_chip.toml -j 6 --record --out
+build/signoff/full``) and the ``--release`` run (``-j 4 --out
+build/signoff/release``) started side by side at 07:11. At 07:52 the
+kernel's out-of-memory killer stopped the record run (its Python process
+had 13 GB; with the release run, the own checks and CI the machine's 48 GB
+ran out), after it had printed these checks:
+
+::
+
+    PASS  design, size, structure, placement, bench, crossings, coverage, equiv, macros, grid,
+          corners, exceptions, constrained, sdc, rtl, power
+    N/A   lock (no lock folder beside the clone), rebuilt, frozen
+    FAIL  antenna      0 of 1 items passed
+            fail nets: 2 nets break an antenna rule: net43731 on Metal4 at _095222_/B (ratio 246.81,
+            at most 200.00), clknet_5_17_0_u_core.g_port[0].u_rx_port.rx_clk_regs on Metal2 at
+            u_core.g_port[2].u_rx_port.nibble[1]_reg/CLK (ratio 274.80, at most 200.00)
+    FAIL  parasitics   0 of 3 items passed
+            fail slow_1p08V_125C: 5 of 117485 loaded nets have no or partial parasitics (unrouted
+            or open?): clknet_2_1__leaf_core_clk_core, clknet_2_2__leaf_core_clk_core,
+            clknet_2_3__leaf_core_clk_core, clknet_1_0_0_core_clk_core_regs, net57628
+    OPEN  electrical   10 of 28 items passed
+            fail slew/func/slow_1p08V_125C: 382 pins over; worst _090558_/B1 5.894 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 131 pins over; worst fanout60502/X 745.5 fF (at most 300)
+    OPEN  slack        42 of 57 items passed
+            fail recovery/func/slow_1p08V_125C: -2.245 ns, u_core.u_core_reset_sync.sync_stage2_reg/Q to
+            u_core.g_port[4].u_ingress.in_data[5]_reg/RESET_B; 374 of 13400 endpoints miss
+            fail setup/func/slow_1p08V_125C: -5.7097 ns, u_core.g_port[0].u_ingress.rd_data_valid_reg/Q
+            to u_core.fifo_data[143]_reg/D; 3941 of 34924 endpoints miss
+            fail hold/func/fast_1p32V_m40C: -0.50408 ns; 315 of 34743 endpoints miss
+    OPEN  clocks       12 of 21 items passed
+            fail port_skew/func/slow_1p08V_125C/rx_clk: 1.3329 ns (at most 0.5)
+            fail slew/func/typ_1p20V_25C: 572.73 ps (at most 150); 67 of 16584 pins over
+
+The release run printed the same items for the checks it had finished by
+then, as FAIL where the record run has OPEN, since a release allows
+nothing open. The record run was started again at 07:56 with ``-j 4``.
+
+The five ``core_clk`` trunk nets that the parasitics check names are the
+ones under the trunk rule that the repair stage routed again.
+``scripts/spef_net_pieces.py`` on the release run's slow SPEF finds their
+pins in 6, 4, 2, 5 and 3 unconnected pieces; on the routing stage's
+extraction (``build/signoff/route_parasitics``) the three of them read
+there were whole. The repair stage therefore left these nets cut, with no
+routing violation counted. Until that is mended the routed database is not
+a working chip: the trunk feeds the ungated ``core_clk`` tree.
+
+The worst setup path shows the repair stage's hold buffers and routes:
+``rd_data_valid_reg/Q`` drives a ``sg13g2_buf_1`` hold buffer with 325.7 fF
+(1.69 ns), and a ``nand4_1`` drives 300.8 fF with 5.33 ns of slew. The
+recovery misses come from the core reset synchronizer's output, which the
+hold repair strung with twelve ``sg13g2_buf_1`` hold buffers for removal,
+some of them driving up to 190 fF.
+
 Not done here: the repair stage with ``ECO_GR_ADJUST`` or with the
 routing stage's guides kept, taken through detailed routing; a global
 routing with other layer adjustments, judged against the detours above.

@@ -108,6 +108,9 @@ detailed place, 12th     -0.012 ns  -0.0 ns    --         --        --         -
 clock tree, 12th         +0.020 ns  0.0 ns     --         --        --         --         396f547    2026-12-22  routing_twelfth_pass.rst
 global route, 12th       -0.546 ns  -0.7 ns    --         0         --         --         396f547    2026-12-22  routing_twelfth_pass.rst
 detailed route, 12th     --         --         --         --        152        --         396f547    2026-12-23  routing_twelfth_pass.rst
+repair stage, 12th       -0.937 ns  -13.4 ns   -4.232 ns  --        0          --         396f547    2026-12-23  routing_twelfth_pass.rst
+routed, sign-off, 12th   -5.710 ns  -5337 ns   -0.504 ns  --        0          --         396f547    2026-12-23  routing_twelfth_pass.rst
+global route, rx balance -0.546 ns  --         -0.905 ns  --        --         --         649cdf0    2026-12-23  clock_rebalance.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The seventh pass's detailed-route row is the count after its twelfth round, with the run
@@ -120,7 +123,7 @@ and OR cells withheld from the mapper. The gating row reached 92.1% of
 flip-flops behind clock gates. The first synthesis of the whole chip, on an
 earlier commit, is recorded in first_synthesis.rst. The trunk rows are
 trials on a copy of the eleventh pass's tree, read on the global routes
-before any repair. The twelfth pass's detailed-route row is the routing stage's count after its antenna round, left to the repair stage. The eleventh pass's repair-stage row is the stage's own
+before any repair. The twelfth pass's detailed-route row is the routing stage's count after its antenna round, left to the repair stage; its repair-stage row, like the eleventh's, is the stage's own timing with both corners loaded, and its sign-off row is the record run's slack check (hold at fast). The receive-balance row is the twelfth pass's global routes after flow/clock_rebalance.tcl, hold at fast on the global routes. The eleventh pass's repair-stage row is the stage's own
 timing with both corners loaded (its hold figure is of every path, the
 transmit pins among them).
 
@@ -163,6 +166,9 @@ power, routed     partial 49.8%              40%           missed  26be1f4  2026
 IR drop, routed   1.05% at full load         1.6%          met     26be1f4  2026-12-22  routing_eleventh_pass.rst
 IR drop, routed   1.31% at 1.25 times        2.0%          met     26be1f4  2026-12-22  routing_eleventh_pass.rst
 reset-x, RTL      pass                       none unknown  pass    26be1f4  2026-12-22  routing_eleventh_pass.rst
+power, routed     idle 22.2%                 15%           missed  396f547  2026-12-23  routing_twelfth_pass.rst
+power, routed     partial 49.7%              40%           missed  396f547  2026-12-23  routing_twelfth_pass.rst
+reset-x, RTL      pass                       none unknown  pass    396f547  2026-12-23  routing_twelfth_pass.rst
 ================  =========================  ============  ======  =======  ==========  =================
 
 The placed figures use the database of the flow run of the commit named in

@@ -394,9 +394,14 @@ ones under the trunk rule that the repair stage routed again.
 ``scripts/spef_net_pieces.py`` on the release run's slow SPEF finds their
 pins in 6, 4, 2, 5 and 3 unconnected pieces; on the routing stage's
 extraction (``build/signoff/route_parasitics``) the three of them read
-there were whole. The repair stage therefore left these nets cut, with no
-routing violation counted. Until that is mended the routed database is not
-a working chip: the trunk feeds the ungated ``core_clk`` tree.
+there were whole. Their global-route guides are the same in both databases
+(42, 42, 39, 71 and 38 boxes; a session on each), so the repair stage's
+incremental global routing did not redo them; its router, which may rip up
+and route again any net to mend a violation, did, with no violation left.
+Whether the layout itself is open there, or only the extraction of the new
+wide wires is in pieces, is for LVS to tell (below). Until that is known
+the routed database is not taken for a working chip: the trunk feeds the
+ungated ``core_clk`` tree.
 
 The worst setup path shows the repair stage's hold buffers and routes:
 ``rd_data_valid_reg/Q`` drives a ``sg13g2_buf_1`` hold buffer with 325.7 fF

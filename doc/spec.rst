@@ -395,6 +395,19 @@ In ``test_mode`` a clock mux at each of the ``rx_clk`` and ``tx_clk`` roots
 selects ``core_clk``, so every register shifts on one clock and
 ``tx_clk_out`` carries ``core_clk``.
 
+The trees are built by the flow's tree stage, which balances the gates as
+sinks of each tree and then delays the gated ``core_clk`` branches toward
+the latest of them (``flow/clock_balance.tcl``). The registers behind a
+gate therefore come a gate and a subtree after the ungated registers of
+the same clock. On the twelfth layout pass this left the ungated
+``rx_clk`` registers 0.9 ns (median, fast corner) ahead of the gated ones
+on the routed database, the cause of half of its hold misses. Since 649cdf0
+the flow delays the ungated ``rx_clk`` leaves on the global routes to
+0.1 ns under the gated registers' median at the fast corner, all but the
+32 registers that take the receive data pins, whose pin timing counts from
+their own clock (``flow/clock_rebalance.tcl``, ``runs/clock_rebalance.rst``).
+No routed database has been built with it yet.
+
 Clock gating
 ------------
 

@@ -169,6 +169,8 @@ reset-x, RTL      pass                       none unknown  pass    26be1f4  2026
 power, routed     idle 22.2%                 15%           missed  396f547  2026-12-23  routing_twelfth_pass.rst
 power, routed     partial 49.7%              40%           missed  396f547  2026-12-23  routing_twelfth_pass.rst
 reset-x, RTL      pass                       none unknown  pass    396f547  2026-12-23  routing_twelfth_pass.rst
+IR drop, routed   1.02% at full load         1.6%          met     396f547  2026-12-23  routing_twelfth_pass.rst
+IR drop, routed   1.27% at 1.25 times        2.0%          met     396f547  2026-12-23  routing_twelfth_pass.rst
 ================  =========================  ============  ======  =======  ==========  =================
 
 The placed figures use the database of the flow run of the commit named in

@@ -329,6 +329,12 @@ internal-check      pass      ``INTERNAL CHECK PASS 12 runs``
 power               fail      idle 22.2% (12.527 of 56.529 mW), 25% unicast
                               49.7% (28.113 mW); clock network 8.096, 16.532
                               and 26.110 mW
+ir                  pass      worst drop VDD 1.02% and 1.27%, VSS 1.01% and
+                              1.26% at full load and 1.25 times, against 1.6%
+                              and 2%; fed at the six pad pairs; maps
+                              ``runs/ir_twelfth_*.png``
+routing-check       pass      every signal wire and via on Metal1 to Metal5
+                              (117,485 nets with wires)
 clocks-check        fail      insertion ``core_clk`` 4.697 ns, ``rx_clk``
                               4.145 ns, ``tx_clk`` 3.751 ns against 3.5 ns;
                               receive pin registers within 0.339 ns of their

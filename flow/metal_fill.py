@@ -26,6 +26,7 @@ square_sizes = (2.0, 1.0)
 metal_layers = {"Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 polygon_layers = ("Metal2", "Metal3", "Metal4", "Metal5")
 polygon_width = 1.02
+piece_size = 4.9
 tile = 100.0
 
 layout = db.Layout()
@@ -119,6 +120,32 @@ for name, number in metal_layers.items():
                 room = (frame & inner) - taken.sized(micron(spacing)) - trans.sized(micron(1.0)) - no_metal_fill
                 opening = micron(polygon_width / 2)
                 polygons = room.sized(-opening).sized(opening).sized(-micron(grid)).snapped(micron(grid), micron(grid))
+                # Cut them into pieces at most 5 um across (MxFil.a2, which
+                # takes the larger side of each fill shape's bounding box): on
+                # the twelfth pass's GDS the uncut polygons broke the rule
+                # 62,889 times on Metal2 to Metal5. Each polygon over the
+                # limit is cut across its bounding box by gaps of the spacing,
+                # evenly in each direction, so that a long strip keeps all but
+                # its gaps.
+                pieces = db.Region()
+                for polygon in polygons.each():
+                    bbox = polygon.bbox()
+                    cuts = db.Region()
+                    for low, high, vertical in ((bbox.left, bbox.right, True), (bbox.bottom, bbox.top, False)):
+                        length = high - low
+                        count = -(-(length + micron(spacing)) // micron(piece_size + spacing))
+                        if count < 2:
+                            continue
+                        piece = (length - (count - 1) * micron(spacing)) / count
+                        for k in range(1, count):
+                            at = low + int(round(k * piece + (k - 1) * micron(spacing)))
+                            at = micron(grid) * (at // micron(grid))
+                            if vertical:
+                                cuts.insert(db.Box(at, bbox.bottom, at + micron(spacing), bbox.top))
+                            else:
+                                cuts.insert(db.Box(bbox.left, at, bbox.right, at + micron(spacing)))
+                    pieces.insert(db.Region(polygon) - cuts if not cuts.is_empty() else db.Region(polygon))
+                polygons = pieces
                 polygons = polygons.with_area(micron(polygon_width) ** 2, None, False)
                 close = polygons.space_check(micron(0.42)).polygons(1)
                 narrow = polygons.width_check(micron(1.0)).polygons(1)

@@ -2,11 +2,12 @@
 
 SIGNOFF_CONFIG := signoff/csw_chip.toml
 JOBS ?= 4
+PYTHON := $(or $(PYTHON_EXE),python3)
 
 .PHONY: help model bench mutants flow synth floorplan place early floorplan-check scan-check scan-check-bad \
   gating-check gating-check-bad ci signoff \
   reset-x reset-x-bad power power-bad gate-open ir ir-bad monitor-check monitor-check-bad routing-check routing-check-bad \
-  handoff units internal-check
+  handoff units internal-check fill-check fill-check-bad
 
 help:
 	@echo "make model            Murphi models of the scheduling protocol (needs rumur)"
@@ -156,6 +157,25 @@ routing-check-bad:
 	grep "^FAIL\|CHECK" build/routing_check_bad.log
 	grep -q "^FAIL .* on TopMetal1" build/routing_check_bad.log
 	echo "routing layer check failed on signal_on_top_metal as it should"
+
+# The metal fill on a small test layout: no fill shape over 5 um, under
+# 0.42 um of spacing or under 1 um of width (scripts/check_fill_shapes.py);
+# the bad case plants a 10 um fill shape, which the check must report
+FILL_DIR := build/fill
+fill-check:
+	mkdir -p $(FILL_DIR)
+	$(PYTHON) tests/cases/fill/make_layout.py $(FILL_DIR)/test.gds
+	$(PYTHON) flow/metal_fill.py $(FILL_DIR)/test.gds $(FILL_DIR)/filled.gds > $(FILL_DIR)/fill.log 2>&1 || (tail $(FILL_DIR)/fill.log; exit 1)
+	$(PYTHON) scripts/check_fill_shapes.py $(FILL_DIR)/filled.gds
+
+fill-check-bad:
+	mkdir -p $(FILL_DIR)
+	$(PYTHON) tests/cases/fill/make_layout.py $(FILL_DIR)/planted.gds --plant
+	$(PYTHON) flow/metal_fill.py $(FILL_DIR)/planted.gds $(FILL_DIR)/planted_filled.gds > $(FILL_DIR)/fill_bad.log 2>&1 || (tail $(FILL_DIR)/fill_bad.log; exit 1)
+	if $(PYTHON) scripts/check_fill_shapes.py $(FILL_DIR)/planted_filled.gds > $(FILL_DIR)/check_bad.log; then \
+	  cat $(FILL_DIR)/check_bad.log; echo "fill check passed on a planted 10 um shape"; exit 1; fi
+	grep -q "^FAIL Metal3: .* 1 over 5 um" $(FILL_DIR)/check_bad.log
+	echo "fill check failed on the planted 10 um shape as it should"
 
 MONITOR_DIR := build/tx_monitor
 MONITOR_SOURCES := tb/csw_tb_pkg.sv tb/csw_scoreboard_pkg.sv tb/csw_tx_monitor.sv scripts/tx_monitor_tb.sv

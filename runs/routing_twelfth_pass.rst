@@ -404,10 +404,30 @@ there were whole. Their global-route guides are the same in both databases
 (42, 42, 39, 71 and 38 boxes; a session on each), so the repair stage's
 incremental global routing did not redo them; its router, which may rip up
 and route again any net to mend a violation, did, with no violation left.
-Whether the layout itself is open there, or only the extraction of the new
-wide wires is in pieces, is for LVS to tell (below). Until that is known
-the routed database is not taken for a working chip: the trunk feeds the
-ungated ``core_clk`` tree.
+The release run's routing check then settled it on the database itself:
+
+::
+
+    FAIL  routing      2 of 5 items passed, 6978 s
+        fail opens: 5 of 117584 signal nets open: clknet_2_1__leaf_core_clk_core
+          (clkbuf_leaf_14_core_clk_core/A on Metal1 at 1593.890 3404.095 um does not reach
+          clkbuf_2_1__f_core_clk_core/X), clknet_2_2__leaf_core_clk_core (...),
+          clknet_2_3__leaf_core_clk_core (...), clknet_1_0_0_core_clk_core_regs
+          (clkbuf_4_0__f_core_clk_core_regs/A ... does not reach clkbuf_1_0_0_core_clk_core_regs/X),
+          net57628 (clkbuf_regs_0_/A ... does not reach wire57629/X)
+        fail rules/Min_Area/Metal3: 11 ... clknet_1_0_0_core_clk_core_regs ...
+        fail rules/Min_Area/Metal4: 15 ... clknet_1_0_0_core_clk_core_regs ...
+        note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+The repair stage's routing left the five trunk nets open, and the wide
+wires it did lay break the minimum area, while its own count read 0
+violations. The routed database of this pass is therefore not a working
+chip: the trunk feeds the ungated ``core_clk`` tree. The repair stage
+sized up clock drivers and buffered clock gates, and the loads of these
+nets are leaf buffers; which change made it reroute them was not traced.
+The stage needs to leave the nets under the trunk rule alone (no sizing of
+their drivers or loads), or to check every net it routes again for
+connection and fail on an open.
 
 The worst setup path shows the repair stage's hold buffers and routes:
 ``rd_data_valid_reg/Q`` drives a ``sg13g2_buf_1`` hold buffer with 325.7 fF

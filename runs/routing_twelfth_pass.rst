@@ -422,9 +422,13 @@ The release run's routing check then settled it on the database itself:
 The repair stage's routing left the five trunk nets open, and the wide
 wires it did lay break the minimum area, while its own count read 0
 violations. The routed database of this pass is therefore not a working
-chip: the trunk feeds the ungated ``core_clk`` tree. The repair stage
-sized up clock drivers and buffered clock gates, and the loads of these
-nets are leaf buffers; which change made it reroute them was not traced.
+chip: the trunk feeds the ungated ``core_clk`` tree. No cell on these nets changed: a session on each database listed every
+pin of the five nets with its cell, master and place, and the lists are
+the same before and after the repair stage (the sixth trunk net read,
+``clknet_2_0__leaf_core_clk_core``, gained one antenna diode and is whole).
+So the stage did not destroy their wires as changed nets; its router
+ripped them up while mending other violations and did not connect them
+again, under their rule of three times the width.
 The stage needs to leave the nets under the trunk rule alone (no sizing of
 their drivers or loads), or to check every net it routes again for
 connection and fail on an open.

@@ -440,6 +440,30 @@ recovery misses come from the core reset synchronizer's output, which the
 hold repair strung with twelve ``sg13g2_buf_1`` hold buffers for removal,
 some of them driving up to 190 fF.
 
+
+The release run went on (printed by 09:47):
+
+::
+
+    PASS  gatesim      24 of 24 items passed, 8892 s
+    FAIL  lvs          24 of 25 items passed, 9058 s
+        fail opens: 5 opens: net57628 is in 3 pieces, ..., clknet_2_3__leaf_core_clk_core is in 2
+        pieces, ..., clknet_2_2__leaf_core_clk_core is in 4 pieces, ..., clknet_2_1__leaf_core_clk_core
+        is in 6 pieces, ...
+    PASS  mutants      2 of 2 items passed, 9293 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    FAIL  drc          3 of 7 items passed (MxFil.a2 only)
+
+LVS finds the same five open trunk nets in the GDS and nothing else. The
+run had not printed its verdict when the session landed, nor had the
+second record run, so there is no ``runs/signoff.csv`` and no ``v1.0`` tag.
+``make handoff JOBS=2 HANDOFF_SPEF_RUN=build/signoff/release`` built every
+view from the final database (GDS, netlists, SPEF at three corners, SDC,
+LEF, Liberty at three corners, power reports and IR maps; its power and IR
+figures equal the own checks'). CI, ``.ci/run`` from a clean clone of
+d024e56 with an empty HOME: 10 passed, 0 failed.
+
 Not done here: the repair stage with ``ECO_GR_ADJUST`` or with the
 routing stage's guides kept, taken through detailed routing; a global
 routing with other layer adjustments, judged against the detours above.

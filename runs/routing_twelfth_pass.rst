@@ -314,7 +314,7 @@ sections below.
 Own checks
 ----------
 
-Run in the clone after the GDS (``/var/cache``-side logs, ``make
+Run in the clone after the GDS (logs kept outside the repository, ``make
 TARGET JOBS=4`` one after the other, as ``make signoff`` runs them):
 
 ==================  ========  ================================================

@@ -173,4 +173,4 @@ global_connect
 estimate_parasitics -global_routing
 report_hold_fast 6_clock_rebalance_after
 
-write_db $build/6_global_route.odb
+write_db $build/6_4_clock_rebalanced.odb

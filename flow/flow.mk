@@ -100,9 +100,14 @@ $(BUILD)/6_3_global_route_buffered.odb: $(BUILD)/6_2_global_route_sized.odb flow
 	  echo "global_route_buffer: $$SECONDS s" | tee $(BUILD)/6_global_route_buffer.time; test $$status -eq 0
 
 # Then balance the receive clock's ungated registers on the global routes
-$(BUILD)/6_global_route.odb: $(BUILD)/6_3_global_route_buffered.odb flow/clock_rebalance.tcl $(SETUP) $(SDC)
+$(BUILD)/6_4_clock_rebalanced.odb: $(BUILD)/6_3_global_route_buffered.odb flow/clock_rebalance.tcl $(SETUP) $(SDC)
 	SECONDS=0; $(OPENROAD) flow/clock_rebalance.tcl 2>&1 | tee $(BUILD)/6_clock_rebalance.log; status=$${PIPESTATUS[0]}; \
 	  echo "clock_rebalance: $$SECONDS s" | tee $(BUILD)/6_clock_rebalance.time; test $$status -eq 0
+
+# Then repair hold on the global routes, before detailed routing
+$(BUILD)/6_global_route.odb: $(BUILD)/6_4_clock_rebalanced.odb flow/global_route_hold.tcl flow/reset_nets.tcl $(SETUP) $(SDC)
+	SECONDS=0; $(OPENROAD) flow/global_route_hold.tcl 2>&1 | tee $(BUILD)/6_global_route_hold.log; status=$${PIPESTATUS[0]}; \
+	  echo "global_route_hold: $$SECONDS s" | tee $(BUILD)/6_global_route_hold.time; test $$status -eq 0
 
 # The routing stage may leave violations and antenna nets to the repair
 # stage, which fails on any; every other error of the stage stops here.
@@ -129,7 +134,7 @@ $(BUILD)/route_parasitics.done: $(BUILD)/7_detail_route.odb
 ECO_SPEF_DIR ?= $(ROUTE_SPEF_RUN)/parasitics
 eco: $(BUILD)/8_eco.odb
 $(BUILD)/8_eco.odb: $(BUILD)/7_detail_route.odb $(if $(filter $(ROUTE_SPEF_RUN)/parasitics,$(ECO_SPEF_DIR)),$(BUILD)/route_parasitics.done) \
-  flow/eco.tcl flow/finish.tcl $(SETUP) $(SDC)
+  flow/eco.tcl flow/reset_nets.tcl flow/open_nets.tcl flow/extract_opens.tcl scripts/spef_net_pieces.py flow/finish.tcl $(SETUP) $(SDC)
 	SECONDS=0; ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/8_eco.log; status=$${PIPESTATUS[0]}; \
 	  echo "eco: $$SECONDS s" | tee $(BUILD)/8_eco.time; \
 	  if [ $$status -ne 0 ] && [ -f $@ ]; then mv $@ $(BUILD)/8_eco_failed.odb; echo "eco: failed, database kept as 8_eco_failed.odb"; fi; \

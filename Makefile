@@ -7,7 +7,7 @@ PYTHON := $(or $(PYTHON_EXE),python3)
 .PHONY: help model bench mutants flow synth floorplan place early floorplan-check scan-check scan-check-bad \
   gating-check gating-check-bad ci signoff \
   reset-x reset-x-bad power power-bad gate-open ir ir-bad monitor-check monitor-check-bad routing-check routing-check-bad \
-  handoff units internal-check fill-check fill-check-bad
+  handoff units internal-check fill-check fill-check-bad opens-check opens-check-bad
 
 help:
 	@echo "make model            Murphi models of the scheduling protocol (needs rumur)"
@@ -34,6 +34,8 @@ help:
 	@echo "make routing-check-bad the same with a TopMetal1 wire planted, which must fail"
 	@echo "make monitor-check    transmit monitor on a line with a stale power-up nibble"
 	@echo "make monitor-check-bad the same line with a wrong HEC after sync, which must fail"
+	@echo "make opens-check      the repair stage's open check on a small SPEF of whole nets"
+	@echo "make opens-check-bad  the same with one resistor removed, which must find the open net"
 	@echo "make handoff          GDS, netlists, SPEF, SDC, LEF, Liberty, power and IR of the final database"
 	@echo "make units            cells and flip-flops per unit of the synthesized netlist"
 
@@ -176,6 +178,20 @@ fill-check-bad:
 	  cat $(FILL_DIR)/check_bad.log; echo "fill check passed on a planted 10 um shape"; exit 1; fi
 	grep -q "^FAIL Metal3: .* 1 over 5 um" $(FILL_DIR)/check_bad.log
 	echo "fill check failed on the planted 10 um shape as it should"
+
+# The repair stage's open check (scripts/spef_net_pieces.py --all) on a
+# small SPEF with two whole nets, and on the same with one resistor removed,
+# which it must report as one net in two pieces
+opens-check:
+	$(PYTHON) scripts/spef_net_pieces.py --all tests/cases/opens/whole.spef
+
+opens-check-bad:
+	mkdir -p build
+	if $(PYTHON) scripts/spef_net_pieces.py --all tests/cases/opens/open.spef > build/opens_bad.log; then \
+	  cat build/opens_bad.log; echo "open check passed on a net with a resistor removed"; exit 1; fi
+	grep -q "^trunk: 3 pins in 2 piece(s)" build/opens_bad.log
+	grep -q "^1 of 2 nets in more than one piece" build/opens_bad.log
+	echo "open check found the open net as it should"
 
 MONITOR_DIR := build/tx_monitor
 MONITOR_SOURCES := tb/csw_tb_pkg.sv tb/csw_scoreboard_pkg.sv tb/csw_tx_monitor.sv scripts/tx_monitor_tb.sv

@@ -28,9 +28,14 @@ set_propagated_clock [all_clocks]
 set_signal_layers
 set_clock_layers
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*}
-# The incremental global routing sees the other nets' global routes at the
-# adjustments of the routing stage unless ECO_GR_ADJUST gives its own
-set eco_adjustments [expr {[info exists ::env(ECO_GR_ADJUST)] ? $::env(ECO_GR_ADJUST) : $global_route_adjustments}]
+# The incremental global routing runs with no layer adjustment unless
+# ECO_GR_ADJUST gives its own. On the routed database it sees the other
+# nets' wires, and with the routing stage's adjustments (Metal2 0.5, Metal3
+# 0.4, Metal4 and Metal5 0.15) a trial that moved 400 cells of the centre
+# column by two sites grew their 856 nets' routes by 23.8%, 16 of them by
+# over 1 mm; with no adjustment by 11.5%, 4 of them
+# (scripts/eco_reroute_trial.tcl, runs/routing_twelfth_pass.rst).
+set eco_adjustments [expr {[info exists ::env(ECO_GR_ADJUST)] ? $::env(ECO_GR_ADJUST) : {Metal2 0 Metal3 0 Metal4 0 Metal5 0}}]
 foreach {layer adjustment} $eco_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -155,7 +160,22 @@ foreach net [$block getNets] {
 }
 puts "$stage: clock drivers sized up $clock_drivers_sized, clock gates buffered $clock_drivers_buffered"
 repair_timing -setup -setup_margin 0.0 -max_passes 5 -sequence "sizeup,swap"
+# Hold: delay cells may serve, and the reset distribution stays out, as in
+# the hold repair on the global routes (flow/global_route_hold.tcl)
+source $::env(FLOW_DIR)/reset_nets.tcl
+set reset_nets [reset_nets $block]
+reset_nets_dont_touch $reset_nets 1
+unset_dont_use sg13g2_dlygate*
 repair_timing -hold -hold_margin 0.03
+set_dont_use sg13g2_dlygate*
+reset_nets_dont_touch $reset_nets 0
+set hold_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]] && ![dict exists $before [$inst getName]]} {
+    dict incr hold_cells [[$inst getMaster] getName]
+  }
+}
+puts "$stage: [llength $reset_nets] reset nets kept out of the hold repair; hold cells added by master: $hold_cells"
 read_constraints constraints/csw_chip_func.sdc
 set_propagated_clock [all_clocks]
 
@@ -227,8 +247,32 @@ global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $build/${stage}_congestion.rpt
 # Route in calls of eight rounds, as the routing stage does: from the ninth
 # round on the router can run a single worker for over half an hour.
-for {set call 1} {$call <= 3} {incr call} {
+# The nets under a non-default rule (the core_clk trunk) lose their wires
+# before each call of this stage's router, which lays them again from
+# nothing under their rule. The router breaks such a net when it rips up
+# part of the wide wires that it read from the database: on the twelfth
+# pass the stage's first call left eight trunk nets in pieces with no
+# violation counted. Trials on that pass's final database
+# (scripts/eco_reconnect_trial.tcl, runs/routing_thirteenth_pass.rst)
+# removed the wires of its five open trunk nets and routed them again: all
+# five came out whole, and three other trunk nets, whose wires had been
+# kept, came out in pieces (two with the rule taken off for the call). A
+# net laid from nothing came out whole in every case seen: 12 of 12 in the
+# routing stage, 5 of 5 in both trials, 2 of 2 in the antenna rounds.
+proc route_call {} {
+  global build stage block
+  set fresh 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr fresh
+    }
+  }
+  puts "$stage: $fresh nets under a non-default rule to be routed from nothing"
   detailed_route -output_drc $build/${stage}_route_drc.rpt -droute_end_iter 8 -verbose 1
+}
+for {set call 1} {$call <= 3} {incr call} {
+  route_call
   set left [detailed_route_num_drvs]
   puts "$stage: routing call $call left $left violations"
   if {!$left} {
@@ -245,13 +289,33 @@ write_db $build/${stage}_routed.odb
 # tenth and eleventh passes, with one repair iteration and with five). The
 # diodes therefore go in as the repaired cells do: placed at the pins that
 # the check reports, legalized, and routed within an incremental global
-# routing. The rounds go on while nets remain, up to three.
+# routing.
+# Each round also routes again, from nothing, every net that the open check
+# (flow/open_nets.tcl) finds in more than one piece: on the twelfth pass the
+# stage's router left five trunk nets open with no violation counted, while
+# the one trunk net whose wires this loop had removed for a diode came out
+# whole. The rounds go on while antenna nets or open nets remain, up to
+# five; what is left then fails the stage: open nets here, antenna nets in
+# finish.tcl.
+source $::env(FLOW_DIR)/open_nets.tcl
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_width [$diode_master getWidth]
 set diodes 0
-for {set round 1} {$round <= 3} {incr round} {
+set opened {}
+for {set round 1} {1} {incr round} {
   set report $build/${stage}_antennas_round$round.rpt
-  if {![check_antennas -report_file $report]} {
+  set antenna_nets [check_antennas -report_file $report]
+  write_db $build/${stage}_check.odb
+  set opened [open_nets $build/${stage}_check.odb $build/${stage}_check.spef]
+  puts "$stage: before round $round, $antenna_nets antenna nets and [llength $opened] open nets: [lrange $opened 0 9]"
+  if {!$antenna_nets && ![llength $opened]} {
+    break
+  }
+  if {$round > 5} {
+    if {[llength $opened]} {
+      error "$stage: [llength $opened] nets still open after five rounds: $opened"
+    }
+    # Antenna nets left: finish.tcl writes the databases and fails
     break
   }
 
@@ -317,6 +381,18 @@ for {set round 1} {$round <= 3} {incr round} {
     $inst setPlacementStatus PLACED
   }
 
+  # Add the open nets
+  foreach name $opened {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "the open check names $name, which the database does not have"
+    }
+    dict set touched [$net getName] $net
+  }
+
   # Route their nets again
   dict for {name net} $touched {
     set wire [$net getWire]
@@ -327,8 +403,8 @@ for {set round 1} {$round <= 3} {incr round} {
   # Name the congestion report, since without one the router writes it to a
   # file named after whatever string took the earlier name's place
   global_route -end_incremental -allow_congestion -congestion_report_file $build/${stage}_antenna_congestion_round$round.rpt
-  puts "$stage: antenna round $round, [dict size $pins] pins on [dict size $touched] nets, [llength $added_diodes] diodes"
-  detailed_route -output_drc $build/${stage}_route_drc.rpt -droute_end_iter 8 -verbose 1
+  puts "$stage: round $round, [dict size $pins] antenna pins, [llength $added_diodes] diodes, [llength $opened] open nets, [dict size $touched] nets routed again"
+  route_call
 }
 if {[catch {check_placement -verbose} message]} {
   error "illegal placement after the antenna diodes: $message"

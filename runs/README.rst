@@ -111,6 +111,7 @@ detailed route, 12th     --         --         --         --        152        -
 repair stage, 12th       -0.937 ns  -13.4 ns   -4.232 ns  --        0          --         396f547    2026-12-23  routing_twelfth_pass.rst
 routed, sign-off, 12th   -5.710 ns  -5337 ns   -0.504 ns  --        0          --         396f547    2026-12-23  routing_twelfth_pass.rst
 global route, rx balance -0.546 ns  --         -0.905 ns  --        --         --         649cdf0    2026-12-23  clock_rebalance.rst
+global route, hold, 13th -0.546 ns  -9.1 ns    -0.620 ns  --        --         --         bf7ee83    2026-12-23  routing_thirteenth_pass.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The seventh pass's detailed-route row is the count after its twelfth round, with the run
@@ -123,7 +124,7 @@ and OR cells withheld from the mapper. The gating row reached 92.1% of
 flip-flops behind clock gates. The first synthesis of the whole chip, on an
 earlier commit, is recorded in first_synthesis.rst. The trunk rows are
 trials on a copy of the eleventh pass's tree, read on the global routes
-before any repair. The twelfth pass's detailed-route row is the routing stage's count after its antenna round, left to the repair stage; its repair-stage row, like the eleventh's, is the stage's own timing with both corners loaded, and its sign-off row is the record run's slack check (hold at fast). The receive-balance row is the twelfth pass's global routes after flow/clock_rebalance.tcl, hold at fast on the global routes. The eleventh pass's repair-stage row is the stage's own
+before any repair. The twelfth pass's detailed-route row is the routing stage's count after its antenna round, left to the repair stage; its repair-stage row, like the eleventh's, is the stage's own timing with both corners loaded, and its sign-off row is the record run's slack check (hold at fast). The receive-balance row is the twelfth pass's global routes after flow/clock_rebalance.tcl, hold at fast on the global routes. The thirteenth pass's hold row is flow/global_route_hold.tcl's own report with both corners loaded (its TNS is of all setup endpoints, hold the worst of both corners). The eleventh pass's repair-stage row is the stage's own
 timing with both corners loaded (its hold figure is of every path, the
 transmit pins among them).
 

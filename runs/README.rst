@@ -112,6 +112,7 @@ repair stage, 12th       -0.937 ns  -13.4 ns   -4.232 ns  --        0          -
 routed, sign-off, 12th   -5.710 ns  -5337 ns   -0.504 ns  --        0          --         396f547    2026-12-23  routing_twelfth_pass.rst
 global route, rx balance -0.546 ns  --         -0.905 ns  --        --         --         649cdf0    2026-12-23  clock_rebalance.rst
 global route, hold, 13th -0.546 ns  -9.1 ns    -0.620 ns  --        --         --         bf7ee83    2026-12-23  routing_thirteenth_pass.rst
+detailed route, 13th     --         --         --         --        613        --         bf7ee83    2026-12-23  routing_thirteenth_pass.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The seventh pass's detailed-route row is the count after its twelfth round, with the run

@@ -157,6 +157,38 @@ FLOW_ROUTE_THREADS=11``:
   setup kept its worst slack and went from 10 failing endpoints (after
   the receive balance) to 75. The repair stage had inserted 6,807
   ``sg13g2_buf_1`` for the same work after routing on the twelfth pass.
-- Detailed routing: the router's first call counted 60,033 violations
-  after its first round against 91,440 on the twelfth pass, and 2,663
-  after its fourth against 5,455.
+- Detailed routing (``flow/detail_route.tcl``, 15,052 s in all, 11
+  threads, with the router trials at 4 threads and later CI at 8 beside
+  it on 15 cores): the first call counted 60,033 violations after its
+  first round against 91,440 on the twelfth pass and 2,663 after its
+  fourth against 5,455, and ended at 480 after its eighth (twelfth pass:
+  129) at 15:52, 191 minutes after the stage began (twelfth pass: 128
+  minutes alone on the machine). The antenna round left 613 violations
+  and 12 antenna nets, which go to the repair stage
+  (``7_detail_route: 613 routing violations, 12 nets over the antenna
+  ratio``). The 1,534 delay cells sit among the others; where the
+  violations lie was not read this session.
+- The extraction for the repair stage (``signoff run --only
+  parasitics``) then failed only on its pending row:
+  ``fail pending/*: nothing fails under the pending row
+  csw_chip:parasitics: remove the row`` — no net of the routing stage's
+  database is in pieces. The row was removed (2590108) and ``make signoff
+  JOBS=8 FLOW_THREADS=11 FLOW_ROUTE_THREADS=11`` started again in the
+  clone at 17:03, from the extraction on; at landing it had not reached
+  the repair stage's results.
+
+Not done in this session: the repair stage, the GDS with the cut fill,
+the own checks and sign-off of the thirteenth pass; a record run.
+
+CI
+--
+
+``.ci/run`` from a clean clone of 1a51ca6 (the last code commit) with an
+empty HOME, 16:05 to about 17:05: 12 passed, 0 failed, the new
+``opens`` and ``opens_bad_input`` steps among them. Its mutants step
+passed (2 of 2 items) and named four survivors: 20, 28 and 108 as before,
+and survivor 13 (``rtl/csw_batcher_sorter.sv:163:
+u_core.u_resolve.u_sorter.g_position[13].choice is never reset``), which
+earlier listed runs did not name. The RTL is unchanged since, so the
+mutant set differs between runs; survivor 13 has no better test yet and
+stays listed.

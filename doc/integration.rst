@@ -222,6 +222,9 @@ cell in 106 ``rx_clk`` cycles, so ``rx_clk`` must stay at or below 106/120 of
 ``core_clk`` (106 MHz at 120 MHz) for a fully loaded port to be served at
 line rate.
 
+``tx_clk`` may stand still for at most 200 us while a transmit port is out of
+reset. Set the port's ``TX_RESET`` bit before a longer stop.
+
 ``tx_clk_out`` is ``tx_clk`` forwarded from the chip's transmit clock tree,
 beside the registers that launch ``tx_data``, through the same pad driver and
 pad as the data. Its delay from ``tx_clk`` (about 6.6 ns at slow and 2.9 ns

@@ -70,13 +70,17 @@ Each receive port finds the cell boundaries itself from the HEC (cell
 delineation as in ITU-T I.432). It starts in HUNT, checking the HEC at every
 nibble position. A correct HEC moves it to PRESYNC at that boundary. Six more
 consecutive cells with a correct HEC move it to SYNC, and one incorrect HEC in
-PRESYNC returns it to HUNT. In SYNC, seven consecutive cells with an incorrect
-HEC return it to HUNT and set the port's loss-of-delineation interrupt bit.
+PRESYNC returns it to HUNT, which resumes at the nibble after the failed check.
+In SYNC, seven consecutive cells with an incorrect HEC return it to HUNT and
+set the port's loss-of-delineation interrupt bit.
 
 Cells are accepted only in SYNC. A cell received in SYNC with an incorrect HEC
-is discarded and counted in ``HEC_ERRORS``. The HEC is not corrected. Idle
-cells (header 00 00 00 01) and unassigned cells (header 00 00 00 00) are
-dropped without being counted. So is every cell while ``ENABLE`` is 0.
+is discarded and counted in ``HEC_ERRORS``. The HEC is not corrected. A cell
+belongs to the state in which its HEC is checked. The cell that completes the
+confirmation is therefore dropped, and the seventh incorrect HEC in SYNC is
+counted. Idle cells (header 00 00 00 01) and unassigned cells (header
+00 00 00 00) are dropped without being counted. While ``ENABLE`` is 0 every
+cell is dropped, and only a cell with an incorrect HEC is still counted.
 
 Transmit line
 ^^^^^^^^^^^^^
@@ -150,9 +154,10 @@ Latency. An uncontended cell (no other copy wants its output at the same time)
 leaves the core exactly two slots after the slot in which its last word was
 stored. At the pins this gives a latency from the last nibble of the cell on
 ``rx_data`` to the first nibble of its copy on ``tx_data`` between 1.1 us and
-3.4 us: up to one slot is spent waiting for the slot boundary, and up to one
-cell time (1.06 us) waiting for the transmit line's next cell boundary. Longer
-delays come from contention alone.
+3.8 us, and at most 3.4 us for a unicast cell. Up to one slot is spent waiting
+for the slot boundary, the copies of a multicast cell are read out of one
+buffer in turn, and up to one cell time (1.06 us) is spent waiting for the
+transmit line's next cell boundary. Longer delays come from contention alone.
 
 Resets
 ------
@@ -160,8 +165,10 @@ Resets
 After ``rst_n`` rises, every register has its reset value, the tables keep
 whatever they held (their contents are undefined at power-up), the switch is
 disabled, and every receive port starts in HUNT and is held in soft reset
-(``RX_RESET`` is 0xFF). The SPI interface accepts a frame whose ``spi_cs_n``
-falls in the first ``core_clk`` cycle after ``rst_n`` rises.
+(``RX_RESET`` is 0xFF). If ``tx_clk`` stands still at chip reset, the
+transmit ports start with idle cells when it runs. The SPI interface accepts a
+frame whose ``spi_cs_n`` falls in the first ``core_clk`` cycle after ``rst_n``
+rises.
 
 A receive port takes no cell until you clear its ``RX_RESET`` bit, so that no
 cell is looked up in a table that still holds power-up contents. Write every
@@ -176,9 +183,10 @@ release the ports again.
 
 Soft reset of a receive port (``RX_RESET`` bit p set). The port's partial cell
 is dropped without being counted, its FIFO is emptied, and no cell is accepted
-from that port while the bit is set. The port's delineation state is kept, so
-when you clear the bit, the first cell that starts on the line after the port
-has left reset is accepted. Cells already stored are still switched.
+from that port while the bit is set. A port held in soft reset counts no cell.
+The port's delineation state is kept, so when you clear the bit, the first
+cell that starts on the line after the port has left reset is accepted. Cells
+already stored are still switched.
 
 Soft reset of a transmit port (``TX_RESET`` bit p set). The output goes out of
 service at once: copies still owed to it, copies waiting in the switch for it
@@ -189,9 +197,15 @@ port leaves reset, starts with idle cells, and takes copies of cells received
 from then on.
 
 ``STATUS`` shows when each port is actually held in reset. A port leaves reset
-a few cycles of its own clock after you clear its bit. A transmit port whose
-``tx_clk`` stands still stays held, and ``STATUS`` shows it held, until the
-clock runs again.
+a few cycles of its own clock after you clear its bit, so a transmit port held
+in reset while ``tx_clk`` stands still stays held until the clock runs again.
+A ``TX_RESET`` bit set while ``tx_clk`` already stands still takes the output
+out of service at once, but ``STATUS`` shows the port held only once the clock
+runs. The port then cuts off the copy under way and is held as in any other
+soft reset.
+
+``tx_clk`` may stand still for at most 200 us while a transmit port is out of
+reset. Set the port's ``TX_RESET`` bit before a longer stop.
 
 SPI
 ---
@@ -214,7 +228,8 @@ command         8        0x02 write, 0x03 read; any other value: the rest
 address         16       word address
 dummy           8        reads only; ``spi_miso`` is 0
 data            32 each  one word; further words follow at address+1,
-                         address+2 and so on while ``spi_cs_n`` stays low
+                         address+2 and so on, wrapping from 0xFFFF to
+                         0x0000, while ``spi_cs_n`` stays low
 ==============  =======  =================================================
 
 A write is done after the last bit of each data word. A frame cut off within a
@@ -248,7 +263,8 @@ Address    Name             Access  Reset         Bits
                                                   when the BIST starts
 0x03       TX_RESET         RW      0             7:0: transmit port p held in soft reset
 0x04       STATUS           RO      see bits      7:0: receive port p in SYNC; 15:8: receive port p held
-                                                  in reset; 23:16: transmit port p held in reset;
+                                                  in reset; 23:16: transmit port p held in soft reset
+                                                  (0 after rst_n, even while tx_clk stands still);
                                                   24: BIST running
 0x05       IRQ_STATUS       RW1C    0             7:0: loss of delineation on receive port p;
                                                   15:8: a cell discarded on receive port p
@@ -262,7 +278,7 @@ Address    Name             Access  Reset         Bits
                                                   ENABLE is 1 or the BIST runs
 0x09       BIST_STATUS      RO      0             0: done; 1: running; 9:2: port buffer p failed;
                                                   10: egress table failed; 11: connection table failed
-0x0A       SLOT_COUNT       RO      0             31:0: slots since reset, wrapping
+0x0A       SLOT_COUNT       RO      0             31:0: slots begun since reset (1 in slot 0), wrapping
 0x0B       PASS_COUNT       RO      0             31:0: passes in which at least one copy entered the
                                                   sorter, wrapping
 0x10+p     THRESHOLD[p]     RW      36            5:0: low-priority cells are discarded while port p
@@ -277,8 +293,9 @@ Address    Name             Access  Reset         Bits
                                                   service
 =========  ===============  ======  ============  ======================================================
 
-RO is read-only. RW1C bits are cleared by writing 1. RC counters saturate at
-0xFFFF. A counter read returns its value at the capture, and the counter is
+RO is read-only, and WO is write-only (``BIST_CONTROL`` reads 0). RW1C bits
+are cleared by writing 1. RC counters saturate at 0xFFFF and ignore writes. A
+counter read returns its value at the capture, and the counter is
 cleared when the first bit of that word is sent, keeping the events counted
 since the capture. A word that is captured ahead in a burst but never sent,
 because ``spi_cs_n`` rose first, clears nothing. Bits not listed read 0.

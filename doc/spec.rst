@@ -332,6 +332,21 @@ outputs. Per slot a buffer
 sees at most 14 writes, 6 tag reads and 8 x 11.3 payload reads (eight outputs,
 each at 12 words per 1.06 us), 110.6 of 120 cycles.
 
+Pin latency. The last word of a cell is written a few cycles after its last
+nibble, and the cell is queued at the next cycle 114, up to one slot later. Its
+copies start their transfer 126 cycles after the queue point, at the start of
+the second slot after it, which is 1.05 to 2.1 us after the last nibble. The
+transmit framer starts a copy at its next cell boundary only when the header
+and seven payload words are in its FIFO. A unicast copy has them 16 to 28
+cycles into the slot. The copies of a multicast cell are read from one buffer
+in turn, and the port's own cell writes and tag reads go first. The last of the
+eight copies of a broadcast cell therefore waits for 56 payload reads and up to
+12 other accesses, and is ready up to about 74 cycles into the slot. The line
+then needs up to one cell time (1.06 us) to reach its next cell boundary. An
+uncontended cell thus leaves at least 1.1 us after its last nibble, at most
+2.1 + 0.23 + 1.06 = 3.4 us after it for a unicast cell, and at most
+2.1 + 0.62 + 1.06 = 3.8 us after it for a multicast cell.
+
 Out-of-service outputs
 ----------------------
 
@@ -390,6 +405,16 @@ port's own synchronizer:
    state through a soft reset, so the first complete cell after release is
    accepted. Each FIFO word carries a start-of-cell bit, so the core never
    splits a cell at the wrong word.
+
+The sorter takes the older of two copies from the sign of their stamp
+difference modulo 1024, so every copy must leave within 511 slots of the slot
+in which its cell was queued. Contention alone can age a copy by about 305
+slots (eight ports of 36 cells for one output, 1.06 us each). While
+``tx_clk`` stands still no copy leaves, and every waiting copy keeps ageing.
+The 511 slots of 1 us, less the 305, leave about 206 slots, and the interface
+specification limits a stop of ``tx_clk`` to 200 us while a transmit port is
+out of reset. A port in soft reset is out of service and holds no copy, which
+is why a longer stop needs its ``TX_RESET`` bit.
 
 In ``test_mode`` a clock mux at each of the ``rx_clk`` and ``tx_clk`` roots
 selects ``core_clk``, so every register shifts on one clock and

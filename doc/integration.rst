@@ -317,9 +317,11 @@ the functional ``core_clk`` of 120 MHz. You start and read them over SPI with
 #. Make sure ``CONTROL.ENABLE`` is 0, because a start is ignored while it is
    1 or while a BIST runs.
 #. Write 1 to bit 0 of ``BIST_CONTROL`` (address 0x08). The start sets every
-   ``RX_RESET`` bit, and ``STATUS`` bit 24 shows the BIST running.
-#. Wait about 5,200 cycles (43 us) until ``BIST_STATUS`` (address 0x09) shows
-   done in bit 0, or set bit 24 of ``IRQ_ENABLE`` to get ``irq`` when it ends.
+   ``RX_RESET`` bit, and ``STATUS`` bit 24 shows the BIST running. The engines
+   begin once the switch holds no cell, after every stored cell has been sent.
+#. Wait about 5,200 cycles (43 us) from then until ``BIST_STATUS`` (address
+   0x09) shows done in bit 0, or set bit 24 of ``IRQ_ENABLE`` to get ``irq``
+   when it ends.
 #. Read the result: bits 9:2 flag a failed port buffer p, bit 10 the egress
    table and bit 11 the connection table. The BIST passes when bits 11:2
    are all zero.

@@ -306,7 +306,11 @@ bit of ``IRQ_ENABLE``.
 The BIST runs March C- on all ten memories at the core clock, about 5,200
 cycles for the 512-word memories. It overwrites both tables, so load them after
 it. Start it only with ``ENABLE`` at 0. An accepted start sets ``RX_RESET`` to
-0xFF.
+0xFF and then waits until the switch holds no cell: cells already stored are
+switched and their copies sent first. ``BIST_STATUS`` and ``STATUS`` show the
+BIST running from the accepted start, and no cell is accepted until it is
+done. A copy held by a stopped ``tx_clk`` holds the start until the clock runs
+or the port's ``TX_RESET`` bit is set.
 
 Start-up
 --------

@@ -129,8 +129,14 @@ Slot and pass timing
 
 A slot is 120 ``core_clk`` cycles (1.000 us). A 10-bit slot number counts
 slots and stamps each cell with the slot in which it was queued. A receive line
-delivers one cell per 106 ``rx_clk`` cycles (1.060 us), so a port completes at
-most one cell per slot, and the core has 6% more capacity than the lines.
+delivers one cell per 106 ``rx_clk`` cycles (1.060 us at 100 MHz), so the core
+has 6% more capacity than the lines. A completed cell waits for the queue point
+at cycle 114. With ``rx_clk`` near 106/120 of ``core_clk`` a port completes a
+cell every 118 to 122 cycles, because the receive FIFO's synchronizer moves
+each completion by a cycle or two, so two cells can complete between queue
+points. The ingress therefore holds two completed cells, and the second,
+if it completed before the queue point, is queued in the cycle after the
+first.
 
 Pass k of a slot (k = 0 to 5) owns cycles 20k to 20k+19. The table gives the
 cycle of each step relative to the start of its pass. The resolve loop, from
@@ -637,7 +643,10 @@ the macro's BIST port. The read clock-to-output is 6.38 ns (512x32) and 5.14 ns
 (256x32) at the slow corner, so every DOUT goes straight into a register placed
 at the macro. MEN is asserted only in a cycle with a read or a write. A_DLY and
 B_DLY are tied to 1. Starting the BIST puts every receive port into soft
-reset (see Clocks and resets).
+reset (see Clocks and resets). The register unit then holds the start until the
+switch holds no cell (no slot allocated in any port, and the lanes, the copy
+network and the grant unit idle), because the engines rewrite the buffers and
+the egress table that stored cells and their copies still read.
 
 Interface timing
 ----------------

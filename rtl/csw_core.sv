@@ -259,6 +259,17 @@ module csw_core #(
     end
   end
 
+  // Flag a switch that holds no cell, for a BIST start that waits for it
+  logic switch_empty;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      switch_empty <= 1'b0;
+    end else begin
+      switch_empty <= !(any_cells || lanes_busy || copy_busy || grant_busy);
+    end
+  end
+
   // The transmit ports' core side runs on this clock too, so a soft reset
   // handshake of a transmit port opens the gate at once and holds it open
   logic tx_reset_work;
@@ -732,6 +743,7 @@ module csw_core #(
     .lanes_in_use(lanes_in_use),
     .threshold(threshold),
     .bist_start(bist_start),
+    .switch_empty(switch_empty),
     .in_sync(in_sync),
     .rx_reset_ack(rx_reset_ack),
     .tx_reset_ack(tx_reset_ack),

@@ -165,13 +165,18 @@ module csw_ingress #(
   logic              past_queue_point;
   logic [9:0]        stamp_next;
 
-  // completed cell waiting for the queue point
+  // completed cells waiting for the queue point
   logic              waiting;
   logic              queue_due;
   logic              queue_request;
   logic [5:0]        waiting_slot;
   logic [7:0]        waiting_fanout;
   logic [9:0]        waiting_stamp;
+  logic              second_waiting;
+  logic [5:0]        second_slot;
+  logic [7:0]        second_fanout;
+  logic [9:0]        second_stamp;
+  logic              second_due;
 
   // offer path
   logic              winner_valid;
@@ -432,45 +437,67 @@ module csw_ingress #(
   assign stamp_next = now + 10'(past_queue_point);
   assign tag_word = {1'b0, stamp_next, cell_pt_clp, cell_base, cell_fanout};
 
-  // hold the completed cell until the queue point
+  // Hold completed cells until the queue point, two deep. A receive line
+  // near 106/120 of the core clock completes a cell every 118 to 122
+  // cycles, so a cell that completes just after one queue point can be
+  // followed by another before the next.
   always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting <= 1'b0;
       waiting_slot <= '0;
       waiting_fanout <= '0;
       waiting_stamp <= '0;
+      second_waiting <= 1'b0;
+      second_slot <= '0;
+      second_fanout <= '0;
+      second_stamp <= '0;
     end else begin
-      if (cell_complete) begin
+      if (queue_valid) begin
+        waiting <= second_waiting || cell_complete;
+        waiting_slot <= second_waiting ? second_slot : cell_slot;
+        waiting_fanout <= second_waiting ? second_fanout : cell_fanout;
+        waiting_stamp <= second_waiting ? second_stamp : stamp_next;
+        second_waiting <= second_waiting && cell_complete;
+      end else if (cell_complete && !waiting) begin
         waiting <= 1'b1;
         waiting_slot <= cell_slot;
         waiting_fanout <= cell_fanout;
         waiting_stamp <= stamp_next;
-      end else if (queue_valid) begin
-        waiting <= 1'b0;
+      end else if (cell_complete) begin
+        second_waiting <= 1'b1;
+      end
+      if (cell_complete && (waiting ? second_waiting == queue_valid : 1'b0)) begin
+        second_slot <= cell_slot;
+        second_fanout <= cell_fanout;
+        second_stamp <= stamp_next;
       end
     end
   end
 
   // The fanout is loaded through the return port, so a return to this
   // port holds the load for a cycle. The return bus is idle at the queue
-  // point in normal operation.
+  // point in normal operation. A second cell that completed before the
+  // queue point follows the first a cycle later.
   assign queue_request = waiting && (queue_point || queue_due);
   assign queue_valid = queue_request && !own_return;
+  assign second_due = queue_valid && second_waiting && (second_stamp == waiting_stamp);
 
   always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_due <= 1'b0;
     end else begin
-      queue_due <= queue_request && !queue_valid;
+      queue_due <= (queue_request && !queue_valid) || second_due;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(cell_complete && waiting && !queue_valid))
-        else $error("port %0d: cell completed while another waits for the queue point", PORT);
-      assert (!(queue_point && waiting && (waiting_stamp != now)))
+      assert (!(cell_complete && waiting && second_waiting && !queue_valid))
+        else $error("port %0d: cell completed while two wait for the queue point", PORT);
+      assert (!(queue_valid && (waiting_stamp != now)))
         else $error("port %0d: tag stamp %0d differs from the queue slot %0d", PORT, waiting_stamp, now);
+      assert (!(second_waiting && !waiting))
+        else $error("port %0d: second waiting cell without a first", PORT);
     end
   end
 

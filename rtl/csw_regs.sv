@@ -19,6 +19,7 @@ module csw_regs #(
   output logic [3:0]      lanes_in_use,
   output logic [7:0][5:0] threshold,
   output logic            bist_start,
+  input  logic            switch_empty,
 
   input  logic [7:0]      in_sync,
   input  logic [7:0]      rx_reset_ack,
@@ -100,6 +101,9 @@ module csw_regs #(
   logic [3:0]                       lanes_bits;
   logic [3:0]                       lanes_written;
   logic                             bist_running;
+  logic                             bist_waiting;
+  logic                             bist_busy;
+  logic                             bist_launch;
   logic                             bist_finished;
   logic                             bist_request;
   logic                             bist_accept;
@@ -133,6 +137,8 @@ module csw_regs #(
   logic [16:0]                      since_sum;
   logic [15:0]                      since_next;
   logic                             counter_commit;
+  logic                             read_access;
+  logic                             counter_read;
 
   // Register the event inputs, they come from across the core. Events are
   // rare, so the group loads only while one is arriving or leaving, which
@@ -234,19 +240,30 @@ module csw_regs #(
     end
   end
 
-  // BIST start and completion. The engines clear their done flags on the
-  // edge after the start pulse, so completion is looked at only after it.
+  // BIST start and completion. An accepted start waits until the switch
+  // holds no cell, because the engines rewrite the buffers and the egress
+  // table that stored cells and their copies still use. The engines clear
+  // their done flags on the edge after the start pulse, so completion is
+  // looked at only after it.
+  assign bist_busy = bist_waiting || bist_running;
   assign bist_request = register_write && (reg_addr[7:0] == ADDR_BIST_CONTROL) && reg_wdata[0];
-  assign bist_accept = bist_request && !control_enable && !bist_running;
+  assign bist_accept = bist_request && !control_enable && !bist_busy;
+  assign bist_launch = bist_waiting && switch_empty;
   assign bist_finished = bist_running && !bist_start && (bist_done == '1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      bist_waiting <= 1'b0;
       bist_start <= 1'b0;
       bist_running <= 1'b0;
     end else begin
-      bist_start <= bist_accept;
+      bist_start <= bist_launch;
       if (bist_accept) begin
+        bist_waiting <= 1'b1;
+      end else if (bist_launch) begin
+        bist_waiting <= 1'b0;
+      end
+      if (bist_launch) begin
         bist_running <= 1'b1;
       end else if (bist_finished) begin
         bist_running <= 1'b0;
@@ -305,14 +322,19 @@ module csw_regs #(
   assign since_next = since_sum[16] ? 16'hFFFF : since_sum[15:0];
   assign counter_commit = capture_pending && reg_read_used;
 
+  // Every read replaces the pending capture, so a counter captured ahead at
+  // the end of a frame is dropped by the next frame's first read.
+  assign read_access = access_valid && !reg_we;
+  assign counter_read = register_read && counter_hit;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_pending <= 1'b0;
       capture_kind <= '0;
       capture_port <= '0;
       since_capture <= '0;
-    end else if (register_read && counter_hit) begin
-      capture_pending <= 1'b1;
+    end else if (read_access) begin
+      capture_pending <= counter_read;
       capture_kind <= counter_kind;
       capture_port <= counter_port;
       since_capture <= 16'(counter_step[counter_index]);
@@ -393,11 +415,11 @@ module csw_regs #(
         ADDR_CONTROL: read_value[0] = control_enable;
         ADDR_RX_RESET: read_value[7:0] = rx_reset_bits;
         ADDR_TX_RESET: read_value[7:0] = tx_reset_bits;
-        ADDR_STATUS: read_value[24:0] = {bist_running, tx_reset_ack, rx_reset_ack, in_sync};
+        ADDR_STATUS: read_value[24:0] = {bist_busy, tx_reset_ack, rx_reset_ack, in_sync};
         ADDR_IRQ_STATUS: read_value[24:0] = irq_status_bits;
         ADDR_IRQ_ENABLE: read_value[24:0] = irq_enable_bits;
         ADDR_LANES: read_value[3:0] = lanes_bits;
-        ADDR_BIST_STATUS: read_value[11:0] = {bist_fail[9], bist_fail[8], bist_fail[7:0], bist_running, !bist_running && (bist_done == '1)};
+        ADDR_BIST_STATUS: read_value[11:0] = {bist_fail[9], bist_fail[8], bist_fail[7:0], bist_busy, !bist_busy && (bist_done == '1)};
         ADDR_SLOT_COUNT: read_value = slot_count;
         ADDR_PASS_COUNT: read_value = pass_count;
         default: read_value = '0;
@@ -411,12 +433,12 @@ module csw_regs #(
       lookup_pending <= 1'b0;
       egress_pending <= 1'b0;
     end else begin
-      if (access_valid && lookup_space && !bist_running) begin
+      if (access_valid && lookup_space && !bist_busy) begin
         lookup_pending <= 1'b1;
       end else if (lookup_tbl_ack) begin
         lookup_pending <= 1'b0;
       end
-      if (access_valid && egress_space && !bist_running) begin
+      if (access_valid && egress_space && !bist_busy) begin
         egress_pending <= 1'b1;
       end else if (egress_tbl_ack) begin
         egress_pending <= 1'b0;
@@ -441,7 +463,7 @@ module csw_regs #(
       reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack <= (access_valid && !((lookup_space || egress_space) && !bist_running)) || (lookup_pending && lookup_tbl_ack) || (egress_pending && egress_tbl_ack);
+      reg_ack <= (access_valid && !((lookup_space || egress_space) && !bist_busy)) || (lookup_pending && lookup_tbl_ack) || (egress_pending && egress_tbl_ack);
       if (register_read) begin
         reg_rdata <= read_value;
       end else if (access_valid) begin
@@ -454,7 +476,7 @@ module csw_regs #(
     end
   end
 
-  assign enable = control_enable && !bist_running;
+  assign enable = control_enable && !bist_busy;
   assign rx_soft_reset = rx_reset_bits;
   assign tx_soft_reset = tx_reset_bits;
   assign lanes_in_use = lanes_bits;

@@ -105,10 +105,13 @@ module csw_tb;
     forever #(core_period / 2) core_clk = ~core_clk;
   end
 
+  // The receive clock's period can be stepped during a run (run_line_rate)
+  realtime rx_period = LINE_PERIOD_NS;
+
   initial begin
     rx_clk = 0;
     #(3.7);
-    forever #(LINE_PERIOD_NS / 2) rx_clk = ~rx_clk;
+    forever #(rx_period / 2) rx_clk = ~rx_clk;
   end
 
   // The transmit clock can be held low for a while (tx_clock_stopped)
@@ -628,6 +631,12 @@ module csw_tb;
     counters_read |= groups;
   endtask
 
+  // Read counter groups, which clears them, at the start of an epoch
+  task automatic clear_counters(input logic [6:0] groups);
+    read_counter_groups(groups);
+    counters_read = 0;
+  endtask
+
   // Compare the counters with the scoreboard's count of the same events
   task automatic do_check_counters(input int tx_cut[PORTS], input logic [6:0] groups);
     logic [31:0] counter[7][PORTS];
@@ -821,6 +830,7 @@ module csw_tb;
   localparam logic [6:0] COUNT_UNKNOWN = 7'b000_0100;
   localparam logic [6:0] COUNT_HEC = 7'b001_0000;
   localparam logic [6:0] COUNT_OOS = 7'b100_0000;
+  localparam logic [6:0] COUNT_LINE = COUNT_RX | COUNT_FULL | COUNT_DELIVERY;
 
   task automatic check_counters(input logic [6:0] groups = COUNT_ALL, input int tx_cut[PORTS] = '{default: 0});
     service_slack = tx_cut;
@@ -1339,6 +1349,40 @@ module csw_tb;
         send_cell(p, bench_header(p, FIRST_SLOT, 4'(k)), FATE_DELIVER, 0, id);
     drain(COUNT_HEC);
     check_counters(COUNT_HEC);
+    run_line_rate();
+  endtask
+
+  // Full load on every port while rx_clk steps from 106.0 to 105.6 MHz, just
+  // under 106/120 of core_clk. A port near that rate can complete two cells
+  // between queue points, and every cell must still be queued and sent. The
+  // 180 cells of each port take its allocation pointer round five times, so
+  // a slot that is never freed shows as lost cells.
+  task automatic run_line_rate();
+    realtime periods[6] = '{9.436, 9.440, 9.445, 9.452, 9.460, 9.470};
+    logic [31:0] id;
+    $display("csw_tb: full load with rx_clk stepped from %0.3f to %0.3f ns at %0t", periods[0], periods[5],
+             $realtime);
+
+    // spread the ports' cell boundaries over a slot, 13 nibbles apart
+    write_reg(REG_RX_RESET, 32'hFF);
+    for (int p = 0; p < port_count; p++)
+      rx_slip[p] = 13 * p;
+    #(2 * CELL_TIME_NS);
+    write_reg(REG_RX_RESET, 32'h0);
+    wait_sync(8'hFF);
+    clear_counters(COUNT_LINE);
+
+    @(posedge rx_clk);
+    for (int k = 0; k < count_of(180); k++)
+      for (int p = 0; p < port_count; p++)
+        send_cell(p, bench_header(p, FIRST_SLOT, 4'(k)), FATE_DELIVER, 0, id);
+    foreach (periods[k]) begin
+      rx_period = periods[k];
+      #(30_000.0);
+    end
+    rx_period = LINE_PERIOD_NS;
+    drain();
+    check_counters(COUNT_LINE);
   endtask
 
   task automatic run_spi();
@@ -1441,6 +1485,29 @@ module csw_tb;
       fail($sformatf("a burst cut off in its second word gives THRESHOLD[5..6] = %0d %0d", words[0], words[1]));
 
     run_label_spaces();
+    run_capture_ahead();
+  endtask
+
+  // A read frame of HEC_ERRORS[7] alone captures TX_CELLS[0] ahead and never
+  // sends it, so the next read frame, of ID, must leave TX_CELLS[0] as it was
+  task automatic run_capture_ahead();
+    logic [31:0] id;
+    logic [31:0] value;
+    $display("csw_tb: a counter captured ahead at a frame end at %0t", $realtime);
+    forget_written();
+    want_straight();
+    load_tables();
+    read_reg(REG_COUNTERS + 16'h28, value);
+    @(posedge rx_clk);
+    for (int k = 0; k < count_of(6); k++)
+      send_cell(0, bench_header(0, FIRST_SLOT, 4'(k)), FATE_DELIVER, 0, id);
+    drain();
+    read_reg(REG_COUNTERS + 16'h27, value);
+    read_reg(REG_ID, value);
+    read_reg(REG_COUNTERS + 16'h28, value);
+    if (value != 32'd6)
+      fail($sformatf("TX_CELLS[0] reads %0d after six copies and a frame that captured it ahead", value));
+    check_counters(COUNT_NONE);
   endtask
 
   // Ports 0 and 1 both carry VPI 0, VCI 37 on connections of their own. VCI
@@ -1593,6 +1660,54 @@ module csw_tb;
           fail($sformatf("cell %h arrived after the connection write but used the old entry", key));
       end
     check_counters(COUNT_NONE);
+    run_bist_with_cells();
+  endtask
+
+  // Six cells stored on each of ports 0 to 3 with tx_clk held still, then a
+  // BIST start: it must wait until every copy has left, and no copy may carry
+  // BIST data
+  task automatic run_bist_with_cells();
+    logic [31:0] id;
+    logic [31:0] value;
+    bit done;
+    $display("csw_tb: BIST start with cells stored at %0t", $realtime);
+    clear_counters(COUNT_LINE);
+    tx_clock_stopped = 1;
+    @(posedge rx_clk);
+    for (int k = 0; k < count_of(6); k++)
+      for (int p = 0; p < 4; p++)
+        send_cell(p, bench_header(p, FIRST_SLOT, 4'(k)), FATE_DELIVER, 0, id);
+    while (!receive_idle())
+      #(100.0);
+    #(2 * CELL_TIME_NS);
+    write_reg(REG_CONTROL, 32'h0);
+    write_reg(REG_BIST_CONTROL, 32'h1);
+    #(50_000.0);
+    read_reg(REG_BIST_STATUS, value);
+    if (value[1:0] != 2'b10)
+      fail($sformatf("BIST_STATUS reads %h 50 us after a start with copies held by a stopped tx_clk", value));
+    tx_clock_stopped = 0;
+    done = 0;
+    for (int attempt = 0; attempt < count_of(60) && !done; attempt++) begin
+      read_reg(REG_BIST_STATUS, value);
+      done = value[0];
+    end
+    if (value != 32'h1)
+      fail($sformatf("BIST_STATUS reads %h after the stored copies left", value));
+    $display("csw_tb: BIST done at %0t, BIST_STATUS %h", $realtime, value);
+    write_reg(REG_IRQ_STATUS, 32'h0100_0000);
+
+    // reload the tables and take more cells than a buffer holds on each port
+    forget_written();
+    want_straight();
+    load_tables();
+    enable_switch();
+    @(posedge rx_clk);
+    for (int k = 0; k < count_of(37); k++)
+      for (int p = 0; p < 4; p++)
+        send_cell(p, bench_header(p, FIRST_SLOT, 4'(k)), FATE_DELIVER, 0, id);
+    drain();
+    check_counters(COUNT_LINE);
   endtask
 
   // Spread connections: port p to outputs p, p + 2 and p + 5

@@ -30,6 +30,7 @@ package csw_tb_pkg;
   realtime    rx_next_boundary[PORTS];
   realtime    last_rx_end;
   int         rx_cells_started[PORTS];
+  int         rx_slip[PORTS];
 
   // Transmit monitor controls and figures
   bit      tx_lenient[PORTS];

@@ -5,7 +5,7 @@ JOBS ?= 4
 PYTHON := $(or $(PYTHON_EXE),python3)
 
 .PHONY: help model bench mutants flow synth floorplan place early floorplan-check scan-check scan-check-bad \
-  gating-check gating-check-bad ci signoff \
+  scan-check-final scan-check-final-bad gating-check gating-check-bad ci signoff \
   reset-x reset-x-bad power power-bad gate-open ir ir-bad monitor-check monitor-check-bad routing-check routing-check-bad \
   handoff units internal-check fill-check fill-check-bad opens-check opens-check-bad
 
@@ -18,6 +18,8 @@ help:
 	@echo "make floorplan-check  floorplan and scan targets on the placed database"
 	@echo "make scan-check       scan shift simulation of every chain on the placed netlist"
 	@echo "make scan-check-bad   the same on a netlist with one chain a flop short, which must fail"
+	@echo "make scan-check-final scan shift simulation of every chain on the final netlist (build/flow/final.v)"
+	@echo "make scan-check-final-bad the same with one chain of the final netlist a flop short, which must fail"
 	@echo "make gating-check     share of flip-flops behind clock gates in the synthesized netlist"
 	@echo "make gating-check-bad the same on a netlist with 60% gated, which must fail"
 	@echo "make ci               what CI runs"
@@ -58,6 +60,10 @@ floorplan-check: place
 	$(MAKE) -f flow/flow.mk floorplan-check
 
 scan-check scan-check-bad: place
+	$(MAKE) -f flow/flow.mk $@
+
+# These read what the gds target left and build nothing
+scan-check-final scan-check-final-bad:
 	$(MAKE) -f flow/flow.mk $@
 
 gating-check: synth
@@ -127,14 +133,14 @@ units: synth
 	python3 scripts/count_units.py build/flow/1_synth.v --out build/units.txt
 
 # Rebuild from the RTL to the GDS, then run the whole sign-off, which records
-# its figures in runs/signoff.csv, and every own check. The clock check reads
-# the final database with the sign-off run's slow-corner parasitics. Each
-# check runs even when an earlier one fails, and the target fails at the end
-# if any did.
+# its figures in runs/signoff.csv, and every own check. The scan shift runs on
+# the final netlist, and the clock check reads the final database with the
+# sign-off run's slow-corner parasitics. Each check runs even when an earlier
+# one fails, and the target fails at the end if any did.
 signoff:
 	$(MAKE) -f flow/flow.mk gds
 	status=0; \
-	for target in floorplan-check scan-check gating-check reset-x internal-check power ir routing-check; do \
+	for target in floorplan-check scan-check-final gating-check reset-x internal-check power ir routing-check; do \
 	  echo "=== $$target"; $(MAKE) $$target || { echo "=== $$target: FAIL"; status=1; }; \
 	done; \
 	echo "=== signoff"; signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --record --out build/signoff/full || status=1; \

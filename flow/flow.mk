@@ -36,7 +36,8 @@ MODES := func shift bist
 SDC_LOGS := $(MODES:%=$(BUILD)/sdc_%.log)
 
 .PHONY: synth floorplan scan_replace grid global_place scan_stitch place sdc-check floorplan-check floorplan-check-bad \
-  scan-check scan-check-bad clean cts global_route detail_route eco final gds density ports ports-bad clocks-check clocks-check-bad
+  scan-check scan-check-bad scan-check-final scan-check-final-bad clean cts global_route detail_route eco final gds \
+  density ports ports-bad clocks-check clocks-check-bad
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -242,7 +243,7 @@ floorplan-check-bad: $(BUILD)/place.odb scripts/check_floorplan.tcl $(FLOORPLAN_
 	echo "floorplan check failed on all three planted cases as it should"
 
 # Shift a random pattern through every scan chain of the placed netlist, or
-# of another (SCAN_NETLIST=build/flow/final.v)
+# of another (SCAN_NETLIST=...)
 SCAN_NETLIST ?= $(BUILD)/place.v
 scan-check: $(SCAN_NETLIST) scripts/scan_shift.py scripts/scan_clock_gate.v
 	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(BUILD)/scan_chains.txt --out build/scan_shift
@@ -257,6 +258,37 @@ scan-check-bad: $(BUILD)/place.odb scripts/scan_shift.py scripts/scan_clock_gate
 	grep "^FAIL\|^PASS" build/scan_shift_bad/run.log
 	grep -q "^FAIL chain 5: the pattern came out after [0-9]* cycles, the map has [0-9]* flops" build/scan_shift_bad/run.log
 	echo "scan shift simulation failed on the broken chain as it should"
+
+# Shift every chain of the final netlist, which finish.tcl writes with the
+# final database that is streamed to the GDS
+# The netlist is not a prerequisite, so that a check never starts the routing
+# stages again. It must be newer than the final database and than the chain
+# map of its scan stitch, or the check fails.
+FINAL_NETLIST := $(BUILD)/final.v
+FINAL_INPUTS := $(FINAL_NETLIST) $(BUILD)/final.odb $(BUILD)/scan_chains.txt
+define check_final_inputs
+	@for file in $(FINAL_INPUTS); do \
+	  test -f $$file || { echo "FAIL: $$file not found (make -f flow/flow.mk gds writes it)"; exit 1; }; \
+	done
+	@test $(FINAL_NETLIST) -nt $(BUILD)/final.odb || { echo "FAIL: $(FINAL_NETLIST) is older than $(BUILD)/final.odb"; exit 1; }
+	@test $(FINAL_NETLIST) -nt $(BUILD)/scan_chains.txt || { echo "FAIL: $(FINAL_NETLIST) is older than $(BUILD)/scan_chains.txt"; exit 1; }
+endef
+
+scan-check-final: scripts/scan_shift.py scripts/scan_clock_gate.v
+	$(check_final_inputs)
+	$(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(BUILD)/scan_chains.txt --out build/scan_shift_final
+
+# Show that the simulation of the final netlist fails on a chain one flop short
+scan-check-final-bad: scripts/scan_shift.py scripts/scan_clock_gate.v tests/cases/scan/break_chain.py
+	$(check_final_inputs)
+	mkdir -p build/scan_shift_final_bad
+	$(PYTHON) tests/cases/scan/break_chain.py $(FINAL_NETLIST) $(BUILD)/scan_chains.txt build/scan_shift_final_bad/broken.v
+	if $(PYTHON) scripts/scan_shift.py --netlist build/scan_shift_final_bad/broken.v --chains $(BUILD)/scan_chains.txt \
+	  --out build/scan_shift_final_bad > build/scan_shift_final_bad/run.log 2>&1; then \
+	  echo "scan shift simulation passed on a broken chain of the final netlist"; exit 1; fi
+	grep "^FAIL\|^PASS" build/scan_shift_final_bad/run.log
+	grep -q "^FAIL chain 5: the pattern came out after [0-9]* cycles, the map has [0-9]* flops" build/scan_shift_final_bad/run.log
+	echo "scan shift simulation failed on the broken chain of the final netlist as it should"
 
 # Remove the stage outputs, keeping the stand-in core
 clean:

@@ -13,8 +13,10 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set target_utilization 0.52
 set utilization_below 0.01
 # Placement may add 0.04 to the starting utilization for ties and repair,
-# and 0.01 for the buffer tree that scan_en needs at the fanout limit of 8
-set utilization_above 0.05
+# and 0.01 for the buffer tree that scan_en needs at the fanout limit of 8.
+# The RTL repairs after the freeze (two-deep ingress hold, BIST start wait)
+# add 17,487 um2 to the synthesized cells, 0.004 of the core.
+set utilization_above 0.054
 set target_aspect 3.0
 set aspect_tolerance 0.02
 set halo_range {20.0 40.0}
@@ -301,7 +303,7 @@ foreach inst [$block getInsts] {
 set placeable_width [expr {$core_width - $west_channel_width}]
 set utilization [expr {($cell_area + $macro_area) / ($placeable_width * $core_height)}]
 result utilization [expr {$utilization >= $target_utilization - $utilization_below && $utilization <= $target_utilization + $utilization_above}] \
-  [format "%.3f of the core (cells %.0f um2, macros %.0f um2), target %.2f, allowed %.2f to %.2f after ties and repair" \
+  [format "%.3f of the core (cells %.0f um2, macros %.0f um2), target %.2f, allowed %.3f to %.3f after ties, repair and the RTL repairs" \
     $utilization $cell_area $macro_area $target_utilization [expr {$target_utilization - $utilization_below}] [expr {$target_utilization + $utilization_above}]]
 set aspect [expr {$core_height / $placeable_width}]
 result core_aspect [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \

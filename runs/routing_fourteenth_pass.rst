@@ -79,6 +79,48 @@ grant unit's own misses, 368 start in output 0's engine and end in the
 engines of all eight outputs. The receive clock balance helps little here
 because most misses are not in the receive ports.
 
+A trial of the hold repair with ``-setup_margin 0.1`` added to its
+``repair_timing -hold`` (``flow/global_route_hold.tcl`` otherwise unchanged,
+on the same ``6_4_clock_rebalanced.odb``, 3 threads) inserted 2,824 delay
+cells and left setup at -1.117 ns on 656 endpoints (TNS -213.8 ns), against
+2,828, -1.118 ns and 714 in the pass. The setup lost in the hold repair
+does not come from paths that the repair could see as critical, and the
+cause to work on is the clock skew inside the ingress ports and the grant
+unit.
+
+Where the ``core_clk`` tree is late
+-----------------------------------
+
+The clock arrival at fast of every ``core_clk`` register on
+``6_4_clock_rebalanced.odb`` (global-route parasitics, read with a script
+outside the repository), by unit:
+
+===============================  =========  ==============  ==========
+Unit                             registers  median (ns)     max (ns)
+===============================  =========  ==============  ==========
+registers, SPI, lookup           1,390      1.37 to 1.42    1.56
+ingress, ports 0 to 3            3,699      1.45 to 1.61    2.93
+ingress, ports 4, 5, 7           2,685      1.91 to 2.19    2.61
+ingress, port 6                  895        2.88            3.35
+copy network, resolve loop       1,441      1.78 to 1.81    2.09
+grant unit, output engines       907        2.70 to 2.76    3.04
+transmit ports, core side        2,296      2.72 to 2.89    2.95
+===============================  =========  ==============  ==========
+
+The switch gate's branch (the grant unit and the transmit ports' core
+side) and the port clock of port 6 arrive 1.1 to 1.4 ns after the
+ungated north band and the ingress ports 0 to 3, which is the skew behind
+the hold misses between the ingress and the grant unit and inside port 6.
+The tree stage balances the clock gates as sinks, not the registers
+below them, as the twelfth pass found for the receive tree. A trial of
+the receive clock balance's method on ``core_clk`` (every ungated leaf
+net delayed to 0.1 ns under the median of the gated registers, 1.863 ns;
+50 leaf nets, 50 buffers and 53 delay cells) took the hold misses at fast
+only from 2,453 to 2,254, because the late branches lie far above that
+median. What the next pass needs is a balance of the gated branches
+against one another: the switch gate's branch and the late port clocks
+earlier, or the early ones later within the setup slack.
+
 Still to come
 -------------
 

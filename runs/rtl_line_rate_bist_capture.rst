@@ -1,5 +1,5 @@
 RTL repairs: receive line near 106/120, BIST start with cells stored, counter captured ahead
-=========================================================================================
+============================================================================================
 
 Runs of 2026-12-24 on 6fbf578 and on the RTL before it (f4e2a71) with the new
 bench. Tests at the pins had found three faults. Each is mended in the RTL

@@ -5,8 +5,8 @@ Each run that decided something has its own record in this folder. WNS and
 TNS are for ``core_clk`` register paths at the slow corner with 5% OCV and
 0.25 ns uncertainty, with ideal clocks until the clock tree is built. Hold is
 the worst hold slack of the functional mode. Area is the standard-cell area
-(without pads and SRAMs). A commit with a plus sign ran with uncommitted flow
-changes on top of it. Bench runs are in bench_and_mutants.rst, bench_second_review.rst,
+(without pads and SRAMs). GR is the global route. A commit with a plus sign ran
+with uncommitted flow changes on top of it. Bench runs are in bench_and_mutants.rst, bench_second_review.rst,
 bench_time.rst, mutant_survivors.rst, internal_checks.rst, bench_lane_rounds.rst and
 rtl_line_rate_bist_capture.rst.
 
@@ -111,9 +111,13 @@ global route, 12th       -0.546 ns  -0.7 ns    --         0         --         -
 detailed route, 12th     --         --         --         --        152        --         396f547    2026-12-23  routing_twelfth_pass.rst
 repair stage, 12th       -0.937 ns  -13.4 ns   -4.232 ns  --        0          --         396f547    2026-12-23  routing_twelfth_pass.rst
 routed, sign-off, 12th   -5.710 ns  -5337 ns   -0.504 ns  --        0          --         396f547    2026-12-23  routing_twelfth_pass.rst
-global route, rx balance -0.546 ns  --         -0.905 ns  --        --         --         649cdf0    2026-12-23  clock_rebalance.rst
-global route, hold, 13th -0.546 ns  -9.1 ns    -0.620 ns  --        --         --         bf7ee83    2026-12-23  routing_thirteenth_pass.rst
+GR, rx balance           -0.546 ns  --         -0.905 ns  --        --         --         649cdf0    2026-12-23  clock_rebalance.rst
+GR hold, 13th            -0.546 ns  -9.1 ns    -0.620 ns  --        --         --         bf7ee83    2026-12-23  routing_thirteenth_pass.rst
 detailed route, 13th     --         --         --         --        613        --         bf7ee83    2026-12-23  routing_thirteenth_pass.rst
+detailed place, 14th     -0.544 ns  -1.7 ns    --         --        --         --         119fc37    2026-12-24  routing_fourteenth_pass.rst
+clock tree, 14th         -0.890 ns  -3.1 ns    --         --        --         --         119fc37    2026-12-24  routing_fourteenth_pass.rst
+global route, 14th       -1.027 ns  -66.4 ns   --         0         --         --         119fc37    2026-12-24  routing_fourteenth_pass.rst
+GR hold, 14th            -1.118 ns  -217.4 ns  -0.701 ns  --        --         --         119fc37    2026-12-24  routing_fourteenth_pass.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The seventh pass's detailed-route row is the count after its twelfth round, with the run

@@ -95,8 +95,8 @@ Check                                           Result
 the same runs at 8 lanes (``LANES`` of          12 of 12 pass
 ``csw_core`` set to 8 in a copy)
 ``tb/check_internal.py --jobs 4``               INTERNAL CHECK PASS 12 runs
-coverage (``signoff run --only                  99.774% of lines (1,767 of 1,771), 99.419% of
-lock,design,bench,coverage,mutants -j 4``)      branches (856 of 861)
+coverage (``signoff run`` of lock, design,      99.774% of lines (1,767 of 1,771), 99.419% of
+bench, coverage and mutants, ``-j 4``)          branches (856 of 861)
 mutants, same run                               29 of 30 and 19 of 20, survivors 21 and 108
 ==============================================  ==================================================
 

@@ -98,6 +98,8 @@ the same runs at 8 lanes (``LANES`` of          12 of 12 pass
 coverage (``signoff run`` of lock, design,      99.774% of lines (1,767 of 1,771), 99.419% of
 bench, coverage and mutants, ``-j 4``)          branches (856 of 861)
 mutants, same run                               29 of 30 and 19 of 20, survivors 21 and 108
+``make reset-x``                                RESET-X CHECK PASS, no unknown value on 130
+                                                control signals after reset
 ==============================================  ==================================================
 
 The run time of the bench is now close to its 40 s: one run beside other

@@ -165,9 +165,28 @@ repair_timing -setup -setup_margin 0.0 -max_passes 5 -sequence "sizeup,swap"
 source $::env(FLOW_DIR)/reset_nets.tcl
 set reset_nets [reset_nets $block]
 reset_nets_dont_touch $reset_nets 1
+
+# Keep the nets that the input pads drive out as well. On the fourteenth
+# pass the hold repair stopped with RSZ-3009 when it tried to put a buffer
+# at the p2c pin of u_pad_rx_data_17, and the receive pin registers' hold is
+# budgeted at the pins.
+set pad_nets {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm p2c]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    lappend pad_nets [$iterm getNet]
+  }
+}
+reset_nets_dont_touch $pad_nets 1
+puts "$stage: [llength $pad_nets] input pad nets kept out of the hold repair"
+
 unset_dont_use sg13g2_dlygate*
 repair_timing -hold -hold_margin 0.03
 set_dont_use sg13g2_dlygate*
+reset_nets_dont_touch $pad_nets 0
 reset_nets_dont_touch $reset_nets 0
 set hold_cells [dict create]
 foreach inst [$block getInsts] {

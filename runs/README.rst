@@ -118,6 +118,7 @@ detailed place, 14th     -0.544 ns  -1.7 ns    --         --        --         -
 clock tree, 14th         -0.890 ns  -3.1 ns    --         --        --         --         119fc37    2026-12-24  routing_fourteenth_pass.rst
 global route, 14th       -1.027 ns  -66.4 ns   --         0         --         --         119fc37    2026-12-24  routing_fourteenth_pass.rst
 GR hold, 14th            -1.118 ns  -217.4 ns  -0.701 ns  --        --         --         119fc37    2026-12-24  routing_fourteenth_pass.rst
+detailed route, 14th     --         --         --         --        1020       --         119fc37    2026-12-24  routing_fourteenth_pass.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The seventh pass's detailed-route row is the count after its twelfth round, with the run

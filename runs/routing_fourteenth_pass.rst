@@ -121,7 +121,66 @@ median. What the next pass needs is a balance of the gated branches
 against one another: the switch gate's branch and the late port clocks
 earlier, or the early ones later within the setup slack.
 
+Detailed routing
+----------------
+
+The routing stage (``detail_route: 8460 s`` at 11 threads, with CI and the
+trials above beside it at lower priority) left its violations to the
+repair stage:
+
+::
+
+    Number of violations = 114625, 68885, 65313, 8449, 2589, 1642, 1480, 1165, 762
+    7_detail_route: call 1 left 762 violations
+    [INFO GRT-0012] Found 264 antenna violations.
+    Number of violations = 19890, 5714, 4964, 1726, 1244, 1162, 1086, 1067, 1020
+    7_detail_route: antenna round 1 left 1020 violations
+    7_detail_route: 1020 routing violations, 28 nets over the antenna ratio
+
+Of the 1,020 (600 shorts, 419 spacing, one off grid; 904 on Metal2), 1,002
+lie in one box, x 1,100 to 1,300 um and y 1,400 to 1,800 um, in the centre
+column between the ingress ports and the grant unit. The box holds
+46,015 um2 of cells, 770 of them placement repair buffers (``place*``), 235
+of the new hold delay cells and 104 antenna diodes, so the hold cells are
+added where the long wires between the west ports and the grant unit are
+already buffered. The extraction for the repair stage
+(``build/signoff/route_parasitics``) passed its parasitics check (3 of 3,
+240 s).
+
+Repair stage
+------------
+
+Its first run stopped after 299 s, in the hold repair:
+
+::
+
+    8_eco_before: into_core_clk_registers worst setup slack -3.149 ns, 2129 failing endpoints, total -1086.1 ns
+    8_eco_before: worst hold slack -4.371 ns, 366 failing endpoints
+    8_eco: 1020 routing violations left by the routing stage, 487 cells beside them
+        final |       0 |     857 |        0 |      0 |   414 |    +0.1% |   -1.614 |     -190.0 |      -83.2 |    258 | _120823_/GATE
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_pad_rx_data_17/p2c'.
+
+The setup repair by sizing had taken setup from -2.706 to -1.614 ns. The
+hold repair had tried to put a buffer at an input pad's output pin. 9f3982e
+keeps the nets that the input pads drive out of that repair, as the shift
+hold stage does, and ``make signoff`` was started again in the clone at
+09:13, from the repair stage on. That run stopped at the same step with
+the same error on another driver:
+
+::
+
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_core.g_port\[4\].u_rx_port.gen_delay\[1\].u_delay.g_stage\[0\].u_stage/X'.
+
+That pin is the output of a stage of a receive delay line, whose cells the
+flow keeps untouched since global placement. The hold repair on the routed
+database fails on drivers whose loads it may not buffer, where the same
+repair on the global routes did not; which drivers to keep out as a class
+(or how to step round the error) is not yet worked out, so the repair
+stage of this pass has not run to its end.
+
 Still to come
 -------------
 
-Detailed routing started at 05:56.
+The repair stage, the GDS with cut fill, the own checks (among them the
+scan shift of the final netlist) and the record run of sign-off on this
+pass had not run when this record was written.

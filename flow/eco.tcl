@@ -166,22 +166,47 @@ source $::env(FLOW_DIR)/reset_nets.tcl
 set reset_nets [reset_nets $block]
 reset_nets_dont_touch $reset_nets 1
 
-# Keep the nets that the input pads drive out as well. On the fourteenth
-# pass the hold repair stopped with RSZ-3009 when it tried to put a buffer
-# at the p2c pin of u_pad_rx_data_17, and the receive pin registers' hold is
-# budgeted at the pins.
+# Keep out the nets that the resizer may not buffer: those driven by a
+# kept cell and those whose every load is a kept cell. Kept cells are the
+# pads (dont-use) and the delay lines' cells (dont-touch in the database
+# since global placement). On the fourteenth pass the hold repair stopped with RSZ-3009
+# twice on such drivers: first at the p2c pin of u_pad_rx_data_17, then at
+# a receive delay line stage whose only load is the next stage ("no loads
+# specified"). The receive pin registers' hold is budgeted at the pins,
+# and a delay line's delay is set in the RTL.
 set pad_nets {}
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+set kept_driven 0
+set kept_loads 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL}} {
     continue
   }
-  set iterm [$inst findITerm p2c]
-  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-    lappend pad_nets [$iterm getNet]
+  set driver_kept 0
+  set loads 0
+  set loads_kept 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set kept [expr {[$inst isDoNotTouch] || [string match PAD* [[$inst getMaster] getType]]}]
+    if {[$iterm isOutputSignal]} {
+      set driver_kept [expr {$driver_kept || $kept}]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+      incr loads_kept $kept
+    }
+  }
+  if {$driver_kept} {
+    lappend pad_nets $net
+    incr kept_driven
+  } elseif {$loads && $loads == $loads_kept} {
+    lappend pad_nets $net
+    incr kept_loads
   }
 }
+if {!$kept_driven} {
+  error "no net driven by a kept cell found: the pads and delay lines are not kept"
+}
 reset_nets_dont_touch $pad_nets 1
-puts "$stage: [llength $pad_nets] input pad nets kept out of the hold repair"
+puts "$stage: [llength $pad_nets] nets kept out of the hold repair, $kept_driven driven by kept cells and $kept_loads with only kept cells as loads"
 
 unset_dont_use sg13g2_dlygate*
 repair_timing -hold -hold_margin 0.03

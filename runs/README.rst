@@ -119,6 +119,8 @@ clock tree, 14th         -0.890 ns  -3.1 ns    --         --        --         -
 global route, 14th       -1.027 ns  -66.4 ns   --         0         --         --         119fc37    2026-12-24  routing_fourteenth_pass.rst
 GR hold, 14th            -1.118 ns  -217.4 ns  -0.701 ns  --        --         --         119fc37    2026-12-24  routing_fourteenth_pass.rst
 detailed route, 14th     --         --         --         --        1020       --         119fc37    2026-12-24  routing_fourteenth_pass.rst
+repair stage, 14th       -1.368 ns  -140.4 ns  -0.498 ns  --        0          --         4f6d09a    2026-12-24  routing_fourteenth_pass.rst
+routed, sign-off, 14th   -11.81 ns  -3519 ns   -0.438 ns  --        0          --         4f6d09a    2026-12-24  routing_fourteenth_pass.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The seventh pass's detailed-route row is the count after its twelfth round, with the run

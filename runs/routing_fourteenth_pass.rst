@@ -178,9 +178,97 @@ repair on the global routes did not; which drivers to keep out as a class
 (or how to step round the error) is not yet worked out, so the repair
 stage of this pass has not run to its end.
 
-Still to come
--------------
+The class is drivers whose loads the resizer may not buffer. 4f6d09a keeps
+out of the hold repair every net that a kept cell drives (the input pads
+and the delay lines' cells) or whose loads are all kept cells: 495 nets on
+this database, 462 and 33. ``make signoff`` was started again in the clone
+at 4f6d09a and ran from the repair stage on (``eco: 3602 s``):
 
-The repair stage, the GDS with cut fill, the own checks (among them the
-scan shift of the final netlist) and the record run of sign-off on this
-pass had not run when this record was written.
+::
+
+    8_eco: 495 nets kept out of the hold repair, 462 driven by kept cells and 33 with only kept cells as loads
+        final |       0 |     334 |            0 |    +0.2% |  -0.498 | -13.840 | u_core.g_port[6].u_ingress.offer_stamp[6]_reg/RESET_B
+    8_eco: 483 cells added, 825 resized, 487 spread
+    8_eco: 3866 nets routed again
+    8_eco: routing call 1 left 0 violations
+    8_eco: round 1, 110 antenna pins, 110 diodes, 0 open nets, 103 nets routed again
+    8_eco: round 2, 8 antenna pins, 8 diodes, 0 open nets, 7 nets routed again
+    8_eco: before round 3, 0 antenna nets and 0 open nets:
+    8_eco: core_clk_registers worst setup slack -1.368 ns, 609 failing endpoints, total -140.4 ns
+    8_eco: 0 routing violations, 0 nets over the antenna ratio
+
+The hold repair added 334 delay cells; what it left (-0.498 ns) is on reset
+pins, which it may not touch. The stage's own closing timing (-1.368 ns)
+reads the new and rerouted nets without parasitics (EST-0027), so it is no
+guide to sign-off, as the table below shows.
+
+GDS and own checks
+------------------
+
+The GDS with cut fill took 1,208 s. The loop's checks on the final
+database:
+
+=================  ======  ==========================================
+Check              Result  Figure
+=================  ======  ==========================================
+floorplan-check    pass    utilization 0.571, limit 0.574
+scan-check-final   pass    8 chains of final.v shift, 2,106 or 2,107
+                           cycles each (213 s to build)
+gating-check       pass    16,433 of 16,850 flops gated (97.5%)
+reset-x            pass
+internal-check     pass    12 runs
+power              fail    idle 22.8%, partial 50.1% of full load
+ir                 pass
+routing-check      pass    signal wires on Metal1 to Metal5 only
+clocks-check       fail    core_clk insertion 6.036 ns at slow,
+                           rx_clk 4.830, tx_clk 3.871 (limit 3.5);
+                           receive pin registers within 0.781 ns
+=================  ======  ==========================================
+
+Sign-off
+--------
+
+``signoff run signoff/csw_chip.toml -j 4 --record`` in the loop
+(7,414 s for the slowest check) ended:
+
+::
+
+    SIGNOFF FAIL csw_chip (not signed off): 23 passed; failed: routing, antenna, drc; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, record
+
+Routing, antenna and DRC failed only because their pending rows had
+nothing left under them: the routed and repaired chip has no routing
+violation, no antenna net and no DRC marker outside the black boxes. The
+three rows are removed. LVS (25 of 25), gate-level simulation (24 of 24),
+equivalence, IR, power and the bench pass. Lock reads not applicable in
+the clone, which has no locked limits beside it; in the checkout it passes.
+
+=====================  ==================  ==================
+Figure                 Twelfth pass        Fourteenth pass
+=====================  ==================  ==================
+setup at slow          -5.710 ns, 3,941    -11.808 ns, 3,631
+recovery at slow       -2.245 ns           -0.591 ns, 109
+slew pins over, slow   382                 713
+cap pins over, slow    131                 149
+antenna nets           2                   0
+open nets              5                   0
+=====================  ==================  ==================
+
+The setup, slew and capacitance misses sit in the centre column, in the
+box where detailed routing left its violations. The worst path runs
+through a sg13g2_nand4_1 at (1,180.8, 1,716.1) um that drives 702.7 fF
+with 12.5 ns of slew at slow, and the worst capacitance pins
+(place49287, place49863) are buffers in the same column. Typical-corner
+setup misses on only 4 endpoints, which suggests that the slow corner's misses
+come from these overloaded drivers rather than from logic depth. The cause lies
+upstream of the repair stage: the hold cells that the clock imbalance
+between gated branches calls for are added where the west ports' long
+wires to the grant unit are already buffered, detailed routing detours
+round them, and the repair stage's spread and reroute of 3,866 nets there
+made it worse (-3.149 ns before the stage on the routing stage's
+extraction). The next pass must take the hold cells out of that column at
+the clock tree, not repair it after routing.
+
+At typical, setup misses by 2.498 ns on 4 endpoints. Hold misses by
+0.262 ns on 139 endpoints at fast. The record run's figures are in
+runs/signoff.csv. The layout picture is
+runs/layout_route_fourteenth.png.

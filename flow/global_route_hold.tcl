@@ -56,12 +56,41 @@ set reset_nets [reset_nets $block]
 reset_nets_dont_touch $reset_nets 1
 puts "6_global_route: [llength $reset_nets] reset nets kept out of the hold repair"
 
+# Keep out the nets that the resizer may not buffer, as the repair stage
+# does: those driven by a kept cell (a pad or a delay line's cell) and
+# those whose every load is one; repair_timing stops with RSZ-3009 on them.
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver_kept 0
+  set loads 0
+  set loads_kept 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set kept [expr {[$inst isDoNotTouch] || [string match PAD* [[$inst getMaster] getType]]}]
+    if {[$iterm isOutputSignal]} {
+      set driver_kept [expr {$driver_kept || $kept}]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+      incr loads_kept $kept
+    }
+  }
+  if {$driver_kept || ($loads && $loads == $loads_kept)} {
+    lappend kept_nets $net
+  }
+}
+reset_nets_dont_touch $kept_nets 1
+puts "6_global_route: [llength $kept_nets] nets of pads and delay lines kept out of the hold repair"
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 report_hold 6_global_route_hold_before
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+reset_nets_dont_touch $kept_nets 0
 reset_nets_dont_touch $reset_nets 0
 set cells [dict create]
 foreach inst [$block getInsts] {

@@ -36,8 +36,8 @@ switch gate, transmit  1.56            4.58            2.75
 Trial
 -----
 
-``runs/clock_trunk_root_gates_trial.patch`` (applies to eab10ce, not in
-the flow) puts the existing trunk rule of flow/clock_trunk.tcl on each
+The trial (run at eab10ce at 4 threads; now in flow/clock_trunk.tcl and
+flow/global_route_hold.tcl) puts the existing trunk rule on each
 root gate's trunk as well, from the gate through its root buffer and
 repeaters to the net where its tree branches and one level below: 69 nets
 against 12. With it the global routes' hold repair stopped with RSZ-3009
@@ -59,5 +59,6 @@ clock latency at slow, median (max)    3.60 (5.25) ns        3.14 (4.06) ns
 
 The switch gate's branch still arrives 0.3 ns after the rest at both
 corners; its first trunk net routes 3,218 um of guides for 1,427 um of
-span. The trial stopped at global route: detailed routing, extraction and
-sign-off of it have not run, and insertion stays over 3.5 ns.
+span. The trial stopped at global route; the fifteenth pass
+(runs/routing_fifteenth_pass.rst) takes the same flow through routing and
+sign-off.

@@ -68,7 +68,8 @@ Operation
        transmit line finishes its current cell) plus up to a slot for the
        receive phase, so "exactly two slots" cannot hold at the pins.
      - The two-slot rule is stated at the crossbar; doc/interface.rst gives
-       the pin latency as 1.1 to 3.4 us.
+       the pin latency as 1.1 to 3.8 us, and at most 3.4 us for a unicast
+       cell.
      - ``test=partial`` checks each uncontended cell's pin latency against the
        range.
 
@@ -536,7 +537,8 @@ The specification's section Pass skipping describes the gate as built.
      - medium
      - Throughput and latency of the gated design.
      - With P3 to P6 met, the gated design equals the ungated one cycle for
-       cycle at every pin, so 7547 kcps and 1.1 to 3.4 us hold.
+       cycle at every pin, so 7547 kcps and 1.1 to 3.8 us, and at most
+       3.4 us for a unicast cell, hold.
      - Lockstep run: ``workload``, ``partial``, ``multicast``, ``order`` and
        ``tx_reset``, each again with the cluster enable forced open,
        comparing every transmit nibble, release and counter cycle for cycle.

@@ -57,12 +57,15 @@ report_hold ${stage}_before
 # centre column, where a22oi and nand4 cells crowd their pins, and further
 # calls of the router do not clear them. Cells within 3 um of a violation
 # get two sites of padding on each side, are legalized with the repaired
-# cells, and their nets are routed again.
+# cells, and their nets are routed again. ECO_SPREAD=0 spreads no cell and
+# leaves the violations to the router's calls alone, so that no net has
+# lost wires only for being beside one.
+set spread_cells [expr {[info exists ::env(ECO_SPREAD)] ? $::env(ECO_SPREAD) : 1}]
 set units [$block getDefUnits]
 set margin [expr {3 * $units}]
 set boxes {}
 set drc_file [expr {$input eq "7_detail_route" ? "$build/7_route_drc.rpt" : "$build/${input}_route_drc.rpt"}]
-if {[file exists $drc_file]} {
+if {$spread_cells && [file exists $drc_file]} {
   set file [open $drc_file]
   foreach line [split [read $file] \n] {
     if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x1 y1 x2 y2]} {

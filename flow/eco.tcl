@@ -109,6 +109,50 @@ set_output_delay -clock tx_clk_out -max -10.0 [get_ports {tx_data[*]}]
 set_output_delay -clock tx_clk_out -min 10.0 [get_ports {tx_data[*]}]
 global_route -start_incremental
 
+# Keep out the nets that the resizer may not buffer: those driven by a
+# kept cell and those with a kept cell among their loads. Kept cells are the
+# pads (dont-use) and the delay lines' cells (dont-touch in the database
+# since global placement). Without this the slew and capacitance repair
+# stops with RSZ-3006 on the input net of a receive delay line, and the hold
+# repair with RSZ-3009 at an input pad's pin or a delay line stage whose
+# only load is the next stage. The receive pin registers' hold is budgeted
+# at the pins, and a delay line's delay is set in the RTL. The rule holds
+# through every repair of this stage.
+source $::env(FLOW_DIR)/reset_nets.tcl
+set pad_nets {}
+set kept_driven 0
+set kept_loads 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL}} {
+    continue
+  }
+  set driver_kept 0
+  set loads 0
+  set loads_kept 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set kept [expr {[$inst isDoNotTouch] || [string match PAD* [[$inst getMaster] getType]]}]
+    if {[$iterm isOutputSignal]} {
+      set driver_kept [expr {$driver_kept || $kept}]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+      incr loads_kept $kept
+    }
+  }
+  if {$driver_kept} {
+    lappend pad_nets $net
+    incr kept_driven
+  } elseif {$loads_kept} {
+    lappend pad_nets $net
+    incr kept_loads
+  }
+}
+if {!$kept_driven} {
+  error "no net driven by a kept cell found: the pads and delay lines are not kept"
+}
+reset_nets_dont_touch $pad_nets 1
+puts "$stage: [llength $pad_nets] nets kept out of the repairs, $kept_driven driven by kept cells and $kept_loads with kept cells among their loads"
+
 # Repair slew and capacitance first
 # Sign-off found 38 pins over their slew and 22 over their capacitance on the
 # eighth pass after this stage, among them SRAM data outputs over the
@@ -165,51 +209,9 @@ puts "$stage: clock drivers sized up $clock_drivers_sized, clock gates buffered 
 repair_timing -setup -setup_margin 0.0 -max_passes 5 -sequence "sizeup,swap"
 # Hold: delay cells may serve, and the reset distribution stays out, as in
 # the hold repair on the global routes (flow/global_route_hold.tcl)
-source $::env(FLOW_DIR)/reset_nets.tcl
 set reset_nets [reset_nets $block]
 reset_nets_dont_touch $reset_nets 1
 
-# Keep out the nets that the resizer may not buffer: those driven by a
-# kept cell and those whose every load is a kept cell. Kept cells are the
-# pads (dont-use) and the delay lines' cells (dont-touch in the database
-# since global placement). On the fourteenth pass the hold repair stopped with RSZ-3009
-# twice on such drivers: first at the p2c pin of u_pad_rx_data_17, then at
-# a receive delay line stage whose only load is the next stage ("no loads
-# specified"). The receive pin registers' hold is budgeted at the pins,
-# and a delay line's delay is set in the RTL.
-set pad_nets {}
-set kept_driven 0
-set kept_loads 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL}} {
-    continue
-  }
-  set driver_kept 0
-  set loads 0
-  set loads_kept 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set kept [expr {[$inst isDoNotTouch] || [string match PAD* [[$inst getMaster] getType]]}]
-    if {[$iterm isOutputSignal]} {
-      set driver_kept [expr {$driver_kept || $kept}]
-    } elseif {[$iterm isInputSignal]} {
-      incr loads
-      incr loads_kept $kept
-    }
-  }
-  if {$driver_kept} {
-    lappend pad_nets $net
-    incr kept_driven
-  } elseif {$loads && $loads == $loads_kept} {
-    lappend pad_nets $net
-    incr kept_loads
-  }
-}
-if {!$kept_driven} {
-  error "no net driven by a kept cell found: the pads and delay lines are not kept"
-}
-reset_nets_dont_touch $pad_nets 1
-puts "$stage: [llength $pad_nets] nets kept out of the hold repair, $kept_driven driven by kept cells and $kept_loads with only kept cells as loads"
 
 unset_dont_use sg13g2_dlygate*
 repair_timing -hold -hold_margin 0.03

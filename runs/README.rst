@@ -121,6 +121,9 @@ GR hold, 14th            -1.118 ns  -217.4 ns  -0.701 ns  --        --         -
 detailed route, 14th     --         --         --         --        1020       --         119fc37    2026-12-24  routing_fourteenth_pass.rst
 repair stage, 14th       -1.368 ns  -140.4 ns  -0.498 ns  --        0          --         4f6d09a    2026-12-24  routing_fourteenth_pass.rst
 routed, sign-off, 14th   -11.81 ns  -3519 ns   -0.438 ns  --        0          --         4f6d09a    2026-12-24  routing_fourteenth_pass.rst
+global route, 15th       -0.933 ns  -3.6 ns    --         0         --         --         691f5fb    2026-12-24  routing_fifteenth_pass.rst
+GR hold, 15th            -0.939 ns  -6.0 ns    -0.403 ns  --        --         --         691f5fb    2026-12-24  routing_fifteenth_pass.rst
+detailed route, 15th     --         --         --         --        453        --         691f5fb    2026-12-24  routing_fifteenth_pass.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The seventh pass's detailed-route row is the count after its twelfth round, with the run

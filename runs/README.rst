@@ -124,6 +124,7 @@ routed, sign-off, 14th   -11.81 ns  -3519 ns   -0.438 ns  --        0          -
 global route, 15th       -0.933 ns  -3.6 ns    --         0         --         --         691f5fb    2026-12-24  routing_fifteenth_pass.rst
 GR hold, 15th            -0.939 ns  -6.0 ns    -0.403 ns  --        --         --         691f5fb    2026-12-24  routing_fifteenth_pass.rst
 detailed route, 15th     --         --         --         --        453        --         691f5fb    2026-12-24  routing_fifteenth_pass.rst
+repair stage, 15th       -1.187 ns  -9.9 ns    -0.883 ns  --        0          --         558ec16    2026-12-24  routing_fifteenth_pass.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The seventh pass's detailed-route row is the count after its twelfth round, with the run

@@ -125,9 +125,19 @@ by the routing stage" counts the violation boxes it reads, none with
 ``ECO_SPREAD=0``. What the hold repair left (-0.883 ns) is at a receive pin
 register, whose input net the kept-cell rule keeps out.
 
-The stage's antenna rounds lay the 67 nets under the trunk rule again from
-nothing before each router call, and in rounds 3 and 4 a different trunk
-net came out over the ratio each time (``u_core.g_port\[0\].u_ingress.port_clk``,
+The antenna rounds lay the 67 nets under the trunk rule again from nothing
+before each router call, and in rounds 3 and 4 a different trunk net came
+out over the ratio each time (``u_core.g_port\[0\].u_ingress.port_clk``,
 then ``net58195``, the feed of the root buffer ``clkbuf_0_core_clk_core``),
-on its wide Metal3 and Metal4. At 00:00 the stage was in round 4's router
-call; this record is completed when the pass ends.
+on its wide Metal3 and Metal4; each round took about 8 minutes. The stage
+ended (``eco: 5816 s`` at 11 threads, its first 50 minutes beside the
+fallback stage at 4 threads):
+
+::
+
+    8_eco: before round 5, 0 antenna nets and 0 open nets:
+    8_eco: core_clk_registers worst setup slack -1.187 ns, 50 failing endpoints, total -9.9 ns
+    8_eco: 0 routing violations, 0 nets over the antenna ratio
+
+The stage's closing setup figure reads the rerouted nets without
+parasitics (EST-0027) and is no guide to sign-off.

@@ -141,3 +141,42 @@ fallback stage at 4 threads):
 
 The stage's closing setup figure reads the rerouted nets without
 parasitics (EST-0027) and is no guide to sign-off.
+
+GDS and own checks
+------------------
+
+The GDS with cut fill took 1,512 s. To fit the session, the loop of own
+checks of ``make signoff`` was run by a script beside the GDS stage, with
+the same targets and ``JOBS=6`` on the same final database, and
+``make signoff`` was stopped once the GDS was written; the record run and
+``clocks-check`` then ran as the recipe runs them (next section). On the
+final database:
+
+=================  ======  ==========================================
+Check              Result  Figure
+=================  ======  ==========================================
+floorplan-check    pass    utilization 0.571, limit 0.574
+scan-check-final   pass    8 chains of final.v shift, 2,106 or 2,107
+                           cycles each
+gating-check       pass    16,433 of 16,850 flops gated (97.5%)
+reset-x            pass
+internal-check     pass    12 runs
+power              fail    idle 23.2%, partial 50.4% of full load
+                           (13.219, 28.748 and 57.006 mW; clock
+                           network 8.909, 17.306 and 26.804 mW)
+ir                 pass    VDD 1.00% and 1.25%, VSS 0.91% and 1.13%
+                           (full load and 1.25 times)
+routing-check      pass    signal wires on Metal1 to Metal5 only
+clocks-check       fail    insertion at slow: core_clk 4.381 ns,
+                           rx_clk 5.267 ns, tx_clk 3.939 ns (limit
+                           3.5); receive pin registers within 0.824 ns
+                           of their mean, transmit pin registers
+                           within 0.178 ns
+=================  ======  ==========================================
+
+``core_clk`` insertion fell from 6.036 to 4.381 ns. The receive and
+transmit trees, which the trunk rule does not cover, came out later than
+on the fourteenth pass (4.830 and 3.871 ns). Comparing the two passes'
+slow-corner extractions (a script outside the repository), the net
+``u_core.g_port[0].u_rx_port.rx_clk``, which feeds the receive tree, grew
+from 0.104 to 0.296 pF; the cause of the rest has not been traced.

@@ -180,3 +180,31 @@ on the fourteenth pass (4.830 and 3.871 ns). Comparing the two passes'
 slow-corner extractions (a script outside the repository), the net
 ``u_core.g_port[0].u_rx_port.rx_clk``, which feeds the receive tree, grew
 from 0.104 to 0.296 pF; the cause of the rest has not been traced.
+
+Sign-off
+--------
+
+``signoff run signoff/csw_chip.toml -j 8 --record --out build/signoff/full``
+started at 00:32 in the clone, after the GDS. Its timing checks finished
+within 19 minutes. Before the run's verdict, the worst slacks of the
+functional mode, read from its timing output
+(``build/signoff/full/timing/func/*/sta.tsv``), are:
+
+=====================  ==================  ==================
+Figure                 Fourteenth pass     Fifteenth pass
+=====================  ==================  ==================
+setup at slow          -11.808 ns          -2.248 ns
+setup at typical       -2.498 ns           +1.886 ns
+hold at slow           -0.438 ns           -0.874 ns
+hold at fast           -0.262 ns           -0.226 ns
+recovery at slow       -0.591 ns           -0.331 ns
+removal at fast        -0.091 ns           +0.170 ns
+shift-mode hold, slow  -2.238 ns           -1.953 ns
+=====================  ==================  ==================
+
+The worst setup path ends at a clock gate's enable (``_120823_/GATE``)
+from ``u_core.g_port[5].u_ingress.pointer[5]_reg``. Hold at slow is worse:
+its worst path runs from ``rx_data[17]`` to the receive pin register
+``u_core.g_port[4].u_rx_port.nibble[1]_reg``, whose input net the repair
+stage keeps out of its hold repair, and whose clock now arrives later with
+the receive tree's larger insertion (5.267 ns against 4.830 ns).

@@ -208,3 +208,8 @@ its worst path runs from ``rx_data[17]`` to the receive pin register
 ``u_core.g_port[4].u_rx_port.nibble[1]_reg``, whose input net the repair
 stage keeps out of its hold repair, and whose clock now arrives later with
 the receive tree's larger insertion (5.267 ns against 4.830 ns).
+
+By 02:08 the record run had passed LVS (25 of 25, 5,491 s), DRC (3 of 3,
+5,682 s), gate-level simulation (24 of 24), routing, antenna, IR, power,
+equivalence, bench, coverage and mutants, with slack, electrical and
+clocks open; its fault check and verdict were still running.

@@ -213,3 +213,13 @@ By 02:08 the record run had passed LVS (25 of 25, 5,491 s), DRC (3 of 3,
 5,682 s), gate-level simulation (24 of 24), routing, antenna, IR, power,
 equivalence, bench, coverage and mutants, with slack, electrical and
 clocks open; its fault check and verdict were still running.
+
+The record run ended at 02:16 (``runs/signoff.csv``):
+
+::
+
+    SIGNOFF OPEN csw_chip (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, record
+
+Setup at slow -2.248 ns on 1,434 of 35,485 endpoints; 97 pins over their
+slew and 43 over their capacitance at slow (fourteenth pass 713 and 149);
+74 clock pins over 150 ps of slew at typical (107), worst 617 ps.

@@ -1,0 +1,410 @@
+# Clock tree repair of csw_chip on the repaired routed database (ECO)
+# Reads the repair stage's routed database before fill (8_eco) and the
+# parasitics that sign-off extracted from its final database at the typical
+# corner (CLOCK_ECO_SPEF_DIR, the folder parasitics/ of a sign-off run), and
+# changes the clock trees alone:
+#
+# 1. Each clock mux at a tree root (the receive and transmit muxes, which
+#    select core_clk in test mode) gets a sg13g2_buf_16 beside it, in front
+#    of all its loads. On the fifteenth pass each sg13g2_mux2_2 drove the
+#    wire to its tree's root buffers itself: 0.362 pF (rx_clk) and 0.387 pF
+#    (tx_clk) at 1.15 and 1.22 ns of slew, 0.91 and 0.98 ns of delay at the
+#    slow corner, the largest single share of both trees' insertion delay.
+# 2. The trunk rule (clock_trunk, three times width and spacing on Metal3 to
+#    Metal5, flow/clock_trunk.tcl) goes on the receive trees' upper nets:
+#    from the rx_clk mux down through every net that drives only buffers.
+#    On the fifteenth pass these nets ran at default width; the root net of
+#    the receive tree carried 0.981 pF, 0.93 ns of wire delay and 1.76 ns of
+#    slew at the slow corner, and that of the receive pin registers 0.750 pF
+#    and 0.72 ns, which left the pin registers 0.824 ns apart. The transmit
+#    trees stay as they are, since the forwarded tx_clk_out and the transmit
+#    pin registers share them and their output margins are set against each
+#    other (a leaf among them may still fall under 3).
+# 3. The trunk rule also goes on every clock net with a register or macro
+#    clock pin over 0.14 ns of slew at the typical corner (sign-off's limit
+#    is 150 ps at those pins; clock gates' inputs are not counted), and a
+#    driver below sg13g2_buf_16 is sized up to it. On the fifteenth pass the
+#    74 clock pins over the limit sat on 19 nets, 18 of them driven by a
+#    sg13g2_buf_16, with loads up to 1.4 mm from their driver: the slew came
+#    from the wires' resistance, not the drivers.
+#
+# The new and resized cells are legalized alone, and the changed nets and
+# every net under the rule are routed again, as in the repair stage
+# (flow/eco.tcl): router calls of eight rounds, then rounds of antenna diodes
+# and of open nets, then finish.tcl's fill and outputs.
+set flow_corners typical
+source $::env(FLOW_DIR)/setup.tcl
+
+set spef_file $::env(CLOCK_ECO_SPEF_DIR)/typ_1p20V_25C.spef
+if {![file exists $spef_file]} {
+  error "no parasitics for the typical corner: $spef_file"
+}
+set input 8_eco
+set stage 8_clock_eco
+read_db $build/$input.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints constraints/csw_chip_func.sdc
+set_propagated_clock [all_clocks]
+set_signal_layers
+set_clock_layers
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*}
+# No layer adjustment for the incremental global routing, as in flow/eco.tcl
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+  set_global_routing_layer_adjustment $layer 0
+}
+read_spef $spef_file
+
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule eq "NULL"} {
+  error "$stage: the database has no clock_trunk rule"
+}
+set clock_slew_limit 0.14
+set clock_muxes {u_core.u_rx_clock_mux.u_cell u_core.u_tx_clock_mux.u_cell}
+set receive_mux u_core.u_rx_clock_mux.u_cell
+
+proc sta_pin {iterm} {
+  return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+proc worst_sink_slew {net} {
+  set worst 0.0
+  foreach iterm [net_loads $net] {
+    set master [[$iterm getInst] getMaster]
+    if {!([$master isSequential] || [$master isBlock]) || [string match sg13g2_*lgcp* [$master getName]]} {
+      continue
+    }
+    set pin [sta_pin $iterm]
+    if {$pin ne "NULL" && $pin ne ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# The figures before: each clock's latest register clock pin and the clock
+# pins over the limit, at the typical corner on sign-off's extraction
+proc clock_figures {label} {
+  set latest [dict create]
+  set over 0
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} {
+      continue
+    }
+    foreach clock [get_property $pin clocks] {
+      set name [get_name $clock]
+      if {![dict exists $latest $name] || $arrival > [dict get $latest $name]} {
+        dict set latest $name $arrival
+      }
+    }
+    if {[get_property $pin slew_max] > 0.150} {
+      incr over
+    }
+  }
+  dict for {name arrival} $latest {
+    puts [format "%s: %s latest register clock pin at %.3f ns" $label $name $arrival]
+  }
+  puts "$label: $over register clock pins over 150 ps of slew"
+}
+clock_figures ${stage}_before
+
+# Record every cell's master and place, to find what the stage changes
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# Choose the nets under the rule (3) before any change: the typical
+# corner's slews are those of sign-off's extraction only until then
+set slow_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  if {[string match PAD* [[[[$net getFirstOutput] getInst] getMaster] getType]]} {
+    continue
+  }
+  set worst [worst_sink_slew $net]
+  if {$worst > $clock_slew_limit} {
+    lappend slow_nets $net
+    puts [format "%s: %s, %d loads, worst register or macro clock pin slew %.3f ns at typical" $stage [$net getName] [llength [net_loads $net]] $worst]
+  }
+}
+
+global_route -start_incremental
+
+# 1. Buffer each clock mux
+set ruled {}
+set mux_buffers 0
+foreach name $clock_muxes {
+  set mux [$block findInst $name]
+  if {$mux eq "NULL"} {
+    error "$stage: no clock mux $name"
+  }
+  set net [[$mux findITerm X] getNet]
+  set loads [lmap iterm [net_loads $net] {sta_pin $iterm}]
+  lassign [[$mux findITerm X] getAvgXY] found x y
+  set units [$block getDefUnits]
+  insert_buffer -net [sta::find_net [$net getName]] -load_pins $loads -buffer_cell sg13g2_buf_16 \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+    -buffer_name clock_mux_buffer -net_name clock_mux
+  set mux_net [[$mux findITerm X] getNet]
+  set mux_loads [net_loads $mux_net]
+  set buffer [[lindex $mux_loads 0] getInst]
+  if {[llength $mux_loads] != 1 || [dict exists $before [$buffer getName]]} {
+    error "$stage: the buffer of $name was not inserted as its only load"
+  }
+  set buffer_net [[$buffer findITerm X] getNet]
+  $buffer_net setSigType CLOCK
+  incr mux_buffers
+  puts "$stage: $name now drives [$buffer getName], which drives [$buffer_net getName] to [llength [net_loads $buffer_net]] loads"
+  if {$name eq $receive_mux} {
+    set receive_top $buffer_net
+  }
+}
+
+# 2. The receive trees' upper nets: every net from the mux's buffer down
+# that drives only buffers
+set level [list $receive_top]
+for {set depth 0} {$depth < 8 && [llength $level]} {incr depth} {
+  set next {}
+  foreach net $level {
+    set loads [net_loads $net]
+    set buffers {}
+    foreach iterm $loads {
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend buffers $iterm
+      }
+    }
+    if {![llength $loads] || [llength $buffers] != [llength $loads]} {
+      continue
+    }
+    lappend ruled $net
+    foreach iterm $buffers {
+      lappend next [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+  set level $next
+}
+set receive_ruled [llength $ruled]
+if {$receive_ruled < 4} {
+  error "$stage: only $receive_ruled upper nets found on the receive trees"
+}
+
+# 3. The nets with a slow clock pin, and their drivers
+set sized 0
+foreach net $slow_nets {
+  lappend ruled $net
+  set driver [[$net getFirstOutput] getInst]
+  set master [[$driver getMaster] getName]
+  if {$master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}} {
+    replace_cell [sta::find_instance [$driver getName]] sg13g2_buf_16
+    puts "$stage: [$driver getName] sized from $master to sg13g2_buf_16"
+    incr sized
+  }
+}
+
+set ruled [lsort -unique $ruled]
+set newly_ruled 0
+foreach net $ruled {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    incr newly_ruled
+  }
+  $net setNonDefaultRule $trunk_rule
+  puts "$stage: rule clock_trunk on [$net getName], [llength [net_loads $net]] loads"
+}
+puts "$stage: $mux_buffers mux buffers, $receive_ruled receive tree nets and [llength $slow_nets] nets with a slow clock pin under the rule ($newly_ruled new to it), $sized drivers sized up"
+
+# Legalize the new and resized cells alone
+# Unchanged cells are locked around the detailed placement and get their
+# status back after it.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {PLACED FIRM}} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "$stage: [llength $changed] cells added or resized"
+detailed_placement
+dict for {name record} $before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED" && [lindex $record 3] ne "LOCKED"} {
+    $inst setPlacementStatus [lindex $record 3]
+  }
+}
+if {[catch {check_placement -verbose} message]} {
+  error "illegal placement after the clock ECO: $message"
+}
+
+# Route again every net of a changed cell and every net under the rule
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net $ruled {
+  dict set nets [$net getName] $net
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "$stage: [dict size $nets] nets routed again"
+global_connect
+global_route -end_incremental -allow_congestion -congestion_report_file $build/${stage}_congestion.rpt
+
+# Router calls, antenna and open-net rounds, as in flow/eco.tcl, whose
+# comments give the reasons: each call first removes the wires of every net
+# under a non-default rule, which the router then lays from nothing.
+proc route_call {} {
+  global build stage block
+  set fresh 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr fresh
+    }
+  }
+  puts "$stage: $fresh nets under a non-default rule to be routed from nothing"
+  detailed_route -output_drc $build/${stage}_route_drc.rpt -droute_end_iter 8 -verbose 1
+}
+for {set call 1} {$call <= 3} {incr call} {
+  route_call
+  set left [detailed_route_num_drvs]
+  puts "$stage: routing call $call left $left violations"
+  if {!$left} {
+    break
+  }
+}
+write_db $build/${stage}_routed.odb
+
+source $::env(FLOW_DIR)/open_nets.tcl
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_width [$diode_master getWidth]
+set diodes 0
+set opened {}
+for {set round 1} {1} {incr round} {
+  set report $build/${stage}_antennas_round$round.rpt
+  set antenna_nets [check_antennas -report_file $report]
+  write_db $build/${stage}_check.odb
+  set opened [open_nets $build/${stage}_check.odb $build/${stage}_check.spef]
+  puts "$stage: before round $round, $antenna_nets antenna nets and [llength $opened] open nets: [lrange $opened 0 9]"
+  if {!$antenna_nets && ![llength $opened]} {
+    break
+  }
+  if {$round > 5} {
+    if {[llength $opened]} {
+      error "$stage: [llength $opened] nets still open after five rounds: $opened"
+    }
+    # Antenna nets left: finish.tcl writes the databases and fails
+    break
+  }
+
+  # Read the pins over the ratio
+  set pins [dict create]
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net_name]} {
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+    } elseif {[string match "*VIOLATED*" $line]} {
+      dict set pins $pin_name $net_name
+    }
+  }
+  close $file
+
+  # Place a diode beside each of them
+  global_route -start_incremental
+  set added_diodes {}
+  set touched [dict create]
+  dict for {pin_name net_name} $pins {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $net_name]]
+    }
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
+    if {$net eq "NULL" || $iterm eq "NULL"} {
+      error "antenna report names $pin_name on $net_name, which the database does not have"
+    }
+    lassign [$iterm getAvgXY] found x y
+    set diode_name clock_eco_antenna_$diodes
+    for {set n $diodes} {[$block findInst $diode_name] ne "NULL"} {incr n} {
+      set diode_name clock_eco_antenna_${round}_$n
+    }
+    set diode [odb::dbInst_create $block $diode_master $diode_name]
+    if {$diode eq "NULL"} {
+      error "could not create the antenna diode $diode_name"
+    }
+    [$diode findITerm A] connect $net
+    $diode setLocation [expr {$x - $diode_width / 2}] [lindex [[$iterm getInst] getLocation] 1]
+    $diode setPlacementStatus PLACED
+    lappend added_diodes $diode
+    dict set touched $net_name $net
+    incr diodes
+  }
+
+  # Legalize the diodes alone
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {PLACED FIRM} && ![[$inst getMaster] isBlock] && $inst ni $added_diodes} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Add the open nets
+  foreach name $opened {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "the open check names $name, which the database does not have"
+    }
+    dict set touched [$net getName] $net
+  }
+
+  # Route their nets again
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/${stage}_antenna_congestion_round$round.rpt
+  puts "$stage: round $round, [dict size $pins] antenna pins, [llength $added_diodes] diodes, [llength $opened] open nets, [dict size $touched] nets routed again"
+  route_call
+}
+if {[catch {check_placement -verbose} message]} {
+  error "illegal placement after the antenna diodes: $message"
+}
+
+set drc_report $build/${stage}_route_drc.rpt
+source $::env(FLOW_DIR)/finish.tcl

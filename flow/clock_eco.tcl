@@ -28,10 +28,10 @@
 #    sg13g2_buf_16, with loads up to 1.4 mm from their driver: the slew came
 #    from the wires' resistance, not the drivers.
 #
-# The new and resized cells are legalized alone, and the changed nets and
-# every net under the rule are routed again, as in the repair stage
-# (flow/eco.tcl): router calls of eight rounds, then rounds of antenna diodes
-# and of open nets, then finish.tcl's fill and outputs.
+# The new and resized cells are legalized alone, and their nets and the
+# nets new to the rule are routed again, much as in the repair stage
+# (flow/eco.tcl): router calls of eight rounds, then rounds of antenna
+# diodes and of open nets, then finish.tcl's fill and outputs.
 set flow_corners typical
 source $::env(FLOW_DIR)/setup.tcl
 
@@ -272,19 +272,20 @@ global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $build/${stage}_congestion.rpt
 
 # Router calls, antenna and open-net rounds, as in flow/eco.tcl, whose
-# comments give the reasons: each call first removes the wires of every net
-# under a non-default rule, which the router then lays from nothing.
+# comments give the reasons, with two differences. No call removes the
+# wires of the nets under a non-default rule: the nets new to the rule lost
+# theirs above and are laid from nothing, the others keep the repair
+# stage's routes, and a net that the open check finds in pieces is laid
+# again from nothing in the next round. And each call ends after its
+# eighth round (-droute_end_iter 7). The stage's first run, whose calls laid
+# all 109 nets under the rule from nothing in nine rounds a call, left 60
+# Metal2 violations after its first call's eighth round, then ran one
+# worker alone for over 10 minutes in the ninth (the router's "guides
+# tiles" round), and a second call would have laid the 109 nets again from
+# nothing; it was stopped there.
 proc route_call {} {
-  global build stage block
-  set fresh 0
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr fresh
-    }
-  }
-  puts "$stage: $fresh nets under a non-default rule to be routed from nothing"
-  detailed_route -output_drc $build/${stage}_route_drc.rpt -droute_end_iter 8 -verbose 1
+  global build stage
+  detailed_route -output_drc $build/${stage}_route_drc.rpt -droute_end_iter 7 -verbose 1
 }
 for {set call 1} {$call <= 3} {incr call} {
   route_call

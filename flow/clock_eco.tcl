@@ -35,13 +35,12 @@
 set flow_corners typical
 source $::env(FLOW_DIR)/setup.tcl
 
-set spef_file $::env(CLOCK_ECO_SPEF_DIR)/typ_1p20V_25C.spef
-if {![file exists $spef_file]} {
-  error "no parasitics for the typical corner: $spef_file"
-}
 set input 8_eco
 set stage 8_clock_eco
-read_db $build/$input.odb
+# Go on from the router calls' saved routes when told to (CLOCK_ECO_RESUME),
+# as the routing stage does
+set resume [expr {[info exists ::env(CLOCK_ECO_RESUME)] && [file exists $build/${stage}_routed.odb]}]
+read_db [expr {$resume ? "$build/${stage}_routed.odb" : "$build/$input.odb"}]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints constraints/csw_chip_func.sdc
@@ -53,249 +52,343 @@ set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_d
 foreach layer {Metal2 Metal3 Metal4 Metal5} {
   set_global_routing_layer_adjustment $layer 0
 }
-read_spef $spef_file
 
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-if {$trunk_rule eq "NULL"} {
-  error "$stage: the database has no clock_trunk rule"
-}
-set clock_slew_limit 0.14
-set clock_muxes {u_core.u_rx_clock_mux.u_cell u_core.u_tx_clock_mux.u_cell}
-set receive_mux u_core.u_rx_clock_mux.u_cell
-
-proc sta_pin {iterm} {
-  return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
-proc net_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-proc worst_sink_slew {net} {
-  set worst 0.0
-  foreach iterm [net_loads $net] {
-    set master [[$iterm getInst] getMaster]
-    if {!([$master isSequential] || [$master isBlock]) || [string match sg13g2_*lgcp* [$master getName]]} {
-      continue
-    }
-    set pin [sta_pin $iterm]
-    if {$pin ne "NULL" && $pin ne ""} {
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-  }
-  return $worst
-}
-
-# The figures before: each clock's latest register clock pin and the clock
-# pins over the limit, at the typical corner on sign-off's extraction
-proc clock_figures {label} {
-  set latest [dict create]
-  set over 0
-  foreach pin [all_registers -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq ""} {
-      continue
-    }
-    foreach clock [get_property $pin clocks] {
-      set name [get_name $clock]
-      if {![dict exists $latest $name] || $arrival > [dict get $latest $name]} {
-        dict set latest $name $arrival
-      }
-    }
-    if {[get_property $pin slew_max] > 0.150} {
-      incr over
-    }
-  }
-  dict for {name arrival} $latest {
-    puts [format "%s: %s latest register clock pin at %.3f ns" $label $name $arrival]
-  }
-  puts "$label: $over register clock pins over 150 ps of slew"
-}
-clock_figures ${stage}_before
-
-# Record every cell's master and place, to find what the stage changes
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
-}
-
-# Choose the nets under the rule (3) before any change: the typical
-# corner's slews are those of sign-off's extraction only until then
-set slow_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
-    continue
-  }
-  if {[string match PAD* [[[[$net getFirstOutput] getInst] getMaster] getType]]} {
-    continue
-  }
-  set worst [worst_sink_slew $net]
-  if {$worst > $clock_slew_limit} {
-    lappend slow_nets $net
-    puts [format "%s: %s, %d loads, worst register or macro clock pin slew %.3f ns at typical" $stage [$net getName] [llength [net_loads $net]] $worst]
-  }
-}
-
-global_route -start_incremental
-
-# 1. Buffer each clock mux
-set ruled {}
-set mux_buffers 0
-foreach name $clock_muxes {
-  set mux [$block findInst $name]
-  if {$mux eq "NULL"} {
-    error "$stage: no clock mux $name"
-  }
-  set net [[$mux findITerm X] getNet]
-  set loads [lmap iterm [net_loads $net] {sta_pin $iterm}]
-  lassign [[$mux findITerm X] getAvgXY] found x y
-  set units [$block getDefUnits]
-  insert_buffer -net [sta::find_net [$net getName]] -load_pins $loads -buffer_cell sg13g2_buf_16 \
-    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-    -buffer_name clock_mux_buffer -net_name clock_mux
-  set mux_net [[$mux findITerm X] getNet]
-  set mux_loads [net_loads $mux_net]
-  set buffer [[lindex $mux_loads 0] getInst]
-  if {[llength $mux_loads] != 1 || [dict exists $before [$buffer getName]]} {
-    error "$stage: the buffer of $name was not inserted as its only load"
-  }
-  set buffer_net [[$buffer findITerm X] getNet]
-  $buffer_net setSigType CLOCK
-  incr mux_buffers
-  puts "$stage: $name now drives [$buffer getName], which drives [$buffer_net getName] to [llength [net_loads $buffer_net]] loads"
-  if {$name eq $receive_mux} {
-    set receive_top $buffer_net
-  }
-}
-
-# 2. The receive trees' upper nets: every net from the mux's buffer down
-# that drives only buffers
-set level [list $receive_top]
-for {set depth 0} {$depth < 8 && [llength $level]} {incr depth} {
-  set next {}
-  foreach net $level {
-    set loads [net_loads $net]
-    set buffers {}
-    foreach iterm $loads {
-      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-        lappend buffers $iterm
-      }
-    }
-    if {![llength $loads] || [llength $buffers] != [llength $loads]} {
-      continue
-    }
-    lappend ruled $net
-    foreach iterm $buffers {
-      lappend next [[[$iterm getInst] findITerm X] getNet]
-    }
-  }
-  set level $next
-}
-set receive_ruled [llength $ruled]
-if {$receive_ruled < 4} {
-  error "$stage: only $receive_ruled upper nets found on the receive trees"
-}
-
-# 3. The nets with a slow clock pin, and their drivers
-set sized 0
-foreach net $slow_nets {
-  lappend ruled $net
-  set driver [[$net getFirstOutput] getInst]
-  set master [[$driver getMaster] getName]
-  if {$master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}} {
-    replace_cell [sta::find_instance [$driver getName]] sg13g2_buf_16
-    puts "$stage: [$driver getName] sized from $master to sg13g2_buf_16"
-    incr sized
-  }
-}
-
-set ruled [lsort -unique $ruled]
-set newly_ruled 0
-foreach net $ruled {
-  if {[$net getNonDefaultRule] eq "NULL"} {
-    incr newly_ruled
-  }
-  $net setNonDefaultRule $trunk_rule
-  puts "$stage: rule clock_trunk on [$net getName], [llength [net_loads $net]] loads"
-}
-puts "$stage: $mux_buffers mux buffers, $receive_ruled receive tree nets and [llength $slow_nets] nets with a slow clock pin under the rule ($newly_ruled new to it), $sized drivers sized up"
-
-# Legalize the new and resized cells alone
-# Unchanged cells are locked around the detailed placement and get their
-# status back after it.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {PLACED FIRM}} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-puts "$stage: [llength $changed] cells added or resized"
-detailed_placement
-dict for {name record} $before {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED" && [lindex $record 3] ne "LOCKED"} {
-    $inst setPlacementStatus [lindex $record 3]
-  }
-}
-if {[catch {check_placement -verbose} message]} {
-  error "illegal placement after the clock ECO: $message"
-}
-
-# Route again every net of a changed cell and every net under the rule
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-foreach net $ruled {
-  dict set nets [$net getName] $net
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "$stage: [dict size $nets] nets routed again"
-global_connect
-global_route -end_incremental -allow_congestion -congestion_report_file $build/${stage}_congestion.rpt
-
-# Router calls, antenna and open-net rounds, as in flow/eco.tcl, whose
-# comments give the reasons, with two differences. No call removes the
-# wires of the nets under a non-default rule: the nets new to the rule lost
-# theirs above and are laid from nothing, the others keep the repair
-# stage's routes, and a net that the open check finds in pieces is laid
-# again from nothing in the next round. And each call ends after its
-# eighth round (-droute_end_iter 7). The stage's first run, whose calls laid
-# all 109 nets under the rule from nothing in nine rounds a call, left 60
-# Metal2 violations after its first call's eighth round, then ran one
-# worker alone for over 10 minutes in the ninth (the router's "guides
-# tiles" round), and a second call would have laid the 109 nets again from
-# nothing; it was stopped there.
+# Router calls of eight rounds (see below)
 proc route_call {} {
   global build stage
   detailed_route -output_drc $build/${stage}_route_drc.rpt -droute_end_iter 7 -verbose 1
 }
-for {set call 1} {$call <= 3} {incr call} {
-  route_call
-  set left [detailed_route_num_drvs]
-  puts "$stage: routing call $call left $left violations"
-  if {!$left} {
+
+if {$resume} {
+  puts "$stage: resumed from ${stage}_routed.odb"
+} else {
+  set spef_file $::env(CLOCK_ECO_SPEF_DIR)/typ_1p20V_25C.spef
+  if {![file exists $spef_file]} {
+    error "no parasitics for the typical corner: $spef_file"
+  }
+  read_spef $spef_file
+
+  set trunk_rule [$block findNonDefaultRule clock_trunk]
+  if {$trunk_rule eq "NULL"} {
+    error "$stage: the database has no clock_trunk rule"
+  }
+  set clock_slew_limit 0.14
+  set clock_muxes {u_core.u_rx_clock_mux.u_cell u_core.u_tx_clock_mux.u_cell}
+  set receive_mux u_core.u_rx_clock_mux.u_cell
+
+  proc sta_pin {iterm} {
+    return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    return $loads
+  }
+  proc worst_sink_slew {net} {
+    set worst 0.0
+    foreach iterm [net_loads $net] {
+      set master [[$iterm getInst] getMaster]
+      if {!([$master isSequential] || [$master isBlock]) || [string match sg13g2_*lgcp* [$master getName]]} {
+        continue
+      }
+      set pin [sta_pin $iterm]
+      if {$pin ne "NULL" && $pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    return $worst
+  }
+
+  # The figures before: each clock's latest register clock pin and the clock
+  # pins over the limit, at the typical corner on sign-off's extraction
+  proc clock_figures {label} {
+    set latest [dict create]
+    set over 0
+    foreach pin [all_registers -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq ""} {
+        continue
+      }
+      foreach clock [get_property $pin clocks] {
+        set name [get_name $clock]
+        if {![dict exists $latest $name] || $arrival > [dict get $latest $name]} {
+          dict set latest $name $arrival
+        }
+      }
+      if {[get_property $pin slew_max] > 0.150} {
+        incr over
+      }
+    }
+    dict for {name arrival} $latest {
+      puts [format "%s: %s latest register clock pin at %.3f ns" $label $name $arrival]
+    }
+    puts "$label: $over register clock pins over 150 ps of slew"
+  }
+  clock_figures ${stage}_before
+
+  # Record every cell's master and place, to find what the stage changes
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+  }
+
+  # Choose the nets under the rule (3) before any change: the typical
+  # corner's slews are those of sign-off's extraction only until then
+  set slow_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    if {[string match PAD* [[[[$net getFirstOutput] getInst] getMaster] getType]]} {
+      continue
+    }
+    set worst [worst_sink_slew $net]
+    if {$worst > $clock_slew_limit} {
+      lappend slow_nets $net
+      puts [format "%s: %s, %d loads, worst register or macro clock pin slew %.3f ns at typical" $stage [$net getName] [llength [net_loads $net]] $worst]
+    }
+  }
+
+  global_route -start_incremental
+
+  # 1. Buffer each clock mux
+  set ruled {}
+  set mux_buffers 0
+  foreach name $clock_muxes {
+    set mux [$block findInst $name]
+    if {$mux eq "NULL"} {
+      error "$stage: no clock mux $name"
+    }
+    set net [[$mux findITerm X] getNet]
+    set loads [lmap iterm [net_loads $net] {sta_pin $iterm}]
+    lassign [[$mux findITerm X] getAvgXY] found x y
+    set units [$block getDefUnits]
+    insert_buffer -net [sta::find_net [$net getName]] -load_pins $loads -buffer_cell sg13g2_buf_16 \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name clock_mux_buffer -net_name clock_mux
+    set mux_net [[$mux findITerm X] getNet]
+    set mux_loads [net_loads $mux_net]
+    set buffer [[lindex $mux_loads 0] getInst]
+    if {[llength $mux_loads] != 1 || [dict exists $before [$buffer getName]]} {
+      error "$stage: the buffer of $name was not inserted as its only load"
+    }
+    set buffer_net [[$buffer findITerm X] getNet]
+    $buffer_net setSigType CLOCK
+    incr mux_buffers
+    puts "$stage: $name now drives [$buffer getName], which drives [$buffer_net getName] to [llength [net_loads $buffer_net]] loads"
+    if {$name eq $receive_mux} {
+      set receive_top $buffer_net
+    }
+  }
+
+  # 2. The receive trees' upper nets: every net from the mux's buffer down
+  # that drives only buffers
+  set level [list $receive_top]
+  for {set depth 0} {$depth < 8 && [llength $level]} {incr depth} {
+    set next {}
+    foreach net $level {
+      set loads [net_loads $net]
+      set buffers {}
+      foreach iterm $loads {
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+          lappend buffers $iterm
+        }
+      }
+      if {![llength $loads] || [llength $buffers] != [llength $loads]} {
+        continue
+      }
+      lappend ruled $net
+      foreach iterm $buffers {
+        lappend next [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+    set level $next
+  }
+  set receive_ruled [llength $ruled]
+  if {$receive_ruled < 4} {
+    error "$stage: only $receive_ruled upper nets found on the receive trees"
+  }
+
+  # 3. The nets with a slow clock pin, and their drivers
+  set sized 0
+  foreach net $slow_nets {
+    lappend ruled $net
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {$master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}} {
+      replace_cell [sta::find_instance [$driver getName]] sg13g2_buf_16
+      puts "$stage: [$driver getName] sized from $master to sg13g2_buf_16"
+      incr sized
+    }
+  }
+
+  set ruled [lsort -unique $ruled]
+  set newly_ruled 0
+  foreach net $ruled {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      incr newly_ruled
+    }
+    $net setNonDefaultRule $trunk_rule
+    puts "$stage: rule clock_trunk on [$net getName], [llength [net_loads $net]] loads"
+  }
+  puts "$stage: $mux_buffers mux buffers, $receive_ruled receive tree nets and [llength $slow_nets] nets with a slow clock pin under the rule ($newly_ruled new to it), $sized drivers sized up"
+
+  # Legalize the new and resized cells alone
+  # Unchanged cells are locked around the detailed placement and get their
+  # status back after it.
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {PLACED FIRM}} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  puts "$stage: [llength $changed] cells added or resized"
+  detailed_placement
+  dict for {name record} $before {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED" && [lindex $record 3] ne "LOCKED"} {
+      $inst setPlacementStatus [lindex $record 3]
+    }
+  }
+  if {[catch {check_placement -verbose} message]} {
+    error "illegal placement after the clock ECO: $message"
+  }
+
+  # Route again every net of a changed cell and every net under the rule
+  set nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net $ruled {
+    dict set nets [$net getName] $net
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "$stage: [dict size $nets] nets routed again"
+  global_connect
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/${stage}_congestion.rpt
+
+  # Router calls, antenna and open-net rounds, as in flow/eco.tcl, whose
+  # comments give the reasons, with two differences. No call removes the
+  # wires of the nets under a non-default rule: the nets new to the rule lost
+  # theirs above and are laid from nothing, the others keep the repair
+  # stage's routes, and a net that the open check finds in pieces is laid
+  # again from nothing in the next round. And each call ends after its
+  # eighth round (-droute_end_iter 7). The stage's first run, whose calls laid
+  # all 109 nets under the rule from nothing in nine rounds a call, left 60
+  # Metal2 violations after its first call's eighth round, then ran one
+  # worker alone for over 10 minutes in the ninth (the router's "guides
+  # tiles" round), and a second call would have laid the 109 nets again from
+  # nothing; it was stopped there.
+  for {set call 1} {$call <= 3} {incr call} {
+    route_call
+    set left [detailed_route_num_drvs]
+    puts "$stage: routing call $call left $left violations"
+    if {!$left} {
+      break
+    }
+  }
+  write_db $build/${stage}_routed.odb
+}
+
+# Spread the cells beside the violations that the calls leave
+# As in flow/eco.tcl with its default ECO_SPREAD=1: cells within 3 um of a
+# violation get two sites of padding on each side, are legalized alone, and
+# their nets are routed again. On this pass the calls left 65 violations,
+# 62 of them at x 1,200 to 1,300 um and y 1,500 to 1,650 um in the centre
+# column, where the fourteenth and fifteenth passes' routing stage left
+# theirs, and the second and third calls cleared none of them (the stage
+# was stopped there, and went on from its saved routes). Up to two
+# rounds; what is left fails in finish.tcl.
+proc violation_boxes {file} {
+  set boxes {}
+  if {[file exists $file]} {
+    set report [open $file]
+    foreach line [split [read $report] \n] {
+      if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x1 y1 x2 y2]} {
+        lappend boxes [list $x1 $y1 $x2 $y2]
+      }
+    }
+    close $report
+  }
+  return $boxes
+}
+set units [$block getDefUnits]
+set margin [expr {3 * $units}]
+for {set spread_round 1} {$spread_round <= 2} {incr spread_round} {
+  set boxes [violation_boxes $build/${stage}_route_drc.rpt]
+  if {![llength $boxes]} {
     break
   }
+  set spread {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ni {PLACED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x1 y1 x2 y2
+      if {[$box xMax] >= round($x1 * $units) - $margin && [$box xMin] <= round($x2 * $units) + $margin &&
+          [$box yMax] >= round($y1 * $units) - $margin && [$box yMin] <= round($y2 * $units) + $margin} {
+        lappend spread $inst
+        break
+      }
+    }
+  }
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock] && $inst ni $spread} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -instances $spread -left 2 -right 2
+  detailed_placement
+  set_placement_padding -instances $spread -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {[catch {check_placement -verbose} message]} {
+    error "illegal placement after spreading: $message"
+  }
+  set nets [dict create]
+  foreach inst $spread {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/${stage}_spread_congestion_round$spread_round.rpt
+  puts "$stage: spread round $spread_round, [llength $boxes] violations, [llength $spread] cells beside them spread, [dict size $nets] nets routed again"
+  route_call
+  puts "$stage: spread round $spread_round left [llength [violation_boxes $build/${stage}_route_drc.rpt]] violations"
 }
-write_db $build/${stage}_routed.odb
+write_db $build/${stage}_spread.odb
 
 source $::env(FLOW_DIR)/open_nets.tcl
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]

@@ -359,9 +359,10 @@ for {set spread_round 1} {$spread_round <= 2} {incr spread_round} {
       lappend locked $inst
     }
   }
-  set_placement_padding -instances $spread -left 2 -right 2
+  set padded [lmap inst $spread {sta::find_instance [$inst getName]}]
+  set_placement_padding -instances $padded -left 2 -right 2
   detailed_placement
-  set_placement_padding -instances $spread -left 0 -right 0
+  set_placement_padding -instances $padded -left 0 -right 0
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

@@ -10,23 +10,28 @@
 #    wire to its tree's root buffers itself: 0.362 pF (rx_clk) and 0.387 pF
 #    (tx_clk) at 1.15 and 1.22 ns of slew, 0.91 and 0.98 ns of delay at the
 #    slow corner, the largest single share of both trees' insertion delay.
-# 2. The trunk rule (clock_trunk, three times width and spacing on Metal3 to
-#    Metal5, flow/clock_trunk.tcl) goes on the receive trees' upper nets:
-#    from the rx_clk mux down through every net that drives only buffers.
-#    On the fifteenth pass these nets ran at default width; the root net of
-#    the receive tree carried 0.981 pF, 0.93 ns of wire delay and 1.76 ns of
-#    slew at the slow corner, and that of the receive pin registers 0.750 pF
-#    and 0.72 ns, which left the pin registers 0.824 ns apart. The transmit
-#    trees stay as they are, since the forwarded tx_clk_out and the transmit
-#    pin registers share them and their output margins are set against each
-#    other (a leaf among them may still fall under 3).
-# 3. The trunk rule also goes on every clock net with a register or macro
+# 2. A driver below sg13g2_buf_16 of a clock net with a register or macro
 #    clock pin over 0.14 ns of slew at the typical corner (sign-off's limit
-#    is 150 ps at those pins; clock gates' inputs are not counted), and a
-#    driver below sg13g2_buf_16 is sized up to it. On the fifteenth pass the
-#    74 clock pins over the limit sat on 19 nets, 18 of them driven by a
-#    sg13g2_buf_16, with loads up to 1.4 mm from their driver: the slew came
-#    from the wires' resistance, not the drivers.
+#    is 150 ps at those pins; clock gates' inputs are not counted) is sized
+#    up to it. On the fifteenth pass the 74 clock pins over the limit sat on
+#    19 nets, 18 of them driven by a sg13g2_buf_16 already, with loads up to
+#    1.4 mm from their driver: their slew comes from the wires' resistance.
+#
+# CLOCK_ECO_TRUNK=1 also puts the trunk rule (clock_trunk, three times
+# width and spacing on Metal3 to Metal5, flow/clock_trunk.tcl) on the
+# receive trees' nets from the rx_clk mux down while they drive only
+# buffers, and on the slow-pin nets of 2. The rule is off by default. In
+# the trial on the fifteenth pass's database (0edc1f8 to 133eeda,
+# runs/routing_sixteenth_pass.rst) the router laid the receive root net,
+# which runs north to south beside the west port rows, in 4.9 mm of wire
+# with 1.0 mm of default-width Metal2 (0.16 mm before; the rule covers
+# Metal3 to Metal5 only, and why the router took Metal2 was not traced
+# further); its resistance rose from 4.4 to
+# 7.9 kOhm on the flow's typical extraction, and it still took 1.0 ns from
+# driver to far load at typical. The slowest clock pin's net rose from
+# 0.617 ns of load slew (sign-off's typical extraction, before) to 0.725 ns
+# (the flow's, after), and the router calls left 65 violations in the
+# centre column that three calls did not clear.
 #
 # The new and resized cells are legalized alone, and their nets and the
 # nets new to the rule are routed again, much as in the repair stage
@@ -73,6 +78,7 @@ if {$resume} {
     error "$stage: the database has no clock_trunk rule"
   }
   set clock_slew_limit 0.14
+  set trunk_rules [expr {[info exists ::env(CLOCK_ECO_TRUNK)] ? $::env(CLOCK_ECO_TRUNK) : 0}]
   set clock_muxes {u_core.u_rx_clock_mux.u_cell u_core.u_tx_clock_mux.u_cell}
   set receive_mux u_core.u_rx_clock_mux.u_cell
 
@@ -185,38 +191,43 @@ if {$resume} {
     }
   }
 
-  # 2. The receive trees' upper nets: every net from the mux's buffer down
-  # that drives only buffers
-  set level [list $receive_top]
-  for {set depth 0} {$depth < 8 && [llength $level]} {incr depth} {
-    set next {}
-    foreach net $level {
-      set loads [net_loads $net]
-      set buffers {}
-      foreach iterm $loads {
-        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-          lappend buffers $iterm
+  # 2. The receive trees' upper nets (CLOCK_ECO_TRUNK=1 only)
+  set receive_ruled 0
+  if {$trunk_rules} {
+    # Every net from the mux's buffer down that drives only buffers
+    set level [list $receive_top]
+    for {set depth 0} {$depth < 8 && [llength $level]} {incr depth} {
+      set next {}
+      foreach net $level {
+        set loads [net_loads $net]
+        set buffers {}
+        foreach iterm $loads {
+          if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend buffers $iterm
+          }
+        }
+        if {![llength $loads] || [llength $buffers] != [llength $loads]} {
+          continue
+        }
+        lappend ruled $net
+        foreach iterm $buffers {
+          lappend next [[[$iterm getInst] findITerm X] getNet]
         }
       }
-      if {![llength $loads] || [llength $buffers] != [llength $loads]} {
-        continue
-      }
-      lappend ruled $net
-      foreach iterm $buffers {
-        lappend next [[[$iterm getInst] findITerm X] getNet]
-      }
+      set level $next
     }
-    set level $next
-  }
-  set receive_ruled [llength $ruled]
-  if {$receive_ruled < 4} {
-    error "$stage: only $receive_ruled upper nets found on the receive trees"
+    set receive_ruled [llength $ruled]
+    if {$receive_ruled < 4} {
+      error "$stage: only $receive_ruled upper nets found on the receive trees"
+    }
   }
 
-  # 3. The nets with a slow clock pin, and their drivers
+  # 3. The nets with a slow clock pin: their drivers, and the rule
   set sized 0
   foreach net $slow_nets {
-    lappend ruled $net
+    if {$trunk_rules} {
+      lappend ruled $net
+    }
     set driver [[$net getFirstOutput] getInst]
     set master [[$driver getMaster] getName]
     if {$master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}} {
@@ -235,7 +246,7 @@ if {$resume} {
     $net setNonDefaultRule $trunk_rule
     puts "$stage: rule clock_trunk on [$net getName], [llength [net_loads $net]] loads"
   }
-  puts "$stage: $mux_buffers mux buffers, $receive_ruled receive tree nets and [llength $slow_nets] nets with a slow clock pin under the rule ($newly_ruled new to it), $sized drivers sized up"
+  puts "$stage: $mux_buffers mux buffers, [llength $slow_nets] nets with a slow clock pin, $sized drivers sized up; $receive_ruled receive tree nets and [expr {$trunk_rules ? [llength $slow_nets] : 0}] slow-pin nets under the rule ($newly_ruled new to it)"
 
   # Legalize the new and resized cells alone
   # Unchanged cells are locked around the detailed placement and get their

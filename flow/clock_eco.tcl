@@ -40,8 +40,10 @@
 set flow_corners typical
 source $::env(FLOW_DIR)/setup.tcl
 
-set input 8_eco
-set stage 8_clock_eco
+# CLOCK_ECO_INPUT and CLOCK_ECO_STAGE let a trial start from the stage's own
+# database; make uses the defaults
+set input [expr {[info exists ::env(CLOCK_ECO_INPUT)] ? $::env(CLOCK_ECO_INPUT) : "8_eco"}]
+set stage [expr {[info exists ::env(CLOCK_ECO_STAGE)] ? $::env(CLOCK_ECO_STAGE) : "8_clock_eco"}]
 # Go on from the router calls' saved routes when told to (CLOCK_ECO_RESUME),
 # as the routing stage does
 set resume [expr {[info exists ::env(CLOCK_ECO_RESUME)] && [file exists $build/${stage}_routed.odb]}]
@@ -170,7 +172,17 @@ if {$resume} {
       error "$stage: no clock mux $name"
     }
     set net [[$mux findITerm X] getNet]
-    set loads [lmap iterm [net_loads $net] {sta_pin $iterm}]
+    set mux_loads [net_loads $net]
+    if {[llength $mux_loads] == 1 && [string match clock_mux_buffer* [[[lindex $mux_loads 0] getInst] getName]]} {
+      # Buffered by an earlier run of the stage
+      set buffer_net [[[[lindex $mux_loads 0] getInst] findITerm X] getNet]
+      puts "$stage: $name already drives [[[lindex $mux_loads 0] getInst] getName]"
+      if {$name eq $receive_mux} {
+        set receive_top $buffer_net
+      }
+      continue
+    }
+    set loads [lmap iterm $mux_loads {sta_pin $iterm}]
     lassign [[$mux findITerm X] getAvgXY] found x y
     set units [$block getDefUnits]
     insert_buffer -net [sta::find_net [$net getName]] -load_pins $loads -buffer_cell sg13g2_buf_16 \
@@ -236,6 +248,72 @@ if {$resume} {
       incr sized
     }
   }
+
+  # Trial (CLOCK_ECO_REPEAT=1): a sg13g2_buf_16 in front of the slow loads
+  # of each buffer-driven clock net, outside the transmit pin registers'
+  # tree. Slow loads are register or macro clock pins over the limit above
+  # and other pins over 0.40 ns at typical; the repeater stands at the
+  # centroid of slow register pins, or halfway from the driver to the
+  # centroid of other slow pins.
+  set repeaters 0
+  if {[info exists ::env(CLOCK_ECO_REPEAT)] && $::env(CLOCK_ECO_REPEAT)} {
+    set units [$block getDefUnits]
+    set candidates {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set driver [[$net getFirstOutput] getInst]
+      if {![string match sg13g2_buf_* [[$driver getMaster] getName]] || [string match *tx_clk_forward_regs* [$net getName]]} {
+        continue
+      }
+      set slow {}
+      set sinks 0
+      foreach iterm [net_loads $net] {
+        set master [[$iterm getInst] getMaster]
+        set sink [expr {([$master isSequential] || [$master isBlock]) && ![string match sg13g2_*lgcp* [$master getName]]}]
+        set pin [sta_pin $iterm]
+        if {$pin eq "NULL" || $pin eq ""} {
+          continue
+        }
+        if {[get_property $pin slew_max] > ($sink ? $clock_slew_limit : 0.40)} {
+          lappend slow $iterm
+          incr sinks $sink
+        }
+      }
+      if {[llength $slow]} {
+        lappend candidates [list $net $driver $slow $sinks]
+      }
+    }
+    foreach candidate $candidates {
+      lassign $candidate net driver slow sinks
+      set sx 0.0
+      set sy 0.0
+      foreach iterm $slow {
+        lassign [$iterm getAvgXY] found x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set cx [expr {$sx / [llength $slow]}]
+      set cy [expr {$sy / [llength $slow]}]
+      if {$sinks != [llength $slow]} {
+        lassign [[$driver findITerm X] getAvgXY] found dx dy
+        set cx [expr {($cx + $dx) / 2.0}]
+        set cy [expr {($cy + $dy) / 2.0}]
+      }
+      insert_buffer -net [sta::find_net [$net getName]] -load_pins [lmap iterm $slow {sta_pin $iterm}] \
+        -buffer_cell sg13g2_buf_16 -location [list [expr {$cx / $units}] [expr {$cy / $units}]] \
+        -buffer_name clock_repeater -net_name clock_repeat
+      incr repeaters
+      puts [format "%s: repeater on %s before %d slow loads (%d register pins) at (%.1f, %.1f)" $stage [$net getName] [llength $slow] $sinks [expr {$cx / $units}] [expr {$cy / $units}]]
+    }
+    foreach inst [$block getInsts] {
+      if {[string match clock_repeater* [$inst getName]] && ![dict exists $before [$inst getName]]} {
+        [[$inst findITerm X] getNet] setSigType CLOCK
+      }
+    }
+  }
+  puts "$stage: $repeaters repeaters"
 
   set ruled [lsort -unique $ruled]
   set newly_ruled 0

@@ -125,6 +125,9 @@ global route, 15th       -0.933 ns  -3.6 ns    --         0         --         -
 GR hold, 15th            -0.939 ns  -6.0 ns    -0.403 ns  --        --         --         691f5fb    2026-12-24  routing_fifteenth_pass.rst
 detailed route, 15th     --         --         --         --        453        --         691f5fb    2026-12-24  routing_fifteenth_pass.rst
 repair stage, 15th       -1.187 ns  -9.9 ns    -0.883 ns  --        0          --         558ec16    2026-12-24  routing_fifteenth_pass.rst
+routed, sign-off, 15th   -2.248 ns  -881.2 ns  -0.874 ns  --        0          --         558ec16    2026-12-25  routing_fifteenth_pass.rst
+clock repair, 16th       --         --         --         --        0          --         ecaadda    2026-12-25  routing_sixteenth_pass.rst
+routed, sign-off, 16th   -2.247 ns  -876.1 ns  -0.040 ns  --        0          --         ecaadda    2026-12-25  routing_sixteenth_pass.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The seventh pass's detailed-route row is the count after its twelfth round, with the run
@@ -139,7 +142,10 @@ earlier commit, is recorded in first_synthesis.rst. The trunk rows are
 trials on a copy of the eleventh pass's tree, read on the global routes
 before any repair. The twelfth pass's detailed-route row is the routing stage's count after its antenna round, left to the repair stage; its repair-stage row, like the eleventh's, is the stage's own timing with both corners loaded, and its sign-off row is the record run's slack check (hold at fast). The receive-balance row is the twelfth pass's global routes after flow/clock_rebalance.tcl, hold at fast on the global routes. The thirteenth pass's hold row is flow/global_route_hold.tcl's own report with both corners loaded (its TNS is of all setup endpoints, hold the worst of both corners). The eleventh pass's repair-stage row is the stage's own
 timing with both corners loaded (its hold figure is of every path, the
-transmit pins among them).
+transmit pins among them). The fifteenth and sixteenth passes' sign-off
+rows are their record runs' slack check (setup and hold at slow); the
+sixteenth pass shares the fifteenth's rows up to its repair stage, and its
+clock repair row is the stage's router count (it reports no timing).
 
 Checks beside sign-off
 ----------------------

@@ -20,7 +20,7 @@ from 05:13. Figures are at the slow corner unless named.
 What the fifteenth pass's trees showed
 --------------------------------------
 
-The fifteenth pass's record run missed issue figures on the clock trees:
+The fifteenth pass's record run fell short on the clock trees:
 ``rx_clk`` insertion 5.267 ns and ``tx_clk`` 3.939 ns at slow (against
 4.145 and 3.751 ns before the RTL repairs), 74 clock pins over 150 ps of
 slew at typical (against 67), and hold at slow -0.874 ns at a receive pin
@@ -187,3 +187,75 @@ The receive tree's remaining insertion comes from there. The trunk rule
 on the wire did not mend it (above); a tree whose upper levels stand
 clear of the port buffers' column might, which would take the next pass
 from the clock tree stage on.
+
+GDS, own checks and the record run
+----------------------------------
+
+The GDS stage (``gds: 1197 s``) ran by make in the clone from 05:39,
+with the own checks of ``make signoff``'s loop beside it and the record
+run after it, by scripts with the Makefile's commands (``make $target
+JOBS=5`` for each own check; ``signoff run signoff/csw_chip.toml -j 8
+--record --out build/signoff/full``; then ``make -f flow/flow.mk
+clocks-check`` with the record run's slow SPEF):
+
+=================  ==========================================================
+Own check          Result
+=================  ==========================================================
+floorplan-check    pass, 39 of 39 (utilization 0.571)
+scan-check-final   pass: 8 chains of ``final.v`` shift out after exactly
+                   2,107, 2,107 and six times 2,106 cycles
+gating-check       pass, 16,433 of 16,850 flip-flops behind a gate (97.5%)
+reset-x            pass, no unknown value on 130 control signals
+internal-check     pass, 12 runs
+power              fail: idle 23.2% (13.191 of 56.975 mW, clock 8.881 mW),
+                   partial 50.4% (28.719 mW, clock 17.277 mW)
+ir                 pass: VDD 1.00% and 1.25%, VSS 0.91% and 1.13%
+routing-check      pass: every signal wire and via on Metal1 to Metal5
+clocks-check       fail: insertion core_clk 4.381 ns, rx_clk 4.269 ns
+                   (tx_clk 2.902 ns passes), receive pin registers within
+                   0.822 ns of their mean (0.3 ns), transmit 0.178 ns
+=================  ==========================================================
+
+The record run (05:59 to 07:39) reads::
+
+    SIGNOFF OPEN csw_chip (not signed off): 26 passed; open: slack, clocks, electrical;
+      not applicable: lock, frozen, rebuilt, levels, record
+
+with design, size, placement, structure, bench, antenna, grid, crossings,
+equiv, coverage, parasitics, corners, exceptions, constrained, sdc,
+power, routing, ir, macros, rtl, gatesim (24 of 24), mutants, drc (3 of
+3), lvs (25 of 25), goals and faults (12 of 12) passing. Its open items,
+against the fifteenth and fourteenth passes' record runs:
+
+======================================  =================  =================  =================
+Figure                                  sixteenth pass     fifteenth pass     fourteenth pass
+======================================  =================  =================  =================
+setup at slow                           -2.247 ns, 1,415   -2.248 ns, 1,434   -11.808 ns, 3,631
+setup at typical                        +1.887 ns          +1.886 ns          -2.498 ns, 4
+hold at slow                            -0.040 ns, 2       -0.874 ns, 22      -0.438 ns, 11
+hold at typical                         -0.142 ns, 26      -0.439 ns, 44      --
+hold at fast                            -0.210 ns, 109     -0.226 ns, 136     -0.262 ns, 139
+recovery at slow                        -0.301 ns, 46      -0.331 ns, 48      -0.591 ns, 109
+shift-mode hold at slow                 -0.945 ns          -1.953 ns          -2.238 ns
+slew / capacitance pins at slow         97 / 43            97 / 43            713 / 149
+clock pins over 150 ps at typical       69 (617 ps)        74 (617 ps)        107
+receive pin registers' skew at slow     1.264 ns           1.267 ns           1.069 ns
+transmit pin registers' skew at slow    0.468 ns (pass)    0.687 ns           0.572 ns
+shift-mode core_clk port skew at slow   1.921 ns           2.769 ns           2.072 ns
+======================================  =================  =================  =================
+
+The worst hold at slow has moved from a receive pin register (from
+``rx_data[17]``) to two ingress paths of port 3 into scan inputs
+(``eligible_held[35]_reg`` to ``_121670_/SCD``, -0.040 ns). The receive
+pin registers' skew stays, since the mux buffer moved them all alike.
+The record run's items equal those of the sign-off run of the timing
+groups above, item for item. ``runs/signoff.csv`` is the record run's.
+
+Against the figures that the fourteenth pass and the runs before the RTL
+repairs gave, the pass is no worse in setup at slow (-2.247 against
+-5.710 ns before the repairs), ``core_clk`` and ``tx_clk`` insertion
+(4.381 and 2.902 against 5.373 and 3.751 ns), slew and capacitance pins
+(97 and 43 against 382 and 131), hold and recovery at every corner, open
+nets, antenna nets, DRC and LVS. It is short in two: ``rx_clk`` insertion
+4.269 ns against 4.145 ns, and 69 clock pins over 150 ps at typical
+against 67.

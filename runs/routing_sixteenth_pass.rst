@@ -245,8 +245,9 @@ shift-mode core_clk port skew at slow   1.921 ns           2.769 ns           2.
 ======================================  =================  =================  =================
 
 The worst hold at slow has moved from a receive pin register (from
-``rx_data[17]``) to two ingress paths of port 3 into scan inputs
-(``eligible_held[35]_reg`` to ``_121670_/SCD``, -0.040 ns). The receive
+``rx_data[17]``) to port 3's ingress: two endpoints miss, the worst from
+``eligible_held[35]_reg`` into a scan input (``_121670_/SCD``, -0.040
+ns). The receive
 pin registers' skew stays, since the mux buffer moved them all alike.
 The record run's items equal those of the sign-off run of the timing
 groups above, item for item. ``runs/signoff.csv`` is the record run's.

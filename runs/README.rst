@@ -191,10 +191,17 @@ power, routed     partial 49.7%              40%           missed  396f547  2026
 reset-x, RTL      pass                       none unknown  pass    396f547  2026-12-23  routing_twelfth_pass.rst
 IR drop, routed   1.02% at full load         1.6%          met     396f547  2026-12-23  routing_twelfth_pass.rst
 IR drop, routed   1.27% at 1.25 times        2.0%          met     396f547  2026-12-23  routing_twelfth_pass.rst
+power, routed     idle 23.2%                 15%           missed  ecaadda  2026-12-25  routing_sixteenth_pass.rst
+power, routed     partial 50.4%              40%           missed  ecaadda  2026-12-25  routing_sixteenth_pass.rst
+reset-x, RTL      pass                       none unknown  pass    ecaadda  2026-12-25  routing_sixteenth_pass.rst
+IR drop, routed   1.00% at full load         1.6%          met     ecaadda  2026-12-25  routing_sixteenth_pass.rst
+IR drop, routed   1.25% at 1.25 times        2.0%          met     ecaadda  2026-12-25  routing_sixteenth_pass.rst
 ================  =========================  ============  ======  =======  ==========  =================
 
 The placed figures use the database of the flow run of the commit named in
 the row (for the checks' own commits, 24f00e7), before the clock tree and
 routing. The routed figures of 3d8c47a are those of the routed third pass,
 whose clock trees take 10.7 of the 14.9 mW idle figure; those of 26be1f4
-are of the routed and repaired eleventh pass, from ``make signoff``.
+are of the routed and repaired eleventh pass, from ``make signoff``; those
+of ecaadda are of the sixteenth pass, whose own checks ran by a script
+with the Makefile's commands beside its GDS stage.

@@ -260,3 +260,24 @@ repairs gave, the pass is no worse in setup at slow (-2.247 against
 nets, antenna nets, DRC and LVS. It is short in two: ``rx_clk`` insertion
 4.269 ns against 4.145 ns, and 69 clock pins over 150 ps at typical
 against 67.
+
+Trial: repeaters in front of slow clock loads (57f0f5d)
+-------------------------------------------------------
+
+A second round of the stage, outside the pass's build (a clean clone of
+57f0f5d with its own build folder holding a copy of ``8_clock_eco.odb``),
+ran from 05:55:
+
+::
+
+    CLOCK_ECO_INPUT=8_clock_eco CLOCK_ECO_STAGE=8_clock_eco2 CLOCK_ECO_REPEAT=1 \
+      CLOCK_ECO_SPEF_DIR=<the timing groups' sign-off run>/parasitics openroad ... flow/clock_eco.tcl
+
+at 6 threads and at the lowest priority beside the record run and CI. It
+put a sg13g2_buf_16 in front of the slow loads of 47 clock nets (21 of
+them before register pins over 0.14 ns at typical, 26 before clock gate or
+buffer inputs over 0.40 ns only) and routed 94 nets again. Its router
+calls left 5 violations each (first call 4,130, 827, 636, 142, 37, 9, 5,
+5), and its first spread round moved 30 cells beside them. It was still
+routing when this record was written, and gave no timing; it is not part
+of the pass.

@@ -278,6 +278,7 @@ put a sg13g2_buf_16 in front of the slow loads of 47 clock nets (21 of
 them before register pins over 0.14 ns at typical, 26 before clock gate or
 buffer inputs over 0.40 ns only) and routed 94 nets again. Its router
 calls left 5 violations each (first call 4,130, 827, 636, 142, 37, 9, 5,
-5), and its first spread round moved 30 cells beside them. It was still
-routing when this record was written, and gave no timing; it is not part
-of the pass.
+5), its first spread round moved 30 cells beside them and left the same
+5, and its second spread round (25 cells) was stopped at 08:18, since it
+was not converging and the session's time was out. It gave no timing and
+is not part of the pass.

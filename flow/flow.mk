@@ -36,7 +36,7 @@ MODES := func shift bist
 SDC_LOGS := $(MODES:%=$(BUILD)/sdc_%.log)
 
 .PHONY: synth floorplan scan_replace grid global_place scan_stitch place sdc-check floorplan-check floorplan-check-bad \
-  scan-check scan-check-bad scan-check-final scan-check-final-bad clean cts global_route detail_route eco clock_eco final gds \
+  scan-check scan-check-bad scan-check-final scan-check-final-bad clean cts global_route detail_route eco clock_eco clock_route final gds \
   density ports ports-bad clocks-check clocks-check-bad
 
 synth: $(BUILD)/1_synth.v
@@ -159,6 +159,17 @@ $(BUILD)/8_clock_eco.odb: $(BUILD)/8_eco.odb $(BUILD)/eco_parasitics.done flow/c
 	  if [ $$status -ne 0 ] && [ -f $@ ]; then mv $@ $(BUILD)/8_clock_eco_failed.odb; echo "clock_eco: failed, database kept as 8_clock_eco_failed.odb"; fi; \
 	  test $$status -eq 0
 
+# Clock net rerouting on the clock repair stage's database
+# (flow/clock_route.tcl); it writes the final database again, and fails as
+# the repair stage does
+clock_route: $(BUILD)/8_clock_route.odb
+$(BUILD)/8_clock_route.odb: $(BUILD)/8_clock_eco.odb flow/clock_route.tcl \
+  flow/open_nets.tcl flow/extract_opens.tcl scripts/spef_net_pieces.py flow/finish.tcl $(SETUP) $(SDC)
+	SECONDS=0; $(OPENROAD) flow/clock_route.tcl 2>&1 | tee $(BUILD)/8_clock_route.log; \
+	  status=$${PIPESTATUS[0]}; echo "clock_route: $$SECONDS s" | tee $(BUILD)/8_clock_route.time; \
+	  if [ $$status -ne 0 ] && [ -f $@ ]; then mv $@ $(BUILD)/8_clock_route_failed.odb; echo "clock_route: failed, database kept as 8_clock_route_failed.odb"; fi; \
+	  test $$status -eq 0
+
 $(BUILD)/route.png: $(BUILD)/final.def flow/image.py
 	$(PYTHON) flow/image.py $(BUILD)/final.def $@ > $(BUILD)/route_image.log 2>&1 || (tail $(BUILD)/route_image.log; exit 1)
 
@@ -168,7 +179,7 @@ $(BUILD)/route.png: $(BUILD)/final.def flow/image.py
 # height to X, so the die's width goes in as height.
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
-$(BUILD)/final.gds: $(BUILD)/8_clock_eco.odb $(BUILD)/final.def flow/gds.py flow/fill.py flow/metal_fill.py
+$(BUILD)/final.gds: $(BUILD)/8_clock_route.odb $(BUILD)/final.def flow/gds.py flow/fill.py flow/metal_fill.py
 	date +%s > $(BUILD)/8_gds.start
 	$(PYTHON) flow/gds.py $(BUILD)/final.def $(BUILD)/8_streamed.gds 2>&1 | tee $(BUILD)/8_gds.log; \
 	  test $${PIPESTATUS[0]} -eq 0

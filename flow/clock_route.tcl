@@ -18,7 +18,7 @@
 #    um) about half. A net is laid so only where its comb is shorter than
 #    its present wire by a third.
 # 2. Three leaf drivers whose register clock pins all sit in one cluster
-#    400 um or more away are moved into the cluster, and two leaf nets with
+#    300 um or more away are moved into the cluster, and two leaf nets with
 #    such a cluster and loads of their own near the driver get a
 #    sg13g2_buf_16 in front of the cluster. On the sixteenth pass these five
 #    nets carried 29 of the 69 register clock pins over 150 ps of slew at
@@ -220,7 +220,7 @@ if {$resume} {
 
   # 2. Leaf nets with a far cluster of register clock pins
   # driver: the leaf driver, and how it is mended: moved into the cluster,
-  # or a repeater in front of the pins 400 um or more away
+  # or a repeater in front of the pins 300 um or more away
   set leaf_fixes {
     {clkbuf_3_3_0_u_core.g_port[7].u_ingress.port_clk_regs move}
     {clkbuf_3_6__f__056834_ move}
@@ -228,7 +228,7 @@ if {$resume} {
     {clkbuf_3_4_0_u_core.g_port[0].u_ingress.port_clk_regs repeat}
     {clkbuf_3_4_0_u_core.g_port[1].u_ingress.port_clk_regs repeat}
   }
-  set far [expr {400 * $units}]
+  set far [expr {300 * $units}]
 
   # Record every cell's master and place, to find what the stage changes
   set before [dict create]
@@ -265,7 +265,7 @@ if {$resume} {
       }
     }
     if {[llength $cluster] < 5} {
-      error "$stage: $name has [llength $cluster] loads 400 um or more away, not 5 or more"
+      error "$stage: $name has [llength $cluster] loads 300 um or more away, not 5 or more"
     }
     set sx 0.0
     set sy 0.0

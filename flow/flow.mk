@@ -36,7 +36,7 @@ MODES := func shift bist
 SDC_LOGS := $(MODES:%=$(BUILD)/sdc_%.log)
 
 .PHONY: synth floorplan scan_replace grid global_place scan_stitch place sdc-check floorplan-check floorplan-check-bad \
-  scan-check scan-check-bad scan-check-final scan-check-final-bad clean cts global_route detail_route eco clock_eco clock_route final gds \
+  scan-check scan-check-bad scan-check-final scan-check-final-bad clean cts global_route detail_route eco clock_eco clock_route clock_hold final gds \
   density ports ports-bad clocks-check clocks-check-bad
 
 synth: $(BUILD)/1_synth.v
@@ -170,6 +170,34 @@ $(BUILD)/8_clock_route.odb: $(BUILD)/8_clock_eco.odb flow/clock_route.tcl \
 	  if [ $$status -ne 0 ] && [ -f $@ ]; then mv $@ $(BUILD)/8_clock_route_failed.odb; echo "clock_route: failed, database kept as 8_clock_route_failed.odb"; fi; \
 	  test $$status -eq 0
 
+# Sign-off's extraction of the clock route stage's final database, the
+# receive clock's hold endpoints on it (one corner a session), and the hold
+# repair of those endpoints (flow/clock_hold.tcl), which writes the final
+# database again and fails as the repair stage does
+CLOCK_ROUTE_PARASITICS_RUN := build/signoff/clock_route_parasitics
+$(BUILD)/clock_route_parasitics.done: $(BUILD)/8_clock_route.odb
+	signoff run signoff/csw_chip.toml -j $${FLOW_THREADS:-4} --only parasitics --out $(CLOCK_ROUTE_PARASITICS_RUN) \
+	  > $(BUILD)/clock_route_parasitics.log 2>&1 || { tail -20 $(BUILD)/clock_route_parasitics.log; exit 1; }
+	touch $@
+
+HOLD_SPEF_slow := slow_1p08V_125C
+HOLD_SPEF_typical := typ_1p20V_25C
+HOLD_SPEF_fast := fast_1p32V_m40C
+HOLD_ENDPOINTS := $(foreach corner,slow typical fast,$(BUILD)/8_hold_endpoints_$(corner).txt)
+$(HOLD_ENDPOINTS): $(BUILD)/8_hold_endpoints_%.txt: $(BUILD)/clock_route_parasitics.done flow/hold_endpoints.tcl $(SETUP) $(SDC)
+	HOLD_CORNER=$* HOLD_DB=$(BUILD)/8_clock_route.odb HOLD_SPEF=$(CLOCK_ROUTE_PARASITICS_RUN)/parasitics/$(HOLD_SPEF_$*).spef \
+	  HOLD_CLOCK=rx_clk HOLD_OUT=$@.tmp $(OPENROAD) flow/hold_endpoints.tcl > $(BUILD)/8_hold_endpoints_$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/8_hold_endpoints_$*.log; exit 1; }
+	mv $@.tmp $@
+
+clock_hold: $(BUILD)/8_clock_hold.odb
+$(BUILD)/8_clock_hold.odb: $(BUILD)/8_clock_route.odb $(HOLD_ENDPOINTS) flow/clock_hold.tcl flow/eco_rounds.tcl \
+  flow/open_nets.tcl flow/extract_opens.tcl scripts/spef_net_pieces.py flow/finish.tcl $(SETUP) $(SDC)
+	SECONDS=0; CLOCK_HOLD_SPEF_DIR=$(CLOCK_ROUTE_PARASITICS_RUN)/parasitics $(OPENROAD) flow/clock_hold.tcl 2>&1 | tee $(BUILD)/8_clock_hold.log; \
+	  status=$${PIPESTATUS[0]}; echo "clock_hold: $$SECONDS s" | tee $(BUILD)/8_clock_hold.time; \
+	  if [ $$status -ne 0 ] && [ -f $@ ]; then mv $@ $(BUILD)/8_clock_hold_failed.odb; echo "clock_hold: failed, database kept as 8_clock_hold_failed.odb"; fi; \
+	  test $$status -eq 0
+
 $(BUILD)/route.png: $(BUILD)/final.def flow/image.py
 	$(PYTHON) flow/image.py $(BUILD)/final.def $@ > $(BUILD)/route_image.log 2>&1 || (tail $(BUILD)/route_image.log; exit 1)
 
@@ -179,7 +207,7 @@ $(BUILD)/route.png: $(BUILD)/final.def flow/image.py
 # height to X, so the die's width goes in as height.
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
-$(BUILD)/final.gds: $(BUILD)/8_clock_route.odb $(BUILD)/final.def flow/gds.py flow/fill.py flow/metal_fill.py
+$(BUILD)/final.gds: $(BUILD)/8_clock_hold.odb $(BUILD)/final.def flow/gds.py flow/fill.py flow/metal_fill.py
 	date +%s > $(BUILD)/8_gds.start
 	$(PYTHON) flow/gds.py $(BUILD)/final.def $(BUILD)/8_streamed.gds 2>&1 | tee $(BUILD)/8_gds.log; \
 	  test $${PIPESTATUS[0]} -eq 0

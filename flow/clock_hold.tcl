@@ -22,6 +22,11 @@
 # The stage stops if the largest cell does not add enough or if the
 # endpoint's setup slack at slow falls under 0.3 ns.
 #
+# The cells and their nets take different names (hold_delay and
+# hold_delayed): insert_buffer numbers both from one counter, and with one
+# prefix a net took the name of another insertion's cell, which sign-off's
+# extraction could not map (9 nets with no or partial parasitics).
+#
 # The new cells are legalized alone and their nets routed again; then
 # router calls of eight rounds and the rounds of flow/eco_rounds.tcl.
 set flow_corners slow
@@ -102,7 +107,7 @@ if {$resume} {
     lassign [$inst getLocation] x y
     insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell [lindex $sizes 0] \
       -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-      -buffer_name hold_delay -net_name hold_delay
+      -buffer_name hold_delay -net_name hold_delayed
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     set cell [get_cells -of_objects $driver]
     foreach size $sizes {

@@ -193,3 +193,32 @@ hold at slow                           -0.040 ns           -0.477 ns       -0.05
 hold at typical                        -0.142 ns           -0.279 ns       -0.138 ns, ``rx_clk`` +0.083 ns
 hold at fast                           -0.210 ns           -0.211 ns       -0.196 ns, ``rx_clk`` +0.035 ns
 =====================================  ==================  ==============  ===============
+
+GDS, own checks and the record run
+----------------------------------
+
+The GDS stage (``gds: 1456 s``) ran by make in the clone from 12:40,
+beside the extraction above; the record run followed it at 13:05 with the
+own checks of ``make signoff``'s loop beside it, and ``make -f
+flow/flow.mk clocks-check`` on the record run's slow SPEF after it, by a
+script with the Makefile's commands (``make $target JOBS=5`` for each own
+check; ``signoff run signoff/csw_chip.toml -j 8 --record --out
+build/signoff/full``).
+
+Own checks (13:05 to 13:46):
+
+- floorplan-check: 39 passed, 0 failed.
+- scan-check-final: ``SCAN PASS: 8 chains shift``, chains 0 and 1 after
+  exactly 2,107 cycles, chains 2 to 7 after 2,106.
+- gating-check: ``PASS 16433 of 16850 flip-flops behind a clock gate
+  (97.5%, at least 90.0% needed)``.
+- reset-x: ``no unknown value on 130 control signals after reset``.
+- internal-check: ``INTERNAL CHECK PASS 12 runs``.
+- power: fails. Full load 56.760 mW of standard cells (clock network
+  26.556 mW); idle 12.981 mW, 22.9% (clock 8.666 mW), against 15%;
+  partial 28.506 mW, 50.2% (clock 17.060 mW), against 40%.
+- ir: pass. VDD 1.00% at full load and 1.25% at 1.25 times, VSS 0.90% and
+  1.13%, against 1.6% and 2.0%.
+- routing-check: ``ROUTING LAYER CHECK PASS: every signal wire and via on
+  Metal1, Metal2, Metal3, Metal4, Metal5`` (113,736 of 113,837 signal nets
+  with wires).

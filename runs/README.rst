@@ -128,6 +128,8 @@ repair stage, 15th       -1.187 ns  -9.9 ns    -0.883 ns  --        0          -
 routed, sign-off, 15th   -2.248 ns  -881.2 ns  -0.874 ns  --        0          --         558ec16    2026-12-25  routing_fifteenth_pass.rst
 clock repair, 16th       --         --         --         --        0          --         ecaadda    2026-12-25  routing_sixteenth_pass.rst
 routed, sign-off, 16th   -2.247 ns  -876.1 ns  -0.040 ns  --        0          --         ecaadda    2026-12-25  routing_sixteenth_pass.rst
+clock route, 17th        -2.260 ns  --         -0.477 ns  --        0          --         ca13162    2026-12-25  routing_seventeenth_pass.rst
+receive hold, 17th       -2.259 ns  --         -0.053 ns  --        0          --         bba9689    2026-12-25  routing_seventeenth_pass.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The seventh pass's detailed-route row is the count after its twelfth round, with the run
@@ -145,7 +147,14 @@ timing with both corners loaded (its hold figure is of every path, the
 transmit pins among them). The fifteenth and sixteenth passes' sign-off
 rows are their record runs' slack check (setup and hold at slow); the
 sixteenth pass shares the fifteenth's rows up to its repair stage, and its
-clock repair row is the stage's router count (it reports no timing).
+clock repair row is the stage's router count (it reports no timing). The
+seventeenth pass shares the sixteenth's rows up to its clock repair stage;
+its clock route and receive hold rows are a read of sign-off's extraction
+of each stage's final database (``signoff run --only parasitics``) by an
+OpenSTA script outside the repository, one corner a session (setup and
+hold at slow), which gave the record run's figures on the sixteenth pass.
+The seventeenth pass has no sign-off row: its record run was cut off when
+the machine was shut down, before a verdict.
 
 Checks beside sign-off
 ----------------------
@@ -196,6 +205,11 @@ power, routed     partial 50.4%              40%           missed  ecaadda  2026
 reset-x, RTL      pass                       none unknown  pass    ecaadda  2026-12-25  routing_sixteenth_pass.rst
 IR drop, routed   1.00% at full load         1.6%          met     ecaadda  2026-12-25  routing_sixteenth_pass.rst
 IR drop, routed   1.25% at 1.25 times        2.0%          met     ecaadda  2026-12-25  routing_sixteenth_pass.rst
+power, routed     idle 22.9%                 15%           missed  bba9689  2026-12-25  routing_seventeenth_pass.rst
+power, routed     partial 50.2%              40%           missed  bba9689  2026-12-25  routing_seventeenth_pass.rst
+reset-x, RTL      pass                       none unknown  pass    bba9689  2026-12-25  routing_seventeenth_pass.rst
+IR drop, routed   1.00% at full load         1.6%          met     bba9689  2026-12-25  routing_seventeenth_pass.rst
+IR drop, routed   1.25% at 1.25 times        2.0%          met     bba9689  2026-12-25  routing_seventeenth_pass.rst
 ================  =========================  ============  ======  =======  ==========  =================
 
 The placed figures use the database of the flow run of the commit named in
@@ -204,4 +218,6 @@ routing. The routed figures of 3d8c47a are those of the routed third pass,
 whose clock trees take 10.7 of the 14.9 mW idle figure; those of 26be1f4
 are of the routed and repaired eleventh pass, from ``make signoff``; those
 of ecaadda are of the sixteenth pass, whose own checks ran by a script
-with the Makefile's commands beside its GDS stage.
+with the Makefile's commands beside its GDS stage; those of bba9689 are of
+the seventeenth pass, whose own checks ran the same way beside its record
+run.

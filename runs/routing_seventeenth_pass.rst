@@ -222,3 +222,19 @@ Own checks (13:05 to 13:46):
 - routing-check: ``ROUTING LAYER CHECK PASS: every signal wire and via on
   Metal1, Metal2, Metal3, Metal4, Metal5`` (113,736 of 113,837 signal nets
   with wires).
+
+The record run did not end. The machine was shut down while it ran, and
+the new machine had none of the clone, its build folder or the run's
+output: there is no verdict, no ``runs/signoff.csv`` row and no
+clocks-check of the pass. What the pass has is listed above: the stage
+logs, the reads of its sign-off extractions and the own checks. Not run on
+the pass, then: sign-off's electrical, clocks, LVS, DRC, antenna, routing,
+gate-level simulation and equivalence items, ``make -f flow/flow.mk
+clocks-check``, and shift-mode hold on its final database.
+
+Against the figures given before the RTL repairs (setup -5.710 ns;
+insertion 5.373, 4.145 and 3.751 ns; 382 slew and 131 capacitance pins;
+67 clock pins over 150 ps at typical) and the fourteenth pass's hold and
+recovery (-0.438 ns at slow, -0.262 ns at fast and -0.591 ns), the
+reads above meet each one they measure; the slew and capacitance counts,
+LVS, DRC and antenna wait for a record run.

@@ -24,4 +24,21 @@ earlier passes recorded. Figures are at the slow corner unless named.
 Stage                                  this run                       recorded
 =====================================  =============================  =============================
 synthesis (``1_synth``)                81,357 cells, 3 minutes        81,357 cells (fourteenth pass)
+placed, ``core_clk`` registers         -0.544 ns, 4 endpoints, 14:44  -0.544 ns, 4 (fourteenth)
+clock tree (``5_cts``)                 824 s, -0.890 ns, 4            757 s, -0.890 ns, 4 (fourteenth)
+global routing (``6_1``)               1,876 s, 14,108,270 um         1,534 s, 14,108,270 um (fifteenth)
+setup before repair                    -3.356 ns, 2,184 endpoints     -3.356 ns, 2,184 (fifteenth)
+after sizing                           -1.634 ns, 77 (392 s)          -1.634 ns, 77 (fifteenth)
+after buffering                        -0.933 ns, 6 (162 s)           -0.933 ns, 6 (fifteenth)
+receive clock balance                  15 leaf nets, hold at fast     15 leaf nets, 911 endpoints
+                                       911 endpoints (48 s)           (fifteenth)
+hold repair on the global routes       worst -0.403 ns, 12 endpoints  worst -0.403 ns, 12 (fifteenth)
+setup after it                         -0.939 ns, 27, TNS -6.0 ns     -0.939 ns, 27, TNS -6.0 ns
 =====================================  =============================  =============================
+
+Each figure so far equals the one recorded; the stages ran faster or
+slower than before (the machine differs), but with the same results. CI
+(``bash .ci/run`` in a clean clone of d4b64bb with an empty HOME, at the
+lowest priority beside this run) passed 14 of 14 steps.
+
+Detailed routing started at 15:50.

@@ -41,4 +41,27 @@ slower than before (the machine differs), but with the same results. CI
 (``bash .ci/run`` in a clean clone of d4b64bb with an empty HOME, at the
 lowest priority beside this run) passed 14 of 14 steps.
 
-Detailed routing started at 15:50.
+Detailed routing
+----------------
+
+The routing stage (``detail_route: 9950 s`` at 11 threads, against
+7,100 s on the fifteenth pass) printed the same counts as the fifteenth
+pass's, round for round:
+
+::
+
+    Number of violations = 99870, 54827, 51692, 5972, 1434, 769, 593, 453, 351
+    7_detail_route: call 1 left 351 violations
+    Number of violations = 11418, 2540, 2283, ..., 750, 547, 515, 484, 481, 453
+    7_detail_route: antenna round 1 left 453 violations
+    7_detail_route: 453 routing violations, 8 nets over the antenna ratio
+
+Its sign-off extraction for the repair stage
+(``build/signoff/route_parasitics``) ended at 18:35, and the repair stage
+started then, with the fifteenth pass's first lines:
+
+::
+
+    8_eco: 0 routing violations left by the routing stage, 0 cells beside them
+    8_eco: 528 nets kept out of the repairs, 462 driven by kept cells and 66 with kept cells among their loads
+    8_eco: clock drivers sized up 29, clock gates buffered 17

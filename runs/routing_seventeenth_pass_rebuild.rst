@@ -65,3 +65,32 @@ started then, with the fifteenth pass's first lines:
     8_eco: 0 routing violations left by the routing stage, 0 cells beside them
     8_eco: 528 nets kept out of the repairs, 462 driven by kept cells and 66 with kept cells among their loads
     8_eco: clock drivers sized up 29, clock gates buffered 17
+
+Its repairs and rounds so far equal the fifteenth pass's:
+
+::
+
+    [INFO RSZ-0038] Inserted 105 buffers in 127 nets.
+        final |       0 |     522 |        0 |      0 |   308 |    +0.1% |   -1.714 |     -120.9 |      -43.1 |    109 | _121069_/GATE
+        final |       0 |     433 |            0 |    +0.2% |  -0.883 |  -8.916 | u_core.g_port[4].u_rx_port.nibble[1]_reg/D
+    8_eco: 555 cells added, 513 resized, 0 spread
+    8_eco: 2301 nets routed again
+    8_eco: routing call 1 left 0 violations
+    8_eco: round 1, 57 antenna pins, 57 diodes, 0 open nets, 50 nets routed again
+    8_eco: round 2, 6 antenna pins, 6 diodes, 0 open nets, 6 nets routed again
+    8_eco: round 3, 1 antenna pins, 1 diodes, 0 open nets, 1 nets routed again
+
+Where the run stands
+--------------------
+
+At 19:57 the repair stage was in its fourth round, where the fifteenth
+pass's ended with 0 antenna nets and 0 open nets. Still to run after it:
+the repair stage's sign-off extraction, the clock repair stage (26
+minutes on the sixteenth pass), the clock route stage's extraction and
+stage (41 minutes), the hold endpoint lists and the receive hold stage
+(57 minutes), the GDS (24 minutes), then ``make signoff``'s own checks,
+the record run and the clock check. On this machine detailed routing took
+1.4 times as long as on the fifteenth pass's, so the rest is about three
+hours to the GDS and two more to the verdict. ``make signoff`` with the
+same command in the same clone goes on from the last stage that ended.
+No figure of the seventeenth pass's record has come from this run yet.

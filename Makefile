@@ -7,7 +7,7 @@ PYTHON := $(or $(PYTHON_EXE),python3)
 .PHONY: help model bench mutants flow synth floorplan place early floorplan-check scan-check scan-check-bad \
   scan-check-final scan-check-final-bad gating-check gating-check-bad ci signoff \
   reset-x reset-x-bad power power-bad gate-open ir ir-bad monitor-check monitor-check-bad routing-check routing-check-bad \
-  handoff units internal-check fill-check fill-check-bad opens-check opens-check-bad
+  handoff units internal-check internal-check-lanes8 fill-check fill-check-bad opens-check opens-check-bad
 
 help:
 	@echo "make model            Murphi models of the scheduling protocol (needs rumur)"
@@ -32,6 +32,7 @@ help:
 	@echo "make ir               static IR drop maps of VDD and VSS, full load and 1.25 times"
 	@echo "make ir-bad           the IR check fed from one pad pair, which must fail"
 	@echo "make internal-check   the bench runs with the checks bound inside the RTL (SRAM enables, defer rule, ...)"
+	@echo "make internal-check-lanes8 the same with the core built at 8 lanes (the chip's has 4)"
 	@echo "make routing-check    no signal wire or via above Metal5 on the routed database (CHECK_ODB=...)"
 	@echo "make routing-check-bad the same with a TopMetal1 wire planted, which must fail"
 	@echo "make monitor-check    transmit monitor on a line with a stale power-up nibble"
@@ -140,7 +141,7 @@ units: synth
 signoff:
 	$(MAKE) -f flow/flow.mk gds
 	status=0; \
-	for target in floorplan-check scan-check-final gating-check reset-x internal-check power ir routing-check; do \
+	for target in floorplan-check scan-check-final gating-check reset-x internal-check internal-check-lanes8 power ir routing-check; do \
 	  echo "=== $$target"; $(MAKE) $$target || { echo "=== $$target: FAIL"; status=1; }; \
 	done; \
 	echo "=== signoff"; signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --record --out build/signoff/full || status=1; \
@@ -150,6 +151,11 @@ signoff:
 
 internal-check:
 	python3 tb/check_internal.py --jobs $(JOBS)
+
+# The core is a unit of 4 to 8 lanes; the chip builds it with 4, so the
+# register clamps and reset values for 8 are seen only in this build
+internal-check-lanes8:
+	python3 tb/check_internal.py --lanes 8 --jobs $(JOBS) --out build/internal_lanes8
 
 routing-check:
 	mkdir -p build

@@ -251,12 +251,21 @@ do in the sign-off bench on the RTL. You run it from the project root::
 
    python3 tb/check_internal.py              every run of design.json
    python3 tb/check_internal.py order spi    some runs
+   python3 tb/check_internal.py --lanes 8    every run, the core built at 8 lanes
 
 It reads the RTL and bench files from ``design.json``, takes the SRAM and
 standard-cell models from ``$PDK_ROOT`` and the pads from
 ``tb/csw_pad_models.sv``, because the kit's pad models drive an inout port
 that Verilator cannot connect to an input of the chip. The build goes to
-``build/internal`` (``--out``). The runs go two at a time (``--jobs``), each
+``build/internal`` (``--out``). The core is built with the default of its
+``LANES`` parameter in ``rtl/csw_core.sv``, 4 in the chip; ``--lanes N`` (4 to
+8) builds it instead from a copy of that file in the build folder whose
+default is N, since the bench may not override a parameter. Each run gets
+``+lanes=N``, and the bench then requires the ``LANES`` register to read N
+after reset (the sign-off bench, without it, takes any value from 4 to 8).
+``make internal-check-lanes8`` and CI run every run at 8 lanes, the only
+build in which the register's clamp to 8 and its reset value of 8 are seen.
+The runs go two at a time (``--jobs``), each
 run prints its checkers' figures as it ends, and the script ends with
 ``INTERNAL CHECK PASS`` or ``INTERNAL CHECK FAIL``. A run fails on a ``BENCH
 FAIL`` line, a failed assertion, a crash or ten minutes without an end. The

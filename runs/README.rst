@@ -7,8 +7,8 @@ TNS are for ``core_clk`` register paths at the slow corner with 5% OCV and
 the worst hold slack of the functional mode. Area is the standard-cell area
 (without pads and SRAMs). GR is the global route. A commit with a plus sign ran
 with uncommitted flow changes on top of it. Bench runs are in bench_and_mutants.rst, bench_second_review.rst,
-bench_time.rst, mutant_survivors.rst, internal_checks.rst, bench_lane_rounds.rst and
-rtl_line_rate_bist_capture.rst.
+bench_time.rst, mutant_survivors.rst, internal_checks.rst, bench_lane_rounds.rst,
+rtl_line_rate_bist_capture.rst and bench_reset_counts_lanes.rst.
 
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 Stage                    WNS        TNS        Hold       Overflow  DRC count  Area       Commit     Date        Record

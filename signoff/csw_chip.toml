@@ -104,6 +104,19 @@ fails = "bench:run/test=spi"
 patch = "tests/cases/bench_faults/concentrator_node_10_swaps.patch"
 fails = "bench:run/test=order"
 
+# A chip reset that leaves SLOT_COUNT counting on from before it
+[[fault]]
+patch = "tests/cases/bench_faults/slot_count_kept_at_reset.patch"
+fails = "bench:run/test=chip_reset"
+
+# LANES_MAX too narrow for 8 lanes: the chip's core has 4, so only the bench
+# with the core built at 8 lanes shows it
+[[fault]]
+name = "lanes_max_three_bits"
+patch = "tests/cases/bench_faults/lanes_max_three_bits.patch"
+command = "python3 tb/check_internal.py --lanes 8 --out build/fault_lanes spi"
+says = "LANES reads 0 after reset"
+
 # Faults inside the chip that only the internal-state checks see
 [[fault]]
 name = "sram_enable_after_read"

@@ -60,6 +60,9 @@ module csw_tb;
   string       test_name;
   string       case_name;
   int          lanes_built;
+  // +lanes=N names the number of lanes the core is built with; the LANES
+  // register must then read N after reset (without it, 4 to 8 pass)
+  int          lanes_expected = 0;
   int          probes_queued;
   realtime     traffic_start;
 
@@ -1404,6 +1407,8 @@ module csw_tb;
     $display("csw_tb: %0d lanes built", lanes_built);
     if (lanes_built < 4 || lanes_built > 8)
       fail($sformatf("LANES reads %0d after reset", words[7]));
+    if (lanes_expected != 0 && lanes_built != lanes_expected)
+      fail($sformatf("LANES reads %0d after reset, the core is built with %0d lanes", words[7], lanes_expected));
     if (words[8] != 0 || words[9] != 0)
       fail($sformatf("BIST_CONTROL, BIST_STATUS read %h %h after reset", words[8], words[9]));
     if (words[10] == 0 || words[11] != 0)
@@ -1784,8 +1789,14 @@ module csw_tb;
     logic [31:0] id;
     logic [31:0] value;
     logic [31:0] words[$];
+    realtime     counted_from;
+    realtime     reset_at;
+    realtime     released_at;
+    int          slots_before;
+    int          slots_after;
 
     run_power_up();
+    counted_from = $realtime;
 
     // write the tables, release the ports, then traffic that fills the lanes
     read_reg(REG_LANES, value);
@@ -1812,15 +1823,36 @@ module csw_tb;
     foreach (rx_queue[p])
       rx_queue[p].delete();
     rst_n = 0;
+    reset_at = $realtime;
     void_all($realtime);
     #(100.0);
     @(posedge core_clk);
     #(0.5);
     rst_n = 1;
+    released_at = $realtime;
     #(1.0);
     read_reg(REG_ID, value);
     if (value != CHIP_ID)
       fail($sformatf("ID reads %h in a frame started in the first cycle after reset", value));
+
+    // the slot and pass counters start again from zero: at most one slot for
+    // each slot time since the release, one more for the slot the release
+    // starts, and no pass with copies while every receive port is held in
+    // reset. At least slots_before slots were counted before the reset, more
+    // than the bound, so a count carried over the reset exceeds it.
+    spi_read_burst(REG_SLOT_COUNT, 2, words);
+    slots_before = int'($floor((reset_at - counted_from) / (120 * core_period)));
+    slots_after = int'($ceil(($realtime - released_at) / (120 * core_period))) + 1;
+    if (slots_before <= slots_after)
+      fail($sformatf("bench: %0d slots before the chip reset cannot tell a count kept over it from %0d after",
+                     slots_before, slots_after));
+    if (words[0] == 0 || words[0] > 32'(slots_after))
+      fail($sformatf("SLOT_COUNT reads %0d after the chip reset, %0d slot times since the release",
+                     words[0], slots_after - 1));
+    if (words[1] != 0)
+      fail($sformatf("PASS_COUNT reads %0d after the chip reset, with every receive port held in reset", words[1]));
+    $display("csw_tb: SLOT_COUNT %0d and PASS_COUNT %0d after the chip reset (%0d slots before it)", words[0],
+             words[1], slots_before);
     next_epoch();
     spi_read_burst(REG_CONTROL, 3, words);
     read_reg(REG_LANES, value);
@@ -2111,6 +2143,8 @@ module csw_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     $display("csw_tb: +test=%s", test_name);
+    if ($value$plusargs("lanes=%d", lanes_expected))
+      $display("csw_tb: the core is built with %0d lanes", lanes_expected);
     set_bench_egress();
     read_table_file("tables.hex");
     start_chip();

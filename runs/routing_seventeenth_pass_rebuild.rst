@@ -94,3 +94,7 @@ the record run and the clock check. On this machine detailed routing took
 hours to the GDS and two more to the verdict. ``make signoff`` with the
 same command in the same clone goes on from the last stage that ended.
 No figure of the seventeenth pass's record has come from this run yet.
+
+The clone and its build folder were gone when the next session began on a
+new checkout (2026-12-26), so the run ended in the repair stage with no
+later figure and no verdict. It was not started again.

@@ -102,3 +102,12 @@ What this does not cover
   ``BENCH FAIL PASS_COUNT reads 22 after the chip reset, with every receive
   port held in reset (at 219.30 us)``. It has no ``[[fault]]`` entry, so CI
   does not repeat it.
+
+CI
+--
+
+``bash .ci/run`` in a clean clone of e839955 with an empty HOME (20:21 to
+21:25): 15 passed, 0 failed. Its first step: bench 17 of 17 (44 s of runs,
+with the note), coverage 99.774% of lines and 99.419% of branches, mutants
+29 of 30 and 19 of 20 (survivors 21 and 108, as before), faults 14 of 14
+(537 s); ``internal`` and ``internal_lanes8`` pass.

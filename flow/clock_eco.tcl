@@ -397,7 +397,7 @@ if {$resume} {
 }
 
 # Spread the cells beside the violations that the calls leave
-# As in flow/eco.tcl with its default ECO_SPREAD=1: cells within 3 um of a
+# As in flow/eco.tcl with ECO_SPREAD=1: cells within 3 um of a
 # violation get two sites of padding on each side, are legalized alone, and
 # their nets are routed again. On this pass the calls left 65 violations,
 # 62 of them at x 1,200 to 1,300 um and y 1,500 to 1,650 um in the centre

@@ -57,10 +57,11 @@ report_hold ${stage}_before
 # centre column, where a22oi and nand4 cells crowd their pins, and further
 # calls of the router do not clear them. Cells within 3 um of a violation
 # get two sites of padding on each side, are legalized with the repaired
-# cells, and their nets are routed again. ECO_SPREAD=0 spreads no cell and
-# leaves the violations to the router's calls alone, so that no net has
-# lost wires only for being beside one.
-set spread_cells [expr {[info exists ::env(ECO_SPREAD)] ? $::env(ECO_SPREAD) : 1}]
+# cells, and their nets are routed again, where ECO_SPREAD=1 is given. By
+# default (ECO_SPREAD=0, as the layout was built) no cell is spread and the
+# violations are left to the router's calls alone, so that no net loses
+# wires only for being beside one.
+set spread_cells [expr {[info exists ::env(ECO_SPREAD)] ? $::env(ECO_SPREAD) : 0}]
 set units [$block getDefUnits]
 set margin [expr {3 * $units}]
 set boxes {}

@@ -122,7 +122,7 @@ $(BUILD)/7_detail_route.odb $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final
 # Extract the routed database in a sign-off run of its own for the repair stage
 ROUTE_SPEF_RUN := build/signoff/route_parasitics
 $(BUILD)/route_parasitics.done: $(BUILD)/7_detail_route.odb
-	signoff run signoff/csw_chip.toml -j $${FLOW_THREADS:-4} --only parasitics --out $(ROUTE_SPEF_RUN) \
+	signoff run signoff/csw_chip.toml -j $${FLOW_THREADS:-11} --only parasitics --out $(ROUTE_SPEF_RUN) \
 	  > $(BUILD)/route_parasitics.log 2>&1 || { tail -20 $(BUILD)/route_parasitics.log; exit 1; }
 	touch $@
 
@@ -145,7 +145,7 @@ $(BUILD)/8_eco.odb: $(BUILD)/7_detail_route.odb $(if $(filter $(ROUTE_SPEF_RUN)/
 # the clock repair stage, which reads its typical corner
 ECO_PARASITICS_RUN := build/signoff/eco_parasitics
 $(BUILD)/eco_parasitics.done: $(BUILD)/8_eco.odb
-	signoff run signoff/csw_chip.toml -j $${FLOW_THREADS:-4} --only parasitics --out $(ECO_PARASITICS_RUN) \
+	signoff run signoff/csw_chip.toml -j $${FLOW_THREADS:-11} --only parasitics --out $(ECO_PARASITICS_RUN) \
 	  > $(BUILD)/eco_parasitics.log 2>&1 || { tail -20 $(BUILD)/eco_parasitics.log; exit 1; }
 	touch $@
 
@@ -176,7 +176,7 @@ $(BUILD)/8_clock_route.odb: $(BUILD)/8_clock_eco.odb flow/clock_route.tcl \
 # database again and fails as the repair stage does
 CLOCK_ROUTE_PARASITICS_RUN := build/signoff/clock_route_parasitics
 $(BUILD)/clock_route_parasitics.done: $(BUILD)/8_clock_route.odb
-	signoff run signoff/csw_chip.toml -j $${FLOW_THREADS:-4} --only parasitics --out $(CLOCK_ROUTE_PARASITICS_RUN) \
+	signoff run signoff/csw_chip.toml -j $${FLOW_THREADS:-11} --only parasitics --out $(CLOCK_ROUTE_PARASITICS_RUN) \
 	  > $(BUILD)/clock_route_parasitics.log 2>&1 || { tail -20 $(BUILD)/clock_route_parasitics.log; exit 1; }
 	touch $@
 

@@ -1,7 +1,9 @@
 # Flow settings of csw_chip
 
 # Run
-set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+# Placement, the trees and the repairs give the same result only at the same
+# thread count, and the layout was built at 11 (FLOW_THREADS overrides it)
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 11}]
 
 # Floorplan
 # Outline frozen at RTL freeze: 2729 sites by 1008 rows, three times as
@@ -83,7 +85,9 @@ for {set port 0} {$port < 8} {incr port} {
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set min_signal_layer Metal2
 set max_signal_layer Metal5
-set route_thread_count [expr {[info exists ::env(FLOW_ROUTE_THREADS)] ? $::env(FLOW_ROUTE_THREADS) : 8}]
+# The router's result also follows its thread count: 11, as the layout was
+# built (FLOW_ROUTE_THREADS overrides it)
+set route_thread_count [expr {[info exists ::env(FLOW_ROUTE_THREADS)] ? $::env(FLOW_ROUTE_THREADS) : 11}]
 
 # Spare tracks at global routing, most on Metal2 and Metal3, whose crowding
 # slows detailed routing most

@@ -134,17 +134,23 @@ units: synth
 	python3 scripts/count_units.py build/flow/1_synth.v --out build/units.txt
 
 # Rebuild from the RTL to the GDS, then run the whole sign-off, which records
-# its figures in runs/signoff.csv, and every own check. The scan shift runs on
-# the final netlist, and the clock check reads the final database with the
+# its figures in runs/signoff.csv, beside every own check. The scan shift runs
+# on the final netlist, and the clock check reads the final database with the
 # sign-off run's slow-corner parasitics. Each check runs even when an earlier
 # one fails, and the target fails at the end if any did.
+SIGNOFF_JOBS ?= 8
 signoff:
 	$(MAKE) -f flow/flow.mk gds
+	mkdir -p build/signoff
 	status=0; \
+	echo "=== signoff: started beside the own checks, log in build/signoff/full.log"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/full > build/signoff/full.log 2>&1 & \
+	record=$$!; \
 	for target in floorplan-check scan-check-final gating-check reset-x internal-check internal-check-lanes8 power ir routing-check; do \
 	  echo "=== $$target"; $(MAKE) $$target || { echo "=== $$target: FAIL"; status=1; }; \
 	done; \
-	echo "=== signoff"; signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --record --out build/signoff/full || status=1; \
+	wait $$record || { echo "=== signoff: not signed off"; status=1; }; \
+	echo "=== signoff"; cat build/signoff/full.log; \
 	echo "=== clocks-check"; $(MAKE) -f flow/flow.mk clocks-check CLOCK_DB=build/flow/final.odb \
 	  CLOCK_SPEF=build/signoff/full/parasitics/slow_1p08V_125C.spef || { echo "=== clocks-check: FAIL"; status=1; }; \
 	exit $$status

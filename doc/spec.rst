@@ -794,7 +794,7 @@ clock insertion        3.5 ns at most
 static IR drop         2% per rail at 1.25 x full load, 1.6% at full load
 standard-cell power    idle at most 15% of full load, 25% unicast at most 40%
 throughput             at least 7.50 Mcells/s of copies at the transmit pins
-cells                  80,676 synthesized (the plan's estimate was
+cells                  81,357 synthesized (the plan's estimate was
                        32,000; see Size)
 =====================  =====================================================
 
@@ -805,16 +805,12 @@ The plan estimated 32,000 cells from about 6,500 flip-flops. The first
 synthesis of the whole chip gave 110,862 cells with 17,397 flip-flops
 (runs/first_synthesis.rst). The eight ingress units were then rebuilt around
 circular slot allocation, and the resolve loop runs the Batcher network stage
-by stage on one register bank. The synthesis of the frozen RTL with the
-closure changes (RTL aeba3e3, synthesized at 1cafa29 for the eleventh
-layout pass, runs/routing_eleventh_pass.rst) gives 80,676 cells with 16,568
-flip-flops and 882 clock gates. That is 2.5 times the plan's estimate in
-cells and in flip-flops alike, and within the sign-off bar of 1.5 times the
-locked 64,000. The seventh pass's netlist had 78,501 cells; the closure
-changes since (the register unit's event enable from flops, the test-mode
-reset bypass, the activity-driven port gates, the per-pass gate of the copy
-network and the lookup unit's registered requests) came between the two
-netlists, and how much each of them adds was not measured.
+by stage on one register bank. The synthesis of the current RTL (the frozen
+RTL with its closure changes and the three repairs of 6fbf578, synthesized
+at 4e4d27e by ``make signoff``) gives 81,357 cells with 16,850 flip-flops
+and 890 clock gates. That is 2.5 times the plan's estimate in cells and in
+flip-flops alike, and within the sign-off bar of 1.5 times the locked
+64,000.
 
 The table gives each unit's share of that netlist. The netlist is flat, so
 flip-flops, clock gates, macros and pads are counted by their instance names.
@@ -822,25 +818,24 @@ Every other cell is counted with the nearest named cell that it feeds, which
 is found breadth first backwards from the named cells through the netlist.
 Logic shared by two units therefore counts with the one whose register is
 fewer cells away. ``make units`` prints the table (``scripts/count_units.py``
-on ``build/flow/1_synth.v``); the figures below are of its run on the
-eleventh pass's ``1_synth.v``.
+on ``build/flow/1_synth.v``).
 
 =========================  =========  ======  =====  ==========  ===========
 Unit                       Instances  Cells   Share  Flip-flops  Clock gates
 =========================  =========  ======  =====  ==========  ===========
-ingress                    8          35,670  44.2%  7,171       444
-resolve                    1          9,965   12.4%  1,289       67
-transmit port              8          7,680   9.5%   2,832       120
-core level                 1          7,510   9.3%   812         21
-registers                  1          6,172   7.7%   1,128       63
-receive port               8          4,391   5.4%   1,816       89
-grant                      1          4,366   5.4%   896         44
-memory wrappers and BIST   10         2,490   3.1%   199         21
-copy network               1          1,580   2.0%   180         1
-lookup                     1          442     0.5%   117         6
-SPI                        1          258     0.3%   126         6
-pads and chip level        --         152     0.2%   2           0
-total                                 80,676  100%   16,568      882
+ingress                    8          36,690  45.1%  7,465       453
+resolve                    1          10,270  12.6%  1,289       67
+transmit port              8          7,692   9.5%   2,832       120
+core level                 1          7,309   9.0%   809         21
+registers                  1          5,800   7.1%   1,129       63
+receive port               8          4,385   5.4%   1,816       89
+grant                      1          4,378   5.4%   896         44
+memory wrappers and BIST   10         2,419   3.0%   189         20
+copy network               1          1,588   2.0%   180         1
+lookup                     1          419     0.5%   117         6
+SPI                        1          254     0.3%   126         6
+pads and chip level        --         153     0.2%   2           0
+total                                 81,357  100%   16,850      890
 =========================  =========  ======  =====  ==========  ===========
 
 The ingress units are the bulk of the chip. Each holds the state of its 36

@@ -1,0 +1,35 @@
+Routing, eighteenth pass: the current flow by one make signoff
+==============================================================
+
+Runs of 2026-12-26. The seventeenth pass (``runs/routing_seventeenth_pass.rst``)
+was built stage by stage from earlier passes' databases, its repair stage
+with ``ECO_SPREAD=0`` given on the command line, and it lost its record run
+and databases with the machine; its rebuild was lost in the repair stage
+(``runs/routing_seventeenth_pass_rebuild.rst``). This pass builds the same
+flow once, by ``make signoff`` alone, in a clean clone with an empty build
+folder. No flow, constraint or RTL file differs from 7a46f94, the rebuild's
+commit. The settings that the earlier passes gave on the command line are
+now the flow's defaults (5ca5ed3): 11 threads for the stages
+(``FLOW_THREADS``) and for the router (``FLOW_ROUTE_THREADS``), and no cell
+spread in the repair stage (``ECO_SPREAD=0``). ``make signoff`` also starts
+the record run beside the own checks, at 8 jobs (4e4d27e).
+
+::
+
+    git clone <repository> && cd <clone> && make signoff
+
+started at 23:07 at 4e4d27e. Figures are at the slow corner unless named,
+and the recorded ones are the rebuild's and the earlier passes' that it
+repeated.
+
+=====================================  =================================  =============================
+Stage                                  this run                           recorded
+=====================================  =================================  =============================
+synthesis (``1_synth``)                81,357 cells, 16,850 flip-flops    81,357 cells
+placed, ``core_clk`` registers         -0.544 ns, 4 endpoints             -0.544 ns, 4
+placed, receive data                   +0.538 ns                          --
+=====================================  =================================  =============================
+
+The synthesized netlist's units (``make units`` on its ``1_synth.v``) are
+in ``doc/spec.rst`` Size, and its gating check reads ``PASS 16433 of 16850
+flip-flops behind a clock gate (97.5%, at least 90.0% needed)``.

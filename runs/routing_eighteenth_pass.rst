@@ -14,6 +14,9 @@ now the flow's defaults (5ca5ed3): 11 threads for the stages
 spread in the repair stage (``ECO_SPREAD=0``). ``make signoff`` also starts
 the record run beside the own checks, at 8 jobs (4e4d27e).
 
+Every figure to detailed routing equals the recorded one; only the stage
+times differ.
+
 ::
 
     git clone <repository> && cd <clone> && make signoff
@@ -28,6 +31,15 @@ Stage                                  this run                           record
 synthesis (``1_synth``)                81,357 cells, 16,850 flip-flops    81,357 cells
 placed, ``core_clk`` registers         -0.544 ns, 4 endpoints             -0.544 ns, 4
 placed, receive data                   +0.538 ns                          --
+clock tree (``5_cts``)                 795 s, -0.890 ns, 4                -0.890 ns, 4
+global routing (``6_1``)               2,027 s, 14,108,270 um             14,108,270 um
+setup before repair                    -3.356 ns, 2,184 endpoints         -3.356 ns, 2,184
+after sizing                           -1.634 ns, 77 (406 s)              -1.634 ns, 77
+after buffering                        -0.933 ns, 6 (161 s)               -0.933 ns, 6
+receive clock balance                  15 leaf nets, 911 endpoints        15 leaf nets, 911
+                                       at fast (55 s)                     
+hold repair on the global routes       -0.403 ns, 12 endpoints (175 s)    -0.403 ns, 12
+setup after it                         -0.939 ns, 27, TNS -6.0 ns         -0.939 ns, 27, TNS -6.0 ns
 =====================================  =================================  =============================
 
 The synthesized netlist's units (``make units`` on its ``1_synth.v``) are

@@ -45,3 +45,8 @@ setup after it                         -0.939 ns, 27, TNS -6.0 ns         -0.939
 The synthesized netlist's units (``make units`` on its ``1_synth.v``) are
 in ``doc/spec.rst`` Size, and its gating check reads ``PASS 16433 of 16850
 flip-flops behind a clock gate (97.5%, at least 90.0% needed)``.
+
+CI (``bash .ci/run`` in a clean clone of 1c38279 with an empty HOME, at
+the lowest priority beside this run) passed 15 of 15 steps in about 80
+minutes: bench 17 of 17, coverage 3 of 3, mutants 2 of 2, faults 14 of 14,
+and its placement at 11 threads read the same -0.544 ns on 4 endpoints.

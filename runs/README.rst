@@ -131,6 +131,9 @@ routed, sign-off, 16th   -2.247 ns  -876.1 ns  -0.040 ns  --        0          -
 clock route, 17th        -2.260 ns  --         -0.477 ns  --        0          --         ca13162    2026-12-25  routing_seventeenth_pass.rst
 receive hold, 17th       -2.259 ns  --         -0.053 ns  --        0          --         bba9689    2026-12-25  routing_seventeenth_pass.rst
 detailed place, 18th     -0.544 ns  -1.7 ns    --         --        --         --         4e4d27e    2026-12-26  routing_eighteenth_pass.rst
+global route, 18th       -0.933 ns  -3.6 ns    --         0         --         --         4e4d27e    2026-12-26  routing_eighteenth_pass.rst
+GR hold, 18th            -0.939 ns  -6.0 ns    -0.403 ns  --        --         --         4e4d27e    2026-12-26  routing_eighteenth_pass.rst
+detailed route, 18th     --         --         --         --        453        --         4e4d27e    2026-12-27  routing_eighteenth_pass.rst
 =======================  =========  =========  =========  ========  =========  =========  =========  ==========  ========================
 
 The seventh pass's detailed-route row is the count after its twelfth round, with the run

@@ -14,8 +14,17 @@ now the flow's defaults (5ca5ed3): 11 threads for the stages
 spread in the repair stage (``ECO_SPREAD=0``). ``make signoff`` also starts
 the record run beside the own checks, at 8 jobs (4e4d27e).
 
-Every figure to detailed routing equals the recorded one; only the stage
-times differ.
+Every figure through detailed routing equals the recorded one; only the
+stage times differ. The routing stage's rounds print the recorded counts
+one for one:
+
+::
+
+    Number of violations = 99870, 54827, 51692, 5972, 1434, 769, 593, 453, 351
+    7_detail_route: antenna round 1 left 453 violations
+    7_detail_route: 453 routing violations, 8 nets over the antenna ratio
+    detail_route: 10451 s
+    detail_route: violations left to the repair stage
 
 ::
 
@@ -40,6 +49,10 @@ receive clock balance                  15 leaf nets, 911 endpoints        15 lea
                                        at fast (55 s)                     
 hold repair on the global routes       -0.403 ns, 12 endpoints (175 s)    -0.403 ns, 12
 setup after it                         -0.939 ns, 27, TNS -6.0 ns         -0.939 ns, 27, TNS -6.0 ns
+detailed routing (``7``)               10,451 s; 351 violations after     7,100 s (fifteenth pass),
+                                       the first call, 453 and 8          9,950 s (rebuild); 351,
+                                       antenna nets after the antenna     453 and 8
+                                       round                              
 =====================================  =================================  =============================
 
 The synthesized netlist's units (``make units`` on its ``1_synth.v``) are

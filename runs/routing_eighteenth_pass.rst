@@ -63,3 +63,31 @@ CI (``bash .ci/run`` in a clean clone of 1c38279 with an empty HOME, at
 the lowest priority beside this run) passed 15 of 15 steps in about 80
 minutes: bench 17 of 17, coverage 3 of 3, mutants 2 of 2, faults 14 of 14,
 and its placement at 11 threads read the same -0.544 ns on 4 endpoints.
+
+Repair stage
+------------
+
+The sign-off extraction for the repair stage ended at 03:45, and the
+repair stage's lines so far equal the rebuild's and the fifteenth pass's:
+
+::
+
+    8_eco: 0 routing violations left by the routing stage, 0 cells beside them
+    8_eco: 528 nets kept out of the repairs, 462 driven by kept cells and 66 with kept cells among their loads
+    [INFO RSZ-0038] Inserted 105 buffers in 127 nets.
+    8_eco: clock drivers sized up 29, clock gates buffered 17
+    8_eco: 555 cells added, 513 resized, 0 spread
+    8_eco: 2301 nets routed again
+    8_eco: routing call 1 left 0 violations
+    8_eco: round 1, 57 antenna pins, 57 diodes, 0 open nets, 50 nets routed again
+
+Where the run stands
+--------------------
+
+At 04:40 the repair stage was in its second antenna round. Still to run:
+the repair stage's rounds and extraction, the clock repair, clock route
+and receive hold stages with their extractions, the GDS, then the record
+run beside the own checks and the clock check. This session ends before
+the receive hold stage can finish, which kills the run; ``make signoff``
+in the same clone goes on from the last stage that ended. No figure of the
+pass's record exists yet.

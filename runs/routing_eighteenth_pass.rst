@@ -87,7 +87,7 @@ Where the run stands
 At 04:40 the repair stage was in its second antenna round. Still to run:
 the repair stage's rounds and extraction, the clock repair, clock route
 and receive hold stages with their extractions, the GDS, then the record
-run beside the own checks and the clock check. This session ends before
-the receive hold stage can finish, which kills the run; ``make signoff``
-in the same clone goes on from the last stage that ended. No figure of the
+run beside the own checks and the clock check. The run will be stopped
+before the receive hold stage can finish; ``make signoff`` in the same
+clone goes on from the last stage that ended. No figure of the
 pass's record exists yet.
